@@ -2,9 +2,9 @@
 .. interface.rst  Ports, encodings and ordering rules of the DSU
 .. =============================================================================
 
-==================================
+===================================
 Manacor-DSU Interface Specification
-==================================
+===================================
 
 .. sectnum::
 
@@ -23,8 +23,8 @@ verified from it alone.
 Ports
 =====
 
-The ports are listed in the following table. Input and output delays are
-counted from the mean clock arrival at the registers.
+The ports are listed in the following table. Their timing budgets are given in
+the Manacor-DSU Specification, section Timing budgets.
 
 ==================  =====  =====  ====  ===========================================
 Port                Dir    Width  Edge  Function
@@ -71,9 +71,9 @@ channel partners (issue logic and LSU) are reset by the same signal.
 * Every descriptor, line, result and completion held by the unit is dropped.
   The configuration returns to its reset values.
 * The reset sequence ends at the second edge after the first edge that samples
-  ``rst_n`` high. The readies rise at that edge if the unit is empty, so the
-  earliest transfer after a reset is at the third edge that samples ``rst_n``
-  high.
+  ``rst_n`` high, and ``desc_ready``, ``opa_ready`` and ``opb_ready`` rise at
+  that edge. The earliest transfer after a reset is therefore at the third edge
+  after the first edge that samples ``rst_n`` high.
 * A line returned after a reset belongs to a descriptor accepted after it.
 
 Descriptor
@@ -83,23 +83,23 @@ A descriptor is one beat of ``desc_data``. Its fields are given in the
 following table. Bits that the table leaves out are reserved and are ignored.
 Bits 127 to 64 carry the LSU's addressing and are ignored by the unit.
 
-===========  ==========  ======================================================
-Bits         Field       Meaning
-===========  ==========  ======================================================
-3:0          ``op``      operation code, see the next table
-11:4         ``tag``     returned in the completion
-12           ``a_zoned`` operand A is zoned (0 packed)
-13           ``b_zoned`` operand B is zoned (0 packed)
-14           ``d_zoned`` destination is zoned (0 packed)
-15           ``round``   SRP rounds a right shift
-24:16        ``a_len``   length of A in bytes, 0 to 511
-28:25        ``a_off``   byte offset of A in its first line
-37:29        ``b_len``   length of B in bytes
-41:38        ``b_off``   byte offset of B in its first line
-50:42        ``d_len``   length of the destination in bytes
-54:51        ``d_off``   byte offset of the destination in its first line
-60:55        ``shift``   SRP shift count, two's complement, -32 to +31
-===========  ==========  ======================================================
+===========  ============  ======================================================
+Bits         Field         Meaning
+===========  ============  ======================================================
+3:0          ``op``        operation code, see the next table
+11:4         ``tag``       returned in the completion
+12           ``a_zoned``   operand A is zoned (0 packed)
+13           ``b_zoned``   operand B is zoned (0 packed)
+14           ``d_zoned``   destination is zoned (0 packed)
+15           ``round``     SRP rounds a right shift
+24:16        ``a_len``     length of A in bytes, 0 to 511
+28:25        ``a_off``     byte offset of A in its first line
+37:29        ``b_len``     length of B in bytes
+41:38        ``b_off``     byte offset of B in its first line
+50:42        ``d_len``     length of the destination in bytes
+54:51        ``d_off``     byte offset of the destination in its first line
+60:55        ``shift``     SRP shift count, two's complement, -32 to +31
+===========  ============  ======================================================
 
 The operation codes, the streams that each one reads and its length limits are
 listed in the following table. A packed field of ``L`` bytes holds ``2L-1``
@@ -115,7 +115,7 @@ Code  Name      Streams   A limit                B limit               Destinati
 4     MUL       A, B      15 digits              15 digits             31 digits
 5     SRP       A         31 digits              not used              31 digits
 6     MOVE      A         31 digits              not used              31 digits
-7     EDIT      A, B      packed, 16 bytes       1 to 256 bytes        equal to ``b_len``
+7     EDIT      A, B      packed, 1 to 16 bytes  1 to 256 bytes        equal to ``b_len``
 ====  ========  ========  =====================  ====================  ====================
 
 A used operand or destination must be at least one byte long. Codes 8 to 15
@@ -130,7 +130,7 @@ Configuration packet
 A descriptor with ``op`` = 0 is a configuration packet. It applies to every
 descriptor accepted after it and to none accepted before it, including those
 still in flight. It reads no stream and stores nothing, and it returns a
-completion with its tag. Its fields and reset values are given in the
+completion with the tag in bits 11 to 4, as a descriptor does. Its fields and reset values are given in the
 following table.
 
 ======  ===============  =====  ==========================================================
@@ -214,7 +214,7 @@ every digit has been taken).
 =============  ==========================  ===========================  ==================
 0x20 (select)  ``{zone, d}`` if flag or    1 if flag or d > 0           taken
                d > 0, else fill
-0x21 (start)   as for 20                   1                            taken
+0x21 (start)   as for 0x20                 1                            taken
 0x22 (field)   fill                        0                            not taken
 other          ``p`` if flag, else fill    unchanged                    not taken
 =============  ==========================  ===========================  ==================
@@ -239,7 +239,8 @@ Bits      Field            Meaning
 31:13     reserved         0
 ========  ===============  ==============================================
 
-The condition codes are given in the following table. With ``data_exc`` or
+Bits 10 and 11 both report a data exception, bit 10 for invalid source data
+and bit 11 for overflow. The condition codes are given in the following table. With ``data_exc`` or
 ``desc_err`` set the condition code is 0.
 
 ==========================  ====================  ===============  ===============  ===============
@@ -264,7 +265,8 @@ reads, the LSU returns ``ceil((off + len) / 16)`` lines of that stream, from the
 line that holds the field's first byte on. A stream that the code does not
 read, a length of 0, a reserved code and a configuration packet take no lines.
 Lines are counted this way for a descriptor that completes with an error too,
-and the unit releases them unread.
+and the unit releases them unread. Such a descriptor can take up to 33 lines of
+a stream (a 511-byte length at offset 15).
 
 * Each return channel carries its own stream's lines in descriptor order.
   Lines may arrive before their descriptor is accepted.

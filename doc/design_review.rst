@@ -1,0 +1,176 @@
+.. =============================================================================
+.. design_review.rst  Findings of the architecture review and their fixes
+.. =============================================================================
+
+=========================
+Manacor-DSU Design Review
+=========================
+
+.. sectnum::
+
+Review of the architecture
+==========================
+
+The architecture was reviewed once before design work, against the
+requirements and the sign-off limits, by reviewers who had no part in it. They
+worked concrete cases through it step by step and recomputed its budgets, and
+they reported only the faults that they could show with a failing case. Every
+fix below is part of the Manacor-DSU Specification and the Manacor-DSU
+Interface Specification. Later work that changes the architecture is reviewed
+in the same way, and its findings are added to the table of findings.
+
+Findings
+========
+
+The findings are listed in the following table. The bench runs named in the
+last column are runs of the self-checking testbench (``+test=NAME``, with
+``+seed=N`` for the random runs). A finding is closed when its covering test
+or run passes, and the results are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ADD n-1 writes field X, and ADD n reads X as operand A. The LSU
+       returns X only after the store of n-1. The words of n-1 are in
+       alignment stages 1 and 2 when a line of n is found missing, so a freeze
+       of the whole pipe keeps n-1 from storing, and X never arrives.
+     - Serious
+     - An operation starts its reads when all of its lines are present. It
+       starts earlier (cut-through) only when no older operation is in the
+       alignment pipes. A freeze then holds only the operation that starves,
+       and the units after the pipes run on. The store-to-load rule is part of
+       the LSU contract.
+     - Bench run ``order``, with an LSU model that returns an overlapping load
+       only after the older store is accepted. Bench run ``random`` (seeds 1
+       and 2) with paused returns.
+   * - R2
+     - A MUL of 17 digits, over its limit, has 2 A lines and 1 B line
+       returned. It completes with an error and reads nothing. The next ADD
+       then takes the lines of the MUL as its own and gives a wrong sum, or
+       the buffer never moves past them and the pause holds forever.
+     - Serious
+     - Each descriptor's lines are counted per stream at acceptance, by the
+       line count of the LSU contract. An unused stream, a zero length and a
+       configuration packet take none. A descriptor that completes with an
+       error releases its lines unread.
+     - Bench run ``exceptions``, with an over-length MUL followed by an ADD,
+       and the same with a zero-length operand.
+   * - R3
+     - With ``st_ready`` held low and the operands delivered, eight EDITs of
+       256-byte patterns at destination offset 8 need 8 x 17 = 136 result
+       lines against 128. The eighth overwrites unstored lines of the first.
+     - Serious
+     - Before its first read, an operation reserves its result lines (at most
+       17) and its completion entry. The drain frees lines as store beats are
+       accepted.
+     - Bench run ``long``, with ten such EDITs and ``st_ready`` low for 1,000
+       cycles, then the same with ``cpl_ready`` low. Every beat and completion
+       is checked.
+   * - R4
+     - ``rst_n`` falls in cycle t. A registered reset reaches the ready and
+       valid flip-flops one edge late, so beats transfer at edge t+2 and are
+       lost. After the reset the LSU returns the remaining lines of old
+       descriptors, which the first new ADD takes as its own.
+     - Serious
+     - The ready and valid flip-flops take ``rst_n`` straight from the port.
+       The channel partners are reset with the unit and drop every outstanding
+       descriptor and return.
+     - Bench run ``reset``, with a one-cycle reset while every channel is
+       busy, then a descriptor in the first cycle after the reset sequence.
+   * - R5
+     - An ADD is frozen on a missing B line, and ``rst_n`` is low for one
+       cycle. The clock gates of the frozen stages pass no edge, so those
+       stages keep valid words while the rest resets. They later emit a store
+       beat that belongs to no descriptor. At power-up the same reset leaves
+       them unknown.
+     - Moderate
+     - The internal reset is ORed into the enable of every clock gate and lasts
+       at least two cycles.
+     - The project's own four-state simulation with a one-cycle reset. Bench
+       run ``reset``, with the reset applied during a freeze.
+   * - R6
+     - Operand A is at byte offset 5. Its least significant word and the sign
+       lie in bytes 12 to 20, across lines 0 and 1. With one read a cycle, the
+       write of that word slips to cycle 8 and the next to cycle 9. For SUB the
+       sign of the word also depends on the next word's carry in the cycle in
+       which it is formatted.
+     - Serious
+     - Each SRAM of a pair has its own read address, so any nine-byte window
+       is one read. Both candidates are formatted in stage 5, and the
+       selection, complement and sign follow in stage 6.
+     - Bench run ``offsets``, with ADD and SUB at every offset from 0 to 15
+       and the eight-cycle assertion of the RTL.
+   * - R7
+     - At ``LANES`` = 8 a 31-digit SUB is four words. The end-around carry
+       exists only in cycle 8, the first word is written in cycle 9, and the
+       two-word hold must keep three words with no path to stall.
+     - Serious
+     - 16 lanes is the design point. The RTL stays correct for every even
+       ``LANES`` from 8 to 16, with the hold sized ceil(32 / ``LANES``) words.
+       A smaller value is used only if the add latency is shown again for it.
+       A cell count far from 48,000 at 16 lanes corrects the planned size
+       instead.
+     - The project's own simulation at ``LANES`` = 8, with back-to-back SUBs
+       and an assertion that the hold never overflows.
+   * - R8
+     - +5 - +5 gives all nines with no end-around carry, and the result was
+       written as minus zero with condition code 1. +10000000000000005 - +3
+       took the sum plus one in both words and gave 20000000000000002.
+     - Serious
+     - Word k takes its sum plus one only when the end-around carry is 1 and
+       the sum of every lower word is all nines. A zero result is written with
+       the plus code and gives condition code 0.
+     - Bench run ``basic``, with equal magnitudes and a carry out of the least
+       significant word only. Bench run ``random`` (seeds 1 and 2) against the
+       reference model.
+   * - R9
+     - 31-digit MOVEs into alternating 16-byte and 8-byte destinations give
+       three result words in four cycles. A figure that counts result words
+       reads 0.75 with a perfect pipe.
+     - Moderate
+     - Both throughput figures count two words for every 31-digit operation
+       (those of its longest source operand), whatever the destination length.
+     - Bench run ``workload``, with destinations of both lengths in its MOVE
+       burst.
+   * - R10
+     - All 210 pins of ``fakeregfile_128x64`` lie on one 33.6 um edge on M4,
+       and about 80 driven inputs each want up to five hold buffers. With the
+       two SRAMs of a pair side by side, one of them faces the core edge or
+       the blocked back of its partner.
+     - Moderate
+     - Each A and B pair is split around its line logic. The low SRAM is
+       mirrored with its pins east, the high SRAM has its pins west, and every
+       pin edge faces rows at least 5 um wide. The SRAM clocks lead their
+       drivers by about 50 ps, which removes most hold buffers.
+     - A floorplan run through global route with a hold-repair estimate at FF,
+       with the pin-access and hold-buffer counts in its run record.
+   * - R11
+     - An outline sized for 50% at first placement reaches about 52 to 59%
+       once hold buffers (about 4,600 cells), the clock tree and the taps are
+       added, and the utilization of the routed design counts them all.
+     - Moderate
+     - Utilization is judged on the routed design at 50% within two points.
+       The frozen outline is sized from the routed area of the first full
+       pass, and the first floorplans use a core of about 160 x 100 um.
+     - The first full pass, with placed and routed utilization compared in its
+       run record. This run has not been made yet.
+   * - R12
+     - The sign-off setting ``cells`` is 96,000 against about 48,000 planned,
+       which reads as a relaxed target.
+     - Minor
+     - No change. The setting is the basis of the size check, which fails a
+       netlist above 1.5 times it. It is set at twice the planned count,
+       because synthesis settings alone move the count by half. The planned
+       48,000 stands, and the run records report the count against it.
+     - The cell count of the first synthesis, recorded against 48,000 in the
+       run records.
+
+The bench run ``config`` covers the rules for configuration packets in
+flight, which no finding concerned.

@@ -1,0 +1,164 @@
+.. =============================================================================
+.. integration.rst  Notes for placing the DSU macro on the chip
+.. =============================================================================
+
+==============================
+Manacor-DSU Integration Notes
+==============================
+
+.. sectnum::
+
+Macro
+=====
+
+Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
+sixteen copies of it, one beside the load-store unit (LSU) of every core. The
+macro contains six SRAM macros and about 48,000 standard cells, runs on one
+clock at 800 MHz and is full scan.
+
+The views handed to chip integration are listed in the following table. They
+are built from the repository by make.
+
+=======================  =====================================================
+View                     Use
+=======================  =====================================================
+GDS                      merge into the chip layout
+LEF                      placement and routing of the chip
+Liberty at SS            chip timing at the setup corner
+Liberty at FF            chip timing at the hold corner
+final netlist            chip netlist, equivalence and gate-level simulation
+SPEF                     parasitics of the macro for flat chip timing
+SDC                      the macro's constraints by mode (``func``, ``shift``)
+=======================  =====================================================
+
+The outline is frozen at RTL freeze. Until then the planned core is
+160 x 100 um, and the LEF of the current build gives the size.
+
+Placement
+=========
+
+Each copy is placed with its north edge facing the LSU of its core and its
+west edge facing the issue logic. The memory channels (``opa_*``, ``opb_*``,
+``st_*``) leave on the north edge, and their budgets assume the LSU is
+adjacent. The descriptor and completion channels, ``clk`` and ``rst_n`` leave
+on the west edge. The scan ports are on the south edge.
+
+The orientations R0 and MY are planned for the copies. MY moves the west pins
+to the east edge and the keep-out to the north-west corner, so the sensor of
+that core moves with it. An orientation that turns the north edge away from
+the LSU is not planned, because the memory channel budgets rest on a short
+wire.
+
+The ports of each edge are given in the following table. The pin counts,
+planned pin layers and pin pitch are derived in the Manacor-DSU
+Specification, section Floorplan.
+
+======  ============================================
+Edge    Ports
+======  ============================================
+north   ``opa_*``, ``opb_*``, ``st_*``
+west    ``desc_*``, ``cpl_*``, ``clk``, ``rst_n``
+south   ``scan_*``
+east    none
+======  ============================================
+
+On the north edge the ``opa_*`` pins lie toward the west, the ``opb_*`` pins in
+the middle and the ``st_*`` pins just west of the keep-out.
+
+Keep-out
+========
+
+A 15 x 15 um area at the north-east corner of the macro is reserved for the
+core's thermal sensor and process monitor. The macro has no cells there and no
+wires below M4, so the chip can place the sensor inside the outline and wire
+it on M1 to M3. No macro pin lies on the 15 um of the north and east edges
+that the keep-out covers, so the sensor's wires can cross the macro boundary
+there. The macro's wires on M4 to M7 and its supply straps on M8 and M9
+can pass over the sensor. How the LEF shows the free layers over the keep-out
+is planned and is settled with the first LEF.
+
+Supply
+======
+
+The supply pins (``VDD`` and ``VSS``) are the macro's M9 straps. The chip grid
+connects to them from above or by extending them. The macro has no other
+supply pins and no power domains.
+
+Sign-off holds the static drop inside the macro to the limit derived in the
+Manacor-DSU Specification, section Power grid, measured from the macro's M9
+pins. The drop of the chip grid up to those pins adds to it, so the chip
+budgets its grid to the macro pins separately. The SRAM power assumed there
+gives 18 mW for the six SRAMs of one copy and 288 mW for sixteen copies. The logic power comes from the
+activity of the workload run at sign-off.
+
+Clock and reset
+===============
+
+The macro has one clock pin, ``clk``, on the west edge. It runs at 800 MHz in
+the functional mode and at 100 MHz in the shift mode. There is no divided
+clock and no clock output. The port budgets are counted from the mean clock
+arrival at the macro's registers. The chip clock tree must therefore balance
+to those registers, taking the insertion delay of the macro tree from its
+Liberty views, so that the macro and its partners see the same edge within
+the clock uncertainty of the Manacor-DSU Specification. The input and output
+delays that the partners may use are derived in its section Timing budgets.
+
+``rst_n`` is synchronous to ``clk`` and active low. The issue logic and the
+LSU of the core must be reset by the same signal in the same cycle, and they
+must drop every outstanding descriptor and return. A line returned after a
+reset must belong to a descriptor accepted after it. A reset of one cycle is
+enough, because the macro stretches its internal reset. The cycle-by-cycle
+sequence is given in the Manacor-DSU Interface Specification, section Reset.
+
+LSU and issue logic
+===================
+
+The contract with the partners is specified in the Manacor-DSU Interface
+Specification, sections Load-store unit contract, Store stream and Order and
+shared resources. In brief, it holds the following rules:
+
+* The LSU returns every line of each stream that a descriptor reads, counted
+  as the contract states, in descriptor order, and for a descriptor that ends
+  with an error too.
+* Lines may arrive before their descriptor is accepted, as far as the pause
+  (``opa_ready``, ``opb_ready``) allows.
+* A load that overlaps the destination of an older descriptor is returned only
+  after the last store beat of that descriptor has been accepted.
+* Store beats leave in descriptor order with byte masks, and ``st_last`` marks
+  the last beat of each result.
+* A completion is presented only after the last store beat of its result has
+  been accepted, and completions leave in descriptor order.
+
+Scan
+====
+
+The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They
+shift at 100 MHz with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in
+the functional mode. ``scan_en`` also forces every clock gate of the macro
+open. The chains are balanced by flop count and stitched by location after
+placement, and their length is given with the netlist. The chip test
+controller decides how the chains of the sixteen copies are joined. The macro
+has no scan compression and no test points beyond the chains.
+
+Known limits
+============
+
+The limits that the chip team must allow for are listed in the following
+table.
+
+============================================  ===================================================
+Limit                                         Consequence
+============================================  ===================================================
+The SRAM macro has a typical timing view      SRAM timing and power are estimates. Sign-off
+only                                          derates the view by 10%, also for hold at FF.
+SRAM power is an assumed 3 mW                 The static drop near the SRAMs and the macro power
+                                              are estimates.
+The outline is frozen only at RTL freeze      The 160 x 100 um core is planned, and the LEF of
+                                              each build gives the current size.
+16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
+MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
+                                              software.
+Zoned operands have no rate target            They run at one word a cycle at most.
+The figures of these notes are planned        They stand until the macro signs off, and the run
+                                              records then give the measured values.
+============================================  ===================================================

@@ -1,0 +1,657 @@
+.. =============================================================================
+.. spec.rst  Architecture, floorplan and budgets of the DSU
+.. =============================================================================
+
+=========================
+Manacor-DSU Specification
+=========================
+
+.. sectnum::
+
+Design
+======
+
+Manacor-DSU is the decimal string unit of a sixteen-core server processor.
+Every core has one unit beside its load-store unit (LSU), so the macro is
+placed sixteen times on the chip. The unit is one flat hard macro on ASAP7. It
+runs on one clock, ``clk``, at 800 MHz (1.25 ns), and has a scan shift mode at
+100 MHz. Sign-off has one level, ``dsu``, whose top module is ``dsu``.
+
+The unit executes descriptors for packed and zoned decimal add, subtract,
+compare, multiply, shift and round, numeric move and edit. Operands A and B
+arrive as 128-bit memory lines on two return channels, and each operand is up
+to 256 bytes long. The result leaves as one stream of 128-bit store beats with
+byte masks. The streams and their pause handshake follow the byte streams of
+the CYBER 170/180 Central Processor and Central Memory Theory of Operation
+(section Stream Pausing), widened from one byte pair to one word a cycle.
+
+The ports, the descriptor and completion encodings, the results and the
+ordering rules are specified in the Manacor-DSU Interface Specification and
+are not repeated here.
+
+The targets that the macro is signed off against are listed in the following
+table.
+
+==========================  ====================================================
+Target                      Value
+==========================  ====================================================
+Functional mode ``func``    ``clk`` at 1.25 ns, ``scan_en`` held at 0
+Shift mode ``shift``        ``clk`` at 10 ns, ``scan_en`` held at 1
+Clock uncertainty           35 ps for setup and 10 ps for hold, in both modes
+On-chip variation           5% early and late, on cells and nets
+Setup corner                SS, 0.63 V, 100 C
+Hold corners                SS and FF
+Outline                     about 1.6:1, wide side horizontal
+Utilization                 50% within two points, on the routed design
+Signal routing              M1 to M7
+Supply routing              M8 and M9, with the supply pins on M9
+Keep-out                    15 x 15 um at the north-east corner
+Static IR drop              3% of the supply on each rail at SS
+Threshold voltage mix       SLVT at most 32% of cells, LVT unrestricted
+Planned size                about 48,000 cells and six SRAM macros
+==========================  ====================================================
+
+The outline is frozen at RTL freeze. The port budgets are derived in the
+section Timing budgets, and the throughput figures are given in the section
+Performance.
+
+Operations
+==========
+
+The operations are summarized in the following table. Their codes, length
+limits and results are defined in the Manacor-DSU Interface Specification,
+sections Descriptor and Operations.
+
+=========  ===============  =====================================  ===============================
+Operation  Streams read     Result                                 Main units
+=========  ===============  =====================================  ===============================
+ADD, SUB   A and B          destination field and condition code   alignment pipes, adder, packer
+CMP        A and B          condition code only                    alignment pipes, adder
+MUL        A and B          destination field and condition code   register file, adder, MAC
+SRP        A                destination field and condition code   alignment pipe A, adder, packer
+MOVE       A                destination field in its own format    alignment pipe A, packer
+EDIT       A and B          edited pattern and condition code      edit unit, result buffer
+CONFIG     none             completion only                        sequencer
+=========  ===============  =====================================  ===============================
+
+Every result and condition code must equal the reference model bit for bit.
+
+Effective subtraction adds the nine's complement of the subtrahend. The adder
+gives both the sum and the sum plus one of every word, and the packer holds the
+words of one operation until the carry out of its most significant word (the
+end-around carry) is known. With an end-around carry of 1, word ``k`` takes its
+sum plus one only when the sum of every lower word is all nines. With no
+end-around carry the magnitude is the digit-wise nine's complement of the sums
+and the sign of the result is inverted. An all-nines total is a zero result,
+which is written with the plus code and gives condition code 0. No operation
+needs a second pass, so mixed signs keep the sustained rate.
+
+SRP rounds a right shift by adding five to the first digit below the cut, as
+the Decimal Scale Rounded instruction does in the CYBER 170/180 Central
+Processor and Central Memory Theory of Operation. EDIT applies the
+significance-flag rules of the same manual's section Edit, with the pattern
+byte codes of the Manacor-DSU Interface Specification.
+
+A configuration packet is executed by the sequencer alone. It applies to every
+descriptor accepted after it, so each descriptor carries a copy of the zone
+code, sign codes and masks that were in force at its acceptance.
+
+A descriptor that breaks a limit completes with a descriptor error. It reads
+nothing, and its lines are released unread. An invalid digit, sign or zone is
+found in the unpack and check stage, which comes before the first result write
+of the operation. The drain starts the store beats of an operation only after
+its checks are complete, so an operation with a data exception stores nothing
+and its reserved result lines are released.
+
+Units
+=====
+
+The units, their instance and module names and their main storage are listed
+in the following table. Instance names are fixed, because the floorplan and the
+project's own scripts find cells by them. Storage sizes are planned values
+that the RTL settles.
+
+======================  =============  ==================  ====================================
+Unit                    Instance       Module              Main storage
+======================  =============  ==================  ====================================
+Descriptor sequencer    ``u_seq``      ``dsu_seq``         about 1,500 flip-flops
+A stream buffer         ``u_abuf``     ``dsu_stream_buf``  two SRAMs (2 KB)
+B stream buffer         ``u_bbuf``     ``dsu_stream_buf``  two SRAMs (2 KB)
+A alignment pipe        ``u_align_a``  ``dsu_align``       three stages of about 200 flip-flops
+B alignment pipe        ``u_align_b``  ``dsu_align``       three stages of about 200 flip-flops
+Register file           ``u_rf``       ``dsu_rf``          16 entries of one word (1,024 flops)
+Decimal adder           ``u_add``      ``dsu_add``         operand and result registers
+Multiply-accumulate     ``u_mac``      ``dsu_mac``         17-digit accumulator, product word
+Edit unit               ``u_edit``     ``dsu_edit``        pattern and digit queues
+Result packer           ``u_pack``     ``dsu_pack``        two-word hold for the end-around carry
+Result buffer           ``u_rbuf``     ``dsu_result_buf``  two SRAMs (2 KB)
+======================  =============  ==================  ====================================
+
+Three more modules carry no function of their own. Every SRAM sits behind the
+wrapper ``dsu_sram_2p``, and every clock gate behind the wrapper
+``dsu_clock_gate``. The package ``dsu_pkg`` holds the operation codes and the
+field positions of the descriptor and the completion.
+
+Descriptor sequencer
+--------------------
+
+The sequencer owns the descriptor queue, the configuration, the control of
+every operation, the line accounting of all three buffers, the pause, the
+freeze and the completion queue. It is the one control-heavy unit.
+
+At acceptance the sequencer counts the lines that each descriptor takes in each
+stream buffer, using the line count of the LSU contract in the Manacor-DSU
+Interface Specification. Before the first read of an operation it reserves the
+result lines of the operation (at most 17) in ``u_rbuf`` and its entry in the
+completion queue. The drain frees result lines as store beats are accepted.
+
+An operation starts its reads when all of its lines are present. It may start
+earlier (cut-through) only when no older operation is still in the alignment
+pipes. When either stream buffer lacks the next line that a cut-through
+operation needs, every alignment stage of both pipes freezes in the same cycle,
+and the units after the pipes run on. The freeze therefore never holds an older
+operation, whose store a later load may be waiting for.
+
+The freeze is a flip-flop in ``u_seq`` that is computed one cycle ahead from
+the write pointers. It drives the enables of the clock gates of the alignment
+stages, so its fanout is a few gates instead of every pipe register.
+
+Alignment pipes
+---------------
+
+Each pipe takes one window of a stream line, rotates it by the byte offset,
+unpacks it into digits, checks digits, signs and zones, and shifts the word to
+the digit position common to both operands. Arithmetic runs right to left, so
+the sequencer reads the last word of an operand first.
+
+Register file, adder and multiply-accumulate
+--------------------------------------------
+
+The register file has four read ports and two write ports and is built from
+standard cells. It holds aligned operand words, the nine multiples of the
+multiplicand and the partial products. The two write ports are never issued to
+one entry in the same cycle.
+
+The adder adds one word a cycle with a carry in and a carry out, and gives the
+sum and the sum plus one. The MAC adds one multiple a cycle into its
+accumulator. Its own adder also builds multiples.
+
+Edit unit and result packer
+---------------------------
+
+The edit unit takes four pattern bytes a cycle and keeps the significance flag
+and the source sign. The packer turns digits into packed or zoned bytes,
+inserts the sign, places the bytes at the destination offset and builds the
+byte masks.
+
+Pipeline
+========
+
+The add path is the reference for the pipeline. Its planned stage map is given
+in the following table, for the first word that an operation reads. The RTL
+settles the final map, and the eight-cycle bound below is an assertion in it.
+
+=====  ========================================  ========================
+Cycle  Stage                                     Unit
+=====  ========================================  ========================
+0      stream buffer SRAM read                   ``u_abuf``, ``u_bbuf``
+1      byte rotate by the offset                 ``u_align_a``, ``u_align_b``
+2      unpack, digit and sign check              ``u_align_a``, ``u_align_b``
+3      digit shift to the common position        ``u_align_a``, ``u_align_b``
+4      add, aligned words bypass the register    ``u_add``
+       file
+5      format of both candidates                 ``u_pack``
+6      selection, placement and byte mask        ``u_pack``
+7      result buffer SRAM write at its start     ``u_rbuf``
+=====  ========================================  ========================
+
+Each SRAM of a pair has its own read address, so any window of up to nine
+bytes (one word and its sign) comes out of one read even where it crosses a
+line. The second word of an operation follows one cycle behind the first. Its
+carry out is the end-around carry, and it reaches the selection of the first
+word in cycle 6. The last write of a 31-digit operation is therefore at the
+start of cycle 8, which meets the bound of eight cycles from the stream buffer
+read of the first word to the result buffer write of the last word, without
+pauses.
+
+Two loops are held to one cycle. One is the carry from one word's add into the
+next word's add in ``u_add``. The other is the accumulation in ``u_mac``, which
+adds a multiple already read from the register file into the accumulator. Both
+loops are kept free of the register file's read muxes, and the setup slack of
+the MAC loop is reported from extracted timing at sign-off.
+
+Multiply
+--------
+
+MUL first writes the multiplicand into the register file as the 1x multiple.
+The adder and the MAC's own adder then build the 2x to 9x multiples through
+both write ports. The MAC takes one multiplier digit a cycle, least
+significant first. The multiple for the next digit is read from the register
+file one cycle ahead into a pipeline register, and the loop adds that register
+into the accumulator and shifts one digit into the product word.
+
+The planned schedule of the longest MUL (15 by 15 digits) is given in the
+following table. Cycles count from the cycle in which the descriptor is
+accepted, with both operands already in the stream buffers.
+
+============================================================  ==============
+Step                                                          Cycles
+============================================================  ==============
+decode, line check, result line and completion reservation    2
+stream read and alignment of both operands (stages 0 to 3)    4
+1x multiple written, 2x to 9x built                           6
+first multiple read into the pipeline register                1
+accumulation, one multiplier digit a cycle (``LANES`` steps)  16
+format, selection and result buffer write of two words        4
+drain read and up to two store beats                          3
+completion presented                                          1
+Total                                                         37
+============================================================  ==============
+
+The planned total of 37 cycles is 3 cycles inside the goal of 40.
+
+Performance
+-----------
+
+The rates at 16 lanes and the figures of the workload run that measure them
+are given in the following table. The sustained rates hold for packed
+operands. A zoned operand needs one byte a digit, so it is bounded by the
+16 bytes that a stream buffer delivers a cycle, and it has no rate target.
+
+===============  ============================================  ========================  ============
+Operation        Rate or latency                               Figure                    Goal
+===============  ============================================  ========================  ============
+ADD, SUB         one word (16 digits) a cycle sustained,       ``add_words_per_cycle``   at least 1.0
+                 mixed signs included
+MOVE             one word a cycle sustained                    ``move_words_per_cycle``  at least 1.0
+MUL, 15 by 15    cycles from descriptor to completion          ``mul_cycles``            at most 40
+CMP, SRP         one word a cycle                              none
+EDIT             four pattern bytes a cycle (64 cycles for a   none
+                 256-byte pattern)
+===============  ============================================  ========================  ============
+
+The testbench prints each figure as a line ``FIGURE name value``, and
+sign-off holds the goals. The add burst is back-to-back ADD and SUB of
+31-digit packed operands with mixed signs and offsets. The move burst is
+back-to-back MOVE of 31-digit packed sources, with destination lengths and
+offsets varied. In both bursts a 31-digit operation counts two words (those
+of its longest source operand) whatever its destination length, and the
+figure is the words of all operations but the first, divided by the cycles
+between the first and the last completion of the burst. The MUL figure counts
+from the cycle in which the descriptor of the longest MUL is accepted, with
+both operands already accepted on the return channels, to the cycle in which
+its completion is presented. Operands are delivered beforehand, and the store
+and completion channels are never paused during a measured burst.
+
+Memories
+========
+
+The six SRAMs are instances of the kit's two-port ``fakeregfile_128x64``. The
+properties of this macro that this specification rests on are listed in the
+following table.
+
+==========================  ===================================================
+Property                    Value
+==========================  ===================================================
+Organization                128 words of 64 bits, one read and one write port
+Write mask                  one bit per data bit
+Size                        8.36 x 33.6 um (280.9 um2)
+Signal pins                 210, all on the left edge on M4
+Blockage                    M1 to M4 over the whole body
+Read                        registered, data valid after the ``rclk`` edge
+Clock to output             218 ps typical, 240 ps with the 10% derate
+Setup and hold              50 ps typical, 55 ps with the 10% derate
+Timing views                typical only
+==========================  ===================================================
+
+Every timing and power figure that rests on the typical-only view is an
+estimate. Sign-off derates the view by 10%.
+
+Stream and result buffers
+-------------------------
+
+Each buffer pairs two SRAMs into 128 lines of 128 bits (2 KB). The low SRAM
+holds bytes 0 to 7 of a line and the high SRAM bytes 8 to 15. A line is read
+only from the cycle after the one in which it was written, because a read of
+the address written at the same edge returns the old data.
+
+The longest operand that a valid descriptor reads is 256 bytes at byte
+offset 15, which takes ceil(271 / 16) = 17 lines. A stream buffer therefore
+holds seven such operands with 9 lines to spare, and many more of the 2 lines
+that a 31-digit packed operand takes. A descriptor that completes with an error
+can take up to ceil((15 + 511) / 16) = 33 lines, which the sequencer releases
+unread and which also fit.
+
+``opa_ready`` and ``opb_ready`` are registered and are computed from the free
+line count of the next cycle, so no beat is lost when a ready falls.
+
+The result buffer is written by the packer with bit masks built from the byte
+masks, and it is drained to the store channel in address order. The drain
+recomputes the mask of each beat from the destination offset and length. With
+at most 17 lines reserved for each operation, at least seven results of the
+longest kind fit in the buffer at once.
+
+Register file
+-------------
+
+The register file holds 16 entries of one word (64 bits at 16 lanes) in
+standard-cell flip-flops. Each entry has its own clock gate, which a write of
+either port opens. Entries need no reset value. The read ports are
+combinational, and every reader registers its data.
+
+Clocking
+========
+
+There is one clock domain and no divided clock. Every clock gate is an
+instance of ``dsu_clock_gate`` around the kit's integrated clock gate cell,
+with its test enable tied to ``scan_en``. The gated groups are listed in the
+following table. The gates and their enables are planned.
+
+=================================  =====  ===================================
+Group                              Gates  Enable
+=================================  =====  ===================================
+register file entry                16     a write of either port to the entry
+alignment stage                    6      not frozen and valid data
+MAC                                1      MUL in progress
+edit unit                          1      EDIT in progress
+result packer                      1      valid data in stage 5 or 6
+=================================  =====  ===================================
+
+The internal reset is ORed into the enable of every gate.
+
+The SRAM clock pins are part of the register clock tree, not of a separate
+macro tree. They are tapped about 50 ps ahead of the registers that drive the
+SRAM inputs, so the SRAM hold needs few buffers (section Timing budgets).
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, because the kit's scan flip-flops
+have no asynchronous reset. The unit has one clock domain, so a reset of that
+domain resets the whole unit. The channel partners are reset by the same
+signal and drop every outstanding descriptor and return. The sequence seen at
+the ports is specified in the Manacor-DSU Interface Specification, section
+Reset.
+
+The ready and valid flip-flops of the channels take ``rst_n`` straight from
+the port. They are low from the first edge that samples ``rst_n`` low until
+the reset sequence ends, so no port accepts a transfer while the logic behind
+it is in reset. Every other flip-flop takes the internal reset, which is
+registered at the west edge, distributed by a buffer tree and held for at
+least two cycles.
+
+The internal reset opens every clock gate. A stage that is frozen or idle
+therefore resets with the rest of the unit, even after a reset of one cycle.
+
+Scan and test
+=============
+
+The macro is full scan with 16 chains. The scan flip-flops replace the
+functional ones after the floorplan, and the chains are stitched by location
+after a first global placement. The chains are balanced by flop count, so each
+holds the flop count divided by 16, within one. The chain length is settled by
+synthesis.
+
+``scan_en`` selects the shift path of every scan flip-flop and the test enable
+of every clock gate. It gets its own buffer tree. In the RTL the chains do not
+exist yet and ``scan_out`` is tied to 0.
+
+The project's own tests add the following to sign-off:
+
+* a scan shift simulation through every chain
+* a short four-state simulation in which no control output is unknown after a
+  reset of one cycle
+* a testbench build at ``LANES`` = 8 with back-to-back SUBs (section Sizing
+  parameter)
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is sized for 50% utilization of the routed design, which counts
+the cells with their hold, clock and repair buffers, the taps and the macros
+over the core area. Hold and repair buffers add about 8 to 24% to the placed
+cell area. The first floorplans use a core of 160 x 100 um (ratio 1.6), whose
+budget is derived in the following table.
+
+===================================================  ===============
+Item                                                 Area (um2)
+===================================================  ===============
+core, 160 x 100 um                                   16,000
+routed cells and macros at 50%                       8,000
+six SRAMs, 6 x 8.36 x 33.6 um                        1,685
+routed standard cells                                6,315
+synthesized cells, 6,315 / 1.24 to 6,315 / 1.08      5,090 to 5,850
+mean synthesized cell at 48,000 cells                0.106 to 0.122
+===================================================  ===============
+
+A mean cell of 0.106 to 0.122 um2 is about seven to eight placement sites of
+0.054 x 0.27 um. The first synthesis gives the real figure. The frozen outline
+is sized from the routed area of the first full pass, as a core of area
+``A`` = routed area / 0.50 with width sqrt(1.6 ``A``). The 160 x 100 um core
+is a planned value until then.
+
+Placement
+---------
+
+The planned placement follows the data flow from the north and west edges
+inward and back out through the north-east, as sketched below.
+
+.. code-block:: text
+
+    north:    opa_* pins               opb_* pins           st_* pins  +-------+
+    +------------------------------------------------------------------+ keep- |
+    | A-lo |  A line logic | A-hi | B-lo |  B line logic | B-hi | drain | out   |
+    | (MY) |               | (R0) | (MY) |               | (R0) |       +-------|
+    |------+---------------+------+------+---------------+------+       | R-hi  |
+    | seq, desc  | align A |   RF region    | align B | edit | packer    | (R0)  |
+    | and cpl    |         |   (fenced)     |         |      |           |-------|
+    | registers  |         |  adder   MAC   |         |      |           | R-lo  |
+    |            |         |                |         |      |           | (R0)  |
+    +-------------------------------------------------------------------------+
+    west: desc_*, cpl_*, clk, rst_n             south: scan_*
+
+The SRAM placement is given in the following table. Every SRAM pin edge faces
+a row area at least 5 um wide for pin escape and hold buffers.
+
+================  ===========  ===========  ===================================
+SRAM              Orientation  Pins face    Position
+================  ===========  ===========  ===================================
+A low, B low      MY           east         against the north edge, west of
+                                            their line logic
+A high, B high    R0           west         against the north edge, east of
+                                            their line logic
+result high       R0           west         against the east edge, directly
+                                            below the keep-out
+result low        R0           west         against the east edge, below the
+                                            result high SRAM
+================  ===========  ===========  ===================================
+
+Splitting each A and B pair around its line logic gives every SRAM its own
+pin area. Placed side by side, one SRAM of a pair would face the core edge or
+the blocked back of its partner. The pin areas are sized for the case without
+the SRAM clock lead, in which about 80 driven inputs of an SRAM each take up
+to five hold buffers. The 80 x 5 = 400 hold buffers of 0.058 um2 take 23 um2,
+which is 14% of the 5 x 33.6 um = 168 um2 area in front of the pin edge.
+
+The heights fit the core. An SRAM against the north edge takes 33.6 um of the
+100 um height and leaves 66.4 um of rows below it. On the east edge the
+keep-out and the result pair take 15 + 2 x 33.6 = 82.2 um and leave 17.8 um of
+rows in the south-east corner. Along the north edge the four A and B SRAMs take
+4 x 8.36 = 33.4 um, and with the keep-out 15 um, so 111.6 um remain for the
+line logic, the pin areas and the drain.
+
+The register file sits in a fenced region in the middle of the core, with the
+adder and the MAC on its south side. Every register file cell is held inside
+this region. The region is given a lower utilization than the core, because
+the read muxes and the write broadcast make it the most congested part of the
+block. Its 1,024 scan flip-flops alone take 1,024 x 1.35 x 0.27 um = 373 um2,
+and the read and write muxes are expected to take about as much again. At a
+planned region utilization of 40%, the fence is about 1,900 um2 (for example
+55 x 35 um). Its size is set from the synthesized area of ``u_rf``.
+
+The sequencer and the descriptor and completion registers sit against the
+west edge, next to their pins.
+
+Pins
+----
+
+The pin sides and their planned layers are given in the following table. The
+pin count of each edge is set against the tracks available on it.
+
+======  ============================================  =====  =====  ================
+Edge    Ports                                         Pins   Layer  Tracks per pin
+======  ============================================  =====  =====  ================
+north   ``opa_*``, ``opb_*``, ``st_*``                407    M5     7.4
+west    ``desc_*``, ``cpl_*``, ``clk``, ``rst_n``     166    M4     12.5
+south   ``scan_*``                                    33     M5     about 100
+======  ============================================  =====  =====  ================
+
+The north edge offers 160 - 15 = 145 um outside the keep-out, which is 3,020
+tracks of 0.048 um on M5. The west edge offers 100 um, which is 2,083 tracks of
+0.048 um on M4. The ``opa_*`` pins lie above the A SRAMs, the ``opb_*`` pins
+above the B SRAMs and the ``st_*`` pins just west of the keep-out. No pin is
+placed on the parts of the north and east edges that the keep-out covers.
+
+Keep-out
+--------
+
+The keep-out is a 15 x 15 um square (225 um2) at the north-east corner of the
+die, reserved for the core's thermal sensor and process monitor. It has no
+rows and no cells. It carries a placement blockage and routing obstructions on
+M1 to M3, so no wire below M4 enters it. The result buffer and the drain, which
+would take that corner, sit just below and just west of it.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. The power grid uses M1 and M2 for the rails and M8
+and M9 for the straps.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails under the rows and straps on M8 and M9. Via
+stacks join the M9 straps to the rails where they cross, and join the straps
+to the M4 supply stripes of each SRAM. The supply pins of the macro are its M9
+straps. Strap widths and pitches are set by the power grid script and confirmed
+by the static drop analysis.
+
+The static drop budget is derived in the following table.
+
+==================================================  ==================
+Item                                                Value
+==================================================  ==================
+supply at SS                                        0.63 V
+limit on each rail, 3% of 0.63 V                    18.9 mV
+power of one SRAM                                   3 mW
+current of one SRAM, 3 mW / 0.63 V                  4.76 mA
+current of six SRAMs                                28.6 mA
+largest path resistance for one SRAM alone          18.9 / 4.76 = 3.97 ohm
+==================================================  ==================
+
+The 3.97 ohm is the bound for an SRAM that alone draws through its straps. The
+cell current shares the same straps, so half of the budget (9.45 mV) is kept
+for the M1 and M2 rails, which every cell draws through, and half for the
+straps and via stacks. This split is planned and is not checked on its own.
+Sign-off judges the total drop on each rail, with the cell activity of the
+workload run. The SRAM power is an assumed figure, so the drop near the SRAMs
+is an estimate.
+
+The 18.9 mV is the share of the macro, measured from its own M9 pins. The
+drop of the chip's grid up to those pins adds to it.
+
+Timing budgets
+==============
+
+The budgets of one cycle at SS with on-chip variation are derived in the
+following table for the paths that bind. Port budgets count from the mean
+clock arrival at the registers in the functional mode. A budget for an input
+covers the wire, the logic and the setup of the first register. A budget for
+an output covers the clock to output of the last register and the wire.
+
+===========================================  ===============================================  =============
+Path                                         Derivation                                       Budget
+===========================================  ===============================================  =============
+register to register                         (1,250 - 35 - setup of about 30) / 1.05          about 1,130 ps
+``desc_*``, ``cpl_ready``, ``rst_n`` in      1,250 - 680 - 35                                 535 ps
+``desc_ready``, ``cpl_*`` out                1,250 - 650 - 35                                 565 ps
+``opa_*``, ``opb_*``, ``st_ready`` in        1,250 - 500 - 35                                 715 ps
+``opa_ready``, ``opb_ready``, ``st_*`` out   1,250 - 500 - 35                                 715 ps
+``scan_*`` in shift mode                     10,000 - 4,000 - 35                              5,965 ps
+SRAM read to first register                  1,250 - 240 - 35 - setup and derate of about 45  about 930 ps
+register to SRAM input, setup                (1,250 - 35 - 55 - 50 lead) / 1.05               about 1,060 ps
+register to SRAM input, hold                 55 + 10 - 50 lead                                15 ps minimum
+freeze register to clock gate enable         1,250 - 35 - gate setup - gate clock advance     under 1,215 ps
+===========================================  ===============================================  =============
+
+The 1,130 ps of logic and wire covers the clock to output of the launching
+register. It bounds the two one-cycle loops of section Pipeline.
+
+The descriptor and completion channels take 680 ps in and 650 ps out,
+because the issue logic sits across the core. The memory channels take 500 ps
+both ways, because the LSU is adjacent. The other ports (``rst_n`` and, in the
+functional mode, ``scan_*``) take 680 ps in and 650 ps out. ``rst_n`` enters on the west edge and reaches the ready and valid
+flip-flops of the north edge across the die, so its 535 ps include a buffered
+wire of up to about 150 um.
+
+The SRAM clock lead of 50 ps moves time from the write side to the read side.
+The read path gains the 50 ps as margin on top of its 930 ps. The write path
+loses it, and keeps about 1,060 ps. On the hold side the lead leaves 15 ps that
+the path into an SRAM input must take at FF. The clock to output of a driving
+flip-flop at FF is about 35 ps, so most inputs need no hold buffer.
+
+The freeze flip-flop drives the enables of the alignment stages' clock gates.
+A gate is clocked earlier than the registers below it by the insertion delay of
+its gated branch, which the enable path loses. The path is one flip-flop and a
+few gates, so it keeps a large margin.
+
+No multicycle or false path is planned inside ``clk``. Any that is added needs
+a proof or a testbench assertion and a written reason.
+
+Size
+====
+
+Cell budget
+-----------
+
+The cell budget is about 48,000 cells at 16 lanes, before hold and repair
+buffers, and is a planned value until the first synthesis. The sign-off
+setting ``cells`` is 96,000, twice the planned count, because synthesis
+settings alone move the count by about half. The size check of sign-off fails a synthesized
+netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and
+not a target. The run records report every count against 48,000. If the first
+synthesis at 16 lanes is far from 48,000 cells, the planned size is corrected
+in this document, and no function is cut or padded.
+
+At most 32% of the cells are SLVT, to keep within the leakage budget of the
+core. LVT cells
+are unrestricted.
+
+Sizing parameter
+----------------
+
+The parameter ``LANES`` sets the digit lanes of a word, and the word is
+4 x ``LANES`` bits wide. The RTL must be correct for every even value from 8
+to 16, and the design point is 16.
+
+Below 16 lanes a 31-digit operand and its sign take more than two words, and
+the eight-cycle add no longer holds. At 8 lanes a 31-digit SUB is four words,
+added in cycles 4 to 7. The end-around carry exists only in cycle 8, so the
+first word is written in cycle 9. The hold in the packer is sized
+ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8. A
+smaller value of ``LANES`` is used only if the add latency is shown again for
+it. A cell count far from 48,000 at 16 lanes corrects the planned size
+instead of the lane count.
+
+Verification
+============
+
+The self-checking testbench is written from this document and the Manacor-DSU
+Interface Specification by someone other than the author of the RTL, and it
+compares every result with the reference model. The project's own scripts measure
+utilization, the outline ratio, the keep-out, the pin sides, the macro
+orientations, the scan chains, the routing layers, the SLVT share and the
+register file region, because sign-off does not.
