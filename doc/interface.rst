@@ -121,8 +121,11 @@ Code  Name      Streams   A limit                B limit               Destinati
 A used operand or destination must be at least one byte long. Codes 8 to 15
 are reserved. A descriptor that breaks a limit of this table, or has a reserved
 code, completes with a descriptor error and stores nothing. An EDIT source
-must be packed, so ``a_zoned`` = 1 is a descriptor error for EDIT. The format
-bits of unused fields are ignored.
+must be packed, so ``a_zoned`` = 1 is a descriptor error for EDIT. The length,
+offset and format bits of a field that the operation does not use are ignored
+(the CMP destination, B of SRP and MOVE, and the format bits of the EDIT
+pattern and destination). Sign codes written from the configuration may be
+values that are invalid as source signs.
 
 Configuration packet
 ====================
@@ -165,6 +168,10 @@ sign                A to F          A, C, E, F plus; B, D minus
 zone of a source    ``zone``        ignored when ``mask_zone`` = 1
 ==================  ==============  =========================================
 
+The zone is compared with the ``zone`` in force when the descriptor was
+accepted. The last byte of a zoned field holds the sign, so it is never
+zone-checked. ``mask_zone`` never masks digits or signs.
+
 A result of ``D`` digits is written with the plus or minus code of the
 configuration. A result whose stored digits are all zero is written with the
 plus code, whatever the sign of the operation. In a zoned result every byte
@@ -183,7 +190,8 @@ B as signed values and stores nothing. Plus zero and minus zero are equal.
 MUL
 ---
 
-MUL writes A x B. The sign is plus when the signs of A and B agree.
+MUL writes A x B. The sign is plus when the signs of A and B agree, and a
+zero product is written with the plus code.
 
 SRP
 ---
@@ -191,7 +199,10 @@ SRP
 SRP writes A x 10^n, where ``n`` is the signed ``shift`` field. A negative
 ``n`` shifts right by ``r`` = -n digits and drops them. With ``round`` = 1 a
 right shift writes floor((\|A\| + 5 x 10^(r-1)) / 10^r), which adds five to the
-first digit below the cut. The result keeps the sign of A.
+first digit below the cut. The result keeps the sign of A. ``round`` has no
+effect on a left shift or a shift of 0. A right shift past every digit gives
+0, or 1 when rounding carries into it. ``shift`` and ``round`` are ignored by
+every other operation.
 
 MOVE
 ----
@@ -219,9 +230,13 @@ every digit has been taken).
 other          ``p`` if flag, else fill    unchanged                    not taken
 =============  ==========================  ===========================  ==================
 
-When a selector takes the source's last digit and the source sign is plus, the
-significance flag is set to 0 after that byte. Message bytes after the number,
-such as ``CR``, are so written only for a minus source.
+When a selector takes the source's last digit and the source sign nibble is a
+plus code, the significance flag is set to 0 after that byte. Message bytes
+after the number, such as ``CR``, are so written only for a minus source, and
+a minus zero source writes them too once significance is on. Once the source is
+used up, 0x21 still sets the flag, and later selectors write ``{zone, 0}``.
+Every source nibble is checked, including digits that the pattern never takes.
+Pattern bytes are never checked.
 
 Condition codes and completion
 ==============================
@@ -253,9 +268,12 @@ CONFIG                      always                not used         not used     
 ==========================  ====================  ===============  ===============  ===============
 
 An overflow is a result with more significant digits than the destination
-holds. The low digits are stored, the condition code is 3, and ``ovf_exc`` is
-set unless ``mask_ovf`` is 1. A data exception takes precedence over an
-overflow.
+holds. The low digits are stored with the sign of the true result (the plus
+code when they are all zero), the condition code is 3, and ``ovf_exc`` is set
+unless ``mask_ovf`` is 1. A data exception takes precedence over an overflow,
+and a descriptor error over a data exception, so invalid data in a rejected
+descriptor is not reported. A configuration packet completes with condition
+code 0 and no flags, whatever its reserved bits hold.
 
 Load-store unit contract
 ========================

@@ -1,0 +1,929 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py  Testbench case files from the reference model
+# =============================================================================
+
+import argparse
+import os
+import random
+import sys
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dsu_model import (                                          # noqa: E402
+    DsuModel, OP_NAMES, OP_ADD, OP_SUB, OP_CMP, OP_MUL, OP_SRP,
+    OP_MOVE, OP_EDIT, PLUS_SIGNS, MINUS_SIGNS, STREAMS, EDIT_SELECT,
+    EDIT_START, EDIT_FIELD, LINE_BYTES, decode_descriptor, decode_completion,
+    encode_config, encode_descriptor, field_digits, lines_for, lines_from_bytes)
+
+# =============================================================================
+# Record format
+# =============================================================================
+
+KIND_OPERATION = 0x01
+KIND_RESET     = 0x02
+KIND_HOLD      = 0x03
+KIND_END       = 0xFF
+
+FLAG_WAIT_STORE     = 1 << 0
+FLAG_OPERANDS_FIRST = 1 << 1
+FLAG_MEASURE        = 1 << 2
+FLAG_STARVE         = 1 << 3
+
+BURST_ADD  = 1
+BURST_MOVE = 2
+BURST_MUL  = 3
+
+MAX_WORDS = 262144
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def header(kind, flags=0, burst=0, credit=0, a_lines=0, b_lines=0, beats=0,
+           cycles=0, hold_store=0, hold_completion=0):
+    return (kind
+            | (flags << 8)
+            | (burst << 16)
+            | (credit << 24)
+            | (a_lines << 32)
+            | (b_lines << 48)
+            | (beats << 64)
+            | (cycles << 80)
+            | (hold_store << 96)
+            | (hold_completion << 97))
+
+
+def signed(value):
+    """Return (minus, magnitude) of an int or of a text such as '-0'."""
+    if isinstance(value, str):
+        text = value.strip()
+        minus = text.startswith("-")
+        return minus, int(text.lstrip("+-"))
+    return value < 0, abs(value)
+
+
+# =============================================================================
+# Case file builder
+# =============================================================================
+
+class CaseFile:
+    def __init__(self, name, title, seed):
+        self.name = name
+        self.title = title
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = DsuModel()
+        self.words = []
+        self.tag = 0
+        self.stats = Counter()
+
+    # ---- operand fields ----------------------------------------------------
+
+    def field(self, value, length, zoned=0, sign=None):
+        """Source field with a random valid sign code and the configured zone."""
+        minus, magnitude = signed(value)
+        count = field_digits(length, zoned)
+        if magnitude >= 10 ** count:
+            raise ValueError(f"{value} does not fit {length} bytes")
+        if sign is None:
+            sign = self.rng.choice(MINUS_SIGNS if minus else PLUS_SIGNS)
+        digits = [int(c) for c in str(magnitude).rjust(count, "0")]
+        if zoned:
+            config = self.model.config
+            out = []
+            for digit in digits[:-1]:
+                zone = config.zone
+                if config.mask_zone and self.rng.random() < 0.5:
+                    zone = self.rng.randrange(16)
+                out.append((zone << 4) | digit)
+            out.append((sign << 4) | digits[-1])
+            return bytes(out)
+        nibbles = digits + [sign]
+        return bytes((nibbles[i] << 4) | nibbles[i + 1] for i in range(0, len(nibbles), 2))
+
+    def magnitude(self, digits):
+        """Random magnitude of up to the given digits, biased to the edges."""
+        pick = self.rng.random()
+        if digits <= 0:
+            return 0
+        if pick < 0.05:
+            return 0
+        if pick < 0.10:
+            return 10 ** digits - 1
+        if pick < 0.40:
+            count = digits
+        else:
+            count = self.rng.randint(1, digits)
+        return self.rng.randrange(10 ** (count - 1), 10 ** count)
+
+    def value(self, digits):
+        magnitude = self.magnitude(digits)
+        minus = self.rng.random() < 0.5
+        return f"-{magnitude}" if minus else magnitude
+
+    def random_field(self, length, zoned):
+        return self.field(self.value(field_digits(length, zoned)), length, zoned)
+
+    def corrupt(self, data, zoned):
+        """Break one digit, sign or zone nibble of a valid source field."""
+        data = bytearray(data)
+        last = len(data) - 1
+        choices = ["digit", "sign"] + (["zone"] if zoned and last > 0 else [])
+        kind = self.rng.choice(choices)
+        if kind == "sign":
+            if zoned:
+                data[last] = (self.rng.randrange(10) << 4) | (data[last] & 0xF)
+            else:
+                data[last] = (data[last] & 0xF0) | self.rng.randrange(10)
+        elif kind == "zone":
+            index = self.rng.randrange(last)
+            zone = self.rng.choice([z for z in range(16) if z != self.model.config.zone])
+            data[index] = (zone << 4) | (data[index] & 0xF)
+        elif zoned:
+            index = self.rng.randrange(len(data))
+            data[index] = (data[index] & 0xF0) | self.rng.randint(10, 15)
+        else:
+            nibble = self.rng.randrange(2 * len(data) - 1)
+            index, high = divmod(nibble, 2)
+            bad = self.rng.randint(10, 15)
+            if high == 0:
+                data[index] = (bad << 4) | (data[index] & 0xF)
+            else:
+                data[index] = (data[index] & 0xF0) | bad
+        return bytes(data)
+
+    def pattern(self, length, digit_share=0.45):
+        """Edit pattern: fill byte, then selectors, separators and message bytes."""
+        fill = self.rng.choice([0x2A, 0x40, 0x30, 0x5F, self.rng.randrange(256)])
+        out = [fill]
+        for _ in range(length - 1):
+            pick = self.rng.random()
+            if pick < digit_share:
+                out.append(EDIT_SELECT)
+            elif pick < digit_share + 0.06:
+                out.append(EDIT_START)
+            elif pick < digit_share + 0.11:
+                out.append(EDIT_FIELD)
+            else:
+                out.append(self.rng.choice([0x2C, 0x2E, 0x43, 0x52, 0x2D,
+                                            self.rng.randrange(256)]))
+        return bytes(out)
+
+    # ---- records -----------------------------------------------------------
+
+    def next_tag(self):
+        tag = self.tag
+        self.tag = (self.tag + 1) & 0xFF
+        return tag
+
+    def line_words(self, offset, length, data):
+        count = lines_for(offset, length)
+        image = bytearray(self.rng.randbytes(count * LINE_BYTES))
+        if len(data) > length:
+            raise ValueError("field bytes longer than the descriptor length")
+        data = bytes(data) + self.rng.randbytes(length - len(data))
+        image[offset:offset + length] = data
+        return lines_from_bytes(bytes(image))
+
+    def operation(self, op, a=b"", b=b"", flags=0, burst=0, credit=0, reserved=0, **fields):
+        """Append one operation record and return its model outcome."""
+        fields.setdefault("a_len", len(a))
+        fields.setdefault("b_len", len(b))
+        word = encode_descriptor(op, self.next_tag(), reserved, **fields)
+        d = decode_descriptor(word)
+        use_a, use_b = STREAMS.get(op, (False, False))
+        a_lines = self.line_words(d.a_off, d.a_len, a) if use_a else []
+        b_lines = self.line_words(d.b_off, d.b_len, b) if use_b else []
+        outcome = self.model.execute_lines(word, a_lines, b_lines)
+
+        self.words.append(header(KIND_OPERATION, flags, burst, credit,
+                                 len(a_lines), len(b_lines), len(outcome.beats)))
+        self.words.append(word)
+        self.words.append(outcome.completion)
+        self.words.extend(a_lines)
+        self.words.extend(b_lines)
+        for beat in outcome.beats:
+            self.words.append(beat.data)
+            self.words.append(beat.mask | (beat.last << 16))
+
+        status = decode_completion(outcome.completion)
+        self.stats[OP_NAMES.get(op, "reserved")] += 1
+        for name in ("desc_err", "data_exc", "ovf_exc"):
+            self.stats[name] += status[name]
+        if status["cc"] == 3:
+            self.stats["cc3"] += 1
+        self.stats["beats"] += len(outcome.beats)
+        return outcome
+
+    def config(self, zone=0xF, plus=0xC, minus=0xD, mask_ovf=0, mask_zone=0, reserved=0):
+        word = encode_config(self.next_tag(), zone, plus, minus, mask_ovf, mask_zone, reserved)
+        outcome = self.model.execute(word)
+        self.words.append(header(KIND_OPERATION))
+        self.words.append(word)
+        self.words.append(outcome.completion)
+        self.stats["CONFIG"] += 1
+        return outcome
+
+    def reset(self, cycles):
+        self.words.append(header(KIND_RESET, cycles=cycles))
+        self.model.reset()
+        self.stats["reset"] += 1
+
+    def hold(self, cycles, store=0, completion=0):
+        self.words.append(header(KIND_HOLD, cycles=cycles, hold_store=store,
+                                 hold_completion=completion))
+        self.stats["hold"] += 1
+
+    def render(self):
+        words = self.words + [header(KIND_END)]
+        if len(words) >= MAX_WORDS:
+            raise ValueError(f"{self.name}: {len(words)} words exceed the bench memory")
+        rule = "// " + "=" * 77
+        lines = [
+            rule,
+            f"// {self.name}.hex  {self.title}",
+            rule,
+            "// Generated by model/gen_cases.py from the reference model (seed "
+            f"{self.seed}). Do not edit by hand.",
+        ]
+        lines.extend(f"{word:032x}" for word in words)
+        return "\n".join(lines) + "\n"
+
+
+def stored_field(outcome, d_off, d_len):
+    """Bytes of the destination field from an outcome's store beats."""
+    raw = b"".join(beat.data.to_bytes(LINE_BYTES, "little") for beat in outcome.beats)
+    return raw[d_off:d_off + d_len]
+
+
+# =============================================================================
+# basic: every operation and format, directed values
+# =============================================================================
+
+def gen_basic(f):
+    Z = 1
+
+    # packed add and subtract
+    f.operation(OP_ADD, f.field("+999", 2), f.field("+1", 1), d_len=3)
+    f.operation(OP_ADD, f.field("+123", 2), f.field("-456", 2), d_len=2)
+    f.operation(OP_SUB, f.field("+3", 1), f.field("+8", 1), d_len=2)
+    f.operation(OP_SUB, f.field("-3", 1), f.field("-8", 1), d_len=1)
+    f.operation(OP_ADD, f.field("+1", 1), f.field("+2", 1), d_len=1)
+    f.operation(OP_SUB, f.field("-12345", 3), f.field("+67890", 3), d_len=4, d_off=6)
+
+    # zero results
+    f.operation(OP_ADD, f.field("-0", 1), f.field("-0", 1), d_len=1)
+    f.operation(OP_SUB, f.field("-0", 2), f.field("+0", 3), d_len=2)
+    f.operation(OP_SUB, f.field("-250", 2), f.field("-250", 3), d_len=3)
+    f.operation(OP_MUL, f.field("-3", 1), f.field("+0", 1), d_len=2)
+    f.operation(OP_SRP, f.field("-4", 1), d_len=1, shift=-1)
+    f.operation(OP_MOVE, f.field("-0", 5, Z), d_len=3, d_zoned=Z)
+
+    # equal magnitudes and a carry out of word 0 only
+    big = 1234567890123456789012345678901
+    equal_cases = [
+        (OP_SUB, "+5", "+5"),
+        (OP_ADD, "-7", "+7"),
+        (OP_SUB, "+10000000000000005", "+3"),
+        (OP_SUB, "-10000000000000005", "-3"),
+        (OP_ADD, "+10000000000000005", "-3"),
+        (OP_SUB, "+3", "+10000000000000005"),
+        (OP_SUB, "+10000000000000000", "+1"),
+        (OP_SUB, "+1", "+10000000000000000"),
+        (OP_ADD, "+9999999999999999", "+1"),
+        (OP_SUB, "+20000000000000000", "+10000000000000001"),
+        (OP_SUB, f"+{10 ** 30 + 5}", "+3"),
+        (OP_SUB, f"+{10 ** 30}", "+1"),
+        (OP_ADD, f"-{10 ** 30 + 10 ** 16 + 5}", "+7"),
+        (OP_SUB, f"+{big}", f"+{big}"),
+        (OP_ADD, f"-{big}", f"+{big}"),
+        (OP_SUB, f"+{10 ** 31 - 1}", f"+{10 ** 31 - 1}"),
+    ]
+    for index, (op, a, b) in enumerate(equal_cases):
+        offset = (index * 5) % 16
+        f.operation(op, f.field(a, 16), f.field(b, 16), d_len=16,
+                    a_off=offset, b_off=(offset + 3) % 16, d_off=(offset + 7) % 16)
+    for op, a, b in equal_cases[:6]:
+        f.operation(op, f.field(a, 31, Z), f.field(b, 31, Z), d_len=31, a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    for a, b in [("+5", "+5"), ("-7", "+7"), ("+0", "-0"), ("-0", "+0"),
+                 ("-10000000000000005", "-10000000000000005"),
+                 ("+10000000000000005", "+3"), (f"+{big}", f"+{big}"),
+                 (f"-{big}", f"+{big}"), ("-3", "-10000000000000005")]:
+        f.operation(OP_CMP, f.field(a, 16), f.field(b, 16))
+    f.operation(OP_CMP, f.field("-0", 4, Z), f.field("+0", 1), a_zoned=Z)
+
+    # every format combination
+    for op in (OP_ADD, OP_SUB, OP_MUL):
+        limit = 15 if op == OP_MUL else 31
+        for combo in range(8):
+            a_zoned, b_zoned, d_zoned = combo & 1, (combo >> 1) & 1, (combo >> 2) & 1
+            a_len = f.rng.randint(1, limit if a_zoned else (limit + 1) // 2)
+            b_len = f.rng.randint(1, limit if b_zoned else (limit + 1) // 2)
+            d_len = 31 if d_zoned else 16
+            f.operation(op, f.random_field(a_len, a_zoned), f.random_field(b_len, b_zoned),
+                        d_len=d_len, a_zoned=a_zoned, b_zoned=b_zoned, d_zoned=d_zoned,
+                        a_off=f.rng.randrange(16), b_off=f.rng.randrange(16),
+                        d_off=f.rng.randrange(16))
+    for combo in range(4):
+        a_zoned, b_zoned = combo & 1, combo >> 1
+        f.operation(OP_CMP, f.random_field(9, a_zoned), f.random_field(12, b_zoned),
+                    a_zoned=a_zoned, b_zoned=b_zoned, a_off=3, b_off=14)
+    for op in (OP_SRP, OP_MOVE):
+        for combo in range(4):
+            a_zoned, d_zoned = combo & 1, combo >> 1
+            a_len = 20 if a_zoned else 10
+            d_len = 31 if d_zoned else 16
+            f.operation(op, f.random_field(a_len, a_zoned), d_len=d_len,
+                        a_zoned=a_zoned, d_zoned=d_zoned, a_off=combo * 4, d_off=15 - combo,
+                        shift=(combo - 2) * 3 if op == OP_SRP else 0, round=combo & 1)
+
+    # multiply
+    f.operation(OP_MUL, f.field(f"+{10 ** 15 - 1}", 8), f.field("-123456789012345", 8), d_len=16)
+    f.operation(OP_MUL, f.field(f"-{10 ** 15 - 1}", 15, Z), f.field(f"-{10 ** 15 - 1}", 15, Z),
+                d_len=31, a_zoned=Z, b_zoned=Z, d_zoned=Z, a_off=1, b_off=15, d_off=9)
+    f.operation(OP_MUL, f.field("+12", 2), f.field("+12", 2, Z), d_len=2, b_zoned=Z)
+    f.operation(OP_MUL, f.field("-7", 1), f.field("+8", 1), d_len=2)
+
+    # shift and round
+    srp_cases = [
+        ("+12345", 3, 4, 2, 0),
+        ("+12345", 3, 3, -2, 0),
+        ("-12355", 3, 3, -2, 1),
+        ("+999", 2, 2, -1, 1),
+        ("-5", 1, 1, -1, 1),
+        ("+4", 1, 1, -1, 1),
+        ("+1", 1, 16, 30, 0),
+        ("+0", 1, 16, 31, 0),
+        (f"+{10 ** 31 - 1}", 16, 16, -31, 0),
+        (f"+{10 ** 31 - 1}", 16, 16, -31, 1),
+        (f"-{10 ** 31 - 1}", 16, 16, -32, 1),
+        ("+77", 2, 2, 0, 1),
+        ("-4999", 3, 3, -3, 1),
+        ("-5000", 3, 3, -4, 1),
+    ]
+    for value, a_len, d_len, shift, rnd in srp_cases:
+        f.operation(OP_SRP, f.field(value, a_len), d_len=d_len, shift=shift, round=rnd,
+                    a_off=f.rng.randrange(16), d_off=f.rng.randrange(16))
+
+    # numeric move
+    f.operation(OP_MOVE, f.field("-1234567", 4), d_len=9, d_zoned=Z)
+    f.operation(OP_MOVE, f.field("+98765", 5, Z), d_len=3, a_zoned=Z)
+    f.operation(OP_MOVE, f.field("+42", 16), d_len=1, d_zoned=Z, a_off=15, d_off=15)
+    f.operation(OP_MOVE, f.field(f"-{10 ** 31 - 1}", 31, Z), d_len=16, a_zoned=Z, a_off=15, d_off=15)
+
+    # edit
+    cr = bytes([0x2A, EDIT_SELECT, EDIT_START, EDIT_SELECT, 0x2E, EDIT_SELECT, EDIT_SELECT, 0x43, 0x52])
+    for value in ("+123", "-123", "-0", "+0"):
+        f.operation(OP_EDIT, f.field(value, 3), cr, d_len=len(cr))
+    two = bytes([0x40, EDIT_SELECT, EDIT_SELECT, EDIT_FIELD, EDIT_SELECT, 0x4B])
+    f.operation(OP_EDIT, f.field("+5", 1), two, d_len=len(two), d_off=12)
+    tail = bytes([0x40, EDIT_SELECT, EDIT_START, EDIT_SELECT, 0x4B])
+    f.operation(OP_EDIT, f.field("-5", 1), tail, d_len=len(tail))
+    money = bytes([0x40] + [EDIT_SELECT, EDIT_SELECT, EDIT_SELECT, 0x2C] * 7
+                  + [EDIT_SELECT, EDIT_START, EDIT_SELECT, 0x2E, EDIT_SELECT, EDIT_SELECT, 0x43, 0x52])
+    for value in (f"-{10 ** 31 - 1}", "+1000000", "-1234567890123456789012345678901", "+0"):
+        f.operation(OP_EDIT, f.field(value, 16), money, d_len=len(money), a_off=9, b_off=5, d_off=2)
+
+    # move burst with 16- and 8-byte destinations
+    for index in range(8):
+        d_len = 16 if index % 2 == 0 else 8
+        f.operation(OP_MOVE, f.field(f.value(15), 16), d_len=d_len,
+                    a_off=index, d_off=(3 * index) % 16)
+
+    # default configuration packet, then one non-default
+    f.config()
+    f.operation(OP_ADD, f.field("+1", 2, Z), f.field("-22", 2, Z), d_len=3, a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    f.config(zone=0x3, plus=0xA, minus=0xB)
+    f.operation(OP_ADD, f.field("+1", 2, Z), f.field("-22", 2, Z), d_len=3, a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    f.operation(OP_EDIT, f.field("-1204", 3), bytes([0x2A, 0x20, 0x20, 0x20, 0x20, 0x20, 0x43, 0x52]), d_len=8)
+
+
+# =============================================================================
+# exceptions: data exceptions, overflow, descriptor errors
+# =============================================================================
+
+def gen_exceptions(f):
+    P, Z = 0, 1
+
+    # invalid digit, sign and zone in every source position
+    def bad_nibble(data, index, high, value):
+        data = bytearray(data)
+        if high:
+            data[index] = (value << 4) | (data[index] & 0xF)
+        else:
+            data[index] = (data[index] & 0xF0) | value
+        return bytes(data)
+
+    good_p = f.field("+1234567", 4)
+    good_z = f.field("-1234567", 7, Z)
+    bad_digit_p = bad_nibble(good_p, 1, 1, 0xA)
+    bad_sign_p = bad_nibble(good_p, 3, 0, 0x9)
+    bad_digit_z = bad_nibble(good_z, 2, 0, 0xF)
+    bad_sign_z = bad_nibble(good_z, 6, 1, 0x5)
+    bad_zone_z = bad_nibble(good_z, 0, 1, 0xE)
+    for op in (OP_ADD, OP_SUB, OP_CMP, OP_MUL):
+        for bad, zoned in ((bad_digit_p, P), (bad_sign_p, P), (bad_digit_z, Z),
+                           (bad_sign_z, Z), (bad_zone_z, Z)):
+            other = f.field("+5", 2)
+            f.operation(op, bad, other, d_len=8, a_zoned=zoned)
+            f.operation(op, other, bad, d_len=8, b_zoned=zoned, b_off=11)
+    for op in (OP_SRP, OP_MOVE):
+        for bad, zoned in ((bad_digit_p, P), (bad_sign_p, P), (bad_digit_z, Z),
+                           (bad_sign_z, Z), (bad_zone_z, Z)):
+            f.operation(op, bad, d_len=8, a_zoned=zoned, shift=-1, round=1)
+    f.operation(OP_EDIT, bad_digit_p, bytes([0x40] + [EDIT_SELECT] * 7), d_len=8)
+    f.operation(OP_EDIT, bad_sign_p, bytes([0x40] + [EDIT_SELECT] * 7), d_len=8)
+    f.operation(OP_ADD, f.field("+5", 1), bytes([0x5C, 0x5C]), d_len=4)
+    f.operation(OP_ADD, bytes([0xF5]), f.field("+5", 1), d_len=4)
+    f.operation(OP_ADD, bytes([0x0A, 0x1C]), f.field("+5", 1), d_len=4)
+    f.operation(OP_ADD, bytes([0xF0, 0xF1]), f.field("+5", 1), d_len=4, a_zoned=Z)
+
+    # a data exception wins over an overflow
+    f.operation(OP_ADD, bad_nibble(f.field("+999", 2), 0, 1, 0xB), f.field("+999", 2), d_len=1)
+    f.operation(OP_MUL, f.field(f"+{10 ** 15 - 1}", 8), bad_sign_p, d_len=1)
+
+    # overflow, then masked
+    overflow_cases = [
+        (OP_ADD, f.field("+999", 2), f.field("+1", 1), dict(d_len=2)),
+        (OP_SUB, f.field("-999", 2), f.field("+2", 1), dict(d_len=2)),
+        (OP_ADD, f.field("+500", 2), f.field("+500", 2), dict(d_len=2)),
+        (OP_ADD, f.field(f"+{10 ** 31 - 1}", 16), f.field("+1", 1), dict(d_len=16, d_off=15)),
+        (OP_MUL, f.field(f"+{10 ** 15 - 1}", 8), f.field("-99", 2), dict(d_len=8)),
+        (OP_SRP, f.field("+12345", 3), b"", dict(d_len=3, shift=1)),
+        (OP_SRP, f.field("+9999", 3), b"", dict(d_len=2, shift=-1, round=1)),
+        (OP_MOVE, f.field("-1234567", 4), b"", dict(d_len=3, d_zoned=Z)),
+        (OP_MOVE, f.field(f"-{10 ** 31 - 1}", 16), b"", dict(d_len=30, d_zoned=Z)),
+    ]
+    for op, a, b, fields in overflow_cases:
+        f.operation(op, a, b, **fields)
+    f.config(mask_ovf=1)
+    for op, a, b, fields in overflow_cases:
+        f.operation(op, a, b, **fields)
+    f.operation(OP_ADD, bad_nibble(f.field("+999", 2), 0, 1, 0xB), f.field("+999", 2), d_len=1)
+
+    # zones ignored under mask_zone
+    f.config(mask_zone=1)
+    f.operation(OP_ADD, bad_zone_z, f.field("+5", 2), d_len=8, a_zoned=Z)
+    f.operation(OP_MOVE, bytes([0x01, 0x52, 0xA3, 0xC4]), d_len=4, a_zoned=Z)
+    f.operation(OP_ADD, bad_sign_z, f.field("+5", 2), d_len=8, a_zoned=Z)
+    f.operation(OP_ADD, bad_digit_z, f.field("+5", 2), d_len=8, a_zoned=Z)
+    f.config()
+
+    # descriptor errors by rule
+    a16, b16 = f.field("+1", 16), f.field("+2", 16)
+    errors = [
+        (OP_ADD, b"", b16, dict(a_len=0, d_len=16)),
+        (OP_SUB, a16, b"", dict(b_len=0, d_len=16)),
+        (OP_ADD, a16, b16, dict(d_len=0)),
+        (OP_ADD, a16 + b"\x0c", b16, dict(d_len=16)),
+        (OP_SUB, a16, b16, dict(b_len=32, b_zoned=Z, d_len=16)),
+        (OP_ADD, a16, b16, dict(d_len=17)),
+        (OP_ADD, a16, b16, dict(d_len=32, d_zoned=Z)),
+        (OP_CMP, a16, b16, dict(a_len=17, a_off=15)),
+        (OP_CMP, b"", b16, dict(a_len=0)),
+        (OP_MUL, f.field("+1", 9), f.field("+1", 8), dict(d_len=16)),
+        (OP_MUL, f.field("+1", 8), f.field("+1", 16, Z), dict(b_zoned=Z, d_len=16)),
+        (OP_MUL, f.field("+1", 8), f.field("+1", 8), dict(d_len=17)),
+        (OP_SRP, f.field("+1", 16, Z), b"", dict(a_len=32, a_zoned=Z, d_len=16)),
+        (OP_SRP, f.field("+1", 16), b"", dict(d_len=0)),
+        (OP_MOVE, b"", b"", dict(a_len=0, d_len=16)),
+        (OP_MOVE, f.field("+1", 16), b"", dict(d_len=300)),
+        (OP_EDIT, f.field("+1", 16, Z), bytes([0x40, 0x20]), dict(a_zoned=Z, d_len=2)),
+        (OP_EDIT, f.field("+1", 16) + b"\x00", bytes([0x40, 0x20]), dict(d_len=2)),
+        (OP_EDIT, b"", bytes([0x40, 0x20]), dict(a_len=0, d_len=2)),
+        (OP_EDIT, f.field("+1", 2), b"", dict(b_len=0, d_len=0)),
+        (OP_EDIT, f.field("+1", 2), f.pattern(257), dict(d_len=257, b_off=15)),
+        (OP_EDIT, f.field("+1", 2), bytes([0x40, 0x20, 0x20]), dict(d_len=2)),
+        (OP_EDIT, f.field("+1", 2), bytes([0x40, 0x20, 0x20]), dict(d_len=4)),
+        (OP_ADD, b"", b"", dict(a_len=300, a_zoned=Z, b_len=16, d_len=16)),
+        (OP_ADD, b"", b"", dict(a_len=511, a_off=15, b_len=511, b_off=15, d_len=511)),
+        (OP_MUL, bytes([0xAA] * 9), bytes([0xBB] * 8), dict(d_len=16)),
+    ]
+    for op, a, b, fields in errors:
+        f.operation(op, a, b, **fields)
+    for op in range(8, 16):
+        f.operation(op, b"", b"", a_len=16, b_len=16, d_len=16, a_off=op, b_off=op)
+
+    # unused fields are ignored
+    f.operation(OP_CMP, f.field("+3", 2), f.field("+3", 2, Z), b_zoned=Z, d_len=0, d_off=15, d_zoned=Z)
+    f.operation(OP_CMP, f.field("+3", 2), f.field("+4", 2), d_len=511)
+    f.operation(OP_SRP, f.field("+3", 2), b_len=0, d_len=2, shift=1)
+    f.operation(OP_MOVE, f.field("+3", 2), b_len=300, b_zoned=Z, d_len=2, shift=-5, round=1)
+
+    # rejected descriptors release their lines
+    f.operation(OP_MUL, f.field("+12345678901234567", 9), f.field("+5", 5), d_len=16, a_off=10, b_off=0)
+    f.operation(OP_ADD, f.field("+11", 2), f.field("+22", 2), d_len=2, a_off=3, b_off=4)
+    f.operation(OP_MUL, f.field("+7", 8), b"", b_len=0, d_len=16, a_off=12)
+    f.operation(OP_ADD, f.field("+33", 2), f.field("+44", 2), d_len=2, a_off=5, b_off=6)
+    f.operation(OP_ADD, f.field("+7", 16), b"", b_len=0, d_len=16, a_off=12)
+    f.operation(OP_SUB, f.field("+55", 2), f.field("+66", 2), d_len=2)
+    f.operation(OP_EDIT, f.field("+7", 4), f.pattern(40), d_len=41, a_off=14, b_off=9)
+    f.operation(OP_ADD, f.field("+77", 2), f.field("+88", 2), d_len=2, a_off=15, b_off=15)
+
+
+# =============================================================================
+# config: packets between descriptors in flight
+# =============================================================================
+
+def gen_config(f):
+    P, Z = 0, 1
+
+    def mix(count):
+        for _ in range(count):
+            op = f.rng.choice([OP_ADD, OP_SUB, OP_MOVE, OP_SRP, OP_MUL, OP_EDIT])
+            a_zoned = f.rng.randrange(2)
+            d_zoned = f.rng.randrange(2)
+            if op == OP_MUL:
+                f.operation(op, f.random_field(8 if not a_zoned else 15, a_zoned),
+                            f.random_field(5, 1), d_len=16, a_zoned=a_zoned, b_zoned=1,
+                            d_zoned=d_zoned)
+            elif op == OP_EDIT:
+                f.operation(op, f.random_field(6, P), f.pattern(24), d_len=24,
+                            b_off=f.rng.randrange(16))
+            else:
+                f.operation(op, f.random_field(9, a_zoned), f.random_field(7, Z),
+                            a_zoned=a_zoned, b_zoned=Z, d_zoned=d_zoned,
+                            d_len=f.rng.choice([5, 9, 16]) if not d_zoned else f.rng.choice([5, 20, 31]),
+                            a_off=f.rng.randrange(16), b_off=f.rng.randrange(16),
+                            d_off=f.rng.randrange(16), shift=f.rng.randint(-5, 5),
+                            round=f.rng.randrange(2))
+
+    mix(4)
+    f.config(zone=0x3, plus=0xA, minus=0xB)
+    mix(6)
+    f.operation(OP_ADD, f.field("+5", 3, Z), f.field("-17", 2, Z), d_len=4, a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    f.operation(OP_EDIT, f.field("-40", 2), bytes([0x2A, 0x21, 0x20, 0x20, 0x43, 0x52]), d_len=6)
+
+    # source zones follow the configured zone
+    f.operation(OP_ADD, bytes([0xF1, 0xF2, 0xC3]), f.field("+5", 1), d_len=3, a_zoned=Z)
+    f.operation(OP_ADD, bytes([0x31, 0x32, 0xC3]), f.field("+5", 1), d_len=3, a_zoned=Z)
+
+    # back-to-back packets, the last one wins
+    f.config(zone=0x0, plus=0x0, minus=0x0)
+    f.config(zone=0x5, plus=0x1, minus=0xE, mask_ovf=1)
+    f.config(zone=0x7, plus=0xF, minus=0x9, mask_ovf=1, mask_zone=1)
+    mix(5)
+    f.operation(OP_ADD, f.field("+999", 3, Z), f.field("+1", 1), d_len=3, a_zoned=Z, d_zoned=Z)
+    f.operation(OP_SUB, f.field("+5", 1), f.field("+5", 1), d_len=2, d_zoned=Z)
+    f.operation(OP_MOVE, bytes([0x91, 0x02, 0xD3]), d_len=2, a_zoned=Z)
+
+    # any nibble is written as given
+    for code in range(16):
+        f.config(zone=code, plus=(code + 5) % 16, minus=(15 - code), mask_ovf=code & 1,
+                 mask_zone=(code >> 1) & 1)
+        f.operation(OP_SUB, f.field(f.value(6), 4), f.field(f.value(4), 4, Z), d_len=5,
+                    b_zoned=Z, d_zoned=code & 1, d_off=code)
+        f.operation(OP_ADD, f.field("+9999", 3), f.field("+1", 1), d_len=2, d_zoned=(code >> 2) & 1)
+        f.operation(OP_EDIT, f.field(f.value(5), 3), bytes([0x40, 0x21, 0x20, 0x20, 0x20, 0x20, 0x43, 0x52]),
+                    d_len=8, d_off=15 - code)
+
+    # zero result takes the plus code whatever the codes are
+    f.config(zone=0xF, plus=0xD, minus=0xC)
+    f.operation(OP_SUB, f.field("-8", 1), f.field("-8", 1), d_len=1)
+    f.operation(OP_ADD, f.field("-8", 1), f.field("+1", 1), d_len=1)
+    f.config()
+    mix(6)
+
+
+# =============================================================================
+# offsets: ADD and SUB at every byte offset
+# =============================================================================
+
+def gen_offsets(f):
+    for op in (OP_ADD, OP_SUB):
+        for a_off in range(16):
+            for step in range(16):
+                b_off = (a_off + step) % 16
+                d_off = (a_off + 5 * step + op) % 16
+                a = f.value(30)
+                b = f.value(30)
+                f.operation(op, f.field(a, 16), f.field(b, 16), d_len=16,
+                            a_off=a_off, b_off=b_off, d_off=d_off)
+    for _ in range(128):
+        op = f.rng.choice([OP_ADD, OP_SUB])
+        a_zoned, b_zoned, d_zoned = (f.rng.randrange(2) for _ in range(3))
+        a_len = f.rng.randint(1, 31 if a_zoned else 16)
+        b_len = f.rng.randint(1, 31 if b_zoned else 16)
+        d_len = f.rng.randint(1, 31 if d_zoned else 16)
+        f.operation(op, f.random_field(a_len, a_zoned), f.random_field(b_len, b_zoned),
+                    a_zoned=a_zoned, b_zoned=b_zoned, d_zoned=d_zoned, d_len=d_len,
+                    a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=f.rng.randrange(16))
+
+
+# =============================================================================
+# long: 256-byte edits and channel holds
+# =============================================================================
+
+def gen_long(f):
+    P, Z = 0, 1
+    for b_off, d_off in ((15, 15), (15, 8), (1, 15), (8, 8), (0, 1), (15, 0)):
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                    a_off=15, b_off=b_off, d_off=d_off)
+    f.operation(OP_EDIT, f.field("-1234567890123456789012345678901", 16), f.pattern(256, 0.12),
+                d_len=256, a_off=15, b_off=15, d_off=15)
+    for _ in range(4):
+        f.operation(OP_ADD, f.random_field(31, Z), f.random_field(31, Z), d_len=31,
+                    a_zoned=Z, b_zoned=Z, d_zoned=Z, a_off=15, b_off=15, d_off=15)
+
+    f.hold(1000, store=1)
+    for _ in range(10):
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                    a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=8)
+    f.operation(OP_ADD, f.field("+1", 1), f.field("+2", 1), d_len=1)
+
+    f.config(zone=0x3)
+    f.hold(1000, completion=1)
+    for _ in range(10):
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                    a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=8)
+    f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
+
+
+# =============================================================================
+# order: store-to-load dependencies
+# =============================================================================
+
+def gen_order(f):
+    P, Z = 0, 1
+
+    def producer(op, d_len, d_zoned, d_off):
+        if op == OP_MOVE:
+            a_len = 16
+            return f.operation(OP_MOVE, f.field(f.value(min(field_digits(d_len, d_zoned), 31)), a_len),
+                               d_len=d_len, d_zoned=d_zoned, d_off=d_off, a_off=f.rng.randrange(16))
+        digits = field_digits(d_len, d_zoned) - 1
+        a_len = max(1, (digits + 2) // 2)
+        return f.operation(op, f.field(f.value(min(digits, 2 * a_len - 1)), a_len),
+                           f.field(f.value(min(digits, 15)), 8), d_len=d_len, d_zoned=d_zoned,
+                           d_off=d_off, a_off=f.rng.randrange(16), b_off=f.rng.randrange(16))
+
+    # pairs: the consumer reads the producer's field as A
+    for index in range(16):
+        d_zoned = index % 3 == 2
+        d_len = f.rng.randint(8, 31) if d_zoned else f.rng.randint(4, 16)
+        d_off = f.rng.randrange(16)
+        op = (OP_ADD, OP_SUB, OP_MOVE)[index % 3]
+        first = producer(op, d_len, d_zoned, d_off)
+        x = stored_field(first, d_off, d_len)
+        f.operation(OP_ADD, x, f.random_field(8, P), a_zoned=d_zoned, d_len=16, a_off=d_off,
+                    b_off=f.rng.randrange(16), d_off=f.rng.randrange(16), flags=FLAG_WAIT_STORE)
+
+    # consumer reads the field as B, and as both operands
+    for index in range(6):
+        d_off = f.rng.randrange(16)
+        first = producer(OP_ADD, 16, 0, d_off)
+        x = stored_field(first, d_off, 16)
+        if index % 2:
+            f.operation(OP_SUB, x, x, d_len=16, a_off=d_off, b_off=d_off, flags=FLAG_WAIT_STORE)
+        else:
+            f.operation(OP_SUB, f.random_field(16, P), x, d_len=16, b_off=d_off,
+                        a_off=f.rng.randrange(16), flags=FLAG_WAIT_STORE)
+
+    # chain of every storing operation
+    d_off = 7
+    out = f.operation(OP_ADD, f.field(f"+{10 ** 14 + 5}", 16), f.field("-6", 1), d_len=8, d_off=d_off)
+    x = stored_field(out, d_off, 8)
+    out = f.operation(OP_MUL, x, f.field("-12", 2), d_len=16, a_off=d_off, d_off=3, flags=FLAG_WAIT_STORE)
+    x = stored_field(out, 3, 16)
+    out = f.operation(OP_SRP, x, d_len=31, d_zoned=Z, a_off=3, d_off=12, shift=-2, round=1,
+                      flags=FLAG_WAIT_STORE)
+    x = stored_field(out, 12, 31)
+    out = f.operation(OP_MOVE, x, a_zoned=Z, d_len=16, a_off=12, d_off=0, flags=FLAG_WAIT_STORE)
+    x = stored_field(out, 0, 16)
+    money = bytes([0x2A] + [EDIT_SELECT] * 27 + [EDIT_START, 0x2E, EDIT_SELECT, EDIT_SELECT, 0x43, 0x52])
+    out = f.operation(OP_EDIT, x, money, d_len=len(money), a_off=0, b_off=9, d_off=9,
+                      flags=FLAG_WAIT_STORE)
+    f.operation(OP_CMP, x, f.field("-1", 1), a_off=0, flags=FLAG_WAIT_STORE)
+
+    # long chain of dependent adds
+    value_bytes = f.field("+1", 16)
+    d_off = 0
+    for index in range(20):
+        new_off = (index * 7 + 3) % 16
+        out = f.operation(OP_ADD, value_bytes, f.field(f.value(29), 16), d_len=16,
+                          a_off=d_off, b_off=f.rng.randrange(16), d_off=new_off,
+                          flags=FLAG_WAIT_STORE if index else 0)
+        value_bytes = stored_field(out, new_off, 16)
+        d_off = new_off
+
+
+# =============================================================================
+# reset: resets alone, in mid-traffic and during a freeze
+# =============================================================================
+
+def gen_reset(f):
+    P, Z = 0, 1
+
+    def traffic(count):
+        for _ in range(count):
+            op = f.rng.choice([OP_ADD, OP_SUB, OP_MOVE, OP_EDIT, OP_MUL])
+            if op == OP_EDIT:
+                pattern = f.pattern(f.rng.choice([64, 256]))
+                f.operation(op, f.random_field(16, P), pattern, d_len=len(pattern),
+                            a_off=f.rng.randrange(16), b_off=f.rng.randrange(16),
+                            d_off=f.rng.randrange(16))
+            elif op == OP_MUL:
+                f.operation(op, f.random_field(8, P), f.random_field(8, P), d_len=16,
+                            a_off=f.rng.randrange(16), b_off=f.rng.randrange(16))
+            else:
+                f.operation(op, f.random_field(31, Z), f.random_field(16, P), d_len=16,
+                            a_zoned=Z, a_off=f.rng.randrange(16), b_off=f.rng.randrange(16),
+                            d_off=f.rng.randrange(16))
+
+    # reset alone, then an access in the first cycle
+    f.reset(1)
+    f.operation(OP_ADD, f.field("+1", 1), f.field("+1", 1), d_len=1)
+    traffic(4)
+
+    # reset in mid-traffic drops a non-default configuration
+    f.config(zone=0x3, plus=0xA, minus=0xB, mask_ovf=1)
+    traffic(6)
+    f.reset(3)
+    f.operation(OP_SUB, f.field("+1", 2, Z), f.field("+3", 1), d_len=3, a_zoned=Z, d_zoned=Z)
+    f.operation(OP_ADD, f.field("+999", 2), f.field("+1", 1), d_len=2)
+    traffic(4)
+
+    # one-cycle reset with every channel busy
+    for _ in range(3):
+        traffic(8)
+        f.reset(1)
+        f.operation(OP_ADD, f.field("+12", 2), f.field("-3", 1), d_len=2, a_off=15, b_off=15, d_off=15)
+        traffic(2)
+
+    # one-cycle reset during a freeze
+    for op in (OP_ADD, OP_MOVE, OP_EDIT):
+        f.reset(2)
+        if op == OP_ADD:
+            f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                        a_off=5, b_off=9, flags=FLAG_STARVE)
+        elif op == OP_MOVE:
+            f.operation(OP_MOVE, f.random_field(31, Z), a_zoned=Z, d_len=16, a_off=15, flags=FLAG_STARVE)
+        else:
+            f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                        a_off=3, b_off=3, flags=FLAG_STARVE)
+        f.reset(1)
+        f.operation(OP_ADD, f.field("+5", 1), f.field("+6", 1), d_len=2)
+        traffic(2)
+
+    # starved behind older traffic
+    traffic(3)
+    f.operation(OP_SUB, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                a_off=1, b_off=2, flags=FLAG_STARVE)
+    f.reset(1)
+    f.operation(OP_MOVE, f.field("-42", 2), d_len=2, d_zoned=Z)
+    traffic(4)
+
+
+# =============================================================================
+# workload: measured bursts
+# =============================================================================
+
+def gen_workload(f):
+    flags = FLAG_MEASURE
+    for index in range(64):
+        op = OP_ADD if index % 2 == 0 else OP_SUB
+        a = f.rng.randrange(10 ** 30, 5 * 10 ** 30)
+        b = f.rng.randrange(10 ** 29, 5 * 10 ** 30)
+        a = -a if f.rng.random() < 0.5 else a
+        b = -b if f.rng.random() < 0.5 else b
+        f.operation(op, f.field(a, 16), f.field(b, 16), d_len=16,
+                    a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=f.rng.randrange(16),
+                    flags=flags, burst=BURST_ADD, credit=2)
+    for index in range(64):
+        d_len = 16 if index % 2 == 0 else 8
+        magnitude = f.rng.randrange(10 ** (field_digits(d_len, 0) - 1), 10 ** field_digits(d_len, 0))
+        value = -magnitude if f.rng.random() < 0.5 else magnitude
+        f.operation(OP_MOVE, f.field(value, 16), d_len=d_len,
+                    a_off=f.rng.randrange(16), d_off=f.rng.randrange(16),
+                    flags=flags, burst=BURST_MOVE, credit=2)
+    f.operation(OP_MUL, f.field(f"+{10 ** 15 - 1}", 8), f.field(f"-{10 ** 15 - 2}", 8), d_len=16,
+                a_off=8, b_off=8, flags=flags | FLAG_OPERANDS_FIRST, burst=BURST_MUL)
+
+
+# =============================================================================
+# random: every operation and format, lengths within and past the limits
+# =============================================================================
+
+def gen_random(f):
+    rng = f.rng
+    arith_limits = {OP_ADD: (31, 31, 31), OP_SUB: (31, 31, 31), OP_CMP: (31, 31, None),
+                    OP_MUL: (15, 15, 31), OP_SRP: (31, None, 31), OP_MOVE: (31, None, 31)}
+
+    def length(limit, zoned):
+        top = limit if zoned else (limit + 1) // 2
+        pick = rng.random()
+        if pick < 0.95:
+            return rng.randint(1, top)
+        if pick < 0.975:
+            return top + rng.randint(1, 2)
+        if pick < 0.9875:
+            return 0
+        return rng.randint(top + 1, 511)
+
+    def maybe_corrupt(data, zoned):
+        if data and rng.random() < 0.035:
+            return f.corrupt(data, zoned)
+        return data
+
+    def reserved():
+        return rng.getrandbits(128)
+
+    for _ in range(320):
+        pick = rng.random()
+        if pick < 0.04:
+            f.config(zone=rng.randrange(16), plus=rng.choice([0xC, 0xA, 0xF, rng.randrange(16)]),
+                     minus=rng.choice([0xD, 0xB, rng.randrange(16)]), mask_ovf=rng.randrange(2),
+                     mask_zone=rng.randrange(2), reserved=reserved())
+            continue
+        if pick < 0.05:
+            f.operation(rng.randint(8, 15), b"", b"", a_len=rng.randrange(512), b_len=rng.randrange(512),
+                        d_len=rng.randrange(512), a_off=rng.randrange(16), b_off=rng.randrange(16),
+                        reserved=reserved())
+            continue
+        op = rng.choice([OP_ADD, OP_SUB, OP_CMP, OP_MUL, OP_SRP, OP_MOVE, OP_EDIT])
+        offsets = dict(a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+        extra = dict(shift=rng.randint(-32, 31) if rng.random() < 0.3 else rng.randint(-6, 6),
+                     round=rng.randrange(2))
+
+        if op == OP_EDIT:
+            a_len = length(31, 0) if rng.random() < 0.95 else rng.randint(1, 16)
+            a_zoned = 1 if rng.random() < 0.03 else 0
+            b_len = rng.randint(1, 32) if rng.random() < 0.7 else rng.randint(1, 258)
+            d_len = b_len if rng.random() < 0.96 else rng.randrange(512)
+            a = f.random_field(a_len, 0) if 1 <= a_len <= 16 else b""
+            f.operation(op, maybe_corrupt(a, 0), f.pattern(b_len) if b_len else b"",
+                        a_len=a_len, b_len=b_len, d_len=d_len, a_zoned=a_zoned,
+                        b_zoned=rng.randrange(2), d_zoned=rng.randrange(2),
+                        reserved=reserved(), **offsets, **extra)
+            continue
+
+        a_limit, b_limit, d_limit = arith_limits[op]
+        zoned = [rng.randrange(2) for _ in range(3)]
+        lengths = [length(limit, z) if limit else rng.randrange(512)
+                   for limit, z in zip((a_limit, b_limit, d_limit), zoned)]
+        if d_limit and rng.random() < 0.5:
+            lengths[2] = 31 if zoned[2] else 16
+        fields = []
+        for limit, len_, z in zip((a_limit, b_limit), lengths[:2], zoned[:2]):
+            if limit and 1 <= len_ <= 256 and field_digits(len_, z) <= 31:
+                fields.append(maybe_corrupt(f.random_field(len_, z), z))
+            else:
+                fields.append(b"")
+        if op in (OP_ADD, OP_SUB, OP_CMP) and all(fields) and rng.random() < 0.12:
+            digits = min(field_digits(lengths[0], zoned[0]), field_digits(lengths[1], zoned[1]), 31)
+            magnitude = f.magnitude(digits)
+            fields = [f.field(-magnitude if rng.random() < 0.5 else magnitude, len_, z)
+                      for len_, z in zip(lengths[:2], zoned[:2])]
+        f.operation(op, fields[0], fields[1], a_len=lengths[0], b_len=lengths[1], d_len=lengths[2],
+                    a_zoned=zoned[0], b_zoned=zoned[1], d_zoned=zoned[2],
+                    reserved=reserved(), **offsets, **extra)
+
+
+# =============================================================================
+# Run list
+# =============================================================================
+
+RUNS = (
+    ("basic",      "Every operation and format with directed values",          gen_basic,      101),
+    ("random_1",   "Random operations, formats and lengths, seed 1",           gen_random,     1),
+    ("random_2",   "Random operations, formats and lengths, seed 2",           gen_random,     2),
+    ("exceptions", "Data exceptions, overflow and descriptor errors",          gen_exceptions, 103),
+    ("config",     "Configuration packets between descriptors in flight",      gen_config,     104),
+    ("offsets",    "ADD and SUB at every byte offset",                         gen_offsets,    105),
+    ("long",       "256-byte edits and held store and completion channels",    gen_long,       106),
+    ("order",      "Loads that depend on older stores",                        gen_order,      107),
+    ("reset",      "Resets alone, in mid-traffic and during a freeze",         gen_reset,      108),
+    ("workload",   "Measured add, move and multiply bursts",                   gen_workload,   109),
+)
+
+
+def build(name):
+    for run, title, generator, seed in RUNS:
+        if run == name:
+            case = CaseFile(run, title, seed)
+            generator(case)
+            return case
+    raise KeyError(name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases"),
+                        help="output directory (default: tests/cases)")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for run, _, _, _ in RUNS:
+        case = build(run)
+        path = os.path.join(args.out, f"{run}.hex")
+        with open(path, "w", encoding="ascii", newline="\n") as handle:
+            handle.write(case.render())
+        if not args.quiet:
+            summary = ", ".join(f"{key} {value}" for key, value in sorted(case.stats.items()))
+            print(f"{run:11s} {len(case.words) + 1:6d} words  {summary}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,600 @@
+# =============================================================================
+# test_model.py  Checks of the DSU reference model and case files
+# =============================================================================
+
+import decimal
+import filecmp
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dsu_model as m                                           # noqa: E402
+import gen_cases                                                # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+REPO = os.path.dirname(HERE)
+CASES = os.path.join(REPO, "tests", "cases")
+
+
+# =============================================================================
+# Helpers
+# =============================================================================
+
+def run(op, a="", b="", model=None, **fields):
+    """Run one descriptor with fields given as hex text."""
+    a_bytes, b_bytes = bytes.fromhex(a), bytes.fromhex(b)
+    fields.setdefault("a_len", len(a_bytes))
+    fields.setdefault("b_len", len(b_bytes))
+    model = model or m.DsuModel()
+    word = m.encode_descriptor(op, tag=0x5A, **fields)
+    return model.execute(word, a_bytes, b_bytes)
+
+
+def status(outcome):
+    return m.decode_completion(outcome.completion)
+
+
+def stored(outcome, d_off=0, d_len=None):
+    raw = b"".join(beat.data.to_bytes(16, "little") for beat in outcome.beats)
+    if d_len is None:
+        d_len = len(raw) - d_off
+    return raw[d_off:d_off + d_len].hex().upper()
+
+
+def expect(outcome, cc, data="", data_exc=0, ovf_exc=0, desc_err=0, d_off=0):
+    got = status(outcome)
+    assert got == {"tag": 0x5A, "cc": cc, "data_exc": data_exc, "ovf_exc": ovf_exc,
+                   "desc_err": desc_err, "reserved": 0}
+    if data:
+        assert stored(outcome, d_off, len(data) // 2) == data.upper()
+    else:
+        assert outcome.beats == []
+
+
+def configured(**values):
+    model = m.DsuModel()
+    model.execute(m.encode_config(tag=1, **values))
+    return model
+
+
+# =============================================================================
+# Worked examples
+# =============================================================================
+
+def test_reset_values():
+    config = m.DsuModel().config
+    assert (config.zone, config.plus, config.minus, config.mask_ovf, config.mask_zone) == (0xF, 0xC, 0xD, 0, 0)
+
+
+def test_packed_add_with_carry():
+    # 999 + 1 = 1000 into five digits
+    expect(run(m.OP_ADD, "999C", "1C", d_len=3), 2, "01000C")
+    # carry through a 31-digit field
+    expect(run(m.OP_ADD, "0999999999999999999999999999999C", "1C", d_len=16, d_off=5), 2,
+           "1000000000000000000000000000000C", d_off=5)
+
+
+def test_subtract_with_sign_change():
+    expect(run(m.OP_SUB, "3C", "8C", d_len=2), 1, "005D")
+    expect(run(m.OP_SUB, "3D", "8D", d_len=1), 2, "5C")
+    expect(run(m.OP_ADD, "123C", "456D", d_len=2), 1, "333D")
+
+
+def test_zero_result_takes_plus_code():
+    expect(run(m.OP_SUB, "5C", "5C", d_len=1), 0, "0C")
+    expect(run(m.OP_ADD, "7D", "7C", d_len=1), 0, "0C")
+    expect(run(m.OP_ADD, "0D", "0B", d_len=1), 0, "0C")
+    expect(run(m.OP_MUL, "3D", "0C", d_len=2), 0, "000C")
+    expect(run(m.OP_SRP, "4D", d_len=1, shift=-1), 0, "0C")
+    expect(run(m.OP_MOVE, "000D", d_len=1), 0, "0C")
+
+
+def test_equal_magnitudes_and_word_zero_carry():
+    expect(run(m.OP_SUB, "0000000000000010000000000000005C", "3C", d_len=16), 2,
+           "0000000000000010000000000000002C")
+    expect(run(m.OP_SUB, "0000000000000010000000000000000C", "1C", d_len=16), 2,
+           "0000000000000009999999999999999C")
+    expect(run(m.OP_SUB, "3C", "0000000000000010000000000000005C", d_len=16), 1,
+           "0000000000000010000000000000002D")
+
+
+def test_overflow_unmasked_and_masked():
+    expect(run(m.OP_ADD, "999C", "1C", d_len=2), 3, "000C", ovf_exc=1)
+    expect(run(m.OP_SUB, "999D", "2C", d_len=2), 3, "001D", ovf_exc=1)
+    model = configured(mask_ovf=1)
+    expect(run(m.OP_ADD, "999C", "1C", d_len=2, model=model), 3, "000C")
+    expect(run(m.OP_SRP, "12345C", d_len=3, shift=1, model=model), 3, "23450C")
+
+
+def test_zoned_with_non_default_codes():
+    model = configured(zone=0x3, plus=0xA, minus=0xB)
+    # -123 zoned + 7 packed = -116 into four zoned bytes
+    expect(run(m.OP_ADD, "3132B3", "7C", a_zoned=1, d_len=4, d_zoned=1, model=model), 1, "303131B6")
+    expect(run(m.OP_ADD, "F1F2C3", "7C", a_zoned=1, d_len=4, d_zoned=1, model=model), 0, data_exc=1)
+    expect(run(m.OP_MOVE, "12345C", d_len=5, d_zoned=1, model=model), 2, "31323334A5")
+    expect(run(m.OP_MOVE, "F1F2D3", a_zoned=1, d_len=2), 1, "123D")
+
+
+def test_invalid_digit_sign_zone():
+    expect(run(m.OP_ADD, "1A2C", "1C", d_len=4), 0, data_exc=1)
+    expect(run(m.OP_ADD, "1C", "1239", d_len=4), 0, data_exc=1)
+    expect(run(m.OP_ADD, "F1E2C3", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
+    expect(run(m.OP_ADD, "F192", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
+    expect(run(m.OP_ADD, "F1FAC3", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
+    expect(run(m.OP_CMP, "1C", "1A3C"), 0, data_exc=1)
+    expect(run(m.OP_EDIT, "1C1C", "4020202020", d_len=5), 0, data_exc=1)
+    # a data exception wins over an overflow
+    expect(run(m.OP_ADD, "B99C", "999C", d_len=1), 0, data_exc=1)
+    # zones are not checked under mask_zone
+    model = configured(mask_zone=1)
+    expect(run(m.OP_ADD, "01E2C3", "1C", a_zoned=1, d_len=2, model=model), 2, "124C")
+    expect(run(m.OP_ADD, "01E2C3", "1C", a_zoned=1, d_len=2, model=configured(mask_zone=1, zone=0)), 2,
+           "124C")
+
+
+@pytest.mark.parametrize("op, fields", [
+    (m.OP_ADD,  dict(a_len=0,  b_len=1,  d_len=1)),
+    (m.OP_SUB,  dict(a_len=1,  b_len=0,  d_len=1)),
+    (m.OP_ADD,  dict(a_len=1,  b_len=1,  d_len=0)),
+    (m.OP_ADD,  dict(a_len=17, b_len=1,  d_len=1)),
+    (m.OP_ADD,  dict(a_len=1,  b_len=32, b_zoned=1, d_len=1)),
+    (m.OP_SUB,  dict(a_len=1,  b_len=1,  d_len=17)),
+    (m.OP_SUB,  dict(a_len=1,  b_len=1,  d_len=32, d_zoned=1)),
+    (m.OP_CMP,  dict(a_len=17, b_len=1)),
+    (m.OP_MUL,  dict(a_len=9,  b_len=1,  d_len=16)),
+    (m.OP_MUL,  dict(a_len=1,  b_len=16, b_zoned=1, d_len=16)),
+    (m.OP_MUL,  dict(a_len=1,  b_len=1,  d_len=17)),
+    (m.OP_SRP,  dict(a_len=32, a_zoned=1, d_len=1)),
+    (m.OP_MOVE, dict(a_len=1,  d_len=0)),
+    (m.OP_MOVE, dict(a_len=300, a_zoned=1, d_len=1)),
+    (m.OP_EDIT, dict(a_len=2,  a_zoned=1, b_len=2, d_len=2)),
+    (m.OP_EDIT, dict(a_len=17, b_len=2,  d_len=2)),
+    (m.OP_EDIT, dict(a_len=0,  b_len=2,  d_len=2)),
+    (m.OP_EDIT, dict(a_len=2,  b_len=0,  d_len=0)),
+    (m.OP_EDIT, dict(a_len=2,  b_len=257, d_len=257)),
+    (m.OP_EDIT, dict(a_len=2,  b_len=3,  d_len=2)),
+] + [(op, dict(a_len=1, b_len=1, d_len=1)) for op in range(8, 16)])
+def test_descriptor_errors(op, fields):
+    word = m.encode_descriptor(op, tag=0x5A, **fields)
+    a_lines = [0] * m.line_counts(word)[0]
+    b_lines = [0] * m.line_counts(word)[1]
+    expect(m.DsuModel().execute_lines(word, a_lines, b_lines), 0, desc_err=1)
+
+
+def test_unused_fields_are_ignored():
+    expect(run(m.OP_CMP, "3C", "3C", d_len=0, d_off=9, d_zoned=1), 0)
+    expect(run(m.OP_CMP, "3C", "4C", d_len=511), 1)
+    expect(run(m.OP_SRP, "3C", b_len=0, b_zoned=1, d_len=2, shift=1), 2, "030C")
+    expect(run(m.OP_MOVE, "3C", b_len=300, d_len=1, shift=-5, round=1), 2, "3C")
+    reserved = m.encode_descriptor(m.OP_ADD, tag=0x5A, a_len=1, b_len=1, d_len=1, reserved=(1 << 128) - 1)
+    expect(m.DsuModel().execute(reserved, b"\x1c", b"\x2c"), 2, "3C")
+
+
+def test_descriptor_error_hides_data():
+    expect(run(m.OP_MUL, "AAAAAAAAAAAAAAAAAA", "BB", d_len=16), 0, desc_err=1)
+
+
+def test_srp_left_right_round():
+    expect(run(m.OP_SRP, "12345C", d_len=4, shift=2), 2, "1234500C")
+    expect(run(m.OP_SRP, "12345C", d_len=3, shift=-2), 2, "00123C")
+    expect(run(m.OP_SRP, "12345C", d_len=3, shift=-2, round=1), 2, "00123C")
+    expect(run(m.OP_SRP, "12355D", d_len=3, shift=-2, round=1), 1, "00124D")
+    expect(run(m.OP_SRP, "999C", d_len=2, shift=-1, round=1), 2, "100C")
+    expect(run(m.OP_SRP, "5D", d_len=1, shift=-1, round=1), 1, "1D")
+    expect(run(m.OP_SRP, "4C", d_len=1, shift=-1, round=1), 0, "0C")
+    expect(run(m.OP_SRP, "077C", d_len=2, shift=0, round=1), 2, "077C")
+    expect(run(m.OP_SRP, "9999999999999999999999999999999C", d_len=16, shift=-31, round=1), 2,
+           "0000000000000000000000000000001C")
+    expect(run(m.OP_SRP, "9999999999999999999999999999999D", d_len=16, shift=-32, round=1), 0,
+           "0000000000000000000000000000000C")
+    expect(run(m.OP_SRP, "1C", d_len=16, shift=30), 2, "1000000000000000000000000000000C")
+
+
+def test_mul_15_by_15_digits():
+    expect(run(m.OP_MUL, "999999999999999C", "123456789012345D", d_len=16), 1,
+           "0123456789012344876543210987655D")
+    expect(run(m.OP_MUL, "7D", "8D", d_len=2), 2, "056C")
+
+
+def test_cmp_signed_zero_and_order():
+    expect(run(m.OP_CMP, "0C", "0D"), 0)
+    expect(run(m.OP_CMP, "F0D0", "0C", a_zoned=1), 0)
+    expect(run(m.OP_CMP, "7D", "7C"), 1)
+    expect(run(m.OP_CMP, "5C", "003C"), 2)
+    expect(run(m.OP_CMP, "3D", "0000000000000010000000000000005D"), 2)
+
+
+CR_PATTERN = "2A" + "20" + "21" + "20" + "2E" + "20" + "20" + "43" + "52"
+
+
+def test_edit_cr_after_plus_and_minus_source():
+    # +123: the last digit clears significance, so C and R become fill
+    expect(run(m.OP_EDIT, "00123C", CR_PATTERN, d_len=9), 2, "2A2A2AF12EF2F32A2A")
+    expect(run(m.OP_EDIT, "00123D", CR_PATTERN, d_len=9), 1, "2A2A2AF12EF2F34352")
+    # minus zero keeps significance, its condition code is zero
+    expect(run(m.OP_EDIT, "00000D", CR_PATTERN, d_len=9), 0, "2A2A2AF02EF0F04352")
+    expect(run(m.OP_EDIT, "00000C", CR_PATTERN, d_len=9), 0, "2A2A2AF02EF0F02A2A")
+
+
+def test_edit_separator_and_exhausted_source():
+    expect(run(m.OP_EDIT, "5C", "402020222040", d_len=6), 2, "40F540404040")
+    expect(run(m.OP_EDIT, "5D", "402021204B", d_len=5, d_off=14), 1, "40F5F0F04B", d_off=14)
+    model = configured(zone=0x3)
+    expect(run(m.OP_EDIT, "012D", "2A2020204352", d_len=6, model=model), 1, "2A2A31324352")
+    expect(run(m.OP_EDIT, "012D", "2A2020202043", d_len=6, model=model), 1, "2A2A31323043")
+
+
+def test_line_counts():
+    def counts(op, **fields):
+        return m.line_counts(m.encode_descriptor(op, **fields))
+    assert counts(m.OP_ADD, a_len=16, b_len=16, d_len=16) == (1, 1)
+    assert counts(m.OP_ADD, a_len=16, a_off=1, b_len=1, b_off=15, d_len=16) == (2, 1)
+    assert counts(m.OP_ADD, a_len=31, a_off=15, a_zoned=1, b_len=2, b_off=15, d_len=16) == (3, 2)
+    assert counts(m.OP_EDIT, a_len=16, a_off=15, b_len=256, b_off=15, d_len=256) == (2, 17)
+    assert counts(m.OP_MUL, a_len=9, a_off=8, b_len=5, d_len=16) == (2, 1)
+    assert counts(m.OP_MUL, a_len=8, a_off=12, b_len=0, d_len=16) == (2, 0)
+    assert counts(m.OP_SRP, a_len=3, b_len=100, d_len=3) == (1, 0)
+    assert counts(m.OP_MOVE, a_len=0, b_len=3, d_len=3) == (0, 0)
+    assert counts(m.OP_ADD, a_len=511, a_off=15, b_len=300, d_len=1) == (33, 19)
+    assert counts(m.OP_CONFIG, a_len=16, b_len=16) == (0, 0)
+    for op in range(8, 16):
+        assert counts(op, a_len=16, b_len=16, d_len=16) == (0, 0)
+
+
+def test_store_beats_and_masks():
+    outcome = run(m.OP_MOVE, "1234567C", d_len=4, d_off=14)
+    assert [(beat.mask, beat.last) for beat in outcome.beats] == [(0xC000, 0), (0x0003, 1)]
+    assert outcome.beats[0].data == 0x3412 << 112
+    assert outcome.beats[1].data == 0x7C56
+    outcome = run(m.OP_EDIT, "1C", "40" + "20" * 255, d_len=256, d_off=8)
+    assert len(outcome.beats) == 17
+    assert [beat.mask for beat in outcome.beats] == [0xFF00] + [0xFFFF] * 15 + [0x00FF]
+
+
+def test_config_applies_in_order_and_reset_restores():
+    model = m.DsuModel()
+    first = run(m.OP_MOVE, "5D", d_len=2, d_zoned=1, model=model)
+    completion = model.execute(m.encode_config(tag=0x77, zone=0, plus=1, minus=2, reserved=(1 << 128) - 1))
+    assert completion.completion == 0x77 and completion.beats == []
+    second = run(m.OP_MOVE, "5D", d_len=2, d_zoned=1, model=model)
+    assert stored(first, 0, 2) == "F0D5" and stored(second, 0, 2) == "0025"
+    model.reset()
+    assert stored(run(m.OP_MOVE, "5D", d_len=2, d_zoned=1, model=model), 0, 2) == "F0D5"
+
+
+# =============================================================================
+# Independent computation
+# =============================================================================
+
+MAX_BYTES = {
+    # A packed, A zoned, B packed, B zoned, D packed, D zoned (0 not used)
+    m.OP_ADD:  (16, 31, 16, 31, 16, 31),
+    m.OP_SUB:  (16, 31, 16, 31, 16, 31),
+    m.OP_CMP:  (16, 31, 16, 31, 0, 0),
+    m.OP_MUL:  (8, 15, 8, 15, 16, 31),
+    m.OP_SRP:  (16, 31, 0, 0, 16, 31),
+    m.OP_MOVE: (16, 31, 0, 0, 16, 31),
+}
+
+
+class Reference:
+    """Second computation of the specification with decimal numbers and hex text."""
+
+    def __init__(self):
+        self.zone, self.plus, self.minus, self.mask_ovf, self.mask_zone = "F", "C", "D", 0, 0
+
+    @staticmethod
+    def bits(word, lsb, width):
+        return (word >> lsb) & ((1 << width) - 1)
+
+    def parse(self, data, zoned):
+        text = data.hex().upper()
+        if zoned:
+            zones, digits, sign = text[0:-2:2], text[1::2], text[-2]
+            if not self.mask_zone and zones.strip(self.zone):
+                return None
+        else:
+            digits, sign = text[:-1], text[-1]
+        if digits.strip("0123456789") or sign not in "ABCDEF":
+            return None
+        return decimal.Decimal(("-" if sign in "BD" else "") + digits), sign in "BD"
+
+    def encode(self, value, length, zoned):
+        count = length if zoned else 2 * length - 1
+        text = format(abs(value), "f").zfill(count)
+        overflow = len(text) > count
+        text = text[len(text) - count:]
+        sign = self.minus if (value < 0 and text.strip("0")) else self.plus
+        if zoned:
+            body = "".join(self.zone + digit for digit in text[:-1]) + sign + text[-1]
+        else:
+            body = text + sign
+        return bytes.fromhex(body), overflow, text.strip("0") == ""
+
+    def edit(self, digits, minus, pattern):
+        fill = pattern[0:1]
+        queue = list(digits)
+        result = fill
+        on = False
+        for p in pattern[1:]:
+            if p in (0x20, 0x21):
+                took_last = len(queue) == 1
+                digit = queue.pop(0) if queue else "0"
+                result += bytes.fromhex(self.zone + digit) if (on or digit != "0") else fill
+                on = on or digit != "0" or p == 0x21
+                if took_last and not minus:
+                    on = False
+            elif p == 0x22:
+                result += fill
+                on = False
+            else:
+                result += bytes([p]) if on else fill
+        return result
+
+    def run(self, word, a, b):
+        op, tag = self.bits(word, 0, 4), self.bits(word, 4, 8)
+        if op == 0:
+            self.zone = "%X" % self.bits(word, 16, 4)
+            self.plus = "%X" % self.bits(word, 20, 4)
+            self.minus = "%X" % self.bits(word, 24, 4)
+            self.mask_ovf = self.bits(word, 28, 1)
+            self.mask_zone = self.bits(word, 29, 1)
+            return tag, None
+        a_zoned, b_zoned, d_zoned, rnd = (self.bits(word, 12 + i, 1) for i in range(4))
+        a_len, b_len, d_len = self.bits(word, 16, 9), self.bits(word, 29, 9), self.bits(word, 42, 9)
+        d_off = self.bits(word, 51, 4)
+        shift = self.bits(word, 55, 6)
+        shift = shift - 64 if shift & 32 else shift
+        error = tag | 1 << 12, None
+
+        if op == 7:
+            if a_zoned or not 0 < a_len <= 16 or not 0 < b_len <= 256 or d_len != b_len:
+                return error
+        elif op in MAX_BYTES:
+            limits = MAX_BYTES[op]
+            for length, zoned, pair in ((a_len, a_zoned, 0), (b_len, b_zoned, 2), (d_len, d_zoned, 4)):
+                top = limits[pair + zoned]
+                if (limits[pair] or limits[pair + 1]) and not 0 < length <= top:
+                    return error
+        else:
+            return error
+
+        first = self.parse(a, a_zoned)
+        second = self.parse(b, b_zoned) if op in (1, 2, 3, 4) else (decimal.Decimal(0), False)
+        if first is None or second is None:
+            return tag | 1 << 10, None
+        (x, x_minus), (y, y_minus) = first, second
+
+        if op == 3:
+            return tag | (0 if x == y else 1 if x < y else 2) << 8, None
+        if op == 7:
+            digits = a.hex().upper()[:-1]
+            edited = self.edit(digits, x_minus, b)
+            return tag | (0 if x == 0 else 1 if x_minus else 2) << 8, (d_off, edited)
+
+        if op == 1:
+            value = x + y
+        elif op == 2:
+            value = x - y
+        elif op == 4:
+            value = abs(x * y).copy_negate() if x_minus != y_minus else abs(x * y)
+        elif op == 5:
+            if shift >= 0:
+                value = x.scaleb(shift)
+            else:
+                mode = decimal.ROUND_HALF_UP if rnd else decimal.ROUND_DOWN
+                value = x.scaleb(shift).quantize(decimal.Decimal(1), rounding=mode)
+        else:
+            value = x
+        data, overflow, zero = self.encode(value, d_len, d_zoned)
+        if overflow:
+            cc = 3
+        elif zero:
+            cc = 0
+        else:
+            cc = 1 if value < 0 else 2
+        flags = (1 << 11) if (overflow and not self.mask_ovf) else 0
+        return tag | cc << 8 | flags, (d_off, data)
+
+
+def reference_beats(d_off, data):
+    text = bytes(d_off) + data
+    text += bytes(-len(text) % 16)
+    beats = []
+    for k in range(0, len(text), 16):
+        chunk = text[k:k + 16]
+        mask = sum(1 << i for i in range(16) if d_off <= k + i < d_off + len(data))
+        beats.append((int.from_bytes(chunk, "little"), mask, int(k + 16 == len(text))))
+    return beats
+
+
+def random_descriptor(rng):
+    op = rng.choice([0] + [1, 2, 3, 4, 5, 6, 7] * 6 + [rng.randint(8, 15)])
+    fields = {name: 0 for name, _, _ in m.DESCRIPTOR_FIELDS if name not in ("op", "tag")}
+    for key in ("a", "b", "d"):
+        fields[f"{key}_zoned"] = rng.randrange(2)
+        top = 31 if fields[f"{key}_zoned"] else 16
+        if op == 4 and key != "d":
+            top = 15 if fields[f"{key}_zoned"] else 8
+        fields[f"{key}_len"] = rng.choice([rng.randint(1, top)] * 12 + [0, top + 1, rng.randrange(512)])
+        fields[f"{key}_off"] = rng.randrange(16)
+    fields["shift"] = rng.randint(-32, 31)
+    fields["round"] = rng.randrange(2)
+    if op == 7:
+        fields["a_zoned"] = 0 if rng.random() < 0.95 else 1
+        fields["b_len"] = rng.randint(1, 40) if rng.random() < 0.95 else rng.randrange(300)
+        fields["d_len"] = fields["b_len"] if rng.random() < 0.95 else rng.randrange(300)
+    return m.encode_descriptor(op, tag=rng.randrange(256), reserved=rng.getrandbits(128), **fields)
+
+
+def random_operand(rng, length, zoned, zone, nasty):
+    if length == 0:
+        return b""
+    count = length if zoned else 2 * length - 1
+    width = rng.choice([count, rng.randint(0, count), 1, 0])
+    digits = "".join(rng.choice("0123456789") for _ in range(width)).zfill(count)
+    if rng.random() < 0.1:
+        digits = "9" * count
+    sign = rng.choice("ABCDEF")
+    if zoned:
+        text = "".join(zone + digit for digit in digits[:-1]) + sign + digits[-1]
+    else:
+        text = digits + sign
+    data = bytearray.fromhex(text)
+    if nasty and rng.random() < 0.06:
+        data[rng.randrange(len(data))] = rng.randrange(256)
+    return bytes(data)
+
+
+def random_pattern(rng, length):
+    choices = [0x20] * 8 + [0x21, 0x22, 0x43, 0x52, 0x2E] + [rng.randrange(256)]
+    return bytes([rng.randrange(256)] + [rng.choice(choices) for _ in range(length - 1)])
+
+
+@pytest.mark.parametrize("seed", [11, 12, 13])
+def test_against_independent_computation(seed):
+    rng = random.Random(seed)
+    model = m.DsuModel()
+    reference = Reference()
+    decimal.getcontext().prec = 200
+    for _ in range(2000):
+        word = random_descriptor(rng)
+        d = m.decode_descriptor(word)
+        if rng.random() < 0.02:
+            packet = m.encode_config(tag=rng.randrange(256), zone=rng.randrange(16),
+                                     plus=rng.randrange(16), minus=rng.randrange(16),
+                                     mask_ovf=rng.randrange(2), mask_zone=rng.randrange(2),
+                                     reserved=rng.getrandbits(128))
+            assert model.execute(packet).completion == reference.run(packet, b"", b"")[0]
+        zone = reference.zone if rng.random() < 0.97 else "%X" % rng.randrange(16)
+        a = random_operand(rng, min(d.a_len, 31), d.a_zoned and d.op != 7, zone, True)
+        if d.op == 7:
+            b = random_pattern(rng, d.b_len) if d.b_len else b""
+        else:
+            b = random_operand(rng, min(d.b_len, 31), d.b_zoned, zone, True)
+        if len(a) != d.a_len or len(b) != d.b_len:
+            a = a.ljust(d.a_len, b"\x00")[:d.a_len]
+            b = b.ljust(d.b_len, b"\x00")[:d.b_len]
+        completion, result = reference.run(word, a, b)
+        outcome = model.execute(word, a, b)
+        assert outcome.completion == completion, hex(word)
+        expected = reference_beats(*result) if result else []
+        assert [(beat.data, beat.mask, beat.last) for beat in outcome.beats] == expected, hex(word)
+
+
+def test_independent_computation_sees_every_outcome():
+    rng = random.Random(11)
+    reference = Reference()
+    seen = set()
+    decimal.getcontext().prec = 200
+    for _ in range(2000):
+        word = random_descriptor(rng)
+        d = m.decode_descriptor(word)
+        a = random_operand(rng, min(d.a_len, 31), d.a_zoned and d.op != 7, reference.zone, True)
+        b = (random_pattern(rng, d.b_len) if d.b_len else b"") if d.op == 7 else \
+            random_operand(rng, min(d.b_len, 31), d.b_zoned, reference.zone, True)
+        a = a.ljust(d.a_len, b"\x00")[:d.a_len]
+        b = b.ljust(d.b_len, b"\x00")[:d.b_len]
+        completion, _ = reference.run(word, a, b)
+        seen.add((d.op if d.op < 8 else 8, m.decode_completion(completion)["cc"], completion >> 10))
+    for op in range(1, 8):
+        assert (op, 0, 0) in seen
+        assert (op, 0, 1) in seen
+        assert (op, 0, 4) in seen
+    for op in (1, 2, 4, 5, 6):
+        assert (op, 3, 2) in seen
+    for op in (1, 2, 3, 4, 5, 6, 7):
+        assert (op, 1, 0) in seen and (op, 2, 0) in seen
+
+
+# =============================================================================
+# Case files
+# =============================================================================
+
+RUN_NAMES = ("basic", "random_1", "random_2", "exceptions", "config", "offsets",
+             "long", "order", "reset", "workload")
+
+
+def read_case_file(path):
+    with open(path, encoding="ascii") as handle:
+        lines = handle.read().splitlines()
+    comments = [line for line in lines if line.startswith("//")]
+    words = []
+    for number, line in enumerate(lines, 1):
+        if line.startswith("//"):
+            continue
+        assert len(line) == 32 and all(c in "0123456789abcdef" for c in line), f"{path}:{number}"
+        words.append(int(line, 16))
+    return comments, words
+
+
+def replay(words):
+    """Walk the records, rerun every operation from its lines, return counts."""
+    model = m.DsuModel()
+    counts = {"operations": 0, "resets": 0, "holds": 0}
+    index = 0
+    while True:
+        head = words[index]
+        kind = head & 0xFF
+        index += 1
+        if kind == 0xFF:
+            assert index == len(words)
+            return counts
+        if kind == 0x02:
+            assert (head >> 80) & 0xFFFF > 0
+            model.reset()
+            counts["resets"] += 1
+            continue
+        if kind == 0x03:
+            assert (head >> 80) & 0xFFFF > 0 and (head >> 96) & 3
+            counts["holds"] += 1
+            continue
+        assert kind == 0x01
+        a_count, b_count, beat_count = (head >> 32) & 0xFFFF, (head >> 48) & 0xFFFF, (head >> 64) & 0xFFFF
+        word, completion = words[index], words[index + 1]
+        index += 2
+        a_lines = words[index:index + a_count]
+        index += a_count
+        b_lines = words[index:index + b_count]
+        index += b_count
+        assert m.line_counts(word) == (a_count, b_count)
+        outcome = model.execute_lines(word, a_lines, b_lines)
+        assert outcome.completion == completion
+        assert len(outcome.beats) == beat_count
+        for beat in outcome.beats:
+            data, control = words[index], words[index + 1]
+            index += 2
+            mask = control & 0xFFFF
+            assert data == beat.data and mask == beat.mask and (control >> 16) == beat.last
+            assert control >> 17 == 0
+            for i in range(16):
+                if not mask >> i & 1:
+                    assert (data >> (8 * i)) & 0xFF == 0
+        counts["operations"] += 1
+
+
+def test_case_files_are_complete():
+    present = sorted(name[:-4] for name in os.listdir(CASES) if name.endswith(".hex"))
+    assert present == sorted(RUN_NAMES)
+
+
+@pytest.mark.parametrize("name", RUN_NAMES)
+def test_case_file_replays(name):
+    comments, words = read_case_file(os.path.join(CASES, f"{name}.hex"))
+    assert any("Generated by model/gen_cases.py" in line for line in comments)
+    assert any("Do not edit by hand" in line for line in comments)
+    assert len(words) < gen_cases.MAX_WORDS
+    counts = replay(words)
+    assert counts["operations"] > 0
+
+
+def test_case_files_match_generator(tmp_path):
+    subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--quiet", "--out", str(tmp_path)],
+                   check=True)
+    for name in RUN_NAMES:
+        assert filecmp.cmp(tmp_path / f"{name}.hex", os.path.join(CASES, f"{name}.hex"), shallow=False), name
