@@ -5,6 +5,7 @@
     "rtl/dsu_clock_gate.sv",
     "rtl/dsu_sram_2p.sv",
     "rtl/dsu_stream_buf.sv",
+    "rtl/dsu_operand.sv",
     "rtl/dsu_align.sv",
     "rtl/dsu_rf.sv",
     "rtl/dsu_add.sv",
@@ -16,13 +17,27 @@
     "rtl/dsu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dsu_tb",
-    "files": ["tb/dsu_tb.sv"],
+    "files": [
+      "tb/dsu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -40,9 +55,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/dsu_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_add_words_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["CYBER 170/180 Central Processor and Central Memory Theory of Operation"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_add_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "CYBER 170/180 Central Processor and Central Memory Theory of Operation"
+    ]
+  }
 }

@@ -70,10 +70,11 @@ channel partners (issue logic and LSU) are reset by the same signal.
 * A transfer at an edge that samples ``rst_n`` low is void on both sides.
 * Every descriptor, line, result and completion held by the unit is dropped.
   The configuration returns to its reset values.
-* The reset sequence ends at the second edge after the first edge that samples
+* The reset sequence ends at the edge after the first edge that samples
   ``rst_n`` high, and ``desc_ready``, ``opa_ready`` and ``opb_ready`` rise at
   that edge. The earliest transfer after a reset is therefore at the third edge
-  after the first edge that samples ``rst_n`` high.
+  that samples ``rst_n`` high. Inside the unit the registered reset is high for
+  at least two cycles, even after a one-cycle pulse of ``rst_n``.
 * A line returned after a reset belongs to a descriptor accepted after it.
 
 Descriptor

@@ -1,0 +1,481 @@
+// =============================================================================
+// dsu_pack.sv  Result packer: sign, end-around carry, byte placement
+// =============================================================================
+
+module dsu_pack
+  import dsu_pkg::*;
+#(
+  parameter int LANES = 16
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // Adder output and the tag of its word
+  input  logic                 word_valid,
+  input  logic [4*LANES-1:0]   word_sum,
+  input  logic [4*LANES-1:0]   word_sum_p1,
+  input  logic                 word_carry,
+  input  logic                 word_nines,
+  input  logic [OP_BITS-1:0]   word_op,
+  input  logic [3:0]           word_index,
+  input  logic                 word_first,
+  input  logic                 word_last,
+  input  logic                 word_subtract,
+  input  logic                 word_minus,
+  input  logic                 word_error,
+
+  // Destination of the word, looked up one cycle ahead
+  input  logic                 word_store,
+  input  logic                 word_compare,
+  input  logic [4:0]           word_stored,
+  input  logic                 word_last_stored,
+  input  logic                 word_zoned,
+  input  logic signed [9:0]    word_window_end,
+  input  logic [LINE_BITS-1:0] word_base,
+  input  logic [3:0]           word_plus_code,
+  input  logic [3:0]           word_minus_code,
+  input  logic [3:0]           word_zone_code,
+  input  logic                 word_mask_ovf,
+
+  // Edited pattern bytes
+  input  logic                 edit_start,
+  input  logic [OP_BITS-1:0]   edit_op,
+  input  logic [3:0]           edit_offset,
+  input  logic [LINE_BITS-1:0] edit_base,
+  input  logic [6:0]           edit_groups,
+  input  logic [1:0]           edit_cc,
+  input  logic                 edit_data_exc,
+  input  logic                 edit_valid,
+  input  logic [31:0]          edit_bytes,
+  input  logic [2:0]           edit_count,
+
+  // Result buffer write port
+  output logic                 write_enable,
+  output logic [LINE_BITS-1:0] write_address_low,
+  output logic [LINE_BITS-1:0] write_address_high,
+  output logic [63:0]          write_data_low,
+  output logic [63:0]          write_data_high,
+  output logic [63:0]          write_mask_low,
+  output logic [63:0]          write_mask_high,
+
+  // Completion status, one port for operations without stores
+  output logic                 early_done,
+  output logic [OP_BITS-1:0]   early_op,
+  output logic [1:0]           early_cc,
+  output logic                 early_data_exc,
+  output logic                 late_done,
+  output logic [OP_BITS-1:0]   late_op,
+  output logic [1:0]           late_cc,
+  output logic                 late_data_exc,
+  output logic                 late_ovf_exc,
+
+  output logic                 busy
+);
+
+  localparam int W      = 4 * LANES;
+  localparam int HALF   = LANES / 2;
+  localparam int WINDOW = HALF + 1;
+  localparam int HOLD   = (32 + LANES - 1) / LANES;
+  localparam int PTR    = HOLD > 1 ? $clog2(HOLD) : 1;
+
+  // ===========================================================================
+  // Stage 5: word flags
+  // ===========================================================================
+
+  logic [LANES-1:0][3:0] sum_digit;
+  logic [LANES-1:0][3:0] p1_digit;
+  logic [4:0]            flag_digits;
+  logic [LANES-1:0]      flag_mask;
+  logic                  word_zero;
+  logic                  word_all_nines;
+  logic                  high_sum;
+  logic                  high_p1;
+  logic                  high_complement;
+
+  assign sum_digit = word_sum;
+  assign p1_digit  = word_sum_p1;
+
+  assign flag_digits = word_compare ? 5'(LANES) : word_stored;
+
+  always_comb begin
+    word_zero       = 1'b1;
+    word_all_nines  = 1'b1;
+    high_sum        = 1'b0;
+    high_p1         = 1'b0;
+    high_complement = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      flag_mask[i] = 5'(i) < flag_digits;
+      if (flag_mask[i]) begin
+        word_zero      = word_zero & (sum_digit[i] == 4'd0);
+        word_all_nines = word_all_nines & (sum_digit[i] == 4'd9);
+      end else begin
+        high_sum        = high_sum | (sum_digit[i] != 4'd0);
+        high_p1         = high_p1 | (p1_digit[i] != 4'd0);
+        high_complement = high_complement | (sum_digit[i] != 4'd9);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operation flags
+  // ---------------------------------------------------------------------------
+
+  // Word k takes sum plus one only when the end-around carry is 1 and every
+  // lower word's sum is all nines.
+  logic running_zero;
+  logic running_nines;
+  logic running_lower_nines;
+  logic running_overflow_carry;
+  logic running_overflow_borrow;
+  logic running_overflow_add;
+  logic lower_nines;
+  logic total_zero;
+  logic total_nines;
+  logic overflow_carry;
+  logic overflow_borrow;
+  logic overflow_add;
+
+  assign lower_nines     = word_first | running_lower_nines;
+  assign total_zero      = (word_first | running_zero) & word_zero;
+  assign total_nines     = (word_first | running_nines) & word_all_nines;
+  assign overflow_carry  = ~word_first & running_overflow_carry | (lower_nines ? high_p1 : high_sum);
+  assign overflow_borrow = ~word_first & running_overflow_borrow | high_complement;
+  assign overflow_add    = ~word_first & running_overflow_add | high_sum;
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      running_zero            <= total_zero;
+      running_nines           <= total_nines;
+      running_lower_nines     <= lower_nines & word_nines;
+      running_overflow_carry  <= overflow_carry;
+      running_overflow_borrow <= overflow_borrow;
+      running_overflow_add    <= overflow_add;
+    end
+  end
+
+  // Result of the operation at its last word
+  logic       final_zero;
+  logic       final_minus;
+  logic       final_overflow;
+  logic [1:0] final_cc;
+  logic       final_ovf_exc;
+  logic [3:0] final_sign;
+
+  always_comb begin
+    if (word_subtract) begin
+      final_zero     = total_nines;
+      final_minus    = word_carry ? word_minus : ~word_minus;
+      final_overflow = ~word_compare & (word_carry ? overflow_carry : overflow_borrow);
+    end else begin
+      final_zero     = total_zero & ~(word_compare & word_carry);
+      final_minus    = word_minus;
+      final_overflow = ~word_compare & (overflow_add | word_carry);
+    end
+    if (word_error) begin
+      final_cc = 2'd0;
+    end else if (final_overflow) begin
+      final_cc = 2'd3;
+    end else if (final_zero) begin
+      final_cc = 2'd0;
+    end else if (final_minus) begin
+      final_cc = 2'd1;
+    end else begin
+      final_cc = 2'd2;
+    end
+    final_ovf_exc = ~word_error & final_overflow & ~word_mask_ovf;
+    final_sign    = final_minus & ~final_zero ? word_minus_code : word_plus_code;
+  end
+
+  // Operations without stored words report here
+  assign early_done     = word_valid & word_last & ~word_store;
+  assign early_op       = word_op;
+  assign early_cc       = final_cc;
+  assign early_data_exc = word_error;
+
+  // ===========================================================================
+  // Hold for the end-around carry
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [W-1:0]           sum;
+    logic [W-1:0]           sum_p1;
+    logic                   lower_nines;
+    logic                   subtract;
+    logic                   first;
+    logic                   last;
+    logic                   zoned;
+    logic [4:0]             stored;
+    logic signed [9:0]      window_end;
+    logic [LINE_BITS-1:0]   base;
+    logic [3:0]             zone;
+    logic [OP_BITS-1:0]     op;
+  } hold_t;
+
+  typedef struct packed {
+    logic                   eac;
+    logic [3:0]             sign;
+    logic [1:0]             cc;
+    logic                   data_exc;
+    logic                   ovf_exc;
+  } final_t;
+
+  hold_t                hold [HOLD];
+  logic [PTR-1:0]       hold_write;
+  logic [PTR-1:0]       hold_read;
+  logic [PTR:0]         hold_count;
+  hold_t                hold_entry;
+  hold_t                head;
+  logic                 push;
+  logic                 pop;
+  logic                 hold_clock;
+
+  final_t               final_queue [2];
+  logic [1:0]           final_count;
+  final_t               final_entry;
+  final_t               head_final;
+  logic                 final_push;
+  logic                 final_pop;
+  logic                 head_ready;
+
+  assign push       = word_valid & (word_stored != 5'd0);
+  assign final_push = word_valid & word_last & word_store;
+
+  always_comb begin
+    hold_entry.sum         = word_sum;
+    hold_entry.sum_p1      = word_sum_p1;
+    hold_entry.lower_nines = lower_nines;
+    hold_entry.subtract    = word_subtract;
+    hold_entry.first       = word_index == 4'd0;
+    hold_entry.last        = word_last_stored;
+    hold_entry.zoned       = word_zoned;
+    hold_entry.stored      = word_stored;
+    hold_entry.window_end  = word_window_end;
+    hold_entry.base        = word_base;
+    hold_entry.zone        = word_zone_code;
+    hold_entry.op          = word_op;
+
+    final_entry.eac      = word_carry;
+    final_entry.sign     = final_sign;
+    final_entry.cc       = final_cc;
+    final_entry.data_exc = word_error;
+    final_entry.ovf_exc  = final_ovf_exc;
+  end
+
+  dsu_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (rst | push),
+    .test_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (push) begin
+      hold[hold_write] <= hold_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_write <= '0;
+      hold_read  <= '0;
+      hold_count <= '0;
+    end else begin
+      if (push) begin
+        hold_write <= hold_write == PTR'(HOLD - 1) ? '0 : hold_write + 1'b1;
+      end
+      if (pop) begin
+        hold_read <= hold_read == PTR'(HOLD - 1) ? '0 : hold_read + 1'b1;
+      end
+      hold_count <= hold_count + (PTR+1)'(push) - (PTR+1)'(pop);
+    end
+  end
+
+  assign head = hold[hold_read];
+
+  // The head's final comes from the queue, or from the operation's last word
+  // in stage 5 in this cycle, which keeps a two-word subtract at eight cycles.
+  always_comb begin
+    head_ready = 1'b0;
+    head_final = final_queue[0];
+    if (hold_count != '0) begin
+      if (final_count != 2'd0) begin
+        head_ready = 1'b1;
+      end else if (final_push) begin
+        head_ready = 1'b1;
+        head_final = final_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_count <= '0;
+    end else begin
+      final_count <= final_count + 2'(final_push) - 2'(final_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_pop) begin
+      final_queue[0] <= final_count == 2'd2 ? final_queue[1] : final_entry;
+    end else if (final_push && final_count == 2'd0) begin
+      final_queue[0] <= final_entry;
+    end
+    if (final_push) begin
+      final_queue[1] <= final_entry;
+    end
+  end
+
+  // ===========================================================================
+  // Stage 6: selection and placement
+  // ===========================================================================
+
+  logic                  zoned_high;
+  logic                  decimal_write;
+  logic [LANES-1:0][3:0] magnitude;
+  logic [WINDOW-1:0][7:0] window;
+  logic [WINDOW-1:0][1:0] window_nibbles;
+  logic signed [9:0]     window_end;
+  logic signed [9:0]     window_start;
+  logic [LINE_BITS-1:0]  window_base;
+  logic [3:0]            rotate;
+  logic [6:0]            edit_group;
+  logic                  edit_last;
+
+  assign decimal_write = head_ready;
+  assign pop           = head_ready & (~head.zoned | zoned_high);
+  assign final_pop     = pop & head.last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zoned_high <= 1'b0;
+    end else if (head_ready & head.zoned) begin
+      zoned_high <= ~zoned_high;
+    end
+  end
+
+  // Magnitude digits of the head word
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      if (!head.subtract) begin
+        magnitude[i] = head.sum[4*i +: 4];
+      end else if (!head_final.eac) begin
+        magnitude[i] = 4'd9 - head.sum[4*i +: 4];
+      end else if (head.lower_nines) begin
+        magnitude[i] = head.sum_p1[4*i +: 4];
+      end else begin
+        magnitude[i] = head.sum[4*i +: 4];
+      end
+    end
+  end
+
+  // Window bytes, byte 0 at the window's last address
+  always_comb begin
+    window         = '0;
+    window_nibbles = '0;
+    if (edit_valid) begin
+      for (int m = 0; m < 4; m++) begin
+        window[m]         = edit_bytes[8*(3-m) +: 8];
+        window_nibbles[m] = {2{3'(3 - m) < edit_count}};
+      end
+    end else if (head.zoned) begin
+      for (int i = 0; i < HALF; i++) begin
+        window[i][3:0]    = magnitude[zoned_high ? HALF + i : i];
+        window[i][7:4]    = head.first && !zoned_high && i == 0 ? head_final.sign : head.zone;
+        window_nibbles[i] = {2{5'(zoned_high ? HALF + i : i) < head.stored}};
+      end
+    end else begin
+      window[0][3:0]       = head_final.sign;
+      window_nibbles[0][0] = head.first;
+      for (int i = 0; i < LANES; i++) begin
+        window[(i + 1) / 2][4*((i + 1) % 2) +: 4] = magnitude[i];
+        window_nibbles[(i + 1) / 2][(i + 1) % 2]  = 5'(i) < head.stored;
+      end
+    end
+  end
+
+  assign window_end   = edit_valid ? 10'(edit_offset) + 10'(edit_group) * 10'sd4 + 10'sd3
+                                   : head.window_end - (head.zoned & zoned_high ? 10'(HALF) : 10'sd0);
+  assign window_start = window_end - 10'(HALF);
+  assign window_base  = edit_valid ? edit_base : head.base;
+  assign rotate       = 4'(window_start[2:0]) + 4'(HALF);
+
+  // Place the window in the two SRAM rows that hold it
+  logic [15:0][7:0]     area;
+  logic [15:0][1:0]     area_nibbles;
+  logic [LINE_BITS-1:0] line;
+  logic [63:0]          area_mask_low;
+  logic [63:0]          area_mask_high;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      area[j]         = '0;
+      area_nibbles[j] = '0;
+      for (int m = 0; m < WINDOW; m++) begin
+        if (4'(rotate - 4'(j)) == 4'(m) && 4'(j) <= rotate) begin
+          area[j]         = window[m];
+          area_nibbles[j] = window_nibbles[m];
+        end
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      area_mask_low[8*b +: 8]  = {{4{area_nibbles[b][1]}}, {4{area_nibbles[b][0]}}};
+      area_mask_high[8*b +: 8] = {{4{area_nibbles[b+8][1]}}, {4{area_nibbles[b+8][0]}}};
+    end
+  end
+
+  assign line = window_base + LINE_BITS'(window_start >>> 4);
+
+  assign write_enable       = decimal_write | edit_valid;
+  assign write_address_high = line;
+  assign write_address_low  = window_start[3] ? line + 1'b1 : line;
+  assign write_data_low     = window_start[3] ? area[15:8] : area[7:0];
+  assign write_data_high    = window_start[3] ? area[7:0] : area[15:8];
+  assign write_mask_low     = window_start[3] ? area_mask_high : area_mask_low;
+  assign write_mask_high    = window_start[3] ? area_mask_low : area_mask_high;
+
+  // ===========================================================================
+  // Edit groups
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edit_group <= '0;
+    end else if (edit_start) begin
+      edit_group <= '0;
+    end else if (edit_valid) begin
+      edit_group <= edit_group + 1'b1;
+    end
+  end
+
+  assign edit_last = edit_valid & (edit_group == edit_groups - 1'b1);
+
+  // ===========================================================================
+  // Status of storing operations
+  // ===========================================================================
+
+  assign late_done     = final_pop | edit_last;
+  assign late_op       = edit_last ? edit_op : head.op;
+  assign late_cc       = edit_last ? (edit_data_exc ? 2'd0 : edit_cc) : head_final.cc;
+  assign late_data_exc = edit_last ? edit_data_exc : head_final.data_exc;
+  assign late_ovf_exc  = ~edit_last & head_final.ovf_exc;
+
+  assign busy = word_valid | (hold_count != '0) | zoned_high;
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst) push |-> hold_count < (PTR+1)'(HOLD) || pop)
+    else $error("dsu_pack: end-around carry hold overflow");
+
+  assert property (@(posedge clk) disable iff (rst) final_push |-> final_count < 2'd2 || final_pop)
+    else $error("dsu_pack: final queue overflow");
+
+  assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
+    else $error("dsu_pack: edit group and decimal word in one cycle");
+`endif
+
+endmodule

@@ -1,0 +1,203 @@
+// =============================================================================
+// dsu_result_buf.sv  Result line buffer and store channel drain
+// =============================================================================
+
+module dsu_result_buf
+  import dsu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 rst_port,
+  input  logic                 rst,
+
+  // Packer write port, one address per SRAM
+  input  logic                 write_enable,
+  input  logic [LINE_BITS-1:0] write_address_low,
+  input  logic [LINE_BITS-1:0] write_address_high,
+  input  logic [63:0]          write_data_low,
+  input  logic [63:0]          write_data_high,
+  input  logic [63:0]          write_mask_low,
+  input  logic [63:0]          write_mask_high,
+
+  // Drain jobs, one per storing operation, in order
+  input  logic                 job_valid,
+  input  logic [LINE_BITS-1:0] job_base,
+  input  logic [4:0]           job_lines,
+  input  logic [3:0]           job_offset,
+  input  logic [8:0]           job_length,
+  output logic                 job_take,
+  output logic                 beat_accepted,
+  output logic                 result_stored,
+
+  // Store channel
+  output logic                 st_valid,
+  output logic [127:0]         st_data,
+  output logic [15:0]          st_mask,
+  output logic                 st_last,
+  input  logic                 st_ready
+);
+
+  logic                 active;
+  logic [LINE_BITS-1:0] line_address;
+  logic [4:0]           lines_left;
+  logic                 first_line;
+  logic [3:0]           first_byte;
+  logic [3:0]           last_byte;
+  logic [LINE_BITS-1:0] read_address;
+  logic [4:0]           read_lines;
+  logic                 read_first;
+  logic [3:0]           read_first_byte;
+  logic [3:0]           read_last_byte;
+  logic                 read_issue;
+  logic                 read_last;
+  logic                 pending;
+  logic [15:0]          pending_mask;
+  logic                 pending_last;
+  logic                 load;
+  logic [15:0]          beat_mask;
+  logic [8:0]           end_byte;
+  logic [63:0]          read_data_low;
+  logic [63:0]          read_data_high;
+
+  // ---------------------------------------------------------------------------
+  // Job walk
+  // ---------------------------------------------------------------------------
+
+  // The SRAM holds its read data while no new read is issued, so a read is
+  // issued only when the data of the previous one leaves in this cycle. An
+  // idle drain reads the first line of a new job in the cycle it arrives.
+  assign end_byte = {5'd0, job_offset} + job_length - 9'd1;
+
+  always_comb begin
+    if (active) begin
+      read_address    = line_address;
+      read_lines      = lines_left;
+      read_first      = first_line;
+      read_first_byte = first_byte;
+      read_last_byte  = last_byte;
+    end else begin
+      read_address    = job_base;
+      read_lines      = job_lines;
+      read_first      = 1'b1;
+      read_first_byte = job_offset;
+      read_last_byte  = end_byte[3:0];
+    end
+  end
+
+  assign load       = pending & (~st_valid | st_ready);
+  assign read_issue = (active | job_valid) & (~pending | load);
+  assign read_last  = read_issue & (read_lines == 5'd1);
+  assign job_take   = job_valid & (active ? read_last : read_issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (read_issue) begin
+      if (active && read_last) begin
+        active <= job_valid;
+      end else if (!active) begin
+        active <= ~read_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      if (active && read_last) begin
+        line_address <= job_base;
+        lines_left   <= job_lines;
+        first_line   <= 1'b1;
+        first_byte   <= job_offset;
+        last_byte    <= end_byte[3:0];
+      end else begin
+        line_address <= read_address + 1'b1;
+        lines_left   <= read_lines - 1'b1;
+        first_line   <= 1'b0;
+        first_byte   <= read_first_byte;
+        last_byte    <= read_last_byte;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat mask
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      beat_mask[i] = (~read_first | (4'(i) >= read_first_byte)) &
+                     ((read_lines != 5'd1) | (4'(i) <= read_last_byte));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else if (read_issue) begin
+      pending <= 1'b1;
+    end else if (load) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      pending_mask <= beat_mask;
+      pending_last <= read_lines == 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Store channel
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    st_valid <= rst_n & ~rst_port & ~rst & (load | (st_valid & ~st_ready));
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      st_data <= {read_data_high, read_data_low};
+      st_mask <= pending_mask;
+    end
+  end
+
+  // Known from reset, like st_valid
+  always_ff @(posedge clk) begin
+    if (!rst_n || rst) begin
+      st_last <= 1'b0;
+    end else if (load) begin
+      st_last <= pending_last;
+    end
+  end
+
+  assign beat_accepted = st_valid & st_ready;
+  assign result_stored = st_valid & st_ready & st_last;
+
+  // ---------------------------------------------------------------------------
+  // Line storage
+  // ---------------------------------------------------------------------------
+
+  dsu_sram_2p u_sram_low (
+    .clk           (clk),
+    .read_enable   (read_issue),
+    .read_address  (read_address),
+    .read_data     (read_data_low),
+    .write_enable  (write_enable),
+    .write_address (write_address_low),
+    .write_data    (write_data_low),
+    .write_mask    (write_mask_low)
+  );
+
+  dsu_sram_2p u_sram_high (
+    .clk           (clk),
+    .read_enable   (read_issue),
+    .read_address  (read_address),
+    .read_data     (read_data_high),
+    .write_enable  (write_enable),
+    .write_address (write_address_high),
+    .write_data    (write_data_high),
+    .write_mask    (write_mask_high)
+  );
+
+endmodule

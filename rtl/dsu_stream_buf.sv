@@ -1,0 +1,111 @@
+// =============================================================================
+// dsu_stream_buf.sv  Operand stream buffer with return channel capture
+// =============================================================================
+
+module dsu_stream_buf
+  import dsu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  rst_port,
+  input  logic                  rst,
+
+  // Return channel
+  input  logic                  in_valid,
+  input  logic [127:0]          in_data,
+  output logic                  in_ready,
+
+  // Read port, one address per SRAM
+  input  logic                  read_enable,
+  input  logic [LINE_BITS-1:0]  read_address_low,
+  input  logic [LINE_BITS-1:0]  read_address_high,
+  output logic [63:0]           read_data_low,
+  output logic [63:0]           read_data_high,
+
+  // Line accounting
+  input  logic                  release_valid,
+  input  logic [COUNT_BITS-1:0] release_lines,
+  output logic [COUNT_BITS-1:0] written_next
+);
+
+  logic                  capture_valid;
+  logic [127:0]          capture_data;
+  logic [COUNT_BITS-1:0] written;
+  logic [COUNT_BITS-1:0] released;
+  logic [COUNT_BITS-1:0] occupied;
+  logic                  accept;
+  logic                  ready_next;
+
+  // ---------------------------------------------------------------------------
+  // Port capture
+  // ---------------------------------------------------------------------------
+
+  assign accept = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    capture_valid <= rst_n & ~rst & accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      capture_data <= in_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line counters
+  // ---------------------------------------------------------------------------
+
+  assign written_next = written + COUNT_BITS'(capture_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written  <= '0;
+      released <= '0;
+    end else begin
+      written <= written_next;
+      if (release_valid) begin
+        released <= released + release_lines;
+      end
+    end
+  end
+
+  // Lines held after this cycle, not counting a release in this cycle
+  assign occupied = written - released + COUNT_BITS'(capture_valid);
+
+  // The ready flop sees the port reset directly, so a beat offered in the
+  // cycle after rst_n falls is never taken.
+  assign ready_next = accept ? (occupied <= COUNT_BITS'(LINES - 2))
+                             : (occupied <= COUNT_BITS'(LINES - 1));
+
+  always_ff @(posedge clk) begin
+    in_ready <= rst_n & ~rst_port & ready_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line storage
+  // ---------------------------------------------------------------------------
+
+  dsu_sram_2p u_sram_low (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address_low),
+    .read_data     (read_data_low),
+    .write_enable  (capture_valid),
+    .write_address (written[LINE_BITS-1:0]),
+    .write_data    (capture_data[63:0]),
+    .write_mask    ({64{1'b1}})
+  );
+
+  dsu_sram_2p u_sram_high (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_address_high),
+    .read_data     (read_data_high),
+    .write_enable  (capture_valid),
+    .write_address (written[LINE_BITS-1:0]),
+    .write_data    (capture_data[127:64]),
+    .write_mask    ({64{1'b1}})
+  );
+
+endmodule
