@@ -398,6 +398,37 @@ def gen_basic(f):
     f.operation(OP_ADD, f.field("+1", 2, Z), f.field("-22", 2, Z), d_len=3, a_zoned=Z, b_zoned=Z, d_zoned=Z)
     f.operation(OP_EDIT, f.field("-1204", 3), bytes([0x2A, 0x20, 0x20, 0x20, 0x20, 0x20, 0x43, 0x52]), d_len=8)
 
+    # end-around carry with equal low words, review R8
+    low = 1234567890123456
+    eac_cases = [
+        (OP_SUB, f"+{2 * 10 ** 16}", f"+{10 ** 16}"),
+        (OP_ADD, f"+{2 * 10 ** 16}", f"-{10 ** 16}"),
+        (OP_ADD, f"-{2 * 10 ** 16}", f"+{10 ** 16}"),
+        (OP_SUB, f"+{10 ** 16}", f"+{2 * 10 ** 16}"),
+        (OP_SUB, f"+{5 * 10 ** 16 + low}", f"+{3 * 10 ** 16 + low}"),
+        (OP_ADD, f"-{5 * 10 ** 16 + low}", f"+{3 * 10 ** 16 + low}"),
+        (OP_SUB, f"-{3 * 10 ** 16 + low}", f"-{5 * 10 ** 16 + low}"),
+        (OP_SUB, f"+{9 * 10 ** 30 + low}", f"+{10 ** 30 + low}"),
+        (OP_ADD, f"+{10 ** 30 + 10 ** 16 + low}", f"-{10 ** 30 + low}"),
+        (OP_SUB, f"+{2 * 10 ** 16 + 5}", f"+{10 ** 16 + 6}"),
+        (OP_SUB, f"+{2 * 10 ** 16 + 7}", f"+{10 ** 16 + 6}"),
+        (OP_SUB, f"+{10 ** 31 - 1}", f"+{10 ** 16 - 1}"),
+    ]
+    for index, (op, a, b) in enumerate(eac_cases):
+        f.operation(op, f.field(a, 16), f.field(b, 16), d_len=16,
+                    a_off=index % 16, b_off=(index * 3) % 16, d_off=(index * 7) % 16)
+    for op, a, b in eac_cases[:3]:
+        f.operation(op, f.field(a, 31, Z), f.field(b, 31, Z), d_len=31, a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    f.operation(OP_SUB, f.field(f"+{2 * 10 ** 16}", 16), f.field(f"+{10 ** 16}", 16), d_len=8)
+    f.operation(OP_SUB, f.field(f"+{2 * 10 ** 16 + low}", 16), f.field(f"+{10 ** 16 + low}", 16), d_len=9)
+    f.operation(OP_CMP, f.field(f"+{2 * 10 ** 16 + low}", 16), f.field(f"+{10 ** 16 + low}", 16))
+    f.operation(OP_CMP, f.field(f"-{2 * 10 ** 16 + low}", 16), f.field(f"-{10 ** 16 + low}", 16))
+
+    # B = 11 adds A to A shifted down one digit, so the accumulator plus the
+    # multiple holds runs of nines at every group boundary of the carry prefix
+    for a in ("+909090909090954", "-909272545454546", "+909063636354575"):
+        f.operation(OP_MUL, f.field(a, 8), f.field("+11", 2), d_len=16)
+
 
 # =============================================================================
 # exceptions: data exceptions, overflow, descriptor errors
@@ -773,6 +804,16 @@ def gen_reset(f):
     f.reset(1)
     f.operation(OP_MOVE, f.field("-42", 2), d_len=2, d_zoned=Z)
     traffic(4)
+
+    # The consumer freezes in its last slot until its producer's store leaves,
+    # then a rejected descriptor holds 33 A lines at once. A stream buffer that
+    # released the frozen slot's lines more than once cannot take them all.
+    f.reset(1)
+    out = f.operation(OP_ADD, f.field("+123", 2), f.field("+4", 1), d_len=8, d_off=3)
+    x = stored_field(out, 3, 8)
+    f.operation(OP_ADD, x, f.field("+5", 1), d_len=8, a_off=3, flags=FLAG_WAIT_STORE)
+    f.operation(OP_ADD, b"", b"", a_len=511, a_off=15, b_len=16, d_len=16)
+    f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
 
 
 # =============================================================================
