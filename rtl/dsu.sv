@@ -42,15 +42,16 @@ module dsu
 );
 
   localparam int W     = 4 * LANES;
-  localparam int A_TAG = 15;
-  localparam int B_TAG = 6;
+  localparam int A_TAG = $bits(word_tag_t);
+  localparam int B_TAG = $bits(group_tag_t);
 
   // ===========================================================================
   // Internal reset
   // ===========================================================================
 
-  // The port flops clear on rst_port alone, so the readies rise one edge
-  // before the internal reset ends, as the reset sequence requires.
+  // Port flops clear on rst_n and the first reset register only, so the
+  // readies rise one edge before the internal reset ends, as the reset
+  // sequence requires.
   logic reset_first;
   logic reset_second;
   logic rst;
@@ -137,28 +138,28 @@ module dsu
   logic [4:0]           a_s0_count;
   logic                 a_s0_swap;
   logic [3:0]           a_s0_rotate;
-  logic [A_TAG-1:0]     a_s0_tag;
+  word_tag_t            a_s0_tag;
   logic                 b_s0_zoned;
   logic                 b_s0_raw;
   logic                 b_s0_sign;
   logic [4:0]           b_s0_count;
   logic                 b_s0_swap;
   logic [3:0]           b_s0_rotate;
-  logic [B_TAG-1:0]     b_s0_tag;
+  group_tag_t           b_s0_tag;
 
   logic                 a_valid;
   logic [W-1:0]         a_digits;
   logic [3:0]           a_round;
   logic                 a_minus;
   logic                 a_error;
-  logic [A_TAG-1:0]     a_tag;
+  word_tag_t            a_tag;
   logic                 a_busy;
   logic                 b_valid;
   logic [W-1:0]         b_digits;
   logic [3:0]           b_round;
   logic                 b_minus;
   logic                 b_error;
-  logic [B_TAG-1:0]     b_tag;
+  group_tag_t           b_tag;
   logic                 b_busy;
 
   logic                 add_valid;

@@ -131,7 +131,7 @@ module dsu_align #(
   end
 
   // ===========================================================================
-  // Stage 1: byte rotate
+  // Byte rotate
   // ===========================================================================
 
   // The window's last byte becomes byte 0, earlier bytes follow upward
@@ -183,7 +183,7 @@ module dsu_align #(
   end
 
   // ===========================================================================
-  // Stage 2: unpack and check
+  // Unpack and check
   // ===========================================================================
 
   logic [LANES-1:0][3:0] packed_digit;
@@ -294,7 +294,7 @@ module dsu_align #(
   end
 
   // ===========================================================================
-  // Stage 3: digit shift
+  // Digit shift
   // ===========================================================================
 
   // Output digits t+1..t+LANES of {word, previous word}, and digit t for

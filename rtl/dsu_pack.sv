@@ -80,7 +80,7 @@ module dsu_pack
   localparam int PTR    = HOLD > 1 ? $clog2(HOLD) : 1;
 
   // ===========================================================================
-  // Stage 5: word flags
+  // Word flags
   // ===========================================================================
 
   logic [LANES-1:0][3:0] sum_digit;
@@ -213,7 +213,7 @@ module dsu_pack
   } hold_t;
 
   typedef struct packed {
-    logic                   eac;
+    logic                   end_carry;
     logic [3:0]             sign;
     logic [1:0]             cc;
     logic                   data_exc;
@@ -255,11 +255,11 @@ module dsu_pack
     hold_entry.zone        = word_zone_code;
     hold_entry.op          = word_op;
 
-    final_entry.eac      = word_carry;
-    final_entry.sign     = final_sign;
-    final_entry.cc       = final_cc;
-    final_entry.data_exc = word_error;
-    final_entry.ovf_exc  = final_ovf_exc;
+    final_entry.end_carry = word_carry;
+    final_entry.sign      = final_sign;
+    final_entry.cc        = final_cc;
+    final_entry.data_exc  = word_error;
+    final_entry.ovf_exc   = final_ovf_exc;
   end
 
   dsu_clock_gate u_hold_gate (
@@ -293,8 +293,9 @@ module dsu_pack
 
   assign head = hold[hold_read];
 
-  // The head's final comes from the queue, or from the operation's last word
-  // in stage 5 in this cycle, which keeps a two-word subtract at eight cycles.
+  // The head's final comes from the queue, or straight from the operation's
+  // last word while its flags are formed, which keeps a two-word subtract at
+  // eight cycles.
   always_comb begin
     head_ready = 1'b0;
     head_final = final_queue[0];
@@ -328,7 +329,7 @@ module dsu_pack
   end
 
   // ===========================================================================
-  // Stage 6: selection and placement
+  // Selection and placement
   // ===========================================================================
 
   logic                  zoned_high;
@@ -360,7 +361,7 @@ module dsu_pack
     for (int i = 0; i < LANES; i++) begin
       if (!head.subtract) begin
         magnitude[i] = head.sum[4*i +: 4];
-      end else if (!head_final.eac) begin
+      end else if (!head_final.end_carry) begin
         magnitude[i] = 4'd9 - head.sum[4*i +: 4];
       end else if (head.lower_nines) begin
         magnitude[i] = head.sum_p1[4*i +: 4];

@@ -69,4 +69,30 @@ package dsu_pkg;
   localparam int OPS         = 16;
   localparam int OP_BITS     = 4;
 
+  // ---------------------------------------------------------------------------
+  // Tags carried through the alignment pipes
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] ROUTE_ADD  = 2'd0;
+  localparam logic [1:0] ROUTE_MUL  = 2'd1;
+  localparam logic [1:0] ROUTE_EDIT = 2'd2;
+  localparam logic [1:0] ROUTE_NONE = 2'd3;
+
+  typedef struct packed {
+    logic               round;
+    logic               two_operands;
+    logic               subtract;
+    logic [1:0]         route;
+    logic               last;
+    logic               first;
+    logic [3:0]         word;
+    logic [OP_BITS-1:0] op;
+  } word_tag_t;
+
+  typedef struct packed {
+    logic [2:0] count;
+    logic       first;
+    logic       pattern;
+  } group_tag_t;
+
 endpackage

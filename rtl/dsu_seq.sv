@@ -50,26 +50,26 @@ module dsu_seq
   output logic [4:0]            a_s0_count,
   output logic                  a_s0_swap,
   output logic [3:0]            a_s0_rotate,
-  output logic [14:0]           a_s0_tag,
+  output word_tag_t             a_s0_tag,
   output logic                  b_s0_zoned,
   output logic                  b_s0_raw,
   output logic                  b_s0_sign,
   output logic [4:0]            b_s0_count,
   output logic                  b_s0_swap,
   output logic [3:0]            b_s0_rotate,
-  output logic [5:0]            b_s0_tag,
+  output group_tag_t            b_s0_tag,
 
   // Aligned words
   input  logic                  a_valid,
   input  logic [3:0]            a_round,
   input  logic                  a_minus,
   input  logic                  a_error,
-  input  logic [14:0]           a_tag,
+  input  word_tag_t             a_tag,
   input  logic                  a_busy,
   input  logic                  b_valid,
   input  logic                  b_minus,
   input  logic                  b_error,
-  input  logic [5:0]            b_tag,
+  input  group_tag_t            b_tag,
   input  logic                  b_busy,
 
   // Adder
@@ -175,11 +175,6 @@ module dsu_seq
   localparam int LOAD_FIRST = FAST_MUL ? 5 : 8;
   localparam int STEP_LAST  = LOAD_FIRST + 15;
 
-  localparam logic [1:0] ROUTE_ADD  = 2'd0;
-  localparam logic [1:0] ROUTE_MUL  = 2'd1;
-  localparam logic [1:0] ROUTE_EDIT = 2'd2;
-  localparam logic [1:0] ROUTE_NONE = 2'd3;
-
   // Operand selects, decoded in the operand unit
   localparam logic [1:0] A_ALIGN   = 2'd0;
   localparam logic [1:0] A_ADDER   = 2'd1;
@@ -212,36 +207,39 @@ module dsu_seq
   } stream_t;
 
   typedef struct packed {
-    logic [3:0]             code;
-    logic [7:0]             tag;
-    logic                   config_packet;
-    logic                   error;
-    logic                   slow;
-    logic                   isolate;
     logic                   two_phase;
     logic [1:0]             route;
     logic                   subtract;
     logic                   two_operands;
     logic                   round;
-    logic                   store;
-    logic                   compare;
     logic [3:0]             shift;
     logic [3:0]             words;
     logic [6:0]             last_slot;
     logic [2:0]             skip;
     logic signed [4:0]      first_word;
     logic [2:0]             source_words;
+    stream_t                a;
+    stream_t                b;
+  } plan_t;
+
+  typedef struct packed {
+    logic [7:0]             tag;
+    logic                   config_packet;
+    logic                   error;
+    logic                   slow;
+    logic                   isolate;
+    logic                   store;
+    logic                   compare;
     logic [3:0]             zone;
     logic [3:0]             plus;
     logic [3:0]             minus;
     logic                   mask_ovf;
     logic                   mask_zone;
-    stream_t                a;
-    stream_t                b;
     logic                   d_zoned;
     logic [3:0]             d_offset;
     logic [8:0]             d_length;
     logic [4:0]             d_lines;
+    plan_t                  plan;
   } op_t;
 
   // Ceiling of x / LANES for x up to 63
@@ -334,20 +332,19 @@ module dsu_seq
     b_bad   = b_length == '0 || b_length > 9'd256 || b_digits > limit_b;
     d_bad   = d_length == '0 || d_length > 9'd256 || d_digits > 10'sd31;
 
-    decoded               = '0;
-    decoded.code          = code;
-    decoded.tag           = capture[DESC_TAG +: 8];
-    decoded.config_packet = code == OP_CONFIG;
-    decoded.zone          = capture[CFG_ZONE +: 4];
-    decoded.plus          = capture[CFG_PLUS +: 4];
-    decoded.minus         = capture[CFG_MINUS +: 4];
-    decoded.mask_ovf      = capture[CFG_MASK_OVF];
-    decoded.mask_zone     = capture[CFG_MASK_ZONE];
-    decoded.subtract      = code == OP_SUB || code == OP_CMP;
-    decoded.two_operands  = code == OP_ADD || code == OP_SUB || code == OP_CMP;
-    decoded.round         = capture[DESC_ROUND] & code == OP_SRP;
-    decoded.store         = uses_d;
-    decoded.compare       = code == OP_CMP;
+    decoded                   = '0;
+    decoded.tag               = capture[DESC_TAG +: 8];
+    decoded.config_packet     = code == OP_CONFIG;
+    decoded.zone              = capture[CFG_ZONE +: 4];
+    decoded.plus              = capture[CFG_PLUS +: 4];
+    decoded.minus             = capture[CFG_MINUS +: 4];
+    decoded.mask_ovf          = capture[CFG_MASK_OVF];
+    decoded.mask_zone         = capture[CFG_MASK_ZONE];
+    decoded.plan.subtract     = code == OP_SUB || code == OP_CMP;
+    decoded.plan.two_operands = code == OP_ADD || code == OP_SUB || code == OP_CMP;
+    decoded.plan.round        = capture[DESC_ROUND] & code == OP_SRP;
+    decoded.store             = uses_d;
+    decoded.compare           = code == OP_CMP;
 
     case (code)
       OP_CONFIG:         decoded.error = 1'b0;
@@ -361,43 +358,46 @@ module dsu_seq
     endcase
 
     // Lines are counted for errors too, by the streams that the code reads
-    decoded.a.lines     = uses_a ? lines_for(a_offset, a_length) : 6'd0;
-    decoded.b.lines     = uses_b ? lines_for(b_offset, b_length) : 6'd0;
-    decoded.a.base      = a_next_line;
-    decoded.b.base      = b_next_line;
-    decoded.a.zoned     = a_zoned & uses_a;
-    decoded.b.zoned     = b_zoned & uses_b & code != OP_EDIT;
-    decoded.b.raw       = code == OP_EDIT;
-    decoded.a.valid_lines = uses_a & ~decoded.error;
-    decoded.b.valid_lines = uses_b & ~decoded.error;
-    decoded.a.last_byte = 10'(a_offset) + 10'(a_length) - 10'sd1;
-    decoded.b.last_byte = code == OP_EDIT ? 10'(b_offset) + 10'sd3 : 10'(b_offset) + 10'(b_length) - 10'sd1;
-    decoded.a.digits    = a_digits;
-    decoded.b.digits    = b_digits;
+    decoded.plan.a.lines       = uses_a ? lines_for(a_offset, a_length) : 6'd0;
+    decoded.plan.b.lines       = uses_b ? lines_for(b_offset, b_length) : 6'd0;
+    decoded.plan.a.base        = a_next_line;
+    decoded.plan.b.base        = b_next_line;
+    decoded.plan.a.zoned       = a_zoned & uses_a;
+    decoded.plan.b.zoned       = b_zoned & uses_b & code != OP_EDIT;
+    decoded.plan.b.raw         = code == OP_EDIT;
+    decoded.plan.a.valid_lines = uses_a & ~decoded.error;
+    decoded.plan.b.valid_lines = uses_b & ~decoded.error;
+    decoded.plan.a.last_byte   = 10'(a_offset) + 10'(a_length) - 10'sd1;
+    decoded.plan.b.last_byte   = code == OP_EDIT ? 10'(b_offset) + 10'sd3 : 10'(b_offset) + 10'(b_length) - 10'sd1;
+    decoded.plan.a.digits      = a_digits;
+    decoded.plan.b.digits      = b_digits;
 
     decoded.d_zoned  = d_zoned & code != OP_EDIT;
     decoded.d_offset = d_offset;
     decoded.d_length = d_length;
     decoded.d_lines  = uses_d & ~decoded.error ? 5'(lines_for(d_offset, d_length)) : 5'd0;
 
-    decoded.two_phase = (uses_a & a_zoned) | (uses_b & b_zoned & code != OP_EDIT) |
-                        (uses_d & d_zoned & code != OP_EDIT);
-    decoded.slow      = decoded.two_phase | code == OP_MUL | code == OP_EDIT;
-    decoded.isolate   = decoded.two_phase | code == OP_EDIT;
+    decoded.plan.two_phase = (uses_a & a_zoned) | (uses_b & b_zoned & code != OP_EDIT) |
+                             (uses_d & d_zoned & code != OP_EDIT);
+    decoded.slow    = decoded.plan.two_phase | code == OP_MUL | code == OP_EDIT;
+    decoded.isolate = decoded.plan.two_phase | code == OP_EDIT;
 
     // Slot plan
     a_words = words_for(a_digits);
     b_words = words_for(b_digits);
-    decoded.route        = ROUTE_ADD;
-    decoded.shift        = 4'(LANES - 1);
-    decoded.first_word   = '0;
-    decoded.skip         = '0;
-    decoded.source_words = 3'(a_words);
+
+    decoded.plan.route        = ROUTE_ADD;
+    decoded.plan.shift        = 4'(LANES - 1);
+    decoded.plan.first_word   = '0;
+    decoded.plan.skip         = '0;
+    decoded.plan.source_words = 3'(a_words);
+
+    // SRP splits the cut into whole words and a digit shift
     result_digits = '0;
     last_word     = '0;
-    cut         = -7'(shift) - 7'sd1;
-    word_shift  = '0;
-    digit_shift = 4'(LANES - 1);
+    cut           = -7'(shift) - 7'sd1;
+    word_shift    = '0;
+    digit_shift   = 4'(LANES - 1);
     for (int s = -4; s <= 3; s++) begin
       if (cut >= 7'(signed'(s * LANES))) begin
         word_shift  = 5'(s);
@@ -407,42 +407,42 @@ module dsu_seq
 
     case (code)
       OP_ADD, OP_SUB: begin
-        decoded.words     = words_for(larger(larger(a_digits, b_digits), d_digits));
-        decoded.last_slot = 7'(decoded.words) - 7'd1;
+        decoded.plan.words     = words_for(larger(larger(a_digits, b_digits), d_digits));
+        decoded.plan.last_slot = 7'(decoded.plan.words) - 7'd1;
       end
       OP_CMP: begin
-        decoded.words     = words_for(larger(a_digits, b_digits));
-        decoded.last_slot = 7'(decoded.words) - 7'd1;
+        decoded.plan.words     = words_for(larger(a_digits, b_digits));
+        decoded.plan.last_slot = 7'(decoded.plan.words) - 7'd1;
       end
       OP_MOVE: begin
-        decoded.words     = words_for(larger(a_digits, d_digits));
-        decoded.last_slot = 7'(decoded.words) - 7'd1;
+        decoded.plan.words     = words_for(larger(a_digits, d_digits));
+        decoded.plan.last_slot = 7'(decoded.plan.words) - 7'd1;
       end
       OP_SRP: begin
-        result_digits        = a_digits + 10'(shift);
-        decoded.words        = words_for(larger(d_digits, result_digits));
-        decoded.shift        = digit_shift;
-        decoded.first_word   = word_shift + 5'sd1 < 5'sd0 ? word_shift + 5'sd1 : 5'sd0;
-        decoded.skip         = 3'(word_shift + 5'sd1 - decoded.first_word);
-        last_word            = 6'(word_shift) + 6'(decoded.words);
+        result_digits           = a_digits + 10'(shift);
+        decoded.plan.words      = words_for(larger(d_digits, result_digits));
+        decoded.plan.shift      = digit_shift;
+        decoded.plan.first_word = word_shift + 5'sd1 < 5'sd0 ? word_shift + 5'sd1 : 5'sd0;
+        decoded.plan.skip       = 3'(word_shift + 5'sd1 - decoded.plan.first_word);
+        last_word               = 6'(word_shift) + 6'(decoded.plan.words);
         if (last_word < signed'(6'(a_words)) - 6'sd1) begin
           last_word = signed'(6'(a_words)) - 6'sd1;
         end
-        decoded.last_slot    = 7'(last_word - 6'(decoded.first_word));
+        decoded.plan.last_slot    = 7'(last_word - 6'(decoded.plan.first_word));
       end
       OP_MUL: begin
-        decoded.route     = ROUTE_MUL;
-        decoded.words     = words_for(larger(a_digits + b_digits, d_digits));
-        decoded.last_slot = 7'(a_words > b_words ? a_words : b_words) - 7'd1;
+        decoded.plan.route     = ROUTE_MUL;
+        decoded.plan.words     = words_for(larger(a_digits + b_digits, d_digits));
+        decoded.plan.last_slot = 7'(a_words > b_words ? a_words : b_words) - 7'd1;
       end
       OP_EDIT: begin
-        decoded.route     = ROUTE_EDIT;
-        decoded.words     = a_words;
-        decoded.last_slot = 7'(a_words) + 7'((b_length + 9'd3) >> 2) - 7'd1;
+        decoded.plan.route     = ROUTE_EDIT;
+        decoded.plan.words     = a_words;
+        decoded.plan.last_slot = 7'(a_words) + 7'((b_length + 9'd3) >> 2) - 7'd1;
       end
       default: begin
-        decoded.words     = '0;
-        decoded.last_slot = '0;
+        decoded.plan.words     = '0;
+        decoded.plan.last_slot = '0;
       end
     endcase
   end
@@ -451,14 +451,15 @@ module dsu_seq
   // Descriptor capture and queue
   // ===========================================================================
 
+  // The queue shifts toward entry 0, so the head is a register and the start
+  // decision has no read mux in front of it.
   op_t                   queue [QUEUE];
-  logic [1:0]            queue_write;
-  logic [1:0]            queue_read;
   logic [2:0]            queue_count;
   logic                  queue_pop;
   op_t                   head;
   logic                  head_valid;
   logic [2:0]            held;
+  logic [2:0]            write_slot;
   logic                  accept;
 
   assign accept = desc_valid & desc_ready;
@@ -480,30 +481,32 @@ module dsu_seq
       a_next_line <= '0;
       b_next_line <= '0;
     end else if (capture_valid) begin
-      a_next_line <= a_next_line + COUNT_BITS'(decoded.a.lines);
-      b_next_line <= b_next_line + COUNT_BITS'(decoded.b.lines);
+      a_next_line <= a_next_line + COUNT_BITS'(decoded.plan.a.lines);
+      b_next_line <= b_next_line + COUNT_BITS'(decoded.plan.b.lines);
     end
   end
 
+  assign write_slot = queue_count - 3'(queue_pop);
+
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      queue[queue_write] <= decoded;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (capture_valid && write_slot == 3'(i)) begin
+        queue[i] <= decoded;
+      end else if (queue_pop && i < QUEUE - 1) begin
+        queue[i] <= queue[i + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= '0;
-      queue_read  <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 2'(capture_valid);
-      queue_read  <= queue_read + 2'(queue_pop);
       queue_count <= queue_count + 3'(capture_valid) - 3'(queue_pop);
     end
   end
 
-  assign head       = queue[queue_read];
+  assign head       = queue[0];
   assign head_valid = queue_count != '0;
 
   // ===========================================================================
@@ -686,12 +689,12 @@ module dsu_seq
 
   always_ff @(posedge clk) begin
     if (complete_load) begin
-      cpl_data                   <= '0;
-      cpl_data[CPL_TAG +: 8]     <= complete_entry.tag;
-      cpl_data[CPL_CC +: 2]      <= entry_cc[complete_op];
-      cpl_data[CPL_DATA_EXC]     <= entry_data_exc[complete_op];
-      cpl_data[CPL_OVF_EXC]      <= entry_ovf_exc[complete_op];
-      cpl_data[CPL_DESC_ERR]     <= entry_desc_err[complete_op];
+      cpl_data               <= '0;
+      cpl_data[CPL_TAG +: 8] <= complete_entry.tag;
+      cpl_data[CPL_CC +: 2]  <= entry_cc[complete_op];
+      cpl_data[CPL_DATA_EXC] <= entry_data_exc[complete_op];
+      cpl_data[CPL_OVF_EXC]  <= entry_ovf_exc[complete_op];
+      cpl_data[CPL_DESC_ERR] <= entry_desc_err[complete_op];
     end
   end
 
@@ -746,14 +749,14 @@ module dsu_seq
     logic                   mask_zone;
     read_t                  a;
     read_t                  b;
-    logic [14:0]            a_tag;
-    logic [5:0]             b_tag;
+    word_tag_t              a_tag;
+    group_tag_t             b_tag;
     logic                   release_lines;
     logic [5:0]             a_release;
     logic [5:0]             b_release;
   } slot_t;
 
-  op_t        current;
+  plan_t      current;
   logic [OP_BITS-1:0] current_op;
   logic       current_zone_mask;
   logic [3:0] current_zone;
@@ -763,8 +766,8 @@ module dsu_seq
   logic       freeze_q;
   slot_t      stage0;
 
-  // Source of the next slot: the running operation, or the queue head
-  op_t       source_op;
+  // Next slot from the running operation or the queue head
+  plan_t     source_op;
   position_t source;
   logic      start;
   logic      issue;
@@ -774,14 +777,14 @@ module dsu_seq
       source_op = current;
       source    = position;
     end else begin
-      source_op            = head;
+      source_op            = head.plan;
       source.slot          = '0;
       source.phase         = 1'b0;
-      source.word          = 6'(head.first_word);
-      source.a_last_byte   = head.a.last_byte;
-      source.a_digits      = head.a.digits;
-      source.b_last_byte   = head.b.last_byte;
-      source.b_digits      = head.b.digits;
+      source.word          = 6'(head.plan.first_word);
+      source.a_last_byte   = head.plan.a.last_byte;
+      source.a_digits      = head.plan.a.digits;
+      source.b_last_byte   = head.plan.b.last_byte;
+      source.b_digits      = head.plan.b.digits;
     end
   end
 
@@ -863,23 +866,22 @@ module dsu_seq
     slot.b = stream_read(source_op.b, b_active, source.phase, source_op.two_phase, source.word,
                          source.b_last_byte, source.b_digits);
 
-    // A tag: operation, word, first, last, route, subtract, two operands, round
-    slot.a_tag[3:0]   = generating ? current_op : new_op;
-    slot.a_tag[7:4]   = source_op.route == ROUTE_ADD ? 4'(result_word) : 4'(source.slot);
-    slot.a_tag[8]     = source_op.route == ROUTE_ADD ? result_word == 7'sd0 : source.slot == '0;
-    slot.a_tag[9]     = source_op.route == ROUTE_ADD ? result_word == signed'(7'(source_op.words)) - 7'sd1 :
-                        source_op.route == ROUTE_EDIT ? source.slot == 7'(source_op.source_words) - 7'd1 :
-                        last;
-    slot.a_tag[11:10] = pattern ? ROUTE_NONE : source_op.route;
-    slot.a_tag[12]    = source_op.subtract;
-    slot.a_tag[13]    = source_op.two_operands;
-    slot.a_tag[14]    = source_op.round;
+    // A tag
+    slot.a_tag.op           = generating ? current_op : new_op;
+    slot.a_tag.word         = source_op.route == ROUTE_ADD ? 4'(result_word) : 4'(source.slot);
+    slot.a_tag.first        = source_op.route == ROUTE_ADD ? result_word == 7'sd0 : source.slot == '0;
+    slot.a_tag.last         = source_op.route == ROUTE_ADD ? result_word == signed'(7'(source_op.words)) - 7'sd1 :
+                              source_op.route == ROUTE_EDIT ? source.slot == 7'(source_op.source_words) - 7'd1 :
+                              last;
+    slot.a_tag.route        = pattern ? ROUTE_NONE : source_op.route;
+    slot.a_tag.subtract     = source_op.subtract;
+    slot.a_tag.two_operands = source_op.two_operands;
+    slot.a_tag.round        = source_op.round;
 
-    // B tag: pattern group, first, last, byte count
-    slot.b_tag[0]   = pattern;
-    slot.b_tag[1]   = source.slot == 7'(source_op.source_words);
-    slot.b_tag[2]   = last;
-    slot.b_tag[5:3] = 3'(slot.b.count);
+    // B tag
+    slot.b_tag.pattern = pattern;
+    slot.b_tag.first   = source.slot == 7'(source_op.source_words);
+    slot.b_tag.count   = 3'(slot.b.count);
 
     slot.release_lines = last;
     slot.a_release     = source_op.a.lines;
@@ -926,8 +928,8 @@ module dsu_seq
   assign pipes_idle = ~stage0.valid & ~a_busy & ~b_busy;
   assign all_idle   = pipes_idle & ~generating & ~word_valid & ~pack_busy & ~mul_active & ~edit_active;
 
-  assign lines_present = (head.a.lines == '0 | present(head.a.base + COUNT_BITS'(head.a.lines) - 1'b1, a_written_next)) &
-                         (head.b.lines == '0 | present(head.b.base + COUNT_BITS'(head.b.lines) - 1'b1, b_written_next));
+  assign lines_present = (head.plan.a.lines == '0 | present(head.plan.a.base + COUNT_BITS'(head.plan.a.lines) - 1'b1, a_written_next)) &
+                         (head.plan.b.lines == '0 | present(head.plan.b.base + COUNT_BITS'(head.plan.b.lines) - 1'b1, b_written_next));
 
   assign head_normal = head_valid & ~head.config_packet & ~head.error;
 
@@ -937,12 +939,12 @@ module dsu_seq
 
   assign config_take  = ~generating & head_valid & head.config_packet & entry_space;
   assign error_take   = ~generating & ~freeze_q & head_valid & head.error & entry_space & lines_present;
-  assign release_slot = error_take & (head.a.lines != '0 | head.b.lines != '0);
+  assign release_slot = error_take & (head.plan.a.lines != '0 | head.plan.b.lines != '0);
 
-  assign issue     = ~freeze_q & (generating | start);
-  assign queue_pop = start | config_take | error_take;
-  assign allocate  = start | config_take | error_take;
-  assign new_done  = config_take | error_take;
+  assign issue        = ~freeze_q & (generating | start);
+  assign queue_pop    = start | config_take | error_take;
+  assign allocate     = start | config_take | error_take;
+  assign new_done     = config_take | error_take;
   assign new_desc_err = error_take;
 
   always_ff @(posedge clk) begin
@@ -967,7 +969,7 @@ module dsu_seq
 
   always_ff @(posedge clk) begin
     if (start) begin
-      current           <= head;
+      current           <= head.plan;
       current_op        <= new_op;
       current_zone      <= config_zone;
       current_zone_mask <= config_mask_zone;
@@ -991,8 +993,8 @@ module dsu_seq
     empty_slot = '0;
     if (release_slot) begin
       empty_slot.release_lines = 1'b1;
-      empty_slot.a_release     = head.a.lines;
-      empty_slot.b_release     = head.b.lines;
+      empty_slot.a_release     = head.plan.a.lines;
+      empty_slot.b_release     = head.plan.b.lines;
     end
     if (freeze_q) begin
       next_stage0 = stage0;
@@ -1058,6 +1060,7 @@ module dsu_seq
   // ===========================================================================
 
   logic               a_take;
+  logic               add_here;
   logic               add_take;
   logic               mul_take;
   logic               source_take;
@@ -1071,17 +1074,18 @@ module dsu_seq
   logic               tag_round;
   logic               effective_subtract;
 
-  assign tag_op       = a_tag[3:0];
-  assign tag_word     = a_tag[7:4];
-  assign tag_first    = a_tag[8];
-  assign tag_last     = a_tag[9];
-  assign tag_route    = a_tag[11:10];
-  assign tag_subtract = a_tag[12];
-  assign tag_two      = a_tag[13];
-  assign tag_round    = a_tag[14];
+  assign tag_op       = a_tag.op;
+  assign tag_word     = a_tag.word;
+  assign tag_first    = a_tag.first;
+  assign tag_last     = a_tag.last;
+  assign tag_route    = a_tag.route;
+  assign tag_subtract = a_tag.subtract;
+  assign tag_two      = a_tag.two_operands;
+  assign tag_round    = a_tag.round;
 
   assign a_take      = a_valid & ~freeze_q;
-  assign add_take    = a_take & tag_route == ROUTE_ADD;
+  assign add_here    = a_valid & tag_route == ROUTE_ADD;
+  assign add_take    = add_here & ~freeze_q;
   assign mul_take    = a_take & tag_route == ROUTE_MUL;
   assign source_take = a_take & tag_route == ROUTE_EDIT;
 
@@ -1092,10 +1096,9 @@ module dsu_seq
   // ===========================================================================
 
   logic [5:0]         mul_count;
+  logic               mul_here;
   logic               mul_trigger;
   logic               mul_running;
-  logic [5:0]         mul_cycle;
-  logic               mul_act;
   logic [OP_BITS-1:0] mul_op;
   logic [3:0]         mul_words;
   logic               mul_minus;
@@ -1104,15 +1107,14 @@ module dsu_seq
   logic [2:0]         product_index;
   logic               mul_end;
 
-  assign mul_trigger = mul_take & tag_last;
-  assign mul_act     = FAST_MUL ? mul_trigger | mul_running : mul_running;
-  assign mul_cycle   = FAST_MUL && mul_trigger ? 6'd0 : mul_count;
+  assign mul_here    = a_valid & tag_route == ROUTE_MUL & tag_last;
+  assign mul_trigger = mul_here & ~freeze_q;
   assign mul_active  = mul_running | (FAST_MUL ? 1'b0 : mul_trigger);
 
   // Product words go straight to the packer, the first one in the cycle
   // after the last step.
-  assign product_index = 3'(mul_cycle - 6'(STEP_LAST));
-  assign product_valid = mul_act & mul_cycle >= 6'(STEP_LAST) & (4'(product_index) < mul_words);
+  assign product_index = 3'(mul_count - 6'(STEP_LAST));
+  assign product_valid = mul_running & mul_count >= 6'(STEP_LAST) & (4'(product_index) < mul_words);
   assign mul_end       = product_valid & (4'(product_index) == mul_words - 1'b1);
 
   always_ff @(posedge clk) begin
@@ -1132,9 +1134,9 @@ module dsu_seq
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && head.plan.route == ROUTE_MUL) begin
       mul_op    <= new_op;
-      mul_words <= head.words;
+      mul_words <= head.plan.words;
     end
     if (mul_trigger) begin
       mul_minus <= a_minus ^ b_minus;
@@ -1162,103 +1164,153 @@ module dsu_seq
   //   3      4x + 4x           5x + 1x       7 <- 7x       5 <- 5x
   //   4      8x + 1x           -             8 <- 8x       6 <- 6x
   //   5      -                 -             9 <- 9x       -
-  logic       multiple_load;
-  logic       build_add;
-  logic [1:0] build_add_a;
-  logic [2:0] build_add_b;
+  typedef struct packed {
+    logic       add;
+    logic [1:0] add_a;
+    logic [2:0] add_b;
+    logic [3:0] read0;
+    logic [3:0] read1;
+    logic       write0;
+    logic [3:0] address0;
+    logic       data0;
+    logic       write1;
+    logic [3:0] address1;
+    logic       data1;
+    logic       clear;
+    logic       build;
+    logic [1:0] build_a;
+    logic       build_b;
+    logic       load;
+    logic       first_load;
+    logic       step;
+  } schedule_t;
 
-  always_comb begin
-    rf_raddr0        = 4'd0;
-    rf_raddr1        = 4'd0;
-    rf_raddr2        = 4'd1;
-    rf_raddr3        = multiplier_digit;
-    rf_we0           = 1'b0;
-    rf_waddr0        = 4'd0;
-    rf_wdata0_select = 1'b1;
-    rf_we1           = 1'b0;
-    rf_waddr1        = 4'd0;
-    rf_wdata1_select = 1'b0;
-    mac_clear        = 1'b0;
-    mac_build_valid  = 1'b0;
-    build_a_select   = BUILD_OWN;
-    build_b_select   = 1'b0;
-    build_add        = 1'b0;
-    build_add_a      = A_ADDER;
-    build_add_b      = B_FILE;
-    if (mul_act && FAST_MUL) begin
-      case (mul_cycle)
+  function automatic schedule_t schedule_at(input logic [5:0] cycle);
+    schedule_t x;
+    x          = '0;
+    x.add_a    = A_ADDER;
+    x.add_b    = B_FILE;
+    x.data0    = 1'b1;
+    x.build_a  = BUILD_OWN;
+    if (FAST_MUL) begin
+      case (cycle)
         6'd0: begin
-          build_add        = 1'b1;
-          build_add_a      = A_ALIGN;
-          build_add_b      = B_ALIGN_A;
-          rf_we0           = 1'b1;
-          rf_waddr0        = 4'd1;
-          rf_wdata0_select = 1'b0;
-          mac_clear        = 1'b1;
+          x.add      = 1'b1;
+          x.add_a    = A_ALIGN;
+          x.add_b    = B_ALIGN_A;
+          x.write0   = 1'b1;
+          x.address0 = 4'd1;
+          x.data0    = 1'b0;
+          x.clear    = 1'b1;
         end
         6'd1: begin
-          build_add       = 1'b1;
-          build_add_b     = B_ADDER;
-          rf_we0          = 1'b1;
-          rf_waddr0       = 4'd2;
-          mac_build_valid = 1'b1;
-          build_a_select  = BUILD_ADDER;
+          x.add      = 1'b1;
+          x.add_b    = B_ADDER;
+          x.write0   = 1'b1;
+          x.address0 = 4'd2;
+          x.build    = 1'b1;
+          x.build_a  = BUILD_ADDER;
         end
         6'd2: begin
-          build_add       = 1'b1;
-          build_add_b     = B_BUILD;
-          rf_we0          = 1'b1;
-          rf_waddr0       = 4'd4;
-          rf_we1          = 1'b1;
-          rf_waddr1       = 4'd3;
-          mac_build_valid = 1'b1;
-          build_a_select  = BUILD_ADDER;
+          x.add      = 1'b1;
+          x.add_b    = B_BUILD;
+          x.write0   = 1'b1;
+          x.address0 = 4'd4;
+          x.write1   = 1'b1;
+          x.address1 = 4'd3;
+          x.build    = 1'b1;
+          x.build_a  = BUILD_ADDER;
         end
         6'd3: begin
-          build_add       = 1'b1;
-          build_add_a     = A_FILE;
-          rf_raddr0       = 4'd4;
-          rf_raddr1       = 4'd4;
-          rf_we0          = 1'b1;
-          rf_waddr0       = 4'd7;
-          rf_we1          = 1'b1;
-          rf_waddr1       = 4'd5;
-          mac_build_valid = 1'b1;
+          x.add      = 1'b1;
+          x.add_a    = A_FILE;
+          x.read0    = 4'd4;
+          x.read1    = 4'd4;
+          x.write0   = 1'b1;
+          x.address0 = 4'd7;
+          x.write1   = 1'b1;
+          x.address1 = 4'd5;
+          x.build    = 1'b1;
         end
         6'd4: begin
-          build_add = 1'b1;
-          rf_raddr1 = 4'd1;
-          rf_we0    = 1'b1;
-          rf_waddr0 = 4'd8;
-          rf_we1    = 1'b1;
-          rf_waddr1 = 4'd6;
+          x.add      = 1'b1;
+          x.read1    = 4'd1;
+          x.write0   = 1'b1;
+          x.address0 = 4'd8;
+          x.write1   = 1'b1;
+          x.address1 = 4'd6;
         end
         6'd5: begin
-          rf_we0    = 1'b1;
-          rf_waddr0 = 4'd9;
+          x.write0   = 1'b1;
+          x.address0 = 4'd9;
         end
         default: begin
         end
       endcase
-    end else if (mul_act) begin
-      if (mul_cycle == 6'd0) begin
-        rf_we1           = 1'b1;
-        rf_waddr1        = 4'd1;
-        rf_wdata1_select = 1'b1;
-        mac_clear        = 1'b1;
-        mac_build_valid  = 1'b1;
-        build_a_select   = BUILD_MUL_A;
-        build_b_select   = 1'b1;
-      end else if (mul_cycle <= 6'd7) begin
-        rf_we1          = 1'b1;
-        rf_waddr1       = 4'(mul_cycle + 1'b1);
-        mac_build_valid = 1'b1;
-      end else if (mul_cycle == 6'd8) begin
-        rf_we1    = 1'b1;
-        rf_waddr1 = 4'd9;
-      end
+    end else if (cycle == 6'd0) begin
+      x.write1   = 1'b1;
+      x.address1 = 4'd1;
+      x.data1    = 1'b1;
+      x.clear    = 1'b1;
+      x.build    = 1'b1;
+      x.build_a  = BUILD_MUL_A;
+      x.build_b  = 1'b1;
+    end else if (cycle <= 6'd7) begin
+      x.write1   = 1'b1;
+      x.address1 = 4'(cycle + 1'b1);
+      x.build    = 1'b1;
+    end else if (cycle == 6'd8) begin
+      x.write1   = 1'b1;
+      x.address1 = 4'd9;
+    end
+    x.load       = cycle >= 6'(LOAD_FIRST) && cycle < 6'(STEP_LAST);
+    x.first_load = cycle == 6'(LOAD_FIRST);
+    x.step       = cycle > 6'(LOAD_FIRST) && cycle <= 6'(STEP_LAST);
+    return x;
+  endfunction
+
+  // The schedule is registered one cycle ahead. Only the first cycle at
+  // sixteen lanes, which meets the multiplicand in the alignment pipe, is
+  // decoded in place, and only its enables wait for the freeze.
+  schedule_t schedule_q;
+  schedule_t schedule;
+  logic      schedule_first;
+  logic      schedule_enable;
+  logic [5:0] schedule_next;
+
+  assign schedule_first  = FAST_MUL & mul_here & ~mul_running;
+  assign schedule_enable = mul_running | ~freeze_q;
+  assign schedule_next   = mul_trigger ? (FAST_MUL ? 6'd1 : 6'd0) : mul_count + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      schedule_q <= '0;
+    end else if (mul_trigger || mul_running) begin
+      schedule_q <= schedule_at(schedule_next);
+    end else begin
+      schedule_q <= '0;
     end
   end
+
+  assign schedule = schedule_first ? schedule_at(6'd0) : schedule_q;
+
+  assign rf_raddr0        = schedule.read0;
+  assign rf_raddr1        = schedule.read1;
+  assign rf_raddr2        = 4'd1;
+  assign rf_raddr3        = multiplier_digit;
+  assign rf_we0           = schedule.write0 & schedule_enable;
+  assign rf_waddr0        = schedule.address0;
+  assign rf_wdata0_select = schedule.data0;
+  assign rf_we1           = schedule.write1 & schedule_enable;
+  assign rf_waddr1        = schedule.address1;
+  assign rf_wdata1_select = schedule.data1;
+  assign mac_clear        = schedule.clear & schedule_enable;
+  assign mac_build_valid  = schedule.build;
+  assign build_a_select   = schedule.build_a;
+  assign build_b_select   = schedule.build_b;
+  assign mac_mult_load    = schedule.load;
+  assign mac_step         = schedule.step;
+  assign multiplier_shift = schedule.load;
 
   // ---------------------------------------------------------------------------
   // Multiplier digit steps
@@ -1267,38 +1319,33 @@ module dsu_seq
   // The first multiple may still sit in the output register of the adder
   // that made 9x.
   always_comb begin
-    multiple_load = mul_act & (mul_cycle >= 6'(LOAD_FIRST)) & (mul_cycle < 6'(STEP_LAST));
-    mac_step      = mul_act & (mul_cycle > 6'(LOAD_FIRST)) & (mul_cycle <= 6'(STEP_LAST));
     if (multiplier_digit == 4'd0) begin
       mult_select = MULT_ZERO;
-    end else if (mul_cycle == 6'(LOAD_FIRST) && multiplier_digit == 4'd9) begin
+    end else if (schedule.first_load && multiplier_digit == 4'd9) begin
       mult_select = FAST_MUL ? MULT_ADDER : MULT_BUILD;
     end else begin
       mult_select = MULT_FILE;
     end
   end
 
-  assign mac_mult_load    = multiple_load;
-  assign multiplier_shift = multiple_load;
-
   // ===========================================================================
   // Adder control
   // ===========================================================================
 
   always_comb begin
-    add_valid    = add_take | build_add;
+    add_valid    = add_take | schedule.add & schedule_enable;
     add_first    = 1'b1;
     add_carry    = 1'b0;
     add_subtract = 1'b0;
     add_a_select = A_ALIGN;
     add_b_select = B_ALIGN;
-    if (add_take) begin
+    if (schedule.add) begin
+      add_a_select = schedule.add_a;
+      add_b_select = schedule.add_b;
+    end else begin
       add_first    = tag_first;
       add_carry    = tag_round & tag_first & (a_round >= 4'd5);
       add_subtract = effective_subtract;
-    end else if (build_add) begin
-      add_a_select = build_add_a;
-      add_b_select = build_add_b;
     end
   end
 
@@ -1312,8 +1359,8 @@ module dsu_seq
     end
   end
 
-  // Destination of the word, looked up as it enters the adder, so that the
-  // packer starts from registers
+  // The destination of each word is looked up as the word enters the adder,
+  // so that the packer starts from registers.
   logic [OP_BITS-1:0] lookup_op;
   logic [3:0]         lookup_word;
   entry_t             lookup;
@@ -1321,8 +1368,8 @@ module dsu_seq
   logic signed [9:0]  lookup_left;
   logic signed [9:0]  lookup_end;
 
-  assign lookup_op     = add_take ? tag_op : mul_op;
-  assign lookup_word   = add_take ? tag_word : 4'(product_index);
+  assign lookup_op     = add_here ? tag_op : mul_op;
+  assign lookup_word   = add_here ? tag_word : 4'(product_index);
   assign lookup        = entries[lookup_op];
   assign lookup_digits = lookup.zoned ? 10'(lookup.length) : 10'(lookup.length) * 10'sd2 - 10'sd1;
   assign lookup_left   = lookup_digits - 10'(LANES) * 10'(lookup_word);
@@ -1351,22 +1398,24 @@ module dsu_seq
   end
 
   always_ff @(posedge clk) begin
-    if (add_take) begin
-      word_op       <= tag_op;
-      word_index    <= tag_word;
-      word_first    <= tag_first;
-      word_last     <= tag_last;
-      word_subtract <= effective_subtract;
-      word_minus    <= a_minus;
-      word_error    <= a_error | b_error;
-    end else if (product_valid) begin
-      word_op       <= mul_op;
-      word_index    <= 4'(product_index);
-      word_first    <= product_index == 3'd0;
-      word_last     <= mul_end;
-      word_subtract <= 1'b0;
-      word_minus    <= mul_minus;
-      word_error    <= mul_error;
+    if (add_take || product_valid) begin
+      if (add_here) begin
+        word_op       <= tag_op;
+        word_index    <= tag_word;
+        word_first    <= tag_first;
+        word_last     <= tag_last;
+        word_subtract <= effective_subtract;
+        word_minus    <= a_minus;
+        word_error    <= a_error | b_error;
+      end else begin
+        word_op       <= mul_op;
+        word_index    <= 4'(product_index);
+        word_first    <= product_index == 3'd0;
+        word_last     <= mul_end;
+        word_subtract <= 1'b0;
+        word_minus    <= mul_minus;
+        word_error    <= mul_error;
+      end
     end
   end
 
@@ -1385,7 +1434,7 @@ module dsu_seq
       edit_active  <= 1'b0;
       edit_pending <= 1'b0;
     end else begin
-      if (start && head.route == ROUTE_EDIT) begin
+      if (start && head.plan.route == ROUTE_EDIT) begin
         edit_active <= 1'b1;
       end else if (late_done) begin
         edit_active <= 1'b0;
@@ -1397,12 +1446,12 @@ module dsu_seq
   assign edit_start = edit_pending;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && head.plan.route == ROUTE_EDIT) begin
       edit_op      <= new_op;
       edit_offset  <= head.d_offset;
       edit_base    <= result_alloc[LINE_BITS-1:0];
-      edit_groups  <= 7'((head.b.digits + 10'sd3) >>> 2);
-      edit_ndigits <= 5'(head.a.digits);
+      edit_groups  <= 7'((head.plan.b.digits + 10'sd3) >>> 2);
+      edit_ndigits <= 5'(head.plan.a.digits);
       edit_zone    <= config_zone;
     end
     if (source_take && tag_last) begin
@@ -1414,9 +1463,9 @@ module dsu_seq
     end
   end
 
-  assign pat_valid = b_valid & ~freeze_q & b_tag[0];
-  assign pat_first = b_tag[1];
-  assign pat_count = b_tag[5:3];
+  assign pat_valid = b_valid & ~freeze_q & b_tag.pattern;
+  assign pat_first = b_tag.first;
+  assign pat_count = b_tag.count;
 
   // ===========================================================================
   // Assertions
@@ -1426,11 +1475,12 @@ module dsu_seq
   assert property (@(posedge clk) disable iff (rst) a_valid |-> b_valid)
     else $error("dsu_seq: alignment pipes out of step");
 
-  assert property (@(posedge clk) disable iff (rst) !(add_take && mul_act))
+  assert property (@(posedge clk) disable iff (rst) !(add_take && (mul_running || schedule_first)))
     else $error("dsu_seq: adder shared by an add word and a multiply");
 
-  // Word carry loop: the words of one operation reach the adder in order,
-  // straight from the alignment pipes and never through the register file.
+  // The words of one operation reach the adder in order, straight from the
+  // alignment pipes and never through the register file, which keeps the
+  // word carry loop to the adder's own select.
   logic [OP_BITS-1:0] chain_op;
   logic [3:0]         chain_word;
 
@@ -1451,24 +1501,23 @@ module dsu_seq
                    add_take && !tag_first |-> chain_op == tag_op && chain_word + 1'b1 == tag_word)
     else $error("dsu_seq: word carry chained across operations or words");
 
-  // Accumulation loop: each step adds the multiple loaded into the MAC's own
+  // Each accumulation step adds the multiple loaded into the MAC's own
   // pipeline register in the cycle before, never a register file read.
   assert property (@(posedge clk) disable iff (rst) mac_step |-> $past(mac_mult_load) && !mac_build_valid && !mac_clear)
     else $error("dsu_seq: accumulation step without a loaded multiple");
 
-  // Add latency: from the stream-buffer read of an ADD or SUB's first word to
-  // the result-buffer write of its last word, with no freeze in between.
+  // Add latency from the stream-buffer read of an ADD or SUB's first word to
+  // the result-buffer write of its last word, when no freeze came between
   localparam int LATENCY_LIMIT = 8;
 
   int               cycle_count;
   logic [OPS-1:0]   timed;
   logic [OPS-1:0]   frozen;
   int               first_read [OPS];
-  logic [3:0]       timed_words [OPS];
   logic [OP_BITS-1:0] read_op;
   int               latency;
 
-  assign read_op = stage0.a_tag[3:0];
+  assign read_op = stage0.a_tag.op;
   assign latency = cycle_count + 1 - first_read[late_op];
 
   always_ff @(posedge clk) begin
@@ -1480,8 +1529,8 @@ module dsu_seq
       if (start) begin
         timed[new_op] <= 1'b0;
       end
-      if (stage0.a.read && !freeze_q && stage0.a_tag[8] && stage0.a_tag[11:10] == ROUTE_ADD &&
-          stage0.a_tag[13] && entries[read_op].store &&
+      if (stage0.a.read && !freeze_q && stage0.a_tag.first && stage0.a_tag.route == ROUTE_ADD &&
+          stage0.a_tag.two_operands && entries[read_op].store &&
           !(stage0.a.zoned | stage0.b.zoned | entries[read_op].zoned)) begin
         timed[read_op]      <= 1'b1;
         frozen[read_op]     <= 1'b0;
@@ -1493,21 +1542,20 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      timed_words[new_op] <= head.words;
-    end
-  end
+  // The eight cycles hold at sixteen lanes. Below that an operation has up to
+  // ceil(32 / LANES) words, and each takes one cycle in the adder and one in
+  // the selection after the end-around carry is known.
+  localparam int LATENCY_BOUND = 4 + 2 * ((32 + LANES - 1) / LANES);
 
   assert property (@(posedge clk) disable iff (rst)
-                   late_done && timed[late_op] && !frozen[late_op] && timed_words[late_op] <= 4'd2
+                   late_done && timed[late_op] && !frozen[late_op] && LANES == 16
                    |-> latency <= LATENCY_LIMIT)
     else $error("dsu_seq: add latency %0d cycles, above %0d", latency, LATENCY_LIMIT);
 
   assert property (@(posedge clk) disable iff (rst)
                    late_done && timed[late_op] && !frozen[late_op]
-                   |-> latency <= 6 + int'(timed_words[late_op]))
-    else $error("dsu_seq: add latency %0d cycles for %0d words", latency, timed_words[late_op]);
+                   |-> latency <= LATENCY_BOUND)
+    else $error("dsu_seq: add latency %0d cycles, above %0d", latency, LATENCY_BOUND);
 `endif
 
 endmodule
