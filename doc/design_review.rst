@@ -24,8 +24,10 @@ Findings
 
 The findings are listed in the following table. The bench runs named in the
 last column are runs of the self-checking testbench (``+test=NAME``, with
-``+seed=N`` for the random runs). A finding is closed when its covering test
-or run passes, and the results are kept in the run records.
+``+seed=N`` for the random runs). All ten bench runs pass on the RTL at 16
+lanes in the bench check of sign-off. A finding is closed when its covering
+test or run passes. R10 and R11 rest on layout runs, and R11 stays open
+because no routed pass has been run.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +51,7 @@ or run passes, and the results are kept in the run records.
        the LSU contract.
      - Bench run ``order``, with an LSU model that returns an overlapping load
        only after the older store is accepted. Bench run ``random`` (seeds 1
-       and 2) with paused returns.
+       and 2) with paused returns. All pass.
    * - R2
      - A MUL of 17 digits, over its limit, has 2 A lines and 1 B line
        returned. It completes with an error and reads nothing. The next ADD
@@ -59,9 +61,9 @@ or run passes, and the results are kept in the run records.
      - Each descriptor's lines are counted per stream at acceptance, by the
        line count of the LSU contract. An unused stream, a zero length and a
        configuration packet take none. A descriptor that completes with an
-       error releases its lines unread.
+       error waits until all its lines have arrived and releases them unread.
      - Bench run ``exceptions``, with an over-length MUL followed by an ADD,
-       and the same with a zero-length operand.
+       and the same with a zero-length operand. Passes.
    * - R3
      - With ``st_ready`` held low and the operands delivered, eight EDITs of
        256-byte patterns at destination offset 8 need 8 x 17 = 136 result
@@ -72,7 +74,7 @@ or run passes, and the results are kept in the run records.
        accepted.
      - Bench run ``long``, with ten such EDITs and ``st_ready`` low for 1,000
        cycles, then the same with ``cpl_ready`` low. Every beat and completion
-       is checked.
+       is checked. Passes.
    * - R4
      - ``rst_n`` falls in cycle t. A registered reset reaches the ready and
        valid flip-flops one edge late, so beats transfer at edge t+2 and are
@@ -84,6 +86,7 @@ or run passes, and the results are kept in the run records.
        descriptor and return.
      - Bench run ``reset``, with a one-cycle reset while every channel is
        busy, then a descriptor in the first cycle after the reset sequence.
+       Passes.
    * - R5
      - An ADD is frozen on a missing B line, and ``rst_n`` is low for one
        cycle. The clock gates of the frozen stages pass no edge, so those
@@ -93,8 +96,9 @@ or run passes, and the results are kept in the run records.
      - Moderate
      - The internal reset is ORed into the enable of every clock gate and lasts
        at least two cycles.
-     - The project's own four-state simulation with a one-cycle reset. Bench
-       run ``reset``, with the reset applied during a freeze.
+     - The project's own four-state simulation with a one-cycle reset, which
+       exists and passes. Bench run ``reset``, with the reset applied during a
+       freeze, which passes.
    * - R6
      - Operand A is at byte offset 5. Its least significant word and the sign
        lie in bytes 12 to 20, across lines 0 and 1. With one read a cycle, the
@@ -106,7 +110,8 @@ or run passes, and the results are kept in the run records.
        is one read. Both candidates are formatted in stage 5, and the
        selection, complement and sign follow in stage 6.
      - Bench run ``offsets``, with ADD and SUB at every offset from 0 to 15
-       and the eight-cycle assertion of the RTL.
+       and the eight-cycle assertion of the RTL. Passes, with a measured
+       latency of eight cycles.
    * - R7
      - At ``LANES`` = 8 a 31-digit SUB is four words. The end-around carry
        exists only in cycle 8, the first word is written in cycle 9, and the
@@ -116,9 +121,12 @@ or run passes, and the results are kept in the run records.
        ``LANES`` from 8 to 16, with the hold sized ceil(32 / ``LANES``) words.
        A smaller value is used only if the add latency is shown again for it.
        A cell count far from 48,000 at 16 lanes corrects the planned size
-       instead.
+       instead. The first synthesis gave 25,094 cells at 16 lanes, so the
+       planned size is now about 25,000 cells.
      - The project's own simulation at ``LANES`` = 8, with back-to-back SUBs
-       and an assertion that the hold never overflows.
+       and an assertion that the hold never overflows, which exists and
+       passes. It measures an add latency of 12 cycles and a rate of 0.5
+       words a cycle, so 16 lanes stays.
    * - R8
      - +5 - +5 gives all nines with no end-around carry, and the result was
        written as minus zero with condition code 1. +10000000000000005 - +3
@@ -129,7 +137,7 @@ or run passes, and the results are kept in the run records.
        the plus code and gives condition code 0.
      - Bench run ``basic``, with equal magnitudes and a carry out of the least
        significant word only. Bench run ``random`` (seeds 1 and 2) against the
-       reference model.
+       reference model. All pass.
    * - R9
      - 31-digit MOVEs into alternating 16-byte and 8-byte destinations give
        three result words in four cycles. A figure that counts result words
@@ -138,7 +146,7 @@ or run passes, and the results are kept in the run records.
      - Both throughput figures count two words for every 31-digit operation
        (those of its longest source operand), whatever the destination length.
      - Bench run ``workload``, with destinations of both lengths in its MOVE
-       burst.
+       burst. Passes, with a move figure of 1.000.
    * - R10
      - All 210 pins of ``fakeregfile_128x64`` lie on one 33.6 um edge on M4,
        and about 80 driven inputs each want up to five hold buffers. With the
@@ -149,8 +157,10 @@ or run passes, and the results are kept in the run records.
        mirrored with its pins east, the high SRAM has its pins west, and every
        pin edge faces rows at least 5 um wide. The SRAM clocks lead their
        drivers by about 50 ps, which removes most hold buffers.
-     - A floorplan run through global route with a hold-repair estimate at FF,
-       with the pin-access and hold-buffer counts in its run record.
+     - The first layout pass through global route at the 140.4 x 86.94 um
+       core, with hold repair at FF (hold slack +7 ps). Its run record is to
+       give the pin-access and hold-buffer counts. Detailed routing has not
+       been run, so pin access is not yet proven.
    * - R11
      - An outline sized for 50% at first placement reaches about 52 to 59%
        once hold buffers (about 4,600 cells), the clock tree and the taps are
@@ -159,18 +169,21 @@ or run passes, and the results are kept in the run records.
      - Utilization is judged on the routed design at 50% within two points.
        The frozen outline is sized from the routed area of the first full
        pass, and the first floorplans use a core of about 160 x 100 um.
-     - The first full pass, with placed and routed utilization compared in its
-       run record. This run has not been made yet.
+     - The first placement and global route, at 50.7% on a core of
+       140.4 x 86.94 um. The first full routed pass, with placed and routed
+       utilization compared in its run record, has not been run, so the
+       finding is open.
    * - R12
      - The sign-off setting ``cells`` is 96,000 against about 48,000 planned,
        which reads as a relaxed target.
      - Minor
-     - No change. The setting is the basis of the size check, which fails a
-       netlist above 1.5 times it. It is set at twice the planned count,
-       because synthesis settings alone move the count by half. The planned
-       48,000 stands, and the run records report the count against it.
-     - The cell count of the first synthesis, recorded against 48,000 in the
-       run records.
+     - No change to the setting. It is the basis of the size check, which
+       fails a netlist above 1.5 times it, and it stays the ceiling. The first
+       synthesis gave 25,094 cells at 16 lanes, so the planned size is
+       corrected from 48,000 to about 25,000, as the plan prescribes.
+     - The first synthesis at 8, 12 and 16 lanes, recorded in the
+       specification's section Size. The run records report later counts
+       against 25,000.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

@@ -13,8 +13,8 @@ Macro
 
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
-macro contains six SRAM macros and about 48,000 standard cells, runs on one
-clock at 800 MHz and is full scan.
+macro contains six SRAM macros and about 25,000 standard cells before
+layout, runs on one clock at 800 MHz and is full scan.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make.
@@ -31,8 +31,9 @@ SPEF                     parasitics of the macro for flat chip timing
 SDC                      the macro's constraints by mode (``func``, ``shift``)
 =======================  =====================================================
 
-The outline is frozen at RTL freeze. Until then the planned core is
-160 x 100 um, and the LEF of the current build gives the size.
+The outline is frozen at RTL freeze. Until then the layout uses a die of
+142.56 x 89.1 um (ratio 1.600) with a core of 140.4 x 86.94 um, and the LEF of
+the current build gives the size.
 
 Placement
 =========
@@ -107,8 +108,11 @@ delays that the partners may use are derived in its section Timing budgets.
 LSU of the core must be reset by the same signal in the same cycle, and they
 must drop every outstanding descriptor and return. A line returned after a
 reset must belong to a descriptor accepted after it. A reset of one cycle is
-enough, because the macro stretches its internal reset. The cycle-by-cycle
-sequence is given in the Manacor-DSU Interface Specification, section Reset.
+enough, because the macro stretches its internal reset to two cycles. The
+readies rise at the edge after the first edge that samples ``rst_n`` high, so
+the earliest transfer is at the third edge that samples it high. The
+cycle-by-cycle sequence is given in the Manacor-DSU Interface Specification,
+section Reset.
 
 LSU and issue logic
 ===================
@@ -153,12 +157,17 @@ The SRAM macro has a typical timing view      SRAM timing and power are estimate
 only                                          derates the view by 10%, also for hold at FF.
 SRAM power is an assumed 3 mW                 The static drop near the SRAMs and the macro power
                                               are estimates.
-The outline is frozen only at RTL freeze      The 160 x 100 um core is planned, and the LEF of
-                                              each build gives the current size.
+SRAM read data is assumed to hold while       The freeze and the drain rely on it. The kit's
+the read enable is low                        behavioural model holds it, but the real macro's
+                                              behaviour is not documented in the kit.
+The outline is frozen only at RTL freeze      The 142.56 x 89.1 um die rests on global route, and
+                                              the LEF of each build gives the current size.
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.
-Zoned operands have no rate target            They run at one word a cycle at most.
-The figures of these notes are planned        They stand until the macro signs off, and the run
-                                              records then give the measured values.
+Zoned operations have no rate target          They run at one word every two cycles and, like
+                                              EDIT, start only on an idle unit.
+The macro is not routed or signed off yet     Sizes and power rest on synthesis and global
+                                              route. Routed values will follow in the run
+                                              records.
 ============================================  ===================================================

@@ -41,14 +41,16 @@ Clock uncertainty           35 ps for setup and 10 ps for hold, in both modes
 On-chip variation           5% early and late, on cells and nets
 Setup corner                SS, 0.63 V, 100 C
 Hold corners                SS and FF
-Outline                     about 1.6:1, wide side horizontal
+Outline                     about 1.6:1, wide side horizontal (die of
+                            142.56 x 89.1 um until RTL freeze)
 Utilization                 50% within two points, on the routed design
 Signal routing              M1 to M7
 Supply routing              M8 and M9, with the supply pins on M9
 Keep-out                    15 x 15 um at the north-east corner
 Static IR drop              3% of the supply on each rail at SS
 Threshold voltage mix       SLVT at most 32% of cells, LVT unrestricted
-Planned size                about 48,000 cells and six SRAM macros
+Planned size                about 25,000 cells at 16 lanes and six SRAM
+                            macros
 ==========================  ====================================================
 
 The outline is frozen at RTL freeze. The port budgets are derived in the
@@ -96,41 +98,54 @@ A configuration packet is executed by the sequencer alone. It applies to every
 descriptor accepted after it, so each descriptor carries a copy of the zone
 code, sign codes and masks that were in force at its acceptance.
 
-A descriptor that breaks a limit completes with a descriptor error. It reads
-nothing, and its lines are released unread. An invalid digit, sign or zone is
-found in the unpack and check stage, which comes before the first result write
-of the operation. The drain starts the store beats of an operation only after
-its checks are complete, so an operation with a data exception stores nothing
-and its reserved result lines are released.
+A descriptor that breaks a limit completes with a descriptor error. It
+reserves no result lines and reads nothing. It waits at the head of the
+descriptor queue until every line that it was counted (up to 33 a stream) has
+arrived, and then releases them unread, in order behind the reads of older
+operations.
+
+An invalid digit, sign or zone is found in the unpack and check stage. An
+operation with a data exception still writes its words into its reserved
+result lines. The drain starts the store beats of an operation only after its
+checks are complete, so for such an operation it frees the lines without a
+store beat, and nothing is stored.
 
 Units
 =====
 
 The units, their instance and module names and their main storage are listed
 in the following table. Instance names are fixed, because the floorplan and the
-project's own scripts find cells by them. Storage sizes are planned values
-that the RTL settles.
+project's own scripts find cells by them. The storage is that of the RTL at
+16 lanes.
 
-======================  =============  ==================  ====================================
-Unit                    Instance       Module              Main storage
-======================  =============  ==================  ====================================
-Descriptor sequencer    ``u_seq``      ``dsu_seq``         about 1,500 flip-flops
-A stream buffer         ``u_abuf``     ``dsu_stream_buf``  two SRAMs (2 KB)
-B stream buffer         ``u_bbuf``     ``dsu_stream_buf``  two SRAMs (2 KB)
-A alignment pipe        ``u_align_a``  ``dsu_align``       three stages of about 200 flip-flops
-B alignment pipe        ``u_align_b``  ``dsu_align``       three stages of about 200 flip-flops
-Register file           ``u_rf``       ``dsu_rf``          16 entries of one word (1,024 flops)
-Decimal adder           ``u_add``      ``dsu_add``         operand and result registers
-Multiply-accumulate     ``u_mac``      ``dsu_mac``         17-digit accumulator, product word
-Edit unit               ``u_edit``     ``dsu_edit``        pattern and digit queues
-Result packer           ``u_pack``     ``dsu_pack``        two-word hold for the end-around carry
-Result buffer           ``u_rbuf``     ``dsu_result_buf``  two SRAMs (2 KB)
-======================  =============  ==================  ====================================
+======================  ===============  ==================  ==========================================
+Unit                    Instance         Module              Main storage
+======================  ===============  ==================  ==========================================
+Descriptor sequencer    ``u_seq``        ``dsu_seq``         descriptor queue of 4 and a capture
+                                                             register, completion queue of 16
+A stream buffer         ``u_abuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
+B stream buffer         ``u_bbuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
+A alignment pipe        ``u_align_a``    ``dsu_align``       four registered stages
+B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages
+Operand select          ``u_operand``    ``dsu_operand``     multiplier, multiplicand and EDIT source
+                                                             collectors
+Register file           ``u_rf``         ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
+Decimal adder           ``u_add``        ``dsu_add``         sum, sum plus one and carry registers
+MAC clock gate          ``u_mac_gate``   ``dsu_clock_gate``  none
+Multiply-accumulate     ``u_mac``        ``dsu_mac``         17-digit accumulator, 64-bit product,
+                                                             multiple register, build adder output
+Edit clock gate         ``u_edit_gate``  ``dsu_clock_gate``  none
+Edit unit               ``u_edit``       ``dsu_edit``        31-digit source, significance flag, fill
+                                                             byte
+Result packer           ``u_pack``       ``dsu_pack``        two-word hold for the end-around carry
+Result buffer           ``u_rbuf``       ``dsu_result_buf``  two SRAMs (2 KB), drain registers
+======================  ===============  ==================  ==========================================
 
-Three more modules carry no function of their own. Every SRAM sits behind the
-wrapper ``dsu_sram_2p``, and every clock gate behind the wrapper
-``dsu_clock_gate``. The package ``dsu_pkg`` holds the operation codes and the
-field positions of the descriptor and the completion.
+Two more modules carry no function of their own. Every SRAM sits behind the
+wrapper ``dsu_sram_2p``, and every clock gate is an instance of
+``dsu_clock_gate``, at the top (``u_mac_gate``, ``u_edit_gate``) or inside
+the unit that it clocks. The package ``dsu_pkg`` holds the operation codes and
+the field positions of the descriptor and the completion.
 
 Descriptor sequencer
 --------------------
@@ -139,18 +154,45 @@ The sequencer owns the descriptor queue, the configuration, the control of
 every operation, the line accounting of all three buffers, the pause, the
 freeze and the completion queue. It is the one control-heavy unit.
 
+An accepted descriptor is held one cycle in a capture register, where its
+lines are counted, and then enters a queue of four. The queue shifts toward
+its head, so the head is a register. ``desc_ready`` is low while the queue and
+the capture register could not take another descriptor. The completion queue
+holds 16 operations from their start to their completion.
+
 At acceptance the sequencer counts the lines that each descriptor takes in each
 stream buffer, using the line count of the LSU contract in the Manacor-DSU
 Interface Specification. Before the first read of an operation it reserves the
 result lines of the operation (at most 17) in ``u_rbuf`` and its entry in the
 completion queue. The drain frees result lines as store beats are accepted.
 
-An operation starts its reads when all of its lines are present. It may start
-earlier (cut-through) only when no older operation is still in the alignment
-pipes. When either stream buffer lacks the next line that a cut-through
-operation needs, every alignment stage of both pipes freezes in the same cycle,
-and the units after the pipes run on. The freeze therefore never holds an older
-operation, whose store a later load may be waiting for.
+An operation starts its reads when all of its lines are present. Any
+operation may start earlier (cut-through) when the alignment pipes are empty,
+that is, when no older operation is still in stage 0 or in either pipe. When
+either stream buffer lacks the next line that a cut-through operation needs,
+every alignment stage of both pipes freezes in the same cycle, and the units
+after the pipes run on. The freeze therefore never holds an older operation,
+whose store a later load may be waiting for.
+
+Some operations need the unit to themselves. The start rules are given in the
+following table. An idle unit has no operation in stage 0, the alignment
+pipes, the adder, the packer, the MAC or the edit unit, and its result buffer
+drain may still be busy. A zoned operation is one with any zoned source or
+destination.
+
+=========================================  ===============================  ==============================
+Operation                                  Starts                           Next operation starts
+=========================================  ===============================  ==============================
+ADD, SUB, CMP, SRP, MOVE, all packed       behind packed ADD, SUB, CMP,     at once
+                                           SRP and MOVE, else on an idle
+                                           unit
+MUL                                        as above                         on an idle unit
+zoned operation                            on an idle unit                  on an idle unit
+EDIT                                       on an idle unit                  on an idle unit
+=========================================  ===============================  ==============================
+
+A zoned operation runs at half rate, one word every two cycles, because a
+zoned word of 16 digits takes two reads of eight bytes.
 
 The freeze is a flip-flop in ``u_seq`` that is computed one cycle ahead from
 the write pointers. It drives the enables of the clock gates of the alignment
@@ -161,20 +203,36 @@ Alignment pipes
 
 Each pipe takes one window of a stream line, rotates it by the byte offset,
 unpacks it into digits, checks digits, signs and zones, and shifts the word to
-the digit position common to both operands. Arithmetic runs right to left, so
-the sequencer reads the last word of an operand first.
+the digit position common to both operands. Its four registered stages are
+the read control captured with the SRAM read, the rotate, the unpack and the
+shift, and each has its own clock gate. Arithmetic runs right to left, so the
+sequencer reads the last word of an operand first. A zoned word is built from
+two reads, the low half first.
 
 Register file, adder and multiply-accumulate
 --------------------------------------------
 
 The register file has four read ports and two write ports and is built from
-standard cells. It holds aligned operand words, the nine multiples of the
-multiplicand and the partial products. The two write ports are never issued to
-one entry in the same cycle.
+standard cells. It holds only the nine multiples of the multiplicand, in
+entries 1 to 9. The words of ADD, SUB, CMP, SRP and MOVE go from the alignment
+pipes straight to the adder and bypass the register file, and the product
+words of MUL go from the MAC straight to the packer, so no operand word or
+partial product is stored in it. Entries 0 and 10 to 15 are never written.
+The two write ports are never issued to one entry in the same cycle.
 
 The adder adds one word a cycle with a carry in and a carry out, and gives the
 sum and the sum plus one. The MAC adds one multiple a cycle into its
-accumulator. Its own adder also builds multiples.
+accumulator. Its own build adder also makes multiples. The register file and
+the MAC are 16 digits wide whatever the value of ``LANES``.
+
+Operand select
+--------------
+
+The operand select unit (``u_operand``) holds the muxes in front of the adder,
+the build adder and the register file write ports, and the multiple register
+input of the MAC. It also collects the multiplier, the multiplicand and the
+EDIT source digits from the alignment pipes. A mux at the packer input takes
+the product words of MUL in place of the adder's sum.
 
 Edit unit and result packer
 ---------------------------
@@ -187,32 +245,35 @@ byte masks.
 Pipeline
 ========
 
-The add path is the reference for the pipeline. Its planned stage map is given
-in the following table, for the first word that an operation reads. The RTL
-settles the final map, and the eight-cycle bound below is an assertion in it.
+The add path is the reference for the pipeline. Its stage map at 16 lanes is
+given in the following table, for the first word that an operation reads.
+Cycle 0 is the stream buffer read of that word.
 
-=====  ========================================  ========================
-Cycle  Stage                                     Unit
-=====  ========================================  ========================
-0      stream buffer SRAM read                   ``u_abuf``, ``u_bbuf``
-1      byte rotate by the offset                 ``u_align_a``, ``u_align_b``
-2      unpack, digit and sign check              ``u_align_a``, ``u_align_b``
-3      digit shift to the common position        ``u_align_a``, ``u_align_b``
-4      add, aligned words bypass the register    ``u_add``
-       file
-5      format of both candidates                 ``u_pack``
-6      selection, placement and byte mask        ``u_pack``
-7      result buffer SRAM write at its start     ``u_rbuf``
-=====  ========================================  ========================
+=====  ============================================================  ============================
+Cycle  Stage                                                         Unit
+=====  ============================================================  ============================
+-1     issue, the read slot is computed and loaded into stage 0      ``u_seq``
+0      stream buffer SRAM read, one address for each SRAM            ``u_abuf``, ``u_bbuf``
+1      byte rotate by the offset                                     ``u_align_a``, ``u_align_b``
+2      unpack, digit, sign and zone check                            ``u_align_a``, ``u_align_b``
+3      digit shift to the common position                            ``u_align_a``, ``u_align_b``
+4      add, with the operands straight from the alignment pipes,     ``u_add``, ``u_seq``
+       and destination lookup
+5      word flags, push into the hold                                ``u_pack``
+6      selection of sum, sum plus one or nine's complement, sign     ``u_pack``
+       insertion, placement and write mask
+7      result buffer SRAM write at its start                         ``u_rbuf``
+=====  ============================================================  ============================
 
 Each SRAM of a pair has its own read address, so any window of up to nine
 bytes (one word and its sign) comes out of one read even where it crosses a
 line. The second word of an operation follows one cycle behind the first. Its
 carry out is the end-around carry, and it reaches the selection of the first
-word in cycle 6. The last write of a 31-digit operation is therefore at the
+word in cycle 6 by a bypass around the hold. The second word is written at the
 start of cycle 8, which meets the bound of eight cycles from the stream buffer
 read of the first word to the result buffer write of the last word, without
-pauses.
+pauses. The bound is an assertion in the RTL, and the bench measures exactly
+eight cycles. Operations follow one another without a bubble.
 
 Two loops are held to one cycle. One is the carry from one word's add into the
 next word's add in ``u_add``. The other is the accumulation in ``u_mac``, which
@@ -223,40 +284,45 @@ the MAC loop is reported from extracted timing at sign-off.
 Multiply
 --------
 
-MUL first writes the multiplicand into the register file as the 1x multiple.
-The adder and the MAC's own adder then build the 2x to 9x multiples through
-both write ports. The MAC takes one multiplier digit a cycle, least
+MUL reads the multiplicand (A) and the multiplier (B) through the alignment
+pipes. Both leave the pipes in cycle ``t0``. The adder and the MAC's build
+adder then make the 2x to 9x multiples and write them with the 1x multiple
+through both write ports. The MAC takes one multiplier digit a cycle, least
 significant first. The multiple for the next digit is read from the register
-file one cycle ahead into a pipeline register, and the loop adds that register
-into the accumulator and shifts one digit into the product word.
+file one cycle ahead into the MAC's multiple register, and the loop adds that
+register into the accumulator and shifts one digit into the product word. The
+two product words go from the MAC straight to the packer.
 
-The planned schedule of the longest MUL (15 by 15 digits) is given in the
-following table. Cycles count from the cycle in which the descriptor is
-accepted, with both operands already in the stream buffers.
+The schedule of the longest MUL (15 by 15 digits) is given in the following
+table. Cycles count from the cycle in which the descriptor is accepted by an
+idle unit, with both operands already in the stream buffers, and ``t0`` is
+cycle 7.
 
-============================================================  ==============
-Step                                                          Cycles
-============================================================  ==============
-decode, line check, result line and completion reservation    2
-stream read and alignment of both operands (stages 0 to 3)    4
-1x multiple written, 2x to 9x built                           6
-first multiple read into the pipeline register                1
-accumulation, one multiplier digit a cycle (``LANES`` steps)  16
-format, selection and result buffer write of two words        4
-drain read and up to two store beats                          3
-completion presented                                          1
-Total                                                         37
-============================================================  ==============
+================================================================  ==========  ===========
+Step                                                              Cycle       From ``t0``
+================================================================  ==========  ===========
+descriptor accepted                                               0
+capture, line count                                               1
+start, result line and completion reservation, issue (stage -1)   2
+stream read and alignment of both operands (stages 0 to 3)        3 to 6
+1x written, 2x to 9x built by the adder and the build adder       7 to 11     t0 to t4
+9x written                                                        12          t5
+multiple loaded, one for each multiplier digit                    12 to 26    t5 to t19
+accumulation, 15 steps                                            13 to 27    t6 to t20
+product words into the packer                                     28, 29      t21, t22
+last result buffer write                                          30          t23
+drain, store beats and completion                                 31 to 34
+================================================================  ==========  ===========
 
-The planned total of 37 cycles is 3 cycles inside the goal of 40.
+The bench measures 34 cycles, which is 6 cycles inside the goal of 40.
 
 Performance
 -----------
 
 The rates at 16 lanes and the figures of the workload run that measure them
 are given in the following table. The sustained rates hold for packed
-operands. A zoned operand needs one byte a digit, so it is bounded by the
-16 bytes that a stream buffer delivers a cycle, and it has no rate target.
+operands. A zoned operand needs one byte a digit, so a zoned operation runs
+at one word every two cycles and has no rate target.
 
 ===============  ============================================  ========================  ============
 Operation        Rate or latency                               Figure                    Goal
@@ -281,7 +347,9 @@ between the first and the last completion of the burst. The MUL figure counts
 from the cycle in which the descriptor of the longest MUL is accepted, with
 both operands already accepted on the return channels, to the cycle in which
 its completion is presented. Operands are delivered beforehand, and the store
-and completion channels are never paused during a measured burst.
+and completion channels are never paused during a measured burst. The
+workload run of the RTL at 16 lanes prints 1.000 for both rates and 34 for
+``mul_cycles``.
 
 Memories
 ========
@@ -299,6 +367,7 @@ Size                        8.36 x 33.6 um (280.9 um2)
 Signal pins                 210, all on the left edge on M4
 Blockage                    M1 to M4 over the whole body
 Read                        registered, data valid after the ``rclk`` edge
+Read data, read enable low  held (assumed, see below)
 Clock to output             218 ps typical, 240 ps with the 10% derate
 Setup and hold              50 ps typical, 55 ps with the 10% derate
 Timing views                typical only
@@ -306,6 +375,12 @@ Timing views                typical only
 
 Every timing and power figure that rests on the typical-only view is an
 estimate. Sign-off derates the view by 10%.
+
+The design assumes that the read data of the macro stays unchanged while its
+read enable is low. The freeze and the drain rely on it, because they hold a
+read word by holding the read enable low. The kit's model of the macro is
+behavioural and behaves so, but the behaviour of the real macro is not
+documented in the kit.
 
 Stream and result buffers
 -------------------------
@@ -325,8 +400,10 @@ unread and which also fit.
 ``opa_ready`` and ``opb_ready`` are registered and are computed from the free
 line count of the next cycle, so no beat is lost when a ready falls.
 
-The result buffer is written by the packer with bit masks built from the byte
-masks, and it is drained to the store channel in address order. The drain
+The result buffer is written by the packer with a write mask of one bit per
+data bit, set four bits at a time for every nibble of the word, because packed
+words meet in the middle of a byte. It is drained to the store channel in
+address order. The drain
 recomputes the mask of each beat from the destination offset and length. With
 at most 17 lines reserved for each operation, at least seven results of the
 longest kind fit in the buffer at once.
@@ -334,10 +411,12 @@ longest kind fit in the buffer at once.
 Register file
 -------------
 
-The register file holds 16 entries of one word (64 bits at 16 lanes) in
-standard-cell flip-flops. Each entry has its own clock gate, which a write of
-either port opens. Entries need no reset value. The read ports are
-combinational, and every reader registers its data.
+The register file holds 16 entries of 64 bits in standard-cell flip-flops,
+whatever the value of ``LANES``. Each entry has its own clock gate, which a write of
+either port opens. The internal reset opens every gate, and the entry then
+takes the data of port 0. The read ports are combinational. MUL writes the
+nine multiples into entries 1 to 9, and the other seven entries are never
+written (section Register file, adder and multiply-accumulate).
 
 Clocking
 ========
@@ -345,17 +424,18 @@ Clocking
 There is one clock domain and no divided clock. Every clock gate is an
 instance of ``dsu_clock_gate`` around the kit's integrated clock gate cell,
 with its test enable tied to ``scan_en``. The gated groups are listed in the
-following table. The gates and their enables are planned.
+following table.
 
-=================================  =====  ===================================
+=================================  =====  ============================================
 Group                              Gates  Enable
-=================================  =====  ===================================
+=================================  =====  ============================================
 register file entry                16     a write of either port to the entry
-alignment stage                    6      not frozen and valid data
-MAC                                1      MUL in progress
-edit unit                          1      EDIT in progress
-result packer                      1      valid data in stage 5 or 6
-=================================  =====  ===================================
+alignment stage (four per pipe)    8      not frozen, and a valid word entering or
+                                          held
+MAC (``u_mac_gate``)               1      MUL in progress
+edit unit (``u_edit_gate``)        1      EDIT in progress
+packer hold                        1      a word pushed into the hold
+=================================  =====  ============================================
 
 The internal reset is ORed into the enable of every gate.
 
@@ -374,11 +454,15 @@ the ports is specified in the Manacor-DSU Interface Specification, section
 Reset.
 
 The ready and valid flip-flops of the channels take ``rst_n`` straight from
-the port. They are low from the first edge that samples ``rst_n`` low until
-the reset sequence ends, so no port accepts a transfer while the logic behind
-it is in reset. Every other flip-flop takes the internal reset, which is
-registered at the west edge, distributed by a buffer tree and held for at
-least two cycles.
+the port, and they are low from the first edge that samples ``rst_n`` low.
+Every other flip-flop takes the internal reset. ``rst_n`` is registered twice,
+and the internal reset is the OR of the two registers, so it
+lasts two cycles after a one-cycle pulse and ends one cycle after the last
+edge that samples ``rst_n`` low. The readies are also held low by the first
+register. They rise at the edge after the first edge that samples ``rst_n``
+high, and the earliest transfer is at the third edge that samples it high,
+when the internal reset has ended. No port therefore accepts a transfer while
+the logic behind it is in reset.
 
 The internal reset opens every clock gate. A stage that is frozen or idle
 therefore resets with the rest of the unit, even after a reset of one cycle.
@@ -396,13 +480,19 @@ synthesis.
 of every clock gate. It gets its own buffer tree. In the RTL the chains do not
 exist yet and ``scan_out`` is tied to 0.
 
-The project's own tests add the following to sign-off:
+The project's own tests add the following to sign-off. Their state is given
+in the table.
 
-* a scan shift simulation through every chain
-* a short four-state simulation in which no control output is unknown after a
-  reset of one cycle
-* a testbench build at ``LANES`` = 8 with back-to-back SUBs (section Sizing
-  parameter)
+==============================================================  ===============================
+Test                                                            State
+==============================================================  ===============================
+four-state simulation, no control output unknown after a        exists, passes on the RTL
+reset of one cycle
+testbench build at ``LANES`` = 8 with back-to-back SUBs and     exists, passes on the RTL
+the hold assertion (section Sizing parameter)
+scan shift simulation through every chain                       not run, the chains exist only
+                                                                after placement
+==============================================================  ===============================
 
 Floorplan
 =========
@@ -412,32 +502,37 @@ Outline
 
 The outline is sized for 50% utilization of the routed design, which counts
 the cells with their hold, clock and repair buffers, the taps and the macros
-over the core area. Hold and repair buffers add about 8 to 24% to the placed
-cell area. The first floorplans use a core of 160 x 100 um (ratio 1.6), whose
-budget is derived in the following table.
+over the core area. The first floorplans used a core of 160 x 100 um, sized
+from the planned 48,000 cells. The flow now uses a core of 140.4 x 86.94 um
+(2,600 sites by 322 rows) inside a die of 142.56 x 89.1 um, whose ratio is
+1.600. The core was sized from the first placement and global route of the
+complete RTL, as derived in the following table.
 
-===================================================  ===============
-Item                                                 Area (um2)
-===================================================  ===============
-core, 160 x 100 um                                   16,000
-routed cells and macros at 50%                       8,000
-six SRAMs, 6 x 8.36 x 33.6 um                        1,685
-routed standard cells                                6,315
-synthesized cells, 6,315 / 1.24 to 6,315 / 1.08      5,090 to 5,850
-mean synthesized cell at 48,000 cells                0.106 to 0.122
-===================================================  ===============
+==========================================================  ==================
+Item                                                        Value
+==========================================================  ==================
+cells and macros after global route                         6,190.6 um2
+six SRAMs, 6 x 8.36 x 33.6 um                               1,685.4 um2
+standard cells with taps, clock and repair buffers          4,505.3 um2
+core area for 50%, 6,190.6 / 0.50                           12,381 um2
+core of 140.4 x 86.94 um                                    12,206.4 um2
+utilization after global route, 6,190.6 / 12,206.4          50.7%
+margin on every side, four rows of 0.27 um                  1.08 um
+die, 142.56 x 89.1 um                                       12,702.1 um2
+==========================================================  ==================
 
-A mean cell of 0.106 to 0.122 um2 is about seven to eight placement sites of
-0.054 x 0.27 um. The first synthesis gives the real figure. The frozen outline
-is sized from the routed area of the first full pass, as a core of area
-``A`` = routed area / 0.50 with width sqrt(1.6 ``A``). The 160 x 100 um core
-is a planned value until then.
+The synthesized netlist takes 5,240 um2 with the SRAMs, so taps, placement,
+the clock tree and repair up to global route added about 27% to the standard
+cell area. Detailed routing and
+the hold repair after it are not counted yet. The frozen outline is set at
+RTL freeze from the first full routed pass, which has not been run, with a
+core of area ``A`` = routed area / 0.50 and a die of ratio 1.6.
 
 Placement
 ---------
 
-The planned placement follows the data flow from the north and west edges
-inward and back out through the north-east, as sketched below.
+The placement follows the data flow from the north and west edges inward and
+back out through the north-east, as sketched below.
 
 .. code-block:: text
 
@@ -477,20 +572,21 @@ to five hold buffers. The 80 x 5 = 400 hold buffers of 0.058 um2 take 23 um2,
 which is 14% of the 5 x 33.6 um = 168 um2 area in front of the pin edge.
 
 The heights fit the core. An SRAM against the north edge takes 33.6 um of the
-100 um height and leaves 66.4 um of rows below it. On the east edge the
-keep-out and the result pair take 15 + 2 x 33.6 = 82.2 um and leave 17.8 um of
-rows in the south-east corner. Along the north edge the four A and B SRAMs take
-4 x 8.36 = 33.4 um, and with the keep-out 15 um, so 111.6 um remain for the
-line logic, the pin areas and the drain.
+86.94 um height and leaves 53.3 um of rows below it. The keep-out reaches
+15 - 1.08 = 13.92 um into the core. On the east edge the keep-out and the
+result pair take 13.92 + 2 x 33.6 = 81.1 um and leave 5.8 um of rows in the
+south-east corner. Along the north edge the four A and B SRAMs take
+4 x 8.36 = 33.4 um and the keep-out 13.9 um, so 93.0 um of the 140.4 um remain
+for the line logic, the pin areas and the drain.
 
 The register file sits in a fenced region in the middle of the core, with the
 adder and the MAC on its south side. Every register file cell is held inside
 this region. The region is given a lower utilization than the core, because
 the read muxes and the write broadcast make it the most congested part of the
-block. Its 1,024 scan flip-flops alone take 1,024 x 1.35 x 0.27 um = 373 um2,
-and the read and write muxes are expected to take about as much again. At a
-planned region utilization of 40%, the fence is about 1,900 um2 (for example
-55 x 35 um). Its size is set from the synthesized area of ``u_rf``.
+block. Its 1,024 scan flip-flops alone take 1,024 x 1.35 x 0.27 um = 373 um2.
+The fence is sized from the placed area of ``u_rf``, at 0.85 times the density
+of the standard cells over the rows that the SRAMs leave, with a width of
+about 1.25 times its height.
 
 The sequencer and the descriptor and completion registers sit against the
 west edge, next to their pins.
@@ -498,20 +594,20 @@ west edge, next to their pins.
 Pins
 ----
 
-The pin sides and their planned layers are given in the following table. The
+The pin sides and their layers are given in the following table. The
 pin count of each edge is set against the tracks available on it.
 
 ======  ============================================  =====  =====  ================
 Edge    Ports                                         Pins   Layer  Tracks per pin
 ======  ============================================  =====  =====  ================
-north   ``opa_*``, ``opb_*``, ``st_*``                407    M5     7.4
-west    ``desc_*``, ``cpl_*``, ``clk``, ``rst_n``     166    M4     12.5
-south   ``scan_*``                                    33     M5     about 100
+north   ``opa_*``, ``opb_*``, ``st_*``                407    M5     6.5
+west    ``desc_*``, ``cpl_*``, ``clk``, ``rst_n``     166    M4     11.2
+south   ``scan_*``                                    33     M5     about 90
 ======  ============================================  =====  =====  ================
 
-The north edge offers 160 - 15 = 145 um outside the keep-out, which is 3,020
-tracks of 0.048 um on M5. The west edge offers 100 um, which is 2,083 tracks of
-0.048 um on M4. The ``opa_*`` pins lie above the A SRAMs, the ``opb_*`` pins
+The north edge of the die offers 142.56 - 15 = 127.56 um outside the keep-out,
+which is 2,657 tracks of 0.048 um on M5. The west edge offers 89.1 um, which is
+1,856 tracks of 0.048 um on M4. The ``opa_*`` pins lie above the A SRAMs, the ``opb_*`` pins
 above the B SRAMs and the ``st_*`` pins just west of the keep-out. No pin is
 placed on the parts of the north and east edges that the keep-out covers.
 
@@ -617,41 +713,63 @@ Size
 Cell budget
 -----------
 
-The cell budget is about 48,000 cells at 16 lanes, before hold and repair
-buffers, and is a planned value until the first synthesis. The sign-off
-setting ``cells`` is 96,000, twice the planned count, because synthesis
-settings alone move the count by about half. The size check of sign-off fails a synthesized
-netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and
-not a target. The run records report every count against 48,000. If the first
-synthesis at 16 lanes is far from 48,000 cells, the planned size is corrected
-in this document, and no function is cut or padded.
+The plan gave about 48,000 cells at 16 lanes, before hold and repair buffers.
+The first synthesis of the complete RTL as first committed, at SS with the
+flow's synthesis script, gave the counts in the following table.
+
+=====  ======  =========  ==========================
+Lanes  Cells   Registers  Cell area with SRAMs (um2)
+=====  ======  =========  ==========================
+8      22,603  5,249      4,946
+12     23,970  5,422      5,129
+16     25,094  5,464      5,240
+=====  ======  =========  ==========================
+
+The count at 16 lanes is about half of the plan, so the planned size is
+corrected to about 25,000 cells at 16 lanes. No function was cut and nothing
+was padded to reach it. The sign-off setting ``cells`` stays at 96,000. The
+size check of sign-off fails a synthesized netlist above 1.5 times the
+setting (144,000 cells), so it is a ceiling and not a target. The run records
+report every count against 25,000.
 
 At most 32% of the cells are SLVT, to keep within the leakage budget of the
-core. LVT cells
-are unrestricted.
+core. LVT cells are unrestricted.
 
 Sizing parameter
 ----------------
 
 The parameter ``LANES`` sets the digit lanes of a word, and the word is
 4 x ``LANES`` bits wide. The RTL must be correct for every even value from 8
-to 16, and the design point is 16.
+to 16, and the design point is 16. The register file and the MAC are 16 digits
+wide at every value, so below 16 lanes a 15-digit operand is collected from
+two words, and the build adder alone makes the multiples in eight cycles.
 
 Below 16 lanes a 31-digit operand and its sign take more than two words, and
-the eight-cycle add no longer holds. At 8 lanes a 31-digit SUB is four words,
-added in cycles 4 to 7. The end-around carry exists only in cycle 8, so the
-first word is written in cycle 9. The hold in the packer is sized
-ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8. A
-smaller value of ``LANES`` is used only if the add latency is shown again for
-it. A cell count far from 48,000 at 16 lanes corrects the planned size
-instead of the lane count.
+the eight-cycle add no longer holds. The hold in the packer is sized
+ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8. The
+RTL asserts an add latency of at most 4 + 2 x ceil(32 / ``LANES``) cycles
+below 16 lanes. The simulations at fewer lanes give the figures in the
+following table.
+
+=====  =========================  ===================  ==============
+Lanes  Add latency, 31 digits     Add and move rate    ``mul_cycles``
+=====  =========================  ===================  ==============
+8      12 cycles                  0.5 words a cycle    43
+12     at most 10 (asserted)      0.667 words a cycle  41
+16     8 cycles                   1.0 words a cycle    34
+=====  =========================  ===================  ==============
+
+A smaller ``LANES`` therefore misses the eight-cycle add and the rate of one
+word a cycle, and 16 lanes stays the design point. The 2,491 cells that
+8 lanes would save do not justify it.
 
 Verification
 ============
 
 The self-checking testbench is written from this document and the Manacor-DSU
 Interface Specification by someone other than the author of the RTL, and it
-compares every result with the reference model. The project's own scripts measure
+compares every result with the reference model. Its ten runs pass on the RTL
+at 16 lanes in the bench check of sign-off. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
 orientations, the scan chains, the routing layers, the SLVT share and the
 register file region, because sign-off does not.
