@@ -62,9 +62,19 @@ module dsu_operand #(
   logic [PRODUCTS*W-1:0] product_digits;
   logic [W-1:0]          product_selected;
 
-  assign product_digits   = (PRODUCTS*W)'({accumulator, product[63:4]});
-  assign product_selected = product_digits[W*product_word +: W];
-  assign product_out      = product_selected;
+  assign product_digits = (PRODUCTS*W)'({accumulator, product[63:4]});
+
+  // Word select by constant slices, so no read passes the end of the vector
+  always_comb begin
+    product_selected = '0;
+    for (int k = 0; k < PRODUCTS; k++) begin
+      if (product_word == 3'(k)) begin
+        product_selected = product_digits[W*k +: W];
+      end
+    end
+  end
+
+  assign product_out = product_selected;
 
   // ===========================================================================
   // Multiplier and multiplicand
@@ -89,13 +99,17 @@ module dsu_operand #(
     // Operands of up to 15 digits take two words below 16 lanes
     always_ff @(posedge clk) begin
       if (mul_collect) begin
-        for (int i = 0; i < 16; i++) begin
-          if (i >= LANES * mul_collect_word && i < LANES * (mul_collect_word + 1)) begin
-            multiplier[4*i +: 4]   <= align_b[4*(i - LANES * mul_collect_word) +: 4];
-            multiplicand[4*i +: 4] <= align_a[4*(i - LANES * mul_collect_word) +: 4];
-          end else if (mul_collect_word == 2'd0) begin
-            multiplier[4*i +: 4]   <= 4'd0;
-            multiplicand[4*i +: 4] <= 4'd0;
+        if (mul_collect_word == 2'd0) begin
+          multiplier   <= '0;
+          multiplicand <= '0;
+        end
+
+        for (int w = 0; w < 2; w++) begin
+          for (int j = 0; j < LANES; j++) begin
+            if (mul_collect_word == 2'(w) && LANES * w + j < 16) begin
+              multiplier[4*(LANES*w + j) +: 4]   <= align_b[4*j +: 4];
+              multiplicand[4*(LANES*w + j) +: 4] <= align_a[4*j +: 4];
+            end
           end
         end
       end else if (multiplier_shift) begin
@@ -157,11 +171,15 @@ module dsu_operand #(
 
   always_ff @(posedge clk) begin
     if (edit_collect) begin
-      for (int i = 0; i < 32; i++) begin
-        if (i >= LANES * edit_collect_word && i < LANES * (edit_collect_word + 1)) begin
-          source[4*i +: 4] <= align_a[4*(i - LANES * edit_collect_word) +: 4];
-        end else if (edit_collect_word == 2'd0) begin
-          source[4*i +: 4] <= 4'd0;
+      if (edit_collect_word == 2'd0) begin
+        source <= '0;
+      end
+
+      for (int w = 0; w < 4; w++) begin
+        for (int j = 0; j < LANES; j++) begin
+          if (edit_collect_word == 2'(w) && LANES * w + j < 32) begin
+            source[4*(LANES*w + j) +: 4] <= align_a[4*j +: 4];
+          end
         end
       end
     end

@@ -1,0 +1,44 @@
+# ==============================================================================
+# Makefile  Build, test and sign-off targets of the DSU macro
+# ==============================================================================
+
+SHELL := /bin/bash
+
+CONFIG := signoff/dsu.toml
+
+.PHONY: all test test-units test-model cases bench signoff-ci
+
+all: test
+
+# ------------------------------------------------------------------------------
+# Tool-specific rules
+# ------------------------------------------------------------------------------
+
+include tools/flow.mk
+include tools/sim.mk
+
+# ------------------------------------------------------------------------------
+# Model and test cases
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+test-units:
+	bash tests/unit/run.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off checks run at every landing
+# ------------------------------------------------------------------------------
+
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+# ------------------------------------------------------------------------------
+# Continuous integration suite
+# ------------------------------------------------------------------------------
+
+test: test-model test-units signoff-ci flow-place eqcheck early check-floorplan
