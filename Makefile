@@ -35,7 +35,7 @@ test-units:
 # ------------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 8
 
 # ------------------------------------------------------------------------------
 # Continuous integration suite

@@ -1,0 +1,98 @@
+# ==============================================================================
+# config.mk  Layout settings of the DSU by stage of the flow
+# ==============================================================================
+
+export DESIGN_NAME     = dsu
+export DESIGN_NICKNAME = dsu
+export PLATFORM        = asap7
+export FLOW_VARIANT   ?= base
+
+DSU_HOME := $(abspath $(dir $(DESIGN_CONFIG))..)
+export DSU_FLOW_DIR = $(DSU_HOME)/flow
+export DSU_SDC      = $(DSU_HOME)/constraints/flow.sdc
+export SDC_FILE     = $(DSU_SDC)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# The first threshold voltage gives the flip-flops, ties and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+DSU_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(DSU_SRAM_LIB)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# The platform's list, flip-flops without a scan twin, and latches. The
+# platform sets this list after the design, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core of 141.48 x 89.1 um (2620 sites by 330 rows) inside a margin of four
+# rows, a die of 1.57:1. It is sized from the routed utilization of the last
+# full pass for 50 % (the outline run record). 141.48 um is the widest core
+# at which the M9 grid's offset still puts two straps over the east memories.
+export DIE_AREA  = 0 0 143.64 91.26
+export CORE_AREA = 1.08 1.08 142.56 90.18
+
+# North-east keep-out of the die, in um
+export DSU_KEEPOUT = 15.0
+
+# Density of the register file's fence against that of the whole core
+export DSU_RF_DENSITY = 0.85
+
+export POST_FLOORPLAN_TCL  = $(DSU_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DSU_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(DSU_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DSU_FLOW_DIR)/grid_check.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export PRE_IO_PLACEMENT_TCL  = $(DSU_FLOW_DIR)/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Repair after the tree runs in the hook, once the constraints have been read
+# again against the tree's arrivals.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DSU_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# The tree is built of LVT buffers, as are the flip-flops.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,63 @@
+.. =============================================================================
+.. runs.rst  Table of layout runs
+.. =============================================================================
+
+===========
+Layout runs
+===========
+
+.. sectnum::
+
+Runs
+====
+
+Every layout run that decided something is listed in the following table,
+newest last. Setup is at SS and hold at FF, in the functional mode with 5 %
+OCV and the clock's uncertainty, one corner a session (``make flow-timing``).
+Slack before the clock tree is with an ideal clock. Utilization counts cells,
+taps and memories over the core, as sign-off does. DRC is the detailed
+router's own count; the sign-off decks were not run.
+
+===  =====================  =========  =========  ========  =========  ========  ===  ======================
+Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area, utilization
+===  =====================  =========  =========  ========  =========  ========  ===  ======================
+1    top, 160 x 100 um      placed     not timed                                      early sign-off PARTIAL
+2    22:50, 160 x 100       placed     +7.9       0         -12.4                     5,881 um2, 36.8 %
+2    22:50, 160 x 100       tree       +41.0      0         +4.3                      6,152 um2, 38.5 %
+2    22:50, 160 x 100       global     +10.2      0         +6.9       1              6,204 um2, 38.8 %
+3    23:10, 140.4 x 86.9    placed     +27.8      0         -12.5                     5,885 um2, 48.2 %
+3    23:10, 140.4 x 86.9    tree       +43.6      0         +5.1                      6,143 um2, 50.3 %
+3    23:10, 140.4 x 86.9    global     +14.7      0         +6.6       2              6,182 um2, 50.6 %
+3    23:10, 140.4 x 86.9    routed     not timed                                 420  faults all on the grid
+4    23:10, 140.4 x 86.9    extracted  +20.7      0         +5.9                 0
+5    23:45, 140.4 x 86.9    placed     -67.9      -1,568    -11.9                     medium effort
+6    23:45, 140.4 x 86.9    placed     -65.3      -257                                high effort
+7    23:53, 140.4 x 86.9    placed     -32.2      -657      -12.4                     high effort, margin
+7    23:53, 140.4 x 86.9    extracted  +23.2      0         +5.5                 0    52.1 %
+8    924229f, 141.5 x 89.1  placed     -19.1      -290      -11.9                     48.0 %
+8    924229f, 141.5 x 89.1  tree       +21.8      0         +3.1
+8    924229f, 141.5 x 89.1  global     -4.2       -4.2      +5.4       1
+8    924229f, 141.5 x 89.1  extracted  +11.7      0         +4.8                 0    50.5 %
+===  =====================  =========  =========  ========  =========  ========  ===  ======================
+
+Run 1 is the top with its memories and no datapath, run 4 the routed run 3
+with the grid of the power grid record, timed on extracted parasitics. Runs 2
+to 7 used working copies of the RTL at the times given, run 8 the commit
+named. Runs 7 and 8 synthesize at high effort with 5 % more derate.
+
+Records
+=======
+
+The runs that decided something have records of their own, as listed in the
+following table.
+
+========================  ==========  ==========================================================
+Record                    Runs        Decision
+========================  ==========  ==========================================================
+``outline.rst``           2, 3, 7, 8  core resized to 140.4 x 86.94 um, then to 141.48 x 89.1 um
+``grt_hold.rst``          3           floorplan kept: 20 hold buffers at the memories
+``power_grid.rst``        3, 4        narrow M8 straps off the rail stacks
+``eqcheck.rst``           3, 8        x of the RTL bound again once the reads past the end went
+``checks.rst``            3           each own check of the flow seen to fail
+``synthesis_margin.rst``  5 to 7      high effort and 5 % more derate in synthesis
+========================  ==========  ==========================================================
