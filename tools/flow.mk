@@ -1,0 +1,170 @@
+# ==============================================================================
+# flow.mk  Synthesis, layout and equivalence rules of the DSU
+# ==============================================================================
+
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+
+FLOW_WORK    := $(abspath build/flow)
+FLOW_REAL    := $(realpath build)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(FLOW_VARIANT)
+SYNTH_WORK   := $(FLOW_WORK)/synth
+EQ_WORK      := $(FLOW_REAL)/eqcheck
+
+ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES    := $(wildcard constraints/*.sdc)
+
+# Slow views of the three thresholds, the register file's view last
+LIBS_SS      := $(foreach vt,LVT RVT SLVT, \
+                  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIB_SRAM     := $(ASAP7_LIBS)/fakeregfile_128x64.lib
+
+# The layout's list, less the scan and clock gate cells that synthesis must
+# not pick, and flip-flops of the LVT flavour only
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* \
+                  DHL* DLL* DFF*_R DFF*_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+       OPENROAD_EXE=/usr/local/bin/laypnr \
+       SYNTH_NETLIST_FILES=$(SYNTH_WORK)/dsu.v \
+       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# A constraint that names nothing is only a warning to the timer, so the
+# logs of every step are searched for one after each stage.
+define FLOW_LOG_CHECK
+@status=0; grep -H -E '\[(WARNING|ERROR) STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_LOGS)/*.log || status=$$?; \
+if [ $$status -eq 0 ]; then echo "flow-logs: a constraint matches nothing"; exit 1; fi; \
+if [ $$status -gt 1 ]; then echo "flow-logs: the logs in $(FLOW_LOGS) can't be read"; exit 1; fi; \
+echo "flow-logs: every constraint matches"
+endef
+
+.PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
+        flow-logs flow-timing flow-picture eqcheck early check-floorplan \
+        check-floorplan-routed
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_WORK)/dsu.v
+
+$(SYNTH_WORK)/dsu.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+	@mkdir -p $(SYNTH_WORK)/stages
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(LIB_SRAM)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_STAGES=$(SYNTH_WORK)/stages SYNTH_REPORTS=$(SYNTH_WORK) \
+	SYNTH_NETLIST=$(SYNTH_WORK)/dsu.v \
+	gatesyn tools/synth.tcl > $(SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(SYNTH_WORK)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_WORK)/synth.log
+
+# The flow takes the netlist and the layout constraints as its synthesis
+# results, so that its own synthesis step never runs. It is told that both
+# are old (-o), so a new copy removes the database that they make, and every
+# later stage is then rebuilt.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_WORK)/dsu.v
+	@mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
+	@mkdir -p $(FLOW_RESULTS)
+	cp constraints/flow.sdc $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+flow-floorplan: $(FLOW_INPUTS)
+	$(ORFS) $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_LOG_CHECK)
+
+flow-place: $(FLOW_INPUTS)
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_LOG_CHECK)
+
+flow-cts: $(FLOW_INPUTS)
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_LOG_CHECK)
+
+flow-grt: $(FLOW_INPUTS)
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_LOG_CHECK)
+
+flow-route: $(FLOW_INPUTS)
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_LOG_CHECK)
+
+flow-final: $(FLOW_INPUTS)
+	$(ORFS) finish
+	$(FLOW_LOG_CHECK)
+
+flow-logs:
+	$(FLOW_LOG_CHECK)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses inputs behind a symbolic link or in its own folder, so it
+# runs in the real build folder with its inputs one folder below. The scan
+# outputs exist only in the layout and are taken off both designs.
+eqcheck: $(FLOW_RESULTS)/3_place.v
+	rm -rf $(EQ_WORK)
+	mkdir -p $(EQ_WORK)/in
+	gatesyn ref --top dsu $(addprefix --lib ,$(LIBS_SS) $(LIB_SRAM)) --remove-port scan_out --all-boxes \
+	    --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v $(RTL_FILES) \
+	    > $(EQ_WORK)/ref.log 2>&1 || { tail -20 $(EQ_WORK)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_port.py scan_out $< > $(EQ_WORK)/in/net.v
+	cp -r $(SYNTH_WORK)/stages $(EQ_WORK)/in/stages
+	sed -e "s|@LIBERTY@|$(shell echo $(LIBS_SS) $(LIB_SRAM) | sed 's/ /, /g')|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+	    tools/eqcheck/dsu.yaml > $(EQ_WORK)/dsu.yaml
+	cd $(EQ_WORK) && eqcheck --config dsu.yaml
+
+# ------------------------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------------------------
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/dsu.toml --early $<
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=placed \
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-routed: $(FLOW_RESULTS)/6_final.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=routed \
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# runs/layout.png is generated by this rule from the placed DEF.
+flow-picture: $(FLOW_RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/runs/layout.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -threads 1 flow/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Timing reports of a saved stage
+# ------------------------------------------------------------------------------
+
+# make flow-timing REPORT_ODB=3_place.odb
+REPORT_ODB ?= 3_place.odb
+
+flow-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(REPORT_ODB) REPORT_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(REPORT_ODB) REPORT_CORNER=fast
+	@grep -h -A1 "worst slack\|^tns" $(FLOW_REPORTS)/timing_$(basename $(REPORT_ODB))_*.txt
