@@ -16,7 +16,7 @@ export SDC_FILE     = $(DSU_SDC)
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-# The first threshold voltage gives the flip-flops, ties and clock buffers.
+# LVT comes first, so that ties, taps, fill and hold buffers are LVT cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
@@ -67,6 +67,7 @@ export PRE_IO_PLACEMENT_TCL  = $(DSU_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 
 # ------------------------------------------------------------------------------

@@ -72,6 +72,7 @@ set_io_pin_constraint -pin_names [port_names {st_*}]  -region top:$st_x1-$st_x2
 
 # Each chain's ports sit under the stripe of flip-flops that it will be
 # stitched through, sixteen stripes of equal flop count from west to east.
+# The scan enable takes the first 3 um of the edge, ahead of chain 0.
 set flop_x {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -83,12 +84,13 @@ set chains [llength [port_names {scan_in[*]}]]
 set per_chain [expr {double([llength $flop_x]) / $chains}]
 set core_x1 [ord::dbu_to_microns [$core xMin]]
 set core_x2 [ord::dbu_to_microns [$core xMax]]
+set_io_pin_constraint -pin_names [port_names scan_en] -region bottom:$core_x1-[expr {$core_x1 + 3}]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set left  [expr {$chain == 0 ? $core_x1 : [lindex $flop_x [expr {int($chain * $per_chain)}]]}]
+    set left  [expr {$chain == 0 ? $core_x1 + 4 : [lindex $flop_x [expr {int($chain * $per_chain)}]]}]
     set right [expr {$chain == $chains - 1 ? $core_x2 : [lindex $flop_x [expr {int(($chain + 1) * $per_chain) - 1}]]}]
+    set left  [expr {max($left, $core_x1 + 4)}]
+    set right [expr {max($right, $left + 1)}]
     set middle [expr {($left + $right) / 2}]
     set_io_pin_constraint -pin_names [port_names "scan_in\[$chain\]"] -region bottom:$left-$middle
     set_io_pin_constraint -pin_names [port_names "scan_out\[$chain\]"] -region bottom:$middle-$right
 }
-set center [expr {($core_x1 + $core_x2) / 2}]
-set_io_pin_constraint -pin_names [port_names scan_en] -region bottom:[expr {$center - 2}]-[expr {$center + 2}]

@@ -60,6 +60,9 @@ set y2 [expr {[$core yMax] - $sram_band}]
 set y2 [expr {[$core yMin] + ($y2 - [$core yMin]) / $row_height * $row_height}]
 set x2 [expr {$x1 + $width}]
 set y1 [expr {$y2 - $height}]
+if {$y1 < [$core yMin] || $x1 < [$core xMin]} {
+    utl::error FLW 913 "The register file's fence does not fit under the memories."
+}
 
 set region [odb::dbRegion_create $block rf_fence]
 odb::dbBox_create $region $x1 $y1 $x2 $y2

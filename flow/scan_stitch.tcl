@@ -24,7 +24,7 @@ proc chain_source {block port} {
     set loads [$net getITerms]
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
-        if {[[$buffer getMaster] getName] in [lmap cell [get_lib_cells -quiet BUF*] { get_name $cell }]} {
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
             return [[$buffer findITerm Y] getNet]
         }
     }

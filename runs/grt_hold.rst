@@ -62,6 +62,15 @@ five for each of some 80 driven inputs per memory that the floorplan left
 room for. Most hold buffers sit on the shift paths, where a chain passes
 between branches of the tree behind different clock gates.
 
+Later run
+=========
+
+Run 8 (commit "Select product and source words by constant slices", core
+141.48 x 89.1 um) gave the same picture: 39,022 access points for 1,132
+instance patterns and none missing, and 2,422 hold buffers, of which 1,471
+on scan inputs alone, 583 on data inputs, 342 on other logic and 26 at the
+memories.
+
 Not checked
 ===========
 

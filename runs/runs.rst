@@ -38,12 +38,17 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 8    924229f, 141.5 x 89.1  tree       +21.8      0         +3.1
 8    924229f, 141.5 x 89.1  global     -4.2       -4.2      +5.4       1
 8    924229f, 141.5 x 89.1  extracted  +11.7      0         +4.8                 0    50.5 %
+9    924229f, 141.5 x 89.1  placed     +6.8       0         -12.6                     48.4 %, repair placed
+9    924229f, 141.5 x 89.1  tree       +29.5      0         +5.1
+9    924229f, 141.5 x 89.1  global     -17.4      -28.4     +5.4       8
+9    924229f, 141.5 x 89.1  extracted  +18.0      0         +5.0                 0    50.4 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
 with the grid of the power grid record, timed on extracted parasitics. Runs 2
 to 7 used working copies of the RTL at the times given, run 8 the commit
-named. Runs 7 and 8 synthesize at high effort with 5 % more derate.
+named. Runs 7 to 9 synthesize at high effort with 5 % more derate, and run 9
+repairs setup on the global placement.
 
 Records
 =======
@@ -59,5 +64,5 @@ Record                    Runs        Decision
 ``power_grid.rst``        3, 4        narrow M8 straps off the rail stacks
 ``eqcheck.rst``           3, 8        x of the RTL bound again once the reads past the end went
 ``checks.rst``            3           each own check of the flow seen to fail
-``synthesis_margin.rst``  5 to 7      high effort and 5 % more derate in synthesis
+``placed_timing.rst``       5 to 9      synthesis margin, then setup repair at placement
 ========================  ==========  ==========================================================

@@ -308,6 +308,8 @@ foreach inst $std_cells {
 set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
 record slvt_share [expr {$share <= 32.0}] [format "%.1f %% of %d cells" $share $counted] "at most 32 %"
 record flops_lvt [expr {$flops_not_lvt == 0}] "$flops_not_lvt flops not LVT" "every flop LVT"
+set flavors [dict get $settings ASAP7_USE_VT]
+record vt_order [expr {[lindex $flavors 0] eq "LVT"}] $flavors "LVT first"
 
 # ------------------------------------------------------------------------------
 # Register file fence
