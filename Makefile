@@ -41,4 +41,8 @@ signoff-ci:
 # Continuous integration suite
 # ------------------------------------------------------------------------------
 
-test: test-model test-units signoff-ci flow-place eqcheck early check-floorplan
+TEST_STEPS := test-model test-units signoff-ci flow-place eqcheck early check-floorplan
+
+# Make stops at the first step that fails, so reaching the end means all passed
+test: $(TEST_STEPS)
+	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"

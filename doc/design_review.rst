@@ -121,8 +121,8 @@ because no routed pass has been run.
        ``LANES`` from 8 to 16, with the hold sized ceil(32 / ``LANES``) words.
        A smaller value is used only if the add latency is shown again for it.
        A cell count far from 48,000 at 16 lanes corrects the planned size
-       instead. The first synthesis gave 25,094 cells at 16 lanes, so the
-       planned size is now about 25,000 cells.
+       instead. Synthesis gave 25,973 cells at 16 lanes, so the
+       planned size is now about 26,000 cells.
      - The project's own simulation at ``LANES`` = 8, with back-to-back SUBs
        and an assertion that the hold never overflows, which exists and
        passes. It measures an add latency of 12 cycles and a rate of 0.5
@@ -179,11 +179,11 @@ because no routed pass has been run.
      - Minor
      - No change to the setting. It is the basis of the size check, which
        fails a netlist above 1.5 times it, and it stays the ceiling. The first
-       synthesis gave 25,094 cells at 16 lanes, so the planned size is
-       corrected from 48,000 to about 25,000, as the plan prescribes.
+       synthesis gave 25,973 cells at 16 lanes, so the planned size is
+       corrected from 48,000 to about 26,000, as the plan prescribes.
      - The first synthesis at 8, 12 and 16 lanes, recorded in the
        specification's section Size. The run records report later counts
-       against 25,000.
+       against 26,000.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

@@ -13,7 +13,7 @@ Macro
 
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
-macro contains six SRAM macros and about 25,000 standard cells before
+macro contains six SRAM macros and about 26,000 standard cells before
 layout, runs on one clock at 800 MHz and is full scan.
 
 The views handed to chip integration are listed in the following table. They

@@ -49,7 +49,7 @@ Supply routing              M8 and M9, with the supply pins on M9
 Keep-out                    15 x 15 um at the north-east corner
 Static IR drop              3% of the supply on each rail at SS
 Threshold voltage mix       SLVT at most 32% of cells, LVT unrestricted
-Planned size                about 25,000 cells at 16 lanes and six SRAM
+Planned size                about 26,000 cells at 16 lanes and six SRAM
                             macros
 ==========================  ====================================================
 
@@ -714,23 +714,24 @@ Cell budget
 -----------
 
 The plan gave about 48,000 cells at 16 lanes, before hold and repair buffers.
-The first synthesis of the complete RTL as first committed, at SS with the
-flow's synthesis script, gave the counts in the following table.
+Synthesis of the complete RTL (commit 924229f) at SS with the flow's synthesis
+script gave the counts in the following table. The six SRAMs are not counted.
 
-=====  ======  =========  ==========================
-Lanes  Cells   Registers  Cell area with SRAMs (um2)
-=====  ======  =========  ==========================
-8      22,603  5,249      4,946
-12     23,970  5,422      5,129
-16     25,094  5,464      5,240
-=====  ======  =========  ==========================
+=====  ======  =========  ====================
+Lanes  Cells   Registers  Cell area (um2)
+=====  ======  =========  ====================
+8      22,412  5,265      4,923
+12     23,686  5,438      5,109
+16     25,973  5,492      5,395
+=====  ======  =========  ====================
 
-The count at 16 lanes is about half of the plan, so the planned size is
-corrected to about 25,000 cells at 16 lanes. No function was cut and nothing
-was padded to reach it. The sign-off setting ``cells`` stays at 96,000. The
-size check of sign-off fails a synthesized netlist above 1.5 times the
-setting (144,000 cells), so it is a ceiling and not a target. The run records
-report every count against 25,000.
+Most of the logic is sized by the 128-bit lines and not by the digit lanes, so
+the count changes little with ``LANES``. The count at 16 lanes is about half of
+the plan, so the planned size is corrected to about 26,000 cells at 16 lanes.
+No function was cut and nothing was padded to reach it. The sign-off setting
+``cells`` stays at 96,000. The size check of sign-off fails a synthesized
+netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and not
+a target. The run records report every count against 26,000.
 
 At most 32% of the cells are SLVT, to keep within the leakage budget of the
 core. LVT cells are unrestricted.
