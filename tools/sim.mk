@@ -1,5 +1,5 @@
 # ==============================================================================
-# sim.mk  Four-state and eight-lane simulations of the DSU
+# sim.mk  Four-state, eight-lane and scan shift simulations of the DSU
 # ==============================================================================
 
 SIM_BUILD   ?= build/sim
@@ -62,3 +62,51 @@ sim-lanes8:
 	  [ "$$last" = "BENCH PASS" ] && [ $$hold -eq 0 ] && [ $$other -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan shift flush of the layout netlist (Verilator)
+# ------------------------------------------------------------------------------
+
+# Cells come from the kit's typical Liberty files, read as behaviour. The
+# clock gate and the SRAM take their own models from tb/models. Verilator has
+# two states only, so an unknown flop loads a random value and shows up as a
+# mismatch rather than as an X.
+
+.PHONY: sim-scan
+
+NETLIST       ?= build/flow/results/asap7/dsu/$(FLOW_VARIANT)/6_final.v
+SCAN_DIR      ?= build/scan
+SCAN_LIB_DIR  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBS     := $(foreach vt,LVT RVT SLVT, \
+                   $(SCAN_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                   $(SCAN_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                   $(SCAN_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                   $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+                   $(SCAN_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+SCAN_MODELS   := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv
+
+$(SCAN_DIR)/cells.v: tests/scan/scan_cells.tcl
+	mkdir -p $(SCAN_DIR)
+	yosys -q -l $(SCAN_DIR)/cells.log -c tests/scan/scan_cells.tcl -- $@.tmp $(SCAN_LIBS) \
+	  || { tail -n 20 $(SCAN_DIR)/cells.log; echo "sim-scan: cell models not built"; exit 1; }
+	mv $@.tmp $@
+
+sim-scan: $(SCAN_DIR)/cells.v
+	@test -f $(NETLIST) || { echo "sim-scan: no netlist $(NETLIST)"; exit 1; }
+	@for model in $(SCAN_MODELS); do \
+	  test -f $$model || { echo "sim-scan: no model $$model"; exit 1; }; \
+	done
+	rm -rf $(SCAN_DIR)/obj $(SCAN_DIR)/scan_chains.svh
+	set -o pipefail; tclsh tests/scan/scan_trace.tcl $(NETLIST) $(SCAN_DIR)/scan_chains.svh \
+	  | tee $(SCAN_DIR)/trace.log || { echo "sim-scan: chains not traced in $(NETLIST)"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --x-assign unique --x-initial unique --timescale 1ns/1ps -I$(SCAN_DIR) \
+	  $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(NETLIST) tests/scan/dsu_scan_tb.sv \
+	  --top-module dsu_scan_tb -Mdir $(SCAN_DIR)/obj -o Vdsu_scan_tb > $(SCAN_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(SCAN_DIR)/build.log; echo "sim-scan: build failed"; exit 1; }
+	$(SCAN_DIR)/obj/Vdsu_scan_tb +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
+	  > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(SCAN|chain)' $(SCAN_DIR)/sim.log | head -n 150; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log \
+	  || { echo "sim-scan: fail, see $(SCAN_DIR)/sim.log"; exit 1; }
+	@echo "sim-scan: pass, $(NETLIST)"
