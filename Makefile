@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/dsu.toml
 
-.PHONY: all test test-units test-model cases bench signoff-ci
+.PHONY: all test test-units test-model cases bench signoff-ci signoff eco views mac-loop-slack
 
 all: test
 
@@ -46,3 +46,59 @@ TEST_STEPS := test-model test-units signoff-ci flow-place eqcheck early check-fl
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Full sign-off, ECO and hand-off views
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT  ?= build/signoff/dsu
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_LOG  := build/flow/signoff.log
+MAC_LOG      := build/flow/mac_loop_slack.log
+
+# The ECO repairs timing against sign-off's own extraction of the routed
+# layout, where the configuration lets its layout be named (-D layout=...),
+# and against the flow's extraction otherwise.
+ECO_PARASITICS ?= build/signoff/dsu-routed
+
+eco: flow-final
+	@if grep -q '^layout *=' $(CONFIG); then \
+	  signoff run $(CONFIG) --only parasitics -D layout=$(FLOW_VARIANT) --out $(ECO_PARASITICS) \
+	    | tee $(dir $(SIGNOFF_LOG))eco_parasitics.log; \
+	  grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics.log \
+	    || { echo "eco: sign-off's extraction of the routed layout failed"; exit 1; }; \
+	else \
+	  echo "eco: $(CONFIG) can't name the routed layout, so the flow's own extraction is used"; \
+	fi
+	$(MAKE) --no-print-directory flow-eco SIGNOFF_OUT=$(ECO_PARASITICS)
+
+views: flow-views
+
+# Setup slack of the accumulation loop from sign-off's netlist and slow-corner
+# parasitics
+mac-loop-slack:
+	@mkdir -p $(dir $(MAC_LOG))
+	MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	MAC_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl > $(MAC_LOG) 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e 'STA-1212' $(MAC_LOG) | sed -n '/^MAC accumulation/,/^$$/p'; tail -n 1 $(MAC_LOG); \
+	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]
+
+# The layout is rebuilt from nothing, then every check runs, and the target
+# fails at the end if any failed. Sign-off's verdict SIGNOFF OPEN (every miss
+# listed as pending) is accepted. The scan flush runs on the ECO's netlist.
+signoff:
+	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
+	$(MAKE) --no-print-directory eco FLOW_THREADS=8
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict"; status=1;; esac; \
+	for check in sim-fourstate sim-lanes8 "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
+	             check-floorplan-routed mac-loop-slack; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	echo "signoff: sign-off $$verdict; own checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status

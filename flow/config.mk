@@ -97,3 +97,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ------------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
+
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# Hold is kept 5 ps above zero at both corners, as in the flow, because
+# sign-off's extraction reads a few picoseconds off the flow's own.
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN  ?= 5

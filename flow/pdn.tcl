@@ -17,8 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The block's supply pins are the M9 straps, which reach the rails by via
-# stacks where they cross them. Each stack is held to four cuts across, so
-# that it blocks few vertical tracks on M3 and M5.
+# stacks where they cross them. Each stack is held to three cuts across, so
+# that it blocks few vertical tracks on M3 and M5, and the cuts stand 0.098 um
+# apart, because the deck wants V6 cuts 45 nm apart and the via rule puts them
+# 34 nm apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -35,7 +37,7 @@ if {$m9_offset > 3.56} {
     utl::error FLW 971 "A core $core_width um wide puts the east memories between M9 straps."
 }
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $m9_offset
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 3 -cut_pitch 0.098
 
 # The M8 straps tie the M9 straps across. A stack cannot pass through an M8
 # strap, so each strap lies between two rails and covers neither: 0.16 um
@@ -51,6 +53,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The core's M9 straps reach each memory's M4 supply stripes by via stacks.
+# Six cuts across keep each stack's M7 pad under the deck's 0.64 um limit on
+# the width of horizontal M7; a stack as wide as the strap breaks it.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid memories -layers {M4 M9}
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 6 -cut_pitch 0.098

@@ -31,8 +31,10 @@ proc chain_source {block port} {
     return $net
 }
 
-# Hand the port (or its buffer) over from its tie cell to the chain's end.
-proc chain_sink {block port net} {
+# Hand the port's buffer over from its tie cell to the chain's end. The
+# port buffering before placement skips ports that a tie cell drives, so
+# the buffer is made here where there is none, beside the chain's last flop.
+proc chain_sink {block port net last_flop} {
     set bterm [$block findBTerm $port]
     set port_net [$bterm getNet]
     set target_iterm ""
@@ -50,8 +52,17 @@ proc chain_sink {block port net} {
         $target_iterm connect $net
     } else {
         set old_net $port_net
+        set stem [string map {[ _ ] {}} $port]
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master "${stem}_buffer"]
+        lassign [$last_flop getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block "${stem}_port"]
         $bterm disconnect
-        $bterm connect $net
+        $bterm connect $buffered
+        [$buffer findITerm Y] connect $buffered
+        [$buffer findITerm A] connect $net
     }
     # Drop the tie cell once nothing reads it.
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
@@ -117,7 +128,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$flop findITerm SI] connect $net
         set net [output_net $block $flop]
     }
-    chain_sink $block "scan_out\[$chain\]" $net
+    chain_sink $block "scan_out\[$chain\]" $net [lindex $order end]
 
     puts $report [format "%-6d %6d  %s / %s" $chain [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -11,8 +11,9 @@ The flow's own checks, bad inputs
 The flow through placement stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal memory and an unconnected supply, and the
 floorplan check and the equivalence check fail on a bad layout. Each was
-given one bad input, on the RTL of the 23:10 snapshot, as listed in the
-following table with the message that stopped it and the exit code.
+given one bad input, on the RTL of the 23:10 snapshot (the MAC loop script on
+sign-off's netlist of run 9), as listed in the following table with the
+message that stopped it and the exit code.
 
 ===========================  ==============================================  ==============================  ====
 Check                        Bad input                                       Stopped by                      Exit
@@ -24,6 +25,8 @@ Illegal memory               R-high moved into the keep-out, then checked    FLW
 Unconnected supply           grid without the memory taps                    PSM-0069                        1
 Floorplan check              A-low turned R0, desc_data[5] moved east        3 of 19 checks FAIL             1
 Equivalence                  one XOR2 of the placed netlist made an XNOR2    NOT-EQUIVALENT                  1
+MAC loop slack               u_mac.acc_q renamed in a copy of the netlist    no register u_mac.acc_q         1
+MAC loop slack               slow-corner SPEF missing                        MAC_SPEF can't be read          1
 ===========================  ==============================================  ==============================  ====
 
 The messages, from the logs::
@@ -38,6 +41,8 @@ The messages, from the logs::
     macro_orientation  FAIL  u_abuf.u_sram_low.u_sram R0
     macro_pin_room     FAIL  u_abuf.u_sram_low.u_sram 0.0 um
     Verdict: NOT-EQUIVALENT (exit 1)
+    mac_loop_slack: FAIL, no register u_mac.acc_q in /tmp/macbad/final.v
+    mac_loop_slack: FAIL, MAC_SPEF is not given or can't be read
 
 A keep-out of 40 um made the placer refuse the result pair before the flow's
 own memory check ran, so that check was also run alone on a memory moved

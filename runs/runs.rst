@@ -16,7 +16,8 @@ newest last. Setup is at SS and hold at FF, in the functional mode with 5 %
 OCV and the clock's uncertainty, one corner a session (``make flow-timing``).
 Slack before the clock tree is with an ideal clock. Utilization counts cells,
 taps and memories over the core, as sign-off does. DRC is the detailed
-router's own count; the sign-off decks were not run.
+router's own count, and in the sign-off rows the number of the deck's rules
+that failed. Sign-off rows give sign-off's own figures.
 
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area, utilization
@@ -42,13 +43,26 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 9    924229f, 141.5 x 89.1  tree       +29.5      0         +5.1
 9    924229f, 141.5 x 89.1  global     -17.4      -28.4     +5.4       8
 9    924229f, 141.5 x 89.1  extracted  +18.0      0         +5.0                 0    50.4 %
+9    924229f, 141.5 x 89.1  sign-off   +30.5      0         +4.4                 2    SIGNOFF FAIL, 4 checks
+10   924229f, 141.5 x 89.1  extracted  +28.2      0         +6.2                 0    50.4 %, scan buffers
+10   924229f, 141.5 x 89.1  sign-off   +36.3      0         +6.3                 0    partial, 12 checks pass
+11   924229f, 141.5 x 89.1  ECO        +35.3      0         +6.3                 0    nothing to repair
+11   924229f, 141.5 x 89.1  sign-off   +36.3      0         +6.3                 0    SIGNOFF PASS, 50.4 %
+11   924229f, 141.5 x 89.1  ECO, 8 ps  +35.3      0         +8.1                 0    65 hold buffers
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
 with the grid of the power grid record, timed on extracted parasitics. Runs 2
 to 7 used working copies of the RTL at the times given, run 8 the commit
 named. Runs 7 to 9 synthesize at high effort with 5 % more derate, and run 9
-repairs setup on the global placement.
+repairs setup on the global placement. Run 10 adds a buffer at each scan
+output and the grid's new via pitch, and run 11 is the same flow from a
+clean build by ``make signoff``, with the ECO stage; it gave run 10's
+figures exactly. The ECO rows give slack on sign-off's extraction before the
+repair (setup) and on the flow's after it (hold); the last one used a margin
+of 8 ps under a variant of its own. The file ``signoff.csv`` holds the main
+figures of run 11 and is written by sign-off itself (``make signoff
+SIGNOFF_ARGS=--record``); its record check holds later runs to them.
 
 Records
 =======
@@ -64,5 +78,9 @@ Record                    Runs        Decision
 ``power_grid.rst``        3, 4        narrow M8 straps off the rail stacks
 ``eqcheck.rst``           3, 8        x of the RTL bound again once the reads past the end went
 ``checks.rst``            3           each own check of the flow seen to fail
-``placed_timing.rst``       5 to 9      synthesis margin, then setup repair at placement
+``placed_timing.rst``     5 to 9      synthesis margin, then setup repair at placement
+``routed.rst``            9           routed layout given to the full sign-off
+``signoff_first.rst``     9, 10       scan output buffers, grid via pitch; drop with a top feed
+``eco.rst``               11          ECO on sign-off's parasitics, nothing to repair
+``scan_shift.rst``        9, 10       every chain of the layout netlist flushed
 ========================  ==========  ==========================================================
