@@ -11,6 +11,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(FLOW_VARIANT)
 SYNTH_WORK   := $(FLOW_WORK)/synth
+ECO_VARIANT  := $(FLOW_VARIANT)_eco
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/dsu/$(ECO_VARIANT)
+ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/dsu/$(ECO_VARIANT)
+ECO_LOGS     := $(FLOW_WORK)/logs/asap7/dsu/$(ECO_VARIANT)
 EQ_WORK      := $(FLOW_REAL)/eqcheck
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -49,7 +53,7 @@ endef
 
 .PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
         flow-logs flow-timing flow-picture eqcheck early check-floorplan \
-        check-floorplan-routed
+        check-floorplan-routed flow-clean flow-eco flow-views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -144,7 +148,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=placed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-check-floorplan-routed: $(FLOW_RESULTS)/6_final.def
+check-floorplan-routed: $(ECO_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=routed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
@@ -168,3 +172,73 @@ flow-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(REPORT_ODB) REPORT_CORNER=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(REPORT_ODB) REPORT_CORNER=fast
 	@grep -h -A1 "worst slack\|^tns" $(FLOW_REPORTS)/timing_$(basename $(REPORT_ODB))_*.txt
+
+# ------------------------------------------------------------------------------
+# Clean build
+# ------------------------------------------------------------------------------
+
+# The stage rules follow the netlist and the constraints, not the hooks in
+# flow/, so a sign-off build starts from nothing.
+flow-clean:
+	rm -rf $(SYNTH_WORK)
+	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
+	         $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/dsu/$(variant)))
+
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# The repair reads sign-off's parasitics where the last sign-off run read
+# this same routed DEF (by its hash in the run's report), else the flow's own
+# extraction. Its database goes through the flow's final report and GDS step
+# under a variant of its own.
+SIGNOFF_OUT ?= build/signoff/dsu
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+           FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+           OPENROAD_EXE=/usr/local/bin/laypnr
+
+flow-eco: flow-final
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_*
+	@def=$(FLOW_RESULTS)/6_final.def; \
+	same=$$(python3 -c 'import hashlib, json, sys; \
+	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
+	    print(int(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in inputs.values()))' \
+	    $(SIGNOFF_OUT)/report.json $$def 2>/dev/null || echo 0); \
+	if [ "$$same" = 1 ] && [ -s $(SIGNOFF_OUT)/parasitics/SS.spef ] && [ -s $(SIGNOFF_OUT)/parasitics/FF.spef ]; then \
+	  echo "ECO_SPEF_SOURCE=sign-off ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef"; \
+	else \
+	  echo "ECO_SPEF_SOURCE=flow ECO_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef ECO_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef"; \
+	fi > $(ECO_REPORTS)/7_eco_inputs.txt
+	@cat $(ECO_REPORTS)/7_eco_inputs.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb $$(cat $(ECO_REPORTS)/7_eco_inputs.txt)
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "flow-eco: no repaired database"; exit 1; }
+	@grep -q '^\[ERROR' $(ECO_LOGS)/7_eco.log && { echo "flow-eco: errors in $(ECO_LOGS)/7_eco.log"; exit 1; } || true
+	$(ORFS_ECO) do-6_report do-gds
+	@cat $(ECO_REPORTS)/7_eco.txt
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &:
+	$(MAKE) --no-print-directory flow-eco
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One session for each corner and mode: the slow one extracts and writes
+# the abstract and the netlist, the fast one its own model.
+VIEW_DIR := $(abspath build/views)
+
+flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	$(foreach step,slow:views fast:views slow:func slow:shift, \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_$(subst :,_,$(step)) \
+	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_MODE=$(word 2,$(subst :, ,$(step))) \
+	  || exit 1;)
+	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
+	@for view in dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc; do \
+	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
+	@ls -l $(VIEW_DIR)
