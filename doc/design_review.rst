@@ -26,8 +26,8 @@ The findings are listed in the following table. The bench runs named in the
 last column are runs of the self-checking testbench (``+test=NAME``, with
 ``+seed=N`` for the random runs). All ten bench runs pass on the RTL at 16
 lanes in the bench check of sign-off. A finding is closed when its covering
-test or run passes. R10 and R11 rest on layout runs, and R11 stays open
-because no routed pass has been run.
+test or run passes. R10 and R11 rest on layout runs, which the full sign-off
+run confirms. R13 was found in the RTL after the review and is open.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +155,15 @@ because no routed pass has been run.
      - Moderate
      - Each A and B pair is split around its line logic. The low SRAM is
        mirrored with its pins east, the high SRAM has its pins west, and every
-       pin edge faces rows at least 5 um wide. The SRAM clocks lead their
-       drivers by about 50 ps, which removes most hold buffers.
-     - The first layout pass through global route at the 140.4 x 86.94 um
-       core, with hold repair at FF (hold slack +7 ps). Its run record is to
-       give the pin-access and hold-buffer counts. Detailed routing has not
-       been run, so pin access is not yet proven.
+       pin edge faces rows at least 5 um wide. The plan's 50 ps clock lead
+       of the SRAMs was not built by hand. The clock tree puts the A and B
+       SRAM clocks 20 to 40 ps ahead of their drivers at FF, and the result
+       pair level with them.
+     - The layout run through global route and hold repair at FF (the
+       run record on global route and hold) found every SRAM pin reached and
+       26 hold buffers at the memory inputs. The routed layout has no router
+       violation, and sign-off's routing, DRC and hold checks pass on it.
+       Closed.
    * - R11
      - An outline sized for 50% at first placement reaches about 52 to 59%
        once hold buffers (about 4,600 cells), the clock tree and the taps are
@@ -169,10 +172,9 @@ because no routed pass has been run.
      - Utilization is judged on the routed design at 50% within two points.
        The frozen outline is sized from the routed area of the first full
        pass, and the first floorplans use a core of about 160 x 100 um.
-     - The first placement and global route, at 50.7% on a core of
-       140.4 x 86.94 um. The first full routed pass, with placed and routed
-       utilization compared in its run record, has not been run, so the
-       finding is open.
+     - The outline run record compares placed and routed utilization. On
+       the frozen core of 141.48 x 89.1 um the design is 48.4% placed and
+       50.4% routed in the sign-off run, within the window. Closed.
    * - R12
      - The sign-off setting ``cells`` is 96,000 against about 48,000 planned,
        which reads as a relaxed target.
@@ -184,6 +186,23 @@ because no routed pass has been run.
      - The first synthesis at 8, 12 and 16 lanes, recorded in the
        specification's section Size. The run records report later counts
        against 26,000.
+   * - R13
+     - Found in the RTL after the review. The register file keeps the 16
+       entries of the requirements, but the multiply schedule writes only
+       entries 1 to 9 with the multiples, because add operands bypass the
+       file and the product words go to the packer directly. Entries 10 to
+       15 are read only for an invalid multiplier digit, whose MUL completes
+       with a data exception, so 384 flip-flops and their gates serve no
+       result. Two sign-off mutants in those entries survive for that reason.
+     - Moderate
+     - None yet. The requirements fix 16 entries holding aligned operand
+       words, the multiples and partial products. Either the operand and
+       product words move into the file, at the cost of a MUL cycle and of
+       read and write ports in the adder's path, or the file shrinks to ten
+       entries, which the requirements do not allow. The choice is an
+       architecture change and waits for the same review.
+     - The mutant check of sign-off lists the survivors. Nothing else covers
+       it, and the finding is open.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

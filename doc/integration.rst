@@ -31,9 +31,8 @@ SPEF                     parasitics of the macro for flat chip timing
 SDC                      the macro's constraints by mode (``func``, ``shift``)
 =======================  =====================================================
 
-The outline is frozen at RTL freeze. Until then the layout uses a die of
-142.56 x 89.1 um (ratio 1.600) with a core of 140.4 x 86.94 um, and the LEF of
-the current build gives the size.
+The outline was frozen at RTL freeze: a die of 143.64 x 91.26 um (ratio 1.574)
+with a core of 141.48 x 89.1 um.
 
 Placement
 =========
@@ -157,17 +156,16 @@ The SRAM macro has a typical timing view      SRAM timing and power are estimate
 only                                          derates the view by 10%, also for hold at FF.
 SRAM power is an assumed 3 mW                 The static drop near the SRAMs and the macro power
                                               are estimates.
-SRAM read data is assumed to hold while       The freeze and the drain rely on it. The kit's
-the read enable is low                        behavioural model holds it, but the real macro's
-                                              behaviour is not documented in the kit.
-The outline is frozen only at RTL freeze      The 142.56 x 89.1 um die rests on global route, and
-                                              the LEF of each build gives the current size.
+SRAM read data is assumed to hold while       The freeze and the drain rely on it. The kit
+the read enable is low                        documents no such behaviour, and the project's own
+                                              model of the macro holds the data.
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.
 Zoned operations have no rate target          They run at one word every two cycles and, like
                                               EDIT, start only on an idle unit.
-The macro is not routed or signed off yet     Sizes and power rest on synthesis and global
-                                              route. Routed values will follow in the run
-                                              records.
+The block's IR drop assumes a feed along      Sign-off feeds each rail over its M9 pins and
+its whole M9 supply pins                      reads 1.58%. Fed only where a chip grid with straps
+                                              45.6 um apart would cross them, the drop is 2.90%,
+                                              which leaves little of the 3% for the chip's grid.
 ============================================  ===================================================

@@ -41,8 +41,8 @@ Clock uncertainty           35 ps for setup and 10 ps for hold, in both modes
 On-chip variation           5% early and late, on cells and nets
 Setup corner                SS, 0.63 V, 100 C
 Hold corners                SS and FF
-Outline                     about 1.6:1, wide side horizontal (die of
-                            142.56 x 89.1 um until RTL freeze)
+Outline                     about 1.6:1, wide side horizontal (frozen die
+                            of 143.64 x 91.26 um)
 Utilization                 50% within two points, on the routed design
 Signal routing              M1 to M7
 Supply routing              M8 and M9, with the supply pins on M9
@@ -473,26 +473,58 @@ Scan and test
 The macro is full scan with 16 chains. The scan flip-flops replace the
 functional ones after the floorplan, and the chains are stitched by location
 after a first global placement. The chains are balanced by flop count, so each
-holds the flop count divided by 16, within one. The chain length is settled by
-synthesis.
+holds the flop count divided by 16, within one. The 5,492 flip-flops give four
+chains of 344 and twelve of 343.
 
 ``scan_en`` selects the shift path of every scan flip-flop and the test enable
 of every clock gate. It gets its own buffer tree. In the RTL the chains do not
-exist yet and ``scan_out`` is tied to 0.
+exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
+port through a buffer.
 
-The project's own tests add the following to sign-off. Their state is given
-in the table.
+The project's own tests add the following to sign-off. Each runs in
+``make signoff``, and their state on the layout of the sign-off run (run 11
+of the run records) is given in the table.
 
 ==============================================================  ===============================
 Test                                                            State
 ==============================================================  ===============================
-four-state simulation, no control output unknown after a        exists, passes on the RTL
+four-state simulation, no control output unknown after a        passes on the RTL
 reset of one cycle
-testbench build at ``LANES`` = 8 with back-to-back SUBs and     exists, passes on the RTL
+testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the RTL
 the hold assertion (section Sizing parameter)
-scan shift simulation through every chain                       not run, the chains exist only
-                                                                after placement
+scan shift simulation through every chain                       passes on the final netlist,
+                                                                16 chains of 343 and 344 flops
+floorplan and scan targets of the routed layout                 21 of 21 checks pass
+setup slack of the multiply-accumulate loop                     +87.7 ps at SS, extracted
 ==============================================================  ===============================
+
+Mutants that survive
+--------------------
+
+Sign-off draws 50 mutants of the RTL and the testbench catches 28 of the 30
+drawn over all modules and 18 of the 20 drawn in control logic (run 11 of the
+run records). Each survivor was worked through by hand against the RTL, which
+found no input that makes it change a port at 16 lanes, for the reasons in the
+following table. No proof was run.
+
+==============================================  ==============================================
+Mutant                                          Reason it changes no port
+==============================================  ==============================================
+``u_rf`` entry 10, one bit of port 0's write    Entries 10 to 15 are read only for an invalid
+data inverted                                   multiplier digit, whose MUL completes with a
+                                                data exception and stores nothing (design
+                                                review R13).
+``u_rf`` entry 11, port 1's address compare     As above.
+inverted
+``u_add``, one digit of the sum plus one        A word's sum plus one is used only when its
+inverted where the lower digits are nines       lower words are all nines and the end-around
+                                                carry is 1. At 16 lanes word 0 of a subtraction
+                                                has no carry in, and word 1 has one only when
+                                                word 0's sum is below all nines. At 8 lanes it
+                                                can show, and no eight-lane case covers it.
+``u_add``, the sum register loaded in every     The sum is read only in the cycle after a valid
+cycle                                           word, so the extra loads are never read.
+==============================================  ==============================================
 
 Floorplan
 =========
@@ -503,30 +535,34 @@ Outline
 The outline is sized for 50% utilization of the routed design, which counts
 the cells with their hold, clock and repair buffers, the taps and the macros
 over the core area. The first floorplans used a core of 160 x 100 um, sized
-from the planned 48,000 cells. The flow now uses a core of 140.4 x 86.94 um
-(2,600 sites by 322 rows) inside a die of 142.56 x 89.1 um, whose ratio is
-1.600. The core was sized from the first placement and global route of the
-complete RTL, as derived in the following table.
+from the planned 48,000 cells, and reached only 38.8% at global route. The
+core was then resized from the first placement and global route of the
+complete RTL, and widened once more when the RTL grew. The outline was frozen
+at RTL freeze (commit 924229f) with the figures of the first full routed
+pass, as derived in the following table.
 
 ==========================================================  ==================
 Item                                                        Value
 ==========================================================  ==================
-cells and macros after global route                         6,190.6 um2
+standard cells of the routed design, without taps           4,621.2 um2
 six SRAMs, 6 x 8.36 x 33.6 um                               1,685.4 um2
-standard cells with taps, clock and repair buffers          4,505.3 um2
-core area for 50%, 6,190.6 / 0.50                           12,381 um2
-core of 140.4 x 86.94 um                                    12,206.4 um2
-utilization after global route, 6,190.6 / 12,206.4          50.7%
+taps                                                        52.8 um2
+cells, taps and macros                                      6,359.4 um2
+core area for 50%, 6,359.4 / 0.50                           12,719 um2
+frozen core, 141.48 x 89.1 um (2,620 sites by 330 rows)     12,605.9 um2
+utilization of the routed design, 6,359.4 / 12,605.9        50.4%
 margin on every side, four rows of 0.27 um                  1.08 um
-die, 142.56 x 89.1 um                                       12,702.1 um2
+frozen die, 143.64 x 91.26 um, ratio 1.574                  13,108.6 um2
 ==========================================================  ==================
 
-The synthesized netlist takes 5,240 um2 with the SRAMs, so taps, placement,
-the clock tree and repair up to global route added about 27% to the standard
-cell area. Detailed routing and
-the hold repair after it are not counted yet. The frozen outline is set at
-RTL freeze from the first full routed pass, which has not been run, with a
-core of area ``A`` = routed area / 0.50 and a die of ratio 1.6.
+The core width of 141.48 um is the widest at which the M9 grid still places
+a VDD and a VSS strap over each SRAM of the result pair against the east
+edge, so the die is 1.574:1 and not exactly 1.6:1. The synthesized netlist
+takes 5,395 um2 of cells, and the routed design 4,621.2 um2 after sizing,
+with about 2,400 hold buffers, mostly on scan shift paths. The placed
+utilization was 48.4%, so the clock tree, routing and repair added 2.0
+points. The figures are those of the sign-off run of the layout that
+``make signoff`` builds (run 11 of the run records).
 
 Placement
 ---------
@@ -572,11 +608,11 @@ to five hold buffers. The 80 x 5 = 400 hold buffers of 0.058 um2 take 23 um2,
 which is 14% of the 5 x 33.6 um = 168 um2 area in front of the pin edge.
 
 The heights fit the core. An SRAM against the north edge takes 33.6 um of the
-86.94 um height and leaves 53.3 um of rows below it. The keep-out reaches
+89.1 um height and leaves 55.5 um of rows below it. The keep-out reaches
 15 - 1.08 = 13.92 um into the core. On the east edge the keep-out and the
 result pair take 13.92 + 2 x 33.6 = 81.1 um and leave 5.8 um of rows in the
 south-east corner. Along the north edge the four A and B SRAMs take
-4 x 8.36 = 33.4 um and the keep-out 13.9 um, so 93.0 um of the 140.4 um remain
+4 x 8.36 = 33.4 um and the keep-out 13.9 um, so 94.2 um of the 141.48 um remain
 for the line logic, the pin areas and the drain.
 
 The register file sits in a fenced region in the middle of the core, with the
@@ -605,9 +641,9 @@ west    ``desc_*``, ``cpl_*``, ``clk``, ``rst_n``     166    M4     11.2
 south   ``scan_*``                                    33     M5     about 90
 ======  ============================================  =====  =====  ================
 
-The north edge of the die offers 142.56 - 15 = 127.56 um outside the keep-out,
-which is 2,657 tracks of 0.048 um on M5. The west edge offers 89.1 um, which is
-1,856 tracks of 0.048 um on M4. The ``opa_*`` pins lie above the A SRAMs, the ``opb_*`` pins
+The north edge of the die offers 143.64 - 15 = 128.64 um outside the keep-out,
+which is 2,680 tracks of 0.048 um on M5. The west edge offers 91.26 um, which is
+1,901 tracks of 0.048 um on M4. The ``opa_*`` pins lie above the A SRAMs, the ``opb_*`` pins
 above the B SRAMs and the ``st_*`` pins just west of the keep-out. No pin is
 placed on the parts of the north and east edges that the keep-out covers.
 
