@@ -62,7 +62,9 @@ figures exactly. The ECO rows give slack on sign-off's extraction before the
 repair (setup) and on the flow's after it (hold); the last one used a margin
 of 8 ps under a variant of its own. The file ``signoff.csv`` holds the main
 figures of run 11 and is written by sign-off itself (``make signoff
-SIGNOFF_ARGS=--record``); its record check holds later runs to them.
+SIGNOFF_ARGS=--record``); its record check holds later runs to them. Run 11
+was repeated by ``make signoff`` on a clean clone of commit 824a671, with the
+same verdict and figures.
 
 Records
 =======
@@ -83,4 +85,6 @@ Record                    Runs        Decision
 ``signoff_first.rst``     9, 10       scan output buffers, grid via pitch; drop with a top feed
 ``eco.rst``               11          ECO on sign-off's parasitics, nothing to repair
 ``scan_shift.rst``        9, 10       every chain of the layout netlist flushed
+``signoff_final.rst``     11          SIGNOFF PASS from a clean checkout, with report lines
+``synthesis.rst``         first       planned size corrected to about 26,000 cells
 ========================  ==========  ==========================================================

@@ -8,46 +8,69 @@ multiply, shift-and-round, numeric move and edit, streams two operands of up to
 800 MHz with a 100 MHz scan shift mode, and holds six 128x64 two-port SRAMs
 and about 26,000 standard cells at 16 digit lanes.
 
-<img src="runs/layout.png" alt="Placed layout of the macro" width="480">
+<img src="runs/layout_routed.png" alt="Routed layout of the macro" width="480">
 
-The picture is the placed design of the layout flow: the A and B stream
-buffers' SRAM pairs on the north edge, split around their line logic, the
-result pair on the east edge below the keep-out, and the register file's fenced
-region in the middle.
+The picture is the routed layout that sign-off passed: the A and B stream
+buffers' SRAM pairs on the north edge, each split around its line logic, the
+result pair on the east edge below the keep-out, and the register file's
+fenced region in the middle.
 
 ## Targets and results
 
-Each figure names the commit of the design and the run that made it. Timing is
-in the functional mode with 5 % OCV and the specification's uncertainty.
+Every figure below is from the RTL of commit 924229f (the RTL freeze) and the
+flow of commit 824a671, as built by `make signoff` on a clean clone of that
+commit: run 11 of runs/runs.rst, whose report lines are in
+runs/signoff_final.rst. Timing is
+sign-off's, on its own extraction, in the functional mode with 5 % OCV and the
+specification's uncertainty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 1.25 ns, slack >= 0 | +18.0 ps routed, flow's timer on extracted parasitics | layout flow, 924229f (runs/runs.rst, run 9) |
-| Hold at FF | slack >= 0 | +5.0 ps routed, flow's timer | same |
-| Placed setup at SS (trial netlist) | >= -62 ps | +6.8 ps | same, placed |
-| Outline | about 1.6:1, wide side horizontal | 143.64 x 91.26 um die, 1.574:1 | same |
-| Utilization of the routed design | 50 % within two points | 50.4 % | same |
-| SLVT share of cells | <= 32 % | 0.9 % routed, 7.9 % placed | same; check-floorplan |
-| Keep-out 15 x 15 um, north-east | no cells, no wires below M4 | 0 cells, 0 wires | check-floorplan |
-| ADD and SUB rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload`, 924229f |
-| MOVE rate | >= 1.0 word a cycle | 1.000 | same |
-| MUL of 15 by 15 digits | <= 40 cycles | 34 | same |
+| Sign-off of the level `dsu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `make signoff` |
+| Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +36.3 ps | sign-off slack |
+| Hold at FF and at SS | slack >= 0 | +6.3 ps at FF, +16.9 ps at SS | sign-off slack |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,421 ps, hold +6.3 ps | sign-off slack |
+| Multiply-accumulate loop, setup at SS | reported | +87.7 ps over 68 endpoints | `make mac-loop-slack` |
+| Outline | about 1.6:1, wide side horizontal | 143.64 x 91.26 um die, 1.574:1 | sign-off placement |
+| Utilization of the routed design | 50 % within two points | 50.4 % (48.4 % placed) | sign-off placement |
+| Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 1.58 % VSS, 1.29 % VDD | sign-off ir |
+| Signal and supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, `check-floorplan-routed` |
+| Keep-out 15 x 15 um, north-east | no cells, no wires below M4 | 0 cells, 0 wires | `check-floorplan-routed` |
+| Pin sides, SRAM orientation, register-file fence | as planned | all pass | `check-floorplan-routed` |
+| Scan | 16 chains, full scan | 16 chains of 343 and 344 flops, flushed | `make sim-scan` |
+| SLVT share of cells | <= 32 % | 1.3 % of 31,226 cells | `check-floorplan-routed` |
+| ADD and SUB rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
+| MOVE rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
+| MUL of 15 by 15 digits | <= 40 cycles | 34 | bench run `test=workload` |
 | Add latency, SRAM read to result write | <= 8 cycles | 8 | RTL assertion, every bench run |
-| Cells at 16 lanes | about 48,000 planned, corrected to 26,000 | 25,973 | synthesis, 924229f (runs/synthesis.rst) |
-| Equivalence, placed netlist to RTL | proved | EQUIVALENT | eqcheck job, 924229f |
-| Static IR drop per rail | <= 3 % (18.9 mV) | not measured by sign-off yet | |
-| Sign-off | SIGNOFF PASS | not run in full yet | |
+| Coverage of lines and branches | >= 90 % | 99.5 %, 99.2 % | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| Cells at 16 lanes | about 48,000 planned, corrected to 26,000 | 25,967 synthesized | sign-off size; runs/synthesis.rst |
+| Power on the workload at SS | reported | 52.3 mW, of which the SRAMs 44.7 mW | sign-off power |
+
+The SRAM figures rest on the kit's typical-only model of the register file
+and are estimates. Fed only where a chip grid with straps 45.6 um apart would
+cross the macro's M9 pins, the static drop reads 2.90 % (runs/signoff_first.rst),
+which leaves little of the 3 % for the chip's own grid.
 
 ## Status
 
-Closed: the specification, the reference model, the complete RTL at 16 lanes,
-the self-checking testbench (ten runs, all passing, with coverage and mutants
-passing sign-off's bars), the constraints of both modes, and the layout flow
-through routing and GDS with a designed floorplan, power grid, scan chains and
-clock tree.
+The macro is signed off: `make signoff` rebuilds it from a clean checkout to
+GDS, runs the ECO stage and the full sign-off in both modes, and then the
+project's own checks (four-state simulation, eight-lane simulation, scan shift
+through every chain, floorplan and scan targets of the routed layout, and the
+multiply-accumulate loop slack). Nothing is pending in signoff/.
 
-Open: the full sign-off run, the ECO stage, the hand-off views, the scan shift
-simulation of the final netlist and the RTL freeze. The macro is not signed off.
+RTL freeze is declared at commit 924229f. The outline is frozen with it: a
+die of 143.64 x 91.26 um and a core of 141.48 x 89.1 um, derived in the
+specification's section Outline. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+Open, and listed in the design review: the register file keeps the 16 entries
+of the requirements, but only entries 1 to 9 are written (finding R13), which
+waits for an architecture decision. Four sign-off mutants survive, two of
+them in those entries; the reasons are in the specification's section Scan
+and test.
 
 ## Build and test
 
@@ -58,7 +81,10 @@ The test command, which continuous integration runs, is:
 It runs the model's tests, the leaf units' tests, sign-off's lock, design,
 bench, coverage and mutant checks, synthesis and the layout flow through
 placement, the equivalence proof of the placed netlist, sign-off's early check
-of the placed design in both modes, and the floorplan check.
+of the placed design in both modes, and the floorplan check. `make signoff`
+runs the full sign-off (about 25 minutes on 8 cores), and `make views` writes
+the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
+into build/views/.
 
 The project needs the installed `signoff` command, which is its sign-off;
 OpenROAD-flow-scripts with the ASAP7 platform; Verilator, Yosys, OpenROAD and
@@ -76,8 +102,8 @@ their versions and which step each one runs.
 | tb/ | self-checking testbench and the behavioural models of the SRAM and clock gate |
 | tests/ | generated test cases, unit tests, four-state, eight-lane and scan runs |
 | constraints/ | SDC by mode, clock and interface |
-| flow/ | layout settings and hooks by stage |
+| flow/ | layout settings and hooks by stage, the ECO stage and the views |
 | scripts/ | the project's own checks of the layout |
-| signoff/ | sign-off configuration, locked limits and open items |
-| runs/ | table and records of the layout runs |
+| signoff/ | sign-off configuration and locked limits |
+| runs/ | table and records of the layout and sign-off runs |
 | tools/ | tool-specific rules, scripts and versions |
