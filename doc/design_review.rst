@@ -155,7 +155,7 @@ run confirms. R13 was found in the RTL after the review and is open.
      - Moderate
      - Each A and B pair is split around its line logic. The low SRAM is
        mirrored with its pins east, the high SRAM has its pins west, and every
-       pin edge faces rows at least 5 um wide. The plan's 50 ps clock lead
+       pin edge faces rows at least 5 um wide. The planned 50 ps clock lead
        of the SRAMs was not built by hand. The clock tree puts the A and B
        SRAM clocks 20 to 40 ps ahead of their drivers at FF, and the result
        pair level with them.
@@ -182,7 +182,7 @@ run confirms. R13 was found in the RTL after the review and is open.
      - No change to the setting. It is the basis of the size check, which
        fails a netlist above 1.5 times it, and it stays the ceiling. The first
        synthesis gave 25,973 cells at 16 lanes, so the planned size is
-       corrected from 48,000 to about 26,000, as the plan prescribes.
+       corrected from 48,000 to about 26,000.
      - The first synthesis at 8, 12 and 16 lanes, recorded in the
        specification's section Size. The run records report later counts
        against 26,000.

@@ -729,11 +729,14 @@ functional mode, ``scan_*``) take 680 ps in and 650 ps out. ``rst_n`` enters on 
 flip-flops of the north edge across the die, so its 535 ps include a buffered
 wire of up to about 150 um.
 
-The SRAM clock lead of 50 ps moves time from the write side to the read side.
-The read path gains the 50 ps as margin on top of its 930 ps. The write path
-loses it, and keeps about 1,060 ps. On the hold side the lead leaves 15 ps that
-the path into an SRAM input must take at FF. The clock to output of a driving
-flip-flop at FF is about 35 ps, so most inputs need no hold buffer.
+The planned SRAM clock lead of 50 ps moves time from the write side to the
+read side. The read path gains the 50 ps as margin on top of its 930 ps. The
+write path loses it, and keeps about 1,060 ps. On the hold side the lead leaves
+15 ps that the path into an SRAM input must take at FF. The clock to output of
+a driving flip-flop at FF is about 35 ps, so most inputs need no hold buffer.
+The lead was not built by hand. The clock tree clocks the A and B SRAMs 20 to
+40 ps ahead of their drivers at FF and the result pair level with them, and
+repair put 26 hold buffers at the memory inputs.
 
 The freeze flip-flop drives the enables of the alignment stages' clock gates.
 A gate is clocked earlier than the registers below it by the insertion delay of
@@ -749,7 +752,8 @@ Size
 Cell budget
 -----------
 
-The plan gave about 48,000 cells at 16 lanes, before hold and repair buffers.
+The architecture was planned at about 48,000 cells at 16 lanes, before hold
+and repair buffers.
 Synthesis of the complete RTL (commit 924229f) at SS with the flow's synthesis
 script gave the counts in the following table. The six SRAMs are not counted.
 
@@ -763,7 +767,7 @@ Lanes  Cells   Registers  Cell area (um2)
 
 Most of the logic is sized by the 128-bit lines and not by the digit lanes, so
 the count changes little with ``LANES``. The count at 16 lanes is about half of
-the plan, so the planned size is corrected to about 26,000 cells at 16 lanes.
+the planned size, so the planned size is corrected to about 26,000 cells at 16 lanes.
 No function was cut and nothing was padded to reach it. The sign-off setting
 ``cells`` stays at 96,000. The size check of sign-off fails a synthesized
 netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and not
