@@ -74,8 +74,9 @@ wires below M4, so the chip can place the sensor inside the outline and wire
 it on M1 to M3. No macro pin lies on the 15 um of the north and east edges
 that the keep-out covers, so the sensor's wires can cross the macro boundary
 there. The macro's wires on M4 to M7 and its supply straps on M8 and M9
-can pass over the sensor. How the LEF shows the free layers over the keep-out
-is planned and is settled with the first LEF.
+can pass over the sensor. The abstract writer merges obstructions across the
+keep-out, so ``make views`` cuts the LEF's obstructions on M1 to M3 (and V1,
+V2) back to the keep-out's edge, and the LEF shows those layers free there.
 
 Supply
 ======

@@ -693,7 +693,9 @@ workload run. The SRAM power is an assumed figure, so the drop near the SRAMs
 is an estimate.
 
 The 18.9 mV is the share of the macro, measured from its own M9 pins. The
-drop of the chip's grid up to those pins adds to it.
+drop of the chip's grid up to those pins adds to it. Sign-off measured 9.98 mV
+(1.58%) on VSS and 8.12 mV (1.29%) on VDD, both worst at an SRAM, with the
+rails fed over their whole M9 pins (run 11 of the run records).
 
 Timing budgets
 ==============
