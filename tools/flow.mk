@@ -239,6 +239,7 @@ flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_MODE=$(word 2,$(subst :, ,$(step))) \
 	  || exit 1;)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
+	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
 	@for view in dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc; do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
 	@ls -l $(VIEW_DIR)
