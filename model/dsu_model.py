@@ -340,6 +340,11 @@ def store_beats(d_off, data):
     return beats
 
 
+def empty_stream(op):
+    """Stream of a descriptor that stores nothing: one zero-mask last beat if it has a destination."""
+    return [Beat(0, 0, 1)] if op in STORING_OPS else []
+
+
 def descriptor_error(d):
     if d.op == OP_EDIT:
         return (d.a_zoned == 1
@@ -377,7 +382,7 @@ class DsuModel:
 
         # descriptor error
         if d.op > OP_EDIT or descriptor_error(d):
-            return Outcome(encode_completion(d.tag, desc_err=1))
+            return Outcome(encode_completion(d.tag, desc_err=1), empty_stream(d.op))
 
         use_b = STREAMS[d.op][1]
         if len(a_field) != d.a_len or (use_b and len(b_field) != d.b_len):
@@ -392,7 +397,7 @@ class DsuModel:
             elif use_b:
                 b_minus, b_mag, _ = read_field(b_field, d.b_zoned, config.zone, config.mask_zone)
         except DataException:
-            return Outcome(encode_completion(d.tag, data_exc=1))
+            return Outcome(encode_completion(d.tag, data_exc=1), empty_stream(d.op))
         a_value = -a_mag if a_minus else a_mag
 
         # compare

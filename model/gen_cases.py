@@ -21,15 +21,45 @@ from dsu_model import (                                          # noqa: E402
 # Record format
 # =============================================================================
 
+# A case file holds one 128-bit word a line, in hex for $readmemh. It is a list
+# of records, and each record opens with a header word:
+#
+#   Bits     Field
+#   7:0      kind (KIND_*)
+#   15:8     flags of an operation (FLAG_*)
+#   23:16    burst of a measured operation (BURST_*)
+#   31:24    words that a measured operation adds to its burst's rate
+#   47:32    A lines of an operation
+#   63:48    B lines of an operation
+#   79:64    store beats of an operation
+#   95:80    cycles of a reset or a hold, or the hold-back of a delayed line
+#   96       hold: st_ready low
+#   97       hold: cpl_ready low
+#   111:104  index of the delayed line of an operation
+#
+# An operation record goes on with its descriptor, its completion in bits 31:0,
+# its A lines and its B lines, and two words for each store beat: the data
+# (bytes outside the mask written as 0) and {st_last, st_mask} in bits 16:0.
+#
+# A reset record drives rst_n low for its cycles once every earlier descriptor
+# has been presented, and voids every operation that has not completed. A hold
+# record holds st_ready or cpl_ready low for its cycles, beside the traffic.
+#
+# The line of a delayed stream (FLAG_DELAY_A or FLAG_DELAY_B) is returned no
+# earlier than its cycles after the descriptor was accepted, and the later
+# lines of that stream wait behind it.
+
 KIND_OPERATION = 0x01
 KIND_RESET     = 0x02
 KIND_HOLD      = 0x03
 KIND_END       = 0xFF
 
-FLAG_WAIT_STORE     = 1 << 0
-FLAG_OPERANDS_FIRST = 1 << 1
-FLAG_MEASURE        = 1 << 2
-FLAG_STARVE         = 1 << 3
+FLAG_WAIT_STORE     = 1 << 0   # lines returned after every older store beat
+FLAG_OPERANDS_FIRST = 1 << 1   # descriptor presented after its lines were accepted
+FLAG_MEASURE        = 1 << 2   # part of a measured burst
+FLAG_STARVE         = 1 << 3   # first line of each stream only, a reset follows
+FLAG_DELAY_A        = 1 << 4   # one A line held back
+FLAG_DELAY_B        = 1 << 5   # one B line held back
 
 BURST_ADD  = 1
 BURST_MOVE = 2
@@ -41,7 +71,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def header(kind, flags=0, burst=0, credit=0, a_lines=0, b_lines=0, beats=0,
-           cycles=0, hold_store=0, hold_completion=0):
+           cycles=0, hold_store=0, hold_completion=0, line=0):
     return (kind
             | (flags << 8)
             | (burst << 16)
@@ -51,7 +81,8 @@ def header(kind, flags=0, burst=0, credit=0, a_lines=0, b_lines=0, beats=0,
             | (beats << 64)
             | (cycles << 80)
             | (hold_store << 96)
-            | (hold_completion << 97))
+            | (hold_completion << 97)
+            | (line << 104))
 
 
 def signed(value):
@@ -77,6 +108,11 @@ class CaseFile:
         self.words = []
         self.tag = 0
         self.stats = Counter()
+
+        # When set, zoned and mixed ADD and SUB get their lines before their
+        # descriptor, so they run without a freeze and the RTL's add latency
+        # bound applies to each of them
+        self.zoned_adds_first = False
 
     # ---- operand fields ----------------------------------------------------
 
@@ -186,10 +222,17 @@ class CaseFile:
         image[offset:offset + length] = data
         return lines_from_bytes(bytes(image))
 
-    def operation(self, op, a=b"", b=b"", flags=0, burst=0, credit=0, reserved=0, **fields):
-        """Append one operation record and return its model outcome."""
+    def operation(self, op, a=b"", b=b"", flags=0, burst=0, credit=0, reserved=0, delay=None,
+                  **fields):
+        """Append one operation record and return its model outcome.
+
+        delay is (stream, line, cycles), with stream "A" or "B", to hold one line back.
+        """
         fields.setdefault("a_len", len(a))
         fields.setdefault("b_len", len(b))
+        zoned = fields.get("a_zoned", 0) or fields.get("b_zoned", 0) or fields.get("d_zoned", 0)
+        if self.zoned_adds_first and op in (OP_ADD, OP_SUB) and zoned and not delay:
+            flags |= FLAG_OPERANDS_FIRST
         word = encode_descriptor(op, self.next_tag(), reserved, **fields)
         d = decode_descriptor(word)
         use_a, use_b = STREAMS.get(op, (False, False))
@@ -197,8 +240,16 @@ class CaseFile:
         b_lines = self.line_words(d.b_off, d.b_len, b) if use_b else []
         outcome = self.model.execute_lines(word, a_lines, b_lines)
 
+        cycles, line = 0, 0
+        if delay:
+            stream, line, cycles = delay
+            count = len(a_lines) if stream == "A" else len(b_lines)
+            if not 0 <= line < count or not 0 < cycles < (1 << 16) or flags & FLAG_OPERANDS_FIRST:
+                raise ValueError(f"delayed {stream} line {line} of {count} for {cycles} cycles")
+            flags |= FLAG_DELAY_A if stream == "A" else FLAG_DELAY_B
         self.words.append(header(KIND_OPERATION, flags, burst, credit,
-                                 len(a_lines), len(b_lines), len(outcome.beats)))
+                                 len(a_lines), len(b_lines), len(outcome.beats),
+                                 cycles=cycles, line=line))
         self.words.append(word)
         self.words.append(outcome.completion)
         self.words.extend(a_lines)
@@ -214,6 +265,9 @@ class CaseFile:
         if status["cc"] == 3:
             self.stats["cc3"] += 1
         self.stats["beats"] += len(outcome.beats)
+        self.stats["empty"] += sum(beat.mask == 0 for beat in outcome.beats)
+        if flags & FLAG_OPERANDS_FIRST:
+            self.stats["first"] += 1
         return outcome
 
     def config(self, zone=0xF, plus=0xC, minus=0xD, mask_ovf=0, mask_zone=0, reserved=0):
@@ -263,6 +317,7 @@ def stored_field(outcome, d_off, d_len):
 
 def gen_basic(f):
     Z = 1
+    f.zoned_adds_first = True
 
     # packed add and subtract
     f.operation(OP_ADD, f.field("+999", 2), f.field("+1", 1), d_len=3)
@@ -278,7 +333,7 @@ def gen_basic(f):
     f.operation(OP_SUB, f.field("-250", 2), f.field("-250", 3), d_len=3)
     f.operation(OP_MUL, f.field("-3", 1), f.field("+0", 1), d_len=2)
     f.operation(OP_SRP, f.field("-4", 1), d_len=1, shift=-1)
-    f.operation(OP_MOVE, f.field("-0", 5, Z), d_len=3, d_zoned=Z)
+    f.operation(OP_MOVE, f.field("-0", 5, Z), a_zoned=Z, d_len=3, d_zoned=Z)
 
     # equal magnitudes and a carry out of word 0 only
     big = 1234567890123456789012345678901
@@ -398,7 +453,7 @@ def gen_basic(f):
     f.operation(OP_ADD, f.field("+1", 2, Z), f.field("-22", 2, Z), d_len=3, a_zoned=Z, b_zoned=Z, d_zoned=Z)
     f.operation(OP_EDIT, f.field("-1204", 3), bytes([0x2A, 0x20, 0x20, 0x20, 0x20, 0x20, 0x43, 0x52]), d_len=8)
 
-    # end-around carry with equal low words, review R8
+    # end-around carry with equal low words
     low = 1234567890123456
     eac_cases = [
         (OP_SUB, f"+{2 * 10 ** 16}", f"+{10 ** 16}"),
@@ -428,6 +483,60 @@ def gen_basic(f):
     # multiple holds runs of nines at every group boundary of the carry prefix
     for a in ("+909090909090954", "-909272545454546", "+909063636354575"):
         f.operation(OP_MUL, f.field(a, 8), f.field("+11", 2), d_len=16)
+
+    # 31-digit zoned and mixed ADD and SUB, with both end-around carry
+    # outcomes, at the offsets that spread each field over the most lines
+    f.config()
+    larger = 9876543210987654321098765432109
+    smaller = 1234567890123456789012345678901
+    wide_cases = [
+        (OP_SUB, f"+{larger}", f"+{smaller}"),
+        (OP_SUB, f"+{smaller}", f"+{larger}"),
+        (OP_ADD, f"-{larger}", f"+{smaller}"),
+        (OP_ADD, f"+{smaller}", f"-{larger}"),
+        (OP_ADD, f"+{4 * 10 ** 30 + 1}", f"+{5 * 10 ** 30 - 2}"),
+        (OP_SUB, f"-{5 * 10 ** 16 + low}", f"-{3 * 10 ** 16 + low}"),
+        (OP_SUB, f"+{larger}", f"+{larger}"),
+        (OP_ADD, f"-{10 ** 31 - 1}", "-1"),
+    ]
+    triples = [(4, 4, 4), (15, 15, 15), (0, 0, 0), (4, 15, 0), (15, 0, 4), (0, 4, 15),
+               (15, 4, 0), (8, 8, 8), (3, 9, 12), (1, 14, 7)]
+    for combo in range(1, 8):
+        a_zoned, b_zoned, d_zoned = combo & 1, (combo >> 1) & 1, (combo >> 2) & 1
+        for index, (op, a, b) in enumerate(wide_cases):
+            a_off, b_off, d_off = triples[(combo + index) % len(triples)]
+            f.operation(op, f.field(a, 31 if a_zoned else 16, a_zoned),
+                        f.field(b, 31 if b_zoned else 16, b_zoned), d_len=31 if d_zoned else 16,
+                        a_zoned=a_zoned, b_zoned=b_zoned, d_zoned=d_zoned,
+                        a_off=a_off, b_off=b_off, d_off=d_off)
+    for a_off, b_off, d_off in triples:
+        for op, a, b in wide_cases[:2]:
+            f.operation(op, f.field(a, 31, Z), f.field(b, 31, Z), d_len=31, a_zoned=Z, b_zoned=Z,
+                        d_zoned=Z, a_off=a_off, b_off=b_off, d_off=d_off)
+
+    # zoned A of one read into a zoned destination of two words
+    for index, (a_off, b_off, d_off) in enumerate(triples):
+        a_len = 1 + (7 * index) % 8
+        for op, b_zoned in ((OP_ADD, Z), (OP_SUB, Z), (OP_SUB, 0), (OP_ADD, 0)):
+            a = f.value(a_len)
+            b = f"+{larger}" if op == OP_SUB else f"-{smaller}"
+            f.operation(op, f.field(a, a_len, Z), f.field(b, 31 if b_zoned else 16, b_zoned),
+                        d_len=31 - index, a_zoned=Z, b_zoned=b_zoned, d_zoned=Z,
+                        a_off=a_off, b_off=b_off, d_off=d_off)
+
+    # edit patterns with more selectors than source digits
+    twenty = bytes([0x40] + [EDIT_SELECT] * 20)
+    grouped = bytes([0x2A] + ([EDIT_SELECT] * 4 + [0x6B]) * 5 + [0x43, 0x52])
+    for value in ("+123456789012345", "-123456789012345", "+42", "-0"):
+        f.operation(OP_EDIT, f.field(value, 8), twenty, d_len=len(twenty), a_off=9, b_off=14, d_off=3)
+        f.operation(OP_EDIT, f.field(value, 8), grouped, d_len=len(grouped))
+    late_start = bytes([0x2A] + [EDIT_SELECT] * 6 + [EDIT_START] + [EDIT_SELECT] * 4
+                       + [0x2E, EDIT_SELECT, EDIT_SELECT, 0x43, 0x52])
+    for value in ("+7", "-7", "-0", "+0"):
+        f.operation(OP_EDIT, f.field(value, 1), late_start, d_len=len(late_start),
+                    a_off=15, b_off=7, d_off=11)
+    crowded = bytes([0x40] + [EDIT_SELECT] * 100 + [EDIT_START] + [EDIT_SELECT] * 100 + [0x43, 0x52])
+    f.operation(OP_EDIT, f.field("+3", 1), crowded, d_len=len(crowded), b_off=15, d_off=1)
 
 
 # =============================================================================
@@ -552,6 +661,95 @@ def gen_exceptions(f):
     f.operation(OP_EDIT, f.field("+7", 4), f.pattern(40), d_len=41, a_off=14, b_off=9)
     f.operation(OP_ADD, f.field("+77", 2), f.field("+88", 2), d_len=2, a_off=15, b_off=15)
 
+    # Every descriptor with a destination ends exactly one store stream, so
+    # the next result's beats are never taken for one that stores nothing
+    f.operation(OP_MUL, f.field("+12", 9), f.field("+3", 1), d_len=16)
+    f.operation(OP_ADD, f.field("+9876", 3), f.field("+1", 1), d_len=3, d_off=14)
+    failing = [
+        (OP_ADD,  bad_digit_p, f.field("+5", 2), dict(d_len=8)),
+        (OP_SUB,  f.field("+5", 2), bad_sign_z, dict(b_zoned=Z, d_len=8, d_off=9)),
+        (OP_MUL,  bad_digit_z, f.field("+5", 2), dict(a_zoned=Z, d_len=8)),
+        (OP_SRP,  bad_sign_p, b"", dict(d_len=8, shift=2)),
+        (OP_MOVE, bad_zone_z, b"", dict(a_zoned=Z, d_len=8, d_zoned=Z, d_off=12)),
+        (OP_EDIT, bad_digit_p, bytes([0x40] + [EDIT_SELECT] * 7), dict(d_len=8, d_off=10)),
+        (OP_ADD,  a16, b16, dict(d_len=17)),
+        (OP_SUB,  b"", b16, dict(a_len=0, d_len=16)),
+        (OP_MUL,  f.field("+1", 8), f.field("+1", 8), dict(d_len=17)),
+        (OP_SRP,  f.field("+1", 16), b"", dict(d_len=0, d_off=3)),
+        (OP_MOVE, f.field("+1", 16), b"", dict(d_len=300)),
+        (OP_EDIT, f.field("+1", 16, Z), bytes([0x40, 0x20]), dict(a_zoned=Z, d_len=2)),
+    ]
+    for op, a, b, fields in failing:
+        f.operation(op, a, b, **fields)
+        f.operation(OP_MOVE, f.field(f.value(9), 5), d_len=5, a_off=f.rng.randrange(16),
+                    d_off=f.rng.randrange(16))
+    for op, a, b, fields in failing:
+        f.operation(op, a, b, **fields)
+    f.operation(OP_SUB, f.field("+5", 1), f.field("+7", 1), d_len=2)
+
+    # a reserved code, CMP and a configuration packet end no stream
+    f.operation(13, b"", b"", a_len=16, b_len=16, d_len=16)
+    f.operation(OP_ADD, f.field("+1", 1), f.field("+2", 1), d_len=1, d_off=15)
+    f.operation(OP_CMP, f.field("+5", 2), f.field("+6", 2), d_len=2)
+    f.operation(OP_MOVE, f.field("-61", 2), d_len=2, d_zoned=Z)
+    f.operation(OP_CMP, bad_digit_p, f.field("+6", 2))
+    f.operation(OP_ADD, bad_sign_p, f.field("+6", 2), d_len=4)
+    f.config()
+    f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1, d_off=15)
+
+    # An in-place ADD that fails leaves its field unchanged, so the load that
+    # waits for its stream reads the original bytes
+    broken = bad_nibble(f.field("+123456789", 5), 2, 1, 0xC)
+    f.operation(OP_ADD, broken, f.field("+1", 1), d_len=5, a_off=6, d_off=6)
+    f.operation(OP_MOVE, broken, d_len=5, a_off=6, flags=FLAG_WAIT_STORE)
+    whole = f.field("+123456789", 5)
+    f.operation(OP_ADD, whole, bad_sign_p, d_len=5, a_off=6, d_off=6)
+    f.operation(OP_ADD, whole, f.field("+1", 1), d_len=5, a_off=6, flags=FLAG_WAIT_STORE)
+    zoned_broken = bad_nibble(f.field("-7654321", 8, Z), 7, 0, 0xD)
+    f.operation(OP_SUB, zoned_broken, f.field("+2", 1), a_zoned=Z, d_zoned=Z, d_len=8, a_off=12, d_off=12)
+    f.operation(OP_MOVE, zoned_broken, a_zoned=Z, d_len=8, a_off=12, flags=FLAG_WAIT_STORE)
+
+    # an invalid zone fails the operation unless mask_zone is 1, and then the
+    # digit is read from the low nibble alone
+    a_zone = bytes([0xF1, 0xF2, 0x73, 0xF4, 0xC5])
+    b_zone = bytes([0xF9, 0x08, 0xD7])
+    for mask in (0, 1):
+        f.config(mask_zone=mask)
+        f.operation(OP_ADD, a_zone, f.field("+5", 1), a_zoned=Z, d_len=5, d_zoned=Z, d_off=13)
+        f.operation(OP_SUB, f.field("+100", 2), b_zone, b_zoned=Z, d_len=3)
+        f.operation(OP_MOVE, a_zone, a_zoned=Z, d_len=3)
+        f.operation(OP_CMP, a_zone, b_zone, a_zoned=Z, b_zoned=Z)
+        f.operation(OP_ADD, a_zone, b_zone, a_zoned=Z, b_zoned=Z, d_zoned=Z, d_len=5, a_off=9, d_off=9)
+    f.config()
+
+    # every source nibble of an EDIT is checked, so a 256-byte EDIT with an
+    # invalid last nibble stores no line
+    source = f.field("+1234567890123456789012345678901", 16)
+    sparse = bytes([0x40] + [EDIT_SELECT] * 10 + [0x4B] * 245)
+    f.operation(OP_EDIT, bad_nibble(source, 15, 0, 0x7), f.pattern(256), d_len=256,
+                a_off=15, b_off=15, d_off=15)
+    f.operation(OP_EDIT, bad_nibble(source, 15, 1, 0xB), sparse, d_len=256, a_off=3)
+    f.operation(OP_EDIT, source, sparse, d_len=256, a_off=3)
+
+    # Overflow stores the same low digits masked or not, and the plus code
+    # when they are all zero
+    overflow_pairs = [
+        (OP_ADD, "-500", "-500", 2, P),
+        (OP_ADD, "+500", "+500", 2, P),
+        (OP_SUB, "-500", "+500", 2, P),
+        (OP_SUB, "+500", "-500", 2, P),
+        (OP_ADD, "-500", "-500", 3, Z),
+        (OP_ADD, "+99999", "+12", 2, P),
+        (OP_SUB, "-99999", "+12", 2, P),
+        (OP_MUL, "-999", "+999", 2, P),
+    ]
+    for mask in (0, 1):
+        f.config(mask_ovf=mask)
+        for op, a, b, d_len, d_zoned in overflow_pairs:
+            f.operation(op, f.field(a, (len(a) + 1) // 2), f.field(b, (len(b) + 1) // 2),
+                        d_len=d_len, d_zoned=d_zoned, d_off=15 - d_len)
+    f.config()
+
 
 # =============================================================================
 # config: packets between descriptors in flight
@@ -622,6 +820,7 @@ def gen_config(f):
 # =============================================================================
 
 def gen_offsets(f):
+    f.zoned_adds_first = True
     for op in (OP_ADD, OP_SUB):
         for a_off in range(16):
             for step in range(16):
@@ -641,6 +840,54 @@ def gen_offsets(f):
                     a_zoned=a_zoned, b_zoned=b_zoned, d_zoned=d_zoned, d_len=d_len,
                     a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=f.rng.randrange(16))
 
+    # 31-digit pair whose magnitudes add (kind 0), subtract with an end-around
+    # carry (kind 1) or subtract without one (kind 2), or a random pair
+    def wide_pair(op, kind):
+        if kind == 3:
+            return f.value(31), f.value(31)
+        x = f.rng.randrange(10 ** 29, 5 * 10 ** 30)
+        y = f.rng.randrange(10 ** 29, 5 * 10 ** 30)
+        if kind == 1:
+            x, y = max(x, y), min(x, y)
+        elif kind == 2:
+            x, y = min(x, y), max(x, y)
+        a_minus = f.rng.random() < 0.5
+        b_minus = a_minus != ((kind != 0) == (op == OP_ADD))
+        return -x if a_minus else x, -y if b_minus else y
+
+    # zoned fields at every offset of A, B and the destination
+    Z = 1
+    for op in (OP_ADD, OP_SUB):
+        for a_off in range(16):
+            for step in range(16):
+                b_off = (a_off + step) % 16
+                d_off = (a_off + 5 * step + op) % 16
+                a, b = wide_pair(op, (a_off + step) % 4)
+                f.operation(op, f.field(a, 31, Z), f.field(b, 31, Z), d_len=31,
+                            a_zoned=Z, b_zoned=Z, d_zoned=Z, a_off=a_off, b_off=b_off, d_off=d_off)
+
+    # every mixed format at every offset of A
+    for combo in range(1, 7):
+        a_zoned, b_zoned, d_zoned = combo & 1, (combo >> 1) & 1, (combo >> 2) & 1
+        for op in (OP_ADD, OP_SUB):
+            for a_off in range(16):
+                a, b = wide_pair(op, (a_off + combo) % 4)
+                f.operation(op, f.field(a, 31 if a_zoned else 16, a_zoned),
+                            f.field(b, 31 if b_zoned else 16, b_zoned), d_len=31 if d_zoned else 16,
+                            a_zoned=a_zoned, b_zoned=b_zoned, d_zoned=d_zoned, a_off=a_off,
+                            b_off=(3 * a_off + combo) % 16, d_off=(7 * a_off + 2 * combo + op) % 16)
+
+    # zoned A of one read into a zoned destination of two words
+    for b_zoned in (0, 1):
+        for op in (OP_ADD, OP_SUB):
+            for a_off in range(16):
+                a_len = 1 + (a_off + op) % 8
+                b_len = f.rng.randint(1, 31 if b_zoned else 16)
+                f.operation(op, f.random_field(a_len, Z), f.random_field(b_len, b_zoned),
+                            d_len=31 - (a_off + 5 * b_zoned) % 15, a_zoned=Z, b_zoned=b_zoned,
+                            d_zoned=Z, a_off=a_off, b_off=(5 * a_off + op) % 16,
+                            d_off=(11 * a_off + 3 * b_zoned) % 16)
+
 
 # =============================================================================
 # long: 256-byte edits and channel holds
@@ -648,6 +895,8 @@ def gen_offsets(f):
 
 def gen_long(f):
     P, Z = 0, 1
+    f.zoned_adds_first = True
+
     for b_off, d_off in ((15, 15), (15, 8), (1, 15), (8, 8), (0, 1), (15, 0)):
         f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
                     a_off=15, b_off=b_off, d_off=d_off)
@@ -668,6 +917,24 @@ def gen_long(f):
     for _ in range(10):
         f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
                     a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=8)
+    f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
+
+    # No beat may leave before the last operand line is in. The destination
+    # lies one line after the pattern, so beat 0 would overwrite pattern line
+    # 1, which the LSU holds back.
+    f.config()
+    f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                a_off=15, b_off=5, d_off=5, delay=("B", 1, 600))
+    f.operation(OP_ADD, f.field("+1", 1), f.field("+2", 1), d_len=1)
+    f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                b_off=0, d_off=0, delay=("B", 15, 600))
+    f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256,
+                a_off=15, b_off=9, d_off=9, delay=("A", 1, 600))
+    f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                a_off=12, b_off=3, d_off=12, delay=("A", 1, 400))
+    f.operation(OP_SUB, f.random_field(31, Z), f.random_field(31, Z), d_len=31,
+                a_zoned=Z, b_zoned=Z, d_zoned=Z, a_off=4, b_off=15, d_off=15, delay=("B", 2, 400))
+    f.operation(OP_MOVE, f.random_field(16, P), d_len=16, a_off=7, d_off=7, delay=("A", 0, 300))
     f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
 
 

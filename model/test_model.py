@@ -46,12 +46,16 @@ def stored(outcome, d_off=0, d_len=None):
     return raw[d_off:d_off + d_len].hex().upper()
 
 
-def expect(outcome, cc, data="", data_exc=0, ovf_exc=0, desc_err=0, d_off=0):
+def expect(outcome, cc, data="", data_exc=0, ovf_exc=0, desc_err=0, d_off=0, empty=0):
+    """Check the completion and the stored field, or with empty = 1 a lone zero-mask beat."""
     got = status(outcome)
     assert got == {"tag": 0x5A, "cc": cc, "data_exc": data_exc, "ovf_exc": ovf_exc,
                    "desc_err": desc_err, "reserved": 0}
     if data:
         assert stored(outcome, d_off, len(data) // 2) == data.upper()
+        assert all(beat.mask for beat in outcome.beats)
+    elif empty:
+        assert [(beat.mask, beat.last) for beat in outcome.beats] == [(0x0000, 1)]
     else:
         assert outcome.beats == []
 
@@ -115,21 +119,21 @@ def test_zoned_with_non_default_codes():
     model = configured(zone=0x3, plus=0xA, minus=0xB)
     # -123 zoned + 7 packed = -116 into four zoned bytes
     expect(run(m.OP_ADD, "3132B3", "7C", a_zoned=1, d_len=4, d_zoned=1, model=model), 1, "303131B6")
-    expect(run(m.OP_ADD, "F1F2C3", "7C", a_zoned=1, d_len=4, d_zoned=1, model=model), 0, data_exc=1)
+    expect(run(m.OP_ADD, "F1F2C3", "7C", a_zoned=1, d_len=4, d_zoned=1, model=model), 0, data_exc=1, empty=1)
     expect(run(m.OP_MOVE, "12345C", d_len=5, d_zoned=1, model=model), 2, "31323334A5")
     expect(run(m.OP_MOVE, "F1F2D3", a_zoned=1, d_len=2), 1, "123D")
 
 
 def test_invalid_digit_sign_zone():
-    expect(run(m.OP_ADD, "1A2C", "1C", d_len=4), 0, data_exc=1)
-    expect(run(m.OP_ADD, "1C", "1239", d_len=4), 0, data_exc=1)
-    expect(run(m.OP_ADD, "F1E2C3", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
-    expect(run(m.OP_ADD, "F192", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
-    expect(run(m.OP_ADD, "F1FAC3", "1C", a_zoned=1, d_len=4), 0, data_exc=1)
+    expect(run(m.OP_ADD, "1A2C", "1C", d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "1C", "1239", d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "F1E2C3", "1C", a_zoned=1, d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "F192", "1C", a_zoned=1, d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "F1FAC3", "1C", a_zoned=1, d_len=4), 0, data_exc=1, empty=1)
     expect(run(m.OP_CMP, "1C", "1A3C"), 0, data_exc=1)
-    expect(run(m.OP_EDIT, "1C1C", "4020202020", d_len=5), 0, data_exc=1)
+    expect(run(m.OP_EDIT, "1C1C", "4020202020", d_len=5), 0, data_exc=1, empty=1)
     # a data exception wins over an overflow
-    expect(run(m.OP_ADD, "B99C", "999C", d_len=1), 0, data_exc=1)
+    expect(run(m.OP_ADD, "B99C", "999C", d_len=1), 0, data_exc=1, empty=1)
     # zones are not checked under mask_zone
     model = configured(mask_zone=1)
     expect(run(m.OP_ADD, "01E2C3", "1C", a_zoned=1, d_len=2, model=model), 2, "124C")
@@ -163,7 +167,8 @@ def test_descriptor_errors(op, fields):
     word = m.encode_descriptor(op, tag=0x5A, **fields)
     a_lines = [0] * m.line_counts(word)[0]
     b_lines = [0] * m.line_counts(word)[1]
-    expect(m.DsuModel().execute_lines(word, a_lines, b_lines), 0, desc_err=1)
+    expect(m.DsuModel().execute_lines(word, a_lines, b_lines), 0, desc_err=1,
+           empty=int(op in (1, 2, 4, 5, 6, 7)))
 
 
 def test_unused_fields_are_ignored():
@@ -176,7 +181,7 @@ def test_unused_fields_are_ignored():
 
 
 def test_descriptor_error_hides_data():
-    expect(run(m.OP_MUL, "AAAAAAAAAAAAAAAAAA", "BB", d_len=16), 0, desc_err=1)
+    expect(run(m.OP_MUL, "AAAAAAAAAAAAAAAAAA", "BB", d_len=16), 0, desc_err=1, empty=1)
 
 
 def test_srp_left_right_round():
@@ -268,6 +273,139 @@ def test_config_applies_in_order_and_reset_restores():
 
 
 # =============================================================================
+# Store streams of descriptors that store nothing
+# =============================================================================
+
+def test_no_store_is_one_zero_mask_beat_for_every_destination_code():
+    # data exceptions
+    expect(run(m.OP_ADD, "1A2C", "1C", d_len=4, d_off=15), 0, data_exc=1, empty=1)
+    expect(run(m.OP_SUB, "1C", "1239", d_len=16, d_off=9), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MUL, "F1E2C3", "3C", a_zoned=1, d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_SRP, "1A5C", d_len=3, shift=2), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MOVE, "1234", d_len=2), 0, data_exc=1, empty=1)
+    expect(run(m.OP_EDIT, "1C1C", "40" + "20" * 255, d_len=256, d_off=15), 0, data_exc=1, empty=1)
+
+    # descriptor errors
+    expect(run(m.OP_ADD, "1C", "1C", d_len=17), 0, desc_err=1, empty=1)
+    expect(run(m.OP_SUB, "", "1C", d_len=1), 0, desc_err=1, empty=1)
+    expect(run(m.OP_MUL, "00" * 8 + "1C", "2C", d_len=16), 0, desc_err=1, empty=1)
+    expect(run(m.OP_SRP, "1C", d_len=0, shift=1), 0, desc_err=1, empty=1)
+    expect(run(m.OP_MOVE, "1C", d_len=300), 0, desc_err=1, empty=1)
+    expect(run(m.OP_EDIT, "F1C2", "4020", a_zoned=1, d_len=2), 0, desc_err=1, empty=1)
+
+    # the beat has a zero mask whatever the destination's offset and length
+    beat = run(m.OP_ADD, "1A2C", "1C", d_len=16, d_off=15).beats
+    assert len(beat) == 1 and beat[0].mask == 0x0000 and beat[0].last == 1
+
+
+def test_no_stream_for_cmp_config_and_reserved_codes():
+    expect(run(m.OP_CMP, "1A2C", "1C"), 0, data_exc=1)
+    expect(run(m.OP_CMP, "1C", "1C", a_len=17), 0, desc_err=1)
+    for code in range(8, 16):
+        expect(run(code, "1C", "1C", d_len=1), 0, desc_err=1)
+    assert m.DsuModel().execute(m.encode_config(tag=0x5A)).beats == []
+
+
+def test_overflow_stores_normally():
+    outcome = run(m.OP_ADD, "999C", "1C", d_len=2, d_off=15)
+    assert [(beat.mask, beat.last) for beat in outcome.beats] == [(0x8000, 0), (0x0001, 1)]
+    expect(outcome, 3, "000C", ovf_exc=1, d_off=15)
+
+
+# =============================================================================
+# Exceptions and what they store
+# =============================================================================
+
+def test_in_place_add_with_invalid_digit_stores_nothing():
+    # the destination is A itself, at the same offset, length and format
+    expect(run(m.OP_ADD, "12A456789C", "1C", d_len=5, a_off=6, d_off=6), 0, data_exc=1, empty=1)
+    expect(run(m.OP_SUB, "F7F6F5F4F3F2FDD1", "2C", a_zoned=1, d_zoned=1, d_len=8, a_off=12, d_off=12),
+           0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "123456789C", "12", d_len=5, a_off=6, d_off=6), 0, data_exc=1, empty=1)
+
+
+def test_invalid_zone_unmasked_and_masked():
+    # +12345 with zone 7 in byte 2, and -987 with zone 0 in byte 1
+    expect(run(m.OP_ADD, "F1F273F4C5", "5C", a_zoned=1, d_len=5, d_zoned=1), 0, data_exc=1, empty=1)
+    expect(run(m.OP_SUB, "100C", "F908D7", b_zoned=1, d_len=3), 0, data_exc=1, empty=1)
+    model = configured(mask_zone=1)
+    expect(run(m.OP_ADD, "F1F273F4C5", "5C", a_zoned=1, d_len=5, d_zoned=1, model=model), 2, "F1F2F3F5C0")
+    expect(run(m.OP_SUB, "100C", "F908D7", b_zoned=1, d_len=3, model=model), 2, "01087C")
+    expect(run(m.OP_MOVE, "F1F273F4C5", a_zoned=1, d_len=3, model=model), 2, "12345C")
+    # digits and signs are checked under the mask too
+    expect(run(m.OP_ADD, "F1FAC3", "1C", a_zoned=1, d_len=2, model=model), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "F1F273", "1C", a_zoned=1, d_len=2, model=model), 0, data_exc=1, empty=1)
+
+
+def test_edit_of_256_bytes_with_invalid_last_nibble_stores_nothing():
+    source = "1234567890123456789012345678901C"
+    pattern = "40" + "20" * 10 + "4B" * 245
+    outcome = run(m.OP_EDIT, source, pattern, d_len=256, d_off=15)
+    assert len(outcome.beats) == 17
+    expect(outcome, 2, "40F1F2F3F4F5F6F7F8F9F0" + "4B" * 245, d_off=15)
+    # an invalid sign, then an invalid last digit that the pattern never takes
+    expect(run(m.OP_EDIT, source[:-1] + "7", pattern, d_len=256, d_off=15), 0, data_exc=1, empty=1)
+    expect(run(m.OP_EDIT, source[:-2] + "BC", pattern, d_len=256, d_off=15), 0, data_exc=1, empty=1)
+
+
+def test_overflow_stores_the_same_low_digits_masked_or_not():
+    for mask_ovf in (0, 1):
+        model = configured(mask_ovf=mask_ovf)
+        flag = 1 - mask_ovf
+        expect(run(m.OP_ADD, "99999C", "012C", d_len=2, model=model), 3, "011C", ovf_exc=flag)
+        expect(run(m.OP_SUB, "99999D", "012C", d_len=2, model=model), 3, "011D", ovf_exc=flag)
+        expect(run(m.OP_ADD, "99999C", "012C", d_len=2, d_zoned=1, model=model), 3, "F1C1", ovf_exc=flag)
+        expect(run(m.OP_MUL, "999D", "999C", d_len=2, model=model), 3, "001D", ovf_exc=flag)
+
+
+def test_overflow_to_zero_digits_takes_plus_code_and_cc3():
+    # 1000 into three digits leaves 000, so the plus code, and cc 3 before cc 0
+    for mask_ovf in (0, 1):
+        model = configured(mask_ovf=mask_ovf)
+        flag = 1 - mask_ovf
+        expect(run(m.OP_ADD, "500D", "500D", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_ADD, "500C", "500C", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_SUB, "500D", "500C", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_SUB, "500C", "500D", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_ADD, "500D", "500B", d_len=3, d_zoned=1, model=model), 3, "F0F0C0", ovf_exc=flag)
+    model = configured(plus=0xA, minus=0xB, mask_ovf=1)
+    expect(run(m.OP_ADD, "500D", "500B", d_len=2, model=model), 3, "000A")
+
+
+# =============================================================================
+# Edit with more selectors than source digits
+# =============================================================================
+
+def test_edit_eight_byte_source_with_twenty_selectors():
+    twenty = "40" + "20" * 20
+    digits = "F1F2F3F4F5F6F7F8F9F0F1F2F3F4F5"
+    # a plus source clears significance at its last digit, a minus one keeps it
+    expect(run(m.OP_EDIT, "123456789012345C", twenty, d_len=21), 2, "40" + digits + "40" * 5)
+    expect(run(m.OP_EDIT, "123456789012345D", twenty, d_len=21), 1, "40" + digits + "F0" * 5)
+    expect(run(m.OP_EDIT, "000000000000042C", twenty, d_len=21), 2, "40" * 14 + "F4F2" + "40" * 5)
+    grouped = "2A" + ("20" * 4 + "6B") * 5 + "4352"
+    expect(run(m.OP_EDIT, "123456789012345C", grouped, d_len=28), 2,
+           "2A" + "F1F2F3F46B" + "F5F6F7F86B" + "F9F0F1F26B" + "F3F4F52A2A" + "2A" * 5 + "2A2A")
+    expect(run(m.OP_EDIT, "123456789012345D", grouped, d_len=28), 1,
+           "2A" + "F1F2F3F46B" + "F5F6F7F86B" + "F9F0F1F26B" + "F3F4F5F06B" + "F0F0F0F06B" + "4352")
+
+
+def test_edit_one_byte_source_with_start_after_the_source():
+    # 0x21 after the last digit sets significance, so later selectors write
+    # zone and 0 and the message bytes are written even for a plus source
+    late_start = "2A" + "20" * 6 + "21" + "20" * 4 + "2E" + "2020" + "4352"
+    tail = "F0" * 4 + "2E" + "F0F0" + "4352"
+    expect(run(m.OP_EDIT, "7C", late_start, d_len=17), 2, "2AF7" + "2A" * 6 + tail)
+    expect(run(m.OP_EDIT, "7D", late_start, d_len=17), 1, "2AF7" + "F0" * 6 + tail)
+    expect(run(m.OP_EDIT, "0D", late_start, d_len=17), 0, "2A" * 8 + tail)
+    expect(run(m.OP_EDIT, "0C", late_start, d_len=17), 0, "2A" * 8 + tail)
+    expect(run(m.OP_EDIT, "7C", late_start, d_len=17, model=configured(zone=0x3)), 2,
+           "2A37" + "2A" * 6 + "30" * 4 + "2E" + "3030" + "4352")
+    crowded = "40" + "20" * 100 + "21" + "20" * 100 + "4352"
+    expect(run(m.OP_EDIT, "3C", crowded, d_len=204), 2, "40F3" + "40" * 100 + "F0" * 100 + "4352")
+
+
+# =============================================================================
 # Independent computation
 # =============================================================================
 
@@ -280,6 +418,10 @@ MAX_BYTES = {
     m.OP_SRP:  (16, 31, 0, 0, 16, 31),
     m.OP_MOVE: (16, 31, 0, 0, 16, 31),
 }
+
+
+# outcome of a descriptor with a destination that stores nothing
+EMPTY = "empty"
 
 
 class Reference:
@@ -350,7 +492,9 @@ class Reference:
         d_off = self.bits(word, 51, 4)
         shift = self.bits(word, 55, 6)
         shift = shift - 64 if shift & 32 else shift
-        error = tag | 1 << 12, None
+        # a destination that receives nothing still gets one zero-mask beat
+        nothing = EMPTY if op in (1, 2, 4, 5, 6, 7) else None
+        error = tag | 1 << 12, nothing
 
         if op == 7:
             if a_zoned or not 0 < a_len <= 16 or not 0 < b_len <= 256 or d_len != b_len:
@@ -367,7 +511,7 @@ class Reference:
         first = self.parse(a, a_zoned)
         second = self.parse(b, b_zoned) if op in (1, 2, 3, 4) else (decimal.Decimal(0), False)
         if first is None or second is None:
-            return tag | 1 << 10, None
+            return tag | 1 << 10, nothing
         (x, x_minus), (y, y_minus) = first, second
 
         if op == 3:
@@ -483,7 +627,12 @@ def test_against_independent_computation(seed):
         completion, result = reference.run(word, a, b)
         outcome = model.execute(word, a, b)
         assert outcome.completion == completion, hex(word)
-        expected = reference_beats(*result) if result else []
+        if result is None:
+            expected = []
+        elif result == EMPTY:
+            expected = [(0, 0x0000, 1)]
+        else:
+            expected = reference_beats(*result)
         assert [(beat.data, beat.mask, beat.last) for beat in outcome.beats] == expected, hex(word)
 
 
@@ -536,7 +685,7 @@ def read_case_file(path):
 def replay(words):
     """Walk the records, rerun every operation from its lines, return counts."""
     model = m.DsuModel()
-    counts = {"operations": 0, "resets": 0, "holds": 0}
+    counts = {"operations": 0, "resets": 0, "holds": 0, "delays": 0}
     index = 0
     while True:
         head = words[index]
@@ -563,6 +712,13 @@ def replay(words):
         b_lines = words[index:index + b_count]
         index += b_count
         assert m.line_counts(word) == (a_count, b_count)
+        flags, cycles, delayed = (head >> 8) & 0xFF, (head >> 80) & 0xFFFF, (head >> 104) & 0xFF
+        if flags & (gen_cases.FLAG_DELAY_A | gen_cases.FLAG_DELAY_B):
+            assert cycles > 0 and not flags & gen_cases.FLAG_OPERANDS_FIRST
+            assert delayed < (a_count if flags & gen_cases.FLAG_DELAY_A else b_count)
+            counts["delays"] += 1
+        else:
+            assert cycles == 0 and delayed == 0
         outcome = model.execute_lines(word, a_lines, b_lines)
         assert outcome.completion == completion
         assert len(outcome.beats) == beat_count
@@ -591,6 +747,8 @@ def test_case_file_replays(name):
     assert len(words) < gen_cases.MAX_WORDS
     counts = replay(words)
     assert counts["operations"] > 0
+    if name == "long":
+        assert counts["delays"] >= 6
 
 
 def test_case_files_match_generator(tmp_path):

@@ -48,6 +48,8 @@ module dsu_tb_env (
   localparam int FLAG_OPERANDS_FIRST = 1;
   localparam int FLAG_MEASURE        = 2;
   localparam int FLAG_STARVE         = 3;
+  localparam int FLAG_DELAY_A        = 4;
+  localparam int FLAG_DELAY_B        = 5;
 
   localparam int BURST_ADD  = 1;
   localparam int BURST_MOVE = 2;
@@ -88,6 +90,7 @@ module dsu_tb_env (
   int rec_b_lines [MAX_RECORDS];
   int rec_beats   [MAX_RECORDS];
   int rec_cycles  [MAX_RECORDS];
+  int rec_delayed [MAX_RECORDS];
   bit rec_hold_st [MAX_RECORDS];
   bit rec_hold_cpl[MAX_RECORDS];
   int rec_base    [MAX_RECORDS];
@@ -229,6 +232,7 @@ module dsu_tb_env (
       rec_cycles[record_count]   = header[95:80];
       rec_hold_st[record_count]  = header[96];
       rec_hold_cpl[record_count] = header[97];
+      rec_delayed[record_count]  = header[111:104];
       rec_base[record_count]     = word + 1;
       rec_op[record_count]       = op_total;
       presented[record_count]    = 0;
@@ -239,6 +243,8 @@ module dsu_tb_env (
           lines = header[47:32] + header[63:48];
           word  = word + 3 + lines + 2 * header[79:64];
           op_total = op_total + 1;
+          if (header[8+FLAG_DELAY_A] || header[8+FLAG_DELAY_B])
+            watchdog = watchdog + header[95:80];
         end
         KIND_RESET, KIND_HOLD: begin
           watchdog = watchdog + 2 * header[95:80];
@@ -520,13 +526,22 @@ module dsu_tb_env (
     return next_random(state) % 2 == 0;
   endfunction
 
-  // A line may be presented when its wait_store, starve and late conditions allow
+  // A delayed line waits for its cycles after the descriptor was accepted
+  function automatic bit line_held_back(int r, int index, bit stream_b);
+    if (!rec_flags[r][stream_b ? FLAG_DELAY_B : FLAG_DELAY_A] || index != rec_delayed[r])
+      return 0;
+    return desc_rec <= r || cycle < accept_cycle[r] + rec_cycles[r];
+  endfunction
+
+  // A line may be presented when its wait_store, starve, late and delay conditions allow
   function automatic bit line_allowed(int r, int index, bit stream_b);
     if (rec_flags[r][FLAG_WAIT_STORE] && st_rec < r)
       return 0;
     if (rec_flags[r][FLAG_STARVE] && index >= 1)
       return 0;
     if (index == 0 && desc_rec <= r && late_lines(r, stream_b))
+      return 0;
+    if (line_held_back(r, index, stream_b))
       return 0;
     return 1;
   endfunction
@@ -782,6 +797,70 @@ module dsu_tb_env (
   end
 
   // ---------------------------------------------------------------------------
+  // Store streams by operation code, and operand lines before stores
+  // ---------------------------------------------------------------------------
+
+  // These checks use the descriptors alone and not the expected beats, so
+  // that a case file and the unit cannot agree on a wrong stream count
+
+  function automatic bit has_destination(int r);
+    logic [3:0] code;
+    if (rec_kind[r] != KIND_OPERATION)
+      return 0;
+    code = mem[rec_base[r]][3:0];
+    return code inside {4'd1, 4'd2, 4'd4, 4'd5, 4'd6, 4'd7};
+  endfunction
+
+  function automatic int next_stream_record(int r);
+    while (r < record_count && !has_destination(r))
+      r = r + 1;
+    return r;
+  endfunction
+
+  int stream_rec     = 0;   // descriptor whose store stream is open
+  int stream_epoch   = 0;
+  bit stream_flagged = 0;
+
+  always @(posedge clk) begin : stream_checker
+    int r;
+    bit flagged;
+
+    if (loaded && !finishing) begin
+      r       = stream_rec;
+      flagged = stream_flagged;
+
+      if (rst_n !== 1'b1) begin
+        if (stream_epoch != reset_epoch) begin
+          stream_epoch = reset_epoch;
+          r       = survivor_rec;
+          flagged = 0;
+        end
+      end else begin
+        r = next_stream_record(r);
+
+        if (st_valid === 1'b1 && r < record_count && r < desc_rec && !operands_accepted(r) && !flagged) begin
+          fail(r, $sformatf("store beat presented before every operand line was accepted: A line %0d.%0d, B line %0d.%0d",
+                            a_rec, a_line, b_rec, b_line));
+          flagged = 1;
+        end
+
+        if (st_valid === 1'b1 && st_ready === 1'b1) begin
+          if (r >= record_count || r >= desc_rec) begin
+            fail(-1, $sformatf("store beat while no accepted descriptor with a destination has an open stream: mask %04h last %0d",
+                               st_mask, st_last));
+          end else if (st_last === 1'b1) begin
+            r       = next_stream_record(r + 1);
+            flagged = 0;
+          end
+        end
+      end
+
+      stream_rec     <= r;
+      stream_flagged <= flagged;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Completion checker
   // ---------------------------------------------------------------------------
 
@@ -821,6 +900,10 @@ module dsu_tb_env (
             fail(r, "completion presented before the last store beat of its result was accepted");
           else if (st_rec < r)
             fail(r, "completion presented before an older result's store beats were accepted");
+          if (next_stream_record(stream_rec) == r)
+            fail(r, "completion presented before its own store stream ended with st_last");
+          else if (next_stream_record(stream_rec) < r)
+            fail(r, "completion presented before an older descriptor's store stream ended with st_last");
         end
 
         if (cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
@@ -913,8 +996,11 @@ module dsu_tb_env (
       if (desc_done && cpl_rec >= record_count && st_rec >= record_count
           && a_rec >= record_count && b_rec >= record_count) begin
         drain <= drain + 1;
-        if (drain >= DRAIN_CYCLES)
+        if (drain >= DRAIN_CYCLES) begin
+          if (next_stream_record(stream_rec) < record_count)
+            fail(next_stream_record(stream_rec), "descriptor with a destination never ended a store stream");
           finish_run();
+        end
       end
     end
   end
