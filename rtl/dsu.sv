@@ -285,8 +285,9 @@ module dsu
   logic [4:0]           job_lines;
   logic [3:0]           job_offset;
   logic [8:0]           job_length;
+  logic                 job_empty;
   logic                 job_take;
-  logic                 beat_accepted;
+  logic                 line_accepted;
   logic                 result_stored;
 
   dsu_seq #(
@@ -427,8 +428,9 @@ module dsu
     .job_lines           (job_lines),
     .job_offset          (job_offset),
     .job_length          (job_length),
+    .job_empty           (job_empty),
     .job_take            (job_take),
-    .beat_accepted       (beat_accepted),
+    .line_accepted       (line_accepted),
     .result_stored       (result_stored)
   );
 
@@ -735,8 +737,9 @@ module dsu
     .job_lines          (job_lines),
     .job_offset         (job_offset),
     .job_length         (job_length),
+    .job_empty          (job_empty),
     .job_take           (job_take),
-    .beat_accepted      (beat_accepted),
+    .line_accepted      (line_accepted),
     .result_stored      (result_stored),
     .st_valid           (st_valid),
     .st_data            (st_data),

@@ -25,8 +25,9 @@ module dsu_result_buf
   input  logic [4:0]           job_lines,
   input  logic [3:0]           job_offset,
   input  logic [8:0]           job_length,
+  input  logic                 job_empty,
   output logic                 job_take,
-  output logic                 beat_accepted,
+  output logic                 line_accepted,
   output logic                 result_stored,
 
   // Store channel
@@ -43,16 +44,23 @@ module dsu_result_buf
   logic                 first_line;
   logic [3:0]           first_byte;
   logic [3:0]           last_byte;
+  logic                 empty;
   logic [LINE_BITS-1:0] read_address;
   logic [4:0]           read_lines;
   logic                 read_first;
   logic [3:0]           read_first_byte;
   logic [3:0]           read_last_byte;
+  logic                 read_empty;
+  logic                 read_single;
+  logic                 read_slot;
   logic                 read_issue;
+  logic                 read_line;
   logic                 read_last;
   logic                 pending;
   logic [15:0]          pending_mask;
   logic                 pending_last;
+  logic                 pending_empty;
+  logic                 st_empty;
   logic                 load;
   logic [15:0]          beat_mask;
   logic [8:0]           end_byte;
@@ -75,19 +83,26 @@ module dsu_result_buf
       read_first      = first_line;
       read_first_byte = first_byte;
       read_last_byte  = last_byte;
+      read_empty      = empty;
     end else begin
       read_address    = job_base;
       read_lines      = job_lines;
       read_first      = 1'b1;
       read_first_byte = job_offset;
       read_last_byte  = end_byte[3:0];
+      read_empty      = job_empty;
     end
   end
 
-  assign load       = pending & (~st_valid | st_ready);
-  assign read_issue = (active | job_valid) & (~pending | load);
-  assign read_last  = read_issue & (read_lines == 5'd1);
-  assign job_take   = job_valid & (active ? read_last : read_issue);
+  // An empty job is one beat that reads no line. Its SRAM read enable is
+  // decoded apart from the read issue, which fans out to every drain register.
+  assign read_single = read_empty | (read_lines == 5'd1);
+  assign load        = pending & (~st_valid | st_ready);
+  assign read_slot   = ~pending | load;
+  assign read_issue  = (active | job_valid) & read_slot;
+  assign read_line   = (active ? ~empty : job_valid & ~job_empty) & read_slot;
+  assign read_last   = read_issue & read_single;
+  assign job_take    = job_valid & (active ? read_last : read_issue);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,12 +124,14 @@ module dsu_result_buf
         first_line   <= 1'b1;
         first_byte   <= job_offset;
         last_byte    <= end_byte[3:0];
+        empty        <= job_empty;
       end else begin
         line_address <= read_address + 1'b1;
         lines_left   <= read_lines - 1'b1;
         first_line   <= 1'b0;
         first_byte   <= read_first_byte;
         last_byte    <= read_last_byte;
+        empty        <= read_empty;
       end
     end
   end
@@ -142,8 +159,9 @@ module dsu_result_buf
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      pending_mask <= beat_mask;
-      pending_last <= read_lines == 5'd1;
+      pending_mask  <= beat_mask;
+      pending_last  <= read_single;
+      pending_empty <= read_empty;
     end
   end
 
@@ -157,8 +175,9 @@ module dsu_result_buf
 
   always_ff @(posedge clk) begin
     if (load) begin
-      st_data <= {read_data_high, read_data_low};
-      st_mask <= pending_mask;
+      st_data  <= {read_data_high, read_data_low};
+      st_mask  <= pending_empty ? '0 : pending_mask;
+      st_empty <= pending_empty;
     end
   end
 
@@ -171,8 +190,19 @@ module dsu_result_buf
     end
   end
 
-  assign beat_accepted = st_valid & st_ready;
+  assign line_accepted = st_valid & st_ready & ~st_empty;
   assign result_stored = st_valid & st_ready & st_last;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst) read_line |-> read_issue && !read_empty)
+    else $error("dsu_result_buf: line read for an empty job");
+
+  assert property (@(posedge clk) disable iff (rst) st_valid && st_empty |-> st_last && st_mask == '0)
+    else $error("dsu_result_buf: empty beat with a byte enabled or not the last");
+
+  assert property (@(posedge clk) disable iff (rst) st_valid && !st_empty |-> st_mask != '0)
+    else $error("dsu_result_buf: line beat with no byte enabled");
+`endif
 
   // ---------------------------------------------------------------------------
   // Line storage
@@ -180,7 +210,7 @@ module dsu_result_buf
 
   dsu_sram_2p u_sram_low (
     .clk           (clk),
-    .read_enable   (read_issue),
+    .read_enable   (read_line),
     .read_address  (read_address),
     .read_data     (read_data_low),
     .write_enable  (write_enable),
@@ -191,7 +221,7 @@ module dsu_result_buf
 
   dsu_sram_2p u_sram_high (
     .clk           (clk),
-    .read_enable   (read_issue),
+    .read_enable   (read_line),
     .read_address  (read_address),
     .read_data     (read_data_high),
     .write_enable  (write_enable),

@@ -164,8 +164,9 @@ module dsu_seq
   output logic [4:0]            job_lines,
   output logic [3:0]            job_offset,
   output logic [8:0]            job_length,
+  output logic                  job_empty,
   input  logic                  job_take,
-  input  logic                  beat_accepted,
+  input  logic                  line_accepted,
   input  logic                  result_stored
 );
 
@@ -582,7 +583,7 @@ module dsu_seq
   always_comb begin
     new_entry          = '0;
     new_entry.tag      = head.tag;
-    new_entry.store    = head.store & ~head.error;
+    new_entry.store    = head.store;
     new_entry.compare  = head.compare;
     new_entry.zoned    = head.d_zoned;
     new_entry.offset   = head.d_offset;
@@ -642,29 +643,52 @@ module dsu_seq
   logic [OP_BITS-1:0] drain_op;
   entry_t             drain_entry;
   logic               drain_pending;
-  logic               drain_job;
   logic               drain_skip;
+  logic [4:0]         drain_free;
 
   assign drain_op      = entry_drain[OP_BITS-1:0];
   assign drain_entry   = entries[drain_op];
   assign drain_pending = (entry_drain != entry_alloc) & entry_done[drain_op];
-  assign drain_job     = drain_entry.store & ~entry_data_exc[drain_op] & ~entry_desc_err[drain_op];
-  assign drain_skip    = drain_pending & ~drain_job;
+  assign drain_skip    = drain_pending & ~drain_entry.store;
 
-  assign job_valid  = drain_pending & drain_job;
+  // An operation with a destination that stores nothing still ends its
+  // stream, with one beat that enables no byte. The store channel has no tag,
+  // and the LSU matches beats to descriptors by order alone.
+  assign job_valid  = drain_pending & drain_entry.store;
+  assign job_empty  = entry_data_exc[drain_op] | entry_desc_err[drain_op];
   assign job_base   = drain_entry.base;
   assign job_lines  = drain_entry.lines;
   assign job_offset = drain_entry.offset;
   assign job_length = drain_entry.length;
 
+  // The lines of an empty job are never read. They are freed in the cycle
+  // after the job is taken, so the late job take stays off the free count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_free <= '0;
+    end else begin
+      drain_free <= job_take & job_empty ? drain_entry.lines : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_freed <= '0;
     end else begin
-      result_freed <= result_freed + (LINE_BITS+1)'(beat_accepted) +
-                      (drain_skip ? (LINE_BITS+1)'(drain_entry.lines) : '0);
+      result_freed <= result_freed + (LINE_BITS+1)'(line_accepted) + (LINE_BITS+1)'(drain_free);
     end
   end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst) drain_skip |-> drain_entry.lines == '0)
+    else $error("dsu_seq: result lines held by an operation without a store stream");
+
+  assert property (@(posedge clk) disable iff (rst) job_valid && !job_empty |-> job_lines != '0)
+    else $error("dsu_seq: storing job without result lines");
+
+  assert property (@(posedge clk) disable iff (rst) entry_alloc == entry_complete |-> result_alloc == result_freed)
+    else $error("dsu_seq: result lines held with no operation in flight");
+`endif
 
   // ---------------------------------------------------------------------------
   // Completions in order
@@ -679,7 +703,7 @@ module dsu_seq
 
   assign complete_op    = entry_complete[OP_BITS-1:0];
   assign complete_entry = entries[complete_op];
-  assign complete_job   = complete_entry.store & ~entry_data_exc[complete_op] & ~entry_desc_err[complete_op];
+  assign complete_job   = complete_entry.store;
   assign complete_ready = (entry_complete != entry_drain) & (~complete_job | stores_done != '0 | result_stored);
   assign complete_load  = complete_ready & (~cpl_valid | cpl_ready);
 
