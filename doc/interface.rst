@@ -236,6 +236,9 @@ plus code, the significance flag is set to 0 after that byte. Message bytes
 after the number, such as ``CR``, are so written only for a minus source, and
 a minus zero source writes them too once significance is on. Once the source is
 used up, 0x21 still sets the flag, and later selectors write ``{zone, 0}``.
+A pattern may hold more selectors than the source has digits, and no
+exception is reported for it. The extra selectors take the digit 0 as above,
+and the operation completes in the usual time.
 Every source nibble is checked, including digits that the pattern never takes.
 Pattern bytes are never checked.
 
@@ -271,10 +274,32 @@ CONFIG                      always                not used         not used     
 An overflow is a result with more significant digits than the destination
 holds. The low digits are stored with the sign of the true result (the plus
 code when they are all zero), the condition code is 3, and ``ovf_exc`` is set
-unless ``mask_ovf`` is 1. A data exception takes precedence over an overflow,
-and a descriptor error over a data exception, so invalid data in a rejected
+unless ``mask_ovf`` is 1. Overflow takes precedence over a zero result, so
+-500 + -500 into a three-digit field stores 000 with the plus code and gives
+condition code 3. A data exception takes precedence over an overflow, and a
+descriptor error over a data exception, so invalid data in a rejected
 descriptor is not reported. A configuration packet completes with condition
 code 0 and no flags, whatever its reserved bits hold.
+
+What each exception stores is given in the following table. Only the zone
+check and the overflow exception can be masked.
+
+=========================  ==========  ==================================  =========================================
+Condition                  Mask bit    Completion                          Stored
+=========================  ==========  ==================================  =========================================
+invalid digit or sign      none        ``data_exc``, condition code 0      nothing (one beat with a zero mask)
+invalid zone               0           ``data_exc``, condition code 0      nothing (one beat with a zero mask)
+invalid zone               1           as without the exception            the result, digits read from the low
+                                                                           nibbles and zones ignored
+overflow                   0           ``ovf_exc``, condition code 3       the low digits, as described above
+overflow                   1           condition code 3                    the low digits, as described above
+descriptor error           none        ``desc_err``, condition code 0      nothing (one beat with a zero mask)
+=========================  ==========  ==================================  =========================================
+
+An operation whose destination is one of its own operands (an in-place ADD,
+for example) therefore leaves that operand unchanged when it completes with a
+data exception. An EDIT checks every source nibble before its result is
+stored, so a 256-byte EDIT with one invalid source digit stores no line.
 
 Load-store unit contract
 ========================
@@ -297,12 +322,29 @@ a stream (a 511-byte length at offset 15).
 Store stream
 ============
 
+ADD, SUB, MUL, SRP, MOVE and EDIT have a destination. Every descriptor with
+one of these codes sends exactly one store stream, whatever its outcome, and
+the last beat of that stream has ``st_last`` = 1. CMP, CONFIG and the reserved
+codes send no beat. The LSU can therefore pair store streams with descriptors
+by their order and codes alone.
+
 An operation that stores writes ``ceil((d_off + d_len) / 16)`` beats, in line
 order. Beat ``k`` carries line ``k`` of the destination field, and
 ``st_mask[i]`` is 1 for every byte ``i`` of that line that belongs to the
-field. Bytes with a mask bit of 0 are unspecified. ``st_last`` is 1 on the last
-beat of each result. A descriptor that completes with a data exception or a
-descriptor error, CMP and CONFIG store nothing.
+field. Bytes with a mask bit of 0 are unspecified.
+
+A descriptor with a destination that completes with a data exception or a
+descriptor error stores nothing. Its stream is one beat with ``st_mask`` = 0
+and ``st_last`` = 1, whose data are unspecified, and memory is left unchanged.
+The LSU writes no byte for it, and a load that waits for this descriptor's
+stores (section Load-store unit contract) is released when the beat is
+accepted.
+
+The beats of an operation start only after its last word or pattern group has
+been written into the result buffer and all of its checks are complete. A
+partial result is therefore never stored, and no beat of a descriptor leaves
+before every operand line that it takes has been accepted, even where its
+destination overlaps its own operands.
 
 Order and shared resources
 ==========================

@@ -106,9 +106,15 @@ operations.
 
 An invalid digit, sign or zone is found in the unpack and check stage. An
 operation with a data exception still writes its words into its reserved
-result lines. The drain starts the store beats of an operation only after its
-checks are complete, so for such an operation it frees the lines without a
-store beat, and nothing is stored.
+result lines. The drain starts the store beats of an operation only after the
+operation is done and its checks are complete, so for such an operation it
+frees the lines unread and nothing is stored.
+
+Every descriptor whose code has a destination ends its store stream with a
+beat that has ``st_last`` set, because the store channel carries no tag and
+the LSU pairs streams with descriptors by order. Where a data exception or a
+descriptor error leaves nothing to store, the drain sends a single beat with
+a zero byte mask in its place, and the completion follows that beat.
 
 Units
 =====
