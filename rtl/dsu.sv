@@ -130,6 +130,7 @@ module dsu
   logic                 s0_word_end;
   logic                 s0_clear;
   logic                 s0_emit;
+  logic                 s0_short;
   logic [3:0]           s0_shift;
   logic [3:0]           s0_zone;
   logic                 s0_mask_zone;
@@ -138,6 +139,8 @@ module dsu
   logic [4:0]           a_s0_count;
   logic                 a_s0_swap;
   logic [3:0]           a_s0_rotate;
+  logic [4:0]           a_s0_zone_low;
+  logic                 a_s0_sign_region;
   word_tag_t            a_s0_tag;
   logic                 b_s0_zoned;
   logic                 b_s0_raw;
@@ -145,6 +148,8 @@ module dsu
   logic [4:0]           b_s0_count;
   logic                 b_s0_swap;
   logic [3:0]           b_s0_rotate;
+  logic [4:0]           b_s0_zone_low;
+  logic                 b_s0_sign_region;
   group_tag_t           b_s0_tag;
 
   logic                 a_valid;
@@ -319,6 +324,7 @@ module dsu
     .s0_word_end         (s0_word_end),
     .s0_clear            (s0_clear),
     .s0_emit             (s0_emit),
+    .s0_short            (s0_short),
     .s0_shift            (s0_shift),
     .s0_zone             (s0_zone),
     .s0_mask_zone        (s0_mask_zone),
@@ -327,6 +333,8 @@ module dsu
     .a_s0_count          (a_s0_count),
     .a_s0_swap           (a_s0_swap),
     .a_s0_rotate         (a_s0_rotate),
+    .a_s0_zone_low       (a_s0_zone_low),
+    .a_s0_sign_region    (a_s0_sign_region),
     .a_s0_tag            (a_s0_tag),
     .b_s0_zoned          (b_s0_zoned),
     .b_s0_raw            (b_s0_raw),
@@ -334,6 +342,8 @@ module dsu
     .b_s0_count          (b_s0_count),
     .b_s0_swap           (b_s0_swap),
     .b_s0_rotate         (b_s0_rotate),
+    .b_s0_zone_low       (b_s0_zone_low),
+    .b_s0_sign_region    (b_s0_sign_region),
     .b_s0_tag            (b_s0_tag),
     .a_valid             (a_valid),
     .a_round             (a_round),
@@ -448,10 +458,13 @@ module dsu
     .s0_word_end    (s0_word_end),
     .s0_zoned       (a_s0_zoned),
     .s0_raw         (1'b0),
+    .s0_short       (s0_short),
     .s0_sign        (a_s0_sign),
     .s0_count       (a_s0_count),
     .s0_swap        (a_s0_swap),
     .s0_rotate      (a_s0_rotate),
+    .s0_zone_low    (a_s0_zone_low),
+    .s0_sign_region (a_s0_sign_region),
     .s0_zone        (s0_zone),
     .s0_mask_zone   (s0_mask_zone),
     .s0_clear       (s0_clear),
@@ -481,10 +494,13 @@ module dsu
     .s0_word_end    (s0_word_end),
     .s0_zoned       (b_s0_zoned),
     .s0_raw         (b_s0_raw),
+    .s0_short       (s0_short),
     .s0_sign        (b_s0_sign),
     .s0_count       (b_s0_count),
     .s0_swap        (b_s0_swap),
     .s0_rotate      (b_s0_rotate),
+    .s0_zone_low    (b_s0_zone_low),
+    .s0_sign_region (b_s0_sign_region),
     .s0_zone        (s0_zone),
     .s0_mask_zone   (s0_mask_zone),
     .s0_clear       (s0_clear),

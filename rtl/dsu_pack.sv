@@ -75,7 +75,9 @@ module dsu_pack
 
   localparam int W      = 4 * LANES;
   localparam int HALF   = LANES / 2;
-  localparam int WINDOW = HALF + 1;
+  localparam bit REGION = LANES == 16;
+  localparam int WINDOW = REGION ? 16 : HALF + 1;
+  localparam int PASS   = REGION ? 16 : HALF;
   localparam int HOLD   = (32 + LANES - 1) / LANES;
   localparam int PTR    = HOLD > 1 ? $clog2(HOLD) : 1;
 
@@ -205,6 +207,7 @@ module dsu_pack
     logic                   first;
     logic                   last;
     logic                   zoned;
+    logic                   spill;
     logic [4:0]             stored;
     logic signed [9:0]      window_end;
     logic [LINE_BITS-1:0]   base;
@@ -249,6 +252,7 @@ module dsu_pack
     hold_entry.first       = word_index == 4'd0;
     hold_entry.last        = word_last_stored;
     hold_entry.zoned       = word_zoned;
+    hold_entry.spill       = REGION & word_zoned & (word_stored > 5'(word_window_end[2:0]) + 5'd9);
     hold_entry.stored      = word_stored;
     hold_entry.window_end  = word_window_end;
     hold_entry.base        = word_base;
@@ -332,28 +336,53 @@ module dsu_pack
   // Selection and placement
   // ===========================================================================
 
-  logic                  zoned_high;
-  logic                  decimal_write;
-  logic [LANES-1:0][3:0] magnitude;
+  logic                   decimal_write;
+  logic                   last_pass;
+  logic                   second_pass;
+  logic [LANES-1:0][3:0]  magnitude;
   logic [WINDOW-1:0][7:0] window;
   logic [WINDOW-1:0][1:0] window_nibbles;
-  logic signed [9:0]     window_end;
-  logic signed [9:0]     window_start;
-  logic [LINE_BITS-1:0]  window_base;
-  logic [3:0]            rotate;
-  logic [6:0]            edit_group;
-  logic                  edit_last;
+  logic signed [9:0]      window_end;
+  logic signed [9:0]      window_start;
+  logic [LINE_BITS-1:0]   window_base;
+  logic [3:0]             rotate;
+  logic [6:0]             edit_group;
+  logic                   edit_last;
 
   assign decimal_write = head_ready;
-  assign pop           = head_ready & (~head.zoned | zoned_high);
+  assign pop           = head_ready & (~head.zoned | last_pass);
   assign final_pop     = pop & head.last;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      zoned_high <= 1'b0;
-    end else if (head_ready & head.zoned) begin
-      zoned_high <= ~zoned_high;
+  // At sixteen lanes a zoned word is written as one aligned region of
+  // sixteen bytes. Its bytes below the region are carried into the next
+  // region's write, and the last word's carry takes one more write. Below
+  // sixteen lanes a zoned word is written in two halves.
+  if (REGION) begin : g_spill_pass
+    logic spill_pass;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spill_pass <= 1'b0;
+      end else if (head_ready & head.zoned & head.last & head.spill) begin
+        spill_pass <= ~spill_pass;
+      end
     end
+
+    assign second_pass = spill_pass;
+    assign last_pass   = ~head.last | ~head.spill | spill_pass;
+  end else begin : g_half_pass
+    logic zoned_high;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        zoned_high <= 1'b0;
+      end else if (head_ready & head.zoned) begin
+        zoned_high <= ~zoned_high;
+      end
+    end
+
+    assign second_pass = zoned_high;
+    assign last_pass   = zoned_high;
   end
 
   // Magnitude digits of the head word
@@ -380,14 +409,19 @@ module dsu_pack
         window[m]         = edit_bytes[8*(3-m) +: 8];
         window_nibbles[m] = {2{3'(3 - m) < edit_count}};
       end
+    end else if (head.zoned && REGION) begin
+      for (int i = 0; i < LANES; i++) begin
+        window[i][3:0]    = magnitude[i];
+        window[i][7:4]    = head.zone;
+        window_nibbles[i] = {2{~second_pass & (5'(i) < head.stored)}};
+      end
     end else if (head.zoned) begin
       for (int i = 0; i < HALF; i++) begin
-        window[i][3:0]    = magnitude[zoned_high ? HALF + i : i];
-        window[i][7:4]    = head.first && !zoned_high && i == 0 ? head_final.sign : head.zone;
-        window_nibbles[i] = {2{5'(zoned_high ? HALF + i : i) < head.stored}};
+        window[i][3:0]    = magnitude[second_pass ? HALF + i : i];
+        window[i][7:4]    = head.zone;
+        window_nibbles[i] = {2{5'(second_pass ? HALF + i : i) < head.stored}};
       end
     end else begin
-      window[0][3:0]       = head_final.sign;
       window_nibbles[0][0] = head.first;
       for (int i = 0; i < LANES; i++) begin
         window[(i + 1) / 2][4*((i + 1) % 2) +: 4] = magnitude[i];
@@ -397,12 +431,17 @@ module dsu_pack
   end
 
   assign window_end   = edit_valid ? 10'(edit_offset) + 10'(edit_group) * 10'sd4 + 10'sd3
-                                   : head.window_end - (head.zoned & zoned_high ? 10'(HALF) : 10'sd0);
+                                   : head.window_end - (head.zoned & second_pass ? 10'(PASS) : 10'sd0);
   assign window_start = window_end - 10'(HALF);
   assign window_base  = edit_valid ? edit_base : head.base;
   assign rotate       = 4'(window_start[2:0]) + 4'(HALF);
 
-  // Place the window in the two SRAM rows that hold it
+  // Place the window in the two SRAM rows that hold it. The window bytes that
+  // wrap past the area's first byte are a zoned word's carry.
+  logic [15:0][7:0]     rotated;
+  logic [15:0][1:0]     rotated_nibbles;
+  logic [15:0][7:0]     placed;
+  logic [15:0]          sign_byte;
   logic [15:0][7:0]     area;
   logic [15:0][1:0]     area_nibbles;
   logic [LINE_BITS-1:0] line;
@@ -411,15 +450,73 @@ module dsu_pack
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      area[j]         = '0;
-      area_nibbles[j] = '0;
+      rotated[j]         = '0;
+      rotated_nibbles[j] = '0;
       for (int m = 0; m < WINDOW; m++) begin
-        if (4'(rotate - 4'(j)) == 4'(m) && 4'(j) <= rotate) begin
-          area[j]         = window[m];
-          area_nibbles[j] = window_nibbles[m];
+        if (4'(rotate - 4'(j)) == 4'(m)) begin
+          rotated[j]         = window[m];
+          rotated_nibbles[j] = window_nibbles[m];
         end
       end
     end
+  end
+
+  if (REGION) begin : g_carry
+    logic [15:HALF+1][7:0] carry;
+    logic [15:HALF+1][1:0] carry_nibbles;
+    logic                  carry_in;
+
+    always_ff @(posedge clk) begin
+      if (decimal_write & head.zoned & ~second_pass) begin
+        carry         <= rotated[15:HALF+1];
+        carry_nibbles <= rotated_nibbles[15:HALF+1];
+      end
+    end
+
+    assign carry_in = decimal_write & head.zoned & (second_pass | ~head.first);
+
+    always_comb begin
+      for (int j = 0; j < 16; j++) begin
+        if (4'(j) <= rotate) begin
+          placed[j]       = rotated[j];
+          area_nibbles[j] = rotated_nibbles[j];
+        end else if (j > HALF && carry_in) begin
+          placed[j]       = carry[j];
+          area_nibbles[j] = carry_nibbles[j];
+        end else begin
+          placed[j]       = '0;
+          area_nibbles[j] = '0;
+        end
+      end
+    end
+  end else begin : g_no_carry
+    always_comb begin
+      for (int j = 0; j < 16; j++) begin
+        placed[j]       = 4'(j) <= rotate ? rotated[j] : '0;
+        area_nibbles[j] = 4'(j) <= rotate ? rotated_nibbles[j] : '0;
+      end
+    end
+  end
+
+  // The sign comes from the flags of the operation's last word and is the
+  // latest input of the write, so it is put in after the rotate, at the area
+  // byte that takes byte 0 of the first word's window.
+  for (genvar j = 0; j < 16; j++) begin : g_sign
+    assign sign_byte[j] = decimal_write & head.first & ~second_pass & (4'(j) == rotate);
+  end
+
+  always_comb begin
+    area = placed;
+    for (int j = 0; j < 16; j++) begin
+      if (sign_byte[j] && head.zoned) begin
+        area[j][7:4] = head_final.sign;
+      end else if (sign_byte[j]) begin
+        area[j][3:0] = head_final.sign;
+      end
+    end
+  end
+
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
       area_mask_low[8*b +: 8]  = {{4{area_nibbles[b][1]}}, {4{area_nibbles[b][0]}}};
       area_mask_high[8*b +: 8] = {{4{area_nibbles[b+8][1]}}, {4{area_nibbles[b+8][0]}}};
@@ -462,7 +559,7 @@ module dsu_pack
   assign late_data_exc = edit_last ? edit_data_exc : head_final.data_exc;
   assign late_ovf_exc  = ~edit_last & head_final.ovf_exc;
 
-  assign busy = word_valid | (hold_count != '0) | zoned_high;
+  assign busy = word_valid | (hold_count != '0) | second_pass;
 
   // ===========================================================================
   // Assertions

@@ -42,6 +42,7 @@ module dsu_seq
   output logic                  s0_word_end,
   output logic                  s0_clear,
   output logic                  s0_emit,
+  output logic                  s0_short,
   output logic [3:0]            s0_shift,
   output logic [3:0]            s0_zone,
   output logic                  s0_mask_zone,
@@ -50,6 +51,8 @@ module dsu_seq
   output logic [4:0]            a_s0_count,
   output logic                  a_s0_swap,
   output logic [3:0]            a_s0_rotate,
+  output logic [4:0]            a_s0_zone_low,
+  output logic                  a_s0_sign_region,
   output word_tag_t             a_s0_tag,
   output logic                  b_s0_zoned,
   output logic                  b_s0_raw,
@@ -57,6 +60,8 @@ module dsu_seq
   output logic [4:0]            b_s0_count,
   output logic                  b_s0_swap,
   output logic [3:0]            b_s0_rotate,
+  output logic [4:0]            b_s0_zone_low,
+  output logic                  b_s0_sign_region,
   output group_tag_t            b_s0_tag,
 
   // Aligned words
@@ -171,6 +176,7 @@ module dsu_seq
 
   localparam int HALF       = LANES / 2;
   localparam bit FAST_MUL   = LANES == 16;
+  localparam bit REGION     = LANES == 16;
   localparam int QUEUE      = 4;
   localparam int LOAD_FIRST = FAST_MUL ? 5 : 8;
   localparam int STEP_LAST  = LOAD_FIRST + 15;
@@ -208,6 +214,7 @@ module dsu_seq
 
   typedef struct packed {
     logic                   two_phase;
+    logic                   short_path;
     logic [1:0]             route;
     logic                   subtract;
     logic                   two_operands;
@@ -304,6 +311,8 @@ module dsu_seq
     logic signed [5:0] last_word;
     logic [3:0]        a_words;
     logic [3:0]        b_words;
+    logic              zoned_op;
+    logic              lead;
 
     code     = capture[DESC_OP +: 4];
     a_zoned  = capture[DESC_A_ZONED];
@@ -377,10 +386,25 @@ module dsu_seq
     decoded.d_length = d_length;
     decoded.d_lines  = uses_d & ~decoded.error ? 5'(lines_for(d_offset, d_length)) : 5'd0;
 
-    decoded.plan.two_phase = (uses_a & a_zoned) | (uses_b & b_zoned & code != OP_EDIT) |
-                             (uses_d & d_zoned & code != OP_EDIT);
-    decoded.slow    = decoded.plan.two_phase | code == OP_MUL | code == OP_EDIT;
-    decoded.isolate = decoded.plan.two_phase | code == OP_EDIT;
+    // At sixteen lanes a zoned stream reads one region a slot, a slot ahead
+    // of its words, and its count starts one word early. Below that a zoned
+    // word takes two slots.
+    zoned_op = (uses_a & a_zoned) | (uses_b & b_zoned & code != OP_EDIT) |
+               (uses_d & d_zoned & code != OP_EDIT);
+
+    lead                    = zoned_op & REGION;
+    decoded.plan.two_phase  = zoned_op & ~REGION;
+    decoded.plan.short_path = zoned_op & REGION &
+                              (code == OP_ADD || code == OP_SUB || code == OP_CMP || code == OP_MOVE);
+    decoded.slow            = zoned_op | code == OP_MUL | code == OP_EDIT;
+    decoded.isolate         = zoned_op | code == OP_EDIT;
+
+    if (REGION && decoded.plan.a.zoned) begin
+      decoded.plan.a.digits = a_digits + 10'(LANES);
+    end
+    if (REGION && decoded.plan.b.zoned) begin
+      decoded.plan.b.digits = b_digits + 10'(LANES);
+    end
 
     // Slot plan
     a_words = words_for(a_digits);
@@ -445,6 +469,13 @@ module dsu_seq
         decoded.plan.last_slot = '0;
       end
     endcase
+
+    // One slot in front reads the first region of the zoned streams
+    if (lead) begin
+      decoded.plan.first_word = decoded.plan.first_word - 5'sd1;
+      decoded.plan.skip       = decoded.plan.skip + 3'd1;
+      decoded.plan.last_slot  = decoded.plan.last_slot + 7'd1;
+    end
   end
 
   // ===========================================================================
@@ -737,6 +768,8 @@ module dsu_seq
     logic [4:0]             count;
     logic                   swap;
     logic [3:0]             rotate;
+    logic [4:0]             zone_low;
+    logic                   sign_region;
   } read_t;
 
   typedef struct packed {
@@ -744,6 +777,7 @@ module dsu_seq
     logic                   word_end;
     logic                   clear;
     logic                   emit;
+    logic                   short_path;
     logic [3:0]             shift;
     logic [3:0]             zone;
     logic                   mask_zone;
@@ -805,18 +839,29 @@ module dsu_seq
     logic signed [9:0] start_byte;
     logic signed [9:0] line_offset;
     logic signed [9:0] end_line;
+    logic signed [9:0] zone_low;
     logic [4:0]        per_read;
 
     per_read      = stream.raw ? 5'd4 : stream.zoned ? 5'(HALF) : 5'(LANES);
-    r.read        = active & (digits > 10'sd0) & (stream.zoned | stream.raw | ~two_phase | phase);
     r.zoned       = stream.zoned;
     r.raw         = stream.raw;
-    r.sign        = r.read & ~stream.raw & (word == 6'sd0) & (~stream.zoned | ~phase);
-    r.count       = ~r.read ? 5'd0 : digits >= 10'(per_read) ? per_read : 5'(digits);
+    if (REGION && stream.zoned) begin
+      // The region below the word is read while the word is formed, where it
+      // holds any of the field's bytes.
+      r.read  = active & (digits + 10'sd7 - signed'(10'(last_byte[2:0])) > 10'(LANES));
+      r.sign  = active & (word == 6'sd0);
+      r.count = ~active | (word < 6'sd0) | (digits <= 10'sd0) ? 5'd0 :
+                digits >= 10'(LANES) ? 5'(LANES) : 5'(digits);
+    end else begin
+      r.read  = active & (digits > 10'sd0) & (stream.zoned | stream.raw | ~two_phase | phase);
+      r.sign  = r.read & ~stream.raw & (word == 6'sd0) & (~stream.zoned | ~phase);
+      r.count = ~r.read ? 5'd0 : digits >= 10'(per_read) ? per_read : 5'(digits);
+    end
     start_byte    = last_byte - 10'(HALF);
     line_offset   = start_byte >>> 4;
     r.swap        = start_byte[3];
     r.rotate      = 4'(start_byte[2:0]) + 4'(HALF);
+
     r.address_high = LINE_BITS'(stream.base) + LINE_BITS'(line_offset);
     r.address_low  = r.address_high + LINE_BITS'(r.swap);
     end_line      = last_byte >>> 4;
@@ -824,6 +869,13 @@ module dsu_seq
       end_line = 10'(stream.lines) - 10'sd1;
     end
     r.needed      = stream.base + COUNT_BITS'(end_line);
+
+    // Zone-checked bytes of a region, as area byte numbers from its first
+    // byte in the field on, and below the sign byte in the sign's region
+    zone_low      = 10'(r.rotate) + 10'sd17 - digits;
+    r.zone_low    = ~r.read | ~(REGION & stream.zoned) | zone_low >= 10'sd16 ? 5'd16 :
+                    zone_low <= 10'sd0 ? 5'd0 : 5'(zone_low);
+    r.sign_region = REGION & stream.zoned & active & (word == -6'sd1);
     return r;
   endfunction
 
@@ -833,6 +885,8 @@ module dsu_seq
   logic                    last;
   logic                    a_active;
   logic                    b_active;
+  logic                    a_region;
+  logic                    b_region;
   logic                    pattern;
   slot_t                   slot;
   position_t               step;
@@ -842,25 +896,28 @@ module dsu_seq
     result_word = 7'(source.slot) - 7'(source_op.skip);
     last        = word_end & (source.slot == source_op.last_slot);
     pattern     = source_op.route == ROUTE_EDIT & source.slot >= 7'(source_op.source_words);
-    a_active    = source_op.route == ROUTE_EDIT ? ~pattern : source.word >= 6'sd0;
-    b_active    = source_op.route == ROUTE_EDIT ? pattern : source.word >= 6'sd0;
+    a_region    = REGION & source_op.a.zoned;
+    b_region    = REGION & source_op.b.zoned;
+    a_active    = source_op.route == ROUTE_EDIT ? ~pattern : source.word >= (a_region ? -6'sd1 : 6'sd0);
+    b_active    = source_op.route == ROUTE_EDIT ? pattern : source.word >= (b_region ? -6'sd1 : 6'sd0);
     a_active    = a_active & source_op.a.valid_lines;
     b_active    = b_active & source_op.b.valid_lines;
 
     if (source_op.route == ROUTE_ADD) begin
       emit = word_end & (result_word >= 7'sd0) & (result_word < signed'(7'(source_op.words)));
     end else begin
-      emit = word_end;
+      emit = word_end & (source.slot >= 7'(source_op.skip));
     end
 
-    slot           = '0;
-    slot.valid     = 1'b1;
-    slot.word_end  = word_end;
-    slot.clear     = source.slot == '0;
-    slot.emit      = emit;
-    slot.shift     = source_op.shift;
-    slot.zone      = generating ? current_zone : config_zone;
-    slot.mask_zone = generating ? current_zone_mask : config_mask_zone;
+    slot            = '0;
+    slot.valid      = 1'b1;
+    slot.word_end   = word_end;
+    slot.clear      = source.slot == '0;
+    slot.emit       = emit;
+    slot.short_path = source_op.short_path;
+    slot.shift      = source_op.shift;
+    slot.zone       = generating ? current_zone : config_zone;
+    slot.mask_zone  = generating ? current_zone_mask : config_mask_zone;
     slot.a = stream_read(source_op.a, a_active, source.phase, source_op.two_phase, source.word,
                          source.a_last_byte, source.a_digits);
     slot.b = stream_read(source_op.b, b_active, source.phase, source_op.two_phase, source.word,
@@ -868,8 +925,8 @@ module dsu_seq
 
     // A tag
     slot.a_tag.op           = generating ? current_op : new_op;
-    slot.a_tag.word         = source_op.route == ROUTE_ADD ? 4'(result_word) : 4'(source.slot);
-    slot.a_tag.first        = source_op.route == ROUTE_ADD ? result_word == 7'sd0 : source.slot == '0;
+    slot.a_tag.word         = 4'(result_word);
+    slot.a_tag.first        = result_word == 7'sd0;
     slot.a_tag.last         = source_op.route == ROUTE_ADD ? result_word == signed'(7'(source_op.words)) - 7'sd1 :
                               source_op.route == ROUTE_EDIT ? source.slot == 7'(source_op.source_words) - 7'd1 :
                               last;
@@ -897,12 +954,12 @@ module dsu_seq
       step.word  = source.word + 1'b1;
     end
     if (a_active && (source_op.a.zoned || word_end)) begin
-      step.a_last_byte = source.a_last_byte - 10'(HALF);
-      step.a_digits    = source.a_digits - (source_op.a.zoned ? 10'(HALF) : 10'(LANES));
+      step.a_last_byte = source.a_last_byte - (a_region ? 10'(LANES) : 10'(HALF));
+      step.a_digits    = source.a_digits - (source_op.a.zoned && !REGION ? 10'(HALF) : 10'(LANES));
     end
     if (b_active && (source_op.b.zoned || source_op.b.raw || word_end)) begin
-      step.b_last_byte = source.b_last_byte + (source_op.b.raw ? 10'sd4 : -10'(HALF));
-      step.b_digits    = source.b_digits - (source_op.b.raw ? 10'sd4 : source_op.b.zoned ? 10'(HALF) : 10'(LANES));
+      step.b_last_byte = source.b_last_byte + (source_op.b.raw ? 10'sd4 : b_region ? -10'(LANES) : -10'(HALF));
+      step.b_digits    = source.b_digits - (source_op.b.raw ? 10'sd4 : source_op.b.zoned && !REGION ? 10'(HALF) : 10'(LANES));
     end
   end
 
@@ -1034,26 +1091,31 @@ module dsu_seq
   assign b_release_valid = stage0.release_lines & ~freeze_q;
   assign b_release_lines = COUNT_BITS'(stage0.b_release);
 
-  assign s0_valid     = stage0.valid;
-  assign s0_word_end  = stage0.word_end;
-  assign s0_clear     = stage0.clear;
-  assign s0_emit      = stage0.emit;
-  assign s0_shift     = stage0.shift;
-  assign s0_zone      = stage0.zone;
-  assign s0_mask_zone = stage0.mask_zone;
-  assign a_s0_zoned   = stage0.a.zoned;
-  assign a_s0_sign    = stage0.a.sign;
-  assign a_s0_count   = stage0.a.count;
-  assign a_s0_swap    = stage0.a.swap;
-  assign a_s0_rotate  = stage0.a.rotate;
-  assign a_s0_tag     = stage0.a_tag;
-  assign b_s0_zoned   = stage0.b.zoned;
-  assign b_s0_raw     = stage0.b.raw;
-  assign b_s0_sign    = stage0.b.sign;
-  assign b_s0_count   = stage0.b.count;
-  assign b_s0_swap    = stage0.b.swap;
-  assign b_s0_rotate  = stage0.b.rotate;
-  assign b_s0_tag     = stage0.b_tag;
+  assign s0_valid         = stage0.valid;
+  assign s0_word_end      = stage0.word_end;
+  assign s0_clear         = stage0.clear;
+  assign s0_emit          = stage0.emit;
+  assign s0_short         = stage0.short_path;
+  assign s0_shift         = stage0.shift;
+  assign s0_zone          = stage0.zone;
+  assign s0_mask_zone     = stage0.mask_zone;
+  assign a_s0_zoned       = stage0.a.zoned;
+  assign a_s0_sign        = stage0.a.sign;
+  assign a_s0_count       = stage0.a.count;
+  assign a_s0_swap        = stage0.a.swap;
+  assign a_s0_rotate      = stage0.a.rotate;
+  assign a_s0_zone_low    = stage0.a.zone_low;
+  assign a_s0_sign_region = stage0.a.sign_region;
+  assign a_s0_tag         = stage0.a_tag;
+  assign b_s0_zoned       = stage0.b.zoned;
+  assign b_s0_raw         = stage0.b.raw;
+  assign b_s0_sign        = stage0.b.sign;
+  assign b_s0_count       = stage0.b.count;
+  assign b_s0_swap        = stage0.b.swap;
+  assign b_s0_rotate      = stage0.b.rotate;
+  assign b_s0_zone_low    = stage0.b.zone_low;
+  assign b_s0_sign_region = stage0.b.sign_region;
+  assign b_s0_tag         = stage0.b_tag;
 
   // ===========================================================================
   // Aligned words
@@ -1506,16 +1568,18 @@ module dsu_seq
   assert property (@(posedge clk) disable iff (rst) mac_step |-> $past(mac_mult_load) && !mac_build_valid && !mac_clear)
     else $error("dsu_seq: accumulation step without a loaded multiple");
 
-  // Add latency from the stream-buffer read of an ADD or SUB's first word to
-  // the result-buffer write of its last word, when no freeze came between
+  // Add latency from the first stream-buffer read of an ADD or SUB to the
+  // result-buffer write of its last word, when no freeze came between
   localparam int LATENCY_LIMIT = 8;
 
-  int               cycle_count;
-  logic [OPS-1:0]   timed;
-  logic [OPS-1:0]   frozen;
-  int               first_read [OPS];
+  int                 cycle_count;
+  logic [OPS-1:0]     timed;
+  logic [OPS-1:0]     timed_zoned;
+  logic [OPS-1:0]     frozen;
+  int                 first_read [OPS];
   logic [OP_BITS-1:0] read_op;
-  int               latency;
+  int                 latency;
+  int                 latency_bound;
 
   assign read_op = stage0.a_tag.op;
   assign latency = cycle_count + 1 - first_read[late_op];
@@ -1529,12 +1593,12 @@ module dsu_seq
       if (start) begin
         timed[new_op] <= 1'b0;
       end
-      if (stage0.a.read && !freeze_q && stage0.a_tag.first && stage0.a_tag.route == ROUTE_ADD &&
-          stage0.a_tag.two_operands && entries[read_op].store &&
-          !(stage0.a.zoned | stage0.b.zoned | entries[read_op].zoned)) begin
-        timed[read_op]      <= 1'b1;
-        frozen[read_op]     <= 1'b0;
-        first_read[read_op] <= cycle_count;
+      if ((stage0.a.read || stage0.b.read) && !freeze_q && !timed[read_op] &&
+          stage0.a_tag.route == ROUTE_ADD && stage0.a_tag.two_operands && entries[read_op].store) begin
+        timed[read_op]       <= 1'b1;
+        timed_zoned[read_op] <= stage0.a.zoned | stage0.b.zoned | entries[read_op].zoned;
+        frozen[read_op]      <= 1'b0;
+        first_read[read_op]  <= cycle_count;
       end
       if (freeze_q) begin
         frozen <= '1;
@@ -1542,10 +1606,15 @@ module dsu_seq
     end
   end
 
-  // The eight cycles hold at sixteen lanes. Below that an operation has up to
-  // ceil(32 / LANES) words, and each takes one cycle in the adder and one in
-  // the selection after the end-around carry is known.
-  localparam int LATENCY_BOUND = 4 + 2 * ((32 + LANES - 1) / LANES);
+  // The eight cycles hold at sixteen lanes for every format. Below that an
+  // operation has up to ceil(32 / LANES) words, and each takes one cycle in
+  // the adder and one in the selection after the end-around carry is known,
+  // or two of each when the operation is zoned.
+  localparam int WORDS_MAX     = (32 + LANES - 1) / LANES;
+  localparam int LATENCY_BOUND = 4 + 2 * WORDS_MAX;
+  localparam int ZONED_BOUND   = 4 + 4 * WORDS_MAX;
+
+  assign latency_bound = timed_zoned[late_op] ? ZONED_BOUND : LATENCY_BOUND;
 
   assert property (@(posedge clk) disable iff (rst)
                    late_done && timed[late_op] && !frozen[late_op] && LANES == 16
@@ -1554,8 +1623,8 @@ module dsu_seq
 
   assert property (@(posedge clk) disable iff (rst)
                    late_done && timed[late_op] && !frozen[late_op]
-                   |-> latency <= LATENCY_BOUND)
-    else $error("dsu_seq: add latency %0d cycles, above %0d", latency, LATENCY_BOUND);
+                   |-> latency <= latency_bound)
+    else $error("dsu_seq: add latency %0d cycles, above %0d", latency, latency_bound);
 `endif
 
 endmodule
