@@ -39,7 +39,7 @@ sim-fourstate:
 # overflow or any other assertion fail the run.
 
 LANES8_DIR   := $(SIM_BUILD)/lanes8
-LANES8_TESTS ?= workload offsets
+LANES8_TESTS ?= workload offsets basic
 
 sim-lanes8:
 	mkdir -p $(LANES8_DIR)
