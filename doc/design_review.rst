@@ -19,6 +19,10 @@ fix below is part of the Manacor-DSU Specification and the Manacor-DSU
 Interface Specification. Later work that changes the architecture is reviewed
 in the same way, and its findings are added to the table of findings.
 
+A second review of the plan worked six more cases through it. They are
+findings R14 to R19, and each has a directed test or an assertion that was run
+on the design.
+
 Findings
 ========
 
@@ -203,6 +207,92 @@ run confirms. R13 was found in the RTL after the review and is open.
        architecture change and waits for the same review.
      - The mutant check of sign-off lists the survivors. Nothing else covers
        it, and the finding is open.
+
+   * - R14
+     - MUL X, over its limit, completes with a descriptor error and sends no
+       store beat. ADD Y follows with destination Q. The store channel has no
+       tag, so the LSU pairs beats with descriptors by order and ``st_last``,
+       and writes Y's result to X's destination. If Y instead reads X's
+       destination, the LSU waits for X's last store beat, which never comes.
+     - Serious
+     - Every descriptor whose code has a destination ends its store stream
+       with a ``st_last`` beat. One that stores nothing sends a single beat
+       with a zero byte mask, and its completion follows that beat.
+     - Bench run ``exceptions``, with that MUL followed by an ADD, every
+       destination code failing ahead of a storing one, and loads that wait
+       for a zero-mask beat. Every bench run checks, from the descriptors
+       alone, one stream for each destination code and none for the others.
+       All pass.
+   * - R15
+     - A 31-digit zoned SUB with operands and destination at byte offset 4
+       spans five 8-byte SRAM words, three of them in the low SRAM. It needs
+       three reads and three writes, and with the packed stage map its last
+       write comes in cycle 10, over the eight-cycle add latency. The RTL,
+       which read a zoned word in two halves, took up to 12 cycles, the most
+       for a short zoned A into a zoned destination of over 16 digits.
+     - Serious
+     - A zoned operand is read in aligned 16-byte regions through a region
+       register, and its words are unpacked as they are formed. In ADD, SUB,
+       CMP and MOVE with a zoned field they go from the rotate register
+       straight to the adder. The packer writes zoned results as aligned
+       regions with a carry. The last write comes in cycle 8 (specification,
+       section Zoned operands).
+     - The RTL's latency assertion, which now covers zoned and mixed
+       operations, in every bench run. Bench runs ``basic`` and ``offsets``
+       hold zoned fields at every offset, every mix of formats, and short
+       zoned sources into long zoned destinations. All pass, with a worst
+       latency of 8 cycles.
+   * - R16
+     - An in-place ADD finds an invalid digit in A. The plan says only that
+       the completion reports it, so the packer could store a meaningless sum
+       over A, and a 256-byte EDIT could store early lines before a late
+       invalid digit is found.
+     - Moderate
+     - The Interface Specification states for each exception, masked and
+       unmasked, what is stored. A data exception or a descriptor error stores
+       nothing, a masked zone check reads the digits from the low nibbles, and
+       an overflow stores the low digits. The drain starts an operation's
+       beats only after the operation is done and checked.
+     - Bench run ``exceptions``, with in-place ADD and SUB on an invalid
+       digit, zone checks masked and unmasked, a 256-byte EDIT with an invalid
+       source nibble, and overflows masked and unmasked. The model's tests
+       hold each outcome to typed values. All pass.
+   * - R17
+     - An EDIT with a 256-byte pattern at 1000 hex and its destination at
+       1010 hex starts by cut-through, and line 1 of the pattern is late. If
+       the drain stored the first result line at 1010 before line 1 was
+       loaded, the LSU would return result bytes as pattern.
+     - Serious
+     - None needed in the design. The drain starts an operation's beats only
+       after its last pattern group has been written, which is after its
+       last operand line was accepted. The rule is now stated in the
+       Interface Specification.
+     - Bench run ``long``, with that EDIT and pattern line 1 held back 600
+       cycles. Every bench run checks that no store beat of a descriptor
+       leaves before all of its operand lines were accepted. All pass.
+   * - R18
+     - An EDIT with an 8-byte source (15 digits) and a pattern of 20
+       selectors. With a digit queue fed by cut-through, the sixteenth
+       selector would wait for a digit that never comes, and in-order
+       completion would block every later descriptor.
+     - Serious
+     - None needed in the design. The edit unit holds the whole source
+       before it edits, and a selector after the last digit takes 0, as the
+       Interface Specification defines. The specification now states that
+       the operation completes.
+     - Bench run ``basic``, with that EDIT and with a one-byte source under
+       a long pattern, and the model's tests with typed results. All pass.
+   * - R19
+     - -500 + -500 into a three-digit destination with the overflow masked
+       stores 000. One rule gives condition code 3 for the overflow, and the
+       zero rule gives condition code 0 and the plus code, which hides the
+       overflow.
+     - Moderate
+     - Overflow takes precedence over a zero result. The stored digits 000
+       take the plus code, and the condition code is 3, with ``ovf_exc`` set
+       unless the overflow is masked.
+     - Bench run ``exceptions`` and the model's tests, with both signs, ADD
+       and SUB, and the mask set and clear. All pass.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

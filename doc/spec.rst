@@ -131,8 +131,10 @@ Descriptor sequencer    ``u_seq``        ``dsu_seq``         descriptor queue of
                                                              register, completion queue of 16
 A stream buffer         ``u_abuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
 B stream buffer         ``u_bbuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
-A alignment pipe        ``u_align_a``    ``dsu_align``       four registered stages
-B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages
+A alignment pipe        ``u_align_a``    ``dsu_align``       four registered stages, zoned region
+                                                             register
+B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages, zoned region
+                                                             register
 Operand select          ``u_operand``    ``dsu_operand``     multiplier, multiplicand and EDIT source
                                                              collectors
 Register file           ``u_rf``         ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
@@ -143,7 +145,8 @@ Multiply-accumulate     ``u_mac``        ``dsu_mac``         17-digit accumulato
 Edit clock gate         ``u_edit_gate``  ``dsu_clock_gate``  none
 Edit unit               ``u_edit``       ``dsu_edit``        31-digit source, significance flag, fill
                                                              byte
-Result packer           ``u_pack``       ``dsu_pack``        two-word hold for the end-around carry
+Result packer           ``u_pack``       ``dsu_pack``        two-word hold for the end-around carry,
+                                                             zoned region carry
 Result buffer           ``u_rbuf``       ``dsu_result_buf``  two SRAMs (2 KB), drain registers
 ======================  ===============  ==================  ==========================================
 
@@ -197,8 +200,10 @@ zoned operation                            on an idle unit                  on a
 EDIT                                       on an idle unit                  on an idle unit
 =========================================  ===============================  ==============================
 
-A zoned operation runs at half rate, one word every two cycles, because a
-zoned word of 16 digits takes two reads of eight bytes.
+A zoned operation takes one read slot more than it has words, and its words
+take a shorter path to the adder than packed words do (section Zoned
+operands). It starts only on an idle unit, so that the two pipe depths never
+meet in the adder.
 
 The freeze is a flip-flop in ``u_seq`` that is computed one cycle ahead from
 the write pointers. It drives the enables of the clock gates of the alignment
@@ -212,8 +217,8 @@ unpacks it into digits, checks digits, signs and zones, and shifts the word to
 the digit position common to both operands. Its four registered stages are
 the read control captured with the SRAM read, the rotate, the unpack and the
 shift, and each has its own clock gate. Arithmetic runs right to left, so the
-sequencer reads the last word of an operand first. A zoned word is built from
-two reads, the low half first.
+sequencer reads the last word of an operand first. A zoned operand is read
+in aligned regions of 16 bytes (section Zoned operands).
 
 Register file, adder and multiply-accumulate
 --------------------------------------------
@@ -278,14 +283,68 @@ carry out is the end-around carry, and it reaches the selection of the first
 word in cycle 6 by a bypass around the hold. The second word is written at the
 start of cycle 8, which meets the bound of eight cycles from the stream buffer
 read of the first word to the result buffer write of the last word, without
-pauses. The bound is an assertion in the RTL, and the bench measures exactly
-eight cycles. Operations follow one another without a bubble.
+pauses. The bound is an assertion in the RTL, which covers every ADD and SUB
+in every bench run, packed, zoned and mixed. Operations follow one another
+without a bubble.
 
 Two loops are held to one cycle. One is the carry from one word's add into the
 next word's add in ``u_add``. The other is the accumulation in ``u_mac``, which
 adds a multiple already read from the register file into the accumulator. Both
 loops are kept free of the register file's read muxes, and the setup slack of
 the MAC loop is reported from extracted timing at sign-off.
+
+Zoned operands
+--------------
+
+A zoned word of 16 digits is 16 bytes, so at an odd placement it spans three
+8-byte SRAM words, two of them in one SRAM. A 31-digit zoned operand at byte
+offset 4 spans five, and needs three reads. The zoned path is therefore
+shorter than the packed one, as follows.
+
+* A zoned operand is read in aligned regions of 16 bytes, one 8-byte word
+  from each SRAM of the pair, last region first. Where the field ends ``r``
+  bytes short of an 8-byte boundary, word ``j`` is the lower 16 - ``r`` bytes
+  of region ``j`` and the upper ``r`` bytes of region ``j`` + 1. The pipe
+  keeps the previous region in a region register and forms word ``j`` when
+  region ``j`` + 1 is read, so an operand of ``n`` words takes ``n`` + 1
+  slots. The zones of each region are checked as it is read.
+* A zoned word is unpacked and masked to its digit count as it is formed,
+  because zoned unpacking takes only the low nibbles. In ADD, SUB, CMP and
+  MOVE with any zoned field, the rotate register feeds the adder directly and
+  the unpack and shift registers are bypassed. A packed operand of such an
+  operation is read one slot later and takes the same short path, so both
+  operands reach the adder together. SRP and MUL keep the four-stage path.
+* The packer writes a zoned result as aligned regions of 16 bytes. The bytes
+  of a word that belong to the next region wait in a carry register and are
+  written with the next word, and a spill write follows the last word when
+  its carry holds bytes of the field. The sign nibble is inserted after the
+  byte placement.
+
+The stage map of a 31-digit zoned SUB with a zoned destination is given in
+the following table. Cycle 0 is the first stream buffer read.
+
+=====  ====================================================================
+Cycle  Stage
+=====  ====================================================================
+-1     issue, the first slot is loaded into stage 0
+0      region 0 read from both SRAMs of each zoned stream
+1      region 0 into the region register, region 1 read (a packed operand
+       reads its word 0)
+2      word 0 formed, unpacked and masked into the rotate register, region 2
+       read (a packed operand reads its word 1)
+3      word 0 added, word 1 formed
+4      word 0 flags and push into the hold, word 1 added
+5      word 0 selected with the end-around carry, its first region placed
+6      result region 0 written at its start, word 1 selected and placed with
+       the carry of word 0
+7      result region 1 written at its start, spill placed
+8      result region 2 (the spill) written at its start
+=====  ====================================================================
+
+The last write is at the start of cycle 8, as for a packed operation. The
+worst latencies seen by the assertion over the bench runs are 8 cycles for
+packed operations and for zoned ones with a zoned destination, and 7 cycles
+where only the sources or only the destination are zoned.
 
 Multiply
 --------
@@ -327,8 +386,8 @@ Performance
 
 The rates at 16 lanes and the figures of the workload run that measure them
 are given in the following table. The sustained rates hold for packed
-operands. A zoned operand needs one byte a digit, so a zoned operation runs
-at one word every two cycles and has no rate target.
+operands. A zoned operation takes one slot more than it has words and starts
+only on an idle unit, and it has no rate target.
 
 ===============  ============================================  ========================  ============
 Operation        Rate or latency                               Figure                    Goal
@@ -797,7 +856,8 @@ Below 16 lanes a 31-digit operand and its sign take more than two words, and
 the eight-cycle add no longer holds. The hold in the packer is sized
 ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8. The
 RTL asserts an add latency of at most 4 + 2 x ceil(32 / ``LANES``) cycles
-below 16 lanes. The simulations at fewer lanes give the figures in the
+below 16 lanes, and 4 + 4 x ceil(32 / ``LANES``) for zoned operations, whose
+words keep two reads of half a word each below 16 lanes. The simulations at fewer lanes give the figures in the
 following table.
 
 =====  =========================  ===================  ==============
