@@ -213,9 +213,12 @@ class CaseFile:
         self.tag = (self.tag + 1) & 0xFF
         return tag
 
-    def line_words(self, offset, length, data):
+    def line_words(self, offset, length, data, pad=None):
         count = lines_for(offset, length)
-        image = bytearray(self.rng.randbytes(count * LINE_BYTES))
+        if pad is None:
+            image = bytearray(self.rng.randbytes(count * LINE_BYTES))
+        else:
+            image = bytearray([pad] * (count * LINE_BYTES))
         if len(data) > length:
             raise ValueError("field bytes longer than the descriptor length")
         data = bytes(data) + self.rng.randbytes(length - len(data))
@@ -223,10 +226,11 @@ class CaseFile:
         return lines_from_bytes(bytes(image))
 
     def operation(self, op, a=b"", b=b"", flags=0, burst=0, credit=0, reserved=0, delay=None,
-                  **fields):
+                  pad=None, **fields):
         """Append one operation record and return its model outcome.
 
         delay is (stream, line, cycles), with stream "A" or "B", to hold one line back.
+        pad fills the line bytes outside the fields in place of random bytes.
         """
         fields.setdefault("a_len", len(a))
         fields.setdefault("b_len", len(b))
@@ -236,8 +240,8 @@ class CaseFile:
         word = encode_descriptor(op, self.next_tag(), reserved, **fields)
         d = decode_descriptor(word)
         use_a, use_b = STREAMS.get(op, (False, False))
-        a_lines = self.line_words(d.a_off, d.a_len, a) if use_a else []
-        b_lines = self.line_words(d.b_off, d.b_len, b) if use_b else []
+        a_lines = self.line_words(d.a_off, d.a_len, a, pad) if use_a else []
+        b_lines = self.line_words(d.b_off, d.b_len, b, pad) if use_b else []
         outcome = self.model.execute_lines(word, a_lines, b_lines)
 
         cycles, line = 0, 0
@@ -749,6 +753,39 @@ def gen_exceptions(f):
             f.operation(op, f.field(a, (len(a) + 1) // 2), f.field(b, (len(b) + 1) // 2),
                         d_len=d_len, d_zoned=d_zoned, d_off=15 - d_len)
     f.config()
+
+    # Zones are checked a region of 16 bytes at a time, and the region that
+    # holds the sign checks only the bytes below it. Every sign position in a
+    # region gets an invalid zone at each byte below the sign, in A and in B,
+    # and two valid fields whose lines hold neither zones nor digits outside
+    # the field.
+    checks = {"A": (OP_ADD, OP_SUB, OP_CMP, OP_MOVE, OP_SRP), "B": (OP_ADD, OP_SUB, OP_CMP)}
+    for stream, ops in checks.items():
+        count = 0
+        for end in range(16):
+            sign_byte = 8 + end % 8
+            short = 2 + (7 * end) % (sign_byte - 1)
+            for length in (31, short):
+                good = f.field(f.value(length), length, Z)
+                other = f.field(f.value(15), 8)
+                offset = (end + 1 - length) % 16
+                if stream == "A":
+                    f.operation(OP_SUB, good, other, a_zoned=Z, d_len=31, d_zoned=Z, a_off=offset,
+                                b_off=end, pad=0xAA)
+                else:
+                    f.operation(OP_ADD, other, good, b_zoned=Z, d_len=16, a_off=end, b_off=offset,
+                                pad=0xAA)
+            good = f.field(f.value(31), 31, Z)
+            offset = (end - 30) % 16
+            for below in range(1, sign_byte + 1):
+                bad = bad_nibble(good, 30 - below, 1, (end + below) % 15)
+                op = ops[count % len(ops)]
+                count += 1
+                other = f.field(f.value(15), 8) if op in (OP_ADD, OP_SUB, OP_CMP) else b""
+                if stream == "A":
+                    f.operation(op, bad, other, a_zoned=Z, d_len=16, a_off=offset, shift=-2)
+                else:
+                    f.operation(op, other, bad, b_zoned=Z, d_len=16, b_off=offset)
 
 
 # =============================================================================

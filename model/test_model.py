@@ -337,6 +337,23 @@ def test_invalid_zone_unmasked_and_masked():
     expect(run(m.OP_ADD, "F1F273", "1C", a_zoned=1, d_len=2, model=model), 0, data_exc=1, empty=1)
 
 
+def test_zones_below_the_sign_and_bytes_outside_the_field():
+    # -1234567 with zone E just below the sign, then zone 0 eight bytes below it
+    expect(run(m.OP_ADD, "F1F2F3F4F5E6D7", "1C", a_zoned=1, d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_SUB, "1C", "F1F2F3F4F5E6D7", b_zoned=1, d_len=4), 0, data_exc=1, empty=1)
+    expect(run(m.OP_CMP, "F1F2F3F4F5E6D7", "1C", a_zoned=1), 0, data_exc=1)
+    expect(run(m.OP_MOVE, "F101F3F4F5F6F7F8F9C0", a_zoned=1, d_len=5), 0, data_exc=1, empty=1)
+    expect(run(m.OP_ADD, "1C", "F101F3F4F5F6F7F8F9C0", b_zoned=1, d_len=5), 0, data_exc=1, empty=1)
+
+    # +12345 in bytes 5 to 9 and +1 in byte 0, every other byte of both lines AA
+    word = m.encode_descriptor(m.OP_ADD, tag=0x5A, a_zoned=1, a_len=5, a_off=5, b_len=1, d_len=3)
+    a_line = bytes.fromhex("AA" * 5 + "F1F2F3F4C5" + "AA" * 6)
+    b_line = bytes.fromhex("1C" + "AA" * 15)
+    outcome = m.DsuModel().execute_lines(word, [int.from_bytes(a_line, "little")],
+                                         [int.from_bytes(b_line, "little")])
+    expect(outcome, 2, "12346C")
+
+
 def test_edit_of_256_bytes_with_invalid_last_nibble_stores_nothing():
     source = "1234567890123456789012345678901C"
     pattern = "40" + "20" * 10 + "4B" * 245
