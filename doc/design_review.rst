@@ -177,8 +177,9 @@ run confirms. R13 was found in the RTL after the review and is open.
        The frozen outline is sized from the routed area of the first full
        pass, and the first floorplans use a core of about 160 x 100 um.
      - The outline run record compares placed and routed utilization. On
-       the frozen core of 141.48 x 89.1 um the design is 48.4% placed and
-       50.4% routed in the sign-off run, within the window. Closed.
+       the frozen core of 141.48 x 89.1 um the design was 48.4% placed and
+       50.4% routed at RTL freeze, and is 49.7% placed and 51.5% routed
+       with the fixes of R14 and R15, within the window. Closed.
    * - R12
      - The sign-off setting ``cells`` is 96,000 against about 48,000 planned,
        which reads as a relaxed target.

@@ -130,6 +130,11 @@ shared resources. In brief, it holds the following rules:
   after the last store beat of that descriptor has been accepted.
 * Store beats leave in descriptor order with byte masks, and ``st_last`` marks
   the last beat of each result.
+* Every descriptor of ADD, SUB, MUL, SRP, MOVE and EDIT sends one store
+  stream, even one that ends with an error. Where it stores nothing, the
+  stream is a single beat with a zero byte mask, whose data are unspecified
+  (they are the last line that the drain read). The LSU can therefore pair
+  streams with descriptors by their codes and order alone.
 * A completion is presented only after the last store beat of its result has
   been accepted, and completions leave in descriptor order.
 
@@ -163,10 +168,14 @@ the read enable is low                        documents no such behaviour, and t
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.
-Zoned operations have no rate target          They run at one word every two cycles and, like
-                                              EDIT, start only on an idle unit.
+Zoned operations have no rate target          An operation of n words takes n + 1 read slots
+                                              and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed along      Sign-off feeds each rail over its M9 pins and
 its whole M9 supply pins                      reads 1.58%. Fed only where a chip grid with straps
                                               45.6 um apart would cross them, the drop is 2.90%,
                                               which leaves little of the 3% for the chip's grid.
+Hold at FF is +6.0 ps                         Hold inside a block can read a few picoseconds
+                                              worse in a flat timing of the chip. A margin of
+                                              10 ps cost 0.4 points of utilization at the top of
+                                              its window and was not adopted.
 ============================================  ===================================================

@@ -538,8 +538,8 @@ Scan and test
 The macro is full scan with 16 chains. The scan flip-flops replace the
 functional ones after the floorplan, and the chains are stitched by location
 after a first global placement. The chains are balanced by flop count, so each
-holds the flop count divided by 16, within one. The 5,492 flip-flops give four
-chains of 344 and twelve of 343.
+holds the flop count divided by 16, within one. The 5,650 flip-flops give two
+chains of 354 and fourteen of 353.
 
 ``scan_en`` selects the shift path of every scan flip-flop and the test enable
 of every clock gate. It gets its own buffer tree. In the RTL the chains do not
@@ -547,7 +547,7 @@ exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
 port through a buffer.
 
 The project's own tests add the following to sign-off. Each runs in
-``make signoff``, and their state on the layout of the sign-off run (run 11
+``make signoff``, and their state on the layout of the sign-off run (run 14
 of the run records) is given in the table.
 
 ==============================================================  ===============================
@@ -556,21 +556,25 @@ Test                                                            State
 four-state simulation, no control output unknown after a        passes on the RTL
 reset of one cycle
 testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the RTL
-the hold assertion (section Sizing parameter)
+the hold assertion (section Sizing parameter), with the zoned
+and mixed cases of the bench run ``basic``
 scan shift simulation through every chain                       passes on the final netlist,
-                                                                16 chains of 343 and 344 flops
+                                                                16 chains of 353 and 354 flops
 floorplan and scan targets of the routed layout                 21 of 21 checks pass
-setup slack of the multiply-accumulate loop                     +87.7 ps at SS, extracted
+setup slack of the multiply-accumulate loop                     +101.0 ps at SS, extracted
 ==============================================================  ===============================
 
 Mutants that survive
 --------------------
 
 Sign-off draws 50 mutants of the RTL and the testbench catches 28 of the 30
-drawn over all modules and 18 of the 20 drawn in control logic (run 11 of the
+drawn over all modules and 18 of the 20 drawn in control logic (run 14 of the
 run records). Each survivor was worked through by hand against the RTL, which
 found no input that makes it change a port at 16 lanes, for the reasons in the
-following table. No proof was run.
+following table. Each was also built as its own copy of the RTL and passed
+the ten bench runs and 40 more random seeds. No proof was run. A survivor in
+the zone check of the zoned path, drawn after the review fixes, led to the
+cases of invalid zones below the sign at every position, which catch it.
 
 ==============================================  ==============================================
 Mutant                                          Reason it changes no port
@@ -583,10 +587,12 @@ data inverted                                   multiplier digit, whose MUL comp
 inverted
 ``u_add``, one digit of the sum plus one        A word's sum plus one is used only when its
 inverted where the lower digits are nines       lower words are all nines and the end-around
-                                                carry is 1. At 16 lanes word 0 of a subtraction
-                                                has no carry in, and word 1 has one only when
-                                                word 0's sum is below all nines. At 8 lanes it
-                                                can show, and no eight-lane case covers it.
+                                                carry is 1. A word whose lower words sum to
+                                                all nines has no carry in, so its sum plus one
+                                                comes from the adder's first candidate and the
+                                                mutated one is never selected. Word 0 of a
+                                                subtraction has no carry in at all, and the
+                                                zoned path enters the adder in the same way.
 ``u_add``, the sum register loaded in every     The sum is read only in the cycle after a valid
 cycle                                           word, so the extra loads are never read.
 ==============================================  ==============================================
@@ -627,7 +633,12 @@ takes 5,395 um2 of cells, and the routed design 4,621.2 um2 after sizing,
 with about 2,400 hold buffers, mostly on scan shift paths. The placed
 utilization was 48.4%, so the clock tree, routing and repair added 2.0
 points. The figures are those of the sign-off run of the layout that
-``make signoff`` builds (run 11 of the run records).
+``make signoff`` built at RTL freeze (run 11 of the run records).
+
+The fixes of design review findings R14 and R15 came after RTL freeze and
+kept the outline. They raised the routed cells to 4,760.0 um2, and the
+routed design is 51.5% of the frozen core (49.7% placed), inside the window
+of 48 to 52% (run 14 of the run records).
 
 Placement
 ---------
@@ -760,7 +771,7 @@ is an estimate.
 The 18.9 mV is the share of the macro, measured from its own M9 pins. The
 drop of the chip's grid up to those pins adds to it. Sign-off measured 9.98 mV
 (1.58%) on VSS and 8.12 mV (1.29%) on VDD, both worst at an SRAM, with the
-rails fed over their whole M9 pins (run 11 of the run records).
+rails fed over their whole M9 pins (run 14 of the run records).
 
 Timing budgets
 ==============
@@ -835,7 +846,9 @@ Lanes  Cells   Registers  Cell area (um2)
 Most of the logic is sized by the 128-bit lines and not by the digit lanes, so
 the count changes little with ``LANES``. The count at 16 lanes is about half of
 the planned size, so the planned size is corrected to about 26,000 cells at 16 lanes.
-No function was cut and nothing was padded to reach it. The sign-off setting
+No function was cut and nothing was padded to reach it. The fixes of design
+review findings R14 and R15 raised the count at 16 lanes to 27,146 cells with
+5,650 registers (run 14 of the run records). The sign-off setting
 ``cells`` stays at 96,000. The size check of sign-off fails a synthesized
 netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and not
 a target. The run records report every count against 26,000.

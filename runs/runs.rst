@@ -49,6 +49,14 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 11   924229f, 141.5 x 89.1  ECO        +35.3      0         +6.3                 0    nothing to repair
 11   924229f, 141.5 x 89.1  sign-off   +36.3      0         +6.3                 0    SIGNOFF PASS, 50.4 %
 11   924229f, 141.5 x 89.1  ECO, 8 ps  +35.3      0         +8.1                 0    65 hold buffers
+12   7c1bebc, 141.5 x 89.1  placed     +77.7      0         -12.4                     49.7 %
+12   7c1bebc, 141.5 x 89.1  tree       +34.5      0         +5.9
+12   7c1bebc, 141.5 x 89.1  global     +6.4       0         +6.4       6
+12   7c1bebc, 141.5 x 89.1  ECO        +53.7      0         +5.1                 0    nothing added
+12   7c1bebc, 141.5 x 89.1  sign-off   +59.5      0         +6.0                 0    record only, 51.5 %
+13   7c1bebc, 141.5 x 89.1  ECO 10 ps  +35.0      0         +10.1                0    51.9 %, 34 cells
+14   7c1bebc, 141.5 x 89.1  sign-off   +59.5      0         +6.0                 0    SIGNOFF PASS, 51.5 %
+15   7c1bebc, 141.5 x 89.1  sign-off   +59.5      0         +6.0                 0    SIGNOFF PASS, record
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -66,25 +74,37 @@ SIGNOFF_ARGS=--record``); its record check holds later runs to them. Run 11
 was repeated by ``make signoff`` on a clean clone of commit 824a671, with the
 same verdict and figures.
 
+Runs 12 to 14 carry the fixes of design review findings R14 and R15, made
+after RTL freeze on the frozen outline. Run 12 is the unchanged flow, whose
+sign-off failed only the record check, because runs/signoff.csv still held
+run 11's figures. Run 13 raises the hold margin of the tree's repair and of
+the ECO to 10 ps, and was not adopted. Run 14 is run 12 built again by
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 7c1bebc,
+which gave run 12's figures exactly and recorded them in runs/signoff.csv.
+Run 15 is sign-off once more on that layout in the project's workspace, where
+the lock and record checks also ran and passed.
+
 Records
 =======
 
 The runs that decided something have records of their own, as listed in the
 following table.
 
-========================  ==========  ==========================================================
-Record                    Runs        Decision
-========================  ==========  ==========================================================
-``outline.rst``           2, 3, 7, 8  core resized to 140.4 x 86.94 um, then to 141.48 x 89.1 um
-``grt_hold.rst``          3           floorplan kept: 20 hold buffers at the memories
-``power_grid.rst``        3, 4        narrow M8 straps off the rail stacks
-``eqcheck.rst``           3, 8        x of the RTL bound again once the reads past the end went
-``checks.rst``            3           each own check of the flow seen to fail
-``placed_timing.rst``     5 to 9      synthesis margin, then setup repair at placement
-``routed.rst``            9           routed layout given to the full sign-off
-``signoff_first.rst``     9, 10       scan output buffers, grid via pitch; drop with a top feed
-``eco.rst``               11          ECO on sign-off's parasitics, nothing to repair
-``scan_shift.rst``        9, 10       every chain of the layout netlist flushed
-``signoff_final.rst``     11          SIGNOFF PASS from a clean checkout, with report lines
-``synthesis.rst``         first       planned size corrected to about 26,000 cells
-========================  ==========  ==========================================================
+============================  ==========  ==========================================================
+Record                        Runs        Decision
+============================  ==========  ==========================================================
+``outline.rst``               2, 3, 7, 8  core resized to 140.4 x 86.94 um, then to 141.48 x 89.1 um
+``grt_hold.rst``              3           floorplan kept: 20 hold buffers at the memories
+``power_grid.rst``            3, 4        narrow M8 straps off the rail stacks
+``eqcheck.rst``               3, 8        x of the RTL bound again once the reads past the end went
+``checks.rst``                3           each own check of the flow seen to fail
+``placed_timing.rst``         5 to 9      synthesis margin, then setup repair at placement
+``routed.rst``                9           routed layout given to the full sign-off
+``signoff_first.rst``         9, 10       scan output buffers, grid via pitch; drop with a top feed
+``eco.rst``                   11          ECO on sign-off's parasitics, nothing to repair
+``scan_shift.rst``            9, 10       every chain of the layout netlist flushed
+``signoff_rtl_freeze.rst``    11          SIGNOFF PASS at RTL freeze from a clean checkout
+``synthesis.rst``             first       planned size corrected to about 26,000 cells
+``review_fixes.rst``          12, 13      review fixes laid out, hold margin kept at 5 ps
+``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
+============================  ==========  ==========================================================
