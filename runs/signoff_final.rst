@@ -87,9 +87,12 @@ Not covered
 
 The drop is fed over the macro's whole M9 supply pins, which is sign-off's
 default for a block. Fed only at the points where a chip grid with straps
-45.6 um apart would cross them, the layout of RTL freeze read 2.90 % in the
-first sign-off record. That case was not run again on this layout, whose
-drop over the whole pins is the same. The DRC deck checks a sample of the
+45.6 um apart would cross them (the 26 points a net of the first sign-off
+record), this layout reads 2.90 % on VSS (18.2 mV) and 2.45 % on VDD
+(15.4 mV), both at the high SRAM of the result pair, as the layout of RTL
+freeze did. That run (``--only power,ir``) used a copy of the sign-off
+configuration with those points as ``power.sources``, which is not part of
+the project. The DRC deck checks a sample of the
 die's windows, as sign-off does for a die of this size. The SRAMs are black
 boxes with a typical-only timing view, so the figures that rest on them are
 estimates.

@@ -52,7 +52,7 @@ specification's uncertainty.
 
 The SRAM figures rest on the kit's typical-only model of the register file
 and are estimates. Fed only where a chip grid with straps 45.6 um apart would
-cross the macro's M9 pins, the static drop reads 2.90 % (runs/signoff_first.rst),
+cross the macro's M9 pins, the static drop reads 2.90 % (runs/signoff_final.rst),
 which leaves little of the 3 % for the chip's own grid.
 
 ## Status
