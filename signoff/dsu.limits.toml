@@ -5,9 +5,11 @@
 kind  = "block"
 kit   = "asap7"
 
-# The planned size is about 48,000 cells. This is the size check's ceiling,
-# set at twice the plan because synthesis settings alone move the count by half.
-cells = 96000
+# The first synthesis at 16 lanes, the largest size that the specification
+# allows, corrected the planned size from about 48,000 to about 26,000 cells.
+# This is the size check's ceiling, set at twice the plan because synthesis
+# settings alone move the count by half.
+cells = 52000
 
 [limits]
 ir_drop_pct = 3
@@ -88,3 +90,14 @@ min    = 1.0
 [[goal]]
 figure = "bench_mul_cycles"
 max    = 40
+
+# ------------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The die of 143.64 x 91.26 um (1.574:1), sized for 50% utilization of the
+# routed design at RTL freeze. The chip reserves this outline for each copy.
+[[goal]]
+figure = "die_area_um2"
+min    = 13108.0
+max    = 13109.2
