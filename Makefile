@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/dsu.toml
 
-.PHONY: all test test-units test-model cases bench signoff-ci signoff eco views mac-loop-slack
+.PHONY: all test test-units test-model cases bench signoff-ci signoff eco views mac-loop-slack ir-chipfeed
 
 all: test
 
@@ -83,6 +83,18 @@ mac-loop-slack:
 	MAC_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl > $(MAC_LOG) 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e 'STA-1212' $(MAC_LOG) | sed -n '/^MAC accumulation/,/^$$/p'; tail -n 1 $(MAC_LOG); \
 	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]
+
+# Power and static drop of the routed layout with the chip grid's feed
+# points, in an output folder of its own
+IR_CHIPFEED_OUT ?= build/signoff/dsu-chipfeed
+IR_CHIPFEED_LOG := build/flow/ir_chipfeed.log
+
+ir-chipfeed:
+	@mkdir -p $(dir $(IR_CHIPFEED_LOG))
+	signoff run signoff/dsu_chipfeed.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_CHIPFEED_OUT) \
+	  2>&1 | tee $(IR_CHIPFEED_LOG)
+	@grep -q '^PASS  power' $(IR_CHIPFEED_LOG) && grep -q '^PASS  ir' $(IR_CHIPFEED_LOG) \
+	  || { echo "ir-chipfeed: power or ir did not pass"; exit 1; }
 
 # The layout is rebuilt from nothing, then every check runs, and the target
 # fails at the end if any failed. Sign-off's verdict SIGNOFF OPEN (every miss
