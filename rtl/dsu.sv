@@ -204,11 +204,11 @@ module dsu
   logic [63:0]          rf_rdata3;
   logic                 rf_we0;
   logic [3:0]           rf_waddr0;
-  logic                 rf_wdata0_select;
+  logic [2:0]           rf_wdata0_select;
   logic [63:0]          rf_wdata0;
   logic                 rf_we1;
   logic [3:0]           rf_waddr1;
-  logic                 rf_wdata1_select;
+  logic [2:0]           rf_wdata1_select;
   logic [63:0]          rf_wdata1;
   logic                 mac_enable;
   logic                 mac_clock;
@@ -228,14 +228,14 @@ module dsu
   logic [63:0]          build_sum;
   logic                 mul_collect;
   logic [1:0]           mul_collect_word;
-  logic                 multiplier_shift;
-  logic [2:0]           product_word;
+  logic                 digit_fetch;
+  logic [3:0]           digit_lane;
+  logic                 product_load;
+  logic                 product_pair;
   logic [3:0]           multiplier_digit;
 
   logic                 edit_enable;
   logic                 edit_clock;
-  logic                 edit_collect;
-  logic [1:0]           edit_collect_word;
   logic                 edit_start;
   logic [4:0]           edit_ndigits;
   logic                 edit_minus;
@@ -382,6 +382,7 @@ module dsu
     .rf_we1              (rf_we1),
     .rf_waddr1           (rf_waddr1),
     .rf_wdata1_select    (rf_wdata1_select),
+    .product_pair        (product_pair),
     .mac_enable          (mac_enable),
     .mac_clear           (mac_clear),
     .mac_mult_load       (mac_mult_load),
@@ -392,12 +393,11 @@ module dsu
     .mult_select         (mult_select),
     .mul_collect         (mul_collect),
     .mul_collect_word    (mul_collect_word),
-    .multiplier_shift    (multiplier_shift),
-    .product_word        (product_word),
+    .digit_fetch         (digit_fetch),
+    .digit_lane          (digit_lane),
+    .product_load        (product_load),
     .multiplier_digit    (multiplier_digit),
     .edit_enable         (edit_enable),
-    .edit_collect        (edit_collect),
-    .edit_collect_word   (edit_collect_word),
     .edit_start          (edit_start),
     .edit_ndigits        (edit_ndigits),
     .edit_minus          (edit_minus),
@@ -527,41 +527,41 @@ module dsu
   dsu_operand #(
     .LANES (LANES)
   ) u_operand (
-    .clk               (clk),
-    .align_a           (a_digits),
-    .align_b           (b_digits),
-    .adder_sum         (sum),
-    .build_sum         (build_sum),
-    .accumulator       (accumulator),
-    .product           (product),
-    .file_data0        (rf_rdata0),
-    .file_data1        (rf_rdata1),
-    .file_data2        (rf_rdata2),
-    .file_data3        (rf_rdata3),
-    .add_a_select      (add_a_select),
-    .add_b_select      (add_b_select),
-    .build_a_select    (build_a_select),
-    .build_b_select    (build_b_select),
-    .mult_select       (mult_select),
-    .file_data0_select (rf_wdata0_select),
-    .file_data1_select (rf_wdata1_select),
-    .product_word      (product_word),
-    .mul_collect       (mul_collect),
-    .mul_collect_word  (mul_collect_word),
-    .multiplier_shift  (multiplier_shift),
-    .edit_collect      (edit_collect),
-    .edit_collect_word (edit_collect_word),
-    .add_a             (add_a),
-    .add_b             (add_b),
-    .product_out       (product_out),
-    .build_a           (build_a),
-    .build_b           (build_b),
-    .mult_in           (mult_in),
-    .file_write0       (rf_wdata0),
-    .file_write1       (rf_wdata1),
-    .multiplier_digit  (multiplier_digit),
-    .edit_source       (edit_source),
-    .edit_source_zero  (edit_source_zero)
+    .clk                (clk),
+    .align_a            (a_digits),
+    .align_b            (b_digits),
+    .adder_sum          (sum),
+    .build_sum          (build_sum),
+    .accumulator        (accumulator),
+    .product            (product),
+    .file_data0         (rf_rdata0),
+    .file_data1         (rf_rdata1),
+    .file_data2         (rf_rdata2),
+    .file_data3         (rf_rdata3),
+    .add_a_select       (add_a_select),
+    .add_b_select       (add_b_select),
+    .build_a_select     (build_a_select),
+    .build_b_select     (build_b_select),
+    .mult_select        (mult_select),
+    .file_write0_select (rf_wdata0_select),
+    .file_write1_select (rf_wdata1_select),
+    .product_pair       (product_pair),
+    .mul_collect        (mul_collect),
+    .mul_collect_word   (mul_collect_word),
+    .digit_fetch        (digit_fetch),
+    .digit_lane         (digit_lane),
+    .product_load       (product_load),
+    .add_a              (add_a),
+    .add_b              (add_b),
+    .product_out        (product_out),
+    .build_a            (build_a),
+    .build_b            (build_b),
+    .mult_in            (mult_in),
+    .file_write0        (rf_wdata0),
+    .file_write1        (rf_wdata1),
+    .multiplier_digit   (multiplier_digit),
+    .edit_source        (edit_source),
+    .edit_source_zero   (edit_source_zero)
   );
 
   // ===========================================================================

@@ -2,7 +2,9 @@
 // dsu_operand.sv  Operand selection for the adder, MAC and edit unit
 // =============================================================================
 
-module dsu_operand #(
+module dsu_operand
+  import dsu_pkg::*;
+#(
   parameter int LANES = 16
 ) (
   input  logic               clk,
@@ -25,16 +27,16 @@ module dsu_operand #(
   input  logic [1:0]         build_a_select,
   input  logic               build_b_select,
   input  logic [1:0]         mult_select,
-  input  logic               file_data0_select,
-  input  logic               file_data1_select,
-  input  logic [2:0]         product_word,
+  input  logic [2:0]         file_write0_select,
+  input  logic [2:0]         file_write1_select,
+  input  logic               product_pair,
 
-  // Collectors
+  // Collector and pipeline registers
   input  logic               mul_collect,
   input  logic [1:0]         mul_collect_word,
-  input  logic               multiplier_shift,
-  input  logic               edit_collect,
-  input  logic [1:0]         edit_collect_word,
+  input  logic               digit_fetch,
+  input  logic [3:0]         digit_lane,
+  input  logic               product_load,
 
   // Operands
   output logic [4*LANES-1:0] add_a,
@@ -59,61 +61,82 @@ module dsu_operand #(
   // ===========================================================================
 
   // Fifteen steps leave product digit 0 in digit 1 of the product register
-  logic [PRODUCTS*W-1:0] product_digits;
-  logic [W-1:0]          product_selected;
+  logic [2*PRODUCTS*W-1:0] product_digits;
+  logic [W-1:0]            product_even;
+  logic [W-1:0]            product_odd;
 
-  assign product_digits = (PRODUCTS*W)'({accumulator, product[63:4]});
+  assign product_digits = (2*PRODUCTS*W)'({accumulator, product[63:4]});
 
-  // Word select by constant slices, so no read passes the end of the vector
+  // Pair select by constant slices, so no read passes the end of the vector
   always_comb begin
-    product_selected = '0;
-    for (int k = 0; k < PRODUCTS; k++) begin
-      if (product_word == 3'(k)) begin
-        product_selected = product_digits[W*k +: W];
+    product_even = '0;
+    product_odd  = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (32'(product_pair) == k && 2 * k < PRODUCTS) begin
+        product_even = product_digits[W*2*k +: W];
+        product_odd  = product_digits[W*(2*k+1) +: W];
       end
     end
   end
 
-  assign product_out = product_selected;
+  // The packer takes product words from a register behind read port 1
+  logic [W-1:0] product_q;
+
+  always_ff @(posedge clk) begin
+    if (product_load) begin
+      product_q <= file_data1[W-1:0];
+    end
+  end
+
+  assign product_out = product_q;
 
   // ===========================================================================
-  // Multiplier and multiplicand
+  // Multiplier digit and multiplicand
   // ===========================================================================
 
-  logic [63:0] multiplier;
-  logic [63:0] multiplicand;
+  // The digit register drives read port 3's address, one digit ahead of
+  // the multiple register's load. An invalid digit takes the zero multiple,
+  // so that no entry outside the multiples is read as one. Its operation
+  // ends with a data exception and stores nothing.
+  logic [3:0] digit_fetched;
+  logic [3:0] digit_q;
 
-  assign multiplier_digit = multiplier[3:0];
-
-  if (FAST_MUL) begin : g_fast
-    always_ff @(posedge clk) begin
-      if (mul_collect) begin
-        multiplier <= align_b;
-      end else if (multiplier_shift) begin
-        multiplier <= {4'd0, multiplier[63:4]};
+  always_comb begin
+    digit_fetched = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (digit_lane == 4'(j)) begin
+        digit_fetched = file_data0[4*j +: 4];
       end
     end
+  end
 
-    assign multiplicand = align_a;
+  always_ff @(posedge clk) begin
+    if (digit_fetch) begin
+      digit_q <= digit_fetched > 4'd9 ? 4'd0 : digit_fetched;
+    end
+  end
+
+  assign multiplier_digit = digit_q;
+
+  logic [63:0] multiplicand;
+
+  if (FAST_MUL) begin : g_fast
+    assign multiplicand = 64'(align_a);
   end else begin : g_slow
-    // Operands of up to 15 digits take two words below 16 lanes
+    // The 1x multiple takes two words below 16 lanes
     always_ff @(posedge clk) begin
       if (mul_collect) begin
         if (mul_collect_word == 2'd0) begin
-          multiplier   <= '0;
           multiplicand <= '0;
         end
 
         for (int w = 0; w < 2; w++) begin
           for (int j = 0; j < LANES; j++) begin
             if (mul_collect_word == 2'(w) && LANES * w + j < 16) begin
-              multiplier[4*(LANES*w + j) +: 4]   <= align_b[4*j +: 4];
               multiplicand[4*(LANES*w + j) +: 4] <= align_a[4*j +: 4];
             end
           end
         end
-      end else if (multiplier_shift) begin
-        multiplier <= {4'd0, multiplier[63:4]};
       end
     end
   end
@@ -137,10 +160,8 @@ module dsu_operand #(
         3'd4:    add_b = file_data1;
         default: add_b = '0;
       endcase
-      build_a     = build_a_select == 2'd0 ? adder_sum : build_sum;
-      build_b     = file_data2;
-      file_write0 = file_data0_select ? adder_sum : align_a;
-      file_write1 = build_sum;
+      build_a = build_a_select == 2'd0 ? adder_sum : build_sum;
+      build_b = file_data2;
       case (mult_select)
         2'd0:    mult_in = file_data3;
         2'd1:    mult_in = adder_sum;
@@ -149,12 +170,10 @@ module dsu_operand #(
     end
   end else begin : g_slow_select
     always_comb begin
-      add_a       = align_a;
-      add_b       = align_b;
-      build_a     = build_a_select == 2'd2 ? multiplicand : build_sum;
-      build_b     = build_b_select ? multiplicand : file_data2;
-      file_write0 = build_sum;
-      file_write1 = file_data1_select ? multiplicand : build_sum;
+      add_a   = align_a;
+      add_b   = align_b;
+      build_a = build_a_select == 2'd2 ? multiplicand : build_sum;
+      build_b = build_b_select ? multiplicand : file_data2;
       case (mult_select)
         2'd0:    mult_in = file_data3;
         2'd2:    mult_in = build_sum;
@@ -164,28 +183,35 @@ module dsu_operand #(
   end
 
   // ===========================================================================
+  // Register file write data
+  // ===========================================================================
+
+  always_comb begin
+    case (file_write0_select)
+      WRITE_ADDER:      file_write0 = FAST_MUL ? 64'(adder_sum) : '0;
+      WRITE_SOURCE:     file_write0 = 64'(align_a);
+      WRITE_MULTIPLIER: file_write0 = 64'(align_b);
+      WRITE_PRODUCT:    file_write0 = 64'(product_odd);
+      default:          file_write0 = '0;
+    endcase
+    case (file_write1_select)
+      WRITE_BUILD:        file_write1 = build_sum;
+      WRITE_MULTIPLICAND: file_write1 = multiplicand;
+      WRITE_PRODUCT:      file_write1 = 64'(product_even);
+      default:            file_write1 = '0;
+    endcase
+  end
+
+  // ===========================================================================
   // Edit source
   // ===========================================================================
 
-  logic [127:0] source;
+  // Source word k is read from entry 10 + k through read port k
+  logic [4*W-1:0] source_words;
 
-  always_ff @(posedge clk) begin
-    if (edit_collect) begin
-      if (edit_collect_word == 2'd0) begin
-        source <= '0;
-      end
+  assign source_words = {file_data3[W-1:0], file_data2[W-1:0], file_data1[W-1:0], file_data0[W-1:0]};
 
-      for (int w = 0; w < 4; w++) begin
-        for (int j = 0; j < LANES; j++) begin
-          if (edit_collect_word == 2'(w) && LANES * w + j < 32) begin
-            source[4*(LANES*w + j) +: 4] <= align_a[4*j +: 4];
-          end
-        end
-      end
-    end
-  end
-
-  assign edit_source      = source[123:0];
-  assign edit_source_zero = source[123:0] == '0;
+  assign edit_source      = source_words[123:0];
+  assign edit_source_zero = source_words[123:0] == '0;
 
 endmodule

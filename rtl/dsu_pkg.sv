@@ -70,6 +70,18 @@ package dsu_pkg;
   localparam int OP_BITS     = 4;
 
   // ---------------------------------------------------------------------------
+  // Register file write data
+  // ---------------------------------------------------------------------------
+
+  localparam logic [2:0] WRITE_ZERO         = 3'd0;
+  localparam logic [2:0] WRITE_ADDER        = 3'd1;
+  localparam logic [2:0] WRITE_BUILD        = 3'd2;
+  localparam logic [2:0] WRITE_MULTIPLICAND = 3'd3;
+  localparam logic [2:0] WRITE_MULTIPLIER   = 3'd4;
+  localparam logic [2:0] WRITE_SOURCE       = 3'd5;
+  localparam logic [2:0] WRITE_PRODUCT      = 3'd6;
+
+  // ---------------------------------------------------------------------------
   // Tags carried through the alignment pipes
   // ---------------------------------------------------------------------------
 

@@ -103,10 +103,11 @@ module dsu_seq
   output logic [3:0]            rf_raddr3,
   output logic                  rf_we0,
   output logic [3:0]            rf_waddr0,
-  output logic                  rf_wdata0_select,
+  output logic [2:0]            rf_wdata0_select,
   output logic                  rf_we1,
   output logic [3:0]            rf_waddr1,
-  output logic                  rf_wdata1_select,
+  output logic [2:0]            rf_wdata1_select,
+  output logic                  product_pair,
   output logic                  mac_enable,
   output logic                  mac_clear,
   output logic                  mac_mult_load,
@@ -117,14 +118,13 @@ module dsu_seq
   output logic [1:0]            mult_select,
   output logic                  mul_collect,
   output logic [1:0]            mul_collect_word,
-  output logic                  multiplier_shift,
-  output logic [2:0]            product_word,
+  output logic                  digit_fetch,
+  output logic [3:0]            digit_lane,
+  output logic                  product_load,
   input  logic [3:0]            multiplier_digit,
 
   // Edit
   output logic                  edit_enable,
-  output logic                  edit_collect,
-  output logic [1:0]            edit_collect_word,
   output logic                  edit_start,
   output logic [4:0]            edit_ndigits,
   output logic                  edit_minus,
@@ -182,6 +182,16 @@ module dsu_seq
   localparam int LOAD_FIRST = FAST_MUL ? 5 : 8;
   localparam int STEP_LAST  = LOAD_FIRST + 15;
 
+  // Register file entries of the operand and product words
+  localparam int MULTIPLIER_WORDS = (15 + LANES - 1) / LANES;
+  localparam int PRODUCT_WORDS    = (32 + LANES - 1) / LANES;
+  localparam int SOURCE_WORDS     = (31 + LANES - 1) / LANES;
+  localparam int MULTIPLIER_ENTRY = 10;
+  localparam int PRODUCT_ENTRY    = MULTIPLIER_ENTRY + MULTIPLIER_WORDS;
+  localparam int SOURCE_ENTRY     = 10;
+  localparam int PRODUCT_WRITE    = STEP_LAST + 1;
+  localparam int PRODUCT_READ     = STEP_LAST + 2;
+
   // Operand selects, decoded in the operand unit
   localparam logic [1:0] A_ALIGN   = 2'd0;
   localparam logic [1:0] A_ADDER   = 2'd1;
@@ -197,7 +207,6 @@ module dsu_seq
   localparam logic [1:0] MULT_FILE  = 2'd0;
   localparam logic [1:0] MULT_ADDER = 2'd1;
   localparam logic [1:0] MULT_BUILD = 2'd2;
-  localparam logic [1:0] MULT_ZERO  = 2'd3;
 
   // ===========================================================================
   // Decoded descriptor
@@ -311,7 +320,6 @@ module dsu_seq
     logic [3:0]        digit_shift;
     logic signed [5:0] last_word;
     logic [3:0]        a_words;
-    logic [3:0]        b_words;
     logic              zoned_op;
     logic              lead;
 
@@ -409,13 +417,15 @@ module dsu_seq
 
     // Slot plan
     a_words = words_for(a_digits);
-    b_words = words_for(b_digits);
 
     decoded.plan.route        = ROUTE_ADD;
     decoded.plan.shift        = 4'(LANES - 1);
     decoded.plan.first_word   = '0;
     decoded.plan.skip         = '0;
-    decoded.plan.source_words = 3'(a_words);
+    // MUL and EDIT read every word that the register file keeps for them,
+    // zero words past the operand included, so that no entry that they read
+    // holds a word of an earlier operation.
+    decoded.plan.source_words = 3'(SOURCE_WORDS);
 
     // SRP splits the cut into whole words and a digit shift
     result_digits = '0;
@@ -458,12 +468,12 @@ module dsu_seq
       OP_MUL: begin
         decoded.plan.route     = ROUTE_MUL;
         decoded.plan.words     = words_for(larger(a_digits + b_digits, d_digits));
-        decoded.plan.last_slot = 7'(a_words > b_words ? a_words : b_words) - 7'd1;
+        decoded.plan.last_slot = 7'(MULTIPLIER_WORDS) - 7'd1;
       end
       OP_EDIT: begin
         decoded.plan.route     = ROUTE_EDIT;
         decoded.plan.words     = a_words;
-        decoded.plan.last_slot = 7'(a_words) + 7'((b_length + 9'd3) >> 2) - 7'd1;
+        decoded.plan.last_slot = 7'(SOURCE_WORDS) + 7'((b_length + 9'd3) >> 2) - 7'd1;
       end
       default: begin
         decoded.plan.words     = '0;
@@ -1197,10 +1207,10 @@ module dsu_seq
   assign mul_trigger = mul_here & ~freeze_q;
   assign mul_active  = mul_running | (FAST_MUL ? 1'b0 : mul_trigger);
 
-  // Product words go straight to the packer, the first one in the cycle
-  // after the last step.
-  assign product_index = 3'(mul_count - 6'(STEP_LAST));
-  assign product_valid = mul_running & mul_count >= 6'(STEP_LAST) & (4'(product_index) < mul_words);
+  // Product words are written to the file in the cycle after the last step
+  // and read back one a cycle into the product register ahead of the packer.
+  assign product_index = 3'(mul_count - 6'(PRODUCT_READ));
+  assign product_valid = mul_running & mul_count >= 6'(PRODUCT_READ) & (4'(product_index) < mul_words);
   assign mul_end       = product_valid & (4'(product_index) == mul_words - 1'b1);
 
   always_ff @(posedge clk) begin
@@ -1233,7 +1243,7 @@ module dsu_seq
   assign mac_enable       = rst | mul_trigger | mul_running;
   assign mul_collect      = mul_take;
   assign mul_collect_word = 2'(tag_word);
-  assign product_word     = 3'(word_index);
+  assign product_load     = product_valid;
 
   // ---------------------------------------------------------------------------
   // Multiple build schedule
@@ -1242,10 +1252,12 @@ module dsu_seq
   // At sixteen lanes the adder and the MAC's build adder make 2x to 9x in
   // five cycles, taking operands from their own output registers where the
   // file write is not done yet. Below sixteen lanes the build adder alone
-  // makes them in eight cycles from the collected multiplicand.
+  // makes them in eight cycles from the collected multiplicand, and port 0
+  // writes the zero multiple in cycle 0. Port 0's write in cycle 0 at
+  // sixteen lanes is the multiplier word, taken from the alignment pipe.
   //   cycle  adder             build adder   file port 0   file port 1
-  //   0      1x + 1x           -             1 <- 1x       -
-  //   1      2x + 2x           2x + 1x       2 <- 2x       -
+  //   0      1x + 1x           -             10 <- B       1 <- 1x
+  //   1      2x + 2x           2x + 1x       2 <- 2x       0 <- zero
   //   2      4x + 3x           4x + 1x       4 <- 4x       3 <- 3x
   //   3      4x + 4x           5x + 1x       7 <- 7x       5 <- 5x
   //   4      8x + 1x           -             8 <- 8x       6 <- 6x
@@ -1258,14 +1270,17 @@ module dsu_seq
     logic [3:0] read1;
     logic       write0;
     logic [3:0] address0;
-    logic       data0;
+    logic [2:0] data0;
     logic       write1;
     logic [3:0] address1;
-    logic       data1;
+    logic [2:0] data1;
+    logic       pair;
     logic       clear;
     logic       build;
     logic [1:0] build_a;
     logic       build_b;
+    logic       fetch;
+    logic [3:0] lane;
     logic       load;
     logic       first_load;
     logic       step;
@@ -1273,10 +1288,14 @@ module dsu_seq
 
   function automatic schedule_t schedule_at(input logic [5:0] cycle);
     schedule_t x;
+    int        digit;
+    int        pair;
+    int        word;
     x          = '0;
     x.add_a    = A_ADDER;
     x.add_b    = B_FILE;
-    x.data0    = 1'b1;
+    x.data0    = WRITE_ADDER;
+    x.data1    = WRITE_BUILD;
     x.build_a  = BUILD_OWN;
     if (FAST_MUL) begin
       case (cycle)
@@ -1284,9 +1303,9 @@ module dsu_seq
           x.add      = 1'b1;
           x.add_a    = A_ALIGN;
           x.add_b    = B_ALIGN_A;
-          x.write0   = 1'b1;
-          x.address0 = 4'd1;
-          x.data0    = 1'b0;
+          x.write1   = 1'b1;
+          x.address1 = 4'd1;
+          x.data1    = WRITE_MULTIPLICAND;
           x.clear    = 1'b1;
         end
         6'd1: begin
@@ -1294,6 +1313,9 @@ module dsu_seq
           x.add_b    = B_ADDER;
           x.write0   = 1'b1;
           x.address0 = 4'd2;
+          x.write1   = 1'b1;
+          x.address1 = 4'd0;
+          x.data1    = WRITE_ZERO;
           x.build    = 1'b1;
           x.build_a  = BUILD_ADDER;
         end
@@ -1334,9 +1356,12 @@ module dsu_seq
         end
       endcase
     end else if (cycle == 6'd0) begin
+      x.write0   = 1'b1;
+      x.address0 = 4'd0;
+      x.data0    = WRITE_ZERO;
       x.write1   = 1'b1;
       x.address1 = 4'd1;
-      x.data1    = 1'b1;
+      x.data1    = WRITE_MULTIPLICAND;
       x.clear    = 1'b1;
       x.build    = 1'b1;
       x.build_a  = BUILD_MUL_A;
@@ -1349,6 +1374,39 @@ module dsu_seq
       x.write1   = 1'b1;
       x.address1 = 4'd9;
     end
+
+    // Multiplier digit k is fetched from entry 10 + k / LANES through read
+    // port 0, one cycle ahead of the load that it indexes.
+    digit = int'(cycle) - (LOAD_FIRST - 1);
+    if (digit >= 0 && digit < 15) begin
+      x.fetch = 1'b1;
+      for (int w = 0; w < MULTIPLIER_WORDS; w++) begin
+        if (digit >= w * LANES) begin
+          x.read0 = 4'(MULTIPLIER_ENTRY + w);
+          x.lane  = 4'(digit - w * LANES);
+        end
+      end
+    end
+
+    // Product words, two a cycle into the file, then one a cycle out of it
+    pair = int'(cycle) - PRODUCT_WRITE;
+    if (pair >= 0 && 2 * pair < PRODUCT_WORDS) begin
+      x.pair     = pair[0];
+      x.write1   = 1'b1;
+      x.address1 = 4'(PRODUCT_ENTRY + 2 * pair);
+      x.data1    = WRITE_PRODUCT;
+      if (2 * pair + 1 < PRODUCT_WORDS) begin
+        x.write0   = 1'b1;
+        x.address0 = 4'(PRODUCT_ENTRY + 2 * pair + 1);
+        x.data0    = WRITE_PRODUCT;
+      end
+    end
+
+    word = int'(cycle) - PRODUCT_READ;
+    if (word >= 0 && word < PRODUCT_WORDS) begin
+      x.read1 = 4'(PRODUCT_ENTRY + word);
+    end
+
     x.load       = cycle >= 6'(LOAD_FIRST) && cycle < 6'(STEP_LAST);
     x.first_load = cycle == 6'(LOAD_FIRST);
     x.step       = cycle > 6'(LOAD_FIRST) && cycle <= 6'(STEP_LAST);
@@ -1380,34 +1438,24 @@ module dsu_seq
 
   assign schedule = schedule_first ? schedule_at(6'd0) : schedule_q;
 
-  assign rf_raddr0        = schedule.read0;
-  assign rf_raddr1        = schedule.read1;
-  assign rf_raddr2        = 4'd1;
-  assign rf_raddr3        = multiplier_digit;
-  assign rf_we0           = schedule.write0 & schedule_enable;
-  assign rf_waddr0        = schedule.address0;
-  assign rf_wdata0_select = schedule.data0;
-  assign rf_we1           = schedule.write1 & schedule_enable;
-  assign rf_waddr1        = schedule.address1;
-  assign rf_wdata1_select = schedule.data1;
   assign mac_clear        = schedule.clear & schedule_enable;
   assign mac_build_valid  = schedule.build;
   assign build_a_select   = schedule.build_a;
   assign build_b_select   = schedule.build_b;
   assign mac_mult_load    = schedule.load;
   assign mac_step         = schedule.step;
-  assign multiplier_shift = schedule.load;
+  assign digit_fetch      = schedule.fetch;
+  assign digit_lane       = schedule.lane;
+  assign product_pair     = schedule.pair;
 
   // ---------------------------------------------------------------------------
   // Multiplier digit steps
   // ---------------------------------------------------------------------------
 
   // The first multiple may still sit in the output register of the adder
-  // that made 9x.
+  // that made 9x. A zero digit reads the zero multiple in entry 0.
   always_comb begin
-    if (multiplier_digit == 4'd0) begin
-      mult_select = MULT_ZERO;
-    end else if (schedule.first_load && multiplier_digit == 4'd9) begin
+    if (schedule.first_load && multiplier_digit == 4'd9) begin
       mult_select = FAST_MUL ? MULT_ADDER : MULT_BUILD;
     end else begin
       mult_select = MULT_FILE;
@@ -1509,11 +1557,11 @@ module dsu_seq
   // Edit
   // ===========================================================================
 
+  // The source words are read from the file in the start cycle, in which the
+  // edit unit takes them and may already edit the first pattern group.
   logic edit_pending;
 
-  assign edit_collect      = source_take;
-  assign edit_collect_word = 2'(tag_word);
-  assign edit_enable       = rst | edit_active;
+  assign edit_enable = rst | edit_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1552,6 +1600,31 @@ module dsu_seq
   assign pat_valid = b_valid & ~freeze_q & b_tag.pattern;
   assign pat_first = b_tag.first;
   assign pat_count = b_tag.count;
+
+  // ===========================================================================
+  // Register file ports
+  // ===========================================================================
+
+  // MUL and EDIT start only on an idle unit and the add path never uses the
+  // file, so the ports are shared by operation alone. An operand word takes
+  // write port 0 as it leaves the alignment pipe, where the schedule leaves
+  // that port free.
+  logic operand_write;
+
+  assign operand_write = mul_take | source_take;
+
+  assign rf_we0           = operand_write | schedule.write0 & schedule_enable;
+  assign rf_waddr0        = operand_write ? 4'(MULTIPLIER_ENTRY) + tag_word : schedule.address0;
+  assign rf_wdata0_select = mul_take ? WRITE_MULTIPLIER : source_take ? WRITE_SOURCE : schedule.data0;
+  assign rf_we1           = schedule.write1 & schedule_enable;
+  assign rf_waddr1        = schedule.address1;
+  assign rf_wdata1_select = schedule.data1;
+
+  // Read ports 0 to SOURCE_WORDS - 1 carry the EDIT source in its start cycle
+  assign rf_raddr0 = edit_pending ? 4'(SOURCE_ENTRY) : schedule.read0;
+  assign rf_raddr1 = edit_pending ? 4'(SOURCE_ENTRY + 1) : schedule.read1;
+  assign rf_raddr2 = edit_pending && SOURCE_WORDS > 2 ? 4'(SOURCE_ENTRY + 2) : 4'd1;
+  assign rf_raddr3 = edit_pending && SOURCE_WORDS > 3 ? 4'(SOURCE_ENTRY + 3) : multiplier_digit;
 
   // ===========================================================================
   // Assertions
