@@ -1665,6 +1665,51 @@ module dsu_seq
   assert property (@(posedge clk) disable iff (rst) mac_step |-> $past(mac_mult_load) && !mac_build_valid && !mac_clear)
     else $error("dsu_seq: accumulation step without a loaded multiple");
 
+  // Every register file entry that a MUL or an EDIT reads was written
+  // earlier by the same operation. No content is assumed from reset, from an
+  // earlier operation or from the zero-fill of a short operand.
+  logic [15:0] entry_written;
+  logic [3:0]  read_used;
+
+  always_ff @(posedge clk) begin
+    if (rst || start && (head.plan.route == ROUTE_MUL || head.plan.route == ROUTE_EDIT)) begin
+      entry_written <= '0;
+    end else begin
+      if (rf_we0) begin
+        entry_written[rf_waddr0] <= 1'b1;
+      end
+      if (rf_we1) begin
+        entry_written[rf_waddr1] <= 1'b1;
+      end
+    end
+  end
+
+  assign read_used[0] = digit_fetch | FAST_MUL & schedule.add & schedule.add_a == A_FILE | edit_pending;
+  assign read_used[1] = product_load | FAST_MUL & schedule.add & schedule.add_b == B_FILE | edit_pending;
+  assign read_used[2] = mac_build_valid & (FAST_MUL | ~build_b_select) | edit_pending & SOURCE_WORDS > 2;
+  assign read_used[3] = mac_mult_load & mult_select == MULT_FILE | edit_pending & SOURCE_WORDS > 3;
+
+  assert property (@(posedge clk) disable iff (rst) read_used[0] |-> entry_written[rf_raddr0])
+    else $error("dsu_seq: read port 0 reads entry %0d, not written by this operation", rf_raddr0);
+
+  assert property (@(posedge clk) disable iff (rst) read_used[1] |-> entry_written[rf_raddr1])
+    else $error("dsu_seq: read port 1 reads entry %0d, not written by this operation", rf_raddr1);
+
+  assert property (@(posedge clk) disable iff (rst) read_used[2] |-> entry_written[rf_raddr2])
+    else $error("dsu_seq: read port 2 reads entry %0d, not written by this operation", rf_raddr2);
+
+  assert property (@(posedge clk) disable iff (rst) read_used[3] |-> entry_written[rf_raddr3])
+    else $error("dsu_seq: read port 3 reads entry %0d, not written by this operation", rf_raddr3);
+
+  assert property (@(posedge clk) disable iff (rst) !(operand_write && schedule.write0 && schedule_enable))
+    else $error("dsu_seq: operand word and schedule on write port 0");
+
+  assert property (@(posedge clk) disable iff (rst) rf_we0 && rf_we1 |-> rf_waddr0 != rf_waddr1)
+    else $error("dsu_seq: both write ports to entry %0d", rf_waddr0);
+
+  assert property (@(posedge clk) disable iff (rst) edit_pending |-> !mul_running && !schedule_first)
+    else $error("dsu_seq: EDIT source read during a MUL");
+
   // Add latency from the first stream-buffer read of an ADD or SUB to the
   // result-buffer write of its last word, when no freeze came between
   localparam int LATENCY_LIMIT = 8;
