@@ -162,11 +162,7 @@ module dsu_operand
       endcase
       build_a = build_a_select == 2'd0 ? adder_sum : build_sum;
       build_b = file_data2;
-      case (mult_select)
-        2'd0:    mult_in = file_data3;
-        2'd1:    mult_in = adder_sum;
-        default: mult_in = '0;
-      endcase
+      mult_in = mult_select == 2'd1 ? adder_sum : file_data3;
     end
   end else begin : g_slow_select
     always_comb begin
@@ -174,11 +170,7 @@ module dsu_operand
       add_b   = align_b;
       build_a = build_a_select == 2'd2 ? multiplicand : build_sum;
       build_b = build_b_select ? multiplicand : file_data2;
-      case (mult_select)
-        2'd0:    mult_in = file_data3;
-        2'd2:    mult_in = build_sum;
-        default: mult_in = '0;
-      endcase
+      mult_in = mult_select == 2'd2 ? build_sum : file_data3;
     end
   end
 

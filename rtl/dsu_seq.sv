@@ -1605,10 +1605,10 @@ module dsu_seq
   // Register file ports
   // ===========================================================================
 
-  // MUL and EDIT start only on an idle unit and the add path never uses the
-  // file, so the ports are shared by operation alone. An operand word takes
-  // write port 0 as it leaves the alignment pipe, where the schedule leaves
-  // that port free.
+  // A MUL or an EDIT starts only when no other is in flight, and the add
+  // path never uses the file, so the ports need no arbitration between
+  // operations. An operand word takes write port 0 as it leaves the
+  // alignment pipe, in a cycle that the schedule leaves free.
   logic operand_write;
 
   assign operand_write = mul_take | source_take;
