@@ -135,8 +135,8 @@ A alignment pipe        ``u_align_a``    ``dsu_align``       four registered sta
                                                              register
 B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages, zoned region
                                                              register
-Operand select          ``u_operand``    ``dsu_operand``     multiplier, multiplicand and EDIT source
-                                                             collectors
+Operand select          ``u_operand``    ``dsu_operand``     multiplier digit register, product
+                                                             register
 Register file           ``u_rf``         ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
 Decimal adder           ``u_add``        ``dsu_add``         sum, sum plus one and carry registers
 MAC clock gate          ``u_mac_gate``   ``dsu_clock_gate``  none
@@ -224,11 +224,10 @@ Register file, adder and multiply-accumulate
 --------------------------------------------
 
 The register file has four read ports and two write ports and is built from
-standard cells. It holds only the nine multiples of the multiplicand, in
-entries 1 to 9. The words of ADD, SUB, CMP, SRP and MOVE go from the alignment
-pipes straight to the adder and bypass the register file, and the product
-words of MUL go from the MAC straight to the packer, so no operand word or
-partial product is stored in it. Entries 0 and 10 to 15 are never written.
+standard cells. It holds the zero multiple and the nine multiples of a MUL,
+the aligned multiplier and product words of a MUL and the aligned source words
+of an EDIT (section Register file). The words of ADD, SUB, CMP, SRP and MOVE go
+from the alignment pipes straight to the adder and bypass the register file.
 The two write ports are never issued to one entry in the same cycle.
 
 The adder adds one word a cycle with a carry in and a carry out, and gives the
@@ -241,15 +240,19 @@ Operand select
 
 The operand select unit (``u_operand``) holds the muxes in front of the adder,
 the build adder and the register file write ports, and the multiple register
-input of the MAC. It also collects the multiplier, the multiplicand and the
-EDIT source digits from the alignment pipes. A mux at the packer input takes
-the product words of MUL in place of the adder's sum.
+input of the MAC. It also holds the multiplier digit register, which is loaded
+from read port 0 and addresses read port 3, and the product register, which is
+loaded from read port 1. A mux at the packer input takes the product register
+in place of the adder's sum. Below 16 lanes the 15-digit multiplicand arrives
+as two words, and a collect register assembles it, because the build adder
+takes the whole 1x multiple at once.
 
 Edit unit and result packer
 ---------------------------
 
 The edit unit takes four pattern bytes a cycle and keeps the significance flag
-and the source sign. The packer turns digits into packed or zoned bytes,
+and the source sign. It loads the source words from the register file in its
+start cycle, in which the first pattern group can already arrive. The packer turns digits into packed or zoned bytes,
 inserts the sign, places the bytes at the destination offset and builds the
 byte masks.
 
@@ -350,13 +353,17 @@ Multiply
 --------
 
 MUL reads the multiplicand (A) and the multiplier (B) through the alignment
-pipes. Both leave the pipes in cycle ``t0``. The adder and the MAC's build
-adder then make the 2x to 9x multiples and write them with the 1x multiple
-through both write ports. The MAC takes one multiplier digit a cycle, least
-significant first. The multiple for the next digit is read from the register
-file one cycle ahead into the MAC's multiple register, and the loop adds that
-register into the accumulator and shifts one digit into the product word. The
-two product words go from the MAC straight to the packer.
+pipes. Both leave the pipes in cycle ``t0``, in which the multiplier word is
+written into entry 10 and the multiplicand into entry 1 as the 1x multiple.
+The adder and the MAC's build adder then make the 2x to 9x multiples and write
+them through both write ports, and entry 0 is written with zero. The MAC takes
+one multiplier digit a cycle, least significant first. Each digit is read from
+entry 10 into the digit register, which addresses the digit's multiple one
+cycle later, and the multiple is read into the MAC's multiple register. The
+loop adds that register into the accumulator and shifts one digit into the
+product word. In the cycle after the last step both write ports write the
+two product words into entries 11 and 12, and read port 1 then reads them
+into the product register, one a cycle, for the packer.
 
 The schedule of the longest MUL (15 by 15 digits) is given in the following
 table. Cycles count from the cycle in which the descriptor is accepted by an
@@ -370,16 +377,20 @@ descriptor accepted                                               0
 capture, line count                                               1
 start, result line and completion reservation, issue (stage -1)   2
 stream read and alignment of both operands (stages 0 to 3)        3 to 6
-1x written, 2x to 9x built by the adder and the build adder       7 to 11     t0 to t4
+multiplier and 1x written, 2x to 9x built, zero multiple written  7 to 11     t0 to t4
 9x written                                                        12          t5
 multiple loaded, one for each multiplier digit                    12 to 26    t5 to t19
 accumulation, 15 steps                                            13 to 27    t6 to t20
-product words into the packer                                     28, 29      t21, t22
-last result buffer write                                          30          t23
-drain, store beats and completion                                 31 to 34
+product words written into the register file                      28          t21
+product words read into the product register                      29, 30      t22, t23
+product words into the packer                                     30, 31      t23, t24
+last result buffer write                                          32          t25
+drain, store beats and completion                                 33 to 36
 ================================================================  ==========  ===========
 
-The bench measures 34 cycles, which is 6 cycles inside the goal of 40.
+The workload run of the bench measures 36 cycles, which is 4 cycles inside the
+goal of 40. The write and read of the product words through the register file
+take 2 of them.
 
 Performance
 -----------
@@ -413,7 +424,7 @@ from the cycle in which the descriptor of the longest MUL is accepted, with
 both operands already accepted on the return channels, to the cycle in which
 its completion is presented. Operands are delivered beforehand, and the store
 and completion channels are never paused during a measured burst. The
-workload run of the RTL at 16 lanes prints 1.000 for both rates and 34 for
+workload run of the RTL at 16 lanes prints 1.000 for both rates and 36 for
 ``mul_cycles``.
 
 Memories
@@ -479,9 +490,82 @@ Register file
 The register file holds 16 entries of 64 bits in standard-cell flip-flops,
 whatever the value of ``LANES``. Each entry has its own clock gate, which a write of
 either port opens. The internal reset opens every gate, and the entry then
-takes the data of port 0. The read ports are combinational. MUL writes the
-nine multiples into entries 1 to 9, and the other seven entries are never
-written (section Register file, adder and multiply-accumulate).
+takes the data of port 0, so no entry content is assumed from a reset. The
+read ports are combinational. Below 16 lanes a word fills the low
+4 x ``LANES`` bits of its entry.
+
+The entry map is given in the following table. A MUL has ceil(15 / ``LANES``)
+multiplier words and ceil(32 / ``LANES``) product words, and an EDIT has
+ceil(31 / ``LANES``) source words. Each aligned word takes an entry of its own,
+because a write replaces a whole entry.
+
+=============================  ==========  ==========  ==========
+Content                        16 lanes    12 lanes    8 lanes
+=============================  ==========  ==========  ==========
+zero multiple (MUL)            0           0           0
+multiples 1x to 9x (MUL)       1 to 9      1 to 9      1 to 9
+multiplier words (MUL)         10          10, 11      10, 11
+product words (MUL)            11, 12      12 to 14    12 to 15
+source words (EDIT)            10, 11      10 to 12    10 to 13
+unused                         13 to 15    15          none
+=============================  ==========  ==========  ==========
+
+A MUL or an EDIT starts only when no other MUL or EDIT is in flight (section
+Descriptor sequencer), so the two share entries 10 to 15. The unused entries
+are left unwritten and are never read, because no other value of either
+operation needs an entry.
+
+An operation writes every entry that it reads before it reads it. Every MUL
+writes entry 0 with zero, and every MUL and EDIT reads all of its multiplier or
+source words whatever the length of its operand, so that a short operand never
+meets a word of an earlier operation. The alignment pipes give zero words past
+the operand's digits, as for the shorter operand of an ADD. This costs a short
+EDIT source one read slot at 16 lanes. An invalid multiplier digit (above 9)
+is replaced by zero and indexes the zero multiple, and its MUL completes with
+a data exception and stores nothing. The RTL asserts in every simulation that
+each entry that a MUL or an EDIT reads was written by the same operation.
+
+The port use of a MUL at 16 lanes is given in the following table, from the
+cycle ``t0`` in which both operand words leave the alignment pipes (section
+Multiply). Only the reads whose data is used are listed. Read port 2 is held on
+entry 1, and read port 3 is addressed by the digit register.
+
+=========  ===========  ======  =======  ==========  ================  ================
+Cycle      Read 0       Read 1  Read 2   Read 3      Write 0           Write 1
+=========  ===========  ======  =======  ==========  ================  ================
+t0                                                   10 <- multiplier  1 <- 1x
+t1                              1                    2 <- 2x           0 <- zero
+t2                              1                    4 <- 4x           3 <- 3x
+t3         4            4       1                    7 <- 7x           5 <- 5x
+t4         10, digit 0  1                            8 <- 8x           6 <- 6x
+t5         10, digit 1                   digit 0     9 <- 9x
+t6 to t18  10, digits                    digits 1
+           2 to 14                       to 13
+t19                                      digit 14
+t21                                                  12 <- product 1   11 <- product 0
+t22                     11
+t23                     12
+=========  ===========  ======  =======  ==========  ================  ================
+
+The multiple of digit 0 is taken from the adder's output register where the
+digit is 9, because 9x is written in the same cycle. Below 16 lanes each
+multiplier word is written into its entry through port 0 as it leaves the
+alignment pipe, port 0 writes the zero multiple in the first build cycle, port 1
+writes 1x to 9x, and the product words are written two a cycle, the even word
+through port 1 and the odd word through port 0.
+
+An EDIT writes each source word into its entry through port 0 as the word
+leaves the alignment pipe. In the edit unit's start cycle read ports 0 to
+ceil(31 / ``LANES``) - 1 carry the source words to the edit unit and to the
+zero test of the condition code.
+
+The ports need no arbitration between operations. A MUL and an EDIT never
+overlap, and the words of ADD, SUB, CMP, SRP and MOVE never use the file. A
+write and a read through the file would put at least one cycle into the add
+path, which has no cycle to spare within its eight (section Pipeline). Within a
+MUL, write port 0 takes an operand word only in a cycle that the schedule
+leaves free, and the RTL asserts this and that the two write ports never
+address one entry in the same cycle.
 
 Clocking
 ========
@@ -862,8 +946,9 @@ Sizing parameter
 The parameter ``LANES`` sets the digit lanes of a word, and the word is
 4 x ``LANES`` bits wide. The RTL must be correct for every even value from 8
 to 16, and the design point is 16. The register file and the MAC are 16 digits
-wide at every value, so below 16 lanes a 15-digit operand is collected from
-two words, and the build adder alone makes the multiples in eight cycles.
+wide at every value, so below 16 lanes a 15-digit multiplicand is collected
+from two words, each multiplier word takes an entry of its own, and the build
+adder alone makes the multiples in eight cycles.
 
 Below 16 lanes a 31-digit operand and its sign take more than two words, and
 the eight-cycle add no longer holds. The hold in the packer is sized
@@ -876,9 +961,9 @@ following table.
 =====  =========================  ===================  ==============
 Lanes  Add latency, 31 digits     Add and move rate    ``mul_cycles``
 =====  =========================  ===================  ==============
-8      12 cycles                  0.5 words a cycle    43
-12     at most 10 (asserted)      0.667 words a cycle  41
-16     8 cycles                   1.0 words a cycle    34
+8      12 cycles                  0.5 words a cycle    45
+12     at most 10 (asserted)      0.667 words a cycle  43
+16     8 cycles                   1.0 words a cycle    36
 =====  =========================  ===================  ==============
 
 A smaller ``LANES`` therefore misses the eight-cycle add and the rate of one
