@@ -1444,9 +1444,13 @@ module dsu_seq
   assign build_b_select   = schedule.build_b;
   assign mac_mult_load    = schedule.load;
   assign mac_step         = schedule.step;
-  assign digit_fetch      = schedule.fetch;
-  assign digit_lane       = schedule.lane;
-  assign product_pair     = schedule.pair;
+
+  // The first cycle reads nothing and writes no product, so the read
+  // addresses, the digit fetch and the product pair come from the schedule
+  // register alone and stay off the path from the alignment pipe's tag.
+  assign digit_fetch      = schedule_q.fetch;
+  assign digit_lane       = schedule_q.lane;
+  assign product_pair     = schedule_q.pair;
 
   // ---------------------------------------------------------------------------
   // Multiplier digit steps
@@ -1621,8 +1625,8 @@ module dsu_seq
   assign rf_wdata1_select = schedule.data1;
 
   // Read ports 0 to SOURCE_WORDS - 1 carry the EDIT source in its start cycle
-  assign rf_raddr0 = edit_pending ? 4'(SOURCE_ENTRY) : schedule.read0;
-  assign rf_raddr1 = edit_pending ? 4'(SOURCE_ENTRY + 1) : schedule.read1;
+  assign rf_raddr0 = edit_pending ? 4'(SOURCE_ENTRY) : schedule_q.read0;
+  assign rf_raddr1 = edit_pending ? 4'(SOURCE_ENTRY + 1) : schedule_q.read1;
   assign rf_raddr2 = edit_pending && SOURCE_WORDS > 2 ? 4'(SOURCE_ENTRY + 2) : 4'd1;
   assign rf_raddr3 = edit_pending && SOURCE_WORDS > 3 ? 4'(SOURCE_ENTRY + 3) : multiplier_digit;
 
@@ -1709,6 +1713,11 @@ module dsu_seq
 
   assert property (@(posedge clk) disable iff (rst) edit_pending |-> !mul_running && !schedule_first)
     else $error("dsu_seq: EDIT source read during a MUL");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   schedule_first |-> schedule_q == '0 && schedule_at(6'd0).read0 == '0 && schedule_at(6'd0).read1 == '0 &&
+                                      !schedule_at(6'd0).fetch && schedule_at(6'd0).pair == 1'b0)
+    else $error("dsu_seq: read port taken in the first cycle of a MUL");
 
   // Add latency from the first stream-buffer read of an ADD or SUB to the
   // result-buffer write of its last word, when no freeze came between
