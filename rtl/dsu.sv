@@ -237,6 +237,7 @@ module dsu
   logic                 edit_enable;
   logic                 edit_clock;
   logic                 edit_start;
+  logic                 edit_load;
   logic [4:0]           edit_ndigits;
   logic                 edit_minus;
   logic [3:0]           edit_zone;
@@ -399,6 +400,7 @@ module dsu
     .multiplier_digit    (multiplier_digit),
     .edit_enable         (edit_enable),
     .edit_start          (edit_start),
+    .edit_load           (edit_load),
     .edit_ndigits        (edit_ndigits),
     .edit_minus          (edit_minus),
     .edit_zone           (edit_zone),
@@ -551,6 +553,7 @@ module dsu
     .digit_fetch        (digit_fetch),
     .digit_lane         (digit_lane),
     .product_load       (product_load),
+    .source_load        (edit_load),
     .add_a              (add_a),
     .add_b              (add_b),
     .product_out        (product_out),

@@ -37,6 +37,7 @@ module dsu_operand
   input  logic               digit_fetch,
   input  logic [3:0]         digit_lane,
   input  logic               product_load,
+  input  logic               source_load,
 
   // Operands
   output logic [4*LANES-1:0] add_a,
@@ -198,12 +199,22 @@ module dsu_operand
   // Edit source
   // ===========================================================================
 
-  // Source word k is read from entry 10 + k through read port k
+  // Source word k is read from entry 10 + k through read port k. The words
+  // pass a register before the edit unit, because its start-cycle bypass and
+  // digit window would else follow the read muxes in one cycle.
   logic [4*W-1:0] source_words;
 
   assign source_words = {file_data3[W-1:0], file_data2[W-1:0], file_data1[W-1:0], file_data0[W-1:0]};
 
-  assign edit_source      = source_words[123:0];
+  logic [123:0] source_q;
+
+  always_ff @(posedge clk) begin
+    if (source_load) begin
+      source_q <= source_words[123:0];
+    end
+  end
+
+  assign edit_source      = source_q;
   assign edit_source_zero = source_words[123:0] == '0;
 
 endmodule

@@ -126,6 +126,7 @@ module dsu_seq
   // Edit
   output logic                  edit_enable,
   output logic                  edit_start,
+  output logic                  edit_load,
   output logic [4:0]            edit_ndigits,
   output logic                  edit_minus,
   output logic [3:0]            edit_zone,
@@ -473,7 +474,7 @@ module dsu_seq
       OP_EDIT: begin
         decoded.plan.route     = ROUTE_EDIT;
         decoded.plan.words     = a_words;
-        decoded.plan.last_slot = 7'(SOURCE_WORDS) + 7'((b_length + 9'd3) >> 2) - 7'd1;
+        decoded.plan.last_slot = 7'(SOURCE_WORDS) + 7'((b_length + 9'd3) >> 2);
       end
       default: begin
         decoded.plan.words     = '0;
@@ -922,6 +923,7 @@ module dsu_seq
   logic                    a_region;
   logic                    b_region;
   logic                    pattern;
+  logic                    gap;
   slot_t                   slot;
   position_t               step;
 
@@ -929,10 +931,13 @@ module dsu_seq
     word_end    = ~source_op.two_phase | source.phase;
     result_word = 7'(source.slot) - 7'(source_op.skip);
     last        = word_end & (source.slot == source_op.last_slot);
-    pattern     = source_op.route == ROUTE_EDIT & source.slot >= 7'(source_op.source_words);
+    // An EDIT leaves one slot empty between its source and its pattern,
+    // in which the source is read from the file into the operand unit.
+    gap         = source_op.route == ROUTE_EDIT & source.slot == 7'(source_op.source_words);
+    pattern     = source_op.route == ROUTE_EDIT & source.slot > 7'(source_op.source_words);
     a_region    = REGION & source_op.a.zoned;
     b_region    = REGION & source_op.b.zoned;
-    a_active    = source_op.route == ROUTE_EDIT ? ~pattern : source.word >= (a_region ? -6'sd1 : 6'sd0);
+    a_active    = source_op.route == ROUTE_EDIT ? ~pattern & ~gap : source.word >= (a_region ? -6'sd1 : 6'sd0);
     b_active    = source_op.route == ROUTE_EDIT ? pattern : source.word >= (b_region ? -6'sd1 : 6'sd0);
     a_active    = a_active & source_op.a.valid_lines;
     b_active    = b_active & source_op.b.valid_lines;
@@ -964,14 +969,14 @@ module dsu_seq
     slot.a_tag.last         = source_op.route == ROUTE_ADD ? result_word == signed'(7'(source_op.words)) - 7'sd1 :
                               source_op.route == ROUTE_EDIT ? source.slot == 7'(source_op.source_words) - 7'd1 :
                               last;
-    slot.a_tag.route        = pattern ? ROUTE_NONE : source_op.route;
+    slot.a_tag.route        = pattern | gap ? ROUTE_NONE : source_op.route;
     slot.a_tag.subtract     = source_op.subtract;
     slot.a_tag.two_operands = source_op.two_operands;
     slot.a_tag.round        = source_op.round;
 
     // B tag
     slot.b_tag.pattern = pattern;
-    slot.b_tag.first   = source.slot == 7'(source_op.source_words);
+    slot.b_tag.first   = source.slot == 7'(source_op.source_words) + 7'd1;
     slot.b_tag.count   = 3'(slot.b.count);
 
     slot.release_lines = last;
@@ -1561,8 +1566,8 @@ module dsu_seq
   // Edit
   // ===========================================================================
 
-  // The source words are read from the file in the start cycle, in which the
-  // edit unit takes them and may already edit the first pattern group.
+  // The source words are read from the file in the cycle after the last
+  // one is written, and the edit unit starts in the cycle after that.
   logic edit_pending;
 
   assign edit_enable = rst | edit_active;
@@ -1581,7 +1586,18 @@ module dsu_seq
     end
   end
 
-  assign edit_start = edit_pending;
+  logic edit_start_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edit_start_q <= 1'b0;
+    end else begin
+      edit_start_q <= edit_pending;
+    end
+  end
+
+  assign edit_load  = edit_pending;
+  assign edit_start = edit_start_q;
 
   always_ff @(posedge clk) begin
     if (start && head.plan.route == ROUTE_EDIT) begin
@@ -1624,7 +1640,7 @@ module dsu_seq
   assign rf_waddr1        = schedule.address1;
   assign rf_wdata1_select = schedule.data1;
 
-  // Read ports 0 to SOURCE_WORDS - 1 carry the EDIT source in its start cycle
+  // Read ports 0 to SOURCE_WORDS - 1 carry the EDIT source into its register
   assign rf_raddr0 = edit_pending ? 4'(SOURCE_ENTRY) : schedule_q.read0;
   assign rf_raddr1 = edit_pending ? 4'(SOURCE_ENTRY + 1) : schedule_q.read1;
   assign rf_raddr2 = edit_pending && SOURCE_WORDS > 2 ? 4'(SOURCE_ENTRY + 2) : 4'd1;
