@@ -136,7 +136,7 @@ A alignment pipe        ``u_align_a``    ``dsu_align``       four registered sta
 B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages, zoned region
                                                              register
 Operand select          ``u_operand``    ``dsu_operand``     multiplier digit register, product
-                                                             register
+                                                             register, EDIT source register
 Register file           ``u_rf``         ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
 Decimal adder           ``u_add``        ``dsu_add``         sum, sum plus one and carry registers
 MAC clock gate          ``u_mac_gate``   ``dsu_clock_gate``  none
@@ -242,8 +242,9 @@ The operand select unit (``u_operand``) holds the muxes in front of the adder,
 the build adder and the register file write ports, and the multiple register
 input of the MAC. It also holds the multiplier digit register, which is loaded
 from read port 0 and addresses read port 3, and the product register, which is
-loaded from read port 1. A mux at the packer input takes the product register
-in place of the adder's sum. Below 16 lanes the 15-digit multiplicand arrives
+loaded from read port 1, and the EDIT source register, which is loaded from
+the read ports and feeds the edit unit. A mux at the packer input takes the
+product register in place of the adder's sum. Below 16 lanes the 15-digit multiplicand arrives
 as two words, and a collect register assembles it, because the build adder
 takes the whole 1x multiple at once.
 
@@ -251,8 +252,12 @@ Edit unit and result packer
 ---------------------------
 
 The edit unit takes four pattern bytes a cycle and keeps the significance flag
-and the source sign. It loads the source words from the register file in its
-start cycle, in which the first pattern group can already arrive. The packer turns digits into packed or zoned bytes,
+and the source sign. An EDIT leaves one read slot empty between its source and
+its pattern. In that slot's cycle the source words are read from the register
+file into the EDIT source register, and the edit unit starts in the next
+cycle, in which the first pattern group can already arrive. The register
+keeps the read muxes off the edit unit's path from its start to its output
+bytes. The packer turns digits into packed or zoned bytes,
 inserts the sign, places the bytes at the destination offset and builds the
 byte masks.
 
@@ -555,9 +560,10 @@ writes 1x to 9x, and the product words are written two a cycle, the even word
 through port 1 and the odd word through port 0.
 
 An EDIT writes each source word into its entry through port 0 as the word
-leaves the alignment pipe. In the edit unit's start cycle read ports 0 to
-ceil(31 / ``LANES``) - 1 carry the source words to the edit unit and to the
-zero test of the condition code.
+leaves the alignment pipe. In the next cycle read ports 0 to
+ceil(31 / ``LANES``) - 1 carry the source words into the EDIT source register
+and to the zero test of the condition code (section Edit unit and result
+packer).
 
 The ports need no arbitration between operations. A MUL and an EDIT never
 overlap, and the words of ADD, SUB, CMP, SRP and MOVE never use the file. A
