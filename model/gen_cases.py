@@ -542,6 +542,124 @@ def gen_basic(f):
     crowded = bytes([0x40] + [EDIT_SELECT] * 100 + [EDIT_START] + [EDIT_SELECT] * 100 + [0x43, 0x52])
     f.operation(OP_EDIT, f.field("+3", 1), crowded, d_len=len(crowded), b_off=15, d_off=1)
 
+    shared_entries(f)
+    back_to_back_muls(f)
+    mul_edit_mix(f, range(1, 17))
+
+
+# =============================================================================
+# MUL and EDIT operands in the register file
+# =============================================================================
+
+# MUL and EDIT keep their multiplier, product and source words in the same
+# register file entries. A short operand after a long one must not see the
+# words that the long one left there, and a zero source must give condition
+# code 0.
+CR_PATTERN = bytes([0x40, EDIT_SELECT, EDIT_SELECT, EDIT_START, EDIT_SELECT, 0x4B,
+                    EDIT_SELECT, EDIT_SELECT, 0x43, 0x52])
+SELECTORS = bytes([0x40] + [EDIT_SELECT] * 33)
+
+
+def exact_magnitude(rng, digits, zeros=False):
+    """Magnitude of exactly the given digits, optionally with inner zero digits."""
+    text = [str(rng.randint(1, 9))] + [str(rng.randrange(10)) for _ in range(digits - 1)]
+    if zeros:
+        for index in range(1, digits):
+            if rng.random() < 0.4:
+                text[index] = "0"
+    return int("".join(text))
+
+
+def zero_source(f):
+    return f.field("+0", 3, sign=0xC)
+
+
+def shared_entries(f):
+    P, Z = 0, 1
+    nines = f"{10 ** 15 - 1}"
+    long_source = f.field("-9876543210987654321098765432109", 16)
+
+    # short EDIT source after a 16-byte one
+    for pattern in (CR_PATTERN, SELECTORS):
+        f.operation(OP_EDIT, long_source, pattern, d_len=len(pattern), a_off=9, b_off=3, d_off=5)
+        f.operation(OP_EDIT, zero_source(f), pattern, d_len=len(pattern))
+    f.operation(OP_EDIT, long_source, SELECTORS, d_len=len(SELECTORS))
+    f.operation(OP_EDIT, f.field("-0", 1, sign=0xD), CR_PATTERN, d_len=len(CR_PATTERN), a_off=15)
+    f.operation(OP_EDIT, f.field("+1234567890123456789012345678901", 16), SELECTORS, d_len=len(SELECTORS))
+    f.operation(OP_EDIT, f.field("+7", 1), SELECTORS, d_len=len(SELECTORS), a_off=4)
+
+    # short MUL after a 15 by 15 MUL, and the other way round
+    for a, b in (("+7", "+105"), ("-12", "+3"), ("+999", "-999"), ("+5", "+0")):
+        a_len, b_len = (len(a) + 1) // 2, (len(b) + 1) // 2
+        f.operation(OP_MUL, f.field(f"+{nines}", 8), f.field(f"-{nines}", 8), d_len=16)
+        f.operation(OP_MUL, f.field(a, a_len), f.field(b, b_len), d_len=4)
+        f.operation(OP_MUL, f.field(a, a_len), f.field(b, b_len), d_len=4, a_off=11, b_off=15)
+        f.operation(OP_MUL, f.field(f"-{nines}", 8), f.field(f"-{nines}", 8), d_len=16, a_off=3, b_off=12)
+    f.operation(OP_MUL, f.field(f"+{nines}", 15, Z), f.field(f"+{nines}", 15, Z), d_len=31,
+                a_zoned=Z, b_zoned=Z, d_zoned=Z)
+    f.operation(OP_MUL, f.field("+4", 1, Z), f.field("+6", 1, Z), d_len=2, a_zoned=Z, b_zoned=Z)
+
+    # MUL and EDIT after each other
+    f.operation(OP_MUL, f.field(f"+{nines}", 8), f.field(f"+{nines}", 8), d_len=16)
+    f.operation(OP_EDIT, zero_source(f), SELECTORS, d_len=len(SELECTORS))
+    f.operation(OP_EDIT, long_source, CR_PATTERN, d_len=len(CR_PATTERN))
+    f.operation(OP_MUL, f.field("+3", 1), f.field("+2", 1), d_len=1)
+    f.operation(OP_EDIT, long_source, CR_PATTERN, d_len=len(CR_PATTERN))
+    f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+
+
+def back_to_back_muls(f):
+    Z = 1
+    rng = f.rng
+    shapes = ((15, 15), (1, 1), (15, 3), (2, 15), (8, 8), (15, 1), (1, 15), (3, 2), (15, 15))
+    for run in range(3):
+        for a_digits, b_digits in shapes[run:run + 5]:
+            a_zoned, b_zoned = rng.randrange(2), rng.randrange(2)
+            a = exact_magnitude(rng, a_digits, zeros=run == 1)
+            b = exact_magnitude(rng, b_digits, zeros=True)
+            a_len = a_digits if a_zoned else a_digits // 2 + 1
+            b_len = b_digits if b_zoned else b_digits // 2 + 1
+            f.operation(OP_MUL, f.field(-a if rng.random() < 0.5 else a, a_len, a_zoned),
+                        f.field(-b if rng.random() < 0.5 else b, b_len, b_zoned),
+                        d_len=16, a_zoned=a_zoned, b_zoned=b_zoned,
+                        a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+
+
+def mul_edit_mix(f, lengths):
+    """MUL and EDIT among ADD, SUB and MOVE, with operands of the given lengths."""
+    P, Z = 0, 1
+    rng = f.rng
+    for length in lengths:
+        op = rng.choice([OP_ADD, OP_SUB, OP_MOVE])
+        zoned = rng.randrange(2)
+        f.operation(op, f.random_field(31 if zoned else 16, zoned), f.random_field(rng.randint(1, 16), P),
+                    a_zoned=zoned, d_len=16, a_off=rng.randrange(16), b_off=rng.randrange(16),
+                    d_off=rng.randrange(16))
+
+        a_digits = min(length, 15)
+        b_digits = min(max(16 - length, 1), 15)
+        a_zoned, b_zoned = length % 2, (length // 2) % 2
+        a = exact_magnitude(rng, a_digits, zeros=length % 3 == 0)
+        b = exact_magnitude(rng, b_digits, zeros=True)
+        f.operation(OP_MUL, f.field(-a if rng.random() < 0.5 else a, a_digits if a_zoned else a_digits // 2 + 1,
+                                    a_zoned),
+                    f.field(-b if rng.random() < 0.5 else b, b_digits if b_zoned else b_digits // 2 + 1,
+                            b_zoned),
+                    d_len=31, d_zoned=Z, a_zoned=a_zoned, b_zoned=b_zoned,
+                    a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+
+        op = rng.choice([OP_ADD, OP_SUB])
+        f.operation(op, f.random_field(16, P), f.random_field(rng.randint(1, 16), P), d_len=16,
+                    a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+
+        source_bytes = min(length, 16)
+        digits = 2 * source_bytes - 1
+        value = exact_magnitude(rng, digits, zeros=True) if rng.random() < 0.8 else 0
+        pattern = f.pattern(rng.randint(digits + 2, 2 * digits + 8))
+        f.operation(OP_EDIT, f.field(-value if rng.random() < 0.5 else value, source_bytes), pattern,
+                    d_len=len(pattern), a_off=rng.randrange(16), b_off=rng.randrange(16),
+                    d_off=rng.randrange(16))
+
 
 # =============================================================================
 # exceptions: data exceptions, overflow, descriptor errors
