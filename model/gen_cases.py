@@ -905,6 +905,33 @@ def gen_exceptions(f):
                 else:
                     f.operation(op, other, bad, b_zoned=Z, d_len=16, b_off=offset)
 
+    # A MUL or EDIT that stops on invalid data has written part of its
+    # register file entries. The normal MUL and EDIT after it have a zero
+    # multiplier digit and a zero source, and must not see those words.
+    def normal_pair():
+        f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+        f.operation(OP_EDIT, zero_source(f), SELECTORS, d_len=len(SELECTORS))
+
+    multiplicand = f.field(f"-{10 ** 15 - 1}", 8)
+    multiplier = f.field("+123456789012345", 8)
+    for nibble, value in ((14, 0xA), (7, 0xF), (0, 0xC)):
+        f.operation(OP_MUL, multiplicand, bad_nibble(multiplier, nibble // 2, 1 - nibble % 2, value),
+                    d_len=16)
+        normal_pair()
+    zoned_multiplier = f.field("+102030405060708", 15, Z)
+    f.operation(OP_MUL, multiplicand, bad_nibble(zoned_multiplier, 9, 0, 0xB), d_len=16, b_zoned=Z)
+    normal_pair()
+    f.operation(OP_MUL, bad_nibble(multiplicand, 7, 0, 0x3), multiplier, d_len=16)
+    normal_pair()
+    f.operation(OP_MUL, bad_nibble(multiplicand, 0, 1, 0xE), f.field("+99", 2), d_len=16)
+    normal_pair()
+    source = f.field("-1234567890123456789012345678901", 16)
+    for index, high, value in ((0, 1, 0xB), (4, 0, 0xA), (8, 1, 0xD), (15, 0, 0x2)):
+        f.operation(OP_EDIT, bad_nibble(source, index, high, value), SELECTORS, d_len=len(SELECTORS),
+                    a_off=index)
+        normal_pair()
+        f.operation(OP_EDIT, zero_source(f), CR_PATTERN, d_len=len(CR_PATTERN))
+
 
 # =============================================================================
 # config: packets between descriptors in flight
