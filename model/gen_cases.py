@@ -1264,6 +1264,41 @@ def gen_reset(f):
     f.operation(OP_ADD, b"", b"", a_len=511, a_off=15, b_len=16, d_len=16)
     f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
 
+    # The zero multiple after a reset. An ADD leaves its last aligned words
+    # (...0123) in the alignment pipes, and a one-cycle reset opens every
+    # register file gate. The configuration packets after the ADD move the
+    # reset through the ADD's stages, and the MUL 7 x 105 in the first cycle
+    # after the reset reads the zero multiple for its middle digit.
+    zero_digit_muls = [("-123456789012345", "+100000000000005"), ("+999999999999999", "-500000000000000"),
+                       ("+31", "+102030405060708"), ("-4", "+10"), ("+8", "+0"),
+                       ("+987654321", "+900000000000009")]
+    for configs in range(9):
+        traffic(2)
+        a = "+123" if configs % 2 else "+9876543210123"
+        f.operation(OP_ADD, f.field(a, 8), f.field("-4560123", 4), d_len=16)
+        for _ in range(configs):
+            f.config()
+        f.reset(1)
+        f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+        a, b = zero_digit_muls[configs % len(zero_digit_muls)]
+        f.operation(OP_MUL, f.field(a, 8), f.field(b, 8), d_len=16, a_off=configs, b_off=15 - configs)
+
+    # The ADD completes and the unit is idle when the reset comes
+    f.operation(OP_ADD, f.field("+123", 16), f.field("+4560123", 16), d_len=16, flags=FLAG_STARVE)
+    f.reset(1)
+    f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+    for a, b in zero_digit_muls:
+        f.operation(OP_MUL, f.field(a, 8), f.field(b, 8), d_len=16)
+
+    # A reset during a 15 by 15 MUL and during an EDIT of a 16-byte source
+    f.operation(OP_MUL, f.field(f"+{10 ** 15 - 1}", 8), f.field(f"+{10 ** 15 - 1}", 8), d_len=16)
+    f.reset(1)
+    f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+    f.operation(OP_EDIT, f.field("-9876543210987654321098765432109", 16), SELECTORS, d_len=len(SELECTORS))
+    f.reset(1)
+    f.operation(OP_EDIT, zero_source(f), SELECTORS, d_len=len(SELECTORS))
+    f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
+
 
 # =============================================================================
 # workload: measured bursts
