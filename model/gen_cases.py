@@ -1404,6 +1404,12 @@ def gen_random(f):
                     a_zoned=zoned[0], b_zoned=zoned[1], d_zoned=zoned[2],
                     reserved=reserved(), **offsets, **extra)
 
+    # MUL and EDIT among adds, then back to back, under the random pauses
+    mul_edit_mix(f, [rng.randint(1, 16) for _ in range(6)])
+    back_to_back_muls(f)
+    f.operation(OP_EDIT, f.random_field(16, 0), SELECTORS, d_len=len(SELECTORS))
+    f.operation(OP_EDIT, zero_source(f), CR_PATTERN, d_len=len(CR_PATTERN))
+
 
 # =============================================================================
 # Run list
