@@ -206,6 +206,16 @@ def test_mul_15_by_15_digits():
     expect(run(m.OP_MUL, "7D", "8D", d_len=2), 2, "056C")
 
 
+def test_mul_with_zero_multiplier_digits():
+    # 7 x 105 = 735, where the middle multiplier digit takes the zero multiple
+    expect(run(m.OP_MUL, "7C", "105C", d_len=2), 2, "735C")
+    expect(run(m.OP_MUL, "123456789012345D", "100000000000005C", d_len=16), 1,
+           "0012345678901235117283945061725D")
+    expect(run(m.OP_MUL, "999999999999999C", "500000000000000D", d_len=16), 1,
+           "0499999999999999500000000000000D")
+    expect(run(m.OP_MUL, "8C", "0C", d_len=1), 0, "0C")
+
+
 def test_cmp_signed_zero_and_order():
     expect(run(m.OP_CMP, "0C", "0D"), 0)
     expect(run(m.OP_CMP, "F0D0", "0C", a_zoned=1), 0)
@@ -224,6 +234,17 @@ def test_edit_cr_after_plus_and_minus_source():
     # minus zero keeps significance, its condition code is zero
     expect(run(m.OP_EDIT, "00000D", CR_PATTERN, d_len=9), 0, "2A2A2AF02EF0F04352")
     expect(run(m.OP_EDIT, "00000C", CR_PATTERN, d_len=9), 0, "2A2A2AF02EF0F02A2A")
+
+
+def test_zero_edit_source_after_a_long_one():
+    # The three-byte source 00000C gives condition code 0 whatever the EDIT
+    # before it read
+    model = m.DsuModel()
+    pattern = "40" + "20" * 33
+    expect(run(m.OP_EDIT, "9876543210987654321098765432109D", pattern, d_len=34, model=model), 1,
+           "40" + "F9F8F7F6F5F4F3F2F1F0" * 3 + "F9" + "F0" * 2)
+    expect(run(m.OP_EDIT, "00000C", pattern, d_len=34, model=model), 0, "40" * 34)
+    expect(run(m.OP_EDIT, "00000C", "402020212040", d_len=6, model=model), 0, "40404040F040")
 
 
 def test_edit_separator_and_exhausted_source():
