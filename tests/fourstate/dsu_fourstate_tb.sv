@@ -10,8 +10,15 @@ module dsu_fourstate_tb;
   localparam int  FREEZE_CYCLES  = 40;
   localparam int  TIMEOUT_CYCLES = 2000;
 
-  localparam logic [31:0]  LAST_COMPLETION = 32'h0000_0222;
-  localparam logic [7:0]   LAST_BYTE       = 8'h3C;
+  localparam logic [31:0]  ADD_COMPLETION = 32'h0000_0222;
+  localparam logic [127:0] ADD_DATA       = 128'h3C;
+  localparam logic [15:0]  ADD_MASK       = 16'h0001;
+
+  // MUL 7 x 105 = 735, whose middle multiplier digit takes the zero multiple
+  localparam logic [127:0] MUL_A          = 128'h7C;
+  localparam logic [127:0] MUL_B          = 128'h5C10;
+  localparam logic [127:0] MUL_DATA       = 128'h5C73;
+  localparam logic [15:0]  MUL_MASK       = 16'h0003;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -178,9 +185,45 @@ module dsu_fourstate_tb;
   endtask
 
   logic [127:0] pattern;
-  bit           final_phase;
+  bit           checking;
   bit           stored;
   bit           completed;
+  logic [127:0] expect_data;
+  logic [15:0]  expect_mask;
+  logic [31:0]  expect_completion;
+
+  // Every store beat and completion is checked from here on, and exactly one
+  // of each is expected
+  task automatic expect_result(logic [127:0] data, logic [15:0] mask, logic [31:0] completion);
+    expect_data       = data;
+    expect_mask       = mask;
+    expect_completion = completion;
+    stored            = 0;
+    completed         = 0;
+    checking          = 1;
+  endtask
+
+  task automatic wait_result(string name);
+    repeat (TIMEOUT_CYCLES) begin
+      @(posedge clk);
+      if (completed)
+        break;
+    end
+    if (!stored || !completed) begin
+      $error("the %s gave no store beat or no completion", name);
+      failures = failures + 1;
+    end
+  endtask
+
+  task automatic multiply(int tag);
+    expect_result(MUL_DATA, MUL_MASK, 32'h0000_0200 | 32'(tag));
+    fork
+      send_descriptor(descriptor(4, tag, 1, 0, 2, 0, 2, 0));
+      send_a(MUL_A);
+      send_b(MUL_B);
+    join
+    wait_result("MUL 7 x 105");
+  endtask
 
   initial begin : stimulus
     rst_n      = 1'b0;
@@ -195,11 +238,13 @@ module dsu_fourstate_tb;
     scan_en    = 1'b0;
     scan_in    = '0;
 
-    // One-cycle reset at power-up
+    // One-cycle reset at power-up, then a MUL that reads the zero multiple
     @(negedge clk);
     rst_n = 1'b1;
     wait_ready(DESC, "desc_ready after the power-up reset");
     open_outputs();
+    multiply(8'h10);
+    checking = 0;
 
     // EDIT of a 64-byte pattern frozen on its second pattern line
     pattern = {{15{8'h20}}, 8'h40};
@@ -212,7 +257,7 @@ module dsu_fourstate_tb;
     short_reset();
     wait_ready(DESC, "desc_ready after the reset during an EDIT");
     open_outputs();
-    final_phase = 1;
+    expect_result(ADD_DATA, ADD_MASK, ADD_COMPLETION);
 
     // ADD frozen on its second B line
     fork
@@ -234,16 +279,14 @@ module dsu_fourstate_tb;
       send_a({{15{8'h00}}, 8'h1C});
       send_b({{15{8'h00}}, 8'h2C});
     join
-    repeat (TIMEOUT_CYCLES) begin
-      @(posedge clk);
-      if (completed)
-        break;
-    end
+    wait_result("ADD after the resets");
 
-    if (!stored || !completed) begin
-      $error("the ADD after the resets gave no store beat or no completion");
-      failures = failures + 1;
-    end
+    // MUL after a one-cycle reset on an idle unit
+    short_reset();
+    wait_ready(DESC, "desc_ready after the reset on an idle unit");
+    open_outputs();
+    multiply(8'h23);
+
     if (unknowns == 0 && failures == 0)
       $display("FOURSTATE PASS");
     else
@@ -252,28 +295,39 @@ module dsu_fourstate_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Result of the last ADD
+  // Results of the checked operations
   // ---------------------------------------------------------------------------
 
   initial begin
-    final_phase = 0;
-    stored      = 0;
-    completed   = 0;
+    checking  = 0;
+    stored    = 0;
+    completed = 0;
   end
 
+  function automatic logic [127:0] byte_bits(logic [15:0] mask);
+    logic [127:0] bits;
+    for (int i = 0; i < 16; i++)
+      bits[8*i +: 8] = {8{mask[i]}};
+    return bits;
+  endfunction
+
   // Beats and completions of the EDIT may leave before its reset, and nothing
-  // but the last ADD's may leave after it
+  // but the ADD's may leave after it. The stored bytes and the completion
+  // must be known as well as equal.
   always @(posedge clk) begin
-    if (final_phase && rst_n === 1'b1 && st_valid === 1'b1 && st_ready === 1'b1) begin
-      if (stored || st_mask !== 16'h0001 || st_last !== 1'b1 || st_data[7:0] !== LAST_BYTE) begin
-        $error("unexpected store beat: data %032h mask %04h last %b", st_data, st_mask, st_last);
+    if (checking && rst_n === 1'b1 && st_valid === 1'b1 && st_ready === 1'b1) begin
+      if (stored || st_mask !== expect_mask || st_last !== 1'b1
+          || $isunknown(st_data & byte_bits(expect_mask))
+          || (st_data & byte_bits(expect_mask)) !== expect_data) begin
+        $error("unexpected store beat: data %032h mask %04h last %b, expected data %032h mask %04h",
+               st_data & byte_bits(expect_mask), st_mask, st_last, expect_data, expect_mask);
         failures = failures + 1;
       end
       stored = 1;
     end
-    if (final_phase && rst_n === 1'b1 && cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
-      if (completed || !stored || cpl_data !== LAST_COMPLETION) begin
-        $error("unexpected completion %08h, expected %08h after one store beat", cpl_data, LAST_COMPLETION);
+    if (checking && rst_n === 1'b1 && cpl_valid === 1'b1 && cpl_ready === 1'b1) begin
+      if (completed || !stored || cpl_data !== expect_completion) begin
+        $error("unexpected completion %08h, expected %08h after one store beat", cpl_data, expect_completion);
         failures = failures + 1;
       end
       completed = 1;
