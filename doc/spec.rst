@@ -554,7 +554,9 @@ of the run records) is given in the table.
 Test                                                            State
 ==============================================================  ===============================
 four-state simulation, no control output unknown after a        passes on the RTL
-reset of one cycle
+reset of one cycle, and a MUL 7 x 105 after the power-up
+reset and after a reset of one cycle stores known and
+correct bytes
 testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the RTL
 the hold assertion (section Sizing parameter), with the zoned
 and mixed cases of the bench run ``basic``
@@ -895,3 +897,38 @@ at 16 lanes in the bench check of sign-off. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
 orientations, the scan chains, the routing layers, the SLVT share and the
 register file region, because sign-off does not.
+
+Each leaf unit (``dsu_add``, ``dsu_rf``, ``dsu_mac``, ``dsu_edit``) has its
+own self-checking testbench, built at 8, 12 and 16 lanes by ``make
+test-units``. The register file testbench writes every entry through each
+write port alone, with a tagged word and then its complement, and reads every
+entry back through all four read ports after each write. It also writes both
+ports to two entries and to one entry in one cycle (port 1 wins), applies
+resets of one and two cycles over distinct contents (every entry takes the
+data of port 0), and ends with random traffic against a model. It fails on a
+copy of ``dsu_rf`` with one bit of port 0's write data to entry 10 inverted,
+and on one with port 1's address compare for entry 11 inverted.
+
+MUL and EDIT share register file entries, and an entry holds whatever an
+earlier operation or a reset left in it. The cases that cover this are listed
+in the following table. Every result is compared with the reference model.
+
+=====================================================================  ===========================
+Case                                                                   Run
+=====================================================================  ===========================
+EDIT of the 3-byte source 00000C (condition code 0) after an EDIT of   ``basic``, also at
+a 16-byte source, short MULs of 1 to 3 digits after and before 15 by   ``LANES`` = 8
+15 MULs, and MUL and EDIT after each other
+runs of five MULs without a gap, and MUL and EDIT among ADD, SUB and   ``basic``, ``random``
+MOVE, with MUL operands of 1 to 15 digits and EDIT sources of 1 to     (seeds 1 and 2)
+16 bytes
+MUL 7 x 105 in the first cycle after a reset of one cycle that meets   ``reset``
+an ADD of ...0123 at each of its stages, then MULs with zero
+multiplier digits in several positions, also after resets on an idle
+unit, during a 15 by 15 MUL and during an EDIT
+a MUL 7 x 105 and an EDIT of 00000C after MULs with invalid            ``exceptions``
+multiplier digits or multiplicand signs and after EDITs with an
+invalid source nibble in either word
+MUL 7 x 105 after the power-up reset and after a reset of one cycle,   four-state simulation
+with every stored bit and the completion known
+=====================================================================  ===========================
