@@ -575,7 +575,7 @@ def zero_source(f):
 
 
 def shared_entries(f):
-    P, Z = 0, 1
+    Z = 1
     nines = f"{10 ** 15 - 1}"
     long_source = f.field("-9876543210987654321098765432109", 16)
 
@@ -609,7 +609,6 @@ def shared_entries(f):
 
 
 def back_to_back_muls(f):
-    Z = 1
     rng = f.rng
     shapes = ((15, 15), (1, 1), (15, 3), (2, 15), (8, 8), (15, 1), (1, 15), (3, 2), (15, 15))
     for run in range(3):
