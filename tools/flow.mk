@@ -52,7 +52,7 @@ echo "flow-logs: every constraint matches"
 endef
 
 .PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
-        flow-logs flow-timing flow-picture flow-picture-routed eqcheck early check-floorplan \
+        flow-logs flow-timing flow-picture flow-picture-routed eqcheck mutant-proofs early check-floorplan \
         check-floorplan-routed flow-clean flow-eco flow-views
 
 # ------------------------------------------------------------------------------
@@ -136,6 +136,25 @@ eqcheck: $(FLOW_RESULTS)/3_place.v
 	sed -e "s|@LIBERTY@|$(shell echo $(LIBS_SS) $(LIB_SRAM) | sed 's/ /, /g')|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
 	    tools/eqcheck/dsu.yaml > $(EQ_WORK)/dsu.yaml
 	cd $(EQ_WORK) && eqcheck --config dsu.yaml
+
+# ------------------------------------------------------------------------------
+# Adder mutants in their context
+# ------------------------------------------------------------------------------
+
+# Two mutants of the adder change no port of the DSU. Each is proved equal to
+# the adder inside a wrapper that shows the outputs only where the design
+# reads them, from reset on. MUTANT_CONTEXT=0 shows every output, for the run
+# that must fail.
+MUTANT_WORK    := $(FLOW_REAL)/mutants
+MUTANT_CONTEXT ?= 1
+MUTANT_PROOFS  ?= load_always:add_valid_context plus1_next:add_carry_context
+
+mutant-proofs:
+	@for proof in $(MUTANT_PROOFS); do \
+	  mutant=$${proof%%:*}; wrapper=$${proof##*:}; \
+	  tools/eqcheck/mutants/prove.sh $$mutant $$wrapper $(MUTANT_CONTEXT) \
+	    $(MUTANT_WORK)/$$mutant-$(MUTANT_CONTEXT) $(FLOW_THREADS) $(LIBS_SS) || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
