@@ -574,6 +574,21 @@ module dsu_pack
 
   assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
     else $error("dsu_pack: edit group and decimal word in one cycle");
+
+  // A subtraction's word may take its sum plus one only while every lower
+  // word is all nines, and the adder's sum plus one is relied on only for
+  // words with no carry in. So the word below such a word must not carry.
+  logic carry_below;
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      carry_below <= word_carry;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+                   word_valid && word_subtract && !word_first && lower_nines |-> !carry_below)
+    else $error("dsu_pack: sum plus one taken for a word with a carry in");
 `endif
 
 endmodule
