@@ -572,9 +572,16 @@ drawn over all modules and 18 of the 20 drawn in control logic (run 14 of the
 run records). Each survivor was worked through by hand against the RTL, which
 found no input that makes it change a port at 16 lanes, for the reasons in the
 following table. Each was also built as its own copy of the RTL and passed
-the ten bench runs and 40 more random seeds. No proof was run. A survivor in
-the zone check of the zoned path, drawn after the review fixes, led to the
-cases of invalid zones below the sign at every position, which catch it.
+the ten bench runs and 40 more random seeds. A survivor in the zone check of
+the zoned path, drawn after the review fixes, led to the cases of invalid
+zones below the sign at every position, which catch it.
+
+The two survivors in the adder are also proved. Each mutated adder is placed
+in a wrapper that shows the adder's outputs only where the design reads them,
+and is proved equal from reset to the original adder in the same wrapper
+(``make mutant-proofs``, run record "Adder mutants in their context"). Both
+proofs pass, and both fail once the wrapper shows every output. No proof was
+run for the two survivors in the register file.
 
 ==============================================  ==============================================
 Mutant                                          Reason it changes no port
@@ -596,6 +603,28 @@ inverted where the lower digits are nines       lower words are all nines and th
 ``u_add``, the sum register loaded in every     The sum is read only in the cycle after a valid
 cycle                                           word, so the extra loads are never read.
 ==============================================  ==============================================
+
+The context of each proof and the testbench assertion that holds it in the
+design are given in the following table.
+
+==================================  =========================  ==============================
+Mutant                              Context of the proof       Assertion
+==================================  =========================  ==============================
+``u_add``, one digit of the sum     The sum plus one is read   ``dsu_pack``: a subtraction's
+plus one inverted where the lower   only after a word whose    word after lower words of all
+digits are nines                    carry in was 0.            nines follows a word that did
+                                                               not carry.
+``u_add``, the sum register loaded  The sum, the sum plus one  None in the RTL.
+in every cycle                      and the nines flag are
+                                    read only in the cycle
+                                    after a valid word.
+==================================  =========================  ==============================
+
+Two parts of these contexts need the top level's signals and have no
+assertion in the RTL yet: that every read of the sum by the packer and the
+multiply schedule follows a valid word, and that word 0 of a subtraction has
+no carry in. Both rest on the reasoning above. The check of word 0 can't sit
+in the adder, whose unit testbench drives a subtraction with a carry in.
 
 Floorplan
 =========
