@@ -23,6 +23,10 @@ A second review of the plan worked six more cases through it. They are
 findings R14 to R19, and each has a directed test or an assertion that was run
 on the design.
 
+The decision on finding R13, which moves the MUL multiplier, product and
+EDIT source words into the register file, changed the architecture and was
+reviewed in the same way. Its findings are F1 to F5, each with a test.
+
 Findings
 ========
 
@@ -31,7 +35,7 @@ last column are runs of the self-checking testbench (``+test=NAME``, with
 ``+seed=N`` for the random runs). All ten bench runs pass on the RTL at 16
 lanes in the bench check of sign-off. A finding is closed when its covering
 test or run passes. R10 and R11 rest on layout runs, which the full sign-off
-run confirms. R13 was found in the RTL after the review and is open.
+run confirms. R13 was found in the RTL after the review.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +204,17 @@ run confirms. R13 was found in the RTL after the review and is open.
        with a data exception, so 384 flip-flops and their gates serve no
        result. Two sign-off mutants in those entries survive for that reason.
      - Moderate
-     - None yet. The requirements fix 16 entries holding aligned operand
-       words, the multiples and partial products. Either the operand and
-       product words move into the file, at the cost of a MUL cycle and of
-       read and write ports in the adder's path, or the file shrinks to ten
-       entries, which the requirements do not allow. The choice is an
-       architecture change and waits for the same review.
-     - The mutant check of sign-off lists the survivors. Nothing else covers
-       it, and the finding is open.
+     - The register file now holds the aligned multiplier words and the
+       product words of a MUL and the aligned source words of an EDIT in
+       entries 10 to 15, one word an entry, and the zero multiple in entry 0
+       (Manacor-DSU Specification, section Register file). ADD, SUB, CMP, SRP
+       and MOVE keep bypassing the file for the eight-cycle add latency. At
+       16 lanes entries 13 to 15 have no use and stay unused. MUL takes 36
+       cycles in place of 34. The review of this change gave F1 to F5.
+     - The register file's unit test, every port to every entry. Bench runs
+       ``basic``, ``exceptions``, ``reset`` and ``random`` with MUL and EDIT
+       cases. The two sign-off mutants in entries 10 and 11 that survived
+       before are now caught.
 
    * - R14
      - MUL X, over its limit, completes with a descriptor error and sends no
@@ -294,6 +301,72 @@ run confirms. R13 was found in the RTL after the review and is open.
        unless the overflow is masked.
      - Bench run ``exceptions`` and the model's tests, with both signs, ADD
        and SUB, and the mask set and clear. All pass.
+   * - F1
+     - An ADD leaves its last aligned A word (...0123) in the alignment
+       pipe's output registers, and a reset of one cycle opens every entry's
+       clock gate, so entry 0 would load that word. A later MUL 7 x 105 would
+       index entry 0 for its multiplier digit 0 and store 1965.
+     - Serious
+     - No entry's contents are assumed from reset or from an earlier
+       operation. Every MUL writes entry 0 with zero before it reads it, and
+       an invalid multiplier digit also reads the zero multiple.
+     - Bench run ``reset``, with MUL 7 x 105 as the first transfer after a
+       one-cycle reset in the middle of an ADD, at nine different stages, and
+       MULs with zero digits in several positions. The four-state simulation
+       with that MUL after the power-up reset and after a reset on an idle
+       unit. An RTL assertion, in every simulation, that each entry that a MUL
+       or EDIT reads was written by the same operation. All pass. Note that
+       port 0's write data is zero during reset, so without the zero write
+       the ports would still see 735; only the assertion sees its absence.
+   * - F2
+     - EDIT 1 has a 16-byte source, written to two entries. EDIT 2 has the
+       3-byte source 00000C and writes only the first, so its zero test sees
+       the upper digits of EDIT 1 and gives condition code 2 in place of 0.
+     - Serious
+     - Every MUL and EDIT reads all of its multiplier or source words,
+       whatever its operand's length, and the alignment pipes give zero words
+       past the operand's digits, so every entry that is read was written by
+       the same operation.
+     - Bench run ``basic``, with that EDIT pair and short MULs before and
+       after 15 x 15 MULs, bench run ``exceptions`` with ``00000C`` after a
+       faulted EDIT, and the RTL assertion above. All pass.
+   * - F3
+     - At 8 lanes the 15-digit multiplier arrives as two words, and writing
+       the second into the multiplier's entry replaces the first, so the
+       product is wrong. At 12 lanes a word would straddle two entries.
+     - Moderate
+     - Each aligned word takes an entry of its own at every lane count
+       (specification, section Register file, entry map for 8, 12 and 16
+       lanes).
+     - The eight-lane simulation (runs ``workload``, ``offsets`` and
+       ``basic``) passes, with a MUL of 45 cycles. The unit tests run at 8, 12
+       and 16 lanes. All pass.
+   * - F4
+     - The schedule writes some entries through one write port only, so a
+       mutant in the other port's path to such an entry changes nothing at
+       the macro's ports and survives every bench run.
+     - Moderate
+     - The claim that the bench catches a mutant in any entry is withdrawn,
+       and the design is not changed for such mutants. At 16 lanes the
+       ports' paths that no MUL or EDIT uses are port 0's to entries 0, 1, 3,
+       5, 6 and 13 to 15, and port 1's to entries 2, 4, 7 to 10, 12 and
+       13 to 15. A sign-off mutant there is listed in the specification's
+       section Mutants that survive with that reason.
+     - The register file's unit test, which writes every entry through each
+       write port and reads it through each read port, with a double write
+       and reset through the gates, at 8, 12 and 16 lanes. It catches both
+       former survivors. It passes.
+   * - F5
+     - A second MUL issued early would have its multiplier in a spare entry
+       but no place for its multiplicand, and its 1x write and build would
+       take the adder and the write ports from the first MUL.
+     - Moderate
+     - A MUL or EDIT starts only on an idle unit, as built. The unused
+       entries stay unused.
+     - Bench runs ``basic`` and ``random``, with three runs of five MULs
+       issued without a gap, checked against the model. The workload run
+       measures the MUL on an idle unit at 36 cycles, which the review
+       estimated at about 36. All pass.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

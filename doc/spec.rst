@@ -659,31 +659,20 @@ setup slack of the multiply-accumulate loop                     +101.0 ps at SS,
 Mutants that survive
 --------------------
 
-Sign-off draws 50 mutants of the RTL and the testbench catches 28 of the 30
-drawn over all modules and 18 of the 20 drawn in control logic (run 14 of the
-run records). Each survivor was worked through by hand against the RTL, which
-found no input that makes it change a port at 16 lanes, for the reasons in the
-following table. Each was also built as its own copy of the RTL and passed
-the ten bench runs and 40 more random seeds. A survivor in the zone check of
-the zoned path, drawn after the review fixes, led to the cases of invalid
-zones below the sign at every position, which catch it.
+Sign-off draws 50 mutants of the RTL, and the testbench catches 29 of the
+30 drawn over all modules and 19 of the 20 drawn in control logic (sign-off's
+mutant check on the RTL of the register file change). The two mutants in
+register file entries 10 and 11 that survived before that change now alter
+the product of every MUL, and the bench catches them. A survivor in the zone
+check of the zoned path, drawn after the review fixes, led to the cases of
+invalid zones below the sign at every position, which catch it.
 
-The two survivors in the adder are also proved. Each mutated adder is placed
-in a wrapper that shows the adder's outputs only where the design reads them,
-and is proved equal from reset to the original adder in the same wrapper
-(``make mutant-proofs``, run record "Adder mutants in their context"). Both
-proofs pass, and both fail once the wrapper shows every output. No proof was
-run for the two survivors in the register file.
+The two survivors are in the adder, and the reasons why no port sequence
+shows them are given in the following table.
 
 ==============================================  ==============================================
 Mutant                                          Reason it changes no port
 ==============================================  ==============================================
-``u_rf`` entry 10, one bit of port 0's write    Entries 10 to 15 are read only for an invalid
-data inverted                                   multiplier digit, whose MUL completes with a
-                                                data exception and stores nothing (design
-                                                review R13).
-``u_rf`` entry 11, port 1's address compare     As above.
-inverted
 ``u_add``, one digit of the sum plus one        A word's sum plus one is used only when its
 inverted where the lower digits are nines       lower words are all nines and the end-around
                                                 carry is 1. A word whose lower words sum to
@@ -696,27 +685,34 @@ inverted where the lower digits are nines       lower words are all nines and th
 cycle                                           word, so the extra loads are never read.
 ==============================================  ==============================================
 
-The context of each proof and the testbench assertion that holds it in the
-design are given in the following table.
+Both are proved. Each mutated adder is placed in a wrapper that shows the
+adder's outputs only where the design reads them, and is proved equal from
+reset to the original adder in the same wrapper (``make mutant-proofs``, run
+record "Adder mutants in their context"). Both proofs pass, and both fail
+once the wrapper shows every output. The context of each proof and the
+assertions that hold it in the design, in every simulation, are given in the
+following table.
 
 ==================================  =========================  ==============================
-Mutant                              Context of the proof       Assertion
+Mutant                              Context of the proof       Assertions
 ==================================  =========================  ==============================
 ``u_add``, one digit of the sum     The sum plus one is read   ``dsu_pack``: a subtraction's
 plus one inverted where the lower   only after a word whose    word after lower words of all
 digits are nines                    carry in was 0.            nines follows a word that did
-                                                               not carry.
-``u_add``, the sum register loaded  The sum, the sum plus one  None in the RTL.
-in every cycle                      and the nines flag are
-                                    read only in the cycle
-                                    after a valid word.
+                                                               not carry. ``dsu``: word 0 of
+                                                               a subtraction has no carry in.
+``u_add``, the sum register loaded  The sum, the sum plus one  ``dsu``: the packer takes an
+in every cycle                      and the nines flag are     adder word, and the multiply
+                                    read only in the cycle     schedule reads the sum, only
+                                    after a valid word.        with a valid sum, and a product
+                                                               word is never a subtraction.
 ==================================  =========================  ==============================
 
-Two parts of these contexts need the top level's signals and have no
-assertion in the RTL yet: that every read of the sum by the packer and the
-multiply schedule follows a valid word, and that word 0 of a subtraction has
-no carry in. Both rest on the reasoning above. The check of word 0 can't sit
-in the adder, whose unit testbench drives a subtraction with a carry in.
+Each assertion was seen to fail on a copy of the RTL with its context broken.
+The register file's ports have paths that no MUL or EDIT uses at 16 lanes
+(design review finding F4). A mutant drawn there would change no port. None
+was drawn, and the register file's unit test covers every entry through each
+port.
 
 Floorplan
 =========

@@ -735,6 +735,30 @@ module dsu
     .busy               (pack_busy)
   );
 
+`ifndef SYNTHESIS
+  // The adder's sum, sum plus one and nines registers load only with a valid
+  // word, so every read of them must follow one. Product words carry the
+  // stale sum plus one and nines into the packer, which never selects them
+  // for a product.
+  assert property (@(posedge clk) disable iff (rst) word_valid && !word_product |-> sum_valid)
+    else $error("dsu: packer takes an adder word without a valid sum");
+
+  assert property (@(posedge clk) disable iff (rst) word_valid && word_product |-> !word_subtract)
+    else $error("dsu: product word marked as a subtraction");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   (add_valid && (add_a_select == 2'd1 || add_b_select == 3'd2)) ||
+                   (mac_build_valid && build_a_select == 2'd0) ||
+                   (rf_we0 && rf_wdata0_select == WRITE_ADDER) ||
+                   (mac_mult_load && mult_select == 2'd1) |-> sum_valid)
+    else $error("dsu: multiply schedule reads the adder without a valid sum");
+
+  // The packer relies on the adder's sum plus one only for words with no
+  // carry in. Word 0 of a subtraction has none, because only SRP rounds.
+  assert property (@(posedge clk) disable iff (rst) add_valid && add_first && add_subtract |-> !add_carry)
+    else $error("dsu: first word of a subtraction with a carry in");
+`endif
+
   // ===========================================================================
   // Result buffer
   // ===========================================================================
