@@ -233,7 +233,8 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # One session for each corner and mode: the slow one extracts and writes
 # the abstract and the netlist, the fast one its own model.
-VIEW_DIR := $(abspath build/views)
+VIEW_DIR   := $(abspath build/views)
+VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc
 
 flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEW_DIR)
@@ -245,6 +246,7 @@ flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	  || exit 1;)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
 	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
-	@for view in dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc; do \
+	@for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
-	@ls -l $(VIEW_DIR)
+	@echo "flow-views: sha256 and path of each view"
+	@sha256sum $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
