@@ -1,0 +1,320 @@
+# ==============================================================================
+# views_check.tcl  Hand-off views read back as the chip reads them
+# ==============================================================================
+
+set step  $::env(VIEWS_STEP)
+set views $::env(VIEWS_DIR)
+set results {}
+set failed 0
+
+proc record {name pass figure limit} {
+    global results failed
+    lappend results [list $name [expr {$pass ? "pass" : "FAIL"}] $figure $limit]
+    if {!$pass} { incr failed }
+}
+
+proc verdict {subject} {
+    global results failed
+    puts ""
+    puts [format "%-24s %-5s %-64s %s" check state figure limit]
+    foreach result $results {
+        puts [format "%-24s %-5s %-64s %s" {*}$result]
+    }
+    puts ""
+    if {$failed} {
+        puts "views_check: $failed of [llength $results] checks failed on $subject"
+        exit 1
+    }
+    puts "views_check: all [llength $results] checks passed on $subject"
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+    expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}
+}
+
+# Names of the first few differences, for the figure column
+proc sample {names} {
+    set shown [lrange [lsort -dictionary $names] 0 3]
+    if {[llength $names] > 4} { lappend shown ... }
+    join $shown " "
+}
+
+foreach name [list $views/dsu.lef $views/dsu.v $views/dsu_slow.lib $views/dsu_fast.lib] {
+    if {![file readable $name]} {
+        puts "views_check: FAIL, $name can't be read"
+        exit 1
+    }
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $views/dsu.lef
+
+set master [[ord::get_db] findMaster dsu]
+if {$master eq "NULL"} {
+    puts "views_check: FAIL, $views/dsu.lef has no macro dsu"
+    exit 1
+}
+
+if {$step eq "pins"} {
+
+    # --------------------------------------------------------------------------
+    # Netlist and models
+    # --------------------------------------------------------------------------
+
+    # The netlist is linked against the slow cells, then both models are read
+    # as libraries of their own.
+    foreach vt {LVT RVT SLVT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+        }
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    }
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+    read_verilog $views/dsu.v
+    link_design dsu
+    read_liberty $views/dsu_slow.lib
+    read_liberty $views/dsu_fast.lib
+
+    # --------------------------------------------------------------------------
+    # Pins and directions
+    # --------------------------------------------------------------------------
+
+    set directions {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set type [$mterm getSigType]
+        if {$type in {POWER GROUND}} {
+            dict set supplies [$mterm getName] $type
+            continue
+        }
+        dict set directions LEF [$mterm getName] [string tolower [$mterm getIoType]]
+    }
+
+    dict set directions netlist {}
+    foreach port [get_ports *] {
+        dict set directions netlist [get_full_name $port] [get_property $port direction]
+    }
+
+    # A bus of the model is listed with its bits, and only the bits are kept.
+    foreach library {dsu_slow dsu_fast} {
+        dict set directions $library {}
+        set names {}
+        foreach pin [get_lib_pins $library/dsu/*] {
+            dict set names [get_name $pin] [get_property $pin direction]
+        }
+        dict for {name direction} $names {
+            if {![llength [dict filter $names key "$name\\\[*"]]} {
+                dict set directions $library $name $direction
+            }
+        }
+    }
+
+    set reference [dict get $directions netlist]
+    foreach view {LEF dsu_slow dsu_fast} {
+        set pins [dict get $directions $view]
+        set missing {}
+        set extra {}
+        set turned {}
+        dict for {name direction} $reference {
+            if {![dict exists $pins $name]} {
+                lappend missing $name
+            } elseif {[dict get $pins $name] ne $direction} {
+                lappend turned "$name:[dict get $pins $name]"
+            }
+        }
+        dict for {name direction} $pins {
+            if {![dict exists $reference $name]} { lappend extra $name }
+        }
+        set figure "[dict size $pins] pins"
+        if {[llength $missing]} { append figure ", missing [sample $missing]" }
+        if {[llength $extra]}   { append figure ", extra [sample $extra]" }
+        if {[llength $turned]}  { append figure ", direction [sample $turned]" }
+        record pins_$view [expr {![llength $missing] && ![llength $extra] && ![llength $turned]}] \
+            $figure "the netlist's [dict size $reference] ports and directions"
+    }
+
+    set supply_pass [expr {[dict size $supplies] == 2 && [dict exists $supplies VDD] && [dict exists $supplies VSS]
+                           && [dict get $supplies VDD] eq "POWER" && [dict get $supplies VSS] eq "GROUND"}]
+    record supply_pins $supply_pass [expr {[dict size $supplies] ? $supplies : "none"}] "VDD power, VSS ground"
+
+    # --------------------------------------------------------------------------
+    # Keep-out
+    # --------------------------------------------------------------------------
+
+    # Size of the keep-out, from the flow's settings
+    set keepout_um ""
+    set config [open $::env(VIEWS_CONFIG)]
+    foreach line [split [read $config] "\n"] {
+        regexp {^\s*export\s+DSU_KEEPOUT\s*\??=\s*(\S+)} $line -> keepout_um
+    }
+    close $config
+    if {$keepout_um eq ""} {
+        puts "views_check: FAIL, $::env(VIEWS_CONFIG) sets no DSU_KEEPOUT"
+        exit 1
+    }
+
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set side   [ord::microns_to_dbu $keepout_um]
+    set keep_x1 [expr {$width - $side}]
+    set keep_y1 [expr {$height - $side}]
+    set keep_label [format "%.2f, %.2f to the north-east corner" \
+        [ord::dbu_to_microns $keep_x1] [ord::dbu_to_microns $keep_y1]]
+
+    # No signal pin touches the keep-out, and a supply pin crosses it only
+    # above M3 and without reaching the macro's edge.
+    set touching {}
+    foreach mterm [$master getMTerms] {
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                set on_edge [expr {([$box yMax] >= $height && [$box xMax] > $keep_x1)
+                                   || ([$box xMax] >= $width && [$box yMax] > $keep_y1)}]
+                set inside [overlaps $box $keep_x1 $keep_y1 $width $height]
+                if {$on_edge || ($inside && (!$supply || $layer in {M1 M2 M3}))} {
+                    lappend touching "[$mterm getName]:$layer"
+                }
+            }
+        }
+    }
+    record keepout_pins [expr {![llength $touching]}] \
+        [expr {[llength $touching] ? "[llength $touching] on it: [sample $touching]" : "none"}] \
+        "no pin on its edges or below M4 over it"
+
+    # Obstructions of the lower layers stop at the keep-out, but cover the rest.
+    set free_layers {M1 M2 M3 V1 V2}
+    set blocked {}
+    set elsewhere {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $free_layers} continue
+        if {[overlaps $box $keep_x1 $keep_y1 $width $height]} {
+            lappend blocked "[$layer getName]:[ord::dbu_to_microns [$box xMin]],[ord::dbu_to_microns [$box yMin]]"
+        } else {
+            dict incr elsewhere [$layer getName]
+        }
+    }
+    set unobstructed {}
+    foreach layer {M1 M2 M3} {
+        if {![dict exists $elsewhere $layer]} { lappend unobstructed $layer }
+    }
+    record keepout_layers [expr {![llength $blocked]}] \
+        [expr {[llength $blocked] ? "[llength $blocked] on it: [sample $blocked]" : "M1 to M3 free"}] \
+        "no M1 to M3 obstruction over $keep_label"
+    record obstructions [expr {![llength $unobstructed]}] \
+        [expr {[llength $unobstructed] ? "none on $unobstructed" : $elsewhere}] "M1 to M3 obstructed outside the keep-out"
+
+    verdict "the LEF, the netlist and both models in $views"
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Model in the wrapper, one corner
+# ------------------------------------------------------------------------------
+
+set corner $::env(VIEWS_CORNER)
+set kit_corner [dict get {slow SS fast FF} $corner]
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+read_liberty $views/dsu_$corner.lib
+read_verilog $::env(VIEWS_WRAPPER)
+link_design dsu_wrapper
+
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# Insertion delay of the model
+# ------------------------------------------------------------------------------
+
+# The model gives the earliest and the latest arrival at its registers,
+# which add to the wrapper's own latency up to the macro's clock pin.
+# Midway between them stands in for their mean arrival, which the chip tree
+# balances to. The partners' clock takes it as latency, with the 5% early
+# and late variation that the partners' own tree has.
+with_output_to_variable inside_text { report_clock_latency -clocks clk -include_internal_latency -digits 2 }
+with_output_to_variable pin_text { report_clock_latency -clocks clk -digits 2 }
+set total {rise -> rise.*?\n---+\n\s*([-\d.]+)\s+([-\d.]+)\s+latency}
+if {![regexp $total $inside_text -> earliest latest] || ![regexp $total $pin_text -> pin_early pin_late]} {
+    puts $inside_text
+    puts "views_check: FAIL, the model of $corner gives no insertion delay for clk"
+    exit 1
+}
+
+set insertion [expr {($earliest + $latest) / 2.0}]
+set partner_early [expr {0.95 * $insertion}]
+set partner_late  [expr {1.05 * $insertion}]
+set_clock_latency -source -early $partner_early [get_clocks partner]
+set_clock_latency -source -late  $partner_late  [get_clocks partner]
+
+puts ""
+puts [format "insertion delay %s: clock pin %.1f to %.1f ps, registers %.1f to %.1f ps, midway %.1f ps" \
+    $corner $pin_early $pin_late $earliest $latest $insertion]
+record insertion_delay [expr {$earliest > $pin_late && $latest >= $earliest}] \
+    [format "%.1f to %.1f ps, midway %.1f ps" $earliest $latest $insertion] "given by the model"
+
+# ------------------------------------------------------------------------------
+# Port slacks by group
+# ------------------------------------------------------------------------------
+
+set groups {
+    descriptor_in  {in  {desc_valid desc_data[*] cpl_ready}}
+    completion_out {out {desc_ready cpl_valid cpl_data[*]}}
+    operand_in     {in  {opa_valid opa_data[*] opb_valid opb_data[*] st_ready}}
+    store_out      {out {opa_ready opb_ready st_valid st_data[*] st_mask[*] st_last}}
+    reset_in       {in  {rst_n}}
+    scan_in        {in  {scan_in[*]}}
+    scan_out       {out {scan_out[*]}}
+}
+
+dict for {group spec} $groups {
+    lassign $spec way patterns
+    set ports [get_ports $patterns]
+    set figure {}
+    set slacks {}
+    foreach delay {max min} {
+        set direction [expr {$way eq "in" ? "-from" : "-to"}]
+        set end [expr {$way eq "in" ? "startpoint" : "endpoint"}]
+        set slack ""
+        foreach path [find_timing_paths $direction $ports -path_delay $delay] {
+            set value [get_property $path slack]
+            if {$slack ne "" && $value >= $slack} continue
+            set slack $value
+            set port [get_full_name [get_property $path $end]]
+        }
+        if {$slack eq ""} break
+        lappend figure [format "%s %.1f ps at %s" [dict get {max setup min hold} $delay] $slack $port]
+        lappend slacks $slack
+    }
+    if {[llength $figure] < 2} {
+        record $group 0 "no timed path" "setup and hold slack >= 0"
+        continue
+    }
+    record $group [expr {[tcl::mathfunc::min {*}$slacks] >= 0}] [join $figure ", "] "setup and hold slack >= 0"
+}
+
+# Every port of the wrapper but the clock and the mode pin is timed. Bits
+# 127 to 61 of a descriptor are ignored by the unit and left unread, so the
+# model has no arc from them.
+set ignored {clk scan_en}
+for {set bit 61} {$bit <= 127} {incr bit} {
+    lappend ignored "desc_data\[$bit\]"
+}
+set untimed {}
+foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $ignored} continue
+    if {![llength [find_timing_paths -from $port -path_delay max]]} { lappend untimed $name }
+}
+foreach port [get_ports * -filter "direction == output"] {
+    if {![llength [find_timing_paths -to $port -path_delay max]]} { lappend untimed [get_full_name $port] }
+}
+record timed_ports [expr {![llength $untimed]}] \
+    [expr {[llength $untimed] ? "[llength $untimed] untimed [sample $untimed]" : "all"}] "every port but clk, scan_en, desc_data[127:61]"
+
+verdict "the model dsu_$corner in [file tail $::env(VIEWS_WRAPPER)]"
