@@ -29,13 +29,10 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# The platform's list, flip-flops without a scan twin, latches, and
-# flip-flops of the slower flavors, which the floorplan's timing repair took
-# for 5,500 of the flops once it had setup to repair. The platform sets this
-# list after the design, so it is overridden here.
+# The platform's list, flip-flops without a scan twin, and latches. The
+# platform sets this list after the design, so it is overridden here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-                                 DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
-                                 DFF*_R DFF*_SL
+                                 DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -4,7 +4,10 @@
 
 # SDFHxN has the pins of DFFHQNxN and adds SE and SI, so each flop is rebuilt
 # under its own name with the same nets, and SE joins scan_en. SI stays open
-# until the chains are stitched after global placement.
+# until the chains are stitched after global placement. Every scan flop is
+# LVT, like the clock tree, whatever flavor the floorplan's timing repair gave
+# the flop, because that repair does not read the layout's list of cells to
+# avoid.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -13,7 +16,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor]} {
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive]} {
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
             utl::error FLW 902 "[$inst getName] is a $master_name, which has no scan twin."
         }
@@ -29,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
 
-    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
     foreach {pin net} $nets {
         [$scan_flop findITerm $pin] connect $net
     }
