@@ -7,6 +7,8 @@
 set ::clock_tree_built 1
 source $::env(DSU_SDC)
 set_propagated_clock [all_clocks]
+
+source $::env(DSU_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
