@@ -81,6 +81,9 @@ export POST_CTS_TCL           = $(DSU_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
+# Delay cells that the repair after the tree and the ECO free for hold
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 # The tree is built of LVT buffers, as are the flip-flops.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 

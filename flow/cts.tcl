@@ -11,6 +11,15 @@ set_propagated_clock [all_clocks]
 source $::env(DSU_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform bars the kit's delay cells with every xp cell. At FF they give
+# up to twice the delay of BUFx2 or BUFx4 for the area, so they are freed for
+# hold repair alone. Setup repair would size port and repeater buffers down to
+# them.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_DELAY_CELLS)
+
 detailed_placement
 check_placement -verbose

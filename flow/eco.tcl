@@ -90,8 +90,13 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# This session runs no stage script, so the platform's bars are set here.
+# The delay cells are freed for hold repair alone, as after the tree.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The clock tree and every placed cell stay as they are.
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
 
 # Only new and resized cells are legalized; every other cell stays put.
