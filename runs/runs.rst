@@ -57,6 +57,11 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 13   7c1bebc, 141.5 x 89.1  ECO 10 ps  +35.0      0         +10.1                0    51.9 %, 34 cells
 14   7c1bebc, 141.5 x 89.1  sign-off   +59.5      0         +6.0                 0    SIGNOFF PASS, 51.5 %
 15   7c1bebc, 141.5 x 89.1  sign-off   +59.5      0         +6.0                 0    SIGNOFF PASS, record
+16   c3c7f57, 141.5 x 89.1  ECO        +34.5      0         +7.8       14        0    nothing to repair
+16   c3c7f57, 141.5 x 89.1  sign-off   +39.8      0         +7.8                      partial, 51.0 %
+17   c3c7f57, 141.5 x 89.1  ECO        +43.1      0         +7.9       14        0    nothing to repair
+17   c3c7f57, 141.5 x 89.1  sign-off   +45.9      0         +7.9                      partial, 50.7 %
+17   c3c7f57, 141.5 x 89.1  ECO 10 ps  +43.1      0         +10.1                0    11 delay cells added
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -84,6 +89,13 @@ which gave run 12's figures exactly and recorded them in runs/signoff.csv.
 Run 15 is sign-off once more on that layout in the project's workspace, where
 the lock and record checks also ran and passed.
 
+Runs 16 and 17 order each scan chain by clock leaf after the tree, and run 17
+also frees the kit's delay cells for hold repair. The unchanged flow on commit
+c3c7f57 first gave run 14's layout again. Their overflow is that of global
+routing, and their sign-off rows come from the slack, electrical, power and
+placement checks alone. The last row is the ECO of run 17 with a hold margin
+of 10 ps, which was not adopted.
+
 Records
 =======
 
@@ -107,4 +119,5 @@ Record                        Runs        Decision
 ``synthesis.rst``             first       planned size corrected to about 26,000 cells
 ``review_fixes.rst``          12, 13      review fixes laid out, hold margin kept at 5 ps
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
+``hold_buffers.rst``          16, 17      chains ordered by clock leaf, delay cells for hold
 ============================  ==========  ==========================================================
