@@ -16,68 +16,109 @@ set core_top [[$block getCoreArea] yMax]
 # Chains as stitched
 # ------------------------------------------------------------------------------
 
-proc master_of {iterm} {
-    return [[[$iterm getInst] getMaster] getName]
+# Repair at placement may have put buffers or inverter pairs on a QN net,
+# with an SI behind them, so links are followed through such cells.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc scan_load {net} {
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[string match SDFH* [master_of $iterm]] && [[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
     return ""
 }
 
-# The net that feeds the first flop: the port's own, or that behind its buffers
-proc chain_start {block chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    while {$net ne "NULL" && [scan_load $net] eq ""} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [master_of $iterm]]} {
-                set next [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-        set net $next
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
     }
-    if {$net eq "NULL"} {
-        utl::error FLW 953 "scan_in\[$chain\] reaches no scan flop."
-    }
-    return $net
+    return $count
 }
 
-# The buffer input that the last flop drives towards the port
+# Input pins that a net reaches directly or through buffers and inverters
+proc reached_pins {net} {
+    set pins {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend pins $iterm
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend todo [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc scan_inputs {net} {
+    set found {}
+    foreach iterm [reached_pins $net] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# The net at the first flop's SI, behind the port's buffers
+proc chain_start {block chain} {
+    set first [scan_inputs [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {[llength $first] != 1} {
+        utl::error FLW 953 "scan_in\[$chain\] reaches [llength $first] scan flops."
+    }
+    return [[lindex $first 0] getNet]
+}
+
+# The input at the head of the cells that serve the scan_out port alone
 proc chain_end {block chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set end ""
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "" || [string match SDFH* [master_of $driver]]} break
-        if {![string match BUF* [master_of $driver]]} {
-            utl::error FLW 954 "scan_out\[$chain\] is driven through [[$driver getInst] getName]."
-        }
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]] || [load_count $net] != 1} break
         set end [[$driver getInst] findITerm A]
         set net [$end getNet]
     }
     if {$end eq ""} {
-        utl::error FLW 955 "scan_out\[$chain\] has no buffer before the chain's last flop."
+        utl::error FLW 955 "scan_out\[$chain\] has no buffer of its own."
     }
     return $end
 }
 
 proc chain_flops {net} {
     set flops {}
-    while {[set iterm [scan_load $net]] ne ""} {
-        set flop [$iterm getInst]
+    while {[llength [set next [scan_inputs $net]]] == 1} {
+        set flop [[lindex $next 0] getInst]
         lappend flops $flop
         set net [[$flop findITerm QN] getNet]
-        if {$net eq "NULL"} break
+    }
+    if {[llength $next] > 1} {
+        utl::error FLW 954 "Net [$net getName] reaches [llength $next] scan flops."
     }
     return $flops
+}
+
+# Buffers and inverters that drive nothing once the SI pins have moved are
+# taken out, back towards the QN net that fed them.
+proc remove_unloaded {block name} {
+    set removed 0
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [load_count $net] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} break
+        set inst [$driver getInst]
+        set source [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $source
+    }
+    return $removed
 }
 
 proc leaf_of {flop} {
@@ -101,13 +142,14 @@ set report [open $::env(REPORTS_DIR)/4_scan_order.txt w]
 puts $report [format "%-6s %6s %7s %15s %14s  %s" chain flops leaves "changes before" "changes after" "first / last"]
 
 set total_flops 0
+set total_removed 0
 set total_before 0
 set total_after 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set start [chain_start $block $chain]
     set end [chain_end $block $chain]
     set flops [chain_flops $start]
-    if {[$end getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+    if {$end ni [reached_pins [[[lindex $flops end] findITerm QN] getNet]]} {
         utl::error FLW 956 "Chain $chain does not end at its scan_out buffer."
     }
 
@@ -141,16 +183,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # Stitch again
     # --------------------------------------------------------------------------
 
-    foreach flop $flops {
-        [$flop findITerm SI] disconnect
+    set emptied {}
+    foreach iterm [concat [lmap flop $flops { $flop findITerm SI }] [list $end]] {
+        lappend emptied [[$iterm getNet] getName]
+        $iterm disconnect
     }
-    $end disconnect
     set net $start
     foreach flop $order {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
     $end connect $net
+    foreach name $emptied {
+        incr total_removed [remove_unloaded $block $name]
+    }
 
     set before [leaf_changes $flops]
     set after [leaf_changes $order]
@@ -172,4 +218,5 @@ if {$scan_flops != $total_flops} {
     utl::error FLW 957 "$total_flops of $scan_flops scan flops were found on the chains."
 }
 
-utl::info FLW 952 "Scan chains ordered by clock leaf: $total_before leaf changes before, $total_after after."
+utl::info FLW 952 "Scan chains ordered by clock leaf: $total_before leaf changes before, $total_after after,\
+    $total_removed buffers and inverters left without loads removed."
