@@ -19,16 +19,15 @@ switch in the functional mode too.
 
 The chains are stitched by location after the first global placement
 (``flow/scan_stitch.tcl``), before the clock tree exists. A copy of run 14's
-database saved after the tree and before any repair (the study database)
-was timed in the shift mode at FF, one corner loaded, with placement
-parasitics. Of the 5,650 links of the chains, 837
-have less hold slack than the margin of 5 ps and 320 are below zero. All
-3,226 links whose two flops hang on one leaf net of the tree have at least
-+10.9 ps (median 14.9 ps). The other 2,408 links join two leaves, whose
-arrivals differ by -11.5 to +12.8 ps, and every failing link between flops
-is among them (821). The other 16 failing links start at the ``scan_in``
-ports. The tree has 211 leaf nets of 3 to 52 flops, and the order by
-location crosses a leaf at 43 % of the links.
+database saved after the tree and before any repair (the study database) was
+timed in the shift mode at FF, one corner loaded, with placement parasitics.
+Of the 5,650 links of the chains, 837 have less hold slack than the margin
+of 5 ps and 320 are below zero. All 3,226 links whose two flops hang on one
+leaf net of the tree have at least +10.9 ps (median 14.9 ps). The other
+2,408 links join two leaves, whose arrivals differ by -11.5 to +12.8 ps, and
+every failing link between flops is among them (821). The other 16 failing
+links start at the ``scan_in`` ports. The tree has 211 leaf nets of 3 to 52
+flops, and the order by location crosses a leaf at 43 % of the links.
 
 The kit's delay cells HB1xp67 to HB4xp67 are barred with every other xp cell
 by the platform's list, so hold repair could only use BUFx2 and BUFx4.
@@ -41,17 +40,23 @@ Chain order
 
 ``flow/scan_order.tcl`` runs in the hook after the tree
 (``flow/cts.tcl``), before timing repair. It traces each chain from its
-``scan_in`` port to the buffer ahead of its ``scan_out`` port and keeps the
-chain's flops, ports and end buffer. The flops of one leaf net are put in a
-run. The runs follow the chain's path, up the west half of its stripe and
-down the east half, by the mean position of their flops along it, and the
-flops of a run are in the same order. Only the SI pins and the end buffer's
-input are connected anew, since the QN nets also drive logic. Every chain
-keeps its length of 353 or 354 flops, and its parity. The script stops the
-flow where a chain can't be traced to its ports or loses a flop. Three
-broken copies of the placed database stopped it (the first flop's SI left
-open, a later flop's SI left open, and a ``scan_out`` port joined straight
-to its last flop), and the intact copy passed.
+``scan_in`` port to the buffer that serves its ``scan_out`` port alone, and
+keeps the chain's flops, ports and end buffer. Links are followed through
+the buffers and inverters that repair at placement may put on a QN net. The
+flops of one leaf net are put in a run. The runs follow the chain's path, up
+the west half of its stripe and down the east half, by the mean position of
+their flops along it, and the flops of a run are in the same order. Each
+moved SI pin, and the end buffer's input, is joined to the QN net of its new
+predecessor, and no QN pin is disconnected, since the QN nets also drive
+logic. A buffer or inverter left driving nothing is removed. Every chain
+keeps its length of 353 or 354 flops.
+
+The script stops the flow where a chain can't be traced to its ports, forks
+or loses a flop. Four broken copies of the placed database stopped it (the
+first flop's SI left open, a later flop's SI left open, a ``scan_out`` port
+joined straight to its last flop, and a second SI on one QN net). A copy
+with a buffer of its own ahead of one SI ran through, and that buffer was
+removed. The intact copy passed.
 
 The hook writes ``4_scan_order.txt`` in the reports folder. Its figures are
 given in the following table.
@@ -175,6 +180,45 @@ mismatch). The floorplan check of the routed layout passed all 21 checks
 (``make check-floorplan-routed``), with 16 chains of 353 to 354 flops and a
 utilization of 50.7 %.
 
+Newer RTL
+---------
+
+Main moved on to commit 8c8ef12 during this work, with 5,666 flip-flops and
+every flip-flop swapped to the LVT scan flop. There the chain order first
+stopped at the 106th flop of chain 3, whose link passed two inverters that
+repair at placement had put on a QN net of 17 functional loads. Fifteen
+links of that layout pass such cells, none of c3c7f57's. The script now
+follows links through buffers and inverters, which leaves the layout of run
+17 unchanged. Run 18 is the unchanged flow on commit 8c8ef12, and run 19
+the same commit merged with these changes. Their figures, by the same
+scripts and checks as above, are given in the following table.
+
+==================================  ==========  ==========
+Figure                              Run 18      Run 19
+==================================  ==========  ==========
+leaf changes on the chains          2,529       525
+hold buffers, shift                 1,595       352
+hold buffers, functional            946         648
+hold buffers, memory inputs         29          267
+hold buffers, mixed                 5           0
+hold buffers, all                   2,575       1,267
+hold buffer area                    209.4 um2   86.8 um2
+cell area                           4,807.9     4,668.8
+utilization, routed                 51.9 %      50.8 %
+routed wire length                  217,545 um  228,109 um
+global route overflow               7           5
+setup slack, func, SS               +45.4 ps    +48.2 ps
+hold slack, func and shift, FF      +5.4 ps     +6.8 ps
+power, workload                     52.235 mW   52.157 mW
+==================================  ==========  ==========
+
+The ECO of run 19 found -0.1 ps of hold at FF on sign-off's extraction, and
+added two hold cells and resized one. The scan shift simulation (16 chains
+of 354 and 355 flops) and the floorplan check of the routed layout passed on
+run 19 too. The routed layout of that commit also holds about 1,065 other xp
+cells (INVxp33, INVxp67, NAND2xp67, NOR2xp67) with or without these changes,
+already in its placed netlist.
+
 Costs
 =====
 
@@ -190,7 +234,8 @@ power of the nets, the SI wires among them, gains 0.014 mW. The memories take
 Setup at SS fell from +59.5 to +45.9 ps. The worst path of runs 16 and 17
 runs from ``u_bbuf.capture_valid`` to ``u_seq.freeze_q``. It holds no hold
 buffer or delay cell, and its launch flop drives the same loads as in run 14,
-its SI load included. The loss was not traced further.
+its SI load included. The loss was not traced further. On commit 8c8ef12
+setup rose with the same changes, from +45.4 to +48.2 ps.
 
 With the delay cells, the repair after the tree put an HB1xp67 on the memory
 branch of 218 write-data nets that also drive logic. Without them, the same

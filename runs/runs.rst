@@ -62,6 +62,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 17   c3c7f57, 141.5 x 89.1  ECO        +43.1      0         +7.9       14        0    nothing to repair
 17   c3c7f57, 141.5 x 89.1  sign-off   +45.9      0         +7.9                      partial, 50.7 %
 17   c3c7f57, 141.5 x 89.1  ECO 10 ps  +43.1      0         +10.1                0    11 delay cells added
+18   8c8ef12, 141.5 x 89.1  ECO        +46.6      0         +5.3       7         0    nothing to repair
+18   8c8ef12, 141.5 x 89.1  sign-off   +45.4      0         +5.4                      partial, 51.9 %
+19   8c8ef12, 141.5 x 89.1  ECO        +47.7      0         +5.4       5         0    3 cells added or resized
+19   8c8ef12, 141.5 x 89.1  sign-off   +48.2      0         +6.8                      partial, 50.8 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -93,8 +97,9 @@ Runs 16 and 17 order each scan chain by clock leaf after the tree, and run 17
 also frees the kit's delay cells for hold repair. The unchanged flow on commit
 c3c7f57 first gave run 14's layout again. Their overflow is that of global
 routing, and their sign-off rows come from the slack, electrical, power and
-placement checks alone. The last row is the ECO of run 17 with a hold margin
-of 10 ps, which was not adopted.
+placement checks alone. The last row of run 17 is its ECO with a hold margin
+of 10 ps, which was not adopted. Runs 18 and 19 are the unchanged flow and
+the changes of run 17 on the later commit 8c8ef12.
 
 Records
 =======
@@ -119,5 +124,5 @@ Record                        Runs        Decision
 ``synthesis.rst``             first       planned size corrected to about 26,000 cells
 ``review_fixes.rst``          12, 13      review fixes laid out, hold margin kept at 5 ps
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
-``hold_buffers.rst``          16, 17      chains ordered by clock leaf, delay cells for hold
+``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ============================  ==========  ==========================================================
