@@ -29,10 +29,12 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# The platform's list, flip-flops without a scan twin, and latches. The
+# The platform's list, flip-flops without a scan twin, latches, and flip-flops
+# of the slower flavors, because every flop is LVT like the clock tree. The
 # platform sets this list after the design, so it is overridden here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-                                 DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+                                 DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+                                 DFF*_R DFF*_SL
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -51,6 +53,7 @@ export DSU_KEEPOUT = 15.0
 # Density of the register file's fence against that of the whole core
 export DSU_RF_DENSITY = 0.85
 
+export PRE_FLOORPLAN_TCL   = $(DSU_FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL  = $(DSU_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DSU_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08

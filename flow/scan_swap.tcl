@@ -5,9 +5,7 @@
 # SDFHxN has the pins of DFFHQNxN and adds SE and SI, so each flop is rebuilt
 # under its own name with the same nets, and SE joins scan_en. SI stays open
 # until the chains are stitched after global placement. Every scan flop is
-# LVT, like the clock tree, whatever flavor the floorplan's timing repair gave
-# the flop, because that repair does not read the layout's list of cells to
-# avoid.
+# LVT, like the clock tree.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
