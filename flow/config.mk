@@ -108,7 +108,8 @@ export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
 # ECO on the routed layout
 # ------------------------------------------------------------------------------
 
-# Hold is kept 5 ps above zero at both corners, as in the flow, because
-# sign-off's extraction reads a few picoseconds off the flow's own.
+# Hold is kept 10 ps above zero at both corners, because sign-off's
+# extraction reads a few picoseconds off the flow's own, and flat timing of
+# the chip reads a block's hold up to 6 ps worse than the block alone.
 export ECO_SETUP_MARGIN ?= 0
-export ECO_HOLD_MARGIN  ?= 5
+export ECO_HOLD_MARGIN  ?= 10
