@@ -627,9 +627,17 @@ Scan and test
 
 The macro is full scan with 16 chains. The scan flip-flops replace the
 functional ones after the floorplan, and the chains are stitched by location
-after a first global placement. The chains are balanced by flop count, so each
-holds the flop count divided by 16, within one. The 5,650 flip-flops give two
-chains of 354 and fourteen of 353.
+after a first global placement, each up the west half of a stripe of the
+core and down its east half. The chains are balanced by flop count, so each
+holds the flop count divided by 16, within one. The 5,666 flip-flops give two
+chains of 355 and fourteen of 354. Once the clock tree is built, the flops of
+each chain are put in order by clock leaf, so that two neighbours on a chain
+share a leaf wherever the chain allows. A link between two leaves takes the
+skew and the OCV of their uncommon clock paths into its hold check, and a
+link within one leaf kept at least +10.9 ps of hold at FF before any repair
+(run record "Scan order by clock leaf and hold delay cells"). Hold repair
+uses the kit's delay cells where they give more delay for the area than
+buffers.
 
 ``scan_en`` selects the shift path of every scan flip-flop and the test enable
 of every clock gate. It gets its own buffer tree. In the RTL the chains do not
