@@ -66,6 +66,11 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 18   8c8ef12, 141.5 x 89.1  sign-off   +45.4      0         +5.4                      partial, 51.9 %
 19   8c8ef12, 141.5 x 89.1  ECO        +47.7      0         +5.4       5         0    3 cells added or resized
 19   8c8ef12, 141.5 x 89.1  sign-off   +48.2      0         +6.8                      partial, 50.8 %
+20   cfa9028, 141.5 x 89.1  placed     +43.7      0         -12.2                     49.6 %
+20   cfa9028, 141.5 x 89.1  tree       +19.1      0         +6.7
+20   cfa9028, 141.5 x 89.1  global     +19.9      0         +8.4       12
+20   cfa9028, 141.5 x 89.1  ECO        +37.0      0         +10.1                0    13 cells, 10 ps margin
+20   cfa9028, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, 50.9 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -101,6 +106,15 @@ placement checks alone. The last row of run 17 is its ECO with a hold margin
 of 10 ps, which was not adopted. Runs 18 and 19 are the unchanged flow and
 the changes of run 17 on the later commit 8c8ef12.
 
+Run 20 is the register file change of design review finding R13 with the
+fixes of findings F1 to F5, the chain order by clock leaf and the delay cells
+of run 19, and two changes of its own. The floorplan's setup repair, which
+reads no list of cells to avoid, had taken 5,500 flip-flops to RVT and sized
+1,000 cells down to the platform's xp cells on the new RTL; it now gets the
+list in a hook of its own. The ECO keeps 10 ps of hold, which cost 13 cells.
+Its sign-off row is a full run in the project's workspace with ``--record``,
+whose figures are now in runs/signoff.csv.
+
 Records
 =======
 
@@ -125,4 +139,5 @@ Record                        Runs        Decision
 ``review_fixes.rst``          12, 13      review fixes laid out, hold margin kept at 5 ps
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
+``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
 ============================  ==========  ==========================================================
