@@ -88,9 +88,28 @@ supply pins and no power domains.
 Sign-off holds the static drop inside the macro to the limit derived in the
 Manacor-DSU Specification, section Power grid, measured from the macro's M9
 pins. The drop of the chip grid up to those pins adds to it, so the chip
-budgets its grid to the macro pins separately. The SRAM power assumed there
-gives 18 mW for the six SRAMs of one copy and 288 mW for sixteen copies. The logic power comes from the
-activity of the workload run at sign-off.
+budgets its grid to the macro pins separately.
+
+Sign-off's power on the workload run, 52.16 mW a copy at SS, is given in the
+following table by part, for one copy and for sixteen (run 20 of the run
+records). Every SRAM figure is an estimate.
+
+==================================================  ==========  ===========
+Part                                                One copy    16 copies
+==================================================  ==========  ===========
+standard cells, from the workload's activity        7.48 mW     119.6 mW
+SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
+SRAMs, the kit's typical model at the workload      26.68 mW    426.9 mW
+sign-off's total, which adds both SRAM parts        52.16 mW    834.6 mW
+==================================================  ==========  ===========
+
+The chip budgets the standard cells and the specification's SRAM figure,
+25.5 mW a copy and 408 mW for sixteen. The kit's model of the register file
+stands in for the real memory and does not describe its power, so its
+figure, 34.2 mW a copy with the cells, is an upper estimate only. Sign-off
+adds the specification's 3 mW to each SRAM on top of the model's power, so
+its total and the static drop computed from it count each SRAM twice and are
+pessimistic.
 
 Clock and reset
 ===============
@@ -144,8 +163,9 @@ Scan
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They
 shift at 100 MHz with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in
 the functional mode. ``scan_en`` also forces every clock gate of the macro
-open. The chains are balanced by flop count and stitched by location after
-placement, and their length is given with the netlist. The chip test
+open. The chains are balanced by flop count, two of 355 flops and fourteen
+of 354. They are stitched by location after placement and ordered by clock
+leaf once the clock tree is built, and the netlist gives their order. The chip test
 controller decides how the chains of the sixteen copies are joined. The macro
 has no scan compression and no test points beyond the chains.
 
@@ -172,10 +192,10 @@ Zoned operations have no rate target          An operation of n words takes n + 
                                               and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed along      Sign-off feeds each rail over its M9 pins and
 its whole M9 supply pins                      reads 1.58%. Fed only where a chip grid with straps
-                                              45.6 um apart would cross them, the drop is 2.90%,
-                                              which leaves little of the 3% for the chip's grid.
-Hold at FF is +6.0 ps                         Hold inside a block can read a few picoseconds
-                                              worse in a flat timing of the chip. A margin of
-                                              10 ps cost 0.4 points of utilization at the top of
-                                              its window and was not adopted.
+                                              45.6 um apart would cross them (``make
+                                              ir-chipfeed``), the drop is 2.90%, which leaves
+                                              little of the 3% for the chip's grid.
+Hold at FF is +10.1 ps                        Hold inside a block can read a few picoseconds
+                                              worse in a flat timing of the chip. The ECO keeps
+                                              a margin of 10 ps for that.
 ============================================  ===================================================

@@ -645,7 +645,7 @@ exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
 port through a buffer.
 
 The project's own tests add the following to sign-off. Each runs in
-``make signoff``, and their state on the layout of the sign-off run (run 14
+``make signoff``, and their state on the layout of the sign-off run (run 20
 of the run records) is given in the table.
 
 ==============================================================  ===============================
@@ -659,9 +659,9 @@ testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the RT
 the hold assertion (section Sizing parameter), with the zoned
 and mixed cases of the bench run ``basic``
 scan shift simulation through every chain                       passes on the final netlist,
-                                                                16 chains of 353 and 354 flops
+                                                                16 chains of 354 and 355 flops
 floorplan and scan targets of the routed layout                 21 of 21 checks pass
-setup slack of the multiply-accumulate loop                     +101.0 ps at SS, extracted
+setup slack of the multiply-accumulate loop                     +123.2 ps at SS, extracted
 ==============================================================  ===============================
 
 Mutants that survive
@@ -762,8 +762,12 @@ points. The figures are those of the sign-off run of the layout that
 
 The fixes of design review findings R14 and R15 came after RTL freeze and
 kept the outline. They raised the routed cells to 4,760.0 um2, and the
-routed design is 51.5% of the frozen core (49.7% placed), inside the window
-of 48 to 52% (run 14 of the run records).
+routed design took 51.5% of the frozen core (49.7% placed, run 14 of the run
+records). The register file change of finding R13 came next, with the chain
+order by clock leaf and the kit's delay cells for hold repair, which cut the
+hold cells from 2,579 to 1,277. The routed cells take 4,683.1 um2, and the
+routed design is 50.9% of the frozen core (49.6% placed), inside the window
+of 48 to 52% (run 20).
 
 Placement
 ---------
@@ -938,8 +942,9 @@ write path loses it, and keeps about 1,060 ps. On the hold side the lead leaves
 15 ps that the path into an SRAM input must take at FF. The clock to output of
 a driving flip-flop at FF is about 35 ps, so most inputs need no hold buffer.
 The lead was not built by hand. The clock tree clocks the A and B SRAMs 20 to
-40 ps ahead of their drivers at FF and the result pair level with them, and
-repair put 26 hold buffers at the memory inputs.
+40 ps ahead of their drivers at FF and the result pair level with them.
+Repair put 293 hold cells at the memory inputs in run 20, most of them the
+kit's smallest delay cell.
 
 The freeze flip-flop drives the enables of the alignment stages' clock gates.
 A gate is clocked earlier than the registers below it by the insertion delay of
@@ -973,10 +978,11 @@ the count changes little with ``LANES``. The count at 16 lanes is about half of
 the planned size, so the planned size is corrected to about 26,000 cells at 16 lanes.
 No function was cut and nothing was padded to reach it. The fixes of design
 review findings R14 and R15 raised the count at 16 lanes to 27,146 cells with
-5,650 registers (run 14 of the run records). The sign-off setting
-``cells`` stays at 96,000. The size check of sign-off fails a synthesized
-netlist above 1.5 times the setting (144,000 cells), so it is a ceiling and not
-a target. The run records report every count against 26,000.
+5,650 registers, and the register file change of finding R13 to 27,309 cells
+with 5,666 registers (run 20 of the run records). The sign-off setting
+``cells`` is 52,000, twice the corrected size. The size check of sign-off fails
+a synthesized netlist above 1.5 times the setting (78,000 cells), so it is a
+ceiling and not a target. The run records report every count against 26,000.
 
 At most 32% of the cells are SLVT, to keep within the leakage budget of the
 core. LVT cells are unrestricted.

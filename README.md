@@ -17,43 +17,52 @@ fenced region in the middle.
 
 ## Targets and results
 
-Every figure below is from commit 7c1bebc, which holds the RTL freeze of
-commit 924229f with the fixes of design review findings R14 and R15, as built
-by `make signoff` on a clean clone of that commit: run 14 of runs/runs.rst,
-whose report lines are in runs/signoff_final.rst. Sign-off run again on that
-layout in the project's workspace (run 15), where its lock and record checks
-can run too, gave the verdict in the first row. Timing is
-sign-off's, on its own extraction, in the functional mode with 5 % OCV and the
-specification's uncertainty.
+Every figure below is from commit f15c211, which holds the register file
+change of design review finding R13 with the fixes of findings F1 to F5, the
+scan chains ordered by clock leaf and the kit's delay cells for hold repair,
+on the frozen outline. `make signoff SIGNOFF_ARGS=--record` on a clean clone
+of that commit gave the verdict in the first row (run 21 of runs/runs.rst);
+its report lines and those of the same layout signed off in the project's
+workspace (run 20), where the lock check can run too, are in
+runs/closure.rst. Timing is sign-off's, on its own extraction, in the
+functional mode with 5 % OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of the level `dsu` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `make signoff` |
-| Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +59.5 ps | sign-off slack |
-| Hold at FF and at SS | slack >= 0 | +6.0 ps at FF, +17.3 ps at SS | sign-off slack |
-| Shift mode at 100 MHz | slack >= 0 | setup +5,391 ps, hold +6.0 ps | sign-off slack |
-| Multiply-accumulate loop, setup at SS | reported | +101.0 ps over 68 endpoints | `make mac-loop-slack` |
-| Outline | about 1.6:1, wide side horizontal | 143.64 x 91.26 um die, 1.574:1 | sign-off placement |
-| Utilization of the routed design | 50 % within two points | 51.5 % (49.7 % placed) | sign-off placement |
+| Sign-off of the level `dsu` | SIGNOFF PASS | SIGNOFF PASS, own checks pass | `make signoff` |
+| Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +40.0 ps | sign-off slack |
+| Hold at FF and at SS | slack >= 0 | +10.1 ps at FF, +27.7 ps at SS | sign-off slack |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,363 ps, hold +10.1 ps | sign-off slack |
+| Multiply-accumulate loop, setup at SS | reported | +123.2 ps over 68 endpoints | `make mac-loop-slack` |
+| Outline | about 1.6:1, wide side horizontal | 143.64 x 91.26 um die, 1.574:1 | sign-off goals and placement |
+| Utilization of the routed design | 50 % within two points | 50.9 % (49.6 % placed) | sign-off placement |
 | Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 1.58 % VSS, 1.29 % VDD | sign-off ir |
 | Signal and supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, `check-floorplan-routed` |
 | Keep-out 15 x 15 um, north-east | no cells, no wires below M4 | 0 cells, 0 wires | `check-floorplan-routed` |
 | Pin sides, SRAM orientation, register-file fence | as planned | all pass | `check-floorplan-routed` |
-| Scan | 16 chains, full scan | 16 chains of 353 and 354 flops, flushed | `make sim-scan` |
-| SLVT share of cells | <= 32 % | 2.9 % of 32,558 cells | `check-floorplan-routed` |
+| Scan | 16 chains, full scan | 16 chains of 354 and 355 flops, flushed | `make sim-scan` |
+| SLVT share of cells | <= 32 % | 1.2 % of 31,420 cells | `check-floorplan-routed` |
 | ADD and SUB rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
 | MOVE rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
-| MUL of 15 by 15 digits | <= 40 cycles | 34 | bench run `test=workload` |
+| MUL of 15 by 15 digits | <= 40 cycles | 36 | bench run `test=workload` |
 | Add latency, SRAM read to result write | <= 8 cycles | 8, packed, zoned and mixed | RTL assertion, every bench run |
-| Coverage of lines and branches | >= 90 % | 99.3 %, 99.0 % | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
-| Cells at 16 lanes | about 48,000 planned, corrected to 26,000 | 27,146 synthesized | sign-off size; runs/synthesis.rst |
-| Power on the workload at SS | reported | 52.6 mW, of which the SRAMs 44.7 mW | sign-off power |
+| Coverage of lines and branches | >= 90 % | 99.4 %, 98.7 % | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved | sign-off mutants, `make mutant-proofs` |
+| Cells at 16 lanes | about 48,000 planned, corrected to 26,000 | 27,309 synthesized | sign-off size; runs/synthesis.rst |
+| Power on the workload at SS | reported | 52.16 mW, see below | sign-off power |
 
-The SRAM figures rest on the kit's typical-only model of the register file
-and are estimates. Fed only where a chip grid with straps 45.6 um apart would
-cross the macro's M9 pins, the static drop reads 2.90 % (runs/signoff_final.rst),
-which leaves little of the 3 % for the chip's own grid.
+Sign-off's power of 52.16 mW is 7.48 mW of standard cells and 44.68 mW of
+SRAMs. The SRAM part adds two estimates: the kit's typical-only model of the
+register file at the workload's activity (4.45 mW a memory, 26.68 mW for
+six) and the specification's 3 mW a memory (18.0 mW), which sign-off adds
+to each instance for the drop. The chip should budget 7.5 mW of logic and
+the specification's 18 mW of SRAM, 25.5 mW a copy, since the kit's model
+stands in for a memory whose power it does not describe; with the model's
+figure instead a copy takes 34.2 mW. The drop above counts both parts and is
+pessimistic. Fed only where a chip grid with straps 45.6 um apart would
+cross the macro's M9 pins, it reads 2.90 % on VSS and 2.45 % on VDD
+(`make ir-chipfeed`,
+runs/closure.rst), which leaves little of the 3 % for the chip's own grid.
 
 ## Status
 
@@ -67,19 +76,19 @@ RTL freeze is declared at commit 924229f. The outline is frozen with it: a
 die of 143.64 x 91.26 um and a core of 141.48 x 89.1 um, derived in the
 specification's section Outline. Later RTL changes need a reason from a
 report, a review or a failing test. A second review of the plan found six
-cases (design review findings R14 to R19). Two of them changed the RTL on the
-frozen outline: every descriptor with a destination now ends its store
-stream, with a single zero-mask beat where it stores nothing, and zoned adds
-now meet the eight-cycle latency. The other four were already handled by the
-design, and the specifications now state them. Each has directed tests.
+cases (design review findings R14 to R19), of which two changed the RTL. The
+decision on finding R13 then moved the MUL multiplier and product words and
+the EDIT source words into the register file, and the review of that change
+gave findings F1 to F5. Each finding has its test or run in the design
+review.
 
-Open, and listed in the design review: the register file keeps the 16 entries
-of the requirements, but only entries 1 to 9 are written (finding R13), which
-waits for an architecture decision. Four sign-off mutants survive, two of
-them in those entries; the reasons are in the specification's section Scan
-and test. Hold at FF is +6.0 ps, kept at the ECO's margin of 5 ps, because a
-margin of 10 ps took the utilization to 51.9 %, at the top of its window
-(runs/review_fixes.rst).
+Open, and listed where they are described: at 16 lanes register file
+entries 13 to 15 have no use and stay unused (specification, section Register
+file). Two sign-off mutants survive in the adder; each is proved equal to the
+original adder in the context that the design reads it, and that context is
+asserted in every simulation. The drop with a chip-grid feed and the SRAM
+power are estimates, and the SRAM's read data is assumed to hold while its
+read enable is low (integration notes, section Known limits).
 
 ## Build and test
 
@@ -88,12 +97,16 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model's tests, the leaf units' tests, sign-off's lock, design,
-bench, coverage and mutant checks, synthesis and the layout flow through
-placement, the equivalence proof of the placed netlist, sign-off's early check
-of the placed design in both modes, and the floorplan check. `make signoff`
-runs the full sign-off (about 25 minutes on 8 cores), and `make views` writes
+bench, coverage and mutant checks, the proofs of the two surviving adder
+mutants, synthesis and the layout flow through placement, the equivalence
+proof of the placed netlist, sign-off's early check of the placed design in
+both modes, and the floorplan check. `make signoff` runs the full sign-off
+(about 25 minutes on 8 cores). After it, `make ir-chipfeed` runs sign-off's
+power and drop checks with the chip grid's feed points, `make views` writes
 the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
-into build/views/.
+into build/views/ with their checksums, `make views-check` reads them back
+as the chip would, and `make pin-table` writes the pin table of
+doc/pins.rst from the LEF.
 
 The project needs the installed `signoff` command, which is its sign-off;
 OpenROAD-flow-scripts with the ASAP7 platform; Verilator, Yosys, OpenROAD and
