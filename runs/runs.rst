@@ -71,6 +71,7 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 20   cfa9028, 141.5 x 89.1  global     +19.9      0         +8.4       12
 20   cfa9028, 141.5 x 89.1  ECO        +37.0      0         +10.1                0    13 cells, 10 ps margin
 20   cfa9028, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, 50.9 %
+21   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, clean clone
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -113,7 +114,10 @@ reads no list of cells to avoid, had taken 5,500 flip-flops to RVT and sized
 1,000 cells down to the platform's xp cells on the new RTL; it now gets the
 list in a hook of its own. The ECO keeps 10 ps of hold, which cost 13 cells.
 Its sign-off row is a full run in the project's workspace with ``--record``,
-whose figures are now in runs/signoff.csv.
+whose figures are now in runs/signoff.csv. Run 21 is ``make signoff
+SIGNOFF_ARGS=--record`` on a clean clone of commit f15c211, which rebuilt run
+20's layout from nothing and gave its figures exactly, with every own check
+passing.
 
 Records
 =======
