@@ -80,3 +80,84 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------------------
+
+# Each fault damages the routed DEF, the ECO netlist, the RTL or the
+# constraints in sign-off's copy of the project, and its command must fail
+# there. The faults that need the routed layout are planted at a release only.
+
+[[fault]]
+name    = "keepout_cell"
+build   = "tclsh tests/faults/keepout_cell.tcl"
+command = "make check-floorplan-routed"
+says    = "keepout_cells            FAIL"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
+release = true
+
+[[fault]]
+name    = "pin_edge"
+build   = "tclsh tests/faults/pin_edge.tcl"
+command = "make check-floorplan-routed"
+says    = "misplaced desc_valid"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
+release = true
+
+[[fault]]
+name    = "fence_cell"
+build   = "tclsh tests/faults/fence_cell.tcl"
+command = "make check-floorplan-routed"
+says    = "rf_fence                 FAIL"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
+release = true
+
+[[fault]]
+name    = "scan_def_swap"
+build   = "tclsh tests/faults/scan_def_swap.tcl"
+command = "make check-floorplan-routed"
+says    = "scan_chains              FAIL"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
+release = true
+
+[[fault]]
+name    = "scan_enable_tied"
+build   = "tclsh tests/faults/scan_enable_tied.tcl"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v"
+says    = "SCAN FAIL 1 of 16 chains mismatch"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v"]
+release = true
+
+[[fault]]
+name    = "scan_netlist_swap"
+build   = "tclsh tests/faults/scan_netlist_swap.tcl"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v"
+says    = "SCAN TRACE FAIL"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v"]
+release = true
+
+[[fault]]
+name    = "cpl_valid_no_reset"
+patch   = "tests/faults/cpl_valid_no_reset.patch"
+command = "make sim-fourstate"
+says    = "FOURSTATE FAIL unknown outputs"
+
+[[fault]]
+name    = "lanes8_sign_lost"
+patch   = "tests/faults/lanes8_sign_lost.patch"
+command = "make sim-lanes8"
+says    = "workload: BENCH FAIL"
+
+# A fault's copy of the build holds no output of sign-off, so the loop's
+# report reads the ECO netlist and the flow's extraction of it, not sign-off's
+# as make mac-loop-slack does.
+[[fault]]
+name    = "mac_period_cut"
+patch   = "tests/faults/mac_period_cut.patch"
+command = """MAC_NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v \
+             MAC_SPEF=build/flow/results/asap7/dsu/base_eco/6_final.spef MAC_SDC=constraints/func.sdc \
+             openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl"""
+says    = "mac_loop_slack: FAIL, the loop misses setup"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v", "build/flow/results/asap7/dsu/base_eco/6_final.spef"]
+release = true

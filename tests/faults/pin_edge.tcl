@@ -1,0 +1,28 @@
+# ==============================================================================
+# pin_edge.tcl  Deliberate test bug: desc_valid on the east edge
+# ==============================================================================
+
+# Mirrors the desc_valid pin of the ECO stage's routed DEF from the west
+# edge to the east edge at the same height. The file is replaced, not
+# written over, because the build copy may share it.
+
+set def_file build/flow/results/asap7/dsu/base_eco/6_final.def
+set handle [open $def_file]
+set text [read $handle]
+close $handle
+
+regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> die_x die_y
+
+set pattern {(\n    - desc_valid \+ NET desc_valid [^;]*?\+ PLACED \( )(\d+) (\d+)( \))}
+if {![regexp $pattern $text -> head x y tail]} {
+    puts stderr "pin_edge: no placed pin desc_valid in $def_file"
+    exit 1
+}
+set east [expr {$die_x - $x}]
+regsub $pattern $text "\\1$east \\3\\4" text
+
+set handle [open $def_file.fault w]
+puts -nonewline $handle $text
+close $handle
+file rename -force $def_file.fault $def_file
+puts "pin_edge: desc_valid moved from ($x, $y) to ($east, $y) in $def_file"
