@@ -664,6 +664,10 @@ floorplan and scan targets of the routed layout                 21 of 21 checks 
 setup slack of the multiply-accumulate loop                     +123.2 ps at SS, extracted
 ==============================================================  ===============================
 
+Each of these tests has a planted fault in the sign-off configuration, on
+which it must fail, and the faults of the layout's tests are planted only at a
+release.
+
 Mutants that survive
 --------------------
 
