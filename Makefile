@@ -77,10 +77,13 @@ eco: flow-final
 views: flow-views
 
 # Setup slack of the accumulation loop from sign-off's netlist and slow-corner
-# parasitics
+# parasitics, or from the netlist and parasitics given
+MAC_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+MAC_SPEF    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+
 mac-loop-slack:
 	@mkdir -p $(dir $(MAC_LOG))
-	MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	MAC_NETLIST=$(MAC_NETLIST) MAC_SPEF=$(MAC_SPEF) \
 	MAC_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl > $(MAC_LOG) 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e 'STA-1212' $(MAC_LOG) | sed -n '/^MAC accumulation/,/^$$/p'; tail -n 1 $(MAC_LOG); \
 	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]

@@ -150,14 +150,13 @@ command = "make sim-lanes8"
 says    = "workload: BENCH FAIL"
 
 # A fault's copy of the build holds no output of sign-off, so the loop's
-# report reads the ECO netlist and the flow's extraction of it, not sign-off's
-# as make mac-loop-slack does.
+# report is given the ECO netlist and the flow's extraction of it in place of
+# sign-off's.
 [[fault]]
 name    = "mac_period_cut"
 patch   = "tests/faults/mac_period_cut.patch"
-command = """MAC_NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v \
-             MAC_SPEF=build/flow/results/asap7/dsu/base_eco/6_final.spef MAC_SDC=constraints/func.sdc \
-             openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl"""
+command = """make mac-loop-slack MAC_NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v \
+             MAC_SPEF=build/flow/results/asap7/dsu/base_eco/6_final.spef"""
 says    = "mac_loop_slack: FAIL, the loop misses setup"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v", "build/flow/results/asap7/dsu/base_eco/6_final.spef"]
 release = true
