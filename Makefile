@@ -97,13 +97,15 @@ ir-chipfeed:
 	@grep -q '^PASS  power' $(IR_CHIPFEED_LOG) && grep -q '^PASS  ir' $(IR_CHIPFEED_LOG) \
 	  || { echo "ir-chipfeed: power or ir did not pass"; exit 1; }
 
-# The layout is rebuilt from nothing, then every check runs, and the target
-# fails at the end if any failed. Sign-off's verdict SIGNOFF OPEN (every miss
-# listed as pending) is accepted. The scan flush runs on the ECO's netlist.
+# The layout and its views are rebuilt from nothing, then every check runs,
+# and the target fails at the end if any failed. Sign-off's verdict SIGNOFF
+# OPEN (every miss listed as pending) is accepted. The scan flush runs on the
+# ECO's netlist, and sign-off compares the views in views/ with those built.
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
+	$(MAKE) --no-print-directory views FLOW_THREADS=8
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
