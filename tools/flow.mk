@@ -251,9 +251,14 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 
 # One session for each corner and mode: the slow one extracts and writes
-# the abstract and the netlist, the fast one its own model.
+# the abstract and the netlist, the fast one its own model. The LEF and
+# both models are committed in views/, so their headers name this target
+# in place of the writer's build. The GDS copy has its date stamps cleared,
+# so that every rebuild gives the same file, and the chain order is traced
+# from the netlist.
 VIEW_DIR   := $(abspath build/views)
-VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc
+VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc \
+              dsu_scan_chains.txt
 
 flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEW_DIR)
@@ -263,8 +268,12 @@ flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_MODE=$(word 2,$(subst :, ,$(step))) \
 	  || exit 1;)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
+	python3 flow/gds_dates.py $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
 	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
+	python3 flow/view_header.py $(VIEW_DIR)/dsu.lef "Abstract of the dsu macro"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_slow.lib "Timing model of the dsu macro at SS"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_fast.lib "Timing model of the dsu macro at FF"
+	tclsh tests/scan/scan_trace.tcl $(VIEW_DIR)/dsu.v $(ECO_REPORTS)/8_views_chains.svh $(VIEW_DIR)/dsu_scan_chains.txt
 	@for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
 	@echo "flow-views: sha256 and path of each view"
