@@ -72,6 +72,24 @@ names  = [
 reason = "descriptor bits that the interface specification defines as ignored by the unit"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views writes these from the final layout, and make signoff runs it
+# ahead of sign-off.
+[[rebuilt]]
+committed = "views/dsu.lef"
+built     = "build/views/dsu.lef"
+
+[[rebuilt]]
+committed = "views/dsu_slow.lib"
+built     = "build/views/dsu_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_fast.lib"
+built     = "build/views/dsu_fast.lib"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

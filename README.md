@@ -127,5 +127,6 @@ their versions and which step each one runs.
 | flow/ | layout settings and hooks by stage, the ECO stage and the views |
 | scripts/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration and locked limits |
+| views/ | LEF and Liberty models at SS and FF of the release, as `make views` writes them |
 | runs/ | table and records of the layout and sign-off runs |
 | tools/ | tool-specific rules, scripts and versions |
