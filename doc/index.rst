@@ -32,8 +32,9 @@ Manacor-DSU Interface Specification    ports, descriptor and completion encoding
                                        ordering rules
 Manacor-DSU Design Review              findings of the architecture review, their
                                        fixes and the tests that cover them
-Manacor-DSU Integration Notes          views, placement, supply, clock, reset and
-                                       scan hookup for chip integration
+Manacor-DSU Integration Notes          views, placement, pins, supply, clock, reset,
+                                       scan hookup and rebuilding of the views for
+                                       chip integration
 =====================================  ==============================================
 
 Each document is reStructuredText and builds with docutils.

@@ -13,11 +13,13 @@ Macro
 
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
-macro contains six SRAM macros and about 26,000 standard cells before
+macro contains six SRAM macros and about 27,000 standard cells before
 layout, runs on one clock at 800 MHz and is full scan.
 
 The views handed to chip integration are listed in the following table. They
-are built from the repository by make.
+are built from the repository by make (section Views and rebuilding). The
+LEF and both Liberty models are also committed in ``views/``, and sign-off
+checks that they equal the ones built from the same commit.
 
 =======================  =====================================================
 View                     Use
@@ -29,6 +31,7 @@ Liberty at FF            chip timing at the hold corner
 final netlist            chip netlist, equivalence and gate-level simulation
 SPEF                     parasitics of the macro for flat chip timing
 SDC                      the macro's constraints by mode (``func``, ``shift``)
+scan chain order         the flip-flops of every chain, for the chip's patterns
 =======================  =====================================================
 
 The outline was frozen at RTL freeze: a die of 143.64 x 91.26 um (ratio 1.574)
@@ -64,6 +67,16 @@ east    none
 
 On the north edge the ``opa_*`` pins lie toward the west, the ``opb_*`` pins in
 the middle and the ``st_*`` pins just west of the keep-out.
+
+Pins
+====
+
+The signal pins are on M4 on the west edge and on M5 on the north and south
+edges. The pin table below is generated from the LEF by
+``scripts/pin_table.py`` (``make pin-table``), so it lists the pins as the
+chip's router sees them.
+
+.. include:: pins.rst
 
 Keep-out
 ========
@@ -116,12 +129,51 @@ Clock and reset
 
 The macro has one clock pin, ``clk``, on the west edge. It runs at 800 MHz in
 the functional mode and at 100 MHz in the shift mode. There is no divided
-clock and no clock output. The port budgets are counted from the mean clock
-arrival at the macro's registers. The chip clock tree must therefore balance
-to those registers, taking the insertion delay of the macro tree from its
-Liberty views, so that the macro and its partners see the same edge within
-the clock uncertainty of the Manacor-DSU Specification. The input and output
-delays that the partners may use are derived in its section Timing budgets.
+clock and no clock output. The macro's tree drives 5,666 flip-flops, the read
+and write clock pins of the six SRAMs and 27 clock gates from ``clk``.
+
+The insertion delay and skew of the macro's tree are given in the following
+table, from a BUFx2_ASAP7_75t_R driving ``clk``, as sign-off measured them on
+the final layout (commit f15c211, run 20 of the run records, in the run
+record "Hand-off views read back"). The mean is that of the flip-flops'
+arrivals, each taken midway between its early and late arrival with 5% on-chip
+variation, and the spread and skew are those of the same arrivals. The port
+registers are the flip-flops that a port's path starts or ends at.
+
+======  =============  ================  =======  ==========================
+Corner  Mean arrival   Flip-flop spread  Skew     Port registers, farthest
+                                                  from the mean
+======  =============  ================  =======  ==========================
+SS      207.7 ps       196.4 to 220.9    24.6 ps  11.3 ps
+FF      124.0 ps       113.3 to 134.0    20.6 ps  6.5 ps
+======  =============  ================  =======  ==========================
+
+Every port budget counts from this mean arrival (Manacor-DSU Specification,
+section Timing budgets). The chip tree must therefore clock the partners'
+registers (the LSU's and the issue logic's) later than the macro's ``clk``
+pin by the mean arrival, 207.7 ps at SS, so that those registers and the
+macro's registers see the same edge within the clock uncertainty of the
+specification. The chip tree is balanced at SS. Its error at FF adds to the skew
+that the partners' registers see, and an error that clocks a partner's
+register ahead of the macro's mean arrival must be covered by that register's
+own clock to output and wire, because the budgets' minimum delay is 0 ps.
+
+The Liberty views give the macro's insertion delay as the earliest and the
+latest arrival of its tree, 168.6 to 227.4 ps at SS and 101.7 to 136.2 ps at
+FF with the same driver. The earliest lies below every flip-flop's arrival,
+because the tree taps the stream buffers' SRAMs ahead of the registers that
+drive them. The midway point of the two (198.0 ps at SS, 118.9 ps at FF) thus
+lies 9.7 ps and 5.1 ps below the mean arrival. A chip tree that balances to
+the Liberty views' insertion delay must be given the mean arrival of the
+table as the macro pin's insertion delay, and not the midway point.
+
+Timed from its Liberty views inside a wrapper with the port budgets of the
+specification, the macro's worst port slacks agree with sign-off's within
+2.8 ps for hold and within 21.6 ps for setup (run record "Hand-off views read
+back"). With the midway point as the partners' clock, the inputs' setup slack
+reads up to 16.9 ps better than sign-off's, so the chip's timing of the ports
+should use the mean arrival of the table, or the macro's netlist and SPEF in
+a flat timing.
 
 ``rst_n`` is synchronous to ``clk`` and active low. The issue logic and the
 LSU of the core must be reset by the same signal in the same cycle, and they
@@ -137,8 +189,23 @@ LSU and issue logic
 ===================
 
 The contract with the partners is specified in the Manacor-DSU Interface
-Specification, sections Load-store unit contract, Store stream and Order and
-shared resources. In brief, it holds the following rules:
+Specification, sections Descriptor, Configuration packet, Condition codes
+and completion, Load-store unit contract, Store stream and Order and shared
+resources. Every channel is valid/ready, registered at the macro's edge, and
+every output is driven straight from a flip-flop. The issue logic's side
+holds the following rules:
+
+* A descriptor is one beat of ``desc_data``. Bits 127 to 64 carry the LSU's
+  addressing and are ignored by the unit.
+* A configuration packet (``op`` = 0) applies to every descriptor accepted
+  after it and to none accepted before it, even those still in flight.
+* Every descriptor and configuration packet returns one completion with its
+  tag, condition code and exception bits, and completions leave in
+  descriptor order.
+* A descriptor that breaks a length limit, or has a reserved code, completes
+  with a descriptor error and stores nothing.
+
+The LSU's side holds the following rules:
 
 * The LSU returns every line of each stream that a descriptor reads, counted
   as the contract states, in descriptor order, and for a descriptor that ends
@@ -160,14 +227,112 @@ shared resources. In brief, it holds the following rules:
 Scan
 ====
 
-The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They
-shift at 100 MHz with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in
-the functional mode. ``scan_en`` also forces every clock gate of the macro
-open. The chains are balanced by flop count, two of 355 flops and fourteen
-of 354. They are stitched by location after placement and ordered by clock
-leaf once the clock tree is built, and the netlist gives their order. The chip test
-controller decides how the chains of the sixteen copies are joined. The macro
-has no scan compression and no test points beyond the chains.
+The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
+hold all 5,666 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
+chains of the final layout (commit f15c211, run 20) are given in the
+following table, from the chain order file of ``make views``. The scan shift
+simulation of the same layout's final netlist (``make sim-scan``) flushed
+every chain in run 20. A chain of odd length inverts, because the kit's scan flip-flop has
+an inverted output only.
+
+========  ======  =========
+Chains    Length  Inverting
+========  ======  =========
+0 and 1   355     yes
+2 to 15   354     no
+========  ======  =========
+
+The chains are stitched by location after global placement. The flip-flops
+are sorted from west to east and cut into 16 stripes of equal count, chain 0
+taking the westernmost, and each chain runs north through the west half of
+its stripe and south through the east half. Once the clock tree is built,
+the flip-flops of each chain are put in order by clock leaf, so that two
+neighbours on a chain share a leaf wherever the chain allows.
+
+``make views`` writes the order of every chain to ``dsu_scan_chains.txt``,
+traced from the final netlist by ``tests/scan/scan_trace.tcl``. It holds one
+line for each flip-flop, with its chain, its position counted from
+``scan_in`` (position 1 is the flip-flop that ``scan_in`` drives), whether it
+holds the complement of the bit shifted in, and its instance name in the
+netlist. The order is fixed by the layout, so it changes with every new
+layout and must be taken from the views of the release.
+
+``scan_en`` at 1 selects the scan input of every flip-flop and the test
+enable (``SE``) of every clock gate, so every gated clock runs while the
+chains shift. At 0 each gate follows its functional enable. The 27 clock
+gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
+``scan_en`` reaches its 5,693 loads (5,666 flip-flops and 27 clock gates)
+through a buffer tree of its own, with at most 41 loads on a net (``make
+check-floorplan-routed`` on the layout of run 20). In the functional mode it
+must be held at 0, and the Liberty views are written with it at 0, so they
+time no shift path. In the shift mode every port has a budget of 4 ns at
+100 MHz. Both modes hold ``scan_en`` constant, so no path from it is timed,
+and the chip's test controller must give it time to settle through its
+tree between shift and capture.
+
+The chip test controller decides how the chains of the sixteen copies are
+joined. The macro has no scan compression and no test points beyond the
+chains.
+
+Views and rebuilding
+====================
+
+Every view is built from the repository by make, in the order below. ``make
+signoff`` runs the first four steps itself, at 8 threads, from a clean build
+folder, and sign-off then compares the LEF and both Liberty models with the
+copies in ``views/``.
+
+1. ``make synth`` synthesizes the RTL.
+2. ``make flow-final`` places, routes and finishes the layout.
+3. ``make eco`` repairs timing on the routed layout, with sign-off's
+   extraction where the configuration names the layout.
+4. ``make views`` writes every view into ``build/views`` from the ECO stage's
+   database and prints each view's path and sha256 checksum.
+5. ``make pin-table`` writes the pin table of section Pins from the LEF, and
+   ``make views-check`` reads the views back as the chip does.
+
+How each view is written is given in the following table.
+
+=============  =======================  =============================================
+View           File                     Written by
+=============  =======================  =============================================
+GDS            ``dsu.gds``              the ECO stage's GDS merge, copied with its
+                                        date stamps set to zero by
+                                        ``flow/gds_dates.py``
+LEF            ``dsu.lef``              the abstract writer in the slow session, with
+                                        the obstructions of M1 to M3 (and V1, V2) cut
+                                        back to the keep-out's edge by
+                                        ``flow/lef_keepout.py``
+final netlist  ``dsu.v``                the slow session, without taps, fillers and
+                                        decaps
+Liberty at SS  ``dsu_slow.lib``         the timing model writer, in a session with
+                                        the slow cells only, from
+                                        ``constraints/views.sdc``
+Liberty at FF  ``dsu_fast.lib``         the same, in a session with the fast cells
+                                        only
+SPEF           ``dsu_slow.spef``        one extraction with the kit's RC rules, which
+               ``dsu_fast.spef``        are the same for both corners
+SDC            ``dsu_func.sdc``         the constraints of each mode as read on the
+               ``dsu_shift.sdc``        layout, with the port budgets' reference
+                                        register
+chain order    ``dsu_scan_chains.txt``  ``tests/scan/scan_trace.tcl`` from the final
+                                        netlist
+=============  =======================  =============================================
+
+The LEF and the two Liberty models begin with a header that names ``make
+views`` (``flow/view_header.py``) in place of the writer's own version line.
+Three builds of the final layout from a clean build folder at 8 threads gave
+every view byte for byte the same, the GDS once its date stamps were
+cleared, and the LEF and both models equal to the committed copies (run record "Hand-off views read back"). Other thread counts
+were not tried. After a change of the layout, the three files are copied from
+``build/views`` into ``views/`` and ``make pin-table`` is run again, and all
+four are committed together.
+
+``make views-check`` checks that the LEF, the netlist and both Liberty views
+have the same pins with the same directions, that no pin lies on the
+keep-out's edges and that the LEF leaves M1 to M3 free over the keep-out. It
+then times each Liberty view inside a wrapper with the port budgets, and
+fails on a negative port slack.
 
 Known limits
 ============
