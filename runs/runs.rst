@@ -140,4 +140,6 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
+``views_check.rst``           20          views committed and compared by sign-off, chip tree
+                                          balanced to sign-off's mean clock arrival
 ============================  ==========  ==========================================================
