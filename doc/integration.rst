@@ -103,6 +103,20 @@ Manacor-DSU Specification, section Power grid, measured from the macro's M9
 pins. The drop of the chip grid up to those pins adds to it, so the chip
 budgets its grid to the macro pins separately.
 
+The macro's M9 straps are 1.6 um wide and run north to south over the whole
+core, a VDD and a VSS strap every 10.8 um, VDD at x = 7.8 + 10.8 k um and
+VSS at x = 4.6 + 10.8 k um from the die's south-west corner (k = 0 to 12).
+The chip grid feeds them where its own straps cross them. With two crossings
+a copy, at y = 22.8 and 68.4 um (chip straps 45.6 um apart), the macro's own
+drop is 2.90% on VSS and 2.45% on VDD at the power of the table below
+(``make ir-chipfeed``, run record "Register file change laid out and signed
+off"), against 1.58% with the feed along the whole straps. That leaves the
+chip grid only 0.1 points of the 3% limit. The chip grid must therefore feed
+every one of the 13 straps of each net at two points or more, and closer
+crossings or a feed along the straps leave it more of the limit. The figure counts each SRAM at 7.45 mW, the kit model's
+power and the specification's 3 mW together, and is pessimistic by that
+much.
+
 Sign-off's power on the workload run, 52.16 mW a copy at SS, is given in the
 following table by part, for one copy and for sixteen (run 20 of the run
 records). Every SRAM figure is an estimate.
