@@ -72,6 +72,7 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 20   cfa9028, 141.5 x 89.1  ECO        +37.0      0         +10.1                0    13 cells, 10 ps margin
 20   cfa9028, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, 50.9 %
 21   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, clean clone
+22   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, SIGNOFF PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -117,7 +118,9 @@ Its sign-off row is a full run in the project's workspace with ``--record``,
 whose figures are now in runs/signoff.csv. Run 21 is ``make signoff
 SIGNOFF_ARGS=--record`` on a clean clone of commit f15c211, which rebuilt run
 20's layout from nothing and gave its figures exactly, with every own check
-passing.
+passing. Run 22 is sign-off with its release bars on the layout of run 20
+and its views, in the project's workspace, whose faults and rebuilt views
+are in the release record.
 
 Records
 =======
@@ -144,6 +147,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
+``release.rst``               22, 23      release 1.0 under the release bars
 ``views_check.rst``           20          views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival
 ============================  ==========  ==========================================================

@@ -17,19 +17,19 @@ fenced region in the middle.
 
 ## Targets and results
 
-Every figure below is from commit f15c211, which holds the register file
-change of design review finding R13 with the fixes of findings F1 to F5, the
-scan chains ordered by clock leaf and the kit's delay cells for hold repair,
-on the frozen outline. `make signoff SIGNOFF_ARGS=--record` on a clean clone
-of that commit gave the verdict in the first row (run 21 of runs/runs.rst);
-its report lines and those of the same layout signed off in the project's
-workspace (run 20), where the lock check can run too, are in
-runs/closure.rst. Timing is sign-off's, on its own extraction, in the
+This is release 1.0 of the macro, tagged `v1.0`. Every figure below is from
+its release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+the release commit (run 22 of runs/runs.rst, recorded with the views'
+checksums in runs/release.rst). The layout is the one first signed off at
+commit f15c211 (runs 20 and 21, runs/closure.rst): the register file change
+of design review finding R13 with the fixes of findings F1 to F5, the scan
+chains ordered by clock leaf and the kit's delay cells for hold repair, on
+the frozen outline. Timing is sign-off's, on its own extraction, in the
 functional mode with 5 % OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of the level `dsu` | SIGNOFF PASS | SIGNOFF PASS, own checks pass | `make signoff` |
+| Sign-off of the level `dsu`, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, own checks pass | `make signoff SIGNOFF_ARGS=--release` |
 | Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +40.0 ps | sign-off slack |
 | Hold at FF and at SS | slack >= 0 | +10.1 ps at FF, +27.7 ps at SS | sign-off slack |
 | Shift mode at 100 MHz | slack >= 0 | setup +5,363 ps, hold +10.1 ps | sign-off slack |
@@ -64,13 +64,35 @@ cross the macro's M9 pins, it reads 2.90 % on VSS and 2.45 % on VDD
 (`make ir-chipfeed`,
 runs/closure.rst), which leaves little of the 3 % for the chip's own grid.
 
+## Hand-off views
+
+`make views` writes the views of the release into build/views/ and prints
+each one's sha256 checksum, which runs/release.rst lists for the release:
+
+| View | File |
+|---|---|
+| GDS | dsu.gds |
+| LEF | dsu.lef, also committed in views/ |
+| Liberty at SS and at FF | dsu_slow.lib and dsu_fast.lib, also committed in views/ |
+| final netlist | dsu.v |
+| SPEF | dsu_slow.spef and dsu_fast.spef |
+| SDC of the functional and the shift mode | dsu_func.sdc and dsu_shift.sdc |
+| scan chain order | dsu_scan_chains.txt |
+
+Sign-off compares the committed LEF and Liberty models with the ones just
+built. The integration notes (doc/integration.rst) give the pins, clock,
+power, scan and known limits that the chip needs, and how to rebuild each
+view.
+
 ## Status
 
 The macro is signed off: `make signoff` rebuilds it from a clean checkout to
 GDS, runs the ECO stage and the full sign-off in both modes, and then the
 project's own checks (four-state simulation, eight-lane simulation, scan shift
 through every chain, floorplan and scan targets of the routed layout, and the
-multiply-accumulate loop slack). Nothing is pending in signoff/.
+multiply-accumulate loop slack). With the release bars it also plants a
+fault for each of those checks in a copy of the project and sees it fail.
+Nothing is pending in signoff/.
 
 RTL freeze is declared at commit 924229f. The outline is frozen with it: a
 die of 143.64 x 91.26 um and a core of 141.48 x 89.1 um, derived in the
