@@ -19,8 +19,9 @@ fenced region in the middle.
 
 This is release 1.0 of the macro, tagged `v1.0`. Every figure below is from
 its release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-the release commit (run 22 of runs/runs.rst, recorded with the views'
-checksums in runs/release.rst). The layout is the one first signed off at
+the release commit (run 23 of runs/runs.rst), whose figures equal those of
+the release sign-off of the same layout in the project's workspace (run 22).
+Both are recorded with the views' checksums in runs/release.rst. The layout is the one first signed off at
 commit f15c211 (runs 20 and 21, runs/closure.rst): the register file change
 of design review finding R13 with the fixes of findings F1 to F5, the scan
 chains ordered by clock leaf and the kit's delay cells for hold repair, on
@@ -61,8 +62,8 @@ stands in for a memory whose power it does not describe; with the model's
 figure instead a copy takes 34.2 mW. The drop above counts both parts and is
 pessimistic. Fed only where a chip grid with straps 45.6 um apart would
 cross the macro's M9 pins, it reads 2.90 % on VSS and 2.45 % on VDD
-(`make ir-chipfeed`,
-runs/closure.rst), which leaves little of the 3 % for the chip's own grid.
+(`make ir-chipfeed`, runs/closure.rst), which leaves little of the 3 % for
+the chip's own grid.
 
 ## Hand-off views
 
