@@ -28,10 +28,11 @@ the locked limits, and the record check held the figures to
 runs/signoff.csv.
 
 Run 23 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
-release commit, tagged ``v1.0``, with an empty build folder. It rebuilds the
-layout and the views from nothing, runs sign-off with the release bars and
-then the project's own checks. Its lines follow in section Release commit
-once it has run, since a commit can't hold the record of its own run.
+release commit 8d6b2a0, tagged ``v1.0``, with an empty build folder. It
+rebuilt the layout and the views from nothing, ran sign-off with the release
+bars and then the project's own checks. Its lines are in section Release
+commit. They could not be part of the release commit itself, so they were
+added in the commit after it, which changes only records and the README.
 
 Report lines
 ============
@@ -88,7 +89,25 @@ view (run record "Hand-off views read back")::
 Release commit
 ==============
 
-Run 23 has not run at this commit.
+Run 23 on a clean clone of commit 8d6b2a0 took 14 min 1 s. Its figures equal
+run 22's (all 95 but the RTL simulation's run time), its views have the
+checksums of section Views, and its record check held the figures to
+runs/signoff.csv. The lock check is not applicable in a clone outside the
+project's workspace; it passed in run 22. The last lines of ``make
+signoff``::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  faults       9 of 9 items passed, 79 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dsu: 30 passed; not applicable: lock, frozen, antenna, levels
+    sim-fourstate: pass
+    sim-lanes8: workload: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    sim-lanes8: offsets: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    sim-lanes8: basic: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    SCAN PASS 16 chains flushed over 1065 shift cycles at 10.0 ns
+    check_floorplan: all 21 checks passed on .../base_eco/6_final.def
+    mac_loop_slack: pass, worst setup slack 123.2 ps over 68 endpoints
+    signoff: sign-off SIGNOFF PASS dsu: 30 passed; not applicable: lock, frozen, antenna, levels; own checks passed
 
 Not checked
 ===========

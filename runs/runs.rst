@@ -73,6 +73,7 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 20   cfa9028, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, 50.9 %
 21   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, clean clone
 22   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, SIGNOFF PASS
+23   8d6b2a0, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, clean clone
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -120,7 +121,9 @@ SIGNOFF_ARGS=--record`` on a clean clone of commit f15c211, which rebuilt run
 20's layout from nothing and gave its figures exactly, with every own check
 passing. Run 22 is sign-off with its release bars on the layout of run 20
 and its views, in the project's workspace, whose faults and rebuilt views
-are in the release record.
+are in the release record. Run 23 is ``make signoff SIGNOFF_ARGS=--release``
+on a clean clone of the release commit 8d6b2a0, tagged ``v1.0``, which gave
+run 22's figures and views exactly.
 
 Records
 =======

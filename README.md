@@ -17,16 +17,17 @@ fenced region in the middle.
 
 ## Targets and results
 
-This is release 1.0 of the macro, tagged `v1.0`. Every figure below is from
-its release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-the release commit (run 23 of runs/runs.rst), whose figures equal those of
-the release sign-off of the same layout in the project's workspace (run 22).
-Both are recorded with the views' checksums in runs/release.rst. The layout is the one first signed off at
-commit f15c211 (runs 20 and 21, runs/closure.rst): the register file change
-of design review finding R13 with the fixes of findings F1 to F5, the scan
-chains ordered by clock leaf and the kit's delay cells for hold repair, on
-the frozen outline. Timing is sign-off's, on its own extraction, in the
-functional mode with 5 % OCV and the specification's uncertainty.
+This is release 1.0 of the macro, commit 8d6b2a0, tagged `v1.0`. Every figure
+below is from its release run, `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of that commit (run 23 of runs/runs.rst), whose figures equal
+those of the release sign-off of the same layout in the project's workspace
+(run 22). Both are recorded with the views' checksums in runs/release.rst. The
+layout is the one first signed off at commit f15c211 (runs 20 and 21,
+runs/closure.rst): the register file change of design review finding R13 with
+the fixes of findings F1 to F5, the scan chains ordered by clock leaf and the
+kit's delay cells for hold repair, on the frozen outline. Timing is
+sign-off's, on its own extraction, in the functional mode with 5 % OCV and the
+specification's uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
