@@ -52,7 +52,7 @@ echo "flow-logs: every constraint matches"
 endef
 
 .PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
-        flow-logs flow-timing flow-picture flow-picture-routed eqcheck mutant-proofs early check-floorplan \
+        flow-logs flow-timing flow-picture flow-picture-routed equivalence mutant-proofs early check-floorplan \
         check-floorplan-routed flow-clean flow-eco flow-views
 
 # ------------------------------------------------------------------------------
@@ -125,7 +125,7 @@ flow-logs:
 # eqcheck refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real build folder with its inputs one folder below. The scan
 # outputs exist only in the layout and are taken off both designs.
-eqcheck: $(FLOW_RESULTS)/3_place.v
+equivalence: $(FLOW_RESULTS)/3_place.v
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
 	gatesyn ref --top dsu $(addprefix --lib ,$(LIBS_SS) $(LIB_SRAM)) --remove-port scan_out --all-boxes \
