@@ -42,7 +42,7 @@ signoff-ci:
 # Continuous integration suite
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := test-model test-units signoff-ci mutant-proofs flow-place eqcheck early check-floorplan
+TEST_STEPS := test-model test-units signoff-ci mutant-proofs flow-place equivalence early check-floorplan
 
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)

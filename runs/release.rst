@@ -28,7 +28,7 @@ the locked limits, and the record check held the figures to
 runs/signoff.csv.
 
 Run 23 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
-release commit 8d6b2a0, tagged ``v1.0``, with an empty build folder. It
+release commit 8d6b2a0, with an empty build folder. It
 rebuilt the layout and the views from nothing, ran sign-off with the release
 bars and then the project's own checks. Its lines are in section Release
 commit. They could not be part of the release commit itself, so they were

@@ -122,8 +122,8 @@ SIGNOFF_ARGS=--record`` on a clean clone of commit f15c211, which rebuilt run
 passing. Run 22 is sign-off with its release bars on the layout of run 20
 and its views, in the project's workspace, whose faults and rebuilt views
 are in the release record. Run 23 is ``make signoff SIGNOFF_ARGS=--release``
-on a clean clone of the release commit 8d6b2a0, tagged ``v1.0``, which gave
-run 22's figures and views exactly.
+on a clean clone of the release commit 8d6b2a0, which gave run 22's
+figures and views exactly.
 
 Records
 =======
@@ -137,7 +137,7 @@ Record                        Runs        Decision
 ``outline.rst``               2, 3, 7, 8  core resized to 140.4 x 86.94 um, then to 141.48 x 89.1 um
 ``grt_hold.rst``              3           floorplan kept: 20 hold buffers at the memories
 ``power_grid.rst``            3, 4        narrow M8 straps off the rail stacks
-``eqcheck.rst``               3, 8        x of the RTL bound again once the reads past the end went
+``equivalence.rst``           3, 8        x of the RTL bound again once the reads past the end went
 ``checks.rst``                3           each own check of the flow seen to fail
 ``placed_timing.rst``         5 to 9      synthesis margin, then setup repair at placement
 ``routed.rst``                9           routed layout given to the full sign-off

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. eqcheck.rst  Run record: equivalence of the placed netlist
+.. equivalence.rst  Run record: equivalence of the placed netlist
 .. =============================================================================
 
 ========================================

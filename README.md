@@ -17,7 +17,7 @@ fenced region in the middle.
 
 ## Targets and results
 
-This is release 1.0 of the macro, commit 8d6b2a0, tagged `v1.0`. Every figure
+This is release 1.0 of the macro, commit 8d6b2a0. Every figure
 below is from its release run, `make signoff SIGNOFF_ARGS=--release` on a
 clean clone of that commit (run 23 of runs/runs.rst), whose figures equal
 those of the release sign-off of the same layout in the project's workspace
