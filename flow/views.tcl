@@ -3,8 +3,10 @@
 # ==============================================================================
 
 # A session holds one corner's Liberty alone: with both loaded, the fast
-# model would get the slow corner's clock to output.
+# model would get the slow corner's clock to output. Each session writes
+# either a mode's SDC or its timing model.
 set corner $::env(VIEW_CORNER)
+set kind   $::env(VIEW_KIND)
 set mode   $::env(VIEW_MODE)
 set views  $::env(VIEW_DIR)
 
@@ -34,7 +36,7 @@ set ::clock_tree_built 1
 
 # The port budgets are written against the reference register that the
 # mean clock arrival of this layout picks.
-if {$mode ne "views"} {
+if {$kind eq "sdc"} {
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc -digits 4 $views/dsu_$mode.sdc
@@ -42,18 +44,24 @@ if {$mode ne "views"} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing model
+# Timing model of a mode
 # ------------------------------------------------------------------------------
 
-read_sdc constraints/views.sdc
+# The shift model is a library of its own with the same cell, so that a
+# chip session can load one model a mode.
+set library dsu_$corner
+if {$mode ne "func"} {
+    set library dsu_${mode}_$corner
+}
+read_sdc constraints/views_$mode.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name dsu_$corner -cell_name dsu $views/dsu_$corner.lib
+write_timing_model -library_name $library -cell_name dsu $views/$library.lib
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef $views/dsu.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/dsu.v
 }

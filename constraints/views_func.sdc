@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.sdc  Functional mode for the block's timing views
+# views_func.sdc  Functional mode for the block's timing views
 # ==============================================================================
 
 set clock_period 1250
