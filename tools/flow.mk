@@ -250,29 +250,33 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# One session for each corner and mode: the slow one extracts and writes
-# the abstract and the netlist, the fast one its own model. The LEF and
-# both models are committed in views/, so their headers name this target
-# in place of the writer's build. The GDS copy has its date stamps cleared,
-# so that every rebuild gives the same file, and the chain order is traced
-# from the netlist.
+# One session for each timing model and each mode's SDC: the first of each
+# corner extracts, and the slow functional one also writes the abstract and
+# the netlist. The LEF and the four models are committed in views/, so their
+# headers name this target in place of the writer's build.
+# The GDS copy has its date stamps cleared, so that every rebuild gives the
+# same file, and the chain order is traced from the netlist.
 VIEW_DIR   := $(abspath build/views)
-VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc \
-              dsu_scan_chains.txt
+VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_shift_slow.lib dsu_shift_fast.lib \
+              dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc dsu_scan_chains.txt
+VIEW_STEPS := slow:model:func fast:model:func slow:model:shift fast:model:shift slow:sdc:func slow:sdc:shift
 
 flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	$(foreach step,slow:views fast:views slow:func slow:shift, \
+	$(foreach step,$(VIEW_STEPS), \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_$(subst :,_,$(step)) \
 	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
-	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_MODE=$(word 2,$(subst :, ,$(step))) \
+	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_KIND=$(word 2,$(subst :, ,$(step))) \
+	    VIEW_MODE=$(word 3,$(subst :, ,$(step))) \
 	  || exit 1;)
 	python3 flow/gds_dates.py $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
 	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
 	python3 flow/view_header.py $(VIEW_DIR)/dsu.lef "Abstract of the dsu macro"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_slow.lib "Timing model of the dsu macro at SS"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_fast.lib "Timing model of the dsu macro at FF"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_slow.lib "Shift mode model of the dsu macro at SS"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_fast.lib "Shift mode model of the dsu macro at FF"
 	tclsh tests/scan/scan_trace.tcl $(VIEW_DIR)/dsu.v $(ECO_REPORTS)/8_views_chains.svh $(VIEW_DIR)/dsu_scan_chains.txt
 	@for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
