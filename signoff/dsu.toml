@@ -89,6 +89,14 @@ built     = "build/views/dsu_slow.lib"
 committed = "views/dsu_fast.lib"
 built     = "build/views/dsu_fast.lib"
 
+[[rebuilt]]
+committed = "views/dsu_shift_slow.lib"
+built     = "build/views/dsu_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_shift_fast.lib"
+built     = "build/views/dsu_shift_fast.lib"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
