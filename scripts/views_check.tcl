@@ -39,7 +39,8 @@ proc sample {names} {
     join $shown " "
 }
 
-foreach name [list $views/dsu.lef $views/dsu.v $views/dsu_slow.lib $views/dsu_fast.lib] {
+set models {dsu_slow dsu_fast dsu_shift_slow dsu_shift_fast}
+foreach name [list $views/dsu.lef $views/dsu.v {*}[lmap model $models { string cat $views/$model.lib }]] {
     if {![file readable $name]} {
         puts "views_check: FAIL, $name can't be read"
         exit 1
@@ -66,8 +67,8 @@ if {$step eq "pins"} {
     # Netlist and models
     # --------------------------------------------------------------------------
 
-    # The netlist is linked against the slow cells, then both models are read
-    # as libraries of their own.
+    # The netlist is linked against the slow cells, then the four models are
+    # read as libraries of their own.
     foreach vt {LVT RVT SLVT} {
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
@@ -77,8 +78,9 @@ if {$step eq "pins"} {
     read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
     read_verilog $views/dsu.v
     link_design dsu
-    read_liberty $views/dsu_slow.lib
-    read_liberty $views/dsu_fast.lib
+    foreach model $models {
+        read_liberty $views/$model.lib
+    }
 
     # --------------------------------------------------------------------------
     # Pins and directions
@@ -101,7 +103,7 @@ if {$step eq "pins"} {
     }
 
     # A bus of the model is listed with its bits, and only the bits are kept.
-    foreach library {dsu_slow dsu_fast} {
+    foreach library $models {
         dict set directions $library {}
         set names {}
         foreach pin [get_lib_pins $library/dsu/*] {
@@ -115,7 +117,7 @@ if {$step eq "pins"} {
     }
 
     set reference [dict get $directions netlist]
-    foreach view {LEF dsu_slow dsu_fast} {
+    foreach view [list LEF {*}$models] {
         set pins [dict get $directions $view]
         set missing {}
         set extra {}
@@ -210,18 +212,28 @@ if {$step eq "pins"} {
     record obstructions [expr {![llength $unobstructed]}] \
         [expr {[llength $unobstructed] ? "none on $unobstructed" : $elsewhere}] "M1 to M3 obstructed outside the keep-out"
 
-    verdict "the LEF, the netlist and both models in $views"
+    verdict "the LEF, the netlist and the four models in $views"
     exit
 }
 
 # ------------------------------------------------------------------------------
-# Model in the wrapper, one corner
+# Model in the wrapper, one corner and mode
 # ------------------------------------------------------------------------------
 
 set corner $::env(VIEWS_CORNER)
+set mode   $::env(VIEWS_MODE)
 set kit_corner [dict get {slow SS fast FF} $corner]
+set library dsu_$corner
+if {$mode ne "func"} {
+    set library dsu_${mode}_$corner
+}
+
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
-read_liberty $views/dsu_$corner.lib
+read_liberty $views/$library.lib
+if {![llength [get_libs -quiet $library]]} {
+    puts "views_check: FAIL, $views/$library.lib holds no library $library"
+    exit 1
+}
 read_verilog $::env(VIEWS_WRAPPER)
 link_design dsu_wrapper
 
@@ -253,8 +265,8 @@ set_clock_latency -source -early $partner_early [get_clocks partner]
 set_clock_latency -source -late  $partner_late  [get_clocks partner]
 
 puts ""
-puts [format "insertion delay %s: clock pin %.1f to %.1f ps, registers %.1f to %.1f ps, midway %.1f ps" \
-    $corner $pin_early $pin_late $earliest $latest $insertion]
+puts [format "insertion delay %s %s: clock pin %.1f to %.1f ps, registers %.1f to %.1f ps, midway %.1f ps" \
+    $mode $corner $pin_early $pin_late $earliest $latest $insertion]
 record insertion_delay [expr {$earliest > $pin_late && $latest >= $earliest}] \
     [format "%.1f to %.1f ps, midway %.1f ps" $earliest $latest $insertion] "given by the model"
 
@@ -272,6 +284,7 @@ set groups {
     scan_out       {out {scan_out[*]}}
 }
 
+set model {}
 dict for {group spec} $groups {
     lassign $spec way patterns
     set ports [get_ports $patterns]
@@ -288,8 +301,10 @@ dict for {group spec} $groups {
             set port [get_full_name [get_property $path $end]]
         }
         if {$slack eq ""} break
-        lappend figure [format "%s %.1f ps at %s" [dict get {max setup min hold} $delay] $slack $port]
+        set check [dict get {max setup min hold} $delay]
+        lappend figure [format "%s %.1f ps at %s" $check $slack $port]
         lappend slacks $slack
+        dict set model $group $check [list $slack $port]
     }
     if {[llength $figure] < 2} {
         record $group 0 "no timed path" "setup and hold slack >= 0"
@@ -317,4 +332,81 @@ foreach port [get_ports * -filter "direction == output"] {
 record timed_ports [expr {![llength $untimed]}] \
     [expr {[llength $untimed] ? "[llength $untimed] untimed [sample $untimed]" : "all"}] "every port but clk, scan_en, desc_data[127:61]"
 
-verdict "the model dsu_$corner in [file tail $::env(VIEWS_WRAPPER)]"
+# ------------------------------------------------------------------------------
+# Port slacks against sign-off
+# ------------------------------------------------------------------------------
+
+# Sign-off's timing report has a slack line for the worst path of each
+# endpoint, with the slack in ns, the endpoint and the startpoint. An input's
+# figure is the worst line that starts at it, and an output's the worst line
+# that ends at it.
+set report $::env(VIEWS_SIGNOFF)/timing/$mode/$kit_corner/sta.tsv
+set signoff {}
+set lines 0
+if {[file readable $report]} {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![string match "slack\t*" $line]} continue
+        lassign [split $line "\t"] - - check - slack endpoint startpoint
+        if {![string is double -strict $slack]} {
+            puts "views_check: FAIL, $report has an unread slack line: $line"
+            exit 1
+        }
+        incr lines
+        set port [expr {[string match "output *" $check] ? $endpoint : $startpoint}]
+        set check [lindex $check end]
+        set slack [expr {$slack * 1000.0}]
+        if {![dict exists $signoff $port $check] || $slack < [dict get $signoff $port $check]} {
+            dict set signoff $port $check $slack
+        }
+    }
+    close $channel
+}
+set figure [expr {[file readable $report] ? "$lines slack lines" : "can't be read"}]
+record signoff_report [expr {$lines > 0}] $figure "slack lines in $report"
+
+# The hold slack of the model may read at most 5 ps better than sign-off's,
+# since a better figure hides hold misses at the macro's ports from the chip.
+set hold_margin 5.0
+
+puts ""
+puts "port slacks of $library against sign-off's $mode mode at $kit_corner, ps"
+puts [format "%-16s %-6s %8s %8s %7s  %-16s %s" group check model signoff diff "model port" "sign-off port"]
+set missing {}
+set optimistic {}
+dict for {group spec} $groups {
+    set ports [lmap port [get_ports [lindex $spec 1]] { get_full_name $port }]
+    foreach check {setup hold} {
+        set worst ""
+        foreach port $ports {
+            if {![dict exists $signoff $port $check]} continue
+            set slack [dict get $signoff $port $check]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_port $port
+            }
+        }
+        if {$worst eq "" || ![dict exists $model $group $check]} {
+            lappend missing $group:$check
+            continue
+        }
+        lassign [dict get $model $group $check] slack port
+        set difference [expr {$slack - $worst}]
+        puts [format "%-16s %-6s %8.1f %8.1f %+7.1f  %-16s %s" $group $check $slack $worst $difference $port $worst_port]
+        if {$check eq "hold" && $difference > $hold_margin} {
+            lappend optimistic [format "%s %+.1f" $group $difference]
+        }
+    }
+}
+record signoff_figures [expr {$lines > 0 && ![llength $missing]}] \
+    [expr {[llength $missing] ? "none for [sample $missing]" : "every group"}] "setup and hold of every group in both"
+if {$lines == 0 || [llength $missing]} {
+    set figure "not compared"
+} elseif {[llength $optimistic]} {
+    set figure [join $optimistic ", "]
+} else {
+    set figure "none over"
+}
+record hold_against_signoff [expr {$figure eq "none over"}] $figure "model at most $hold_margin ps above sign-off"
+
+verdict "the model $library in [file tail $::env(VIEWS_WRAPPER)]"
