@@ -336,6 +336,29 @@ record timed_ports [expr {![llength $untimed]}] \
 # Port slacks against sign-off
 # ------------------------------------------------------------------------------
 
+# Sign-off's run must be of the same layout. Its report gives the checksum of
+# every file it read, the LEF of make views among them.
+package require json
+set summary $::env(VIEWS_SIGNOFF)/report.json
+set read_lef ""
+if {[file readable $summary]} {
+    set channel [open $summary]
+    set inputs [dict get [json::json2dict [read $channel]] inputs]
+    close $channel
+    if {[dict exists $inputs build/views/dsu.lef]} {
+        set read_lef [dict get $inputs build/views/dsu.lef]
+    }
+}
+set lef_sum [lindex [exec sha256sum $views/dsu.lef] 0]
+if {$read_lef eq ""} {
+    set figure "no LEF in $summary"
+} elseif {$read_lef ne $lef_sum} {
+    set figure "sign-off read LEF [string range $read_lef 0 11]"
+} else {
+    set figure "same LEF [string range $lef_sum 0 11]"
+}
+record signoff_layout [expr {$read_lef eq $lef_sum}] $figure "sign-off's run read this LEF"
+
 # Sign-off's timing report has a slack line for the worst path of each
 # endpoint, with the slack in ns, the endpoint and the startpoint. An input's
 # figure is the worst line that starts at it, and an output's the worst line
