@@ -18,16 +18,17 @@ layout, runs on one clock at 800 MHz and is full scan.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
-LEF and both Liberty models are also committed in ``views/``, and sign-off
-checks that they equal the ones built from the same commit.
+LEF and the four Liberty models are also committed in ``views/``, and
+sign-off checks that they equal the ones built from the same commit.
 
 =======================  =====================================================
 View                     Use
 =======================  =====================================================
 GDS                      merge into the chip layout
 LEF                      placement and routing of the chip
-Liberty at SS            chip timing at the setup corner
-Liberty at FF            chip timing at the hold corner
+Liberty at SS            chip timing at the setup corner, functional mode
+Liberty at FF            chip timing at the hold corner, functional mode
+shift Liberty at SS, FF  chip timing of scan shift, at both corners
 final netlist            chip netlist, equivalence and gate-level simulation
 SPEF                     parasitics of the macro for flat chip timing
 SDC                      the macro's constraints by mode (``func``, ``shift``)
@@ -278,11 +279,25 @@ gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
 ``scan_en`` reaches its 5,693 loads (5,666 flip-flops and 27 clock gates)
 through a buffer tree of its own, with at most 41 loads on a net (``make
 check-floorplan-routed`` on the layout of run 20). In the functional mode it
-must be held at 0, and the Liberty views are written with it at 0, so they
-time no shift path. In the shift mode every port has a budget of 4 ns at
-100 MHz. Both modes hold ``scan_en`` constant, so no path from it is timed,
+must be held at 0, and the functional Liberty views are written with it at
+0. In the shift mode every port has a budget of 4 ns at 100 MHz. Both modes hold ``scan_en`` constant, so no path from it is timed,
 and the chip's test controller must give it time to settle through its
 tree between shift and capture.
+
+The shift mode has Liberty models of its own, ``dsu_shift_slow.lib`` and
+``dsu_shift_fast.lib``, written with ``scan_en`` at 1. Their libraries are
+``dsu_shift_slow`` and ``dsu_shift_fast`` and their cell is ``dsu``, so the
+chip's timing loads the functional models for the functional mode and these
+for the shift mode, one model a mode. The model writer makes no arcs
+conditioned on ``scan_en``, so no single model serves both modes. The shift
+models differ from the functional ones only in the scan input checks of
+``scan_in[5]``, whose first flip-flop has its D input tied low (about 6 ps
+less setup), and by a fraction of a picosecond elsewhere. Both keep every arc
+of the functional ports, which sign-off also times in the shift mode.
+Timed in a wrapper with the shift budgets of 4 ns, the shift models' hold
+slack agrees with sign-off's shift mode within 2.8 ps at SS and FF, as in the
+functional mode, and their setup slack is about 5.4 ns on every port (run
+record "Hand-off views read back", development run 24v).
 
 The chip test controller decides how the chains of the sixteen copies are
 joined. The macro has no scan compression and no test points beyond the
@@ -293,8 +308,8 @@ Views and rebuilding
 
 Every view is built from the repository by make, in the order below. ``make
 signoff`` runs the first four steps itself, at 8 threads, from a clean build
-folder, and sign-off then compares the LEF and both Liberty models with the
-copies in ``views/``.
+folder, and sign-off then compares the LEF and the four Liberty models with
+the copies in ``views/``.
 
 1. ``make synth`` synthesizes the RTL.
 2. ``make flow-final`` places, routes and finishes the layout.
@@ -321,9 +336,11 @@ final netlist  ``dsu.v``                the slow session, without taps, fillers 
                                         decaps
 Liberty at SS  ``dsu_slow.lib``         the timing model writer, in a session with
                                         the slow cells only, from
-                                        ``constraints/views.sdc``
+                                        ``constraints/views_func.sdc``
 Liberty at FF  ``dsu_fast.lib``         the same, in a session with the fast cells
                                         only
+shift Liberty  ``dsu_shift_slow.lib``   the same for each corner, from
+               ``dsu_shift_fast.lib``   ``constraints/views_shift.sdc``
 SPEF           ``dsu_slow.spef``        one extraction with the kit's RC rules, which
                ``dsu_fast.spef``        are the same for both corners
 SDC            ``dsu_func.sdc``         the constraints of each mode as read on the
@@ -333,20 +350,29 @@ chain order    ``dsu_scan_chains.txt``  ``tests/scan/scan_trace.tcl`` from the f
                                         netlist
 =============  =======================  =============================================
 
-The LEF and the two Liberty models begin with a header that names ``make
+The LEF and the four Liberty models begin with a header that names ``make
 views`` (``flow/view_header.py``) in place of the writer's own version line.
 Three builds of the final layout from a clean build folder at 8 threads gave
 every view byte for byte the same, the GDS once its date stamps were
-cleared, and the LEF and both models equal to the committed copies (run record "Hand-off views read back"). Other thread counts
-were not tried. After a change of the layout, the three files are copied from
-``build/views`` into ``views/`` and ``make pin-table`` is run again, and all
-four are committed together.
+cleared, and the LEF and both functional models equal to the committed
+copies (run record "Hand-off views read back"). At 4 threads (development
+run 24v) ``make views`` gave the same views again, and the shift models were
+built at 4 threads only. After a change of the layout, the five files
+(``dsu.lef``, ``dsu_slow.lib``, ``dsu_fast.lib``, ``dsu_shift_slow.lib`` and
+``dsu_shift_fast.lib``) are copied from ``build/views`` into ``views/`` and
+``make pin-table`` is run again, and all six are committed together.
 
-``make views-check`` checks that the LEF, the netlist and both Liberty views
-have the same pins with the same directions, that no pin lies on the
+``make views-check`` checks that the LEF, the netlist and the four Liberty
+views have the same pins with the same directions, that no pin lies on the
 keep-out's edges and that the LEF leaves M1 to M3 free over the keep-out. It
-then times each Liberty view inside a wrapper with the port budgets, and
-fails on a negative port slack.
+then times each Liberty view inside a wrapper with the port budgets of its
+mode, and fails on a negative port slack. For each port group it prints the
+worst setup and hold slack beside sign-off's from the timing report of the
+same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
+(``build/signoff/dsu`` by default). It fails when that run read another LEF,
+when its report can't be read or lacks a group, or when a model's hold slack
+reads more than 5 ps better than sign-off's. After ``make signoff`` on a new
+layout, ``make views-check`` therefore prints the comparison of that layout.
 
 Known limits
 ============

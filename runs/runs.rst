@@ -151,6 +151,7 @@ Record                        Runs        Decision
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
 ``release.rst``               22, 23      release 1.0 under the release bars
-``views_check.rst``           20          views committed and compared by sign-off, chip tree
-                                          balanced to sign-off's mean clock arrival
+``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
+                                          balanced to sign-off's mean clock arrival; shift mode
+                                          models in files of their own
 ============================  ==========  ==========================================================

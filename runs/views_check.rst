@@ -22,6 +22,16 @@ from ``signoff run signoff/dsu.toml --only slack,clocks -j 4`` on the same
 layout (``build/signoff/views-ref``), which passed both checks with run 20's
 setup slack of +40.0 ps at SS and hold slack of +10.1 ps at FF.
 
+The shift mode models were added in development run 24v of release 1.1, on
+the same layout as rebuilt by run 23 from a clean clone of the release
+commit, and compared with that run's sign-off (``build/signoff/dsu``,
+SIGNOFF PASS with the release bars). ``make views FLOW_THREADS=4`` then
+wrote every view below with the same checksum, and the two shift models
+(section Shift mode models). On a new layout, ``make signoff`` followed by
+``make views-check`` prints the figures of every table in the sections
+Timing model against sign-off and Shift mode against sign-off, and checks
+that sign-off's run read the same LEF.
+
 ``make views`` printed the following checksums::
 
     44d2a23e40a975e6f080e2dd4dcbcf4a875f46e1b3fcc654f4bd030329ab874b  dsu.gds
@@ -34,6 +44,11 @@ setup slack of +40.0 ps at SS and hold slack of +10.1 ps at FF.
     e1ab3504a488f8d631942f91f8c8d2ed82627e4314967d559e152f6e87732a03  dsu_func.sdc
     56c20a519e2ba49cb03c26bfad7e691c7d89001688276807a080e6900f609f56  dsu_shift.sdc
     b5be4a27a6626ade498cfd95fe96ca1ada3eb4fdfa660fdf171af42b385f55cf  dsu_scan_chains.txt
+
+In run 24v it printed these two lines besides::
+
+    52e9907478d64f86632dc9510b0a4dfda10c9c8ef97b75a3eeb4827339df6159  dsu_shift_slow.lib
+    33db4ffc611692af31b3850b7893e1886d27a61429185a70dc7680edee8590d7  dsu_shift_fast.lib
 
 Rebuilds and committed views
 ============================
@@ -94,7 +109,10 @@ Sign-off's figures are the worst slack of the paths that start at an input of
 the group, or end at an output of it, among the slack lines of its timing
 report (``timing/func/SS/sta.tsv`` and ``FF``). The figures of both are given
 in the following table, in ps, with the difference of the model from
-sign-off.
+sign-off. They were first taken by a short script outside the project. Since
+run 24v ``make views-check`` prints them itself, and on the same layout and
+sign-off run it printed every slack of the table again, and each difference
+within 0.1 ps, since it now takes them from unrounded slacks.
 
 ======  =================  ============  ========  =====  ===========  ========  ====
 Corner  Group              Setup, model  Sign-off  Diff   Hold, model  Sign-off  Diff
@@ -158,13 +176,157 @@ within 12 ps of sign-off's in every row.
 The chip tree must therefore balance to sign-off's mean arrival, and not to
 the midway point of the model.
 
+Shift mode models
+=================
+
+Writing them
+------------
+
+The functional models time no shift path as the chip sees it, so run 24v
+added a model of the shift mode at each corner. Each is written in a session
+of its own with that corner's Liberty alone, like the functional ones, from
+``constraints/views_shift.sdc``. That file holds the clock of 100 MHz,
+``scan_en`` at 1 by case analysis, the load and the shift budgets of 4 ns,
+and no driving cell. The models are the libraries ``dsu_shift_slow`` and
+``dsu_shift_fast``, each with the cell ``dsu``, so a chip session can load
+``dsu_slow`` for the functional mode and ``dsu_shift_slow`` for the shift
+mode under the same instance. They are committed in ``views/`` with their
+headers, and sign-off's rebuilt check compared all five committed views with
+those just built (``signoff run signoff/dsu.toml --only rebuilt -j 2 --out
+build/signoff/rebuilt``)::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+            pass views/dsu.lef: equals build/views/dsu.lef
+            pass views/dsu_slow.lib: 0 entries differ from build/views/dsu_slow.lib
+            pass views/dsu_fast.lib: 0 entries differ from build/views/dsu_fast.lib
+            pass views/dsu_shift_slow.lib: 0 entries differ from build/views/dsu_shift_slow.lib
+            pass views/dsu_shift_fast.lib: 0 entries differ from build/views/dsu_shift_fast.lib
+
+A second ``make views`` at 4 threads gave both shift models the same
+checksums. The shift budgets now stand in ``constraints/shift_ports.sdc``,
+which both the sign-off mode and the views read. The SDC that ``make views``
+writes for the shift mode kept its checksum, and ``signoff run
+signoff/dsu.toml --only sdc,slack -j 4 --out build/signoff/shift-sdc``
+passed both checks with the shift mode's slacks of the release run (setup
++5363.1 ps at SS, hold +10.1 ps at FF).
+
+Arcs conditioned on ``scan_en`` were tried first. The model writer of the
+layout flow has no option for a condition, and with ``scan_en`` left free
+(the shift constraints less the case analysis) it gave ``scan_en`` a setup
+and a hold arc to ``clk`` and no ``when`` on any arc. Its only ``sdf_cond``
+is ``1'b1``, which marks the tables of the early arcs. OpenROAD's writer,
+given the same layout and constraints, gave no ``when`` either. The shift
+mode therefore has models of its own.
+
+Shift model against the functional model
+----------------------------------------
+
+The tables of each shift model were compared with those of the functional
+model of its corner at every index point of either table. Only the following
+differ by more than 0.35 ps.
+
+======================================  ============  ============
+Table                                   SS            FF
+======================================  ============  ============
+``scan_in[5]`` setup, falling           6.35 ps less  6.09 ps less
+``scan_in[5]`` setup, rising            2.31 ps less  0.30 ps less
+``clk`` latest tree path, falling       0.23 ps less  0.12 ps less
+======================================  ============  ============
+
+The models hold arcs, not budgets, so the period and the budgets of a mode
+change nothing in them. Only the case analysis does. The first flip-flop of
+chain 5, ``u_seq.schedule_q[10]``, has its D input tied low. The kit's scan
+flip-flop gives the scan input setup and hold checks conditioned on SE and
+D beside an unconditioned one. With SE at 0 the timer uses the unconditioned
+check, and with SE at 1 and D constant only the check for D low applies,
+which is 6.3 ps shorter at SS on that flip-flop. The shift model keeps the
+arcs of the functional inputs too, because the kit's checks of the D input
+have an unconditioned table that the timer uses with SE at 1. Sign-off times
+those paths in the shift mode as well.
+
+The closing notes of the sign-off command name two faults of timing models.
+Neither is seen with this writer. A shift model written from
+``constraints/shift.sdc``, which sets a BUFx2_ASAP7_75t_R on every input
+including ``clk``, had the same tables within 0.1 ps. A fast shift model
+written with ``-corner fast`` in a session that held both corners' Liberty
+and parasitics had the same tables within 0.15 ps. The views are written from
+a constraint file without a driving cell and one corner a session all the
+same, so they don't rely on the writer for either.
+
+Shift mode against sign-off
+---------------------------
+
+``make views-check`` times each shift model in the wrapper with
+``tests/views/dsu_wrapper_shift.sdc``, which gives every port the budget of
+4 ns at 100 MHz against the partners' clock, holds ``scan_en`` at 1 and uses
+the same driver, load and insertion delay as the functional check. The
+figures of the model and of sign-off's shift mode (``timing/shift/SS/sta.tsv``
+and ``FF``) are given in the following table, in ps, as the check printed
+them.
+
+======  =================  ============  ========  =====  ===========  ========  ====
+Corner  Group              Setup, model  Sign-off  Diff   Hold, model  Sign-off  Diff
+======  =================  ============  ========  =====  ===========  ========  ====
+SS      descriptor in      5499.6        5592.2    -92.6  65.5         66.9      -1.4
+SS      completion out     5752.1        5772.9    -20.7  89.8         92.2      -2.4
+SS      operand return in  5374.6        5363.1    +11.6  50.8         50.4      +0.4
+SS      store out          5707.0        5720.4    -13.4  101.0        102.2     -1.1
+SS      ``rst_n`` in       5616.6        5644.6    -27.9  63.5         65.0      -1.5
+SS      ``scan_in`` in     5766.8        5749.9    +16.8  45.0         43.6      +1.5
+SS      ``scan_out`` out   5796.2        5817.8    -21.6  78.2         81.0      -2.8
+FF      descriptor in      5716.5        5786.0    -69.5  15.6         16.6      -1.0
+FF      completion out     5859.0        5869.7    -10.7  41.6         43.3      -1.7
+FF      operand return in  5661.1        5657.4    +3.7   12.6         13.2      -0.7
+FF      store out          5839.8        5847.6    -7.8   46.6         47.8      -1.2
+FF      ``rst_n`` in       5787.6        5798.8    -11.3  20.2         21.5      -1.3
+FF      ``scan_in`` in     5870.9        5862.8    +8.2   13.8         13.5      +0.3
+FF      ``scan_out`` out   5880.3        5891.6    -11.3  35.1         36.9      -1.8
+======  =================  ============  ========  =====  ===========  ========  ====
+
+Every hold row equals the functional one, for model and sign-off alike,
+because both modes give the ports a minimum delay of 0 ps and the same hold
+checks apply. The model's hold slack lies within 2.8 ps of sign-off's and
+above it by at most 1.5 ps (``scan_in`` at SS, where the two name other bits
+of the bus).
+
+Setup in the shift mode has about 5.4 ns of slack on every port. The model's
+setup slack of outputs, of ``scan_in`` and of the operand returns differs from
+sign-off's by the same amounts as in the functional mode, because the
+partners' clock takes the midway point of the model's insertion delay
+(section Clock). The descriptor group and ``rst_n`` read 28 to 93 ps below
+sign-off, and there sign-off's figure is not the port's worst path. With the
+same budget on every port, the endpoints that ``cpl_ready`` and ``rst_n``
+reach have their worst path from ``st_ready`` or another port, and sign-off's
+report keeps only that path, so it names ``desc_valid`` for the group and a
+later endpoint of ``rst_n``. A flat timing of the final DEF with sign-off's
+parasitics and ``constraints/shift.sdc`` in OpenROAD (a development session,
+not part of the project) gave the following worst setup slacks, in ps. It
+agreed with sign-off within 2.2 ps where sign-off reports the port.
+
+===============  ======  ======  =========================
+Port             SS      FF      Model at SS, FF
+===============  ======  ======  =========================
+``cpl_ready``    5486.7  5708.2  +12.9, +8.3 above flat
+``rst_n``        5602.0  5778.1  +14.6, +9.5 above flat
+``st_ready``     5365.2  5656.6  sign-off 5363.1, 5657.4
+``desc_valid``   5594.4  5785.3  sign-off 5592.2, 5786.0
+===============  ======  ======  =========================
+
+Against those figures the two input groups read 8.3 to 14.6 ps better in the
+model, as the other inputs do against sign-off (up to 16.8 ps). The shift mode's setup slack of 5.4 ns
+leaves that far from mattering, and the hold figures, which matter at the
+shift clock, agree with sign-off as closely as the functional ones.
+
 Bad inputs
 ==========
 
 The checks were each given one bad input when they were written (commit
 19319ef), on the views of an earlier layout. The views were copies of those
 of that run, with one file changed. Every run exited with code 1, with the
-lines in the following table. The scripts have not changed since.
+lines in the following table. Of these inputs, only the M2 obstruction was
+given again after the changes of run 24v. It gave the same line, and
+``signoff_layout`` failed beside it, since the LEF was no longer the one that
+sign-off read.
 
 ==============================================  =======================================================================
 Bad input                                       Result
@@ -186,24 +348,57 @@ pin table, LEF with ``clk`` at x = 20 um        ``pin_table: pin clk touches no 
 views`` stops on a GDS cut short at 1 MB (``gds_dates: ... has a broken
 record at byte 999980``).
 
+The parts added in run 24v were given the bad inputs of the following table,
+each in a copy of the views of run 24v with one file changed or left out
+(``make views-check VIEWS_DIR=...``), or with ``VIEWS_SIGNOFF`` naming a folder
+without a sign-off run. Each time ``make views-check`` printed
+``views-check: FAILED`` and stopped with an error, and it passed again on the
+views themselves.
+
+==============================================  =======================================================================
+Bad input                                       Result
+==============================================  =======================================================================
+fast shift model left out                       ``views_check: FAIL, .../dsu_shift_fast.lib can't be read`` in every
+                                                session
+functional slow model copied as the slow        ``pins_dsu_shift_slow FAIL 0 pins, missing clk cpl_data[0] ...``, and
+shift model                                     ``FAIL, .../dsu_shift_slow.lib holds no library dsu_shift_slow``
+fast shift model with every ``scan_in`` hold    ``hold_against_signoff FAIL scan_in +20.3``
+constraint lowered by 20 ps
+LEF with one more comment line                  ``signoff_layout FAIL sign-off read LEF a5a74b249226``
+no sign-off run                                 ``signoff_layout FAIL``, ``signoff_report FAIL can't be read``,
+                                                ``signoff_figures FAIL``, ``hold_against_signoff FAIL not compared``
+==============================================  =======================================================================
+
+The two shift models written with a driving cell, and in a session of both
+corners (section Shift model against the functional model), passed, because
+their tables equal those of the views.
+
 Not checked
 ===========
 
 * The SPEF, the SDC and the GDS views are not read back. Only the LEF, the
-  netlist and the two models are. The GDS with its stamps cleared was read by
+  netlist and the four models are. The GDS with its stamps cleared was read by
   KLayout and compared with the merged GDS of the ECO stage, with no
   difference, once.
 * The chain order file is traced from the netlist by the same script as the
   scan shift simulation, but no simulation has been run from the file itself.
-* The model is written in the functional mode only, so the shift mode is not
-  timed from it.
 * Sign-off's report gives the worst path of each endpoint. A path from an
   input port into an endpoint whose worst path starts elsewhere is not seen,
   so sign-off's figure for an input group is the worst of the endpoints that
-  the group's ports lead.
-* Sign-off's figures were taken from its report by a short script outside
-  the project. ``make views-check`` does not compare them, and fails only on
-  a negative slack or a missing figure.
+  the group's ports lead. In the shift mode this hides the worst paths of
+  ``cpl_ready`` and ``rst_n``, which only the flat session of section Shift
+  mode against sign-off showed.
+* ``make views-check`` prints sign-off's figures beside the model's, but bounds
+  only the hold difference (5 ps, a margin chosen for this check and not a
+  limit of the specification). A setup figure of the model that reads better
+  than sign-off's, by up to 16.8 ps in these runs, fails nothing.
+* The shift models have separate files, not arcs conditioned on
+  ``scan_en``, since neither writer makes such arcs. A chip tool must load
+  one model a mode.
+* The shift models were rebuilt twice at 4 threads only. The functional
+  views gave the same checksums at 4 and at 8 threads.
+* The flat session that explains the two input groups of the shift mode is a
+  development session. It is not part of the project and was run once.
 * The supply pins of the models (``pg_pin``) are not compared with those of
   the LEF.
 * The typical corner is not compared.

@@ -75,16 +75,18 @@ each one's sha256 checksum, which runs/release.rst lists for the release:
 |---|---|
 | GDS | dsu.gds |
 | LEF | dsu.lef, also committed in views/ |
-| Liberty at SS and at FF | dsu_slow.lib and dsu_fast.lib, also committed in views/ |
+| Liberty at SS and at FF, functional mode | dsu_slow.lib and dsu_fast.lib, also committed in views/ |
+| Liberty at SS and at FF, shift mode | dsu_shift_slow.lib and dsu_shift_fast.lib, also committed in views/ |
 | final netlist | dsu.v |
 | SPEF | dsu_slow.spef and dsu_fast.spef |
 | SDC of the functional and the shift mode | dsu_func.sdc and dsu_shift.sdc |
 | scan chain order | dsu_scan_chains.txt |
 
 Sign-off compares the committed LEF and Liberty models with the ones just
-built. The integration notes (doc/integration.rst) give the pins, clock,
-power, scan and known limits that the chip needs, and how to rebuild each
-view.
+built. The shift mode's models are libraries of their own with the same cell,
+so the chip loads one model a mode. The integration notes
+(doc/integration.rst) give the pins, clock, power, scan and known limits that
+the chip needs, and how to rebuild each view.
 
 ## Status
 
@@ -127,9 +129,10 @@ proof of the placed netlist, sign-off's early check of the placed design in
 both modes, and the floorplan check. `make signoff` runs the full sign-off
 (about 25 minutes on 8 cores). After it, `make ir-chipfeed` runs sign-off's
 power and drop checks with the chip grid's feed points, `make views` writes
-the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
-into build/views/ with their checksums, `make views-check` reads them back
-as the chip would, and `make pin-table` writes the pin table of
+the hand-off views (GDS, LEF, Liberty at SS and FF of both modes, netlist,
+SPEF and SDC) into build/views/ with their checksums, `make views-check`
+reads them back as the chip would and compares their port slacks with
+sign-off's, and `make pin-table` writes the pin table of
 doc/pins.rst from the LEF.
 
 The project needs the installed `signoff` command, which is its sign-off;
@@ -151,6 +154,6 @@ their versions and which step each one runs.
 | flow/ | layout settings and hooks by stage, the ECO stage and the views |
 | scripts/ | the project's own checks of the layout |
 | signoff/ | sign-off configuration and locked limits |
-| views/ | LEF and Liberty models at SS and FF of the release, as `make views` writes them |
+| views/ | LEF and Liberty models at SS and FF of both modes, as `make views` writes them |
 | runs/ | table and records of the layout and sign-off runs |
 | tools/ | tool-specific rules, scripts and versions |
