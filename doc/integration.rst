@@ -371,8 +371,11 @@ worst setup and hold slack beside sign-off's from the timing report of the
 same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
 (``build/signoff/dsu`` by default). It fails when that run read another LEF,
 when its report can't be read or lacks a group, or when a model's hold slack
-reads more than 5 ps better than sign-off's. After ``make signoff`` on a new
-layout, ``make views-check`` therefore prints the comparison of that layout.
+reads more than 5 ps better than sign-off's. Sign-off's report gives the
+LEF's checksum only when the run includes its rebuilt check, as the run of
+``make signoff`` does, so a run of a few checks alone fails the comparison.
+After ``make signoff`` on a new layout, ``make views-check`` therefore prints
+the comparison of that layout.
 
 Known limits
 ============

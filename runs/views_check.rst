@@ -399,6 +399,10 @@ Not checked
   views gave the same checksums at 4 and at 8 threads.
 * The flat session that explains the two input groups of the shift mode is a
   development session. It is not part of the project and was run once.
+* The check of the layout compares the LEF only. It needs a sign-off run
+  that includes the rebuilt check, whose report alone gives the LEF's
+  checksum. The report of ``--only sdc,slack`` lists no LEF, and
+  ``make views-check`` then fails on it.
 * The supply pins of the models (``pg_pin``) are not compared with those of
   the LEF.
 * The typical corner is not compared.
