@@ -69,9 +69,16 @@ export PLACE_DENSITY         = 0.62
 export PRE_IO_PLACEMENT_TCL  = $(DSU_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
-export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
+
+# Cells of each spare group, MASTER:COUNT. Each kind is the design's most
+# used master of its function; the groups and their tie cells take 1 % of
+# the standard-cell area.
+export DSU_SPARE_CELLS = SDFHx1_ASAP7_75t_L:6 INVx1_ASAP7_75t_R:8 BUFx2_ASAP7_75t_R:4 \
+                         NAND2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_R:6 AOI21x1_ASAP7_75t_R:3 \
+                         OAI22x1_ASAP7_75t_R:3 XOR2x2_ASAP7_75t_R:3 AO32x1_ASAP7_75t_R:6
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

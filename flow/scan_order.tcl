@@ -209,10 +209,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts $report [format "%-6s %6d %7s %15d %14d" total $total_flops "" $total_before $total_after]
 close $report
 
-# Every scan flop must still be on a chain.
+# Every scan flop must still be on a chain. Spare flops are on none, since
+# their clock is tied low.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {$scan_flops != $total_flops} {
     utl::error FLW 957 "$total_flops of $scan_flops scan flops were found on the chains."

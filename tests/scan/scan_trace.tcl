@@ -6,7 +6,8 @@
 # Each chain is followed backwards from scan_out[k] through buffers,
 # inverters and scan flip-flops (SI to QN or Q) until it reaches a scan_in
 # port. Any other driver, a loop, a chain that starts at another chain's
-# port, or a flip-flop that no chain passes through fails the run.
+# port, a flip-flop that no chain passes through, or a spare flip-flop that
+# one does, fails the run.
 
 if {[llength $argv] ni {2 3}} {
     puts stderr "usage: scan_trace.tcl NETLIST.v CHAINS.svh \[ORDER.txt\]"
@@ -183,12 +184,24 @@ for {set chain 0} {$chain < $scan_width} {incr chain} {
     lappend orders $order
 }
 
+# Spare flip-flops (spare_*) have their clock tied low and must be on no
+# chain, every other one on exactly one.
 set unchained {}
+set spares {}
+set chained_spares {}
 foreach flop $flops {
-    if {![info exists on_chain($flop)]} { lappend unchained $flop }
+    if {[string match spare_* [string trimleft $flop "\\"]]} {
+        lappend spares $flop
+        if {[info exists on_chain($flop)]} { lappend chained_spares $flop }
+    } elseif {![info exists on_chain($flop)]} {
+        lappend unchained $flop
+    }
 }
 if {[llength $unchained]} {
     lappend faults "[llength $unchained] scan flip-flops on no chain, first [lindex $unchained 0]"
+}
+if {[llength $chained_spares]} {
+    lappend faults "[llength $chained_spares] spare flip-flops on a chain, first [lindex $chained_spares 0]"
 }
 
 # ------------------------------------------------------------------------------
@@ -200,7 +213,8 @@ for {set chain 0} {$chain < $scan_width} {incr chain} {
     puts [format "%-6d %7d  %s" $chain [lindex $lengths $chain] \
         [expr {[lindex $parities $chain] ? "yes" : "no"}]]
 }
-puts [format "%-6s %7d  of %d scan flip-flops" total [tcl::mathop::+ {*}$lengths] [llength $flops]]
+puts [format "%-6s %7d  of %d scan flip-flops, %d spares on no chain" total [tcl::mathop::+ {*}$lengths] \
+    [expr {[llength $flops] - [llength $spares]}] [llength $spares]]
 
 if {[llength $faults]} {
     foreach fault $faults { puts "SCAN TRACE FAIL $fault" }
