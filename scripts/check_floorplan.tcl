@@ -25,13 +25,13 @@ proc overlaps {box x1 y1 x2 y2} {
 # Settings of the flow, from its make file
 set settings {}
 set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
+foreach line [split [string map {"\\\n" " "} [read $config]] "\n"] {
     if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
         dict set settings $name $value
     }
 }
 close $config
-foreach name {DSU_KEEPOUT DSU_RF_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT} {
+foreach name {DSU_KEEPOUT DSU_RF_DENSITY DSU_SPARE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT} {
     if {![dict exists $settings $name]} {
         error "$::env(CHECK_CONFIG) sets no $name"
     }
@@ -387,7 +387,17 @@ proc chain_loads {net} {
     return $found
 }
 
-set flops [lmap inst $std_cells { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+# Spare flops have their clock tied low and belong on no chain.
+set flops {}
+set spare_flops {}
+foreach inst $std_cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        lappend flops $inst
+    }
+}
 set chain_faults {}
 set lengths {}
 set visited {}
@@ -424,7 +434,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     lappend lengths $length
 }
-set unchained [expr {[llength $flops] - [dict size $visited]}]
+set chained_spares [llength [lmap inst $spare_flops { expr {[dict exists $visited $inst] ? $inst : [continue]} }]]
+if {$chained_spares} {
+    lappend chain_faults "$chained_spares spare flops on chains"
+}
+set unchained [expr {[llength $flops] + $chained_spares - [dict size $visited]}]
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 record scan_chains [expr {![llength $chain_faults] && $unchained == 0 && $spread <= 1}] \
     [format "%d chains of %s flops, %d flops outside %s" [llength $lengths] \
@@ -456,10 +470,94 @@ while {[llength $todo]} {
 }
 set gates 0
 foreach inst $std_cells {
-    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} { incr gates }
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr gates }
 }
 record scan_enable_tree [expr {$widest <= 64 && $enables == $gates}] \
     "$enables of $gates SE pins, widest net $widest loads" "every SE pin, at most 64 loads a net"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Each group lies in its unit: its spares' centre inside the box of the
+# middle 80 % of the unit's cells in each direction, or, for the register
+# file's group, outside the fence and within 10 um of it.
+set spare_regions {
+    seq      {u_seq.*}
+    align_a  {u_align_a.*}
+    align_b  {u_align_b.*}
+    rf       {}
+    add_mac  {u_add.* u_mac.*}
+    pack     {u_pack.*}
+}
+set planned 0
+foreach entry [dict get $settings DSU_SPARE_CELLS] {
+    incr planned [lindex [split $entry :] 1]
+}
+
+proc centre_um {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc middle_range {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    list [lindex $sorted [expr {$count / 10}]] [lindex $sorted [expr {$count * 9 / 10}]]
+}
+
+set spares [dict create]
+set unit_points [dict create]
+foreach inst $std_cells {
+    set name [$inst getName]
+    if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> group]} {
+        dict lappend spares $group [centre_um $inst]
+        continue
+    }
+    dict for {group patterns} $spare_regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { dict lappend unit_points $group [centre_um $inst] }
+        }
+    }
+}
+
+set counts {}
+set spare_faults {}
+dict for {group patterns} $spare_regions {
+    set points [expr {[dict exists $spares $group] ? [dict get $spares $group] : {}}]
+    lappend counts "$group [llength $points]"
+    if {![llength $points]} {
+        lappend spare_faults "$group missing"
+        continue
+    }
+    if {[llength $points] != $planned} {
+        lappend spare_faults "$group has [llength $points]"
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    if {$group eq "rf"} {
+        if {$fence eq ""} {
+            set inside 0
+        } else {
+            set dx [expr {max([um [$fence xMin]] - $x, $x - [um [$fence xMax]], 0)}]
+            set dy [expr {max([um [$fence yMin]] - $y, $y - [um [$fence yMax]], 0)}]
+            set inside [expr {hypot($dx, $dy) > 0 && hypot($dx, $dy) <= 10.0}]
+        }
+    } elseif {[dict exists $unit_points $group]} {
+        set unit [dict get $unit_points $group]
+        lassign [middle_range [lmap point $unit { lindex $point 0 }]] x1 x2
+        lassign [middle_range [lmap point $unit { lindex $point 1 }]] y1 y2
+        set inside [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
+    } else {
+        set inside 0
+    }
+    if {!$inside} {
+        lappend spare_faults [format "%s at (%.1f, %.1f) outside its unit" $group $x $y]
+    }
+}
+record spare_groups [expr {![llength $spare_faults]}] \
+    "[join $counts ", "][expr {[llength $spare_faults] ? "; [join $spare_faults ", "]" : ""}]" \
+    "[dict size $spare_regions] groups of $planned spares, each in its unit"
 
 # ------------------------------------------------------------------------------
 # Verdict
