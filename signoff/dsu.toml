@@ -132,6 +132,14 @@ needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
 
 [[fault]]
+name    = "spare_group"
+build   = "tclsh tests/faults/spare_group.tcl"
+command = "make check-floorplan-routed"
+says    = "pack missing"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
+release = true
+
+[[fault]]
 name    = "scan_def_swap"
 build   = "tclsh tests/faults/scan_def_swap.tcl"
 command = "make check-floorplan-routed"
