@@ -213,7 +213,7 @@ for {set chain 0} {$chain < $scan_width} {incr chain} {
     puts [format "%-6d %7d  %s" $chain [lindex $lengths $chain] \
         [expr {[lindex $parities $chain] ? "yes" : "no"}]]
 }
-puts [format "%-6s %7d  of %d scan flip-flops, %d spares on no chain" total [tcl::mathop::+ {*}$lengths] \
+puts [format "%-6s %7d  of %d scan flip-flops, besides %d spares" total [tcl::mathop::+ {*}$lengths] \
     [expr {[llength $flops] - [llength $spares]}] [llength $spares]]
 
 if {[llength $faults]} {
