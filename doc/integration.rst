@@ -288,6 +288,85 @@ The chip test controller decides how the chains of the sixteen copies are
 joined. The macro has no scan compression and no test points beyond the
 chains.
 
+Spare cells
+===========
+
+The macro carries spare cells for logic fixes that change only metal and
+via masks. They are placed in six groups of 45 spares, one group in each of
+the units listed in the following table. Every group holds the same spares.
+
+==============  ====================================================  ==========
+Group           Unit and place                                        Centre, um
+==============  ====================================================  ==========
+``seq``         descriptor sequencer, amid its cells                  38.7, 55.6
+``align_a``     A alignment pipe, amid its cells                      33.4, 22.0
+``align_b``     B alignment pipe, amid its cells                      102.9, 55.9
+``rf``          just east of the register file's fence                103.5, 33.2
+``add_mac``     adder and multiply-accumulate, amid their cells       98.2, 13.6
+``pack``        result packer, west of the result SRAMs               120.7, 32.8
+==============  ====================================================  ==========
+
+Each group covers about 11 x 11 um around its centre, which is measured from
+the die's south-west corner on the layout of run 24a of the run records. The
+spares of each group are given in the following table. All six groups
+together hold six times these counts, 270 spares of 35.1 um2 and 270 ties of
+11.8 um2.
+
+================  =======================  =========  ==========
+Kind              Cell                     Per group  Six groups
+================  =======================  =========  ==========
+inverter          ``INVx1_ASAP7_75t_R``    8          48
+buffer            ``BUFx2_ASAP7_75t_R``    4          24
+NAND2             ``NAND2x1_ASAP7_75t_R``  6          36
+NOR2              ``NOR2x1_ASAP7_75t_R``   6          36
+AOI               ``AOI21x1_ASAP7_75t_R``  3          18
+OAI               ``OAI22x1_ASAP7_75t_R``  3          18
+XOR2              ``XOR2x2_ASAP7_75t_R``   3          18
+2:1 mux (AO32)    ``AO32x1_ASAP7_75t_R``   6          36
+scan flip-flop    ``SDFHx1_ASAP7_75t_L``   6          36
+================  =======================  =========  ==========
+
+A spare is named ``spare_GROUP_KIND_N``, such as ``spare_pack_ao32x1_2``,
+and its own tie cell ``spare_GROUP_KIND_N_tie`` holds all of its inputs low
+through the net ``spare_GROUP_KIND_N_low``. Its outputs are open. The spare
+flip-flops have their clock tied low and are on no scan chain, so the chain
+order file lists none of them. The spares sit in the final netlist as cells
+whose outputs drive nothing. They reach no port, so they add no pin to the
+LEF and no timing arc to the Liberty views, and they add only their leakage
+to the macro's power.
+
+A metal-only ECO uses them as follows. Its nets and wires change, while every
+cell keeps its master and place, so the base layers stay those of the
+release.
+
+1. The fix is made in the RTL and synthesized. The changed logic is the
+   fan-in of every register and port whose function changed, taken from the
+   new netlist.
+2. Each new gate is mapped onto a spare of the nearest group: a gate of the
+   same function, or a few spares together (an AND from a NAND2 and an
+   inverter, a 2:1 mux from an AO32x1 with its select inverted by a spare
+   inverter). A new register takes a spare flip-flop, whose clock pin joins
+   the nearest leaf net of the clock tree.
+3. On the routed database of the release, the spare's inputs leave their
+   tie net, which then drives nothing, and its pins join the design's nets.
+   The gates that the fix replaces are disconnected and stay in place.
+4. The wires of every net whose pins changed are removed, and the router
+   wires them again by incremental global and detailed routing. Fill stays.
+5. The ECO has a sign-off configuration of its own with the macro's limits
+   and a ``[frozen]`` table that holds the outline, the pins and the base
+   layers. A spare flip-flop joined to the tree is listed there as an
+   exception to the frozen clock tree. The ECO's netlist is proved equal to
+   the fixed RTL, the scan shift simulation and the floorplan check run
+   again, and the views are rebuilt.
+
+The router also moves nearby wires of untouched nets, so an ECO round is
+expected to change the masks of M1 to M7 and their vias. M8, M9 and the base
+layers stay. Holding more masks means fixing every other net's wires before
+routing, which has not been tried on this macro. A spare flip-flop that an
+ECO takes stays off the chains unless the ECO also links it into one, and
+its state is then not scanned. No ECO has been made on the macro: the
+procedure becomes a script when a fix needs it.
+
 Views and rebuilding
 ====================
 

@@ -630,7 +630,8 @@ functional ones after the floorplan, and the chains are stitched by location
 after a first global placement, each up the west half of a stripe of the
 core and down its east half. The chains are balanced by flop count, so each
 holds the flop count divided by 16, within one. The 5,666 flip-flops give two
-chains of 355 and fourteen of 354. Once the clock tree is built, the flops of
+chains of 355 and fourteen of 354. The 36 spare flip-flops are on no chain
+(section Spare cells). Once the clock tree is built, the flops of
 each chain are put in order by clock leaf, so that two neighbours on a chain
 share a leaf wherever the chain allows. A link between two leaves takes the
 skew and the OCV of their uncommon clock paths into its hold check, and a
@@ -836,6 +837,99 @@ about 1.25 times its height.
 The sequencer and the descriptor and completion registers sit against the
 west edge, next to their pins.
 
+Spare cells
+-----------
+
+The macro is placed sixteen times, so a logic fix after tape-out must change
+only metal and via masks. Spare cells for such a fix are placed in six groups,
+in the units where fixes are likely and beside the nets that a fix would
+reach. Each group holds the same 45 spares. Their kinds are the design's most
+used cell of each function in the placed netlist without spares (run 24b of
+the run records, 29,898 cells), as given in the following table.
+
+================  =======================  ============================  =====  ==========
+Kind              Cell                     Use in the placed netlist     Group  Group area
+================  =======================  ============================  =====  ==========
+inverter          ``INVx1_ASAP7_75t_R``    5,919 of 6,600 inverters      8      0.350 um2
+buffer            ``BUFx2_ASAP7_75t_R``    682 of 1,401 buffers          4      0.292 um2
+NAND2             ``NAND2x1_ASAP7_75t_R``  146 of 148 NAND2               6      0.525 um2
+NOR2              ``NOR2x1_ASAP7_75t_R``   247 of 248 NOR2                6      0.525 um2
+AOI               ``AOI21x1_ASAP7_75t_R``  34 AOI21, 23 AOI22            3      0.350 um2
+OAI               ``OAI22x1_ASAP7_75t_R``  562 OAI22, 86 OAI21           3      0.437 um2
+XOR2              ``XOR2x2_ASAP7_75t_R``   86 of 133 XOR2                3      0.481 um2
+2:1 mux           ``AO32x1_ASAP7_75t_R``   6,519 of 6,579 AO32           6      0.700 um2
+scan flip-flop    ``SDFHx1_ASAP7_75t_L``   5,637 of 5,666 flip-flops     6      2.187 um2
+tie to 0          ``TIELOx1_ASAP7_75t_L``  one for each spare            45     1.968 um2
+================  =======================  ============================  =====  ==========
+
+The kit has no 2:1 mux cell, and synthesis builds the design's muxes from
+AO32x1, its most used cell. A spare AO32x1 with a spare inverter on the
+select is a 2:1 mux, with its third A input joined to another or used as a
+qualifier. The logic spares are RVT, the flavour of most of the design's
+logic, and the flip-flops are LVT like every flip-flop of the macro.
+
+The groups take 1% of the standard-cell area, ties included. The routed
+design of release 1.0 holds 4,683.1 um2 of standard cells (run 20), of which
+1% is 46.8 um2, or 7.8 um2 for each of six groups. A group takes 5.85 um2 of
+spares and 1.97 um2 of ties, 7.81 um2 in all, and the six groups take
+46.9 um2 in 270 spares and 270 ties. That adds 46.9 / 12,605.9 = 0.37 points
+to the utilization of the frozen core. The routed design with the spares is
+at 51.2% (run 24a), inside the window of 48 to 52%.
+
+The groups are found by query after global placement, as given in the
+following table. The centres are those of run 24a, in um from the die's
+south-west corner.
+
+===========  ======================================================  =============
+Group        Centre                                                  Run 24a
+===========  ======================================================  =============
+``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (38.7, 55.6)
+             cells
+``align_a``  the same for ``u_align_a``                              (33.4, 22.0)
+``align_b``  the same for ``u_align_b``                              (102.9, 55.9)
+``rf``       east of the register file's fence at its mid-height,    (103.5, 33.2)
+             facing the adder, the operand select and the MAC
+``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (98.2, 13.6)
+             together
+``pack``     the same for ``u_pack``, 13 um west of the result        (120.7, 32.8)
+             SRAMs' pin edge
+===========  ======================================================  =============
+
+A nearest cell, and not the median point itself, is taken as the centre, so
+that no group lands on an SRAM or inside the fence. The spares of a group are
+dealt kind by kind onto a lattice of 7 x 7 points 1.62 um apart, and the
+legalizer puts each on the nearest free sites. A group thus covers about
+11 x 11 um, where it adds about six points of density. The register file's
+group starts 1 um east of the fence, which no other cell may enter.
+
+Every spare is named ``spare_GROUP_KIND_N`` (``spare_rf_nand2x1_3``, say).
+Each has a tie cell of its own, named with ``_tie`` added, which holds every
+input low, the clock, scan enable and scan input of a flip-flop included.
+Every output is open. With a tie of its own, an ECO that takes a spare
+changes that spare's nets alone.
+
+The combinational spares and the ties are dont_touch, so that no repair step
+removes or resizes them. The spare flip-flops are left free, because a
+dont_touch flip-flop stops the clock tree builder. Nothing changes them all
+the same. Their clock is tied low, so they are no sink of the tree, no timing
+path starts or ends at them, and their output drives nothing. Sign-off times
+24,314 endpoints with the spares and without them.
+
+The 36 spare flip-flops are on no scan chain. With its clock tied low, a
+spare on a chain would never shift and would cut the chain. The chains are
+stitched before the spares exist, so that the stitching cannot take one, and
+the chain order, the scan trace and the floorplan check fail on a spare
+flip-flop that lies on a chain. A spare flip-flop that an ECO takes gets its
+clock from a leaf of the tree and stays off the chains, with its scan enable
+and scan input still tied, unless the ECO also links it into a chain. Its
+state is then not scanned, which the test coverage of that ECO allows for.
+
+The floorplan check counts the spares of each group. It fails where a group
+is missing or has other than 45 spares, or where the centre of its spares
+lies outside its unit. For a unit group that is the box of the middle 80% of
+the unit's cells in each direction, and for the register file's group the
+band up to 10 um outside the fence.
+
 Pins
 ----
 
@@ -1029,8 +1123,8 @@ Interface Specification by someone other than the author of the RTL, and it
 compares every result with the reference model. Its ten runs pass on the RTL
 at 16 lanes in the bench check of sign-off. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
-orientations, the scan chains, the routing layers, the SLVT share and the
-register file region, because sign-off does not.
+orientations, the scan chains, the routing layers, the SLVT share, the
+register file region and the spare groups, because sign-off does not.
 
 Each leaf unit (``dsu_add``, ``dsu_rf``, ``dsu_mac``, ``dsu_edit``) has its
 own self-checking testbench, built at 8, 12 and 16 lanes by ``make
