@@ -117,6 +117,9 @@ export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
 
 # Hold is kept 10 ps above zero at both corners, because sign-off's
 # extraction reads a few picoseconds off the flow's own, and flat timing of
-# the chip reads a block's hold up to 6 ps worse than the block alone.
-export ECO_SETUP_MARGIN ?= 0
+# the chip reads a block's hold up to 6 ps worse than the block alone. Setup
+# is kept at the 40 ps that release 1.0 signed off with, so that a change
+# elsewhere in the layout does not use it up. The spare cells had taken it
+# to 34.4 ps, and one change of threshold voltage gave it back.
+export ECO_SETUP_MARGIN ?= 40
 export ECO_HOLD_MARGIN  ?= 10
