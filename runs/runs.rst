@@ -74,6 +74,12 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 21   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, clean clone
 22   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, SIGNOFF PASS
 23   8d6b2a0, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, clean clone
+24a  5497bc2, 141.5 x 89.1  ECO        +34.3      0         +10.1                0    17 cells, spares
+24a  5497bc2, 141.5 x 89.1  sign-off   +34.4      0         +10.1                0    partial, 51.2 %
+24b  5497bc2, 141.5 x 89.1  ECO        +37.0      0         +10.1                0    13 cells, no spares
+24b  5497bc2, 141.5 x 89.1  sign-off   +40.0      0         +10.1                     partial, 50.9 %
+24c  057dd9a, 141.5 x 89.1  ECO 40 ps  +34.3      0         +10.1                0    17 cells, 1 VT swap
+24c  057dd9a, 141.5 x 89.1  sign-off   +47.5      0         +10.1                0    partial, 51.2 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -125,6 +131,13 @@ are in the release record. Run 23 is ``make signoff SIGNOFF_ARGS=--release``
 on a clean clone of the release commit 8d6b2a0, tagged ``v1.0``, which gave
 run 22's figures and views exactly.
 
+Runs 24a to 24c are development runs of release 1.1 at four threads, which
+add the spare cells. Run 24a has the spares, and run 24b is the same flow
+without them, which gave run 20's figures exactly. Run 24c is run 24a's
+layout through the ECO at a setup margin of 40 ps, which is adopted. Their
+sign-off rows come from runs of some checks only (run record "Spare cells
+for metal-only ECOs").
+
 Records
 =======
 
@@ -153,4 +166,5 @@ Record                        Runs        Decision
 ``release.rst``               22, 23      release 1.0 under the release bars
 ``views_check.rst``           20          views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival
+``spare_cells.rst``           24a to 24c  spare cells in six groups, ECO setup margin of 40 ps
 ============================  ==========  ==========================================================
