@@ -74,8 +74,8 @@ export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 
 # Cells of each spare group, MASTER:COUNT. Each kind is the design's most
-# used master of its function; the groups and their tie cells take 1 % of
-# the standard-cell area.
+# used cell of its function, and the six groups with their tie cells take
+# 1 % of the standard-cell area.
 export DSU_SPARE_CELLS = SDFHx1_ASAP7_75t_L:6 INVx1_ASAP7_75t_R:8 BUFx2_ASAP7_75t_R:4 \
                          NAND2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_R:6 AOI21x1_ASAP7_75t_R:3 \
                          OAI22x1_ASAP7_75t_R:3 XOR2x2_ASAP7_75t_R:3 AO32x1_ASAP7_75t_R:6
