@@ -69,9 +69,16 @@ export PLACE_DENSITY         = 0.62
 export PRE_IO_PLACEMENT_TCL  = $(DSU_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
-export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
+
+# Cells of each spare group, MASTER:COUNT. Each kind is the design's most
+# used cell of its function, and the six groups with their tie cells take
+# 1 % of the standard-cell area.
+export DSU_SPARE_CELLS = SDFHx1_ASAP7_75t_L:6 INVx1_ASAP7_75t_R:8 BUFx2_ASAP7_75t_R:4 \
+                         NAND2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_R:6 AOI21x1_ASAP7_75t_R:3 \
+                         OAI22x1_ASAP7_75t_R:3 XOR2x2_ASAP7_75t_R:3 AO32x1_ASAP7_75t_R:6
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
@@ -110,6 +117,9 @@ export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
 
 # Hold is kept 10 ps above zero at both corners, because sign-off's
 # extraction reads a few picoseconds off the flow's own, and flat timing of
-# the chip reads a block's hold up to 6 ps worse than the block alone.
-export ECO_SETUP_MARGIN ?= 0
+# the chip reads a block's hold up to 6 ps worse than the block alone. Setup
+# is kept at the 40 ps that release 1.0 signed off with, so that a change
+# elsewhere in the layout does not use it up. The spare cells had taken it
+# to 34.4 ps, and one change of threshold voltage gave it back.
+export ECO_SETUP_MARGIN ?= 40
 export ECO_HOLD_MARGIN  ?= 10
