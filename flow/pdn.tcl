@@ -13,31 +13,75 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------
+# Strap positions from the memories
+# ------------------------------------------------------------------------------
+
+# Each memory draws its current through its M4 stripes, which are 0.096 um
+# tall and reach the straps only where a strap crosses them. A VSS strap
+# every 5.4 um, with a VDD strap 2.7 um further east, puts both nets over
+# every memory. The phase of the pattern is chosen so that the farther of the
+# two nearest straps stands as close as it can to the centre of any memory,
+# which keeps the M4 run short for all of them at once.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_x1 [ord::dbu_to_microns [$core xMin]]
+set pitch 5.4
+set half  [expr {$pitch / 2}]
+
+set centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend centres [expr {[ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 2 - $core_x1}]
+    }
+}
+
+proc strap_distance {centre phase pitch} {
+    set offset [expr {fmod($centre - $phase, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    return [expr {min($offset, $pitch - $offset)}]
+}
+
+set vss_phase 0.0
+set best_reach $pitch
+for {set step 0} {$step < 100} {incr step} {
+    set phase [expr {$step * $pitch / 100}]
+    set reach 0.0
+    foreach centre $centres {
+        set reach [expr {max($reach, [strap_distance $centre $phase $pitch], [strap_distance $centre [expr {$phase + $half}] $pitch])}]
+    }
+    if {$reach < $best_reach - 1e-6} {
+        set best_reach $reach
+        set vss_phase $phase
+    }
+}
+set vdd_phase [expr {fmod($vss_phase + $half, $pitch)}]
+utl::info FLW 972 "M9 straps: VSS at [format %.2f $vss_phase] and VDD at [format %.2f $vdd_phase] um from the core edge, every $pitch um; no memory centre is more than [format %.2f $best_reach] um from a strap of either net."
+
+# ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
 
 # The block's supply pins are the M9 straps, which reach the rails by via
-# stacks where they cross them. Each stack is held to three cuts across, so
-# that it blocks few vertical tracks on M3 and M5, and the cuts stand 0.098 um
-# apart, because the deck wants V6 cuts 45 nm apart and the via rule puts them
-# 34 nm apart.
+# stacks where they cross them. Each stack is held to two cuts across, so
+# that the straps, twice as many as a 10.8 um pitch would need, block about
+# as many vertical tracks on M3, M5 and M7 as three cuts did there. The cuts
+# stand 0.098 um apart, because the deck wants V6 cuts 45 nm apart and the
+# via rule puts them 34 nm apart. The kit's generated M5 to M6 via holds one
+# cut whatever the stack's width, so that rule is left out and the stack takes
+# an array of the fixed V5 via, which has as many cuts as the levels around it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
-# A VDD and a VSS strap every 10.8 um. The grid starts where the east edge
-# memories start, so that they and every memory placed on a 10.8 um step from
-# the west edge have both nets over their bodies.
-set core [[ord::get_db_block] getCoreArea]
-set core_width [ord::dbu_to_microns [expr {[$core xMax] - [$core xMin]}]]
-set m9_offset [expr {fmod($core_width - 8.36, 10.8)}]
-if {$m9_offset > 3.56} {
-    utl::error FLW 971 "A core $core_width um wide puts the east memories between M9 straps."
+if {$vdd_phase < $vss_phase} {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $pitch -offset $vdd_phase -starts_with POWER
+} else {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $pitch -offset $vss_phase -starts_with GROUND
 }
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $m9_offset
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 3 -cut_pitch 0.098
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.098 -dont_use_vias {M6_M5}
 
 # The M8 straps tie the M9 straps across. A stack cannot pass through an M8
 # strap, so each strap lies between two rails and covers neither: 0.16 um
@@ -54,7 +98,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The core's M9 straps reach each memory's M4 supply stripes by via stacks.
 # Six cuts across keep each stack's M7 pad under the deck's 0.64 um limit on
-# the width of horizontal M7; a stack as wide as the strap breaks it.
+# the width of horizontal M7; a stack as wide as the strap breaks it. The V5
+# level takes the fixed via for the same reason as the rail stacks, and so
+# has six cuts in place of one.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 6 -cut_pitch 0.098
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 6 -cut_pitch 0.098 -dont_use_vias {M6_M5}
