@@ -65,11 +65,13 @@ utl::info FLW 972 "M9 straps: VSS at [format %.2f $vss_phase] and VDD at [format
 # The block's supply pins are the M9 straps, which reach the rails by via
 # stacks where they cross them. Each stack is held to two cuts across, so
 # that the straps, twice as many as a 10.8 um pitch would need, block about
-# as many vertical tracks on M3, M5 and M7 as three cuts did there. The cuts
-# stand 0.098 um apart, because the deck wants V6 cuts 45 nm apart and the
-# via rule puts them 34 nm apart. The kit's generated M5 to M6 via holds one
-# cut whatever the stack's width, so that rule is left out and the stack takes
-# an array of the fixed V5 via, which has as many cuts as the levels around it.
+# as many vertical tracks on M3, M5 and M7 as three cuts did there. The kit's
+# generated M5 to M6 via holds one cut whatever the stack's width, so that
+# rule is left out and the stack takes an array of the fixed V5 via, which
+# has as many cuts as the levels around it. The cuts stand 0.1 um apart: the
+# deck wants V6 cuts 45 nm apart where the via rule puts them 34 nm apart, and
+# at 0.098 um the M5 pad of two V5 cuts is 144 nm wide, an even multiple of
+# the M5 width, which the deck forbids.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -81,7 +83,7 @@ if {$vdd_phase < $vss_phase} {
 } else {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $pitch -offset $vss_phase -starts_with GROUND
 }
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.098 -dont_use_vias {M6_M5}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.1 -dont_use_vias {M6_M5}
 
 # The M8 straps tie the M9 straps across. A stack cannot pass through an M8
 # strap, so each strap lies between two rails and covers neither: 0.16 um
