@@ -89,21 +89,28 @@ mac-loop-slack:
 	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]
 
 # Power and static drop of the routed layout with the chip grid's feed
-# points, in an output folder of its own
+# points, in an output folder of its own, judged against the macro's share
+# of the drop limit (a goal of the chip-feed configuration). The goals check
+# judges every goal that the configuration includes, and the locked limits'
+# bench and outline goals have no figure without the bench and placement
+# checks, so those run as well. The feed changes neither of their figures.
 IR_CHIPFEED_OUT ?= build/signoff/dsu-chipfeed
 IR_CHIPFEED_LOG := build/flow/ir_chipfeed.log
 
 ir-chipfeed:
 	@mkdir -p $(dir $(IR_CHIPFEED_LOG))
-	signoff run signoff/dsu_chipfeed.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_CHIPFEED_OUT) \
-	  2>&1 | tee $(IR_CHIPFEED_LOG)
-	@grep -q '^PASS  power' $(IR_CHIPFEED_LOG) && grep -q '^PASS  ir' $(IR_CHIPFEED_LOG) \
-	  || { echo "ir-chipfeed: power or ir did not pass"; exit 1; }
+	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,goals -j $(SIGNOFF_JOBS) \
+	  --out $(IR_CHIPFEED_OUT) 2>&1 | tee $(IR_CHIPFEED_LOG)
+	@for check in power ir placement bench goals; do \
+	  grep -q "^PASS  $$check " $(IR_CHIPFEED_LOG) || { echo "ir-chipfeed: $$check did not pass"; exit 1; }; \
+	done
 
 # The layout and its views are rebuilt from nothing, then every check runs,
 # and the target fails at the end if any failed. Sign-off's verdict SIGNOFF
 # OPEN (every miss listed as pending) is accepted. The scan flush runs on the
 # ECO's netlist, and sign-off compares the views in views/ with those built.
+# The chip-feed configuration runs after the main one and holds the macro to
+# its share of the drop limit.
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
@@ -115,10 +122,10 @@ signoff:
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict"; status=1;; esac; \
 	for check in sim-fourstate sim-lanes8 "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
-	             check-floorplan-routed mac-loop-slack; do \
+	             check-floorplan-routed mac-loop-slack ir-chipfeed; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	echo "signoff: sign-off $$verdict; own checks $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: sign-off $$verdict; own checks and chip-feed drop $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

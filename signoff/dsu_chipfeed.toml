@@ -6,32 +6,54 @@
 # cross the block's M9 straps, in place of the whole length of every strap.
 # The chip's grid is not planned yet. Its straps are assumed 45.6 um apart, so
 # that two of them cross each copy at y = 22.8 and 68.4 um, a quarter and three
-# quarters of the die's height. The block's M9 straps stand 10.8 um apart,
-# VDD at x = 7.8 + 10.8 k um and VSS at x = 4.6 + 10.8 k um (k = 0 to 12), so
-# each net is fed at 26 points. Run by make ir-chipfeed.
+# quarters of the die's height. The block's M9 straps stand 5.4 um apart for
+# each net, VSS at x = 1.62 + 5.4 k um (k = 0 to 26) and VDD at
+# x = 4.32 + 5.4 k um (k = 0 to 25), so VSS is fed at 54 points and VDD at
+# 52. Run by make ir-chipfeed, and by make signoff after the main
+# configuration.
 
 include = "signoff/dsu.toml"
 
 [power]
 sources.VDD = [
-  ["M9",   7.8, 22.8], ["M9",  18.6, 22.8], ["M9",  29.4, 22.8],
-  ["M9",  40.2, 22.8], ["M9",  51.0, 22.8], ["M9",  61.8, 22.8],
-  ["M9",  72.6, 22.8], ["M9",  83.4, 22.8], ["M9",  94.2, 22.8],
-  ["M9", 105.0, 22.8], ["M9", 115.8, 22.8], ["M9", 126.6, 22.8],
-  ["M9", 137.4, 22.8], ["M9",   7.8, 68.4], ["M9",  18.6, 68.4],
-  ["M9",  29.4, 68.4], ["M9",  40.2, 68.4], ["M9",  51.0, 68.4],
-  ["M9",  61.8, 68.4], ["M9",  72.6, 68.4], ["M9",  83.4, 68.4],
-  ["M9",  94.2, 68.4], ["M9", 105.0, 68.4], ["M9", 115.8, 68.4],
-  ["M9", 126.6, 68.4], ["M9", 137.4, 68.4]
+  ["M9",   4.32, 22.8], ["M9",   9.72, 22.8], ["M9",  15.12, 22.8], ["M9",  20.52, 22.8],
+  ["M9",  25.92, 22.8], ["M9",  31.32, 22.8], ["M9",  36.72, 22.8], ["M9",  42.12, 22.8],
+  ["M9",  47.52, 22.8], ["M9",  52.92, 22.8], ["M9",  58.32, 22.8], ["M9",  63.72, 22.8],
+  ["M9",  69.12, 22.8], ["M9",  74.52, 22.8], ["M9",  79.92, 22.8], ["M9",  85.32, 22.8],
+  ["M9",  90.72, 22.8], ["M9",  96.12, 22.8], ["M9", 101.52, 22.8], ["M9", 106.92, 22.8],
+  ["M9", 112.32, 22.8], ["M9", 117.72, 22.8], ["M9", 123.12, 22.8], ["M9", 128.52, 22.8],
+  ["M9", 133.92, 22.8], ["M9", 139.32, 22.8], ["M9",   4.32, 68.4], ["M9",   9.72, 68.4],
+  ["M9",  15.12, 68.4], ["M9",  20.52, 68.4], ["M9",  25.92, 68.4], ["M9",  31.32, 68.4],
+  ["M9",  36.72, 68.4], ["M9",  42.12, 68.4], ["M9",  47.52, 68.4], ["M9",  52.92, 68.4],
+  ["M9",  58.32, 68.4], ["M9",  63.72, 68.4], ["M9",  69.12, 68.4], ["M9",  74.52, 68.4],
+  ["M9",  79.92, 68.4], ["M9",  85.32, 68.4], ["M9",  90.72, 68.4], ["M9",  96.12, 68.4],
+  ["M9", 101.52, 68.4], ["M9", 106.92, 68.4], ["M9", 112.32, 68.4], ["M9", 117.72, 68.4],
+  ["M9", 123.12, 68.4], ["M9", 128.52, 68.4], ["M9", 133.92, 68.4], ["M9", 139.32, 68.4]
 ]
 sources.VSS = [
-  ["M9",   4.6, 22.8], ["M9",  15.4, 22.8], ["M9",  26.2, 22.8],
-  ["M9",  37.0, 22.8], ["M9",  47.8, 22.8], ["M9",  58.6, 22.8],
-  ["M9",  69.4, 22.8], ["M9",  80.2, 22.8], ["M9",  91.0, 22.8],
-  ["M9", 101.8, 22.8], ["M9", 112.6, 22.8], ["M9", 123.4, 22.8],
-  ["M9", 134.2, 22.8], ["M9",   4.6, 68.4], ["M9",  15.4, 68.4],
-  ["M9",  26.2, 68.4], ["M9",  37.0, 68.4], ["M9",  47.8, 68.4],
-  ["M9",  58.6, 68.4], ["M9",  69.4, 68.4], ["M9",  80.2, 68.4],
-  ["M9",  91.0, 68.4], ["M9", 101.8, 68.4], ["M9", 112.6, 68.4],
-  ["M9", 123.4, 68.4], ["M9", 134.2, 68.4]
+  ["M9",   1.62, 22.8], ["M9",   7.02, 22.8], ["M9",  12.42, 22.8], ["M9",  17.82, 22.8],
+  ["M9",  23.22, 22.8], ["M9",  28.62, 22.8], ["M9",  34.02, 22.8], ["M9",  39.42, 22.8],
+  ["M9",  44.82, 22.8], ["M9",  50.22, 22.8], ["M9",  55.62, 22.8], ["M9",  61.02, 22.8],
+  ["M9",  66.42, 22.8], ["M9",  71.82, 22.8], ["M9",  77.22, 22.8], ["M9",  82.62, 22.8],
+  ["M9",  88.02, 22.8], ["M9",  93.42, 22.8], ["M9",  98.82, 22.8], ["M9", 104.22, 22.8],
+  ["M9", 109.62, 22.8], ["M9", 115.02, 22.8], ["M9", 120.42, 22.8], ["M9", 125.82, 22.8],
+  ["M9", 131.22, 22.8], ["M9", 136.62, 22.8], ["M9", 142.02, 22.8], ["M9",   1.62, 68.4],
+  ["M9",   7.02, 68.4], ["M9",  12.42, 68.4], ["M9",  17.82, 68.4], ["M9",  23.22, 68.4],
+  ["M9",  28.62, 68.4], ["M9",  34.02, 68.4], ["M9",  39.42, 68.4], ["M9",  44.82, 68.4],
+  ["M9",  50.22, 68.4], ["M9",  55.62, 68.4], ["M9",  61.02, 68.4], ["M9",  66.42, 68.4],
+  ["M9",  71.82, 68.4], ["M9",  77.22, 68.4], ["M9",  82.62, 68.4], ["M9",  88.02, 68.4],
+  ["M9",  93.42, 68.4], ["M9",  98.82, 68.4], ["M9", 104.22, 68.4], ["M9", 109.62, 68.4],
+  ["M9", 115.02, 68.4], ["M9", 120.42, 68.4], ["M9", 125.82, 68.4], ["M9", 131.22, 68.4],
+  ["M9", 136.62, 68.4], ["M9", 142.02, 68.4]
 ]
+
+# ------------------------------------------------------------------------------
+# The macro's share of the drop limit
+# ------------------------------------------------------------------------------
+
+# The macro's own drop with this feed is held to 2.0 % of the supply on each
+# rail, so that at least 1.0 point of the specification's 3 % is left to the
+# chip's grid, whose drop up to the macro's pins adds to it.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
