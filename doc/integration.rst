@@ -98,24 +98,44 @@ The supply pins (``VDD`` and ``VSS``) are the macro's M9 straps. The chip grid
 connects to them from above or by extending them. The macro has no other
 supply pins and no power domains.
 
-Sign-off holds the static drop inside the macro to the limit derived in the
-Manacor-DSU Specification, section Power grid, measured from the macro's M9
-pins. The drop of the chip grid up to those pins adds to it, so the chip
-budgets its grid to the macro pins separately.
+The specification's limit of 3% on each rail covers the drop from the chip's
+bumps to every cell and SRAM of the macro, so it is shared between the chip's
+grid and the macro's own grid. The macro takes at most 2.0% (12.6 mV),
+measured from its M9 pins with the feed described below, and the chip's grid
+keeps at least 1.0 point (6.3 mV) up to those pins. Sign-off holds the macro
+to its share with a goal of the chip-feed configuration, which ``make
+signoff`` runs after the main one.
 
 The macro's M9 straps are 1.6 um wide and run north to south over the whole
-core, a VDD and a VSS strap every 10.8 um, VDD at x = 7.8 + 10.8 k um and
-VSS at x = 4.6 + 10.8 k um from the die's south-west corner (k = 0 to 12).
-The chip grid feeds them where its own straps cross them. With two crossings
-a copy, at y = 22.8 and 68.4 um (chip straps 45.6 um apart), the macro's own
-drop is 2.90% on VSS and 2.45% on VDD at the power of the table below
-(``make ir-chipfeed``, run record "Register file change laid out and signed
-off"), against 1.58% with the feed along the whole straps. That leaves the
-chip grid only 0.1 points of the 3% limit. The chip grid must therefore feed
-every one of the 13 straps of each net at two points or more, and closer
-crossings or a feed along the straps leave it more of the limit. The figure counts each SRAM at 7.45 mW, the kit model's
-power and the specification's 3 mW together, and is pessimistic by that
-much.
+core, a strap of each net every 5.4 um, VSS at x = 1.62 + 5.4 k um (k = 0 to
+26) and VDD at x = 4.32 + 5.4 k um (k = 0 to 25) from the die's south-west
+corner. The chip grid feeds them where its own straps cross them. The feed
+that the macro's share rests on is given in the following table, with the
+currents of sign-off's solution at the power of the table below.
+
+==============================================  ==============================
+Item                                            Value
+==============================================  ==============================
+chip straps over each copy                      two, at y = 22.8 and 68.4 um,
+                                                45.6 um apart or closer
+M9 straps fed at each crossing                  every one, 27 VSS and 26 VDD
+current of each rail                            82.8 mA
+largest current through one crossing            6.8 mA VSS, 7.8 mA VDD
+median current through one crossing             0.34 mA VSS, 0.43 mA VDD
+==============================================  ==============================
+
+The largest currents pass the crossings next to the SRAMs: the north row's
+at y = 68.4 um and the result pair's at x = 136.62 (VSS) and 139.32 um
+(VDD). With this feed the macro's own drop is 1.26% (7.96 mV) on VSS and
+1.01% (6.33 mV) on VDD, both at an SRAM, and 0.43% and 0.50% with the feed
+along the whole straps (``make ir-chipfeed`` and sign-off's ir check,
+development run 24b of the run records, run record "Power grid for the chip
+feed"). The chip's grid may therefore drop up to 1.74 points on VSS and 1.99
+points on VDD up to the macro's pins, of which 1.0 point is its budgeted
+share and the rest margin of the present layout. Closer crossings or a feed
+along the straps lower the macro's drop, and a strap left without a crossing
+raises it. The figures count each SRAM at 7.45 mW, the kit model's power and
+the specification's 3 mW together, and are pessimistic by that much.
 
 Sign-off's power on the workload run, 52.16 mW a copy at SS, is given in the
 following table by part, for one copy and for sixteen (run 20 of the run
@@ -369,11 +389,11 @@ MUL takes operands of up to 15 digits         Longer products and decimal divide
                                               software.
 Zoned operations have no rate target          An operation of n words takes n + 1 read slots
                                               and, like EDIT, starts only on an idle unit.
-The block's IR drop assumes a feed along      Sign-off feeds each rail over its M9 pins and
-its whole M9 supply pins                      reads 1.58%. Fed only where a chip grid with straps
-                                              45.6 um apart would cross them (``make
-                                              ir-chipfeed``), the drop is 2.90%, which leaves
-                                              little of the 3% for the chip's grid.
+The block's IR drop assumes a feed at every   Sign-off feeds each rail over its M9 pins and
+M9 strap                                      reads 0.50%. Fed only where a chip grid with straps
+                                              45.6 um apart crosses them (``make
+                                              ir-chipfeed``), the drop is 1.26%, within the
+                                              macro's share of 2.0%.
 Hold at FF is +10.1 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.

@@ -877,34 +877,63 @@ Power grid
 The grid has M1 and M2 rails under the rows and straps on M8 and M9. Via
 stacks join the M9 straps to the rails where they cross, and join the straps
 to the M4 supply stripes of each SRAM. The supply pins of the macro are its M9
-straps. Strap widths and pitches are set by the power grid script and confirmed
-by the static drop analysis.
+straps, and the chip feeds them where its own straps cross them.
 
-The static drop budget is derived in the following table.
+The static drop budget is derived in the following table. The drop of the
+chip's grid up to the macro's pins adds to the macro's own, so the limit is
+shared between the two levels. The SRAM current is counted as sign-off counts
+it, the kit model's power at the workload (4.45 mW) with the specification's
+3 mW added.
 
 ==================================================  ==================
 Item                                                Value
 ==================================================  ==================
 supply at SS                                        0.63 V
 limit on each rail, 3% of 0.63 V                    18.9 mV
-power of one SRAM                                   3 mW
-current of one SRAM, 3 mW / 0.63 V                  4.76 mA
-current of six SRAMs                                28.6 mA
-largest path resistance for one SRAM alone          18.9 / 4.76 = 3.97 ohm
+share of the macro, fed at the chip's crossings     2.0%, 12.6 mV
+share left to the chip's grid                       1.0 point, 6.3 mV
+power of one SRAM as sign-off counts it             7.45 mW
+current of one SRAM, 7.45 mW / 0.63 V               11.8 mA
+largest resistance from one SRAM to the feed        12.6 / 11.8 = 1.07 ohm
 ==================================================  ==================
 
-The 3.97 ohm is the bound for an SRAM that alone draws through its straps. The
-cell current shares the same straps, so half of the budget (9.45 mV) is kept
-for the M1 and M2 rails, which every cell draws through, and half for the
-straps and via stacks. This split is planned and is not checked on its own.
-Sign-off judges the total drop on each rail, with the cell activity of the
-workload run. The SRAM power is an assumed figure, so the drop near the SRAMs
-is an estimate.
+An SRAM draws its current through its 44 M4 stripes of each net, each
+0.096 um tall (5.1 ohm per um), which reach the grid only where an M9 strap
+crosses them. The path of one stripe is its M4 run to the stack, the stack's
+five via levels up to M9, and the strap to the nearest feed point. The grid's
+figures are given in the following table.
 
-The 18.9 mV is the share of the macro, measured from its own M9 pins. The
-drop of the chip's grid up to those pins adds to it. Sign-off measured 9.98 mV
-(1.58%) on VSS and 8.12 mV (1.29%) on VDD, both worst at an SRAM, with the
-rails fed over their whole M9 pins (run 14 of the run records).
+=================================  ===========================================
+Item                               Value
+=================================  ===========================================
+M9 straps, each net                1.6 um wide, 5.4 um pitch
+VDD to VSS strap                   2.7 um between centres, 1.1 um gap
+nearest strap to an SRAM centre    0.94 um for one net, 1.76 um for the other
+M4 run from an SRAM centre         at most 1.5 um, 7.6 ohm
+SRAM stack, V4 to V8               six cuts a level, 7.7 ohm
+rail stack, V2 to V8               two cuts a level, 0.1 um apart
+M8 straps, each net                0.08 um wide, 21.6 um pitch
+=================================  ===========================================
+
+A 5.4 um pitch puts a whole strap of each net over every SRAM, which is
+8.36 um wide, and the phase of the pattern is chosen by the grid script from
+the SRAM positions. Six cuts on every level keep a stripe's path to about
+15 ohm, of which the M4 run is half, so 14 stripes in parallel meet the
+1.07 ohm. Along a 1.6 um M9 strap (0.25 ohm per um) a stripe still carries
+its share up to about 7 um from a feed point, which gives some 18 stripes to
+each strap that crosses an SRAM near a feed point. The straps are kept within
+the deck's 2.0 um largest M9 width and 1.0 um spacing of wide lines. The rail
+stacks have two cuts a level so that the straps, twice as many as at a
+10.8 um pitch, block about as many M3, M5 and M7 tracks as before. A cell
+draws through at most 2.7 um of M2 rail to a strap of either net, except
+beside an SRAM, where the rails end. The SRAM power is an assumed figure, so
+the drop near the SRAMs is an estimate. The drop map that these sizes were
+derived from is given in the run record "Power grid for the chip feed".
+
+Fed at the 106 points where chip straps 45.6 um apart cross the M9 straps,
+sign-off measured 7.96 mV (1.26%) on VSS and 6.33 mV (1.01%) on VDD, both at
+an SRAM. Fed over the whole M9 pins, it measured 2.72 mV (0.43%) on VSS and
+3.17 mV (0.50%) on VDD (development run 24b of the run records).
 
 Timing budgets
 ==============
