@@ -74,6 +74,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 21   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    SIGNOFF PASS, clean clone
 22   f15c211, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, SIGNOFF PASS
 23   8d6b2a0, 141.5 x 89.1  sign-off   +40.0      0         +10.1                0    release bars, clean clone
+24a  77be2a4, 141.5 x 89.1  ECO        +60.8      0         +10.1                0    15 cells, development run
+24a  77be2a4, 141.5 x 89.1  sign-off   +62.6      0         +10.0                1    partial, 50.9 %
+24b  90c47ae, 141.5 x 89.1  ECO        +49.0      0         +10.0      5         0    37 cells, development run
+24b  90c47ae, 141.5 x 89.1  sign-off   +49.5      0         +10.0                0    partial, 50.9 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -125,6 +129,12 @@ are in the release record. Run 23 is ``make signoff SIGNOFF_ARGS=--release``
 on a clean clone of the release commit 8d6b2a0, tagged ``v1.0``, which gave
 run 22's figures and views exactly.
 
+Runs 24a and 24b are development runs of the power grid for the chip feed,
+named provisionally until they are merged. Their sign-off rows come from the
+slack, electrical, grid, routing, drc and placement checks. Run 24a failed
+the deck's rule M5.W.3 on the rail stacks, and run 24b is the grid of the
+record, with a chip-feed drop of 1.26 % on VSS and 1.01 % on VDD.
+
 Records
 =======
 
@@ -153,4 +163,6 @@ Record                        Runs        Decision
 ``release.rst``               22, 23      release 1.0 under the release bars
 ``views_check.rst``           20          views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival
+``power_grid_chipfeed.rst``   24a, 24b    M9 straps every 5.4 um, V5 of several cuts, the
+                                          macro's chip-feed drop held to 2.0 %
 ============================  ==========  ==========================================================
