@@ -42,8 +42,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 # Core of 141.48 x 89.1 um (2620 sites by 330 rows) inside a margin of four
 # rows, a die of 1.57:1. It is sized from the routed utilization of the last
-# full pass for 50 % (the outline run record). 141.48 um is the widest core
-# at which the M9 grid's offset still puts two straps over the east memories.
+# full pass for 50 % (the outline run record). 141.48 um was the widest core
+# at which the grid of release 1.0, with straps 10.8 um apart, put two straps
+# over the east memories. The grid now takes its phase from the memories.
 export DIE_AREA  = 0 0 143.64 91.26
 export CORE_AREA = 1.08 1.08 142.56 90.18
 
