@@ -56,7 +56,7 @@ for {set step 0} {$step < 100} {incr step} {
     }
 }
 set vdd_phase [expr {fmod($vss_phase + $half, $pitch)}]
-utl::info FLW 972 "M9 straps: VSS at [format %.2f $vss_phase] and VDD at [format %.2f $vdd_phase] um from the core edge, every $pitch um; no memory centre is more than [format %.2f $best_reach] um from a strap of either net."
+utl::info FLW 972 "M9 straps: VSS at [format %.2f $vss_phase] and VDD at [format %.2f $vdd_phase] um from the core edge, every $pitch um. No memory centre is more than [format %.2f $best_reach] um from a strap of either net."
 
 # ------------------------------------------------------------------------------
 # Core grid

@@ -24,7 +24,7 @@ Cause
 The drop map of the release layout (run 20, sign-off's ``ir/NET.voltage.csv``
 and ``NET.current.csv`` with the chip feed) was taken apart layer by layer.
 Sign-off's solver script was run again with the network written out, and the
-network was solved once more outside the tool; its node voltages equal
+network was solved once more outside the tool. Its node voltages equal
 sign-off's within 0.03 %. Those scripts were development aids and are not in
 the project. The drop at the worst SRAMs, summed along the path that carries
 the most current, is given in the following table.
@@ -175,7 +175,7 @@ SLVT share of cells                    1.2 %              2.4 %
 
 Setup gains 9.5 ps. Hold at FF is 0.1 ps below the release, at the ECO's
 margin of 10 ps, and hold at SS 3.4 ps below it. The multiply-accumulate loop lost 50 ps but
-keeps +72.7 ps; its worst path (``u_mac.acc_q[0]`` to ``acc_q[61]``) moved
+keeps +72.7 ps. Its worst path (``u_mac.acc_q[0]`` to ``acc_q[61]``) moved
 with the placement, which the new rail stacks change, and no path of the
 loop is near failing. The extra stock markers are those of the supply stacks'
 via arrays (rules such as M5.W.2 and V5.M6.AUX.2), of which there are twice
