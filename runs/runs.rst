@@ -80,6 +80,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 24b  5497bc2, 141.5 x 89.1  sign-off   +40.0      0         +10.1                     partial, 50.9 %
 24c  057dd9a, 141.5 x 89.1  ECO 40 ps  +34.3      0         +10.1                0    17 cells, 1 VT swap
 24c  057dd9a, 141.5 x 89.1  sign-off   +47.5      0         +10.1                0    partial, 51.2 %
+24d  77be2a4, 141.5 x 89.1  ECO        +60.8      0         +10.1                0    15 cells, development run
+24d  77be2a4, 141.5 x 89.1  sign-off   +62.6      0         +10.0                1    partial, 50.9 %
+24e  90c47ae, 141.5 x 89.1  ECO        +49.0      0         +10.0      5         0    37 cells, development run
+24e  90c47ae, 141.5 x 89.1  sign-off   +49.5      0         +10.0                0    partial, 50.9 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -138,6 +142,12 @@ layout through the ECO at a setup margin of 40 ps, which is adopted. Their
 sign-off rows come from runs of some checks only (run record "Spare cells
 for metal-only ECOs").
 
+Runs 24d and 24e are development runs of the power grid for the chip feed,
+without the spare cells. Their sign-off rows come from the slack,
+electrical, grid, routing, drc and placement checks. Run 24d failed the
+deck's rule M5.W.3 on the rail stacks, and run 24e is the grid of the
+record, with a chip-feed drop of 1.26 % on VSS and 1.01 % on VDD.
+
 Records
 =======
 
@@ -168,4 +178,6 @@ Record                        Runs        Decision
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own
 ``spare_cells.rst``           24a to 24c  spare cells in six groups, ECO setup margin of 40 ps
+``power_grid_chipfeed.rst``   24d, 24e    M9 straps every 5.4 um, V5 of several cuts, the
+                                          macro's chip-feed drop held to 2.0 %
 ============================  ==========  ==========================================================
