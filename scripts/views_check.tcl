@@ -244,11 +244,14 @@ set_propagated_clock [get_clocks clk]
 # Insertion delay of the model
 # ------------------------------------------------------------------------------
 
-# The model gives the earliest and the latest arrival at its registers,
-# which add to the wrapper's own latency up to the macro's clock pin.
-# Midway between them stands in for their mean arrival, which the chip tree
-# balances to. The partners' clock takes it as latency, with the 5% early
-# and late variation that the partners' own tree has.
+# The model gives the earliest and the latest arrival at its clock sinks,
+# which add to the wrapper's own latency up to the macro's clock pin. Its
+# earliest sinks are clock gates, which lie ahead of their flip-flops, so the
+# midway point reads well below the port registers' arrival. The chip tree
+# balances to sign-off's mean arrival at the port registers instead, as the
+# integration notes say, and the partners' clock takes that as its late
+# latency. Sign-off's mean carries the late derate of 5%, so the early
+# latency is scaled by 0.95 / 1.05.
 with_output_to_variable inside_text { report_clock_latency -clocks clk -include_internal_latency -digits 2 }
 with_output_to_variable pin_text { report_clock_latency -clocks clk -digits 2 }
 set total {rise -> rise.*?\n---+\n\s*([-\d.]+)\s+([-\d.]+)\s+latency}
@@ -257,18 +260,39 @@ if {![regexp $total $inside_text -> earliest latest] || ![regexp $total $pin_tex
     puts "views_check: FAIL, the model of $corner gives no insertion delay for clk"
     exit 1
 }
+set midway [expr {($earliest + $latest) / 2.0}]
 
-set insertion [expr {($earliest + $latest) / 2.0}]
-set partner_early [expr {0.95 * $insertion}]
-set partner_late  [expr {1.05 * $insertion}]
+package require json
+set summary $::env(VIEWS_SIGNOFF)/report.json
+set clock_item "port_skew/$mode/$kit_corner/clk"
+set mean_arrival ""
+if {[file readable $summary]} {
+    set channel [open $summary]
+    set summary_dict [json::json2dict [read $channel]]
+    close $channel
+    if {[dict exists $summary_dict checks clocks items]} {
+        foreach item [dict get $summary_dict checks clocks items] {
+            if {[dict get $item name] eq $clock_item} {
+                regexp {mean ([-\d.]+)} [dict get $item text] -> mean_arrival
+            }
+        }
+    }
+}
+if {$mean_arrival eq ""} {
+    puts "views_check: FAIL, $summary gives no mean arrival under $clock_item"
+    exit 1
+}
+set insertion [expr {1000.0 * $mean_arrival}]
+set partner_early [expr {0.95 / 1.05 * $insertion}]
+set partner_late  $insertion
 set_clock_latency -source -early $partner_early [get_clocks partner]
 set_clock_latency -source -late  $partner_late  [get_clocks partner]
 
 puts ""
-puts [format "insertion delay %s %s: clock pin %.1f to %.1f ps, registers %.1f to %.1f ps, midway %.1f ps" \
-    $mode $corner $pin_early $pin_late $earliest $latest $insertion]
-record insertion_delay [expr {$earliest > $pin_late && $latest >= $earliest}] \
-    [format "%.1f to %.1f ps, midway %.1f ps" $earliest $latest $insertion] "given by the model"
+puts [format "insertion delay %s %s: clock pin %.1f to %.1f ps, sinks %.1f to %.1f ps, midway %.1f ps, sign-off's mean %.1f ps" \
+    $mode $corner $pin_early $pin_late $earliest $latest $midway $insertion]
+record insertion_delay [expr {$earliest > $pin_late && $latest >= $earliest && $insertion >= $earliest && $insertion <= $latest}] \
+    [format "%.1f to %.1f ps, sign-off's mean %.1f ps" $earliest $latest $insertion] "mean within the model's range"
 
 # ------------------------------------------------------------------------------
 # Port slacks by group
@@ -338,8 +362,6 @@ record timed_ports [expr {![llength $untimed]}] \
 
 # Sign-off's run must be of the same layout. Its report gives the checksum of
 # every file it read, the LEF of make views among them.
-package require json
-set summary $::env(VIEWS_SIGNOFF)/report.json
 set read_lef ""
 if {[file readable $summary]} {
     set channel [open $summary]
