@@ -4,15 +4,15 @@ dsu,bench_burst_end_ns,391.875
 dsu,bench_burst_start_ns,8.125
 dsu,bench_move_words_per_cycle,1
 dsu,bench_mul_cycles,36
-dsu,cell_area_um2,4683.14
+dsu,cell_area_um2,4722.14
 dsu,core_area_um2,12605.9
 dsu,die_area_um2,13108.6
 dsu,excepted_endpoints,0
 dsu,exceptions,2
-dsu,hold_slack_ns,0.010113
+dsu,hold_slack_ns,0.010048
 dsu,period_ns,1.25
-dsu,power_mw,52.1609
-dsu,setup_slack_ns,0.040001
+dsu,power_mw,52.1041
+dsu,setup_slack_ns,0.059784
 dsu,synth_cells,27309
 dsu,timed_endpoints,24314
-dsu,wire_length_um,232955
+dsu,wire_length_um,232245
