@@ -128,33 +128,34 @@ median current through one crossing             0.34 mA VSS, 0.43 mA VDD
 The largest currents pass the crossings next to the SRAMs: the north row's
 at y = 68.4 um and the result pair's at x = 136.62 (VSS) and 139.32 um
 (VDD). With this feed the macro's own drop is 1.26% (7.96 mV) on VSS and
-1.01% (6.33 mV) on VDD, both at an SRAM, and 0.43% and 0.50% with the feed
-along the whole straps (``make ir-chipfeed`` and sign-off's ir check,
-development run 24e of the run records, run record "Power grid for the chip
-feed"). The chip's grid may therefore drop up to 1.74 points on VSS and 1.99
+1.01% (6.33 mV) on VDD, both at an SRAM, and 0.43% and 0.46% with the feed
+along the whole straps (``make ir-chipfeed`` and sign-off's ir check on the
+layout of release 1.1, runs 25 and 26 of the run records). The currents of
+the table are those of development run 24e on the same grid (run record
+"Power grid for the chip feed"). The chip's grid may therefore drop up to 1.74 points on VSS and 1.99
 points on VDD up to the macro's pins, of which 1.0 point is its budgeted
 share and the rest margin of the present layout. Closer crossings or a feed
 along the straps lower the macro's drop, and a strap left without a crossing
 raises it. The figures count each SRAM at 7.45 mW, the kit model's power and
 the specification's 3 mW together, and are pessimistic by that much.
 
-Sign-off's power on the workload run, 52.16 mW a copy at SS, is given in the
-following table by part, for one copy and for sixteen (run 20 of the run
-records). Every SRAM figure is an estimate.
+Sign-off's power on the workload run, 52.10 mW a copy at SS, is given in the
+following table by part, for one copy and for sixteen (runs 25 and 26 of the
+run records). Every SRAM figure is an estimate.
 
 ==================================================  ==========  ===========
 Part                                                One copy    16 copies
 ==================================================  ==========  ===========
-standard cells, from the workload's activity        7.48 mW     119.6 mW
+standard cells, from the workload's activity        7.42 mW     118.8 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
 SRAMs, the kit's typical model at the workload      26.68 mW    426.9 mW
-sign-off's total, which adds both SRAM parts        52.16 mW    834.6 mW
+sign-off's total, which adds both SRAM parts        52.10 mW    833.7 mW
 ==================================================  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-25.5 mW a copy and 408 mW for sixteen. The kit's model of the register file
+25.4 mW a copy and 407 mW for sixteen. The kit's model of the register file
 stands in for the real memory and does not describe its power, so its
-figure, 34.2 mW a copy with the cells, is an upper estimate only. Sign-off
+figure, 34.1 mW a copy with the cells, is an upper estimate only. Sign-off
 adds the specification's 3 mW to each SRAM on top of the model's power, so
 its total and the static drop computed from it count each SRAM twice and are
 pessimistic.
@@ -169,8 +170,9 @@ and write clock pins of the six SRAMs and 27 clock gates from ``clk``.
 
 The insertion delay and skew of the macro's tree are given in the following
 table, from a BUFx2_ASAP7_75t_R driving ``clk``, as sign-off measured them on
-the final layout (commit f15c211, run 20 of the run records, in the run
-record "Hand-off views read back"). The mean is that of the flip-flops'
+the layout of release 1.1 (runs 25 and 26 of the run records, with the
+spread taken from sign-off's database and parasitics of run 25 in a timing
+session of the same constraints). The mean is that of the flip-flops'
 arrivals, each taken midway between its early and late arrival with 5% on-chip
 variation, and the spread and skew are those of the same arrivals. The port
 registers are the flip-flops that a port's path starts or ends at.
@@ -179,14 +181,14 @@ registers are the flip-flops that a port's path starts or ends at.
 Corner  Mean arrival   Flip-flop spread  Skew     Port registers, farthest
                                                   from the mean
 ======  =============  ================  =======  ==========================
-SS      207.7 ps       196.4 to 220.9    24.6 ps  11.3 ps
-FF      124.0 ps       113.3 to 134.0    20.6 ps  6.5 ps
+SS      213.0 ps       204.2 to 226.9    22.8 ps  13.1 ps
+FF      128.1 ps       117.2 to 137.4    20.2 ps  8.7 ps
 ======  =============  ================  =======  ==========================
 
 Every port budget counts from this mean arrival (Manacor-DSU Specification,
 section Timing budgets). The chip tree must therefore clock the partners'
 registers (the LSU's and the issue logic's) later than the macro's ``clk``
-pin by the mean arrival, 207.7 ps at SS, so that those registers and the
+pin by the mean arrival, 213.0 ps at SS, so that those registers and the
 macro's registers see the same edge within the clock uncertainty of the
 specification. The chip tree is balanced at SS. Its error at FF adds to the skew
 that the partners' registers see, and an error that clocks a partner's
@@ -194,21 +196,24 @@ register ahead of the macro's mean arrival must be covered by that register's
 own clock to output and wire, because the budgets' minimum delay is 0 ps.
 
 The Liberty views give the macro's insertion delay as the earliest and the
-latest arrival of its tree, 168.6 to 227.4 ps at SS and 101.7 to 136.2 ps at
-FF with the same driver. The earliest lies below every flip-flop's arrival,
-because the tree taps the stream buffers' SRAMs ahead of the registers that
-drive them. The midway point of the two (198.0 ps at SS, 118.9 ps at FF) thus
-lies 9.7 ps and 5.1 ps below the mean arrival. A chip tree that balances to
-the Liberty views' insertion delay must be given the mean arrival of the
-table as the macro pin's insertion delay, and not the midway point.
+latest arrival of its clock sinks, 129.8 to 234.7 ps at SS and 81.0 to
+140.9 ps at FF with the same driver. The earliest sink is a clock gate,
+whose clock pin lies ahead of the flip-flops that it gates (the packer's
+hold gate at 129.9 ps at SS). The midway point of the two (182.2 ps at SS,
+110.9 ps at FF) thus lies 30.8 ps and 17.2 ps below the mean arrival. A chip
+tree that balances to the Liberty views' insertion delay must be given the
+mean arrival of the table as the macro pin's insertion delay, and not the
+midway point.
 
 Timed from its Liberty views inside a wrapper with the port budgets of the
-specification, the macro's worst port slacks agree with sign-off's within
-2.8 ps for hold and within 21.6 ps for setup (run record "Hand-off views read
-back"). With the midway point as the partners' clock, the inputs' setup slack
-reads up to 16.9 ps better than sign-off's, so the chip's timing of the ports
-should use the mean arrival of the table, or the macro's netlist and SPEF in
-a flat timing.
+specification, and with the partners clocked at the mean arrival of the
+table, the macro's worst port slacks agree with sign-off's within 9.4 ps for
+hold, the model never reading more than 0.2 ps better, and within 26.6 ps for
+setup in the functional mode (run record "Hand-off views read back", run
+25). With the midway point
+as the partners' clock, the outputs' hold slack reads up to 20.6 ps better
+than sign-off's, so the chip's timing of the ports should use the mean
+arrival of the table, or the macro's netlist and SPEF in a flat timing.
 
 ``rst_n`` is synchronous to ``clk`` and active low. The issue logic and the
 LSU of the core must be reset by the same signal in the same cycle, and they
@@ -264,10 +269,10 @@ Scan
 
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 hold all 5,666 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
-chains of the final layout (commit f15c211, run 20) are given in the
+chains of the layout of release 1.1 (runs 25 and 26) are given in the
 following table, from the chain order file of ``make views``. The scan shift
 simulation of the same layout's final netlist (``make sim-scan``) flushed
-every chain in run 20. A chain of odd length inverts, because the kit's scan flip-flop has
+every chain in both runs. A chain of odd length inverts, because the kit's scan flip-flop has
 an inverted output only.
 
 ========  ======  =========
@@ -297,11 +302,12 @@ enable (``SE``) of every clock gate, so every gated clock runs while the
 chains shift. At 0 each gate follows its functional enable. The 27 clock
 gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
 ``scan_en`` reaches its 5,693 loads (5,666 flip-flops and 27 clock gates)
-through a buffer tree of its own, with at most 41 loads on a net (``make
-check-floorplan-routed`` on the layout of run 20). In the functional mode it
-must be held at 0, and the functional Liberty views are written with it at
-0. In the shift mode every port has a budget of 4 ns at 100 MHz. Both modes hold ``scan_en`` constant, so no path from it is timed,
-and the chip's test controller must give it time to settle through its
+through a buffer tree of its own, with at most 40 loads on a net (``make
+check-floorplan-routed`` on the layout of run 25). In the functional mode it
+must be held at 0, and the functional Liberty views are written with it
+held there. In the shift mode every port has a budget of 4 ns at 100 MHz.
+Both modes hold ``scan_en`` constant, so no path from it is timed, and the
+chip's test controller must give it time to settle through its
 tree between shift and capture.
 
 The shift mode has Liberty models of its own, ``dsu_shift_slow.lib`` and
@@ -315,9 +321,9 @@ models differ from the functional ones only in the scan input checks of
 less setup), and by a fraction of a picosecond elsewhere. Both keep every arc
 of the functional ports, which sign-off also times in the shift mode.
 Timed in a wrapper with the shift budgets of 4 ns, the shift models' hold
-slack agrees with sign-off's shift mode within 2.8 ps at SS and FF, as in the
-functional mode, and their setup slack is about 5.4 ns on every port (run
-record "Hand-off views read back", development run 24v).
+slack agrees with sign-off's shift mode within 9.4 ps at SS and FF, never
+more than 0.2 ps better, as in the functional mode, and their setup slack is
+5.37 to 5.77 ns (run record "Hand-off views read back", run 25).
 
 The chip test controller decides how the chains of the sixteen copies are
 joined. The macro has no scan compression and no test points beyond the
@@ -333,16 +339,17 @@ the units listed in the following table. Every group holds the same spares.
 ==============  ====================================================  ==========
 Group           Unit and place                                        Centre, um
 ==============  ====================================================  ==========
-``seq``         descriptor sequencer, amid its cells                  38.7, 55.6
-``align_a``     A alignment pipe, amid its cells                      33.4, 22.0
-``align_b``     B alignment pipe, amid its cells                      102.9, 55.9
+``seq``         descriptor sequencer, amid its cells                  38.2, 55.6
+``align_a``     A alignment pipe, amid its cells                      33.3, 21.9
+``align_b``     B alignment pipe, amid its cells                      102.3, 56.2
 ``rf``          just east of the register file's fence                103.5, 33.2
-``add_mac``     adder and multiply-accumulate, amid their cells       98.2, 13.6
-``pack``        result packer, west of the result SRAMs               120.7, 32.8
+``add_mac``     adder and multiply-accumulate, amid their cells       97.7, 11.6
+``pack``        result packer, west of the result SRAMs               120.9, 33.1
 ==============  ====================================================  ==========
 
 Each group covers about 11 x 11 um around its centre, which is measured from
-the die's south-west corner on the layout of run 24a of the run records. The
+the die's south-west corner on the layout of release 1.1 (run 25 of the run
+records). The
 spares of each group are given in the following table. All six groups
 together hold six times these counts, 270 spares of 35.1 um2 and 270 ties of
 11.8 um2.
@@ -498,11 +505,11 @@ MUL takes operands of up to 15 digits         Longer products and decimal divide
 Zoned operations have no rate target          An operation of n words takes n + 1 read slots
                                               and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed at every   Sign-off feeds each rail over its M9 pins and
-M9 strap                                      reads 0.50%. Fed only where a chip grid with straps
+M9 strap                                      reads 0.46%. Fed only where a chip grid with straps
                                               45.6 um apart crosses them (``make
                                               ir-chipfeed``), the drop is 1.26%, within the
                                               macro's share of 2.0%.
-Hold at FF is +10.1 ps                        Hold inside a block can read a few picoseconds
+Hold at FF is +10.0 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
 ============================================  ===================================================

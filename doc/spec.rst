@@ -646,8 +646,8 @@ exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
 port through a buffer.
 
 The project's own tests add the following to sign-off. Each runs in
-``make signoff``, and their state on the layout of the sign-off run (run 20
-of the run records) is given in the table.
+``make signoff``, and their state on the layout of release 1.1 (runs 25 and
+26 of the run records) is given in the table.
 
 ==============================================================  ===============================
 Test                                                            State
@@ -661,8 +661,9 @@ the hold assertion (section Sizing parameter), with the zoned
 and mixed cases of the bench run ``basic``
 scan shift simulation through every chain                       passes on the final netlist,
                                                                 16 chains of 354 and 355 flops
-floorplan and scan targets of the routed layout                 21 of 21 checks pass
-setup slack of the multiply-accumulate loop                     +123.2 ps at SS, extracted
+floorplan and scan targets of the routed layout                 22 of 22 checks pass
+setup slack of the multiply-accumulate loop                     +103.7 ps at SS, extracted
+macro's own drop with the chip's feed, at most 2.0%             1.26% on VSS, 1.01% on VDD
 ==============================================================  ===============================
 
 Each of these tests has a planted fault in the sign-off configuration, on
@@ -772,7 +773,9 @@ records). The register file change of finding R13 came next, with the chain
 order by clock leaf and the kit's delay cells for hold repair, which cut the
 hold cells from 2,579 to 1,277. The routed cells take 4,683.1 um2, and the
 routed design is 50.9% of the frozen core (49.6% placed), inside the window
-of 48 to 52% (run 20).
+of 48 to 52% (run 20). Release 1.1 adds the spare cells (section Spare
+cells) and its power grid, and its routed cells take 4,722.1 um2, 51.2% of
+the frozen core (run 25).
 
 Placement
 ---------
@@ -874,24 +877,25 @@ design of release 1.0 holds 4,683.1 um2 of standard cells (run 20), of which
 spares and 1.97 um2 of ties, 7.81 um2 in all, and the six groups take
 46.9 um2 in 270 spares and 270 ties. That adds 46.9 / 12,605.9 = 0.37 points
 to the utilization of the frozen core. The routed design with the spares is
-at 51.2% (run 24a), inside the window of 48 to 52%.
+at 51.2% (run 24a, and run 25 of release 1.1 with its power grid), inside the
+window of 48 to 52%.
 
 The groups are found by query after global placement, as given in the
-following table. The centres are those of run 24a, in um from the die's
-south-west corner.
+following table. The centres are those of run 25, the layout of release
+1.1, in um from the die's south-west corner.
 
 ===========  ======================================================  =============
-Group        Centre                                                  Run 24a
+Group        Centre                                                  Run 25
 ===========  ======================================================  =============
-``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (38.7, 55.6)
+``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (38.2, 55.6)
              cells
-``align_a``  the same for ``u_align_a``                              (33.4, 22.0)
-``align_b``  the same for ``u_align_b``                              (102.9, 55.9)
+``align_a``  the same for ``u_align_a``                              (33.3, 21.9)
+``align_b``  the same for ``u_align_b``                              (102.3, 56.2)
 ``rf``       east of the register file's fence at its mid-height,    (103.5, 33.2)
              facing the adder, the operand select and the MAC
-``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (98.2, 13.6)
+``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (97.7, 11.6)
              together
-``pack``     the same for ``u_pack``, 13 um west of the result        (120.7, 32.8)
+``pack``     the same for ``u_pack``, 13 um west of the result        (120.9, 33.1)
              SRAMs' pin edge
 ===========  ======================================================  =============
 
@@ -1027,7 +1031,10 @@ derived from is given in the run record "Power grid for the chip feed".
 Fed at the 106 points where chip straps 45.6 um apart cross the M9 straps,
 sign-off measured 7.96 mV (1.26%) on VSS and 6.33 mV (1.01%) on VDD, both at
 an SRAM. Fed over the whole M9 pins, it measured 2.72 mV (0.43%) on VSS and
-3.17 mV (0.50%) on VDD (development run 24e of the run records).
+2.89 mV (0.46%) on VDD. These are the figures of release 1.1 with its spare
+cells (runs 25 and 26 of the run records). Development run 24e, the same grid
+without the spares, gave the same chip-feed figures and 0.50% on VDD with
+the whole pins fed.
 
 Timing budgets
 ==============

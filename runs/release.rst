@@ -1,15 +1,173 @@
 .. =============================================================================
-.. release.rst  Run record: release 1.0 under sign-off's release bars
+.. release.rst  Run record: releases under sign-off's release bars
 .. =============================================================================
 
 ======================================
-Release 1.0 under the release bars
+Releases under the release bars
 ======================================
 
 .. sectnum::
 
+Release 1.1
+===========
+
 Runs
-====
+----
+
+Release 1.1 keeps the RTL, the constraints and the frozen outline of release
+1.0 and changes its layout in three ways: the power grid for the chip feed
+(run record "Power grid for the chip feed"), six groups of spare cells and
+an ECO setup margin of 40 ps (run record "Spare cells for metal-only ECOs").
+It adds the timing models of the shift mode (run record "Hand-off views read
+back"), and ``make signoff`` now also runs the chip-feed configuration, whose
+goal holds the macro's own drop to 2.0%.
+
+Run 25 is ``make signoff SIGNOFF_ARGS=--record`` in the project's workspace
+at commit ce0369d, at 8 threads, which took 16 min 55 s. It rebuilt the
+layout and the views from nothing. Every check passed but the rebuilt check,
+which failed on all five committed views, since they were still those of
+release 1.0. Its figures went into runs/signoff.csv. The five views of run
+25 and the pin table generated from its LEF were then committed as commit
+c437cba, the release commit, with the views check's partners clocked at
+sign-off's mean arrival (commit 79ab390, section Release 1.1 layout of the
+views record).
+
+Run 26 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+c437cba beside the project's workspace, with an empty build folder and an
+empty home folder. It took 18 min 3 s. The lock check compared the locked
+limits, the rebuilt check compared the five committed views with those just
+built, and the record check held the figures to runs/signoff.csv. Its
+figures equal run 25's, and every view it built is the same, byte for byte,
+as run 25's. The commits after the release commit change only documents and
+records.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 26, and the items of its release
+checks, are given below::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 74 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dsu: 31 passed; not applicable: frozen, antenna, levels
+    sim-fourstate: pass
+    sim-lanes8: workload: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    sim-lanes8: offsets: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    sim-lanes8: basic: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    SCAN PASS 16 chains flushed over 1065 shift cycles at 10.0 ns
+    check_floorplan: all 22 checks passed on .../base_eco/6_final.def
+    mac_loop_slack: pass, worst setup slack 103.7 ps over 68 endpoints
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  bench        13 of 13 items passed, 31 s
+    PASS  power        3 of 3 items passed, 170 s
+    PASS  ir           2 of 2 items passed, 225 s
+    PASS  goals        6 of 6 items passed, 0 s
+    signoff: sign-off SIGNOFF PASS dsu: 31 passed; not applicable: frozen, antenna, levels; own checks and chip-feed drop passed
+
+    lock     files               0 of 1 locked files are missing or changed
+    rebuilt  views/dsu.lef       equals build/views/dsu.lef
+    rebuilt  views/dsu_slow.lib  0 entries differ from build/views/dsu_slow.lib
+    rebuilt  views/dsu_fast.lib  0 entries differ from build/views/dsu_fast.lib
+    rebuilt  views/dsu_shift_slow.lib  0 entries differ from build/views/dsu_shift_slow.lib
+    rebuilt  views/dsu_shift_fast.lib  0 entries differ from build/views/dsu_shift_fast.lib
+    faults   spare_group         the command exited with 2 and printed 'pack missing'
+    ir       drop/VSS            0.43175 % (at most 3), 2.72 mV at u_rbuf.u_sram_low.u_sram (138.38, 23.472)
+    ir       drop/VDD            0.45952 % (at most 3), 2.89 mV at clkbuf_leaf_19_clk (54.324, 89.37)
+    chip-feed ir drop/VSS        1.2641 % (at most 3), 7.96 mV at u_abuf.u_sram_high.u_sram (37.66, 73.104)
+    chip-feed ir drop/VDD        1.0051 % (at most 3), 6.33 mV at u_rbuf.u_sram_high.u_sram (138.38, 58.56)
+    chip-feed goals ir_drop_pct  1.2641 (at most 2)
+
+The other nine faults printed the same lines as in release 1.0. The figures
+of the run::
+
+    bench_add_words_per_cycle=1 bench_move_words_per_cycle=1 bench_mul_cycles=36
+    synth_cells=27309 die_area_um2=13109 core_area_um2=12606 cell_area_um2=4722.1
+    wire_length_um=2.3225e+05 power_mw=52.104 period_ns=1.25 setup_slack_ns=0.059784
+    hold_slack_ns=0.010048 timed_endpoints=24314 exceptions=2 excepted_endpoints=0
+
+Margins
+-------
+
+The main figures of both releases are given in the following table, from
+their clean-clone release runs.
+
+==========================================  ================  ================
+Figure                                      Release 1.0, 23   Release 1.1, 26
+==========================================  ================  ================
+setup at SS                                 +40.0 ps          +59.8 ps
+hold at FF                                  +10.1 ps          +10.0 ps
+hold at SS                                  +27.7 ps          +23.8 ps
+shift setup at SS                           +5,363 ps         +5,358.9 ps
+multiply-accumulate loop at SS              +123.2 ps         +103.7 ps
+clock skew                                  24.6 ps           22.8 ps
+routed utilization                          50.9%             51.2%
+standard-cell area                          4,683.1 um2       4,722.1 um2
+static drop, pins fed, VSS and VDD          1.58%, 1.29%      0.43%, 0.46%
+static drop, chip feed, VSS and VDD         2.90%, 2.45%      1.26%, 1.01%
+power on the workload at SS                 52.16 mW          52.10 mW
+==========================================  ================  ================
+
+Setup gained 19.8 ps on the new placement. The ECO stage added 15 hold cells
+and changed no setup path, so its new setup margin of 40 ps did not act in
+this run. Hold at FF lost 0.1 ps: the ECO repairs to 10 ps on sign-off's
+extraction of the routed layout, and the layout after its repair reads
++10.0 ps. The multiply-accumulate loop lost 19.5 ps and keeps +103.7 ps.
+Its slack moves with the placement, since it read +72.7 ps in development
+run 24e with the new grid alone and +162.4 ps in run 24c with the spares
+alone. Hold at SS lost 3.9 ps.
+
+The path that bound release 1.0, ``u_seq.capture[3]`` to
+``u_seq.queue[0][95]``, now has +122.5 ps, and the worst from the same
+register (+115.8 ps) ends at ``u_seq.queue[0][94]``. The worst path of
+release 1.1 comes from the ``cpl_ready`` port, with its budget of 680 ps,
+into ``u_seq.stores_done[4]`` (+59.8 ps), and the next from
+``u_seq.edit_start_q`` into ``u_edit.out_bytes[26]`` (+66.3 ps). Counted in
+the final netlist, 1,928 of the sequencer's 2,102 flip-flops are six clock
+buffers from ``clk`` and 174 are seven. The same count in the final netlist
+of release 1.0 gives 1,688 at seven and 414 at eight. Sign-off's path
+reports show one more row, for the ``clk`` port. Neither the grid nor the
+spares made the sequencer's tree deeper or its paths slower.
+
+Views
+-----
+
+The views of run 26, as ``make views`` printed their sha256 checksums, are
+given below. Run 25 built the same bytes::
+
+    029328b521a8c64d1e6228ecba6d5feca87ae44c71461bff53fe87c8303ba89a  dsu.gds
+    98ca36d2cb1d112ac1b6a21b540884c7e6603cd00938f22e85d5e85fd41f421a  dsu.lef
+    7e4ca823399fc78f6ffb83b5e07f7b23101883cd0f1afb757ca106c864b25328  dsu.v
+    0f31d3755a79790edca29352be61eeb77b74360f0c4c741cf94829dcf025e817  dsu_slow.lib
+    ed61bed073cc5745158f01a347238bec688ac2a0277c2b1331ebe512a1626c1e  dsu_fast.lib
+    22b43e7fe5984c8808d14be92262eb85448dfa62ede44293f72f58e3cea5cfde  dsu_shift_slow.lib
+    b1a8919750e4f917ac86a3873b64719884b06411b0a4f3307d22658fe7573832  dsu_shift_fast.lib
+    838d1c678f5dec71344666c6293953acdd81d27b86ba2d6112477a60b7588250  dsu_slow.spef
+    9c6b5cebbf8493c8b63c31c58af75721fb7edbe3ab392c2b2ae9ddeb22279ab3  dsu_fast.spef
+    d97da83d9919a22f09b9e61ea49215c43846e4312be7f7d7fa3288758c0ca9da  dsu_func.sdc
+    830f0e998d9c15842596cdba088f4dd6d5cce4adde54120a6fecde5d93f6b869  dsu_shift.sdc
+    1d7694cd49671cb867a65a778df22ed0424704ccca5fae6a92d59f17320557d9  dsu_scan_chains.txt
+
+``make views-check`` passed on the views of run 25 against that run's
+sign-off. It was not run in the clean clone, since ``make signoff`` does not
+run it.
+
+Not checked
+-----------
+
+The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
+Timing and power at the SRAMs rest on their typical-only view and are
+estimates, and so are the drops. The chip-feed drop rests on an assumed
+strap pitch of 45.6 um. No metal-only ECO has been made with the spare
+cells. The SPEF, SDC and GDS views are not read back by the chip's tools,
+and the views check's partner clock rests on a reading of sign-off's mean
+arrival (views record). Both releases were built at 8 threads only.
+
+Release 1.0
+===========
+
+Runs
+----
 
 Release 1.0 is the layout signed off in runs 20 and 21 (run record "Register
 file change laid out and signed off"), with its hand-off views committed in
@@ -35,7 +193,7 @@ commit. They could not be part of the release commit itself, so they were
 added in the commit after it, which changes only records and the README.
 
 Report lines
-============
+------------
 
 The verdict of run 22, and the items of its release checks::
 
@@ -69,7 +227,7 @@ The own checks on the same layout are those of run 20 (run record "Register
 file change laid out and signed off").
 
 Views
-=====
+-----
 
 The views of run 22, as ``make views`` printed their sha256 checksums, are
 given below. A clean rebuild at 8 threads gives the same bytes for every
@@ -87,7 +245,7 @@ view (run record "Hand-off views read back")::
     b5be4a27a6626ade498cfd95fe96ca1ada3eb4fdfa660fdf171af42b385f55cf  dsu_scan_chains.txt
 
 Release commit
-==============
+--------------
 
 Run 23 on a clean clone of commit 8d6b2a0 took 14 min 1 s. Its figures equal
 run 22's (all 95 but the RTL simulation's run time), its views have the
@@ -110,7 +268,7 @@ signoff``::
     signoff: sign-off SIGNOFF PASS dsu: 30 passed; not applicable: lock, frozen, antenna, levels; own checks passed
 
 Not checked
-===========
+-----------
 
 The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
 Timing and power at the SRAMs rest on their typical-only view and are

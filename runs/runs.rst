@@ -84,6 +84,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 24d  77be2a4, 141.5 x 89.1  sign-off   +62.6      0         +10.0                1    partial, 50.9 %
 24e  90c47ae, 141.5 x 89.1  ECO        +49.0      0         +10.0      5         0    37 cells, development run
 24e  90c47ae, 141.5 x 89.1  sign-off   +49.5      0         +10.0                0    partial, 50.9 %
+25   ce0369d, 141.5 x 89.1  global     +31.9      0                    3              51 %, grid and spares
+25   ce0369d, 141.5 x 89.1  ECO 40 ps  +52.7      0         +10.1                0    15 cells
+25   ce0369d, 141.5 x 89.1  sign-off   +59.8      0         +10.0                0    views only FAIL, 51.2 %
+26   c437cba, 141.5 x 89.1  sign-off   +59.8      0         +10.0                0    release bars, clean clone
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -148,6 +152,16 @@ electrical, grid, routing, drc and placement checks. Run 24d failed the
 deck's rule M5.W.3 on the rail stacks, and run 24e is the grid of the
 record, with a chip-feed drop of 1.26 % on VSS and 1.01 % on VDD.
 
+Run 25 is ``make signoff SIGNOFF_ARGS=--record`` in the project's workspace
+on the merged release 1.1, with the power grid of run 24e, the spare cells
+and ECO margin of run 24c and the shift mode models, at 8 threads. Every
+check passed but the rebuilt check, since the committed views were still
+those of release 1.0, and its figures went into runs/signoff.csv. Its views
+were then committed. Run 26 is ``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of the release commit c437cba, which gave SIGNOFF PASS, every
+own check and the chip-feed goal passing, and run 25's figures and views
+exactly (run record "Releases under the release bars").
+
 Records
 =======
 
@@ -173,7 +187,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
-``release.rst``               22, 23      release 1.0 under the release bars
+``release.rst``               22 to 26    releases 1.0 and 1.1 under the release bars
 ``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own

@@ -317,6 +317,84 @@ model, as the other inputs do against sign-off (up to 16.8 ps). The shift mode's
 leaves that far from mattering, and the hold figures, which matter at the
 shift clock, agree with sign-off as closely as the functional ones.
 
+Release 1.1 layout
+==================
+
+Run 25 is the first sign-off of the release 1.1 layout, with its new power
+grid and spare cells, in the project's workspace. ``make views`` wrote the
+views of that layout and ``make views-check`` read them back against the
+same run (``build/signoff/dsu``, whose rebuilt check had read the new LEF).
+The pins, the keep-out and every port slack passed, but the comparison with
+sign-off failed on all four models::
+
+    insertion delay func slow: clock pin 6.7 to 8.6 ps, registers 129.8 to 234.7 ps, midway 182.2 ps
+    hold_against_signoff     FAIL  completion_out +19.5, store_out +20.6, scan_out +18.8
+    insertion delay func fast: clock pin 3.8 to 4.5 ps, registers 81.0 to 140.9 ps, midway 110.9 ps
+    operand_in               FAIL  setup 415.1 ps at st_ready, hold -0.9 ps at opb_data[56]
+    hold_against_signoff     FAIL  completion_out +10.3, store_out +10.7, scan_out +9.7
+    views-check: FAILED
+
+The model's earliest clock sink had moved from 168.6 to 129.8 ps at SS. A
+timing session of sign-off's database and parasitics with the functional
+constraints matched it to the clock pin of the packer's hold gate (129.9 ps
+at SS), the earliest of the clock gates that the model counts. The register
+file's entry gates (105.0 to 108.1 ps) lie earlier still but set no bound of
+the model, and the flip-flops start at 204.2 ps. The midway point of the model then lay 30.8 ps (SS) and 17.2 ps
+(FF) below sign-off's mean arrival of 213.0 and 128.1 ps, against 9.7 and
+5.1 ps on the release 1.0 layout. Partners clocked at the midway point send
+their inputs early and capture the outputs early by that much, so the
+outputs' hold read up to 20.6 ps better than sign-off and one input's hold
+went negative at FF. The model's arcs were not at fault, and the agreement
+on release 1.0 rested on an offset of about 10 ps that happened to balance.
+
+The chip tree balances to sign-off's mean arrival (integration notes,
+section Clock and reset), so the check now clocks the partners there. It
+reads the mean from sign-off's port skew item of the same mode and corner
+and fails when the item is missing. With that mean as the partners' latency
+and 5% early and late variation around it, the outputs read 11.7 to 13.6 ps
+worse than sign-off at SS and the inputs up to 9.8 ps better. Both offsets
+are about 5% of the mean, as if sign-off's mean already carried the late
+derate, so the early latency is now the mean scaled by 0.95 / 1.05 and the
+late latency the mean itself. This reading of sign-off's reference is an
+assumption that the agreement below supports, and it was not confirmed from
+sign-off's own scripts. The figures of run 25 are given in the following
+table, in ps, for the functional models.
+
+======  =================  ============  ========  =====  ===========  ========  ====
+Corner  Group              Setup, model  Sign-off  Diff   Hold, model  Sign-off  Diff
+======  =================  ============  ========  =====  ===========  ========  ====
+SS      descriptor in      77.8          59.8      +18.0  51.4         57.9      -6.5
+SS      completion out     288.1         307.9     -19.8  90.1         92.2      -2.2
+SS      operand return in  119.7         108.9     +10.8  48.6         51.0      -2.4
+SS      store out          488.1         510.5     -22.5  99.0         100.0     -1.1
+SS      ``rst_n`` in       206.3         190.6     +15.8  72.6         82.0      -9.4
+SS      ``scan_in`` in     328.9         310.9     +18.0  57.4         57.2      +0.2
+SS      ``scan_out`` out   374.2         400.8     -26.6  76.7         79.6      -2.9
+FF      descriptor in      288.0         277.7     +10.3  17.9         19.3      -1.5
+FF      completion out     432.9         445.2     -12.2  43.6         45.0      -1.4
+FF      operand return in  403.4         410.2     -6.7   9.6          11.1      -1.5
+FF      store out          607.6         621.1     -13.5  45.2         46.1      -0.9
+FF      ``rst_n`` in       358.7         349.6     +9.2   27.0         28.1      -1.1
+FF      ``scan_in`` in     439.6         429.4     +10.1  16.2         16.7      -0.5
+FF      ``scan_out`` out   467.5         482.7     -15.1  35.1         37.0      -1.9
+======  =================  ============  ========  =====  ===========  ========  ====
+
+The model's hold slack now lies within 9.4 ps of sign-off's and above it by
+0.2 ps at most. Its setup slack is 6.7 to 26.6 ps below sign-off's at the
+outputs and on the operand return inputs at FF, and up to 18.0 ps above it
+at the other inputs, so a chip timed from the model alone can see an input
+path of the macro up to 18 ps better than it is. The shift models gave the
+same hold rows, and setup of 5,369.7 to 5,774.2 ps at SS. Their descriptor
+rows read 75.5 ps (SS) and 61.3 ps (FF) below sign-off's, which reports a
+path from another port for the endpoints of ``cpl_ready``, as in section
+Shift mode against sign-off. ``make views-check`` then passed every check of
+all four models. With a sign-off report that has no port skew item (the
+chip-feed run's, ``VIEWS_SIGNOFF=build/signoff/dsu-chipfeed``) it failed in
+every session with ``gives no mean arrival under port_skew/func/SS/clk``.
+
+Run 26, the release run on a clean clone, rebuilt the same five views, and
+its rebuilt check passed on all five (runs/release.rst).
+
 Bad inputs
 ==========
 
@@ -391,7 +469,9 @@ Not checked
 * ``make views-check`` prints sign-off's figures beside the model's, but bounds
   only the hold difference (5 ps, a margin chosen for this check and not a
   limit of the specification). A setup figure of the model that reads better
-  than sign-off's, by up to 16.8 ps in these runs, fails nothing.
+  than sign-off's, by up to 18.0 ps in run 25, fails nothing.
+* The partners' early latency in the check rests on reading sign-off's mean
+  arrival as a late figure (section Release 1.1 layout).
 * The shift models have separate files, not arcs conditioned on
   ``scan_en``, since neither writer makes such arcs. A chip tool must load
   one model a mode.

@@ -10,40 +10,41 @@ and about 27,000 standard cells at 16 digit lanes.
 
 <img src="runs/layout_routed.png" alt="Routed layout of the macro" width="480">
 
-The picture is the routed layout that sign-off passed: the A and B stream
+The picture is the routed layout of release 1.1: the A and B stream
 buffers' SRAM pairs on the north edge, each split around its line logic, the
 result pair on the east edge below the keep-out, and the register file's
 fenced region in the middle.
 
 ## Targets and results
 
-This is release 1.0 of the macro, commit 8d6b2a0. Every figure
+This is release 1.1 of the macro, commit c437cba. It keeps the RTL, the
+frozen outline and the targets of release 1.0 and adds three things: a power
+grid that leaves the chip's grid a share of the drop limit, spare cells for
+metal-only ECOs, and timing models of the scan shift mode. Every figure
 below is from its release run, `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of that commit (run 23 of runs/runs.rst), whose figures equal
-those of the release sign-off of the same layout in the project's workspace
-(run 22). Both are recorded with the views' checksums in runs/release.rst. The
-layout is the one first signed off at commit f15c211 (runs 20 and 21,
-runs/closure.rst): the register file change of design review finding R13 with
-the fixes of findings F1 to F5, the scan chains ordered by clock leaf and the
-kit's delay cells for hold repair, on the frozen outline. Timing is
-sign-off's, on its own extraction, in the functional mode with 5 % OCV and the
-specification's uncertainty.
+clean clone of that commit (run 26 of runs/runs.rst), whose figures equal
+those of the sign-off of the same layout in the project's workspace (run
+25). Both are recorded with the views' checksums in runs/release.rst.
+Timing is sign-off's, on its own extraction, in the functional mode with
+5 % OCV and the specification's uncertainty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sign-off of the level `dsu`, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, own checks pass | `make signoff SIGNOFF_ARGS=--release` |
-| Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +40.0 ps | sign-off slack |
-| Hold at FF and at SS | slack >= 0 | +10.1 ps at FF, +27.7 ps at SS | sign-off slack |
-| Shift mode at 100 MHz | slack >= 0 | setup +5,363 ps, hold +10.1 ps | sign-off slack |
-| Multiply-accumulate loop, setup at SS | reported | +123.2 ps over 68 endpoints | `make mac-loop-slack` |
+| Setup at SS 0.63 V 100 C, 800 MHz | slack >= 0 | +59.8 ps | sign-off slack |
+| Hold at FF and at SS | slack >= 0 | +10.0 ps at FF, +23.8 ps at SS | sign-off slack |
+| Shift mode at 100 MHz | slack >= 0 | setup +5,358.9 ps, hold +10.0 ps | sign-off slack |
+| Multiply-accumulate loop, setup at SS | reported | +103.7 ps over 68 endpoints | `make mac-loop-slack` |
 | Outline | about 1.6:1, wide side horizontal | 143.64 x 91.26 um die, 1.574:1 | sign-off goals and placement |
-| Utilization of the routed design | 50 % within two points | 50.9 % (49.6 % placed) | sign-off placement |
-| Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 1.58 % VSS, 1.29 % VDD | sign-off ir |
+| Utilization of the routed design | 50 % within two points | 51.2 % | sign-off placement, `check-floorplan-routed` |
+| Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 0.43 % VSS, 0.46 % VDD | sign-off ir |
+| Macro's share of the drop, chip feed | <= 2.0 %, leaving the chip 1.0 point | 1.26 % VSS, 1.01 % VDD | `make ir-chipfeed` (goal) |
+| Spare cells for metal-only ECOs | about 1 % of cell area | 270 spares and 270 ties, 46.9 um2 (1.0 %), 6 groups of 45 | `check-floorplan-routed` |
 | Signal and supply layers | M1 to M7, M8 and M9 | as required | sign-off routing, `check-floorplan-routed` |
 | Keep-out 15 x 15 um, north-east | no cells, no wires below M4 | 0 cells, 0 wires | `check-floorplan-routed` |
 | Pin sides, SRAM orientation, register-file fence | as planned | all pass | `check-floorplan-routed` |
-| Scan | 16 chains, full scan | 16 chains of 354 and 355 flops, flushed | `make sim-scan` |
-| SLVT share of cells | <= 32 % | 1.2 % of 31,420 cells | `check-floorplan-routed` |
+| Scan | 16 chains, full scan | 16 chains of 354 and 355 flops, flushed; 36 spare flops on none | `make sim-scan` |
+| SLVT share of cells | <= 32 % | 1.7 % of 31,866 cells | `check-floorplan-routed` |
 | ADD and SUB rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
 | MOVE rate | >= 1.0 word a cycle | 1.000 | bench run `test=workload` |
 | MUL of 15 by 15 digits | <= 40 cycles | 36 | bench run `test=workload` |
@@ -51,20 +52,28 @@ specification's uncertainty.
 | Coverage of lines and branches | >= 90 % | 99.4 %, 98.7 % | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors proved | sign-off mutants, `make mutant-proofs` |
 | Cells at 16 lanes | about 48,000 planned, corrected to 26,000 | 27,309 synthesized | sign-off size; runs/synthesis.rst |
-| Power on the workload at SS | reported | 52.16 mW, see below | sign-off power |
+| Power on the workload at SS | reported | 52.10 mW, see below | sign-off power |
 
-Sign-off's power of 52.16 mW is 7.48 mW of standard cells and 44.68 mW of
+Setup gained 19.8 ps over release 1.0 (+40.0 ps) on the new placement,
+with no setup repair at the ECO stage, and hold at FF lost 0.1 ps
+(+10.1 ps), which the ECO's hold margin of 10 ps still covers. The sequencer's path from
+`u_seq.capture[3]` that bound release 1.0 now has +115.8 ps, and the worst
+path starts at the `cpl_ready` port. The multiply-accumulate loop lost
+19.5 ps of its 123.2 ps; in the development runs it read +72.7 ps with the
+new grid alone and +162.4 ps with the spares alone, so it moves with the
+placement (runs/release.rst).
+
+Sign-off's power of 52.10 mW is 7.42 mW of standard cells and 44.68 mW of
 SRAMs. The SRAM part adds two estimates: the kit's typical-only model of the
 register file at the workload's activity (4.45 mW a memory, 26.68 mW for
 six) and the specification's 3 mW a memory (18.0 mW), which sign-off adds
-to each instance for the drop. The chip should budget 7.5 mW of logic and
-the specification's 18 mW of SRAM, 25.5 mW a copy, since the kit's model
-stands in for a memory whose power it does not describe; with the model's
-figure instead a copy takes 34.2 mW. The drop above counts both parts and is
-pessimistic. Fed only where a chip grid with straps 45.6 um apart would
-cross the macro's M9 pins, it reads 2.90 % on VSS and 2.45 % on VDD
-(`make ir-chipfeed`, runs/closure.rst), which leaves little of the 3 % for
-the chip's own grid.
+to each instance for the drop. The chip should budget 7.4 mW of logic and
+the specification's 18 mW of SRAM, 25.4 mW a copy, since the kit's model
+stands in for a memory whose power it does not describe. The drop counts
+both SRAM parts and is pessimistic. The macro's share of the 3 % limit is
+2.0 %, measured where a chip grid with straps 45.6 um apart crosses the
+macro's M9 straps, and the chip's grid keeps at least 1.0 point up to the
+macro's pins (doc/integration.rst, section Power).
 
 ## Hand-off views
 
@@ -93,10 +102,16 @@ the chip needs, and how to rebuild each view.
 The macro is signed off: `make signoff` rebuilds it from a clean checkout to
 GDS, runs the ECO stage and the full sign-off in both modes, and then the
 project's own checks (four-state simulation, eight-lane simulation, scan shift
-through every chain, floorplan and scan targets of the routed layout, and the
-multiply-accumulate loop slack). With the release bars it also plants a
-fault for each of those checks in a copy of the project and sees it fail.
-Nothing is pending in signoff/.
+through every chain, floorplan, scan and spare-cell targets of the routed
+layout, and the multiply-accumulate loop slack) and the chip-feed
+configuration, whose goal holds the macro's drop to its 2.0 % share. With
+the release bars it also plants a fault for each of those checks in a copy
+of the project and sees it fail. Nothing is pending in signoff/.
+
+Release 1.0 is commit 8d6b2a0. A clone checked out at that commit rebuilds
+and signs it off with the same `make signoff SIGNOFF_ARGS=--release`, with
+its own views and figures (runs/release.rst, section Release 1.0). No tag
+marks either release.
 
 RTL freeze is declared at commit 924229f. The outline is frozen with it: a
 die of 143.64 x 91.26 um and a core of 141.48 x 89.1 um, derived in the
@@ -113,8 +128,12 @@ entries 13 to 15 have no use and stay unused (specification, section Register
 file). Two sign-off mutants survive in the adder; each is proved equal to the
 original adder in the context that the design reads it, and that context is
 asserted in every simulation. The drop with a chip-grid feed and the SRAM
-power are estimates, and the SRAM's read data is assumed to hold while its
-read enable is low (integration notes, section Known limits).
+power are estimates, the chip's strap pitch is assumed, and the SRAM's read
+data is assumed to hold while its read enable is low (integration notes,
+section Known limits). No ECO has been made with the spare cells. The views
+check clocks its partners at sign-off's mean arrival with an early side
+scaled from the late one, which is an assumption about sign-off's reference
+(runs/views_check.rst).
 
 ## Build and test
 
