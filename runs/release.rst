@@ -149,8 +149,9 @@ given below. Run 25 built the same bytes::
     1d7694cd49671cb867a65a778df22ed0424704ccca5fae6a92d59f17320557d9  dsu_scan_chains.txt
 
 ``make views-check`` passed on the views of run 25 against that run's
-sign-off. It was not run in the clean clone, since ``make signoff`` does not
-run it.
+sign-off, and again in the clean clone of run 26 against run 26's sign-off,
+with the same figures. ``make signoff`` does not run it, so it was run by
+hand after the release run.
 
 Not checked
 -----------
