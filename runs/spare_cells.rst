@@ -111,7 +111,7 @@ Check                                             Result
 ``make check-floorplan`` (placed)                 22 of 22 pass
 ``make check-floorplan-routed``                   22 of 22 pass, ``spare_groups`` with 45 in
                                                   each group
-``make eqcheck`` (placed netlist)                 EQUIVALENT
+``make equivalence`` (placed netlist)             proved equal to the RTL
 ``make early`` (placed DEF)                       placement, exceptions, constrained and sdc
                                                   pass
 ``make sim-scan`` on the ECO's netlist            SCAN PASS, 16 chains, 36 spares on no chain
