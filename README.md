@@ -146,12 +146,12 @@ bench, coverage and mutant checks, the proofs of the two surviving adder
 mutants, synthesis and the layout flow through placement, the equivalence
 proof of the placed netlist, sign-off's early check of the placed design in
 both modes, and the floorplan check. `make signoff` runs the full sign-off
-(about 25 minutes on 8 cores). After it, `make ir-chipfeed` runs sign-off's
-power and drop checks with the chip grid's feed points, `make views` writes
-the hand-off views (GDS, LEF, Liberty at SS and FF of both modes, netlist,
-SPEF and SDC) into build/views/ with their checksums, `make views-check`
-reads them back as the chip would and compares their port slacks with
-sign-off's, and `make pin-table` writes the pin table of
+(about 18 minutes on 8 cores), and at its end `make ir-chipfeed`, which runs
+sign-off's power, drop and goal checks with the chip grid's feed points.
+`make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF of
+both modes, netlist, SPEF and SDC) into build/views/ with their checksums.
+`make views-check` reads them back as the chip would and compares their port
+slacks with sign-off's, and `make pin-table` writes the pin table of
 doc/pins.rst from the LEF.
 
 The project needs the installed `signoff` command, which is its sign-off;
