@@ -129,6 +129,29 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Functional ECO sources
+# ------------------------------------------------------------------------------
+
+# Release 1.1's RTL and bench stay as they are. The ECO's patch is applied to
+# a copy of them, and the ECO's configuration reads the copy through its own
+# design description.
+ECO_PATCH       := eco/sram_read.patch
+ECO_SOURCE      := build/eco/source
+ECO_DESIGN      := build/eco/design.json
+ECO_SOURCE_DIRS := rtl tb
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell find $(ECO_SOURCE_DIRS) -type f)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH) || { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $@
+
+# ------------------------------------------------------------------------------
 # Hand-off views read back
 # ------------------------------------------------------------------------------
 
