@@ -448,7 +448,7 @@ Size                        8.36 x 33.6 um (280.9 um2)
 Signal pins                 210, all on the left edge on M4
 Blockage                    M1 to M4 over the whole body
 Read                        registered, data valid after the ``rclk`` edge
-Read data, read enable low  held (assumed, see below)
+Read data, read enable low  not valid after the next ``rclk`` edge
 Clock to output             218 ps typical, 240 ps with the 10% derate
 Setup and hold              50 ps typical, 55 ps with the 10% derate
 Timing views                typical only
@@ -457,11 +457,62 @@ Timing views                typical only
 Every timing and power figure that rests on the typical-only view is an
 estimate. Sign-off derates the view by 10%.
 
-The design assumes that the read data of the macro stays unchanged while its
-read enable is low. The freeze and the drain rely on it, because they hold a
-read word by holding the read enable low. The kit's model of the macro is
-behavioural and behaves so, but the behaviour of the real macro is not
-documented in the kit.
+Read data are valid only in the cycle after a read. The kit's behavioural
+model of the register file sets its read data unknown at every read clock edge
+at which the read enable is low, and states that a read fails then. That model
+has one port and pin names that differ from the kit's LEF and Liberty, so it
+does not describe this macro fully, but it is the kit's only statement of read
+behaviour. Release 1.1 relied on the data holding while the read enable was
+low, in the freeze and in the drain. Release 1.2 removes that reliance by an
+ECO (section SRAM reads).
+
+The bench's model of the macro is strict. After a read clock edge with the
+read enable low, its read data are unknown in the four-state simulator and
+the complement of the last word read in the two-state one, so that a read that
+relies on held data fails in both.
+
+SRAM reads
+----------
+
+Every read word is used in the cycle after its read, or read again. Two places
+hold a read word for longer, and both read it again in every cycle that they
+hold it.
+
+* Freeze. While the pipes are frozen, the alignment read stage holds the slot
+  whose lines were read at the last edge before the freeze. ``u_seq`` keeps a
+  copy of that slot's read enables and line addresses (the read stage copy),
+  and while frozen presents the copy to the stream buffers in place of stage
+  0's. Each frozen cycle therefore repeats the read stage's reads, and the
+  word is valid when the freeze ends.
+* Drain. A line read by the drain waits while the store register is full and
+  ``st_ready`` is low. ``u_rbuf`` keeps the waiting line's address, and reads it
+  again in every cycle that it waits, in place of a new read.
+
+A line that is read again must not be overwritten. The drain's lines are freed
+only when their store beat is accepted. A stream's lines are released when the
+operation's last slot leaves the read stage, one slot later than in release
+1.1, so that no line that the read stage may read again can be written by a new
+arrival during a freeze. The lines held by the read stage take at most 33 of
+the 128 lines of a stream buffer, so the later release does not stall a
+stream that the freeze waits for.
+
+Two forms of the fix were considered. A capture register on the read data
+would take 128 flip-flops and 128 selects for each pipe and 128 more for the
+drain. Reading again takes 50 flip-flops (15 for each stream's reads, 13 for
+the release and 7 for the drain's address) and a 2:1 select on each SRAM read
+enable and address pin, so it was chosen as the smaller change for an ECO on
+the routed database. Rates and latencies are unchanged: no cycle is added to
+the add path, and a freeze or a store pause ends in the same cycle as before.
+
+The extra reads occur only in frozen cycles and in cycles in which the drain
+waits, at most one read of each SRAM of a pair per cycle, which is the rate of
+normal streaming, so a frozen or waiting cycle takes no more SRAM power than
+a cycle of an unpaused stream. The drop budget adds the specification's 3 mW
+for each SRAM, whatever its read rate, to the power at the workload (section
+Power grid), and the bench's workload runs without pauses and reads nothing
+again, so neither the power nor the drop figures move. The SRAM's read energy
+is not in its typical-only view, so the power of the extra reads is not
+estimated further.
 
 Stream and result buffers
 -------------------------
