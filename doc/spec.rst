@@ -466,10 +466,12 @@ behaviour. Release 1.1 relied on the data holding while the read enable was
 low, in the freeze and in the drain. Release 1.2 removes that reliance by an
 ECO (section SRAM reads).
 
-The bench's model of the macro is strict. After a read clock edge with the
-read enable low, its read data are unknown in the four-state simulator and
-the complement of the last word read in the two-state one, so that a read that
-relies on held data fails in both.
+From release 1.2 the bench's model of the macro is strict. After a read
+clock edge with the read enable low, its read data are unknown in the
+four-state simulator and the complement of the last word read in the
+two-state one, so that a read that relies on held data fails in both. The
+model comes with the ECO's patch, so release 1.1's own configuration keeps
+the model that holds its data, with which release 1.1 was signed off.
 
 SRAM reads
 ----------
@@ -478,31 +480,34 @@ Every read word is used in the cycle after its read, or read again. Two places
 hold a read word for longer, and both read it again in every cycle that they
 hold it.
 
-* Freeze. While the pipes are frozen, the alignment read stage holds the slot
-  whose lines were read at the last edge before the freeze. ``u_seq`` keeps a
-  copy of that slot's read enables and line addresses (the read stage copy),
-  and while frozen presents the copy to the stream buffers in place of stage
-  0's. Each frozen cycle therefore repeats the read stage's reads, and the
-  word is valid when the freeze ends.
+* Freeze. While the pipes are frozen, the alignment read stage holds the word
+  read at the last edge before the freeze. ``u_seq`` keeps the line addresses
+  of each cycle's reads, and while frozen presents them again with the read
+  enables high, so that each frozen cycle repeats the reads of the cycle before
+  the freeze and the word is valid when the freeze ends. A stream that the
+  read stage's slot does not read is read again too, which is harmless.
 * Drain. A line read by the drain waits while the store register is full and
-  ``st_ready`` is low. ``u_rbuf`` keeps the waiting line's address, and reads it
-  again in every cycle that it waits, in place of a new read.
+  ``st_ready`` is low. ``u_rbuf`` keeps the address of each cycle's read, and
+  reads it again in every cycle that the word waits, in place of a new read.
 
-A line that is read again must not be overwritten. The drain's lines are freed
-only when their store beat is accepted. A stream's lines are released when the
-operation's last slot leaves the read stage, one slot later than in release
-1.1, so that no line that the read stage may read again can be written by a new
-arrival during a freeze. The lines held by the read stage take at most 33 of
-the 128 lines of a stream buffer, so the later release does not stall a
-stream that the freeze waits for.
+A line that is read again must not be overwritten in the meantime. The drain's
+lines are freed only when their store beat is accepted. A stream's lines are
+released when the operation's last slot enters the read stage, and a freeze
+never begins while that slot is in the read stage: the next slot either
+belongs to an operation whose lines are all present, because a cut-through
+start needs empty pipes, or reads nothing. The earliest write into a released
+line comes three edges after its release, when the slot has left the read
+stage.
 
 Two forms of the fix were considered. A capture register on the read data
 would take 128 flip-flops and 128 selects for each pipe and 128 more for the
-drain. Reading again takes 50 flip-flops (15 for each stream's reads, 13 for
-the release and 7 for the drain's address) and a 2:1 select on each SRAM read
-enable and address pin, so it was chosen as the smaller change for an ECO on
-the routed database. Rates and latencies are unchanged: no cycle is added to
-the add path, and a freeze or a store pause ends in the same cycle as before.
+drain. Reading again takes 35 flip-flops (14 for each stream's two line
+addresses and 7 for the drain's), a 2:1 select on each SRAM address pin and
+an OR on each read enable. The address registers load the SRAM pins'
+addresses in every cycle, so they need no enable. Reading again was chosen as
+the smaller change for an ECO on the routed database. Rates and latencies are
+unchanged: no cycle is added to the add path, a freeze or a store pause ends
+in the same cycle as before, and the ports behave exactly as in release 1.1.
 
 The extra reads occur only in frozen cycles and in cycles in which the drain
 waits, at most one read of each SRAM of a pair per cycle, which is the rate of
@@ -1104,6 +1109,7 @@ register to register                         (1,250 - 35 - setup of about 30) / 
 ``desc_ready``, ``cpl_*`` out                1,250 - 650 - 35                                 565 ps
 ``opa_*``, ``opb_*``, ``st_ready`` in        1,250 - 500 - 35                                 715 ps
 ``opa_ready``, ``opb_ready``, ``st_*`` out   1,250 - 500 - 35                                 715 ps
+``st_ready`` to drain SRAM read inputs       1,250 - 500 - 35 - 55 - 50 lead                  610 ps
 ``scan_*`` in shift mode                     10,000 - 4,000 - 35                              5,965 ps
 SRAM read to first register                  1,250 - 240 - 35 - setup and derate of about 45  about 930 ps
 register to SRAM input, setup                (1,250 - 35 - 55 - 50 lead) / 1.05               about 1,060 ps
@@ -1120,6 +1126,10 @@ both ways, because the LSU is adjacent. The other ports (``rst_n`` and, in the
 functional mode, ``scan_*``) take 680 ps in and 650 ps out. ``rst_n`` enters on the west edge and reaches the ready and valid
 flip-flops of the north edge across the die, so its 535 ps include a buffered
 wire of up to about 150 um.
+
+From release 1.2, ``st_ready`` steers the result SRAMs' read enables and
+read addresses through the drain's wait, so that path ends at SRAM input pins,
+whose setup and clock lead leave it 610 ps in place of 715.
 
 The planned SRAM clock lead of 50 ps moves time from the write side to the
 read side. The read path gains the 50 ps as margin on top of its 930 ps. The

@@ -1,19 +1,18 @@
 diff --git a/rtl/dsu_result_buf.sv b/rtl/dsu_result_buf.sv
-index 4511fb8..f464828 100644
+index 4511fb8..03cc33e 100644
 --- a/rtl/dsu_result_buf.sv
 +++ b/rtl/dsu_result_buf.sv
-@@ -60,6 +60,10 @@ module dsu_result_buf
+@@ -60,6 +60,9 @@ module dsu_result_buf
    logic [15:0]          pending_mask;
    logic                 pending_last;
    logic                 pending_empty;
-+  logic [LINE_BITS-1:0] pending_address;
-+  logic                 read_again;
++  logic [LINE_BITS-1:0] last_address;
 +  logic                 sram_read;
 +  logic [LINE_BITS-1:0] sram_address;
    logic                 st_empty;
    logic                 load;
    logic [15:0]          beat_mask;
-@@ -71,9 +75,9 @@ module dsu_result_buf
+@@ -71,9 +74,9 @@ module dsu_result_buf
    // Job walk
    // ---------------------------------------------------------------------------
  
@@ -26,26 +25,23 @@ index 4511fb8..f464828 100644
    assign end_byte = {5'd0, job_offset} + job_length - 9'd1;
  
    always_comb begin
-@@ -165,6 +169,18 @@ module dsu_result_buf
+@@ -165,6 +168,15 @@ module dsu_result_buf
      end
    end
  
-+  // SRAM read data are valid for one cycle only, so a line that waits for the
-+  // store register is read again in every cycle that it waits.
++  // SRAM read data are valid for one cycle only, so while a read word waits
++  // for the store register, its line is read again in every cycle.
 +  always_ff @(posedge clk) begin
-+    if (read_issue) begin
-+      pending_address <= read_address;
-+    end
++    last_address <= sram_address;
 +  end
 +
-+  assign read_again   = ~read_slot & ~pending_empty;
-+  assign sram_read    = read_line | read_again;
-+  assign sram_address = read_again ? pending_address : read_address;
++  assign sram_read    = read_line | ~read_slot;
++  assign sram_address = read_slot ? read_address : last_address;
 +
    // ---------------------------------------------------------------------------
    // Store channel
    // ---------------------------------------------------------------------------
-@@ -210,8 +226,8 @@ module dsu_result_buf
+@@ -210,8 +222,8 @@ module dsu_result_buf
  
    dsu_sram_2p u_sram_low (
      .clk           (clk),
@@ -56,7 +52,7 @@ index 4511fb8..f464828 100644
      .read_data     (read_data_low),
      .write_enable  (write_enable),
      .write_address (write_address_low),
-@@ -221,8 +237,8 @@ module dsu_result_buf
+@@ -221,8 +233,8 @@ module dsu_result_buf
  
    dsu_sram_2p u_sram_high (
      .clk           (clk),
@@ -68,10 +64,10 @@ index 4511fb8..f464828 100644
      .write_enable  (write_enable),
      .write_address (write_address_high),
 diff --git a/rtl/dsu_seq.sv b/rtl/dsu_seq.sv
-index fc696f3..f10a227 100644
+index fc696f3..7e750ae 100644
 --- a/rtl/dsu_seq.sv
 +++ b/rtl/dsu_seq.sv
-@@ -1118,17 +1118,58 @@ module dsu_seq
+@@ -1118,12 +1118,31 @@ module dsu_seq
  
    assign freeze = freeze_q;
  
@@ -81,66 +77,34 @@ index fc696f3..f10a227 100644
 -  assign b_read_enable       = stage0.b.read & ~freeze_q;
 -  assign b_read_address_low  = stage0.b.address_low;
 -  assign b_read_address_high = stage0.b.address_high;
--
--  assign a_release_valid = stage0.release_lines & ~freeze_q;
--  assign a_release_lines = COUNT_BITS'(stage0.a_release);
--  assign b_release_valid = stage0.release_lines & ~freeze_q;
--  assign b_release_lines = COUNT_BITS'(stage0.b_release);
 +  // ---------------------------------------------------------------------------
-+  // Read stage reads and line release
++  // Reads again while frozen
 +  // ---------------------------------------------------------------------------
 +
-+  // SRAM read data are valid for one cycle only, so while the pipes are
-+  // frozen each stream reads the read stage's lines again in every cycle.
-+  // The lines of an operation are released when its last slot leaves the
-+  // read stage, so that no line is written while it may still be read again.
-+  logic                 read_stage_a_read;
-+  logic [LINE_BITS-1:0] read_stage_a_low;
-+  logic [LINE_BITS-1:0] read_stage_a_high;
-+  logic                 read_stage_b_read;
-+  logic [LINE_BITS-1:0] read_stage_b_low;
-+  logic [LINE_BITS-1:0] read_stage_b_high;
-+  logic                 read_stage_release;
-+  logic [5:0]           read_stage_a_release;
-+  logic [5:0]           read_stage_b_release;
++  // SRAM read data are valid for one cycle only. While the pipes are frozen,
++  // both streams read again the lines of the last cycle before the freeze,
++  // which the read stage holds, so that its word is valid when it ends.
++  logic [LINE_BITS-1:0] a_last_low;
++  logic [LINE_BITS-1:0] a_last_high;
++  logic [LINE_BITS-1:0] b_last_low;
++  logic [LINE_BITS-1:0] b_last_high;
 +
 +  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      read_stage_a_read  <= 1'b0;
-+      read_stage_b_read  <= 1'b0;
-+      read_stage_release <= 1'b0;
-+    end else if (!freeze_q) begin
-+      read_stage_a_read  <= stage0.a.read;
-+      read_stage_b_read  <= stage0.b.read;
-+      read_stage_release <= stage0.release_lines;
-+    end
++    a_last_low  <= a_read_address_low;
++    a_last_high <= a_read_address_high;
++    b_last_low  <= b_read_address_low;
++    b_last_high <= b_read_address_high;
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    if (!freeze_q) begin
-+      read_stage_a_low     <= stage0.a.address_low;
-+      read_stage_a_high    <= stage0.a.address_high;
-+      read_stage_b_low     <= stage0.b.address_low;
-+      read_stage_b_high    <= stage0.b.address_high;
-+      read_stage_a_release <= stage0.a_release;
-+      read_stage_b_release <= stage0.b_release;
-+    end
-+  end
-+
-+  assign a_read_enable       = freeze_q ? read_stage_a_read : stage0.a.read;
-+  assign a_read_address_low  = freeze_q ? read_stage_a_low : stage0.a.address_low;
-+  assign a_read_address_high = freeze_q ? read_stage_a_high : stage0.a.address_high;
-+  assign b_read_enable       = freeze_q ? read_stage_b_read : stage0.b.read;
-+  assign b_read_address_low  = freeze_q ? read_stage_b_low : stage0.b.address_low;
-+  assign b_read_address_high = freeze_q ? read_stage_b_high : stage0.b.address_high;
-+
-+  assign a_release_valid = read_stage_release & ~freeze_q;
-+  assign a_release_lines = COUNT_BITS'(read_stage_a_release);
-+  assign b_release_valid = read_stage_release & ~freeze_q;
-+  assign b_release_lines = COUNT_BITS'(read_stage_b_release);
++  assign a_read_enable       = stage0.a.read | freeze_q;
++  assign a_read_address_low  = freeze_q ? a_last_low : stage0.a.address_low;
++  assign a_read_address_high = freeze_q ? a_last_high : stage0.a.address_high;
++  assign b_read_enable       = stage0.b.read | freeze_q;
++  assign b_read_address_low  = freeze_q ? b_last_low : stage0.b.address_low;
++  assign b_read_address_high = freeze_q ? b_last_high : stage0.b.address_high;
  
-   assign s0_valid         = stage0.valid;
-   assign s0_word_end      = stage0.word_end;
+   assign a_release_valid = stage0.release_lines & ~freeze_q;
+   assign a_release_lines = COUNT_BITS'(stage0.a_release);
 diff --git a/tb/models/fakeregfile_128x64.sv b/tb/models/fakeregfile_128x64.sv
 index b392d1a..8a79d87 100644
 --- a/tb/models/fakeregfile_128x64.sv
