@@ -35,7 +35,9 @@ from dsu_model import (                                          # noqa: E402
 #   95:80    cycles of a reset or a hold, or the hold-back of a delayed line
 #   96       hold: st_ready low
 #   97       hold: cpl_ready low
-#   111:104  index of the delayed line of an operation
+#   103:98   index of the delayed B line, where both streams are delayed
+#   111:104  index of the delayed line of an operation, or the beat of a pause
+#   127:112  hold-back of the delayed B line, where both streams are delayed
 #
 # An operation record goes on with its descriptor, its completion in bits 31:0,
 # its A lines and its B lines, and two words for each store beat: the data
@@ -47,11 +49,17 @@ from dsu_model import (                                          # noqa: E402
 #
 # The line of a delayed stream (FLAG_DELAY_A or FLAG_DELAY_B) is returned no
 # earlier than its cycles after the descriptor was accepted, and the later
-# lines of that stream wait behind it.
+# lines of that stream wait behind it. Where both flags are set, the B line
+# takes its index and cycles from bits 103:98 and 127:112.
+#
+# A pause record holds st_ready low for its cycles from the edge at which the
+# given beat of the next operation with store beats is accepted, so that the
+# next beat waits while the drain has read the line after it.
 
 KIND_OPERATION = 0x01
 KIND_RESET     = 0x02
 KIND_HOLD      = 0x03
+KIND_PAUSE     = 0x04
 KIND_END       = 0xFF
 
 FLAG_WAIT_STORE     = 1 << 0   # lines returned after every older store beat
@@ -71,7 +79,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def header(kind, flags=0, burst=0, credit=0, a_lines=0, b_lines=0, beats=0,
-           cycles=0, hold_store=0, hold_completion=0, line=0):
+           cycles=0, hold_store=0, hold_completion=0, line=0, b_line=0, b_cycles=0):
     return (kind
             | (flags << 8)
             | (burst << 16)
@@ -82,7 +90,9 @@ def header(kind, flags=0, burst=0, credit=0, a_lines=0, b_lines=0, beats=0,
             | (cycles << 80)
             | (hold_store << 96)
             | (hold_completion << 97)
-            | (line << 104))
+            | (b_line << 98)
+            | (line << 104)
+            | (b_cycles << 112))
 
 
 def signed(value):
@@ -229,7 +239,8 @@ class CaseFile:
                   pad=None, **fields):
         """Append one operation record and return its model outcome.
 
-        delay is (stream, line, cycles), with stream "A" or "B", to hold one line back.
+        delay is (stream, line, cycles), with stream "A" or "B", to hold one line back,
+        or a list of two such delays, one for each stream.
         pad fills the line bytes outside the fields in place of random bytes.
         """
         fields.setdefault("a_len", len(a))
@@ -244,16 +255,18 @@ class CaseFile:
         b_lines = self.line_words(d.b_off, d.b_len, b, pad) if use_b else []
         outcome = self.model.execute_lines(word, a_lines, b_lines)
 
-        cycles, line = 0, 0
-        if delay:
-            stream, line, cycles = delay
+        held = {}
+        for stream, line, cycles in ([delay] if isinstance(delay, tuple) else delay or []):
             count = len(a_lines) if stream == "A" else len(b_lines)
-            if not 0 <= line < count or not 0 < cycles < (1 << 16) or flags & FLAG_OPERANDS_FIRST:
+            if not 0 <= line < min(count, 64) or not 0 < cycles < (1 << 16) or flags & FLAG_OPERANDS_FIRST:
                 raise ValueError(f"delayed {stream} line {line} of {count} for {cycles} cycles")
+            held[stream] = (line, cycles)
             flags |= FLAG_DELAY_A if stream == "A" else FLAG_DELAY_B
+        line, cycles = held.get("A", held.get("B", (0, 0)))
+        b_line, b_cycles = held["B"] if len(held) == 2 else (0, 0)
         self.words.append(header(KIND_OPERATION, flags, burst, credit,
                                  len(a_lines), len(b_lines), len(outcome.beats),
-                                 cycles=cycles, line=line))
+                                 cycles=cycles, line=line, b_line=b_line, b_cycles=b_cycles))
         self.words.append(word)
         self.words.append(outcome.completion)
         self.words.extend(a_lines)
@@ -292,6 +305,10 @@ class CaseFile:
         self.words.append(header(KIND_HOLD, cycles=cycles, hold_store=store,
                                  hold_completion=completion))
         self.stats["hold"] += 1
+
+    def pause(self, beat, cycles):
+        self.words.append(header(KIND_PAUSE, cycles=cycles, line=beat))
+        self.stats["pause"] += 1
 
     def render(self):
         words = self.words + [header(KIND_END)]
@@ -1411,6 +1428,181 @@ def gen_random(f):
 
 
 # =============================================================================
+# stalls: freezes and store pauses while a read word is held
+# =============================================================================
+
+# Descriptor errors that take 33 lines of one stream each. Four of them
+# behind a frozen operation fill that stream's buffer, so that any line
+# released too early would be written again while the freeze holds.
+def fill_stream(f, stream, count=4):
+    for _ in range(count):
+        if stream == "A":
+            f.operation(OP_MOVE, b"", a_len=511, a_off=15, d_len=16)
+        else:
+            f.operation(OP_ADD, b"", b"", a_len=0, b_len=511, b_off=15, d_len=16)
+
+
+# Hold-backs of the late line, set from the bench's timing so that the
+# freezes last from 1 to 20 cycles, and about 50 at lines 8 and 16
+SWEEP_B = [(2, 1, 223 + length) for length in (1, 2, 3, 4, 5, 6, 8, 12, 20)] + [(0, 8, 300), (15, 16, 330)]
+SWEEP_A = [148 + 2 * step for step in range(14)]
+
+
+def gen_stalls(f):
+    P, Z = 0, 1
+
+    def check():
+        f.operation(OP_SUB, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                    a_off=f.rng.randrange(16), b_off=f.rng.randrange(16), d_off=f.rng.randrange(16))
+
+    # A long freeze of one stream lets the other stream's lines of later
+    # descriptors fill its buffer. The next operation then freezes on the
+    # first stream again while the other buffer is full.
+    def blocker(stream):
+        if stream == "B":
+            f.operation(OP_EDIT, f.random_field(8, P), f.pattern(256), d_len=256, b_off=2,
+                        delay=("B", 1, 150))
+        else:
+            f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                        a_off=5, b_off=14, delay=("A", 1, 150))
+
+    # B alone in the middle of an EDIT pattern, with the A buffer full
+    for b_off, line, cycles in SWEEP_B:
+        blocker("B")
+        f.operation(OP_EDIT, f.random_field(8, P), f.pattern(256), d_len=256,
+                    b_off=b_off, d_off=f.rng.randrange(16), delay=("B", line, cycles))
+        fill_stream(f, "A")
+        check()
+
+    # A alone at the first slot of every kind, with the B buffer full
+    a_kinds = [
+        lambda delay: f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                                  a_off=9, b_off=4, d_off=2, delay=delay(1)),
+        lambda delay: f.operation(OP_SUB, f.random_field(31, Z), f.random_field(16, P), d_len=31,
+                                  d_zoned=Z, a_zoned=Z, a_off=4, b_off=12, d_off=7, delay=delay(2)),
+        lambda delay: f.operation(OP_MOVE, f.random_field(16, P), d_len=31, d_zoned=Z, a_off=15,
+                                  d_off=1, delay=delay(0)),
+        lambda delay: f.operation(OP_SRP, f.random_field(16, P), d_len=16, a_off=6, d_off=6, shift=-3,
+                                  round=1, delay=delay(1)),
+        lambda delay: f.operation(OP_MUL, f.random_field(8, P), f.random_field(8, P), d_len=16,
+                                  a_off=12, b_off=3, delay=delay(1)),
+        lambda delay: f.operation(OP_EDIT, f.random_field(16, P), f.pattern(64), d_len=64, a_off=11,
+                                  b_off=2, delay=delay(1)),
+        lambda delay: f.operation(OP_CMP, f.random_field(16, P), f.random_field(16, P), a_off=3,
+                                  b_off=3, delay=delay(0)),
+    ]
+    for index, cycles in enumerate(SWEEP_A):
+        blocker("A")
+        a_kinds[index % len(a_kinds)](lambda line: ("A", line, cycles))
+        fill_stream(f, "B")
+        check()
+
+    # both streams, each ending first or together
+    for a_cycles, b_cycles in ((20, 20), (20, 28), (28, 20), (40, 70), (70, 40)):
+        f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16,
+                    a_off=7, b_off=11, d_off=5, delay=[("A", 1, a_cycles), ("B", 1, b_cycles)])
+        check()
+        f.operation(OP_MUL, f.random_field(8, P), f.random_field(15, Z), d_len=31, d_zoned=Z,
+                    a_off=10, b_off=6, b_zoned=Z, delay=[("A", 1, a_cycles), ("B", 1, b_cycles)])
+        check()
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(200), d_len=200, a_off=15, b_off=1,
+                    delay=[("A", 1, a_cycles), ("B", 6, b_cycles + 40)])
+        check()
+
+    # The freeze starts and ends on the last word: the last pattern line
+    # is late, and a one-line ADD waits for its only A line
+    for cycles in (70, 74, 78, 82, 90):
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256, a_off=0, b_off=4,
+                    delay=("B", 16, cycles))
+        fill_stream(f, "A")
+    for cycles in (4, 5, 6, 7):
+        f.operation(OP_ADD, f.random_field(8, P), f.random_field(8, P), d_len=16, d_off=15,
+                    delay=("A", 0, cycles))
+        fill_stream(f, "B", 1)
+        f.operation(OP_ADD, f.random_field(8, P), f.random_field(8, P), d_len=8, d_off=8,
+                    delay=("B", 0, cycles))
+        fill_stream(f, "A", 1)
+    check()
+
+    # Store pauses at chosen beats of a 17-beat result, the last one included
+    for beat, cycles in ((0, 1), (3, 2), (7, 3), (10, 5), (14, 17), (15, 4), (16, 6), (1, 60)):
+        f.pause(beat, cycles)
+        f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256, a_off=3, b_off=9, d_off=8)
+
+    # pauses at the last beat of short results, so the next result's first
+    # line waits at the SRAM output
+    for cycles in (1, 2, 3, 8):
+        f.pause(1, cycles)
+        f.operation(OP_MOVE, f.random_field(16, P), d_len=16, a_off=2, d_off=15)
+        f.pause(2, cycles)
+        f.operation(OP_ADD, f.random_field(31, Z), f.random_field(31, Z), d_len=31, a_zoned=Z,
+                    b_zoned=Z, d_zoned=Z, a_off=6, b_off=13, d_off=15)
+        f.operation(OP_MOVE, f.random_field(16, P), d_len=16, a_off=8, d_off=9)
+
+    # a store pause and a completion hold beside a freeze of B
+    f.hold(300, completion=1)
+    f.pause(4, 40)
+    f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256, a_off=1, b_off=1, d_off=1)
+    f.operation(OP_EDIT, f.random_field(8, P), f.pattern(128), d_len=128, b_off=6, d_off=3,
+                delay=("B", 3, 50))
+    fill_stream(f, "A")
+    check()
+
+    # Resets in a freeze with a pattern word held, and in a store pause
+    # with a line read, each followed by an access in its first cycle
+    for cycles in (1, 3):
+        f.operation(OP_EDIT, f.random_field(8, P), f.pattern(256), d_len=256, b_off=3,
+                    flags=FLAG_STARVE)
+        f.reset(cycles)
+        f.operation(OP_ADD, f.field("+12", 2), f.field("-3", 1), d_len=2, d_off=15)
+        fill_stream(f, "A")
+        check()
+    for cycles in (1, 2):
+        f.pause(0, 90)
+        f.operation(OP_MOVE, f.random_field(16, P), d_len=31, d_zoned=Z, d_off=15, flags=FLAG_STARVE)
+        f.reset(cycles)
+        f.operation(OP_MOVE, f.field("-42", 2), d_len=31, d_zoned=Z, d_off=15)
+        check()
+
+    # reset in a freeze while the A lines of later descriptors fill the A buffer
+    f.operation(OP_EDIT, f.random_field(8, P), f.pattern(256), d_len=256, b_off=11, flags=FLAG_STARVE)
+    f.reset(2)
+    fill_stream(f, "A")
+    f.operation(OP_ADD, f.field("+5", 1), f.field("+6", 1), d_len=2)
+    check()
+
+
+# =============================================================================
+# pauses: results of several beats under random store pauses
+# =============================================================================
+
+def gen_pauses(f):
+    P, Z = 0, 1
+    rng = f.rng
+    for _ in range(150):
+        pick = rng.random()
+        if pick < 0.3:
+            length = rng.choice([17, 48, 100, 256, rng.randint(2, 256)])
+            f.operation(OP_EDIT, f.random_field(rng.randint(1, 16), P), f.pattern(length), d_len=length,
+                        a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+        elif pick < 0.55:
+            zoned = rng.randrange(2)
+            f.operation(OP_MOVE, f.random_field(16, P), d_len=31 if zoned else 16, d_zoned=zoned,
+                        a_off=rng.randrange(16), d_off=rng.randint(8, 15))
+        elif pick < 0.8:
+            f.operation(rng.choice([OP_ADD, OP_SUB]), f.random_field(31, Z), f.random_field(16, P), d_len=31,
+                        a_zoned=Z, d_zoned=Z, a_off=rng.randrange(16), b_off=rng.randrange(16),
+                        d_off=rng.randrange(16))
+        elif pick < 0.9:
+            f.operation(OP_MUL, f.random_field(8, P), f.random_field(rng.randint(1, 8), P), d_len=31, d_zoned=Z,
+                        a_off=rng.randrange(16), b_off=rng.randrange(16), d_off=rng.randrange(16))
+        else:
+            f.pause(rng.randrange(2), rng.choice([1, 2, 3, rng.randint(16, 60)]))
+            f.operation(OP_SRP, f.random_field(16, P), d_len=31, d_zoned=Z, shift=rng.randint(-4, 4),
+                        a_off=rng.randrange(16), d_off=rng.randint(2, 15))
+
+
+# =============================================================================
 # Run list
 # =============================================================================
 
@@ -1425,6 +1617,8 @@ RUNS = (
     ("order",      "Loads that depend on older stores",                        gen_order,      107),
     ("reset",      "Resets alone, in mid-traffic and during a freeze",         gen_reset,      108),
     ("workload",   "Measured add, move and multiply bursts",                   gen_workload,   109),
+    ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
+    ("pauses_3",   "Results of several beats under random store pauses",       gen_pauses,     3),
 )
 
 
