@@ -704,7 +704,7 @@ def test_independent_computation_sees_every_outcome():
 # =============================================================================
 
 RUN_NAMES = ("basic", "random_1", "random_2", "exceptions", "config", "offsets",
-             "long", "order", "reset", "workload")
+             "long", "order", "reset", "workload", "stalls", "pauses_3")
 
 
 def read_case_file(path):
@@ -723,7 +723,7 @@ def read_case_file(path):
 def replay(words):
     """Walk the records, rerun every operation from its lines, return counts."""
     model = m.DsuModel()
-    counts = {"operations": 0, "resets": 0, "holds": 0, "delays": 0}
+    counts = {"operations": 0, "resets": 0, "holds": 0, "delays": 0, "pauses": 0}
     index = 0
     while True:
         head = words[index]
@@ -741,6 +741,10 @@ def replay(words):
             assert (head >> 80) & 0xFFFF > 0 and (head >> 96) & 3
             counts["holds"] += 1
             continue
+        if kind == 0x04:
+            assert (head >> 80) & 0xFFFF > 0
+            counts["pauses"] += 1
+            continue
         assert kind == 0x01
         a_count, b_count, beat_count = (head >> 32) & 0xFFFF, (head >> 48) & 0xFFFF, (head >> 64) & 0xFFFF
         word, completion = words[index], words[index + 1]
@@ -751,12 +755,18 @@ def replay(words):
         index += b_count
         assert m.line_counts(word) == (a_count, b_count)
         flags, cycles, delayed = (head >> 8) & 0xFF, (head >> 80) & 0xFFFF, (head >> 104) & 0xFF
-        if flags & (gen_cases.FLAG_DELAY_A | gen_cases.FLAG_DELAY_B):
+        b_delayed, b_cycles = (head >> 98) & 0x3F, (head >> 112) & 0xFFFF
+        both = gen_cases.FLAG_DELAY_A | gen_cases.FLAG_DELAY_B
+        if flags & both:
             assert cycles > 0 and not flags & gen_cases.FLAG_OPERANDS_FIRST
             assert delayed < (a_count if flags & gen_cases.FLAG_DELAY_A else b_count)
             counts["delays"] += 1
         else:
             assert cycles == 0 and delayed == 0
+        if flags & both == both:
+            assert b_cycles > 0 and b_delayed < b_count
+        else:
+            assert b_cycles == 0 and b_delayed == 0
         outcome = model.execute_lines(word, a_lines, b_lines)
         assert outcome.completion == completion
         assert len(outcome.beats) == beat_count
@@ -787,6 +797,8 @@ def test_case_file_replays(name):
     assert counts["operations"] > 0
     if name == "long":
         assert counts["delays"] >= 6
+    if name == "stalls":
+        assert counts["delays"] >= 40 and counts["pauses"] >= 16 and counts["resets"] >= 5
 
 
 def test_case_files_match_generator(tmp_path):
