@@ -25,6 +25,9 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
+# Runs of the patched bench alone, which reads their case format
+design["bench"]["plusargs"] += ["+test=stalls", "+test=pauses +seed=3"]
+
 with open(output_path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
