@@ -78,3 +78,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Release 1.1's read logic with the strict SRAM model. Its stream reads and
+# drain rely on read data holding while the read enable is low, so the runs
+# with freezes and store pauses must fail.
+[[fault]]
+name  = "release_1_1_reads"
+build = "make eco-source && cp rtl/dsu_seq.sv rtl/dsu_result_buf.sv build/eco/source/rtl/"
+fails = "bench"
