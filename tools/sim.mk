@@ -4,12 +4,13 @@
 
 SIM_BUILD   ?= build/sim
 SIM_RTL_DIR ?= rtl
+SIM_TB_DIR  ?= tb
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 
 SIM_RTL     := $(patsubst rtl/%,$(SIM_RTL_DIR)/%, \
                  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-SIM_MODELS  := $(wildcard tb/models/*.sv tb/models/*.v)
+SIM_MODELS  := $(wildcard $(SIM_TB_DIR)/models/*.sv $(SIM_TB_DIR)/models/*.v)
 
 .PHONY: sim-fourstate sim-lanes8
 
@@ -45,7 +46,7 @@ sim-lanes8:
 	mkdir -p $(LANES8_DIR)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	  --timescale 1ns/1ps -I$(SIM_RTL_DIR) $(SIM_RTL) $(SIM_MODELS) \
-	  tb/dsu_tb.sv tests/lanes8/dsu_lanes8_tb.sv --top-module dsu_lanes8_tb \
+	  $(SIM_TB_DIR)/dsu_tb.sv tests/lanes8/dsu_lanes8_tb.sv --top-module dsu_lanes8_tb \
 	  -Mdir $(LANES8_DIR)/obj -o Vdsu_lanes8_tb > $(LANES8_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(LANES8_DIR)/build.log; echo "sim-lanes8: build failed"; exit 1; }
 	status=0; \
