@@ -42,7 +42,7 @@ signoff-ci:
 # Continuous integration suite
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := test-model test-units signoff-ci mutant-proofs flow-place equivalence early check-floorplan
+TEST_STEPS := test-model test-units signoff-ci eco-signoff-ci mutant-proofs flow-place equivalence early check-floorplan
 
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)
@@ -121,7 +121,7 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict"; status=1;; esac; \
-	for check in sim-fourstate sim-lanes8 "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
+	for check in sim-fourstate sim-lanes8 eco-sims "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
 	             check-floorplan-routed mac-loop-slack ir-chipfeed; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -140,7 +140,7 @@ ECO_SOURCE      := build/eco/source
 ECO_DESIGN      := build/eco/design.json
 ECO_SOURCE_DIRS := rtl tb
 
-.PHONY: eco-source
+.PHONY: eco-source eco-sims eco-signoff-ci
 
 eco-source: $(ECO_DESIGN)
 
@@ -150,6 +150,23 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_design.py $(shell find $(ECO
 	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
 	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH) || { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $@
+
+# The project's own simulations on the patched copy, with its strict SRAM
+# model. The unit benches hold no SRAM, and the patch changes none of their
+# files, so they run on the copy only to show that.
+ECO_SIM_VARS := SIM_RTL_DIR=$(ECO_SOURCE)/rtl SIM_TB_DIR=$(ECO_SOURCE)/tb SIM_BUILD=build/sim/eco
+
+eco-sims: eco-source
+	$(MAKE) --no-print-directory sim-fourstate $(ECO_SIM_VARS)
+	$(MAKE) --no-print-directory sim-lanes8 $(ECO_SIM_VARS) LANES8_TESTS="workload offsets basic stalls"
+	UNIT_RTL_DIR=$(ECO_SOURCE)/rtl UNIT_TB_DIR=$(ECO_SOURCE)/tb UNIT_BUILD=build/units/eco bash tests/unit/run.sh
+
+# Bench, coverage and mutants of the patched RTL, at every landing
+ECO_CONFIG  := signoff/dsu_sram_read.toml
+ECO_CI_JOBS ?= 8
+
+eco-signoff-ci: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco -j $(ECO_CI_JOBS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views read back

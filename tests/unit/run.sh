@@ -7,7 +7,10 @@ set -u
 
 cd "$(dirname "$0")/../.."
 
-build=build/units
+# UNIT_RTL_DIR and UNIT_TB_DIR may name a patched copy of rtl/ and tb/
+rtl=${UNIT_RTL_DIR:-rtl}
+tb=${UNIT_TB_DIR:-tb}
+build=${UNIT_BUILD:-build/units}
 mkdir -p "$build" || exit 1
 
 units=(dsu_add dsu_rf dsu_mac dsu_edit)
@@ -20,9 +23,9 @@ failures=0
 # =============================================================================
 
 for unit in "${units[@]}"; do
-  sources=(rtl/$unit.sv tests/unit/${unit}_tb.sv)
+  sources=($rtl/$unit.sv tests/unit/${unit}_tb.sv)
   if [ "$unit" = dsu_rf ]; then
-    sources+=(rtl/dsu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v)
+    sources+=($rtl/dsu_clock_gate.sv $tb/models/ICGx1_ASAP7_75t_L.v)
   fi
 
   for lanes in "${lanes_values[@]}"; do
