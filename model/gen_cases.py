@@ -1571,6 +1571,21 @@ def gen_stalls(f):
     f.operation(OP_ADD, f.field("+5", 1), f.field("+6", 1), d_len=2)
     check()
 
+    # A zoned operand beside a packed one. The first slot reads the zoned
+    # stream alone, and the next one waits for the packed operand's last
+    # line, so the zoned stream's word is held through the freeze.
+    for cycles in (8, 9, 10, 12, 16, 24, 39, 60):
+        for a_off in (0, 4, 15):
+            b_off = (a_off * 7) % 16
+            f.operation(OP_ADD, f.random_field(31, Z), f.random_field(16, P), d_len=16,
+                        a_zoned=Z, a_off=a_off, b_off=b_off, d_off=3,
+                        delay=("B", lines_for(b_off, 16) - 1, cycles))
+            f.operation(OP_ADD, f.field("+1", 1), f.field("+2", 1), d_len=1)
+        f.operation(OP_SUB, f.random_field(16, P), f.random_field(31, Z), d_len=31,
+                    b_zoned=Z, d_zoned=Z, a_off=5, b_off=9, d_off=1,
+                    delay=("A", lines_for(5, 16) - 1, cycles))
+        f.operation(OP_SUB, f.field("+1", 1), f.field("+2", 1), d_len=1)
+
 
 # =============================================================================
 # pauses: results of several beats under random store pauses
