@@ -27,6 +27,14 @@ The decision on finding R13, which moves the MUL multiplier, product and
 EDIT source words into the register file, changed the architecture and was
 reviewed in the same way. Its findings are F1 to F5, each with a test.
 
+Release 1.2 changes how the SRAMs are read. Finding S1 was found after
+release 1.1 in the kit's model of the memory. The change that answers it was
+reviewed before it was laid out, by a reviewer with no part in it, who
+worked the freeze of either stream and of both, the drain, a reset of each
+domain in mid-traffic, pauses in the cycle of a descriptor's last word, and
+store pauses with the result buffer being read through the specification
+and the change. Its findings are S2 to S6.
+
 Findings
 ========
 
@@ -367,6 +375,74 @@ run confirms. R13 was found in the RTL after the review.
        issued without a gap, checked against the model. The workload run
        measures the MUL on an idle unit at 36 cycles, which the review
        estimated at about 36. All pass.
+
+   * - S1
+     - The freeze and the drain hold a read word by holding the SRAM's read
+       enable low, and rely on its read data staying unchanged. The kit's
+       behavioural model of the memory sets the data unknown at such an edge.
+       Under a bench model that does so, release 1.1 fails runs ``random``
+       (seeds 1 and 2) and ``long``: the drain loads a store beat from a line
+       read while the store channel paused, and pipe B's read stage leaves a
+       freeze with an invalid word.
+     - Serious
+     - Every held word is read again in each cycle that it is held, from a
+       copy of the last cycle's SRAM addresses (specification, section SRAM
+       reads), by an ECO on release 1.1's routed layout.
+     - The bench's strict SRAM model from release 1.2 on. Every bench run
+       passes on the patched RTL in both simulators, and sign-off's fault
+       ``release_1_1_reads`` sees release 1.1's read logic fail the bench.
+   * - S2
+     - The first form of the change took 50 flip-flops, and the chosen one
+       still takes 35 with 35 selects. The spare cells hold 6 flip-flops and
+       6 AO32 selects in each group, and the stream SRAMs' addresses alone
+       need 14 registers each beside their SRAMs. The specification did not
+       say which kind of ECO this is.
+     - Moderate
+     - The ECO adds cells to the routed layout, with every cell of release
+       1.1 left in place, and leaves the spares for later metal-only fixes.
+       Its sign-off configuration holds the placement, pins and outline
+       frozen, and counts the cells added and removed against goals set
+       before the run.
+     - Sign-off's frozen and goals checks of the ECO's layout, and the
+       floorplan check's spare groups.
+   * - S3
+     - No bench run froze with a word of pipe A in the read stage, so a
+       change that drops pipe A's reads again passed every run. Such a freeze
+       comes with a zoned A operand beside a packed B operand whose last line
+       is late: the first slot reads A alone, and the next waits for B.
+     - Moderate
+     - Bench run ``stalls`` gained that case at eight freeze lengths and
+       three offsets, and its mirror with a zoned B.
+     - ``stalls`` fails on copies without pipe A's or pipe B's address
+       select and without pipe A's read enable, and passes on the fix.
+   * - S4
+     - The first form released a stream's lines only when the last slot left
+       the read stage, to protect lines read again. A freeze never begins
+       while that slot is in the read stage, because the next slot belongs
+       to an operation whose lines are all present, or reads nothing. The
+       later release protected nothing and made a ready rise a cycle later.
+     - Minor
+     - The release stays where release 1.1 had it, and the ports behave as in
+       release 1.1. The specification gives the reason.
+     - Bench runs ``stalls`` (freezes with the other buffer full) and
+       ``pauses`` with seed 3 pass.
+   * - S5
+     - The specification called the bench's SRAM model strict while release
+       1.1's configuration keeps the model that holds its data, and the
+       integration notes and README still said that the freeze and the drain
+       rely on held data.
+     - Minor
+     - The strict model is tied to the ECO's patched copy, and the
+       integration notes' known limits and the README describe release 1.2.
+     - Reading of the specification, integration notes and README.
+   * - S6
+     - ``st_ready`` now steers the result SRAMs' read addresses and enables,
+       so its path ends at SRAM input pins with their setup and clock lead,
+       which the timing budgets did not list.
+     - Minor
+     - The budget of that path, 610 ps, is added to the specification's
+       timing budgets.
+     - Sign-off's setup timing of the ECO's layout at SS.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.
