@@ -51,7 +51,7 @@ if [ $$status -gt 1 ]; then echo "flow-logs: the logs in $(FLOW_LOGS) can't be r
 echo "flow-logs: every constraint matches"
 endef
 
-.PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
+.PHONY: synth eco-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
         flow-logs flow-timing flow-picture flow-picture-routed equivalence mutant-proofs early check-floorplan \
         check-floorplan-routed flow-clean flow-eco flow-views
 
@@ -70,6 +70,24 @@ $(SYNTH_WORK)/dsu.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
 	SYNTH_NETLIST=$(SYNTH_WORK)/dsu.v \
 	gatesyn tools/synth.tcl > $(SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(SYNTH_WORK)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_WORK)/synth.log
+
+# The ECO's netlist comes from the patched copy of the RTL (make eco-source)
+# with the same script and settings.
+ECO_SYNTH_WORK := $(abspath build/eco/synth)
+ECO_DESIGN_JSON := build/eco/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+
+eco-synth: $(ECO_SYNTH_WORK)/dsu.v
+
+$(ECO_SYNTH_WORK)/dsu.v: $(ECO_DESIGN_JSON) $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(ECO_SYNTH_WORK)/stages
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(LIB_SRAM)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_STAGES=$(ECO_SYNTH_WORK)/stages SYNTH_REPORTS=$(ECO_SYNTH_WORK) \
+	SYNTH_NETLIST=$(ECO_SYNTH_WORK)/dsu.v \
+	gatesyn tools/synth.tcl > $(ECO_SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_WORK)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_WORK)/synth.log
 
 # The flow takes the netlist and the layout constraints as its synthesis
 # results, so that its own synthesis step never runs. It is told that both
@@ -245,6 +263,60 @@ flow-eco: flow-final
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds &:
 	$(MAKE) --no-print-directory flow-eco
+
+# ------------------------------------------------------------------------------
+# SRAM read ECO on release 1.1's routed layout
+# ------------------------------------------------------------------------------
+
+# The ECO copies the changed cones of the patched RTL's netlist into the
+# routed layout of the ECO stage, against sign-off's parasitics of that same
+# layout (by the DEF's hash in the run's report), and writes the variant
+# sram_read through the flow's final report and GDS step.
+SRAM_READ_VARIANT := sram_read
+SRAM_READ_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(SRAM_READ_VARIANT)
+SRAM_READ_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(SRAM_READ_VARIANT)
+SRAM_READ_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(SRAM_READ_VARIANT)
+SRAM_READ_SIGNOFF ?= build/signoff/dsu
+ORFS_SRAM_READ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                 FLOW_VARIANT=$(SRAM_READ_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+                 OPENROAD_EXE=/usr/local/bin/laypnr
+
+.PHONY: flow-sram-read equivalence-sram-read
+
+flow-sram-read: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_SYNTH_WORK)/dsu.v
+	@mkdir -p $(SRAM_READ_RESULTS) $(SRAM_READ_REPORTS) $(SRAM_READ_LOGS)
+	rm -f $(SRAM_READ_RESULTS)/6_*
+	@python3 -c 'import hashlib, json, sys; \
+	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
+	    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() not in inputs.values())' \
+	    $(SRAM_READ_SIGNOFF)/report.json $(ECO_RESULTS)/6_final.def 2>/dev/null \
+	  && [ -s $(SRAM_READ_SIGNOFF)/parasitics/SS.spef ] && [ -s $(SRAM_READ_SIGNOFF)/parasitics/FF.spef ] \
+	  || { echo "flow-sram-read: $(SRAM_READ_SIGNOFF) holds no sign-off parasitics of $(ECO_RESULTS)/6_final.def"; exit 1; }
+	$(ORFS_SRAM_READ) run RUN_SCRIPT=$(CURDIR)/flow/eco_sram_read.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_SOURCE=$(ECO_RESULTS)/6_final.odb ECO_NETLIST=$(ECO_SYNTH_WORK)/dsu.v \
+	    ECO_SPEF_SLOW=$(abspath $(SRAM_READ_SIGNOFF))/parasitics/SS.spef \
+	    ECO_SPEF_FAST=$(abspath $(SRAM_READ_SIGNOFF))/parasitics/FF.spef
+	@test -f $(SRAM_READ_RESULTS)/6_1_fill.odb || { echo "flow-sram-read: no database written"; exit 1; }
+	@grep -q '^\[ERROR' $(SRAM_READ_LOGS)/7_eco.log && { echo "flow-sram-read: errors in $(SRAM_READ_LOGS)/7_eco.log"; exit 1; } || true
+	$(ORFS_SRAM_READ) do-6_report do-gds
+	@grep -E '^(before|edited|repaired|after|cells|changed|dead|new registers|chains)' $(SRAM_READ_REPORTS)/7_eco.txt
+
+# The ECO's routed netlist against the patched RTL, with the synthesis
+# stages of the patched copy as hints
+EQ_SRAM_READ_WORK := $(FLOW_REAL)/eqcheck-sram-read
+
+equivalence-sram-read: $(SRAM_READ_RESULTS)/6_final.v $(ECO_SYNTH_WORK)/dsu.v
+	rm -rf $(EQ_SRAM_READ_WORK)
+	mkdir -p $(EQ_SRAM_READ_WORK)/in
+	gatesyn ref --top dsu $(addprefix --lib ,$(LIBS_SS) $(LIB_SRAM)) --remove-port scan_out --all-boxes \
+	    --findings $(EQ_SRAM_READ_WORK)/in/ref.findings -o $(EQ_SRAM_READ_WORK)/in/ref.v $(ECO_RTL_FILES) \
+	    > $(EQ_SRAM_READ_WORK)/ref.log 2>&1 || { tail -20 $(EQ_SRAM_READ_WORK)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_port.py scan_out $< > $(EQ_SRAM_READ_WORK)/in/net.v
+	cp -r $(ECO_SYNTH_WORK)/stages $(EQ_SRAM_READ_WORK)/in/stages
+	sed -e "s|@LIBERTY@|$(shell echo $(LIBS_SS) $(LIB_SRAM) | sed 's/ /, /g')|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
+	    tools/eqcheck/dsu.yaml > $(EQ_SRAM_READ_WORK)/dsu.yaml
+	cd $(EQ_SRAM_READ_WORK) && eqcheck --config dsu.yaml
 
 # ------------------------------------------------------------------------------
 # Hand-off views
