@@ -185,7 +185,10 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=placed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-check-floorplan-routed: $(ECO_RESULTS)/6_final.def
+# ROUTED_DEF names another routed layout, such as an ECO's variant.
+ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
+
+check-floorplan-routed: $(ROUTED_DEF)
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=routed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
