@@ -320,17 +320,16 @@ proc port_net {name} {
 }
 
 # A cone is copied down to registers, ports and macro outputs, each gate
-# once, with the new netlist's cells under new names.
+# once with all its outputs, with the new netlist's cells under new names.
 proc copy_net {net} {
-    global copied new_driver new_master new_pins block db eco_cells
+    global copied new_driver new_master block
     if {[info exists copied($net)]} { return $copied($net) }
     if {![info exists new_driver($net)]} {
         set copied($net) [port_net $net]
         return $copied($net)
     }
     lassign $new_driver($net) name pin
-    set master $new_master($name)
-    if {[is_sequential $master]} {
+    if {[is_sequential $new_master($name)]} {
         set iterm [[$block findInst $name] findITerm $pin]
         if {[$iterm getNet] eq "NULL"} {
             $iterm connect [eco_net $net]
@@ -338,17 +337,28 @@ proc copy_net {net} {
         set copied($net) [$iterm getNet]
         return $copied($net)
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name inst $name]]
+    copy_gate $name
+    return $copied($net)
+}
+
+proc copy_gate {name} {
+    global copied new_master new_pins block db eco_cells
+    set master [$db findMaster $new_master($name)]
+    set inst [odb::dbInst_create $block $master [eco_name inst $name]]
     lappend eco_cells $inst
-    set output [eco_net $net]
-    [$inst findITerm $pin] connect $output
-    set copied($net) $output
-    foreach {input source} $new_pins($name) {
-        if {$input ne $pin} {
-            [$inst findITerm $input] connect [copy_net $source]
+    set inputs {}
+    foreach {pin net} $new_pins($name) {
+        if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+            set output [eco_net $net]
+            [$inst findITerm $pin] connect $output
+            set copied($net) $output
+        } else {
+            lappend inputs $pin $net
         }
     }
-    return $output
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect [copy_net $net]
+    }
 }
 
 # An endpoint behind hold buffers of its own keeps them: the cone drives
@@ -677,17 +687,38 @@ proc legalize {} {
 }
 legalize
 report_slacks edited
+report_checks -path_delay max -group_path_count 4 -fields {fanout cap slew} -digits 1
+
+# Distance from each new cell's first place to its legal one
+set far 0
+set farthest 0.0
+foreach inst $eco_cells {
+    lassign [dict get $places $inst] x y
+    lassign [$inst getLocation] legal_x legal_y
+    set distance [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 5.0} { incr far }
+    set farthest [expr {max($farthest, $distance)}]
+}
+note [format "legalized   %d new cells more than 5 um from their first place, at most %.1f um" $far $farthest]
 
 # ------------------------------------------------------------------------------
 # Timing of the new paths
 # ------------------------------------------------------------------------------
 
 # The delay cells are freed for hold repair alone, as after the tree. Every
-# placed cell stays where it is.
+# placed cell stays where it is. The cells of release 1.1 are also kept at
+# their sizes, so that the repair buffers the new loads on old nets rather
+# than resizing the old drivers.
 set_dont_use $::env(DONT_USE_CELLS)
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -verbose
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -verbose
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 legalize
 check_placement -verbose
 report_slacks repaired
