@@ -723,6 +723,21 @@ legalize
 check_placement -verbose
 report_slacks repaired
 
+# The repair's buffers and nets take the ECO's prefix too, so that every
+# cell and net of the ECO can be counted by name.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && ![string match eco_* $name] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        $inst rename [eco_name inst $name]
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] && ![string match eco_* $name] && [$net getSigType] ni {POWER GROUND}} {
+        $net rename [eco_name net $name]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
@@ -776,7 +791,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr flops
-    } elseif {[string match eco_* [$inst getName]]} {
+    } elseif {[lsearch -exact $eco_cells $inst] >= 0} {
         incr gates
     } else {
         incr buffers
