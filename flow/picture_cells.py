@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# picture_cells.py  Map of a DEF's cells with some highlighted
+# ==============================================================================
+"""Usage: picture_cells.py DEF PNG PATTERN
+
+Every standard cell of the DEF is drawn as a grey dot at its origin, and the
+cells whose names match the regular expression PATTERN as red squares over
+them, with the register file's fence as a blue frame.
+"""
+
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+def_path, png_path, pattern = sys.argv[1], sys.argv[2], re.compile(sys.argv[3])
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
+                   [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef")
+                    for flavor in ("L", "R", "SL")] + \
+                   [os.path.join(platform, "lef", "fakeregfile_128x64.lef")]
+config.instance_property_name = "name"
+config.produce_special_routing = False
+
+layout = db.Layout()
+layout.read(def_path, options)
+top = layout.top_cell()
+
+# ------------------------------------------------------------------------------
+# Dots and squares
+# ------------------------------------------------------------------------------
+
+# The cells from LEF alone have no shapes, so each is drawn at its origin.
+# The red layer has the higher number, so that it is drawn over the grey one.
+others = layout.layer(1001, 0)
+marked = layout.layer(1002, 0)
+count = 0
+for inst in top.each_inst():
+    name = inst.property("name")
+    point = inst.dcplx_trans.disp
+    if name is not None and pattern.match(str(name)):
+        top.shapes(marked).insert(db.DBox(point.x - 0.7, point.y - 0.7, point.x + 0.7, point.y + 0.7))
+        count += 1
+    elif not inst.cell.name.startswith(("FILLER", "TAPCELL", "DECAP")):
+        top.shapes(others).insert(db.DBox(point.x, point.y, point.x + 0.3, point.y + 0.27))
+if count == 0:
+    sys.exit(f"picture_cells: no cell of {def_path} matches {pattern.pattern}")
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+view = lay.LayoutView()
+index = view.create_layout(False)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell = view.cellview(index).layout().top_cell()
+view.add_missing_layers()
+
+colors = {(33, 0): 0x4060ff, (1001, 0): 0xb0b0b0, (1002, 0): 0xff2020}
+for props in view.each_layer():
+    key = (props.source_layer, props.source_datatype)
+    props.visible = key in colors
+    if key in colors:
+        props.fill_color = colors[key]
+        props.frame_color = colors[key]
+        props.dither_pattern = 1 if key == (33, 0) else 0
+
+view.set_config("ghost-cells-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_path, 1200, 770)
+print(f"picture_cells: {count} cells highlighted in {png_path}")
