@@ -273,8 +273,10 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # The ECO copies the changed cones of the patched RTL's netlist into the
 # routed layout of the ECO stage, against sign-off's parasitics of that same
-# layout (by the DEF's hash in the run's report), and writes the variant
-# sram_read through the flow's final report and GDS step.
+# layout, and writes the variant sram_read through the flow's final report
+# and GDS step. The sign-off run must have read that layout's DEF (by its
+# hash in the run's report) and no file of the variant itself, whose
+# configuration reads the same DEF as the start of its frozen table.
 SRAM_READ_VARIANT := sram_read
 SRAM_READ_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(SRAM_READ_VARIANT)
 SRAM_READ_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(SRAM_READ_VARIANT)
@@ -288,14 +290,15 @@ ORFS_SRAM_READ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: flow-sram-read equivalence-sram-read flow-picture-sram-read
 
 flow-sram-read: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_SYNTH_WORK)/dsu.v
-	@mkdir -p $(SRAM_READ_RESULTS) $(SRAM_READ_REPORTS) $(SRAM_READ_LOGS)
-	rm -f $(SRAM_READ_RESULTS)/6_*
 	@python3 -c 'import hashlib, json, sys; \
 	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
-	    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() not in inputs.values())' \
+	    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() not in inputs.values() \
+	             or any("/$(SRAM_READ_VARIANT)/" in path for path in inputs))' \
 	    $(SRAM_READ_SIGNOFF)/report.json $(ECO_RESULTS)/6_final.def 2>/dev/null \
 	  && [ -s $(SRAM_READ_SIGNOFF)/parasitics/SS.spef ] && [ -s $(SRAM_READ_SIGNOFF)/parasitics/FF.spef ] \
 	  || { echo "flow-sram-read: $(SRAM_READ_SIGNOFF) holds no sign-off parasitics of $(ECO_RESULTS)/6_final.def"; exit 1; }
+	@mkdir -p $(SRAM_READ_RESULTS) $(SRAM_READ_REPORTS) $(SRAM_READ_LOGS)
+	rm -f $(SRAM_READ_RESULTS)/6_*
 	$(ORFS_SRAM_READ) run RUN_SCRIPT=$(CURDIR)/flow/eco_sram_read.tcl RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SOURCE=$(ECO_RESULTS)/6_final.odb ECO_NETLIST=$(ECO_SYNTH_WORK)/dsu.v \
 	    ECO_SPEF_SLOW=$(abspath $(SRAM_READ_SIGNOFF))/parasitics/SS.spef \
