@@ -86,9 +86,13 @@ set body [string range $text [string first ";" $text [string first "module" $tex
 array set new_master {}
 array set new_pins {}
 array set new_driver {}
-array set new_loads {}
 foreach statement [split $body ";"] {
-    if {![regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$} $statement -> master name connections]} continue
+    if {![regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$} $statement -> master name connections]} {
+        if {[string first "(" $statement] >= 0} {
+            utl::error FLW 991 "A statement of the new netlist can't be read: [string range [string trim $statement] 0 80]"
+        }
+        continue
+    }
     if {$master in {wire input output module endmodule assign}} continue
     set master_object [$db findMaster $master]
     if {$master_object eq "NULL"} {
@@ -117,8 +121,6 @@ foreach statement [split $body ";"] {
         }
         if {[$mterm getIoType] eq "OUTPUT"} {
             set new_driver($net) [list $name $pin]
-        } else {
-            lappend new_loads($net) [list $name $pin]
         }
     }
 }
@@ -182,7 +184,12 @@ proc new_leaves {net} {
     return $leaves
 }
 
-# The same in the database, through its buffers and repairs
+# The same in the database, through its buffers and repairs, with the
+# database's escapes taken out of the names
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
 array set old_leaf_memo {}
 proc old_leaves {net} {
     global old_leaf_memo
@@ -191,7 +198,7 @@ proc old_leaves {net} {
     set old_leaf_memo($key) {}
     set leaves {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { lappend leaves [$bterm getName] }
+        if {[$bterm getIoType] eq "INPUT"} { lappend leaves [plain [$bterm getName]] }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -199,7 +206,7 @@ proc old_leaves {net} {
         set master [[$inst getMaster] getName]
         if {[is_tie $master]} continue
         if {[is_sequential $master]} {
-            lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend leaves "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
             continue
         }
         foreach input [$inst getITerms] {
@@ -448,7 +455,7 @@ for {set round 0} {$round < 8 || [dict size $places] < [llength $eco_cells]} {in
 # flop of its unit that the new netlist clocks from the same net.
 set unit_flops {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [plain [$inst getName]]
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* $name]
         && [lsearch -exact $new_registers $name] < 0 && [info exists new_master($name)]} {
         dict lappend unit_flops [lindex [split $name .] 0] [list $inst [new_pin_net $name CLK]]
