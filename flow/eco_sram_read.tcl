@@ -452,7 +452,9 @@ for {set round 0} {$round < 8 || [dict size $places] < [llength $eco_cells]} {in
 }
 
 # A new flop takes the clock leaf and the scan enable net of the nearest
-# flop of its unit that the new netlist clocks from the same net.
+# flop of its unit that the new netlist clocks from the same net, on a leaf
+# that drives fewer sinks than the largest leaf of that clock, so that no
+# leaf grows beyond the sizes that the tree was built and timed with.
 set unit_flops {}
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
@@ -484,14 +486,32 @@ proc load_count {net} {
     return $count
 }
 
+proc sink_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+set leaf_limits {}
+dict for {unit entries} $unit_flops {
+    foreach entry $entries {
+        lassign $entry other other_clock
+        set sinks [sink_count [[$other findITerm CLK] getNet]]
+        if {![dict exists $leaf_limits $other_clock] || $sinks > [dict get $leaf_limits $other_clock]} {
+            dict set leaf_limits $other_clock $sinks
+        }
+    }
+}
+
 foreach name $new_registers {
     set inst [$block findInst $name]
     lassign [dict get $places $inst] x y
     set clock [new_pin_net $name CLK]
+    set leaf_limit [dict get $leaf_limits $clock]
     set candidates {}
     foreach entry [dict get $unit_flops [lindex [split $name .] 0]] {
         lassign $entry other other_clock
-        if {$other_clock eq $clock} { lappend candidates $other }
+        if {$other_clock eq $clock && [sink_count [[$other findITerm CLK] getNet]] < $leaf_limit} {
+            lappend candidates $other
+        }
     }
     set reference [nearest $candidates $x $y]
     if {$reference eq ""} {
@@ -510,8 +530,8 @@ foreach name $new_registers {
         set enable [[[nearest $others $x $y] findITerm SE] getNet]
     }
     [$inst findITerm SE] connect $enable
-    note [format "flop %-40s clock %-22s scan enable %-10s beside %s" $name \
-        [[[$inst findITerm CLK] getNet] getName] [$enable getName] [$reference getName]]
+    note [format "flop %-40s clock %-22s of %2d sinks, scan enable %-10s beside %s" $name \
+        [[[$inst findITerm CLK] getNet] getName] $leaf_limit [$enable getName] [$reference getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -586,7 +606,8 @@ proc link_after {flop new_flop} {
     if {[llength $next] != 1} {
         utl::error FLW 989 "The scan link after [$flop getName] can't be found."
     }
-    set follower [lindex $next 0]
+    # Hold buffers of the old link stay on it, behind the new flop.
+    set follower [endpoint_head [lindex $next 0]]
     lappend cut_nets [[$follower getNet] getName]
     $follower disconnect
     $follower connect [[$new_flop findITerm QN] getNet]
