@@ -82,7 +82,7 @@ start  = "build/flow/results/asap7/dsu/base_eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
           "u_seq.read_stage_*", "u_rbuf.pending_address*",
-          "hold5534", "hold5587", "rebuffer1011", "rebuffer2045", "rebuffer2046", "rebuffer2047",
+          "rebuffer1011", "rebuffer2045", "rebuffer2046", "rebuffer2047",
           "rebuffer2048", "rebuffer2949", "rebuffer2987", "rebuffer2988",
           "remap4238", "_24637_", "_24640_", "_24641_", "_24644_", "_24645_",
           "_24648_", "_24649_", "_24654_", "_24655_", "_24656_", "_26172_",
