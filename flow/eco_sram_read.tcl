@@ -558,15 +558,23 @@ proc scan_inputs {net} {
     return $found
 }
 
+# Chain and clock leaf of the next flop for each chained flop
 set chains [llength [get_ports scan_in*]]
 set chain_of {}
+set next_leaf {}
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set previous ""
     while {[llength [set next [scan_inputs $net]]] == 1} {
         set flop [[lindex $next 0] getInst]
         dict set chain_of $flop $chain
+        dict set next_leaf $flop ""
+        if {$previous ne ""} {
+            dict set next_leaf $previous [[$flop findITerm CLK] getNet]
+        }
+        set previous $flop
         incr length
         set net [[$flop findITerm QN] getNet]
     }
@@ -590,7 +598,8 @@ if {[lsearch -regexp [dict values $room] {^-}] >= 0} {
 note "chains before [join $lengths " "]"
 
 # Each new flop follows the nearest chained flop of its own clock leaf on a
-# chain with room, so that its shift link stays inside one leaf.
+# chain with room, whose next flop is on that leaf too where one is, so that
+# both shift links stay inside one leaf.
 proc link_after {flop new_flop} {
     global block cut_nets
     set net [[$flop findITerm QN] getNet]
@@ -618,18 +627,27 @@ foreach name $new_registers {
     set inst [$block findInst $name]
     set leaf [[$inst findITerm CLK] getNet]
     lassign [dict get $places $inst] x y
+    set inside {}
     set same {}
     set other {}
     dict for {flop chain} $chain_of {
         if {[dict get $room $chain] <= 0} continue
-        if {[[$flop findITerm CLK] getNet] eq $leaf} { lappend same $flop } else { lappend other $flop }
+        if {[[$flop findITerm CLK] getNet] ne $leaf} {
+            lappend other $flop
+        } elseif {[dict get $next_leaf $flop] eq $leaf} {
+            lappend inside $flop
+        } else {
+            lappend same $flop
+        }
     }
-    set flop [nearest [expr {[llength $same] ? $same : $other}] $x $y]
+    set flop [nearest [lsearch -inline -not [list $inside $same $other] {}] $x $y]
     set chain [dict get $chain_of $flop]
     link_after $flop $inst
     dict incr room $chain -1
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
     note [format "scan %-40s after %-40s chain %2d" $name [$flop getName] $chain]
 }
+note "chains after [join $lengths " "]"
 
 # ------------------------------------------------------------------------------
 # Dead gates
@@ -736,12 +754,27 @@ note [format "legalized   %d new cells more than 5 um from their first place, at
 # The delay cells are freed for hold repair alone, as after the tree. Every
 # placed cell stays where it is. The cells of release 1.1 are also kept at
 # their sizes, so that the repair buffers the new loads on old nets rather
-# than resizing the old drivers.
+# than resizing the old drivers, and the nets that the ECO left as they were
+# get no buffers for slew or setup.
 set_dont_use $::env(DONT_USE_CELLS)
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Hold may also move on old paths of the leaves that took new flops.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -verbose
 foreach inst [$block getInsts] {
