@@ -770,12 +770,17 @@ foreach net [$block getNets] {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -verbose
+
+# The new nets are timed here on estimated wires, which read hold up to
+# 2 ps better than sign-off's extraction, so paths through the ECO's own
+# nets are given 5 ps more hold margin.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 5}] -hold_missed_only -skip_cell_moves -verbose
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
 
 # Hold may also move on old paths of the leaves that took new flops.
-unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -verbose
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 0 }
