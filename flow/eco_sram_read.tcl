@@ -530,7 +530,7 @@ foreach name $new_registers {
         set enable [[[nearest $others $x $y] findITerm SE] getNet]
     }
     [$inst findITerm SE] connect $enable
-    note [format "flop %-40s clock %-22s of %2d sinks, scan enable %-10s beside %s" $name \
+    note [format "flop %-40s clock %-22s (limit %2d sinks), scan enable %-10s beside %s" $name \
         [[[$inst findITerm CLK] getNet] getName] $leaf_limit [$enable getName] [$reference getName]]
 }
 
