@@ -184,40 +184,9 @@ proc new_leaves {net} {
     return $leaves
 }
 
-# The same in the database, through its buffers and repairs, with the
-# database's escapes taken out of the names
+# Database names with their escapes taken out
 proc plain {name} {
     return [string map {\\ {}} $name]
-}
-
-array set old_leaf_memo {}
-proc old_leaves {net} {
-    global old_leaf_memo
-    set key [$net getName]
-    if {[info exists old_leaf_memo($key)]} { return $old_leaf_memo($key) }
-    set old_leaf_memo($key) {}
-    set leaves {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { lappend leaves [plain [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[is_tie $master]} continue
-        if {[is_sequential $master]} {
-            lappend leaves "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
-            continue
-        }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend leaves {*}[old_leaves [$input getNet]]
-            }
-        }
-    }
-    set leaves [lsort -unique $leaves]
-    set old_leaf_memo($key) $leaves
-    return $leaves
 }
 
 proc reads_new_register {net} {
@@ -229,9 +198,9 @@ proc reads_new_register {net} {
 }
 
 # An endpoint changes where its cone in the new netlist reads a new
-# register. The drain's read enable reads the waiting line's state and no
-# new register, so the SRAMs' read pins are also compared by the registers
-# and ports that their cones read in both netlists.
+# register. The SRAMs' read pins are what the patch changes, so their cones
+# are copied whatever they read: a read enable that became an OR of the same
+# registers reads no new register, and no comparison of names shows that.
 set endpoints {}
 foreach name [lsort [array names new_master]] {
     set master $new_master($name)
@@ -242,11 +211,8 @@ foreach name [lsort [array names new_master]] {
     }
     foreach {pin net} $new_pins($name) {
         if {$pin in {CLK rclk wclk} || [[[$inst getMaster] findMTerm $pin] getIoType] ne "INPUT"} continue
-        set changed [reads_new_register $net]
-        if {!$changed && [is_macro $master] && [regexp {^(ren_in|raddr_in)} $pin]} {
-            set old_net [[$inst findITerm $pin] getNet]
-            set changed [expr {$old_net eq "NULL" || [new_leaves $net] ne [old_leaves $old_net]}]
-        }
+        set changed [expr {[reads_new_register $net]
+                           || ([is_macro $master] && [regexp {^(ren_in|raddr_in)} $pin])}]
         if {$changed} {
             lappend endpoints [list $name $pin $net]
         }

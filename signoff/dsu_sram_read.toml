@@ -73,43 +73,28 @@ reason = "descriptor bits that the interface specification defines as ignored by
 # ------------------------------------------------------------------------------
 
 # The ECO adds cells to release 1.1's routed layout and moves no cell of it.
-# The cells removed are the gates of the old read and release cones that
-# drive nothing once the new cones are in place, as the ECO stage's report
-# lists them. The clock sinks added are the 50 new flops, which join leaf
-# nets of the existing tree.
+# The cells removed are the gates of the old read cones that drive nothing
+# once the new cones are in place, as the ECO stage's report lists them. The
+# clock sinks added are the 35 new flops, which join leaf nets of the
+# existing tree.
 [frozen]
 start  = "build/flow/results/asap7/dsu/base_eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-          "u_seq.read_stage_*", "u_rbuf.pending_address*",
-          "rebuffer1011", "rebuffer2045", "rebuffer2046", "rebuffer2047",
-          "rebuffer2048", "rebuffer2949", "rebuffer2987", "rebuffer2988",
-          "remap4238", "_24637_", "_24640_", "_24641_", "_24644_", "_24645_",
-          "_24648_", "_24649_", "_24654_", "_24655_", "_24656_", "_26172_",
-          "_26173_", "_26590_", "_26592_", "_26593_", "_26595_", "_26596_",
-          "_26598_", "_26599_", "_27872_", "_28017_", "_30011_", "_30012_",
-          "_35246_", "_35247_", "_35248_", "_42046_", "_42047_", "_42048_",
-          "_42049_", "_42050_", "_42051_", "_42052_", "_42053_", "_42054_",
-          "_42055_", "_42056_", "_42057_", "_42058_", "_42059_", "_42061_",
-          "_42062_", "_42063_", "_42064_", "_42065_", "_42066_", "_42067_",
-          "_42069_", "_42070_", "_42071_", "_42072_", "_42073_", "_42074_",
-          "_42075_", "_42076_", "_42077_", "_42078_", "_42079_", "_42080_",
-          "_42081_", "_42082_", "_42083_", "_42085_", "_42086_", "_42087_",
-          "_42088_", "_42089_"
-]
-reason = """the new flops of the patch are clock sinks on existing leaves, and the old read and release gates that drive nothing after the patch are removed"""
+except = ["u_seq.a_last_*", "u_seq.b_last_*", "u_rbuf.last_address*"]
+reason = """the new flops of the patch are clock sinks on existing leaves, and the old read gates that drive nothing after the patch are removed"""
 
-# Bounds from the ECO's plan: 50 flops and 330 gates of the patched
-# netlist's cones, up to 120 repair buffers, about 80 dead gates, no cell of
-# release 1.1 resized or moved, and the nets of the new and removed cells
-# with their neighbours routed again.
+# Bounds from the ECO's plan: 35 flops and about 210 gates of the patched
+# netlist's cones of the 48 SRAM read pins and the new flops, up to 100
+# repair buffers, about 10 dead gates, no cell of release 1.1 resized or
+# moved, and the nets of the new and removed cells with their neighbours
+# routed again.
 [[goal]]
 figure = "cells_added"
-max    = 500
+max    = 350
 
 [[goal]]
 figure = "cells_removed"
-max    = 100
+max    = 20
 
 [[goal]]
 figure = "cells_resized"
@@ -121,7 +106,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 1000
 
 # ------------------------------------------------------------------------------
 # Scan
