@@ -4,7 +4,8 @@
 
 SHELL := /bin/bash
 
-CONFIG := signoff/dsu.toml
+CONFIG     := signoff/dsu.toml
+ECO_CONFIG := signoff/dsu_sram_read.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci signoff eco views mac-loop-slack ir-chipfeed \
         pin-table views-check
@@ -76,10 +77,10 @@ eco: flow-final
 
 views: flow-views
 
-# Setup slack of the accumulation loop from sign-off's netlist and slow-corner
-# parasitics, or from the netlist and parasitics given
-MAC_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-MAC_SPEF    ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+# Setup slack of the accumulation loop from the ECO sign-off's netlist and
+# slow-corner parasitics, or from the netlist and parasitics given
+MAC_NETLIST ?= build/signoff/dsu_sram_read/layout/final.v
+MAC_SPEF    ?= build/signoff/dsu_sram_read/parasitics/SS.spef
 
 mac-loop-slack:
 	@mkdir -p $(dir $(MAC_LOG))
@@ -92,40 +93,54 @@ mac-loop-slack:
 # points, in an output folder of its own, judged against the macro's share
 # of the drop limit (a goal of the chip-feed configuration). The goals check
 # judges every goal that the configuration includes, and the locked limits'
-# bench and outline goals have no figure without the bench and placement
-# checks, so those run as well. The feed changes neither of their figures.
+# bench and outline goals and the ECO's goals on its changes have no figure
+# without the bench, placement and frozen checks, so those run as well. The
+# feed changes none of their figures.
 IR_CHIPFEED_OUT ?= build/signoff/dsu-chipfeed
 IR_CHIPFEED_LOG := build/flow/ir_chipfeed.log
 
 ir-chipfeed:
 	@mkdir -p $(dir $(IR_CHIPFEED_LOG))
-	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,goals -j $(SIGNOFF_JOBS) \
+	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,frozen,goals -j $(SIGNOFF_JOBS) \
 	  --out $(IR_CHIPFEED_OUT) 2>&1 | tee $(IR_CHIPFEED_LOG)
-	@for check in power ir placement bench goals; do \
+	@for check in power ir placement bench frozen goals; do \
 	  grep -q "^PASS  $$check " $(IR_CHIPFEED_LOG) || { echo "ir-chipfeed: $$check did not pass"; exit 1; }; \
 	done
 
-# The layout and its views are rebuilt from nothing, then every check runs,
-# and the target fails at the end if any failed. Sign-off's verdict SIGNOFF
-# OPEN (every miss listed as pending) is accepted. The scan flush runs on the
-# ECO's netlist, and sign-off compares the views in views/ with those built.
-# The chip-feed configuration runs after the main one and holds the macro to
-# its share of the drop limit.
+# Release 1.1's layout is rebuilt from nothing and signed off, and that run's
+# extraction feeds the SRAM read ECO on its routed database. The ECO's layout
+# gives the views and is signed off by its own configuration, which compares
+# the views in views/ with those built. The own checks and the chip-feed
+# configuration, which holds the macro to its share of the drop limit, then
+# run on the ECO's layout. Sign-off's verdict SIGNOFF OPEN (every miss listed
+# as pending) is accepted, and the target fails at the end if any step failed.
+ECO_SIGNOFF_OUT ?= build/signoff/dsu_sram_read
+ECO_SIGNOFF_LOG := build/flow/signoff_sram_read.log
+
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
-	$(MAKE) --no-print-directory views FLOW_THREADS=8
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict"; status=1;; esac; \
-	for check in sim-fourstate sim-lanes8 eco-sims "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
-	             check-floorplan-routed mac-loop-slack ir-chipfeed; do \
+	$(MAKE) --no-print-directory eco-source && \
+	$(MAKE) --no-print-directory eco-synth FLOW_THREADS=8 && \
+	$(MAKE) --no-print-directory flow-sram-read FLOW_THREADS=8 SRAM_READ_SIGNOFF=$(SIGNOFF_OUT) && \
+	$(MAKE) --no-print-directory views FLOW_THREADS=8 || { echo "signoff: the ECO or its views failed"; exit 1; }; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_LOG); \
+	eco_verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); \
+	case "$$eco_verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$eco_verdict"; status=1;; esac; \
+	for check in eco-sims sim-scan check-floorplan-routed equivalence-sram-read \
+	             "mac-loop-slack MAC_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef" \
+	             ir-chipfeed; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	echo "signoff: sign-off $$verdict; own checks and chip-feed drop $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: release 1.1 $$verdict"; \
+	echo "signoff: SRAM read ECO $$eco_verdict"; \
+	echo "signoff: own checks and chip-feed drop of the ECO's layout $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -162,7 +177,6 @@ eco-sims: eco-source
 	UNIT_RTL_DIR=$(ECO_SOURCE)/rtl UNIT_TB_DIR=$(ECO_SOURCE)/tb UNIT_BUILD=build/units/eco bash tests/unit/run.sh
 
 # Bench, coverage and mutants of the patched RTL, at every landing
-ECO_CONFIG  := signoff/dsu_sram_read.toml
 ECO_CI_JOBS ?= 8
 
 eco-signoff-ci: eco-source

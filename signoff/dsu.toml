@@ -72,32 +72,6 @@ names  = [
 reason = "descriptor bits that the interface specification defines as ignored by the unit"
 
 # ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# make views writes these from the final layout, and make signoff runs it
-# ahead of sign-off.
-[[rebuilt]]
-committed = "views/dsu.lef"
-built     = "build/views/dsu.lef"
-
-[[rebuilt]]
-committed = "views/dsu_slow.lib"
-built     = "build/views/dsu_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_fast.lib"
-built     = "build/views/dsu_fast.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_slow.lib"
-built     = "build/views/dsu_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_fast.lib"
-built     = "build/views/dsu_shift_fast.lib"
-
-# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -113,12 +87,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Each fault damages the routed DEF, the ECO netlist, the RTL or the
 # constraints in sign-off's copy of the project, and its command must fail
-# there. The faults that need the routed layout are planted at a release only.
+# there. The faults that need the routed layout are planted at a release only,
+# in release 1.1's layout (variant base_eco).
 
 [[fault]]
 name    = "keepout_cell"
 build   = "tclsh tests/faults/keepout_cell.tcl"
-command = "make check-floorplan-routed"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
 says    = "keepout_cells            FAIL"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
@@ -126,7 +101,7 @@ release = true
 [[fault]]
 name    = "pin_edge"
 build   = "tclsh tests/faults/pin_edge.tcl"
-command = "make check-floorplan-routed"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
 says    = "misplaced desc_valid"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
@@ -134,7 +109,7 @@ release = true
 [[fault]]
 name    = "fence_cell"
 build   = "tclsh tests/faults/fence_cell.tcl"
-command = "make check-floorplan-routed"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
 says    = "rf_fence                 FAIL"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
@@ -142,7 +117,7 @@ release = true
 [[fault]]
 name    = "spare_group"
 build   = "tclsh tests/faults/spare_group.tcl"
-command = "make check-floorplan-routed"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
 says    = "pack missing"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
@@ -150,7 +125,7 @@ release = true
 [[fault]]
 name    = "scan_def_swap"
 build   = "tclsh tests/faults/scan_def_swap.tcl"
-command = "make check-floorplan-routed"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
 says    = "scan_chains              FAIL"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true

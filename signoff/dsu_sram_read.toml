@@ -80,7 +80,11 @@ reason = "descriptor bits that the interface specification defines as ignored by
 [frozen]
 start  = "build/flow/results/asap7/dsu/base_eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_seq.a_last_*", "u_seq.b_last_*", "u_rbuf.last_address*"]
+except = [
+          "u_seq.a_last_*", "u_seq.b_last_*", "u_rbuf.last_address*",
+          "_27872_", "_28017_", "rebuffer2045", "rebuffer2046", "rebuffer2047",
+          "rebuffer2048", "rebuffer2949", "rebuffer2987", "rebuffer2988"
+]
 reason = """the new flops of the patch are clock sinks on existing leaves, and the old read gates that drive nothing after the patch are removed"""
 
 # Bounds from the ECO's plan: 35 flops and about 210 gates of the patched
@@ -109,6 +113,33 @@ figure = "nets_rerouted"
 max    = 1000
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views writes these from the ECO's layout, and make signoff runs it
+# ahead of this configuration's sign-off. Release 1.1's views are those of
+# its own commit.
+[[rebuilt]]
+committed = "views/dsu.lef"
+built     = "build/views/dsu.lef"
+
+[[rebuilt]]
+committed = "views/dsu_slow.lib"
+built     = "build/views/dsu_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_fast.lib"
+built     = "build/views/dsu_fast.lib"
+
+[[rebuilt]]
+committed = "views/dsu_shift_slow.lib"
+built     = "build/views/dsu_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_shift_fast.lib"
+built     = "build/views/dsu_shift_fast.lib"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -130,3 +161,88 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name  = "release_1_1_reads"
 build = "make eco-source && cp rtl/dsu_seq.sv rtl/dsu_result_buf.sv build/eco/source/rtl/"
 fails = "bench"
+
+# The project's own checks of the ECO's layout and patched RTL, each with a
+# fault planted in sign-off's copy. The layout's faults are planted at a
+# release only.
+
+[[fault]]
+name    = "keepout_cell"
+build   = "tclsh tests/faults/keepout_cell.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+says    = "keepout_cells            FAIL"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+release = true
+
+[[fault]]
+name    = "pin_edge"
+build   = "tclsh tests/faults/pin_edge.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+says    = "misplaced desc_valid"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+release = true
+
+[[fault]]
+name    = "fence_cell"
+build   = "tclsh tests/faults/fence_cell.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+says    = "rf_fence                 FAIL"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+release = true
+
+[[fault]]
+name    = "spare_group"
+build   = "tclsh tests/faults/spare_group.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+says    = "pack missing"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+release = true
+
+[[fault]]
+name    = "scan_def_swap"
+build   = "tclsh tests/faults/scan_def_swap.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+says    = "scan_chains              FAIL"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+release = true
+
+[[fault]]
+name    = "scan_enable_tied"
+build   = "tclsh tests/faults/scan_enable_tied.tcl build/flow/results/asap7/dsu/sram_read/6_final.v"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v"
+says    = "SCAN FAIL 1 of 16 chains mismatch"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v"]
+release = true
+
+[[fault]]
+name    = "scan_netlist_swap"
+build   = "tclsh tests/faults/scan_netlist_swap.tcl build/flow/results/asap7/dsu/sram_read/6_final.v"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v"
+says    = "SCAN TRACE FAIL"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v"]
+release = true
+
+[[fault]]
+name    = "cpl_valid_no_reset"
+patch   = "tests/faults/cpl_valid_no_reset.patch"
+build   = "make eco-source"
+command = "make sim-fourstate SIM_RTL_DIR=build/eco/source/rtl SIM_TB_DIR=build/eco/source/tb SIM_BUILD=build/sim/eco"
+says    = "FOURSTATE FAIL unknown outputs"
+
+[[fault]]
+name    = "lanes8_sign_lost"
+patch   = "tests/faults/lanes8_sign_lost.patch"
+build   = "make eco-source"
+command = "make sim-lanes8 SIM_RTL_DIR=build/eco/source/rtl SIM_TB_DIR=build/eco/source/tb SIM_BUILD=build/sim/eco"
+says    = "workload: BENCH FAIL"
+
+# The loop's report is given the ECO's netlist and the flow's extraction of
+# it, since a fault's copy holds no output of sign-off.
+[[fault]]
+name    = "mac_period_cut"
+patch   = "tests/faults/mac_period_cut.patch"
+command = """make mac-loop-slack MAC_NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v \
+             MAC_SPEF=build/flow/results/asap7/dsu/sram_read/6_final.spef"""
+says    = "mac_loop_slack: FAIL, the loop misses setup"
+needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v", "build/flow/results/asap7/dsu/sram_read/6_final.spef"]
+release = true
