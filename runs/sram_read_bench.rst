@@ -38,9 +38,14 @@ Under Verilator the pattern error of op 35 shows only once the drain is
 fixed (cycle 3118, beat 2, section Copies with a broken fix). With the
 patch every run passes in both simulators.
 
-The patched RTL reads again the read stage's lines in every frozen cycle and
-the drain's waiting line in every cycle that it waits. It releases the
-lines of an operation when its last slot leaves the read stage.
+The patched RTL reads again the lines of the cycle before the freeze in
+every frozen cycle, and the drain's waiting line in every cycle that it
+waits. The first version of the patch, on which the development runs 27a to
+27e below were made, also released a stream's lines only when the last slot
+left the read stage. The final patch keeps release 1.1's release (design
+review, finding S4), and its copies load the SRAM pins' addresses in every
+cycle. The bench runs, the fault, coverage and mutants were run again on the
+final patch, as noted in each section.
 
 Tests added
 ===========
@@ -91,10 +96,15 @@ The hold-backs of the ``stalls`` freezes were set from a run with a probe
 outside the repository, which printed each freeze, its length and whether a
 read stage held a word. Over the twelve runs of the ECO's bench it counted
 136 freezes. Pipe B held a pattern word in 28 of them, and pipe A in none.
-At 16 lanes an A freeze only comes at the first slot of an operation that
-started with empty pipes, because every A field is read from its last line
-down and the lines arrive in order. Only an EDIT pattern is read forward, so
-a freeze in the middle of an operation is always a B freeze in a pattern.
+A packed A field is read from its last line down and its lines arrive in
+order, so a packed A freeze comes only at the first slot of an operation.
+A zoned A field beside a packed B field is the exception: the first slot
+reads A's region alone, and the next waits for B's last line, so pipe A
+holds its word through the freeze. ``stalls`` gained that case and its
+mirror with a zoned B, at freeze lengths of 8 to 60 cycles (design review,
+finding S3). On the final patch, copies without pipe A's or pipe B's address
+select, and one with pipe A's read enable low in a freeze, fail ``stalls``
+(6, 21 and 20 failures).
 
 Fault
 =====
@@ -133,8 +143,10 @@ frozen reads at the address of stage 0 in       both pass                    all
 place of the read stage's
 ===============================================  ===========================  ==========================
 
-No run can fail on the last two copies, since neither changes a word that
-reaches a port. A freeze cannot start in the cycle after the last slot of an
+No run could fail on the last two copies of the first patch, since neither
+changes a word that reaches a port. The fourth is the final patch's release.
+The fifth is caught on the final patch by the zoned cases of ``stalls`` (section
+Tests added). A freeze cannot start in the cycle after the last slot of an
 operation is read, because the next operation only starts behind it with
 all of its lines present. It can start in the cycle after the release slot
 of a rejected descriptor, but those lines are never read. Sign-off's mutant
@@ -150,26 +162,27 @@ Coverage and mutants
 
 Coverage and mutants of the patched RTL with the twelve runs were measured
 by ``signoff run signoff/dsu_sram_read.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/verif-1 -j 4``
-(development run 27d). The figures are given in the following table with
-those of release 1.1.
+lock,design,bench,coverage,mutants --out build/signoff/verif-1 -j 4`` on the
+first patch (development run 27d), and by ``make eco-signoff-ci`` on the
+final patch with the zoned cases in ``stalls`` (development run 27f, lock
+compared). The figures are given in the following table with those of
+release 1.1.
 
-===========================  ==========================  ======================
-Figure                       Release 1.1                 Patched RTL, run 27d
-===========================  ==========================  ======================
-lines covered                99.4 %                      99.6 % (1,255 of 1,260)
-branches covered             98.7 %                      98.9 % (536 of 542)
-mutants caught, all          29 of 30                    29 of 30
-mutants caught, control      19 of 20                    18 of 20
-===========================  ==========================  ======================
+===========================  ===============  ======================  ======================
+Figure                       Release 1.1      First patch, run 27d    Final patch, run 27f
+===========================  ===============  ======================  ======================
+lines covered                99.4 %           99.6 % (1,255 of        99.6 %
+                                              1,260)
+branches covered             98.7 %           98.9 % (536 of 542)     98.9 %
+mutants caught, all          29 of 30         29 of 30                29 of 30
+mutants caught, control      19 of 20         18 of 20                19 of 20
+===========================  ===============  ======================  ======================
 
-Two survivors are the adder's, which ``make mutant-proofs`` proves. The new
-survivor holds pipe A's read-stage address for the high SRAM open during a
-freeze (``u_seq.read_stage_a_high`` loaded while ``freeze_q`` is set). For
-the reason given above, no freeze holds an A word, so the address of an A
-read in a freeze is never used. No test was found for it, and it is not
-proved. The lock check had nothing to compare, since the worktree has no
-shared lock folder beside it.
+On the final patch the two survivors are the adder's, which ``make
+mutant-proofs`` proves, as in release 1.1. The first patch's third
+survivor held pipe A's read-stage address open during a freeze. That
+register is gone from the final patch, and a pipe A that is not read again
+now fails ``stalls``.
 
 Own simulations
 ===============
@@ -195,8 +208,9 @@ It took 2 minutes 12 seconds at 4 jobs from an empty build of the copy.
 Not checked
 ===========
 
-The new runs were not checked on a netlist, since the ECO's netlist did not
-exist yet. The hold-backs that set the freeze lengths come from the RTL's
-timing, so a change of the pipeline's depth shortens or removes some of the
-freezes without failing a run. The survivor in pipe A's read-stage address
-stands open.
+The development runs of this record ran the bench on the RTL only. Sign-off's
+gate-level simulation of the ECO's netlist is recorded with the ECO (run
+record SRAM reads without held data). The hold-backs that
+set the freeze lengths come from the RTL's timing, so a change of the
+pipeline's depth shortens or removes some of the freezes without failing a
+run.
