@@ -268,18 +268,19 @@ Scan
 ====
 
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
-hold all 5,666 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
-chains of the layout of release 1.1 (runs 25 and 26) are given in the
-following table, from the chain order file of ``make views``. The scan shift
-simulation of the same layout's final netlist (``make sim-scan``) flushed
-every chain in both runs. A chain of odd length inverts, because the kit's scan flip-flop has
+hold all 5,701 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
+chains of the layout of release 1.2 are given in the following table, from
+the chain order file of ``make views``. The SRAM read ECO stitched its 35
+new flip-flops into the chains beside flip-flops of their own clock leaf,
+keeping the lengths within one of each other. The scan shift simulation of
+the same layout's final netlist (``make sim-scan``) flushed every chain. A chain of odd length inverts, because the kit's scan flip-flop has
 an inverted output only.
 
 ========  ======  =========
 Chains    Length  Inverting
 ========  ======  =========
-0 and 1   355     yes
-2 to 15   354     no
+0 to 4    357     yes
+5 to 15   356     no
 ========  ======  =========
 
 The chains are stitched by location after global placement. The flip-flops
@@ -377,6 +378,22 @@ whose outputs drive nothing. They reach no port, so they add no pin to the
 LEF and no timing arc to the Liberty views, and they add only their leakage
 to the macro's power.
 
+Release 1.2's ECO took no spare. Its change needs 35 flip-flops, 14 of
+them beside each stream buffer's SRAM pair, where the nearest groups hold 6
+each, so the ECO added cells to the routed layout instead (section ECOs).
+The spares used and left are given in the following table.
+
+==============  ====  ====
+Group           Used  Left
+==============  ====  ====
+``seq``         0     45
+``align_a``     0     45
+``align_b``     0     45
+``rf``          0     45
+``add_mac``     0     45
+``pack``        0     45
+==============  ====  ====
+
 A metal-only ECO uses them as follows. Its nets and wires change, while every
 cell keeps its master and place, so the base layers stay those of the
 release.
@@ -406,8 +423,40 @@ expected to change the masks of M1 to M7 and their vias. M8, M9 and the base
 layers stay. Holding more masks means fixing every other net's wires before
 routing, which has not been tried on this macro. A spare flip-flop that an
 ECO takes stays off the chains unless the ECO also links it into one, and
-its state is then not scanned. No ECO has been made on the macro: the
-procedure becomes a script when a fix needs it.
+its state is then not scanned. The mapping onto spares (step 2) has not been
+scripted yet, since release 1.2's ECO did not need it.
+
+ECOs
+====
+
+Release 1.2 is release 1.1 with one functional ECO, the SRAM read ECO
+(Manacor-DSU Specification, section SRAM reads). Release 1.1's RTL and layout
+scripts are unchanged, so ``make`` rebuilds its routed database, and the RTL
+and bench changes are a patch (``eco/sram_read.patch``) that ``make
+eco-source`` applies to a copy. The ECO is a scripted stage on release 1.1's
+routed database (``flow/eco_sram_read.tcl``, ``make flow-sram-read``):
+
+1. The patched RTL is synthesized with the same script and settings. Its
+   registers carry the same names as the layout's.
+2. The stage reads release 1.1's routed database and the parasitics of
+   release 1.1's sign-off run. The changed endpoints are the SRAMs' read
+   enable and address pins and every register whose cone in the new
+   netlist reads a new register. Their cones are copied from the new netlist
+   into the database down to registers, ports and memory outputs that exist
+   in both, and gates that then drive nothing are removed.
+3. The new flip-flops are scan flip-flops on a leaf net of their own unit's
+   clock, stitched into a chain beside a flip-flop of the same leaf. Timing
+   is repaired on the new nets only, with every cell of release 1.1 kept at
+   its size.
+4. The new cells are legalized with every other cell locked, and the nets
+   whose pins changed are routed again by incremental global and detailed
+   routing. Fill is inserted again.
+
+The ECO has its own sign-off configuration (``signoff/dsu_sram_read.toml``)
+with the macro's limits, a ``[frozen]`` table that starts from release 1.1's
+routed layout and holds its ports, pins, pin order, outline, placement and
+clock tree, and goals on the cells added, removed, resized and moved and on
+the nets routed again. Its run record gives the figures.
 
 Views and rebuilding
 ====================
@@ -496,9 +545,12 @@ The SRAM macro has a typical timing view      SRAM timing and power are estimate
 only                                          derates the view by 10%, also for hold at FF.
 SRAM power is an assumed 3 mW                 The static drop near the SRAMs and the macro power
                                               are estimates.
-SRAM read data is assumed to hold while       The freeze and the drain rely on it. The kit
-the read enable is low                        documents no such behaviour, and the project's own
-                                              model of the macro holds the data.
+SRAM read data are valid for one cycle only   Release 1.2 reads every held word again in each
+                                              cycle, and its bench's model of the memory spoils
+                                              the data after an edge with the read enable low.
+                                              Release 1.1 relies on held data and must not be
+                                              used. The macro's read behaviour beyond that is
+                                              known only from the kit's behavioural model.
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.
