@@ -188,7 +188,7 @@ eco-signoff-ci: eco-source
 
 VIEWS_CHECK_DIR := build/views-check
 VIEWS_DIR       ?= build/views
-VIEWS_SIGNOFF   ?= $(SIGNOFF_OUT)
+VIEWS_SIGNOFF   ?= $(ECO_SIGNOFF_OUT)
 VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG=flow/config.mk VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
                    VIEWS_WRAPPER=tests/views/dsu_wrapper.v
 
