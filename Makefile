@@ -7,7 +7,7 @@ SHELL := /bin/bash
 CONFIG     := signoff/dsu.toml
 ECO_CONFIG := signoff/dsu_sram_read.toml
 
-.PHONY: all test test-units test-model cases bench signoff-ci signoff eco views mac-loop-slack ir-chipfeed \
+.PHONY: all test test-units test-model cases bench signoff-ci signoff eco eco-sram-read-timing views mac-loop-slack ir-chipfeed \
         pin-table views-check
 
 all: test
@@ -77,6 +77,18 @@ eco: flow-final
 
 views: flow-views
 
+# The timing round of the SRAM read ECO, on sign-off's extraction of the ECO
+# stage's layout (variant sram_read)
+SRAM_READ_PARASITICS ?= build/signoff/dsu_sram_read-routed
+
+eco-sram-read-timing:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	signoff run $(ECO_CONFIG) --only parasitics -D layout=sram_read --out $(SRAM_READ_PARASITICS) \
+	  | tee $(dir $(SIGNOFF_LOG))eco_sram_read_parasitics.log
+	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_sram_read_parasitics.log \
+	  || { echo "eco-sram-read-timing: sign-off's extraction of the ECO's layout failed"; exit 1; }
+	$(MAKE) --no-print-directory flow-sram-read-eco FLOW_THREADS=8 SRAM_READ_ECO_SIGNOFF=$(SRAM_READ_PARASITICS)
+
 # Setup slack of the accumulation loop from the ECO sign-off's netlist and
 # slow-corner parasitics, or from the netlist and parasitics given
 MAC_NETLIST ?= build/signoff/dsu_sram_read/layout/final.v
@@ -108,7 +120,8 @@ ir-chipfeed:
 	done
 
 # Release 1.1's layout is rebuilt from nothing and signed off, and that run's
-# extraction feeds the SRAM read ECO on its routed database. The ECO's layout
+# extraction feeds the SRAM read ECO on its routed database. A timing round
+# on sign-off's extraction of the ECO's layout follows. The final layout
 # gives the views and is signed off by its own configuration, which compares
 # the views in views/ with those built. The own checks and the chip-feed
 # configuration, which holds the macro to its share of the drop limit, then
@@ -129,6 +142,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-source && \
 	$(MAKE) --no-print-directory eco-synth FLOW_THREADS=8 && \
 	$(MAKE) --no-print-directory flow-sram-read FLOW_THREADS=8 SRAM_READ_SIGNOFF=$(SIGNOFF_OUT) && \
+	$(MAKE) --no-print-directory eco-sram-read-timing && \
 	$(MAKE) --no-print-directory views FLOW_THREADS=8 || { echo "signoff: the ECO or its views failed"; exit 1; }; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) 2>&1 | tee $(ECO_SIGNOFF_LOG); \
 	eco_verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); \

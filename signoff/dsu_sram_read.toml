@@ -10,10 +10,15 @@ patience = 3
 # Layout outputs
 # ------------------------------------------------------------------------------
 
+# The ECO stage writes the variant sram_read, and a timing round on
+# sign-off's extraction of it writes the final layout, sram_read_eco.
+[vars]
+layout = "sram_read_eco"
+
 [files]
 synth = "build/eco/synth/dsu.v"
-def   = "build/flow/results/asap7/dsu/sram_read/6_final.def"
-gds   = "build/flow/results/asap7/dsu/sram_read/6_final.gds"
+def   = "build/flow/results/asap7/dsu/$layout/6_final.def"
+gds   = "build/flow/results/asap7/dsu/$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -168,58 +173,58 @@ fails = "bench"
 
 [[fault]]
 name    = "keepout_cell"
-build   = "tclsh tests/faults/keepout_cell.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+build   = "tclsh tests/faults/keepout_cell.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
 says    = "keepout_cells            FAIL"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.def"]
 release = true
 
 [[fault]]
 name    = "pin_edge"
-build   = "tclsh tests/faults/pin_edge.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+build   = "tclsh tests/faults/pin_edge.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
 says    = "misplaced desc_valid"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.def"]
 release = true
 
 [[fault]]
 name    = "fence_cell"
-build   = "tclsh tests/faults/fence_cell.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+build   = "tclsh tests/faults/fence_cell.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
 says    = "rf_fence                 FAIL"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.def"]
 release = true
 
 [[fault]]
 name    = "spare_group"
-build   = "tclsh tests/faults/spare_group.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+build   = "tclsh tests/faults/spare_group.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
 says    = "pack missing"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.def"]
 release = true
 
 [[fault]]
 name    = "scan_def_swap"
-build   = "tclsh tests/faults/scan_def_swap.tcl build/flow/results/asap7/dsu/sram_read/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read/6_final.def"
+build   = "tclsh tests/faults/scan_def_swap.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
+command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.def"
 says    = "scan_chains              FAIL"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.def"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.def"]
 release = true
 
 [[fault]]
 name    = "scan_enable_tied"
-build   = "tclsh tests/faults/scan_enable_tied.tcl build/flow/results/asap7/dsu/sram_read/6_final.v"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v"
+build   = "tclsh tests/faults/scan_enable_tied.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.v"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read_eco/6_final.v"
 says    = "SCAN FAIL 1 of 16 chains mismatch"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.v"]
 release = true
 
 [[fault]]
 name    = "scan_netlist_swap"
-build   = "tclsh tests/faults/scan_netlist_swap.tcl build/flow/results/asap7/dsu/sram_read/6_final.v"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v"
+build   = "tclsh tests/faults/scan_netlist_swap.tcl build/flow/results/asap7/dsu/sram_read_eco/6_final.v"
+command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/sram_read_eco/6_final.v"
 says    = "SCAN TRACE FAIL"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.v"]
 release = true
 
 [[fault]]
@@ -241,8 +246,8 @@ says    = "workload: BENCH FAIL"
 [[fault]]
 name    = "mac_period_cut"
 patch   = "tests/faults/mac_period_cut.patch"
-command = """make mac-loop-slack MAC_NETLIST=build/flow/results/asap7/dsu/sram_read/6_final.v \
-             MAC_SPEF=build/flow/results/asap7/dsu/sram_read/6_final.spef"""
+command = """make mac-loop-slack MAC_NETLIST=build/flow/results/asap7/dsu/sram_read_eco/6_final.v \
+             MAC_SPEF=build/flow/results/asap7/dsu/sram_read_eco/6_final.spef"""
 says    = "mac_loop_slack: FAIL, the loop misses setup"
-needs   = ["build/flow/results/asap7/dsu/sram_read/6_final.v", "build/flow/results/asap7/dsu/sram_read/6_final.spef"]
+needs   = ["build/flow/results/asap7/dsu/sram_read_eco/6_final.v", "build/flow/results/asap7/dsu/sram_read_eco/6_final.spef"]
 release = true
