@@ -685,9 +685,12 @@ The macro is full scan with 16 chains. The scan flip-flops replace the
 functional ones after the floorplan, and the chains are stitched by location
 after a first global placement, each up the west half of a stripe of the
 core and down its east half. The chains are balanced by flop count, so each
-holds the flop count divided by 16, within one. The 5,666 flip-flops give two
-chains of 355 and fourteen of 354. The 36 spare flip-flops are on no chain
-(section Spare cells). Once the clock tree is built, the flops of
+holds the flop count divided by 16, within one. The 5,666 flip-flops of
+release 1.1 gave two chains of 355 and fourteen of 354. The SRAM read ECO of
+release 1.2 adds 35 flip-flops, each linked into a chain beside a flip-flop
+of its own clock leaf, so that its 5,701 flip-flops give five chains of 357
+and eleven of 356. The 36 spare flip-flops are on no chain (section Spare
+cells). Once the clock tree is built, the flops of
 each chain are put in order by clock leaf, so that two neighbours on a chain
 share a leaf wherever the chain allows. A link between two leaves takes the
 skew and the OCV of their uncommon clock paths into its hold check, and a
@@ -702,21 +705,23 @@ exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
 port through a buffer.
 
 The project's own tests add the following to sign-off. Each runs in
-``make signoff``, and their state on the layout of release 1.1 (runs 25 and
-26 of the run records) is given in the table.
+``make signoff`` on the layout and the patched RTL of release 1.2, and their
+state in the sign-off of release 1.2's layout (run 27 of the run records) is
+given in the table.
 
 ==============================================================  ===============================
 Test                                                            State
 ==============================================================  ===============================
-four-state simulation, no control output unknown after a        passes on the RTL
+four-state simulation, no control output unknown after a        passes on the patched RTL
 reset of one cycle, and a MUL 7 x 105 after the power-up
 reset and after a reset of one cycle stores known and
 correct bytes
-testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the RTL
+testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the patched RTL
 the hold assertion (section Sizing parameter), with the zoned
-and mixed cases of the bench run ``basic``
+and mixed cases of the bench runs ``basic`` and ``stalls``
 scan shift simulation through every chain                       passes on the final netlist,
-                                                                16 chains of 354 and 355 flops
+                                                                16 chains of 356 and 357 flops
+the final netlist against the patched RTL, equivalence proof    equivalent
 floorplan and scan targets of the routed layout                 22 of 22 checks pass
 setup slack of the multiply-accumulate loop                     +103.7 ps at SS, extracted
 macro's own drop with the chip's feed, at most 2.0%             1.26% on VSS, 1.01% on VDD
@@ -1174,7 +1179,8 @@ the planned size, so the planned size is corrected to about 26,000 cells at 16 l
 No function was cut and nothing was padded to reach it. The fixes of design
 review findings R14 and R15 raised the count at 16 lanes to 27,146 cells with
 5,650 registers, and the register file change of finding R13 to 27,309 cells
-with 5,666 registers (run 20 of the run records). The sign-off setting
+with 5,666 registers (run 20 of the run records). The patched RTL of release
+1.2 synthesizes to 27,071 cells with 5,701 registers (run 27). The sign-off setting
 ``cells`` is 52,000, twice the corrected size. The size check of sign-off fails
 a synthesized netlist above 1.5 times the setting (78,000 cells), so it is a
 ceiling and not a target. The run records report every count against 26,000.

@@ -88,6 +88,13 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 25   ce0369d, 141.5 x 89.1  ECO 40 ps  +52.7      0         +10.1                0    15 cells
 25   ce0369d, 141.5 x 89.1  sign-off   +59.8      0         +10.0                0    views only FAIL, 51.2 %
 26   c437cba, 141.5 x 89.1  sign-off   +59.8      0         +10.0                0    release bars, clean clone
+27g  c71349f, 141.5 x 89.1  ECO 50 FF  +52.7      0         +10.1                0    410 cells, first patch
+27g  c71349f, 141.5 x 89.1  sign-off   +60.5      0         +10.0                0    record only open, 51.6 %
+27h  cb949bb, 141.5 x 89.1  sign-off   +60.5      0         +8.8                      equivalence FAIL
+27i  d7cf081, 141.5 x 89.1  ECO 35 FF  +52.7      0         +10.1                0    265 cells, 9 removed
+27i  d7cf081, 141.5 x 89.1  sign-off   +58.9      0         +7.3                 0    SIGNOFF PASS, 51.5 %
+27   8dbdd54, 141.5 x 89.1  ECO round  +52.8      0         +10.1                0    1 cell
+27   8dbdd54, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    SIGNOFF PASS, 51.5 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -194,4 +201,8 @@ Record                        Runs        Decision
 ``spare_cells.rst``           24a to 24c  spare cells in six groups, ECO setup margin of 40 ps
 ``power_grid_chipfeed.rst``   24d, 24e    M9 straps every 5.4 um, V5 of several cuts, the
                                           macro's chip-feed drop held to 2.0 %
+``sram_read_bench.rst``       27a to 27f  strict SRAM model, release 1.1 fails; stalls and
+                                          pauses runs, fault on release 1.1's read logic
+``sram_read_eco.rst``         27g to 27i  SRAM reads without held data by an ECO on release
+                              and 27      1.1's routed layout, with a timing round
 ============================  ==========  ==========================================================

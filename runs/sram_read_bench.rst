@@ -139,7 +139,7 @@ waits in stage 0                                 MUL frozen on A reads a B    ha
                                                  line written again)
 lines released as the last slot enters the       both pass                    all pass
 read stage (release 1.1's timing)
-frozen reads at the address of stage 0 in       both pass                    all pass
+frozen reads at the address of stage 0 in        both pass                    all pass
 place of the read stage's
 ===============================================  ===========================  ==========================
 
