@@ -128,9 +128,10 @@ median current through one crossing             0.34 mA VSS, 0.43 mA VDD
 The largest currents pass the crossings next to the SRAMs: the north row's
 at y = 68.4 um and the result pair's at x = 136.62 (VSS) and 139.32 um
 (VDD). With this feed the macro's own drop is 1.26% (7.96 mV) on VSS and
-1.01% (6.33 mV) on VDD, both at an SRAM, and 0.43% and 0.46% with the feed
+1.01% (6.34 mV) on VDD, both at an SRAM, and 0.43% and 0.46% with the feed
 along the whole straps (``make ir-chipfeed`` and sign-off's ir check on the
-layout of release 1.1, runs 25 and 26 of the run records). The currents of
+layout of release 1.2, run 27 of the run records, within 0.01 mV of release
+1.1's). The currents of
 the table are those of development run 24e on the same grid (run record
 "Power grid for the chip feed"). The chip's grid may therefore drop up to 1.74 points on VSS and 1.99
 points on VDD up to the macro's pins, of which 1.0 point is its budgeted
@@ -139,23 +140,25 @@ along the straps lower the macro's drop, and a strap left without a crossing
 raises it. The figures count each SRAM at 7.45 mW, the kit model's power and
 the specification's 3 mW together, and are pessimistic by that much.
 
-Sign-off's power on the workload run, 52.10 mW a copy at SS, is given in the
-following table by part, for one copy and for sixteen (runs 25 and 26 of the
-run records). Every SRAM figure is an estimate.
+Sign-off's power on the workload run, 52.19 mW a copy at SS, is given in the
+following table by part, for one copy and for sixteen (run 27 of the run
+records). Every SRAM figure is an estimate.
 
 ==================================================  ==========  ===========
 Part                                                One copy    16 copies
 ==================================================  ==========  ===========
-standard cells, from the workload's activity        7.42 mW     118.8 mW
+standard cells, from the workload's activity        7.50 mW     120.0 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      26.68 mW    426.9 mW
-sign-off's total, which adds both SRAM parts        52.10 mW    833.7 mW
+SRAMs, the kit's typical model at the workload      26.69 mW    427.1 mW
+sign-off's total, which adds both SRAM parts        52.19 mW    835.1 mW
 ==================================================  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-25.4 mW a copy and 407 mW for sixteen. The kit's model of the register file
+25.5 mW a copy and 408 mW for sixteen. The kit's model of the register file
 stands in for the real memory and does not describe its power, so its
-figure, 34.1 mW a copy with the cells, is an upper estimate only. Sign-off
+figure, 34.2 mW a copy with the cells, is an upper estimate only. The reads
+that release 1.2 repeats in frozen and waiting cycles do not occur in the
+workload run (Manacor-DSU Specification, section SRAM reads). Sign-off
 adds the specification's 3 mW to each SRAM on top of the model's power, so
 its total and the static drop computed from it count each SRAM twice and are
 pessimistic.
@@ -165,14 +168,16 @@ Clock and reset
 
 The macro has one clock pin, ``clk``, on the west edge. It runs at 800 MHz in
 the functional mode and at 100 MHz in the shift mode. There is no divided
-clock and no clock output. The macro's tree drives 5,666 flip-flops, the read
+clock and no clock output. The macro's tree drives 5,701 flip-flops, the read
 and write clock pins of the six SRAMs and 27 clock gates from ``clk``.
 
 The insertion delay and skew of the macro's tree are given in the following
-table, from a BUFx2_ASAP7_75t_R driving ``clk``, as sign-off measured them on
-the layout of release 1.1 (runs 25 and 26 of the run records, with the
-spread taken from sign-off's database and parasitics of run 25 in a timing
-session of the same constraints). The mean is that of the flip-flops'
+table, from a BUFx2_ASAP7_75t_R driving ``clk``. The SS row's mean arrival,
+skew and port register figure are sign-off's on the layout of release 1.2
+(run 27 of the run records). The spread and the FF row are those of release
+1.1 (run 25, from sign-off's database and parasitics in a timing session of
+the same constraints), and were not measured again after the ECO, whose 35
+new flip-flops moved the mean arrival at SS by 0.3 ps. The mean is that of the flip-flops'
 arrivals, each taken midway between its early and late arrival with 5% on-chip
 variation, and the spread and skew are those of the same arrivals. The port
 registers are the flip-flops that a port's path starts or ends at.
@@ -181,14 +186,14 @@ registers are the flip-flops that a port's path starts or ends at.
 Corner  Mean arrival   Flip-flop spread  Skew     Port registers, farthest
                                                   from the mean
 ======  =============  ================  =======  ==========================
-SS      213.0 ps       204.2 to 226.9    22.8 ps  13.1 ps
+SS      213.3 ps       204.2 to 226.9    22.8 ps  12.9 ps
 FF      128.1 ps       117.2 to 137.4    20.2 ps  8.7 ps
 ======  =============  ================  =======  ==========================
 
 Every port budget counts from this mean arrival (Manacor-DSU Specification,
 section Timing budgets). The chip tree must therefore clock the partners'
 registers (the LSU's and the issue logic's) later than the macro's ``clk``
-pin by the mean arrival, 213.0 ps at SS, so that those registers and the
+pin by the mean arrival, 213.3 ps at SS, so that those registers and the
 macro's registers see the same edge within the clock uncertainty of the
 specification. The chip tree is balanced at SS. Its error at FF adds to the skew
 that the partners' registers see, and an error that clocks a partner's
@@ -302,9 +307,10 @@ layout and must be taken from the views of the release.
 enable (``SE``) of every clock gate, so every gated clock runs while the
 chains shift. At 0 each gate follows its functional enable. The 27 clock
 gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
-``scan_en`` reaches its 5,693 loads (5,666 flip-flops and 27 clock gates)
+``scan_en`` reaches its 5,728 loads (5,701 flip-flops and 27 clock gates)
 through a buffer tree of its own, with at most 40 loads on a net (``make
-check-floorplan-routed`` on the layout of run 25). In the functional mode it
+check-floorplan-routed`` on the layout of run 27). The ECO's new flip-flops
+joined the tree's nets beside their chain neighbours. In the functional mode it
 must be held at 0, and the functional Liberty views are written with it
 held there. In the shift mode every port has a budget of 4 ns at 100 MHz.
 Both modes hold ``scan_en`` constant, so no path from it is timed, and the
@@ -462,17 +468,24 @@ Views and rebuilding
 ====================
 
 Every view is built from the repository by make, in the order below. ``make
-signoff`` runs the first four steps itself, at 8 threads, from a clean build
-folder, and sign-off then compares the LEF and the four Liberty models with
-the copies in ``views/``.
+signoff`` runs the first seven steps itself, at 8 threads, from a clean
+build folder, and the ECO's sign-off then compares the LEF and the four
+Liberty models with the copies in ``views/``.
 
-1. ``make synth`` synthesizes the RTL.
+1. ``make synth`` synthesizes release 1.1's RTL.
 2. ``make flow-final`` places, routes and finishes the layout.
 3. ``make eco`` repairs timing on the routed layout, with sign-off's
-   extraction where the configuration names the layout.
-4. ``make views`` writes every view into ``build/views`` from the ECO stage's
-   database and prints each view's path and sha256 checksum.
-5. ``make pin-table`` writes the pin table of section Pins from the LEF, and
+   extraction where the configuration names the layout. This is release
+   1.1's final layout, which its own sign-off run extracts.
+4. ``make eco-source`` and ``make eco-synth`` write the patched copy of the
+   RTL and synthesize it.
+5. ``make flow-sram-read`` runs the SRAM read ECO on release 1.1's final
+   layout with that extraction (section ECOs).
+6. ``make eco-sram-read-timing`` has sign-off extract the ECO's layout and
+   runs the timing ECO on it, which gives the released layout.
+7. ``make views`` writes every view into ``build/views`` from the released
+   layout and prints each view's path and sha256 checksum.
+8. ``make pin-table`` writes the pin table of section Pins from the LEF, and
    ``make views-check`` reads the views back as the chip does.
 
 How each view is written is given in the following table.
@@ -480,7 +493,7 @@ How each view is written is given in the following table.
 =============  =======================  =============================================
 View           File                     Written by
 =============  =======================  =============================================
-GDS            ``dsu.gds``              the ECO stage's GDS merge, copied with its
+GDS            ``dsu.gds``              the released layout's GDS merge, copied with its
                                         date stamps set to zero by
                                         ``flow/gds_dates.py``
 LEF            ``dsu.lef``              the abstract writer in the slow session, with
@@ -515,7 +528,9 @@ run 24v) ``make views`` gave the same views again, and the shift models were
 built at 4 threads only. After a change of the layout, the five files
 (``dsu.lef``, ``dsu_slow.lib``, ``dsu_fast.lib``, ``dsu_shift_slow.lib`` and
 ``dsu_shift_fast.lib``) are copied from ``build/views`` into ``views/`` and
-``make pin-table`` is run again, and all six are committed together.
+``make pin-table`` is run again, and all six are committed together. The
+views of release 1.2 were built so, and their LEF's pins are those of release
+1.1, pin for pin. Only the obstructions changed.
 
 ``make views-check`` checks that the LEF, the netlist and the four Liberty
 views have the same pins with the same directions, that no pin lies on the
@@ -524,7 +539,7 @@ then times each Liberty view inside a wrapper with the port budgets of its
 mode, and fails on a negative port slack. For each port group it prints the
 worst setup and hold slack beside sign-off's from the timing report of the
 same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
-(``build/signoff/dsu`` by default). It fails when that run read another LEF,
+(``build/signoff/dsu_sram_read``, the ECO's sign-off run, by default). It fails when that run read another LEF,
 when its report can't be read or lacks a group, or when a model's hold slack
 reads more than 5 ps better than sign-off's. Sign-off's report gives the
 LEF's checksum only when the run includes its rebuilt check, as the run of
