@@ -40,8 +40,10 @@ Findings
 
 The findings are listed in the following table. The bench runs named in the
 last column are runs of the self-checking testbench (``+test=NAME``, with
-``+seed=N`` for the random runs). All ten bench runs pass on the RTL at 16
-lanes in the bench check of sign-off. A finding is closed when its covering
+``+seed=N`` for the random runs). All ten bench runs pass on release 1.1's
+RTL at 16 lanes in the bench check of sign-off, and the ECO's twelve (the ten
+with ``stalls`` and ``pauses`` with seed 3) pass on the patched RTL with the
+strict SRAM model. A finding is closed when its covering
 test or run passes. R10 and R11 rest on layout runs, which the full sign-off
 run confirms. R13 was found in the RTL after the review.
 

@@ -1223,8 +1223,12 @@ Verification
 
 The self-checking testbench is written from this document and the Manacor-DSU
 Interface Specification by someone other than the author of the RTL, and it
-compares every result with the reference model. Its ten runs pass on the RTL
-at 16 lanes in the bench check of sign-off. The project's own scripts measure
+compares every result with the reference model. Its ten runs pass on release
+1.1's RTL at 16 lanes in the bench check of sign-off. The bench of release
+1.2, with the strict SRAM model, adds the runs ``stalls`` (freezes of either
+stream and of both with the other buffer full, store pauses at chosen beats,
+and resets in a freeze and in a store pause) and ``pauses`` with seed 3, and
+its twelve runs pass on the patched RTL. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
 orientations, the scan chains, the routing layers, the SLVT share, the
 register file region and the spare groups, because sign-off does not.
