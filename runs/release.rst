@@ -8,6 +8,91 @@ Releases under the release bars
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Runs
+----
+
+Release 1.2 is release 1.1 with the SRAM read ECO (run record "SRAM reads
+without held data (ECO)"). ``make signoff`` now rebuilds release 1.1 and signs
+it off with its own configuration, applies the ECO to its routed database
+with a timing round, and signs the result off with the ECO's configuration,
+which also compares the committed views. The own checks and the chip-feed
+configuration run on the ECO's layout and patched RTL.
+
+Run 27 is the ECO configuration's sign-off of the final layout in the
+project's workspace with ``--record``, at 8 threads, at commit 8dbdd54. Its
+figures went into runs/signoff.csv, and its views were committed with it.
+The same configuration then passed under the release bars in the workspace,
+with its eleven faults.
+
+Run 28 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+f369497, the release commit, beside the project's workspace, with an empty
+build folder. It took 35 min 32 s at 8 threads. Both configurations passed
+under the release bars. The lock check compared the locked limits, the
+rebuilt check compared the five committed views with those just built, and
+the record check held each configuration's figures to runs/signoff.csv. Its
+figures equal run 27's, and every view it built is the same, byte for byte,
+as the workspace's build of the same layout. The commits after the release
+commit change only documents and records.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 28, and items of the ECO
+configuration's release checks, are given below::
+
+    signoff: release 1.1 SIGNOFF PASS dsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: SRAM read ECO SIGNOFF PASS dsu_sram_read: 32 passed; not applicable: antenna, levels
+    signoff: own checks and chip-feed drop of the ECO's layout passed
+    sim-fourstate: pass
+    sim-lanes8: stalls: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+    check_floorplan: all 22 checks passed on .../sram_read_eco/6_final.def
+    Verdict: EQUIVALENT (exit 0)
+    mac_loop_slack: pass, worst setup slack 103.7 ps over 68 endpoints
+
+    lock     files               0 of 1 locked files are missing or changed
+    rebuilt  views/dsu.lef       equals build/views/dsu.lef
+    frozen   placement           0 changes
+    frozen   clock_tree          0 changes
+    frozen   listed              0 frozen.except names that match no change
+    goals    cells_added         266 (at most 350)
+    goals    cells_removed       9 (at most 20)
+    goals    nets_rerouted       637 (at most 1000)
+    faults   release_1_1_reads   caught by bench:run/test=random,seed=1: BENCH FAIL
+    ir       drop/VSS            0.43222 % (at most 3), 2.72 mV at u_rbuf.u_sram_low.u_sram (138.38, 23.472)
+    ir       drop/VDD            0.45968 % (at most 3), 2.9 mV at clkbuf_leaf_19_clk (54.324, 89.37)
+    chip-feed ir drop/VSS        1.2643 % (at most 3), 7.96 mV at u_abuf.u_sram_high.u_sram (37.66, 73.104)
+    chip-feed ir drop/VDD        1.0059 % (at most 3), 6.34 mV at u_rbuf.u_sram_high.u_sram (138.38, 58.56)
+
+Release 1.1's configuration no longer compares the views, which are release
+1.2's, so its rebuilt check had nothing to judge. Its release faults of the
+routed layout now name release 1.1's layout explicitly.
+
+Views
+-----
+
+The sha256 checksums of the views of run 28 are given below::
+
+    2206471244781f9c4f0ecdc71fc6a0ea4a9044eac8506039a3a9bca83fa5b898  dsu.gds
+    c7dd5ac614523a0e375a5fc7f8351358d0c11f507a6ed01f5fa333cfec75d43f  dsu.lef
+    7d8b65f48c97f254bace740a7bcc5e170125240593c799fc69bb22513aff225a  dsu.v
+    33f26539c611555825cf4036fd2f1dc871b7c710cdadd1f175220fbf8aaf38fd  dsu_slow.lib
+    7758fd10bb8a1da6398e8b301fb85f29521c062c81193aeaa2b9c585305f4b42  dsu_fast.lib
+    8c11938df8352342fea20a85a4c58cb0d2e6eb513fc28ea725047f6682be6e29  dsu_shift_slow.lib
+    b8d76ab9432d4632c85619f77ec69633405fc712dd41e1a98f8261c47182b590  dsu_shift_fast.lib
+    b8f64f1e5a2f3b0b1f7d3c9dd46bf4c9d797de40f594dfcb4a19935eaa627b98  dsu_slow.spef
+    5171492c50062710fbc44a568733a928787012c6d11ec4e2d5f60a252d82e877  dsu_fast.spef
+    5d4f4a35dc64120be54dc6418770e6c49118d02bf095398874f4cf9099638a11  dsu_func.sdc
+    52c71ee89e19d3ee9a43a21ea3cc831f487f8e29ab22a10f099e233e41146f4f  dsu_shift.sdc
+    eda06ac5862a3167647b9f7131e96664cdd57c575f2d0c3b33798e70d79faef1  dsu_scan_chains.txt
+
+The LEF's 608 pin sections equal release 1.1's, and only its obstructions
+changed. ``make views-check`` passed on the views of run 27's layout against
+run 27's sign-off.
+
 Release 1.1
 ===========
 

@@ -95,6 +95,7 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 27i  d7cf081, 141.5 x 89.1  sign-off   +58.9      0         +7.3                 0    SIGNOFF PASS, 51.5 %
 27   8dbdd54, 141.5 x 89.1  ECO round  +52.8      0         +10.1                0    1 cell
 27   8dbdd54, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    SIGNOFF PASS, 51.5 %
+28   f369497, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    release bars, clean clone
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -194,7 +195,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
-``release.rst``               22 to 26    releases 1.0 and 1.1 under the release bars
+``release.rst``               22 to 28    releases 1.0, 1.1 and 1.2 under the release bars
 ``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own

@@ -17,7 +17,7 @@ fenced region in the middle.
 
 ## Targets and results
 
-This is release 1.2 of the macro. It is release 1.1
+This is release 1.2 of the macro, commit f369497. It is release 1.1
 (commit c437cba) with one functional ECO, which removes the design's
 reliance on SRAM read data holding while the read enable is low (Manacor-DSU
 Specification, section SRAM reads). The ECO's RTL and bench changes are a
@@ -165,7 +165,7 @@ patched RTL with the strict SRAM model, the proofs of the two surviving
 adder mutants, synthesis and the layout flow through placement, the equivalence
 proof of the placed netlist, sign-off's early check of the placed design in
 both modes, and the floorplan check. `make signoff` runs both full sign-offs
-and the ECO between them (about 35 minutes on 8 cores), and at its end `make
+and the ECO between them (36 minutes on 8 cores in run 28), and at its end `make
 ir-chipfeed`, which runs sign-off's power, drop and goal checks with the chip
 grid's feed points. `make eco-source` writes the patched copy of the RTL and
 bench into build/eco/source, and `make flow-sram-read` runs the ECO stage.
