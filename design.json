@@ -50,7 +50,9 @@
       "+test=long",
       "+test=order",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=pauses +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

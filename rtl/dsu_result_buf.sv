@@ -60,6 +60,9 @@ module dsu_result_buf
   logic [15:0]          pending_mask;
   logic                 pending_last;
   logic                 pending_empty;
+  logic [LINE_BITS-1:0] last_address;
+  logic                 sram_read;
+  logic [LINE_BITS-1:0] sram_address;
   logic                 st_empty;
   logic                 load;
   logic [15:0]          beat_mask;
@@ -71,9 +74,9 @@ module dsu_result_buf
   // Job walk
   // ---------------------------------------------------------------------------
 
-  // The SRAM holds its read data while no new read is issued, so a read is
-  // issued only when the data of the previous one leaves in this cycle. An
-  // idle drain reads the first line of a new job in the cycle it arrives.
+  // A read is issued only when the data of the previous one leaves in this
+  // cycle. An idle drain reads the first line of a new job in the cycle it
+  // arrives.
   assign end_byte = {5'd0, job_offset} + job_length - 9'd1;
 
   always_comb begin
@@ -165,6 +168,15 @@ module dsu_result_buf
     end
   end
 
+  // SRAM read data are valid for one cycle only, so while a read word waits
+  // for the store register, its line is read again in every cycle.
+  always_ff @(posedge clk) begin
+    last_address <= sram_address;
+  end
+
+  assign sram_read    = read_line | ~read_slot;
+  assign sram_address = read_slot ? read_address : last_address;
+
   // ---------------------------------------------------------------------------
   // Store channel
   // ---------------------------------------------------------------------------
@@ -210,8 +222,8 @@ module dsu_result_buf
 
   dsu_sram_2p u_sram_low (
     .clk           (clk),
-    .read_enable   (read_line),
-    .read_address  (read_address),
+    .read_enable   (sram_read),
+    .read_address  (sram_address),
     .read_data     (read_data_low),
     .write_enable  (write_enable),
     .write_address (write_address_low),
@@ -221,8 +233,8 @@ module dsu_result_buf
 
   dsu_sram_2p u_sram_high (
     .clk           (clk),
-    .read_enable   (read_line),
-    .read_address  (read_address),
+    .read_enable   (sram_read),
+    .read_address  (sram_address),
     .read_data     (read_data_high),
     .write_enable  (write_enable),
     .write_address (write_address_high),

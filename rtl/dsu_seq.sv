@@ -1118,12 +1118,31 @@ module dsu_seq
 
   assign freeze = freeze_q;
 
-  assign a_read_enable       = stage0.a.read & ~freeze_q;
-  assign a_read_address_low  = stage0.a.address_low;
-  assign a_read_address_high = stage0.a.address_high;
-  assign b_read_enable       = stage0.b.read & ~freeze_q;
-  assign b_read_address_low  = stage0.b.address_low;
-  assign b_read_address_high = stage0.b.address_high;
+  // ---------------------------------------------------------------------------
+  // Reads again while frozen
+  // ---------------------------------------------------------------------------
+
+  // SRAM read data are valid for one cycle only. While the pipes are frozen,
+  // both streams read again the lines of the last cycle before the freeze,
+  // which the read stage holds, so that its word is valid when it ends.
+  logic [LINE_BITS-1:0] a_last_low;
+  logic [LINE_BITS-1:0] a_last_high;
+  logic [LINE_BITS-1:0] b_last_low;
+  logic [LINE_BITS-1:0] b_last_high;
+
+  always_ff @(posedge clk) begin
+    a_last_low  <= a_read_address_low;
+    a_last_high <= a_read_address_high;
+    b_last_low  <= b_read_address_low;
+    b_last_high <= b_read_address_high;
+  end
+
+  assign a_read_enable       = stage0.a.read | freeze_q;
+  assign a_read_address_low  = freeze_q ? a_last_low : stage0.a.address_low;
+  assign a_read_address_high = freeze_q ? a_last_high : stage0.a.address_high;
+  assign b_read_enable       = stage0.b.read | freeze_q;
+  assign b_read_address_low  = freeze_q ? b_last_low : stage0.b.address_low;
+  assign b_read_address_high = freeze_q ? b_last_high : stage0.b.address_high;
 
   assign a_release_valid = stage0.release_lines & ~freeze_q;
   assign a_release_lines = COUNT_BITS'(stage0.a_release);

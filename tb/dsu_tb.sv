@@ -42,6 +42,7 @@ module dsu_tb_env (
   localparam int KIND_OPERATION = 'h01;
   localparam int KIND_RESET     = 'h02;
   localparam int KIND_HOLD      = 'h03;
+  localparam int KIND_PAUSE     = 'h04;
   localparam int KIND_END       = 'hFF;
 
   localparam int FLAG_WAIT_STORE     = 0;
@@ -91,6 +92,11 @@ module dsu_tb_env (
   int rec_beats   [MAX_RECORDS];
   int rec_cycles  [MAX_RECORDS];
   int rec_delayed [MAX_RECORDS];
+  int rec_b_delayed[MAX_RECORDS];
+  int rec_b_cycles[MAX_RECORDS];
+  int rec_pause_beat  [MAX_RECORDS];
+  int rec_pause_cycles[MAX_RECORDS];
+  bit pause_started   [MAX_RECORDS];
   bit rec_hold_st [MAX_RECORDS];
   bit rec_hold_cpl[MAX_RECORDS];
   int rec_base    [MAX_RECORDS];
@@ -205,9 +211,12 @@ module dsu_tb_env (
     int           word;
     int           kind;
     int           lines;
+    int           pause_beat;
+    int           pause_cycles;
     logic [127:0] header;
 
-    word = 0;
+    word         = 0;
+    pause_cycles = 0;
     forever begin
       if (word >= MEM_WORDS || record_count >= MAX_RECORDS) begin
         $display("ERROR case file has no end record within %0d words", MEM_WORDS);
@@ -233,6 +242,11 @@ module dsu_tb_env (
       rec_hold_st[record_count]  = header[96];
       rec_hold_cpl[record_count] = header[97];
       rec_delayed[record_count]  = header[111:104];
+      rec_b_delayed[record_count] = header[103:98];
+      rec_b_cycles[record_count] = header[127:112];
+      rec_pause_beat[record_count]   = 0;
+      rec_pause_cycles[record_count] = 0;
+      pause_started[record_count]    = 0;
       rec_base[record_count]     = word + 1;
       rec_op[record_count]       = op_total;
       presented[record_count]    = 0;
@@ -244,9 +258,22 @@ module dsu_tb_env (
           word  = word + 3 + lines + 2 * header[79:64];
           op_total = op_total + 1;
           if (header[8+FLAG_DELAY_A] || header[8+FLAG_DELAY_B])
-            watchdog = watchdog + header[95:80];
+            watchdog = watchdog + header[95:80] + header[127:112];
+          if (pause_cycles > 0 && header[79:64] > 0) begin
+            rec_pause_beat[record_count]   = pause_beat;
+            rec_pause_cycles[record_count] = pause_cycles;
+            pause_cycles = 0;
+          end
         end
         KIND_RESET, KIND_HOLD: begin
+          watchdog = watchdog + 2 * header[95:80];
+          word = word + 1;
+        end
+
+        // A pause belongs to the next operation that stores
+        KIND_PAUSE: begin
+          pause_beat   = header[111:104];
+          pause_cycles = header[95:80];
           watchdog = watchdog + 2 * header[95:80];
           word = word + 1;
         end
@@ -389,6 +416,10 @@ module dsu_tb_env (
               case (rec_kind[desc_r])
                 KIND_OPERATION:
                   desc_state = desc_presented ? D_PRESENT : D_OPERANDS;
+                KIND_PAUSE: begin
+                  desc_r = desc_r + 1;
+                  issued = desc_r;
+                end
                 KIND_HOLD: begin
                   if (rec_hold_st[desc_r])
                     hold_st_until <= cycle + rec_cycles[desc_r] + 1;
@@ -526,11 +557,22 @@ module dsu_tb_env (
     return next_random(state) % 2 == 0;
   endfunction
 
-  // A delayed line waits for its cycles after the descriptor was accepted
+  // A delayed line waits for its cycles after the descriptor was accepted.
+  // Where both streams are delayed, B has a line and cycles of its own.
   function automatic bit line_held_back(int r, int index, bit stream_b);
-    if (!rec_flags[r][stream_b ? FLAG_DELAY_B : FLAG_DELAY_A] || index != rec_delayed[r])
+    int line;
+    int cycles;
+    if (!rec_flags[r][stream_b ? FLAG_DELAY_B : FLAG_DELAY_A])
       return 0;
-    return desc_rec <= r || cycle < accept_cycle[r] + rec_cycles[r];
+    line   = rec_delayed[r];
+    cycles = rec_cycles[r];
+    if (stream_b && rec_flags[r][FLAG_DELAY_A]) begin
+      line   = rec_b_delayed[r];
+      cycles = rec_b_cycles[r];
+    end
+    if (index != line)
+      return 0;
+    return desc_rec <= r || cycle < accept_cycle[r] + cycles;
   endfunction
 
   // A line may be presented when its wait_store, starve, late and delay conditions allow
@@ -674,6 +716,7 @@ module dsu_tb_env (
   int unsigned cpl_random;
   int          st_pause  = 0;
   int          cpl_pause = 0;
+  int          pause_until = 0;
 
   initial begin
     st_ready  = 1'b1;
@@ -695,10 +738,20 @@ module dsu_tb_env (
   always @(posedge clk) begin : ready_generator
     bit st_low;
     bit cpl_low;
+    int r;
 
     if (loaded) begin
       st_low  = 0;
       cpl_low = 0;
+
+      // A pause starts at the edge that accepts its beat
+      r = next_store_record(st_rec);
+      if (rst_n === 1'b1 && st_valid === 1'b1 && st_ready === 1'b1 && r < record_count
+          && rec_pause_cycles[r] > 0 && !pause_started[r] && st_beat == rec_pause_beat[r]) begin
+        pause_started[r] = 1;
+        pause_until = cycle + rec_pause_cycles[r];
+      end
+
       if (seeded) begin
         if (st_pause > 0)
           st_pause = st_pause - 1;
@@ -711,7 +764,7 @@ module dsu_tb_env (
           cpl_pause = draw_pause(cpl_random);
         cpl_low = cpl_pause > 0;
       end
-      st_ready  <= !(cycle < hold_st_until)  && !st_low;
+      st_ready  <= !(cycle < hold_st_until) && !(cycle < pause_until) && !st_low;
       cpl_ready <= !(cycle < hold_cpl_until) && !cpl_low;
     end
   end
@@ -913,6 +966,8 @@ module dsu_tb_env (
             expected = mem[rec_base[r] + 1][31:0];
             if (cpl_data !== expected)
               fail(r, $sformatf("completion %08h, expected %08h", cpl_data, expected));
+            if (rec_pause_cycles[r] > 0 && !pause_started[r])
+              fail(r, $sformatf("store pause at beat %0d never started", rec_pause_beat[r]));
             completions = completions + 1;
             r = next_operation_record(r + 1);
           end

@@ -1,8 +1,10 @@
 // =============================================================================
-// fakeregfile_128x64.sv  Simulation model of the two-port 128x64 SRAM
+// fakeregfile_128x64.sv  Strict simulation model of the two-port 128x64 SRAM
 // =============================================================================
 
-// Read data is registered at rclk and holds while ren_in is low. A read of the
+// A read-clock edge with ren_in low leaves the read data invalid: unknown in
+// a four-state simulator, and the complement of the last word read in a
+// two-state one, so that no read can rely on its data holding. A read of the
 // word written at the same edge returns the old contents.
 module fakeregfile_128x64 (
   input  logic        rclk,
@@ -17,10 +19,23 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [0:127];
+  logic [63:0] word_read;
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      word_read <= memory[raddr_in];
+    end
+  end
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end else begin
+`ifdef VERILATOR
+      rdata_out <= ~word_read;
+`else
+      rdata_out <= 'x;
+`endif
     end
   end
 
