@@ -5,6 +5,10 @@
 FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 
+# The functional SDC takes its period from the grade. The layout, its ECO,
+# its views and the flow's reports are at the 900 MHz grade's 1111 ps.
+export DSU_PERIOD_PS ?= 1111
+
 FLOW_WORK    := $(abspath build/flow)
 FLOW_REAL    := $(realpath build)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(FLOW_VARIANT)
@@ -15,7 +19,7 @@ ECO_VARIANT  := $(FLOW_VARIANT)_eco
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/dsu/$(ECO_VARIANT)
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/dsu/$(ECO_VARIANT)
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/dsu/$(ECO_VARIANT)
-EQ_WORK      := $(FLOW_REAL)/eqcheck
+EQ_WORK      ?= $(FLOW_REAL)/eqcheck
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -51,8 +55,8 @@ if [ $$status -gt 1 ]; then echo "flow-logs: the logs in $(FLOW_LOGS) can't be r
 echo "flow-logs: every constraint matches"
 endef
 
-.PHONY: synth eco-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
-        flow-logs flow-timing flow-picture flow-picture-routed equivalence mutant-proofs early check-floorplan \
+.PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
+        flow-logs flow-timing path-classes flow-picture flow-picture-routed equivalence equivalence-routed mutant-proofs early check-floorplan \
         check-floorplan-routed flow-clean flow-eco flow-views
 
 # ------------------------------------------------------------------------------
@@ -70,24 +74,6 @@ $(SYNTH_WORK)/dsu.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
 	SYNTH_NETLIST=$(SYNTH_WORK)/dsu.v \
 	gatesyn tools/synth.tcl > $(SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(SYNTH_WORK)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_WORK)/synth.log
-
-# The ECO's netlist comes from the patched copy of the RTL (make eco-source)
-# with the same script and settings.
-ECO_SYNTH_WORK := $(abspath build/eco/synth)
-ECO_DESIGN_JSON := build/eco/design.json
-ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
-
-eco-synth: $(ECO_SYNTH_WORK)/dsu.v
-
-$(ECO_SYNTH_WORK)/dsu.v: $(ECO_DESIGN_JSON) $(SDC_FILES) tools/synth.tcl
-	@mkdir -p $(ECO_SYNTH_WORK)/stages
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(LIB_SRAM)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
-	SYNTH_STAGES=$(ECO_SYNTH_WORK)/stages SYNTH_REPORTS=$(ECO_SYNTH_WORK) \
-	SYNTH_NETLIST=$(ECO_SYNTH_WORK)/dsu.v \
-	gatesyn tools/synth.tcl > $(ECO_SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_WORK)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_WORK)/synth.log
 
 # The flow takes the netlist and the layout constraints as its synthesis
 # results, so that its own synthesis step never runs. It is told that both
@@ -137,13 +123,20 @@ flow-logs:
 	$(FLOW_LOG_CHECK)
 
 # ------------------------------------------------------------------------------
-# Equivalence of the placed netlist
+# Equivalence of the placed and of the routed netlist
 # ------------------------------------------------------------------------------
 
 # eqcheck refuses inputs behind a symbolic link or in its own folder, so it
 # runs in the real build folder with its inputs one folder below. The scan
-# outputs exist only in the layout and are taken off both designs.
-equivalence: $(FLOW_RESULTS)/3_place.v
+# outputs exist only in the layout and are taken off both designs. The
+# placed netlist is proved at every landing, and the released one (after
+# the timing ECO) by equivalence-routed.
+EQ_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+
+equivalence-routed:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_WORK=$(FLOW_REAL)/eqcheck-routed
+
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_WORK)
 	mkdir -p $(EQ_WORK)/in
 	gatesyn ref --top dsu $(addprefix --lib ,$(LIBS_SS) $(LIB_SRAM)) --remove-port scan_out --all-boxes \
@@ -185,9 +178,9 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=placed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-# The released layout is the SRAM read ECO's after its timing round (variant
-# sram_read_eco). ROUTED_DEF names another, such as release 1.1's (base_eco).
-ROUTED_DEF ?= $(FLOW_WORK)/results/asap7/dsu/sram_read_eco/6_final.def
+# The released layout is the timing ECO's (variant base_eco). ROUTED_DEF
+# names another.
+ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
 
 check-floorplan-routed: $(ROUTED_DEF)
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=routed \
@@ -219,6 +212,23 @@ flow-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(REPORT_ODB) REPORT_CORNER=fast
 	@grep -h -A1 "worst slack\|^tns" $(FLOW_REPORTS)/timing_$(basename $(REPORT_ODB))_*.txt
 
+# Worst setup slack of each class of functional paths of a saved stage, at
+# the slow corner: make path-classes CLASS_ODB=4_cts.odb. A routed stage
+# reads the parasitics in CLASS_SPEF.
+CLASS_ODB   ?= 3_place.odb
+CLASS_STAGE ?= placed
+CLASS_SPEF  ?=
+CLASS_LOG    = $(FLOW_REPORTS)/path_classes_$(basename $(notdir $(CLASS_ODB)))_$(DSU_PERIOD_PS).log
+
+path-classes:
+	@mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl CLASS_ODB=$(abspath $(FLOW_RESULTS)/$(CLASS_ODB)) \
+	    CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(abspath $(CLASS_SPEF)) > $(CLASS_LOG) 2>&1 \
+	  || { tail -n 20 $(CLASS_LOG); echo "path-classes: failed"; exit 1; }
+	@sed -n '/^path classes/,/^worst endpoints/p' $(CLASS_LOG)
+	@grep -A1 '^worst slack\|^tns' $(CLASS_LOG) | head -n 4
+	@grep -q '^path_classes: done' $(CLASS_LOG)
+
 # ------------------------------------------------------------------------------
 # Clean build
 # ------------------------------------------------------------------------------
@@ -226,8 +236,8 @@ flow-timing:
 # The stage rules follow the netlist and the constraints, not the hooks in
 # flow/, so a sign-off build starts from nothing.
 flow-clean:
-	rm -rf $(SYNTH_WORK) $(ECO_SYNTH_WORK)
-	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT) sram_read sram_read_eco, \
+	rm -rf $(SYNTH_WORK)
+	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
 	         $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/dsu/$(variant)))
 
 # ------------------------------------------------------------------------------
@@ -238,7 +248,7 @@ flow-clean:
 # this same routed DEF (by its hash in the run's report), else the flow's own
 # extraction. Its database goes through the flow's final report and GDS step
 # under a variant of its own.
-SIGNOFF_OUT ?= build/signoff/dsu
+ECO_SIGNOFF ?= build/signoff/dsu_900-routed
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
@@ -251,9 +261,9 @@ flow-eco: flow-final
 	same=$$(python3 -c 'import hashlib, json, sys; \
 	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
 	    print(int(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in inputs.values()))' \
-	    $(SIGNOFF_OUT)/report.json $$def 2>/dev/null || echo 0); \
-	if [ "$$same" = 1 ] && [ -s $(SIGNOFF_OUT)/parasitics/SS.spef ] && [ -s $(SIGNOFF_OUT)/parasitics/FF.spef ]; then \
-	  echo "ECO_SPEF_SOURCE=sign-off ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/FF.spef"; \
+	    $(ECO_SIGNOFF)/report.json $$def 2>/dev/null || echo 0); \
+	if [ "$$same" = 1 ] && [ -s $(ECO_SIGNOFF)/parasitics/SS.spef ] && [ -s $(ECO_SIGNOFF)/parasitics/FF.spef ]; then \
+	  echo "ECO_SPEF_SOURCE=sign-off ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef"; \
 	else \
 	  echo "ECO_SPEF_SOURCE=flow ECO_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef ECO_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef"; \
 	fi > $(ECO_REPORTS)/7_eco_inputs.txt
@@ -269,115 +279,10 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory flow-eco
 
 # ------------------------------------------------------------------------------
-# SRAM read ECO on release 1.1's routed layout
-# ------------------------------------------------------------------------------
-
-# The ECO copies the changed cones of the patched RTL's netlist into the
-# routed layout of the ECO stage, against sign-off's parasitics of that same
-# layout, and writes the variant sram_read through the flow's final report
-# and GDS step. The sign-off run must have read that layout's DEF (by its
-# hash in the run's report) and no file of the variant itself, whose
-# configuration reads the same DEF as the start of its frozen table.
-SRAM_READ_VARIANT := sram_read
-SRAM_READ_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(SRAM_READ_VARIANT)
-SRAM_READ_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(SRAM_READ_VARIANT)
-SRAM_READ_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(SRAM_READ_VARIANT)
-SRAM_READ_SIGNOFF ?= build/signoff/dsu
-ORFS_SRAM_READ = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-                 FLOW_VARIANT=$(SRAM_READ_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-                 OPENROAD_EXE=/usr/local/bin/laypnr
-
-.PHONY: flow-sram-read equivalence-sram-read flow-picture-sram-read
-
-flow-sram-read: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_SYNTH_WORK)/dsu.v
-	@python3 -c 'import hashlib, json, sys; \
-	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
-	    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() not in inputs.values() \
-	             or any("/$(SRAM_READ_VARIANT)/" in path for path in inputs))' \
-	    $(SRAM_READ_SIGNOFF)/report.json $(ECO_RESULTS)/6_final.def 2>/dev/null \
-	  && [ -s $(SRAM_READ_SIGNOFF)/parasitics/SS.spef ] && [ -s $(SRAM_READ_SIGNOFF)/parasitics/FF.spef ] \
-	  || { echo "flow-sram-read: $(SRAM_READ_SIGNOFF) holds no sign-off parasitics of $(ECO_RESULTS)/6_final.def"; exit 1; }
-	@mkdir -p $(SRAM_READ_RESULTS) $(SRAM_READ_REPORTS) $(SRAM_READ_LOGS)
-	rm -f $(SRAM_READ_RESULTS)/6_*
-	$(ORFS_SRAM_READ) run RUN_SCRIPT=$(CURDIR)/flow/eco_sram_read.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_SOURCE=$(ECO_RESULTS)/6_final.odb ECO_NETLIST=$(ECO_SYNTH_WORK)/dsu.v \
-	    ECO_SPEF_SLOW=$(abspath $(SRAM_READ_SIGNOFF))/parasitics/SS.spef \
-	    ECO_SPEF_FAST=$(abspath $(SRAM_READ_SIGNOFF))/parasitics/FF.spef
-	@test -f $(SRAM_READ_RESULTS)/6_1_fill.odb || { echo "flow-sram-read: no database written"; exit 1; }
-	@grep -q '^\[ERROR' $(SRAM_READ_LOGS)/7_eco.log && { echo "flow-sram-read: errors in $(SRAM_READ_LOGS)/7_eco.log"; exit 1; } || true
-	$(ORFS_SRAM_READ) do-6_report do-gds
-	@grep -E '^(before|edited|repaired|after|cells|changed|dead|new registers|chains)' $(SRAM_READ_REPORTS)/7_eco.txt
-
-$(SRAM_READ_RESULTS)/6_final.odb $(SRAM_READ_RESULTS)/6_final.def $(SRAM_READ_RESULTS)/6_final.gds \
-$(SRAM_READ_RESULTS)/6_final.v &:
-	$(MAKE) --no-print-directory flow-sram-read
-
-# A timing round on the SRAM read ECO's layout: the ECO stage repairs the
-# new nets against wires that it estimates, so the timing ECO of release 1.1
-# (flow/eco.tcl) runs again on sign-off's extraction of the ECO's routed
-# layout and writes the released layout, variant sram_read_eco.
-SRAM_READ_ECO_VARIANT := sram_read_eco
-SRAM_READ_ECO_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(SRAM_READ_ECO_VARIANT)
-SRAM_READ_ECO_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(SRAM_READ_ECO_VARIANT)
-SRAM_READ_ECO_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(SRAM_READ_ECO_VARIANT)
-SRAM_READ_ECO_SIGNOFF ?= build/signoff/dsu_sram_read-routed
-ORFS_SRAM_READ_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-                     FLOW_VARIANT=$(SRAM_READ_ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-                     OPENROAD_EXE=/usr/local/bin/laypnr
-
-.PHONY: flow-sram-read-eco
-
-flow-sram-read-eco: $(SRAM_READ_RESULTS)/6_final.odb $(SRAM_READ_RESULTS)/6_final.def
-	@python3 -c 'import hashlib, json, sys; \
-	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
-	    sys.exit(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() not in inputs.values())' \
-	    $(SRAM_READ_ECO_SIGNOFF)/report.json $(SRAM_READ_RESULTS)/6_final.def 2>/dev/null \
-	  && [ -s $(SRAM_READ_ECO_SIGNOFF)/parasitics/SS.spef ] && [ -s $(SRAM_READ_ECO_SIGNOFF)/parasitics/FF.spef ] \
-	  || { echo "flow-sram-read-eco: $(SRAM_READ_ECO_SIGNOFF) holds no sign-off parasitics of $(SRAM_READ_RESULTS)/6_final.def"; exit 1; }
-	@mkdir -p $(SRAM_READ_ECO_RESULTS) $(SRAM_READ_ECO_REPORTS) $(SRAM_READ_ECO_LOGS)
-	rm -f $(SRAM_READ_ECO_RESULTS)/6_*
-	$(ORFS_SRAM_READ_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_SOURCE=$(SRAM_READ_RESULTS)/6_final.odb ECO_SPEF_SOURCE=sign-off \
-	    ECO_SPEF_SLOW=$(abspath $(SRAM_READ_ECO_SIGNOFF))/parasitics/SS.spef \
-	    ECO_SPEF_FAST=$(abspath $(SRAM_READ_ECO_SIGNOFF))/parasitics/FF.spef
-	@test -f $(SRAM_READ_ECO_RESULTS)/6_1_fill.odb || { echo "flow-sram-read-eco: no repaired database"; exit 1; }
-	@grep -q '^\[ERROR' $(SRAM_READ_ECO_LOGS)/7_eco.log && { echo "flow-sram-read-eco: errors in $(SRAM_READ_ECO_LOGS)/7_eco.log"; exit 1; } || true
-	$(ORFS_SRAM_READ_ECO) do-6_report do-gds
-	@cat $(SRAM_READ_ECO_REPORTS)/7_eco.txt
-
-$(SRAM_READ_ECO_RESULTS)/6_final.odb $(SRAM_READ_ECO_RESULTS)/6_final.def $(SRAM_READ_ECO_RESULTS)/6_final.gds \
-$(SRAM_READ_ECO_RESULTS)/6_final.v &:
-	$(MAKE) --no-print-directory flow-sram-read-eco
-
-# runs/layout_sram_read.png is generated by this rule from the ECO's routed
-# DEF, with its new cells and flops in red.
-flow-picture-sram-read: $(SRAM_READ_ECO_RESULTS)/6_final.def
-	$(PYTHON_EXE) flow/picture_cells.py $< $(CURDIR)/runs/layout_sram_read.png \
-	    '^(eco_|u_seq\.[ab]_last_|u_rbuf\.last_address)'
-
-# The ECO's routed netlist against the patched RTL, with the synthesis
-# stages of the patched copy as hints
-EQ_SRAM_READ_WORK := $(FLOW_REAL)/eqcheck-sram-read
-
-equivalence-sram-read: $(SRAM_READ_ECO_RESULTS)/6_final.v $(ECO_SYNTH_WORK)/dsu.v
-	rm -rf $(EQ_SRAM_READ_WORK)
-	mkdir -p $(EQ_SRAM_READ_WORK)/in
-	gatesyn ref --top dsu $(addprefix --lib ,$(LIBS_SS) $(LIB_SRAM)) --remove-port scan_out --all-boxes \
-	    --findings $(EQ_SRAM_READ_WORK)/in/ref.findings -o $(EQ_SRAM_READ_WORK)/in/ref.v $(ECO_RTL_FILES) \
-	    > $(EQ_SRAM_READ_WORK)/ref.log 2>&1 || { tail -20 $(EQ_SRAM_READ_WORK)/ref.log; exit 1; }
-	python3 tools/eqcheck/remove_port.py scan_out $< > $(EQ_SRAM_READ_WORK)/in/net.v
-	cp -r $(ECO_SYNTH_WORK)/stages $(EQ_SRAM_READ_WORK)/in/stages
-	sed -e "s|@LIBERTY@|$(shell echo $(LIBS_SS) $(LIB_SRAM) | sed 's/ /, /g')|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
-	    tools/eqcheck/dsu.yaml > $(EQ_SRAM_READ_WORK)/dsu.yaml
-	cd $(EQ_SRAM_READ_WORK) && eqcheck --config dsu.yaml
-
-# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The views are those of the released layout (variant sram_read_eco). One
+# The views are those of the released layout (variant base_eco). One
 # session for each timing model and each mode's SDC: the first of each
 # corner extracts, and the slow functional one also writes the abstract and
 # the netlist. The LEF and the four models are committed in views/, so their
@@ -389,23 +294,23 @@ VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_shift_slow.lib
               dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc dsu_scan_chains.txt
 VIEW_STEPS := slow:model:func fast:model:func slow:model:shift fast:model:shift slow:sdc:func slow:sdc:shift
 
-flow-views: $(SRAM_READ_ECO_RESULTS)/6_final.odb $(SRAM_READ_ECO_RESULTS)/6_final.gds
+flow-views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	$(foreach step,$(VIEW_STEPS), \
-	  $(ORFS_SRAM_READ_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_$(subst :,_,$(step)) \
-	    VIEW_ODB=$(SRAM_READ_ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_$(subst :,_,$(step)) \
+	    VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_CORNER=$(word 1,$(subst :, ,$(step))) VIEW_KIND=$(word 2,$(subst :, ,$(step))) \
 	    VIEW_MODE=$(word 3,$(subst :, ,$(step))) \
 	  || exit 1;)
-	python3 flow/gds_dates.py $(SRAM_READ_ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
+	python3 flow/gds_dates.py $(ECO_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
 	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
 	python3 flow/view_header.py $(VIEW_DIR)/dsu.lef "Abstract of the dsu macro"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_slow.lib "Timing model of the dsu macro at SS"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_fast.lib "Timing model of the dsu macro at FF"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_slow.lib "Shift mode model of the dsu macro at SS"
 	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_fast.lib "Shift mode model of the dsu macro at FF"
-	tclsh tests/scan/scan_trace.tcl $(VIEW_DIR)/dsu.v $(SRAM_READ_ECO_REPORTS)/8_views_chains.svh $(VIEW_DIR)/dsu_scan_chains.txt
+	tclsh tests/scan/scan_trace.tcl $(VIEW_DIR)/dsu.v $(ECO_REPORTS)/8_views_chains.svh $(VIEW_DIR)/dsu_scan_chains.txt
 	@for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
 	@echo "flow-views: sha256 and path of each view"

@@ -75,7 +75,7 @@ sim-lanes8:
 
 .PHONY: sim-scan
 
-NETLIST       ?= build/flow/results/asap7/dsu/sram_read_eco/6_final.v
+NETLIST       ?= build/flow/results/asap7/dsu/base_eco/6_final.v
 SCAN_DIR      ?= build/scan
 SCAN_LIB_DIR  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS     := $(foreach vt,LVT RVT SLVT, \
