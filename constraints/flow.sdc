@@ -2,7 +2,9 @@
 # flow.sdc  Layout constraints covering both modes
 # ==============================================================================
 
-set clock_period 1250
+# The layout is built at the 900 MHz grade's period, and the same layout is
+# signed off at both grades.
+set clock_period 1111
 
 source constraints/clock.sdc
 

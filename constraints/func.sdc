@@ -1,8 +1,14 @@
 # ==============================================================================
-# func.sdc  Functional mode at 800 MHz
+# func.sdc  Functional mode of both speed grades
 # ==============================================================================
 
-set clock_period 1250
+# The grade's period in ps, 1250 at 800 MHz or 1111 at 900 MHz, is given by
+# the sign-off configuration (DSU_PERIOD_PS) or by the make target that reads
+# this file. Without it the file stops, so that no grade is timed by default.
+if {![info exists ::env(DSU_PERIOD_PS)]} {
+    error "func.sdc: DSU_PERIOD_PS is not set"
+}
+set clock_period $::env(DSU_PERIOD_PS)
 
 source constraints/clock.sdc
 

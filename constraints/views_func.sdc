@@ -2,7 +2,7 @@
 # views_func.sdc  Functional mode for the block's timing views
 # ==============================================================================
 
-set clock_period 1250
+set clock_period $::env(DSU_PERIOD_PS)
 
 source constraints/clock.sdc
 

@@ -1,171 +1,24 @@
 # ==============================================================================
-# dsu.toml  Sign-off configuration of the Manacor-DSU macro
+# dsu.toml  Sign-off of the Manacor-DSU macro at 800 MHz, the requirements' grade
 # ==============================================================================
 
-include = "signoff/dsu.limits.toml"
-design  = "design.json"
+include  = ["signoff/dsu.limits.toml", "signoff/dsu_layout.toml"]
+design   = "design.json"
 patience = 3
 
-# ------------------------------------------------------------------------------
-# Layout outputs
-# ------------------------------------------------------------------------------
-
-# The ECO stage writes the final layout as its own variant of the flow
-[vars]
-layout = "base_eco"
-
-[files]
-synth = "build/flow/results/asap7/dsu/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/dsu/$layout/6_final.def"
-gds   = "build/flow/results/asap7/dsu/$layout/6_final.gds"
+# The layout built at the 900 MHz grade, signed off at the requirements'
+# 800 MHz with the specification's limits.
 
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
+# The functional SDC takes the grade's period from DSU_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { DSU_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Memories
-# ------------------------------------------------------------------------------
-
-# The kit's model of this register file has other ports than its LEF
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# ------------------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------------------
-
-# Bits 127 to 61 of a descriptor are the load-store unit's addressing and
-# reserved bits, which the interface specification has the unit ignore.
-[[allow]]
-what   = "unread_input"
-names  = [
-          "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]",
-          "desc_data[65]", "desc_data[66]", "desc_data[67]", "desc_data[68]",
-          "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]",
-          "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]",
-          "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]",
-          "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]",
-          "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]",
-          "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]",
-          "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]",
-          "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]",
-          "desc_data[101]", "desc_data[102]", "desc_data[103]",
-          "desc_data[104]", "desc_data[105]", "desc_data[106]",
-          "desc_data[107]", "desc_data[108]", "desc_data[109]",
-          "desc_data[110]", "desc_data[111]", "desc_data[112]",
-          "desc_data[113]", "desc_data[114]", "desc_data[115]",
-          "desc_data[116]", "desc_data[117]", "desc_data[118]",
-          "desc_data[119]", "desc_data[120]", "desc_data[121]",
-          "desc_data[122]", "desc_data[123]", "desc_data[124]",
-          "desc_data[125]", "desc_data[126]", "desc_data[127]"
-]
-reason = "descriptor bits that the interface specification defines as ignored by the unit"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ------------------------------------------------------------------------------
-# Faults of the project's own checks
-# ------------------------------------------------------------------------------
-
-# Each fault damages the routed DEF, the ECO netlist, the RTL or the
-# constraints in sign-off's copy of the project, and its command must fail
-# there. The faults that need the routed layout are planted at a release only,
-# in release 1.1's layout (variant base_eco).
-
-[[fault]]
-name    = "keepout_cell"
-build   = "tclsh tests/faults/keepout_cell.tcl"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "keepout_cells            FAIL"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
-release = true
-
-[[fault]]
-name    = "pin_edge"
-build   = "tclsh tests/faults/pin_edge.tcl"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "misplaced desc_valid"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
-release = true
-
-[[fault]]
-name    = "fence_cell"
-build   = "tclsh tests/faults/fence_cell.tcl"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "rf_fence                 FAIL"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
-release = true
-
-[[fault]]
-name    = "spare_group"
-build   = "tclsh tests/faults/spare_group.tcl"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "pack missing"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
-release = true
-
-[[fault]]
-name    = "scan_def_swap"
-build   = "tclsh tests/faults/scan_def_swap.tcl"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "scan_chains              FAIL"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
-release = true
-
-[[fault]]
-name    = "scan_enable_tied"
-build   = "tclsh tests/faults/scan_enable_tied.tcl"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v"
-says    = "SCAN FAIL 1 of 16 chains mismatch"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v"]
-release = true
-
-[[fault]]
-name    = "scan_netlist_swap"
-build   = "tclsh tests/faults/scan_netlist_swap.tcl"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v"
-says    = "SCAN TRACE FAIL"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v"]
-release = true
-
-[[fault]]
-name    = "cpl_valid_no_reset"
-patch   = "tests/faults/cpl_valid_no_reset.patch"
-command = "make sim-fourstate"
-says    = "FOURSTATE FAIL unknown outputs"
-
-[[fault]]
-name    = "lanes8_sign_lost"
-patch   = "tests/faults/lanes8_sign_lost.patch"
-command = "make sim-lanes8"
-says    = "workload: BENCH FAIL"
-
-# A fault's copy of the build holds no output of sign-off, so the loop's
-# report is given the ECO netlist and the flow's extraction of it in place of
-# sign-off's.
-[[fault]]
-name    = "mac_period_cut"
-patch   = "tests/faults/mac_period_cut.patch"
-command = """make mac-loop-slack MAC_NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v \
-             MAC_SPEF=build/flow/results/asap7/dsu/base_eco/6_final.spef"""
-says    = "mac_loop_slack: FAIL, the loop misses setup"
-needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v", "build/flow/results/asap7/dsu/base_eco/6_final.spef"]
-release = true

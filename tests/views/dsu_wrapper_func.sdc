@@ -6,12 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 
 # The partners' registers. The chip tree clocks them at the mean arrival
 # inside the macro, so the check gives this clock the model's insertion delay
 # as its latency.
-create_clock -name partner -period 1250
+create_clock -name partner -period 1111
 
 set_clock_uncertainty -setup 35 [get_clocks {clk partner}]
 set_clock_uncertainty -hold  10 [get_clocks {clk partner}]
