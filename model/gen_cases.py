@@ -1588,12 +1588,40 @@ def gen_stalls(f):
 
 
 # =============================================================================
-# pauses: results of several beats under random store pauses
+# A full result buffer under a store pause
+# =============================================================================
+
+# A two-line result whose last line waits for the store register while the
+# buffer is full, followed by a data exception that reserved lines. The
+# exception's lines must stay reserved until its own empty beat is accepted,
+# or a new operation takes the waiting line and overwrites it. After the
+# first group, the empty beat is paused as well.
+def full_buffer_pauses(f):
+    P = 0
+    two_lines = dict(d_len=16, d_off=8)
+    for pause, empty_pause in ((20, 0), (12, 16), (40, 3)):
+        f.hold(900, store=1)
+        f.pause(1, pause)
+        for _ in range(2):
+            f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), **two_lines)
+        if empty_pause:
+            f.pause(0, empty_pause)
+        f.operation(OP_ADD, f.corrupt(f.random_field(16, P), P), f.random_field(16, P), **two_lines)
+        for _ in range(7):
+            f.operation(OP_EDIT, f.random_field(16, P), f.pattern(256), d_len=256, a_off=15, b_off=3, d_off=8)
+        f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), d_len=16, d_off=0)
+        for _ in range(12):
+            f.operation(OP_ADD, f.random_field(16, P), f.random_field(16, P), **two_lines)
+
+
+# =============================================================================
+# pauses: store pauses at a full result buffer, then random ones
 # =============================================================================
 
 def gen_pauses(f):
     P, Z = 0, 1
     rng = f.rng
+    full_buffer_pauses(f)
     for _ in range(150):
         pick = rng.random()
         if pick < 0.3:
@@ -1633,7 +1661,7 @@ RUNS = (
     ("reset",      "Resets alone, in mid-traffic and during a freeze",         gen_reset,      108),
     ("workload",   "Measured add, move and multiply bursts",                   gen_workload,   109),
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
-    ("pauses_3",   "Results of several beats under random store pauses",       gen_pauses,     3),
+    ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
 )
 
 

@@ -293,7 +293,7 @@ module dsu
   logic [8:0]           job_length;
   logic                 job_empty;
   logic                 job_take;
-  logic                 line_accepted;
+  logic [4:0]           lines_freed;
   logic                 result_stored;
 
   dsu_seq #(
@@ -442,7 +442,7 @@ module dsu
     .job_length          (job_length),
     .job_empty           (job_empty),
     .job_take            (job_take),
-    .line_accepted       (line_accepted),
+    .lines_freed         (lines_freed),
     .result_stored       (result_stored)
   );
 
@@ -782,7 +782,7 @@ module dsu
     .job_length         (job_length),
     .job_empty          (job_empty),
     .job_take           (job_take),
-    .line_accepted      (line_accepted),
+    .lines_freed        (lines_freed),
     .result_stored      (result_stored),
     .st_valid           (st_valid),
     .st_data            (st_data),

@@ -27,7 +27,7 @@ module dsu_result_buf
   input  logic [8:0]           job_length,
   input  logic                 job_empty,
   output logic                 job_take,
-  output logic                 line_accepted,
+  output logic [4:0]           lines_freed,
   output logic                 result_stored,
 
   // Store channel
@@ -60,15 +60,19 @@ module dsu_result_buf
   logic [15:0]          pending_mask;
   logic                 pending_last;
   logic                 pending_empty;
+  logic [4:0]           pending_lines;
   logic [LINE_BITS-1:0] last_address;
   logic                 sram_read;
   logic [LINE_BITS-1:0] sram_address;
   logic                 st_empty;
+  logic [4:0]           st_lines;
   logic                 load;
   logic [15:0]          beat_mask;
   logic [8:0]           end_byte;
   logic [63:0]          read_data_low;
   logic [63:0]          read_data_high;
+  logic                 write_enable_low;
+  logic                 write_enable_high;
 
   // ---------------------------------------------------------------------------
   // Job walk
@@ -160,11 +164,15 @@ module dsu_result_buf
     end
   end
 
+  // A line beat frees its line once accepted. An empty beat frees all the
+  // lines that its job reserved, so that they are freed in order, after the
+  // lines ahead of them that the drain may still read again.
   always_ff @(posedge clk) begin
     if (read_issue) begin
       pending_mask  <= beat_mask;
       pending_last  <= read_single;
       pending_empty <= read_empty;
+      pending_lines <= read_empty ? read_lines : 5'd1;
     end
   end
 
@@ -190,6 +198,7 @@ module dsu_result_buf
       st_data  <= {read_data_high, read_data_low};
       st_mask  <= pending_empty ? '0 : pending_mask;
       st_empty <= pending_empty;
+      st_lines <= pending_lines;
     end
   end
 
@@ -202,7 +211,7 @@ module dsu_result_buf
     end
   end
 
-  assign line_accepted = st_valid & st_ready & ~st_empty;
+  assign lines_freed   = st_valid & st_ready ? st_lines : 5'd0;
   assign result_stored = st_valid & st_ready & st_last;
 
 `ifndef SYNTHESIS
@@ -214,18 +223,32 @@ module dsu_result_buf
 
   assert property (@(posedge clk) disable iff (rst) st_valid && !st_empty |-> st_mask != '0)
     else $error("dsu_result_buf: line beat with no byte enabled");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   sram_read && write_enable_low |-> write_address_low != sram_address)
+    else $error("dsu_result_buf: low SRAM read and written at one address");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   sram_read && write_enable_high |-> write_address_high != sram_address)
+    else $error("dsu_result_buf: high SRAM read and written at one address");
 `endif
 
   // ---------------------------------------------------------------------------
   // Line storage
   // ---------------------------------------------------------------------------
 
+  // A write that enables no bit of a memory is not issued to it. The packer
+  // writes both memories at once, and its other line can be the one that the
+  // drain is reading again, at the same edge.
+  assign write_enable_low  = write_enable & |write_mask_low;
+  assign write_enable_high = write_enable & |write_mask_high;
+
   dsu_sram_2p u_sram_low (
     .clk           (clk),
     .read_enable   (sram_read),
     .read_address  (sram_address),
     .read_data     (read_data_low),
-    .write_enable  (write_enable),
+    .write_enable  (write_enable_low),
     .write_address (write_address_low),
     .write_data    (write_data_low),
     .write_mask    (write_mask_low)
@@ -236,7 +259,7 @@ module dsu_result_buf
     .read_enable   (sram_read),
     .read_address  (sram_address),
     .read_data     (read_data_high),
-    .write_enable  (write_enable),
+    .write_enable  (write_enable_high),
     .write_address (write_address_high),
     .write_data    (write_data_high),
     .write_mask    (write_mask_high)

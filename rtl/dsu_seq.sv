@@ -172,7 +172,7 @@ module dsu_seq
   output logic [8:0]            job_length,
   output logic                  job_empty,
   input  logic                  job_take,
-  input  logic                  line_accepted,
+  input  logic [4:0]            lines_freed,
   input  logic                  result_stored
 );
 
@@ -686,7 +686,6 @@ module dsu_seq
   entry_t             drain_entry;
   logic               drain_pending;
   logic               drain_skip;
-  logic [4:0]         drain_free;
 
   assign drain_op      = entry_drain[OP_BITS-1:0];
   assign drain_entry   = entries[drain_op];
@@ -703,21 +702,13 @@ module dsu_seq
   assign job_offset = drain_entry.offset;
   assign job_length = drain_entry.length;
 
-  // The lines of an empty job are never read. They are freed in the cycle
-  // after the job is taken, so the late job take stays off the free count.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_free <= '0;
-    end else begin
-      drain_free <= job_take & job_empty ? drain_entry.lines : '0;
-    end
-  end
-
+  // Lines are freed as the store beats that carry them are accepted, the
+  // lines of an empty job with its one beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       result_freed <= '0;
     end else begin
-      result_freed <= result_freed + (LINE_BITS+1)'(line_accepted) + (LINE_BITS+1)'(drain_free);
+      result_freed <= result_freed + (LINE_BITS+1)'(lines_freed);
     end
   end
 

@@ -110,6 +110,22 @@ name  = "release_1_1_reads"
 patch = "tests/faults/release_1_1_reads.patch"
 fails = "bench"
 
+# Release 1.2's freeing of an empty job's result lines, one cycle after the
+# job is taken. The line ahead of them can still wait for the store register
+# and be read again, so the pauses run must fail.
+[[fault]]
+name  = "release_1_2_freeing"
+patch = "tests/faults/release_1_2_freeing.patch"
+fails = "bench"
+
+# Release 1.2's shared write enable of the result SRAMs. The memory whose mask
+# is zero is then written at the line that the drain reads at the same edge,
+# which the result buffer's collision assertion must catch.
+[[fault]]
+name  = "write_enable_shared"
+patch = "tests/faults/write_enable_shared.patch"
+fails = "bench"
+
 # Each of the following damages the routed DEF, the final netlist, the RTL
 # or the constraints in sign-off's copy of the project, and its command must
 # fail there. The faults that need the routed layout are planted at a
