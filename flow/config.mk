@@ -124,3 +124,8 @@ export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
 # to 34.4 ps, and one change of threshold voltage gave it back.
 export ECO_SETUP_MARGIN ?= 40
 export ECO_HOLD_MARGIN  ?= 10
+
+# An SLVT cell keeps its flavor only where RVT and LVT would leave the worst
+# setup slack through it below 60 ps at SS, half again the setup margin, so
+# that the swap cannot eat into the margin that sign-off's extraction needs.
+export ECO_VT_SLACK ?= 60

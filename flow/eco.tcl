@@ -57,18 +57,6 @@ lassign [report_slacks before] setup hold_slow hold_fast
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Nothing to repair
-# ------------------------------------------------------------------------------
-
-if {$setup >= $setup_margin && min($hold_slow, $hold_fast) >= $hold_margin} {
-    note "nothing to repair: setup above $setup_margin ps and hold above $hold_margin ps at both corners"
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-    close $report
-    exit
-}
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -87,41 +75,115 @@ foreach net [$block getNets] {
     }
 }
 
-remove_fillers
-global_route -start_incremental
+set repair [expr {$setup < $setup_margin || min($hold_slow, $hold_fast) < $hold_margin}]
+if {$repair} {
+    remove_fillers
+    global_route -start_incremental
 
-# This session runs no stage script, so the platform's bars are set here.
-# The delay cells are freed for hold repair alone, as after the tree.
-set_dont_use $::env(DONT_USE_CELLS)
+    # This session runs no stage script, so the platform's bars are set here.
+    # The delay cells are freed for hold repair alone, as after the tree.
+    set_dont_use $::env(DONT_USE_CELLS)
 
-# The clock tree and every placed cell stay as they are.
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+    # The clock tree and every placed cell stay as they are.
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
 
-# Only new and resized cells are legalized; every other cell stays put.
+    # Only new and resized cells are legalized; every other cell stays put.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+    check_placement -verbose
+} else {
+    note "nothing to repair: setup above $setup_margin ps and hold above $hold_margin ps at both corners"
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+
+# SLVT stays only where the path needs it. Each SLVT cell whose worst setup
+# slack at SS is above the limit takes its RVT twin, else its LVT twin, when
+# the slack through it stays above the limit; the twins share the cell's
+# footprint and pins, so no wire changes. Cells with the most slack go first.
+set vt_limit $::env(ECO_VT_SLACK)
+proc pin_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set slvt {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![on_clock $inst]} {
+        lappend slvt [list $inst [pin_slack $inst]]
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
+set db [ord::get_db]
+set vt_rvt 0
+set vt_lvt 0
+set vt_kept 0
+foreach entry [lsort -real -decreasing -index 1 $slvt] {
+    lassign $entry inst slack
+    if {$slack < $vt_limit} {
+        incr vt_kept
+        continue
+    }
+    set master [$inst getMaster]
+    set name [$master getName]
+    set swapped 0
+    foreach flavor {R L} {
+        set twin [$db findMaster [regsub {_SL$} $name "_$flavor"]]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[pin_slack $inst] >= $vt_limit} {
+            set swapped 1
+            if {$flavor eq "R"} { incr vt_rvt } else { incr vt_lvt }
+            break
+        }
+        $inst swapMaster $master
+    }
+    if {!$swapped} {
+        incr vt_kept
     }
 }
-check_placement -verbose
+note "vt          [llength $slvt] SLVT cells: $vt_rvt to RVT, $vt_lvt to LVT, $vt_kept kept, at a slack limit of $vt_limit ps"
 
 # ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
 
 # A net is routed again when its pins changed, or a cell on it was added,
-# resized or moved.
+# resized or moved. A change of flavor alone keeps the wires.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]
+}
 set added 0
 set resized 0
 set moved {}
@@ -132,7 +194,8 @@ foreach inst [$block getInsts] {
         lappend moved $name
     } else {
         lassign [dict get $before $name] master location
-        if {$master ne [[$inst getMaster] getName]} {
+        set now [[$inst getMaster] getName]
+        if {[footprint $master] ne [footprint $now]} {
             incr resized
             lappend moved $name
         } elseif {$location ne [$inst getLocation]} {
@@ -167,11 +230,13 @@ note "repair      $added cells added, $resized resized, [llength $moved] placed 
 # Route, fill and supplies
 # ------------------------------------------------------------------------------
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+if {$repair} {
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
