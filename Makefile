@@ -7,6 +7,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dsu.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
+        clock-arrivals vt-mix \
         pin-table views-check
 
 all: test
@@ -99,6 +100,30 @@ mac-loop-slack:
 	MAC_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl > $(MAC_LOG) 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e 'STA-1212' $(MAC_LOG) | sed -n '/^MAC accumulation/,/^$$/p'; tail -n 1 $(MAC_LOG); \
 	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]
+
+# Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
+# mix by unit and slack, from a sign-off run's netlist and parasitics
+CLOCK_LOG := build/flow/clock_arrivals.log
+VT_LOG    := build/flow/vt_mix.log
+
+clock-arrivals:
+	@mkdir -p $(dir $(CLOCK_LOG))
+	@rm -f $(CLOCK_LOG)
+	@for corner in SS FF; do \
+	  DSU_PERIOD_PS=$(MAC_PERIOD_PS) CLOCK_CORNER=$$corner CLOCK_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  openroad -exit -no_init -threads 4 scripts/clock_arrivals.tcl >> $(CLOCK_LOG) 2>&1 || { tail -n 3 $(CLOCK_LOG); exit 1; }; \
+	done
+	@sed -n '/^clock arrivals/,/^clock_arrivals:/p' $(CLOCK_LOG)
+	@[ $$(grep -c '^clock_arrivals: done' $(CLOCK_LOG)) -eq 2 ]
+
+vt-mix:
+	@mkdir -p $(dir $(VT_LOG))
+	DSU_PERIOD_PS=$(MAC_PERIOD_PS) VT_NETLIST=$(SIGNOFF_OUT)/layout/final.v VT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	VT_CELLS=build/flow/vt_cells.txt openroad -exit -no_init -threads 4 scripts/vt_mix.tcl > $(VT_LOG) 2>&1 \
+	  || { tail -n 3 $(VT_LOG); exit 1; }
+	@sed -n '/^vt mix/,$$p' $(VT_LOG)
+	@grep -q '^vt_mix: done' $(VT_LOG)
 
 # Power and static drop of the routed layout at the 900 MHz grade with the
 # chip grid's feed points, in an output folder of its own, judged against

@@ -69,6 +69,7 @@ set classes [list \
     [list "register file read ports"            [flops u_rf.*] {}] \
     [list "stream SRAM outputs into alignment"  $srams_stream [flops {u_align_a.* u_align_b.*}]] \
     [list "into SRAM address and enables"       {} $sram_inputs] \
+    [list "into result SRAM write enables"      {} [get_pins -quiet u_rbuf.u_sram_*.u_sram/wen_in]] \
     [list "result SRAM outputs"                 $srams_result {}] \
     [list "edit unit"                           {} [flops u_edit.*]] \
     [list "pack unit"                           {} [flops u_pack.*]] \
