@@ -2,11 +2,12 @@
 # ==============================================================================
 # picture_cells.py  Map of a DEF's cells with some highlighted
 # ==============================================================================
-"""Usage: picture_cells.py DEF PNG PATTERN
+"""Usage: picture_cells.py DEF PNG PATTERN [masters]
 
 Every standard cell of the DEF is drawn as a grey dot at its origin, and the
 cells whose names match the regular expression PATTERN as red squares over
-them, with the register file's fence as a blue frame.
+them, with the register file's fence as a blue frame. With "masters", the
+pattern is matched against the cells' masters instead.
 """
 
 import os
@@ -21,6 +22,7 @@ import klayout.lay as lay
 # ------------------------------------------------------------------------------
 
 def_path, png_path, pattern = sys.argv[1], sys.argv[2], re.compile(sys.argv[3])
+by_master = len(sys.argv) > 4 and sys.argv[4] == "masters"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -46,12 +48,13 @@ others = layout.layer(1001, 0)
 marked = layout.layer(1002, 0)
 count = 0
 for inst in top.each_inst():
-    name = inst.property("name")
+    name = inst.cell.name if by_master else inst.property("name")
     point = inst.dcplx_trans.disp
-    if name is not None and pattern.match(str(name)):
+    physical = inst.cell.name.startswith(("FILLER", "TAPCELL", "DECAP"))
+    if name is not None and pattern.match(str(name)) and not physical:
         top.shapes(marked).insert(db.DBox(point.x - 0.7, point.y - 0.7, point.x + 0.7, point.y + 0.7))
         count += 1
-    elif not inst.cell.name.startswith(("FILLER", "TAPCELL", "DECAP")):
+    elif not physical:
         top.shapes(others).insert(db.DBox(point.x, point.y, point.x + 0.3, point.y + 0.27))
 if count == 0:
     sys.exit(f"picture_cells: no cell of {def_path} matches {pattern.pattern}")
