@@ -35,15 +35,26 @@ domain in mid-traffic, pauses in the cycle of a descriptor's last word, and
 store pauses with the result buffer being read through the specification
 and the change. Its findings are S2 to S6.
 
+Release 1.3 adds the 900 MHz grade and keeps release 1.2's change in the RTL.
+Before any layout of the grade was taken as final, the RTL was reviewed again
+by a reviewer with no part in it, who worked the same cases and completion
+back-pressure through the specification and the RTL, with a checker of its
+own bound into the design and sweeps of store-ready, completion-ready and
+operand timing. Its findings are G1 to G3. G1 changed the RTL, and the
+change was reviewed by a second reviewer with no part in it, whose findings
+are G4 to G9.
+
 Findings
 ========
 
 The findings are listed in the following table. The bench runs named in the
 last column are runs of the self-checking testbench (``+test=NAME``, with
-``+seed=N`` for the random runs). All ten bench runs pass on release 1.1's
-RTL at 16 lanes in the bench check of sign-off, and the ECO's twelve (the ten
-with ``stalls`` and ``pauses`` with seed 3) pass on the patched RTL with the
-strict SRAM model. A finding is closed when its covering
+``+seed=N`` for the random runs). All ten bench runs passed on release 1.1's
+RTL at 16 lanes in the bench check of sign-off, and the twelve of release
+1.2 (the ten with ``stalls`` and ``pauses`` with seed 3) on its patched RTL
+with the strict SRAM model. The twelve runs of release 1.3, whose ``pauses``
+run starts with store pauses at a full result buffer, pass on its RTL at
+both grades' periods. A finding is closed when its covering
 test or run passes. R10 and R11 rest on layout runs, which the full sign-off
 run confirms. R13 was found in the RTL after the review.
 
@@ -445,6 +456,95 @@ run confirms. R13 was found in the RTL after the review.
      - The budget of that path, 610 ps, is added to the specification's
        timing budgets.
      - Sign-off's setup timing of the ECO's layout at SS.
+   * - G1
+     - A two-line result is followed in drain order by a data exception
+       that reserved two lines, with the result buffer full and the store
+       channel paused right after the first result's last line was read.
+       Release 1.2 freed the exception's lines by count in the cycle after
+       its job was taken, while that last line still waited for the store
+       register and was read again in every cycle. A new operation reserved
+       the waiting line and the packer overwrote it, so the store beat left
+       with the new data. The bench as locked fails on a case of hold and
+       pause records alone. Release 1.1 did not fail, because its waiting
+       word stayed at the SRAM's output.
+     - Serious
+     - Each beat carries the number of lines that its acceptance frees, one
+       for a line beat and the job's lines for an empty beat, through the
+       drain's pending and store registers, and the sequencer adds it when
+       the beat is accepted (specification, section SRAM reads). 10
+       flip-flops.
+     - The ``pauses`` run, whose first part fills the result buffer under
+       store pauses with an exception after a two-line result. Sign-off's
+       fault ``release_1_2_freeing`` sees release 1.2's freeing fail it, on
+       the collision assertion of G5 when the waiting line is overwritten.
+       Without that assertion the run fails on the wrong store beat.
+   * - G2
+     - The packer writes both result SRAMs with one enable. The memory whose
+       mask is zero was written, with no bit enabled, at the line that the
+       drain read at the same edge, in 9 of the 12 runs. The design then
+       rests on a same-address read and write returning the old word, which
+       the kit's views do not state. The stream SRAMs see such collisions
+       too, where the read word is not used.
+     - Minor
+     - Each result SRAM's write enable is the packer's enable and the OR of
+       that memory's mask. The specification states the assumption for the
+       stream SRAMs' unused reads.
+     - The assertion of G5.
+   * - G3
+     - The specification gave the budgets of the 1.25 ns grade only. At
+       1.111 ns the descriptor and completion inputs keep 396 ps and
+       ``st_ready`` to the drain's SRAM inputs 471 ps.
+     - Minor
+     - The specification's timing budgets give both grades.
+     - Reading of the specification. Sign-off's timing of both grades.
+   * - G4
+     - The gated write enable of G2 waits for the packer's whole mask and an
+       OR tree, 17 cells in place of 6. Placed at SS and 1.111 ns its slack
+       fell from 628 ps to 66 ps.
+     - Moderate
+     - None to the RTL. The enables are a path class of their own in the
+       path-class report, and the class keeps its margin after routing.
+     - Path classes of the routed layout (run records, 900 MHz grade) and
+       sign-off's setup timing at both grades.
+   * - G5
+     - No bench run failed without the gating of G2, because the bench's
+       model returns the old word at a collision.
+     - Minor
+     - An assertion in the result buffer: no SRAM of the pair is written,
+       with its enable, at the address that it reads at the same edge.
+     - Sign-off's fault ``write_enable_shared`` (release 1.2's shared
+       enable) fails 9 of the 12 runs on the assertion.
+   * - G6
+     - Only the ``pauses`` run catches release 1.2's freeing, since the early
+       free corrupts data only at a full buffer. A checker of the freed
+       pointer against each accepted beat's line fired in five runs.
+     - Minor
+     - None. That checker needs the sequencer's pointer and the drain's
+       store address together, which only hierarchical references or new
+       ports give, and the RTL takes neither for a simulation check.
+     - Open as a weakness. The ``pauses`` run and its fault stand.
+   * - G7
+     - ``st_ready`` reaches the sequencer's free count through one gate more
+       than before. Placed at 1.111 ns the path lost 41 ps.
+     - Minor
+     - None. The class keeps its margin at both grades.
+     - Path classes of the routed layout and sign-off's setup timing.
+   * - G8
+     - The documents gave no finding for G1 and G2, no rule for an empty
+       job's lines and no new content of the ``pauses`` run.
+     - Minor
+     - The specification, the design review and the README describe the
+       change.
+     - Reading of the documents.
+   * - G9
+     - No bench run paused the store channel in the cycle of an empty beat,
+       reset the unit while an empty beat was held, or accepted more than
+       one empty beat of 17 lines.
+     - Minor
+     - The ``pauses`` run's full-buffer part pauses two of its empty beats.
+       The reset and the 17-line cases ran only in the reviewer's directed
+       runs, which passed.
+     - ``pauses``. The reset and 17-line cases are open as a weakness.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

@@ -14,12 +14,17 @@ Macro
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
 macro contains six SRAM macros and about 27,000 standard cells before
-layout, runs on one clock at 800 MHz and is full scan.
+layout, runs on one clock and is full scan. It comes in two speed grades from
+one layout, 800 MHz and 900 MHz, which differ only in the clock's period: the
+views, pins and port budgets in picoseconds are the same.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
 LEF and the four Liberty models are also committed in ``views/``, and
-sign-off checks that they equal the ones built from the same commit.
+sign-off checks that they equal the ones built from the same commit. One set
+of views serves both grades. The Liberty models' arcs do not depend on the
+period, and the SDC view carries the 900 MHz grade's period, which a chip at
+800 MHz replaces with its own.
 
 =======================  =====================================================
 View                     Use
@@ -105,14 +110,13 @@ grid and the macro's own grid. The macro takes at most 2.0% (12.6 mV),
 measured from its M9 pins with the feed described below, and the chip's grid
 keeps at least 1.0 point (6.3 mV) up to those pins. Sign-off holds the macro
 to its share with a goal of the chip-feed configuration, which ``make
-signoff`` runs after the main one.
+signoff`` runs after both grades at the 900 MHz grade's power, the higher.
 
 The macro's M9 straps are 1.6 um wide and run north to south over the whole
 core, a strap of each net every 5.4 um, VSS at x = 1.62 + 5.4 k um (k = 0 to
 26) and VDD at x = 4.32 + 5.4 k um (k = 0 to 25) from the die's south-west
 corner. The chip grid feeds them where its own straps cross them. The feed
-that the macro's share rests on is given in the following table, with the
-currents of sign-off's solution at the power of the table below.
+that the macro's share rests on is given in the following table.
 
 ==============================================  ==============================
 Item                                            Value
@@ -120,44 +124,45 @@ Item                                            Value
 chip straps over each copy                      two, at y = 22.8 and 68.4 um,
                                                 45.6 um apart or closer
 M9 straps fed at each crossing                  every one, 27 VSS and 26 VDD
-current of each rail                            82.8 mA
-largest current through one crossing            6.8 mA VSS, 7.8 mA VDD
-median current through one crossing             0.34 mA VSS, 0.43 mA VDD
+current of each rail, 900 MHz grade             89.4 mA
+current of each rail, 800 MHz grade             82.9 mA
 ==============================================  ==============================
 
-The largest currents pass the crossings next to the SRAMs: the north row's
-at y = 68.4 um and the result pair's at x = 136.62 (VSS) and 139.32 um
-(VDD). With this feed the macro's own drop is 1.26% (7.96 mV) on VSS and
-1.01% (6.34 mV) on VDD, both at an SRAM, and 0.43% and 0.46% with the feed
-along the whole straps (``make ir-chipfeed`` and sign-off's ir check on the
-layout of release 1.2, run 27 of the run records, within 0.01 mV of release
-1.1's). The currents of
-the table are those of development run 24e on the same grid (run record
-"Power grid for the chip feed"). The chip's grid may therefore drop up to 1.74 points on VSS and 1.99
+With this feed the macro's own drop at the 900 MHz grade's power is 1.35%
+(8.53 mV) on VSS, at ``u_abuf.u_sram_high``, and 1.08% (6.79 mV) on VDD, at
+``u_rbuf.u_sram_high``, and 0.46% and 0.63% with the feed along the whole
+straps (``make ir-chipfeed`` and sign-off's ir check, run 29 of the run
+records). At 800 MHz the drop with the feed along the straps is 0.43% and
+0.56%. The chip's grid may therefore drop up to 1.65 points on VSS and 1.92
 points on VDD up to the macro's pins, of which 1.0 point is its budgeted
 share and the rest margin of the present layout. Closer crossings or a feed
 along the straps lower the macro's drop, and a strap left without a crossing
-raises it. The figures count each SRAM at 7.45 mW, the kit model's power and
-the specification's 3 mW together, and are pessimistic by that much.
+raises it. The figures count each SRAM at the kit model's power and the
+specification's 3 mW together, and are pessimistic by that much. The
+currents through single crossings were taken apart only for release 1.1
+(run record "Power grid for the chip feed") and were not measured again.
 
-Sign-off's power on the workload run, 52.19 mW a copy at SS, is given in the
-following table by part, for one copy and for sixteen (run 27 of the run
+Sign-off's power on the workload run at SS is given in the following table
+by part, for one copy and for sixteen, at both grades (run 29 of the run
 records). Every SRAM figure is an estimate.
 
-==================================================  ==========  ===========
-Part                                                One copy    16 copies
-==================================================  ==========  ===========
-standard cells, from the workload's activity        7.50 mW     120.0 mW
-SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      26.69 mW    427.1 mW
-sign-off's total, which adds both SRAM parts        52.19 mW    835.1 mW
-==================================================  ==========  ===========
+==================================================  ==========  ===========  ==========  ===========
+Part                                                900 MHz     16 copies    800 MHz     16 copies
+==================================================  ==========  ===========  ==========  ===========
+standard cells, from the workload's activity        8.42 mW     134.7 mW     7.52 mW     120.3 mW
+SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
+SRAMs, the kit's typical model at the workload      29.93 mW    478.8 mW     26.71 mW    427.3 mW
+sign-off's total, which adds both SRAM parts        56.35 mW    901.5 mW     52.22 mW    835.6 mW
+==================================================  ==========  ===========  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-25.5 mW a copy and 408 mW for sixteen. The kit's model of the register file
-stands in for the real memory and does not describe its power, so its
-figure, 34.2 mW a copy with the cells, is an upper estimate only. The reads
-that release 1.2 repeats in frozen and waiting cycles do not occur in the
+26.4 mW a copy and 422.7 mW for sixteen at 900 MHz, and 25.5 mW and 408.3 mW
+at 800 MHz. The specification's 3 mW a memory is not scaled with the clock,
+so the 900 MHz budget of the SRAMs is as much an assumption as the 800 MHz
+one. Leakage at SS is 1.02 mW a copy in both grades. The kit's model of the
+register file stands in for the real memory and does not describe its power,
+so its figure is an upper estimate only. The reads
+that the design repeats in frozen and waiting cycles do not occur in the
 workload run (Manacor-DSU Specification, section SRAM reads). Sign-off
 adds the specification's 3 mW to each SRAM on top of the model's power, so
 its total and the static drop computed from it count each SRAM twice and are
@@ -166,34 +171,34 @@ pessimistic.
 Clock and reset
 ===============
 
-The macro has one clock pin, ``clk``, on the west edge. It runs at 800 MHz in
-the functional mode and at 100 MHz in the shift mode. There is no divided
-clock and no clock output. The macro's tree drives 5,701 flip-flops, the read
-and write clock pins of the six SRAMs and 27 clock gates from ``clk``.
+The macro has one clock pin, ``clk``, on the west edge. It runs at 900 MHz or
+800 MHz, by grade, in the functional mode and at 100 MHz in the shift mode.
+There is no divided clock and no clock output. The macro's tree drives 5,705
+flip-flops, the read and write clock pins of the six SRAMs and 27 clock gates
+from ``clk``.
 
 The insertion delay and skew of the macro's tree are given in the following
-table, from a BUFx2_ASAP7_75t_R driving ``clk``. The SS row's mean arrival,
-skew and port register figure are sign-off's on the layout of release 1.2
-(run 27 of the run records). The spread and the FF row are those of release
-1.1 (run 25, from sign-off's database and parasitics in a timing session of
-the same constraints), and were not measured again after the ECO, whose 35
-new flip-flops moved the mean arrival at SS by 0.3 ps. The mean is that of the flip-flops'
-arrivals, each taken midway between its early and late arrival with 5% on-chip
-variation, and the spread and skew are those of the same arrivals. The port
-registers are the flip-flops that a port's path starts or ends at.
+table, from a BUFx2_ASAP7_75t_R driving ``clk``. They are the same at both
+grades. The mean is that of the flip-flops' arrivals, each taken midway
+between its early and late arrival with 5% on-chip variation, and the spread
+and skew are those of the same arrivals (``make clock-arrivals`` on
+sign-off's netlist and parasitics of each corner, run 29). The mean and skew
+at SS equal sign-off's own figures. The port registers are the flip-flops
+that a port's path starts or ends at, and their distance from the mean is
+that of sign-off's clocks check.
 
 ======  =============  ================  =======  ==========================
 Corner  Mean arrival   Flip-flop spread  Skew     Port registers, farthest
                                                   from the mean
 ======  =============  ================  =======  ==========================
-SS      213.3 ps       204.2 to 226.9    22.8 ps  12.9 ps
-FF      128.1 ps       117.2 to 137.4    20.2 ps  8.7 ps
+SS      203.6 ps       193.6 to 219.4    25.8 ps  15.1 ps
+FF      122.2 ps       113.3 to 133.1    19.8 ps  9.7 ps
 ======  =============  ================  =======  ==========================
 
 Every port budget counts from this mean arrival (Manacor-DSU Specification,
 section Timing budgets). The chip tree must therefore clock the partners'
 registers (the LSU's and the issue logic's) later than the macro's ``clk``
-pin by the mean arrival, 213.3 ps at SS, so that those registers and the
+pin by the mean arrival, 203.6 ps at SS, so that those registers and the
 macro's registers see the same edge within the clock uncertainty of the
 specification. The chip tree is balanced at SS. Its error at FF adds to the skew
 that the partners' registers see, and an error that clocks a partner's
@@ -201,24 +206,25 @@ register ahead of the macro's mean arrival must be covered by that register's
 own clock to output and wire, because the budgets' minimum delay is 0 ps.
 
 The Liberty views give the macro's insertion delay as the earliest and the
-latest arrival of its clock sinks, 129.8 to 234.7 ps at SS and 81.0 to
-140.9 ps at FF with the same driver. The earliest sink is a clock gate,
-whose clock pin lies ahead of the flip-flops that it gates (the packer's
-hold gate at 129.9 ps at SS). The midway point of the two (182.2 ps at SS,
-110.9 ps at FF) thus lies 30.8 ps and 17.2 ps below the mean arrival. A chip
-tree that balances to the Liberty views' insertion delay must be given the
-mean arrival of the table as the macro pin's insertion delay, and not the
-midway point.
+latest arrival of its clock sinks, 148.9 to 227.6 ps at SS and 90.7 to
+136.8 ps at FF with the same driver. The midway point of the two (188.2 ps
+at SS, 113.8 ps at FF) thus lies 15.4 ps and 8.4 ps below the mean arrival.
+A chip tree that balances to the Liberty views' insertion delay must be
+given the mean arrival of the table as the macro pin's insertion delay, and
+not the midway point.
 
 Timed from its Liberty views inside a wrapper with the port budgets of the
-specification, and with the partners clocked at the mean arrival of the
-table, the macro's worst port slacks agree with sign-off's within 9.4 ps for
-hold, the model never reading more than 0.2 ps better, and within 26.6 ps for
-setup in the functional mode (run record "Hand-off views read back", run
-25). With the midway point
-as the partners' clock, the outputs' hold slack reads up to 20.6 ps better
-than sign-off's, so the chip's timing of the ports should use the mean
-arrival of the table, or the macro's netlist and SPEF in a flat timing.
+specification at 1.111 ns, and with the partners clocked at the mean arrival
+of the table, the macro's worst port slacks agree with sign-off's at
+900 MHz within 3.1 ps for hold, the model never reading more than 1.0 ps
+better, and within 25.2 ps for setup in the functional mode (``make
+views-check``, run 29). The check was not repeated at 1.25 ns, where the
+same models and budgets leave every setup slack 139 ps larger. The models
+were not timed with the midway point as the partners' clock in this
+release; in release 1.1 that read the outputs' hold slack up to 20.6 ps
+better than sign-off's (run record "Hand-off views read back"), so the
+chip's timing of the ports should use the mean arrival of the table, or the
+macro's netlist and SPEF in a flat timing.
 
 ``rst_n`` is synchronous to ``clk`` and active low. The issue logic and the
 LSU of the core must be reset by the same signal in the same cycle, and they
@@ -273,19 +279,18 @@ Scan
 ====
 
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
-hold all 5,701 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
-chains of the layout of release 1.2 are given in the following table, from
-the chain order file of ``make views``. The SRAM read ECO stitched its 35
-new flip-flops into the chains beside flip-flops of their own clock leaf,
-keeping the lengths within one of each other. The scan shift simulation of
-the same layout's final netlist (``make sim-scan``) flushed every chain. A chain of odd length inverts, because the kit's scan flip-flop has
-an inverted output only.
+hold all 5,705 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
+chains of the layout of release 1.3 are given in the following table, from
+the chain order file of ``make views`` (run 29). The scan shift simulation
+of the same layout's final netlist (``make sim-scan``) flushed every chain.
+A chain of odd length inverts, because the kit's scan flip-flop has an
+inverted output only.
 
 ========  ======  =========
 Chains    Length  Inverting
 ========  ======  =========
-0 to 4    357     yes
-5 to 15   356     no
+0 to 8    357     yes
+9 to 15   356     no
 ========  ======  =========
 
 The chains are stitched by location after global placement. The flip-flops
@@ -307,10 +312,9 @@ layout and must be taken from the views of the release.
 enable (``SE``) of every clock gate, so every gated clock runs while the
 chains shift. At 0 each gate follows its functional enable. The 27 clock
 gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
-``scan_en`` reaches its 5,728 loads (5,701 flip-flops and 27 clock gates)
-through a buffer tree of its own, with at most 40 loads on a net (``make
-check-floorplan-routed`` on the layout of run 27). The ECO's new flip-flops
-joined the tree's nets beside their chain neighbours. In the functional mode it
+``scan_en`` reaches its 5,732 loads (5,705 flip-flops and 27 clock gates)
+through a buffer tree of its own, with at most 64 loads on a net (``make
+check-floorplan-routed`` on the layout of run 29). In the functional mode it
 must be held at 0, and the functional Liberty views are written with it
 held there. In the shift mode every port has a budget of 4 ns at 100 MHz.
 Both modes hold ``scan_en`` constant, so no path from it is timed, and the
@@ -322,15 +326,12 @@ The shift mode has Liberty models of its own, ``dsu_shift_slow.lib`` and
 ``dsu_shift_slow`` and ``dsu_shift_fast`` and their cell is ``dsu``, so the
 chip's timing loads the functional models for the functional mode and these
 for the shift mode, one model a mode. The model writer makes no arcs
-conditioned on ``scan_en``, so no single model serves both modes. The shift
-models differ from the functional ones only in the scan input checks of
-``scan_in[5]``, whose first flip-flop has its D input tied low (about 6 ps
-less setup), and by a fraction of a picosecond elsewhere. Both keep every arc
-of the functional ports, which sign-off also times in the shift mode.
-Timed in a wrapper with the shift budgets of 4 ns, the shift models' hold
-slack agrees with sign-off's shift mode within 9.4 ps at SS and FF, never
-more than 0.2 ps better, as in the functional mode, and their setup slack is
-5.37 to 5.77 ns (run record "Hand-off views read back", run 25).
+conditioned on ``scan_en``, so no single model serves both modes. Both keep
+every arc of the functional ports, which sign-off also times in the shift
+mode. Timed in a wrapper with the shift budgets of 4 ns, the shift models'
+hold slack agrees with sign-off's shift mode within 3.1 ps at SS and FF,
+never more than 1.0 ps better, as in the functional mode, and their setup
+slack is 5.46 to 5.87 ns (``make views-check``, run 29).
 
 The chip test controller decides how the chains of the sixteen copies are
 joined. The macro has no scan compression and no test points beyond the
@@ -346,17 +347,18 @@ the units listed in the following table. Every group holds the same spares.
 ==============  ====================================================  ==========
 Group           Unit and place                                        Centre, um
 ==============  ====================================================  ==========
-``seq``         descriptor sequencer, amid its cells                  38.2, 55.6
-``align_a``     A alignment pipe, amid its cells                      33.3, 21.9
-``align_b``     B alignment pipe, amid its cells                      102.3, 56.2
-``rf``          just east of the register file's fence                103.5, 33.2
-``add_mac``     adder and multiply-accumulate, amid their cells       97.7, 11.6
-``pack``        result packer, west of the result SRAMs               120.9, 33.1
+``seq``         descriptor sequencer, amid its cells                  35.8, 54.7
+``align_a``     A alignment pipe, amid its cells                      33.2, 19.0
+``align_b``     B alignment pipe, amid its cells                      109.4, 63.5
+``rf``          just east of the register file's fence                103.2, 32.9
+``add_mac``     adder and multiply-accumulate, amid their cells       95.7, 7.1
+``pack``        result packer, west of the result SRAMs               120.6, 26.5
 ==============  ====================================================  ==========
 
-Each group covers about 11 x 11 um around its centre, which is measured from
-the die's south-west corner on the layout of release 1.1 (run 25 of the run
-records). The
+Each group covers about 11 x 10 um. Its centre is the mean of its spares'
+origins, measured from the die's south-west corner in the routed DEF of run
+29. The groups are placed anew on every build, so they move with the layout.
+The
 spares of each group are given in the following table. All six groups
 together hold six times these counts, 270 spares of 35.1 um2 and 270 ties of
 11.8 um2.
@@ -384,10 +386,9 @@ whose outputs drive nothing. They reach no port, so they add no pin to the
 LEF and no timing arc to the Liberty views, and they add only their leakage
 to the macro's power.
 
-Release 1.2's ECO took no spare. Its change needs 35 flip-flops, 14 of
-them beside each stream buffer's SRAM pair, where the nearest groups hold 6
-each, so the ECO added cells to the routed layout instead (section ECOs).
-The spares used and left are given in the following table.
+No spare has been used. Release 1.2's ECO added cells to release 1.1's
+routed layout instead, and release 1.3 is a new layout with the change in
+its RTL. The spares used and left are given in the following table.
 
 ==============  ====  ====
 Group           Used  Left
@@ -430,62 +431,37 @@ layers stay. Holding more masks means fixing every other net's wires before
 routing, which has not been tried on this macro. A spare flip-flop that an
 ECO takes stays off the chains unless the ECO also links it into one, and
 its state is then not scanned. The mapping onto spares (step 2) has not been
-scripted yet, since release 1.2's ECO did not need it.
+scripted yet, since no ECO has needed it.
 
 ECOs
 ====
 
-Release 1.2 is release 1.1 with one functional ECO, the SRAM read ECO
-(Manacor-DSU Specification, section SRAM reads). Release 1.1's RTL and layout
-scripts are unchanged, so ``make`` rebuilds its routed database, and the RTL
-and bench changes are a patch (``eco/sram_read.patch``) that ``make
-eco-source`` applies to a copy. The ECO is a scripted stage on release 1.1's
-routed database (``flow/eco_sram_read.tcl``, ``make flow-sram-read``):
-
-1. The patched RTL is synthesized with the same script and settings. Its
-   registers carry the same names as the layout's.
-2. The stage reads release 1.1's routed database and the parasitics of
-   release 1.1's sign-off run. The changed endpoints are the SRAMs' read
-   enable and address pins and every register whose cone in the new
-   netlist reads a new register. Their cones are copied from the new netlist
-   into the database down to registers, ports and memory outputs that exist
-   in both, and gates that then drive nothing are removed.
-3. The new flip-flops are scan flip-flops on a leaf net of their own unit's
-   clock, stitched into a chain beside a flip-flop of the same leaf. Timing
-   is repaired on the new nets only, with every cell of release 1.1 kept at
-   its size.
-4. The new cells are legalized with every other cell locked, and the nets
-   whose pins changed are routed again by incremental global and detailed
-   routing. Fill is inserted again.
-
-The ECO has its own sign-off configuration (``signoff/dsu_sram_read.toml``)
-with the macro's limits, a ``[frozen]`` table that starts from release 1.1's
-routed layout and holds its ports, pins, pin order, outline, placement and
-clock tree, and goals on the cells added, removed, resized and moved and on
-the nets routed again. Its run record gives the figures.
+Release 1.2 was release 1.1 with one functional ECO, the SRAM read ECO,
+added to release 1.1's routed database by a scripted stage. Release 1.3
+carries that change in its RTL, with the fix of design review finding G1,
+and builds a new layout, so no functional ECO stands between its RTL and its
+layout. The timing ECO on the routed layout (``flow/eco.tcl``) stays part of
+every build: it repairs setup and hold on sign-off's extraction and keeps
+SLVT only on paths that need it (Manacor-DSU Specification, section
+Threshold voltage mix). Release 1.2's ECO stage and configuration are kept
+at its own commit (f369497).
 
 Views and rebuilding
 ====================
 
 Every view is built from the repository by make, in the order below. ``make
-signoff`` runs the first seven steps itself, at 8 threads, from a clean
-build folder, and the ECO's sign-off then compares the LEF and the four
-Liberty models with the copies in ``views/``.
+signoff`` runs the first four steps itself, at 8 threads, from a clean build
+folder, and both grades' sign-off then compares the LEF and the four Liberty
+models with the copies in ``views/``.
 
-1. ``make synth`` synthesizes release 1.1's RTL.
+1. ``make synth`` synthesizes the RTL at the 900 MHz grade's period.
 2. ``make flow-final`` places, routes and finishes the layout.
-3. ``make eco`` repairs timing on the routed layout, with sign-off's
-   extraction where the configuration names the layout. This is release
-   1.1's final layout, which its own sign-off run extracts.
-4. ``make eco-source`` and ``make eco-synth`` write the patched copy of the
-   RTL and synthesize it.
-5. ``make flow-sram-read`` runs the SRAM read ECO on release 1.1's final
-   layout with that extraction (section ECOs).
-6. ``make eco-sram-read-timing`` has sign-off extract the ECO's layout and
-   runs the timing ECO on it, which gives the released layout.
-7. ``make views`` writes every view into ``build/views`` from the released
+3. ``make eco`` has sign-off extract the routed layout at the 900 MHz grade
+   and runs the timing ECO on that extraction, which gives the released
+   layout (variant ``base_eco``).
+4. ``make views`` writes every view into ``build/views`` from the released
    layout and prints each view's path and sha256 checksum.
-8. ``make pin-table`` writes the pin table of section Pins from the LEF, and
+5. ``make pin-table`` writes the pin table of section Pins from the LEF, and
    ``make views-check`` reads the views back as the chip does.
 
 How each view is written is given in the following table.
@@ -513,7 +489,7 @@ SPEF           ``dsu_slow.spef``        one extraction with the kit's RC rules, 
                ``dsu_fast.spef``        are the same for both corners
 SDC            ``dsu_func.sdc``         the constraints of each mode as read on the
                ``dsu_shift.sdc``        layout, with the port budgets' reference
-                                        register
+                                        register, the functional one at 1.111 ns
 chain order    ``dsu_scan_chains.txt``  ``tests/scan/scan_trace.tcl`` from the final
                                         netlist
 =============  =======================  =============================================
@@ -529,8 +505,10 @@ built at 4 threads only. After a change of the layout, the five files
 (``dsu.lef``, ``dsu_slow.lib``, ``dsu_fast.lib``, ``dsu_shift_slow.lib`` and
 ``dsu_shift_fast.lib``) are copied from ``build/views`` into ``views/`` and
 ``make pin-table`` is run again, and all six are committed together. The
-views of release 1.2 were built so, and their LEF's pins are those of release
-1.1, pin for pin. Only the obstructions changed.
+views of release 1.3 were built so. Their LEF keeps release 1.2's outline,
+pin sides, pin layers and keep-out, but the placer sets the pins' places
+along their edges on every build, so 585 of its 608 pin sections moved from
+release 1.2's places, and the supply pins did not.
 
 ``make views-check`` checks that the LEF, the netlist and the four Liberty
 views have the same pins with the same directions, that no pin lies on the
@@ -539,7 +517,7 @@ then times each Liberty view inside a wrapper with the port budgets of its
 mode, and fails on a negative port slack. For each port group it prints the
 worst setup and hold slack beside sign-off's from the timing report of the
 same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
-(``build/signoff/dsu_sram_read``, the ECO's sign-off run, by default). It fails when that run read another LEF,
+(``build/signoff/dsu_900``, the 900 MHz grade's sign-off run, by default). It fails when that run read another LEF,
 when its report can't be read or lacks a group, or when a model's hold slack
 reads more than 5 ps better than sign-off's. Sign-off's report gives the
 LEF's checksum only when the run includes its rebuilt check, as the run of
@@ -559,24 +537,35 @@ Limit                                         Consequence
 The SRAM macro has a typical timing view      SRAM timing and power are estimates. Sign-off
 only                                          derates the view by 10%, also for hold at FF.
 SRAM power is an assumed 3 mW                 The static drop near the SRAMs and the macro power
-                                              are estimates.
-SRAM read data are valid for one cycle only   Release 1.2 reads every held word again in each
-                                              cycle, and its bench's model of the memory spoils
-                                              the data after an edge with the read enable low.
-                                              Release 1.1 relies on held data and must not be
-                                              used. The macro's read behaviour beyond that is
-                                              known only from the kit's behavioural model.
+                                              are estimates, at both grades.
+SRAM read data are valid for one cycle only   Every held word is read again in each cycle, and
+                                              the bench's model of the memory spoils the data
+                                              after an edge with the read enable low. Release
+                                              1.1 relies on held data, and release 1.2 can
+                                              overwrite a line that waits for the store
+                                              register at a full result buffer (design review,
+                                              G1); neither may be used. The macro's read
+                                              behaviour beyond that is known only from the
+                                              kit's behavioural model.
+A read and a write of one SRAM address at     The stream SRAMs see such collisions only where
+one edge                                      the read word is not used, and the result SRAMs
+                                              none. The design assumes that the write is not
+                                              spoiled by them, as the bench's model behaves.
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.
 Zoned operations have no rate target          An operation of n words takes n + 1 read slots
                                               and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed at every   Sign-off feeds each rail over its M9 pins and
-M9 strap                                      reads 0.46%. Fed only where a chip grid with straps
-                                              45.6 um apart crosses them (``make
-                                              ir-chipfeed``), the drop is 1.26%, within the
+M9 strap                                      reads 0.63% at 900 MHz. Fed only where a chip grid
+                                              with straps 45.6 um apart crosses them (``make
+                                              ir-chipfeed``), the drop is 1.35%, within the
                                               macro's share of 2.0%.
-Hold at FF is +10.0 ps                        Hold inside a block can read a few picoseconds
+Hold at FF is +10.2 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
+Setup at 900 MHz is +40.4 ps at SS            The worst path is the port ``cpl_ready``, whose
+                                              outside budget of 680 ps leaves the macro 396 ps.
+                                              A partner that needs more than its budget takes
+                                              it from this margin first.
 ============================================  ===================================================

@@ -14,8 +14,11 @@ Design
 Manacor-DSU is the decimal string unit of a sixteen-core server processor.
 Every core has one unit beside its load-store unit (LSU), so the macro is
 placed sixteen times on the chip. The unit is one flat hard macro on ASAP7. It
-runs on one clock, ``clk``, at 800 MHz (1.25 ns), and has a scan shift mode at
-100 MHz. Sign-off has one level, ``dsu``, whose top module is ``dsu``.
+runs on one clock, ``clk``, and has a scan shift mode at 100 MHz. It comes in
+two speed grades from one layout: 800 MHz (1.25 ns), the grade of the
+requirements, and 900 MHz (1.111 ns). The layout is built at the 900 MHz
+grade's period and signed off at both. Sign-off has one level, ``dsu``, whose
+top module is ``dsu``.
 
 The unit executes descriptors for packed and zoned decimal add, subtract,
 compare, multiply, shift and round, numeric move and edit. Operands A and B
@@ -35,7 +38,8 @@ table.
 ==========================  ====================================================
 Target                      Value
 ==========================  ====================================================
-Functional mode ``func``    ``clk`` at 1.25 ns, ``scan_en`` held at 0
+Functional mode ``func``    ``clk`` at 1.25 ns (800 MHz grade) or 1.111 ns
+                            (900 MHz grade), ``scan_en`` held at 0
 Shift mode ``shift``        ``clk`` at 10 ns, ``scan_en`` held at 1
 Clock uncertainty           35 ps for setup and 10 ps for hold, in both modes
 On-chip variation           5% early and late, on cells and nets
@@ -48,6 +52,7 @@ Signal routing              M1 to M7
 Supply routing              M8 and M9, with the supply pins on M9
 Keep-out                    15 x 15 um at the north-east corner
 Static IR drop              3% of the supply on each rail at SS
+Port budgets                the same in picoseconds at both grades
 Threshold voltage mix       SLVT at most 32% of cells, LVT unrestricted
 Planned size                about 26,000 cells at 16 lanes and six SRAM
                             macros
@@ -463,15 +468,21 @@ at which the read enable is low, and states that a read fails then. That model
 has one port and pin names that differ from the kit's LEF and Liberty, so it
 does not describe this macro fully, but it is the kit's only statement of read
 behaviour. Release 1.1 relied on the data holding while the read enable was
-low, in the freeze and in the drain. Release 1.2 removes that reliance by an
-ECO (section SRAM reads).
+low, in the freeze and in the drain. Release 1.2 removed that reliance
+(section SRAM reads).
 
-From release 1.2 the bench's model of the macro is strict. After a read
-clock edge with the read enable low, its read data are unknown in the
-four-state simulator and the complement of the last word read in the
-two-state one, so that a read that relies on held data fails in both. The
-model comes with the ECO's patch, so release 1.1's own configuration keeps
-the model that holds its data, with which release 1.1 was signed off.
+The bench's model of the macro is strict. After a read clock edge with the
+read enable low, its read data are unknown in the four-state simulator and
+the complement of the last word read in the two-state one, so that a read
+that relies on held data fails in both.
+
+A read and a write of the same address at one edge are assumed to return the
+old word, as the bench's model does. The kit's views do not state it. Such a
+collision reaches a stream SRAM only where the read word is not used, at the
+tail of a read window or in a read repeated for the other stream in a
+freeze. The result SRAMs see none, because the packer writes each memory of
+the pair only when its mask enables a bit, and the line that the drain reads
+again is never written with a bit enabled.
 
 SRAM reads
 ----------
@@ -491,7 +502,14 @@ hold it.
   reads it again in every cycle that the word waits, in place of a new read.
 
 A line that is read again must not be overwritten in the meantime. The drain's
-lines are freed only when their store beat is accepted. A stream's lines are
+lines are freed only when their store beat is accepted. An empty job, the one
+beat of an operation that reserved result lines and completed with an
+exception or error, frees all of its lines when that beat is accepted, so
+lines are freed in order. Release 1.2 freed them in the cycle after the job
+was taken, while the line ahead of them could still wait for the store
+register. With the result buffer full, a new operation then reserved that
+line and the packer overwrote it before the store beat left (design review,
+finding G1). A stream's lines are
 released when the operation's last slot enters the read stage, and a freeze
 never begins while that slot is in the read stage: the next slot either
 belongs to an operation whose lines are all present, because a cut-through
@@ -505,9 +523,13 @@ drain. Reading again takes 35 flip-flops (14 for each stream's two line
 addresses and 7 for the drain's), a 2:1 select on each SRAM address pin and
 an OR on each read enable. The address registers load the SRAM pins'
 addresses in every cycle, so they need no enable. Reading again was chosen as
-the smaller change for an ECO on the routed database. Rates and latencies are
-unchanged: no cycle is added to the add path, a freeze or a store pause ends
-in the same cycle as before, and the ports behave exactly as in release 1.1.
+the smaller change for an ECO on release 1.1's routed database, and release
+1.3 keeps it in the RTL. Freeing an empty job's lines with its beat takes 10
+flip-flops, which carry the number of lines that each beat frees through the
+drain's pending and store registers, in place of the sequencer's 5-bit free
+count. Rates and latencies are unchanged: no
+cycle is added to the add path, a freeze or a store pause ends in the same
+cycle as before, and the ports behave exactly as in release 1.1.
 
 The extra reads occur only in frozen cycles and in cycles in which the drain
 waits, at most one read of each SRAM of a pair per cycle, which is the rate of
@@ -685,12 +707,9 @@ The macro is full scan with 16 chains. The scan flip-flops replace the
 functional ones after the floorplan, and the chains are stitched by location
 after a first global placement, each up the west half of a stripe of the
 core and down its east half. The chains are balanced by flop count, so each
-holds the flop count divided by 16, within one. The 5,666 flip-flops of
-release 1.1 gave two chains of 355 and fourteen of 354. The SRAM read ECO of
-release 1.2 adds 35 flip-flops, each linked into a chain beside a flip-flop
-of its own clock leaf, so that its 5,701 flip-flops give five chains of 357
-and eleven of 356. The 36 spare flip-flops are on no chain (section Spare
-cells). Once the clock tree is built, the flops of
+holds the flop count divided by 16, within one. The 5,705 flip-flops of
+release 1.3 give nine chains of 357 and seven of 356. The 36 spare
+flip-flops are on no chain (section Spare cells). Once the clock tree is built, the flops of
 each chain are put in order by clock leaf, so that two neighbours on a chain
 share a leaf wherever the chain allows. A link between two leaves takes the
 skew and the OCV of their uncommon clock paths into its hold check, and a
@@ -705,26 +724,27 @@ exist and ``scan_out`` is tied to 0. Every chain end drives its ``scan_out``
 port through a buffer.
 
 The project's own tests add the following to sign-off. Each runs in
-``make signoff`` on the layout and the patched RTL of release 1.2, and their
-state in the sign-off of release 1.2's layout (run 27 of the run records) is
-given in the table.
+``make signoff`` on the RTL and the released layout, and their state in run
+29 of the run records is given in the table.
 
 ==============================================================  ===============================
 Test                                                            State
 ==============================================================  ===============================
-four-state simulation, no control output unknown after a        passes on the patched RTL
+four-state simulation, no control output unknown after a        passes
 reset of one cycle, and a MUL 7 x 105 after the power-up
 reset and after a reset of one cycle stores known and
 correct bytes
-testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes on the patched RTL
+testbench build at ``LANES`` = 8 with back-to-back SUBs and     passes
 the hold assertion (section Sizing parameter), with the zoned
 and mixed cases of the bench runs ``basic`` and ``stalls``
 scan shift simulation through every chain                       passes on the final netlist,
                                                                 16 chains of 356 and 357 flops
-the final netlist against the patched RTL, equivalence proof    equivalent
+the final netlist against the RTL, equivalence proof            equivalent
 floorplan and scan targets of the routed layout                 22 of 22 checks pass
-setup slack of the multiply-accumulate loop                     +103.7 ps at SS, extracted
-macro's own drop with the chip's feed, at most 2.0%             1.26% on VSS, 1.01% on VDD
+setup slack of the multiply-accumulate loop, extracted, at SS   +74.6 ps at 900 MHz,
+                                                                +213.6 ps at 800 MHz
+macro's own drop with the chip's feed at the 900 MHz grade's    1.35% on VSS, 1.08% on VDD
+power, at most 2.0%
 ==============================================================  ===============================
 
 Each of these tests has a planted fault in the sign-off configuration, on
@@ -838,6 +858,15 @@ of 48 to 52% (run 20). Release 1.1 adds the spare cells (section Spare
 cells) and its power grid, and its routed cells take 4,722.1 um2, 51.2% of
 the frozen core (run 25).
 
+Release 1.3 keeps the die, the pin sides, the SRAMs' places and
+orientations, the keep-out, the register file's fence, the power grid, the
+spare groups and the scan chains, because no path of the grade's timing
+called for a change (run record "The 900 MHz grade"). Built at 1.111 ns,
+its routed cells take 4,738.6 um2, and the routed design is 51.4% of the
+frozen core (run 29). The pins stay on their sides, but the placer sets
+their places anew on each build, so they moved along their edges from
+release 1.2's.
+
 Placement
 ---------
 
@@ -942,21 +971,21 @@ at 51.2% (run 24a, and run 25 of release 1.1 with its power grid), inside the
 window of 48 to 52%.
 
 The groups are found by query after global placement, as given in the
-following table. The centres are those of run 25, the layout of release
-1.1, in um from the die's south-west corner.
+following table. The places are the mean of each group's spare origins in
+run 29, the layout of release 1.3, in um from the die's south-west corner.
 
 ===========  ======================================================  =============
-Group        Centre                                                  Run 25
+Group        Centre                                                  Run 29
 ===========  ======================================================  =============
-``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (38.2, 55.6)
+``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (35.8, 54.7)
              cells
-``align_a``  the same for ``u_align_a``                              (33.3, 21.9)
-``align_b``  the same for ``u_align_b``                              (102.3, 56.2)
-``rf``       east of the register file's fence at its mid-height,    (103.5, 33.2)
+``align_a``  the same for ``u_align_a``                              (33.2, 19.0)
+``align_b``  the same for ``u_align_b``                              (109.4, 63.5)
+``rf``       east of the register file's fence at its mid-height,    (103.2, 32.9)
              facing the adder, the operand select and the MAC
-``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (97.7, 11.6)
+``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (95.7, 7.1)
              together
-``pack``     the same for ``u_pack``, 13 um west of the result        (120.9, 33.1)
+``pack``     the same for ``u_pack``, 13 um west of the result        (120.6, 26.5)
              SRAMs' pin edge
 ===========  ======================================================  =============
 
@@ -1090,40 +1119,46 @@ the drop near the SRAMs is an estimate. The drop map that these sizes were
 derived from is given in the run record "Power grid for the chip feed".
 
 Fed at the 106 points where chip straps 45.6 um apart cross the M9 straps,
-sign-off measured 7.96 mV (1.26%) on VSS and 6.33 mV (1.01%) on VDD, both at
-an SRAM. Fed over the whole M9 pins, it measured 2.72 mV (0.43%) on VSS and
-2.89 mV (0.46%) on VDD. These are the figures of release 1.1 with its spare
-cells (runs 25 and 26 of the run records). Development run 24e, the same grid
-without the spares, gave the same chip-feed figures and 0.50% on VDD with
-the whole pins fed.
+sign-off measured 8.53 mV (1.35%) on VSS and 6.79 mV (1.08%) on VDD at the
+900 MHz grade's power, both at an SRAM. Fed over the whole M9 pins, it
+measured 2.92 mV (0.46%) on VSS and 3.95 mV (0.63%) on VDD at 900 MHz, and
+2.72 mV (0.43%) and 3.52 mV (0.56%) at 800 MHz (run 29 of the run records).
+Release 1.1 gave 1.26% and 1.01% with the chip feed at 800 MHz (runs 25 and
+26).
 
 Timing budgets
 ==============
 
 The budgets of one cycle at SS with on-chip variation are derived in the
-following table for the paths that bind. Port budgets count from the mean
-clock arrival at the registers in the functional mode. A budget for an input
-covers the wire, the logic and the setup of the first register. A budget for
-an output covers the clock to output of the last register and the wire.
+following table for the paths that bind, with the period T of each grade.
+Port budgets count from the mean clock arrival at the registers in the
+functional mode, and the delays outside the macro stay the same in
+picoseconds at both grades. A budget for an input covers the wire, the logic
+and the setup of the first register. A budget for an output covers the clock
+to output of the last register and the wire.
 
-===========================================  ===============================================  =============
-Path                                         Derivation                                       Budget
-===========================================  ===============================================  =============
-register to register                         (1,250 - 35 - setup of about 30) / 1.05          about 1,130 ps
-``desc_*``, ``cpl_ready``, ``rst_n`` in      1,250 - 680 - 35                                 535 ps
-``desc_ready``, ``cpl_*`` out                1,250 - 650 - 35                                 565 ps
-``opa_*``, ``opb_*``, ``st_ready`` in        1,250 - 500 - 35                                 715 ps
-``opa_ready``, ``opb_ready``, ``st_*`` out   1,250 - 500 - 35                                 715 ps
-``st_ready`` to drain SRAM read inputs       1,250 - 500 - 35 - 55 - 50 lead                  610 ps
-``scan_*`` in shift mode                     10,000 - 4,000 - 35                              5,965 ps
-SRAM read to first register                  1,250 - 240 - 35 - setup and derate of about 45  about 930 ps
-register to SRAM input, setup                (1,250 - 35 - 55 - 50 lead) / 1.05               about 1,060 ps
-register to SRAM input, hold                 55 + 10 - 50 lead                                15 ps minimum
-freeze register to clock gate enable         1,250 - 35 - gate setup - gate clock advance     under 1,215 ps
-===========================================  ===============================================  =============
+===========================================  =========================================  ==============  ==============
+Path                                         Derivation                                 800 MHz         900 MHz
+===========================================  =========================================  ==============  ==============
+register to register                         (T - 35 - setup of about 30) / 1.05        about 1,130 ps  about 996 ps
+``desc_*``, ``cpl_ready``, ``rst_n`` in      T - 680 - 35                               535 ps          396 ps
+``desc_ready``, ``cpl_*`` out                T - 650 - 35                               565 ps          426 ps
+``opa_*``, ``opb_*``, ``st_ready`` in        T - 500 - 35                               715 ps          576 ps
+``opa_ready``, ``opb_ready``, ``st_*`` out   T - 500 - 35                               715 ps          576 ps
+``st_ready`` to drain SRAM read inputs       T - 500 - 35 - 55 - 50 lead                610 ps          471 ps
+``scan_*`` in shift mode                     10,000 - 4,000 - 35                        5,965 ps        5,965 ps
+SRAM read to first register                  T - 240 - 35 - setup and derate of 45      about 930 ps    about 791 ps
+register to SRAM input, setup                (T - 35 - 55 - 50 lead) / 1.05             about 1,060 ps  about 925 ps
+register to SRAM input, hold                 55 + 10 - 50 lead                          15 ps minimum   15 ps minimum
+freeze register to clock gate enable         T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps
+===========================================  =========================================  ==============  ==============
 
-The 1,130 ps of logic and wire covers the clock to output of the launching
-register. It bounds the two one-cycle loops of section Pipeline.
+The register-to-register budget covers the clock to output of the launching
+register. It bounds the two one-cycle loops of section Pipeline. The 900 MHz
+grade takes 139 ps from every path that ends inside the macro. The port
+paths bear it in full, because their outside delays do not shrink, so
+``cpl_ready`` into the sequencer's store count and ``st_ready`` into the
+drain's SRAM inputs are the tightest at that grade.
 
 The descriptor and completion channels take 680 ps in and 650 ps out,
 because the issue logic sits across the core. The memory channels take 500 ps
@@ -1134,7 +1169,8 @@ wire of up to about 150 um.
 
 From release 1.2, ``st_ready`` steers the result SRAMs' read enables and
 read addresses through the drain's wait, so that path ends at SRAM input pins,
-whose setup and clock lead leave it 610 ps in place of 715.
+whose setup and clock lead leave it 610 ps in place of 715 at 800 MHz, and
+471 ps at 900 MHz.
 
 The planned SRAM clock lead of 50 ps moves time from the write side to the
 read side. The read path gains the 50 ps as margin on top of its 930 ps. The
@@ -1180,13 +1216,36 @@ No function was cut and nothing was padded to reach it. The fixes of design
 review findings R14 and R15 raised the count at 16 lanes to 27,146 cells with
 5,650 registers, and the register file change of finding R13 to 27,309 cells
 with 5,666 registers (run 20 of the run records). The patched RTL of release
-1.2 synthesizes to 27,071 cells with 5,701 registers (run 27). The sign-off setting
+1.2 synthesizes to 27,071 cells with 5,701 registers (run 27), and the RTL of
+release 1.3 at the 900 MHz grade's period to 27,439 cells with 5,705
+registers (run 29). The sign-off setting
 ``cells`` is 52,000, twice the corrected size. The size check of sign-off fails
 a synthesized netlist above 1.5 times the setting (78,000 cells), so it is a
 ceiling and not a target. The run records report every count against 26,000.
 
 At most 32% of the cells are SLVT, to keep within the leakage budget of the
 core. LVT cells are unrestricted.
+
+Threshold voltage mix
+---------------------
+
+The flip-flops and the clock tree are LVT. Synthesis and the layout's repairs
+may take any flavor for the logic, with LVT first, and give SLVT to the paths
+that need it. The timing ECO on the routed layout then keeps SLVT only where
+a path needs it: an SLVT cell whose worst setup slack at SS at the 900 MHz
+grade is 60 ps or more takes its RVT twin, or else its LVT twin, when the
+slack through it stays at 60 ps or more. The 60 ps is the ECO's setup margin
+of 40 ps with half again on top, so that the swaps leave the margin that
+sign-off's extraction needs. The twins share the cell's footprint and pins,
+so no wire is changed.
+
+In run 29 the SLVT cells are 547 of 31,904 placed cells (1.7%), every one
+with a worst slack under 100 ps. They lie on the paths that the 900 MHz grade
+makes tight: 379 end in the adder's word carry, 101 in the sequencer (the
+``cpl_ready`` and capture-to-queue paths), 18 in the MAC loop, 11 in the
+result buffer and 7 in the edit unit, and 31 lie on paths that only the
+layout's constraints of both modes time. Leakage at SS is 1.02 mW, 1% over
+release 1.2's at 800 MHz.
 
 Sizing parameter
 ----------------
@@ -1223,12 +1282,16 @@ Verification
 
 The self-checking testbench is written from this document and the Manacor-DSU
 Interface Specification by someone other than the author of the RTL, and it
-compares every result with the reference model. Its ten runs pass on release
-1.1's RTL at 16 lanes in the bench check of sign-off. The bench of release
-1.2, with the strict SRAM model, adds the runs ``stalls`` (freezes of either
+compares every result with the reference model. It has the strict SRAM
+model and twelve runs: the ten of release 1.1, ``stalls`` (freezes of either
 stream and of both with the other buffer full, store pauses at chosen beats,
-and resets in a freeze and in a store pause) and ``pauses`` with seed 3, and
-its twelve runs pass on the patched RTL. The project's own scripts measure
+and resets in a freeze and in a store pause) and ``pauses`` with seed 3.
+From release 1.3 the ``pauses`` run begins with three groups that fill the
+result buffer while the store channel is held, then pause it after a
+two-line result that an exception with reserved lines follows, two of them
+with the empty beat paused too (design review, finding G1). The testbench
+itself is unchanged from release 1.2, and sign-off runs the twelve runs at
+each grade's period. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
 orientations, the scan chains, the routing layers, the SLVT share, the
 register file region and the spare groups, because sign-off does not.

@@ -96,6 +96,19 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 27   8dbdd54, 141.5 x 89.1  ECO round  +52.8      0         +10.1                0    1 cell
 27   8dbdd54, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    SIGNOFF PASS, 51.5 %
 28   f369497, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    release bars, clean clone
+29a  f369497, 141.5 x 89.1  routed     -90.8      -9,776                               1.2's layout at 1.111 ns
+29b  2a4c41a, 141.5 x 89.1  placed     -0.2       -0.2                                 1.111 ns, ideal clock
+29b  2a4c41a, 141.5 x 89.1  tree       +47.1      0                                    1.111 ns
+29b  2a4c41a, 141.5 x 89.1  global     +15.1      0                                    1.111 ns
+29b  2a4c41a, 141.5 x 89.1  ECO 40 ps  +38.2      0         +10.1                0    1.111 ns, 29 cells
+29b  2a4c41a, 141.5 x 89.1  sign-off   +46.2      0         +10.1                0    900 MHz SIGNOFF PASS
+29c  14eb2db, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    G1 fix, no VT step
+29   4a7d1c3, 141.5 x 89.1  placed     -17.8      -116.9                               1.111 ns, ideal clock
+29   4a7d1c3, 141.5 x 89.1  tree       +25.7      0                                    1.111 ns
+29   4a7d1c3, 141.5 x 89.1  global     +16.6      0                    13              1.111 ns
+29   4a7d1c3, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    16 cells, 797 VT swaps
+29   4a7d1c3, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    900 MHz PASS, 51.4 %
+29   4a7d1c3, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz PASS, 51.4 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -170,6 +183,23 @@ clean clone of the release commit c437cba, which gave SIGNOFF PASS, every
 own check and the chip-feed goal passing, and run 25's figures and views
 exactly (run record "Releases under the release bars").
 
+Runs 27 and 28 are those of release 1.2 (run records "SRAM reads without
+held data (ECO)" and "Releases under the release bars").
+
+Runs 29a to 29c and 29 are those of release 1.3, the 900 MHz grade, at 8
+threads (run record "The 900 MHz grade"). Every slack in them is at 1.111 ns
+but the last row's. Run 29a times release 1.2's routed layout at 1.111 ns on
+the flow's extraction with the path-class report. Run 29b builds the folded
+RTL of release 1.2 with the layout's constraints at 1.111 ns, and its
+sign-off at 900 MHz (with ``--record``, later replaced) passed every check.
+Run 29c is the RTL with the fix of design review finding G1, before the
+timing ECO gained its threshold-voltage step. Run 29 is the flow of commit
+4a7d1c3 from a clean build folder (``make flow-clean``, ``flow-final``,
+``eco`` and ``views``) and sign-off of both grades with ``--record`` in the
+project's workspace, whose figures are in runs/signoff.csv. Slack before the
+tree is on an ideal clock, and the ECO rows give setup on sign-off's
+extraction before the repair and hold after it.
+
 Records
 =======
 
@@ -206,4 +236,7 @@ Record                        Runs        Decision
                                           pauses runs, fault on release 1.1's read logic
 ``sram_read_eco.rst``         27g to 27i  SRAM reads without held data by an ECO on release
                               and 27      1.1's routed layout, with a timing round
+``grade_900.rst``             29a to 29c  the 900 MHz grade on one layout: path classes before
+                              and 29      and after, the review's fix, SLVT kept where paths
+                                          need it, both grades signed off
 ============================  ==========  ==========================================================

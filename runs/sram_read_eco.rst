@@ -8,6 +8,10 @@ SRAM reads without held data (ECO)
 
 .. sectnum::
 
+This record belongs to release 1.2 (commit f369497). Its patch, ECO stage
+and configuration are files of that commit. Release 1.3 carries the change
+in its RTL and found a fault in it (design review, finding G1).
+
 Failing case
 ============
 
