@@ -43,7 +43,7 @@ in the functional mode with 5 % OCV and the specification's uncertainty.
 | Cells | about 26,000 at 16 lanes | 27,439 synthesized | the same layout | 27,071 | synthesis; sign-off size |
 | Utilization of the routed design | 50 % within two points | 51.4 % | the same layout | 51.5 % | `check-floorplan-routed` |
 | Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 0.63 % VDD, 0.46 % VSS | 0.56 %, 0.43 % | 0.46 %, 0.43 % | sign-off ir |
-| Macro's share of the drop, chip feed | <= 2.0 % | CHIPFEED_VSS VSS, CHIPFEED_VDD VDD | below the 900 MHz figures | 1.26 %, 1.01 % | `make ir-chipfeed` (goal) |
+| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | below the 900 MHz figures | 1.26 %, 1.01 % | `make ir-chipfeed` (goal) |
 | ADD and SUB, MOVE rate | >= 1.0 word a cycle | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | bench run `test=workload` |
 | MUL of 15 by 15 digits | <= 40 cycles | 36 | 36 | 36 | bench run `test=workload` |
 | Add latency, SRAM read to result write | <= 8 cycles | 8 | 8 | 8 | RTL assertion, every bench run |
