@@ -13,8 +13,8 @@ Design
 
 Manacor-DSU is the decimal string unit that sits beside the load-store unit of
 every core of a sixteen-core server processor. It is a flat hard macro on
-ASAP7 at 800 MHz, which executes packed and zoned decimal descriptors on two
-streamed operands and writes one result stream.
+ASAP7 at 800 MHz or 900 MHz, which executes packed and zoned decimal
+descriptors on two streamed operands and writes one result stream.
 
 Documents
 =========

@@ -29,7 +29,7 @@ the Manacor-DSU Specification, section Timing budgets.
 ==================  =====  =====  ====  ===========================================
 Port                Dir    Width  Edge  Function
 ==================  =====  =====  ====  ===========================================
-``clk``             in     1      W     clock, 800 MHz functional, 100 MHz shift
+``clk``             in     1      W     clock, 800 or 900 MHz, 100 MHz in shift
 ``rst_n``           in     1      W     synchronous reset, active low
 ``desc_valid``      in     1      W     descriptor channel valid
 ``desc_data``       in     128    W     descriptor or configuration packet

@@ -6,7 +6,7 @@
 # the east of the rf_fence region, at the same row. The file is replaced,
 # not written over, because the build copy may share it.
 
-# The routed DEF is release 1.1's unless another is named
+# The routed DEF is the released layout's unless another is named
 set def_file build/flow/results/asap7/dsu/base_eco/6_final.def
 if {$argc > 0} {
     set def_file [lindex $argv 0]

@@ -7,7 +7,7 @@
 # loads its functional input in shift. The file is replaced, not written
 # over, because the build copy may share it.
 
-# The routed netlist is release 1.1's unless another is named
+# The routed netlist is the released layout's unless another is named
 set netlist_file build/flow/results/asap7/dsu/base_eco/6_final.v
 if {$argc > 0} {
     set netlist_file [lindex $argv 0]

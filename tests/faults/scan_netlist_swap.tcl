@@ -6,7 +6,7 @@
 # ECO stage's netlist whose scan input nets differ. The file is replaced,
 # not written over, because the build copy may share it.
 
-# The routed netlist is release 1.1's unless another is named
+# The routed netlist is the released layout's unless another is named
 set netlist_file build/flow/results/asap7/dsu/base_eco/6_final.v
 if {$argc > 0} {
     set netlist_file [lindex $argv 0]
