@@ -49,8 +49,8 @@ Synthesis and layout at 1.111 ns
 The layout constraints now carry the 900 MHz grade's period (1,111 ps), and
 synthesis reads them, so the netlist, placement, tree and repairs aim at it.
 Nothing else in the flow changed. The folded RTL of release 1.2 was built so
-(run 29b, commit 2a4c41a), and then the RTL of the review's fix (run 29, commit
-4a7d1c3). The path classes of run 29 at each stage are given in the following
+(run 29b, commit e754990), and then the RTL of the review's fix (run 29, commit
+230e4f9). The path classes of run 29 at each stage are given in the following
 table, placed and after global routing on the flow's estimates, and routed on
 sign-off's extraction after the timing ECO.
 
@@ -144,7 +144,7 @@ Sign-off
 
 Run 29 is ``signoff run`` of both configurations with ``--record`` on the
 layout of ``make flow-final``, ``make eco`` and ``make views`` at commit
-4a7d1c3 in the project's workspace, followed by the project's own checks.
+230e4f9 in the project's workspace, followed by the project's own checks.
 The results are given in the following table.
 
 ==================================  ===================  ===================

@@ -97,18 +97,18 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 27   8dbdd54, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    SIGNOFF PASS, 51.5 %
 28   f369497, 141.5 x 89.1  sign-off   +58.9      0         +10.1                0    release bars, clean clone
 29a  f369497, 141.5 x 89.1  routed     -90.8      -9,776                               1.2's layout at 1.111 ns
-29b  2a4c41a, 141.5 x 89.1  placed     -0.2       -0.2                                 1.111 ns, ideal clock
-29b  2a4c41a, 141.5 x 89.1  tree       +47.1      0                                    1.111 ns
-29b  2a4c41a, 141.5 x 89.1  global     +15.1      0                                    1.111 ns
-29b  2a4c41a, 141.5 x 89.1  ECO 40 ps  +38.2      0         +10.1                0    1.111 ns, 29 cells
-29b  2a4c41a, 141.5 x 89.1  sign-off   +46.2      0         +10.1                0    900 MHz SIGNOFF PASS
-29c  14eb2db, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    G1 fix, no VT step
-29   4a7d1c3, 141.5 x 89.1  placed     -17.8      -116.9                               1.111 ns, ideal clock
-29   4a7d1c3, 141.5 x 89.1  tree       +25.7      0                                    1.111 ns
-29   4a7d1c3, 141.5 x 89.1  global     +16.6      0                    13              1.111 ns
-29   4a7d1c3, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    16 cells, 797 VT swaps
-29   4a7d1c3, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    900 MHz PASS, 51.4 %
-29   4a7d1c3, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz PASS, 51.4 %
+29b  e754990, 141.5 x 89.1  placed     -0.2       -0.2                                 1.111 ns, ideal clock
+29b  e754990, 141.5 x 89.1  tree       +47.1      0                                    1.111 ns
+29b  e754990, 141.5 x 89.1  global     +15.1      0                                    1.111 ns
+29b  e754990, 141.5 x 89.1  ECO 40 ps  +38.2      0         +10.1                0    1.111 ns, 29 cells
+29b  e754990, 141.5 x 89.1  sign-off   +46.2      0         +10.1                0    900 MHz SIGNOFF PASS
+29c  5f738b8, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    G1 fix, no VT step
+29   230e4f9, 141.5 x 89.1  placed     -17.8      -116.9                               1.111 ns, ideal clock
+29   230e4f9, 141.5 x 89.1  tree       +25.7      0                                    1.111 ns
+29   230e4f9, 141.5 x 89.1  global     +16.6      0                    13              1.111 ns
+29   230e4f9, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    16 cells, 797 VT swaps
+29   230e4f9, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    900 MHz PASS, 51.4 %
+29   230e4f9, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz PASS, 51.4 %
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -194,7 +194,7 @@ RTL of release 1.2 with the layout's constraints at 1.111 ns, and its
 sign-off at 900 MHz (with ``--record``, later replaced) passed every check.
 Run 29c is the RTL with the fix of design review finding G1, before the
 timing ECO gained its threshold-voltage step. Run 29 is the flow of commit
-4a7d1c3 from a clean build folder (``make flow-clean``, ``flow-final``,
+230e4f9 from a clean build folder (``make flow-clean``, ``flow-final``,
 ``eco`` and ``views``) and sign-off of both grades with ``--record`` in the
 project's workspace, whose figures are in runs/signoff.csv. Slack before the
 tree is on an ideal clock, and the ECO rows give setup on sign-off's
