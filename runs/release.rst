@@ -8,6 +8,156 @@ Releases under the release bars
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Runs
+----
+
+Release 1.3 is one layout built at the 900 MHz grade's period from the RTL
+that carries release 1.2's SRAM read change and the fix of design review
+finding G1 (run record "The 900 MHz grade"). ``make signoff`` builds it from
+nothing, runs the timing ECO on sign-off's extraction, writes the views, and
+signs the layout off with signoff/dsu_900.toml (900 MHz) and signoff/dsu.toml
+(800 MHz), each of which compares the committed views. The own checks and
+the chip-feed configuration at the 900 MHz grade's power run on the same
+layout.
+
+Run 29 is both configurations' sign-off of that layout in the project's
+workspace with ``--record``, at commit 230e4f9, at 8 threads. Their figures
+went into runs/signoff.csv, and the views were committed with them.
+
+Run 30 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+f958f63, the release commit, beside the project's workspace, with an empty
+build folder. It took 26 min 39 s at 8 threads. Both configurations passed
+under the release bars. The lock check compared all five locked files (both
+limits files and the bench), the rebuilt check compared the five committed
+views with those just built, and the record check held each configuration's
+figures to runs/signoff.csv. Its figures equal run 29's, and every view that
+it built is the same, byte for byte, as the workspace's build of run 29.
+``make views-check`` passed in the clone against run 30's 900 MHz sign-off.
+The commits after the release commit change only documents and records.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 30, and items of its release
+checks, are given below::
+
+    signoff: 900 MHz grade SIGNOFF PASS dsu_900: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 800 MHz grade SIGNOFF PASS dsu: 31 passed; not applicable: frozen, antenna, levels
+    signoff: own checks and chip-feed drop passed
+    sim-fourstate: pass
+    sim-lanes8: stalls: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    12 passed, 0 failed
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+    check_floorplan: all 22 checks passed on .../base_eco/6_final.def
+    Verdict: EQUIVALENT (exit 0)
+    mac_loop_slack: pass, worst setup slack 74.6 ps over 68 endpoints
+    mac_loop_slack: pass, worst setup slack 213.6 ps over 68 endpoints
+
+    lock     files               0 of 5 locked files are missing or changed
+    rebuilt  views/dsu.lef       equals build/views/dsu.lef
+    faults   release_1_1_reads   caught by bench:run/test=random,seed=1: BENCH FAIL
+    faults   release_1_2_freeing caught by bench:run/test=pauses,seed=3: Assertion failed in dsu_tb.dut.u_rbuf
+    faults   write_enable_shared caught by bench:run/test=basic: Assertion failed in dsu_tb.dut.u_rbuf
+    faults   mac_period_cut      the command exited with 2 and printed 'mac_loop_slack: FAIL, the loop misses setup'
+    record   setup_slack_ns      0.040424, recorded as 0.040424 (within 0.0222)
+    dsu_900  ir drop/VDD         0.62714 % (at most 3), 3.95 mV at clkbuf_leaf_7_clk (11.286, 87.75)
+    dsu_900  ir drop/VSS         0.46365 % (at most 3), 2.92 mV at u_rbuf.u_sram_low.u_sram (138.38, 23.472)
+    chip-feed ir drop/VSS        1.3541 % (at most 3), 8.53 mV at u_abuf.u_sram_high.u_sram (37.66, 73.104)
+    chip-feed ir drop/VDD        1.0784 % (at most 3), 6.79 mV at u_rbuf.u_sram_high.u_sram (138.38, 58.56)
+    chip-feed goals ir_drop_pct  1.3541 (at most 2)
+
+Each configuration's faults were 13 of 13 caught. The figures of the
+900 MHz grade's run::
+
+    bench_add_words_per_cycle=1 bench_move_words_per_cycle=1 bench_mul_cycles=36
+    synth_cells=27433 die_area_um2=13109 core_area_um2=12606 cell_area_um2=4738.6
+    wire_length_um=2.3492e+05 power_mw=56.345 period_ns=1.111 setup_slack_ns=0.040424
+    hold_slack_ns=0.010219 timed_endpoints=24470 exceptions=2 excepted_endpoints=0
+
+The 800 MHz grade's run gave the same figures but power_mw=52.225,
+period_ns=1.25, setup_slack_ns=0.179424 and the bench's burst times at its
+period.
+
+Margins
+-------
+
+The main figures of release 1.3 at both grades and of release 1.2 are given
+in the following table, from their clean-clone release runs.
+
+==========================================  ===============  ===============  ===============
+Figure                                      1.3, 900 MHz     1.3, 800 MHz     1.2, 800 MHz
+==========================================  ===============  ===============  ===============
+setup at SS                                 +40.4 ps         +179.4 ps        +58.9 ps
+hold at FF, at SS                           +10.2, +24.8 ps  +10.2, +24.8 ps  +10.1, +23.7 ps
+shift setup at SS                           +5,451.6 ps      +5,451.6 ps      +5,349.5 ps
+multiply-accumulate loop at SS              +74.6 ps         +213.6 ps        +103.7 ps
+clock skew, mean arrival at SS              25.8, 203.6 ps   25.8, 203.6 ps   22.8, 213.3 ps
+routed utilization                          51.4%            51.4%            51.5%
+static drop, pins fed, VSS and VDD          0.46%, 0.63%     0.43%, 0.56%     0.43%, 0.46%
+static drop, chip feed, VSS and VDD         1.35%, 1.08%     not run          1.26%, 1.01%
+power on the workload at SS                 56.35 mW         52.22 mW         52.19 mW
+leakage at SS                               1.021 mW         1.021 mW         1.011 mW
+SLVT cells                                  547 (1.7%)       547 (1.7%)       539 (1.7%)
+==========================================  ===============  ===============  ===============
+
+At 800 MHz the new layout has 120.5 ps more setup slack than release 1.2,
+because it was built for the shorter period. At 900 MHz the worst path is
+the ``cpl_ready`` port into the sequencer, whose budget outside the macro
+stays at 680 ps.
+
+Views
+-----
+
+The sha256 checksums of the views of run 30 are given below. One set serves
+both grades::
+
+    536057383bee1c0eeef8dbe9dec3bbf6f11c30e2a19e879682706ba2acf7d5c4  dsu.gds
+    5c04a3a4cdfaea2381ef98df93a93cd5a2cf0080b00daa4233431e4e18343733  dsu.lef
+    e0578cf4ced27e54c59ba8e3b634d6702db20024c461732a117fd2cc53ee9148  dsu.v
+    c7e8998d9ee213db9d2a5a3b496b2f91c8f4ad4d58952d29cfcc1b939259157e  dsu_slow.lib
+    7c379971eda3781aa2f8d543f037e00cf9ef3f86d21358b3429ace35d9291f50  dsu_fast.lib
+    56f89bc344b90a642adec306bd9d3500a29857787f9e3a1b25d9d7bf3e0923ef  dsu_shift_slow.lib
+    dc4c710d849bdad89cbd0c743d0a03389525c8d5b869bcb8327d5cc52e28295c  dsu_shift_fast.lib
+    eb476d927c8193f0d7bebd7ecee94a7b5225bb0f877c58c2aab77c413a8b2a5c  dsu_slow.spef
+    01480a521b3d27474dbb513c0d466f1a82e8257add9ef322e3ba3203ef1f1e24  dsu_fast.spef
+    d0ac5bea24c1d9ecd58026ae5e61d6d0ead60230107d8c57d50519345648f533  dsu_func.sdc
+    fb5d1e053bf3196d5a63f7f1fda1974e152de892787c2417e676c602c8d26c47  dsu_shift.sdc
+    e0e67b2c16301ad9383efd56f48b2bcd73943db5b1a48f05d3e9e80535a8ad8c  dsu_scan_chains.txt
+
+The LEF keeps release 1.2's outline, pin sides, pin layers and keep-out, and
+585 of its 608 pin sections moved along their edges. The functional SDC
+view carries 1.111 ns.
+
+Release 1.2 beside today's lock
+-------------------------------
+
+A clone of release 1.2's commit f369497 placed beside the project's
+workspace gives, for ``signoff lock``::
+
+    fail files: 3 of 5 locked files are missing or changed: signoff/dsu_900.limits.toml, tb/dsu_tb.sv, tb/models/fakeregfile_128x64.sv
+    LOCK FAIL
+
+Release 1.2 keeps release 1.1's bench in tb/ and patches a copy, and it
+predates the 900 MHz limits, so its lock check fails beside today's lock and
+passes beside the lock of its own time, which held the 800 MHz limits only
+(run 28). Its other checks do not read the lock.
+
+Not checked
+-----------
+
+The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them, and
+30,779 markers of 18 rules that stock blocks break too were not judged.
+The SRAMs are black boxes there, taken as their LEF pins. Timing and power
+at the SRAMs rest on their typical-only view and are estimates, and so are
+the drops. The chip-feed drop rests on an assumed strap pitch of 45.6 um and
+was run at the 900 MHz grade's power only. No
+metal-only ECO has been made with the spare cells. The SPEF, SDC and GDS
+views are not read back by the chip's tools. The release was built at 8
+threads only.
+
 Release 1.2
 ===========
 

@@ -109,6 +109,8 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 29   230e4f9, 141.5 x 89.1  ECO 40 ps  +34.4      0         +10.2                0    16 cells, 797 VT swaps
 29   230e4f9, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    900 MHz PASS, 51.4 %
 29   230e4f9, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz PASS, 51.4 %
+30   f958f63, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    release bars, clean clone
+30   f958f63, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz, release bars
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -198,7 +200,10 @@ timing ECO gained its threshold-voltage step. Run 29 is the flow of commit
 ``eco`` and ``views``) and sign-off of both grades with ``--record`` in the
 project's workspace, whose figures are in runs/signoff.csv. Slack before the
 tree is on an ideal clock, and the ECO rows give setup on sign-off's
-extraction before the repair and hold after it.
+extraction before the repair and hold after it. Run 30 is ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of the release commit f958f63,
+which gave run 29's figures and views exactly (run record "Releases under
+the release bars").
 
 Records
 =======
@@ -225,7 +230,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
-``release.rst``               22 to 28    releases 1.0, 1.1 and 1.2 under the release bars
+``release.rst``               22 to 30    releases 1.0 to 1.3 under the release bars
 ``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own

@@ -18,21 +18,22 @@ fenced region in the middle.
 
 ## Targets and results
 
-This is release 1.3 of the macro. It adds a 900 MHz speed grade to the
+This is release 1.3 of the macro, commit f958f63. It adds a 900 MHz speed grade to the
 800 MHz of the requirements: one layout, built at the 900 MHz grade's period
 of 1.111 ns, is signed off at both grades, with the same outline, pin sides,
 memories, grid and port budgets in picoseconds as release 1.2. Release 1.2's
 SRAM read change is now part of the RTL, with a fix found by this release's
 design review (findings G1 and G2): an empty job's result lines are freed
 with its store beat, and each result SRAM is written only when its mask
-enables a bit. The figures below are from run 29 of runs/runs.rst, both
-grades' sign-off with `--record` on the layout that `make signoff` builds,
-with the project's own checks. Timing is sign-off's, on its own extraction,
+enables a bit. The figures below are from run 30 of runs/runs.rst, `make
+signoff SIGNOFF_ARGS=--release` on a clean clone of that commit, which signed
+off both grades under the release bars and passed the project's own checks;
+run 29, the workspace run with `--record`, gave the same figures and views. Timing is sign-off's, on its own extraction,
 in the functional mode with 5 % OCV and the specification's uncertainty.
 
 | Target | Limit | 900 MHz | 800 MHz | Release 1.2, 800 MHz | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
+| Sign-off under the release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `make signoff SIGNOFF_ARGS=--release` |
 | Setup at SS 0.63 V 100 C | slack >= 0 | +40.4 ps | +179.4 ps | +58.9 ps | sign-off slack |
 | Hold at FF and at SS | slack >= 0 | +10.2 ps, +24.8 ps | +10.2 ps, +24.8 ps | +10.1 ps, +23.7 ps | sign-off slack |
 | Shift mode at 100 MHz | slack >= 0 | setup +5,451.6 ps, hold +10.2 ps | the same | +5,349.5 ps, +10.1 ps | sign-off slack |
@@ -43,7 +44,7 @@ in the functional mode with 5 % OCV and the specification's uncertainty.
 | Cells | about 26,000 at 16 lanes | 27,439 synthesized | the same layout | 27,071 | synthesis; sign-off size |
 | Utilization of the routed design | 50 % within two points | 51.4 % | the same layout | 51.5 % | `check-floorplan-routed` |
 | Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 0.63 % VDD, 0.46 % VSS | 0.56 %, 0.43 % | 0.46 %, 0.43 % | sign-off ir |
-| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | below the 900 MHz figures | 1.26 %, 1.01 % | `make ir-chipfeed` (goal) |
+| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | not run, at less power | 1.26 %, 1.01 % | `make ir-chipfeed` (goal) |
 | ADD and SUB, MOVE rate | >= 1.0 word a cycle | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | bench run `test=workload` |
 | MUL of 15 by 15 digits | <= 40 cycles | 36 | 36 | 36 | bench run `test=workload` |
 | Add latency, SRAM read to result write | <= 8 cycles | 8 | 8 | 8 | RTL assertion, every bench run |
@@ -173,7 +174,7 @@ at 900 MHz, the four-state and eight-lane simulations, the proofs of the two
 surviving adder mutants, synthesis and the layout flow through placement,
 the equivalence proof of the placed netlist, sign-off's early check of the
 placed design in both modes, and the floorplan check. `make signoff` builds
-the layout and runs both grades' full sign-off and the own checks (BUILD_TIME
+the layout and runs both grades' full sign-off and the own checks (27
 minutes on 8 cores in run 30), and at its end `make ir-chipfeed`, which runs
 sign-off's power, drop and goal checks with the chip grid's feed points.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF of
