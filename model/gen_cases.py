@@ -1646,6 +1646,107 @@ def gen_pauses(f):
 
 
 # =============================================================================
+# freeing: empty beats in store pauses, resets and full buffers
+# =============================================================================
+
+# Operands have at most 12 digits in 8-byte fields. No result overflows, so
+# the file does not depend on the sign that an overflowed result keeps.
+def gen_freeing(f):
+    P = 0
+
+    def operand():
+        return f.field(f.value(12), 8)
+
+    def one_line():
+        f.operation(OP_ADD, operand(), operand(), d_len=8)
+
+    def two_lines():
+        f.operation(OP_ADD, operand(), operand(), d_len=16, d_off=8)
+
+    def exception(delay=None):
+        f.operation(OP_ADD, f.corrupt(operand(), P), operand(), d_len=16, d_off=8, delay=delay)
+
+    def descriptor_error():
+        f.operation(OP_ADD, operand(), operand(), d_len=17)
+
+    # A 256-byte EDIT destination at offset 15 reserves 17 lines
+    def edit(bad=False):
+        source = f.field(f.value(31), 16)
+        if bad:
+            source = f.corrupt(source, P)
+        f.operation(OP_EDIT, source, f.pattern(256), d_len=256, a_off=5, b_off=9, d_off=15)
+
+    # The reset waits for the starved operation's first lines, which come
+    # late enough for a 256-byte EDIT ahead of it to be done
+    def starved():
+        f.operation(OP_ADD, operand(), operand(), d_len=16, a_off=12, b_off=11, flags=FLAG_STARVE,
+                    delay=("A", 0, 120))
+
+    # Every older store beat is accepted before this one's descriptor
+    def fence():
+        f.operation(OP_CMP, operand(), operand(), flags=FLAG_WAIT_STORE | FLAG_OPERANDS_FIRST)
+
+    # A store pause that starts in the cycle in which the drain takes an
+    # empty job. The pause starts at the first beat of a result, and the
+    # exception's late A line sets the cycle in which it is done. A two-line
+    # result leaves its second beat waiting in the store register.
+    for result in (two_lines, one_line):
+        for pause in (1, 3):
+            for cycles in (1, 2, 3, 4):
+                fence()
+                f.pause(0, pause)
+                result()
+                exception(delay=("A", 0, cycles))
+
+    # Resets while an empty beat waits in the store register or in the
+    # pending register, each followed by a descriptor in its first cycle
+    for pending in (False, True):
+        for kind in ("exception", "edit", "error"):
+            for cycles in (1, 2):
+                fence()
+                f.hold(250, store=1)
+                if pending:
+                    one_line()
+                if kind == "exception":
+                    exception()
+                elif kind == "edit":
+                    edit(bad=True)
+                else:
+                    descriptor_error()
+                one_line()
+                starved()
+                f.reset(cycles)
+                one_line()
+                exception()
+                two_lines()
+
+    # Empty beats of 17 lines, one after another: with the store channel
+    # open, queued behind a store hold, and at a full result buffer
+    for _ in range(3):
+        edit(bad=True)
+        edit(bad=True)
+        one_line()
+    f.hold(200, store=1)
+    edit()
+    for _ in range(3):
+        edit(bad=True)
+    one_line()
+    f.hold(600, store=1)
+    for _ in range(7):
+        edit()
+    edit(bad=True)
+    edit(bad=True)
+    descriptor_error()
+    edit(bad=True)
+    for _ in range(4):
+        two_lines()
+    f.pause(0, 5)
+    edit(bad=True)
+    edit(bad=True)
+    one_line()
+
+
+# =============================================================================
 # Run list
 # =============================================================================
 
@@ -1662,6 +1763,7 @@ RUNS = (
     ("workload",   "Measured add, move and multiply bursts",                   gen_workload,   109),
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
     ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
+    ("freeing",    "Empty beats in store pauses, resets and full buffers",     gen_freeing,    111),
 )
 
 

@@ -704,7 +704,7 @@ def test_independent_computation_sees_every_outcome():
 # =============================================================================
 
 RUN_NAMES = ("basic", "random_1", "random_2", "exceptions", "config", "offsets",
-             "long", "order", "reset", "workload", "stalls", "pauses_3")
+             "long", "order", "reset", "workload", "stalls", "pauses_3", "freeing")
 
 
 def read_case_file(path):
@@ -799,6 +799,8 @@ def test_case_file_replays(name):
         assert counts["delays"] >= 6
     if name == "stalls":
         assert counts["delays"] >= 40 and counts["pauses"] >= 16 and counts["resets"] >= 5
+    if name == "freeing":
+        assert counts["delays"] >= 28 and counts["pauses"] >= 17 and counts["resets"] >= 12
 
 
 def test_case_files_match_generator(tmp_path):
