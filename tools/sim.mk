@@ -1,5 +1,5 @@
 # ==============================================================================
-# sim.mk  Four-state, eight-lane and scan shift simulations of the DSU
+# sim.mk  Four-state, eight-lane, freeing and scan simulations of the DSU
 # ==============================================================================
 
 SIM_BUILD   ?= build/sim
@@ -12,7 +12,7 @@ SIM_RTL     := $(patsubst rtl/%,$(SIM_RTL_DIR)/%, \
                  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIM_MODELS  := $(wildcard $(SIM_TB_DIR)/models/*.sv $(SIM_TB_DIR)/models/*.v)
 
-.PHONY: sim-fourstate sim-lanes8
+.PHONY: sim-fourstate sim-lanes8 sim-freeing
 
 # ------------------------------------------------------------------------------
 # Four-state run: power-up and mid-freeze resets of one cycle (poppy)
@@ -62,6 +62,51 @@ sim-lanes8:
 	  echo "sim-lanes8: $$test: $$last, hold overflows $$hold, other assertions $$other, add latency assertions $$latency"; \
 	  [ "$$last" = "BENCH PASS" ] && [ $$hold -eq 0 ] && [ $$other -eq 0 ] || status=1; \
 	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Result line freeing against every accepted store beat (Verilator)
+# ------------------------------------------------------------------------------
+
+# The bench's driver and checkers run each case file, and a checker beside
+# them follows the drain and the sequencer's line pointers. The run freeing
+# must also reach each of its directed cases. A run passes on both verdicts,
+# a clean exit and no error of the simulator, such as a failed assertion.
+# The bench reads tests/cases from SIM_CASE_ROOT, so that a patched copy can
+# bring its own case files.
+
+FREEING_DIR   := $(SIM_BUILD)/freeing
+FREEING_BIN   := $(abspath $(FREEING_DIR))/obj/Vdsu_freeing_tb
+FREEING_TESTS ?= basic random:1 random:2 exceptions config offsets long order reset workload stalls pauses:3 freeing
+SIM_CASE_ROOT ?= .
+
+sim-freeing:
+	mkdir -p $(FREEING_DIR)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --timescale 1ns/1ps -I$(SIM_RTL_DIR) $(SIM_RTL) $(SIM_MODELS) $(SIM_TB_DIR)/dsu_tb.sv \
+	  tests/freeing/dsu_freeing_check.sv tests/freeing/dsu_freeing_tb.sv --top-module dsu_freeing_tb \
+	  -Mdir $(FREEING_DIR)/obj -o Vdsu_freeing_tb > $(FREEING_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(FREEING_DIR)/build.log; echo "sim-freeing: build failed"; exit 1; }
+	status=0; \
+	for run in $(FREEING_TESTS); do \
+	  IFS=: read test seed <<< "$$run"; \
+	  log=$(abspath $(FREEING_DIR))/$${run/:/_}.log; \
+	  arguments="+test=$$test"; \
+	  [ -n "$$seed" ] && arguments="$$arguments +seed=$$seed"; \
+	  [ "$$test" = freeing ] && arguments="$$arguments +require_cases"; \
+	  ( cd $(SIM_CASE_ROOT) && $(FREEING_BIN) $$arguments +verilator+error+limit+100000 ) > $$log 2>&1; \
+	  code=$$?; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  freeing=$$(grep -E '^FREEING (PASS|FAIL)' $$log | tail -n 1); \
+	  errors=$$(grep -c '%Error' $$log); \
+	  grep -E '^(ERROR|FREEING ERROR)' $$log | head -n 6; \
+	  grep -E '^FREEING SUMMARY' $$log; \
+	  [ "$$test" != freeing ] || grep -E '^FREEING CASES' $$log; \
+	  echo "sim-freeing: $$run: $${bench:-no bench verdict}, $${freeing:-no freeing verdict}, exit $$code, simulator errors $$errors"; \
+	  [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ "$$freeing" = "FREEING PASS" ] \
+	    && [ $$errors -eq 0 ] || status=1; \
+	done; \
+	echo "sim-freeing: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
