@@ -53,10 +53,12 @@ TEST_STEPS := test-model test-units signoff-ci sims mutant-proofs flow-place equ
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
-# The project's own simulations: four-state resets and eight lanes
+# The project's own simulations: four-state resets, eight lanes, and the
+# freeing of result lines against every accepted store beat
 sims:
 	$(MAKE) --no-print-directory sim-fourstate
 	$(MAKE) --no-print-directory sim-lanes8 LANES8_TESTS="workload offsets basic stalls"
+	$(MAKE) --no-print-directory sim-freeing
 
 # ------------------------------------------------------------------------------
 # Full sign-off, ECO and hand-off views
