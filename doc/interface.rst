@@ -174,10 +174,12 @@ accepted. The last byte of a zoned field holds the sign, so it is never
 zone-checked. ``mask_zone`` never masks digits or signs.
 
 A result of ``D`` digits is written with the plus or minus code of the
-configuration. A result whose stored digits are all zero is written with the
-plus code, whatever the sign of the operation. In a zoned result every byte
-but the last carries ``zone`` in its high nibble, and the last carries the
-sign.
+configuration, as the sign of the true result gives it. A result that does not
+overflow and whose stored digits are all zero is written with the plus code,
+whatever the sign of the operation. From release 1.4 a result that overflows
+keeps the sign of the true result, also when its stored digits are all zero
+(section Condition codes and completion). In a zoned result every byte but the
+last carries ``zone`` in its high nibble, and the last carries the sign.
 
 Operations
 ==========
@@ -272,14 +274,21 @@ CONFIG                      always                not used         not used     
 ==========================  ====================  ===============  ===============  ===============
 
 An overflow is a result with more significant digits than the destination
-holds. The low digits are stored with the sign of the true result (the plus
-code when they are all zero), the condition code is 3, and ``ovf_exc`` is set
-unless ``mask_ovf`` is 1. Overflow takes precedence over a zero result, so
--500 + -500 into a three-digit field stores 000 with the plus code and gives
-condition code 3. A data exception takes precedence over an overflow, and a
-descriptor error over a data exception, so invalid data in a rejected
-descriptor is not reported. A configuration packet completes with condition
-code 0 and no flags, whatever its reserved bits hold.
+holds. The low digits are stored with the sign of the true result, also when
+they are all zero, the condition code is 3, and ``ovf_exc`` is set unless
+``mask_ovf`` is 1. Overflow takes precedence over a zero result, so
+-500 + -500 into a three-digit field stores 000 with the minus code and gives
+condition code 3. This is the rule of release 1.4, for ADD, SUB, MUL, SRP and
+MOVE, in packed and zoned destinations and with any configured sign codes.
+Release 1.3 stored the plus code when the stored digits were all zero. The
+sign is kept because, with the overflow masked, the stored field is all that
+software keeps of the result once the condition code is overwritten, and the
+plus code would hide that the true result was negative.
+
+A data exception takes precedence over an overflow, and a descriptor error
+over a data exception, so invalid data in a rejected descriptor is not
+reported. A configuration packet completes with condition code 0 and no flags,
+whatever its reserved bits hold.
 
 What each exception stores is given in the following table. Only the zone
 check and the overflow exception can be masked.

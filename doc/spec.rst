@@ -89,9 +89,13 @@ words of one operation until the carry out of its most significant word (the
 end-around carry) is known. With an end-around carry of 1, word ``k`` takes its
 sum plus one only when the sum of every lower word is all nines. With no
 end-around carry the magnitude is the digit-wise nine's complement of the sums
-and the sign of the result is inverted. An all-nines total is a zero result,
-which is written with the plus code and gives condition code 0. No operation
-needs a second pass, so mixed signs keep the sustained rate.
+and the sign of the result is inverted. An all-nines total leaves every
+stored digit zero. Without an overflow it is a zero result, which is written
+with the plus code and gives condition code 0. With an overflow the stored
+zeros keep the sign of the true result and the condition code is 3, the rule
+of release 1.4 (Manacor-DSU Interface Specification, section Condition codes
+and completion). No operation needs a second pass, so mixed signs keep the
+sustained rate.
 
 SRP rounds a right shift by adding five to the first digit below the cut, as
 the Decimal Scale Rounded instruction does in the CYBER 170/180 Central
@@ -1330,3 +1334,34 @@ invalid source nibble in either word
 MUL 7 x 105 after the power-up reset and after a reset of one cycle,   four-state simulation
 with every stored bit and the completion known
 =====================================================================  ===========================
+
+Release 1.4 stores an overflowed result of zero digits with the sign of the
+true result. The frozen design's RTL and case files stay those of release
+1.3, and the change to the packer's sign select, the reference model, its
+tests and the case files is a patch that the build applies to a copy. The
+patched case files add the cases in the following table to two of the twelve
+runs. Every result is compared with the reference model. The runs ``basic``
+and ``random`` with seed 2 already held overflowed zero fields of a negative
+result, whose expected sign the patch changes, so release 1.3's sign rule
+fails those two runs as well as ``exceptions`` and ``config``.
+
+==============  =====================================================================
+Run             Case
+==============  =====================================================================
+``exceptions``  ADD, SUB, MUL, SRP and MOVE whose true result leaves three stored
+                digits zero, with each sign, into packed and zoned destinations, with
+                ``mask_ovf`` clear and set
+``exceptions``  SUB and ADD through the end-around carry and from the complement, a
+                MUL of -25 x 40, an SRP left shift and an SRP of -9995 whose rounding
+                carries out of the field
+``exceptions``  the same operations into five digits, where they do not overflow, and
+                zero results without an overflow under the codes A and B
+``exceptions``  results of two words with zero stored digits: SUB with and without
+                the end-around carry into 15 digits, a 31-digit zoned ADD, products
+                of 16 and 17 digits into 15, SRP and MOVE into 30 zoned digits
+``exceptions``  data exceptions and descriptor errors on operations that would
+                overflow to zero digits, which store nothing
+``config``      a packet that changes the plus and minus codes and ``mask_ovf`` while
+                an overflowing ADD, SUB, MUL, SRP or MOVE is in flight, the ADD, MUL
+                and MOVE with their A line held back 150 cycles
+==============  =====================================================================
