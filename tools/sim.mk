@@ -8,6 +8,10 @@ SIM_TB_DIR  ?= tb
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 
+# The benches read tests/cases from SIM_CASE_ROOT, so that a patched copy can
+# bring its own case files.
+SIM_CASE_ROOT ?= .
+
 SIM_RTL     := $(patsubst rtl/%,$(SIM_RTL_DIR)/%, \
                  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SIM_MODELS  := $(wildcard $(SIM_TB_DIR)/models/*.sv $(SIM_TB_DIR)/models/*.v)
@@ -51,9 +55,9 @@ sim-lanes8:
 	  || { tail -n 30 $(LANES8_DIR)/build.log; echo "sim-lanes8: build failed"; exit 1; }
 	status=0; \
 	for test in $(LANES8_TESTS); do \
-	  log=$(LANES8_DIR)/$$test.log; \
-	  $(LANES8_DIR)/obj/Vdsu_lanes8_tb +test=$$test +period_ns=1.25 +verilator+error+limit+100000 \
-	    > $$log 2>&1; \
+	  log=$(abspath $(LANES8_DIR))/$$test.log; \
+	  ( cd $(SIM_CASE_ROOT) && $(abspath $(LANES8_DIR))/obj/Vdsu_lanes8_tb +test=$$test +period_ns=1.25 \
+	    +verilator+error+limit+100000 ) > $$log 2>&1; \
 	  last=$$(grep -v -e '^- ' -e '^-Info' $$log | tail -n 1); \
 	  hold=$$(grep -c 'Assertion failed.*hold overflow' $$log); \
 	  latency=$$(grep -c 'Assertion failed.*add latency' $$log); \
@@ -72,13 +76,9 @@ sim-lanes8:
 # them follows the drain and the sequencer's line pointers. The run freeing
 # must also reach each of its directed cases. A run passes on both verdicts,
 # a clean exit and no error of the simulator, such as a failed assertion.
-# The bench reads tests/cases from SIM_CASE_ROOT, so that a patched copy can
-# bring its own case files.
-
 FREEING_DIR   := $(SIM_BUILD)/freeing
 FREEING_BIN   := $(abspath $(FREEING_DIR))/obj/Vdsu_freeing_tb
 FREEING_TESTS ?= basic random:1 random:2 exceptions config offsets long order reset workload stalls pauses:3 freeing
-SIM_CASE_ROOT ?= .
 
 sim-freeing:
 	mkdir -p $(FREEING_DIR)
