@@ -8,7 +8,7 @@ CONFIG := signoff/dsu.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
         clock-arrivals vt-mix \
-        pin-table views-check
+        pin-table views-check eco-source eco-sims eco-test-model eco-signoff-ci
 
 all: test
 
@@ -47,7 +47,8 @@ signoff-ci:
 # Continuous integration suite
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := test-model test-units signoff-ci sims mutant-proofs flow-place equivalence early check-floorplan
+TEST_STEPS := test-model test-units signoff-ci sims eco-test-model eco-signoff-ci eco-sims \
+              mutant-proofs flow-place equivalence early check-floorplan
 
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)
@@ -88,7 +89,9 @@ eco: flow-final
 	  || { echo "eco: sign-off's extraction of the routed layout failed"; exit 1; }
 	$(MAKE) --no-print-directory flow-eco ECO_SIGNOFF=$(ECO_PARASITICS)
 
-views: flow-views
+# The hand-off views are the metal-only ECO's.
+views:
+	$(MAKE) --no-print-directory flow-views VIEW_VARIANT=$(SPARE_VARIANT)
 
 # Setup slack of the accumulation loop from a sign-off run's netlist and
 # slow-corner parasitics, at the period MAC_PERIOD_PS
@@ -145,37 +148,101 @@ ir-chipfeed:
 	  grep -q "^PASS  $$check " $(IR_CHIPFEED_LOG) || { echo "ir-chipfeed: $$check did not pass"; exit 1; }; \
 	done
 
-# The layout is rebuilt from nothing, and the timing ECO repairs it on
-# sign-off's extraction at the 900 MHz grade. The views are written from the
-# ECO's layout, which both grades' configurations then sign off; each
-# compares the views in views/ with those built. The own checks and the
-# chip-feed configuration, which holds the macro to its share of the drop
-# limit, run on the same layout. Sign-off's verdict SIGNOFF OPEN (every miss
-# listed as pending) is accepted, and the target fails at the end if any
-# step failed.
+# Release 1.3's layout is rebuilt from nothing, and the timing ECO repairs it
+# on sign-off's extraction at the 900 MHz grade. Both grades sign it off.
+# The metal-only ECO then edits that routed database, whose parasitics from
+# the 900 MHz sign-off time its changed paths, and the views are written from
+# the ECO's layout. Both grades' ECO configurations sign it off, and the own
+# checks and the chip-feed configuration, which holds the macro to its share
+# of the drop limit, run on the same layout. Sign-off's verdict SIGNOFF OPEN
+# (every miss listed as pending) is accepted, and the target fails at the end
+# if any step failed.
+ECO_SIGNOFF_OUT     ?= build/signoff/dsu_eco_900
+ECO_SIGNOFF_800     ?= build/signoff/dsu_eco
+ECO_SIGNOFF_LOG     := build/flow/signoff_eco_900.log
+ECO_SIGNOFF_LOG_800 := build/flow/signoff_eco_800.log
+ECO_LAYOUT          := build/flow/results/asap7/dsu/overflow_sign
+
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
-	$(MAKE) --no-print-directory views FLOW_THREADS=8
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
-	signoff run $(CONFIG_900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOG); \
-	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict"; status=1;; esac; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_800) 2>&1 | tee $(SIGNOFF_LOG_800); \
-	verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800)); \
-	case "$$verdict_800" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$verdict_800"; status=1;; esac; \
-	for check in sims test-units sim-scan check-floorplan-routed equivalence-routed \
-	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
-	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef" \
+	for run in "$(CONFIG_900) $(SIGNOFF_OUT) $(SIGNOFF_LOG)" "$(CONFIG) $(SIGNOFF_800) $(SIGNOFF_LOG_800)"; do \
+	  read config out log <<< "$$run"; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $$out 2>&1 | tee $$log; \
+	done; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800)); \
+	$(MAKE) --no-print-directory eco-source && \
+	$(MAKE) --no-print-directory eco-synth FLOW_THREADS=8 && \
+	$(MAKE) --no-print-directory flow-eco-spare FLOW_THREADS=8 SPARE_SIGNOFF=$(SIGNOFF_OUT) && \
+	$(MAKE) --no-print-directory views FLOW_THREADS=8 || { echo "signoff: the ECO or its views failed"; exit 1; }; \
+	for run in "$(ECO_CONFIG_900) $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_LOG)" "$(ECO_CONFIG) $(ECO_SIGNOFF_800) $(ECO_SIGNOFF_LOG_800)"; do \
+	  read config out log <<< "$$run"; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $$out 2>&1 | tee $$log; \
+	done; \
+	eco_verdict=$$(tail -n 1 $(ECO_SIGNOFF_LOG)); eco_verdict_800=$$(tail -n 1 $(ECO_SIGNOFF_LOG_800)); \
+	for result in "$$verdict" "$$verdict_800" "$$eco_verdict" "$$eco_verdict_800"; do \
+	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$result"; status=1;; esac; \
+	done; \
+	for check in sims eco-sims test-units "sim-scan NETLIST=$(ECO_LAYOUT)/6_final.v" \
+	             "check-floorplan-routed ROUTED_DEF=$(ECO_LAYOUT)/6_final.def" equivalence-eco \
+	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef" \
+	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(ECO_SIGNOFF_800)/layout/final.v MAC_SPEF=$(ECO_SIGNOFF_800)/parasitics/SS.spef" \
 	             ir-chipfeed; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	echo "signoff: 900 MHz grade $$verdict"; \
-	echo "signoff: 800 MHz grade $$verdict_800"; \
-	echo "signoff: own checks and chip-feed drop $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: release 1.3, 900 MHz grade $$verdict"; \
+	echo "signoff: release 1.3, 800 MHz grade $$verdict_800"; \
+	echo "signoff: metal-only ECO, 900 MHz grade $$eco_verdict"; \
+	echo "signoff: metal-only ECO, 800 MHz grade $$eco_verdict_800"; \
+	echo "signoff: own checks and chip-feed drop of the ECO's layout $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Functional change of the metal-only ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.3's RTL, model and case files stay as they are. The ECO's patch is
+# applied to a copy of them, and its configurations read the copy through
+# design descriptions of their own.
+ECO_PATCH      := eco/overflow_sign.patch
+ECO_SOURCE     := build/eco/source
+ECO_DESIGN     := build/eco/design.json
+ECO_DESIGN_900 := build/eco/design_900.json
+ECO_CONFIG     := signoff/dsu_eco.toml
+ECO_CONFIG_900 := signoff/dsu_eco_900.toml
+
+eco-source: $(ECO_DESIGN) $(ECO_DESIGN_900)
+
+$(ECO_DESIGN) $(ECO_DESIGN_900) &: $(ECO_PATCH) design.json designs/dsu_900.json scripts/eco_design.py \
+                                  $(shell find rtl model tests/cases -type f -not -name '*.pyc')
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl model $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH) || { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $(ECO_DESIGN)
+	python3 scripts/eco_design.py designs/dsu_900.json $(ECO_SOURCE) $(ECO_DESIGN_900)
+
+# The patched model's tests, and the project's own simulations of the
+# patched RTL with its case files
+ECO_SIM_VARS := SIM_RTL_DIR=$(ECO_SOURCE)/rtl SIM_CASE_ROOT=$(ECO_SOURCE) SIM_BUILD=build/sim/eco
+
+eco-test-model: eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+eco-sims: eco-source
+	$(MAKE) --no-print-directory sim-fourstate $(ECO_SIM_VARS)
+	$(MAKE) --no-print-directory sim-lanes8 $(ECO_SIM_VARS) LANES8_TESTS="workload offsets basic stalls"
+	$(MAKE) --no-print-directory sim-freeing $(ECO_SIM_VARS)
+
+# Bench, coverage and mutants of the patched RTL at every landing, and its
+# bench at the 900 MHz grade's period
+eco-signoff-ci: eco-source
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out build/signoff-ci-eco -j 8
+	signoff run $(ECO_CONFIG_900) --only design,bench --out build/signoff-ci-eco-900 -j 8
 
 # ------------------------------------------------------------------------------
 # Hand-off views read back
@@ -183,7 +250,7 @@ signoff:
 
 VIEWS_CHECK_DIR := build/views-check
 VIEWS_DIR       ?= build/views
-VIEWS_SIGNOFF   ?= $(SIGNOFF_OUT)
+VIEWS_SIGNOFF   ?= $(ECO_SIGNOFF_OUT)
 VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG=flow/config.mk VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
                    VIEWS_WRAPPER=tests/views/dsu_wrapper.v
 

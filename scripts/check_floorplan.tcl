@@ -506,12 +506,40 @@ proc middle_range {values} {
     list [lindex $sorted [expr {$count / 10}]] [lindex $sorted [expr {$count * 9 / 10}]]
 }
 
+# A spare is free while every input sits on its own tie net and its output
+# is open, and taken once no input does and its output drives a net. One
+# that is neither is a fault.
+proc spare_state {inst} {
+    set tie_net "[$inst getName]_low"
+    set tied 0
+    set inputs 0
+    set driving 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            if {$net ne "NULL" && [$net getName] eq $tie_net} { incr tied }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set driving 1
+        }
+    }
+    if {$tied == $inputs && !$driving} { return free }
+    if {$tied == 0 && $driving} { return taken }
+    return mixed
+}
+
 set spares [dict create]
+set taken [dict create]
+set mixed {}
 set unit_points [dict create]
 foreach inst $std_cells {
     set name [$inst getName]
     if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> group]} {
         dict lappend spares $group [centre_um $inst]
+        switch [spare_state $inst] {
+            taken { dict lappend taken $group $name }
+            mixed { lappend mixed $name }
+        }
         continue
     }
     dict for {group patterns} $spare_regions {
@@ -525,7 +553,8 @@ set counts {}
 set spare_faults {}
 dict for {group patterns} $spare_regions {
     set points [expr {[dict exists $spares $group] ? [dict get $spares $group] : {}}]
-    lappend counts "$group [llength $points]"
+    set used [expr {[dict exists $taken $group] ? [llength [dict get $taken $group]] : 0}]
+    lappend counts "$group [expr {[llength $points] - $used}]+$used"
     if {![llength $points]} {
         lappend spare_faults "$group missing"
         continue
@@ -555,9 +584,15 @@ dict for {group patterns} $spare_regions {
         lappend spare_faults [format "%s at (%.1f, %.1f) outside its unit" $group $x $y]
     }
 }
+foreach name $mixed {
+    lappend spare_faults "$name half taken"
+}
 record spare_groups [expr {![llength $spare_faults]}] \
     "[join $counts ", "][expr {[llength $spare_faults] ? "; [join $spare_faults ", "]" : ""}]" \
-    "[dict size $spare_regions] groups of $planned spares, each in its unit"
+    "[dict size $spare_regions] groups of $planned spares (free+taken), each in its unit"
+dict for {group names} $taken {
+    puts "spares taken in $group: [join [lsort $names] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

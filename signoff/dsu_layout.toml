@@ -74,29 +74,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# make views writes these from the final layout, and make signoff runs it
-# ahead of both grades' sign-off. One set of views serves both grades: the
-# models' arcs do not depend on the period. Earlier releases' views are
-# those of their own commits.
-[[rebuilt]]
-committed = "views/dsu.lef"
-built     = "build/views/dsu.lef"
-
-[[rebuilt]]
-committed = "views/dsu_slow.lib"
-built     = "build/views/dsu_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_fast.lib"
-built     = "build/views/dsu_fast.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_slow.lib"
-built     = "build/views/dsu_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_fast.lib"
-built     = "build/views/dsu_shift_fast.lib"
+# Release 1.3's views are those of its commit. The views in views/ are the
+# metal-only ECO's, which signoff/dsu_eco_layout.toml compares.
 
 # ------------------------------------------------------------------------------
 # Faults of the project's own checks
@@ -125,6 +104,13 @@ fails = "bench"
 name  = "write_enable_shared"
 patch = "tests/faults/write_enable_shared.patch"
 fails = "bench"
+
+# Release 1.2's freeing, which the freeing simulation must catch
+[[fault]]
+name    = "release_1_2_freeing_simulation"
+patch   = "tests/faults/release_1_2_freeing.patch"
+command = "make sim-freeing"
+says    = "sim-freeing: FAIL"
 
 # Each of the following damages the routed DEF, the final netlist, the RTL
 # or the constraints in sign-off's copy of the project, and its command must
