@@ -222,7 +222,7 @@ $(ECO_DESIGN) $(ECO_DESIGN_900) &: $(ECO_PATCH) design.json designs/dsu_900.json
 	mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl model $(ECO_SOURCE)/
 	cp -r tests/cases $(ECO_SOURCE)/tests/
-	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH) || { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
+	patch -p1 -F0 -s -d $(ECO_SOURCE) < $(ECO_PATCH) || { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $(ECO_DESIGN)
 	python3 scripts/eco_design.py designs/dsu_900.json $(ECO_SOURCE) $(ECO_DESIGN_900)
 
