@@ -44,6 +44,18 @@ operand timing. Its findings are G1 to G3. G1 changed the RTL, and the
 change was reviewed by a second reviewer with no part in it, whose findings
 are G4 to G9.
 
+Release 1.4 changes one rule of the Interface Specification: an overflowed
+result keeps the sign of the true result, also when its stored digits are
+all zero (finding H1), and is made as a metal-only ECO on release 1.3's
+layout. Before the netlist was edited, the specification and the patch were
+reviewed by a reviewer with no part in them, who worked each operation that
+can overflow with all stored digits zero (packed and zoned), a SUB through
+the end-around carry and one from the complement, MUL and SRP overflows, a
+configuration packet in flight, errors together with an overflow and the
+same operations without overflow, by hand, with the patched model and RTL
+and with random files of its own. It found no fault in the RTL change. Its
+findings are H2 to H7.
+
 Findings
 ========
 
@@ -317,9 +329,10 @@ run confirms. R13 was found in the RTL after the review.
        zero rule gives condition code 0 and the plus code, which hides the
        overflow.
      - Moderate
-     - Overflow takes precedence over a zero result. The stored digits 000
-       take the plus code, and the condition code is 3, with ``ovf_exc`` set
-       unless the overflow is masked.
+     - Overflow takes precedence over a zero result, and the condition code
+       is 3, with ``ovf_exc`` set unless the overflow is masked. Releases 1.1
+       to 1.3 stored the digits 000 with the plus code. From release 1.4
+       they keep the sign of the true result (finding H1).
      - Bench run ``exceptions`` and the model's tests, with both signs, ADD
        and SUB, and the mask set and clear. All pass.
    * - F1
@@ -519,10 +532,12 @@ run confirms. R13 was found in the RTL after the review.
        free corrupts data only at a full buffer. A checker of the freed
        pointer against each accepted beat's line fired in five runs.
      - Minor
-     - None. That checker needs the sequencer's pointer and the drain's
-       store address together, which only hierarchical references or new
-       ports give, and the RTL takes neither for a simulation check.
-     - Open as a weakness. The ``pauses`` run and its fault stand.
+     - None in the RTL. From release 1.4 a project simulation checks the
+       freed pointer against every accepted beat, reading the sequencer and
+       the drain by hierarchical reference.
+     - ``make sim-freeing`` (in ``make sims``) over the twelve case files
+       and ``freeing``. Release 1.2's freeing fails 6 of its 13 runs
+       (run record "Simulations of the result line freeing").
    * - G7
      - ``st_ready`` reaches the sequencer's free count through one gate more
        than before. Placed at 1.111 ns the path lost 41 ps.
@@ -544,7 +559,68 @@ run confirms. R13 was found in the RTL after the review.
      - The ``pauses`` run's full-buffer part pauses two of its empty beats.
        The reset and the 17-line cases ran only in the reviewer's directed
        runs, which passed.
-     - ``pauses``. The reset and 17-line cases are open as a weakness.
+     - ``pauses``, and from release 1.4 the case file ``freeing`` of
+       ``make sim-freeing``: a store pause as an empty beat is issued,
+       resets with an empty beat held or pending and a descriptor in the
+       first cycle after, and 17-line empty beats one after another. Its
+       faults ``reset_pending_empty`` and ``empty_lines_4bit`` fail it.
+   * - H1
+     - Under R19's fix, -500 + -500 into three digits with the overflow
+       masked stores 000 with the plus code. Once the condition code is
+       overwritten, the stored field is all that software keeps, and it
+       hides that the true result was -1000.
+     - Moderate
+     - Release 1.4 stores an overflowed result with the sign of the true
+       result, also when every stored digit is zero, for ADD, SUB, MUL, SRP
+       and MOVE. A zero without overflow keeps the plus code. The packer
+       takes the minus code when the result is minus and either not zero or
+       overflowed. It is a metal-only ECO on release 1.3's layout with two
+       spare cells, and its RTL and case files are the patch
+       ``eco/overflow_sign.patch``.
+     - Patched bench runs ``exceptions`` and ``config`` with every case of
+       the review, ``basic``, ``random`` seed 2 and the model's tests. All
+       pass at both grades, and fault ``release_1_3_sign`` (release 1.3's
+       packer in the patched copy) fails four runs. The ECO's netlist is
+       proved equal to the patched RTL.
+   * - H2
+     - The patch was made before the freeing simulation's change of the
+       model's tests and applied to main only with fuzz.
+     - Minor
+     - The patch is made against main, and make applies it with no fuzz.
+     - ``make eco-source`` at every landing.
+   * - H3
+     - The model's test of the case files passed on a generator from which
+       the packet in flight, the SRP carry-out, the complement cases and
+       the errors with an overflow had been removed.
+     - Minor
+     - The test asserts on the case files' content for each of those cases.
+     - The test, seen failing on that generator (run record "Sign of an
+       overflowed zero result").
+   * - H4
+     - No case file held an ADD of unlike signs through the end-around carry
+       that overflows to zero digits (-3000 + +2000 into three digits, 000
+       with the minus code).
+     - Minor
+     - The case is added. The SUB case covered the same logic.
+     - Bench run ``exceptions``.
+   * - H5
+     - Two of three descriptor errors meant to come with an overflow did not
+       overflow, and no MOVE had an error together with an overflow.
+     - Minor
+     - The errors now come with a three-digit destination, and a MOVE with
+       an invalid digit and an overflow is added. Nothing is stored.
+     - Bench run ``exceptions``, the model's tests.
+   * - H6
+     - The run record named a SUB -3000 - -3000 where the case is
+       -3000 - -2000.
+     - Minor
+     - The record is corrected.
+     - Reading of the record.
+   * - H7
+     - Finding R19 still stated the plus code for 000.
+     - Minor
+     - R19 now states both releases' rules.
+     - Reading of this table.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding concerned.

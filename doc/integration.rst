@@ -386,82 +386,102 @@ whose outputs drive nothing. They reach no port, so they add no pin to the
 LEF and no timing arc to the Liberty views, and they add only their leakage
 to the macro's power.
 
-No spare has been used. Release 1.2's ECO added cells to release 1.1's
-routed layout instead, and release 1.3 is a new layout with the change in
-its RTL. The spares used and left are given in the following table.
+Release 1.4 takes two spares of the B alignment pipe's group for the sign
+of an overflowed zero result (finding H1 of the design review): an AO32 and
+an AOI21, which select the sign code. Release 1.2's ECO added cells to
+release 1.1's routed layout instead, and release 1.3 was a new layout. The
+spares used and left are given in the following table.
 
-==============  ====  ====
-Group           Used  Left
-==============  ====  ====
+==============  ====  ====  ==========================================
+Group           Used  Left  Taken
+==============  ====  ====  ==========================================
 ``seq``         0     45
 ``align_a``     0     45
-``align_b``     0     45
+``align_b``     2     43    ``spare_align_b_ao32x1_4``,
+                            ``spare_align_b_aoi21x1_1``
 ``rf``          0     45
 ``add_mac``     0     45
 ``pack``        0     45
-==============  ====  ====
+==============  ====  ====  ==========================================
 
-A metal-only ECO uses them as follows. Its nets and wires change, while every
-cell keeps its master and place, so the base layers stay those of the
-release.
+A taken spare's inputs and output are on design nets, and its tie cell
+keeps driving its own net, which no pin reads. ``make
+check-floorplan-routed`` counts free and taken spares in each group and
+fails on a spare that is half taken.
 
-1. The fix is made in the RTL and synthesized. The changed logic is the
-   fan-in of every register and port whose function changed, taken from the
-   new netlist.
-2. Each new gate is mapped onto a spare of the nearest group: a gate of the
-   same function, or a few spares together (an AND from a NAND2 and an
-   inverter, a 2:1 mux from an AO32x1 with its select inverted by a spare
-   inverter). A new register takes a spare flip-flop, whose clock pin joins
-   the nearest leaf net of the clock tree.
-3. On the routed database of the release, the spare's inputs leave their
-   tie net, which then drives nothing, and its pins join the design's nets.
-   The gates that the fix replaces are disconnected and stay in place.
+A metal-only ECO is made as release 1.4's was. Its nets and wires change,
+while every cell keeps its master and place, so the base layers stay those
+of the release.
+
+1. The fix is made in the RTL, the reference model and the case files, as a
+   patch in ``eco/`` that ``make eco-source`` applies to a copy. The
+   release's RTL stays, so that ``make`` rebuilds its database.
+2. The fix is mapped onto the release's netlist by hand: which nets carry
+   the old function, which spares give the new one and which pins move.
+   Synthesis of the patched RTL (``make eco-synth``) shows the new
+   function, though not in the release's gates.
+3. A script on the routed database (``flow/eco_spare.tcl``, run by ``make
+   flow-eco-spare``) finds those nets by query from named registers, takes
+   the free spares of the right kind nearest to the pins that they join,
+   moves the pins, and reports the changed paths' timing before and after.
+   A spare flip-flop would join the nearest leaf net of the clock tree and
+   be listed as an exception to the frozen clock tree.
 4. The wires of every net whose pins changed are removed, and the router
-   wires them again by incremental global and detailed routing. Fill stays.
-5. The ECO has a sign-off configuration of its own with the macro's limits
-   and a ``[frozen]`` table that holds the outline, the pins and the base
-   layers. A spare flip-flop joined to the tree is listed there as an
-   exception to the frozen clock tree. The ECO's netlist is proved equal to
-   the fixed RTL, the scan shift simulation and the floorplan check run
-   again, and the views are rebuilt.
+   wires those nets again by incremental global and detailed routing. In
+   release 1.4 it moved no other net's wires. Fill stays.
+5. The ECO has sign-off configurations of their own at both grades, with
+   the locked limits, a ``[frozen]`` table that holds ports, placement,
+   base layers, pins, pin order, outline, clock tree and the layers that
+   the change does not need, and goals of no cell changed and the nets
+   rerouted. Sign-off proves the ECO's netlist equal to the patched RTL's
+   synthesis, and ``make equivalence-eco`` to the patched RTL itself. The
+   own checks run again, and the views are rebuilt.
 
-The router also moves nearby wires of untouched nets, so an ECO round is
-expected to change the masks of M1 to M7 and their vias. M8, M9 and the base
-layers stay. Holding more masks means fixing every other net's wires before
-routing, which has not been tried on this macro. A spare flip-flop that an
-ECO takes stays off the chains unless the ECO also links it into one, and
-its state is then not scanned. The mapping onto spares (step 2) has not been
-scripted yet, since no ECO has needed it.
+Release 1.4's change routed eight nets again on M2 to M7, whose new vias land
+on the cells' M1 pins, so the changed masks are M1 to M7 and V1 to V6. Every
+base layer, V7, M8, V8 and M9 are release 1.3's, which sign-off's frozen
+check proves. Holding more masks means making every other net's wiring fixed
+before routing, which has not been tried. A spare flip-flop that an ECO
+takes stays off the chains unless the ECO also links it into one, and its
+state is then not scanned.
 
 ECOs
 ====
 
 Release 1.2 was release 1.1 with one functional ECO, the SRAM read ECO,
 added to release 1.1's routed database by a scripted stage. Release 1.3
-carries that change in its RTL, with the fix of design review finding G1,
-and builds a new layout, so no functional ECO stands between its RTL and its
-layout. The timing ECO on the routed layout (``flow/eco.tcl``) stays part of
-every build: it repairs setup and hold on sign-off's extraction and keeps
-SLVT only on paths that need it (Manacor-DSU Specification, section
-Threshold voltage mix). Release 1.2's ECO stage and configuration are kept
-at its own commit (f369497).
+carries that change in its RTL and builds a new layout. The timing ECO on
+the routed layout (``flow/eco.tcl``) stays part of every build: it repairs
+setup and hold on sign-off's extraction and keeps SLVT only on paths that
+need it (Manacor-DSU Specification, section Threshold voltage mix). Release
+1.4 is release 1.3's layout with the metal-only ECO of section Spare cells.
+Its new sign select reads the overflow term, which arrives late, and the
+sign is bypassed into the result SRAM's write data in the same cycle, so the
+ECO misses setup at both grades (section Known limits and run record
+"Metal-only ECO with spare cells"). Release 1.2's ECO stage and
+configuration are kept at its own commit (f369497).
 
 Views and rebuilding
 ====================
 
 Every view is built from the repository by make, in the order below. ``make
-signoff`` runs the first four steps itself, at 8 threads, from a clean build
-folder, and both grades' sign-off then compares the LEF and the four Liberty
-models with the copies in ``views/``.
+signoff`` runs the first six steps itself, at 8 threads, from a clean build
+folder, and both grades' sign-off of the ECO then compares the LEF and the
+four Liberty models with the copies in ``views/``.
 
-1. ``make synth`` synthesizes the RTL at the 900 MHz grade's period.
+1. ``make synth`` synthesizes release 1.3's RTL at the 900 MHz grade's
+   period.
 2. ``make flow-final`` places, routes and finishes the layout.
 3. ``make eco`` has sign-off extract the routed layout at the 900 MHz grade
-   and runs the timing ECO on that extraction, which gives the released
+   and runs the timing ECO on that extraction, which gives release 1.3's
    layout (variant ``base_eco``).
-4. ``make views`` writes every view into ``build/views`` from the released
+4. ``make eco-source`` and ``make eco-synth`` apply the ECO's patch to a copy
+   of the RTL and synthesize it, for the equivalence checks.
+5. ``make flow-eco-spare`` makes the metal-only ECO on that layout, which
+   gives release 1.4's layout (variant ``overflow_sign``).
+6. ``make views`` writes every view into ``build/views`` from the ECO's
    layout and prints each view's path and sha256 checksum.
-5. ``make pin-table`` writes the pin table of section Pins from the LEF, and
+7. ``make pin-table`` writes the pin table of section Pins from the LEF, and
    ``make views-check`` reads the views back as the chip does.
 
 How each view is written is given in the following table.
@@ -517,7 +537,7 @@ then times each Liberty view inside a wrapper with the port budgets of its
 mode, and fails on a negative port slack. For each port group it prints the
 worst setup and hold slack beside sign-off's from the timing report of the
 same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
-(``build/signoff/dsu_900``, the 900 MHz grade's sign-off run, by default). It fails when that run read another LEF,
+(``build/signoff/dsu_eco_900``, the ECO's sign-off run at the 900 MHz grade, by default). It fails when that run read another LEF,
 when its report can't be read or lacks a group, or when a model's hold slack
 reads more than 5 ps better than sign-off's. Sign-off's report gives the
 LEF's checksum only when the run includes its rebuilt check, as the run of
@@ -564,8 +584,14 @@ M9 strap                                      reads 0.63% at 900 MHz. Fed only w
 Hold at FF is +10.2 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
-Setup at 900 MHz is +40.4 ps at SS            The worst path is the port ``cpl_ready``, whose
-                                              outside budget of 680 ps leaves the macro 396 ps.
-                                              A partner that needs more than its budget takes
-                                              it from this margin first.
+Release 1.4 misses setup at both grades       Its sign select reads the late overflow term, and
+                                              the sign is bypassed into the result SRAM's write
+                                              data in the same cycle. The internal paths need
+                                              1,326 ps at SS, which the Liberty models state as
+                                              the clock pin's minimum period, so release 1.4
+                                              runs at about 754 MHz at SS. Its ports' timing
+                                              is release 1.3's, which met 900 MHz.
+Release 1.4 rests on a netlist edit           The ECO's netlist is proved equal to the patched
+                                              RTL, but its gates are release 1.3's with two
+                                              spares, not a synthesis of that RTL.
 ============================================  ===================================================

@@ -1222,7 +1222,15 @@ review findings R14 and R15 raised the count at 16 lanes to 27,146 cells with
 with 5,666 registers (run 20 of the run records). The patched RTL of release
 1.2 synthesizes to 27,071 cells with 5,701 registers (run 27), and the RTL of
 release 1.3 at the 900 MHz grade's period to 27,439 cells with 5,705
-registers (run 29). The sign-off setting
+registers (run 29). The fix of finding G1 adds 10 flip-flops and removes 5,
+which makes 5,706 of the RTL, and synthesis's record of registers lists the
+one that it drops as unused: ``u_rbuf.st_empty``, which marks an empty beat
+in the store register. After that fix only the result buffer's assertions
+read it, and no logic, so it serves no function in the netlist. It is an
+RTL change for the next layout: the register and the two assertions that
+read it can go, since the store beat's zero mask already marks an empty
+beat. Release 1.4 keeps release 1.3's netlist
+with the change of finding H1 in metal, so its count is the same. The sign-off setting
 ``cells`` is 52,000, twice the corrected size. The size check of sign-off fails
 a synthesized netlist above 1.5 times the setting (78,000 cells), so it is a
 ceiling and not a target. The run records report every count against 26,000.

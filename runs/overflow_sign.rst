@@ -220,32 +220,32 @@ Both of its new terms are exercised, because the fault of run 30h fails
 where ``final_overflow`` sets the minus code, and the zero results without an
 overflow pass with the plus code.
 
-Review findings V1 to V5
+Review findings H2 to H6
 ========================
 
 The design review of release 1.4's sign rule found no fault in the RTL
-change. Its findings V1 to V5 concern the patch, its tests and this record,
+change. Its findings H2 to H6 concern the patch, its tests and this record,
 and are fixed as the following table shows.
 
 ====  ==============================================  ==============================================
 Item  Failing case                                    Fix
 ====  ==============================================  ==============================================
-V1    The patch was made before ``freeing`` joined    Regenerated against main. ``make eco-source``
+H2    The patch was made before ``freeing`` joined    Regenerated against main. ``make eco-source``
       the model's tests, so ``git apply --check``     applies it with ``patch -p1 -F0``, so a patch
       and ``patch -F0`` failed on main, and plain     that needs fuzz stops the build.
       ``patch`` applied it with fuzz 1.
-V2    The case-file test still passed on a            The test now works out each operation's true
+H3    The case-file test still passed on a            The test now works out each operation's true
       generator without the packet in flight, the     result from its operands and asks the files
       complement cases, the rounded SRP and the       for each case listed below.
       error cases.
-V3    No ADD through the end-around carry             ADD -3000 + +2000 into three digits (000 with
+H4    No ADD through the end-around carry             ADD -3000 + +2000 into three digits (000 with
       overflowed to zero digits.                      the minus code, condition code 3) is added
                                                       with its negation.
-V4    Two descriptor errors would not have            Every descriptor error comes from a source
+H5    Two descriptor errors would not have            Every descriptor error comes from a source
       overflowed (a 17-byte destination, and 32       length with a three-digit destination, and a
       destination digits), and no MOVE had an         MOVE with a bad digit and one with a bad zone
       error with an overflow.                         are added. The model test takes the same cases.
-V5    Section Case files named SUB -3000 - -3000      Corrected to SUB -3000 - -2000.
+H6    Section Case files named SUB -3000 - -3000      Corrected to SUB -3000 - -2000.
       as the end-around carry case.
 ====  ==============================================  ==============================================
 
@@ -298,4 +298,4 @@ Coverage (runs 30g and 30i) and ``make test-units`` were run on the first
 version of the patch only. Its RTL hunk is the same as the present one, but
 the added cases were not measured for coverage. Removing the rounded SRP of
 the zero-overflow list alone is not caught by the case-file test, for the
-reason given in section Review findings V1 to V5.
+reason given in section Review findings H2 to H6.
