@@ -111,6 +111,11 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 29   230e4f9, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz PASS, 51.4 %
 30   f958f63, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    release bars, clean clone
 30   f958f63, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    800 MHz, release bars
+30m  1.3's layout           spare ECO  -356.0               +137.0               0    packer's group
+30n  1.3's layout           spare ECO  -214.8               +122.1               0    B pipe's group, adopted
+30o  1.3's layout           spare ECO  -246.4               +120.3               0    B pipe's group
+31a  270b4a3, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, OPEN
+31b  270b4a3, 141.5 x 89.1  sign-off   -43.2      -451.7    +10.2                0    ECO, 800 MHz, OPEN
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -205,6 +210,20 @@ SIGNOFF_ARGS=--release`` on a clean clone of the release commit f958f63,
 which gave run 29's figures and views exactly (run record "Releases under
 the release bars").
 
+Runs 30b to 30p are development runs of release 1.4 at 8 threads, and some
+at 4. Runs 30b to 30e are the freeing simulation's (run record
+"Simulations of the result line freeing"), and runs 30d to 30l the sign
+patch's bench, coverage and fault runs (run record "Sign of an overflowed
+zero result"), whose names the two records share for different runs. Runs
+30m to 30o are the three spare-cell structures of the metal-only ECO on the
+workspace's build of release 1.3, with setup at SS and hold at FF of the
+changed paths at 1.111 ns on the flow's extraction, and run 30p is the
+frozen check with every signal layer held (run record "Metal-only ECO with
+spare cells"). Runs 31a and 31b are the ECO's configurations at both grades
+with ``--record`` in the project's workspace, whose figures are in
+runs/signoff.csv. Their verdict is SIGNOFF OPEN, with setup listed in
+signoff/pending.
+
 Records
 =======
 
@@ -230,7 +249,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
-``release.rst``               22 to 30    releases 1.0 to 1.3 under the release bars
+``release.rst``               22 to 31    releases 1.0 to 1.4 under the release bars
 ``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own
@@ -244,4 +263,12 @@ Record                        Runs        Decision
 ``grade_900.rst``             29a to 29c  the 900 MHz grade on one layout: path classes before
                               and 29      and after, the review's fix, SLVT kept where paths
                                           need it, both grades signed off
+``freeing_sims.rst``          30b to 30e  design review G6 and G9 as the freeing simulation in
+                                          make sims; release 1.2's freeing fails 6 of its 13
+                                          runs, and two further faults fail its directed cases
+``overflow_sign.rst``         30d to 30l  the sign rule of release 1.4 as a patch of RTL, model
+                                          and case files; release 1.3's packer fails 4 runs
+``metal_eco.rst``             30m to 30p  the sign rule in metal with two spares; setup missed
+                              and 31      at both grades after three structures, M1 to M7 and
+                                          V1 to V6 changed
 ============================  ==========  ==========================================================

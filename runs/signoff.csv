@@ -33,3 +33,37 @@ dsu_900,setup_slack_ns,0.040424
 dsu_900,synth_cells,27433
 dsu_900,timed_endpoints,24470
 dsu_900,wire_length_um,234919
+dsu_eco,bench_add_words_per_cycle,1
+dsu_eco,bench_burst_end_ns,391.875
+dsu_eco,bench_burst_start_ns,8.125
+dsu_eco,bench_move_words_per_cycle,1
+dsu_eco,bench_mul_cycles,36
+dsu_eco,cell_area_um2,4738.6
+dsu_eco,core_area_um2,12605.9
+dsu_eco,die_area_um2,13108.6
+dsu_eco,excepted_endpoints,0
+dsu_eco,exceptions,2
+dsu_eco,hold_slack_ns,0.010219
+dsu_eco,period_ns,1.25
+dsu_eco,power_mw,52.2254
+dsu_eco,setup_slack_ns,-0.043167
+dsu_eco,synth_cells,27860
+dsu_eco,timed_endpoints,24470
+dsu_eco,wire_length_um,234993
+dsu_eco_900,bench_add_words_per_cycle,1
+dsu_eco_900,bench_burst_end_ns,348.298
+dsu_eco_900,bench_burst_start_ns,7.221
+dsu_eco_900,bench_move_words_per_cycle,1
+dsu_eco_900,bench_mul_cycles,36
+dsu_eco_900,cell_area_um2,4738.6
+dsu_eco_900,core_area_um2,12605.9
+dsu_eco_900,die_area_um2,13108.6
+dsu_eco_900,excepted_endpoints,0
+dsu_eco_900,exceptions,2
+dsu_eco_900,hold_slack_ns,0.010219
+dsu_eco_900,period_ns,1.111
+dsu_eco_900,power_mw,56.346
+dsu_eco_900,setup_slack_ns,-0.182167
+dsu_eco_900,synth_cells,27860
+dsu_eco_900,timed_endpoints,24470
+dsu_eco_900,wire_length_um,234993
