@@ -134,8 +134,9 @@ vt-mix:
 # chip grid's feed points, in an output folder of its own, judged against
 # the macro's share of the drop limit (a goal of the chip-feed
 # configuration). The goals check judges every goal that the configuration
-# includes, and the locked limits' bench and outline goals have no figure
-# without the bench and placement checks, so those run as well. The feed
+# includes, and the locked limits' bench and outline goals and the ECO's
+# goals on its changes have no figure without the bench, placement and
+# frozen checks, so those run as well. The feed
 # changes none of their figures. The current through each feed point, which
 # sizes the chip's straps, is taken from the run's branch currents.
 IR_CHIPFEED_OUT ?= build/signoff/dsu-chipfeed
@@ -143,9 +144,9 @@ IR_CHIPFEED_LOG := build/flow/ir_chipfeed.log
 
 ir-chipfeed:
 	@mkdir -p $(dir $(IR_CHIPFEED_LOG))
-	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,goals -j $(SIGNOFF_JOBS) \
+	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,frozen,goals -j $(SIGNOFF_JOBS) \
 	  --out $(IR_CHIPFEED_OUT) 2>&1 | tee $(IR_CHIPFEED_LOG)
-	@for check in power ir placement bench goals; do \
+	@for check in power ir placement bench frozen goals; do \
 	  grep -q "^PASS  $$check " $(IR_CHIPFEED_LOG) || { echo "ir-chipfeed: $$check did not pass"; exit 1; }; \
 	done
 	python3 scripts/chipfeed_currents.py $(IR_CHIPFEED_OUT)/ir | tee -a $(IR_CHIPFEED_LOG)
