@@ -14,9 +14,15 @@ Macro
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
 macro contains six SRAM macros and about 27,000 standard cells before
-layout, runs on one clock and is full scan. It comes in two speed grades from
-one layout, 800 MHz and 900 MHz, which differ only in the clock's period: the
-views, pins and port budgets in picoseconds are the same.
+layout, runs on one clock and is full scan. Release 1.3 comes in two speed
+grades from one layout, 800 MHz and 900 MHz, which differ only in the
+clock's period: the views, pins and port budgets in picoseconds are the
+same. Release 1.4 is that layout with a metal-only ECO on two spare cells,
+which changes the sign of an overflowed zero result. It misses setup inside
+the macro at both grades (section Known limits). Its pins, ports' timing,
+power, drop, clock tree and scan chains are release 1.3's, and the figures
+of these notes are measured on release 1.4's layout where a run is named
+for it, and otherwise on release 1.3's.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
@@ -126,6 +132,10 @@ chip straps over each copy                      two, at y = 22.8 and 68.4 um,
 M9 straps fed at each crossing                  every one, 27 VSS and 26 VDD
 current of each rail, 900 MHz grade             89.4 mA
 current of each rail, 800 MHz grade             82.9 mA
+largest current of one crossing, VDD           8.35 mA, at x = 139.32, y = 22.8
+largest current of one crossing, VSS           7.32 mA, at x = 39.42, y = 68.4
+median current of one crossing                 0.48 mA VDD, 0.39 mA VSS
+smallest current of one crossing               0.17 mA VDD, 0.06 mA VSS
 ==============================================  ==============================
 
 With this feed the macro's own drop at the 900 MHz grade's power is 1.35%
@@ -139,8 +149,13 @@ share and the rest margin of the present layout. Closer crossings or a feed
 along the straps lower the macro's drop, and a strap left without a crossing
 raises it. The figures count each SRAM at the kit model's power and the
 specification's 3 mW together, and are pessimistic by that much. The
-currents through single crossings were taken apart only for release 1.1
-(run record "Power grid for the chip feed") and were not measured again.
+current of each crossing is the sum of the branch currents that leave its
+feed box on M9 in sign-off's solution of the chip-feed run
+(``scripts/chipfeed_currents.py``, run by ``make ir-chipfeed``), on release
+1.4's layout at the 900 MHz grade's power in run 31. The crossings' currents
+add up to the rail's 89.4 mA. The largest pass the crossings beside the
+result SRAMs (VDD) and the A stream buffer's north SRAMs (VSS), which the
+chip's straps must carry.
 
 Sign-off's power on the workload run at SS is given in the following table
 by part, for one copy and for sixteen, at both grades (run 29 of the run

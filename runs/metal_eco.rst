@@ -119,10 +119,23 @@ workspace, and run 31, the release run).
 Figure                          900 MHz          800 MHz
 ==============================  ===============  ===============
 setup at SS, release 1.3        +40.4 ps         +179.4 ps
-setup at SS, ECO                -182.2 ps        see run 31
-endpoints that miss             128              see run 31
-hold at FF and SS, ECO          see run 31       see run 31
+changed paths before the edit   +63.1 ps         not timed
+setup at SS, ECO                -182.2 ps        -43.2 ps
+endpoints that miss             128              28
+total negative slack            -15.57 ns        -0.45 ns
+hold at FF and SS, ECO          +10.2, +24.8 ps  +10.2, +24.8 ps
+shift setup at SS, ECO          +5,453.0 ps      +5,453.0 ps
+multiply-accumulate loop        +74.6 ps         +213.6 ps
 ==============================  ===============  ===============
+
+The changed paths' figure before the edit is the layout script's, on
+sign-off's extraction of release 1.3 in run 31. Every path that misses ends
+at a data pin of a result SRAM and passes a sign gate. In runs 31a and 31b
+the script read the flow's extraction, since that build had no sign-off run
+of release 1.3, and the timing-driven global route of the changed nets then
+took slightly other routes: setup -182.17 ps against run 31's -182.16 ps,
+and the Liberty models differ from run 31's in the last digits. The models
+committed are run 31's.
 
 What the layout script's last step shows is the smallest base-layer change
 that would serve. With the 79 cells of the changed paths (the overflow's

@@ -8,6 +8,124 @@ Releases under the release bars
 
 .. sectnum::
 
+Release 1.4
+===========
+
+Runs
+----
+
+Release 1.4 is release 1.3's layout with the metal-only ECO of run record
+"Metal-only ECO with spare cells". ``make signoff`` builds release 1.3 from
+nothing, signs it off with signoff/dsu_900.toml and signoff/dsu.toml, makes
+the ECO on its routed database with the parasitics of the 900 MHz sign-off,
+writes the views from the ECO's layout, and signs the ECO off with
+signoff/dsu_eco_900.toml and signoff/dsu_eco.toml, each of which compares the
+committed views and holds the ECO to release 1.3's layout under
+``[frozen]``. The own checks and the chip-feed configuration run on the
+ECO's layout and its patched RTL.
+
+Run 31c was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of an
+earlier release commit (6ffe59b). Every sign-off and own check gave the
+figures below, but ``make ir-chipfeed`` failed: the chip-feed configuration
+now includes the ECO's goals on its changes, which have no figure without
+the frozen check, and the run left that check out. The frozen check joined
+the chip-feed run, and its goals then passed on run 31c's layout. The views
+of run 31c replaced the workspace's in ``views/``, whose routes of the
+changed nets differ in places (run record "Metal-only ECO with spare
+cells").
+
+Run 31 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
+release commit, beside the project's workspace, with an empty build folder,
+at 8 threads. Release 1.3's configurations passed under the release bars.
+Both ECO configurations failed on setup alone, which signoff/pending lists
+with its cause, and passed every other check, so the ECO is not signed off.
+The lock check compared all five locked files, the rebuilt check the five
+committed views with those just built, and the record check each
+configuration's figures with runs/signoff.csv. Every own check and the
+chip-feed goal passed on the ECO's layout.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 31, and items of its release
+checks, are given below::
+
+    signoff: release 1.3, 900 MHz grade SIGNOFF PASS dsu_900: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: release 1.3, 800 MHz grade SIGNOFF PASS dsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: metal-only ECO, 900 MHz grade SIGNOFF FAIL dsu_eco_900 (not signed off): 31 passed; failed: slack; not applicable: antenna, levels
+    signoff: metal-only ECO, 800 MHz grade SIGNOFF FAIL dsu_eco (not signed off): 31 passed; failed: slack; not applicable: antenna, levels
+    sim-freeing: pass
+    12 passed, 0 failed
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+    spares taken in align_b: spare_align_b_ao32x1_4, spare_align_b_aoi21x1_1
+    check_floorplan: all 22 checks passed on build/flow/results/asap7/dsu/overflow_sign/6_final.def
+    Verdict: EQUIVALENT (exit 0)
+    mac_loop_slack: pass, worst setup slack 74.6 ps over 68 endpoints
+    mac_loop_slack: pass, worst setup slack 213.6 ps over 68 endpoints
+
+    dsu_eco_900 slack   setup/func/SS   -0.18216 ns (at least 0), u_seq.word_stored[1]$_DFFE_PP_/QN to
+                                        u_rbuf.u_sram_high.u_sram/wdata_in[51]; 128 of 12037 endpoints miss
+    dsu_eco     slack   setup/func/SS   -0.043159 ns (at least 0), the same path; 28 of 12037 endpoints miss
+    frozen   layer/M9            0 changes (and V7, M8, V8; ports, placement, base_layers, pins,
+                                 pin_order, outline, clock_tree: 0 changes)
+    goals    cells_added         0 (at most 0), and cells_removed, cells_resized, cells_moved 0
+    goals    nets_rerouted       8 (at most 8)
+    equiv                        6 of 6 items passed
+    faults   release_1_3_sign    caught by bench:run/test=basic: BENCH FAIL, after: ERROR cycle 1361 op 155
+    faults   release_1_2_freeing_simulation  printed 'sim-freeing: FAIL'
+    lock     files               0 of 5 locked files are missing or changed
+    chip-feed goals ir_drop_pct  1.3541 (at most 2)
+    VDD: 52 feed points, 89.4 mA in all, largest 8.35 mA at (139.32, 22.80), median 0.48 mA
+    VSS: 54 feed points, 89.4 mA in all, largest 7.32 mA at (39.42, 68.40), median 0.39 mA
+
+Each ECO configuration's faults were 15 of 15 caught, and each of release
+1.3's 14 of 14.
+
+Margins
+-------
+
+The main figures of release 1.4 and of release 1.3 are given in the
+following table, from run 31.
+
+==========================================  ===============  ===============  ===============  ===============
+Figure                                      1.4, 900 MHz     1.4, 800 MHz     1.3, 900 MHz     1.3, 800 MHz
+==========================================  ===============  ===============  ===============  ===============
+setup at SS                                 -182.2 ps        -43.2 ps         +40.4 ps         +179.4 ps
+hold at FF, at SS                           +10.2, +24.8 ps  +10.2, +24.8 ps  +10.2, +24.8 ps  +10.2, +24.8 ps
+shift setup at SS                           +5,453.0 ps      +5,453.0 ps      +5,451.6 ps      +5,451.6 ps
+multiply-accumulate loop at SS              +74.6 ps         +213.6 ps        +74.6 ps         +213.6 ps
+static drop, pins fed, VSS and VDD          0.46%, 0.63%     0.43%, 0.56%     0.46%, 0.63%     0.43%, 0.56%
+static drop, chip feed, VSS and VDD         1.35%, 1.08%     not run          not run          not run
+power on the workload at SS                 56.35 mW         52.23 mW         56.35 mW         52.22 mW
+cells changed, nets routed again            0, 8             0, 8
+==========================================  ===============  ===============  ===============  ===============
+
+Views
+-----
+
+The sha256 checksums of the views of run 31 are given below::
+
+    28e28d035910db1ee7030ea3a2fb68151f104d016cc9138025b4ded0f3527595  dsu.gds
+    8d664688efa5c2f53f25c497b7069c67b58d695b27f3392f558fdfd454f0be25  dsu.lef
+    70af8a50e094d6e56ffbd6b7bcd6e11bbe2129834469dff9ebb615f51d0d5f41  dsu.v
+    8b1de12632143a13572221284377c19c6d7ebd7a457a30334a7f3e473940e7e8  dsu_slow.lib
+    38919e6922691b098d4a68e7409055462d01a1d8d60a7ca5f0f013921cb2889b  dsu_fast.lib
+    5de22b6338b43ebf63a647c0736445230f38fad6a0a41a07ad18ef2f28d800bb  dsu_shift_slow.lib
+    129867d18de13fbdd63887db88bab51fbece02f33104cea6b91acef34c1d1a9f  dsu_shift_fast.lib
+    55938e61ab6ffca9a12c9ce2a7537511cc56078658cb793ae99c9a226904b562  dsu_slow.spef
+    9bb0604a75d84b4c40659d876a8d21fc6d327beeff388c617942ff8d98a6c8cb  dsu_fast.spef
+    08cd0373b8b9d622be14d1e24074b9921f4eebd6fbec64dea8988a70e51645f9  dsu_func.sdc
+    7ce83580510e0a4b0f7fdfaa816c8200b88a50581f874aa7fdfa10370df7568c  dsu_shift.sdc
+    e0e67b2c16301ad9383efd56f48b2bcd73943db5b1a48f05d3e9e80535a8ad8c  dsu_scan_chains.txt
+
+The LEF's pins and outline equal release 1.3's, and its obstructions differ
+on M5 to M7 (33 rectangles) where the changed nets run. No port's arc of the
+Liberty models changed beyond rounding. The clock pin's minimum period
+moved from 1,079.4 to 1,325.8 ps at SS and from 613.7 to 706.0 ps at FF,
+which states the ECO's internal miss. ``make views-check`` passed on the
+ECO's views against its 900 MHz sign-off (development run of the
+workspace).
+
 Release 1.3
 ===========
 

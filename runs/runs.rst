@@ -116,6 +116,11 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 30o  1.3's layout           spare ECO  -246.4               +120.3               0    B pipe's group
 31a  270b4a3, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, OPEN
 31b  270b4a3, 141.5 x 89.1  sign-off   -43.2      -451.7    +10.2                0    ECO, 800 MHz, OPEN
+31c  6ffe59b, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    chip-feed goals unrun
+31   release, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    1.3, 900 MHz, PASS
+31   release, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    1.3, 800 MHz, PASS
+31   release, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, FAIL
+31   release, 141.5 x 89.1  sign-off   -43.2      -451.8    +10.2                0    ECO, 800 MHz, FAIL
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -222,7 +227,12 @@ frozen check with every signal layer held (run record "Metal-only ECO with
 spare cells"). Runs 31a and 31b are the ECO's configurations at both grades
 with ``--record`` in the project's workspace, whose figures are in
 runs/signoff.csv. Their verdict is SIGNOFF OPEN, with setup listed in
-signoff/pending.
+signoff/pending. Run 31c was ``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of commit 6ffe59b, which failed only the chip-feed run's goals,
+and run 31 is the same on a clean clone of the release commit, named in the
+README (run record "Releases under the release bars"). Under the release
+bars the pending setup of the ECO fails its configurations, whose other
+checks pass.
 
 Records
 =======

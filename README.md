@@ -43,17 +43,20 @@ Release 1.3 (commit f958f63), which the same `make signoff` builds and signs
 off again at both grades, remains the signed-off layout.
 
 The figures below are from run 31 of runs/runs.rst, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of the release commit. Timing is
-sign-off's, on its own extraction, in the functional mode with 5 % OCV and
-the specification's uncertainty.
+SIGNOFF_ARGS=--release` on a clean clone of the release commit, which took
+33 minutes at 8 threads. Under the release bars both ECO configurations fail
+on setup alone, which signoff/pending lists, and pass their 31 other checks,
+including the frozen, equivalence, rebuilt, record and fault checks. Timing
+is sign-off's, on its own extraction, in the functional mode with 5 % OCV
+and the specification's uncertainty.
 
 | Target | Limit | 1.4, 900 MHz | 1.4, 800 MHz | 1.3, 900 MHz | 1.3, 800 MHz | Source |
 |---|---|---|---|---|---|---|
-| Sign-off under the release bars | SIGNOFF PASS, nothing open | run 31 | run 31 | run 31 | run 31 | `make signoff SIGNOFF_ARGS=--release` |
+| Sign-off under the release bars | SIGNOFF PASS, nothing open | SIGNOFF FAIL: setup only, listed open | SIGNOFF FAIL: setup only, listed open | SIGNOFF PASS | SIGNOFF PASS | `make signoff SIGNOFF_ARGS=--release` |
 | Setup at SS 0.63 V 100 C | slack >= 0 | -182.2 ps, 128 endpoints | -43.2 ps, 28 endpoints | +40.4 ps | +179.4 ps | sign-off slack |
 | Hold at FF and at SS | slack >= 0 | +10.2 ps, +24.8 ps | the same | +10.2 ps, +24.8 ps | the same | sign-off slack |
 | Shift mode at 100 MHz | slack >= 0 | setup +5,453.0 ps, hold +10.2 ps | the same | +5,451.6 ps, +10.2 ps | the same | sign-off slack |
-| Multiply-accumulate loop, setup at SS | reported | run 31 | run 31 | +74.6 ps | +213.6 ps | `make mac-loop-slack` |
+| Multiply-accumulate loop, setup at SS | reported | +74.6 ps | +213.6 ps | +74.6 ps | +213.6 ps | `make mac-loop-slack` |
 | Power on the workload at SS | reported | 56.35 mW | 52.23 mW | 56.35 mW | 52.22 mW | sign-off power |
 | Cells changed against release 1.3 | none | 0 added, removed, resized or moved | the same layout | | | sign-off frozen |
 | Nets routed again | 8 (the plan) | 8 | the same layout | | | sign-off frozen, goal |
@@ -62,7 +65,7 @@ the specification's uncertainty.
 | SLVT share of cells | <= 32 % | 1.7 % (547 of 31,904) | the same layout | 1.7 % | the same | `check-floorplan-routed` |
 | Utilization of the routed design | 50 % within two points | 51.4 % | the same layout | 51.4 % | the same | `check-floorplan-routed` |
 | Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 0.63 % VDD, 0.46 % VSS | 0.56 %, 0.43 % | 0.63 %, 0.46 % | 0.56 %, 0.43 % | sign-off ir |
-| Macro's share of the drop, chip feed | <= 2.0 % | run 31 | not run, at less power | 1.35 %, 1.08 % | not run | `make ir-chipfeed` (goal) |
+| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | not run, at less power | 1.35 %, 1.08 % | not run | `make ir-chipfeed` (goal) |
 | ADD and SUB, MOVE rate | >= 1.0 word a cycle | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | bench run `workload` |
 | MUL of 15 by 15 digits | <= 40 cycles | 36 | 36 | 36 | 36 | bench run `workload` |
 | Bench with the patched case files | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench; fault `release_1_3_sign` |
