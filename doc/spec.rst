@@ -1004,7 +1004,10 @@ Every spare is named ``spare_GROUP_KIND_N`` (``spare_rf_nand2x1_3``, say).
 Each has a tie cell of its own, named with ``_tie`` added, which holds every
 input low, the clock, scan enable and scan input of a flip-flop included.
 Every output is open. With a tie of its own, an ECO that takes a spare
-changes that spare's nets alone.
+changes that spare's nets alone. Release 1.4 takes two of the B alignment
+pipe's group (an AO32 and an AOI21) for the sign select of finding H1. Their
+ties stay in place and keep driving their own nets, which no pin reads, so
+that the netlist keeps every cell of release 1.3.
 
 The combinational spares and the ties are dont_touch, so that no repair step
 removes or resizes them. The spare flip-flops are left free, because a

@@ -119,7 +119,7 @@ workspace, and run 31, the release run).
 Figure                          900 MHz          800 MHz
 ==============================  ===============  ===============
 setup at SS, release 1.3        +40.4 ps         +179.4 ps
-changed paths before the edit   +63.1 ps         not timed
+changed paths before the edit   +63.1 ps         +202.0 ps
 setup at SS, ECO                -182.2 ps        -43.2 ps
 endpoints that miss             128              28
 total negative slack            -15.57 ns        -0.45 ns
@@ -129,7 +129,9 @@ multiply-accumulate loop        +74.6 ps         +213.6 ps
 ==============================  ===============  ===============
 
 The changed paths' figure before the edit is the layout script's, on
-sign-off's extraction of release 1.3 in run 31. Every path that misses ends
+sign-off's extraction of release 1.3 in run 31, at 1.111 ns. The 800 MHz
+figure adds the 139 ps of period to it and was not timed on its own, since
+every changed path starts and ends at flip-flops of the one clock. Every path that misses ends
 at a data pin of a result SRAM and passes a sign gate. In runs 31a and 31b
 the script read the flow's extraction, since that build had no sign-off run
 of release 1.3, and the timing-driven global route of the changed nets then
