@@ -1025,9 +1025,10 @@ clock from a leaf of the tree and stays off the chains, with its scan enable
 and scan input still tied, unless the ECO also links it into a chain. Its
 state is then not scanned, which the test coverage of that ECO allows for.
 
-The floorplan check counts the spares of each group. It fails where a group
-is missing or has other than 45 spares, or where the centre of its spares
-lies outside its unit. For a unit group that is the box of the middle 80% of
+The floorplan check counts the spares of each group, free and taken. It
+fails where a group is missing or has other than 45 spares, where a spare is
+half taken (some inputs on its tie net, or inputs free with an open output),
+or where the centre of its spares lies outside its unit. For a unit group that is the box of the middle 80% of
 the unit's cells in each direction, and for the register file's group the
 band up to 10 um outside the fence.
 

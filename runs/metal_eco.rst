@@ -131,7 +131,8 @@ multiply-accumulate loop        +74.6 ps         +213.6 ps
 The changed paths' figure before the edit is the layout script's, on
 sign-off's extraction of release 1.3 in run 31, at 1.111 ns. The 800 MHz
 figure adds the 139 ps of period to it and was not timed on its own, since
-every changed path starts and ends at flip-flops of the one clock. Every path that misses ends
+every changed path starts and ends at registers and memories of the one
+clock. Every path that misses ends
 at a data pin of a result SRAM and passes a sign gate. In runs 31a and 31b
 the script read the flow's extraction, since that build had no sign-off run
 of release 1.3, and the timing-driven global route of the changed nets then
