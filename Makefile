@@ -188,19 +188,20 @@ signoff:
 	for result in "$$verdict" "$$verdict_800" "$$eco_verdict" "$$eco_verdict_800"; do \
 	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$result"; status=1;; esac; \
 	done; \
+	own=0; \
 	for check in sims eco-sims test-units "sim-scan NETLIST=$(ECO_LAYOUT)/6_final.v" \
 	             "check-floorplan-routed ROUTED_DEF=$(ECO_LAYOUT)/6_final.def" equivalence-eco \
 	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef" \
 	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(ECO_SIGNOFF_800)/layout/final.v MAC_SPEF=$(ECO_SIGNOFF_800)/parasitics/SS.spef" \
 	             ir-chipfeed; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
 	done; \
 	echo "signoff: release 1.3, 900 MHz grade $$verdict"; \
 	echo "signoff: release 1.3, 800 MHz grade $$verdict_800"; \
 	echo "signoff: metal-only ECO, 900 MHz grade $$eco_verdict"; \
 	echo "signoff: metal-only ECO, 800 MHz grade $$eco_verdict_800"; \
-	echo "signoff: own checks and chip-feed drop of the ECO's layout $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
-	exit $$status
+	echo "signoff: own checks and chip-feed drop of the ECO's layout $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
+	[ $$status -eq 0 ] && [ $$own -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Functional change of the metal-only ECO

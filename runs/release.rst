@@ -34,6 +34,13 @@ of run 31c replaced the workspace's in ``views/``, whose routes of the
 changed nets differ in places (run record "Metal-only ECO with spare
 cells").
 
+Run 31d, on a fresh clone of commit 52fabfc, gave run 31c's figures and
+built every view byte for byte as run 31c did. Each own check passed, but
+its last line read "own checks and chip-feed drop of the ECO's layout
+FAILED": one flag of the make rule held both the sign-off verdicts and the
+own checks, and the ECO's verdicts fail under the release bars. The rule now
+keeps the two apart.
+
 Run 31 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
 release commit, beside the project's workspace, with an empty build folder,
 at 8 threads. Release 1.3's configurations passed under the release bars.

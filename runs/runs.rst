@@ -117,6 +117,7 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 31a  270b4a3, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, OPEN
 31b  270b4a3, 141.5 x 89.1  sign-off   -43.2      -451.7    +10.2                0    ECO, 800 MHz, OPEN
 31c  6ffe59b, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    chip-feed goals unrun
+31d  52fabfc, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    own checks' line wrong
 31   release, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    1.3, 900 MHz, PASS
 31   release, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    1.3, 800 MHz, PASS
 31   release, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, FAIL
@@ -228,9 +229,10 @@ spare cells"). Runs 31a and 31b are the ECO's configurations at both grades
 with ``--record`` in the project's workspace, whose figures are in
 runs/signoff.csv. Their verdict is SIGNOFF OPEN, with setup listed in
 signoff/pending. Run 31c was ``make signoff SIGNOFF_ARGS=--release`` on a
-clean clone of commit 6ffe59b, which failed only the chip-feed run's goals,
-and run 31 is the same on a clean clone of the release commit, named in the
-README (run record "Releases under the release bars"). Under the release
+clean clone of commit 6ffe59b, which failed only the chip-feed run's goals.
+Run 31d, on commit 52fabfc, passed every own check but printed them as
+failed, since one flag held both the verdicts and the own checks. Run 31 is
+the same on a clean clone of the release commit, named in the README (run record "Releases under the release bars"). Under the release
 bars the pending setup of the ECO fails its configurations, whose other
 checks pass.
 
