@@ -144,7 +144,9 @@ What the layout script's last step shows is the smallest base-layer change
 that would serve. With the 79 cells of the changed paths (the overflow's
 cone, the sign gates, the bypass and the two spares) in their SLVT twins,
 which share footprints and pins so that no wire moves, the changed paths
-reach +1.9 ps at 1.111 ns on the flow's extraction. That change is in the
+reach +1.9 ps at 1.111 ns on the flow's extraction in the workspace's build
+of runs 31a and 31b, and +2.0 ps in run 31, whose global route read
+sign-off's extraction. That change is in the
 threshold-voltage implant masks, so it is not metal-only, and it was timed
 and not written. A change that held the macro's 40 ps margin would also
 register the sign select or drop the bypass of the sign, which changes the

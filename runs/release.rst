@@ -42,14 +42,15 @@ own checks, and the ECO's verdicts fail under the release bars. The rule now
 keeps the two apart.
 
 Run 31 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
-release commit, beside the project's workspace, with an empty build folder,
-at 8 threads. Release 1.3's configurations passed under the release bars.
+release commit 38b9fc7, beside the project's workspace, with an empty build
+folder, at 8 threads. It took 34 min 17 s. Release 1.3's configurations passed under the release bars.
 Both ECO configurations failed on setup alone, which signoff/pending lists
 with its cause, and passed every other check, so the ECO is not signed off.
 The lock check compared all five locked files, the rebuilt check the five
 committed views with those just built, and the record check each
 configuration's figures with runs/signoff.csv. Every own check and the
-chip-feed goal passed on the ECO's layout.
+chip-feed goal passed on the ECO's layout. The commits after the release
+commit change only documents and records.
 
 Report lines
 ------------
@@ -61,6 +62,7 @@ checks, are given below::
     signoff: release 1.3, 800 MHz grade SIGNOFF PASS dsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     signoff: metal-only ECO, 900 MHz grade SIGNOFF FAIL dsu_eco_900 (not signed off): 31 passed; failed: slack; not applicable: antenna, levels
     signoff: metal-only ECO, 800 MHz grade SIGNOFF FAIL dsu_eco (not signed off): 31 passed; failed: slack; not applicable: antenna, levels
+    signoff: own checks and chip-feed drop of the ECO's layout passed
     sim-freeing: pass
     12 passed, 0 failed
     SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
@@ -130,8 +132,8 @@ on M5 to M7 (33 rectangles) where the changed nets run. No port's arc of the
 Liberty models changed beyond rounding. The clock pin's minimum period
 moved from 1,079.4 to 1,325.8 ps at SS and from 613.7 to 706.0 ps at FF,
 which states the ECO's internal miss. ``make views-check`` passed on the
-ECO's views against its 900 MHz sign-off (development run of the
-workspace).
+ECO's views against its 900 MHz sign-off, in the workspace and in run 31's
+clone. Runs 31c, 31d and 31 built every view byte for byte the same.
 
 Release 1.3
 ===========

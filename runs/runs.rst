@@ -118,10 +118,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 31b  270b4a3, 141.5 x 89.1  sign-off   -43.2      -451.7    +10.2                0    ECO, 800 MHz, OPEN
 31c  6ffe59b, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    chip-feed goals unrun
 31d  52fabfc, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    own checks' line wrong
-31   release, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    1.3, 900 MHz, PASS
-31   release, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    1.3, 800 MHz, PASS
-31   release, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, FAIL
-31   release, 141.5 x 89.1  sign-off   -43.2      -451.8    +10.2                0    ECO, 800 MHz, FAIL
+31   38b9fc7, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    1.3, 900 MHz, PASS
+31   38b9fc7, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    1.3, 800 MHz, PASS
+31   38b9fc7, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, FAIL
+31   38b9fc7, 141.5 x 89.1  sign-off   -43.2      -451.8    +10.2                0    ECO, 800 MHz, FAIL
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3

@@ -21,7 +21,7 @@ edge below the keep-out, and the register file's fence in the middle.
 
 ## Targets and results
 
-This is release 1.4 of the macro. It changes one rule of
+This is release 1.4 of the macro, commit 38b9fc7. It changes one rule of
 the interface specification: a result that overflows is stored with the
 sign of the true result, also when its stored digits are all zero (design
 review, finding H1). The change is a metal-only ECO on release 1.3's routed
@@ -37,14 +37,14 @@ overflow term, which arrives 943 ps after the clock edge, and the sign is
 bypassed into the result SRAM's write data in the same cycle. Three spare-cell
 structures missed (runs/metal_eco.rst), and the smallest base-layer change
 that would serve, 79 cells of the changed paths in their SLVT twins, reached
-+1.9 ps at 1.111 ns on the flow's extraction. Both misses are listed in
++2.0 ps at 1.111 ns on the flow's extraction in run 31. Both misses are listed in
 signoff/pending, and every other check of both ECO configurations passes.
 Release 1.3 (commit f958f63), which the same `make signoff` builds and signs
 off again at both grades, remains the signed-off layout.
 
 The figures below are from run 31 of runs/runs.rst, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of the release commit, which took
-33 minutes at 8 threads. Under the release bars both ECO configurations fail
+SIGNOFF_ARGS=--release` on a clean clone of the release commit 38b9fc7,
+which took 34 minutes at 8 threads. Under the release bars both ECO configurations fail
 on setup alone, which signoff/pending lists, and pass their 31 other checks,
 including the frozen, equivalence, rebuilt, record and fault checks. Timing
 is sign-off's, on its own extraction, in the functional mode with 5 % OCV
@@ -65,10 +65,10 @@ and the specification's uncertainty.
 | SLVT share of cells | <= 32 % | 1.7 % (547 of 31,904) | the same layout | 1.7 % | the same | `check-floorplan-routed` |
 | Utilization of the routed design | 50 % within two points | 51.4 % | the same layout | 51.4 % | the same | `check-floorplan-routed` |
 | Static IR drop per rail, 3 mW per SRAM | <= 3 % (18.9 mV) | 0.63 % VDD, 0.46 % VSS | 0.56 %, 0.43 % | 0.63 %, 0.46 % | 0.56 %, 0.43 % | sign-off ir |
-| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | not run, at less power | 1.35 %, 1.08 % | not run | `make ir-chipfeed` (goal) |
+| Macro's share of the drop, chip feed | <= 2.0 % | 1.35 % VSS, 1.08 % VDD | not run, at less power | 1.35 %, 1.08 % (run 30) | not run | `make ir-chipfeed` (goal) |
 | ADD and SUB, MOVE rate | >= 1.0 word a cycle | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | 1.000, 1.000 | bench run `workload` |
 | MUL of 15 by 15 digits | <= 40 cycles | 36 | 36 | 36 | 36 | bench run `workload` |
-| Bench with the patched case files | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench; fault `release_1_3_sign` |
+| Bench, 1.4 with the patched case files | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | sign-off bench; fault `release_1_3_sign` |
 | Coverage of lines and branches | >= 90 % | 99.6 %, 98.9 % | the same RTL | 99.6 %, 98.9 % | the same RTL | sign-off coverage |
 | Outline, keep-out, pin sides, SRAMs, fence, spare groups | as planned | all pass | the same layout | all pass | the same | `check-floorplan-routed` |
 | Scan | 16 chains, full scan | 16 chains flushed | the same layout | the same | the same | `make sim-scan` |
@@ -170,7 +170,7 @@ simulations), the proofs of the two surviving adder mutants, synthesis and
 the layout flow through placement, the equivalence proof of the placed
 netlist, sign-off's early check of the placed design in both modes, and the
 floorplan check. `make signoff` builds release 1.3's layout and the ECO,
-runs the full sign-off of both at both grades and the own checks (about an hour on 8 cores), and at its end `make ir-chipfeed`, which runs
+runs the full sign-off of both at both grades and the own checks (34 minutes on 8 cores in run 31), and at its end `make ir-chipfeed`, which runs
 sign-off's power, drop and goal checks with the chip grid's feed points.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF of
 both modes, netlist, SPEF and SDC) into build/views/ with their checksums.
