@@ -213,7 +213,7 @@ Coverage
 ========
 
 Sign-off's coverage of the patched RTL is the same as that of release 1.3's
-(run 30g against run 30i on the unpatched worktree): lines 99.598 %
+(run 30g against run 30i on release 1.3's files): lines 99.598 %
 (1,240 of 1,245) and branches 98.879 % (529 of 535), with the same points
 uncovered. The changed select is an expression and adds no line or branch.
 Both of its new terms are exercised, because the fault of run 30h fails
@@ -264,7 +264,7 @@ whose digits are all zero:
 
 It also keeps the earlier checks of every operation, format and mask. An
 operand with a bad digit is read with that digit as 0 and a bad sign as plus
-to decide whether it would overflow. The test was seen to fail on scratch
+to decide whether it would overflow. The test was seen to fail on
 copies of the patched generator with cases removed, as the following table
 shows. The other case-file tests pass on each copy.
 
