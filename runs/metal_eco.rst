@@ -140,6 +140,35 @@ took slightly other routes: setup -182.17 ps against run 31's -182.16 ps,
 and the Liberty models differ from run 31's in the last digits. The models
 committed are run 31's.
 
+Four more structures were tried afterwards as development runs 30q to 30t,
+with versions of the layout script that were not kept. Each puts a 2:1 mux
+behind every sign gate, so that the overflow meets one or two gates on the
+way to the sign's loads, as given in the following table (setup at SS of the
+changed paths at 1.111 ns, flow's extraction).
+
+=====  =========================================================  ======  ==========
+Run    Structure                                                  Spares  Setup SS
+=====  =========================================================  ======  ==========
+30q    mux passing the minus code where the result is minus,      10      -230.0 ps
+       zero and overflowed, with its NAND2 in the packer's group
+30r    the same with the NAND2 and NOR2 beside the muxes           10      -193.2 ps
+30s    mux selected by the overflow between the old sign and a     9       -180.0 ps
+       second sign gate on the true sign alone, the overflow's
+       complement from the overflow's own three terms
+30t    as 30s with the complement from an inverter and the muxes   9       -195.2 ps
+       nearest the loads (packer's and register file's groups)
+=====  =========================================================  ======  ==========
+
+Run 30s is the best of all seven at 1.111 ns, and its netlist was proved
+equal to the patched RTL. No spare group lies within 14 um of the sign's
+loads (x = 112 um, y = 48 um), so every structure drives 15 to 30 um of wire
+from x1 spares, and a mux costs 80 ps. By the offset between the flow's and
+sign-off's extraction in run 30n, run 30s would read about -148 ps at
+900 MHz and about -9 ps at 800 MHz at sign-off. It misses both grades as
+run 30n does, for 35 ps more, and takes nine spares and 33 nets where run 30n
+takes two spares and eight nets, so run 30n stays the released ECO and
+leaves the groups' other spares for later changes.
+
 What the layout script's last step shows is the smallest base-layer change
 that would serve. With the 79 cells of the changed paths (the overflow's
 cone, the sign gates, the bypass and the two spares) in their SLVT twins,
@@ -187,3 +216,5 @@ Not done
 
 * The special-net splice that would hold M4 to M7.
 * A timing repair of any kind, which would add or resize cells.
+* Sign-off of the structures of runs 30q to 30t, whose figures are the
+  flow's only.

@@ -114,6 +114,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 30m  1.3's layout           spare ECO  -356.0               +137.0               0    packer's group
 30n  1.3's layout           spare ECO  -214.8               +122.1               0    B pipe's group, adopted
 30o  1.3's layout           spare ECO  -246.4               +120.3               0    B pipe's group
+30q  1.3's layout           spare ECO  -230.0               +77.9                0    muxes, not kept
+30r  1.3's layout           spare ECO  -193.2               +76.2                0    muxes, not kept
+30s  1.3's layout           spare ECO  -180.0               +88.6                0    muxes, not kept
+30t  1.3's layout           spare ECO  -195.2               +93.6                0    muxes, not kept
 31a  270b4a3, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, OPEN
 31b  270b4a3, 141.5 x 89.1  sign-off   -43.2      -451.7    +10.2                0    ECO, 800 MHz, OPEN
 31c  6ffe59b, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    chip-feed goals unrun
@@ -225,7 +229,8 @@ zero result"), whose names the two records share for different runs. Runs
 workspace's build of release 1.3, with setup at SS and hold at FF of the
 changed paths at 1.111 ns on the flow's extraction, and run 30p is the
 frozen check with every signal layer held (run record "Metal-only ECO with
-spare cells"). Runs 31a and 31b are the ECO's configurations at both grades
+spare cells"). Runs 30q to 30t are four further structures with a mux
+behind each sign gate, whose scripts were not kept. Runs 31a and 31b are the ECO's configurations at both grades
 with ``--record`` in the project's workspace, whose figures are in
 runs/signoff.csv. Their verdict is SIGNOFF OPEN, with setup listed in
 signoff/pending. Run 31c was ``make signoff SIGNOFF_ARGS=--release`` on a

@@ -35,9 +35,11 @@ applies to a copy, so that main's RTL still rebuilds release 1.3.
 900 MHz and -43.2 ps at 800 MHz, at SS. The new sign select reads the
 overflow term, which arrives 943 ps after the clock edge, and the sign is
 bypassed into the result SRAM's write data in the same cycle. Three spare-cell
-structures missed (runs/metal_eco.rst), and the smallest base-layer change
-that would serve, 79 cells of the changed paths in their SLVT twins, reached
-+2.0 ps at 1.111 ns on the flow's extraction in run 31. Both misses are listed in
+structures missed, and four more, with a mux behind each sign gate, gained
+at most 35 ps for nine spares and still missed both grades
+(runs/metal_eco.rst). The smallest base-layer change that would serve, 79
+cells of the changed paths in their SLVT twins, reached +2.0 ps at 1.111 ns
+on the flow's extraction in run 31. Both misses are listed in
 signoff/pending, and every other check of both ECO configurations passes.
 Release 1.3 (commit f958f63), which the same `make signoff` builds and signs
 off again at both grades, remains the signed-off layout.
