@@ -250,12 +250,12 @@ def read_field(data, zoned, zone, mask_zone):
     return sign in MINUS_SIGNS, magnitude, digits
 
 
-def write_field(minus, magnitude, length, zoned, config):
-    """Encode a magnitude that fits the field. A zero takes the plus code."""
+def write_field(minus, magnitude, length, zoned, config, overflow=False):
+    """Encode a magnitude that fits the field. A zero takes the plus code unless it overflowed."""
     count = field_digits(length, zoned)
     if magnitude >= 10 ** count:
         raise ValueError("magnitude does not fit the field")
-    sign = config.minus if (minus and magnitude != 0) else config.plus
+    sign = config.minus if (minus and (magnitude != 0 or overflow)) else config.plus
     digits = [int(c) for c in str(magnitude).rjust(count, "0")]
     if zoned:
         out = [(config.zone << 4) | digit for digit in digits]
@@ -440,7 +440,7 @@ class DsuModel:
             cc = 0
         else:
             cc = 1 if minus else 2
-        data = write_field(minus, stored, d.d_len, d.d_zoned, config)
+        data = write_field(minus, stored, d.d_len, d.d_zoned, config, overflow)
         ovf_exc = int(overflow and not config.mask_ovf)
         return Outcome(encode_completion(d.tag, cc=cc, ovf_exc=ovf_exc),
                        store_beats(d.d_off, data))

@@ -869,8 +869,8 @@ def gen_exceptions(f):
     f.operation(OP_EDIT, bad_nibble(source, 15, 1, 0xB), sparse, d_len=256, a_off=3)
     f.operation(OP_EDIT, source, sparse, d_len=256, a_off=3)
 
-    # Overflow stores the same low digits masked or not, and the plus code
-    # when they are all zero
+    # Overflow stores the same low digits masked or not, with the sign of the
+    # true result when they are all zero
     overflow_pairs = [
         (OP_ADD, "-500", "-500", 2, P),
         (OP_ADD, "+500", "+500", 2, P),
@@ -948,6 +948,123 @@ def gen_exceptions(f):
         normal_pair()
         f.operation(OP_EDIT, zero_source(f), CR_PATTERN, d_len=len(CR_PATTERN))
 
+    zero_overflows(f, bad_nibble)
+
+
+def packed_length(value):
+    return len(value.lstrip("+-")) // 2 + 1
+
+
+def negated(value):
+    return value[1:] if value.startswith("-") else "-" + value.lstrip("+")
+
+
+# Every operation that can overflow, into three digits that the true result
+# leaves all zero, with each sign of the result
+ZERO_OVERFLOWS = [
+    (OP_ADD,  "-500",  "-500",  {}),
+    (OP_SUB,  "-500",  "+500",  {}),
+    (OP_SUB,  "-3000", "-2000", {}),
+    (OP_ADD,  "-3000", "+2000", {}),
+    (OP_SUB,  "+2000", "+3000", {}),
+    (OP_ADD,  "+2000", "-3000", {}),
+    (OP_MUL,  "-500",  "+2",    {}),
+    (OP_MUL,  "-25",   "+40",   {}),
+    (OP_SRP,  "-1",    "",      dict(shift=3)),
+    (OP_SRP,  "-9995", "",      dict(shift=-1, round=1)),
+    (OP_MOVE, "-1000", "",      {}),
+]
+
+
+def zero_overflows(f, bad_nibble):
+    P, Z = 0, 1
+
+    def source(value, zoned):
+        digits = len(value.lstrip("+-"))
+        return f.field(value, digits if zoned else packed_length(value), zoned)
+
+    def run_case(op, a, b, fields, d_len, d_zoned, d_off):
+        a_zoned = d_zoned if op in (OP_SRP, OP_MOVE) else P
+        a_field = source(a, a_zoned)
+        b_field = source(b, 1 - d_zoned) if b else b""
+        f.operation(op, a_field, b_field, d_len=d_len, d_zoned=d_zoned, a_zoned=a_zoned,
+                    b_zoned=1 - d_zoned if b else 0, d_off=d_off, **fields)
+
+    # Three digits of zeros, each sign, packed and zoned, mask clear and set
+    for mask in (0, 1):
+        f.config(mask_ovf=mask)
+        for d_zoned in (P, Z):
+            for index, (op, a, b, fields) in enumerate(ZERO_OVERFLOWS):
+                d_len = 3 if d_zoned else 2
+                d_off = (5 * index + 3 * d_zoned + mask) % 16
+                for sign in (0, 1):
+                    a_value = negated(a) if sign else a
+                    b_value = negated(b) if sign and b and op in (OP_ADD, OP_SUB) else b
+                    run_case(op, a_value, b_value, fields, d_len, d_zoned, d_off)
+
+    # The same operations into five digits, which hold the result
+    for d_zoned in (P, Z):
+        for index, (op, a, b, fields) in enumerate(ZERO_OVERFLOWS):
+            run_case(op, a, b, fields, 5 if d_zoned else 3, d_zoned, (7 * index + d_zoned) % 16)
+
+    # Zero results without an overflow keep the plus code, under both masks
+    zero_results = [
+        (OP_ADD,  "-500", "+500", {}),
+        (OP_SUB,  "-500", "-500", {}),
+        (OP_SUB,  "-3000", "-3000", {}),
+        (OP_MUL,  "-500", "+0", {}),
+        (OP_SRP,  "-4", "", dict(shift=-1, round=1)),
+        (OP_SRP,  "-4000", "", dict(shift=-4)),
+        (OP_MOVE, "-0", "", {}),
+    ]
+    for mask in (0, 1):
+        f.config(plus=0xA, minus=0xB, mask_ovf=mask)
+        for d_zoned in (P, Z):
+            for index, (op, a, b, fields) in enumerate(zero_results):
+                run_case(op, a, b, fields, 3 if d_zoned else 2, d_zoned, (3 * index + mask) % 16)
+
+    # Results of two words whose stored digits are all zero: a SUB through the
+    # end-around carry and one from the complement, a 31-digit zoned ADD, a
+    # two-word product, and an SRP and a MOVE into 30 zoned digits
+    wide = 10 ** 16
+    wide_cases = [
+        (OP_SUB,  f"-{3 * wide}", f"-{2 * wide}", dict(d_len=8)),
+        (OP_SUB,  f"+{2 * wide}", f"+{3 * wide}", dict(d_len=8)),
+        (OP_ADD,  f"-{2 * wide}", f"+{3 * wide}", dict(d_len=15, d_zoned=Z)),
+        (OP_ADD,  f"-{10 ** 31 - 1}", "-1", dict(d_len=31, d_zoned=Z)),
+        (OP_MUL,  "-500000000000000", "+2", dict(d_len=8)),
+        (OP_MUL,  "-500000000000000", "+20", dict(d_len=15, d_zoned=Z)),
+        (OP_SRP,  f"-{10 ** 31 - 1}", "", dict(d_len=30, d_zoned=Z, shift=-1, round=1)),
+        (OP_MOVE, f"-{10 ** 30}", "", dict(d_len=30, d_zoned=Z)),
+    ]
+    for mask in (0, 1):
+        f.config(mask_ovf=mask)
+        for index, (op, a, b, fields) in enumerate(wide_cases):
+            for sign in (0, 1):
+                a_value = negated(a) if sign else a
+                b_value = negated(b) if sign and op in (OP_ADD, OP_SUB) else b
+                f.operation(op, f.field(a_value, packed_length(a_value)),
+                            f.field(b_value, packed_length(b_value)) if b else b"",
+                            d_off=(9 * index + sign) % 16, **fields)
+
+    # A data exception or a descriptor error stores nothing, also where the
+    # operands would overflow three digits. Each descriptor error comes from a
+    # source length.
+    f.config()
+    f.operation(OP_ADD, bad_nibble(f.field("-500", 2), 0, 1, 0xA), f.field("-500", 2), d_len=2)
+    f.operation(OP_SUB, f.field("-3000", 3), bad_nibble(f.field("-2000", 3), 2, 0, 0x7), d_len=2)
+    f.operation(OP_MUL, f.field("-500", 2), bad_nibble(f.field("+2", 4, Z), 1, 1, 0x3), d_len=3,
+                b_zoned=Z, d_zoned=Z)
+    f.operation(OP_SRP, bad_nibble(f.field("-9995", 3), 0, 1, 0xC), d_len=2, shift=-1, round=1)
+    f.operation(OP_MOVE, bad_nibble(f.field("-1000", 3), 1, 1, 0xB), d_len=2)
+    f.operation(OP_MOVE, bad_nibble(f.field("-1000", 4, Z), 1, 1, 0x3), a_zoned=Z, d_len=3, d_zoned=Z)
+    f.operation(OP_ADD, f.field("-500", 32, Z), f.field("-500", 2), a_zoned=Z, d_len=2)
+    f.operation(OP_SUB, f.field("-3000", 17), f.field("-2000", 3), d_len=2)
+    f.operation(OP_MUL, f.field("-500", 9), f.field("+2", 1), d_len=2)
+    f.operation(OP_SRP, f.field("-1", 17), d_len=3, d_zoned=Z, shift=3)
+    f.operation(OP_MOVE, f.field("-1000", 17), d_len=2)
+    f.operation(OP_ADD, f.field("-500", 2), f.field("-500", 2), d_len=2)
+
 
 # =============================================================================
 # config: packets between descriptors in flight
@@ -1011,6 +1128,26 @@ def gen_config(f):
     f.operation(OP_ADD, f.field("-8", 1), f.field("+1", 1), d_len=1)
     f.config()
     mix(6)
+
+    # A packet that changes the sign codes while an overflowing operation is
+    # in flight applies only to the operations after it. A held A line keeps
+    # every other first operation in the unit long after the packet.
+    in_flight = [
+        (OP_ADD,  f.field("-500", 2), f.field("-500", 2), dict(d_len=2)),
+        (OP_SUB,  f.field("+2000", 3), f.field("+3000", 4, Z), dict(b_zoned=Z, d_len=3, d_zoned=Z)),
+        (OP_MUL,  f.field("-25", 2), f.field("+40", 2), dict(d_len=3, d_zoned=Z)),
+        (OP_SRP,  f.field("-9995", 3), b"", dict(d_len=2, shift=-1, round=1)),
+        (OP_MOVE, f.field("-1000", 4, Z), b"", dict(a_zoned=Z, d_len=2)),
+    ]
+    codes = [(0xA, 0xB), (0x1, 0x9), (0xF, 0x0), (0x7, 0xE), (0xC, 0x3)]
+    for index, (op, a, b, fields) in enumerate(in_flight):
+        plus, minus = codes[index]
+        held = ("A", 0, 150) if index % 2 == 0 else None
+        f.operation(op, a, b, delay=held, **fields)
+        f.config(plus=plus, minus=minus, mask_ovf=index & 1)
+        f.operation(op, a, b, **fields)
+        f.operation(OP_SUB, f.field("-500", 2), f.field("-500", 2), d_len=2, d_zoned=index & 1)
+    f.config()
 
 
 # =============================================================================

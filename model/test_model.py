@@ -396,18 +396,100 @@ def test_overflow_stores_the_same_low_digits_masked_or_not():
         expect(run(m.OP_MUL, "999D", "999C", d_len=2, model=model), 3, "001D", ovf_exc=flag)
 
 
-def test_overflow_to_zero_digits_takes_plus_code_and_cc3():
-    # 1000 into three digits leaves 000, so the plus code, and cc 3 before cc 0
+def test_overflow_to_zero_digits_keeps_the_true_sign():
+    # -500 + -500 into three digits stores 000 with the minus code and cc 3
     for mask_ovf in (0, 1):
         model = configured(mask_ovf=mask_ovf)
         flag = 1 - mask_ovf
-        expect(run(m.OP_ADD, "500D", "500D", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_ADD, "500D", "500D", d_len=2, model=model), 3, "000D", ovf_exc=flag)
         expect(run(m.OP_ADD, "500C", "500C", d_len=2, model=model), 3, "000C", ovf_exc=flag)
-        expect(run(m.OP_SUB, "500D", "500C", d_len=2, model=model), 3, "000C", ovf_exc=flag)
+        expect(run(m.OP_SUB, "500D", "500C", d_len=2, model=model), 3, "000D", ovf_exc=flag)
         expect(run(m.OP_SUB, "500C", "500D", d_len=2, model=model), 3, "000C", ovf_exc=flag)
-        expect(run(m.OP_ADD, "500D", "500B", d_len=3, d_zoned=1, model=model), 3, "F0F0C0", ovf_exc=flag)
+        expect(run(m.OP_ADD, "500D", "500B", d_len=3, d_zoned=1, model=model), 3, "F0F0D0", ovf_exc=flag)
+        expect(run(m.OP_ADD, "500C", "500A", d_len=3, d_zoned=1, model=model), 3, "F0F0C0", ovf_exc=flag)
+
+
+@pytest.mark.parametrize("d_zoned", [0, 1])
+@pytest.mark.parametrize("mask_ovf", [0, 1])
+def test_every_overflowing_operation_keeps_the_true_sign(d_zoned, mask_ovf):
+    model = configured(mask_ovf=mask_ovf)
+    flag = 1 - mask_ovf
+    d_len = 3 if d_zoned else 2
+
+    def zeros(minus):
+        sign = "D" if minus else "C"
+        return "F0F0" + sign + "0" if d_zoned else "000" + sign
+
+    cases = [
+        # end-around carry, |A| > |B|
+        (m.OP_SUB, "03000D", "02000D", {}, True),
+        (m.OP_SUB, "03000C", "02000C", {}, False),
+        (m.OP_ADD, "03000D", "02000C", {}, True),
+        # magnitude from the complement, |A| < |B|
+        (m.OP_SUB, "02000C", "03000C", {}, True),
+        (m.OP_SUB, "02000D", "03000D", {}, False),
+        (m.OP_ADD, "02000C", "03000D", {}, True),
+        # multiply
+        (m.OP_MUL, "500D", "2C", {}, True),
+        (m.OP_MUL, "025D", "040D", {}, False),
+        (m.OP_MUL, "025C", "040D", {}, True),
+        # left shift, and rounding that carries out of the field
+        (m.OP_SRP, "1D", "", dict(shift=3), True),
+        (m.OP_SRP, "1C", "", dict(shift=3), False),
+        (m.OP_SRP, "09995D", "", dict(shift=-1, round=1), True),
+        (m.OP_SRP, "09995C", "", dict(shift=-1, round=1), False),
+        # move
+        (m.OP_MOVE, "01000D", "", {}, True),
+        (m.OP_MOVE, "F1F0F0D0", "", dict(a_zoned=1), True),
+        (m.OP_MOVE, "01000C", "", {}, False),
+    ]
+    for op, a, b, fields, minus in cases:
+        expect(run(op, a, b, d_len=d_len, d_zoned=d_zoned, model=model, **fields), 3, zeros(minus),
+               ovf_exc=flag)
+
+
+def test_rounding_without_carry_out_does_not_overflow():
+    expect(run(m.OP_SRP, "09994D", d_len=2, shift=-1, round=1), 1, "999D")
+    expect(run(m.OP_SRP, "09995D", d_len=2, shift=-1, round=0), 1, "999D")
+
+
+def test_zero_without_overflow_keeps_the_plus_code():
+    for mask_ovf in (0, 1):
+        model = configured(plus=0xA, minus=0xB, mask_ovf=mask_ovf)
+        expect(run(m.OP_SUB, "500D", "500D", d_len=2, model=model), 0, "000A")
+        expect(run(m.OP_ADD, "500D", "500C", d_len=3, d_zoned=1, model=model), 0, "F0F0A0")
+        expect(run(m.OP_MUL, "500D", "0C", d_len=2, model=model), 0, "000A")
+        expect(run(m.OP_SRP, "4D", d_len=2, shift=-1, round=1, model=model), 0, "000A")
+        expect(run(m.OP_MOVE, "F0F0B0", a_zoned=1, d_len=3, d_zoned=1, model=model), 0, "F0F0A0")
+
+
+def test_configured_codes_on_an_overflowed_zero():
+    # codes that are invalid as source signs are written as given
     model = configured(plus=0xA, minus=0xB, mask_ovf=1)
-    expect(run(m.OP_ADD, "500D", "500B", d_len=2, model=model), 3, "000A")
+    expect(run(m.OP_ADD, "500D", "500B", d_len=2, model=model), 3, "000B")
+    expect(run(m.OP_ADD, "500C", "500C", d_len=2, model=model), 3, "000A")
+    model = configured(zone=0x3, plus=0x1, minus=0x9)
+    expect(run(m.OP_MUL, "500D", "2C", d_len=3, d_zoned=1, model=model), 3, "303090", ovf_exc=1)
+    expect(run(m.OP_MOVE, "01000C", d_len=3, d_zoned=1, model=model), 3, "303010", ovf_exc=1)
+
+
+def test_configuration_in_flight_keeps_the_older_minus_code():
+    model = m.DsuModel()
+    first = run(m.OP_ADD, "500D", "500D", d_len=2, model=model)
+    model.execute(m.encode_config(tag=2, minus=0xB))
+    second = run(m.OP_ADD, "500D", "500D", d_len=2, model=model)
+    expect(first, 3, "000D", ovf_exc=1)
+    expect(second, 3, "000B", ovf_exc=1)
+
+
+def test_exception_with_overflow_stores_nothing():
+    expect(run(m.OP_ADD, "5A0D", "500D", d_len=2), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MUL, "500D", "29", d_len=2), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MOVE, "01B00D", d_len=2), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MOVE, "F130F0D0", a_zoned=1, d_len=3, d_zoned=1), 0, data_exc=1, empty=1)
+    expect(run(m.OP_MOVE, "00" * 14 + "01000D", d_len=2), 0, desc_err=1, empty=1)
+    expect(run(m.OP_ADD, "F0" * 29 + "F5F0D0", "500D", a_zoned=1, d_len=2), 0, desc_err=1, empty=1)
+    expect(run(m.OP_SRP, "09995D", d_len=0, shift=-1, round=1), 0, desc_err=1, empty=1)
 
 
 # =============================================================================
@@ -489,7 +571,7 @@ class Reference:
         text = format(abs(value), "f").zfill(count)
         overflow = len(text) > count
         text = text[len(text) - count:]
-        sign = self.minus if (value < 0 and text.strip("0")) else self.plus
+        sign = self.minus if (value < 0 and (text.strip("0") or overflow)) else self.plus
         if zoned:
             body = "".join(self.zone + digit for digit in text[:-1]) + sign + text[-1]
         else:
@@ -801,6 +883,138 @@ def test_case_file_replays(name):
         assert counts["delays"] >= 40 and counts["pauses"] >= 16 and counts["resets"] >= 5
     if name == "freeing":
         assert counts["delays"] >= 28 and counts["pauses"] >= 17 and counts["resets"] >= 12
+
+
+ARITHMETIC_OPS = (m.OP_ADD, m.OP_SUB, m.OP_MUL, m.OP_SRP, m.OP_MOVE)
+
+
+def lenient_value(data, zoned):
+    """Signed value of a field, reading a bad digit as 0 and a bad sign as plus."""
+    text = data.hex().upper()
+    if not text:
+        return 0
+    digits, sign = (text[1::2], text[-2]) if zoned else (text[:-1], text[-1])
+    magnitude = int("".join(c if c.isdigit() else "0" for c in digits) or "0")
+    return -magnitude if sign in "BD" else magnitude
+
+
+def true_result(d, a, b):
+    """Result of an operation before it is cut to the destination, and its unrounded value."""
+    if d.op == m.OP_ADD:
+        return a + b, a + b
+    if d.op == m.OP_SUB:
+        return a - b, a - b
+    if d.op == m.OP_MUL:
+        return a * b, a * b
+    if d.op == m.OP_MOVE or d.shift >= 0:
+        value = a * 10 ** max(d.shift, 0) if d.op == m.OP_SRP else a
+        return value, value
+    scale = 10 ** -d.shift
+    truncated = abs(a) // scale
+    rounded = (abs(a) + scale // 2) // scale if d.round else truncated
+    return (-rounded if a < 0 else rounded), (-truncated if a < 0 else truncated)
+
+
+def case_records(words):
+    """Every operation and packet of a case file, in order, with its classification."""
+    model = m.DsuModel()
+    records = []
+    index = 0
+    while words[index] & 0xFF != 0xFF:
+        head = words[index]
+        index += 1
+        if head & 0xFF == 0x02:
+            model.reset()
+        if head & 0xFF != 0x01:
+            continue
+        a_count, b_count, beat_count = (head >> 32) & 0xFFFF, (head >> 48) & 0xFFFF, (head >> 64) & 0xFFFF
+        word, completion = words[index], words[index + 1]
+        index += 2
+        a_lines = words[index:index + a_count]
+        index += a_count
+        b_lines = words[index:index + b_count]
+        index += b_count
+        beats = [(words[index + 2 * k], words[index + 2 * k + 1]) for k in range(beat_count)]
+        index += 2 * beat_count
+        config = model.config
+        record = dict(op=m.decode_descriptor(word).op, minus_code=config.minus, plus_code=config.plus,
+                      mask=config.mask_ovf, held=bool((head >> 8) & (gen_cases.FLAG_DELAY_A
+                                                                     | gen_cases.FLAG_DELAY_B)))
+        model.execute_lines(word, a_lines, b_lines)
+        record["next_minus_code"] = model.config.minus
+        records.append(record)
+        d, status = m.decode_descriptor(word), m.decode_completion(completion)
+        if d.op not in ARITHMETIC_OPS:
+            continue
+
+        a_field = m.field_from_lines(a_lines, d.a_off, d.a_len)
+        b_field = m.field_from_lines(b_lines, d.b_off, d.b_len) if d.op in (m.OP_ADD, m.OP_SUB, m.OP_MUL) else b""
+        a = lenient_value(a_field, d.a_zoned)
+        b = lenient_value(b_field, d.b_zoned) if b_field else 0
+        value, unrounded = true_result(d, a, b)
+        limit = 10 ** m.field_digits(d.d_len, d.d_zoned)
+        subtracting = (d.op == m.OP_ADD and (a < 0) != (b < 0)) or (d.op == m.OP_SUB and (a < 0) == (b < 0))
+        record.update(zoned=d.d_zoned, error="data" if status["data_exc"] else "descriptor"
+                      if status["desc_err"] else None, would_overflow=abs(value) >= limit,
+                      overflow=status["cc"] == 3, empty=[beat[1] for beat in beats] == [1 << 16],
+                      path=("carry" if abs(a) > abs(b) else "complement") if subtracting else None,
+                      carried_out=d.op == m.OP_SRP and d.round and abs(unrounded) < limit <= abs(value))
+        if record["error"] or not beats:
+            continue
+
+        raw = b"".join(data.to_bytes(16, "little") for data, _ in beats)[d.d_off:d.d_off + d.d_len]
+        nibbles = [nibble for byte in raw for nibble in (byte >> 4, byte & 0xF)]
+        digits, sign = (nibbles[1::2], raw[-1] >> 4) if d.d_zoned else (nibbles[:-1], nibbles[-1])
+        if not any(digits):
+            record["zero_code"] = ("minus" if sign == config.minus != config.plus
+                                   else "plus" if sign == config.plus else None)
+            record["sign"] = sign
+    return records
+
+
+def test_case_files_hold_overflowed_zero_fields():
+    records = {}
+    for name in ("exceptions", "config"):
+        _, words = read_case_file(os.path.join(CASES, f"{name}.hex"))
+        records[name] = case_records(words)
+    every = records["exceptions"] + records["config"]
+    zeros = [r for r in every if "zero_code" in r]
+
+    # each operation, format and mask, with both signs and without an overflow
+    found = {(r["op"], r["zoned"], r["overflow"], r["mask"], r["zero_code"]) for r in zeros}
+    for op in ARITHMETIC_OPS:
+        for zoned in (0, 1):
+            for mask in (0, 1):
+                assert (op, zoned, True, mask, "minus") in found
+                assert (op, zoned, True, mask, "plus") in found
+                assert (op, zoned, False, mask, "plus") in found
+    assert not any(r["zero_code"] == "minus" and not r["overflow"] for r in zeros)
+
+    # effective subtraction through the end-around carry and from the complement
+    paths = {(r["op"], r["path"], r["zoned"], r["mask"]) for r in zeros
+             if r["overflow"] and r["zero_code"] == "minus"}
+    for op in (m.OP_ADD, m.OP_SUB):
+        for path in ("carry", "complement"):
+            for zoned in (0, 1):
+                for mask in (0, 1):
+                    assert (op, path, zoned, mask) in paths
+
+    # rounding that carries out of the field
+    rounded = {(r["zoned"], r["mask"], r["zero_code"]) for r in zeros if r["overflow"] and r["carried_out"]}
+    assert {(zoned, mask, code) for zoned in (0, 1) for mask in (0, 1) for code in ("minus", "plus")} <= rounded
+
+    # a packet behind a held overflowing operation changes the minus code
+    config = records["config"]
+    behind = {r["op"] for r, packet in zip(config, config[1:])
+              if r.get("zero_code") == "minus" and r["overflow"] and r["held"] and packet["op"] == m.OP_CONFIG
+              and packet["next_minus_code"] != r["minus_code"] and r["sign"] == r["minus_code"]}
+    assert behind >= {m.OP_ADD, m.OP_MUL, m.OP_MOVE}
+
+    # an error with operands that would overflow stores nothing
+    errors = {(r["op"], r["error"]) for r in every
+              if r.get("error") and r["would_overflow"] and r["empty"] and r["op"] in ARITHMETIC_OPS}
+    for op in ARITHMETIC_OPS:
+        assert (op, "data") in errors and (op, "descriptor") in errors
 
 
 def test_case_files_match_generator(tmp_path):

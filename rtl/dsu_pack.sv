@@ -156,6 +156,28 @@ module dsu_pack
     end
   end
 
+  // Zero true result
+  // An overflowed result keeps the minus code, so the sign needs the whole
+  // result and not just its stored digits. It is taken from whole-word flags
+  // and not from the stored-digit flags and the overflow, because the stored
+  // count arrives late and the sign is bypassed into the first word's write
+  // in the same cycle. A difference is zero when every word's sum is all
+  // nines, and a sum when every word's sum is zero without a carry out.
+  logic word_all_zero;
+  logic lower_zero;
+  logic running_all_zero;
+  logic true_zero;
+
+  assign word_all_zero = word_sum == '0;
+  assign lower_zero    = word_first | running_all_zero;
+  assign true_zero     = word_subtract ? lower_nines & word_nines : lower_zero & word_all_zero & ~word_carry;
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      running_all_zero <= lower_zero & word_all_zero;
+    end
+  end
+
   // Result of the operation at its last word
   logic       final_zero;
   logic       final_minus;
@@ -186,7 +208,7 @@ module dsu_pack
       final_cc = 2'd2;
     end
     final_ovf_exc = ~word_error & final_overflow & ~word_mask_ovf;
-    final_sign    = final_minus & ~final_zero ? word_minus_code : word_plus_code;
+    final_sign    = final_minus & ~true_zero ? word_minus_code : word_plus_code;
   end
 
   // Operations without stored words report here
@@ -574,6 +596,12 @@ module dsu_pack
 
   assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
     else $error("dsu_pack: edit group and decimal word in one cycle");
+
+  // The sign select from whole-word flags must equal the rule on the stored
+  // digits and the overflow at every stored result.
+  assert property (@(posedge clk) disable iff (rst)
+                   final_push && !word_compare |-> true_zero == (final_zero && !final_overflow))
+    else $error("dsu_pack: zero true result differs from the stored digits and overflow");
 
   // A subtraction's word may take its sum plus one only while every lower
   // word is all nines, and the adder's sum plus one is relied on only for

@@ -64,7 +64,6 @@ module dsu_result_buf
   logic [LINE_BITS-1:0] last_address;
   logic                 sram_read;
   logic [LINE_BITS-1:0] sram_address;
-  logic                 st_empty;
   logic [4:0]           st_lines;
   logic                 load;
   logic [15:0]          beat_mask;
@@ -197,7 +196,6 @@ module dsu_result_buf
     if (load) begin
       st_data  <= {read_data_high, read_data_low};
       st_mask  <= pending_empty ? '0 : pending_mask;
-      st_empty <= pending_empty;
       st_lines <= pending_lines;
     end
   end
@@ -218,10 +216,10 @@ module dsu_result_buf
   assert property (@(posedge clk) disable iff (rst) read_line |-> read_issue && !read_empty)
     else $error("dsu_result_buf: line read for an empty job");
 
-  assert property (@(posedge clk) disable iff (rst) st_valid && st_empty |-> st_last && st_mask == '0)
-    else $error("dsu_result_buf: empty beat with a byte enabled or not the last");
+  assert property (@(posedge clk) disable iff (rst) load && pending_empty |-> pending_last)
+    else $error("dsu_result_buf: empty beat not the last of its job");
 
-  assert property (@(posedge clk) disable iff (rst) st_valid && !st_empty |-> st_mask != '0)
+  assert property (@(posedge clk) disable iff (rst) load && !pending_empty |-> pending_mask != '0)
     else $error("dsu_result_buf: line beat with no byte enabled");
 
   assert property (@(posedge clk) disable iff (rst)

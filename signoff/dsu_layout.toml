@@ -105,6 +105,13 @@ name  = "write_enable_shared"
 patch = "tests/faults/write_enable_shared.patch"
 fails = "bench"
 
+# Release 1.3's sign rule: an overflowed result whose stored digits are all
+# zero takes the plus code again, which the overflow case files must show.
+[[fault]]
+name  = "release_1_3_sign"
+patch = "tests/faults/release_1_3_sign.patch"
+fails = "bench"
+
 # Release 1.2's freeing, which the freeing simulation must catch
 [[fault]]
 name    = "release_1_2_freeing_simulation"
