@@ -243,8 +243,8 @@ path-classes:
 # The stage rules follow the netlist and the constraints, not the hooks in
 # flow/, so a sign-off build starts from nothing.
 flow-clean:
-	rm -rf $(SYNTH_WORK) $(ECO_SYNTH_WORK)
-	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT) $(SPARE_VARIANT), \
+	rm -rf $(SYNTH_WORK)
+	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
 	         $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/dsu/$(variant)))
 
 # ------------------------------------------------------------------------------
@@ -290,9 +290,8 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 # ------------------------------------------------------------------------------
 
 # The views are those of the layout of VIEW_VARIANT, by default the timing
-# ECO's (base_eco); make views names the metal-only ECO's. One
-# session for each timing model and each mode's SDC: the first of each
-# corner extracts, and the slow functional one also writes the abstract and
+# ECO's (base_eco). One session for each timing model and each mode's SDC:
+# the first of each corner extracts, and the slow functional one also writes the abstract and
 # the netlist. The LEF and the four models are committed in views/, so their
 # headers name this target in place of the writer's build.
 # The GDS copy has its date stamps cleared, so that every rebuild gives the
@@ -330,68 +329,3 @@ flow-views: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
 	@echo "flow-views: sha256 and path of each view"
 	@sha256sum $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
-
-# ------------------------------------------------------------------------------
-# Metal-only ECO on the released layout
-# ------------------------------------------------------------------------------
-
-# The spare-cell ECO (flow/eco_spare.tcl) edits the timing ECO's routed
-# database, routes the changed nets and goes through the final report and
-# GDS step under a variant of its own. Its timing report reads sign-off's
-# parasitics where the last sign-off run at the 900 MHz grade read the same
-# routed DEF, else the flow's own.
-SPARE_VARIANT ?= overflow_sign
-SPARE_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(SPARE_VARIANT)
-SPARE_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(SPARE_VARIANT)
-SPARE_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(SPARE_VARIANT)
-SPARE_SIGNOFF ?= build/signoff/dsu_900
-ORFS_SPARE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-             FLOW_VARIANT=$(SPARE_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-             OPENROAD_EXE=/usr/local/bin/laypnr
-
-.PHONY: flow-eco-spare
-
-flow-eco-spare: $(ECO_RESULTS)/6_final.odb
-	@mkdir -p $(SPARE_RESULTS) $(SPARE_REPORTS) $(SPARE_LOGS)
-	rm -f $(SPARE_RESULTS)/6_* $(SPARE_REPORTS)/7_spare*
-	@def=$(ECO_RESULTS)/6_final.def; \
-	same=$$(python3 -c 'import hashlib, json, sys; \
-	    inputs = json.load(open(sys.argv[1])).get("inputs", {}); \
-	    print(int(hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() in inputs.values()))' \
-	    $(SPARE_SIGNOFF)/report.json $$def 2>/dev/null || echo 0); \
-	if [ "$$same" = 1 ] && [ -s $(SPARE_SIGNOFF)/parasitics/SS.spef ] && [ -s $(SPARE_SIGNOFF)/parasitics/FF.spef ]; then \
-	  echo "ECO_SPEF_SOURCE=sign-off ECO_SPEF_SLOW=$(abspath $(SPARE_SIGNOFF))/parasitics/SS.spef ECO_SPEF_FAST=$(abspath $(SPARE_SIGNOFF))/parasitics/FF.spef"; \
-	else \
-	  echo "ECO_SPEF_SOURCE=flow ECO_SPEF_SLOW=$(ECO_RESULTS)/6_final.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_final.spef"; \
-	fi > $(SPARE_REPORTS)/7_spare_inputs.txt
-	@cat $(SPARE_REPORTS)/7_spare_inputs.txt
-	$(ORFS_SPARE) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=7_spare \
-	    ECO_SOURCE=$(ECO_RESULTS)/6_final.odb $$(cat $(SPARE_REPORTS)/7_spare_inputs.txt)
-	@test -f $(SPARE_RESULTS)/6_1_fill.odb || { echo "flow-eco-spare: no edited database"; exit 1; }
-	@grep -q '^\[ERROR' $(SPARE_LOGS)/7_spare.log && { echo "flow-eco-spare: errors in $(SPARE_LOGS)/7_spare.log"; exit 1; } || true
-	$(ORFS_SPARE) do-6_report do-gds
-	@cat $(SPARE_REPORTS)/7_spare.txt
-
-# Synthesis of the patched RTL, which the ECO's equivalence proof and
-# sign-off's equivalence check compare with the ECO's netlist
-ECO_SYNTH_WORK := $(FLOW_WORK)/eco_synth
-ECO_RTL_FILES   = $(patsubst rtl/%,build/eco/source/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-synth equivalence-eco
-
-eco-synth: $(ECO_SYNTH_WORK)/dsu.v
-
-$(ECO_SYNTH_WORK)/dsu.v: build/eco/design.json $(SDC_FILES) tools/synth.tcl
-	@mkdir -p $(ECO_SYNTH_WORK)/stages
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(LIB_SRAM)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
-	SYNTH_STAGES=$(ECO_SYNTH_WORK)/stages SYNTH_REPORTS=$(ECO_SYNTH_WORK) \
-	SYNTH_NETLIST=$@ \
-	gatesyn tools/synth.tcl > $(ECO_SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_WORK)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_WORK)/synth.log
-
-equivalence-eco: eco-synth
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(SPARE_RESULTS)/6_final.v EQ_WORK=$(FLOW_REAL)/eqcheck-eco \
-	    EQ_RTL="$(ECO_RTL_FILES)" EQ_STAGES=$(ECO_SYNTH_WORK)/stages
