@@ -9,10 +9,10 @@
 # quarters of the die's height. The block's M9 straps stand 5.4 um apart for
 # each net, VSS at x = 1.62 + 5.4 k um (k = 0 to 26) and VDD at
 # x = 4.32 + 5.4 k um (k = 0 to 25), so VSS is fed at 54 points and VDD at
-# 52. It reads the metal-only ECO's layout at the 900 MHz grade, whose power
-# is the higher. Run by make ir-chipfeed, and by make signoff after both grades.
+# 52. It reads the released layout at the 900 MHz grade, whose power is the
+# higher. Run by make ir-chipfeed, and by make signoff after both grades.
 
-include = "signoff/dsu_eco_900.toml"
+include = "signoff/dsu_900.toml"
 
 [power]
 sources.VDD = [

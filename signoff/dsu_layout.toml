@@ -74,8 +74,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Release 1.3's views are those of its commit. The views in views/ are the
-# metal-only ECO's, which signoff/dsu_eco_layout.toml compares.
+# make views writes these from the released layout, and make signoff runs it
+# ahead of both grades' sign-off. One set of views serves both grades.
+# Earlier releases' views are those of their own commits.
+[[rebuilt]]
+committed = "views/dsu.lef"
+built     = "build/views/dsu.lef"
+
+[[rebuilt]]
+committed = "views/dsu_slow.lib"
+built     = "build/views/dsu_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_fast.lib"
+built     = "build/views/dsu_fast.lib"
+
+[[rebuilt]]
+committed = "views/dsu_shift_slow.lib"
+built     = "build/views/dsu_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/dsu_shift_fast.lib"
+built     = "build/views/dsu_shift_fast.lib"
 
 # ------------------------------------------------------------------------------
 # Faults of the project's own checks

@@ -1,266 +1,0 @@
-# ==============================================================================
-# dsu_eco_layout.toml  The metal-only ECO's layout, changes, views and checks
-# ==============================================================================
-
-# Included by signoff/dsu_eco.toml (800 MHz) and signoff/dsu_eco_900.toml
-# (900 MHz), which add their limits, their design description and their
-# modes. The ECO edits release 1.3's routed layout with spare cells and
-# metal alone; its RTL and case files are those of eco/overflow_sign.patch,
-# applied by make to a copy in build/eco/source.
-
-# ------------------------------------------------------------------------------
-# Layout outputs
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/flow/eco_synth/dsu.v"
-def   = "build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-gds   = "build/flow/results/asap7/dsu/overflow_sign/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Memories
-# ------------------------------------------------------------------------------
-
-# The kit's model of this register file has other ports than its LEF. The
-# bench's model is strict: read data are unknown after an edge without a read.
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# ------------------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------------------
-
-# Bits 127 to 61 of a descriptor are the load-store unit's addressing and
-# reserved bits, which the interface specification has the unit ignore.
-[[allow]]
-what   = "unread_input"
-names  = [
-          "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]",
-          "desc_data[65]", "desc_data[66]", "desc_data[67]", "desc_data[68]",
-          "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]",
-          "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]",
-          "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]",
-          "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]",
-          "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]",
-          "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]",
-          "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]",
-          "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]",
-          "desc_data[101]", "desc_data[102]", "desc_data[103]",
-          "desc_data[104]", "desc_data[105]", "desc_data[106]",
-          "desc_data[107]", "desc_data[108]", "desc_data[109]",
-          "desc_data[110]", "desc_data[111]", "desc_data[112]",
-          "desc_data[113]", "desc_data[114]", "desc_data[115]",
-          "desc_data[116]", "desc_data[117]", "desc_data[118]",
-          "desc_data[119]", "desc_data[120]", "desc_data[121]",
-          "desc_data[122]", "desc_data[123]", "desc_data[124]",
-          "desc_data[125]", "desc_data[126]", "desc_data[127]"
-]
-reason = "descriptor bits that the interface specification defines as ignored by the unit"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# make views writes these from the ECO's layout, and make signoff runs it
-# ahead of both grades' sign-off of the ECO. One set of views serves both
-# grades. Earlier releases' views are those of their own commits.
-[[rebuilt]]
-committed = "views/dsu.lef"
-built     = "build/views/dsu.lef"
-
-[[rebuilt]]
-committed = "views/dsu_slow.lib"
-built     = "build/views/dsu_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_fast.lib"
-built     = "build/views/dsu_fast.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_slow.lib"
-built     = "build/views/dsu_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/dsu_shift_fast.lib"
-built     = "build/views/dsu_shift_fast.lib"
-
-# ------------------------------------------------------------------------------
-# Changes against release 1.3
-# ------------------------------------------------------------------------------
-
-# Every cell, fill included, keeps its master and place, and only the wires
-# of the changed nets are new. Those nets are routed again whole, on the
-# signal layers M2 to M7, and their vias land on M1 pins. So M1 to M7 with
-# V1 to V6 may change, and V7 and the supply layers M8, V8 and M9 must not.
-[frozen]
-start  = "build/flow/results/asap7/dsu/base_eco/6_final.def"
-keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change with two spare cells, on the signal layers and their vias"
-
-# Bounds from the ECO's plan: no cell added, removed, resized or moved, and
-# eight nets routed again. Those are the two new select nets, the four nets
-# whose pins changed (the true sign, the overflow, the old select and its
-# complement) and the two tie nets of the taken spares, which go.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 8
-
-# ------------------------------------------------------------------------------
-# Faults of the project's own checks
-# ------------------------------------------------------------------------------
-
-# Release 1.1's read logic with the strict SRAM model. Its stream reads and
-# drain rely on read data holding while the read enable is low, so the runs
-# with freezes and store pauses must fail.
-[[fault]]
-name  = "release_1_1_reads"
-patch = "tests/faults/release_1_1_reads.patch"
-build = "make eco-source"
-fails = "bench"
-
-# Release 1.2's freeing of an empty job's result lines, one cycle after the
-# job is taken. The line ahead of them can still wait for the store register
-# and be read again, so the pauses run must fail.
-[[fault]]
-name  = "release_1_2_freeing"
-patch = "tests/faults/release_1_2_freeing.patch"
-build = "make eco-source"
-fails = "bench"
-
-# Release 1.2's shared write enable of the result SRAMs. The memory whose mask
-# is zero is then written at the line that the drain reads at the same edge,
-# which the result buffer's collision assertion must catch.
-[[fault]]
-name  = "write_enable_shared"
-patch = "tests/faults/write_enable_shared.patch"
-build = "make eco-source"
-fails = "bench"
-
-# Release 1.3's packer in the patched copy: an overflowed result whose stored
-# digits are all zero takes the plus code again, which the new case files
-# must show.
-[[fault]]
-name  = "release_1_3_sign"
-build = "make eco-source && cp rtl/dsu_pack.sv build/eco/source/rtl/dsu_pack.sv"
-fails = "bench"
-
-# Release 1.2's freeing, which the freeing simulation must catch in the
-# patched copy as well.
-[[fault]]
-name    = "release_1_2_freeing_simulation"
-patch   = "tests/faults/release_1_2_freeing.patch"
-command = "make eco-source && make sim-freeing SIM_RTL_DIR=build/eco/source/rtl SIM_CASE_ROOT=build/eco/source SIM_BUILD=build/sim/eco"
-says    = "sim-freeing: FAIL"
-
-# Each of the following damages the routed DEF, the final netlist, the RTL
-# or the constraints in sign-off's copy of the project, and its command must
-# fail there. The faults that need the routed layout are planted at a
-# release only.
-
-[[fault]]
-name    = "keepout_cell"
-build   = "tclsh tests/faults/keepout_cell.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-says    = "keepout_cells            FAIL"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.def"]
-release = true
-
-[[fault]]
-name    = "pin_edge"
-build   = "tclsh tests/faults/pin_edge.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-says    = "misplaced desc_valid"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.def"]
-release = true
-
-[[fault]]
-name    = "fence_cell"
-build   = "tclsh tests/faults/fence_cell.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-says    = "rf_fence                 FAIL"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.def"]
-release = true
-
-[[fault]]
-name    = "spare_group"
-build   = "tclsh tests/faults/spare_group.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-says    = "pack missing"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.def"]
-release = true
-
-[[fault]]
-name    = "scan_def_swap"
-build   = "tclsh tests/faults/scan_def_swap.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/overflow_sign/6_final.def"
-says    = "scan_chains              FAIL"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.def"]
-release = true
-
-[[fault]]
-name    = "scan_enable_tied"
-build   = "tclsh tests/faults/scan_enable_tied.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.v"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/overflow_sign/6_final.v"
-says    = "SCAN FAIL 1 of 16 chains mismatch"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.v"]
-release = true
-
-[[fault]]
-name    = "scan_netlist_swap"
-build   = "tclsh tests/faults/scan_netlist_swap.tcl build/flow/results/asap7/dsu/overflow_sign/6_final.v"
-command = "make sim-scan NETLIST=build/flow/results/asap7/dsu/overflow_sign/6_final.v"
-says    = "SCAN TRACE FAIL"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.v"]
-release = true
-
-[[fault]]
-name    = "cpl_valid_no_reset"
-patch   = "tests/faults/cpl_valid_no_reset.patch"
-command = "make eco-source && make sim-fourstate SIM_RTL_DIR=build/eco/source/rtl SIM_BUILD=build/sim/eco"
-says    = "FOURSTATE FAIL unknown outputs"
-
-[[fault]]
-name    = "lanes8_sign_lost"
-patch   = "tests/faults/lanes8_sign_lost.patch"
-command = "make eco-source && make sim-lanes8 SIM_RTL_DIR=build/eco/source/rtl SIM_CASE_ROOT=build/eco/source SIM_BUILD=build/sim/eco"
-says    = "workload: BENCH FAIL"
-
-# A fault's copy of the build holds no output of sign-off, so the loop's
-# report is given the final netlist and the flow's extraction of it in place
-# of sign-off's, at the 900 MHz grade's period.
-[[fault]]
-name    = "mac_period_cut"
-patch   = "tests/faults/mac_period_cut.patch"
-command = """make mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=build/flow/results/asap7/dsu/overflow_sign/6_final.v \
-             MAC_SPEF=build/flow/results/asap7/dsu/overflow_sign/6_final.spef"""
-says    = "mac_loop_slack: FAIL, the loop misses setup"
-needs   = ["build/flow/results/asap7/dsu/overflow_sign/6_final.v", "build/flow/results/asap7/dsu/overflow_sign/6_final.spef"]
-release = true
