@@ -178,7 +178,8 @@ configuration, as the sign of the true result gives it. A result that does not
 overflow and whose stored digits are all zero is written with the plus code,
 whatever the sign of the operation. From release 1.4 a result that overflows
 keeps the sign of the true result, also when its stored digits are all zero
-(section Condition codes and completion). In a zoned result every byte but the
+(section Condition codes and completion). Release 1.5 carries that rule in
+its RTL and in every layer of its layout. In a zoned result every byte but the
 last carries ``zone`` in its high nibble, and the last carries the sign.
 
 Operations
@@ -278,8 +279,9 @@ holds. The low digits are stored with the sign of the true result, also when
 they are all zero, the condition code is 3, and ``ovf_exc`` is set unless
 ``mask_ovf`` is 1. Overflow takes precedence over a zero result, so
 -500 + -500 into a three-digit field stores 000 with the minus code and gives
-condition code 3. This is the rule of release 1.4, for ADD, SUB, MUL, SRP and
-MOVE, in packed and zoned destinations and with any configured sign codes.
+condition code 3. This is the rule of releases 1.4 and 1.5, for ADD, SUB, MUL,
+SRP and MOVE, in packed and zoned destinations and with any configured sign
+codes.
 Release 1.3 stored the plus code when the stored digits were all zero. The
 sign is kept because, with the overflow masked, the stored field is all that
 software keeps of the result once the condition code is overwritten, and the

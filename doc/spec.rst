@@ -93,8 +93,8 @@ and the sign of the result is inverted. An all-nines total leaves every
 stored digit zero. Without an overflow it is a zero result, which is written
 with the plus code and gives condition code 0. With an overflow the stored
 zeros keep the sign of the true result and the condition code is 3, the rule
-of release 1.4 (Manacor-DSU Interface Specification, section Condition codes
-and completion). No operation needs a second pass, so mixed signs keep the
+of releases 1.4 and 1.5 (Manacor-DSU Interface Specification, section
+Condition codes and completion). No operation needs a second pass, so mixed signs keep the
 sustained rate.
 
 SRP rounds a right shift by adding five to the first digit below the cut, as
@@ -269,6 +269,18 @@ keeps the read muxes off the edit unit's path from its start to its output
 bytes. The packer turns digits into packed or zoned bytes,
 inserts the sign, places the bytes at the destination offset and builds the
 byte masks.
+
+The sign goes into the first word of a result, but it depends on the last
+word, whose flags reach the first word's write by the bypass of section
+Pipeline in the same cycle. The packer therefore chooses the code from flags
+of whole words, which are ready early, and not from the flags of the stored
+digits and the overflow, which wait for the stored digit count. The true
+result is zero when the sum of every word is all nines in a subtraction
+(the adder's nines flag of each word), and when the sum of every word is
+zero with no carry out in an addition or a product. The minus code is
+written when the result is minus and the true result is not zero. An
+assertion holds this equal to the rule on the stored digits and the
+overflow at every stored result, in every simulation.
 
 Pipeline
 ========
@@ -1230,11 +1242,12 @@ registers (run 29). The fix of finding G1 adds 10 flip-flops and removes 5,
 which makes 5,706 of the RTL, and synthesis's record of registers lists the
 one that it drops as unused: ``u_rbuf.st_empty``, which marks an empty beat
 in the store register. After that fix only the result buffer's assertions
-read it, and no logic, so it serves no function in the netlist. It is an
-RTL change for the next layout: the register and the two assertions that
-read it can go, since the store beat's zero mask already marks an empty
-beat. Release 1.4 keeps release 1.3's netlist
-with the change of finding H1 in metal, so its count is the same. The sign-off setting
+read it, and no logic, so it served no function in the netlist. Release 1.4
+keeps release 1.3's netlist with the change of finding H1 in metal, so its
+count is the same. Release 1.5 removes the register, and its two assertions
+check the same beats as they are loaded into the store register. It adds
+one register, the packer's flag that every lower word of a result summed to
+zero, so its RTL counts 5,706 registers, and synthesis keeps all of them. The sign-off setting
 ``cells`` is 52,000, twice the corrected size. The size check of sign-off fails
 a synthesized netlist above 1.5 times the setting (78,000 cells), so it is a
 ceiling and not a target. The run records report every count against 26,000.
@@ -1347,15 +1360,15 @@ MUL 7 x 105 after the power-up reset and after a reset of one cycle,   four-stat
 with every stored bit and the completion known
 =====================================================================  ===========================
 
-Release 1.4 stores an overflowed result of zero digits with the sign of the
-true result. The frozen design's RTL and case files stay those of release
-1.3, and the change to the packer's sign select, the reference model, its
-tests and the case files is a patch that the build applies to a copy. The
-patched case files add the cases in the following table to two of the twelve
-runs. Every result is compared with the reference model. The runs ``basic``
-and ``random`` with seed 2 already held overflowed zero fields of a negative
-result, whose expected sign the patch changes, so release 1.3's sign rule
-fails those two runs as well as ``exceptions`` and ``config``.
+Releases 1.4 and 1.5 store an overflowed result of zero digits with the sign
+of the true result. Release 1.4 made the change in metal, with the RTL and
+case files as a patch on a copy. Release 1.5 carries it in the RTL, the
+reference model, its tests and the case files, which add the cases in the
+following table to two of the twelve runs. Every result is compared with the
+reference model. The runs ``basic`` and ``random`` with seed 2 already held
+overflowed zero fields of a negative result, so release 1.3's sign rule (the
+fault ``release_1_3_sign``) fails those two runs as well as ``exceptions``
+and ``config``.
 
 ==============  =====================================================================
 Run             Case
