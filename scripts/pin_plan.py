@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# pin_plan.py  Pin plan of the macro from a LEF
+# ==============================================================================
+
+import argparse
+import csv
+import hashlib
+import sys
+import textwrap
+
+COLUMNS = ["port", "direction", "side", "layer", "x1", "y1", "x2", "y2"]
+SIDES = ["west", "north", "east", "south"]
+SUPPLY_USES = {"POWER", "GROUND"}
+
+
+def fail(message):
+    sys.exit(f"pin_plan: {message}")
+
+
+# ------------------------------------------------------------------------------
+# LEF reading
+# ------------------------------------------------------------------------------
+
+def read_lef(path):
+    """Outline and signal pins of the one macro in a LEF, - for stdin"""
+    try:
+        data = sys.stdin.buffer.read() if path == "-" else open(path, "rb").read()
+    except OSError as error:
+        fail(f"can't read {path}: {error.strerror}")
+
+    macro = None
+    size = None
+    pins = []
+    pin = None
+    layer = None
+    in_obs = False
+    for number, line in enumerate(data.decode().split("\n"), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            if macro is not None:
+                fail(f"{path} holds more than one macro ({macro}, {words[1]})")
+            macro = words[1]
+        elif keyword == "SIZE" and pin is None:
+            size = (float(words[1]), float(words[3]))
+        elif keyword == "PIN":
+            pin = {"port": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+            layer = None
+        elif keyword == "OBS":
+            in_obs = True
+        elif keyword == "END" and len(words) == 1 and in_obs:
+            in_obs = False
+        elif pin is None:
+            continue
+        elif keyword == "DIRECTION":
+            pin["direction"] = words[1].lower()
+        elif keyword == "USE":
+            pin["use"] = words[1]
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif keyword == "RECT":
+            if layer is None:
+                fail(f"{path}:{number}: pin {pin['port']} has a shape with no layer")
+            pin["shapes"].append((layer, *(float(value) for value in words[1:5])))
+        elif keyword == "POLYGON":
+            fail(f"{path}:{number}: pin {pin['port']} has a polygon, which a plan can't hold")
+        elif keyword == "END" and len(words) == 2 and words[1] == pin["port"]:
+            pins.append(pin)
+            pin = None
+
+    if macro is None:
+        fail(f"{path} holds no macro")
+    if size is None:
+        fail(f"macro {macro} in {path} has no SIZE")
+    if pin is not None:
+        fail(f"pin {pin['port']} in {path} has no END")
+    signals = [pin for pin in pins if pin["use"] not in SUPPLY_USES]
+    if not signals:
+        fail(f"macro {macro} in {path} has no signal pins")
+    return macro, size, data, signals
+
+
+# ------------------------------------------------------------------------------
+# Plan rows
+# ------------------------------------------------------------------------------
+
+def plan_row(pin, width, height):
+    """One row of the plan: the pin's single shape and the edge it touches"""
+    if pin["direction"] is None:
+        fail(f"pin {pin['port']} has no DIRECTION")
+    if len(pin["shapes"]) != 1:
+        fail(f"pin {pin['port']} has {len(pin['shapes'])} shapes, and a plan holds one a pin")
+    layer, x1, y1, x2, y2 = pin["shapes"][0]
+    touched = [side for side, on in (
+        ("west", abs(x1) < 1e-6),
+        ("north", abs(y2 - height) < 1e-6),
+        ("east", abs(x2 - width) < 1e-6),
+        ("south", abs(y1) < 1e-6),
+    ) if on]
+    if len(touched) != 1:
+        where = " and ".join(touched) if touched else "no edge"
+        fail(f"pin {pin['port']} touches {where} of the {width:g} x {height:g} um outline")
+    return {
+        "port": pin["port"], "direction": pin["direction"], "side": touched[0], "layer": layer,
+        "x1": f"{x1:.3f}", "y1": f"{y1:.3f}", "x2": f"{x2:.3f}", "y2": f"{y2:.3f}",
+    }
+
+
+def order_key(row):
+    """Edge by edge, clockwise from the south-west corner"""
+    side = SIDES.index(row["side"])
+    x = float(row["x1"])
+    y = float(row["y1"])
+    along = {"west": y, "north": x, "east": -y, "south": -x}[row["side"]]
+    return side, along, row["port"]
+
+
+def write_plan(lef, plan, source, command):
+    macro, (width, height), data, pins = read_lef(lef)
+    rows = sorted((plan_row(pin, width, height) for pin in pins), key=order_key)
+    digest = hashlib.sha256(data).hexdigest()
+    counts = ", ".join(f"{sum(row['side'] == side for row in rows)} {side}" for side in SIDES)
+
+    with open(plan, "w", newline="") as stream:
+        stream.write("# " + "=" * 78 + "\n")
+        stream.write(f"# {plan.split('/')[-1]}  Signal pins of the {macro} macro\n")
+        stream.write("# " + "=" * 78 + "\n")
+        origin = f"Generated by {command} from {source}. Do not edit."
+        stream.writelines(f"# {line}\n" for line in textwrap.wrap(origin, 78))
+        stream.write(f"# LEF sha256 {digest}\n")
+        stream.write(f"# Outline {width:g} x {height:g} um, {len(rows)} pins ({counts}).\n")
+        stream.write("# Rectangles in um from the lower left corner, rows in edge order.\n")
+        writer = csv.DictWriter(stream, COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    print(f"pin_plan: {len(rows)} pins of {macro} from {source} written to {plan}")
+
+
+# ------------------------------------------------------------------------------
+# Comparison of two plans
+# ------------------------------------------------------------------------------
+
+def read_plan(path):
+    try:
+        lines = [line for line in open(path) if not line.startswith("#")]
+    except OSError as error:
+        fail(f"can't read {path}: {error.strerror}")
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != COLUMNS:
+        fail(f"{path} has the columns {reader.fieldnames}, not {COLUMNS}")
+    rows = {}
+    for row in reader:
+        if row["port"] in rows:
+            fail(f"{path} names {row['port']} twice")
+        rows[row["port"]] = row
+    if not rows:
+        fail(f"{path} holds no pins")
+    return rows
+
+
+def compare(plan_path, built_path):
+    plan = read_plan(plan_path)
+    built = read_plan(built_path)
+    faults = [f"{port} missing" for port in sorted(set(plan) - set(built))]
+    faults += [f"{port} not in the plan" for port in sorted(set(built) - set(plan))]
+    for port in sorted(set(plan) & set(built)):
+        changed = [column for column in COLUMNS[1:] if plan[port][column] != built[port][column]]
+        if changed:
+            wanted = " ".join(plan[port][column] for column in changed)
+            found = " ".join(built[port][column] for column in changed)
+            faults.append(f"{port} {'/'.join(changed)} {found}, planned {wanted}")
+    if faults:
+        for fault in faults:
+            print(f"pin_plan: {fault}")
+        print(f"pin_plan: FAIL, {len(faults)} of {len(plan)} planned pins differ in {built_path}")
+        sys.exit(1)
+    print(f"pin_plan: pass, all {len(plan)} pins of {built_path} equal the plan")
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes or compares the pin plan of a macro.")
+    parser.add_argument("--source", help="origin of the LEF, for the plan's header")
+    parser.add_argument("--command", default="scripts/pin_plan.py", help="command that writes the plan, for its header")
+    parser.add_argument("--compare", action="store_true", help="compare PLAN (committed) with OUTPUT (built)")
+    parser.add_argument("input", help="LEF, or - for stdin; the committed plan with --compare")
+    parser.add_argument("output", help="plan to write; the built plan with --compare")
+    arguments = parser.parse_args()
+    if arguments.compare:
+        compare(arguments.input, arguments.output)
+    else:
+        write_plan(arguments.input, arguments.output, arguments.source or arguments.input, arguments.command)
+
+
+if __name__ == "__main__":
+    main()
