@@ -67,6 +67,10 @@ export POST_PDN_TCL        = $(DSU_FLOW_DIR)/grid_check.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
+
+# Every pin keeps release 1.3's shape. The hook places and fixes each port
+# from the plan, so the pin placer that follows it finds none to place.
+export DSU_PIN_PLAN          = $(DSU_FLOW_DIR)/pin_plan.csv
 export PRE_IO_PLACEMENT_TCL  = $(DSU_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5

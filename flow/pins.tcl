@@ -1,96 +1,75 @@
 # ==============================================================================
-# pins.tcl  Port edges by interface, and scan ports by chain
+# pins.tcl  Every port on its shape from the pin plan
 # ==============================================================================
 
 set block [ord::get_db_block]
-set die   [$block getDieArea]
-set core  [$block getCoreArea]
-
-set die_x2 [ord::dbu_to_microns [$die xMax]]
-set die_y2 [ord::dbu_to_microns [$die yMax]]
-
-proc port_names {patterns} {
-    set names [lmap port [get_ports $patterns] { get_full_name $port }]
-    if {![llength $names]} {
-        utl::error FLW 931 "No port matches $patterns."
-    }
-    return $names
-}
-
-proc memory_box {block pattern} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            set box [$inst getBBox]
-            return [lmap edge {xMin yMin xMax yMax} { ord::dbu_to_microns [$box $edge] }]
-        }
-    }
-    utl::error FLW 932 "No memory matches $pattern."
-}
 
 # ------------------------------------------------------------------------------
-# West: clock, reset, descriptor and completion
+# Plan and ports
 # ------------------------------------------------------------------------------
 
-# Below the A-low memory, whose back covers the top of the west edge
-lassign [memory_box $block u_abuf.*] a_x1 a_y1 a_x2 a_y2
-set west_top [expr {$a_y1 - 2.0}]
-set west_mid [expr {$west_top / 2}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
-    -region left:[expr {$west_mid - 2}]-[expr {$west_mid + 2}]
-set_io_pin_constraint -pin_names [port_names {desc_* cpl_*}] -region left:2-$west_top
-
-# ------------------------------------------------------------------------------
-# North: operand returns over their line logic, store west of the keep-out
-# ------------------------------------------------------------------------------
-
-set a_boxes {}
-set b_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+set plan {}
+set stream [open $::env(DSU_PIN_PLAN)]
+foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
         continue
     }
-    set box [lmap edge {xMin xMax} { ord::dbu_to_microns [[$inst getBBox] $edge] }]
-    if {[string match u_abuf.* [$inst getName]]} { lappend a_boxes $box }
-    if {[string match u_bbuf.* [$inst getName]]} { lappend b_boxes $box }
+    lassign [split $line ,] port direction side layer x1 y1 x2 y2
+    dict set plan $port [list [string toupper $direction] $layer $x1 $y1 $x2 $y2]
 }
-set a_boxes [lsort -real -index 0 $a_boxes]
-set b_boxes [lsort -real -index 0 $b_boxes]
-set opa_x1 [lindex $a_boxes 0 1]
-set opa_x2 [lindex $a_boxes 1 0]
-set opb_x1 [lindex $b_boxes 0 1]
-set opb_x2 [lindex $b_boxes 1 0]
-set st_x1  [lindex $b_boxes 1 1]
-set st_x2  [expr {$die_x2 - $::env(DSU_KEEPOUT) - 1.0}]
+close $stream
 
-set_io_pin_constraint -pin_names [port_names {opa_*}] -region top:$opa_x1-$opa_x2
-set_io_pin_constraint -pin_names [port_names {opb_*}] -region top:$opb_x1-$opb_x2
-set_io_pin_constraint -pin_names [port_names {st_*}]  -region top:$st_x1-$st_x2
-
-# ------------------------------------------------------------------------------
-# South: scan
-# ------------------------------------------------------------------------------
-
-# Each chain's ports sit under the stripe of flip-flops that it will be
-# stitched through, sixteen stripes of equal flop count from west to east.
-# The scan enable takes the first 3 um of the edge, ahead of chain 0.
-set flop_x {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flop_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        dict set ports [$bterm getName] $bterm
     }
 }
-set flop_x [lsort -real $flop_x]
-set chains [llength [port_names {scan_in[*]}]]
-set per_chain [expr {double([llength $flop_x]) / $chains}]
-set core_x1 [ord::dbu_to_microns [$core xMin]]
-set core_x2 [ord::dbu_to_microns [$core xMax]]
-set_io_pin_constraint -pin_names [port_names scan_en] -region bottom:$core_x1-[expr {$core_x1 + 3}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set left  [expr {$chain == 0 ? $core_x1 + 4 : [lindex $flop_x [expr {int($chain * $per_chain)}]]}]
-    set right [expr {$chain == $chains - 1 ? $core_x2 : [lindex $flop_x [expr {int(($chain + 1) * $per_chain) - 1}]]}]
-    set left  [expr {max($left, $core_x1 + 4)}]
-    set right [expr {max($right, $left + 1)}]
-    set middle [expr {($left + $right) / 2}]
-    set_io_pin_constraint -pin_names [port_names "scan_in\[$chain\]"] -region bottom:$left-$middle
-    set_io_pin_constraint -pin_names [port_names "scan_out\[$chain\]"] -region bottom:$middle-$right
+
+set missing [lmap port [dict keys $ports] { expr {[dict exists $plan $port] ? [continue] : $port} }]
+set unknown [lmap port [dict keys $plan] { expr {[dict exists $ports $port] ? [continue] : $port} }]
+set turned  [lmap port [dict keys $plan] {
+    expr {[dict exists $ports $port] && [[dict get $ports $port] getIoType] ne [lindex [dict get $plan $port] 0] ? $port : [continue]}
+}]
+if {[llength $missing]} {
+    utl::error FLW 933 "[llength $missing] ports are not in $::env(DSU_PIN_PLAN): [lrange $missing 0 9]"
 }
+if {[llength $unknown]} {
+    utl::error FLW 934 "$::env(DSU_PIN_PLAN) names [llength $unknown] ports that the design lacks: [lrange $unknown 0 9]"
+}
+if {[llength $turned]} {
+    utl::error FLW 935 "[llength $turned] ports have another direction than in $::env(DSU_PIN_PLAN): [lrange $turned 0 9]"
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each pin is fixed, so the pin placer that runs after this hook keeps it.
+dict for {port shape} $plan {
+    lassign $shape direction layer x1 y1 x2 y2
+    place_pin -pin_name $port -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+# The placer snaps a pin to its layer's tracks and may lengthen it, so every
+# shape is compared with the plan.
+set moved {}
+dict for {port shape} $plan {
+    lassign $shape direction layer x1 y1 x2 y2
+    set bterm [dict get $ports $port]
+    set box [$bterm getBBox]
+    set found [lmap edge {xMin yMin xMax yMax} { $box $edge }]
+    set wanted [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
+    set pins [$bterm getBPins]
+    set boxes [expr {[llength $pins] == 1 ? [llength [[lindex $pins 0] getBoxes]] : 0}]
+    set pin_layer [expr {$boxes == 1 ? [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName] : ""}]
+    if {$found ne $wanted || $pin_layer ne $layer} {
+        lappend moved $port
+    }
+}
+if {[llength $moved]} {
+    utl::error FLW 936 "[llength $moved] pins differ from $::env(DSU_PIN_PLAN): [lrange $moved 0 9]"
+}
+utl::info FLW 937 "[dict size $plan] pins placed and fixed from $::env(DSU_PIN_PLAN)."
