@@ -315,7 +315,8 @@ pin-plan-check:
 # Release 1.3's routed layout, the start of sign-off's frozen check, is
 # rebuilt from its own commit in a folder of its own, with its own make and
 # at the 8 threads of the release, so that it repeats the released layout.
-# The checkout is built only while its layout is missing.
+# It is built only while the start is missing, and a checkout that already
+# holds its layout is not built again.
 RELEASE_1_3_DIR    := build/release_1_3
 RELEASE_1_3_SOURCE := $(RELEASE_1_3_DIR)/source
 RELEASE_1_3_BUILT  := $(RELEASE_1_3_SOURCE)/build/flow/results/asap7/dsu/base_eco/6_final.def
@@ -325,14 +326,15 @@ RELEASE_1_3_DEF    := $(RELEASE_1_3_DIR)/6_final.def
 
 release-1-3-layout: $(RELEASE_1_3_DEF)
 
-$(RELEASE_1_3_DEF): $(RELEASE_1_3_BUILT)
-	cp $< $@
-
 # The release's own make must not see this make's variables.
-$(RELEASE_1_3_BUILT):
-	rm -rf $(RELEASE_1_3_SOURCE)
-	mkdir -p $(RELEASE_1_3_SOURCE)/build
-	git archive --format=tar $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_SOURCE)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u DSU_PERIOD_PS \
-	  make -C $(RELEASE_1_3_SOURCE) flow-final eco FLOW_THREADS=8
-	@test -s $@ || { echo "release-1-3-layout: no routed layout in $(RELEASE_1_3_SOURCE)"; exit 1; }
+$(RELEASE_1_3_DEF):
+	@if [ ! -s $(RELEASE_1_3_BUILT) ]; then \
+	  set -ex; \
+	  rm -rf $(RELEASE_1_3_SOURCE); \
+	  mkdir -p $(RELEASE_1_3_SOURCE)/build; \
+	  git archive --format=tar $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_SOURCE); \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u DSU_PERIOD_PS \
+	    make -C $(RELEASE_1_3_SOURCE) flow-final eco FLOW_THREADS=8; \
+	fi
+	@test -s $(RELEASE_1_3_BUILT) || { echo "release-1-3-layout: no routed layout in $(RELEASE_1_3_SOURCE)"; exit 1; }
+	cp $(RELEASE_1_3_BUILT) $@
