@@ -78,6 +78,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # metal-only ECO's, which signoff/dsu_eco_layout.toml compares.
 
 # ------------------------------------------------------------------------------
+# Place in the chip, against release 1.3
+# ------------------------------------------------------------------------------
+
+# The chip routes to release 1.3's pins, so the layout keeps that release's
+# ports, pin shapes, pin order and outline. make release-1-3-layout builds the
+# start from release 1.3's commit.
+[frozen]
+start  = "build/release_1_3/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout in release 1.3's place in the chip, with its pins"
+
+# ------------------------------------------------------------------------------
 # Faults of the project's own checks
 # ------------------------------------------------------------------------------
 
