@@ -268,6 +268,26 @@ record macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [j
 record macro_pin_room [expr {![llength $narrow]}] [expr {[llength $narrow] ? [join $narrow ", "] : "5 um or more"}] \
     "at least 5 um of rows before each pin edge"
 
+# Lower left corner of each memory in um, as placed in release 1.3
+set release_1_3_places {
+    u_abuf.u_sram_low.u_sram   {1.080 56.544}
+    u_abuf.u_sram_high.u_sram  {33.480 56.544}
+    u_bbuf.u_sram_low.u_sram   {44.280 56.544}
+    u_bbuf.u_sram_high.u_sram  {87.480 56.544}
+    u_rbuf.u_sram_low.u_sram   {134.200 6.912}
+    u_rbuf.u_sram_high.u_sram  {134.200 41.616}
+}
+set displaced {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set place [list [format %.3f [um [$box xMin]]] [format %.3f [um [$box yMin]]]]
+    if {![dict exists $release_1_3_places [$inst getName]] || [dict get $release_1_3_places [$inst getName]] ne $place} {
+        lappend displaced "[$inst getName] at ([join $place {, }])"
+    }
+}
+record macro_places [expr {![llength $displaced] && [llength $macros] == [dict size $release_1_3_places]}] \
+    [expr {[llength $displaced] ? [join $displaced ", "] : "as release 1.3"}] "release 1.3's places"
+
 # ------------------------------------------------------------------------------
 # Routing layers and threshold voltages
 # ------------------------------------------------------------------------------
