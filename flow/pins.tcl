@@ -53,8 +53,8 @@ dict for {port shape} $plan {
         -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
-# The placer snaps a pin to its layer's tracks and may lengthen it, so every
-# shape is compared with the plan.
+# A pin under its layer's least area is made longer, so every shape is
+# compared with the plan.
 set moved {}
 dict for {port shape} $plan {
     lassign $shape direction layer x1 y1 x2 y2
