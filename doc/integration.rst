@@ -84,9 +84,19 @@ Pins
 ====
 
 The signal pins are on M4 on the west edge and on M5 on the north and south
-edges. The pin table below is generated from the LEF by
-``scripts/pin_table.py`` (``make pin-table``), so it lists the pins as the
-chip's router sees them.
+edges. They are release 1.3's pins: every later layout keeps each signal
+pin's layer, rectangle and place from release 1.3's LEF, so a chip routed to
+release 1.3 needs no change of its routes to the macro. The layout flow places
+every pin from a committed pin plan, which ``make pin-plan`` generates from
+the LEF of release 1.3's commit, and the placer chooses no pin place.
+``make pin-plan-check`` compares the pins of a built LEF with the plan, and
+sign-off's frozen check compares the routed layout's ports, pin shapes, pin
+order and outline with release 1.3's routed layout (Manacor-DSU
+Specification, section Pins). The supply pins are the power grid's M9
+straps and are not part of the plan.
+
+The pin table below is generated from the LEF by ``scripts/pin_table.py``
+(``make pin-table``), so it lists the pins as the chip's router sees them.
 
 .. include:: pins.rst
 
@@ -543,7 +553,10 @@ built at 4 threads only. After a change of the layout, the five files
 views of release 1.3 were built so. Their LEF keeps release 1.2's outline,
 pin sides, pin layers and keep-out, but the placer sets the pins' places
 along their edges on every build, so 585 of its 608 pin sections moved from
-release 1.2's places, and the supply pins did not.
+release 1.2's places, and the supply pins did not. Layouts after release 1.4
+place every signal pin from the pin plan (section Pins), and ``make
+pin-plan-check`` confirms that the rebuilt LEF's signal pins equal release
+1.3's.
 
 ``make views-check`` checks that the LEF, the netlist and the four Liberty
 views have the same pins with the same directions, that no pin lies on the
