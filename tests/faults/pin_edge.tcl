@@ -17,9 +17,10 @@ close $handle
 
 regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> die_x die_y
 
-set pattern {(\n    - desc_valid \+ NET desc_valid [^;]*?\+ PLACED \( )(\d+) (\d+)( \))}
+# The pin plan fixes every pin, and earlier layouts have it placed.
+set pattern {(\n    - desc_valid \+ NET desc_valid [^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))}
 if {![regexp $pattern $text -> head x y tail]} {
-    puts stderr "pin_edge: no placed pin desc_valid in $def_file"
+    puts stderr "pin_edge: no placed or fixed pin desc_valid in $def_file"
     exit 1
 }
 set east [expr {$die_x - $x}]
