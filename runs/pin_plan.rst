@@ -122,6 +122,12 @@ pin hook                        plan with ``clk`` as an output         ``[ERROR 
                                                                        direction``
 ==============================  =====================================  =================================================
 
+The sign-off fault ``pin_edge`` found its pin by the status ``PLACED`` and
+stopped on run 32a's DEF, whose pins are fixed. It now takes either status,
+and on a copy of run 32a's routed DEF it moved ``desc_valid`` to the east
+edge, where ``make check-floorplan-routed`` printed ``pin_sides FAIL 1 of
+608 misplaced desc_valid``.
+
 The frozen faults were run with ``-D layout=pin_moved`` and ``-D
 layout=pin_swapped``, which name a copy of run 32a's routed DEF in a variant
 folder of its own. The pin hook's faults were run on the first placement of
