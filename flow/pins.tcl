@@ -28,9 +28,12 @@ foreach bterm [$block getBTerms] {
 
 set missing [lmap port [dict keys $ports] { expr {[dict exists $plan $port] ? [continue] : $port} }]
 set unknown [lmap port [dict keys $plan] { expr {[dict exists $ports $port] ? [continue] : $port} }]
-set turned  [lmap port [dict keys $plan] {
-    expr {[dict exists $ports $port] && [[dict get $ports $port] getIoType] ne [lindex [dict get $plan $port] 0] ? $port : [continue]}
-}]
+set turned {}
+dict for {port shape} $plan {
+    if {[dict exists $ports $port] && [[dict get $ports $port] getIoType] ne [lindex $shape 0]} {
+        lappend turned $port
+    }
+}
 if {[llength $missing]} {
     utl::error FLW 933 "[llength $missing] ports are not in $::env(DSU_PIN_PLAN): [lrange $missing 0 9]"
 }
@@ -53,19 +56,19 @@ dict for {port shape} $plan {
         -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
-# A pin under its layer's least area is made longer, so every shape is
-# compared with the plan.
+# A pin of odd width in database units can't be centred on its place, and
+# lands one unit off, so every shape is compared with the plan.
 set moved {}
 dict for {port shape} $plan {
     lassign $shape direction layer x1 y1 x2 y2
-    set bterm [dict get $ports $port]
-    set box [$bterm getBBox]
-    set found [lmap edge {xMin yMin xMax yMax} { $box $edge }]
-    set wanted [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
-    set pins [$bterm getBPins]
-    set boxes [expr {[llength $pins] == 1 ? [llength [[lindex $pins 0] getBoxes]] : 0}]
-    set pin_layer [expr {$boxes == 1 ? [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName] : ""}]
-    if {$found ne $wanted || $pin_layer ne $layer} {
+    set found {}
+    foreach bpin [[dict get $ports $port] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set wanted [list [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]]]
+    if {$found ne $wanted} {
         lappend moved $port
     }
 }
