@@ -329,7 +329,7 @@ release-1-3-layout: $(RELEASE_1_3_DEF)
 # The release's own make must not see this make's variables.
 $(RELEASE_1_3_DEF):
 	@if [ ! -s $(RELEASE_1_3_BUILT) ]; then \
-	  set -ex; \
+	  set -ex -o pipefail; \
 	  rm -rf $(RELEASE_1_3_SOURCE); \
 	  mkdir -p $(RELEASE_1_3_SOURCE)/build; \
 	  git archive --format=tar $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_SOURCE); \
