@@ -120,6 +120,7 @@ pin hook                        plan with a port ``spare_port``        ``[ERROR 
                                                                        design lacks``
 pin hook                        plan with ``clk`` as an output         ``[ERROR FLW-0935] 1 ports have another
                                                                        direction``
+pin hook                        plan with ``clk`` 0.085 um wide        ``[ERROR FLW-0936] 1 pins differ from ...: clk``
 ==============================  =====================================  =================================================
 
 The sign-off fault ``pin_edge`` found its pin by the status ``PLACED`` and
@@ -136,11 +137,11 @@ release run 31's build, in the layout tool alone.
 Open points
 ===========
 
-The hook's last guard, a pin whose shape differs from the plan after
-``place_pin`` (FLW-0936), was never seen failing. The placer put every
-shape exactly where it was asked in every try, an off-track centre and a
-centre on the die's edge among them, and refused a pin narrower than its
-layer's width with an error of its own.
+The placer put every shape of an even width in database units exactly where
+it was asked, an off-track centre and a centre on the die's edge among
+them. A pin of odd width (0.085 um) landed one database unit off, which the
+hook's last comparison caught. A pin narrower than its layer's width was
+refused by the placer with an error of its own.
 
 Run 32a holds release 1.3's RTL, so its cells are release 1.3's. A layout of
 new RTL keeps the pins but not the cells, and the frozen check does not
