@@ -909,6 +909,20 @@ result low        R0           west         against the east edge, below the
                                             result high SRAM
 ================  ===========  ===========  ===================================
 
+Release 1.3 placed the SRAMs with their lower left corners at the points of
+the following table, and every later layout keeps them there.
+
+================  ===================
+SRAM              Lower left (um)
+================  ===================
+A low             (1.080, 56.544)
+A high            (33.480, 56.544)
+B low             (44.280, 56.544)
+B high            (87.480, 56.544)
+result low        (134.200, 6.912)
+result high       (134.200, 41.616)
+================  ===================
+
 Splitting each A and B pair around its line logic gives every SRAM its own
 pin area. Placed side by side, one SRAM of a pair would face the core edge or
 the blocked back of its partner. The pin areas are sized for the case without
@@ -1329,8 +1343,9 @@ with the empty beat paused too (design review, finding G1). The testbench
 itself is unchanged from release 1.2, and sign-off runs the twelve runs at
 each grade's period. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
-orientations and places, the scan chains, the routing layers, the SLVT share, the
-register file region and the spare groups, because sign-off does not.
+orientations and places, the scan chains, the routing layers, the SLVT
+share, the register file region and the spare groups, because sign-off
+does not.
 
 Each leaf unit (``dsu_add``, ``dsu_rf``, ``dsu_mac``, ``dsu_edit``) has its
 own self-checking testbench, built at 8, 12 and 16 lanes by ``make
