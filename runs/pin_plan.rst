@@ -52,6 +52,11 @@ and final netlists are the same files. The pins of release 1.3 were the
 placer's choice for this same netlist, so holding them there changes
 nothing, and the flow gave the same layout at 4 threads as at 8.
 
+After the hook's comparisons were rewritten as plain loops (commit
+2101d59), ``make flow-clean``, ``make flow-final FLOW_THREADS=4`` and ``make
+eco FLOW_THREADS=4`` gave the same two routed DEFs again (sha256
+``e6aa979a1e18...`` before the ECO and ``01f40cb04d03...`` after it).
+
 The timing of run 32a and of release 1.3 is given in the following table, at
 1.111 ns in the functional mode, from the flow's final report and from the
 timing ECO's report on sign-off's extraction of the routed layout.
@@ -79,7 +84,9 @@ release 1.3's commit into ``build/release_1_3/source`` and ran that
 commit's own ``make flow-final eco FLOW_THREADS=8`` there, in 225 s by the
 machine's clock. The routed DEF equals the one of release run 31 byte for
 byte (sha256 ``5980f3649625...``). A second call did nothing, and with the
-copied DEF removed a third call copied it again without building.
+copied DEF removed a third call copied it again without building. The
+recipe has stopped on a failed archive since commit fcd1783, which changes
+nothing in a build that succeeds.
 
 Run 32c is ``signoff run signoff/dsu_900.toml --only frozen --out
 build/signoff/frozen -j 4`` on run 32a's layout, against run 32b's start,
