@@ -98,6 +98,18 @@ committed = "views/dsu_shift_fast.lib"
 built     = "build/views/dsu_shift_fast.lib"
 
 # ------------------------------------------------------------------------------
+# Place in the chip, against release 1.3
+# ------------------------------------------------------------------------------
+
+# The chip routes to release 1.3's pins, so the layout keeps that release's
+# ports, pin shapes, pin order and outline. make release-1-3-layout builds the
+# start from release 1.3's commit.
+[frozen]
+start  = "build/release_1_3/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a new layout in release 1.3's place in the chip, with its pins"
+
+# ------------------------------------------------------------------------------
 # Faults of the project's own checks
 # ------------------------------------------------------------------------------
 
