@@ -146,8 +146,9 @@ ir-chipfeed:
 	done
 	python3 scripts/chipfeed_currents.py $(IR_CHIPFEED_OUT)/ir | tee -a $(IR_CHIPFEED_LOG)
 
-# The layout is rebuilt from nothing, and the timing ECO repairs it on
-# sign-off's extraction at the 900 MHz grade. The views are written from the
+# Release 1.3's layout, the frozen check's start, is built from its commit if
+# missing. The layout is rebuilt from nothing, and the timing ECO repairs it
+# on sign-off's extraction at the 900 MHz grade. The views are written from the
 # repaired layout, and both grades sign it off side by side, at SIGNOFF_JOBS
 # jobs each. The own checks and the chip-feed configuration, which holds the
 # macro to its share of the drop limit, run on the same layout. Sign-off's
@@ -155,6 +156,7 @@ ir-chipfeed:
 # target fails at the end if any step failed.
 signoff:
 	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory release-1-3-layout
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
 	$(MAKE) --no-print-directory views FLOW_THREADS=8
@@ -168,7 +170,7 @@ signoff:
 	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$result"; status=1;; esac; \
 	done; \
 	own=0; \
-	for check in sims test-units sim-scan check-floorplan-routed equivalence-routed views-check \
+	for check in sims test-units sim-scan check-floorplan-routed equivalence-routed views-check pin-plan-check \
 	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
 	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef" \
 	             ir-chipfeed; do \
