@@ -1047,6 +1047,25 @@ def zero_overflows(f, bad_nibble):
                             f.field(b_value, packed_length(b_value)) if b else b"",
                             d_off=(9 * index + sign) % 16, **fields)
 
+    # Sums that carry out of the most significant word and leave every word
+    # zero: 16-digit zoned operands, and 17 nines rounded to 10^16 by SRP.
+    # Then SRP results of three and four words in which a lower word holds
+    # the overflow and the upper words are zero.
+    top_carries = [
+        (OP_ADD, f.field("-5000000000000000", 16, Z), f.field("-5000000000000000", 16, Z), {}),
+        (OP_SUB, f.field("-9999999999999999", 16, Z), f.field("+1", 16, Z), {}),
+        (OP_SRP, f.field("-99999999999999999", 9), b"", dict(shift=-1, round=1)),
+        (OP_SRP, f.field("-5", 16), b"", dict(shift=3)),
+        (OP_SRP, f.field("-5", 16), b"", dict(shift=31)),
+    ]
+    for mask in (0, 1):
+        f.config(plus=0xF, minus=0xB, mask_ovf=mask)
+        for d_len, d_zoned in ((2, P), (8, P), (3, Z), (16, Z)):
+            for index, (op, a, b, fields) in enumerate(top_carries):
+                zoned = dict(a_zoned=Z, b_zoned=Z) if b else {}
+                f.operation(op, a, b, d_len=d_len, d_zoned=d_zoned,
+                            d_off=(5 * index + d_len + mask) % 16, **zoned, **fields)
+
     # A data exception or a descriptor error stores nothing, also where the
     # operands would overflow three digits. Each descriptor error comes from a
     # source length.

@@ -915,6 +915,17 @@ def true_result(d, a, b):
     return (-rounded if a < 0 else rounded), (-truncated if a < 0 else truncated)
 
 
+def result_words(d):
+    """Words of 16 digits that the packer receives for an arithmetic operation."""
+    a_digits = m.field_digits(d.a_len, d.a_zoned)
+    b_digits = m.field_digits(d.b_len, d.b_zoned)
+    d_digits = m.field_digits(d.d_len, d.d_zoned)
+    digits = {m.OP_ADD: max(a_digits, b_digits, d_digits), m.OP_SUB: max(a_digits, b_digits, d_digits),
+              m.OP_MUL: max(a_digits + b_digits, d_digits), m.OP_MOVE: max(a_digits, d_digits),
+              m.OP_SRP: max(d_digits, a_digits + d.shift)}[d.op]
+    return (digits + 15) // 16
+
+
 def case_records(words):
     """Every operation and packet of a case file, in order, with its classification."""
     model = m.DsuModel()
@@ -958,7 +969,9 @@ def case_records(words):
                       if status["desc_err"] else None, would_overflow=abs(value) >= limit,
                       overflow=status["cc"] == 3, empty=[beat[1] for beat in beats] == [1 << 16],
                       path=("carry" if abs(a) > abs(b) else "complement") if subtracting else None,
-                      carried_out=d.op == m.OP_SRP and d.round and abs(unrounded) < limit <= abs(value))
+                      carried_out=d.op == m.OP_SRP and d.round and abs(unrounded) < limit <= abs(value),
+                      top_carry=not subtracting and value != 0 and abs(value) % 10 ** (16 * result_words(d)) == 0,
+                      low_overflow=result_words(d) >= 3 and limit <= abs(value) < 10 ** (16 * result_words(d) - 32))
         if record["error"] or not beats:
             continue
 
@@ -1002,6 +1015,16 @@ def test_case_files_hold_overflowed_zero_fields():
     # rounding that carries out of the field
     rounded = {(r["zoned"], r["mask"], r["zero_code"]) for r in zeros if r["overflow"] and r["carried_out"]}
     assert {(zoned, mask, code) for zoned in (0, 1) for mask in (0, 1) for code in ("minus", "plus")} <= rounded
+
+    # a sum that carries out of its most significant word and leaves every
+    # word zero, and an overflow below two zero upper words
+    minus = [r for r in zeros if r["overflow"] and r["zero_code"] == "minus"]
+    carries = {(r["op"], r["zoned"], r["mask"]) for r in minus if r["top_carry"]}
+    lows = {(r["op"], r["zoned"], r["mask"]) for r in minus if r["low_overflow"]}
+    for zoned in (0, 1):
+        for mask in (0, 1):
+            assert (m.OP_ADD, zoned, mask) in carries and (m.OP_SUB, zoned, mask) in carries
+            assert (m.OP_SRP, zoned, mask) in carries and (m.OP_SRP, zoned, mask) in lows
 
     # a packet behind a held overflowing operation changes the minus code
     config = records["config"]
