@@ -1903,6 +1903,31 @@ def gen_freeing(f):
 
 
 # =============================================================================
+# invalid_nines: data exceptions whose digit sums read as all nines
+# =============================================================================
+
+def gen_invalid_nines(f):
+    P, Z = 0, 1
+
+    # An invalid digit of 10 against 0, or 4 against 10, sums to 19 and leaves
+    # a stored 9 with a carry, and 8 against 9 takes that carry to a 9. The
+    # sum is then all nines without a carry out, although the digit sums are
+    # not, so the stored-digit flags and the whole-word flags disagree.
+    # Nothing is stored, and the operation completes with a data exception.
+    f.operation(OP_SUB, bytes([0x08, 0xAC]), bytes([0x09, 0x0C]), d_len=2)
+    f.operation(OP_SUB, bytes([0x08, 0x4C]), bytes([0x09, 0xAC]), d_len=2)
+    f.operation(OP_ADD, bytes([0x08, 0xAD]), bytes([0x09, 0x0C]), d_len=2, d_zoned=Z)
+    f.operation(OP_SUB, bytes([0xF0, 0xF8, 0xCA]), bytes([0xF0, 0xF9, 0xC0]), a_zoned=Z, b_zoned=Z,
+                d_len=3, d_zoned=Z)
+    f.operation(OP_SUB, f.field("+50000000000000080", 9)[:-1] + bytes([0xAC]),
+                f.field("+50000000000000090", 9), d_len=9)
+
+    # The same sums without the invalid digit are ordinary results
+    f.operation(OP_SUB, bytes([0x08, 0x9C]), bytes([0x09, 0x0C]), d_len=2)
+    f.operation(OP_SUB, f.field("+5", 1), f.field("+5", 1), d_len=1)
+
+
+# =============================================================================
 # Run list
 # =============================================================================
 
@@ -1920,6 +1945,7 @@ RUNS = (
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
     ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
     ("freeing",    "Empty beats in store pauses, resets and full buffers",     gen_freeing,    111),
+    ("invalid_nines", "Data exceptions whose digit sums read as all nines",    gen_invalid_nines, 112),
 )
 
 
