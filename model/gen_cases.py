@@ -1058,8 +1058,10 @@ def zero_overflows(f, bad_nibble):
         (OP_SRP, f.field("-5", 16), b"", dict(shift=3)),
         (OP_SRP, f.field("-5", 16), b"", dict(shift=31)),
     ]
+    # The store channel is held while the first of them form their flags
     for mask in (0, 1):
         f.config(plus=0xF, minus=0xB, mask_ovf=mask)
+        f.hold(40, store=1)
         for d_len, d_zoned in ((2, P), (8, P), (3, Z), (16, Z)):
             for index, (op, a, b, fields) in enumerate(top_carries):
                 zoned = dict(a_zoned=Z, b_zoned=Z) if b else {}
@@ -1454,6 +1456,16 @@ def gen_reset(f):
         f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
         a, b = zero_digit_muls[configs % len(zero_digit_muls)]
         f.operation(OP_MUL, f.field(a, 8), f.field(b, 8), d_len=16, a_off=configs, b_off=15 - configs)
+
+    # A reset while two-word results that overflow to zero digits are in the
+    # packer, then two-word sums whose sign needs the lower word's flag
+    wide = 10 ** 16
+    for burst in (2, 5):
+        for index in range(burst):
+            f.operation(OP_SUB, f.field(f"-{3 * wide}", 9), f.field(f"-{2 * wide}", 9), d_len=8, d_off=index)
+        f.reset(1)
+        f.operation(OP_ADD, f.field("-5000", 9), f.field("-5000", 9), d_len=2)
+        f.operation(OP_ADD, f.field("-0", 9), f.field("-0", 9), d_len=9)
 
     # The ADD completes and the unit is idle when the reset comes
     f.operation(OP_ADD, f.field("+123", 16), f.field("+4560123", 16), d_len=16, flags=FLAG_STARVE)
