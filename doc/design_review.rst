@@ -56,6 +56,23 @@ same operations without overflow, by hand, with the patched model and RTL
 and with random files of its own. It found no fault in the RTL change. Its
 findings are H2 to H7.
 
+Release 1.5 puts release 1.4's rule into the RTL and retimes it. The packer
+takes the sign from whole-word flags (every word's sum all nines for a
+difference, every word's sum zero without a carry out for a sum), and an
+assertion holds them equal to the stored-digit flags and the overflow. The
+store register's flag ``st_empty`` is removed and its assertions move to the
+load. Before the layout, the specification and the RTL change were reviewed
+by a reviewer with no part in it, who worked an overflow to zero digits in
+each operation that can overflow, packed and zoned, a two-word SUB at the
+8-cycle latency, a store pause and a stream freeze in the cycle of the final
+flags, a configuration packet in flight and a reset in mid-result through
+them, cycle by cycle where the bypass of the final flags is concerned. The
+cases ran on the bench with directed case files and with mutants of the new
+logic, and a monitor bound into the bench for the review only counted the
+packer's events. Its findings are J1 to J10. J1 is a fault of the new
+assertion, J2 to J5 are gaps in the tests and documents, and J6 to J10 are
+cases that were worked without a fault.
+
 Findings
 ========
 
@@ -66,7 +83,8 @@ RTL at 16 lanes in the bench check of sign-off, and the twelve of release
 1.2 (the ten with ``stalls`` and ``pauses`` with seed 3) on its patched RTL
 with the strict SRAM model. The twelve runs of release 1.3, whose ``pauses``
 run starts with store pauses at a full result buffer, pass on its RTL at
-both grades' periods. A finding is closed when its covering
+both grades' periods, and so do those of release 1.5 with the case files
+of J2, J3 and J9. A finding is closed when its covering
 test or run passes. R10 and R11 rest on layout runs, which the full sign-off
 run confirms. R13 was found in the RTL after the review.
 
@@ -621,6 +639,128 @@ run confirms. R13 was found in the RTL after the review.
      - Minor
      - R19 now states both releases' rules.
      - Reading of this table.
+   * - J1
+     - SUB of A = ``08AC`` (digits 0, 8 and the invalid digit A) and
+       B = ``090C`` into two bytes. The digit sums 19, 8 plus the carry and 9
+       leave a sum of all nines without a carry out, so the stored-digit rule
+       gives a zero result, while the adder's all-nines flag, formed from the
+       digit sums, is 0. The new assertion of the packer stops the simulation,
+       although the operation completes with a data exception and stores
+       nothing. Five such cases (an invalid digit in A or B, an ADD of unlike
+       signs, zoned operands and a two-word SUB) each fire it.
+     - Minor
+     - The assertion does not apply to a word with a data exception (the
+       term ``!word_error`` in its antecedent). The stored result and the
+       completion are right without it, so the sign select needs no change.
+       Open, for the RTL.
+     - Case file ``invalid_nines`` with two valid controls:
+       ``make sim-freeing FREEING_TESTS=invalid_nines`` and
+       ``make sim-lanes8 LANES8_TESTS=invalid_nines`` fail with five
+       assertion errors on the RTL of this change and pass with the term
+       added. The bench has its twelve runs, so the cases can join
+       ``exceptions`` once the assertion is fixed.
+   * - J2
+     - The mutant of the zero true result without its carry term
+       (``lower_zero & word_all_zero``) passed all twelve bench runs,
+       assertion included. No case carried out of the most significant word
+       with every word zero. With it, -5000000000000000 + -5000000000000000
+       in 16 zoned digits stores zeros with the plus code.
+     - Minor
+     - Cases are added for both signs, packed and zoned destinations and
+       both masks: 16-digit zoned ADD and SUB that sum to 10^16, and an SRP
+       that rounds 17 nines to 10^16. The case-file test requires them.
+     - Bench run ``exceptions`` fails on the mutant, on the data with the
+       assertion removed. The case-file test fails on the earlier file.
+   * - J3
+     - The mutant that keeps only the last lower word's zero flag
+       (``running_all_zero <= word_all_zero``) failed only on the assertion,
+       in runs ``random`` seed 2 and ``pauses`` seed 3 with plus results. No
+       minus case had three or more words with the overflow below two zero
+       upper words. With it, SRP of -5 in 31 digits by +3 into three digits
+       stores 000 with the plus code.
+     - Minor
+     - SRP cases of -5 in 31 digits shifted by 3 and by 31 (three and four
+       words) are added with the cases of J2, and the case-file test
+       requires them.
+     - Bench run ``exceptions`` fails on the mutant, on the data with the
+       assertion removed.
+   * - J4
+     - The eight-lane runs of ``make sims`` held no overflow of the sign rule,
+       although at eight lanes most results have two to four words.
+     - Minor
+     - ``make sims`` also runs ``exceptions`` and ``config`` at eight lanes.
+       Both pass, and the mutants of J2 and J3 fail ``exceptions`` there.
+     - ``make sims``.
+   * - J5
+     - The specification (section Size) and the README's list of open items
+       still describe ``u_rbuf.st_empty`` as present and open.
+     - Minor
+     - The documents say that release 1.5 removes it. Open, for the
+       documents of the release.
+     - Reading of the documents.
+   * - J6
+     - Worked without a fault: a two-word SUB at the 8-cycle latency,
+       -30000000000000000 - -20000000000000000 into 15 digits (end-around
+       carry, stored zeros, minus) and +20000000000000000 -
+       +30000000000000000 (complement). Word 0 forms its flags in cycle 5
+       and writes the running flags. Word 1 forms the final flags in cycle
+       6 from registers only (the running flags, the adder's all-nines flag
+       and carry, the configured codes), and the sign reaches word 0's
+       write through the bypass in the same cycle. Word 0 is written at the
+       start of cycle 7 and word 1 at the start of cycle 8. The stored count
+       is no longer on that path.
+     - None
+     - No fault.
+     - The RTL's latency assertion in every bench run. Bench run
+       ``exceptions`` (two-word cases of both paths, each sign and mask).
+   * - J7
+     - Worked without a fault: a store pause or a freeze in the cycle of the
+       final flags. The packer never waits for the store channel. A freeze
+       holds only a cut-through operation, which starts once the shift
+       stages are empty, when the last word of every older operation is
+       already in the packer's flag stage, and the freeze flop is set a
+       cycle later at the earliest. The words of one operation are never
+       split by a freeze, since its first word read needs its last line and
+       lines arrive in order. The review's monitor saw no freeze in a final
+       flag cycle over the twelve runs and 30 directed variants.
+     - None
+     - No fault.
+     - Bench run ``exceptions``, whose store channel is held while the cases
+       of J2 form their flags. Runs ``stalls`` and ``pauses``.
+   * - J8
+     - Worked without a fault: a configuration packet that changes the minus
+       code behind a held overflowing operation. The sign takes the codes
+       from the operation's own entry, read with its last word's
+       destination lookup.
+     - None
+     - No fault.
+     - Bench run ``config`` (ADD, SUB, MUL, SRP and MOVE with a held line),
+       required by the case-file test.
+   * - J9
+     - Worked without a fault: a reset in mid-result. The running zero flag
+       has no reset. It is read only through ``word_first``, which is set on
+       every operation's first word (result word 0, or product word 0), and
+       every word writes it. The adder's assertion covers the first word
+       after a reset.
+     - None
+     - Cases are added: resets while two-word results that overflow to zero
+       digits are in the packer, each followed by two-word sums whose sign
+       needs the lower word's flag.
+     - Bench run ``reset``. Fault ``release_1_3_sign`` now also fails it.
+   * - J10
+     - Worked without a fault: the removal of ``st_empty``. The moved
+       assertions check at the load the values that the store register
+       takes at that edge. The old ones also watched the beat while it
+       waited, which the bench's check of every beat's mask and last covers.
+       An empty beat that keeps its mask, or is not marked last, fails the
+       bench, and an empty job read as a line job fails the moved assertion.
+       Nothing else read the flag. The fault patch ``release_1_2_freeing``
+       restores it with release 1.2's freeing.
+     - None
+     - No fault.
+     - Bench runs ``random``, ``exceptions``, ``reset``, ``stalls`` and
+       ``pauses`` on those three mutants. Fault ``release_1_2_freeing`` and
+       its freeing simulation.
 
 The bench run ``config`` covers the rules for configuration packets in
-flight, which no finding concerned.
+flight, which no finding before J8 concerned.
