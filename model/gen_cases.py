@@ -1047,6 +1047,27 @@ def zero_overflows(f, bad_nibble):
                             f.field(b_value, packed_length(b_value)) if b else b"",
                             d_off=(9 * index + sign) % 16, **fields)
 
+    # Sums that carry out of the most significant word and leave every word
+    # zero: 16-digit zoned operands, and 17 nines rounded to 10^16 by SRP.
+    # Then SRP results of three and four words in which a lower word holds
+    # the overflow and the upper words are zero.
+    top_carries = [
+        (OP_ADD, f.field("-5000000000000000", 16, Z), f.field("-5000000000000000", 16, Z), {}),
+        (OP_SUB, f.field("-9999999999999999", 16, Z), f.field("+1", 16, Z), {}),
+        (OP_SRP, f.field("-99999999999999999", 9), b"", dict(shift=-1, round=1)),
+        (OP_SRP, f.field("-5", 16), b"", dict(shift=3)),
+        (OP_SRP, f.field("-5", 16), b"", dict(shift=31)),
+    ]
+    # The store channel is held while the first of them form their flags
+    for mask in (0, 1):
+        f.config(plus=0xF, minus=0xB, mask_ovf=mask)
+        f.hold(40, store=1)
+        for d_len, d_zoned in ((2, P), (8, P), (3, Z), (16, Z)):
+            for index, (op, a, b, fields) in enumerate(top_carries):
+                zoned = dict(a_zoned=Z, b_zoned=Z) if b else {}
+                f.operation(op, a, b, d_len=d_len, d_zoned=d_zoned,
+                            d_off=(5 * index + d_len + mask) % 16, **zoned, **fields)
+
     # A data exception or a descriptor error stores nothing, also where the
     # operands would overflow three digits. Each descriptor error comes from a
     # source length.
@@ -1435,6 +1456,16 @@ def gen_reset(f):
         f.operation(OP_MUL, f.field("+7", 1), f.field("+105", 2), d_len=2)
         a, b = zero_digit_muls[configs % len(zero_digit_muls)]
         f.operation(OP_MUL, f.field(a, 8), f.field(b, 8), d_len=16, a_off=configs, b_off=15 - configs)
+
+    # A reset while two-word results that overflow to zero digits are in the
+    # packer, then two-word sums whose sign needs the lower word's flag
+    wide = 10 ** 16
+    for burst in (2, 5):
+        for index in range(burst):
+            f.operation(OP_SUB, f.field(f"-{3 * wide}", 9), f.field(f"-{2 * wide}", 9), d_len=8, d_off=index)
+        f.reset(1)
+        f.operation(OP_ADD, f.field("-5000", 9), f.field("-5000", 9), d_len=2)
+        f.operation(OP_ADD, f.field("-0", 9), f.field("-0", 9), d_len=9)
 
     # The ADD completes and the unit is idle when the reset comes
     f.operation(OP_ADD, f.field("+123", 16), f.field("+4560123", 16), d_len=16, flags=FLAG_STARVE)
@@ -1884,6 +1915,31 @@ def gen_freeing(f):
 
 
 # =============================================================================
+# invalid_nines: data exceptions whose digit sums read as all nines
+# =============================================================================
+
+def gen_invalid_nines(f):
+    P, Z = 0, 1
+
+    # An invalid digit of 10 against 0, or 4 against 10, sums to 19 and leaves
+    # a stored 9 with a carry, and 8 against 9 takes that carry to a 9. The
+    # sum is then all nines without a carry out, although the digit sums are
+    # not, so the stored-digit flags and the whole-word flags disagree.
+    # Nothing is stored, and the operation completes with a data exception.
+    f.operation(OP_SUB, bytes([0x08, 0xAC]), bytes([0x09, 0x0C]), d_len=2)
+    f.operation(OP_SUB, bytes([0x08, 0x4C]), bytes([0x09, 0xAC]), d_len=2)
+    f.operation(OP_ADD, bytes([0x08, 0xAD]), bytes([0x09, 0x0C]), d_len=2, d_zoned=Z)
+    f.operation(OP_SUB, bytes([0xF0, 0xF8, 0xCA]), bytes([0xF0, 0xF9, 0xC0]), a_zoned=Z, b_zoned=Z,
+                d_len=3, d_zoned=Z)
+    f.operation(OP_SUB, f.field("+50000000000000080", 9)[:-1] + bytes([0xAC]),
+                f.field("+50000000000000090", 9), d_len=9)
+
+    # The same sums without the invalid digit are ordinary results
+    f.operation(OP_SUB, bytes([0x08, 0x9C]), bytes([0x09, 0x0C]), d_len=2)
+    f.operation(OP_SUB, f.field("+5", 1), f.field("+5", 1), d_len=1)
+
+
+# =============================================================================
 # Run list
 # =============================================================================
 
@@ -1901,6 +1957,7 @@ RUNS = (
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
     ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
     ("freeing",    "Empty beats in store pauses, resets and full buffers",     gen_freeing,    111),
+    ("invalid_nines", "Data exceptions whose digit sums read as all nines",    gen_invalid_nines, 112),
 )
 
 
