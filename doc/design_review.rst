@@ -71,7 +71,7 @@ cases ran on the bench with directed case files and with mutants of the new
 logic, and a monitor bound into the bench for the review only counted the
 packer's events. Its findings are J1 to J10. J1 is a fault of the new
 assertion, J2 to J5 are gaps in the tests and documents, and J6 to J10 are
-cases that were worked without a fault.
+cases that were worked without a fault. All are fixed.
 
 Findings
 ========
@@ -652,13 +652,9 @@ run confirms. R13 was found in the RTL after the review.
      - The assertion does not apply to a word with a data exception (the
        term ``!word_error`` in its antecedent). The stored result and the
        completion are right without it, so the sign select needs no change.
-       Open, for the RTL.
-     - Case file ``invalid_nines`` with two valid controls:
-       ``make sim-freeing FREEING_TESTS=invalid_nines`` and
-       ``make sim-lanes8 LANES8_TESTS=invalid_nines`` fail with five
-       assertion errors on the RTL of this change and pass with the term
-       added. The bench has its twelve runs, so the cases can join
-       ``exceptions`` once the assertion is fixed.
+     - The five cases and two valid controls are in bench run
+       ``exceptions``, which fails on the assertion without the term and
+       passes with it.
    * - J2
      - The mutant of the zero true result without its carry term
        (``lower_zero & word_all_zero``) passed all twelve bench runs,
@@ -695,8 +691,8 @@ run confirms. R13 was found in the RTL after the review.
      - The specification (section Size) and the README's list of open items
        still describe ``u_rbuf.st_empty`` as present and open.
      - Minor
-     - The documents say that release 1.5 removes it. Open, for the
-       documents of the release.
+     - The specification's section Size and the README say that release
+       1.5 removes it.
      - Reading of the documents.
    * - J6
      - Worked without a fault: a two-word SUB at the 8-cycle latency,

@@ -949,6 +949,7 @@ def gen_exceptions(f):
         f.operation(OP_EDIT, zero_source(f), CR_PATTERN, d_len=len(CR_PATTERN))
 
     zero_overflows(f, bad_nibble)
+    invalid_nines(f)
 
 
 def packed_length(value):
@@ -1914,11 +1915,8 @@ def gen_freeing(f):
     one_line()
 
 
-# =============================================================================
-# invalid_nines: data exceptions whose digit sums read as all nines
-# =============================================================================
-
-def gen_invalid_nines(f):
+# Data exceptions whose digit sums read as all nines
+def invalid_nines(f):
     P, Z = 0, 1
 
     # An invalid digit of 10 against 0, or 4 against 10, sums to 19 and leaves
@@ -1957,7 +1955,6 @@ RUNS = (
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
     ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
     ("freeing",    "Empty beats in store pauses, resets and full buffers",     gen_freeing,    111),
-    ("invalid_nines", "Data exceptions whose digit sums read as all nines",    gen_invalid_nines, 112),
 )
 
 

@@ -786,7 +786,7 @@ def test_independent_computation_sees_every_outcome():
 # =============================================================================
 
 RUN_NAMES = ("basic", "random_1", "random_2", "exceptions", "config", "offsets",
-             "long", "order", "reset", "workload", "stalls", "pauses_3", "freeing", "invalid_nines")
+             "long", "order", "reset", "workload", "stalls", "pauses_3", "freeing")
 
 
 def read_case_file(path):

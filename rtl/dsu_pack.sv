@@ -598,9 +598,11 @@ module dsu_pack
     else $error("dsu_pack: edit group and decimal word in one cycle");
 
   // The sign select from whole-word flags must equal the rule on the stored
-  // digits and the overflow at every stored result.
+  // digits and the overflow at every stored result. A result with invalid
+  // digits is exempt, since its digit sums can pass ten without a carry, and
+  // it stores nothing.
   assert property (@(posedge clk) disable iff (rst)
-                   final_push && !word_compare |-> true_zero == (final_zero && !final_overflow))
+                   final_push && !word_compare && !word_error |-> true_zero == (final_zero && !final_overflow))
     else $error("dsu_pack: zero true result differs from the stored digits and overflow");
 
   // A subtraction's word may take its sum plus one only while every lower
