@@ -40,6 +40,13 @@ foreach corner {slow fast} key {SLOW FAST} {
     }
     read_spef -corner $corner $spef
 }
+
+# The port budgets count from the register nearest the tree's mean arrival,
+# which the constraints pick when they are read. Read before the extraction,
+# they picked it on estimated wires and timed the ports some picoseconds
+# apart from sign-off, so they are read again.
+source $::env(DSU_SDC)
+set_propagated_clock [all_clocks]
 note "layout      $source_odb"
 note "parasitics  $spef_source: $::env(ECO_SPEF_SLOW), $::env(ECO_SPEF_FAST)"
 
