@@ -14,15 +14,16 @@ Macro
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
 macro contains six SRAM macros and about 27,000 standard cells before
-layout, runs on one clock and is full scan. Release 1.3 comes in two speed
+layout, runs on one clock and is full scan. Release 1.5 comes in two speed
 grades from one layout, 800 MHz and 900 MHz, which differ only in the
 clock's period: the views, pins and port budgets in picoseconds are the
-same. Release 1.4 is that layout with a metal-only ECO on two spare cells,
-which changes the sign of an overflowed zero result. It misses setup inside
-the macro at both grades (section Known limits). Its pins, ports' timing,
-power, drop, clock tree and scan chains are release 1.3's, and the figures
-of these notes are measured on release 1.4's layout where a run is named
-for it, and otherwise on release 1.3's.
+same. It replaces releases 1.3 and 1.4 in the same place on the chip, with
+the same outline, ports and pins, so a chip routed to release 1.3 needs no
+change of its routes to the macro. It carries release 1.4's rule for the
+sign of an overflowed zero result in its RTL and every layer, where release
+1.4 made it in metal on release 1.3's layout and missed setup. The figures
+of these notes are measured on release 1.5's layout in the run that each
+names.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
@@ -475,39 +476,41 @@ ECOs
 
 Release 1.2 was release 1.1 with one functional ECO, the SRAM read ECO,
 added to release 1.1's routed database by a scripted stage. Release 1.3
-carries that change in its RTL and builds a new layout. The timing ECO on
-the routed layout (``flow/eco.tcl``) stays part of every build: it repairs
-setup and hold on sign-off's extraction and keeps SLVT only on paths that
-need it (Manacor-DSU Specification, section Threshold voltage mix). Release
-1.4 is release 1.3's layout with the metal-only ECO of section Spare cells.
-Its new sign select reads the overflow term, which arrives late, and the
-sign is bypassed into the result SRAM's write data in the same cycle, so the
-ECO misses setup at both grades (section Known limits and run record
-"Metal-only ECO with spare cells"). Release 1.2's ECO stage and
-configuration are kept at its own commit (f369497).
+carries that change in its RTL and builds a new layout. Release 1.4 was
+release 1.3's layout with a metal-only ECO on two spare cells, which missed
+setup at both grades because its sign select read the late overflow term.
+Release 1.5 carries that rule in its RTL, with the sign taken from flags
+that arrive early (Manacor-DSU Specification, section Edit unit and result
+packer), and builds a new layout with release 1.3's pins and spares spread
+for the next metal-only change (section Spare cells). The timing ECO on the
+routed layout (``flow/eco.tcl``) stays part of every build: it repairs setup
+and hold on sign-off's extraction and keeps SLVT only on paths that need it
+(Manacor-DSU Specification, section Threshold voltage mix). Release 1.2's
+and release 1.4's ECO stages and configurations are kept at their own
+commits (f369497 and 38b9fc7).
 
 Views and rebuilding
 ====================
 
 Every view is built from the repository by make, in the order below. ``make
-signoff`` runs the first six steps itself, at 8 threads, from a clean build
-folder, and both grades' sign-off of the ECO then compares the LEF and the
-four Liberty models with the copies in ``views/``.
+signoff`` runs the first four steps itself, at 8 threads, from a clean build
+folder, and both grades' sign-off then compares the LEF and the four Liberty
+models with the copies in ``views/``.
 
-1. ``make synth`` synthesizes release 1.3's RTL at the 900 MHz grade's
-   period.
-2. ``make flow-final`` places, routes and finishes the layout.
+1. ``make release-1-3-layout`` builds release 1.3's routed layout from its
+   own commit (f958f63), once, as the start of sign-off's frozen check of
+   the ports, pins, pin order and outline.
+2. ``make synth`` synthesizes the RTL at the 900 MHz grade's period, and
+   ``make flow-final`` places the pins from the pin plan, places, routes and
+   finishes the layout.
 3. ``make eco`` has sign-off extract the routed layout at the 900 MHz grade
-   and runs the timing ECO on that extraction, which gives release 1.3's
+   and runs the timing ECO on that extraction, which gives the released
    layout (variant ``base_eco``).
-4. ``make eco-source`` and ``make eco-synth`` apply the ECO's patch to a copy
-   of the RTL and synthesize it, for the equivalence checks.
-5. ``make flow-eco-spare`` makes the metal-only ECO on that layout, which
-   gives release 1.4's layout (variant ``overflow_sign``).
-6. ``make views`` writes every view into ``build/views`` from the ECO's
+4. ``make views`` writes every view into ``build/views`` from the released
    layout and prints each view's path and sha256 checksum.
-7. ``make pin-table`` writes the pin table of section Pins from the LEF, and
-   ``make views-check`` reads the views back as the chip does.
+5. ``make pin-table`` writes the pin table of section Pins from the LEF,
+   ``make pin-plan-check`` compares the LEF's signal pins with release
+   1.3's, and ``make views-check`` reads the views back as the chip does.
 
 How each view is written is given in the following table.
 
@@ -565,7 +568,8 @@ then times each Liberty view inside a wrapper with the port budgets of its
 mode, and fails on a negative port slack. For each port group it prints the
 worst setup and hold slack beside sign-off's from the timing report of the
 same mode and corner, in the sign-off run that ``VIEWS_SIGNOFF`` names
-(``build/signoff/dsu_eco_900``, the ECO's sign-off run at the 900 MHz grade, by default). It fails when that run read another LEF,
+(``build/signoff/dsu_900``, the sign-off run at the 900 MHz grade, by
+default). It fails when that run read another LEF,
 when its report can't be read or lacks a group, or when a model's hold slack
 reads more than 5 ps better than sign-off's. Sign-off's report gives the
 LEF's checksum only when the run includes its rebuilt check, as the run of
@@ -612,14 +616,4 @@ M9 strap                                      reads 0.63% at 900 MHz. Fed only w
 Hold at FF is +10.2 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
-Release 1.4 misses setup at both grades       Its sign select reads the late overflow term, and
-                                              the sign is bypassed into the result SRAM's write
-                                              data in the same cycle. The internal paths need
-                                              1,326 ps at SS, which the Liberty models state as
-                                              the clock pin's minimum period, so release 1.4
-                                              runs at about 754 MHz at SS. Its ports' timing
-                                              is release 1.3's, which met 900 MHz.
-Release 1.4 rests on a netlist edit           The ECO's netlist is proved equal to the patched
-                                              RTL, but its gates are release 1.3's with two
-                                              spares, not a synthesis of that RTL.
 ============================================  ===================================================
