@@ -259,7 +259,7 @@ ECO_SIGNOFF ?= build/signoff/dsu_900-routed
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-           OPENROAD_EXE=/usr/local/bin/laypnr
+           OPENROAD_EXE=/usr/local/bin/laypnr ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
 
 flow-eco: flow-final
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)

@@ -1,0 +1,14 @@
+# ==============================================================================
+# eco_repair.tcl  Router repair commands of the timing ECO
+# ==============================================================================
+
+# Sourced by flow/eco.tcl with setup_margin and hold_margin set. The options
+# that keep every placed cell where it is, and hold repair to the endpoints
+# that miss the margin, are the router's own.
+proc eco_repair_setup {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
+}
+
+proc eco_repair_hold {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+}
