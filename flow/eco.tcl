@@ -92,9 +92,10 @@ if {$repair} {
     set_dont_use $::env(DONT_USE_CELLS)
 
     # The clock tree and every placed cell stay as they are.
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
+    source $::env(ECO_REPAIR_TCL)
+    eco_repair_setup $setup_margin
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+    eco_repair_hold $hold_margin
 
     # Only new and resized cells are legalized; every other cell stays put.
     foreach inst [$block getInsts] {
