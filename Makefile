@@ -7,7 +7,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dsu.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
-        clock-arrivals vt-mix \
+        clock-arrivals memory-inputs vt-mix \
         pin-table views-check eco-source eco-sims eco-test-model eco-signoff-ci flow-picture-eco
 
 all: test
@@ -121,6 +121,21 @@ clock-arrivals:
 	done
 	@sed -n '/^clock arrivals/,/^clock_arrivals:/p' $(CLOCK_LOG)
 	@[ $$(grep -c '^clock_arrivals: done' $(CLOCK_LOG)) -eq 2 ]
+
+# Hold cells and slack at the SRAM inputs, setup at SS and hold at FF, from a
+# sign-off run's netlist and parasitics
+MEMORY_LOG := build/flow/memory_inputs.log
+
+memory-inputs:
+	@mkdir -p $(dir $(MEMORY_LOG))
+	@rm -f $(MEMORY_LOG)
+	@for corner in SS FF; do \
+	  DSU_PERIOD_PS=$(MAC_PERIOD_PS) MEMORY_CORNER=$$corner MEMORY_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  MEMORY_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  openroad -exit -no_init -threads 4 scripts/memory_inputs.tcl >> $(MEMORY_LOG) 2>&1 || { tail -n 3 $(MEMORY_LOG); exit 1; }; \
+	done
+	@sed -n '/^memory inputs/,/^memory_inputs:/p' $(MEMORY_LOG)
+	@[ $$(grep -c '^memory_inputs: done' $(MEMORY_LOG)) -eq 2 ]
 
 vt-mix:
 	@mkdir -p $(dir $(VT_LOG))

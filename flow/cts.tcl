@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 
 source $::env(DSU_FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
+source $::env(DSU_FLOW_DIR)/sram_clock.tcl
 
 repair_timing_helper -setup
 
@@ -18,7 +19,14 @@ repair_timing_helper -setup
 # hold repair alone. Setup repair would size port and repeater buffers down to
 # them.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper -hold
+
+# A delay cell costs every path through it its full delay at SS, about
+# 85 ps for HB1xp67 at a memory input against 30 ps at FF. Hold repair keeps
+# DSU_HOLD_SETUP_MARGIN of setup slack on the paths through the cells that it
+# adds, so that it pads a pin that a long path shares on the short path's own
+# branch instead.
+repair_timing -hold -setup_margin $::env(DSU_HOLD_SETUP_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 detailed_placement
