@@ -114,6 +114,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Repair on the global routes runs in the hook, so that hold repair keeps
+# DSU_HOLD_SETUP_MARGIN as after the tree.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+export PRE_GLOBAL_ROUTE_TCL    = $(DSU_FLOW_DIR)/route_repair.tcl
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
