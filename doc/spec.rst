@@ -677,8 +677,9 @@ packer hold                        1      a word pushed into the hold
 The internal reset is ORed into the enable of every gate.
 
 The SRAM clock pins are part of the register clock tree, not of a separate
-macro tree. They are tapped about 50 ps ahead of the registers that drive the
-SRAM inputs, so the SRAM hold needs few buffers (section Timing budgets).
+macro tree. The A and B stream SRAMs are clocked ahead of the registers that
+drive their inputs, so that their hold needs no delay cells, and the result
+SRAMs level with theirs (section Timing budgets).
 
 Reset
 =====
@@ -1153,11 +1154,11 @@ register to register                         (T - 35 - setup of about 30) / 1.05
 ``desc_ready``, ``cpl_*`` out                T - 650 - 35                               565 ps          426 ps
 ``opa_*``, ``opb_*``, ``st_ready`` in        T - 500 - 35                               715 ps          576 ps
 ``opa_ready``, ``opb_ready``, ``st_*`` out   T - 500 - 35                               715 ps          576 ps
-``st_ready`` to drain SRAM read inputs       T - 500 - 35 - 55 - 50 lead                610 ps          471 ps
+``st_ready`` to drain SRAM read inputs       T - 500 - 35 - 55                          660 ps          521 ps
 ``scan_*`` in shift mode                     10,000 - 4,000 - 35                        5,965 ps        5,965 ps
 SRAM read to first register                  T - 240 - 35 - setup and derate of 45      about 930 ps    about 791 ps
 register to SRAM input, setup                (T - 35 - 55 - 50 lead) / 1.05             about 1,060 ps  about 925 ps
-register to SRAM input, hold                 55 + 10 - 50 lead                          15 ps minimum   15 ps minimum
+register to SRAM input, hold                 55 + 10 - lead                             65 ps - lead    65 ps - lead
 freeze register to clock gate enable         T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps
 ===========================================  =========================================  ==============  ==============
 
@@ -1177,18 +1178,34 @@ wire of up to about 150 um.
 
 From release 1.2, ``st_ready`` steers the result SRAMs' read enables and
 read addresses through the drain's wait, so that path ends at SRAM input pins,
-whose setup and clock lead leave it 610 ps in place of 715 at 800 MHz, and
-471 ps at 900 MHz.
+whose setup leaves it 660 ps in place of 715 at 800 MHz, and 521 ps at
+900 MHz. The result SRAMs take no clock lead.
 
-The planned SRAM clock lead of 50 ps moves time from the write side to the
-read side. The read path gains the 50 ps as margin on top of its 930 ps. The
-write path loses it, and keeps about 1,060 ps. On the hold side the lead leaves
-15 ps that the path into an SRAM input must take at FF. The clock to output of
-a driving flip-flop at FF is about 35 ps, so most inputs need no hold buffer.
-The lead was not built by hand. The clock tree clocks the A and B SRAMs 20 to
-40 ps ahead of their drivers at FF and the result pair level with them.
-Repair put 293 hold cells at the memory inputs in run 20, most of them the
-kit's smallest delay cell.
+A clock lead at an SRAM moves time from the write side to the read side. The
+read path gains it as margin on top of its 930 ps, and the write path loses
+it, which the setup row above takes at 50 ps. The A and B stream SRAMs are
+clocked ahead of their drivers. The layout flow drives the end buffer of each
+of their clock pins from an earlier tap of the tree, through a buffer of its
+own beside that tap, which adds 13 to 39 ps at FF to the 20 ps or so by which
+the tree clocks them ahead (run 32d). Their inputs keep over 470 ps of setup
+slack at SS. The result SRAMs stay level with their drivers, because
+``st_ready`` reaches their read inputs, which makes them port registers under
+sign-off's port skew limit, and because their write data ends the packer's
+long paths.
+
+On the hold side a path into an SRAM input must take 65 ps less the lead at
+FF, since the memories' view holds every input 50 ps at every corner, and a
+driving flip-flop gives its output about 32 ps after its clock. The stream
+SRAMs' inputs keep at least 24.9 ps of hold slack at FF with no hold cell.
+The result SRAMs' inputs need delay on their short paths. Hold repair after
+the tree and on the global routes keeps 125 ps of setup slack on every path
+through a cell that it adds: the ECO's setup margin of 40 ps and the 85 ps
+that the kit's smallest delay cell takes at SS at a memory input. The delay
+then goes on the short path's own branch, and not where a long path shares
+the pin. Release 1.3 had 66 hold cells at the memory inputs, 59 of them that
+delay cell, and one of them cost the worst setup path into the result SRAMs'
+write data 84 ps. Run 32d has one, and the worst setup path into that write
+data passes none (run record "Hold delay on the memory inputs").
 
 The freeze flip-flop drives the enables of the alignment stages' clock gates.
 A gate is clocked earlier than the registers below it by the insertion delay of

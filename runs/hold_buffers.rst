@@ -242,7 +242,9 @@ branch of 218 write-data nets that also drive logic. Without them, the same
 repair put 25 buffers at the memory inputs and 828 on functional paths, 504
 more than with them. The memory inputs' 260 cells are at most 75 at one
 memory, against the 400 at each that the pin areas of the floorplan were
-sized for.
+sized for. Release 1.3's layout has 66 such cells, and run 32d, which clocks
+the stream SRAMs ahead and keeps hold repair off the long paths, has one
+(run record "Hold delay on the memory inputs").
 
 Not checked
 ===========

@@ -126,6 +126,13 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 31   38b9fc7, 141.5 x 89.1  sign-off   +179.4     0         +10.2                0    1.3, 800 MHz, PASS
 31   38b9fc7, 141.5 x 89.1  sign-off   -182.2     -15,570   +10.2                0    ECO, 900 MHz, FAIL
 31   38b9fc7, 141.5 x 89.1  sign-off   -43.2      -451.8    +10.2                0    ECO, 800 MHz, FAIL
+32a  ff574ec, 141.5 x 89.1  ECO 40 ps  +41.7      0         +10.2                0    16 cells, 1.3's layout
+32a  ff574ec, 141.5 x 89.1  sign-off   +40.4      0         +10.2                0    partial, 4 threads
+32b  55cbb24, 141.5 x 89.1  routed     not timed                       14        0    hold margin alone
+32c  55cbb24, 141.5 x 89.1  ECO 40 ps  +45.6      0         +10.2                0    17 cells, SRAM lead
+32c  55cbb24, 141.5 x 89.1  sign-off   +51.4      0         +10.1                0    partial, 4 threads
+32d  13429ec, 141.5 x 89.1  ECO 40 ps  +45.7      0         +10.2                0    18 cells, route hook
+32d  13429ec, 141.5 x 89.1  sign-off   +49.5      0         +10.2                0    partial, 4 threads
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -241,6 +248,14 @@ the same on a clean clone of the release commit, named in the README (run record
 bars the pending setup of the ECO fails its configurations, whose other
 checks pass.
 
+Runs 32a to 32d are development runs at 4 threads on release 1.3's RTL (run
+record "Hold delay on the memory inputs"). Run 32a is the unchanged flow and
+gives release 1.3's netlist again. Run 32b keeps setup slack in hold repair
+after the tree alone, run 32c also clocks the stream SRAMs ahead, and run 32d
+also moves the repair on the global routes into a hook. Their sign-off rows
+ran the parasitics and slack checks at the 900 MHz grade, and for run 32d
+the clocks and electrical checks too.
+
 Records
 =======
 
@@ -288,4 +303,6 @@ Record                        Runs        Decision
 ``metal_eco.rst``             30m to 30p  the sign rule in metal with two spares; setup missed
                               and 31      at both grades after three structures, M1 to M7 and
                                           V1 to V6 changed
+``memory_hold.rst``           32a to 32d  stream SRAMs clocked ahead, hold repair keeps 125 ps
+                                          of setup; memory-input hold cells from 66 to 1
 ============================  ==========  ==========================================================

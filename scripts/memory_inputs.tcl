@@ -105,5 +105,4 @@ set cells [hold_cells_on $path]
 puts [format "result write data %s %.1f ps at %s, from %s, hold cells on it: %s" $kind \
     [get_property $path slack] [get_full_name [get_property $path endpoint]] \
     [get_full_name [get_property $path startpoint]] [expr {[llength $cells] ? [join $cells " "] : "none"}]]
-puts [format "design %s slack %.1f ps" $kind [expr {$kind eq "max" ? [worst_slack -max] : [worst_slack -min]}]]
 puts "memory_inputs: done"
