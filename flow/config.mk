@@ -95,9 +95,9 @@ export SETUP_SLACK_MARGIN     = 0
 # Delay cells that the repair after the tree and the ECO free for hold
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
-# Setup slack that hold repair after the tree leaves on the paths through its
-# cells, in ps: the ECO's setup margin of 40 ps and the SS delay of one delay
-# cell at a memory input, about 85 ps
+# Setup slack that hold repair after the tree and on the global routes leaves
+# on the paths through its cells, in ps: the ECO's setup margin of 40 ps and
+# the SS delay of one delay cell at a memory input, about 85 ps
 export DSU_HOLD_SETUP_MARGIN ?= 125
 
 # Lead of the stream SRAMs' clock pins at FF, in ps, on top of the tree's own

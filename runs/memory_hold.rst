@@ -157,6 +157,8 @@ setup, functional, SS                              +40.4 ps          +51.4 ps   
 hold, functional, SS and FF                        +24.8, +10.2 ps   +25.0, +10.1 ps  +23.6, +10.2 ps
 hold cells in all, their area                      999, 70.1 um2     925, 65.6 um2    925, 65.6 um2
 clock buffers added for the lead                   none              8                8
+mean clock arrival at SS, clock skew               203.6, 25.8 ps    not run          216.3, 34.0 ps
+port registers' skew at SS (limit 55.6 ps)         15.1 ps           not run          16.9 ps
 ECO: cells added, SLVT cells kept                  16, 547           17, 565          18, 564
 =================================================  ================  ===============  ===============
 
@@ -169,6 +171,13 @@ at ``u_rbuf.u_sram_low`` ``wdata_in[50]``, had 125 ps of setup after the tree
 and keeps +80.6 ps at SS after the ECO. Run 32d's hold cells on the result
 SRAMs' short branches make 60 of their inputs' worst hold paths pass a hold
 cell, against 21 before, with the cells away from the pins.
+
+The new buffers load the taps near the root, which put the mean clock
+arrival at SS 12.7 ps later, and the stream SRAMs' lead widens sign-off's
+clock skew figure from 25.8 to 34.0 ps. The clock figures of release 1.3
+come from ``signoff run signoff/dsu_900.toml --only
+parasitics,clocks,electrical --out build/signoff/hold_before_clocks -j 4 -D
+layout=base_eco``, which passed.
 
 Report lines
 ============
@@ -196,6 +205,13 @@ layout=hold_d_eco``, and two items of its report::
     slack   setup/func/SS          0.049482 ns, cpl_ready to u_seq.stores_done[4]$_DFF_P_/D
     clocks  port_skew/func/SS/clk  0.016891 ns (at most 0.05555), 0 of 616 port registers over
 
+The floorplan check of run 32d's routed layout (``make check-floorplan-routed
+ROUTED_DEF=build/flow/results/asap7/dsu/hold_d_eco/6_final.def``)::
+
+    slvt_share               pass  1.8 % of 31728 cells                             at most 32 %
+    utilization              pass  51.3 %                                           48 to 52 %
+    check_floorplan: all 22 checks passed on build/flow/results/asap7/dsu/hold_d_eco/6_final.def
+
 ``make memory-inputs`` stops with ``memory_inputs: FAIL`` and exit 1 on a
 missing netlist (``SIGNOFF_OUT=build/signoff/nonexistent``) and on a corner
 other than SS or FF, which were tried.
@@ -207,8 +223,9 @@ The runs are on release 1.3's RTL, and release 1.5's retimed RTL was not laid
 out with these changes, so its figures must be taken again. Only the
 parasitics, slack, clocks and electrical checks of sign-off ran, at the
 900 MHz grade only. Routing, antennas, DRC, LVS, drop, equivalence, the
-gate-level bench and the project's own checks did not run on runs 32c and
-32d. The lead is not held to a value: it follows the tree's tap levels and
+gate-level bench and the project's own checks other than the floorplan check
+did not run on runs 32c and 32d, and the ECO's hold repair keeps no setup
+margin of its own. The lead is not held to a value: it follows the tree's tap levels and
 came out at 13.1 to 39.0 ps. All SRAM timing rests on the typical-only view
 and is an estimate. The margin of 125 ps holds on the placement and global
 route estimates only, and routing and the ECO can take it below that, as on
