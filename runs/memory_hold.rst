@@ -23,8 +23,8 @@ and ``make memory-inputs`` (``scripts/memory_inputs.tcl``) on the same
 netlist and parasitics.
 
 Release 1.3 has 66 hold cells whose loads are all memory pins
-(``scripts/hold_buffers.py``), given in the following table. Each is a cell
-of one input pin.
+(``scripts/hold_buffers.py``), given in the following table by the pins
+that they drive.
 
 ==============  ========================  =======  =====
 SRAM pair       Pins                      HB1xp67  BUFx2
@@ -78,8 +78,9 @@ SRAMs' write data ran through one of them::
       83.9 1122.6 v hold4948/Y (HB1xp67_ASAP7_75t_R)
     result write data max 62.6 ps at u_rbuf.u_sram_high.u_sram/wdata_in[16]
 
-The delay cell takes 30 ps at FF and 84 to 88 ps at SS at a memory input, so
-the path paid 84 ps for a hold slack that was met without it. Runs 17 to 20
+The delay cell takes 30 ps at FF and 84 to 88 ps at SS at a memory input.
+Before the hold pass that pin met hold by 21.5 ps at FF, so the path paid
+84 ps for a hold slack that was already met. Runs 17 to 20
 on the older RTL had 260 to 293 such cells, mostly on the write data that
 also drove logic (run record "Scan order by clock leaf and hold delay
 cells").
@@ -95,8 +96,8 @@ from the nearest free-running tap of the tree that is at least
 new buffer placed at that tap. The tap's net takes a short stub only. The
 result SRAMs keep their place, because ``st_ready`` reaches their read
 inputs, which makes them port registers under sign-off's port skew limit, and
-because their write data ends the packer's long paths, which a lead would
-shorten. Walking each pin's buffer up its own branch was tried first, in
+because their write data ends the packer's long paths, whose setup a lead
+would cut. Walking each pin's buffer up its own branch was tried first, in
 study sessions on run 32a's placed database. It hung the buffers on upper
 nets with long wires, which clocked the result SRAMs up to 10 ps later at FF
 and gave them 11 to 25 more padded inputs, so it was dropped.
@@ -106,8 +107,9 @@ Hold repair keeps setup slack on long paths. After the tree
 repair runs with a setup margin of ``DSU_HOLD_SETUP_MARGIN`` (125 ps), the
 ECO's setup margin of 40 ps and the 85 ps that an HB1xp67 takes at SS at a
 memory input. It then pads a pin that a long path shares on the short path's
-own branch, for example behind the packer's carry flop that starts it. The global route step's own repair
-fixes hold with no setup margin, so the flow skips it
+own branch, for example behind the packer's carry flop that starts it. The
+global route step's own repair fixes hold with no setup margin, so the flow
+skips it
 (``SKIP_INCREMENTAL_REPAIR``), and the hook runs the same repairs on a first
 global route of its own before the step routes the repaired netlist afresh.
 Run 32c had the lead and the margin after the tree only. There the global
@@ -128,8 +130,8 @@ levels.
 Results
 =======
 
-Runs 32b to 32d are development runs on commit ff574ec with the changes of
-this record. Run 32b has the margin after the tree alone and was taken to
+Runs 32b to 32d are development runs of release 1.3's RTL with the changes
+of commits 55cbb24 (runs 32b and 32c) and 13429ec (run 32d). Run 32b has the margin after the tree alone and was taken to
 the routed layout only, on the flow's extraction. It kept 55 memory-input
 cells, 54 of them at the stream SRAMs, whose inputs have over 400 ps of setup
 slack, and its worst setup into the result SRAMs' write data rose from +69.9 to
