@@ -3,7 +3,7 @@
 .. =============================================================================
 
 =====================================================
-Release 1.3's pins held (development runs 32a to 32c)
+Release 1.3's pins held (development runs 32i to 32k)
 =====================================================
 
 .. sectnum::
@@ -37,7 +37,7 @@ placement after the hook sees them on their planned places.
 Runs
 ====
 
-Run 32a is ``make flow-final FLOW_THREADS=4`` and ``make eco
+Run 32i is ``make flow-final FLOW_THREADS=4`` and ``make eco
 FLOW_THREADS=4`` with the pin hook of commit 478d2f8, on release 1.3's RTL.
 The pin step's log gives::
 
@@ -57,12 +57,12 @@ After the hook's comparisons were rewritten as plain loops (commit
 eco FLOW_THREADS=4`` gave the same two routed DEFs again (sha256
 ``e6aa979a1e18...`` before the ECO and ``01f40cb04d03...`` after it).
 
-The timing of run 32a and of release 1.3 is given in the following table, at
+The timing of run 32i and of release 1.3 is given in the following table, at
 1.111 ns in the functional mode, from the flow's final report and from the
 timing ECO's report on sign-off's extraction of the routed layout.
 
 =========================================  ===========  ===========
-Figure                                     Release 1.3  Run 32a
+Figure                                     Release 1.3  Run 32i
 =========================================  ===========  ===========
 worst setup slack at finish, SS (flow)     +28.55 ps    +28.55 ps
 setup at SS before the ECO                 +34.4 ps     +34.4 ps
@@ -78,7 +78,7 @@ as release 1.3's committed LEF, and ``make pin-plan-check`` printed::
 
     pin_plan: pass, all 606 pins of build/pin_plan/built.csv equal the plan
 
-Run 32b is ``make release-1-3-layout`` in a fresh clone of commit d089a0c,
+Run 32j is ``make release-1-3-layout`` in a fresh clone of commit d089a0c,
 with no shared folder beside it and an empty home folder. It extracted
 release 1.3's commit into ``build/release_1_3/source`` and ran that
 commit's own ``make flow-final eco FLOW_THREADS=8`` there, in 225 s by the
@@ -88,8 +88,8 @@ copied DEF removed a third call copied it again without building. The
 recipe has stopped on a failed archive since commit fcd1783, which changes
 nothing in a build that succeeds.
 
-Run 32c is ``signoff run signoff/dsu_900.toml --only frozen --out
-build/signoff/frozen -j 4`` on run 32a's layout, against run 32b's start,
+Run 32k is ``signoff run signoff/dsu_900.toml --only frozen --out
+build/signoff/frozen -j 4`` on run 32i's layout, against run 32j's start,
 and the same with ``signoff/dsu.toml`` (``build/signoff/frozen-800``). Both
 gave::
 
@@ -99,7 +99,7 @@ gave::
             pass pin_order: 0 changes
             pass outline: 0 changes
 
-``make check-floorplan-routed`` passed its 23 checks on run 32a's routed
+``make check-floorplan-routed`` passed its 23 checks on run 32i's routed
 layout, and ``make check-floorplan`` on the placed one, with the new
 ``macro_places`` check among them.
 
@@ -131,13 +131,13 @@ pin hook                        plan with ``clk`` 0.085 um wide        ``[ERROR 
 ==============================  =====================================  =================================================
 
 The sign-off fault ``pin_edge`` found its pin by the status ``PLACED`` and
-stopped on run 32a's DEF, whose pins are fixed. It now takes either status,
-and on a copy of run 32a's routed DEF it moved ``desc_valid`` to the east
+stopped on run 32i's DEF, whose pins are fixed. It now takes either status,
+and on a copy of run 32i's routed DEF it moved ``desc_valid`` to the east
 edge, where ``make check-floorplan-routed`` printed ``pin_sides FAIL 1 of
 608 misplaced desc_valid``.
 
 The frozen faults were run with ``-D layout=pin_moved`` and ``-D
-layout=pin_swapped``, which name a copy of run 32a's routed DEF in a variant
+layout=pin_swapped``, which name a copy of run 32i's routed DEF in a variant
 folder of its own. The pin hook's faults were run on the first placement of
 release run 31's build, in the layout tool alone.
 
@@ -150,11 +150,11 @@ them. A pin of odd width (0.085 um) landed one database unit off, which the
 hook's last comparison caught. A pin narrower than its layer's width was
 refused by the placer with an error of its own.
 
-Run 32a holds release 1.3's RTL, so its cells are release 1.3's. A layout of
+Run 32i holds release 1.3's RTL, so its cells are release 1.3's. A layout of
 new RTL keeps the pins but not the cells, and the frozen check does not
 compare cells. The frozen check reads pin shapes and order, not the
 placement status, so it passes although the status changed from placed to
 fixed.
 
-No full sign-off was run on this layout. The build time of run 32b is the
+No full sign-off was run on this layout. The build time of run 32j is the
 machine's clock for one build beside other runs.

@@ -53,12 +53,12 @@ reads it.
 Runs
 ====
 
-The runs are development runs 32a to 32d on the commit that carries the
-change. Run 32a is ``make synth`` at the 900 MHz grade's period. Run 32b is
+The runs are development runs 32e to 32h on the commit that carries the
+change. Run 32e is ``make synth`` at the 900 MHz grade's period. Run 32f is
 ``signoff run signoff/dsu_900.toml --only design,bench`` on the RTL and on
-three copies with a fault. Run 32c reports the worst setup slack from each
+three copies with a fault. Run 32g reports the worst setup slack from each
 class of start point to the result SRAMs' write data in each synthesized
-netlist, with OpenSTA, the layout SDC and no wires. Run 32d is the layout to
+netlist, with OpenSTA, the layout SDC and no wires. Run 32h is the layout to
 GDS at 4 threads and the timing ECO.
 
 Synthesis gives two figures at 1.111 ns. Its estimate of the layout (wires,
@@ -96,7 +96,7 @@ Start points                   Release 1.3  Release 1.4      Release 1.5
 ``u_add.out_nines``            no path      no path          +610.8 ps
 =============================  ===========  ===============  ===========
 
-The bench runs of run 32b are given in the following table.
+The bench runs of run 32f are given in the following table.
 
 =======================================  ======================================================
 RTL                                      Bench at 1.111 ns
@@ -120,16 +120,37 @@ a digit 1 in the sum, and ``word_all_zero`` is clear. Product words have no
 carry. The term keeps ``true_zero`` equal to the rule for any width, and the
 assertion would fire on the first result for which it mattered.
 
-Run 32d, the layout of the retimed RTL to GDS at 4 threads with release
+Run 32h, the layout of the retimed RTL to GDS at 4 threads with release
 1.3's settings, reached +28.1 ps of setup at SS by the flow's extraction
 (release 1.3's own build: +28.6 ps at 8 threads). Its worst path runs from
 the packer's hold read pointer to the low result SRAM's write data, as in
 release 1.3, and no path from the stored count is among the worst.
 
+Port budgets in the timing ECO
+==============================
+
+Sign-off timed run 32h's released layout at +33.9 ps of setup at 900 MHz,
+on the ``cpl_ready`` port into ``u_seq.entry_complete[4]``, where the timing
+ECO had reported +39.6 ps. The port budgets count from the register nearest
+the tree's mean clock arrival, and the constraints pick that register when
+they are read. The ECO read them before the extraction, so it picked the
+register on estimated wires and timed the ports about 3 ps better than
+sign-off, and stopped repairing below the margin that it aimed at. The ECO
+now reads the constraints again after the extraction. The figures of run
+32h before and after the fix are given in the following table.
+
+=====================================  ==========  ==========
+Setup at SS, 900 MHz                   Before fix  After fix
+=====================================  ==========  ==========
+ECO's report, before its repair        +37.0 ps    +33.9 ps
+ECO's report, after its repair         +39.6 ps    +39.6 ps
+sign-off, released layout              +33.9 ps    +42.3 ps
+=====================================  ==========  ==========
+
 Not checked
 ===========
 
-The run 32c figures come from a short OpenSTA session that is not part of
+The run 32g figures come from a short OpenSTA session that is not part of
 the build. No formal proof covers the equality of ``true_zero`` and the rule
 on reachable states. The assertion covers it in every simulation, and the
 argument above covers the one term that no simulation exercises.
