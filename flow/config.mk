@@ -74,12 +74,15 @@ export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 
-# Cells of each spare group, MASTER:COUNT. Each kind is the design's most
-# used cell of its function, and the six groups with their tie cells take
-# 1 % of the standard-cell area.
-export DSU_SPARE_CELLS = SDFHx1_ASAP7_75t_L:6 INVx1_ASAP7_75t_R:8 BUFx2_ASAP7_75t_R:4 \
-                         NAND2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_R:6 AOI21x1_ASAP7_75t_R:3 \
-                         OAI22x1_ASAP7_75t_R:3 XOR2x2_ASAP7_75t_R:3 AO32x1_ASAP7_75t_R:6
+# Spare cells at each point of a staggered lattice over the rows, MASTER:COUNT.
+# Every logic cell must have a free spare of each kind within the distance,
+# in um between cell centres along x and y (the specification derives it).
+# The lattice pitch in x and y is in um.
+export DSU_SPARE_CELLS    = SDFHx1_ASAP7_75t_L:1 INVx2_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:1 \
+                            NAND2x2_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 \
+                            XOR2x2_ASAP7_75t_R:1 AO32x2_ASAP7_75t_R:1
+export DSU_SPARE_DISTANCE = 18.0
+export DSU_SPARE_PITCH    = 32.0 15.5
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

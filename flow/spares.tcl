@@ -1,122 +1,174 @@
 # ==============================================================================
-# spares.tcl  Spare cell groups for metal-only ECOs
+# spares.tcl  Spare cells on a lattice over the rows
 # ==============================================================================
 
-# Every spare is named spare_GROUP_KIND_N and has a tie cell of its own,
+# Every spare is named spare_POINT_KIND_N and has a tie cell of its own,
 # named with _tie added, on all of its inputs. Outputs stay open. A metal
 # change that takes a spare then reroutes only that spare's own tie net.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+proc dbu {microns} { ord::microns_to_dbu $microns }
+proc um {dbu} { ord::dbu_to_microns $dbu }
 
 # ------------------------------------------------------------------------------
-# Group centres
+# Free spots
 # ------------------------------------------------------------------------------
 
-proc centre_of {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# Rows are cut around the memories, their halos and the keep-out, so a spot
+# on a row is free. A row too short for a point's cells is left out.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < [dbu 4.0]} continue
+    lappend spans [list [$box xMin] [$box xMax] [$box yMin]]
 }
 
-proc median {values} {
-    set sorted [lsort -integer $values]
-    lindex $sorted [expr {[llength $sorted] / 2}]
-}
-
-# The unit's cell nearest to the median of its cells, so that a group never
-# lands on a memory or inside the register file's fence.
-proc unit_centre {block patterns} {
-    set points {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                lappend points [centre_of [$inst getBBox]]
-                break
-            }
+# Nearest spot on a row to a point, as {x y} with y at the row's bottom
+proc nearest_spot {spans x y margin} {
+    set best {}
+    set best_distance inf
+    foreach span $spans {
+        lassign $span x1 x2 row_y
+        set spot_x [expr {min(max($x, $x1 + $margin), $x2 - $margin)}]
+        set distance [expr {abs($spot_x - $x) + abs($row_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $spot_x $row_y]
         }
     }
-    if {![llength $points]} {
-        utl::error FLW 971 "No cell matches $patterns for a spare group."
+    return $best
+}
+
+# ------------------------------------------------------------------------------
+# Lattice
+# ------------------------------------------------------------------------------
+
+# A staggered lattice centred on the core: every other lattice row is
+# shifted by half the pitch, which suits a limit on Manhattan distance.
+# Points up to a quarter pitch outside the core move in to the nearest row.
+lassign $::env(DSU_SPARE_PITCH) pitch_x pitch_y
+set pitch_x [dbu $pitch_x]
+set pitch_y [dbu $pitch_y]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set margin [dbu 1.0]
+
+set points {}
+for {set j -8} {$j <= 8} {incr j} {
+    for {set i -8} {$i <= 8} {incr i} {
+        set x [expr {$centre_x + $i * $pitch_x + ($j % 2 ? $pitch_x / 2 : 0)}]
+        set y [expr {$centre_y + $j * $pitch_y}]
+        if {$x < [$core xMin] - $pitch_x / 4 || $x > [$core xMax] + $pitch_x / 4 ||
+            $y < [$core yMin] - $pitch_y / 4 || $y > [$core yMax] + $pitch_y / 4} continue
+        set spot [nearest_spot $spans $x $y $margin]
+        if {$spot ni $points} {
+            lappend points $spot
+        }
     }
-    set x [median [lmap point $points { lindex $point 0 }]]
-    set y [median [lmap point $points { lindex $point 1 }]]
-    set nearest [lindex [lsort -real -index 2 [lmap point $points {
+}
+set lattice_points [llength $points]
+
+# ------------------------------------------------------------------------------
+# Points for the pockets
+# ------------------------------------------------------------------------------
+
+# Corners beside the memories and the keep-out lie farther from the lattice
+# than its pitch allows. The row spot farthest from every point takes a new
+# point until each spot is within the reach, which is the specification's
+# distance less 1.5 um for the legaliser's spread of a point's cells.
+set reach [dbu [expr {$::env(DSU_SPARE_DISTANCE) - 1.5}]]
+set samples {}
+foreach span $spans {
+    lassign $span x1 x2 row_y
+    set y [expr {$row_y + $row_height / 2}]
+    for {set x [expr {$x1 + [dbu 0.5]}]} {$x < $x2} {incr x [dbu 1.0]} {
+        lappend samples $x $y
+    }
+}
+set half_row [expr {$row_height / 2}]
+set nearest {}
+foreach {x y} $samples {
+    set best inf
+    foreach point $points {
         lassign $point px py
-        list $px $py [expr {hypot($px - $x, $py - $y)}]
-    }]] 0]
-    lrange $nearest 0 1
-}
-
-# The register file group sits east of the fence, facing the adder, the
-# operand select and the MAC's build adder, which its read ports feed. Its
-# centre is held far enough out that the whole group lies outside the fence.
-proc fence_centre {block reach} {
-    set region [$block findRegion rf_fence]
-    if {$region eq "NULL"} {
-        utl::error FLW 972 "No region rf_fence for the register file's spare group."
+        set best [expr {min($best, abs($x - $px) + abs($y - $py - $half_row))}]
     }
-    set box [lindex [$region getBoundaries] 0]
-    list [expr {[$box xMax] + $reach + [ord::microns_to_dbu 1.0]}] [lindex [centre_of $box] 1]
+    lappend nearest $best
+}
+while 1 {
+    set farthest [tcl::mathfunc::max {*}$nearest]
+    if {$farthest <= $reach} break
+    set index [lsearch -exact $nearest $farthest]
+    set x [lindex $samples [expr {2 * $index}]]
+    set y [lindex $samples [expr {2 * $index + 1}]]
+    set spot [nearest_spot $spans $x $y $margin]
+    lappend points $spot
+    lassign $spot px py
+    set py [expr {$py + $half_row}]
+    set nearest [lmap {x y} $samples distance $nearest {
+        expr {min($distance, abs($x - $px) + abs($y - $py))}
+    }]
 }
 
-# ------------------------------------------------------------------------------
-# Layout of a group
-# ------------------------------------------------------------------------------
-
-# The kinds are dealt in turn onto a square lattice of 1.62 um (six rows),
-# so that every part of a group holds each kind and the spares add about
-# six points of density to the logic around them. Each tie starts on its
-# spare, and the legaliser puts the two side by side.
-set deck {}
-set rounds [tcl::mathfunc::max {*}[lmap entry $::env(DSU_SPARE_CELLS) { lindex [split $entry :] 1 }]]
-for {set round 0} {$round < $rounds} {incr round} {
-    foreach entry $::env(DSU_SPARE_CELLS) {
-        lassign [split $entry :] master_name count
-        if {$round < $count} {
-            lappend deck [list $master_name $round]
-        }
-    }
-}
-set pitch [ord::microns_to_dbu 1.62]
-set side [expr {int(ceil(sqrt([llength $deck])))}]
-set reach [expr {($side - 1) * $pitch / 2}]
-
-set groups [dict create \
-    seq     [unit_centre $block {u_seq.*}] \
-    align_a [unit_centre $block {u_align_a.*}] \
-    align_b [unit_centre $block {u_align_b.*}] \
-    rf      [fence_centre $block $reach] \
-    add_mac [unit_centre $block {u_add.* u_mac.*}] \
-    pack    [unit_centre $block {u_pack.*}]]
+# South to north, then west to east, for the names
+set points [lsort -integer -index 0 $points]
+set points [lsort -integer -index 1 $points]
 
 # ------------------------------------------------------------------------------
 # Spares and their ties
 # ------------------------------------------------------------------------------
 
+set deck {}
+foreach entry $::env(DSU_SPARE_CELLS) {
+    lassign [split $entry :] master_name count
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        utl::error FLW 973 "Spare master $master_name not found."
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lappend deck [list $master $index]
+    }
+}
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set report [open $::env(REPORTS_DIR)/3_spares.txt w]
-puts $report [format "%-8s %-16s %6s %11s %11s" group centre spares "spares um2" "ties um2"]
 
-# Combinational spares and every tie are dont_touch. Spare flip-flops stay
-# free, because a dont_touch flop stops the clock tree builder. Their clock
-# pins are tied low, so the tree builder never takes them as sinks, and no
-# repair step sees a path through them.
-set tie_area [expr {[ord::dbu_to_microns [$tie_master getWidth]] * [ord::dbu_to_microns [$tie_master getHeight]]}]
+# A point inside the register file's fence gives its cells to the fence's
+# group, since the fence admits no other cell.
+set fence_group [$block findGroup rf_cells]
+set fence [lindex [[$block findRegion rf_fence] getBoundaries] 0]
+
+# Each spare and its tie sit side by side, dealt onto three rows about the
+# point, so that every kind lies within about 1 um of it.
+set report [open $::env(REPORTS_DIR)/3_spares.txt w]
+puts $report [format "%-6s %-8s %-16s %6s %11s %11s" point source place spares "spares um2" "ties um2"]
+set tie_area [expr {[um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]
 set total_cells 0
 set total_area 0.0
-dict for {group centre} $groups {
-    lassign $centre x y
-    set cells 0
+set number 0
+foreach point $points {
+    lassign $point x y
+    set label [format "p%02d" [incr number]]
+    set in_fence [expr {[$fence xMin] <= $x && $x <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]}]
+
+    set widths {0 0 0}
+    set slots {}
+    foreach card [lsort -decreasing -integer -index 0 [lmap card $deck {
+        list [[lindex $card 0] getWidth] {*}$card
+    }]] {
+        lassign $card width master index
+        set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+        lappend slots [list $row [lindex $widths $row] $master $index]
+        lset widths $row [expr {[lindex $widths $row] + $width + [$tie_master getWidth]}]
+    }
+
     set area 0.0
-    set position 0
-    foreach card $deck {
-        lassign $card master_name index
-        set master [$db findMaster $master_name]
-        if {$master eq "NULL"} {
-            utl::error FLW 973 "Spare master $master_name not found."
-        }
-        set kind [string tolower [lindex [split $master_name _] 0]]
-        set name "spare_${group}_${kind}_$index"
+    foreach slot $slots {
+        lassign $slot row offset master index
+        set kind [string tolower [lindex [split [$master getName] _] 0]]
+        set name "spare_${label}_${kind}_$index"
         set spare [odb::dbInst_create $block $master $name]
         set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
         set net [odb::dbNet_create $block "${name}_low"]
@@ -127,24 +179,31 @@ dict for {group centre} $groups {
             }
         }
 
-        set spot_x [expr {$x - $reach + ($position % $side) * $pitch}]
-        set spot_y [expr {$y - $reach + ($position / $side) * $pitch}]
+        set row_y [expr {$y + ([lindex {0 1 -1} $row]) * $row_height}]
+        set row_y [expr {min(max($row_y, [$core yMin]), [$core yMax] - $row_height)}]
+        set spot_x [expr {$x - [lindex $widths $row] / 2 + $offset}]
+        $spare setLocation $spot_x $row_y
+        $tie setLocation [expr {$spot_x + [$master getWidth]}] $row_y
         foreach inst [list $spare $tie] {
-            $inst setLocation $spot_x $spot_y
             $inst setPlacementStatus PLACED
+            if {$in_fence} {
+                $fence_group addInst $inst
+            }
         }
-        incr position
 
+        # Combinational spares and every tie are dont_touch. Spare flip-flops
+        # stay free, because a dont_touch flop stops the clock tree builder.
+        # Their clock pins are tied low, so the tree builder never takes them
+        # as sinks, and no repair step sees a path through them.
         $tie setDoNotTouch 1
         if {"CLOCK" ni [lmap mterm [$master getMTerms] { $mterm getSigType }]} {
             $spare setDoNotTouch 1
         }
-        incr cells
-        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    puts $report [format "%-8s (%5.1f, %5.1f) %6d %11.2f %11.2f" $group \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $cells $area [expr {$cells * $tie_area}]]
-    incr total_cells $cells
+    puts $report [format "%-6s %-8s (%6.2f, %6.2f) %6d %11.3f %11.3f" $label \
+        [expr {$in_fence ? "fence" : "rows"}] [um $x] [um $y] [llength $slots] $area [expr {[llength $slots] * $tie_area}]]
+    incr total_cells [llength $slots]
     set total_area [expr {$total_area + $area}]
 }
 close $report
@@ -152,5 +211,5 @@ close $report
 # Supplies of the new cells
 global_connect
 
-utl::info FLW 974 [format "%d spare cells of %.1f um2 in %d groups, and as many tie cells of %.1f um2." \
-    $total_cells $total_area [dict size $groups] [expr {$total_cells * $tie_area}]]
+utl::info FLW 974 [format "%d spare cells of %.1f um2 at %d points (%d of the lattice), and as many tie cells of %.1f um2." \
+    $total_cells $total_area [llength $points] $lattice_points [expr {$total_cells * $tie_area}]]

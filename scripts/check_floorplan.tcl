@@ -31,7 +31,7 @@ foreach line [split [string map {"\\\n" " "} [read $config]] "\n"] {
     }
 }
 close $config
-foreach name {DSU_KEEPOUT DSU_RF_DENSITY DSU_SPARE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT} {
+foreach name {DSU_KEEPOUT DSU_RF_DENSITY DSU_SPARE_CELLS DSU_SPARE_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT} {
     if {![dict exists $settings $name]} {
         error "$::env(CHECK_CONFIG) sets no $name"
     }
@@ -479,31 +479,17 @@ record scan_enable_tree [expr {$widest <= 64 && $enables == $gates}] \
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Each group lies in its unit: its spares' centre inside the box of the
-# middle 80 % of the unit's cells in each direction, or, for the register
-# file's group, outside the fence and within 10 um of it.
-set spare_regions {
-    seq      {u_seq.*}
-    align_a  {u_align_a.*}
-    align_b  {u_align_b.*}
-    rf       {}
-    add_mac  {u_add.* u_mac.*}
-    pack     {u_pack.*}
-}
-set planned 0
+# Every point holds the planned spares, free or taken
+set planned {}
 foreach entry [dict get $settings DSU_SPARE_CELLS] {
-    incr planned [lindex [split $entry :] 1]
+    lassign [split $entry :] master_name count
+    dict set planned $master_name $count
 }
+set limit [dict get $settings DSU_SPARE_DISTANCE]
 
 proc centre_um {inst} {
     set box [$inst getBBox]
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc middle_range {values} {
-    set sorted [lsort -real $values]
-    set count [llength $sorted]
-    list [lindex $sorted [expr {$count / 10}]] [lindex $sorted [expr {$count * 9 / 10}]]
 }
 
 # A spare is free while every input sits on its own tie net and its output
@@ -528,71 +514,109 @@ proc spare_state {inst} {
     return mixed
 }
 
-set spares [dict create]
-set taken [dict create]
+set point_masters [dict create]
+set free_spares [dict create]
+set free_count 0
+set taken {}
 set mixed {}
-set unit_points [dict create]
+set logic_cells {}
 foreach inst $std_cells {
     set name [$inst getName]
-    if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> group]} {
-        dict lappend spares $group [centre_um $inst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^spare_.*_tie$} $name]} continue
+    if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> point]} {
+        dict lappend point_masters $point $master
         switch [spare_state $inst] {
-            taken { dict lappend taken $group $name }
+            free {
+                dict lappend free_spares $master [centre_um $inst]
+                incr free_count
+            }
+            taken { lappend taken $name }
             mixed { lappend mixed $name }
         }
         continue
     }
-    dict for {group patterns} $spare_regions {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} { dict lappend unit_points $group [centre_um $inst] }
-        }
+    if {![regexp {^TAPCELL} $master]} {
+        lappend logic_cells [centre_um $inst]
     }
 }
 
-set counts {}
 set spare_faults {}
-dict for {group patterns} $spare_regions {
-    set points [expr {[dict exists $spares $group] ? [dict get $spares $group] : {}}]
-    set used [expr {[dict exists $taken $group] ? [llength [dict get $taken $group]] : 0}]
-    lappend counts "$group [expr {[llength $points] - $used}]+$used"
-    if {![llength $points]} {
-        lappend spare_faults "$group missing"
-        continue
-    }
-    if {[llength $points] != $planned} {
-        lappend spare_faults "$group has [llength $points]"
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-    if {$group eq "rf"} {
-        if {$fence eq ""} {
-            set inside 0
-        } else {
-            set dx [expr {max([um [$fence xMin]] - $x, $x - [um [$fence xMax]], 0)}]
-            set dy [expr {max([um [$fence yMin]] - $y, $y - [um [$fence yMax]], 0)}]
-            set inside [expr {hypot($dx, $dy) > 0 && hypot($dx, $dy) <= 10.0}]
-        }
-    } elseif {[dict exists $unit_points $group]} {
-        set unit [dict get $unit_points $group]
-        lassign [middle_range [lmap point $unit { lindex $point 0 }]] x1 x2
-        lassign [middle_range [lmap point $unit { lindex $point 1 }]] y1 y2
-        set inside [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
-    } else {
-        set inside 0
-    }
-    if {!$inside} {
-        lappend spare_faults [format "%s at (%.1f, %.1f) outside its unit" $group $x $y]
+dict for {point masters} $point_masters {
+    set held {}
+    foreach master $masters { dict incr held $master }
+    if {[lsort -stride 2 $held] ne [lsort -stride 2 $planned]} {
+        lappend spare_faults "$point holds [lsort $masters]"
     }
 }
 foreach name $mixed {
     lappend spare_faults "$name half taken"
 }
-record spare_groups [expr {![llength $spare_faults]}] \
-    "[join $counts ", "][expr {[llength $spare_faults] ? "; [join $spare_faults ", "]" : ""}]" \
-    "[dict size $spare_regions] groups of $planned spares (free+taken), each in its unit"
-dict for {group names} $taken {
-    puts "spares taken in $group: [join [lsort $names] {, }]"
+record spare_points [expr {[dict size $point_masters] && ![llength $spare_faults]}] \
+    "[dict size $point_masters] points, $free_count free and [llength $taken] taken[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 2] ", "]" : ""}]" \
+    "the planned kinds at every point"
+if {[llength $taken]} {
+    puts "spares taken: [join [lsort $taken] {, }]"
 }
+
+# Largest distance from a logic cell to the nearest free spare of each kind,
+# along x and y between cell centres. Cells are binned, and each bin keeps
+# only the spares that can be nearest to some point of it: those no farther
+# from the bin than the best spare's distance to the bin's far corner.
+proc bin_candidates {spots x1 y1 x2 y2} {
+    set upper inf
+    foreach spot $spots {
+        lassign $spot x y
+        set far [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
+        set upper [expr {min($upper, $far)}]
+    }
+    lmap spot $spots {
+        lassign $spot x y
+        expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) <= $upper ? $spot : [continue]}
+    }
+}
+
+set bin 4.0
+set binned_cells [dict create]
+foreach cell $logic_cells {
+    lassign $cell x y
+    dict lappend binned_cells "[expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]" $cell
+}
+set worst_kind ""
+set worst_distance 0.0
+dict for {master count} $planned {
+    set spots [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}]
+    set largest [expr {[llength $spots] ? 0.0 : inf}]
+    set largest_at {0 0}
+    if {[llength $spots]} {
+        dict for {key cells} $binned_cells {
+            lassign $key column row
+            set candidates [bin_candidates $spots [expr {$column * $bin}] [expr {$row * $bin}] \
+                [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]]
+            foreach cell $cells {
+                lassign $cell x y
+                set best inf
+                foreach spot $candidates {
+                    lassign $spot spot_x spot_y
+                    set best [expr {min($best, abs($spot_x - $x) + abs($spot_y - $y))}]
+                }
+                if {$best > $largest} {
+                    set largest $best
+                    set largest_at $cell
+                }
+            }
+        }
+    }
+    puts [format "spare distance %-22s %3d free, largest %5.1f um, from the cell at (%.1f, %.1f)" \
+        $master [llength $spots] $largest {*}$largest_at]
+    if {$largest > $worst_distance} {
+        set worst_distance $largest
+        set worst_kind $master
+    }
+}
+record spare_distance [expr {[llength $logic_cells] && $worst_distance <= $limit}] \
+    [format "largest %.1f um (%s), %d cells" $worst_distance $worst_kind [llength $logic_cells]] \
+    "every kind within $limit um of every cell"
 
 # ------------------------------------------------------------------------------
 # Verdict

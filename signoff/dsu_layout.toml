@@ -142,10 +142,10 @@ needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
 
 [[fault]]
-name    = "spare_group"
-build   = "tclsh tests/faults/spare_group.tcl build/flow/results/asap7/dsu/base_eco/6_final.def"
+name    = "spare_region"
+build   = "tclsh tests/faults/spare_region.tcl build/flow/results/asap7/dsu/base_eco/6_final.def"
 command = "make check-floorplan-routed ROUTED_DEF=build/flow/results/asap7/dsu/base_eco/6_final.def"
-says    = "pack missing"
+says    = "spare_distance           FAIL"
 needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.def"]
 release = true
 
