@@ -78,11 +78,11 @@ export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 # Every logic cell must have a free spare of each kind within the distance,
 # in um between cell centres along x and y (the specification derives it).
 # The lattice pitch in x and y is in um.
-export DSU_SPARE_CELLS    = SDFHx1_ASAP7_75t_L:1 INVx2_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:1 \
+export DSU_SPARE_CELLS    = SDFHx1_ASAP7_75t_L:1 INVx2_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 \
                             NAND2x2_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 \
                             XOR2x2_ASAP7_75t_R:1 AO32x2_ASAP7_75t_R:1
-export DSU_SPARE_DISTANCE = 18.0
-export DSU_SPARE_PITCH    = 32.0 15.5
+export DSU_SPARE_DISTANCE = 20.0
+export DSU_SPARE_PITCH    = 26.0 20.0
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -531,7 +531,10 @@ foreach inst $std_cells {
                 dict lappend free_spares $master [centre_um $inst]
                 incr free_count
             }
-            taken { lappend taken $name }
+            taken {
+                lappend taken $name
+                lappend logic_cells [centre_um $inst]
+            }
             mixed { lappend mixed $name }
         }
         continue
