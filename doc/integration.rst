@@ -356,91 +356,75 @@ Spare cells
 ===========
 
 The macro carries spare cells for logic fixes that change only metal and
-via masks. They are placed in six groups of 45 spares, one group in each of
-the units listed in the following table. Every group holds the same spares.
+via masks. From release 1.5 they stand at 31 places spread over the
+standard-cell rows, each holding one spare of every kind, so that every
+logic cell of the macro has a free spare of each kind within 20 um along x
+and y (Manacor-DSU Specification, section Spare cells). Release 1.3's six
+groups of 45 left cells up to 60 um from a spare, and release 1.4's ECO
+drove 15 to 30 um of wire from x1 spares. The spares of each place are
+given in the following table. Together the 31 places hold 248 spares and
+248 ties of 47.46 um2.
 
-==============  ====================================================  ==========
-Group           Unit and place                                        Centre, um
-==============  ====================================================  ==========
-``seq``         descriptor sequencer, amid its cells                  35.8, 54.7
-``align_a``     A alignment pipe, amid its cells                      33.2, 19.0
-``align_b``     B alignment pipe, amid its cells                      109.4, 63.5
-``rf``          just east of the register file's fence                103.2, 32.9
-``add_mac``     adder and multiply-accumulate, amid their cells       95.7, 7.1
-``pack``        result packer, west of the result SRAMs               120.6, 26.5
-==============  ====================================================  ==========
+================  ========================  =====  ==========  ============
+Kind              Cell                      Drive  Per place   Whole macro
+================  ========================  =====  ==========  ============
+scan flip-flop    ``SDFHx1_ASAP7_75t_L``    x1     1           31
+inverter          ``INVx2_ASAP7_75t_R``     x2     1           31
+buffer            ``BUFx4f_ASAP7_75t_R``    x4     1           31
+NAND2             ``NAND2x2_ASAP7_75t_R``   x2     1           31
+NOR2              ``NOR2x1_ASAP7_75t_R``    x1     1           31
+AOI               ``AOI21x1_ASAP7_75t_R``   x1     1           31
+XOR2              ``XOR2x2_ASAP7_75t_R``    x2     1           31
+2:1 mux (AO32)    ``AO32x2_ASAP7_75t_R``    x2     1           31
+================  ========================  =====  ==========  ============
 
-Each group covers about 11 x 10 um. Its centre is the mean of its spares'
-origins, measured from the die's south-west corner in the routed DEF of run
-29. The groups are placed anew on every build, so they move with the layout.
-The
-spares of each group are given in the following table. All six groups
-together hold six times these counts, 270 spares of 35.1 um2 and 270 ties of
-11.8 um2.
+The places lie on a staggered lattice of 26 x 20 um centred on the core,
+with four more in the corners beside the memories and the keep-out, and
+three of them inside the register file's fence. They are found anew on each
+build from the rows, so they depend on the floorplan and not on the
+placement. Each place's cells lie within about 1 um of it. The flow's report
+``3_spares.txt`` lists the places, and the final netlist and DEF give every
+spare's cell and position.
 
-================  =======================  =========  ==========
-Kind              Cell                     Per group  Six groups
-================  =======================  =========  ==========
-inverter          ``INVx1_ASAP7_75t_R``    8          48
-buffer            ``BUFx2_ASAP7_75t_R``    4          24
-NAND2             ``NAND2x1_ASAP7_75t_R``  6          36
-NOR2              ``NOR2x1_ASAP7_75t_R``   6          36
-AOI               ``AOI21x1_ASAP7_75t_R``  3          18
-OAI               ``OAI22x1_ASAP7_75t_R``  3          18
-XOR2              ``XOR2x2_ASAP7_75t_R``   3          18
-2:1 mux (AO32)    ``AO32x1_ASAP7_75t_R``   6          36
-scan flip-flop    ``SDFHx1_ASAP7_75t_L``   6          36
-================  =======================  =========  ==========
-
-A spare is named ``spare_GROUP_KIND_N``, such as ``spare_pack_ao32x1_2``,
-and its own tie cell ``spare_GROUP_KIND_N_tie`` holds all of its inputs low
-through the net ``spare_GROUP_KIND_N_low``. Its outputs are open. The spare
+A spare is named ``spare_PLACE_KIND_N``, such as ``spare_p17_ao32x2_0``,
+and its own tie cell ``spare_PLACE_KIND_N_tie`` holds all of its inputs low
+through the net ``spare_PLACE_KIND_N_low``. Places are numbered from south
+to north and then from west to east. A spare's outputs are open. The spare
 flip-flops have their clock tied low and are on no scan chain, so the chain
 order file lists none of them. The spares sit in the final netlist as cells
 whose outputs drive nothing. They reach no port, so they add no pin to the
 LEF and no timing arc to the Liberty views, and they add only their leakage
-to the macro's power.
+to the macro's power. Release 1.5 takes no spare.
 
-Release 1.4 takes two spares of the B alignment pipe's group for the sign
-of an overflowed zero result (finding H1 of the design review): an AO32 and
-an AOI21, which select the sign code. Release 1.2's ECO added cells to
-release 1.1's routed layout instead, and release 1.3 was a new layout. The
-spares used and left are given in the following table.
-
-==============  ====  ====  ==========================================
-Group           Used  Left  Taken
-==============  ====  ====  ==========================================
-``seq``         0     45
-``align_a``     0     45
-``align_b``     2     43    ``spare_align_b_ao32x1_4``,
-                            ``spare_align_b_aoi21x1_1``
-``rf``          0     45
-``add_mac``     0     45
-``pack``        0     45
-==============  ====  ====  ==========================================
-
-A taken spare's inputs and output are on design nets, and its tie cell
-keeps driving its own net, which no pin reads. ``make
-check-floorplan-routed`` counts free and taken spares in each group and
-fails on a spare that is half taken.
+An ECO can count on a spare of every kind within 20 um of the logic it
+changes. At SS, an x2 spare driving 20 um of wire takes about 10 ps for the
+wire, a quarter of the timing ECO's setup margin of 40 ps, and the x4
+buffer drives about 40 um for the same. An x1 spare (NOR2, AOI21,
+flip-flop) takes about 20 ps for 20 um. A taken spare's inputs and output are on design nets,
+and its tie cell keeps driving its own net, which no pin reads. ``make
+check-floorplan-routed`` counts free and taken spares, fails on a spare that
+is half taken, and gives the largest distance from any cell to a free spare
+of each kind, which it holds to 20 um. After an ECO that takes spares the
+check may fail on that distance near the change, which the ECO's record
+then states.
 
 A metal-only ECO is made as release 1.4's was. Its nets and wires change,
 while every cell keeps its master and place, so the base layers stay those
 of the release.
 
 1. The fix is made in the RTL, the reference model and the case files, as a
-   patch in ``eco/`` that ``make eco-source`` applies to a copy. The
-   release's RTL stays, so that ``make`` rebuilds its database.
+   patch in ``eco/`` that make applies to a copy. The release's RTL stays,
+   so that ``make`` rebuilds its database.
 2. The fix is mapped onto the release's netlist by hand: which nets carry
    the old function, which spares give the new one and which pins move.
-   Synthesis of the patched RTL (``make eco-synth``) shows the new
-   function, though not in the release's gates.
-3. A script on the routed database (``flow/eco_spare.tcl``, run by ``make
-   flow-eco-spare``) finds those nets by query from named registers, takes
-   the free spares of the right kind nearest to the pins that they join,
-   moves the pins, and reports the changed paths' timing before and after.
-   A spare flip-flop would join the nearest leaf net of the clock tree and
-   be listed as an exception to the frozen clock tree.
+   Synthesis of the patched RTL shows the new function, though not in the
+   release's gates.
+3. A script on the routed database finds those nets by query from named
+   registers, takes the free spares of the right kind nearest to the pins
+   that they join, moves the pins, and reports the changed paths' timing
+   before and after. Release 1.4's script (``flow/eco_spare.tcl`` at commit
+   38b9fc7) is the model. A spare flip-flop would join the nearest leaf net
+   of the clock tree and be listed as an exception to the frozen clock tree.
 4. The wires of every net whose pins changed are removed, and the router
    wires those nets again by incremental global and detailed routing. In
    release 1.4 it moved no other net's wires. Fill stays.
@@ -449,13 +433,13 @@ of the release.
    base layers, pins, pin order, outline, clock tree and the layers that
    the change does not need, and goals of no cell changed and the nets
    rerouted. Sign-off proves the ECO's netlist equal to the patched RTL's
-   synthesis, and ``make equivalence-eco`` to the patched RTL itself. The
-   own checks run again, and the views are rebuilt.
+   synthesis, and the equivalence check proves it equal to the patched RTL
+   itself. The own checks run again, and the views are rebuilt.
 
 Release 1.4's change routed eight nets again on M2 to M7, whose new vias land
-on the cells' M1 pins, so the changed masks are M1 to M7 and V1 to V6. Every
-base layer, V7, M8, V8 and M9 are release 1.3's, which sign-off's frozen
-check proves. Holding more masks means making every other net's wiring fixed
+on the cells' M1 pins, so the changed masks were M1 to M7 and V1 to V6. Every
+base layer, V7, M8, V8 and M9 were release 1.3's, which sign-off's frozen
+check proved. Holding more masks means making every other net's wiring fixed
 before routing, which has not been tried. A spare flip-flop that an ECO
 takes stays off the chains unless the ECO also links it into one, and its
 state is then not scanned.

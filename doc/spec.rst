@@ -712,7 +712,7 @@ functional ones after the floorplan, and the chains are stitched by location
 after a first global placement, each up the west half of a stripe of the
 core and down its east half. The chains are balanced by flop count, so each
 holds the flop count divided by 16, within one. The 5,705 flip-flops of
-release 1.3 give nine chains of 357 and seven of 356. The 36 spare
+release 1.3 give nine chains of 357 and seven of 356. The 31 spare
 flip-flops are on no chain (section Spare cells). Once the clock tree is built, the flops of
 each chain are put in order by clock leaf, so that two neighbours on a chain
 share a leaf wherever the chain allows. A link between two leaves takes the
@@ -938,85 +938,115 @@ Spare cells
 -----------
 
 The macro is placed sixteen times, so a logic fix after tape-out must change
-only metal and via masks. Spare cells for such a fix are placed in six groups,
-in the units where fixes are likely and beside the nets that a fix would
-reach. Each group holds the same 45 spares. Their kinds are the design's most
-used cell of each function in the placed netlist without spares (run 24b of
-the run records, 29,898 cells), as given in the following table.
+only metal and via masks. Spare cells for such a fix are spread over the
+standard-cell rows, so that every logic cell has a free spare of each kind
+within 20 um. The distance is measured along x and y between cell centres,
+which is the shortest wire that can join them.
 
-================  =======================  ============================  =====  ==========
-Kind              Cell                     Use in the placed netlist     Group  Group area
-================  =======================  ============================  =====  ==========
-inverter          ``INVx1_ASAP7_75t_R``    5,919 of 6,600 inverters      8      0.350 um2
-buffer            ``BUFx2_ASAP7_75t_R``    682 of 1,401 buffers          4      0.292 um2
-NAND2             ``NAND2x1_ASAP7_75t_R``  146 of 148 NAND2               6      0.525 um2
-NOR2              ``NOR2x1_ASAP7_75t_R``   247 of 248 NOR2                6      0.525 um2
-AOI               ``AOI21x1_ASAP7_75t_R``  34 AOI21, 23 AOI22            3      0.350 um2
-OAI               ``OAI22x1_ASAP7_75t_R``  562 OAI22, 86 OAI21           3      0.437 um2
-XOR2              ``XOR2x2_ASAP7_75t_R``   86 of 133 XOR2                3      0.481 um2
-2:1 mux           ``AO32x1_ASAP7_75t_R``   6,519 of 6,579 AO32           6      0.700 um2
-scan flip-flop    ``SDFHx1_ASAP7_75t_L``   5,637 of 5,666 flip-flops     6      2.187 um2
-tie to 0          ``TIELOx1_ASAP7_75t_L``  one for each spare            45     1.968 um2
-================  =======================  ============================  =====  ==========
+Release 1.4's metal-only ECO showed why the distance matters. Release 1.3
+held its spares in six groups of 45, one in each of six units, and no group
+lay within 14 um of the loads of the sign that the ECO changed. Every
+structure that was tried drove 15 to 30 um of wire from x1 spares, and each
+mux on the path cost about 80 ps (run record "Metal-only ECO with spare
+cells"). Measured as below, release 1.3's layout left cells 54 to 60 um from
+the nearest spare of a kind.
+
+The distance is derived from the timing ECO's setup margin of 40 ps at SS
+(section Threshold voltage mix). A quarter of it, 10 ps, is allowed for the
+wire that a spare drives. Routed signal nets carry 0.152 fF per um in
+sign-off's extraction at SS (8,351 nets longer than 5 um in release 1.3's
+layout, run record "Spare cells spread over the rows"). The load slope is
+the Liberty model's at SS between 1 and 4 fF. The following table gives the delay that one um of that wire adds
+to a spare's output at SS, and the wire that 10 ps pays for.
+
+================================  ==============  ===========  ============
+Spare                             Load slope      Wire delay   Wire for
+                                                               10 ps
+================================  ==============  ===========  ============
+x1 NOR2, AOI21 and flip-flop      6.4 to 6.6      1.0 ps/um    10 um
+                                  ps/fF
+x2 inverter and NAND2             3.3 ps/fF       0.50 ps/um   20 um
+x2 XOR2                           3.6 ps/fF       0.54 ps/um   18 um
+x2 AO32                           4.0 ps/fF       0.60 ps/um   17 um
+x4 buffer                         1.6 ps/fF       0.24 ps/um   42 um
+================================  ==============  ===========  ============
+
+The area of release 1.3's spares pays for about 31 places that hold one
+spare of each kind. A staggered lattice of such places over the rows, with
+the few pockets that it leaves beside the memories and the keep-out filled,
+reaches every cell within about 18.5 um. The distance is therefore set at
+20 um, and the kinds that an ECO most often puts in series with a path take
+x2 or x4 drive, which carries that wire within about a quarter of the
+margin. An x1 spare at the full distance takes about half of it.
+
+The kinds and their cells are given in the following table. Each function
+is the one that the design uses most in its class, as in release 1.3, and
+the drive is raised for the inverter, the buffer, the NAND2 and the AO32.
+The OAI22 of release 1.3 is left out, since an AOI21 or an AO32 with
+inverters serves its function and its place pays for the drive of the
+others. The counts and areas are those of run 32b of the run record "Spare
+cells spread over the rows".
+
+================  ========================  =====  ======  ==========
+Kind              Cell                      Drive  Spares  Area
+================  ========================  =====  ======  ==========
+scan flip-flop    ``SDFHx1_ASAP7_75t_L``    x1     31      11.30 um2
+inverter          ``INVx2_ASAP7_75t_R``     x2     31      1.81 um2
+buffer            ``BUFx4f_ASAP7_75t_R``    x4     31      3.62 um2
+NAND2             ``NAND2x2_ASAP7_75t_R``   x2     31      4.52 um2
+NOR2              ``NOR2x1_ASAP7_75t_R``    x1     31      2.71 um2
+AOI               ``AOI21x1_ASAP7_75t_R``   x1     31      3.62 um2
+XOR2              ``XOR2x2_ASAP7_75t_R``    x2     31      4.97 um2
+2:1 mux           ``AO32x2_ASAP7_75t_R``    x2     31      4.07 um2
+tie to 0          ``TIELOx1_ASAP7_75t_L``   x1     248     10.85 um2
+all                                                        47.46 um2
+================  ========================  =====  ======  ==========
 
 The kit has no 2:1 mux cell, and synthesis builds the design's muxes from
-AO32x1, its most used cell. A spare AO32x1 with a spare inverter on the
+AO32x1, its most used cell. A spare AO32 with a spare inverter on the
 select is a 2:1 mux, with its third A input joined to another or used as a
 qualifier. The logic spares are RVT, the flavour of most of the design's
-logic, and the flip-flops are LVT like every flip-flop of the macro.
+logic, and the flip-flops are LVT like every flip-flop of the macro. The
+248 spares and their ties take 47.46 um2, against 46.9 um2 for release
+1.3's 270, and add 47.46 / 12,605.9 = 0.38 points to the utilization of the
+frozen core.
 
-The groups take 1% of the standard-cell area, ties included. The routed
-design of release 1.0 holds 4,683.1 um2 of standard cells (run 20), of which
-1% is 46.8 um2, or 7.8 um2 for each of six groups. A group takes 5.85 um2 of
-spares and 1.97 um2 of ties, 7.81 um2 in all, and the six groups take
-46.9 um2 in 270 spares and 270 ties. That adds 46.9 / 12,605.9 = 0.37 points
-to the utilization of the frozen core. The routed design with the spares is
-at 51.2% (run 24a, and run 25 of release 1.1 with its power grid), inside the
-window of 48 to 52%.
+The places are found by query after global placement. A lattice of 26 x
+20 um is centred on the core, with every other lattice row shifted east by
+13 um, so that the areas nearest to each place tile the core with little
+waste at a Manhattan distance. A place that falls on a memory, a halo or the
+keep-out, where there are no rows, or up to a quarter pitch outside the
+core, moves to the nearest spot on a row. The 27 places of the lattice leave
+corners beside the memories and the keep-out beyond the reach. The row spot
+farthest from every place then takes a new place, until every row spot lies
+within 18.5 um. That is the distance less 1.5 um, the spread of a place's
+cells in legalization. Run 32b added four such places, at the south-west and
+south-east corners of the core, on the west edge below the A low SRAM and on
+the east edge between the result high SRAM and the keep-out.
 
-The groups are found by query after global placement, as given in the
-following table. The places are the mean of each group's spare origins in
-run 29, the layout of release 1.3, in um from the die's south-west corner.
+The 16 cells of a place, each spare beside its tie, are dealt onto the row
+of the place and the rows above and below it, about 1.9 um long each, and
+the legalizer puts them on free sites. Three places of run 32b lie inside
+the register file's fence. Their cells join the fence's group, which the
+fence requires of every cell inside it, so that the register file's own
+cells have spares within the distance too. They add 0.2 points to the
+fence's density.
 
-===========  ======================================================  =============
-Group        Centre                                                  Run 29
-===========  ======================================================  =============
-``seq``      the ``u_seq`` cell nearest the median of ``u_seq``'s     (35.8, 54.7)
-             cells
-``align_a``  the same for ``u_align_a``                              (33.2, 19.0)
-``align_b``  the same for ``u_align_b``                              (109.4, 63.5)
-``rf``       east of the register file's fence at its mid-height,    (103.2, 32.9)
-             facing the adder, the operand select and the MAC
-``add_mac``  the same for the cells of ``u_add`` and ``u_mac``       (95.7, 7.1)
-             together
-``pack``     the same for ``u_pack``, 13 um west of the result        (120.6, 26.5)
-             SRAMs' pin edge
-===========  ======================================================  =============
-
-A nearest cell, and not the median point itself, is taken as the centre, so
-that no group lands on an SRAM or inside the fence. The spares of a group are
-dealt kind by kind onto a lattice of 7 x 7 points 1.62 um apart, and the
-legalizer puts each on the nearest free sites. A group thus covers about
-11 x 11 um, where it adds about six points of density. The register file's
-group starts 1 um east of the fence, which no other cell may enter.
-
-Every spare is named ``spare_GROUP_KIND_N`` (``spare_rf_nand2x1_3``, say).
-Each has a tie cell of its own, named with ``_tie`` added, which holds every
-input low, the clock, scan enable and scan input of a flip-flop included.
-Every output is open. With a tie of its own, an ECO that takes a spare
-changes that spare's nets alone. Release 1.4 takes two of the B alignment
-pipe's group (an AO32 and an AOI21) for the sign select of finding H1. Their
-ties stay in place and keep driving their own nets, which no pin reads, so
-that the netlist keeps every cell of release 1.3.
+Places are numbered from south to north and from west to east, and every
+spare is named ``spare_PLACE_KIND_N`` (``spare_p17_nand2x2_0``, say). Each
+has a tie cell of its own, named with ``_tie`` added, which holds every
+input low through the net named with ``_low``, the clock, scan enable and
+scan input of a flip-flop included. Every output is open. With a tie of its
+own, an ECO that takes a spare changes that spare's nets alone. The flow's
+report ``3_spares.txt`` lists each place and where it lies.
 
 The combinational spares and the ties are dont_touch, so that no repair step
 removes or resizes them. The spare flip-flops are left free, because a
 dont_touch flip-flop stops the clock tree builder. Nothing changes them all
 the same. Their clock is tied low, so they are no sink of the tree, no timing
-path starts or ends at them, and their output drives nothing. Sign-off times
-24,314 endpoints with the spares and without them.
+path starts or ends at them, and their output drives nothing.
 
-The 36 spare flip-flops are on no scan chain. With its clock tied low, a
+The 31 spare flip-flops are on no scan chain. With its clock tied low, a
 spare on a chain would never shift and would cut the chain. The chains are
 stitched before the spares exist, so that the stitching cannot take one, and
 the chain order, the scan trace and the floorplan check fail on a spare
@@ -1025,12 +1055,14 @@ clock from a leaf of the tree and stays off the chains, with its scan enable
 and scan input still tied, unless the ECO also links it into a chain. Its
 state is then not scanned, which the test coverage of that ECO allows for.
 
-The floorplan check counts the spares of each group, free and taken. It
-fails where a group is missing or has other than 45 spares, where a spare is
-half taken (some inputs on its tie net, or inputs free with an open output),
-or where the centre of its spares lies outside its unit. For a unit group that is the box of the middle 80% of
-the unit's cells in each direction, and for the register file's group the
-band up to 10 um outside the fence.
+The floorplan check finds the spares by name and judges them on the placed
+and on the routed layout. It fails where a place holds other kinds than the
+planned ones, where a spare is half taken (some inputs on its tie net, or
+inputs free with an open output), or where the largest distance from any
+logic cell to the nearest free spare of a kind exceeds 20 um. Logic cells
+are all standard cells but taps, fill, decaps, free spares and ties, so that
+a taken spare counts as logic. The check counts free and taken spares and
+gives the largest distance of each kind, with the cell at which it occurs.
 
 Pins
 ----
@@ -1310,7 +1342,7 @@ itself is unchanged from release 1.2, and sign-off runs the twelve runs at
 each grade's period. The project's own scripts measure
 utilization, the outline ratio, the keep-out, the pin sides, the macro
 orientations, the scan chains, the routing layers, the SLVT share, the
-register file region and the spare groups, because sign-off does not.
+register file region and the spares' distance, because sign-off does not.
 
 Each leaf unit (``dsu_add``, ``dsu_rf``, ``dsu_mac``, ``dsu_edit``) has its
 own self-checking testbench, built at 8, 12 and 16 lanes by ``make

@@ -74,7 +74,7 @@ export POST_GLOBAL_PLACE_TCL = $(DSU_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(DSU_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 
-# Spare cells at each point of a staggered lattice over the rows, MASTER:COUNT.
+# Spare cells at each place of a staggered lattice over the rows, MASTER:COUNT.
 # Every logic cell must have a free spare of each kind within the distance,
 # in um between cell centres along x and y (the specification derives it).
 # The lattice pitch in x and y is in um.

@@ -18,7 +18,7 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 # ------------------------------------------------------------------------------
 
 # Rows are cut around the memories, their halos and the keep-out, so a spot
-# on a row is free. A row too short for a point's cells is left out.
+# on a row is free. A row too short for a place's cells is left out.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spans {}
 foreach row [$block getRows] {
@@ -27,7 +27,7 @@ foreach row [$block getRows] {
     lappend spans [list [$box xMin] [$box xMax] [$box yMin]]
 }
 
-# Nearest spot on a row to a point, as {x y} with y at the row's bottom
+# Nearest spot on a row to a place, as {x y} with y at the row's bottom
 proc nearest_spot {spans x y margin} {
     set best {}
     set best_distance inf
@@ -49,7 +49,7 @@ proc nearest_spot {spans x y margin} {
 
 # A staggered lattice centred on the core: every other lattice row is
 # shifted by half the pitch, which suits a limit on Manhattan distance.
-# Points up to a quarter pitch outside the core move in to the nearest row.
+# Places up to a quarter pitch outside the core move in to the nearest row.
 lassign $::env(DSU_SPARE_PITCH) pitch_x pitch_y
 set pitch_x [dbu $pitch_x]
 set pitch_y [dbu $pitch_y]
@@ -57,7 +57,7 @@ set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set margin [dbu 1.0]
 
-set points {}
+set places {}
 for {set j -8} {$j <= 8} {incr j} {
     for {set i -8} {$i <= 8} {incr i} {
         set x [expr {$centre_x + $i * $pitch_x + ($j % 2 ? $pitch_x / 2 : 0)}]
@@ -65,21 +65,21 @@ for {set j -8} {$j <= 8} {incr j} {
         if {$x < [$core xMin] - $pitch_x / 4 || $x > [$core xMax] + $pitch_x / 4 ||
             $y < [$core yMin] - $pitch_y / 4 || $y > [$core yMax] + $pitch_y / 4} continue
         set spot [nearest_spot $spans $x $y $margin]
-        if {$spot ni $points} {
-            lappend points $spot
+        if {$spot ni $places} {
+            lappend places $spot
         }
     }
 }
-set lattice_points [llength $points]
+set lattice_places $places
 
 # ------------------------------------------------------------------------------
-# Points for the pockets
+# Places for the pockets
 # ------------------------------------------------------------------------------
 
 # Corners beside the memories and the keep-out lie farther from the lattice
-# than its pitch allows. The row spot farthest from every point takes a new
-# point until each spot is within the reach, which is the specification's
-# distance less 1.5 um for the legaliser's spread of a point's cells.
+# than its pitch allows. The row spot farthest from every place takes a new
+# place until each spot is within the reach, which is the specification's
+# distance less 1.5 um for the legaliser's spread of a place's cells.
 set reach [dbu [expr {$::env(DSU_SPARE_DISTANCE) - 1.5}]]
 set samples {}
 foreach span $spans {
@@ -93,8 +93,8 @@ set half_row [expr {$row_height / 2}]
 set nearest {}
 foreach {x y} $samples {
     set best inf
-    foreach point $points {
-        lassign $point px py
+    foreach place $places {
+        lassign $place px py
         set best [expr {min($best, abs($x - $px) + abs($y - $py - $half_row))}]
     }
     lappend nearest $best
@@ -106,7 +106,7 @@ while 1 {
     set x [lindex $samples [expr {2 * $index}]]
     set y [lindex $samples [expr {2 * $index + 1}]]
     set spot [nearest_spot $spans $x $y $margin]
-    lappend points $spot
+    lappend places $spot
     lassign $spot px py
     set py [expr {$py + $half_row}]
     set nearest [lmap {x y} $samples distance $nearest {
@@ -115,8 +115,8 @@ while 1 {
 }
 
 # South to north, then west to east, for the names
-set points [lsort -integer -index 0 $points]
-set points [lsort -integer -index 1 $points]
+set places [lsort -integer -index 0 $places]
+set places [lsort -integer -index 1 $places]
 
 # ------------------------------------------------------------------------------
 # Spares and their ties
@@ -135,21 +135,21 @@ foreach entry $::env(DSU_SPARE_CELLS) {
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
-# A point inside the register file's fence gives its cells to the fence's
+# A place inside the register file's fence gives its cells to the fence's
 # group, since the fence admits no other cell.
 set fence_group [$block findGroup rf_cells]
 set fence [lindex [[$block findRegion rf_fence] getBoundaries] 0]
 
 # Each spare and its tie sit side by side, dealt onto three rows about the
-# point, so that every kind lies within about 1 um of it.
+# place, so that every kind lies within about 1 um of it.
 set report [open $::env(REPORTS_DIR)/3_spares.txt w]
-puts $report [format "%-6s %-8s %-16s %6s %11s %11s" point source place spares "spares um2" "ties um2"]
+puts $report [format "%-6s %-8s %-7s %-16s %6s %11s %11s" place from region location spares "spares um2" "ties um2"]
 set tie_area [expr {[um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]
 set total_cells 0
 set total_area 0.0
 set number 0
-foreach point $points {
-    lassign $point x y
+foreach place $places {
+    lassign $place x y
     set label [format "p%02d" [incr number]]
     set in_fence [expr {[$fence xMin] <= $x && $x <= [$fence xMax] && [$fence yMin] <= $y && $y <= [$fence yMax]}]
 
@@ -201,8 +201,9 @@ foreach point $points {
         }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
-    puts $report [format "%-6s %-8s (%6.2f, %6.2f) %6d %11.3f %11.3f" $label \
-        [expr {$in_fence ? "fence" : "rows"}] [um $x] [um $y] [llength $slots] $area [expr {[llength $slots] * $tie_area}]]
+    puts $report [format "%-6s %-8s %-7s (%6.2f, %6.2f) %6d %11.3f %11.3f" $label \
+        [expr {$place in $lattice_places ? "lattice" : "pocket"}] [expr {$in_fence ? "fence" : "rows"}] \
+        [um $x] [um $y] [llength $slots] $area [expr {[llength $slots] * $tie_area}]]
     incr total_cells [llength $slots]
     set total_area [expr {$total_area + $area}]
 }
@@ -211,5 +212,5 @@ close $report
 # Supplies of the new cells
 global_connect
 
-utl::info FLW 974 [format "%d spare cells of %.1f um2 at %d points (%d of the lattice), and as many tie cells of %.1f um2." \
-    $total_cells $total_area [llength $points] $lattice_points [expr {$total_cells * $tie_area}]]
+utl::info FLW 974 [format "%d spare cells of %.1f um2 at %d places (%d of the lattice), and as many tie cells of %.1f um2." \
+    $total_cells $total_area [llength $places] [llength $lattice_places] [expr {$total_cells * $tie_area}]]

@@ -479,7 +479,7 @@ record scan_enable_tree [expr {$widest <= 64 && $enables == $gates}] \
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Every point holds the planned spares, free or taken
+# Every place holds the planned spares, free or taken
 set planned {}
 foreach entry [dict get $settings DSU_SPARE_CELLS] {
     lassign [split $entry :] master_name count
@@ -514,7 +514,7 @@ proc spare_state {inst} {
     return mixed
 }
 
-set point_masters [dict create]
+set place_masters [dict create]
 set free_spares [dict create]
 set free_count 0
 set taken {}
@@ -524,8 +524,8 @@ foreach inst $std_cells {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[regexp {^spare_.*_tie$} $name]} continue
-    if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> point]} {
-        dict lappend point_masters $point $master
+    if {[regexp {^spare_(.+)_[a-z0-9]+_\d+$} $name -> place]} {
+        dict lappend place_masters $place $master
         switch [spare_state $inst] {
             free {
                 dict lappend free_spares $master [centre_um $inst]
@@ -545,19 +545,19 @@ foreach inst $std_cells {
 }
 
 set spare_faults {}
-dict for {point masters} $point_masters {
+dict for {place masters} $place_masters {
     set held {}
     foreach master $masters { dict incr held $master }
     if {[lsort -stride 2 $held] ne [lsort -stride 2 $planned]} {
-        lappend spare_faults "$point holds [lsort $masters]"
+        lappend spare_faults "$place holds [lsort $masters]"
     }
 }
 foreach name $mixed {
     lappend spare_faults "$name half taken"
 }
-record spare_points [expr {[dict size $point_masters] && ![llength $spare_faults]}] \
-    "[dict size $point_masters] points, $free_count free and [llength $taken] taken[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 2] ", "]" : ""}]" \
-    "the planned kinds at every point"
+record spare_places [expr {[dict size $place_masters] && ![llength $spare_faults]}] \
+    "[dict size $place_masters] places, $free_count free and [llength $taken] taken[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 2] ", "]" : ""}]" \
+    "the planned kinds at every place"
 if {[llength $taken]} {
     puts "spares taken: [join [lsort $taken] {, }]"
 }
