@@ -549,7 +549,7 @@ dict for {place masters} $place_masters {
     set held {}
     foreach master $masters { dict incr held $master }
     if {[lsort -stride 2 $held] ne [lsort -stride 2 $planned]} {
-        lappend spare_faults "$place holds [lsort $masters]"
+        lappend spare_faults "$place holds [llength $masters] spares of [dict size $held] kinds, not the plan's"
     }
 }
 foreach name $mixed {
@@ -617,8 +617,12 @@ dict for {master count} $planned {
         set worst_kind $master
     }
 }
-record spare_distance [expr {[llength $logic_cells] && $worst_distance <= $limit}] \
-    [format "largest %.1f um (%s), %d cells" $worst_distance $worst_kind [llength $logic_cells]] \
+if {$worst_distance == inf} {
+    set figure "no free $worst_kind"
+} else {
+    set figure [format "largest %.1f um (%s), %d cells" $worst_distance $worst_kind [llength $logic_cells]]
+}
+record spare_distance [expr {[llength $logic_cells] && $worst_distance <= $limit}] $figure \
     "every kind within $limit um of every cell"
 
 # ------------------------------------------------------------------------------
