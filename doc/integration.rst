@@ -363,7 +363,8 @@ and y (Manacor-DSU Specification, section Spare cells). Release 1.3's six
 groups of 45 left cells up to 60 um from a spare, and release 1.4's ECO
 drove 15 to 30 um of wire from x1 spares. The spares of each place are
 given in the following table. Together the 31 places hold 248 spares and
-248 ties of 47.46 um2.
+248 ties of 47.46 um2 (development run 32b, run record "Spare cells spread
+over the rows").
 
 ================  ========================  =====  ==========  ============
 Kind              Cell                      Drive  Per place   Whole macro
@@ -379,12 +380,12 @@ XOR2              ``XOR2x2_ASAP7_75t_R``    x2     1           31
 ================  ========================  =====  ==========  ============
 
 The places lie on a staggered lattice of 26 x 20 um centred on the core,
-with four more in the corners beside the memories and the keep-out, and
-three of them inside the register file's fence. They are found anew on each
-build from the rows, so they depend on the floorplan and not on the
-placement. Each place's cells lie within about 1 um of it. The flow's report
-``3_spares.txt`` lists the places, and the final netlist and DEF give every
-spare's cell and position.
+and four more fill the corners beside the memories and the keep-out. Three
+places lie inside the register file's fence. The places are found anew on
+each build from the rows, so they depend on the floorplan and not on the
+placement. A place's cells lie about 1 um from it, and up to 5 um in a
+narrow pocket. The flow's report ``3_spares.txt`` lists the places, and the
+final netlist and DEF give every spare's cell and position.
 
 A spare is named ``spare_PLACE_KIND_N``, such as ``spare_p17_ao32x2_0``,
 and its own tie cell ``spare_PLACE_KIND_N_tie`` holds all of its inputs low
@@ -400,13 +401,13 @@ An ECO can count on a spare of every kind within 20 um of the logic it
 changes. At SS, an x2 spare driving 20 um of wire takes about 10 ps for the
 wire, a quarter of the timing ECO's setup margin of 40 ps, and the x4
 buffer drives about 40 um for the same. An x1 spare (NOR2, AOI21,
-flip-flop) takes about 20 ps for 20 um. A taken spare's inputs and output are on design nets,
-and its tie cell keeps driving its own net, which no pin reads. ``make
-check-floorplan-routed`` counts free and taken spares, fails on a spare that
-is half taken, and gives the largest distance from any cell to a free spare
-of each kind, which it holds to 20 um. After an ECO that takes spares the
-check may fail on that distance near the change, which the ECO's record
-then states.
+flip-flop) takes about 20 ps for 20 um. A taken spare's inputs and output
+are on design nets, and its tie cell keeps driving its own net, which no pin
+reads. ``make check-floorplan-routed`` counts free and taken spares, fails
+on a spare that is half taken, and gives the largest distance from any cell
+to a free spare of each kind, which it holds to 20 um. After an ECO that
+takes spares the check may fail on that distance near the change, which
+the ECO's record then states.
 
 A metal-only ECO is made as release 1.4's was. Its nets and wires change,
 while every cell keeps its master and place, so the base layers stay those

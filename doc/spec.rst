@@ -1019,8 +1019,8 @@ keep-out, where there are no rows, or up to a quarter pitch outside the
 core, moves to the nearest spot on a row. The 27 places of the lattice leave
 corners beside the memories and the keep-out beyond the reach. The row spot
 farthest from every place then takes a new place, until every row spot lies
-within 18.5 um. That is the distance less 1.5 um, the spread of a place's
-cells in legalization. Run 32b added four such places, at the south-west and
+within 18.5 um. That is the distance less 1.5 um for the spread of a
+place's cells in legalization, which was 1.1 um on average in run 32b. Run 32b added four such places, at the south-west and
 south-east corners of the core, on the west edge below the A low SRAM and on
 the east edge between the result high SRAM and the keep-out.
 

@@ -2,7 +2,7 @@
 # spares.tcl  Spare cells on a lattice over the rows
 # ==============================================================================
 
-# Every spare is named spare_POINT_KIND_N and has a tie cell of its own,
+# Every spare is named spare_PLACE_KIND_N and has a tie cell of its own,
 # named with _tie added, on all of its inputs. Outputs stay open. A metal
 # change that takes a spare then reroutes only that spare's own tie net.
 
@@ -141,7 +141,7 @@ set fence_group [$block findGroup rf_cells]
 set fence [lindex [[$block findRegion rf_fence] getBoundaries] 0]
 
 # Each spare and its tie sit side by side, dealt onto three rows about the
-# place, so that every kind lies within about 1 um of it.
+# place, so that every kind lies about 1 um from it.
 set report [open $::env(REPORTS_DIR)/3_spares.txt w]
 puts $report [format "%-6s %-8s %-7s %-16s %6s %11s %11s" place from region location spares "spares um2" "ties um2"]
 set tie_area [expr {[um [$tie_master getWidth]] * [um [$tie_master getHeight]]}]
