@@ -948,16 +948,17 @@ held its spares in six groups of 45, one in each of six units, and no group
 lay within 14 um of the loads of the sign that the ECO changed. Every
 structure that was tried drove 15 to 30 um of wire from x1 spares, and each
 mux on the path cost about 80 ps (run record "Metal-only ECO with spare
-cells"). Measured as below, release 1.3's layout left cells 54 to 60 um from
-the nearest spare of a kind.
+cells"). By the floorplan check's measure (below), release 1.3's layout left
+cells 54 to 60 um from the nearest spare of a kind.
 
 The distance is derived from the timing ECO's setup margin of 40 ps at SS
 (section Threshold voltage mix). A quarter of it, 10 ps, is allowed for the
 wire that a spare drives. Routed signal nets carry 0.152 fF per um in
 sign-off's extraction at SS (8,351 nets longer than 5 um in release 1.3's
-layout, run record "Spare cells spread over the rows"). The load slope is
-the Liberty model's at SS between 1 and 4 fF. The following table gives the delay that one um of that wire adds
-to a spare's output at SS, and the wire that 10 ps pays for.
+layout, run record "Spare cells spread over the rows"). The following
+table gives the delay that one um of that wire adds to a spare's output at
+SS, from the Liberty model's load slope between 1 and 4 fF, and the wire
+that 10 ps pays for.
 
 ================================  ==============  ===========  ============
 Spare                             Load slope      Wire delay   Wire for
@@ -1020,9 +1021,10 @@ core, moves to the nearest spot on a row. The 27 places of the lattice leave
 corners beside the memories and the keep-out beyond the reach. The row spot
 farthest from every place then takes a new place, until every row spot lies
 within 18.5 um. That is the distance less 1.5 um for the spread of a
-place's cells in legalization, which was 1.1 um on average in run 32b. Run 32b added four such places, at the south-west and
-south-east corners of the core, on the west edge below the A low SRAM and on
-the east edge between the result high SRAM and the keep-out.
+place's cells in legalization, which was 1.1 um on average in run 32b. Run
+32b added four such places, at the south-west and south-east corners of the
+core, on the west edge below the A low SRAM and on the east edge between
+the result high SRAM and the keep-out.
 
 The 16 cells of a place, each spare beside its tie, are dealt onto the row
 of the place and the rows above and below it, about 1.9 um long each, and

@@ -178,6 +178,13 @@ DEF of run 32b:
   ``spare_places`` by count and ``spare_distance`` with no free
   ``INVx2_ASAP7_75t_R``.
 
+The scan shift simulation of run 32c's netlist (``make sim-scan
+NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v``) traced and
+flushed the 16 chains and found the spare flip-flops on none::
+
+    total     5705  of 5705 scan flip-flops, besides 31 spares
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+
 Release 1.4's ECO layout, read with release 1.3's settings, gave 261 free
 and 9 taken spares and measured the distance over the free ones, so that the
 OAI22 moved from 59.6 to 65.5 um once four of the 18 were taken.
@@ -190,8 +197,9 @@ Not checked
   their positions with the new RTL, but the distances, timing and overflow
   will move with its placement.
 * Only sign-off's parasitics and slack checks ran, at 900 MHz. DRC, LVS,
-  the electrical, power and drop checks, the 800 MHz grade, the views and the
-  own simulations were not run on this layout.
+  the electrical, power and drop checks, the 800 MHz grade, the views, the
+  equivalence proofs and the own simulations other than scan shift were not
+  run on this layout.
 * The fault ``spare_region`` was run by hand as above, not by sign-off's
   fault runner, which plants the routed layout's faults under the release
   bars only.
