@@ -267,8 +267,9 @@ pin-plan-check:
 # Release 1.3's routed layout, the start of sign-off's frozen check, is
 # rebuilt from its own commit in a folder of its own, with its own make and
 # at the 8 threads of the release, so that it repeats the released layout.
-# It is built only while the start is missing, and a checkout that already
-# holds its layout is not built again.
+# It is built only while the start is missing. The checkout and its build
+# are removed once the start is copied, because sign-off copies the build
+# folder into every fault's copy of the project.
 RELEASE_1_3_DIR    := build/release_1_3
 RELEASE_1_3_SOURCE := $(RELEASE_1_3_DIR)/source
 RELEASE_1_3_BUILT  := $(RELEASE_1_3_SOURCE)/build/flow/results/asap7/dsu/base_eco/6_final.def
@@ -290,3 +291,4 @@ $(RELEASE_1_3_DEF):
 	fi
 	@test -s $(RELEASE_1_3_BUILT) || { echo "release-1-3-layout: no routed layout in $(RELEASE_1_3_SOURCE)"; exit 1; }
 	cp $(RELEASE_1_3_BUILT) $@
+	rm -rf $(RELEASE_1_3_SOURCE)
