@@ -79,9 +79,11 @@ with release 1.3's layout in the workspace build of runs 31a and 31b.
 * Run 32c is the timing ECO on sign-off's extraction of run 32b's routed
   layout (``signoff run signoff/dsu_900.toml --only parasitics -D
   layout=base -j 4``, then ``make flow-eco FLOW_THREADS=4``), and run 32d
-  sign-off's slack check of that layout at the 900 MHz grade (``signoff run
-  signoff/dsu_900.toml --only slack -D layout=base_eco -j 4 --out
-  build/signoff/spares-slack-900``).
+  sign-off's slack and electrical checks of that layout at the 900 MHz
+  grade (``signoff run signoff/dsu_900.toml --only slack -D layout=base_eco
+  -j 4 --out build/signoff/spares-slack-900``, and the same with
+  ``electrical`` into ``build/signoff/spares-electrical-900``). Both
+  passed, electrical with 13 of 13 items.
 
 The figures are given in the following table. Flow figures are the flow's
 own final report and global route log, and the ECO's and sign-off's are on
@@ -185,6 +187,11 @@ flushed the 16 chains and found the spare flip-flops on none::
     total     5705  of 5705 scan flip-flops, besides 31 spares
     SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
 
+On run 32b's placed layout, the checks that continuous integration runs
+pass: ``make equivalence`` proved the placed netlist equal to the RTL, and
+``make early`` passed sign-off's lock, placement, exceptions, constrained
+and sdc checks.
+
 Release 1.4's ECO layout, read with release 1.3's settings, gave 261 free
 and 9 taken spares and measured the distance over the free ones, so that the
 OAI22 moved from 59.6 to 65.5 um once four of the 18 were taken.
@@ -196,10 +203,10 @@ Not checked
   1.3's RTL on the new spares. The places depend on the rows alone and keep
   their positions with the new RTL, but the distances, timing and overflow
   will move with its placement.
-* Only sign-off's parasitics and slack checks ran, at 900 MHz. DRC, LVS,
-  the electrical, power and drop checks, the 800 MHz grade, the views, the
-  equivalence proofs and the own simulations other than scan shift were not
-  run on this layout.
+* Only sign-off's parasitics, slack and electrical checks ran, at 900 MHz.
+  DRC, LVS, the power and drop checks, the 800 MHz grade, the views, the
+  routed equivalence proof and the own simulations other than scan shift
+  were not run on this layout.
 * The fault ``spare_region`` was run by hand as above, not by sign-off's
   fault runner, which plants the routed layout's faults under the release
   bars only.
