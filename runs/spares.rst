@@ -65,9 +65,10 @@ with release 1.3's layout in the workspace build of runs 31a and 31b.
   buffer ``BUFx4``. It needed 36 places, five of them in pockets, and its
   spares and ties took 54.6 um2, 16 % over release 1.3's 46.9 um2. The
   pockets beside the memories and the keep-out cost four or five places at
-  any pitch. An offline sweep of the pitch over release 1.3's rows gave 35
-  places at 18 um and 31 at 20 um, so the distance was set at 20 um, which an
-  x2 spare still drives within a quarter of the margin.
+  any pitch. The same place search, repeated for pitches of 26 to 44 um by
+  12 to 20 um on release 1.3's rows in a scratch script that was not kept,
+  needed at least 35 places at 18 um and 31 at 20 um. The distance was set
+  at 20 um, which an x2 spare still drives within a quarter of the margin.
 * Run 32b, adopted, has the lattice of 26 x 20 um and the distance of 20 um,
   with ``BUFx4f``, which is 13 ps faster than ``BUFx4`` at small loads::
 
