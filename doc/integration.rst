@@ -374,7 +374,7 @@ and y (Manacor-DSU Specification, section Spare cells). Release 1.3's six
 groups of 45 left cells up to 60 um from a spare, and release 1.4's ECO
 drove 15 to 30 um of wire from x1 spares. The spares of each place are
 given in the following table. Together the 31 places hold 248 spares and
-248 ties of 47.46 um2 (development run 32b, run record "Spare cells spread
+248 ties of 47.46 um2 (development run 32n, run record "Spare cells spread
 over the rows").
 
 ================  ========================  =====  ==========  ============

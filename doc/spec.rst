@@ -1014,7 +1014,7 @@ is the one that the design uses most in its class, as in release 1.3, and
 the drive is raised for the inverter, the buffer, the NAND2 and the AO32.
 The OAI22 of release 1.3 is left out, since an AOI21 or an AO32 with
 inverters serves its function and its place pays for the drive of the
-others. The counts and areas are those of run 32b of the run record "Spare
+others. The counts and areas are those of run 32n of the run record "Spare
 cells spread over the rows".
 
 ================  ========================  =====  ======  ==========
@@ -1050,14 +1050,14 @@ core, moves to the nearest spot on a row. The 27 places of the lattice leave
 corners beside the memories and the keep-out beyond the reach. The row spot
 farthest from every place then takes a new place, until every row spot lies
 within 18.5 um. That is the distance less 1.5 um for the spread of a
-place's cells in legalization, which was 1.1 um on average in run 32b. Run
-32b added four such places, at the south-west and south-east corners of the
+place's cells in legalization, which was 1.1 um on average in run 32n. Run
+32n added four such places, at the south-west and south-east corners of the
 core, on the west edge below the A low SRAM and on the east edge between
 the result high SRAM and the keep-out.
 
 The 16 cells of a place, each spare beside its tie, are dealt onto the row
 of the place and the rows above and below it, about 1.9 um long each, and
-the legalizer puts them on free sites. Three places of run 32b lie inside
+the legalizer puts them on free sites. Three places of run 32n lie inside
 the register file's fence. Their cells join the fence's group, which the
 fence requires of every cell inside it, so that the register file's own
 cells have spares within the distance too. They add 0.2 points to the

@@ -133,6 +133,16 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 32c  55cbb24, 141.5 x 89.1  sign-off   +51.4      0         +10.1                0    partial, 4 threads
 32d  13429ec, 141.5 x 89.1  ECO 40 ps  +45.7      0         +10.2                0    18 cells, route hook
 32d  13429ec, 141.5 x 89.1  sign-off   +49.5      0         +10.2                0    partial, 4 threads
+32h  eea4e2f, 141.5 x 89.1  routed     +28.1      0                                   retimed sign, 4 threads
+32h  eea4e2f, 141.5 x 89.1  sign-off   +33.9      0         +10.1                0    ECO read SDC early
+32h  ef70dbc, 141.5 x 89.1  sign-off   +42.3      0         +10.2                0    SDC read after SPEF
+32i  d089a0c, 141.5 x 89.1  ECO 40 ps  +41.7      0         +10.2                0    pin plan, 1.3's RTL
+32n  3189783, 141.5 x 89.1  ECO 40 ps  +48.5      0         +10.5                0    spare lattice, 1.3's RTL
+32q  3189783, 141.5 x 89.1  sign-off   +50.1      0         +10.5                0    partial, 4 threads
+32r  58e0251, 141.5 x 89.1  ECO 40 ps  +40.3      0         +10.2                0    all changes, 4 threads
+32r  58e0251, 141.5 x 89.1  sign-off   +41.9      0         +10.2                0    partial, 4 threads
+33a  242a4c3, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    900 MHz, workspace
+33a  242a4c3, 141.5 x 89.1  sign-off   +181.9     0         +10.1                0    800 MHz, workspace
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -256,6 +266,18 @@ also moves the repair on the global routes into a hook. Their sign-off rows
 ran the parasitics and slack checks at the 900 MHz grade, and for run 32d
 the clocks and electrical checks too.
 
+Runs 32e to 32h are the sign rule in the RTL, retimed (run record "Sign rule
+in the RTL, retimed"). Run 32h is its layout at 4 threads, timed by sign-off
+after the timing ECO before and after the ECO read its constraints again on
+the extraction. Runs 32i to 32k hold release 1.3's pins by the pin plan, on
+release 1.3's RTL (run record "Release 1.3's pins held"), and runs 32m to
+32q spread the spares over the rows, also on release 1.3's RTL (run record
+"Spare cells spread over the rows"). Run 32r is the first layout with every
+change of release 1.5, at 4 threads. Run 33a is ``make signoff`` in the
+project's workspace at 8 threads, which failed only the rebuilt check,
+because the views of release 1.4 were still committed, and the faults,
+whose copies of the project filled the disk with release 1.3's checkout.
+
 Records
 =======
 
@@ -305,4 +327,10 @@ Record                        Runs        Decision
                                           V1 to V6 changed
 ``memory_hold.rst``           32a to 32d  stream SRAMs clocked ahead, hold repair keeps 125 ps
                                           of setup; memory-input hold cells from 66 to 1
+``sign_retime.rst``           32e to 32h  sign rule in the RTL from whole-word flags, timing ECO
+                                          reads the constraints after the extraction
+``pin_plan.rst``              32i to 32k  release 1.3's pins from a committed plan, frozen check
+                                          against release 1.3's rebuilt layout
+``spares.rst``                32m to 32q  spares on a lattice, every kind within 20 um of every
+                                          cell
 ============================  ==========  ==========================================================

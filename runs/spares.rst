@@ -61,7 +61,7 @@ The runs of this record are development runs in the workspace at four
 threads (``make flow-final FLOW_THREADS=4``) on release 1.3's RTL, compared
 with release 1.3's layout in the workspace build of runs 31a and 31b.
 
-* Run 32a had a lattice of 32 x 15.5 um and a distance of 18 um with the x4
+* Run 32m had a lattice of 32 x 15.5 um and a distance of 18 um with the x4
   buffer ``BUFx4``. It needed 36 places, five of them in pockets, and its
   spares and ties took 54.6 um2, 16 % over release 1.3's 46.9 um2. The
   pockets beside the memories and the keep-out cost four or five places at
@@ -69,17 +69,17 @@ with release 1.3's layout in the workspace build of runs 31a and 31b.
   12 to 20 um on release 1.3's rows in a scratch script that was not kept,
   needed at least 35 places at 18 um and 31 at 20 um. The distance was set
   at 20 um, which an x2 spare still drives within a quarter of the margin.
-* Run 32b, adopted, has the lattice of 26 x 20 um and the distance of 20 um,
+* Run 32n, adopted, has the lattice of 26 x 20 um and the distance of 20 um,
   with ``BUFx4f``, which is 13 ps faster than ``BUFx4`` at small loads::
 
       [INFO FLW-0974] 248 spare cells of 36.6 um2 at 31 places (27 of the lattice), and as many tie cells of 10.8 um2.
 
   The committed script, whose report and names of variables changed after
-  the run, gave run 32b's placed and routed DEFs again byte for byte.
+  the run, gave run 32n's placed and routed DEFs again byte for byte.
 
-* Run 32c is the timing ECO on sign-off's extraction of run 32b's routed
+* Run 32p is the timing ECO on sign-off's extraction of run 32n's routed
   layout (``signoff run signoff/dsu_900.toml --only parasitics -D
-  layout=base -j 4``, then ``make flow-eco FLOW_THREADS=4``), and run 32d
+  layout=base -j 4``, then ``make flow-eco FLOW_THREADS=4``), and run 32q
   sign-off's slack and electrical checks of that layout at the 900 MHz
   grade (``signoff run signoff/dsu_900.toml --only slack -D layout=base_eco
   -j 4 --out build/signoff/spares-slack-900``, and the same with
@@ -91,7 +91,7 @@ own final report and global route log, and the ECO's and sign-off's are on
 sign-off's extraction at 1.111 ns.
 
 ====================================  ===================  ==============  ===================
-Figure                                Release 1.3          Run 32a         Run 32b, 32c, 32d
+Figure                                Release 1.3          Run 32m         Run 32n, 32p, 32q
 ====================================  ===================  ==============  ===================
 places of spares                      6 groups             36              31
 spares and ties                       540, 46.9 um2        576, 54.6 um2   496, 47.46 um2
@@ -117,7 +117,7 @@ sign-off, shift setup and hold        +5,451.6, +10.2 ps                   +5,45
 SLVT share after the ECO              1.7 %                                2.1 %
 ====================================  ===================  ==============  ===================
 
-The largest distance of run 32b by kind on the routed layout, from ``make
+The largest distance of run 32n by kind on the routed layout, from ``make
 check-floorplan-routed``::
 
     spare distance SDFHx1_ASAP7_75t_L      31 free, largest  17.7 um, from the cell at (110.5, 1.2)
@@ -140,7 +140,7 @@ and the keep-out). The largest distance stays 1.7 um inside the limit.
 The spares take 0.5 um2 more than release 1.3's, and the routed standard
 cells 28.7 um2 more, mostly clock buffers (+13.4 um2, 54 more), hold cells
 (+9.8 um2) and repair buffers (+12.0 um2), with the same 5,717 clock sinks.
-The tree of run 32b has 57.9 ps of skew against 68.8 ps in release 1.3's.
+The tree of run 32n has 57.9 ps of skew against 68.8 ps in release 1.3's.
 The placement differs wherever the spares differ, and the tree and the
 repairs follow it. No single cause was found, and one layout of each was
 built, so these differences are within what another placement could give.
@@ -151,7 +151,7 @@ edges over their adjusted capacity by one track each, all with free tracks,
 against 13 in release 1.3's layout. The tightest area stays at the
 corner just below the B high SRAM's south-west corner, now at 85 %. Release 1.3's
 groups added about six points of density over 11 x 11 um, where a place of
-run 32b adds 1.53 um2 over about 520 um2.
+run 32n adds 1.53 um2 over about 520 um2.
 
 Setup at SS improved by 9.7 ps at sign-off, to +50.1 ps at the 900 MHz
 grade. The worst path is now ``cpl_ready`` into ``u_seq.stores_done[4]``.
@@ -162,7 +162,7 @@ Checks seen to fail
 ===================
 
 The check was seen to fail on three bad inputs, each a scratch copy of a
-DEF of run 32b:
+DEF of run 32n:
 
 * ``tclsh tests/faults/spare_region.tcl`` on the routed DEF removed 32
   spares, their ties and tie nets, and ``make check-floorplan-routed
@@ -181,14 +181,14 @@ DEF of run 32b:
   ``spare_places`` by count and ``spare_distance`` with no free
   ``INVx2_ASAP7_75t_R``.
 
-The scan shift simulation of run 32c's netlist (``make sim-scan
+The scan shift simulation of run 32p's netlist (``make sim-scan
 NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v``) traced and
 flushed the 16 chains and found the spare flip-flops on none::
 
     total     5705  of 5705 scan flip-flops, besides 31 spares
     SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
 
-On run 32b's placed layout, the checks that continuous integration runs
+On run 32n's placed layout, the checks that continuous integration runs
 pass: ``make equivalence`` proved the placed netlist equal to the RTL, and
 ``make early`` passed sign-off's lock, placement, exceptions, constrained
 and sdc checks.
@@ -213,12 +213,12 @@ Not checked
   bars only.
 * No ECO was made with the new spares. The nearest places to release 1.4's
   sign loads (112, 48 um in release 1.3's layout) lie 13.6 um (AO32) to
-  15.5 um (inverter) away in run 32b, so that change would still drive
+  15.5 um (inverter) away in run 32n, so that change would still drive
   about 14 um of wire, though from x2 spares. The spares do not mend that
   ECO's setup, which its RTL timing caused.
 * The wire capacitance of 0.152 fF per um is the mean over the routed
   signal nets longer than 5 um of release 1.3's layout in sign-off's SS
   extraction (runs 31a and 31b's workspace), against their lengths in the
   DEF. Nets of one layer or one neighbourhood can differ from it.
-* The differences in clock buffers and hold cells between run 32b and
+* The differences in clock buffers and hold cells between run 32n and
   release 1.3's layout were not traced to a cause.
