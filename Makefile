@@ -264,6 +264,20 @@ pin-plan-check:
 	python3 scripts/pin_plan.py --command "make pin-plan-check" $(PIN_PLAN_LEF) $(PIN_PLAN_BUILT)
 	python3 scripts/pin_plan.py --compare $(PIN_PLAN) $(PIN_PLAN_BUILT)
 
+# Timing arcs of the views in views/ against release 1.3's, by kind
+LIBERTY_ARCS_DIR := build/liberty_arcs
+
+.PHONY: liberty-arcs
+
+liberty-arcs:
+	@mkdir -p $(LIBERTY_ARCS_DIR)
+	@for model in dsu_slow dsu_fast dsu_shift_slow dsu_shift_fast; do \
+	  git show $(RELEASE_1_3):views/$$model.lib > $(LIBERTY_ARCS_DIR)/$$model.lib || exit 1; \
+	  echo "$$model against release 1.3"; \
+	  python3 scripts/liberty_arcs.py $(LIBERTY_ARCS_DIR)/$$model.lib views/$$model.lib || exit 1; \
+	  echo; \
+	done
+
 # Release 1.3's routed layout, the start of sign-off's frozen check, is
 # rebuilt from its own commit in a folder of its own, with its own make and
 # at the 8 threads of the release, so that it repeats the released layout.
