@@ -143,6 +143,8 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 32r  58e0251, 141.5 x 89.1  sign-off   +41.9      0         +10.2                0    partial, 4 threads
 33a  242a4c3, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    900 MHz, workspace
 33a  242a4c3, 141.5 x 89.1  sign-off   +181.9     0         +10.1                0    800 MHz, workspace
+33b  004de94, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    900 MHz, PASS, record
+33b  004de94, 141.5 x 89.1  sign-off   +181.9     0         +10.1                0    800 MHz, PASS, record
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -277,6 +279,9 @@ change of release 1.5, at 4 threads. Run 33a is ``make signoff`` in the
 project's workspace at 8 threads, which failed only the rebuilt check,
 because the views of release 1.4 were still committed, and the faults,
 whose copies of the project filled the disk with release 1.3's checkout.
+Run 33b is sign-off of run 33a's layout at both grades with ``--record``
+and the views committed, which gave SIGNOFF PASS at both grades with every
+fault caught and wrote its figures to runs/signoff.csv.
 
 Records
 =======
