@@ -181,6 +181,43 @@ come from ``signoff run signoff/dsu_900.toml --only
 parasitics,clocks,electrical --out build/signoff/hold_before_clocks -j 4 -D
 layout=base_eco``, which passed.
 
+Release 1.5
+===========
+
+Runs 32a to 32d hold release 1.3's RTL. Release 1.5's layout, with the
+retimed sign select, the pin plan and the spread spares, was built by ``make
+signoff`` in the workspace at 8 threads (runs 33a and 33b), and ``make
+memory-inputs`` read its sign-off extraction at 900 MHz. The hold cells
+whose loads are all memory pins were counted on its final netlist in an
+OpenSTA session, as for the table above. The figures are given in the
+following table.
+
+=================================================  ================  ===============
+Figure                                             1.3 (run 32a)     1.5 (run 33b)
+=================================================  ================  ===============
+hold cells in all                                  999               1,072
+hold cells at memory inputs, stream SRAMs          55                2
+hold cells at memory inputs, result SRAMs          11                11
+result write data, worst setup at SS               +62.6 ps          +61.7 ps
+hold cells on that path                            HB1xp67, 84 ps    none
+result SRAM inputs whose worst setup path          23                19
+passes a hold cell
+least setup at the result SRAMs' inputs, SS        not counted       +42.8 ps
+                                                                     (``wen_in``)
+least hold at the memory inputs, FF                +10.3 ps          +15.2 ps
+setup, functional, SS, 900 MHz                     +40.4 ps          +42.8 ps
+=================================================  ================  ===============
+
+The result SRAMs keep eleven cells at their inputs. None lies on the worst
+write data path, which starts at the packer's hold count and keeps +61.7 ps.
+The least setup into the result SRAMs is the write enable of the high SRAM
+(+42.8 ps), which is also the worst path of the layout at 900 MHz::
+
+    memory inputs at SS, max paths, build/signoff/dsu_900/layout/final.v
+    u_rbuf.u_sram_high.u_sram     144         11       42.8  wen_in
+    u_rbuf.u_sram_low.u_sram      144          8       61.7  wdata_in[10]
+    result write data max 61.7 ps at u_rbuf.u_sram_low.u_sram/wdata_in[10], from u_pack.hold_count[1]$_DFF_P_/QN, hold cells on it: none
+
 Report lines
 ============
 
