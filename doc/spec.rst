@@ -884,7 +884,9 @@ frozen core (run 29). The pins stay on their sides, but the placer sets
 their places anew on each build, so they moved along their edges from
 release 1.2's. Every later layout keeps release 1.3's pins (section Pins)
 and places its SRAMs on release 1.3's places in release 1.3's orientations,
-which the floorplan check holds.
+which the floorplan check holds. Release 1.5, with the retimed sign select,
+the spares spread over the rows and the stream SRAMs clocked ahead, routes
+to 4,764.1 um2 of cells, 51.6% of the frozen core (run 33b).
 
 Placement
 ---------
