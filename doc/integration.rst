@@ -135,26 +135,26 @@ core, a strap of each net every 5.4 um, VSS at x = 1.62 + 5.4 k um (k = 0 to
 corner. The chip grid feeds them where its own straps cross them. The feed
 that the macro's share rests on is given in the following table.
 
-==============================================  ==============================
-Item                                            Value
-==============================================  ==============================
-chip straps over each copy                      two, at y = 22.8 and 68.4 um,
-                                                45.6 um apart or closer
-M9 straps fed at each crossing                  every one, 27 VSS and 26 VDD
-current of each rail, 900 MHz grade             89.4 mA
-current of each rail, 800 MHz grade             82.9 mA
-largest current of one crossing, VDD           8.35 mA, at x = 139.32, y = 22.8
-largest current of one crossing, VSS           7.32 mA, at x = 39.42, y = 68.4
-median current of one crossing                 0.48 mA VDD, 0.39 mA VSS
-smallest current of one crossing               0.17 mA VDD, 0.06 mA VSS
-==============================================  ==============================
+===============================================  ================================
+Item                                             Value
+===============================================  ================================
+chip straps over each copy                       two, at y = 22.8 and 68.4 um,
+                                                 45.6 um apart or closer
+M9 straps fed at each crossing                   every one, 27 VSS and 26 VDD
+current of each rail, 900 MHz grade              89.5 mA
+current of each rail, 800 MHz grade              83.0 mA
+largest current of one crossing, VDD             8.34 mA, at x = 139.32, y = 22.8
+largest current of one crossing, VSS             7.34 mA, at x = 39.42, y = 68.4
+median current of one crossing                   0.49 mA VDD, 0.38 mA VSS
+smallest current of one crossing                 0.17 mA VDD, 0.06 mA VSS
+===============================================  ================================
 
-With this feed the macro's own drop at the 900 MHz grade's power is 1.35%
-(8.53 mV) on VSS, at ``u_abuf.u_sram_high``, and 1.08% (6.79 mV) on VDD, at
-``u_rbuf.u_sram_high``, and 0.46% and 0.63% with the feed along the whole
-straps (``make ir-chipfeed`` and sign-off's ir check, run 29 of the run
+With this feed the macro's own drop at the 900 MHz grade's power is 1.36%
+(8.54 mV) on VSS, at ``u_abuf.u_sram_high``, and 1.08% (6.80 mV) on VDD, at
+``u_rbuf.u_sram_high``, and 0.46% and 0.50% with the feed along the whole
+straps (``make ir-chipfeed`` and sign-off's ir check, run 33 of the run
 records). At 800 MHz the drop with the feed along the straps is 0.43% and
-0.56%. The chip's grid may therefore drop up to 1.65 points on VSS and 1.92
+0.44%. The chip's grid may therefore drop up to 1.64 points on VSS and 1.92
 points on VDD up to the macro's pins, of which 1.0 point is its budgeted
 share and the rest margin of the present layout. Closer crossings or a feed
 along the straps lower the macro's drop, and a strap left without a crossing
@@ -163,26 +163,27 @@ specification's 3 mW together, and are pessimistic by that much. The
 current of each crossing is the sum of the branch currents that leave its
 feed box on M9 in sign-off's solution of the chip-feed run
 (``scripts/chipfeed_currents.py``, run by ``make ir-chipfeed``), on release
-1.4's layout at the 900 MHz grade's power in run 31. The crossings' currents
-add up to the rail's 89.4 mA. The largest pass the crossings beside the
-result SRAMs (VDD) and the A stream buffer's north SRAMs (VSS), which the
-chip's straps must carry.
+1.5's layout at the 900 MHz grade's power in run 33. The crossings'
+currents add up to the rail's 89.5 mA. The largest pass the crossings beside
+the result SRAMs (VDD) and the A stream buffer's north SRAMs (VSS), which the
+chip's straps must carry. The 800 MHz grade's current is the rail's share of
+its sign-off power at the supply's 0.63 V.
 
 Sign-off's power on the workload run at SS is given in the following table
-by part, for one copy and for sixteen, at both grades (run 29 of the run
+by part, for one copy and for sixteen, at both grades (run 33 of the run
 records). Every SRAM figure is an estimate.
 
 ==================================================  ==========  ===========  ==========  ===========
 Part                                                900 MHz     16 copies    800 MHz     16 copies
 ==================================================  ==========  ===========  ==========  ===========
-standard cells, from the workload's activity        8.42 mW     134.7 mW     7.52 mW     120.3 mW
+standard cells, from the workload's activity        8.48 mW     135.7 mW     7.57 mW     121.2 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      29.93 mW    478.8 mW     26.71 mW    427.3 mW
-sign-off's total, which adds both SRAM parts        56.35 mW    901.5 mW     52.22 mW    835.6 mW
+SRAMs, the kit's typical model at the workload      29.93 mW    478.9 mW     26.71 mW    427.4 mW
+sign-off's total, which adds both SRAM parts        56.41 mW    902.6 mW     52.28 mW    836.5 mW
 ==================================================  ==========  ===========  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-26.4 mW a copy and 422.7 mW for sixteen at 900 MHz, and 25.5 mW and 408.3 mW
+26.5 mW a copy and 423.7 mW for sixteen at 900 MHz, and 25.6 mW and 409.2 mW
 at 800 MHz. The specification's 3 mW a memory is not scaled with the clock,
 so the 900 MHz budget of the SRAMs is as much an assumption as the 800 MHz
 one. Leakage at SS is 1.02 mW a copy in both grades. The kit's model of the
@@ -598,7 +599,7 @@ M9 strap                                      reads 0.63% at 900 MHz. Fed only w
                                               with straps 45.6 um apart crosses them (``make
                                               ir-chipfeed``), the drop is 1.35%, within the
                                               macro's share of 2.0%.
-Hold at FF is +10.2 ps                        Hold inside a block can read a few picoseconds
+Hold at FF is +10.1 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
 ============================================  ===================================================

@@ -8,6 +8,116 @@ Releases under the release bars
 
 .. sectnum::
 
+Release 1.5
+===========
+
+Runs
+----
+
+Release 1.5 is a new layout of the RTL that carries release 1.4's sign rule
+(run record "Sign rule in the RTL, retimed"), with release 1.3's pins from
+the pin plan, the stream SRAMs clocked ahead and hold repair that keeps
+setup, and the spares on a lattice over the rows. ``make signoff`` builds
+release 1.3's routed layout from its commit as the frozen check's start,
+builds release 1.5 from nothing, writes its views and signs it off with
+signoff/dsu_900.toml and signoff/dsu.toml, each of which compares the
+committed views and holds the ports, pins, pin order and outline to release
+1.3's under ``[frozen]``. The own checks and the chip-feed configuration
+run on the same layout.
+
+Run 33 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
+release commit dc5f521, beside the project's workspace, with an empty build
+folder, at 8 threads. It took 25 min 22 s, release 1.3's start included.
+Both grades passed under the release bars, with every fault caught (15 of
+15 at each grade). The lock check compared all five locked files, the
+rebuilt check the five committed views with those just built, and the
+record check each configuration's figures with runs/signoff.csv, which run
+33b wrote. Every own check and the chip-feed goal passed, and every view
+equals the workspace's build of runs 33a and 33b byte for byte. The commits
+after the release commit change only documents and records.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 33, and items of its release
+checks, are given below::
+
+    signoff: 900 MHz grade SIGNOFF PASS dsu_900: 32 passed; not applicable: antenna, levels
+    signoff: 800 MHz grade SIGNOFF PASS dsu: 32 passed; not applicable: antenna, levels
+    signoff: own checks and chip-feed drop passed
+    sim-lanes8: exceptions: BENCH PASS, hold overflows 0, other assertions 0, add latency assertions 0
+    sim-freeing: pass
+    12 passed, 0 failed
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+    spare_distance           pass  largest 18.5 um (INVx2_ASAP7_75t_R), 31482 cells
+    check_floorplan: all 24 checks passed on build/flow/results/asap7/dsu/base_eco/6_final.def
+    Verdict: EQUIVALENT (exit 0)
+    views-check: passed
+    pin_plan: pass, all 606 pins of build/pin_plan/built.csv equal the plan
+    mac_loop_slack: pass, worst setup slack 86.4 ps over 68 endpoints
+    mac_loop_slack: pass, worst setup slack 225.4 ps over 68 endpoints
+
+    dsu_900 slack    setup/func/SS     0.042848 ns (at least 0), u_pack.hold_read$_DFFE_PP_/QN to
+                                       u_rbuf.u_sram_high.u_sram/wen_in
+    dsu_900 slack    hold/func/FF      0.010077 ns (at least 0)
+    frozen           ports, pins, pin_order, outline: 0 changes each
+    faults           release_1_3_sign  caught by bench:run/test=basic: BENCH FAIL, after: ERROR cycle 1361 op 155
+    faults           spare_region      the command exited with 2 and printed 'spare_distance           FAIL'
+    lock             files             0 of 5 locked files are missing or changed
+    rebuilt          views/dsu.lef     equals build/views/dsu.lef
+    chip-feed goals  ir_drop_pct       1.3556 (at most 2)
+    VDD: 52 feed points, 89.5 mA in all, largest 8.34 mA at (139.32, 22.80), median 0.49 mA
+    VSS: 54 feed points, 89.5 mA in all, largest 7.34 mA at (39.42, 68.40), median 0.38 mA
+
+Margins
+-------
+
+The main figures of release 1.5 and of release 1.3 are given in the
+following table, release 1.5's from run 33 and release 1.3's from run 31.
+
+==========================================  ===============  ===============  ===============  ===============
+Figure                                      1.5, 900 MHz     1.5, 800 MHz     1.3, 900 MHz     1.3, 800 MHz
+==========================================  ===============  ===============  ===============  ===============
+setup at SS                                 +42.8 ps         +181.8 ps        +40.4 ps         +179.4 ps
+hold at FF, at SS                           +10.1, +25.6 ps  +10.1, +25.6 ps  +10.2, +24.8 ps  +10.2, +24.8 ps
+shift setup at SS                           +5,452.7 ps      +5,452.7 ps      +5,451.6 ps      +5,451.6 ps
+multiply-accumulate loop at SS              +86.4 ps         +225.4 ps        +74.6 ps         +213.6 ps
+static drop, pins fed, VSS and VDD          0.46%, 0.50%     0.43%, 0.44%     0.46%, 0.63%     0.43%, 0.56%
+static drop, chip feed, VSS and VDD         1.36%, 1.08%     not run          1.35%, 1.08%     not run
+power on the workload at SS                 56.41 mW         52.28 mW         56.35 mW         52.22 mW
+leakage at SS                               1.022 mW         1.022 mW         1.021 mW         1.021 mW
+synthesized cells                           27,555           27,555           27,433           27,433
+routed cell area                            4,764.1 um2      4,764.1 um2      4,738.6 um2      4,738.6 um2
+utilization of the routed design            51.6%            51.6%            51.4%            51.4%
+SLVT cells                                  531 (1.7%)       531 (1.7%)       547 (1.7%)       547 (1.7%)
+==========================================  ===============  ===============  ===============  ===============
+
+Views
+-----
+
+The sha256 checksums of the views of run 33 are given below::
+
+    b468c52b69752bc442663a9a64078742f5fcd62d9a6b6330b42e5b9a41b7622f  dsu.gds
+    4c030a13d12154305feae5e785b6f6da540f869237cb4638310db7ef96830f94  dsu.lef
+    1f50c8ccfd80fbb295db7f03be2a1e28a917aadf4c7a385ad769898d30984d18  dsu.v
+    f0919dc90cf2553d2ee7d81247aa4e4a5823b9320185345cee9b39a19b8125eb  dsu_slow.lib
+    7f8e201a686a2cc47bbdc754d1a5cb9c2f3b58e4d2152c8a1ae3a6251d4d755b  dsu_fast.lib
+    5b0a239b39607d729616f77c464d009623c46bd6301fd20114e188e88c0e5902  dsu_shift_slow.lib
+    56a690b4e0fbfec1b859e1498c1d9fd2a1bf0df21b58b9dd48c8d44babb00132  dsu_shift_fast.lib
+    dcaeb9ac1b6f8c49f97314fffe8071b40b2aacf902037700eb7a4225bc9582b9  dsu_slow.spef
+    630d2b80f2305062fcf927a1e9b60f91cf1340f734ffaac68dc2ab027ab7cf16  dsu_fast.spef
+    109729d351f83b1a7ee6e91d17712e002af4f31d135e87538272aed3c171b76a  dsu_func.sdc
+    25b28dc49f572ea72b45c6de9efe720dccbcfc0505abe451756a8d34de92cda3  dsu_shift.sdc
+    45a9b09ef06df40d8687abcb5f5ddfe0c865339d61661cb7afd76e9496292e1b  dsu_scan_chains.txt
+
+The LEF's signal pins equal release 1.3's (``make pin-plan-check``), and
+its obstructions are those of the new layout. The Liberty models have
+release 1.3's pins and arcs, and every arc's values changed (``make
+liberty-arcs``): at SS the setup arcs by up to 54.1 ps, the hold arcs by up
+to 67.3 ps and the clock-to-output arcs by up to 115.2 ps, each at its
+table's sharpest slew and lightest load, and the clock pin's minimum period
+from 1,079.4 to 1,083.4 ps (613.7 to 634.8 ps at FF).
+
 Release 1.4
 ===========
 

@@ -142,9 +142,11 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 32r  58e0251, 141.5 x 89.1  ECO 40 ps  +40.3      0         +10.2                0    all changes, 4 threads
 32r  58e0251, 141.5 x 89.1  sign-off   +41.9      0         +10.2                0    partial, 4 threads
 33a  242a4c3, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    900 MHz, workspace
-33a  242a4c3, 141.5 x 89.1  sign-off   +181.9     0         +10.1                0    800 MHz, workspace
+33a  242a4c3, 141.5 x 89.1  sign-off   +181.8     0         +10.1                0    800 MHz, workspace
 33b  004de94, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    900 MHz, PASS, record
-33b  004de94, 141.5 x 89.1  sign-off   +181.9     0         +10.1                0    800 MHz, PASS, record
+33b  004de94, 141.5 x 89.1  sign-off   +181.8     0         +10.1                0    800 MHz, PASS, record
+33   dc5f521, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    1.5, 900 MHz, PASS
+33   dc5f521, 141.5 x 89.1  sign-off   +181.8     0         +10.1                0    1.5, 800 MHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -281,7 +283,10 @@ because the views of release 1.4 were still committed, and the faults,
 whose copies of the project filled the disk with release 1.3's checkout.
 Run 33b is sign-off of run 33a's layout at both grades with ``--record``
 and the views committed, which gave SIGNOFF PASS at both grades with every
-fault caught and wrote its figures to runs/signoff.csv.
+fault caught and wrote its figures to runs/signoff.csv. Run 33 is ``make
+signoff SIGNOFF_ARGS=--release`` on a clean clone of the release commit of
+release 1.5, named in the README (run record "Releases under the release
+bars"), which gave SIGNOFF PASS at both grades with every own check passing.
 
 Records
 =======
@@ -308,7 +313,7 @@ Record                        Runs        Decision
 ``signoff_final.rst``         14, 15      SIGNOFF PASS of the review fixes from a clean checkout
 ``hold_buffers.rst``          16 to 19    chains ordered by clock leaf, delay cells for hold
 ``closure.rst``               20, 21      register file change signed off, hold margin of 10 ps
-``release.rst``               22 to 31    releases 1.0 to 1.4 under the release bars
+``release.rst``               22 to 33    releases 1.0 to 1.5 under the release bars
 ``views_check.rst``           20, 24v     views committed and compared by sign-off, chip tree
                                           balanced to sign-off's mean clock arrival; shift mode
                                           models in files of their own

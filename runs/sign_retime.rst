@@ -107,18 +107,19 @@ fault ``release_1_3_sign``               fails ``basic``, ``random`` seed 2, ``e
                                          zero fields
 ``true_zero`` of a difference without    fails 10 of 15 bench items on the ``dsu_pack``
 ``word_nines``                           assertion, which is so seen to fail on a bad input
-``true_zero`` of a sum without           passes every run
-``~word_carry``
+``true_zero`` of a sum without           passed every run; fails ``exceptions`` with the
+``~word_carry``                          cases of design review finding J2
 =======================================  ======================================================
 
-The last mutant survives because it changes no port. A sum whose every word
-is zero with a carry out of the last word needs an addend digit in the top
-lane of the last word. Operands hold at most 31 digits, which fill two words
-less their top lane, so that lane is zero in both operands and takes only the
-carry of the lane below. A carry out of the last word therefore always leaves
-a digit 1 in the sum, and ``word_all_zero`` is clear. Product words have no
-carry. The term keeps ``true_zero`` equal to the rule for any width, and the
-assertion would fire on the first result for which it mattered.
+The last mutant survived the bench of run 32f. It was first taken to
+change no port, on the argument that operands of at most 31 digits leave the
+top lane of their last word zero, so a carry out of that word always leaves
+a digit 1 in the sum. The argument holds for packed operands only. A zoned
+operand of 16 digits fills one whole word, and -5000000000000000 +
+-5000000000000000 into 16 zoned digits sums to all zeros with a carry out,
+which the mutant stores with the plus code (design review, finding J2). The
+case files now hold such sums and an SRP that rounds 17 nines to 10^16, and
+bench run ``exceptions`` fails on the mutant, on the stored data alone.
 
 Run 32h, the layout of the retimed RTL to GDS at 4 threads with release
 1.3's settings, reached +28.1 ps of setup at SS by the flow's extraction
@@ -153,4 +154,4 @@ Not checked
 The run 32g figures come from a short OpenSTA session that is not part of
 the build. No formal proof covers the equality of ``true_zero`` and the rule
 on reachable states. The assertion covers it in every simulation, and the
-argument above covers the one term that no simulation exercises.
+case files of design review findings J2 and J3 exercise each term of it.
