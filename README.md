@@ -69,8 +69,9 @@ release 1.3 and 1.4 columns are from their release run 31.
 
 The worst setup path at 900 MHz runs from the packer's hold read pointer to
 the write enable of the high result SRAM, and holds the specification's ECO
-setup margin of 40 ps with 2.8 ps to spare. No path from the stored digit
-count reaches the result SRAMs' write data in the same cycle.
+setup margin of 40 ps with 2.8 ps to spare. In the synthesized netlist no
+path from the stored digit count reaches the result SRAMs' write data in
+the same cycle (run 32g).
 
 The Liberty models have the same pins and arcs as release 1.3's, and every
 arc's values changed, since the layout is new (`make liberty-arcs`): at SS
