@@ -156,3 +156,61 @@ sim-scan: $(SCAN_DIR)/cells.v
 	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log \
 	  || { echo "sim-scan: fail, see $(SCAN_DIR)/sim.log"; exit 1; }
 	@echo "sim-scan: pass, $(NETLIST)"
+
+# ------------------------------------------------------------------------------
+# Port comparison with release 1.5's RTL (poppy)
+# ------------------------------------------------------------------------------
+
+# Every bench run of the design description runs on release 1.5's RTL, taken
+# from its commit, and on the RTL of this checkout, with a trace module bound
+# into the top. Yosys reads the port list of each RTL, the two lists must be
+# equal, and the trace module is generated from them. Runs go PORT_JOBS side
+# by side, each cut at the bench's own time limit.
+
+.PHONY: port-compare
+
+PORT_DIR       ?= $(SIM_BUILD)/ports
+PORT_RELEASE   ?= dc5f521
+PORT_PERIOD_NS ?= 1.111
+PORT_JOBS      ?= 4
+
+PORT_BENCH     := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; \
+                    print(b["top"], b["timescale"], b["seconds"], " ".join(b["files"]))')
+PORT_TB_TOP    := $(word 1,$(PORT_BENCH))
+PORT_TIMESCALE := $(word 2,$(PORT_BENCH))
+PORT_SECONDS   ?= $(word 3,$(PORT_BENCH))
+PORT_TB_FILES  := $(wordlist 4,$(words $(PORT_BENCH)),$(PORT_BENCH))
+PORT_TOP       := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+PORT_CLOCK     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["port"])')
+
+port-compare:
+	@command -v git > /dev/null || { echo "port-compare: ERROR, no git to read release $(PORT_RELEASE)"; exit 1; }
+	@git cat-file -e $(PORT_RELEASE)^{commit} 2> /dev/null \
+	  || { echo "port-compare: ERROR, no commit $(PORT_RELEASE) in this checkout"; exit 1; }
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)/release $(PORT_DIR)/current
+	git archive $(PORT_RELEASE) design.json | tar -x -C $(PORT_DIR)/release
+	files=$$(cd $(PORT_DIR)/release && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  && git archive $(PORT_RELEASE) $$files | tar -x -C $(PORT_DIR)/release \
+	  && printf '$(PORT_DIR)/release/%s\n' $$files > $(PORT_DIR)/release/rtl.f
+	printf '%s\n' $(SIM_RTL) > $(PORT_DIR)/current/rtl.f
+	@for side in release current; do \
+	  yosys -q -l $(PORT_DIR)/$$side/ports.log \
+	    -p "read_slang $$(tr '\n' ' ' < $(PORT_DIR)/$$side/rtl.f) $(SIM_MODELS) --top $(PORT_TOP); \
+	        tee -q -o $(PORT_DIR)/$$side/ports.v portlist -m $(PORT_TOP)" \
+	    || { tail -n 5 $(PORT_DIR)/$$side/ports.log; echo "port-compare: ERROR, no port list of the $$side RTL"; exit 1; }; \
+	done
+	python3 scripts/port_compare.py monitor $(PORT_CLOCK) $(PORT_DIR)/release/ports.v $(PORT_DIR)/current/ports.v \
+	  $(PORT_DIR)/port_trace.sv
+	python3 scripts/port_compare.py runs design.json $(PORT_DIR)/runs.txt
+	for side in release current; do \
+	  cat $(PORT_DIR)/$$side/rtl.f > $(PORT_DIR)/$$side/files.f; \
+	  printf '%s\n' $(SIM_MODELS) $(PORT_TB_FILES) $(PORT_DIR)/port_trace.sv >> $(PORT_DIR)/$$side/files.f; \
+	  sed "s/^/$$side /" $(PORT_DIR)/runs.txt; \
+	done > $(PORT_DIR)/jobs.txt
+	xargs -P $(PORT_JOBS) -L 1 bash -c 'side=$$0 name=$$1; shift; \
+	  timeout $(PORT_SECONDS) poppy sim -f $(PORT_DIR)/$$side/files.f --timescale $(PORT_TIMESCALE) \
+	    --top $(PORT_TB_TOP) --threads 1 --build-threads 1 "$$@" +period_ns=$(PORT_PERIOD_NS) \
+	    +port_trace=$(PORT_DIR)/$$side/$$name.trace > $(PORT_DIR)/$$side/$$name.log 2>&1; \
+	  echo $$? > $(PORT_DIR)/$$side/$$name.status' < $(PORT_DIR)/jobs.txt
+	python3 scripts/port_compare.py compare $(PORT_DIR)
