@@ -79,7 +79,7 @@ as release 1.3's committed LEF, and ``make pin-plan-check`` printed::
     pin_plan: pass, all 606 pins of build/pin_plan/built.csv equal the plan
 
 Run 32j is ``make release-1-3-layout`` in a fresh clone of commit d089a0c,
-with no shared folder beside it and an empty home folder. It extracted
+alone in its folder and with an empty home folder. It extracted
 release 1.3's commit into ``build/release_1_3/source`` and ran that
 commit's own ``make flow-final eco FLOW_THREADS=8`` there, in 225 s by the
 machine's clock. The routed DEF equals the one of release run 31 byte for

@@ -98,16 +98,16 @@ committed = "views/dsu_shift_fast.lib"
 built     = "build/views/dsu_shift_fast.lib"
 
 # ------------------------------------------------------------------------------
-# Place in the chip, against release 1.3
+# Place in the chip, against release 1.5
 # ------------------------------------------------------------------------------
 
-# The chip routes to release 1.3's pins, so the layout keeps that release's
-# ports, pin shapes, pin order and outline. make release-1-3-layout builds the
-# start from release 1.3's commit.
+# The chip routes to release 1.5's pins, which are release 1.3's, so the
+# layout keeps that release's ports, pin shapes, pin order and outline. make
+# release-1-5-layout builds the start from release 1.5's commit.
 [frozen]
-start  = "build/release_1_3/6_final.def"
+start  = "build/release_1_5/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout in release 1.3's place in the chip, with its pins"
+reason = "a new layout in release 1.5's place in the chip, with its pins"
 
 # ------------------------------------------------------------------------------
 # Faults of the project's own checks
@@ -143,6 +143,15 @@ fails = "bench"
 name  = "release_1_3_sign"
 patch = "tests/faults/release_1_3_sign.patch"
 fails = "bench"
+
+# The descriptor ready rises one cycle late after it was low, as a clock
+# gate that wakes one cycle late would show it. The bench's checks pass, and
+# the port comparison with release 1.5 must fail.
+[[fault]]
+name    = "desc_ready_late"
+patch   = "tests/faults/desc_ready_late.patch"
+command = "make port-compare"
+says    = "port-compare: FAIL"
 
 # Release 1.2's freeing, which the freeing simulation must catch
 [[fault]]
