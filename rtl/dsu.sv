@@ -90,6 +90,7 @@ module dsu
     .rst_n             (rst_n),
     .rst_port          (reset_first),
     .rst               (rst),
+    .scan_en           (scan_en),
     .in_valid          (opa_valid),
     .in_data           (opa_data),
     .in_ready          (opa_ready),
@@ -108,6 +109,7 @@ module dsu
     .rst_n             (rst_n),
     .rst_port          (reset_first),
     .rst               (rst),
+    .scan_en           (scan_en),
     .in_valid          (opb_valid),
     .in_data           (opb_data),
     .in_ready          (opb_ready),
@@ -279,6 +281,7 @@ module dsu
   logic                 late_ovf_exc;
   logic                 pack_busy;
 
+  logic                 r_write_clock_enable;
   logic                 r_write_enable;
   logic [LINE_BITS-1:0] r_write_address_low;
   logic [LINE_BITS-1:0] r_write_address_high;
@@ -716,6 +719,7 @@ module dsu
     .edit_valid         (edited_valid),
     .edit_bytes         (edited_bytes),
     .edit_count         (edited_count),
+    .write_clock_enable (r_write_clock_enable),
     .write_enable       (r_write_enable),
     .write_address_low  (r_write_address_low),
     .write_address_high (r_write_address_high),
@@ -768,6 +772,8 @@ module dsu
     .rst_n              (rst_n),
     .rst_port           (reset_first),
     .rst                (rst),
+    .scan_en            (scan_en),
+    .write_clock_enable (r_write_clock_enable),
     .write_enable       (r_write_enable),
     .write_address_low  (r_write_address_low),
     .write_address_high (r_write_address_high),

@@ -51,6 +51,7 @@ module dsu_pack
   input  logic [2:0]           edit_count,
 
   // Result buffer write port
+  output logic                 write_clock_enable,
   output logic                 write_enable,
   output logic [LINE_BITS-1:0] write_address_low,
   output logic [LINE_BITS-1:0] write_address_high,
@@ -555,6 +556,11 @@ module dsu_pack
   assign write_mask_low     = window_start[3] ? area_mask_high : area_mask_low;
   assign write_mask_high    = window_start[3] ? area_mask_low : area_mask_high;
 
+  // A decimal write needs a word in the hold, so the hold count stands in for
+  // the write enable at the result SRAMs' clock gates. The write enable itself
+  // comes late, through the hold's read mux and the final of the last word.
+  assign write_clock_enable = (hold_count != '0) | edit_valid;
+
   // ===========================================================================
   // Edit groups
   // ===========================================================================
@@ -596,6 +602,9 @@ module dsu_pack
 
   assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
     else $error("dsu_pack: edit group and decimal word in one cycle");
+
+  assert property (@(posedge clk) disable iff (rst) write_enable |-> write_clock_enable)
+    else $error("dsu_pack: result write outside the write clock enable");
 
   // The sign select from whole-word flags must equal the rule on the stored
   // digits and the overflow at every stored result. A result with invalid

@@ -9,8 +9,10 @@ module dsu_result_buf
   input  logic                 rst_n,
   input  logic                 rst_port,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // Packer write port, one address per SRAM
+  input  logic                 write_clock_enable,
   input  logic                 write_enable,
   input  logic [LINE_BITS-1:0] write_address_low,
   input  logic [LINE_BITS-1:0] write_address_high,
@@ -72,6 +74,7 @@ module dsu_result_buf
   logic [63:0]          read_data_high;
   logic                 write_enable_low;
   logic                 write_enable_high;
+  logic                 read_clock_enable;
 
   // ---------------------------------------------------------------------------
   // Job walk
@@ -184,6 +187,10 @@ module dsu_result_buf
   assign sram_read    = read_line | ~read_slot;
   assign sram_address = read_slot ? read_address : last_address;
 
+  // The read clocks run while a job waits, is walked or holds a read word,
+  // which covers the repeated reads. No port is on the path of this enable.
+  assign read_clock_enable = rst | active | job_valid | pending;
+
   // ---------------------------------------------------------------------------
   // Store channel
   // ---------------------------------------------------------------------------
@@ -242,25 +249,31 @@ module dsu_result_buf
   assign write_enable_high = write_enable & |write_mask_high;
 
   dsu_sram_2p u_sram_low (
-    .clk           (clk),
-    .read_enable   (sram_read),
-    .read_address  (sram_address),
-    .read_data     (read_data_low),
-    .write_enable  (write_enable_low),
-    .write_address (write_address_low),
-    .write_data    (write_data_low),
-    .write_mask    (write_mask_low)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (read_clock_enable),
+    .read_enable        (sram_read),
+    .read_address       (sram_address),
+    .read_data          (read_data_low),
+    .write_clock_enable (rst | write_clock_enable),
+    .write_enable       (write_enable_low),
+    .write_address      (write_address_low),
+    .write_data         (write_data_low),
+    .write_mask         (write_mask_low)
   );
 
   dsu_sram_2p u_sram_high (
-    .clk           (clk),
-    .read_enable   (sram_read),
-    .read_address  (sram_address),
-    .read_data     (read_data_high),
-    .write_enable  (write_enable_high),
-    .write_address (write_address_high),
-    .write_data    (write_data_high),
-    .write_mask    (write_mask_high)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (read_clock_enable),
+    .read_enable        (sram_read),
+    .read_address       (sram_address),
+    .read_data          (read_data_high),
+    .write_clock_enable (rst | write_clock_enable),
+    .write_enable       (write_enable_high),
+    .write_address      (write_address_high),
+    .write_data         (write_data_high),
+    .write_mask         (write_mask_high)
   );
 
 endmodule

@@ -9,6 +9,7 @@ module dsu_stream_buf
   input  logic                  rst_n,
   input  logic                  rst_port,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Return channel
   input  logic                  in_valid,
@@ -87,25 +88,31 @@ module dsu_stream_buf
   // ---------------------------------------------------------------------------
 
   dsu_sram_2p u_sram_low (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address_low),
-    .read_data     (read_data_low),
-    .write_enable  (capture_valid),
-    .write_address (written[LINE_BITS-1:0]),
-    .write_data    (capture_data[63:0]),
-    .write_mask    ({64{1'b1}})
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (rst | read_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address_low),
+    .read_data          (read_data_low),
+    .write_clock_enable (rst | capture_valid),
+    .write_enable       (capture_valid),
+    .write_address      (written[LINE_BITS-1:0]),
+    .write_data         (capture_data[63:0]),
+    .write_mask         ({64{1'b1}})
   );
 
   dsu_sram_2p u_sram_high (
-    .clk           (clk),
-    .read_enable   (read_enable),
-    .read_address  (read_address_high),
-    .read_data     (read_data_high),
-    .write_enable  (capture_valid),
-    .write_address (written[LINE_BITS-1:0]),
-    .write_data    (capture_data[127:64]),
-    .write_mask    ({64{1'b1}})
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (rst | read_enable),
+    .read_enable        (read_enable),
+    .read_address       (read_address_high),
+    .read_data          (read_data_high),
+    .write_clock_enable (rst | capture_valid),
+    .write_enable       (capture_valid),
+    .write_address      (written[LINE_BITS-1:0]),
+    .write_data         (capture_data[127:64]),
+    .write_mask         ({64{1'b1}})
   );
 
 endmodule
