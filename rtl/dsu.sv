@@ -127,6 +127,7 @@ module dsu
   // Sequencer
   // ===========================================================================
 
+  logic                 in_flight;
   logic                 freeze;
   logic                 s0_valid;
   logic                 s0_word_end;
@@ -306,6 +307,8 @@ module dsu
     .rst_n               (rst_n),
     .rst_port            (reset_first),
     .rst                 (rst),
+    .scan_en             (scan_en),
+    .in_flight           (in_flight),
     .desc_valid          (desc_valid),
     .desc_data           (desc_data),
     .desc_ready          (desc_ready),
@@ -529,10 +532,22 @@ module dsu
   // Operand selection
   // ===========================================================================
 
+  // The operand and adder registers load only for a word of an operation in
+  // flight, so both units stop while the unit is idle.
+  logic operand_clock;
+  logic add_clock;
+
+  dsu_clock_gate u_operand_gate (
+    .clk     (clk),
+    .en      (rst | in_flight),
+    .test_en (scan_en),
+    .gclk    (operand_clock)
+  );
+
   dsu_operand #(
     .LANES (LANES)
   ) u_operand (
-    .clk                (clk),
+    .clk                (operand_clock),
     .align_a            (a_digits),
     .align_b            (b_digits),
     .adder_sum          (sum),
@@ -596,10 +611,17 @@ module dsu
     .wdata1  (rf_wdata1)
   );
 
+  dsu_clock_gate u_add_gate (
+    .clk     (clk),
+    .en      (rst | in_flight),
+    .test_en (scan_en),
+    .gclk    (add_clock)
+  );
+
   dsu_add #(
     .LANES (LANES)
   ) u_add (
-    .clk        (clk),
+    .clk        (add_clock),
     .rst        (rst),
     .in_valid   (add_valid),
     .in_first   (add_first),
@@ -686,6 +708,7 @@ module dsu
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .in_flight          (in_flight),
     .word_valid         (word_valid),
     .word_sum           (pack_sum),
     .word_sum_p1        (sum_p1),
@@ -757,6 +780,11 @@ module dsu
                    (mac_mult_load && mult_select == 2'd1) |-> sum_valid)
     else $error("dsu: multiply schedule reads the adder without a valid sum");
 
+  assert property (@(posedge clk) disable iff (rst)
+                   !in_flight |-> !add_valid && !sum_valid && !digit_fetch && !product_load &&
+                                  !edit_load && !mul_collect)
+    else $error("dsu: adder or operand register loaded with no operation in flight");
+
   // The packer relies on the adder's sum plus one only for words with no
   // carry in. Word 0 of a subtraction has none, because only SRP rounds.
   assert property (@(posedge clk) disable iff (rst) add_valid && add_first && add_subtract |-> !add_carry)
@@ -773,6 +801,7 @@ module dsu
     .rst_port           (reset_first),
     .rst                (rst),
     .scan_en            (scan_en),
+    .in_flight          (in_flight),
     .write_clock_enable (r_write_clock_enable),
     .write_enable       (r_write_enable),
     .write_address_low  (r_write_address_low),

@@ -10,6 +10,7 @@ module dsu_pack
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 in_flight,
 
   // Adder output and the tag of its word
   input  logic                 word_valid,
@@ -83,6 +84,21 @@ module dsu_pack
   localparam int PTR    = HOLD > 1 ? $clog2(HOLD) : 1;
 
   // ===========================================================================
+  // Idle clock gate
+  // ===========================================================================
+
+  // Every word, hold pointer, final and edit group belongs to an operation
+  // in flight, so the packer's registers outside the hold stop without one.
+  logic pack_clock;
+
+  dsu_clock_gate u_idle_gate (
+    .clk     (clk),
+    .en      (rst | in_flight),
+    .test_en (scan_en),
+    .gclk    (pack_clock)
+  );
+
+  // ===========================================================================
   // Word flags
   // ===========================================================================
 
@@ -146,7 +162,7 @@ module dsu_pack
   assign overflow_borrow = ~word_first & running_overflow_borrow | high_complement;
   assign overflow_add    = ~word_first & running_overflow_add | high_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (word_valid) begin
       running_zero            <= total_zero;
       running_nines           <= total_nines;
@@ -173,7 +189,7 @@ module dsu_pack
   assign lower_zero    = word_first | running_all_zero;
   assign true_zero     = word_subtract ? lower_nines & word_nines : lower_zero & word_all_zero & ~word_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (word_valid) begin
       running_all_zero <= lower_zero & word_all_zero;
     end
@@ -302,7 +318,7 @@ module dsu_pack
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (rst) begin
       hold_write <= '0;
       hold_read  <= '0;
@@ -336,7 +352,7 @@ module dsu_pack
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (rst) begin
       final_count <= '0;
     end else begin
@@ -344,7 +360,7 @@ module dsu_pack
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (final_pop) begin
       final_queue[0] <= final_count == 2'd2 ? final_queue[1] : final_entry;
     end else if (final_push && final_count == 2'd0) begin
@@ -383,7 +399,7 @@ module dsu_pack
   if (REGION) begin : g_spill_pass
     logic spill_pass;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pack_clock) begin
       if (rst) begin
         spill_pass <= 1'b0;
       end else if (head_ready & head.zoned & head.last & head.spill) begin
@@ -396,7 +412,7 @@ module dsu_pack
   end else begin : g_half_pass
     logic zoned_high;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pack_clock) begin
       if (rst) begin
         zoned_high <= 1'b0;
       end else if (head_ready & head.zoned) begin
@@ -489,7 +505,7 @@ module dsu_pack
     logic [15:HALF+1][1:0] carry_nibbles;
     logic                  carry_in;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pack_clock) begin
       if (decimal_write & head.zoned & ~second_pass) begin
         carry         <= rotated[15:HALF+1];
         carry_nibbles <= rotated_nibbles[15:HALF+1];
@@ -565,7 +581,7 @@ module dsu_pack
   // Edit groups
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pack_clock) begin
     if (rst) begin
       edit_group <= '0;
     end else if (edit_start) begin
@@ -602,6 +618,11 @@ module dsu_pack
 
   assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
     else $error("dsu_pack: edit group and decimal word in one cycle");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   !in_flight |-> !word_valid && hold_count == '0 && final_count == '0 && !second_pass &&
+                                  !edit_start && !edit_valid)
+    else $error("dsu_pack: packer busy with its clock gated");
 
   assert property (@(posedge clk) disable iff (rst) write_enable |-> write_clock_enable)
     else $error("dsu_pack: result write outside the write clock enable");

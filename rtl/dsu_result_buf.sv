@@ -10,6 +10,7 @@ module dsu_result_buf
   input  logic                 rst_port,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 in_flight,
 
   // Packer write port, one address per SRAM
   input  logic                 write_clock_enable,
@@ -74,7 +75,21 @@ module dsu_result_buf
   logic [63:0]          read_data_high;
   logic                 write_enable_low;
   logic                 write_enable_high;
+  logic                 drain_clock;
   logic                 read_clock_enable;
+
+  // ---------------------------------------------------------------------------
+  // Idle clock gate
+  // ---------------------------------------------------------------------------
+
+  // Every drain register but the store channel's valid and last flags, which
+  // take the port reset, loads only for an operation in flight.
+  dsu_clock_gate u_idle_gate (
+    .clk     (clk),
+    .en      (rst | in_flight),
+    .test_en (scan_en),
+    .gclk    (drain_clock)
+  );
 
   // ---------------------------------------------------------------------------
   // Job walk
@@ -113,7 +128,7 @@ module dsu_result_buf
   assign read_last   = read_issue & read_single;
   assign job_take    = job_valid & (active ? read_last : read_issue);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     if (rst) begin
       active <= 1'b0;
     end else if (read_issue) begin
@@ -125,7 +140,7 @@ module dsu_result_buf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     if (read_issue) begin
       if (active && read_last) begin
         line_address <= job_base;
@@ -156,7 +171,7 @@ module dsu_result_buf
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     if (rst) begin
       pending <= 1'b0;
     end else if (read_issue) begin
@@ -169,7 +184,7 @@ module dsu_result_buf
   // A line beat frees its line once accepted. An empty beat frees all the
   // lines that its job reserved, so that they are freed in order, after the
   // lines ahead of them that the drain may still read again.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     if (read_issue) begin
       pending_mask  <= beat_mask;
       pending_last  <= read_single;
@@ -180,7 +195,7 @@ module dsu_result_buf
 
   // SRAM read data are valid for one cycle only, so while a read word waits
   // for the store register, its line is read again in every cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     last_address <= sram_address;
   end
 
@@ -199,7 +214,7 @@ module dsu_result_buf
     st_valid <= rst_n & ~rst_port & ~rst & (load | (st_valid & ~st_ready));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clock) begin
     if (load) begin
       st_data  <= {read_data_high, read_data_low};
       st_mask  <= pending_empty ? '0 : pending_mask;

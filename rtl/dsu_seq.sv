@@ -11,6 +11,10 @@ module dsu_seq
   input  logic                  rst_n,
   input  logic                  rst_port,
   input  logic                  rst,
+  input  logic                  scan_en,
+
+  // Idle clock gates of the units behind the sequencer
+  output logic                  in_flight,
 
   // Descriptor channel
   input  logic                  desc_valid,
@@ -288,6 +292,7 @@ module dsu_seq
 
   logic                  capture_valid;
   logic [127:0]          capture;
+  logic                  seq_clock;
   op_t                   decoded;
   logic [COUNT_BITS-1:0] a_next_line;
   logic [COUNT_BITS-1:0] b_next_line;
@@ -519,7 +524,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       a_next_line <= '0;
       b_next_line <= '0;
@@ -531,7 +536,7 @@ module dsu_seq
 
   assign write_slot = queue_count - 3'(queue_pop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (capture_valid && write_slot == 3'(i)) begin
         queue[i] <= decoded;
@@ -541,7 +546,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       queue_count <= '0;
     end else begin
@@ -563,7 +568,7 @@ module dsu_seq
   logic       config_mask_zone;
   logic       config_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       config_zone      <= ZONE_RESET;
       config_plus      <= PLUS_RESET;
@@ -638,13 +643,13 @@ module dsu_seq
     new_entry.mask_ovf = config_mask_ovf;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (allocate) begin
       entries[new_op] <= new_entry;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       entry_done <= '0;
     end else begin
@@ -660,7 +665,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (allocate) begin
       entry_cc[new_op]       <= 2'd0;
       entry_data_exc[new_op] <= 1'b0;
@@ -704,7 +709,7 @@ module dsu_seq
 
   // Lines are freed as the store beats that carry them are accepted, the
   // lines of an empty job with its one beat.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       result_freed <= '0;
     end else begin
@@ -744,7 +749,7 @@ module dsu_seq
     cpl_valid <= rst_n & ~rst_port & ~rst & (complete_load | cpl_valid & ~cpl_ready);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (complete_load) begin
       cpl_data               <= '0;
       cpl_data[CPL_TAG +: 8] <= complete_entry.tag;
@@ -755,7 +760,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       entry_alloc    <= '0;
       entry_drain    <= '0;
@@ -766,6 +771,17 @@ module dsu_seq
       entry_drain    <= entry_drain + (OP_BITS+1)'(job_take | drain_skip);
       entry_complete <= entry_complete + (OP_BITS+1)'(complete_load);
       stores_done    <= stores_done + (OP_BITS+1)'(result_stored) - (OP_BITS+1)'(complete_load & complete_job);
+    end
+  end
+
+  // Busy flag of the idle clock gates, registered from the allocation and
+  // the pointers of the cycle before. It holds from the cycle after an
+  // allocation to the cycle after the last completion.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= 1'b0;
+    end else begin
+      in_flight <= allocate | (entry_alloc != entry_complete);
     end
   end
 
@@ -1034,7 +1050,7 @@ module dsu_seq
   assign new_done     = config_take | error_take;
   assign new_desc_err = error_take;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       generating   <= 1'b0;
       slow_busy    <= 1'b0;
@@ -1054,7 +1070,25 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------------------
+  // Idle clock gate
+  // ---------------------------------------------------------------------------
+
+  // The sequencer's registers outside the descriptor capture, the channel
+  // flags and the busy flag change only for a captured or queued descriptor,
+  // an operation in flight or the end of a slow operation's isolation.
+  logic seq_clock_enable;
+
+  assign seq_clock_enable = rst | capture_valid | head_valid | in_flight | slow_busy;
+
+  dsu_clock_gate u_idle_gate (
+    .clk     (clk),
+    .en      (seq_clock_enable),
+    .test_en (scan_en),
+    .gclk    (seq_clock)
+  );
+
+  always_ff @(posedge seq_clock) begin
     if (start) begin
       current           <= head.plan;
       current_op        <= new_op;
@@ -1094,7 +1128,7 @@ module dsu_seq
                   next_stage0.b.read & ~present(next_stage0.b.needed, b_written_next);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       freeze_q     <= 1'b0;
       stage0.valid <= 1'b0;
@@ -1121,7 +1155,7 @@ module dsu_seq
   logic [LINE_BITS-1:0] b_last_low;
   logic [LINE_BITS-1:0] b_last_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     a_last_low  <= a_read_address_low;
     a_last_high <= a_read_address_high;
     b_last_low  <= b_read_address_low;
@@ -1228,7 +1262,7 @@ module dsu_seq
   assign product_valid = mul_running & mul_count >= 6'(PRODUCT_READ) & (4'(product_index) < mul_words);
   assign mul_end       = product_valid & (4'(product_index) == mul_words - 1'b1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       mul_running <= 1'b0;
       mul_count   <= '0;
@@ -1244,7 +1278,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (start && head.plan.route == ROUTE_MUL) begin
       mul_op    <= new_op;
       mul_words <= head.plan.words;
@@ -1441,7 +1475,7 @@ module dsu_seq
   assign schedule_enable = mul_running | ~freeze_q;
   assign schedule_next   = mul_trigger ? (FAST_MUL ? 6'd1 : 6'd0) : mul_count + 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       schedule_q <= '0;
     end else if (mul_trigger || mul_running) begin
@@ -1502,7 +1536,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       word_valid   <= 1'b0;
       word_product <= 1'b0;
@@ -1528,7 +1562,7 @@ module dsu_seq
   assign lookup_left   = lookup_digits - 10'(LANES) * 10'(lookup_word);
   assign lookup_end    = 10'(lookup.offset) + 10'(lookup.length) - 10'sd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (add_take || product_valid) begin
       word_store       <= lookup.store;
       word_compare     <= lookup.compare;
@@ -1550,7 +1584,7 @@ module dsu_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (add_take || product_valid) begin
       if (add_here) begin
         word_op       <= tag_op;
@@ -1582,7 +1616,7 @@ module dsu_seq
 
   assign edit_enable = rst | edit_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       edit_active  <= 1'b0;
       edit_pending <= 1'b0;
@@ -1598,7 +1632,7 @@ module dsu_seq
 
   logic edit_start_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (rst) begin
       edit_start_q <= 1'b0;
     end else begin
@@ -1609,7 +1643,7 @@ module dsu_seq
   assign edit_load  = edit_pending;
   assign edit_start = edit_start_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seq_clock) begin
     if (start && head.plan.route == ROUTE_EDIT) begin
       edit_op      <= new_op;
       edit_offset  <= head.d_offset;
@@ -1663,6 +1697,22 @@ module dsu_seq
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (rst) a_valid |-> b_valid)
     else $error("dsu_seq: alignment pipes out of step");
+
+  // Nothing that loads a gated register may happen with the idle gate closed
+  assert property (@(posedge clk) disable iff (rst)
+                   !seq_clock_enable |-> !issue && !queue_pop && !release_slot && !stage0.valid &&
+                                         !stage0.release_lines && !freeze_q && !a_valid && !b_valid &&
+                                         !word_valid && !mul_running && schedule_q == '0 &&
+                                         !edit_active && !edit_pending && !edit_start_q &&
+                                         !early_done && !late_done && !job_valid && !drain_skip &&
+                                         lines_freed == '0 && !result_stored && !complete_ready)
+    else $error("dsu_seq: sequencer busy with its clock gated");
+
+  // The units behind the sequencer see no word, job or beat while idle
+  assert property (@(posedge clk) disable iff (rst)
+                   !in_flight |-> !stage0.valid && !a_busy && !b_busy && !word_valid && !pack_busy &&
+                                  !mul_running && !edit_active && !job_valid)
+    else $error("dsu_seq: unit busy with no operation in flight");
 
   assert property (@(posedge clk) disable iff (rst) !(add_take && (mul_running || schedule_first)))
     else $error("dsu_seq: adder shared by an add word and a multiply");

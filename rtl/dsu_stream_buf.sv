@@ -36,6 +36,7 @@ module dsu_stream_buf
   logic [COUNT_BITS-1:0] occupied;
   logic                  accept;
   logic                  ready_next;
+  logic                  count_clock;
 
   // ---------------------------------------------------------------------------
   // Port capture
@@ -57,9 +58,16 @@ module dsu_stream_buf
   // Line counters
   // ---------------------------------------------------------------------------
 
+  dsu_clock_gate u_idle_gate (
+    .clk     (clk),
+    .en      (rst | capture_valid | release_valid),
+    .test_en (scan_en),
+    .gclk    (count_clock)
+  );
+
   assign written_next = written + COUNT_BITS'(capture_valid);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clock) begin
     if (rst) begin
       written  <= '0;
       released <= '0;
