@@ -214,3 +214,35 @@ port-compare:
 	    +port_trace=$(PORT_DIR)/$$side/$$name.trace > $(PORT_DIR)/$$side/$$name.log 2>&1; \
 	  echo $$? > $(PORT_DIR)/$$side/$$name.status' < $(PORT_DIR)/jobs.txt
 	python3 scripts/port_compare.py compare $(PORT_DIR)
+
+# ------------------------------------------------------------------------------
+# Idle activity of a routed netlist (poppy)
+# ------------------------------------------------------------------------------
+
+# The cells are the scan flush's models. The netlist runs in two states from
+# a random start, so that a register without a reset holds a value and no
+# unknown can pass for a toggle. A value x or z left in the dump fails the run.
+
+.PHONY: sim-idle
+
+IDLE_NETLIST   ?= build/signoff/dsu_900/layout/final.v
+IDLE_PERIOD_PS ?= 1111
+IDLE_CYCLES    ?= 1000
+IDLE_SIM_DIR   ?= build/power_idle/$(IDLE_PERIOD_PS)
+IDLE_MODELS    := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv
+
+sim-idle: $(SCAN_DIR)/cells.v
+	@test -f $(IDLE_NETLIST) || { echo "sim-idle: no netlist $(IDLE_NETLIST)"; exit 1; }
+	mkdir -p $(IDLE_SIM_DIR)
+	rm -f $(IDLE_SIM_DIR)/idle.vcd
+	poppy sim $(SCAN_DIR)/cells.v $(IDLE_MODELS) $(IDLE_NETLIST) tests/idle/dsu_idle_tb.sv \
+	  --top dsu_idle_tb --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  --two-state=random:$(SIM_SEED) --two-state-module dsu \
+	  +period_ps=$(IDLE_PERIOD_PS) +idle_cycles=$(IDLE_CYCLES) +vcd=$(IDLE_SIM_DIR)/idle.vcd \
+	  > $(IDLE_SIM_DIR)/sim.log 2>&1 \
+	  || { tail -n 20 $(IDLE_SIM_DIR)/sim.log; echo "sim-idle: simulator failed"; exit 1; }
+	grep '^IDLE' $(IDLE_SIM_DIR)/sim.log
+	grep -q '^IDLE PASS' $(IDLE_SIM_DIR)/sim.log || { echo "sim-idle: no pass line"; exit 1; }
+	@unknown=$$(sed -n '/^\$$enddefinitions/,$$p' $(IDLE_SIM_DIR)/idle.vcd | grep -c -E '^([xzXZ]|b[01]*[xzXZ])'); \
+	[ "$$unknown" -eq 0 ] || { echo "sim-idle: $$unknown unknown values in the dump"; exit 1; }
+	@echo "sim-idle: pass, $(IDLE_NETLIST) at $(IDLE_PERIOD_PS) ps"
