@@ -7,7 +7,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dsu.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
-        clock-arrivals memory-inputs vt-mix pin-table views-check
+        clock-arrivals memory-inputs vt-mix pin-table views-check power-report power-idle
 
 all: test
 
@@ -101,6 +101,29 @@ mac-loop-slack:
 	MAC_SDC=constraints/func.sdc openroad -exit -no_init -threads 4 scripts/mac_loop_slack.tcl > $(MAC_LOG) 2>&1; \
 	status=$$?; grep -v -e '^\[INFO' -e 'STA-1212' $(MAC_LOG) | sed -n '/^MAC accumulation/,/^$$/p'; tail -n 1 $(MAC_LOG); \
 	grep -q '^mac_loop_slack: pass' $(MAC_LOG) && [ $$status -eq 0 ]
+
+# Power of a sign-off run on the workload by class, unit and threshold
+# voltage, checked against the run's own figures
+POWER_RUN    ?= $(SIGNOFF_OUT)
+POWER_LIMITS ?= signoff/dsu_900.limits.toml
+
+power-report:
+	python3 scripts/power_report.py $(POWER_RUN) --limits $(POWER_LIMITS)
+
+# Idle power of a routed netlist at SS from its own simulation, with the same
+# tables. The fixed SRAM power is left out and stated beside.
+IDLE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+IDLE_DIR  ?= build/power_idle/$(IDLE_PERIOD_PS)
+
+power-idle:
+	$(MAKE) --no-print-directory sim-idle IDLE_SIM_DIR=$(IDLE_DIR)
+	IDLE_NETLIST=$(IDLE_NETLIST) IDLE_SPEF=$(IDLE_SPEF) IDLE_SDC=constraints/func.sdc \
+	IDLE_VCD=$(IDLE_DIR)/idle.vcd IDLE_SCOPE=dsu_idle_tb/u_dsu IDLE_OUT=$(IDLE_DIR) DSU_PERIOD_PS=$(IDLE_PERIOD_PS) \
+	openroad -exit -no_init -threads 4 scripts/power_idle.tcl > $(IDLE_DIR)/power.log 2>&1; \
+	status=$$?; sed -n '/^activity/,/annotated/p' $(IDLE_DIR)/power.log; tail -n 1 $(IDLE_DIR)/power.log; \
+	grep -q '^power_idle: done' $(IDLE_DIR)/power.log && [ $$status -eq 0 ]
+	python3 scripts/power_report.py --table $(IDLE_DIR)/instances.tsv --figures $(IDLE_DIR)/figures.json \
+	  --netlist $(IDLE_NETLIST) --limits $(POWER_LIMITS) --title "idle, $(IDLE_NETLIST) at $(IDLE_PERIOD_PS) ps"
 
 # Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
 # mix by unit and slack, from a sign-off run's netlist and parasitics
