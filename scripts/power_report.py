@@ -367,6 +367,28 @@ def main():
     print(f"  {'total, fillers and taps left out':26s} {counted:7d}")
     print()
 
+    print(f"{'leakage (uW) and cells':28s} " + "".join(f"{flavor:>17s}" for flavor in ("RVT", "LVT", "SLVT")))
+    kinds = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
+    for name, cell, internal, switching, leakage, total in rows:
+        if MACRO.match(cell) or PHYSICAL.match(name):
+            continue
+        if unit[name] in ("hold cells", "spare cells"):
+            kind = unit[name]
+        elif CLOCK_GATE.match(cell) or unit[name] == "clock tree":
+            kind = "clock tree and gates"
+        elif REGISTER.match(cell):
+            kind = "flip-flops"
+        else:
+            kind = "logic"
+        entry = kinds[kind][FLAVOR_NAMES[FLAVOR.search(cell).group(1)]]
+        entry[0] += 1
+        entry[1] += leakage
+    for kind in ("flip-flops", "clock tree and gates", "logic", "hold cells", "spare cells"):
+        columns = "".join(f"{kinds[kind][flavor][1] * 1e6:9.1f} {kinds[kind][flavor][0]:7d}"
+                          for flavor in ("RVT", "LVT", "SLVT"))
+        print(f"  {kind:26s} {columns}")
+    print()
+
     print(f"standard-cell leakage {cells_leakage * 1e3:.4f} mW "
           f"(leakage {figures['leakage_power_mw']:.4f} less the SRAMs' {model[2] * 1e3:.4f})")
     if failures:
