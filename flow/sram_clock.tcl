@@ -79,7 +79,23 @@ foreach inst [$block getInsts] {
         set pin_name [get_property $clock_pin lib_pin_name]
         set iterm [$inst findITerm $pin_name]
         set buffer [[net_driver [$iterm getNet]] getInst]
+        set buffer_cell [[$buffer getMaster] getName]
         set buffer_input [$buffer findITerm A]
+
+        # A memory clocked through its own clock gate is moved with the gate,
+        # behind a buffer of the tree's smallest kind, so that the gate stays
+        # in the path.
+        set walk $buffer
+        while {[string match BUF* [[$walk getMaster] getName]]} {
+            set upper [net_driver [[$walk findITerm A] getNet]]
+            if {$upper eq ""} break
+            set walk [$upper getInst]
+        }
+        if {[string match ICG* [[$walk getMaster] getName]]} {
+            set buffer $walk
+            set buffer_input [$buffer findITerm CLK]
+            set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+        }
         set latest [expr {[early_arrival $buffer_input] - $lead - $stage_delay}]
         set best ""
         foreach tap $taps {
@@ -99,8 +115,8 @@ foreach inst [$block getInsts] {
         $buffer_input disconnect
         $buffer_input connect [$best getNet]
         lassign [[$best getInst] getLocation] x y
-        insert_buffer -buffer_cell [[$buffer getMaster] getName] \
-            -load_pins [get_pins [$buffer getName]/A] \
+        insert_buffer -buffer_cell $buffer_cell \
+            -load_pins [get_pins [$buffer getName]/[[$buffer_input getMTerm] getName]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbuf_sram -net_name clknet_sram
         estimate_parasitics -placement
