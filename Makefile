@@ -7,7 +7,7 @@ SHELL := /bin/bash
 CONFIG := signoff/dsu.toml
 
 .PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
-        clock-arrivals memory-inputs vt-mix pin-table views-check power-report power-idle
+        clock-arrivals memory-inputs vt-mix pin-table views-check power-report power-idle power-targets
 
 all: test
 
@@ -125,6 +125,31 @@ power-idle:
 	python3 scripts/power_report.py --table $(IDLE_DIR)/instances.tsv --figures $(IDLE_DIR)/figures.json \
 	  --netlist $(IDLE_NETLIST) --limits $(POWER_LIMITS) --title "idle, $(IDLE_NETLIST) at $(IDLE_PERIOD_PS) ps"
 
+# The three power targets against release 1.5: sign-off's workload power at
+# 900 MHz, the idle power of the routed netlist at both grades (release 1.5's
+# from its rebuilt layout and extraction, by the same rules) and the standard
+# cells' leakage. The 800 MHz figures are stated beside them.
+POWER_TARGETS_LOG := build/flow/power_targets.log
+IDLE_BASELINE     := build/power_idle/release_1_5
+IDLE_CURRENT      := build/power_idle/release
+
+power-targets: release-1-5-layout
+	@mkdir -p $(dir $(POWER_TARGETS_LOG))
+	@for period in 1111 1250; do \
+	  $(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(RELEASE_1_5_DIR)/6_final.v IDLE_SPEF=$(RELEASE_1_5_DIR)/SS.spef \
+	    IDLE_PERIOD_PS=$$period IDLE_DIR=$(IDLE_BASELINE)_$$period || exit 1; \
+	done
+	$(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(SIGNOFF_OUT)/layout/final.v IDLE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  IDLE_PERIOD_PS=1111 IDLE_DIR=$(IDLE_CURRENT)_1111
+	$(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(SIGNOFF_800)/layout/final.v IDLE_SPEF=$(SIGNOFF_800)/parasitics/SS.spef \
+	  IDLE_PERIOD_PS=1250 IDLE_DIR=$(IDLE_CURRENT)_1250
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_800) POWER_LIMITS=signoff/dsu.limits.toml
+	python3 scripts/power_targets.py --run-900 $(SIGNOFF_OUT) --run-800 $(SIGNOFF_800) \
+	  --idle-900 $(IDLE_CURRENT)_1111/figures.json --idle-800 $(IDLE_CURRENT)_1250/figures.json \
+	  --baseline-900 $(IDLE_BASELINE)_1111/figures.json --baseline-800 $(IDLE_BASELINE)_1250/figures.json \
+	  | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
+
 # Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
 # mix by unit and slack, from a sign-off run's netlist and parasitics
 CLOCK_LOG := build/flow/clock_arrivals.log
@@ -184,7 +209,7 @@ ir-chipfeed:
 	done
 	python3 scripts/chipfeed_currents.py $(IR_CHIPFEED_OUT)/ir | tee -a $(IR_CHIPFEED_LOG)
 
-# Release 1.3's layout, the frozen check's start, is built from its commit if
+# Release 1.5's layout, the frozen check's start, is built from its commit if
 # missing. The layout is rebuilt from nothing, and the timing ECO repairs it
 # on sign-off's extraction at the 900 MHz grade. The views are written from the
 # repaired layout, and both grades sign it off side by side, at SIGNOFF_JOBS
@@ -211,7 +236,7 @@ signoff:
 	for check in sims test-units port-compare sim-scan check-floorplan-routed equivalence-routed views-check pin-plan-check \
 	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
 	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef" \
-	             ir-chipfeed; do \
+	             ir-chipfeed power-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
 	done; \
 	echo "signoff: 900 MHz grade $$verdict"; \
