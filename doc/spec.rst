@@ -133,36 +133,39 @@ in the following table. Instance names are fixed, because the floorplan and the
 project's own scripts find cells by them. The storage is that of the RTL at
 16 lanes.
 
-======================  ===============  ==================  ==========================================
-Unit                    Instance         Module              Main storage
-======================  ===============  ==================  ==========================================
-Descriptor sequencer    ``u_seq``        ``dsu_seq``         descriptor queue of 4 and a capture
-                                                             register, completion queue of 16
-A stream buffer         ``u_abuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
-B stream buffer         ``u_bbuf``       ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
-A alignment pipe        ``u_align_a``    ``dsu_align``       four registered stages, zoned region
-                                                             register
-B alignment pipe        ``u_align_b``    ``dsu_align``       four registered stages, zoned region
-                                                             register
-Operand select          ``u_operand``    ``dsu_operand``     multiplier digit register, product
-                                                             register, EDIT source register
-Register file           ``u_rf``         ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
-Decimal adder           ``u_add``        ``dsu_add``         sum, sum plus one and carry registers
-MAC clock gate          ``u_mac_gate``   ``dsu_clock_gate``  none
-Multiply-accumulate     ``u_mac``        ``dsu_mac``         17-digit accumulator, 64-bit product,
-                                                             multiple register, build adder output
-Edit clock gate         ``u_edit_gate``  ``dsu_clock_gate``  none
-Edit unit               ``u_edit``       ``dsu_edit``        31-digit source, significance flag, fill
-                                                             byte
-Result packer           ``u_pack``       ``dsu_pack``        two-word hold for the end-around carry,
-                                                             zoned region carry
-Result buffer           ``u_rbuf``       ``dsu_result_buf``  two SRAMs (2 KB), drain registers
-======================  ===============  ==================  ==========================================
+======================  ==================  ==================  ==========================================
+Unit                    Instance            Module              Main storage
+======================  ==================  ==================  ==========================================
+Descriptor sequencer    ``u_seq``           ``dsu_seq``         descriptor queue of 4 and a capture
+                                                                register, completion queue of 16
+A stream buffer         ``u_abuf``          ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
+B stream buffer         ``u_bbuf``          ``dsu_stream_buf``  two SRAMs (2 KB), one-line capture register
+A alignment pipe        ``u_align_a``       ``dsu_align``       four registered stages, zoned region
+                                                                register
+B alignment pipe        ``u_align_b``       ``dsu_align``       four registered stages, zoned region
+                                                                register
+Operand clock gate      ``u_operand_gate``  ``dsu_clock_gate``  none
+Operand select          ``u_operand``       ``dsu_operand``     multiplier digit register, product
+                                                                register, EDIT source register
+Register file           ``u_rf``            ``dsu_rf``          16 entries of 64 bits (1,024 flip-flops)
+Adder clock gate        ``u_add_gate``      ``dsu_clock_gate``  none
+Decimal adder           ``u_add``           ``dsu_add``         sum, sum plus one and carry registers
+MAC clock gate          ``u_mac_gate``      ``dsu_clock_gate``  none
+Multiply-accumulate     ``u_mac``           ``dsu_mac``         17-digit accumulator, 64-bit product,
+                                                                multiple register, build adder output
+Edit clock gate         ``u_edit_gate``     ``dsu_clock_gate``  none
+Edit unit               ``u_edit``          ``dsu_edit``        31-digit source, significance flag, fill
+                                                                byte
+Result packer           ``u_pack``          ``dsu_pack``        two-word hold for the end-around carry,
+                                                                zoned region carry
+Result buffer           ``u_rbuf``          ``dsu_result_buf``  two SRAMs (2 KB), drain registers
+======================  ==================  ==================  ==========================================
 
 Two more modules carry no function of their own. Every SRAM sits behind the
-wrapper ``dsu_sram_2p``, and every clock gate is an instance of
-``dsu_clock_gate``, at the top (``u_mac_gate``, ``u_edit_gate``) or inside
-the unit that it clocks. The package ``dsu_pkg`` holds the operation codes and
+wrapper ``dsu_sram_2p``, which also holds the clock gates of its two ports,
+and every clock gate is an instance of ``dsu_clock_gate``, at the top
+(``u_mac_gate``, ``u_edit_gate``, ``u_add_gate``, ``u_operand_gate``) or
+inside the unit that it clocks. The package ``dsu_pkg`` holds the operation codes and
 the field positions of the descriptor and the completion.
 
 Descriptor sequencer
@@ -478,6 +481,28 @@ Timing views                typical only
 Every timing and power figure that rests on the typical-only view is an
 estimate. Sign-off derates the view by 10%.
 
+Each SRAM is instantiated through the wrapper ``dsu_sram_2p``, which holds a
+clock gate for each port (``u_read_gate`` on ``rclk``, ``u_write_gate`` on
+``wclk``) and the SRAM itself (``u_sram``). Its ports are listed in the
+following table.
+
+======================  =========  ==================================================
+Port                    Direction  Function
+======================  =========  ==================================================
+``clk``                 in         the unit clock, before the gates
+``scan_en``             in         test enable of both gates
+``read_clock_enable``   in         opens the read gate, a superset of the read enable
+``read_enable``         in         ``ren_in``
+``read_address``        in         ``raddr_in``
+``read_data``           out        ``rdata_out``
+``write_clock_enable``  in         opens the write gate, a superset of the write
+                                   enable
+``write_enable``        in         ``wen_in``
+``write_address``       in         ``waddr_in``
+``write_data``          in         ``wdata_in``
+``write_mask``          in         ``wmask_in``
+======================  =========  ==================================================
+
 Read data are valid only in the cycle after a read. The kit's behavioural
 model of the register file sets its read data unknown at every read clock edge
 at which the read enable is low, and states that a read fails then. That model
@@ -550,12 +575,14 @@ cycle as before, and the ports behave exactly as in release 1.1.
 The extra reads occur only in frozen cycles and in cycles in which the drain
 waits, at most one read of each SRAM of a pair per cycle, which is the rate of
 normal streaming, so a frozen or waiting cycle takes no more SRAM power than
-a cycle of an unpaused stream. The drop budget adds the specification's 3 mW
-for each SRAM, whatever its read rate, to the power at the workload (section
-Power grid), and the bench's workload runs without pauses and reads nothing
-again, so neither the power nor the drop figures move. The SRAM's read energy
-is not in its typical-only view, so the power of the extra reads is not
-estimated further.
+a cycle of an unpaused stream. From release 1.6 the read clocks are gated
+(section SRAM clocks), and the read gates stay open in every frozen and
+waiting cycle, so each read again costs the kit model's clock energy of one
+read. A freeze also reads again the stream that the read stage's slot does
+not read. No read enable is narrowed, because the workload of the power
+record (runs/power.rst) has no freeze and no store pause, so these reads cost
+nothing there. The drop budget adds the specification's 3 mW for each SRAM,
+whatever its read rate, to the power at the workload (section Power grid).
 
 Stream and result buffers
 -------------------------
@@ -673,25 +700,163 @@ Clocking
 There is one clock domain and no divided clock. Every clock gate is an
 instance of ``dsu_clock_gate`` around the kit's integrated clock gate cell,
 with its test enable tied to ``scan_en``. The gated groups are listed in the
-following table.
+following table. The SRAM gates sit in the wrapper ``dsu_sram_2p``
+(``u_read_gate`` and ``u_write_gate`` of each SRAM), and the idle gates are
+named ``u_idle_gate`` inside their unit or ``u_add_gate`` and
+``u_operand_gate`` at the top.
 
-=================================  =====  ============================================
-Group                              Gates  Enable
-=================================  =====  ============================================
-register file entry                16     a write of either port to the entry
-alignment stage (four per pipe)    8      not frozen, and a valid word entering or
-                                          held
-MAC (``u_mac_gate``)               1      MUL in progress
-edit unit (``u_edit_gate``)        1      EDIT in progress
-packer hold                        1      a word pushed into the hold
-=================================  =====  ============================================
+=====================================  =====  ============================================
+Group                                  Gates  Enable
+=====================================  =====  ============================================
+register file entry                    16     a write of either port to the entry
+alignment stage (four per pipe)        8      not frozen, and a valid word entering or
+                                              held
+MAC (``u_mac_gate``)                   1      MUL in progress
+edit unit (``u_edit_gate``)            1      EDIT in progress
+packer hold                            1      a word pushed into the hold
+stream SRAM read port                  4      the stream's read enable from the
+                                              sequencer, a read in stage 0 or a freeze
+stream SRAM write port                 4      a beat in the stream's capture register
+result SRAM read port                  2      a drain walking a job, a job waiting, or
+                                              a read word waiting for the store register
+result SRAM write port                 2      a word in the packer's hold, or an edit
+                                              group
+sequencer (``u_seq``)                  1      a descriptor captured or queued, an
+                                              operation in flight, or a slow operation
+                                              holding the unit
+packer outside the hold (``u_pack``)   1      an operation in flight
+drain (``u_rbuf``)                     1      an operation in flight
+adder (``u_add_gate``)                 1      an operation in flight
+operand select (``u_operand_gate``)    1      an operation in flight
+stream line counters (``u_abuf``,      2      a beat in the capture register, or a
+``u_bbuf``)                                   release of lines
+=====================================  =====  ============================================
 
-The internal reset is ORed into the enable of every gate.
+The internal reset is ORed into the enable of every gate. Each enable is
+taken from registers, with no port on its path, because a gate's clock pin is
+early in the tree and its enable loses that advance. All but the result SRAMs'
+read enables pass one or two gates after their registers (section Timing
+budgets).
 
-The SRAM clock pins are part of the register clock tree, not of a separate
-macro tree. The A and B stream SRAMs are clocked ahead of the registers that
-drive their inputs, so that their hold needs no delay cells, and the result
-SRAMs level with theirs (section Timing budgets).
+SRAM clocks
+-----------
+
+The kit's SRAM model charges internal power at every edge of ``rclk`` and
+``wclk``, whatever the read and write enables do, so each port's clock passes
+a gate that opens only in cycles that may access it. The gate's enable is an
+input of the wrapper apart from the port's own enable, and it is a superset of
+that enable: the gate may open in a cycle without an access, and it must never
+be closed in a cycle with one. The wrapper asserts this in every simulation.
+
+A stream SRAM's write gate opens on the capture register's valid bit, which
+is also its write enable. Its read gate opens on the sequencer's read enable
+of the stream, a read in stage 0 or a freeze, which is also the SRAM's read
+enable, so the reads again of a freeze keep their clock (section SRAM reads).
+
+The result SRAMs' write enable comes late, through the hold's read mux and
+the final of the operation's last word, and release 1.5's worst path ends
+there (+42.8 ps at 900 MHz). A clock gate checks its enable at its own clock
+pin, which is earlier than the SRAM's, so the write gate takes an earlier
+enable instead: a word in the packer's hold (the hold count, one gate after
+its registers) or the edit unit's output valid. A decimal write needs a word
+in the hold, so the gate may open early but never misses a write. The read
+gate opens while the drain walks a job (``active``), while a job waits at the
+head of the drain (``job_valid``) or while a read word waits for the store
+register (``pending``). A read needs a job, and the reads again of a waiting
+drain happen only while a word is pending, so the gate covers every read
+without ``st_ready`` on its path.
+
+The SRAM clock gates are part of the register clock tree, not of a separate
+macro tree, and each drives one SRAM clock pin. The A and B stream SRAMs are
+clocked ahead of the registers that drive their inputs, so that their hold
+needs no delay cells. The clock pins of their gates take the early tap of the
+tree that the SRAM clock pins took in release 1.5. The result SRAMs and their
+gates level with their drivers (section Timing budgets).
+
+Idle unit
+---------
+
+An operation is in flight from the cycle after its allocation in the
+completion queue to its completion. The sequencer keeps a flag for this,
+registered from the allocation and the queue's pointers of the cycle before,
+which stays set until the cycle after the last completion. Every word, job,
+beat, hold entry and product belongs to an operation in flight, so the
+adder, the operand select, the packer outside its hold and the drain load
+their registers only while the flag is set, and their gates open on it. The
+sequencer's gate also opens on a captured or queued descriptor, and while a
+slow operation still holds the unit, because a descriptor is counted and a
+configuration packet is taken before any operation is in flight. The stream
+buffers' line counters change only with a captured beat or a release of
+lines.
+
+The wake logic stays on the free-running clock. Its registers are listed in
+the following table. With nothing in flight (after reset, no transfer on any
+channel, ``st_ready`` and ``cpl_ready`` high), these are the only flip-flops
+clocked, besides the clock gates themselves.
+
+======================================  =====  ======================================
+Registers                               Flops  Reason
+======================================  =====  ======================================
+descriptor capture and its valid bit    62     a beat is taken in the cycle it is
+                                               offered
+operand capture and valid bits          258    as above, for each return channel
+``desc_ready``, ``opa_ready``,          3      take ``rst_n`` from the port
+``opb_ready``
+``cpl_valid``, ``st_valid``,            3      take ``rst_n`` from the port
+``st_last``
+in-flight flag                          1      drives the idle gates
+reset registers                         2      drive the internal reset
+======================================  =====  ======================================
+
+The descriptor capture keeps 61 bits after synthesis, the fields that the
+unit reads. Each idle gate's enable covers every cycle in which a register
+behind it would load, so every register changes at the same edge as in
+release 1.5 and no cycle is added at any port. Each gated unit asserts in
+every simulation that nothing that loads its registers happens while its gate
+is closed. Three groups of registers load in every cycle without a
+condition: the line addresses that the freeze and the drain read again, and
+the fields of stage 0 other than its valid, read and release flags. They may
+keep an older value while their gate is closed, and they are read only behind
+a flag that needs the gate open, so no port sees it.
+
+Power plan
+----------
+
+Release 1.5's power on the workload at SS at 900 MHz is sign-off's
+56.41 mW of run 33. Its parts by class are given in the following table.
+
+============================================  ==========
+Class                                         Power
+============================================  ==========
+standard cells                                8.48 mW
+the specification's fixed 3 mW for each SRAM  18.0 mW
+the kit's SRAM model                          29.93 mW
+============================================  ==========
+
+The largest units by sign-off's instance powers are given in the following
+table. The three buffers' figures are almost all at their SRAM clock pins.
+
+=============  ==========
+Unit           Power
+=============  ==========
+``u_rbuf``     10.27 mW
+``u_abuf``     10.16 mW
+``u_bbuf``     10.12 mW
+``u_seq``      2.14 mW
+``u_align_a``  0.44 mW
+=============  ==========
+
+Release 1.5 tied every SRAM clock pin to the free-running clock, so nearly
+all of the kit's model figure is paid in cycles without an access, and all
+of it while the unit is idle. Its routed layout had 3,063 flip-flops on no
+clock gate (2,125 in ``u_seq``, 205 in ``u_rbuf``, 192 in ``u_operand``, 150
+in each stream buffer, 130 in ``u_add``, 109 in ``u_pack`` and the two reset
+registers) and 2,643 behind one. These figures, from the power record
+(runs/power.rst), are the reason for the RTL change of release 1.6, which
+gates each SRAM port's clock and stops the free-running registers while no
+operation is in flight. Synthesis of the changed RTL (development run 34r3)
+leaves 329 flip-flops on no clock gate, the wake logic of section Idle unit,
+and has 46 clock gates against 27.
 
 Reset
 =====
@@ -714,8 +879,12 @@ high, and the earliest transfer is at the third edge that samples it high,
 when the internal reset has ended. No port therefore accepts a transfer while
 the logic behind it is in reset.
 
-The internal reset opens every clock gate. A stage that is frozen or idle
-therefore resets with the rest of the unit, even after a reset of one cycle.
+The internal reset opens every clock gate, the SRAM and idle gates
+included. A stage that is frozen or idle therefore resets with the rest of
+the unit, even after a reset of one cycle. The ready and valid flip-flops of
+the channels, ``st_last`` and the reset registers stay on the free-running
+clock (section Idle unit), so they act on ``rst_n`` at the same edge as
+before.
 
 Scan and test
 =============
@@ -825,6 +994,15 @@ The register file's ports have paths that no MUL or EDIT uses at 16 lanes
 (design review finding F4). A mutant drawn there would change no port. None
 was drawn, and the register file's unit test covers every entry through each
 port.
+
+The RTL of release 1.6 draws another set (development run 34r4, sign-off's
+mutant check at 800 MHz). The testbench catches 29 of the 30 drawn over all
+modules and 18 of the 20 drawn in control logic. Two survivors are the adder
+mutants above. The third holds the result SRAMs' read clock enable at 1. A
+clock gate that opens in more cycles changes only power, because the strict
+model leaves the read data unknown after an edge without a read, and the
+design reads SRAM data only in the cycle after a read (section SRAM reads).
+No port shows it, so no bench can catch it.
 
 Floorplan
 =========
@@ -1241,7 +1419,7 @@ register to register                         (T - 35 - setup of about 30) / 1.05
 SRAM read to first register                  T - 240 - 35 - setup and derate of 45      about 930 ps    about 791 ps
 register to SRAM input, setup                (T - 35 - 55 - 50 lead) / 1.05             about 1,060 ps  about 925 ps
 register to SRAM input, hold                 55 + 10 - lead                             65 ps - lead    65 ps - lead
-freeze register to clock gate enable         T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps
+register to clock gate enable                T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps
 ===========================================  =========================================  ==============  ==============
 
 The register-to-register budget covers the clock to output of the launching
@@ -1266,11 +1444,14 @@ whose setup leaves it 660 ps in place of 715 at 800 MHz, and 521 ps at
 A clock lead at an SRAM moves time from the write side to the read side. The
 read path gains it as margin on top of its 930 ps, and the write path loses
 it, which the setup row above takes at 50 ps. The A and B stream SRAMs are
-clocked ahead of their drivers. The layout flow drives the end buffer of each
-of their clock pins from an earlier tap of the tree, through a buffer of its
-own beside that tap, which adds 13 to 39 ps at FF to the 20 ps or so by which
-the tree clocks them ahead (run 32d). Their inputs keep over 470 ps of setup
-slack at SS. The result SRAMs stay level with their drivers, because
+clocked ahead of their drivers. In release 1.5 the layout flow drove the end
+buffer of each of their clock pins from an earlier tap of the tree, through a
+buffer of its own beside that tap, which added 13 to 39 ps at FF to the 20 ps
+or so by which the tree clocked them ahead (run 32d), and their inputs kept
+over 470 ps of setup slack at SS. From release 1.6 each of those clock pins
+is driven by its port's clock gate (section SRAM clocks), and the gate's
+clock pin takes that earlier tap, so that the lead is kept with the gate's
+delay in the path. The result SRAMs stay level with their drivers, because
 ``st_ready`` reaches their read inputs, which makes them port registers under
 sign-off's port skew limit, and because their write data ends the packer's
 long paths.
@@ -1292,7 +1473,13 @@ data passes none (run record "Hold delay on the memory inputs").
 The freeze flip-flop drives the enables of the alignment stages' clock gates.
 A gate is clocked earlier than the registers below it by the insertion delay of
 its gated branch, which the enable path loses. The path is one flip-flop and a
-few gates, so it keeps a large margin.
+few gates, so it keeps a large margin. The SRAM gates' clock pins are earlier
+still, by the stream SRAMs' lead. Their enables and those of the idle gates
+are also a register and one or two gates, except the result SRAMs' read gate,
+which takes the drain's job valid through the completion queue's read mux.
+In the synthesized netlist of development run 34r3, by ideal clocks, every
+enable of these gates keeps at least 521 ps of setup slack at 900 MHz, and
+the result SRAMs' read gates are the worst of them.
 
 No multicycle or false path is planned inside ``clk``. Any that is added needs
 a proof or a testbench assertion and a written reason.
