@@ -153,6 +153,15 @@ patch   = "tests/faults/desc_ready_late.patch"
 command = "make port-compare"
 says    = "port-compare: FAIL"
 
+# The sequencer's idle clock gate wakes one cycle late, so that its
+# registers miss the edge after a descriptor is captured. The port
+# comparison with release 1.5 must fail.
+[[fault]]
+name    = "gate_wake_late"
+patch   = "tests/faults/gate_wake_late.patch"
+command = "make port-compare"
+says    = "port-compare: FAIL"
+
 # Release 1.2's freeing, which the freeing simulation must catch
 [[fault]]
 name    = "release_1_2_freeing_simulation"
