@@ -24,6 +24,20 @@ proc distance {first second} {
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# Nearest tap whose early arrival is at most latest
+proc nearest_tap {taps buffer latest} {
+    set best ""
+    foreach tap $taps {
+        if {[$tap getInst] eq $buffer || [early_arrival $tap] > $latest} continue
+        set gap [distance [$tap getInst] $buffer]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $tap
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
 # ------------------------------------------------------------------------------
 # Taps of the free-running tree
 # ------------------------------------------------------------------------------
@@ -97,15 +111,7 @@ foreach inst [$block getInsts] {
             set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
         }
         set latest [expr {[early_arrival $buffer_input] - $lead - $stage_delay}]
-        set best ""
-        foreach tap $taps {
-            if {[$tap getInst] eq $buffer || [early_arrival $tap] > $latest} continue
-            set gap [distance [$tap getInst] $buffer]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $tap
-                set best_gap $gap
-            }
-        }
+        set best [nearest_tap $taps $buffer $latest]
         if {$best eq ""} {
             utl::warn FLW 961 "$name/$pin_name has no tap $lead ps ahead of its own."
             continue
@@ -120,8 +126,25 @@ foreach inst [$block getInsts] {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbuf_sram -net_name clknet_sram
         estimate_parasitics -placement
+        set inserted [[net_driver [$buffer_input getNet]] getInst]
+
+        # The new buffer and its wire can take back part of the lead. The
+        # buffer then moves to a tap earlier by the shortfall.
+        for {set attempt 1} {$attempt < 4} {incr attempt} {
+            set shortfall [expr {$lead - ($before - [early_arrival $iterm])}]
+            if {$shortfall <= 0} break
+            set latest [expr {$latest - $shortfall - 2}]
+            set earlier [nearest_tap $taps $buffer $latest]
+            if {$earlier eq ""} break
+            set best $earlier
+            [$inserted findITerm A] disconnect
+            [$inserted findITerm A] connect [$best getNet]
+            lassign [[$best getInst] getLocation] x y
+            $inserted setLocation $x $y
+            estimate_parasitics -placement
+        }
         utl::info FLW 962 [format "%s/%s from %s, %.1f um away, clocked %.1f ps earlier at FF." \
-            $name $pin_name [[$best getNet] getName] [ord::dbu_to_microns $best_gap] \
+            $name $pin_name [[$best getNet] getName] [ord::dbu_to_microns [distance [$best getInst] $buffer]] \
             [expr {$before - [early_arrival $iterm]}]]
         incr moved
     }
