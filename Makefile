@@ -151,7 +151,8 @@ power-targets: release-1-5-layout
 	  | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
 
 # Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
-# mix by unit and slack, from a sign-off run's netlist and parasitics
+# mix by unit, class and slack, from a sign-off run's netlist, parasitics
+# and, where it ran, power
 CLOCK_LOG := build/flow/clock_arrivals.log
 VT_LOG    := build/flow/vt_mix.log
 
@@ -184,7 +185,7 @@ memory-inputs:
 vt-mix:
 	@mkdir -p $(dir $(VT_LOG))
 	DSU_PERIOD_PS=$(MAC_PERIOD_PS) VT_NETLIST=$(SIGNOFF_OUT)/layout/final.v VT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	VT_CELLS=build/flow/vt_cells.txt openroad -exit -no_init -threads 4 scripts/vt_mix.tcl > $(VT_LOG) 2>&1 \
+	VT_POWER=$(wildcard $(SIGNOFF_OUT)/power/instances.tsv) VT_CELLS=build/flow/vt_cells.txt openroad -exit -no_init -threads 4 scripts/vt_mix.tcl > $(VT_LOG) 2>&1 \
 	  || { tail -n 3 $(VT_LOG); exit 1; }
 	@sed -n '/^vt mix/,$$p' $(VT_LOG)
 	@grep -q '^vt_mix: done' $(VT_LOG)

@@ -7,6 +7,9 @@
 # each unit, and bins the SLVT cells by the worst setup slack through their
 # output and by the unit where that path ends. Every SLVT cell is listed in
 # VT_CELLS with its unit, the unit that its worst path ends in, and slack.
+# Every cell is then binned by class, flavor and worst setup slack on any
+# pin, with the leakage of each class and flavor from a sign-off power run's
+# instance list (VT_POWER) when one is given.
 
 foreach name {VT_NETLIST VT_SPEF VT_CELLS DSU_PERIOD_PS} {
     if {![info exists ::env($name)]} {
@@ -121,6 +124,99 @@ foreach cell [get_cells *] {
 close $listing
 
 # ------------------------------------------------------------------------------
+# Slack by class and flavor
+# ------------------------------------------------------------------------------
+
+# The clock network is traced from the clock port through buffers,
+# inverters and clock gates, so that its cells are found by connection.
+set clock_cells {}
+set todo [get_nets [get_full_name [get_ports clk]]]
+set seen {}
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_property $cell liberty_cell] name]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+            dict set clock_cells [get_full_name $cell] 1
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                lappend todo {*}[get_nets -quiet -of_objects $output]
+            }
+        }
+    }
+}
+
+proc class_of {name master} {
+    global clock_cells
+    if {[string match spare_* $name]} { return spare }
+    if {[regexp {^ICG} $master]} { return clock_gate }
+    if {[dict exists $clock_cells $name]} { return clock_tree }
+    if {[regexp {^(SDF|DFF)} $master]} { return flop }
+    if {[regexp {^HB} $master]} { return hold }
+    if {[regexp {^TIE} $master]} { return tie }
+    if {[regexp {^(BUF|INV)} $master]} { return buffer }
+    return logic
+}
+
+# Leakage of each instance at SS from a sign-off power run, when given
+set leakage {}
+if {[info exists ::env(VT_POWER)] && $::env(VT_POWER) ne ""} {
+    set table [open $::env(VT_POWER)]
+    gets $table header
+    set columns [split $header "\t"]
+    set name_column [lsearch -exact $columns instance]
+    set leak_column [lsearch -exact $columns leakage_w]
+    if {$name_column < 0 || $leak_column < 0} {
+        puts "vt_mix: FAIL, $::env(VT_POWER) has no instance or leakage_w column"
+        exit 1
+    }
+    while {[gets $table line] >= 0} {
+        set fields [split $line "\t"]
+        dict set leakage [lindex $fields $name_column] [lindex $fields $leak_column]
+    }
+    close $table
+}
+
+# Worst setup slack on any pin of the cell, so that a flip-flop counts both
+# the path into its data pin and the paths from its output
+set class_bins {40 60 100 200 400 1e9}
+set classes {flop clock_tree clock_gate hold buffer logic spare tie}
+array set class_count {}
+array set class_leak {}
+foreach cell [get_cells *] {
+    set master [get_property [get_property $cell liberty_cell] name]
+    set flavor [flavor_of $master]
+    if {$flavor eq "" || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    set name [get_full_name $cell]
+    set class [class_of $name $master]
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set bin unconstrained
+    if {$worst < 1e9} {
+        foreach high $class_bins {
+            if {$worst < $high} {
+                set bin $high
+                break
+            }
+        }
+    }
+    if {![info exists class_count($class,$flavor,$bin)]} { set class_count($class,$flavor,$bin) 0 }
+    incr class_count($class,$flavor,$bin)
+    if {![info exists class_leak($class,$flavor)]} { set class_leak($class,$flavor) 0.0 }
+    if {[dict exists $leakage $name]} {
+        set class_leak($class,$flavor) [expr {$class_leak($class,$flavor) + [dict get $leakage $name]}]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -157,6 +253,28 @@ puts ""
 puts "SLVT cells by the unit at the end of their worst path"
 foreach served [lsort [array names serving]] {
     puts [format "  %-16s %6d" $served $serving($served)]
+}
+puts ""
+puts "cells by class, flavor and worst setup slack on any pin (ps); leakage at SS in uW"
+puts [format "%-11s %-4s %7s %7s %7s %7s %7s %7s %7s %7s %9s" class vt "<40" "40-60" "60-100" "100-200" "200-400" ">=400" uncon cells leakage]
+foreach class $classes {
+    foreach flavor {SL L R} {
+        set row {}
+        set cells 0
+        foreach bin [concat $class_bins unconstrained] {
+            set n [expr {[info exists class_count($class,$flavor,$bin)] ? $class_count($class,$flavor,$bin) : 0}]
+            lappend row $n
+            incr cells $n
+        }
+        if {$cells == 0} continue
+        set leak [expr {[info exists class_leak($class,$flavor)] ? 1e6 * $class_leak($class,$flavor) : 0.0}]
+        puts [format "%-11s %-4s %7d %7d %7d %7d %7d %7d %7d %7d %9.2f" $class $flavor {*}$row $cells $leak]
+    }
+}
+if {[dict size $leakage]} {
+    set sum 0.0
+    foreach key [array names class_leak] { set sum [expr {$sum + $class_leak($key)}] }
+    puts [format "standard-cell leakage at SS %.4f mW" [expr {1e3 * $sum}]]
 }
 if {$total == 0} {
     puts "vt_mix: FAIL, no standard cell found"
