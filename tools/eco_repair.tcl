@@ -12,3 +12,9 @@ proc eco_repair_setup {setup_margin} {
 proc eco_repair_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
 }
+
+# Only changes of threshold voltage: no cell is sized down or moved, so no
+# wire changes.
+proc eco_recover_power {setup_margin} {
+    repair_timing -recover_power 100 -setup_margin $setup_margin -skip_size_down -skip_cell_moves -verbose
+}
