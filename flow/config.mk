@@ -82,7 +82,7 @@ export POST_DETAIL_PLACE_TCL = $(DSU_FLOW_DIR)/place_checks.tcl
 # Every logic cell must have a free spare of each kind within the distance,
 # in um between cell centres along x and y (the specification derives it).
 # The lattice pitch in x and y is in um.
-export DSU_SPARE_CELLS    = SDFHx1_ASAP7_75t_L:1 INVx2_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 \
+export DSU_SPARE_CELLS    = SDFHx1_ASAP7_75t_R:1 INVx2_ASAP7_75t_R:1 BUFx4f_ASAP7_75t_R:1 \
                             NAND2x2_ASAP7_75t_R:1 NOR2x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 \
                             XOR2x2_ASAP7_75t_R:1 AO32x2_ASAP7_75t_R:1
 export DSU_SPARE_DISTANCE = 20.0
@@ -145,7 +145,11 @@ export PRE_FINAL_REPORT_TCL = $(DSU_FLOW_DIR)/final_report.tcl
 export ECO_SETUP_MARGIN ?= 40
 export ECO_HOLD_MARGIN  ?= 10
 
-# An SLVT cell keeps its flavor only where RVT and LVT would leave the worst
-# setup slack through it below 60 ps at SS, half again the setup margin, so
-# that the swap cannot eat into the margin that sign-off's extraction needs.
-export ECO_VT_SLACK ?= 60
+# A change of threshold keeps the setup margin plus a guard band of 10 ps
+# on every path through the cell. The band covers the nets that the repair
+# routes again after the swaps are timed, which the timing of the swaps sees
+# without their new wires (the threshold voltage plan in the specification).
+export ECO_VT_GUARD  ?= 10
+
+# own: swap by slack in flow/eco.tcl; router: the router's power recovery
+export ECO_VT_METHOD ?= own

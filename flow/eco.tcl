@@ -121,67 +121,234 @@ if {$repair} {
 # Threshold voltage
 # ------------------------------------------------------------------------------
 
-# SLVT stays only where the path needs it. Each SLVT cell whose worst setup
-# slack at SS is above the limit takes its RVT twin, else its LVT twin, when
-# the slack through it stays above the limit; the twins share the cell's
-# footprint and pins, so no wire changes. Cells with the most slack go first.
-set vt_limit $::env(ECO_VT_SLACK)
-proc pin_slack {inst} {
+# The R, L and SL twins of a cell share its footprint and pins, so a change
+# of flavor moves no wire. Each cell outside the clock network takes the
+# highest threshold at which the setup slack on every pin stays at the
+# margin plus a guard band, and a flip-flop also keeps its hold margin.
+set vt_limit [expr {$setup_margin + $::env(ECO_VT_GUARD)}]
+set db [ord::get_db]
+
+proc cell_slack {inst kind} {
     set worst 1e30
-    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin $kind]
         if {[string is double -strict $slack] && $slack < $worst} {
             set worst $slack
         }
     }
     return $worst
 }
-proc on_clock {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
+
+# Clock network, traced from the clock port through buffers, delay cells,
+# inverters and clock gates
+set clock_cells {}
+set todo [list [[$block findBTerm clk] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $clock_cells $inst]} continue
+        if {[regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+            dict set clock_cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend todo [$output getNet]
+                }
+            }
         }
     }
-    return 0
 }
-set slvt {}
-foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![on_clock $inst]} {
-        lappend slvt [list $inst [pin_slack $inst]]
+
+lassign [report_slacks repaired] repaired_setup repaired_hold_slow repaired_hold_fast
+
+# Cells that may change flavor, most slack first: every flavor but RVT,
+# outside the clock network, and no tie, tap, fill or clock gate
+proc vt_candidates {pattern} {
+    global block clock_cells
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp $pattern $name] || ![regexp {_ASAP7_75t_(SL|L)$} $name]
+            || [regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG)} $name] || [dict exists $clock_cells $inst]} continue
+        set slack [cell_slack $inst slack_max]
+        if {[$inst isDoNotTouch] && $slack < 1e30} continue
+        lappend found [list $inst $slack]
     }
+    return [lsort -real -decreasing -index 1 $found]
 }
-set db [ord::get_db]
-set vt_rvt 0
-set vt_lvt 0
-set vt_kept 0
-foreach entry [lsort -real -decreasing -index 1 $slvt] {
-    lassign $entry inst slack
-    if {$slack < $vt_limit} {
-        incr vt_kept
-        continue
+
+# Endpoints under a limit before the swaps, with their slack
+set checks [list [list max $vt_limit slow] [list min $hold_margin fast] [list min $hold_margin slow]]
+proc paths_under {kind limit corner} {
+    find_timing_paths -path_delay $kind -corner $corner -slack_max [expr {$limit - 0.01}] \
+        -group_path_count 2000 -endpoint_path_count 1
+}
+set under_before {}
+foreach check $checks {
+    set under {}
+    foreach path [paths_under {*}$check] {
+        dict set under [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
+    dict set under_before $check $under
+}
+
+# Recovery by the router's own repair, where the make rule asks for it
+set vt_method $::env(ECO_VT_METHOD)
+if {$vt_method eq "router"} {
+    source $::env(ECO_REPAIR_TCL)
+    eco_recover_power $vt_limit
+}
+
+# Own swap by slack, in two passes, each with the most slack first. SLVT
+# cells first take their LVT twin, which saves about six sevenths of their
+# leakage for the least delay, and every LVT cell then takes its RVT twin.
+# A swap is kept where the timing of the cell holds.
+set swapped {}
+proc swap_flavor {inst flavor} {
+    global db swapped vt_limit hold_margin
     set master [$inst getMaster]
     set name [$master getName]
-    set swapped 0
-    foreach flavor {R L} {
-        set twin [$db findMaster [regsub {_SL$} $name "_$flavor"]]
-        if {$twin eq "NULL"} {
-            continue
+    set twin [$db findMaster [regsub {_(SL|L)$} $name "_$flavor"]]
+    if {$twin eq "NULL"} {
+        return
+    }
+
+    # Spares are held by dont_touch and have no timing until a metal change
+    # takes them, so the hold is lifted for the swap alone.
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    if {[cell_slack $inst slack_max] >= $vt_limit
+        && (![regexp {^(SDF|DFF)} $name] || [cell_slack $inst slack_min] >= $hold_margin)} {
+        if {![dict exists $swapped $inst]} {
+            dict set swapped $inst $master
         }
-        $inst swapMaster $twin
-        if {[pin_slack $inst] >= $vt_limit} {
-            set swapped 1
-            if {$flavor eq "R"} { incr vt_rvt } else { incr vt_lvt }
-            break
-        }
+    } else {
         $inst swapMaster $master
     }
-    if {!$swapped} {
-        incr vt_kept
+    $inst setDoNotTouch $held
+}
+# A swap can still cost a path that it is not on: through the load of a net
+# that the path shares, since the twins' input capacitances differ, through
+# the slew at a side input of a cell on the path, which the timer carries
+# to the output whatever input switches, or through the clock leaf of
+# either end. Each path under a limit that has lost slack to the swaps takes
+# back the swaps on its own cells, or where it has none, the swaps on the
+# nets of its cells and on its clock leaves, until no path is left.
+proc failing_swaps {check} {
+    global swapped under_before
+    set block [ord::get_db_block]
+    set before [dict get $under_before $check]
+    set found {}
+    foreach path [paths_under {*}$check] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[dict exists $before $endpoint] && [get_property $path slack] >= [dict get $before $endpoint] - 0.01} continue
+        set own {}
+        set nets {}
+        set points [get_property $path points]
+        set last [expr {[llength $points] - 1}]
+        set index 0
+        foreach point $points {
+            set pin_name [get_full_name [get_property $point pin]]
+            set inst [$block findInst [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]]
+            if {$inst ne "NULL"} {
+                if {[dict exists $swapped $inst]} {
+                    dict set own $inst 1
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {($index > 0 && $index < $last) || [[$iterm getMTerm] getSigType] eq "CLOCK"
+                        || $pin_name eq "[$inst getName]/[[$iterm getMTerm] getName]"} {
+                        dict set nets $net 1
+                    }
+                }
+            }
+            incr index
+        }
+        if {[dict size $own]} {
+            set found [dict merge $found $own]
+            continue
+        }
+        foreach net [dict keys $nets] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $swapped $inst]} {
+                    dict set found $inst 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+proc take_back {inst} {
+    global swapped refused
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [dict get $swapped $inst]
+    $inst setDoNotTouch $held
+    dict unset swapped $inst
+    dict set refused $inst 1
+}
+
+# Swaps and take-backs repeat while a round keeps more swaps, since slack
+# that a take-back frees can serve a cell that missed it before. A cell
+# that was taken back is not tried again.
+set refused {}
+set undone 0
+set rounds 0
+for {set pass 1} {$pass <= 4 && $vt_method eq "own"} {incr pass} {
+    set kept [dict size $swapped]
+    foreach {pattern flavor} {{_SL$} L {_L$} R} {
+        foreach entry [vt_candidates $pattern] {
+            lassign $entry inst slack
+            if {$slack < $vt_limit} break
+            if {![dict exists $refused $inst]} {
+                swap_flavor $inst $flavor
+            }
+        }
+    }
+    while {$rounds < 40} {
+        set back {}
+        foreach check $checks {
+            lappend back {*}[failing_swaps $check]
+        }
+        if {![llength $back]} break
+        incr rounds
+        foreach inst [lsort -unique $back] {
+            take_back $inst
+            incr undone
+        }
+    }
+    note "vt          pass $pass: [dict size $swapped] swaps kept, $undone taken back in $rounds rounds"
+    if {[dict size $swapped] <= $kept} break
+}
+
+# A path that lost slack with no swap near it would be missed above, so the
+# stage keeps no swap unless the worst slacks hold.
+lassign [report_slacks swapped] vt_setup vt_hold_slow vt_hold_fast
+if {$vt_setup < min($vt_limit, $repaired_setup) - 0.01
+    || $vt_hold_slow < min($hold_margin, $repaired_hold_slow) - 0.01
+    || $vt_hold_fast < min($hold_margin, $repaired_hold_fast) - 0.01} {
+    utl::warn FLW 982 "The threshold swaps lost slack that no take-back restored, so all are taken back."
+    foreach inst [dict keys $swapped] {
+        take_back $inst
     }
 }
-note "vt          [llength $slvt] SLVT cells: $vt_rvt to RVT, $vt_lvt to LVT, $vt_kept kept, at a slack limit of $vt_limit ps"
+
+# Count of each change of flavor, from the masters before the stage
+set changes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old [lindex [dict get $before $name] 0]
+    set new [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $old -> from] && [regexp {_ASAP7_75t_(SL|L|R)$} $new -> to]
+        && $from ne $to && [regsub {_(SL|L|R)$} $old ""] eq [regsub {_(SL|L|R)$} $new ""]} {
+        dict incr changes "$from to $to"
+    }
+}
+note "vt          $vt_method: [expr {[dict size $changes] ? $changes : "no change"}]"
 
 # ------------------------------------------------------------------------------
 # Changed nets
