@@ -30,8 +30,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DSU_SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # The platform's list, flip-flops without a scan twin, latches, and flip-flops
-# of the slower flavors, because every flop is LVT like the clock tree. The
-# platform sets this list after the design, so it is overridden here.
+# of the other flavors. Every flop is built LVT, and the timing ECO raises
+# those with slack to RVT once the layout is routed. The platform sets this
+# list after the design, so it is overridden here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
                                  DFF*_R DFF*_SL

@@ -315,19 +315,56 @@ set stray [lsearch -all -inline -not -regexp [dict keys $supply_layers] {^M[1289
 record supply_layers [expr {![llength $stray] && [dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
     [join [lsort [dict keys $supply_layers]] " "] "rails M1 M2, straps M8 M9"
 
+# Clock network, traced from the clock port through buffers, delay cells,
+# inverters and clock gates
+set clock_cells {}
+set todo [list [[$block findBTerm clk] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $clock_cells $inst]} continue
+        if {[regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+            dict set clock_cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+            }
+        }
+    }
+}
+
+# Threshold voltage plan: flip-flops RVT, or LVT where setup needs it, and
+# never SLVT, which synthesis does not offer for them. The clock tree and
+# its gates stay LVT, the flavor that the tree was built and balanced in.
 set slvt 0
 set counted 0
-set flops_not_lvt 0
+set flops_off_plan {}
+set flops_rvt 0
+set flops 0
+set clock_off_plan {}
 foreach inst $std_cells {
     set master [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     incr counted
     if {[string match *_SL $master]} { incr slvt }
-    if {[regexp {^(SDF|DFF)} $master] && ![string match *_L $master]} { incr flops_not_lvt }
+    if {[regexp {^(SDF|DFF)} $master]} {
+        incr flops
+        if {[string match *_R $master]} {
+            incr flops_rvt
+        } elseif {![string match *_L $master]} {
+            lappend flops_off_plan [$inst getName]
+        }
+    }
+    if {[dict exists $clock_cells $inst] && ![string match *_L $master]} {
+        lappend clock_off_plan [$inst getName]
+    }
 }
 set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
 record slvt_share [expr {$share <= 32.0}] [format "%.1f %% of %d cells" $share $counted] "at most 32 %"
-record flops_lvt [expr {$flops_not_lvt == 0}] "$flops_not_lvt flops not LVT" "every flop LVT"
+record flops_vt [expr {$flops > 0 && ![llength $flops_off_plan]}] \
+    "$flops_rvt of $flops RVT, [llength $flops_off_plan] off the plan [lrange $flops_off_plan 0 2]" "RVT or LVT, no SLVT"
+record clock_vt [expr {[dict size $clock_cells] > 0 && ![llength $clock_off_plan]}] \
+    "[llength $clock_off_plan] of [dict size $clock_cells] not LVT [lrange $clock_off_plan 0 2]" "clock tree and gates LVT"
 set flavors [dict get $settings ASAP7_USE_VT]
 record vt_order [expr {[lindex $flavors 0] eq "LVT"}] $flavors "LVT first"
 
