@@ -470,8 +470,9 @@ that arrive early (Manacor-DSU Specification, section Edit unit and result
 packer), and builds a new layout with release 1.3's pins and spares spread
 for the next metal-only change (section Spare cells). The timing ECO on the
 routed layout (``flow/eco.tcl``) stays part of every build: it repairs setup
-and hold on sign-off's extraction and keeps SLVT only on paths that need it
-(Manacor-DSU Specification, section Threshold voltage mix). Release 1.2's
+and hold on sign-off's extraction and gives every cell outside the clock
+network the highest threshold that its slack allows (Manacor-DSU
+Specification, section Threshold voltage plan). Release 1.2's
 and release 1.4's ECO stages and configurations are kept at their own
 commits (f369497 and 38b9fc7).
 

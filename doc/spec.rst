@@ -1161,7 +1161,7 @@ cells"). By the floorplan check's measure (below), release 1.3's layout left
 cells 54 to 60 um from the nearest spare of a kind.
 
 The distance is derived from the timing ECO's setup margin of 40 ps at SS
-(section Threshold voltage mix). A quarter of it, 10 ps, is allowed for the
+(section Threshold voltage plan). A quarter of it, 10 ps, is allowed for the
 wire that a spare drives. Routed signal nets carry 0.152 fF per um in
 sign-off's extraction at SS (8,351 nets longer than 5 um in release 1.3's
 layout, run record "Spare cells spread over the rows"). The following
@@ -1200,7 +1200,7 @@ cells spread over the rows".
 ================  ========================  =====  ======  ==========
 Kind              Cell                      Drive  Spares  Area
 ================  ========================  =====  ======  ==========
-scan flip-flop    ``SDFHx1_ASAP7_75t_L``    x1     31      11.30 um2
+scan flip-flop    ``SDFHx1_ASAP7_75t_R``    x1     31      11.30 um2
 inverter          ``INVx2_ASAP7_75t_R``     x2     31      1.81 um2
 buffer            ``BUFx4f_ASAP7_75t_R``    x4     31      3.62 um2
 NAND2             ``NAND2x2_ASAP7_75t_R``   x2     31      4.52 um2
@@ -1215,8 +1215,8 @@ all                                                        47.46 um2
 The kit has no 2:1 mux cell, and synthesis builds the design's muxes from
 AO32x1, its most used cell. A spare AO32 with a spare inverter on the
 select is a 2:1 mux, with its third A input joined to another or used as a
-qualifier. The logic spares are RVT, the flavour of most of the design's
-logic, and the flip-flops are LVT like every flip-flop of the macro. The
+qualifier. The spares are RVT, the flavour of most of the design's logic,
+the flip-flop included (section Threshold voltage plan). The
 248 spares and their ties take 47.46 um2, against 46.9 um2 for release
 1.3's 270, and add 47.46 / 12,605.9 = 0.38 points to the utilization of the
 frozen core.
@@ -1529,26 +1529,120 @@ ceiling and not a target. The run records report every count against 26,000.
 At most 32% of the cells are SLVT, to keep within the leakage budget of the
 core. LVT cells are unrestricted.
 
-Threshold voltage mix
----------------------
+Threshold voltage plan
+----------------------
 
-The flip-flops and the clock tree are LVT. Synthesis and the layout's repairs
-may take any flavor for the logic, with LVT first, and give SLVT to the paths
-that need it. The timing ECO on the routed layout then keeps SLVT only where
-a path needs it: an SLVT cell whose worst setup slack at SS at the 900 MHz
-grade is 60 ps or more takes its RVT twin, or else its LVT twin, when the
-slack through it stays at 60 ps or more. The 60 ps is the ECO's setup margin
-of 40 ps with half again on top, so that the swaps leave the margin that
-sign-off's extraction needs. The twins share the cell's footprint and pins,
-so no wire is changed.
+Synthesis and the layout's repairs take LVT first, give SLVT to the paths
+that need it and build every flip-flop and the clock tree in LVT. Most cells
+of the routed layout then have far more setup slack at the 900 MHz grade
+than they need. In the kit's SS libraries an LVT cell leaks about 6.7 times
+its RVT twin and an SLVT cell about 6.7 times its LVT twin (``BUFx2`` leaks
+1.4, 9.6 and 63.8 nW as RVT, LVT and SLVT on the workload). Release 1.5
+left 0.2487 mW of standard-cell leakage at SS, of 1.022 mW with the six
+SRAMs. The flavor of each class of cell is therefore set from the slack of
+release 1.5's routed
+layout, on sign-off's extraction at the 900 MHz grade (``make vt-mix``). The
+following table gives release 1.5's cells by class, flavor and worst setup
+slack on any of their pins, with their leakage at SS (run 33).
 
-In run 29 the SLVT cells are 547 of 31,904 placed cells (1.7%), every one
-with a worst slack under 100 ps. They lie on the paths that the 900 MHz grade
-makes tight: 379 end in the adder's word carry, 101 in the sequencer (the
-``cpl_ready`` and capture-to-queue paths), 18 in the MAC loop, 11 in the
-result buffer and 7 in the edit unit, and 31 lie on paths that only the
-layout's constraints of both modes time. Leakage at SS is 1.02 mW, 1% over
-release 1.2's at 800 MHz.
+===================  ======  ======  ======  =========  ========  =======  ==========
+Class                Flavor  Cells   Under   60 to      100 to    200 ps   Leakage
+                                     60 ps   100 ps     200 ps    or more  (uW)
+===================  ======  ======  ======  =========  ========  =======  ==========
+Flip-flops           LVT     5,706   22      714        1,877     3,093    133.8
+Clock tree           LVT     317     18      65         69        165      13.8
+Clock gates          LVT     27      0       10         8         9        0.7
+Logic and buffers    SLVT    531     126     381        0         24       39.7
+Logic and buffers    LVT     2,705   140     1,823      567       175      31.3
+Logic and buffers    RVT     21,284  100     2,612      5,641     12,931   28.0
+Hold cells           RVT     648     0       4          247       397      0.3
+===================  ======  ======  ======  =========  ========  =======  ==========
+
+The cells without a timed path in the functional mode (12 of the clock tree,
+and 24 SLVT, 73 LVT and 202 RVT buffers) are counted in the column of 200 ps
+or more. The spares and ties, which leak 1.1 uW, are left out. The plan
+gives each class the flavor in the following table.
+
+===================  ==============================  ==========================================
+Class                Flavor                          Reason
+===================  ==============================  ==========================================
+Flip-flops, scan     RVT, or LVT where a path        They gave 54 % of the leakage as LVT, and
+flip-flops included  through the flop needs it       nearly all of them have 60 ps of slack or
+                                                     more. Never SLVT, which synthesis does not
+                                                     offer for them.
+Clock tree           LVT                             The tree is built and balanced in LVT. A
+                                                     change of flavor moves its insertion delay,
+                                                     its skew and the lead of the stream SRAMs'
+                                                     clocks, for 12 uW at most.
+Clock gates          ``ICGx1_ASAP7_75t_L``           The testbench models only this cell, and
+                                                     the gates leak 0.7 uW.
+Logic and buffers    RVT, or LVT and then SLVT       RVT is the flavor of most of the logic
+                     where setup needs them          already. SLVT stays only on the tight
+                                                     paths of the 900 MHz grade.
+Hold cells           RVT, as hold repair places      Their delay is their function.
+                     them
+Spare cells          RVT, the flip-flop included     They have no timing until a metal change
+                                                     takes one, which can then swap it to the
+                                                     flavor of its path without new routing.
+Ties                 LVT                             They leak nothing in the kit's model.
+===================  ==============================  ==========================================
+
+The plan is applied after routing, by the timing ECO (``flow/eco.tcl``), once
+its setup and hold repair is done. The R, L and SL twins of a cell share its
+footprint and pins, so a change of master moves no wire and needs only a new
+GDS. Every cell outside the clock network is tried, the one with the most
+slack first, in two passes: SLVT cells take their LVT twin, which saves six
+sevenths of their leakage for the least delay, and then every LVT cell takes
+its RVT twin. A swap is kept where the setup slack at SS on every pin of the
+cell stays at 50 ps or more, and a flip-flop's hold slack at FF and SS at the
+hold margin of 10 ps or more. A swap can also cost a path that it is not on,
+through the load on a shared net, the slew at a side input or a flip-flop's
+clock leaf. Every path under either limit that has lost slack therefore takes
+back the swaps on its cells, and where it has none, those on the nets of its
+cells and on its clock leaves, until no such path is left. The passes repeat
+while they keep more swaps, and a cell that was taken back is not tried
+again. If the worst setup or hold slack still falls below both its limit
+and the slack that the repair left, every swap is taken back.
+
+The limit of 50 ps is the ECO's setup margin of 40 ps and a guard band of
+10 ps. The swaps are timed on sign-off's extraction of the routed layout
+before the ECO, and sign-off times the result on its own extraction of the
+layout after it, where the repair has added hold cells and routed their nets
+again. Between the two, the slack of 7,350 endpoints under 150 ps changed by
+-9.0 ps at worst and by -2.7 ps or less at 99 % of them (run 34v5), so the
+guard band covers the largest change seen.
+
+Synthesis keeps building every flip-flop in LVT. Flip-flops of both flavors
+there would move the timing of the whole layout, since placement, the clock
+tree and every repair would see the slower clock-to-output, and the spare
+slack that the routed layout shows would be spent before it is known. The
+swap after routing changes only cells with slack and keeps the placement,
+the routing and the tree.
+
+The stage was developed on release 1.5's routed layout and sign-off's
+extraction of it (run record "Threshold voltage plan"). The following table
+compares sign-off's figures for release 1.5 (run 33) and for the ECO with the
+stage (run 34v9, a development run). Leakage is that of the standard cells
+at SS on the workload, from sign-off's instance list.
+
+=================================  ==============  ==============
+Figure at the 900 MHz grade        Release 1.5     With the plan
+=================================  ==============  ==============
+Standard-cell leakage at SS        0.2487 mW       0.1231 mW
+Leakage at SS with the SRAMs       1.022 mW        0.897 mW
+Power on the workload at SS        56.41 mW        55.94 mW
+Flip-flops RVT                     0 of 5,737      5,286 of 5,737
+SLVT share of cells                1.7 %           1.2 %
+Setup at SS                        +42.8 ps        +42.7 ps
+Hold at FF and SS                  +10.1, +25.6    +10.0, +33.4
+                                   ps              ps
+=================================  ==============  ==============
+
+The target of at most half of release 1.5's standard-cell leakage
+(0.1243 mW) is met with 1.2 uW to spare. A new layout gives other slacks, so
+its figure is that of its own sign-off run. The floorplan check holds every
+routed layout to the plan: no flip-flop SLVT, and the clock tree and its
+gates LVT.
 
 Sizing parameter
 ----------------

@@ -288,6 +288,15 @@ signoff SIGNOFF_ARGS=--release`` on a clean clone of the release commit of
 release 1.5, named in the README (run record "Releases under the release
 bars"), which gave SIGNOFF PASS at both grades with every own check passing.
 
+Runs 34v0 to 34v9 are development runs of release 1.6's threshold voltage
+plan at 4 threads, on a copy of run 33's routed layout before the ECO and
+sign-off's extraction of it (run record "Threshold voltage plan"). Their
+names are longer than the table's first column, so they are not in it.
+Sign-off's slack, electrical and power checks at the 900 MHz grade gave
+setup of +41.9, +41.9, +43.2 and +42.7 ps and hold at FF of +10.1, +10.0,
++10.0 and +10.0 ps for runs 34v1, 34v5, 34v8 and 34v9, with no DRC or
+routing check run. Run 34v9 is the stage as committed.
+
 Records
 =======
 
@@ -343,4 +352,6 @@ Record                        Runs        Decision
                                           against release 1.3's rebuilt layout
 ``spares.rst``                32m to 32q  spares on a lattice, every kind within 20 um of every
                                           cell
+``vt_plan.rst``               34v0 to     threshold swap by slack after the timing repair,
+                              34v9        standard-cell leakage from 0.2487 to 0.1231 mW
 ============================  ==========  ==========================================================
