@@ -381,7 +381,7 @@ over the rows").
 ================  ========================  =====  ==========  ============
 Kind              Cell                      Drive  Per place   Whole macro
 ================  ========================  =====  ==========  ============
-scan flip-flop    ``SDFHx1_ASAP7_75t_L``    x1     1           31
+scan flip-flop    ``SDFHx1_ASAP7_75t_R``    x1     1           31
 inverter          ``INVx2_ASAP7_75t_R``     x2     1           31
 buffer            ``BUFx4f_ASAP7_75t_R``    x4     1           31
 NAND2             ``NAND2x2_ASAP7_75t_R``   x2     1           31
@@ -396,7 +396,9 @@ and four more fill the corners beside the memories and the keep-out. Three
 places lie inside the register file's fence. The places are found anew on
 each build from the rows, so they depend on the floorplan and not on the
 placement. A place's cells lie about 1 um from it, and up to 5 um in a
-narrow pocket. The flow's report ``3_spares.txt`` lists the places, and the
+narrow pocket. From release 1.6 every spare is RVT, the flip-flop
+included, and a fix can give a spare the flavor of its path by a change of
+master alone (Manacor-DSU Specification, section Threshold voltage plan). The flow's report ``3_spares.txt`` lists the places, and the
 final netlist and DEF give every spare's cell and position.
 
 A spare is named ``spare_PLACE_KIND_N``, such as ``spare_p17_ao32x2_0``,
