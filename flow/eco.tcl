@@ -228,6 +228,7 @@ proc swap_flavor {inst flavor} {
     }
     $inst setDoNotTouch $held
 }
+
 # A swap can still cost a path that it is not on: through the load of a net
 # that the path shares, since the twins' input capacitances differ, through
 # the slew at a side input of a cell on the path, which the timer carries
