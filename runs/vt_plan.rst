@@ -184,6 +184,11 @@ Sign-off's lines for run 34v9::
     logic       L          3    1019     263       2       0       0       0    1287     14.37
     standard-cell leakage at SS 0.1231 mW
 
+The same layout at the 800 MHz grade (``signoff run signoff/dsu.toml
+--only slack,power -D layout=vt34v9 --out build/signoff/vt-34v9-800 -j 4``)
+gives setup of +181.7 ps against +181.8 ps, hold at FF of +10.0 ps, the
+same leakage, and 51.85 mW on the workload against release 1.5's 52.28 mW.
+
 The target is met with 1.2 uW to spare. The clock tree, kept LVT by the
 plan, is now the largest LVT class (13.8 uW). Of the 451 flip-flops that
 stay LVT, 178 show 100 ps or more in the functional mode, which ``make
@@ -217,10 +222,11 @@ Not run
 These are development runs on release 1.5's layout. Release 1.6's RTL
 builds a new layout, whose leakage and slack will differ, and the margin of
 1.2 uW on the target is small. Sign-off's slack, electrical and power
-checks ran at the 900 MHz grade, and the equivalence check proved run
+checks ran at the 900 MHz grade, slack and power at the 800 MHz grade, and
+the equivalence check proved run
 34v9's final netlist equal to the RTL (``make equivalence
 EQ_NETLIST=build/flow/results/asap7/dsu/vt34v9/6_final.v``, verdict
-EQUIVALENT). The 800 MHz grade, gate-level simulation, DRC, LVS, the drop
-and the views were not run on these layouts. The buffers of the scan enable tree are
+EQUIVALENT). Gate-level simulation, DRC, LVS, the drop and the views were
+not run on these layouts. The buffers of the scan enable tree are
 timed at the functional period by the layout's constraints, so 116 of them
 keep LVT or SLVT, although the functional mode holds ``scan_en`` constant.
