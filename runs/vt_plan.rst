@@ -219,14 +219,13 @@ ROUTED_DEF=...``, exit 2)::
 Not run
 =======
 
-These are development runs on release 1.5's layout. Release 1.6's RTL
-builds a new layout, whose leakage and slack will differ, and the margin of
-1.2 uW on the target is small. Sign-off's slack, electrical and power
-checks ran at the 900 MHz grade, slack and power at the 800 MHz grade, and
-the equivalence check proved run
-34v9's final netlist equal to the RTL (``make equivalence
+These are development runs on release 1.5's layout. Release 1.6's RTL builds
+a new layout, whose leakage and slack will differ, and the margin of 1.2 uW
+on the target is small. Sign-off's slack, electrical and power checks ran at
+the 900 MHz grade, slack and power at the 800 MHz grade, and the equivalence
+check proved run 34v9's final netlist equal to the RTL (``make equivalence
 EQ_NETLIST=build/flow/results/asap7/dsu/vt34v9/6_final.v``, verdict
 EQUIVALENT). Gate-level simulation, DRC, LVS, the drop and the views were
-not run on these layouts. The buffers of the scan enable tree are
-timed at the functional period by the layout's constraints, so 116 of them
-keep LVT or SLVT, although the functional mode holds ``scan_en`` constant.
+not run on these layouts. The buffers of the scan enable tree are timed at
+the functional period by the layout's constraints, so 116 of them keep LVT
+or SLVT, although the functional mode holds ``scan_en`` constant.
