@@ -246,3 +246,57 @@ sim-idle: $(SCAN_DIR)/cells.v
 	@unknown=$$(sed -n '/^\$$enddefinitions/,$$p' $(IDLE_SIM_DIR)/idle.vcd | grep -c -E '^([xzXZ]|b[01]*[xzXZ])'); \
 	[ "$$unknown" -eq 0 ] || { echo "sim-idle: $$unknown unknown values in the dump"; exit 1; }
 	@echo "sim-idle: pass, $(IDLE_NETLIST) at $(IDLE_PERIOD_PS) ps"
+
+# ------------------------------------------------------------------------------
+# Directed wake, idle and reset runs against release 1.5's RTL (poppy)
+# ------------------------------------------------------------------------------
+
+# The review testbench drives each case file of tests/review with idle gaps,
+# line modes, pauses and resets that the locked bench cannot express. Each
+# run goes on release 1.5's RTL and on this checkout's, with the port
+# comparison's trace bound into the top, and the traces are compared. A
+# monitor bound on this checkout's side counts the gate events reached.
+
+.PHONY: review-sims
+
+REVIEW_DIR    ?= $(SIM_BUILD)/review
+REVIEW_JOBS   ?= 4
+REVIEW_PERIOD ?= 1.111
+REVIEW_ROOT   := $(abspath $(REVIEW_DIR))
+
+review-sims:
+	@git cat-file -e $(PORT_RELEASE)^{commit} 2> /dev/null \
+	  || { echo "review-sims: ERROR, no commit $(PORT_RELEASE) in this checkout"; exit 1; }
+	rm -rf $(REVIEW_DIR)
+	mkdir -p $(REVIEW_DIR)/release $(REVIEW_DIR)/current
+	python3 tests/review/review_cases.py $(REVIEW_DIR)/cases
+	git archive $(PORT_RELEASE) design.json | tar -x -C $(REVIEW_DIR)/release
+	files=$$(cd $(REVIEW_DIR)/release && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  && git archive $(PORT_RELEASE) $$files | tar -x -C $(REVIEW_DIR)/release \
+	  && printf '$(REVIEW_ROOT)/release/%s\n' $$files > $(REVIEW_DIR)/release/rtl.f
+	printf '$(CURDIR)/%s\n' $(SIM_RTL) > $(REVIEW_DIR)/current/rtl.f
+	@for side in release current; do \
+	  yosys -q -l $(REVIEW_DIR)/$$side/ports.log \
+	    -p "read_slang $$(tr '\n' ' ' < $(REVIEW_DIR)/$$side/rtl.f) $(SIM_MODELS) --top $(PORT_TOP); \
+	        tee -q -o $(REVIEW_DIR)/$$side/ports.v portlist -m $(PORT_TOP)" \
+	    || { tail -n 5 $(REVIEW_DIR)/$$side/ports.log; echo "review-sims: ERROR, no port list of the $$side RTL"; exit 1; }; \
+	done
+	python3 scripts/port_compare.py monitor $(PORT_CLOCK) $(REVIEW_DIR)/release/ports.v $(REVIEW_DIR)/current/ports.v \
+	  $(REVIEW_DIR)/port_trace.sv
+	for run in $(REVIEW_DIR)/cases/*.hex; do \
+	  name=$$(basename $$run .hex); echo "$$name +cases=$(REVIEW_ROOT)/cases/$$name.hex"; \
+	done > $(REVIEW_DIR)/runs.txt
+	for side in release current; do \
+	  cat $(REVIEW_DIR)/$$side/rtl.f > $(REVIEW_DIR)/$$side/files.f; \
+	  printf '$(CURDIR)/%s\n' $(SIM_MODELS) tests/review/dsu_review_tb.sv >> $(REVIEW_DIR)/$$side/files.f; \
+	  echo $(REVIEW_ROOT)/port_trace.sv >> $(REVIEW_DIR)/$$side/files.f; \
+	  [ $$side = release ] || echo $(CURDIR)/tests/review/dsu_review_monitor.sv >> $(REVIEW_DIR)/$$side/files.f; \
+	  sed "s/^/$$side /" $(REVIEW_DIR)/runs.txt; \
+	done > $(REVIEW_DIR)/jobs.txt
+	xargs -P $(REVIEW_JOBS) -L 1 bash -c 'side=$$0 name=$$1; shift; \
+	  timeout 600 poppy sim -f $(REVIEW_DIR)/$$side/files.f --timescale 1ns/1ps \
+	    --top dsu_review_tb --threads 1 --build-threads 1 "$$@" +period_ns=$(REVIEW_PERIOD) \
+	    +port_trace=$(REVIEW_DIR)/$$side/$$name.trace > $(REVIEW_DIR)/$$side/$$name.log 2>&1; \
+	  echo $$? > $(REVIEW_DIR)/$$side/$$name.status' < $(REVIEW_DIR)/jobs.txt
+	@grep '^SUMMARY\|^MONITOR' $(REVIEW_DIR)/current/*.log | sed 's|^$(REVIEW_DIR)/current/||'
+	python3 scripts/port_compare.py compare $(REVIEW_DIR)
