@@ -73,6 +73,29 @@ packer's events. Its findings are J1 to J10. J1 is a fault of the new
 assertion, J2 to J5 are gaps in the tests and documents, and J6 to J10 are
 cases that were worked without a fault. All are fixed.
 
+Release 1.6 passes the clock of every SRAM port through a clock gate and
+stops the sequencer, the packer, the drain, the operand select, the adder
+and the stream line counters while no operation is in flight (Manacor-DSU
+Specification, sections SRAM clocks and Idle unit). Before the layout, the
+specification and the RTL change were reviewed by a reviewer with no part in
+it, who worked an SRAM access in the first cycle after idle, the reads again
+of a freeze and of a waiting drain with gated read clocks, a write and a
+read of one line in consecutive cycles after a wake, a configuration packet
+while idle, a reset in mid-traffic with gates closed, scan shift and
+capture through the new gates and hold at the SRAM clock pins with a gate in
+their path. The cases ran in a review testbench (``make review-sims``),
+which adds what the locked bench cannot express: idle gaps counted from the
+last completion, lines returned before or after their descriptor, store and
+completion pauses and resets at a given cycle. Each run goes on release
+1.5's RTL and on the changed RTL, and every port is compared in every cycle,
+while a monitor on the changed RTL counts the gate events reached. Seven
+mutants of the gate enables ran through it and through ``make port-compare``,
+and the changed RTL was laid out and timed (development run 34k1). Its
+findings are K1 to K9. K1 is a fault of the layout step that takes the
+stream SRAM clocks ahead, K2 is a hazard of release 1.5 that the change
+keeps, K3 is a gap in the new assertions, and K4 to K9 are cases that were
+worked without a fault. K1 to K3 are open.
+
 Findings
 ========
 
@@ -757,6 +780,195 @@ run confirms. R13 was found in the RTL after the review.
      - Bench runs ``random``, ``exceptions``, ``reset``, ``stalls`` and
        ``pauses`` on those three mutants. Fault ``release_1_2_freeing`` and
        its freeing simulation.
+   * - K1
+     - Hold at the stream SRAM clock pins with the gate in their path. The
+       layout step that drives those pins from an earlier tap now moves each
+       gate's clock pin, behind a buffer of the tree's smallest kind, so the
+       path from the tap is that buffer, the gate and the buffers below it
+       (B high SRAM's ``wclk`` at FF: BUFx4 24.8 ps, gate 21.9 ps, BUFx16f
+       18.0 ps, against BUFx12f 14.8 ps and one end buffer of 24.6 ps in
+       release 1.5). The tap is chosen 35 ps ahead of the gate's clock pin,
+       which that path uses up. In development run 34k1 (the flow to GDS on
+       the changed RTL, whose worst setup of +17.5 ps equals that of the
+       change's first layout) the move takes six of the eight pins only 5.3
+       to 10.3 ps ahead of where the tree put them, and the A low SRAM's two
+       pins 32 ps, against 16.7 to 52.7 ps in release 1.5's flow. Hold
+       repair then puts 58 cells at the stream SRAMs' inputs (25 at A, 33
+       at B, nearly all on the high SRAMs' write data) against 2 in release
+       1.5's flow, and the layout has 1,336 hold cells against 1,047. The
+       result SRAMs' fell from 11 to 1, because their gated branch now
+       clocks them 20 to 30 ps ahead of the flip-flops. Hold is met after
+       repair (+14.0 ps at the memory inputs at FF, and sign-off's slack and
+       clock checks pass on that layout before the ECO), so no port is
+       affected, but the early tap no longer keeps hold cells off the
+       stream SRAMs' inputs.
+     - Moderate
+     - Choose the tap from the memory pin's own arrival. The tap must lead
+       the pin's arrival before the move by the lead plus the delay from the
+       new buffer's input to the pin, which includes the gate and the
+       buffers below it. After each move, the pin's advance is measured,
+       and an earlier tap is taken while it is short of the lead, with a
+       warning where no tap serves. The new buffer takes the kind of the
+       end buffer that it replaces.
+     - The layout run's step reports each pin's advance at FF, which must
+       reach release 1.5's. The hold cells whose loads are all memory pins
+       are counted on the final netlist before and after, as in the run
+       record "Hold delay on the memory inputs".
+   * - K2
+     - A descriptor error's empty beat waits while the next result is
+       written. ``st_ready`` is held low, an ADD stores one line (line 2),
+       an ADD with a zero A length follows (a descriptor error with a store
+       stream, whose job reserves no line and takes the next free line,
+       line 3, as its base) and an ADD writes line 3. In cycle u the drain
+       issues the first ADD's line read. In cycle u+1 that word is loaded
+       into the store register, and the empty beat is issued at address 3
+       while the packer writes line 3. In cycle u+2 the empty beat waits
+       (``pending`` without ``load``), so the drain reads line 3 again while
+       the packer writes it again. The result buffer's assertion ``low SRAM read
+       and written at one address`` fires and the run exits with an error,
+       although every completion and store beat is right. The read word is
+       the empty beat's, whose mask is 0, so no port sees it. The
+       specification's claim that the result SRAMs see no collision is
+       wrong, in release 1.5 as well. The change makes the collision
+       neither more nor less likely: the read again and the write are
+       decided by logic that the gates do not touch, the read gate is open
+       through ``pending``, and both RTLs fire the assertion at the same
+       four edges of the run with equal port traces.
+     - Minor
+     - Read nothing again for an empty beat, and keep the read gate closed
+       for it, by the term ``~pending_empty`` on the read again and on the
+       read gate's ``pending``. The collision then cannot occur, and the
+       read data hold, so the store register takes known data as before.
+       Otherwise the two assertions exempt a waiting empty beat, and the
+       specification (section Memories) and the integration notes (section
+       Known limits) state that the result SRAMs meet such collisions where
+       the read word is not used.
+     - Review run ``collision`` (``make review-sims``), which fails on both
+       RTLs now and must pass after the fix.
+   * - K3
+     - The new assertions do not cover every gate. The stream line counters'
+       gate has none, and the drain's is covered only through the
+       sequencer's job valid. A stream buffer whose counter gate misses the
+       release term fails the bench and the port comparison (8 of the 12
+       bench runs) but no assertion. A drain gate without the internal
+       reset passes every run of the bench, of the port comparison and of
+       the review: a gate with an unknown enable passes an edge in
+       simulation, so the registers behind it reset at power-up, while in
+       silicon an in-flight flag that powers up at 0 leaves ``active`` and
+       ``pending`` at random after reset. The specification says that each
+       gated unit asserts that nothing loads its registers while its gate
+       is closed.
+     - Minor
+     - Each gated unit asserts that its gate's enable is 1 while ``rst``
+       and in every cycle in which its registers load (for the stream
+       buffers the capture valid and the release, for the drain a read
+       issue, a load and ``pending``). The RTL is right as it stands, so
+       this guards later changes only.
+     - The mutants without the release term and without the drain's reset
+       term must fail an assertion in the bench runs.
+   * - K4
+     - Worked without a fault: an SRAM access in the first cycle after idle,
+       read and write, stream and result buffers, and a write and a read of
+       one line in consecutive cycles after a wake. An ADD whose two A lines
+       are returned only after its descriptor follows three idle cycles, in
+       which every idle gate is closed and the in-flight flag is 0. The
+       descriptor is taken at the edge that ends cycle t. In cycle t+1 the
+       capture valid opens the sequencer's gate. Cycle t+2 starts the ADD on
+       empty pipes and allocates it, and the freeze is set for the missing
+       line. In cycle t+3 the in-flight flag is 1 and the first A line is in
+       the capture register, whose valid bit is both the write enable and
+       the write gate's enable, so line 1 is written at that edge. Line 2 is
+       written in cycle t+4 and read in cycle t+5 with line 1, when the
+       freeze ends. A stream read gate opens on the read
+       enable itself (a stage 0 read or the freeze), and the result write
+       gate on a word in the hold or an edit group, so each opens in the
+       cycle of its first access.
+     - None
+     - No fault.
+     - Review runs ``wake``, ``config``, ``drain``, ``reset``, ``soak_1``
+       and ``soak_2``, equal to release 1.5 at every port over 22,094
+       cycles, with 380 wakes of the sequencer, 269 stream writes while
+       idle, 218 lines written and read in consecutive cycles within 16
+       cycles of a wake, and 900 result writes and 841 result reads in the
+       first cycle of their gate (development run 34k2).
+   * - K5
+     - Worked without a fault: the reads again of a freeze and of a waiting
+       drain with gated read clocks. A stream read gate's enable is
+       ``stage0.read | freeze_q``, the read enable itself, so every read
+       again gets an edge with the read enable high and valid data. The
+       result read gate opens on ``pending``, which holds while a read word
+       waits for the store register, and with ``active`` or ``job_valid``
+       for a new read, so every drain read has its edge. Where the gate is
+       closed the data hold and nothing reads them. The strict model's
+       unknown data after an edge without a read therefore never meet a
+       used word.
+     - None
+     - No fault. Because gated data hold, a bench that relies on the
+       strict model no longer catches a read that uses held data behind a
+       closed gate, as the fault patch of release 1.1's reads shows.
+     - The six review runs of K4, with 313 frozen reads and 213 drain reads
+       again, and ``make port-compare``. The mutant whose result
+       read gate misses ``job_valid`` fails the wrapper's assertion 1,690
+       times and every run of the port comparison.
+   * - K6
+     - Worked without a fault: a configuration packet while idle. After
+       three idle cycles the packet is taken at the edge that ends cycle t
+       and a zoned SUB at the next. The capture valid opens the sequencer's
+       gate in cycle t+1, so the packet enters the queue. In cycle t+2 the
+       head's valid keeps the gate open, the packet is taken and allocated,
+       and the configuration registers load at that edge. The SUB starts in
+       cycle t+3 with the new codes and the in-flight flag at 1, and the
+       packet's completion is offered in cycle t+5.
+     - None
+     - No fault.
+     - Review run ``config``, with 40 packets taken while no operation was
+       in flight, each followed at 0 to 6 cycles by operations that use the
+       new codes, their completions checked against the reference model.
+   * - K7
+     - Worked without a fault: a reset in mid-traffic with gates closed,
+       and the port reset path. ``rst`` is ORed into the enable of every
+       gate, the 19 new ones included (each SRAM wrapper's two), and it
+       lasts two cycles. The channel ready and valid flip-flops,
+       ``st_last`` and the capture valid bits stay on the free-running
+       clock and take ``rst_n`` at the edge that samples it low. No
+       gated register reads ``rst_n`` or the first reset register
+       directly.
+     - None
+     - No fault. K3 covers the reset term's test.
+     - Review run ``reset``: resets of one and two cycles while idle (26)
+       and in flight (52), at 0 to 50 cycles into a 256-byte EDIT, a 15 by
+       15 MUL, a freeze of 60 cycles and store and completion pauses of 80
+       cycles, each followed at once by traffic.
+   * - K8
+     - Worked without a fault: scan shift and capture through every new
+       gate. Each of the 46 gates of the layout netlist has its test enable
+       driven from ``scan_en`` through buffers and pairs of inverters only,
+       so shift clocks every flip-flop, and in capture (``scan_en`` low)
+       each gate follows its functional enable, which comes from scan
+       flip-flops.
+     - None
+     - No fault.
+     - The scan flush of development run 34k1's netlist: 5,707 of 5,707
+       flip-flops in 16 chains over 1,071 shift cycles, no mismatch.
+   * - K9
+     - Worked without a fault: every enable covers the cycles in which its
+       registers must load, and comes from registers. The in-flight flag
+       is set from the cycle after an allocation, which is before any word,
+       job or beat of the operation, and held to the cycle after the last
+       completion, which follows the last store beat. A descriptor error or
+       a packet has its job at the earliest in the cycle after its
+       allocation, when the flag is already 1. OpenSTA finds no path from
+       any input to a gate's enable in the functional mode of run 34k1's
+       netlist (0 of 46 gates). The slow-operation term of the sequencer's
+       enable is never needed: a mutant without it equals release 1.5 at
+       every port, because the isolation flag clears while the operation is
+       still in flight.
+     - None
+     - No fault.
+     - Mutants of run 34k2: an in-flight flag without the allocation term
+       fails the sequencer's assertions and the port comparison, a
+       sequencer gate without the capture valid and stream counters
+       without the internal reset fail both comparisons.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding before J8 concerned.
