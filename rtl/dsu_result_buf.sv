@@ -76,6 +76,7 @@ module dsu_result_buf
   logic                 write_enable_low;
   logic                 write_enable_high;
   logic                 drain_clock;
+  logic                 drain_clock_enable;
   logic                 read_clock_enable;
 
   // ---------------------------------------------------------------------------
@@ -84,9 +85,11 @@ module dsu_result_buf
 
   // Every drain register but the store channel's valid and last flags, which
   // take the port reset, loads only for an operation in flight.
+  assign drain_clock_enable = rst | in_flight;
+
   dsu_clock_gate u_idle_gate (
     .clk     (clk),
-    .en      (rst | in_flight),
+    .en      (drain_clock_enable),
     .test_en (scan_en),
     .gclk    (drain_clock)
   );
@@ -244,13 +247,24 @@ module dsu_result_buf
   assert property (@(posedge clk) disable iff (rst) load && !pending_empty |-> pending_mask != '0)
     else $error("dsu_result_buf: line beat with no byte enabled");
 
+  // A waiting empty beat reads its line address again, which can be the
+  // next job's first line while the packer writes it. Its word is never
+  // stored, so only the reads whose data can reach the store channel are
+  // checked.
   assert property (@(posedge clk) disable iff (rst)
-                   sram_read && write_enable_low |-> write_address_low != sram_address)
+                   sram_read && !(pending_empty && !read_slot) && write_enable_low
+                   |-> write_address_low != sram_address)
     else $error("dsu_result_buf: low SRAM read and written at one address");
 
   assert property (@(posedge clk) disable iff (rst)
-                   sram_read && write_enable_high |-> write_address_high != sram_address)
+                   sram_read && !(pending_empty && !read_slot) && write_enable_high
+                   |-> write_address_high != sram_address)
     else $error("dsu_result_buf: high SRAM read and written at one address");
+
+  // Every cycle in which a drain register loads, and the reset, opens the
+  // drain's gate
+  assert property (@(posedge clk) rst || read_issue || load || pending |-> drain_clock_enable)
+    else $error("dsu_result_buf: drain register loaded with its gate closed");
 `endif
 
   // ---------------------------------------------------------------------------

@@ -37,6 +37,7 @@ module dsu_stream_buf
   logic                  accept;
   logic                  ready_next;
   logic                  count_clock;
+  logic                  count_clock_enable;
 
   // ---------------------------------------------------------------------------
   // Port capture
@@ -58,9 +59,11 @@ module dsu_stream_buf
   // Line counters
   // ---------------------------------------------------------------------------
 
+  assign count_clock_enable = rst | capture_valid | release_valid;
+
   dsu_clock_gate u_idle_gate (
     .clk     (clk),
-    .en      (rst | capture_valid | release_valid),
+    .en      (count_clock_enable),
     .test_en (scan_en),
     .gclk    (count_clock)
   );
@@ -90,6 +93,15 @@ module dsu_stream_buf
   always_ff @(posedge clk) begin
     in_ready <= rst_n & ~rst_port & ready_next;
   end
+
+`ifndef SYNTHESIS
+  // Every cycle in which a line counter changes, and the reset, opens the
+  // counters' gate
+  assert property (@(posedge clk)
+                   rst || written_next != written || (release_valid && release_lines != '0)
+                   |-> count_clock_enable)
+    else $error("dsu_stream_buf: line counter loaded with its gate closed");
+`endif
 
   // ---------------------------------------------------------------------------
   // Line storage

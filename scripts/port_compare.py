@@ -5,13 +5,14 @@
 """Usage:
   port_compare.py runs DESIGN.json RUNS.txt
   port_compare.py monitor CLOCK RELEASE_PORTS CURRENT_PORTS MONITOR.sv
-  port_compare.py compare FOLDER
+  port_compare.py compare FOLDER [RUN:TEXT ...]
 
 runs writes one line per bench run of the design description: its name and
 its plusargs. monitor reads the port lists of both RTLs (Verilog module
 headers), fails when they differ, and writes the trace module that is bound
 into the top and samples at every rising edge of CLOCK. compare reads FOLDER/runs.txt and each run's trace, log and
-exit status under FOLDER/release and FOLDER/current.
+exit status under FOLDER/release and FOLDER/current. A RUN:TEXT entry lets
+the release's run RUN exit 1 where every error line of its log holds TEXT.
 """
 
 import json
@@ -274,7 +275,21 @@ def exit_status(path):
         return None
 
 
-def compare_run(folder, name, unknown):
+# A release run may stop on a known fault of release 1.5's own assertions,
+# given as RUN:TEXT, where every error line of its log holds TEXT.
+def known_release_error(folder, name, known):
+    for entry in known:
+        run, _, text = entry.partition(":")
+        if run != name or not text:
+            continue
+        log = folder / "release" / f"{name}.log"
+        errors = [line for line in log.read_text().splitlines() if line.startswith("ERROR")] if log.exists() else []
+        if errors and all(text in line for line in errors):
+            return f"release run exited 1 on its own assertion ({len(errors)} errors: {text}), accepted"
+    return None
+
+
+def compare_run(folder, name, unknown, known=()):
     """Cycles compared, the problems of one run and its open bits made known."""
     problems = []
     traces = {}
@@ -282,10 +297,13 @@ def compare_run(folder, name, unknown):
         status = exit_status(folder / side / f"{name}.status")
         verdict = bench_verdict(folder / side / f"{name}.log")
         header, lines, ended = read_trace(folder / side / f"{name}.trace")
+        accepted = known_release_error(folder, name, known) if side == "release" and status == 1 else None
         if status is None:
             problems.append(f"{side} run has no exit status")
         elif status == 124:
             problems.append(f"{side} run timed out")
+        elif accepted:
+            print(f"{name:12s} {accepted}")
         elif status != 0:
             problems.append(f"{side} run exited {status}")
         if verdict != "BENCH PASS":
@@ -336,7 +354,7 @@ def compare_run(folder, name, unknown):
     return compared, problems, resolved
 
 
-def compare(folder):
+def compare(folder, known=()):
     folder = Path(folder)
     runs_path = folder / "runs.txt"
     if not runs_path.exists():
@@ -350,7 +368,7 @@ def compare(folder):
     unknown = {}
     resolved_runs = []
     for name in names:
-        compared, problems, resolved = compare_run(folder, name, unknown)
+        compared, problems, resolved = compare_run(folder, name, unknown, known)
         total += compared
         verdict = "FAIL" if problems else "equal"
         print(f"{name:12s} {compared:7d} cycles  {verdict}")
@@ -388,8 +406,8 @@ def main(arguments):
         write_runs(*arguments[1:])
     elif len(arguments) == 5 and arguments[0] == "monitor":
         write_monitor(*arguments[1:])
-    elif len(arguments) == 2 and arguments[0] == "compare":
-        compare(arguments[1])
+    elif len(arguments) >= 2 and arguments[0] == "compare":
+        compare(arguments[1], arguments[2:])
     else:
         error(__doc__.strip())
 
