@@ -299,4 +299,4 @@ review-sims:
 	    +port_trace=$(REVIEW_DIR)/$$side/$$name.trace > $(REVIEW_DIR)/$$side/$$name.log 2>&1; \
 	  echo $$? > $(REVIEW_DIR)/$$side/$$name.status' < $(REVIEW_DIR)/jobs.txt
 	@grep '^SUMMARY\|^MONITOR' $(REVIEW_DIR)/current/*.log | sed 's|^$(REVIEW_DIR)/current/||'
-	python3 scripts/port_compare.py compare $(REVIEW_DIR)
+	python3 scripts/port_compare.py compare $(REVIEW_DIR) "collision:low SRAM read and written at one address"
