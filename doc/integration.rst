@@ -588,10 +588,12 @@ SRAM read data are valid for one cycle only   Every held word is read again in e
                                               G1); neither may be used. The macro's read
                                               behaviour beyond that is known only from the
                                               kit's behavioural model.
-A read and a write of one SRAM address at     The stream SRAMs see such collisions only where
-one edge                                      the read word is not used, and the result SRAMs
-                                              none. The design assumes that the write is not
-                                              spoiled by them, as the bench's model behaves.
+A read and a write of one SRAM address at     The SRAMs see such collisions only where the read
+one edge                                      word is not used: the stream SRAMs at a read
+                                              window's tail or in a freeze, the result SRAMs
+                                              while an empty beat waits (design review, K2).
+                                              The design assumes that the write is not spoiled
+                                              by them, as the bench's model behaves.
 16 lanes is the only supported size           The rates and latencies hold for ``LANES`` = 16.
 MUL takes operands of up to 15 digits         Longer products and decimal divide are left to
                                               software.

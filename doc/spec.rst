@@ -521,9 +521,13 @@ A read and a write of the same address at one edge are assumed to return the
 old word, as the bench's model does. The kit's views do not state it. Such a
 collision reaches a stream SRAM only where the read word is not used, at the
 tail of a read window or in a read repeated for the other stream in a
-freeze. The result SRAMs see none, because the packer writes each memory of
-the pair only when its mask enables a bit, and the line that the drain reads
-again is never written with a bit enabled.
+freeze. The packer writes each memory of a result pair only when its mask
+enables a bit, and the line that the drain reads again for a waiting line
+beat is never written. A waiting empty beat (the beat of a job that
+completed with an error) reads its address again too, and that address can
+be the next job's first line while the packer writes it. The word of an
+empty beat is never stored, so that collision is harmless, and the result
+buffer's collision assertions leave it out (design review, K2).
 
 SRAM reads
 ----------
