@@ -57,7 +57,7 @@ endef
 
 .PHONY: synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final \
         flow-logs flow-timing path-classes flow-picture flow-picture-routed flow-picture-vt equivalence equivalence-routed mutant-proofs early check-floorplan \
-        check-floorplan-routed flow-clean flow-eco flow-views
+        check-floorplan-routed flow-clean flow-eco flow-eco-run flow-views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -262,6 +262,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=/usr/local/bin/laypnr ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
 
 flow-eco: flow-final
+	$(MAKE) --no-print-directory flow-eco-run
+
+# The repair of a layout that the flow did not build, such as an earlier round
+# of the ECO, given as FLOW_VARIANT
+flow-eco-run:
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_*
 	@def=$(FLOW_RESULTS)/6_final.def; \
