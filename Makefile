@@ -76,8 +76,13 @@ SIGNOFF_LOG_800 := build/flow/signoff_800.log
 MAC_LOG      := build/flow/mac_loop_slack.log
 
 # The ECO repairs timing against sign-off's own extraction of the routed
-# layout at the 900 MHz grade.
+# layout at the 900 MHz grade, in two rounds. The first round's routing of
+# the nets that it changed moves wires of their neighbours, which cost a path
+# 15 ps at sign-off that the round had timed at +50 ps (development run
+# 34a5), so a second round repairs the first round's layout on sign-off's
+# extraction of it and writes the released variant.
 ECO_PARASITICS ?= build/signoff/dsu_900-routed
+ECO_ROUND      := $(FLOW_VARIANT)_round
 
 eco: flow-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -85,7 +90,13 @@ eco: flow-final
 	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics.log
 	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics.log \
 	  || { echo "eco: sign-off's extraction of the routed layout failed"; exit 1; }
-	$(MAKE) --no-print-directory flow-eco ECO_SIGNOFF=$(ECO_PARASITICS)
+	$(MAKE) --no-print-directory flow-eco ECO_SIGNOFF=$(ECO_PARASITICS) ECO_VARIANT=$(ECO_ROUND)
+	signoff run $(CONFIG_900) --only parasitics -D layout=$(ECO_ROUND) --out $(ECO_PARASITICS)-round \
+	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics_round.log
+	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics_round.log \
+	  || { echo "eco: sign-off's extraction of the first round's layout failed"; exit 1; }
+	$(MAKE) --no-print-directory flow-eco-run FLOW_VARIANT=$(ECO_ROUND) ECO_VARIANT=$(FLOW_VARIANT)_eco \
+	  ECO_SIGNOFF=$(ECO_PARASITICS)-round
 
 views: flow-views
 

@@ -33,6 +33,7 @@ set_propagated_clock [all_clocks]
 # routed DEF, else the flow's own. Sign-off gives the vias other resistances
 # than the platform does, which moves setup by about 10 ps.
 set spef_source $::env(ECO_SPEF_SOURCE)
+
 foreach corner {slow fast} key {SLOW FAST} {
     set spef $::env(ECO_SPEF_$key)
     if {![file readable $spef]} {
@@ -50,9 +51,29 @@ set_propagated_clock [all_clocks]
 note "layout      $source_odb"
 note "parasitics  $spef_source: $::env(ECO_SPEF_SLOW), $::env(ECO_SPEF_FAST)"
 
+# Setup is judged and repaired with the scan enable held off, as sign-off's
+# functional mode holds it, because the shift mode runs at 100 MHz. Judged at
+# the functional period, the scan enable's tree and every scan flip-flop's
+# enable pin kept their low thresholds for paths that no mode has, and the
+# repair sized the tree up again after the threshold swaps (development run
+# 34a7). Hold is judged and repaired with the scan enable free, which covers
+# the shift paths too.
+proc scan_enable_held {held} {
+    if {$held} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+proc check_mode {check} {
+    scan_enable_held [expr {[lindex $check 0] eq "max"}]
+}
+
 proc report_slacks {label} {
+    scan_enable_held 1
     set setup     [worst_slack -max -corner slow]
     set tns       [total_negative_slack -max -corner slow]
+    scan_enable_held 0
     set hold_slow [worst_slack -min -corner slow]
     set hold_fast [worst_slack -min -corner fast]
     note [format "%-11s setup SS %6.1f ps, TNS %7.1f ps, hold SS %6.1f ps, hold FF %6.1f ps" \
@@ -93,7 +114,9 @@ if {$repair} {
 
     # The clock tree and every placed cell stay as they are.
     source $::env(ECO_REPAIR_TCL)
+    scan_enable_held 1
     eco_repair_setup $setup_margin
+    scan_enable_held 0
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     eco_repair_hold $hold_margin
 
@@ -185,6 +208,7 @@ proc paths_under {kind limit corner} {
 }
 set under_before {}
 foreach check $checks {
+    check_mode $check
     set under {}
     foreach path [paths_under {*}$check] {
         dict set under [get_full_name [get_property $path endpoint]] [get_property $path slack]
@@ -300,6 +324,7 @@ set undone 0
 set rounds 0
 for {set pass 1} {$pass <= 4 && $vt_method eq "own"} {incr pass} {
     set kept [dict size $swapped]
+    scan_enable_held 1
     foreach {pattern flavor} {{_SL$} L {_L$} R} {
         foreach entry [vt_candidates $pattern] {
             lassign $entry inst slack
@@ -312,6 +337,7 @@ for {set pass 1} {$pass <= 4 && $vt_method eq "own"} {incr pass} {
     while {$rounds < 40} {
         set back {}
         foreach check $checks {
+            check_mode $check
             lappend back {*}[failing_swaps $check]
         }
         if {![llength $back]} break
