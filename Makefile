@@ -76,13 +76,15 @@ SIGNOFF_LOG_800 := build/flow/signoff_800.log
 MAC_LOG      := build/flow/mac_loop_slack.log
 
 # The ECO repairs timing against sign-off's own extraction of the routed
-# layout at the 900 MHz grade, in two rounds. The first round's routing of
-# the nets that it changed moves wires of their neighbours, which cost a path
-# 15 ps at sign-off that the round had timed at +50 ps (development run
-# 34a5), so a second round repairs the first round's layout on sign-off's
-# extraction of it and writes the released variant.
-ECO_PARASITICS ?= build/signoff/dsu_900-routed
-ECO_ROUND      := $(FLOW_VARIANT)_round
+# layout at the 900 MHz grade, in two rounds. The first repairs setup and
+# hold, routes the nets that it changed and then applies the threshold voltage
+# plan with a guard band of 10 ps. The second takes sign-off's extraction of
+# the first round's layout and changes thresholds only, which move no wire,
+# so sign-off times its layout on the very wires that the round timed, and
+# its swaps keep a guard band of 2 ps (development runs 34a8 to 34a12).
+ECO_PARASITICS  ?= build/signoff/dsu_900-routed
+ECO_ROUND       := $(FLOW_VARIANT)_round
+ECO_ROUND_GUARD := 2
 
 eco: flow-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
@@ -96,7 +98,7 @@ eco: flow-final
 	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics_round.log \
 	  || { echo "eco: sign-off's extraction of the first round's layout failed"; exit 1; }
 	$(MAKE) --no-print-directory flow-eco-run FLOW_VARIANT=$(ECO_ROUND) ECO_VARIANT=$(FLOW_VARIANT)_eco \
-	  ECO_SIGNOFF=$(ECO_PARASITICS)-round
+	  ECO_SIGNOFF=$(ECO_PARASITICS)-round ECO_VT_GUARD=$(ECO_ROUND_GUARD) ECO_FLAVORS_ONLY=1
 
 views: flow-views
 

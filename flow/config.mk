@@ -154,3 +154,6 @@ export ECO_VT_GUARD  ?= 10
 
 # own: swap by slack in flow/eco.tcl; router: the router's power recovery
 export ECO_VT_METHOD ?= own
+
+# 1: the setup repair changes thresholds only, so that no wire moves
+export ECO_FLAVORS_ONLY ?= 0

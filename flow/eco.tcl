@@ -104,7 +104,16 @@ foreach net [$block getNets] {
 }
 
 set repair [expr {$setup < $setup_margin || min($hold_slow, $hold_fast) < $hold_margin}]
-if {$repair} {
+set routed [expr {$repair && !$::env(ECO_FLAVORS_ONLY)}]
+if {$repair && !$routed} {
+
+    # Changes of threshold alone move no wire, so no routing session is
+    # opened. Hold is left to the first round.
+    source $::env(ECO_REPAIR_TCL)
+    scan_enable_held 1
+    eco_repair_setup_flavors $setup_margin
+    scan_enable_held 0
+} elseif {$routed} {
     remove_fillers
     global_route -start_incremental
 
@@ -141,11 +150,79 @@ if {$repair} {
 }
 
 # ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or a cell on it was added,
+# resized or moved. A change of flavor alone keeps the wires.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]
+}
+set added 0
+set resized 0
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        lappend moved $name
+    } else {
+        lassign [dict get $before $name] master location
+        set now [[$inst getMaster] getName]
+        if {[footprint $master] ne [footprint $now]} {
+            incr resized
+            lappend moved $name
+        } elseif {$location ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+}
+set touched {}
+foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+if {!$routed && [dict size $touched]} {
+    utl::error FLW 983 "The repair changed [dict size $touched] nets without a routing session."
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+note "repair      $added cells added, $resized resized, [llength $moved] placed anew, [dict size $touched] nets routed again"
+
+# ------------------------------------------------------------------------------
+# Route, fill and supplies
+# ------------------------------------------------------------------------------
+
+if {$routed} {
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
 # Threshold voltage
 # ------------------------------------------------------------------------------
 
 # The R, L and SL twins of a cell share its footprint and pins, so a change
-# of flavor moves no wire. Each cell outside the clock network takes the
+# of flavor moves no wire. The swaps come after the routing, since an
+# incremental routing session takes every net of a swapped cell for a changed
+# one and routes it again (16,328 nets in development run 34a8). Each cell outside the clock network takes the
 # highest threshold at which the setup slack on every pin stays at the
 # margin plus a guard band, and a flip-flop also keeps its hold margin.
 set vt_limit [expr {$setup_margin + $::env(ECO_VT_GUARD)}]
@@ -376,69 +453,6 @@ foreach inst [$block getInsts] {
     }
 }
 note "vt          $vt_method: [expr {[dict size $changes] ? $changes : "no change"}]"
-
-# ------------------------------------------------------------------------------
-# Changed nets
-# ------------------------------------------------------------------------------
-
-# A net is routed again when its pins changed, or a cell on it was added,
-# resized or moved. A change of flavor alone keeps the wires.
-proc footprint {master} {
-    return [regsub {_ASAP7_75t_(SL|L|R)$} $master ""]
-}
-set added 0
-set resized 0
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-        lappend moved $name
-    } else {
-        lassign [dict get $before $name] master location
-        set now [[$inst getMaster] getName]
-        if {[footprint $master] ne [footprint $now]} {
-            incr resized
-            lappend moved $name
-        } elseif {$location ne [$inst getLocation]} {
-            lappend moved $name
-        }
-    }
-}
-set touched {}
-foreach name $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-note "repair      $added cells added, $resized resized, [llength $moved] placed anew, [dict size $touched] nets routed again"
-
-# ------------------------------------------------------------------------------
-# Route, fill and supplies
-# ------------------------------------------------------------------------------
-
-if {$repair} {
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-}
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
