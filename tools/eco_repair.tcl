@@ -9,6 +9,11 @@ proc eco_repair_setup {setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -verbose
 }
 
+# Setup repair by changes of threshold voltage alone, which move no wire
+proc eco_repair_setup_flavors {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -verbose
+}
+
 proc eco_repair_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
 }
