@@ -244,7 +244,7 @@ path-classes:
 # flow/, so a sign-off build starts from nothing.
 flow-clean:
 	rm -rf $(SYNTH_WORK)
-	rm -rf $(foreach variant,$(FLOW_VARIANT) $(ECO_VARIANT), \
+	rm -rf $(foreach variant,$(FLOW_VARIANT) $(FLOW_VARIANT)_round $(ECO_VARIANT), \
 	         $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/dsu/$(variant)))
 
 # ------------------------------------------------------------------------------
