@@ -228,6 +228,7 @@ port-compare:
 IDLE_NETLIST   ?= build/signoff/dsu_900/layout/final.v
 IDLE_PERIOD_PS ?= 1111
 IDLE_CYCLES    ?= 1000
+IDLE_SIM_ARGS  ?= +sram_clocks_gated
 IDLE_SIM_DIR   ?= build/power_idle/$(IDLE_PERIOD_PS)
 IDLE_MODELS    := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv
 
@@ -238,7 +239,7 @@ sim-idle: $(SCAN_DIR)/cells.v
 	poppy sim $(SCAN_DIR)/cells.v $(IDLE_MODELS) $(IDLE_NETLIST) tests/idle/dsu_idle_tb.sv \
 	  --top dsu_idle_tb --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	  --two-state=random:$(SIM_SEED) --two-state-module dsu \
-	  +period_ps=$(IDLE_PERIOD_PS) +idle_cycles=$(IDLE_CYCLES) +vcd=$(IDLE_SIM_DIR)/idle.vcd \
+	  +period_ps=$(IDLE_PERIOD_PS) +idle_cycles=$(IDLE_CYCLES) +vcd=$(IDLE_SIM_DIR)/idle.vcd $(IDLE_SIM_ARGS) \
 	  > $(IDLE_SIM_DIR)/sim.log 2>&1 \
 	  || { tail -n 20 $(IDLE_SIM_DIR)/sim.log; echo "sim-idle: simulator failed"; exit 1; }
 	grep '^IDLE' $(IDLE_SIM_DIR)/sim.log
