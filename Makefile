@@ -141,7 +141,9 @@ power-idle:
 # The three power targets against release 1.5: sign-off's workload power at
 # 900 MHz, the idle power of the routed netlist at both grades (release 1.5's
 # from its rebuilt layout and extraction, by the same rules) and the standard
-# cells' leakage. The 800 MHz figures are stated beside them.
+# cells' leakage. The 800 MHz figures are stated beside them. The idle runs of
+# this release also fail on any SRAM clock edge in the window, which release
+# 1.5's clocks have in every cycle.
 POWER_TARGETS_LOG := build/flow/power_targets.log
 IDLE_BASELINE     := build/power_idle/release_1_5
 IDLE_CURRENT      := build/power_idle/release
@@ -150,7 +152,7 @@ power-targets: release-1-5-layout
 	@mkdir -p $(dir $(POWER_TARGETS_LOG))
 	@for period in 1111 1250; do \
 	  $(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(RELEASE_1_5_DIR)/6_final.v IDLE_SPEF=$(RELEASE_1_5_DIR)/SS.spef \
-	    IDLE_PERIOD_PS=$$period IDLE_DIR=$(IDLE_BASELINE)_$$period || exit 1; \
+	    IDLE_PERIOD_PS=$$period IDLE_DIR=$(IDLE_BASELINE)_$$period IDLE_SIM_ARGS= || exit 1; \
 	done
 	$(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(SIGNOFF_OUT)/layout/final.v IDLE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  IDLE_PERIOD_PS=1111 IDLE_DIR=$(IDLE_CURRENT)_1111

@@ -242,6 +242,17 @@ patch   = "tests/faults/lanes8_sign_lost.patch"
 command = "make sim-lanes8"
 says    = "workload: BENCH FAIL"
 
+# The high result SRAM's read clock gate held open in the routed netlist, as
+# the control mutant of the read gate's enable that no port can show. The
+# idle simulation must find that SRAM's read clock running.
+[[fault]]
+name    = "sram_read_clock_open"
+build   = "tclsh tests/faults/sram_read_clock_open.tcl build/flow/results/asap7/dsu/base_eco/6_final.v"
+command = "make sim-idle IDLE_NETLIST=build/flow/results/asap7/dsu/base_eco/6_final.v"
+says    = "IDLE FAIL"
+needs   = ["build/flow/results/asap7/dsu/base_eco/6_final.v"]
+release = true
+
 # A fault's copy of the build holds no output of sign-off, so the loop's
 # report is given the final netlist and the flow's extraction of it in place
 # of sign-off's, at the 900 MHz grade's period.

@@ -90,6 +90,23 @@ module dsu_idle_tb;
   // opens SETTLE_CYCLES later on a rising edge.
   int unsigned errors = 0;
   int unsigned unknown = 0;
+  logic        window = 1'b0;
+
+  // Clock edges at the SRAMs in the window. With +sram_clocks_gated every
+  // SRAM clock must stay still while the unit is idle.
+  int unsigned sram_edges = 0;
+  always @(posedge u_dsu.\u_abuf.u_sram_low.u_sram .rclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_abuf.u_sram_low.u_sram .wclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_abuf.u_sram_high.u_sram .rclk) sram_edges += window;
+  always @(posedge u_dsu.\u_abuf.u_sram_high.u_sram .wclk) sram_edges += window;
+  always @(posedge u_dsu.\u_bbuf.u_sram_low.u_sram .rclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_bbuf.u_sram_low.u_sram .wclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_bbuf.u_sram_high.u_sram .rclk) sram_edges += window;
+  always @(posedge u_dsu.\u_bbuf.u_sram_high.u_sram .wclk) sram_edges += window;
+  always @(posedge u_dsu.\u_rbuf.u_sram_low.u_sram .rclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_rbuf.u_sram_low.u_sram .wclk)  sram_edges += window;
+  always @(posedge u_dsu.\u_rbuf.u_sram_high.u_sram .rclk) sram_edges += window;
+  always @(posedge u_dsu.\u_rbuf.u_sram_high.u_sram .wclk) sram_edges += window;
 
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
@@ -99,6 +116,7 @@ module dsu_idle_tb;
     $dumpfile(vcd_file);
     $dumpvars(2, u_dsu);
     $display("IDLE window %0d cycles of %0d ps from %0t ps", idle_cycles, period_ps, $time);
+    window = 1'b1;
 
     for (int cycle = 0; cycle < idle_cycles; cycle++) begin
       @(negedge clk);
@@ -114,10 +132,16 @@ module dsu_idle_tb;
     end
 
     @(posedge clk);
+    window = 1'b0;
     $dumpflush;
     $display("IDLE window ends at %0t ps", $time);
+    $display("IDLE SRAM clock edges in the window %0d", sram_edges);
     if (errors != 0 || unknown != 0) begin
       $display("IDLE FAIL %0d cycles with a channel not idle, %0d with an unknown output", errors, unknown);
+      $fatal(1);
+    end
+    if ($test$plusargs("sram_clocks_gated") && sram_edges != 0) begin
+      $display("IDLE FAIL %0d SRAM clock edges while the unit is idle", sram_edges);
       $fatal(1);
     end
     $display("IDLE PASS %0d cycles, every channel idle and ready", idle_cycles);
