@@ -4,35 +4,35 @@ dsu,bench_burst_end_ns,391.875
 dsu,bench_burst_start_ns,8.125
 dsu,bench_move_words_per_cycle,1
 dsu,bench_mul_cycles,36
-dsu,cell_area_um2,4764.15
+dsu,cell_area_um2,4795.9
 dsu,core_area_um2,12605.9
 dsu,die_area_um2,13108.6
 dsu,excepted_endpoints,0
 dsu,exceptions,2
-dsu,hold_slack_ns,0.010077
+dsu,hold_slack_ns,0.010657
 dsu,period_ns,1.25
-dsu,power_mw,52.284
-dsu,setup_slack_ns,0.181848
-dsu,synth_cells,27555
-dsu,timed_endpoints,24474
-dsu,wire_length_um,233827
+dsu,power_mw,40.0634
+dsu,setup_slack_ns,0.180653
+dsu,synth_cells,27410
+dsu,timed_endpoints,24516
+dsu,wire_length_um,236010
 dsu_900,bench_add_words_per_cycle,1
 dsu_900,bench_burst_end_ns,348.298
 dsu_900,bench_burst_start_ns,7.221
 dsu_900,bench_move_words_per_cycle,1
 dsu_900,bench_mul_cycles,36
-dsu_900,cell_area_um2,4764.15
+dsu_900,cell_area_um2,4795.9
 dsu_900,core_area_um2,12605.9
 dsu_900,die_area_um2,13108.6
 dsu_900,excepted_endpoints,0
 dsu_900,exceptions,2
-dsu_900,hold_slack_ns,0.010077
+dsu_900,hold_slack_ns,0.010657
 dsu_900,period_ns,1.111
-dsu_900,power_mw,56.4118
-dsu_900,setup_slack_ns,0.042848
-dsu_900,synth_cells,27555
-dsu_900,timed_endpoints,24474
-dsu_900,wire_length_um,233827
+dsu_900,power_mw,42.6909
+dsu_900,setup_slack_ns,0.041653
+dsu_900,synth_cells,27410
+dsu_900,timed_endpoints,24516
+dsu_900,wire_length_um,236010
 dsu_eco,bench_add_words_per_cycle,1
 dsu_eco,bench_burst_end_ns,391.875
 dsu_eco,bench_burst_start_ns,8.125
