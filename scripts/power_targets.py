@@ -109,7 +109,7 @@ def main():
         verdict = "pass" if measured <= limit else "FAIL"
         if verdict == "FAIL":
             missed.append(label)
-        print(f"{label:32s} {measured:10.3f} {limit:10.3f} {before:12.3f} {100 * (measured / before - 1):7.1f} %  {verdict}")
+        print(f"{label:32s} {measured:10.4f} {limit:10.4f} {before:12.4f} {100 * (measured / before - 1):7.1f} %  {verdict}")
     print(f"{'workload power, 800 MHz':32s} {power['800']:10.3f} {'':>10s} {'':>12s} {'':>8s}  stated")
     print(f"{'idle power, 800 MHz':32s} {idle['800']:10.3f} {'':>10s} {baseline['800']:12.3f} "
           f"{100 * (idle['800'] / baseline['800'] - 1):7.1f} %  stated")
