@@ -14,16 +14,17 @@ Macro
 Manacor-DSU is delivered as one flat hard macro on ASAP7. The chip places
 sixteen copies of it, one beside the load-store unit (LSU) of every core. The
 macro contains six SRAM macros and about 27,000 standard cells before
-layout, runs on one clock and is full scan. Release 1.5 comes in two speed
+layout, runs on one clock and is full scan. Release 1.6 comes in two speed
 grades from one layout, 800 MHz and 900 MHz, which differ only in the
 clock's period: the views, pins and port budgets in picoseconds are the
-same. It replaces releases 1.3 and 1.4 in the same place on the chip, with
-the same outline, ports and pins, so a chip routed to release 1.3 needs no
-change of its routes to the macro. It carries release 1.4's rule for the
-sign of an overflowed zero result in its RTL and every layer, where release
-1.4 made it in metal on release 1.3's layout and missed setup. The figures
-of these notes are measured on release 1.5's layout in the run that each
-names.
+same. It replaces release 1.5 in the same place on the chip, with the same
+outline, ports and pins, which are those of release 1.3, so a chip routed
+to release 1.3 or 1.5 needs no change of its routes to the macro. Every
+port behaves as in release 1.5 in every cycle. Release 1.6 recovers power:
+each SRAM port's clock and every register group that runs while nothing is
+in flight pass a clock gate, and cells with timing slack take a higher
+threshold voltage. The figures of these notes are measured on release
+1.6's layout in the run that each names.
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
@@ -200,9 +201,9 @@ Clock and reset
 
 The macro has one clock pin, ``clk``, on the west edge. It runs at 900 MHz or
 800 MHz, by grade, in the functional mode and at 100 MHz in the shift mode.
-There is no divided clock and no clock output. The macro's tree drives 5,705
-flip-flops, the read and write clock pins of the six SRAMs and 27 clock gates
-from ``clk``.
+There is no divided clock and no clock output. The macro's tree drives 5,707
+flip-flops, the read and write clock pins of the six SRAMs and 46 clock gates
+from ``clk``. Each SRAM pin is driven by a clock gate of its own.
 
 The insertion delay and skew of the macro's tree are given in the following
 table, from a BUFx2_ASAP7_75t_R driving ``clk``. They are the same at both
@@ -306,7 +307,7 @@ Scan
 ====
 
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
-hold all 5,705 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
+hold all 5,707 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
 chains of the layout of release 1.3 are given in the following table, from
 the chain order file of ``make views`` (run 29). The scan shift simulation
 of the same layout's final netlist (``make sim-scan``) flushed every chain.
@@ -337,9 +338,9 @@ layout and must be taken from the views of the release.
 
 ``scan_en`` at 1 selects the scan input of every flip-flop and the test
 enable (``SE``) of every clock gate, so every gated clock runs while the
-chains shift. At 0 each gate follows its functional enable. The 27 clock
+chains shift. At 0 each gate follows its functional enable. The 46 clock
 gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
-``scan_en`` reaches its 5,732 loads (5,705 flip-flops and 27 clock gates)
+``scan_en`` reaches its 5,753 loads (5,707 flip-flops and 46 clock gates)
 through a buffer tree of its own, with at most 64 loads on a net (``make
 check-floorplan-routed`` on the layout of run 29). In the functional mode it
 must be held at 0, and the functional Liberty views are written with it

@@ -898,7 +898,8 @@ functional ones after the floorplan, and the chains are stitched by location
 after a first global placement, each up the west half of a stripe of the
 core and down its east half. The chains are balanced by flop count, so each
 holds the flop count divided by 16, within one. The 5,705 flip-flops of
-release 1.3 give nine chains of 357 and seven of 356. The 31 spare
+release 1.3 give nine chains of 357 and seven of 356, and the 5,707 of
+release 1.6 eleven of 357 and five of 356. The 31 spare
 flip-flops are on no chain (section Spare cells). Once the clock tree is built, the flops of
 each chain are put in order by clock leaf, so that two neighbours on a chain
 share a leaf wherever the chain allows. A link between two leaves takes the
@@ -1592,29 +1593,37 @@ Ties                 LVT                             They leak nothing in the ki
 ===================  ==============================  ==========================================
 
 The plan is applied after routing, by the timing ECO (``flow/eco.tcl``), once
-its setup and hold repair is done. The R, L and SL twins of a cell share its
-footprint and pins, so a change of master moves no wire and needs only a new
-GDS. Every cell outside the clock network is tried, the one with the most
-slack first, in two passes: SLVT cells take their LVT twin, which saves six
-sevenths of their leakage for the least delay, and then every LVT cell takes
-its RVT twin. A swap is kept where the setup slack at SS on every pin of the
-cell stays at 50 ps or more, and a flip-flop's hold slack at FF and SS at the
-hold margin of 10 ps or more. A swap can also cost a path that it is not on,
-through the load on a shared net, the slew at a side input or a flip-flop's
-clock leaf. Every path under either limit that has lost slack therefore takes
-back the swaps on its cells, and where it has none, those on the nets of its
-cells and on its clock leaves, until no such path is left. The passes repeat
-while they keep more swaps, and a cell that was taken back is not tried
-again. If the worst setup or hold slack still falls below both its limit
-and the slack that the repair left, every swap is taken back.
+its setup and hold repair is done and the nets that the repair changed are
+routed again. The R, L and SL twins of a cell share its footprint and pins,
+so a change of master moves no wire and needs only a new GDS. The swaps come
+after the routing, because an incremental routing session takes every net
+of a swapped cell for a changed one and routes it again. Every cell outside
+the clock network is tried, the one with the most slack first, in two
+passes: SLVT cells take their LVT twin, which saves six sevenths of their
+leakage for the least delay, and then every LVT cell takes its RVT twin. A
+swap is kept where the setup slack at SS on every pin of the cell stays at
+the limit or more, and a flip-flop's hold slack at FF and SS at the hold
+margin of 10 ps or more. Setup is timed with ``scan_en`` held at 0, as in
+the functional mode, because the shift mode runs at 100 MHz, and hold with
+``scan_en`` free, which covers the shift paths. A swap can also cost a path
+that it is not on, through the load on a shared net, the slew at a side
+input or a flip-flop's clock leaf. Every path under either limit that has
+lost slack therefore takes back the swaps on its cells, and where it has
+none, those on the nets of its cells and on its clock leaves, until no such
+path is left. The passes repeat while they keep more swaps, and a cell that
+was taken back is not tried again. If the worst setup or hold slack still
+falls below both its limit and the slack that the repair left, every swap
+is taken back.
 
-The limit of 50 ps is the ECO's setup margin of 40 ps and a guard band of
-10 ps. The swaps are timed on sign-off's extraction of the routed layout
-before the ECO, and sign-off times the result on its own extraction of the
-layout after it, where the repair has added hold cells and routed their nets
-again. Between the two, the slack of 7,350 endpoints under 150 ps changed by
--9.0 ps at worst and by -2.7 ps or less at 99 % of them (run 34v5), so the
-guard band covers the largest change seen.
+The ECO runs twice. The first round times the swaps on sign-off's
+extraction of the layout before the ECO, whose repaired nets it has routed
+again since, so its limit is the ECO's setup margin of 40 ps and a guard
+band of 10 ps. Between the stage's timing and sign-off's, the slack of
+7,350 endpoints under 150 ps changed by -9.0 ps at worst and by -2.7 ps or
+less at 99 % of them (run 34v5). The second round reads sign-off's
+extraction of the first round's layout and changes thresholds only, also in
+its setup repair, so it moves no wire and times the very wires that
+sign-off reads. Its guard band is 2 ps.
 
 Synthesis keeps building every flip-flop in LVT. Flip-flops of both flavors
 there would move the timing of the whole layout, since placement, the clock
@@ -1623,30 +1632,27 @@ slack that the routed layout shows would be spent before it is known. The
 swap after routing changes only cells with slack and keeps the placement,
 the routing and the tree.
 
-The stage was developed on release 1.5's routed layout and sign-off's
-extraction of it (run record "Threshold voltage plan"). The following table
-compares sign-off's figures for release 1.5 (run 33) and for the ECO with the
-stage (run 34v9, a development run). Leakage is that of the standard cells
-at SS on the workload, from sign-off's instance list.
+The stage was developed on release 1.5's routed layout and then run on
+release 1.6's (run record "Threshold voltage plan"). The following table
+compares sign-off's figures for release 1.5 (run 33) and for release 1.6's
+layout with the plan (development run 34a12). Leakage is that of the
+standard cells at SS on the workload, from sign-off's instance list.
 
 =================================  ==============  ==============
 Figure at the 900 MHz grade        Release 1.5     With the plan
 =================================  ==============  ==============
-Standard-cell leakage at SS        0.2487 mW       0.1231 mW
-Leakage at SS with the SRAMs       1.022 mW        0.897 mW
-Power on the workload at SS        56.41 mW        55.94 mW
-Flip-flops RVT                     0 of 5,737      5,286 of 5,737
-SLVT share of cells                1.7 %           1.2 %
-Setup at SS                        +42.8 ps        +42.7 ps
-Hold at FF and SS                  +10.1, +25.6    +10.0, +33.4
-                                   ps              ps
+Standard-cell leakage at SS        0.2487 mW       0.1175 mW
+Leakage at SS with the SRAMs       1.022 mW        0.891 mW
+Flip-flops RVT                     0 of 5,706      5,500 of 5,707
+Setup at SS                        +42.8 ps        +41.7 ps
+Hold at FF                         +10.1 ps        +10.7 ps
 =================================  ==============  ==============
 
 The target of at most half of release 1.5's standard-cell leakage
-(0.1243 mW) is met with 1.2 uW to spare. A new layout gives other slacks, so
-its figure is that of its own sign-off run. The floorplan check holds every
-routed layout to the plan: no flip-flop SLVT, and the clock tree and its
-gates LVT.
+(0.1243 mW) is met with 6.8 uW to spare in that run. The release's own
+figure is that of its sign-off run (README). The floorplan check holds
+every routed layout to the plan: no flip-flop SLVT, and the clock tree and
+its gates LVT.
 
 Sizing parameter
 ----------------

@@ -229,3 +229,64 @@ EQUIVALENT). Gate-level simulation, DRC, LVS, the drop and the views were
 not run on these layouts. The buffers of the scan enable tree are timed at
 the functional period by the layout's constraints, so 116 of them keep LVT
 or SLVT, although the functional mode holds ``scan_en`` constant.
+
+Release 1.6's layout
+====================
+
+The stage was then run on the layout of release 1.6's RTL, whose clock gates
+add clock buffers and whose first ECO had more cells on its tight paths. The
+following development runs each ran ``make eco`` on the same routed layout
+of the flow at 8 threads and sign-off's slack, electrical, clock and power
+checks at the 900 MHz grade on the result. Leakage is that of the standard
+cells at SS, from sign-off's instance list.
+
+=======  ===================================================  ==========  ========  ========
+Run      ECO                                                  Leakage     Setup     Hold FF
+                                                              (mW)        SS (ps)   (ps)
+=======  ===================================================  ==========  ========  ========
+34a2     no swaps (release 1.5's stage, SLVT cells only)      0.2657      +41.9     +10.0
+34a3     clock tree built in RVT, no swaps                    0.3207      +37.2     +10.3
+34a4     swaps as run 34v9                                    0.1432      +43.2     +10.5
+34a5     setup of the swaps with the scan enable held off     0.1278      +35.1     +10.7
+34a8     two rounds, the second repairing and routing again   0.1274      +42.0     +10.5
+34a9     as 34a8, second round with a guard band of 2 ps      0.1190      +36.0     +10.1
+34a12    swaps after the routing, second round of swaps only  0.1175      +41.7     +10.7
+=======  ===================================================  ==========  ========  ========
+
+An RVT clock tree (run 34a3) cut the tree's leakage from 18.8 to 3.9 uW, but
+the longer insertion delay cost about 20 ps of setup, which repair bought
+back with 1,086 SLVT cells. The plan keeps the tree LVT.
+
+Run 34a4 left 675 flip-flops and 226 buffers LVT or SLVT that ``make
+vt-mix`` shows with 60 ps of slack or more, or untimed in the functional
+mode. The layout's constraints time the scan enable at the functional
+period, so every scan flip-flop's enable pin and the scan enable's tree had
+paths that neither mode has. Run 34a5 judges setup with ``scan_en`` held at
+0, as sign-off's functional mode holds it, and hold with it free, which
+covers the shift paths. Leakage fell to 0.1278 mW, but sign-off read setup
+at +35.1 ps, where the stage had timed +41.2 ps.
+
+The cause was found in the router's log of the ECO:
+
+    [WARNING GRT-1278] This incremental session removed the detailed wires
+    of 16328 net(s) whose global routes it kept
+
+The swaps ran inside the incremental routing session that the repair opens,
+and the session took every net of a swapped cell for a changed one and
+routed it again. The worst path, ``u_seq.edit_start_q`` to
+``u_edit.out_bytes[26]``, read +50.5 ps on sign-off's extraction before the
+ECO and +35.1 ps after it, with the same netlist. A second round of the ECO
+on sign-off's extraction of the first round's layout (run 34a8) repaired
+setup to +42.0 ps, but a second round that routed again moved other paths
+(run 34a9, +36.0 ps at ``u_rbuf.u_sram_high`` after +42.9 ps in the round's
+own timing).
+
+In run 34a12 the swaps come after the routing, so a change of flavor moves
+no wire (59 nets routed again in the first round, all of them the repair's).
+Sign-off's extraction of the first round's layout then read +41.2 ps, the
+stage's own figure. The second round takes that extraction and changes
+thresholds only, with a guard band of 2 ps, since it times the very wires
+that sign-off reads: 541 swaps (458 LVT to RVT, 72 SLVT to LVT, 11 SLVT to
+RVT). Sign-off read +41.7 ps of setup, +10.7 ps of hold at FF and 0.1175 mW
+of standard-cell leakage, against the target of 0.1243 mW. The release run's
+figures are in the run record "Release".
