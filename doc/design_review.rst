@@ -94,7 +94,8 @@ and the changed RTL was laid out and timed (development run 34k1). Its
 findings are K1 to K9. K1 is a fault of the layout step that takes the
 stream SRAM clocks ahead, K2 is a hazard of release 1.5 that the change
 keeps, K3 is a gap in the new assertions, and K4 to K9 are cases that were
-worked without a fault. K1 to K3 were fixed before the release's layout.
+worked without a fault. K2 and K3 were fixed before the release's layout,
+and K1 in part: one stream SRAM still gains only half of its lead.
 
 Findings
 ========
@@ -803,14 +804,19 @@ run confirms. R13 was found in the RTL after the review.
        affected, but the early tap no longer keeps hold cells off the
        stream SRAMs' inputs.
      - Moderate
-     - Fixed in the layout step. After each move the pin's advance at FF
-       is measured, and while it is short of the lead the new buffer is
-       moved to a tap earlier by the shortfall, up to three times. The
+     - Fixed in part in the layout step. After each move the pin's advance
+       at FF is measured, and while it is short of the lead the new buffer
+       is moved to a tap earlier by the shortfall, up to three times. The
        new buffer keeps the tree's smallest kind. In development run 34a2
-       the eight stream SRAM clock pins moved 15.1 to 32.7 ps ahead.
-     - ``make memory-inputs`` on the layout: 2 hold cells at the stream
-       SRAMs' inputs, as in release 1.5 (run record "Hold delay on the
-       memory inputs", section Release 1.6).
+       the eight stream SRAM clock pins moved 15.1 to 32.7 ps ahead and the
+       stream SRAMs' inputs kept 2 hold cells. In the release's layout the
+       only tap early enough for the B stream's high SRAM is the root's net,
+       139 um away, and that SRAM gains 10.0 to 11.5 ps. Open: a stronger
+       buffer for the long wire, or the buffer beside the gate.
+     - The clock tree step's report of each pin's advance, and the hold
+       cells at the memory inputs (run record "Hold delay on the memory
+       inputs", section Release 1.6): 56 at the stream SRAMs in the release's
+       layout, against 2 in release 1.5.
    * - K2
      - A descriptor error's empty beat waits while the next result is
        written. ``st_ready`` is held low, an ADD stores one line (line 2),

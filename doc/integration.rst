@@ -93,8 +93,8 @@ every pin from a committed pin plan, which ``make pin-plan`` generates from
 the LEF of release 1.3's commit, and the placer chooses no pin place.
 ``make pin-plan-check`` compares the pins of a built LEF with the plan, and
 sign-off's frozen check compares the routed layout's ports, pin shapes, pin
-order and outline with release 1.3's routed layout (Manacor-DSU
-Specification, section Pins). The supply pins are the power grid's M9
+order and outline with release 1.5's routed layout, whose pins are release
+1.3's (Manacor-DSU Specification, section Pins). The supply pins are the power grid's M9
 straps and are not part of the plan.
 
 The pin table below is generated from the LEF by ``scripts/pin_table.py``
@@ -142,54 +142,68 @@ Item                                             Value
 chip straps over each copy                       two, at y = 22.8 and 68.4 um,
                                                  45.6 um apart or closer
 M9 straps fed at each crossing                   every one, 27 VSS and 26 VDD
-current of each rail, 900 MHz grade              89.5 mA
-current of each rail, 800 MHz grade              83.0 mA
-largest current of one crossing, VDD             8.34 mA, at x = 139.32, y = 22.8
-largest current of one crossing, VSS             7.34 mA, at x = 39.42, y = 68.4
-median current of one crossing                   0.49 mA VDD, 0.38 mA VSS
-smallest current of one crossing                 0.17 mA VDD, 0.06 mA VSS
+current of each rail, 900 MHz grade              67.8 mA
+current of each rail, 800 MHz grade              63.6 mA
+largest current of one crossing, VDD             6.60 mA, at x = 139.32, y = 22.8
+largest current of one crossing, VSS             5.90 mA, at x = 39.42, y = 68.4
+median current of one crossing                   0.42 mA VDD, 0.32 mA VSS
+smallest current of one crossing                 0.13 mA VDD, 0.06 mA VSS
 ===============================================  ================================
 
-With this feed the macro's own drop at the 900 MHz grade's power is 1.36%
-(8.54 mV) on VSS, at ``u_abuf.u_sram_high``, and 1.08% (6.80 mV) on VDD, at
-``u_rbuf.u_sram_high``, and 0.46% and 0.50% with the feed along the whole
-straps (``make ir-chipfeed`` and sign-off's ir check, run 33 of the run
-records). At 800 MHz the drop with the feed along the straps is 0.43% and
-0.44%. The chip's grid may therefore drop up to 1.64 points on VSS and 1.92
-points on VDD up to the macro's pins, of which 1.0 point is its budgeted
-share and the rest margin of the present layout. Closer crossings or a feed
+With this feed the macro's own drop at the 900 MHz grade's power is 1.09%
+(6.87 mV) on VSS, at ``u_abuf.u_sram_low``, and 0.85% (5.37 mV) on VDD, at
+``u_rbuf.u_sram_high``, and 0.37% and 0.73% with the feed along the whole
+straps (``make ir-chipfeed`` and sign-off's ir check, development run 34w of
+the run records, whose layout the release run rebuilds). At 800 MHz the
+drop with the feed along the straps is 0.35% and 0.65%. The chip's grid may
+therefore drop up to 1.91 points on VSS and 2.15 points on VDD up to the
+macro's pins, of which 1.0 point is its budgeted share and the rest margin
+of the present layout. Closer crossings or a feed
 along the straps lower the macro's drop, and a strap left without a crossing
 raises it. The figures count each SRAM at the kit model's power and the
 specification's 3 mW together, and are pessimistic by that much. The
 current of each crossing is the sum of the branch currents that leave its
 feed box on M9 in sign-off's solution of the chip-feed run
 (``scripts/chipfeed_currents.py``, run by ``make ir-chipfeed``), on release
-1.5's layout at the 900 MHz grade's power in run 33. The crossings'
-currents add up to the rail's 89.5 mA. The largest pass the crossings beside
+1.6's layout at the 900 MHz grade's power in run 34w. The crossings'
+currents add up to the rail's 67.8 mA, which release 1.5 drew at 89.5 mA. The largest pass the crossings beside
 the result SRAMs (VDD) and the A stream buffer's north SRAMs (VSS), which the
 chip's straps must carry. The 800 MHz grade's current is the rail's share of
 its sign-off power at the supply's 0.63 V.
 
 Sign-off's power on the workload run at SS is given in the following table
-by part, for one copy and for sixteen, at both grades (run 33 of the run
-records). Every SRAM figure is an estimate.
+by part, for one copy and for sixteen, at both grades (development run 34w,
+whose layout the release run rebuilds, with the power record's figures).
+Every SRAM figure is an estimate.
 
 ==================================================  ==========  ===========  ==========  ===========
 Part                                                900 MHz     16 copies    800 MHz     16 copies
 ==================================================  ==========  ===========  ==========  ===========
-standard cells, from the workload's activity        8.48 mW     135.7 mW     7.57 mW     121.2 mW
+standard cells, from the workload's activity        7.51 mW     120.2 mW     6.70 mW     107.1 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      29.93 mW    478.9 mW     26.71 mW    427.4 mW
-sign-off's total, which adds both SRAM parts        56.41 mW    902.6 mW     52.28 mW    836.5 mW
+SRAMs, the kit's typical model at the workload      17.18 mW    274.9 mW     15.37 mW    245.9 mW
+sign-off's total, which adds both SRAM parts        42.69 mW    683.1 mW     40.06 mW    641.0 mW
 ==================================================  ==========  ===========  ==========  ===========
 
-The chip budgets the standard cells and the specification's SRAM figure,
-26.5 mW a copy and 423.7 mW for sixteen at 900 MHz, and 25.6 mW and 409.2 mW
-at 800 MHz. The specification's 3 mW a memory is not scaled with the clock,
-so the 900 MHz budget of the SRAMs is as much an assumption as the 800 MHz
-one. Leakage at SS is 1.02 mW a copy in both grades. The kit's model of the
-register file stands in for the real memory and does not describe its power,
-so its figure is an upper estimate only. The reads
+Release 1.5 drew 56.41 mW at 900 MHz and 52.28 mW at 800 MHz by the same
+count. The chip budgets the standard cells and the specification's SRAM
+figure, 25.5 mW a copy and 408.2 mW for sixteen at 900 MHz, and 24.7 mW and
+395.1 mW at 800 MHz. The specification's 3 mW a memory is not scaled with
+the clock, so the 900 MHz budget of the SRAMs is as much an assumption as
+the 800 MHz one. Leakage at SS is 0.89 mW a copy in both grades, of which
+the standard cells give 0.118 mW.
+
+A copy that is idle, with the clock running, no transfer on any channel
+and ``st_ready`` and ``cpl_ready`` high, draws 1.61 mW at 900 MHz and 1.54
+mW at 800 MHz at SS, 25.8 mW and 24.6 mW for sixteen, from a simulation of
+the routed netlist with the kit's SRAM model (``make power-targets``).
+Release 1.5 drew 34.49 mW and 30.77 mW a copy. The specification's fixed
+3 mW a memory is left out of the idle figure, and a chip that budgets it
+adds 18 mW a copy. The first transfer after idle is taken in the same cycle as in a busy
+copy: every port behaves as in release 1.5.
+
+The kit's model of the register file stands in for the real memory and does
+not describe its power, so its figure is an upper estimate only. The reads
 that the design repeats in frozen and waiting cycles do not occur in the
 workload run (Manacor-DSU Specification, section SRAM reads). Sign-off
 adds the specification's 3 mW to each SRAM on top of the model's power, so
@@ -308,8 +322,8 @@ Scan
 
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 hold all 5,707 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
-chains of the layout of release 1.3 are given in the following table, from
-the chain order file of ``make views`` (run 29). The scan shift simulation
+chains of the layout of release 1.6 are given in the following table, from
+the chain order file of ``make views`` (run 34w). The scan shift simulation
 of the same layout's final netlist (``make sim-scan``) flushed every chain.
 A chain of odd length inverts, because the kit's scan flip-flop has an
 inverted output only.
@@ -317,8 +331,8 @@ inverted output only.
 ========  ======  =========
 Chains    Length  Inverting
 ========  ======  =========
-0 to 8    357     yes
-9 to 15   356     no
+0 to 10   357     yes
+11 to 15  356     no
 ========  ======  =========
 
 The chains are stitched by location after global placement. The flip-flops
@@ -410,7 +424,8 @@ flip-flops have their clock tied low and are on no scan chain, so the chain
 order file lists none of them. The spares sit in the final netlist as cells
 whose outputs drive nothing. They reach no port, so they add no pin to the
 LEF and no timing arc to the Liberty views, and they add only their leakage
-to the macro's power. Release 1.5 takes no spare.
+to the macro's power. Releases 1.5 and 1.6 take no spare, and release 1.6
+gives every spare the RVT flavor.
 
 An ECO can count on a spare of every kind within 20 um of the logic it
 changes. At SS, an x2 spare driving 20 um of wire takes about 10 ps for the
@@ -471,11 +486,13 @@ setup at both grades because its sign select read the late overflow term.
 Release 1.5 carries that rule in its RTL, with the sign taken from flags
 that arrive early (Manacor-DSU Specification, section Edit unit and result
 packer), and builds a new layout with release 1.3's pins and spares spread
-for the next metal-only change (section Spare cells). The timing ECO on the
-routed layout (``flow/eco.tcl``) stays part of every build: it repairs setup
-and hold on sign-off's extraction and gives every cell outside the clock
-network the highest threshold that its slack allows (Manacor-DSU
-Specification, section Threshold voltage plan). Release 1.2's
+for the next metal-only change (section Spare cells). Release 1.6 keeps
+that place and those pins and adds the clock gates of its power recovery
+in a new layout. The timing ECO on the routed layout (``flow/eco.tcl``)
+stays part of every build: in two rounds it repairs setup and hold on
+sign-off's extraction and gives every cell outside the clock network the
+highest threshold that its slack allows (Manacor-DSU Specification, section
+Threshold voltage plan). Release 1.2's
 and release 1.4's ECO stages and configurations are kept at their own
 commits (f369497 and 38b9fc7).
 
@@ -487,20 +504,24 @@ signoff`` runs the first four steps itself, at 8 threads, from a clean build
 folder, and both grades' sign-off then compares the LEF and the four Liberty
 models with the copies in ``views/``.
 
-1. ``make release-1-3-layout`` builds release 1.3's routed layout from its
-   own commit (f958f63), once, as the start of sign-off's frozen check of
-   the ports, pins, pin order and outline.
+1. ``make release-1-5-layout`` builds release 1.5's routed layout from its
+   own commit (dc5f521), once, as the start of sign-off's frozen check of
+   the ports, pins, pin order and outline, and takes sign-off's extraction
+   of it for the idle power's baseline.
 2. ``make synth`` synthesizes the RTL at the 900 MHz grade's period, and
    ``make flow-final`` places the pins from the pin plan, places, routes and
    finishes the layout.
 3. ``make eco`` has sign-off extract the routed layout at the 900 MHz grade
-   and runs the timing ECO on that extraction, which gives the released
-   layout (variant ``base_eco``).
+   and runs the timing ECO on that extraction (variant ``base_round``),
+   then has sign-off extract that layout and runs the ECO's second round,
+   which changes thresholds only and gives the released layout (variant
+   ``base_eco``).
 4. ``make views`` writes every view into ``build/views`` from the released
    layout and prints each view's path and sha256 checksum.
 5. ``make pin-table`` writes the pin table of section Pins from the LEF,
-   ``make pin-plan-check`` compares the LEF's signal pins with release
-   1.3's, and ``make views-check`` reads the views back as the chip does.
+   ``make pin-plan-check`` compares the LEF's signal pins with the pin plan
+   and with release 1.5's LEF, and ``make views-check`` reads the views
+   back as the chip does.
 
 How each view is written is given in the following table.
 
@@ -601,11 +622,11 @@ MUL takes operands of up to 15 digits         Longer products and decimal divide
 Zoned operations have no rate target          An operation of n words takes n + 1 read slots
                                               and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed at every   Sign-off feeds each rail over its M9 pins and
-M9 strap                                      reads 0.63% at 900 MHz. Fed only where a chip grid
+M9 strap                                      reads 0.73% at 900 MHz. Fed only where a chip grid
                                               with straps 45.6 um apart crosses them (``make
-                                              ir-chipfeed``), the drop is 1.35%, within the
+                                              ir-chipfeed``), the drop is 1.09%, within the
                                               macro's share of 2.0%.
-Hold at FF is +10.1 ps                        Hold inside a block can read a few picoseconds
+Hold at FF is +10.7 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
 ============================================  ===================================================

@@ -128,10 +128,39 @@ reset registers         2            2
 total                   3,063        329
 ======================  ===========  ===========
 
+Layout
+======
+
+The layout of the change was built and signed off at both grades in the
+workspace (development run 34w), with the threshold voltage plan of the
+timing ECO. The figures are given in the following table against release
+1.5's (run 33).
+
+==================================================  ===============  ===============
+Figure at the 900 MHz grade                         Release 1.5      Release 1.6
+==================================================  ===============  ===============
+setup at SS                                         +42.8 ps         +41.7 ps
+hold at FF                                          +10.1 ps         +10.7 ps
+clock pins of the tree                              not read         5,713
+skew at SS                                          not read         35.3 ps
+port registers' distance from the mean, SS          not read         16.6 ps
+power on the workload                               56.41 mW         42.69 mW
+idle power, fixed SRAM power left out               34.49 mW         1.61 mW
+==================================================  ===============  ===============
+
+The worst path at 900 MHz runs from ``cpl_ready`` to the sequencer's store
+count ``u_seq.stores_done[4]``, behind the sequencer's idle gate (+41.7 ps),
+and the next from ``u_seq.schedule_q[37]`` to the adder (+42.0 ps). The tree
+balances the gated branches with the free-running ones: the
+port registers lie within 16.6 ps of the mean arrival at SS, against the
+limit of 55.6 ps. The stream SRAMs' clock lead with the gates in their path
+is reported in the run record "Hold delay on the memory inputs". The power
+and idle figures are those of the power record (runs/power.rst, section
+Release 1.6).
+
 Not run
 =======
 
-The layout, sign-off's power and the idle figure were not run on this
-change. The memory-input hold cells and the SRAM clock lead with the gates
-in the path are the layout's to report. The checks of the final netlist
-(``rtl``, ``structure``, ``crossings``) need the layout and were not run.
+The checks of sign-off ran on the layout of run 34w and on the release run.
+No formal check shows that each gate's enable covers every load of its
+registers: the assertions of the RTL check it in every simulation only.

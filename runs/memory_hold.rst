@@ -218,6 +218,50 @@ The least setup into the result SRAMs is the write enable of the high SRAM
     u_rbuf.u_sram_low.u_sram      144          8       61.7  wdata_in[10]
     result write data max 61.7 ps at u_rbuf.u_sram_low.u_sram/wdata_in[10], from u_pack.hold_count[1]$_DFF_P_/QN, hold cells on it: none
 
+Release 1.6
+===========
+
+Release 1.6 puts a clock gate in front of every SRAM clock pin. The layout
+step that clocks the stream SRAMs ahead now moves each memory's gate, behind
+a new buffer, to a tap of the tree earlier by the lead (20 ps at FF) and a
+buffer's delay, and takes a still earlier tap while the measured advance is
+short (design review, K1). The result SRAMs' gates stay where the tree puts
+them. The figures of the workspace rebuild (development run 34w), counted as
+for release 1.5, are given in the following table.
+
+=================================================  ================  ===============
+Figure                                             1.5 (run 33b)     1.6 (run 34w)
+=================================================  ================  ===============
+hold cells in all                                  1,072             1,074
+hold cells at memory inputs, stream SRAMs          2                 56
+hold cells at memory inputs, result SRAMs          11                9
+result write data, worst setup at SS               +61.7 ps          +43.5 ps
+hold cells on that path                            none              ``hold4372``
+least setup at the result SRAMs' inputs, SS        +42.8 ps          +42.6 ps
+                                                   (``wen_in``)      (``wen_in``)
+least hold at the memory inputs, FF                +15.2 ps          +24.3 ps
+setup, functional, SS, 900 MHz                     +42.8 ps          +41.7 ps
+=================================================  ================  ===============
+
+The stream SRAMs' count is a miss against release 1.5. The clock tree step
+reported the advance of each stream SRAM pin::
+
+    u_abuf.u_sram_high.u_sram/rclk from clknet_0_clk, 84.9 um away, clocked 19.8 ps earlier at FF.
+    u_abuf.u_sram_low.u_sram/wclk from clknet_0_clk, 67.5 um away, clocked 34.5 ps earlier at FF.
+    u_bbuf.u_sram_high.u_sram/rclk from clknet_0_clk, 139.4 um away, clocked 11.5 ps earlier at FF.
+    u_bbuf.u_sram_high.u_sram/wclk from clknet_0_clk, 139.4 um away, clocked 10.0 ps earlier at FF.
+
+With the memories' gates the free-running part of the tree is short, and
+the only tap early enough for every stream SRAM is the root's net. For the B
+stream's high SRAM that tap is 139 um away, and the smallest tree buffer
+beside the root drives that wire to the gate, so the pin gains 10 to 11.5
+ps of the 20 ps. Hold repair then put 57 cells on that SRAM's inputs,
+mostly its write data. Hold holds (+24.3 ps at the memory inputs at FF),
+and no setup path into the stream SRAMs is near its limit (+196.8 ps at
+least). A stronger buffer for the long wire, or the buffer placed beside
+the gate with the wire on the root's side, would give the lead back. It was
+not run for this release, since every later figure would move with it.
+
 Report lines
 ============
 

@@ -254,3 +254,66 @@ kit's typical-only view and are estimates. The idle window starts from one
 random start state (seed 1), and the leakage in idle depends on it. The
 figures of the gated SRAM clocks in the previous section are estimates from
 the enables' activity, not from a simulation of a changed design.
+
+Release 1.6
+===========
+
+Release 1.6 gates every SRAM port's clock and the registers that run while
+nothing is in flight, and applies the threshold voltage plan (run records
+"SRAM clock gates and idle unit gates" and "Threshold voltage plan"). The
+same scripts measured it on the layout of development run 34w, a clean
+rebuild in the workspace, signed off at both grades with the figures that
+runs/signoff.csv records (``make power-targets``). The release run's figures
+are in the run record "Release". The workload power by class at SS is given
+in the following table, in mW, against release 1.5's (run 33).
+
+==============================  =========  =========  =========  =========
+Class                           1.5, 900   1.6, 900   1.5, 800   1.6, 800
+==============================  =========  =========  =========  =========
+Clock tree and gates            1.847      1.761      1.643      1.566
+Flip-flops                      4.177      3.438      3.716      3.058
+Logic                           2.209      2.195      1.965      1.952
+SRAM model, dynamic             29.157     16.407     25.938     14.596
+SRAM fixed, 6 x 3 mW            18.000     18.000     18.000     18.000
+Leakage, standard cells         0.249      0.118      0.249      0.118
+Leakage, SRAMs                  0.773      0.773      0.773      0.773
+Total (sign-off's figure)       56.412     42.691     52.284     40.063
+==============================  =========  =========  =========  =========
+
+The SRAM model's clock pins now toggle only in cycles that may access them,
+which takes 12.75 mW off at 900 MHz. The stream buffers' memories differ,
+because the B stream is read and written less often in the workload (A
+6.87 mW, B 3.66 mW, result 6.65 mW, SRAM leakage included). The flip-flops
+save 0.74 mW where the idle gates stop them between operations.
+
+The idle power by class, from the idle simulation of the routed netlist at
+SS on sign-off's extraction, is given in the following table, in mW.
+
+==============================  =========  =========  =========  =========
+Class                           1.5, 900   1.6, 900   1.5, 800   1.6, 800
+==============================  =========  =========  =========  =========
+Clock tree and gates            1.484      0.405      1.319      0.360
+Flip-flops                      2.894      0.286      2.572      0.254
+Logic                           0.000      0.000      0.000      0.000
+SRAM model, dynamic (estimate)  29.055     0.000      25.824     0.000
+Leakage, standard cells         0.279      0.148      0.279      0.148
+Leakage, SRAMs                  0.773      0.773      0.773      0.773
+Idle power                      34.486     1.611      30.769     1.535
+==============================  =========  =========  =========  =========
+
+In idle no SRAM clock moves (the idle run now counts the edges at the
+twelve SRAM clock pins and fails on any), and what remains is the clock
+tree's trunk to the gates, the 329 flip-flops of the port capture, ready,
+valid, reset and busy registers, and leakage, of which the SRAMs' model
+gives 48 %. The targets, from ``make power-targets``::
+
+    target                             measured      limit  release 1.5   change  verdict (mW)
+    workload power, 900 MHz              42.691     50.769       56.410   -24.3 %  pass
+    idle power, 900 MHz                   1.611      6.897       34.487   -95.3 %  pass
+    standard-cell leakage, SS             0.118      0.124        0.249   -52.7 %  pass
+    workload power, 800 MHz              40.063                                   stated
+    idle power, 800 MHz                   1.535                  30.769   -95.0 %  stated
+    power_targets: pass
+
+The script was seen to fail on release 1.5's own figures, given as the new
+release's (all three targets FAIL, development run 34p5).

@@ -8,6 +8,99 @@ Releases under the release bars
 
 .. sectnum::
 
+Release 1.6
+===========
+
+Runs
+----
+
+Release 1.6 is a new layout of the RTL with the SRAM clock gates and the
+idle unit's gates (run record "SRAM clock gates and idle unit gates"), the
+threshold voltage plan applied by the timing ECO's two rounds (run record
+"Threshold voltage plan") and release 1.5's pins, place and outline. ``make
+signoff`` builds release 1.5's routed layout and sign-off's extraction of
+it from its commit, as the frozen check's start and the idle baseline,
+builds release 1.6 from nothing, writes its views and signs it off with
+signoff/dsu_900.toml and signoff/dsu.toml, each of which compares the
+committed views and holds the ports, pins, pin order and outline to release
+1.5's under ``[frozen]``. The own checks, the port comparison, the chip-feed
+configuration and the power targets run on the same layout.
+
+Run 35 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of the
+release commit fbd0be6, with an empty build folder, at 8 threads. It took
+23 min 52 s, release 1.5's start included. Both grades passed under the
+release bars, with every fault caught (18 of 18 at each grade). The lock
+check compared all five locked files, the rebuilt check the five committed
+views with those just built, and the record check each configuration's
+figures with runs/signoff.csv, which run 34w wrote. Every own check, the
+chip-feed goal and the three power targets passed, and every figure of
+sign-off equals the workspace's run 34w. The commits after the release
+commit change only documents and records.
+
+Report lines
+------------
+
+The last lines of ``make signoff`` in run 35, and items of its release
+checks, are given below::
+
+    signoff: 900 MHz grade SIGNOFF PASS dsu_900: 32 passed; not applicable: antenna, levels
+    signoff: 800 MHz grade SIGNOFF PASS dsu: 32 passed; not applicable: antenna, levels
+    signoff: own checks and chip-feed drop passed
+    port-compare: PASS 12 runs, 57459 cycles
+    SCAN PASS 16 chains flushed over 1071 shift cycles at 10.0 ns
+    spare_distance           pass  largest 17.9 um (NOR2x1_ASAP7_75t_R), 31518 cells
+    check_floorplan: all 25 checks passed on .../base_eco/6_final.def
+    Verdict: EQUIVALENT (exit 0)
+    views-check: passed
+    pin_plan: pass, all 606 pins of build/pin_plan/built.csv equal the plan
+    mac_loop_slack: pass, worst setup slack 51.7 ps over 68 endpoints
+    mac_loop_slack: pass, worst setup slack 190.7 ps over 68 endpoints
+    IDLE SRAM clock edges in the window 0
+    workload power, 900 MHz             42.6909    50.7690      56.4100   -24.3 %  pass
+    idle power, 900 MHz                  1.6114     6.8974      34.4869   -95.3 %  pass
+    standard-cell leakage, SS            0.1175     0.1244       0.2487   -52.7 %  pass
+    power_targets: pass
+
+    dsu_900 slack    setup/func/SS     0.041653 ns (at least 0), cpl_ready to u_seq.stores_done[4]$_DFF_P_/D
+    dsu_900 slack    hold/func/FF      0.010657 ns (at least 0)
+    frozen           ports, pins, pin_order, outline: 0 changes each
+    faults           gate_wake_late        the command exited with 2 and printed 'port-compare: FAIL'
+    faults           sram_read_clock_open  the command exited with 2 and printed 'IDLE FAIL'
+    lock             files                 0 of 5 locked files are missing or changed
+    rebuilt          views/dsu.lef         equals build/views/dsu.lef
+    chip-feed goals  ir_drop_pct           1.0911 (at most 2)
+    VDD: 52 feed points, 67.8 mA in all, largest 6.60 mA at (139.32, 22.80), median 0.42 mA
+    VSS: 54 feed points, 67.8 mA in all, largest 5.90 mA at (39.42, 68.40), median 0.32 mA
+
+Margins
+-------
+
+The main figures of release 1.6 and of release 1.5 are given in the
+following table, release 1.6's from run 35 and release 1.5's from run 33.
+
+==========================================  ===============  ===============  ===============  ===============
+Figure                                      1.6, 900 MHz     1.6, 800 MHz     1.5, 900 MHz     1.5, 800 MHz
+==========================================  ===============  ===============  ===============  ===============
+setup at SS                                 +41.7 ps         +180.7 ps        +42.8 ps         +181.8 ps
+hold at FF, at SS                           +10.7, +34.8 ps  +10.7, +34.8 ps  +10.1, +25.6 ps  +10.1, +25.6 ps
+shift setup at SS                           +5,434.1 ps      +5,434.1 ps      +5,452.7 ps      +5,452.7 ps
+multiply-accumulate loop at SS              +51.7 ps         +190.7 ps        +86.4 ps         +225.4 ps
+static drop, pins fed, VSS and VDD          0.37%, 0.73%     0.35%, 0.65%     0.46%, 0.50%     0.43%, 0.44%
+static drop, chip feed, VSS and VDD         1.09%, 0.85%     not run          1.36%, 1.08%     not run
+power on the workload at SS                 42.69 mW         40.06 mW         56.41 mW         52.28 mW
+idle power at SS, without the fixed 18 mW   1.61 mW          1.54 mW          34.49 mW         30.77 mW
+leakage at SS, standard cells               0.1175 mW        0.1175 mW        0.2487 mW        0.2487 mW
+synthesized cells                           27,410           27,410           27,555           27,555
+routed cell area                            4,795.9 um2      4,795.9 um2      4,764.1 um2      4,764.1 um2
+utilization of the routed design            51.8%            51.8%            51.6%            51.6%
+==========================================  ===============  ===============  ===============  ===============
+
+The multiply-accumulate loop lost 34.7 ps at 900 MHz, since its flip-flops
+now take the RVT flavor where their slack allows, and keeps 51.7 ps. The
+drop on VDD with the pins fed rose to 0.73 %, at the buffer that drives the
+B stream's high SRAM's clock gate from the root, while the chip-feed drop
+fell with the power.
+
 Release 1.5
 ===========
 

@@ -147,6 +147,10 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 33b  004de94, 141.5 x 89.1  sign-off   +181.8     0         +10.1                0    800 MHz, PASS, record
 33   dc5f521, 141.5 x 89.1  sign-off   +42.8      0         +10.1                0    1.5, 900 MHz, PASS
 33   dc5f521, 141.5 x 89.1  sign-off   +181.8     0         +10.1                0    1.5, 800 MHz, PASS
+34w  13c90bb, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    900 MHz, record, 51.8 %
+34w  13c90bb, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    800 MHz, record
+35   fbd0be6, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    1.6, 900 MHz, PASS
+35   fbd0be6, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -297,6 +301,24 @@ setup of +41.9, +41.9, +43.2 and +42.7 ps and hold at FF of +10.1, +10.0,
 +10.0 and +10.0 ps for runs 34v1, 34v5, 34v8 and 34v9, with no DRC or
 routing check run. Run 34v9 is the stage as committed.
 
+Runs 34c1 and 34c2, 34p1 to 34p5, 34r1 to 34r6 and 34k1 and 34k2 are
+development runs of release 1.6's port comparison, power report, clock
+gating and design review (run records "Port comparison with release 1.5",
+"Release 1.5's power on workload and idle" and "SRAM clock gates and idle
+unit gates", and the design review). Runs 34a2 to 34a12 are development runs
+of release 1.6's layout in the workspace at 8 threads: each ran ``make
+eco`` on the flow's routed layout and sign-off's slack, electrical, clock
+and power checks at the 900 MHz grade (run record "Threshold voltage plan",
+section Release 1.6's layout). Run 34w is a clean rebuild of the layout in
+the workspace on the RTL and flow of commit 13c90bb, with the views
+committed and sign-off at both grades with ``--record``, which wrote
+runs/signoff.csv. Every check passed but the faults, since the fault of
+release 1.1's reads no longer applied to the RTL with the design review's
+assertions (regenerated in 8676b39 and seen to fail the bench again, run
+34f1). Run 35 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+of the release commit of release 1.6, named in the README (run record
+"Releases under the release bars").
+
 Records
 =======
 
@@ -353,5 +375,12 @@ Record                        Runs        Decision
 ``spares.rst``                32m to 32q  spares on a lattice, every kind within 20 um of every
                                           cell
 ``vt_plan.rst``               34v0 to     threshold swap by slack after the timing repair,
-                              34v9        standard-cell leakage from 0.2487 to 0.1231 mW
+                              34v9, 34a2  standard-cell leakage from 0.2487 to 0.1175 mW;
+                              to 34a12    swaps after the routing, second round of swaps only
+``port_compare.rst``          34c1, 34c2  every port in every cycle of the twelve bench runs
+                                          against release 1.5's RTL; a late ready fails it
+``power.rst``                 34p1 to     release 1.5's power by class and unit, workload and
+                              34p5, 34w   idle, and release 1.6's against it
+``clock_gating.rst``          34r1 to     SRAM clock gates and idle gates in the RTL; 3,063
+                              34r6, 34w   free-running flip-flops down to 329
 ============================  ==========  ==========================================================

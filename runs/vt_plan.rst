@@ -288,5 +288,5 @@ stage's own figure. The second round takes that extraction and changes
 thresholds only, with a guard band of 2 ps, since it times the very wires
 that sign-off reads: 541 swaps (458 LVT to RVT, 72 SLVT to LVT, 11 SLVT to
 RVT). Sign-off read +41.7 ps of setup, +10.7 ps of hold at FF and 0.1175 mW
-of standard-cell leakage, against the target of 0.1243 mW. The release run's
+of standard-cell leakage, against the target of 0.12435 mW. The release run's
 figures are in the run record "Release".
