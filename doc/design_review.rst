@@ -811,8 +811,10 @@ run confirms. R13 was found in the RTL after the review.
        the eight stream SRAM clock pins moved 15.1 to 32.7 ps ahead and the
        stream SRAMs' inputs kept 2 hold cells. In the release's layout the
        only tap early enough for the B stream's high SRAM is the root's net,
-       139 um away, and that SRAM gains 10.0 to 11.5 ps. Open: a stronger
-       buffer for the long wire, or the buffer beside the gate.
+       139 um away, and that SRAM gains 10.0 to 11.5 ps. Open. The
+       strongest tree buffer for the long wire gave every pin 20.9 ps or
+       more and no stream hold cell in development run 34x1, whose layout
+       missed the leakage target by 0.3 uW, so it was not taken.
      - The clock tree step's report of each pin's advance, and the hold
        cells at the memory inputs (run record "Hold delay on the memory
        inputs", section Release 1.6): 56 at the stream SRAMs in the release's

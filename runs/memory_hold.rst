@@ -260,7 +260,22 @@ mostly its write data. Hold holds (+24.3 ps at the memory inputs at FF),
 and no setup path into the stream SRAMs is near its limit (+196.8 ps at
 least). A stronger buffer for the long wire, or the buffer placed beside
 the gate with the wire on the root's side, would give the lead back. It was
-not run for this release, since every later figure would move with it.
+tried after the release run, as development run 34x1, and not taken into
+the release.
+
+Run 34x1 gave the new buffer the tree's strongest kind (BUFx16f) in place of
+the smallest, on release 1.6's RTL and flow otherwise, from a fresh build at
+8 threads. Every stream SRAM pin then gained 20.9 to 41.8 ps, the B stream's
+high SRAM 20.9 and 22.4 ps, and the final netlist held no hold cell at the
+stream SRAMs' inputs and 6 at the result SRAMs'. Sign-off's slack, clock,
+electrical and power checks at the 900 MHz grade passed with +42.1 ps of
+setup and +10.4 ps of hold at FF, and 42.75 mW on the workload. Its
+standard-cell leakage was 0.1247 mW, 0.3 uW above the target of half of
+release 1.5's. Its logic kept more leakage at low thresholds (LVT 24.8
+against 20.2 uW, SLVT 27.1 against 23.5 uW in run 35), which the changed
+placement and routing left on tight paths. The release keeps the layout of run 35, which meets the
+power targets, and the stronger buffer is left for the next layout together
+with a leakage margin.
 
 Report lines
 ============

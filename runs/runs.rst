@@ -317,7 +317,9 @@ release 1.1's reads no longer applied to the RTL with the design review's
 assertions (regenerated in 8676b39 and seen to fail the bench again, run
 34f1). Run 35 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
 of the release commit of release 1.6, named in the README (run record
-"Releases under the release bars").
+"Releases under the release bars"). Run 34x1, after run 35, tried the
+strongest tree buffer for the stream SRAMs' early clock taps (run record
+"Hold delay on the memory inputs", section Release 1.6), and was not taken.
 
 Records
 =======

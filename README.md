@@ -153,7 +153,9 @@ F, S, G, H, J and K) with its test or run.
 Open, and listed where they are described: the stream SRAMs' inputs carry
 56 hold cells against release 1.5's 2, because the B stream's high SRAM
 gains only half of its 20 ps clock lead from the one tap early enough, the
-root's net 139 um away (runs/memory_hold.rst; design review, K1); setup at
+root's net 139 um away (runs/memory_hold.rst; design review, K1), and a
+layout with the strongest tree buffer there had none but missed the leakage
+target by 0.3 uW (development run 34x1); setup at
 900 MHz holds the ECO margin with 1.7 ps to spare; a control mutant that
 holds the high result SRAM's read clock gate open survives the bench,
 since no port shows it, and the idle simulation catches it (fault
