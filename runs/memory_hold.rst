@@ -273,9 +273,11 @@ setup and +10.4 ps of hold at FF, and 42.75 mW on the workload. Its
 standard-cell leakage was 0.1247 mW, 0.3 uW above the target of half of
 release 1.5's. Its logic kept more leakage at low thresholds (LVT 24.8
 against 20.2 uW, SLVT 27.1 against 23.5 uW in run 35), which the changed
-placement and routing left on tight paths. The release keeps the layout of run 35, which meets the
-power targets, and the stronger buffer is left for the next layout together
-with a leakage margin.
+placement and routing left on tight paths. Run 34x2, the same layout with
+the first ECO round's guard band at 2 ps in place of 10 ps, left 0.1252 mW
+and +9.9 ps of hold at FF, so the guard band was not the cause. The release
+keeps the layout of run 35, which meets the power targets, and the stronger
+buffer is left for the next layout together with a leakage margin.
 
 Report lines
 ============
