@@ -5,6 +5,10 @@
 FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 
+# The layout's settings: flow/config.mk for release 1.6's layout, or a file
+# that includes it and changes the floorplan, such as flow/compact.mk
+FLOW_CONFIG  ?= flow/config.mk
+
 # The functional SDC takes its period from the grade. The layout, its ECO,
 # its views and the flow's reports are at the 900 MHz grade's 1111 ps.
 export DSU_PERIOD_PS ?= 1111
@@ -40,7 +44,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* \
                   DHL* DLL* DFF*_R DFF*_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
        OPENROAD_EXE=/usr/local/bin/laypnr \
        SYNTH_NETLIST_FILES=$(SYNTH_WORK)/dsu.v \
@@ -173,11 +177,14 @@ mutant-proofs:
 # Checks of the placed design
 # ------------------------------------------------------------------------------
 
+EARLY_CONFIG ?= signoff/dsu.toml
+CHECK_CONFIG ?= $(FLOW_CONFIG)
+
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/dsu.toml --early $<
+	signoff run $(EARLY_CONFIG) --early $<
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=placed \
+	CHECK_DEF=$< CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_STAGE=placed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # The released layout is the timing ECO's (variant base_eco). ROUTED_DEF
@@ -185,7 +192,7 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
 
 check-floorplan-routed: $(ROUTED_DEF)
-	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_STAGE=routed \
+	CHECK_DEF=$< CHECK_CONFIG="$(CHECK_CONFIG)" CHECK_STAGE=routed \
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
@@ -257,7 +264,7 @@ flow-clean:
 # under a variant of its own.
 ECO_SIGNOFF ?= build/signoff/dsu_900-routed
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+           DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
            FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_THREADS) \
            OPENROAD_EXE=/usr/local/bin/laypnr ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl
 
@@ -305,10 +312,12 @@ VIEW_VARIANT ?= $(ECO_VARIANT)
 VIEW_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(VIEW_VARIANT)
 VIEW_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(VIEW_VARIANT)
 ORFS_VIEW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+            DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
             FLOW_VARIANT=$(VIEW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
             OPENROAD_EXE=/usr/local/bin/laypnr
-VIEW_DIR   := $(abspath build/views)
+VIEWS_BUILD ?= build/views
+VIEW_TITLE  ?= dsu macro
+VIEW_DIR   := $(abspath $(VIEWS_BUILD))
 VIEW_FILES := dsu.gds dsu.lef dsu.v dsu_slow.lib dsu_fast.lib dsu_shift_slow.lib dsu_shift_fast.lib \
               dsu_slow.spef dsu_fast.spef dsu_func.sdc dsu_shift.sdc dsu_scan_chains.txt
 VIEW_STEPS := slow:model:func fast:model:func slow:model:shift fast:model:shift slow:sdc:func slow:sdc:shift
@@ -324,11 +333,11 @@ flow-views: $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds
 	  || exit 1;)
 	python3 flow/gds_dates.py $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/dsu.gds
 	python3 flow/lef_keepout.py $(VIEW_DIR)/dsu.lef $(VIEW_DIR)/dsu.lef
-	python3 flow/view_header.py $(VIEW_DIR)/dsu.lef "Abstract of the dsu macro"
-	python3 flow/view_header.py $(VIEW_DIR)/dsu_slow.lib "Timing model of the dsu macro at SS"
-	python3 flow/view_header.py $(VIEW_DIR)/dsu_fast.lib "Timing model of the dsu macro at FF"
-	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_slow.lib "Shift mode model of the dsu macro at SS"
-	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_fast.lib "Shift mode model of the dsu macro at FF"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu.lef "Abstract of the $(VIEW_TITLE)"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_slow.lib "Timing model of the $(VIEW_TITLE) at SS"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_fast.lib "Timing model of the $(VIEW_TITLE) at FF"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_slow.lib "Shift mode model of the $(VIEW_TITLE) at SS"
+	python3 flow/view_header.py $(VIEW_DIR)/dsu_shift_fast.lib "Shift mode model of the $(VIEW_TITLE) at FF"
 	tclsh tests/scan/scan_trace.tcl $(VIEW_DIR)/dsu.v $(VIEW_REPORTS)/8_views_chains.svh $(VIEW_DIR)/dsu_scan_chains.txt
 	@for view in $(VIEW_FILES); do \
 	  [ -s $(VIEW_DIR)/$$view ] || { echo "flow-views: $$view was not written"; exit 1; }; done
