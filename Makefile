@@ -4,10 +4,48 @@
 
 SHELL := /bin/bash
 
-CONFIG := signoff/dsu.toml
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
 
-.PHONY: all test test-units test-model cases bench signoff-ci sims signoff eco views mac-loop-slack ir-chipfeed \
-        clock-arrivals memory-inputs vt-mix pin-table views-check power-report power-idle power-targets
+# Release 1.6's layout is built by default. LAYOUT=compact selects the compact
+# derivative of the same netlist: its settings, flow variant, sign-off
+# configurations, pin plan and views.
+LAYOUT ?= release
+
+ifeq ($(LAYOUT),compact)
+LAYOUT_TAG     := _compact
+FLOW_CONFIG    := flow/compact.mk
+CHECK_CONFIG   := flow/config.mk flow/compact.mk
+FLOW_VARIANT   ?= compact
+CONFIG         := signoff/dsu_compact.toml
+CONFIG_900     := signoff/dsu_compact_900.toml
+EARLY_CONFIG   := signoff/dsu_compact.toml
+SIGNOFF_OUT    ?= build/signoff/dsu_compact_900
+SIGNOFF_800    ?= build/signoff/dsu_compact
+ECO_PARASITICS ?= build/signoff/dsu_compact_900-routed
+VIEWS_BUILD    := build/views_compact
+VIEW_TITLE     := compact dsu layout
+PIN_PLAN       := flow/pin_plan_compact.csv
+LIMITS_900     := signoff/dsu_compact_900.limits.toml
+LIMITS_800     := signoff/dsu_compact.limits.toml
+CHIPFEED       := signoff/dsu_compact_chipfeed.toml
+MEMORY_HOLD_LIMIT ?= 2 11
+POWER_TARGET_ARGS := --power-limit 42.69 --power-source "release 1.6's workload power at 900 MHz, run 35"
+else ifeq ($(LAYOUT),release)
+LAYOUT_TAG     :=
+CONFIG         := signoff/dsu.toml
+CONFIG_900     := signoff/dsu_900.toml
+PIN_PLAN       := flow/pin_plan.csv
+LIMITS_900     := signoff/dsu_900.limits.toml
+LIMITS_800     := signoff/dsu.limits.toml
+CHIPFEED       := signoff/dsu_chipfeed.toml
+else
+$(error LAYOUT is release or compact, not $(LAYOUT))
+endif
+
+.PHONY: all test test-units test-model cases bench signoff-ci compact-place sims signoff signoff-layout signoff-grades signoff-own eco views mac-loop-slack ir-chipfeed \
+        clock-arrivals memory-inputs memory-hold vt-mix pin-table views-check power-report power-idle power-targets
 
 all: test
 
@@ -46,7 +84,16 @@ signoff-ci:
 # Continuous integration suite
 # ------------------------------------------------------------------------------
 
-TEST_STEPS := test-model test-units signoff-ci sims port-compare mutant-proofs flow-place equivalence early check-floorplan
+TEST_STEPS := test-model test-units signoff-ci sims port-compare mutant-proofs flow-place equivalence early check-floorplan \
+              compact-place
+
+# The compact derivative's flow through placement, with its equivalence
+# proof, early check in both modes and floorplan check
+compact-place:
+	$(MAKE) --no-print-directory flow-place LAYOUT=compact
+	$(MAKE) --no-print-directory equivalence LAYOUT=compact EQ_WORK=$(FLOW_REAL)/eqcheck-compact
+	$(MAKE) --no-print-directory early LAYOUT=compact
+	$(MAKE) --no-print-directory check-floorplan LAYOUT=compact
 
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)
@@ -66,14 +113,13 @@ sims:
 # One layout, built at the 900 MHz grade, is signed off at both grades:
 # signoff/dsu_900.toml (1111 ps) and signoff/dsu.toml (1250 ps, the
 # requirements' grade).
-CONFIG_900   := signoff/dsu_900.toml
 SIGNOFF_OUT  ?= build/signoff/dsu_900
 SIGNOFF_800  ?= build/signoff/dsu
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
-SIGNOFF_LOG  := build/flow/signoff_900.log
-SIGNOFF_LOG_800 := build/flow/signoff_800.log
-MAC_LOG      := build/flow/mac_loop_slack.log
+SIGNOFF_LOG  := build/flow/signoff$(LAYOUT_TAG)_900.log
+SIGNOFF_LOG_800 := build/flow/signoff$(LAYOUT_TAG)_800.log
+MAC_LOG      := build/flow/mac_loop_slack$(LAYOUT_TAG).log
 
 # The ECO repairs timing against sign-off's own extraction of the routed
 # layout at the 900 MHz grade, in two rounds. The first repairs setup and
@@ -89,13 +135,13 @@ ECO_ROUND_GUARD := 2
 eco: flow-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run $(CONFIG_900) --only parasitics -D layout=$(FLOW_VARIANT) --out $(ECO_PARASITICS) \
-	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics.log
-	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics.log \
+	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics$(LAYOUT_TAG).log
+	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics$(LAYOUT_TAG).log \
 	  || { echo "eco: sign-off's extraction of the routed layout failed"; exit 1; }
 	$(MAKE) --no-print-directory flow-eco ECO_SIGNOFF=$(ECO_PARASITICS) ECO_VARIANT=$(ECO_ROUND)
 	signoff run $(CONFIG_900) --only parasitics -D layout=$(ECO_ROUND) --out $(ECO_PARASITICS)-round \
-	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics_round.log
-	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics_round.log \
+	  | tee $(dir $(SIGNOFF_LOG))eco_parasitics_round$(LAYOUT_TAG).log
+	@grep -q '^PASS  parasitics' $(dir $(SIGNOFF_LOG))eco_parasitics_round$(LAYOUT_TAG).log \
 	  || { echo "eco: sign-off's extraction of the first round's layout failed"; exit 1; }
 	$(MAKE) --no-print-directory flow-eco-run FLOW_VARIANT=$(ECO_ROUND) ECO_VARIANT=$(FLOW_VARIANT)_eco \
 	  ECO_SIGNOFF=$(ECO_PARASITICS)-round ECO_VT_GUARD=$(ECO_ROUND_GUARD) ECO_FLAVORS_ONLY=1
@@ -118,7 +164,7 @@ mac-loop-slack:
 # Power of a sign-off run on the workload by class, unit and threshold
 # voltage, checked against the run's own figures
 POWER_RUN    ?= $(SIGNOFF_OUT)
-POWER_LIMITS ?= signoff/dsu_900.limits.toml
+POWER_LIMITS ?= $(LIMITS_900)
 
 power-report:
 	python3 scripts/power_report.py $(POWER_RUN) --limits $(POWER_LIMITS)
@@ -144,9 +190,9 @@ power-idle:
 # cells' leakage. The 800 MHz figures are stated beside them. The idle runs of
 # this release also fail on any SRAM clock edge in the window, which release
 # 1.5's clocks have in every cycle.
-POWER_TARGETS_LOG := build/flow/power_targets.log
+POWER_TARGETS_LOG := build/flow/power_targets$(LAYOUT_TAG).log
 IDLE_BASELINE     := build/power_idle/release_1_5
-IDLE_CURRENT      := build/power_idle/release
+IDLE_CURRENT      := build/power_idle/release$(LAYOUT_TAG)
 
 power-targets: release-1-5-layout
 	@mkdir -p $(dir $(POWER_TARGETS_LOG))
@@ -159,17 +205,17 @@ power-targets: release-1-5-layout
 	$(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(SIGNOFF_800)/layout/final.v IDLE_SPEF=$(SIGNOFF_800)/parasitics/SS.spef \
 	  IDLE_PERIOD_PS=1250 IDLE_DIR=$(IDLE_CURRENT)_1250
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_800) POWER_LIMITS=signoff/dsu.limits.toml
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_800) POWER_LIMITS=$(LIMITS_800)
 	python3 scripts/power_targets.py --run-900 $(SIGNOFF_OUT) --run-800 $(SIGNOFF_800) \
 	  --idle-900 $(IDLE_CURRENT)_1111/figures.json --idle-800 $(IDLE_CURRENT)_1250/figures.json \
 	  --baseline-900 $(IDLE_BASELINE)_1111/figures.json --baseline-800 $(IDLE_BASELINE)_1250/figures.json \
-	  | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
+	  $(POWER_TARGET_ARGS) | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
 
 # Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
 # mix by unit, class and slack, from a sign-off run's netlist, parasitics
 # and, where it ran, power
-CLOCK_LOG := build/flow/clock_arrivals.log
-VT_LOG    := build/flow/vt_mix.log
+CLOCK_LOG := build/flow/clock_arrivals$(LAYOUT_TAG).log
+VT_LOG    := build/flow/vt_mix$(LAYOUT_TAG).log
 
 clock-arrivals:
 	@mkdir -p $(dir $(CLOCK_LOG))
@@ -184,7 +230,7 @@ clock-arrivals:
 
 # Hold cells and slack at the SRAM inputs, setup at SS and hold at FF, from a
 # sign-off run's netlist and parasitics
-MEMORY_LOG := build/flow/memory_inputs.log
+MEMORY_LOG := build/flow/memory_inputs$(LAYOUT_TAG).log
 
 memory-inputs:
 	@mkdir -p $(dir $(MEMORY_LOG))
@@ -196,6 +242,14 @@ memory-inputs:
 	done
 	@sed -n '/^memory inputs/,/^memory_inputs:/p' $(MEMORY_LOG)
 	@[ $$(grep -c '^memory_inputs: done' $(MEMORY_LOG)) -eq 2 ]
+
+# Hold buffers of a final netlist by what they drive. Where a layout sets
+# MEMORY_HOLD_LIMIT (stream, result), the buffers at each pair's SRAM inputs
+# are held to it.
+MEMORY_HOLD_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+
+memory-hold:
+	python3 scripts/hold_buffers.py $(MEMORY_HOLD_NETLIST) $(if $(MEMORY_HOLD_LIMIT),--memory-limit $(MEMORY_HOLD_LIMIT))
 
 vt-mix:
 	@mkdir -p $(dir $(VT_LOG))
@@ -213,12 +267,12 @@ vt-mix:
 # without the bench and placement checks, so those run as well. The feed
 # changes none of their figures. The current through each feed point, which
 # sizes the chip's straps, is taken from the run's branch currents.
-IR_CHIPFEED_OUT ?= build/signoff/dsu-chipfeed
-IR_CHIPFEED_LOG := build/flow/ir_chipfeed.log
+IR_CHIPFEED_OUT ?= build/signoff/dsu$(LAYOUT_TAG)-chipfeed
+IR_CHIPFEED_LOG := build/flow/ir_chipfeed$(LAYOUT_TAG).log
 
 ir-chipfeed:
 	@mkdir -p $(dir $(IR_CHIPFEED_LOG))
-	signoff run signoff/dsu_chipfeed.toml --only power,ir,placement,bench,goals -j $(SIGNOFF_JOBS) \
+	signoff run $(CHIPFEED) --only power,ir,placement,bench,goals -j $(SIGNOFF_JOBS) \
 	  --out $(IR_CHIPFEED_OUT) 2>&1 | tee $(IR_CHIPFEED_LOG)
 	@for check in power ir placement bench goals; do \
 	  grep -q "^PASS  $$check " $(IR_CHIPFEED_LOG) || { echo "ir-chipfeed: $$check did not pass"; exit 1; }; \
@@ -226,19 +280,47 @@ ir-chipfeed:
 	python3 scripts/chipfeed_currents.py $(IR_CHIPFEED_OUT)/ir | tee -a $(IR_CHIPFEED_LOG)
 
 # Release 1.5's layout, the frozen check's start, is built from its commit if
-# missing. The layout is rebuilt from nothing, and the timing ECO repairs it
-# on sign-off's extraction at the 900 MHz grade. The views are written from the
-# repaired layout, and both grades sign it off side by side, at SIGNOFF_JOBS
-# jobs each. The own checks and the chip-feed configuration, which holds the
-# macro to its share of the drop limit, run on the same layout. Sign-off's
-# verdict SIGNOFF OPEN (every miss listed as pending) is accepted, and the
-# target fails at the end if any step failed.
+# missing. Both layouts are rebuilt from nothing, side by side after one
+# synthesis, and the timing ECO repairs each on sign-off's extraction at the
+# 900 MHz grade. The views are written from the repaired layouts. Each layout
+# is signed off at both grades side by side, at SIGNOFF_JOBS jobs each,
+# release 1.6's first, since the compact layout's frozen check starts from
+# it. The own checks and the chip-feed configuration, which holds the macro
+# to its share of the drop limit, run on each layout. Sign-off's verdict
+# SIGNOFF OPEN (every miss listed as pending) is accepted, and the target
+# fails at the end if any step failed.
+SIGNOFF_LAYOUTS := release compact
+
 signoff:
 	$(MAKE) --no-print-directory flow-clean
+	$(MAKE) --no-print-directory flow-clean LAYOUT=compact
 	$(MAKE) --no-print-directory release-1-5-layout
+	$(MAKE) --no-print-directory synth FLOW_THREADS=8
+	@status=0; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout > build/flow/layout_$$layout.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(foreach layout,$(SIGNOFF_LAYOUTS),build/flow/layout_$(layout).log); \
+	[ $$status -eq 0 ] || { echo "signoff: a layout failed to build"; exit 1; }
+	@status=0; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory signoff-grades LAYOUT=$$layout || status=1; \
+	done; \
+	for layout in $(SIGNOFF_LAYOUTS); do \
+	  $(MAKE) --no-print-directory signoff-own LAYOUT=$$layout || status=1; \
+	done; \
+	grep -h '^signoff: ' $(foreach layout,$(SIGNOFF_LAYOUTS),build/flow/signoff_grades_$(layout).log build/flow/signoff_own_$(layout).log); \
+	exit $$status
+
+# One layout from the synthesized netlist to its views
+signoff-layout:
 	$(MAKE) --no-print-directory flow-final FLOW_THREADS=8
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
 	$(MAKE) --no-print-directory views FLOW_THREADS=8
+
+# Both grades' sign-off of one layout, side by side
+signoff-grades:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(CONFIG_900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & \
@@ -246,45 +328,60 @@ signoff:
 	wait; cat $(SIGNOFF_LOG) $(SIGNOFF_LOG_800); \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800)); \
 	for result in "$$verdict" "$$verdict_800"; do \
-	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) echo "signoff: $$result"; status=1;; esac; \
+	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1;; esac; \
 	done; \
-	own=0; \
-	for check in sims test-units port-compare sim-scan check-floorplan-routed equivalence-routed views-check pin-plan-check \
+	{ echo "signoff: $(LAYOUT) layout, 900 MHz grade $$verdict"; \
+	  echo "signoff: $(LAYOUT) layout, 800 MHz grade $$verdict_800"; } | tee build/flow/signoff_grades_$(LAYOUT).log; \
+	exit $$status
+
+# The own checks of one layout. The simulations of the RTL, the unit tests
+# and the port comparison run with release 1.6's layout only, since the
+# compact layout has the same RTL.
+OWN_RTL_CHECKS := $(if $(filter release,$(LAYOUT)),sims test-units port-compare)
+OWN_CHECKS := $(OWN_RTL_CHECKS) check-floorplan-routed equivalence-routed views-check pin-plan-check memory-hold
+
+signoff-own:
+	@own=0; \
+	for check in $(OWN_CHECKS) \
+	             "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
 	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
 	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef" \
 	             ir-chipfeed power-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
 	done; \
-	echo "signoff: 900 MHz grade $$verdict"; \
-	echo "signoff: 800 MHz grade $$verdict_800"; \
-	echo "signoff: own checks and chip-feed drop $$([ $$own -eq 0 ] && echo passed || echo FAILED)"; \
-	[ $$status -eq 0 ] && [ $$own -eq 0 ]
+	echo "signoff: $(LAYOUT) layout, own checks and chip-feed drop $$([ $$own -eq 0 ] && echo passed || echo FAILED)" \
+	  | tee build/flow/signoff_own_$(LAYOUT).log; \
+	exit $$own
 
-# runs/layout_release.png is generated by this rule from the released routed
-# DEF: the memories, the register file's fence, the keep-out and the spare
-# cells in red.
-RELEASE_DEF     ?= build/flow/results/asap7/dsu/base_eco/6_final.def
+# runs/layout_release.png and runs/layout_compact.png are generated by this
+# rule from each layout's routed DEF: the memories, the register file's
+# fence, the keep-out and the spare cells in red.
+RELEASE_DEF     ?= build/flow/results/asap7/dsu/$(FLOW_VARIANT)_eco/6_final.def
+RELEASE_PICTURE := runs/layout_$(if $(filter compact,$(LAYOUT)),compact,release).png
 PICTURE_KEEPOUT := $(shell sed -n 's/^export DSU_KEEPOUT *= *//p' flow/config.mk)
 
 .PHONY: flow-picture-release
 
 flow-picture-release:
 	PICTURE_KEEPOUT=$(PICTURE_KEEPOUT) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_cells.py \
-	  $(RELEASE_DEF) $(CURDIR)/runs/layout_release.png '^spare_'
+	  $(RELEASE_DEF) $(CURDIR)/$(RELEASE_PICTURE) '^spare_'
 
 # ------------------------------------------------------------------------------
 # Hand-off views read back
 # ------------------------------------------------------------------------------
 
-VIEWS_CHECK_DIR := build/views-check
-VIEWS_DIR       ?= build/views
+VIEWS_CHECK_DIR := build/views-check$(LAYOUT_TAG)
+VIEWS_DIR       ?= $(VIEWS_BUILD)
 VIEWS_SIGNOFF   ?= $(SIGNOFF_OUT)
-VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG=flow/config.mk VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
+VIEWS_CHECK_ENV := VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG="$(CHECK_CONFIG)" VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) \
                    VIEWS_WRAPPER=tests/views/dsu_wrapper.v
 
-# doc/pins.rst is generated by this rule from the LEF of make views.
+# doc/pins.rst and doc/pins_compact.rst are generated by this rule from the
+# LEF of make views of each layout.
+PIN_TABLE := $(if $(filter compact,$(LAYOUT)),doc/pins_compact.rst,doc/pins.rst)
+
 pin-table:
-	python3 scripts/pin_table.py build/views/dsu.lef doc/pins.rst
+	python3 scripts/pin_table.py $(VIEWS_BUILD)/dsu.lef $(PIN_TABLE)
 
 # One session reads the LEF, the netlist and the four models, and one for
 # each corner and mode times its model inside the wrapper and compares the
@@ -312,26 +409,42 @@ views-check:
 # The pins of every later layout are release 1.3's, which release 1.5 kept.
 # flow/pin_plan.csv is generated by make pin-plan from the LEF of release
 # 1.3's commit, and make pin-plan-check compares the LEF of make views with
-# the plan and with the LEF of release 1.5's commit.
+# the plan and with the LEF of release 1.5's commit. The compact layout's
+# plan, flow/pin_plan_compact.csv, is generated by make pin-plan-compact from
+# that plan, with each edge's pins in the same order on the compact die, and
+# its LEF is compared with it alone.
 RELEASE_1_3    := f958f63
-PIN_PLAN       := flow/pin_plan.csv
-PIN_PLAN_LEF   ?= build/views/dsu.lef
+PIN_PLAN_LEF   ?= $(VIEWS_BUILD)/dsu.lef
 PIN_PLAN_BUILT := build/pin_plan/built.csv
 PIN_PLAN_RELEASE_1_5 := build/pin_plan/release_1_5.csv
 
-.PHONY: pin-plan pin-plan-check
+COMPACT_DIE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/compact.mk))
+
+# The west pins end below the A low SRAM, whose back faces the west edge: at
+# its lower edge less its 0.54 um halo and 1 um, 44.732 um on the compact die
+# and 55.004 um on release 1.6's.
+COMPACT_WEST_FREE := 44.732:55.004
+
+.PHONY: pin-plan pin-plan-check pin-plan-compact
 
 pin-plan:
 	git show $(RELEASE_1_3):views/dsu.lef | python3 scripts/pin_plan.py --command "make pin-plan (scripts/pin_plan.py)" \
-	  --source "views/dsu.lef of release 1.3, commit $(RELEASE_1_3)" - $(PIN_PLAN)
+	  --source "views/dsu.lef of release 1.3, commit $(RELEASE_1_3)" - flow/pin_plan.csv
+
+pin-plan-compact:
+	python3 scripts/pin_plan.py --command "make pin-plan-compact (scripts/pin_plan.py)" \
+	  --fit $(COMPACT_DIE) --keepout $(PICTURE_KEEPOUT) --free west:$(COMPACT_WEST_FREE) \
+	  flow/pin_plan.csv flow/pin_plan_compact.csv
 
 pin-plan-check:
 	@mkdir -p $(dir $(PIN_PLAN_BUILT))
 	python3 scripts/pin_plan.py --command "make pin-plan-check" $(PIN_PLAN_LEF) $(PIN_PLAN_BUILT)
 	python3 scripts/pin_plan.py --compare $(PIN_PLAN) $(PIN_PLAN_BUILT)
+ifeq ($(LAYOUT),release)
 	git show $(RELEASE_1_5):views/dsu.lef | python3 scripts/pin_plan.py --command "make pin-plan-check" \
 	  --source "views/dsu.lef of release 1.5, commit $(RELEASE_1_5)" - $(PIN_PLAN_RELEASE_1_5)
 	python3 scripts/pin_plan.py --compare $(PIN_PLAN_RELEASE_1_5) $(PIN_PLAN_BUILT)
+endif
 
 # Timing arcs of the views in views/ against release 1.5's, by kind
 LIBERTY_ARCS_DIR := build/liberty_arcs

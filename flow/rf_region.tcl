@@ -42,9 +42,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $cell}]
     }
 }
+# DSU_RF_ASPECT, where set, gives the fence's width over its height.
+set aspect [expr {[info exists ::env(DSU_RF_ASPECT)] ? $::env(DSU_RF_ASPECT) : 1.25}]
 set density [expr {$::env(DSU_RF_DENSITY) * $cell_area / $row_area}]
 set fence_area [expr {$area / $density}]
-set width  [expr {int(sqrt($fence_area * 1.25) / $site_width) * $site_width}]
+set width  [expr {int(sqrt($fence_area * $aspect) / $site_width) * $site_width}]
 set height [expr {int(ceil($fence_area / $width / $row_height)) * $row_height}]
 
 # ------------------------------------------------------------------------------
@@ -53,7 +55,7 @@ set height [expr {int(ceil($fence_area / $width / $row_height)) * $row_height}]
 
 # Centred across the core, its top edge under the north row of memories and
 # their line logic, so that the adder and the MAC fit on its south side.
-set sram_band [ord::microns_to_dbu 36.0]
+set sram_band [ord::microns_to_dbu [expr {[info exists ::env(DSU_RF_BAND)] ? $::env(DSU_RF_BAND) : 36.0}]]
 set x1 [expr {([$core xMin] + [$core xMax] - $width) / 2}]
 set x1 [expr {[$core xMin] + ($x1 - [$core xMin]) / $site_width * $site_width}]
 set y2 [expr {[$core yMax] - $sram_band}]

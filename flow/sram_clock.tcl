@@ -5,6 +5,15 @@
 set lead  $::env(DSU_SRAM_CLOCK_LEAD)
 set block [ord::get_db_block]
 
+# DSU_SRAM_CLOCK_TAP: with tap, each new buffer stands beside its tap and
+# drives the wire to the memory's gate. With split, it stands on the way from
+# the tap's driver to the gate, so that the two drive the wire in two parts,
+# and a pin that gains less than the lead stops the flow.
+set tap_mode [expr {[info exists ::env(DSU_SRAM_CLOCK_TAP)] ? $::env(DSU_SRAM_CLOCK_TAP) : "tap"}]
+if {$tap_mode ni {tap split}} {
+    utl::error FLW 964 "DSU_SRAM_CLOCK_TAP is tap or split, not $tap_mode."
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -22,6 +31,13 @@ proc distance {first second} {
     lassign [$first getLocation] x1 y1
     lassign [$second getLocation] x2 y2
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Place a share of the way from a tap's driver to a buffer
+proc split_place {tap buffer share} {
+    lassign [[$tap getInst] getLocation] tap_x tap_y
+    lassign [$buffer getLocation] x y
+    list [expr {round($tap_x + $share * ($x - $tap_x))}] [expr {round($tap_y + $share * ($y - $tap_y))}]
 }
 
 # Nearest tap whose early arrival is at most latest
@@ -121,12 +137,53 @@ foreach inst [$block getInsts] {
         $buffer_input disconnect
         $buffer_input connect [$best getNet]
         lassign [[$best getInst] getLocation] x y
+        if {$tap_mode eq "split"} {
+            lassign [split_place $best $buffer 0.5] x y
+        }
         insert_buffer -buffer_cell $buffer_cell \
             -load_pins [get_pins [$buffer getName]/[[$buffer_input getMTerm] getName]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbuf_sram -net_name clknet_sram
         estimate_parasitics -placement
         set inserted [[net_driver [$buffer_input getNet]] getInst]
+
+        # Split halfway, the wire's delay is half that of one driver's. Where
+        # the pin still gains less than the lead, the buffer is tried a third
+        # and two thirds of the way, and stays where the pin gains most.
+        if {$tap_mode eq "split"} {
+            set best_share 0.5
+            set best_advance [expr {$before - [early_arrival $iterm]}]
+            foreach share {0.33 0.67} {
+                if {$best_advance >= $lead} break
+                $inserted setLocation {*}[split_place $best $buffer $share]
+                estimate_parasitics -placement
+                set advance [expr {$before - [early_arrival $iterm]}]
+                if {$advance > $best_advance} {
+                    set best_share $share
+                    set best_advance $advance
+                }
+            }
+            $inserted setLocation {*}[split_place $best $buffer $best_share]
+            estimate_parasitics -placement
+
+            # A pin still short of the lead takes the tree's stronger kinds
+            # in turn, a cell of higher leakage for that pin alone.
+            foreach stronger [lrange $::env(CTS_BUF_LIST) 1 end] {
+                if {$best_advance >= $lead} break
+                $inserted swapMaster [[ord::get_db] findMaster $stronger]
+                estimate_parasitics -placement
+                set best_advance [expr {$before - [early_arrival $iterm]}]
+            }
+            utl::info FLW 966 [format "%s/%s from %s, %.1f um away, split at %.0f %% by a %s, clocked %.1f ps earlier at FF." \
+                $name $pin_name [[$best getNet] getName] [ord::dbu_to_microns [distance [$best getInst] $buffer]] \
+                [expr {100 * $best_share}] [[$inserted getMaster] getName] $best_advance]
+            if {$best_advance < $lead} {
+                utl::error FLW 967 [format "%s/%s is clocked only %.1f ps earlier, under the lead of %s ps." \
+                    $name $pin_name $best_advance $lead]
+            }
+            incr moved
+            continue
+        }
 
         # The new buffer and its wire can take back part of the lead. The
         # buffer then moves to a tap earlier by the shortfall.

@@ -22,16 +22,19 @@ proc overlaps {box x1 y1 x2 y2} {
 # Inputs
 # ------------------------------------------------------------------------------
 
-# Settings of the flow, from its make file
+# Settings of the flow, from its make files, a later file's over an earlier
 set settings {}
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [string map {"\\\n" " "} [read $config]] "\n"] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(CHECK_CONFIG) {
+    set config [open $path]
+    foreach line [split [string map {"\\\n" " "} [read $config]] "\n"] {
+        if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
-foreach name {DSU_KEEPOUT DSU_RF_DENSITY DSU_SPARE_CELLS DSU_SPARE_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT} {
+foreach name {DSU_KEEPOUT DSU_RF_DENSITY DSU_SPARE_CELLS DSU_SPARE_DISTANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER ASAP7_USE_VT
+              MACRO_ROWS_HALO_X} {
     if {![dict exists $settings $name]} {
         error "$::env(CHECK_CONFIG) sets no $name"
     }
@@ -79,11 +82,15 @@ foreach inst [concat $std_cells $macros] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
+# The window of the routed utilization, DSU_UTILIZATION where a layout
+# sets it, else the specification's 50 % within two points
 set utilization [expr {100.0 * $cell_area / $core_area}]
+lassign [expr {[dict exists $settings DSU_UTILIZATION] ? [dict get $settings DSU_UTILIZATION] : {48 52}}] low_use high_use
 if {$stage eq "routed"} {
-    record utilization [expr {abs($utilization - 50.0) <= 2.0}] [format "%.1f %%" $utilization] "48 to 52 %"
+    record utilization [expr {$utilization >= $low_use && $utilization <= $high_use}] [format "%.1f %%" $utilization] \
+        "$low_use to $high_use %"
 } else {
-    record utilization [expr {$utilization <= 52.0}] [format "%.1f %%" $utilization] "at most 52 % before routing"
+    record utilization [expr {$utilization <= $high_use}] [format "%.1f %%" $utilization] "at most $high_use % before routing"
 }
 
 # ------------------------------------------------------------------------------
@@ -224,32 +231,59 @@ proc pair {macros buffer} {
     list [lindex $found $low] [lindex $found [expr {1 - $low}]]
 }
 
-proc pin_room {block inst macros} {
+# Rows before a memory's pin edge, to the core's edge or to the next memory,
+# less the halo of rows that each memory cuts beside it
+proc pin_room {block inst macros halo} {
     set box [$inst getBBox]
     set core [$block getCoreArea]
     if {[$inst getOrient] eq "MY"} {
-        set room [expr {[$core xMax] - [$box xMax]}]
+        set room [expr {[$core xMax] - [$box xMax] - $halo}]
         foreach other $macros {
             set other_box [$other getBBox]
             if {$other ne $inst && [$other_box xMin] >= [$box xMax] && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
-                set room [expr {min($room, [$other_box xMin] - [$box xMax])}]
+                set room [expr {min($room, [$other_box xMin] - [$box xMax] - 2 * $halo)}]
             }
         }
     } else {
-        set room [expr {[$box xMin] - [$core xMin]}]
+        set room [expr {[$box xMin] - [$core xMin] - $halo}]
         foreach other $macros {
             set other_box [$other getBBox]
             if {$other ne $inst && [$other_box xMax] <= [$box xMin] && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
-                set room [expr {min($room, [$box xMin] - [$other_box xMax])}]
+                set room [expr {min($room, [$box xMin] - [$other_box xMax] - 2 * $halo)}]
             }
         }
     }
     um $room
 }
 
+# Each memory's planned lower left corner in um and orientation: those of
+# DSU_MACRO_PLACES where a layout sets it, else release 1.3's
+set roles {a_low {u_abuf 0} a_high {u_abuf 1} b_low {u_bbuf 0} b_high {u_bbuf 1} r_low {u_rbuf 0} r_high {u_rbuf 1}}
+if {[dict exists $settings DSU_MACRO_PLACES]} {
+    set planned_places {}
+    foreach entry [dict get $settings DSU_MACRO_PLACES] {
+        lassign [split $entry :] role x y orient
+        dict set planned_places $role [list [format %.3f $x] [format %.3f $y] $orient]
+    }
+    set places_label "the layout's DSU_MACRO_PLACES"
+} else {
+    set planned_places {
+        a_low  {1.080 56.544 MY}   a_high {33.480 56.544 R0}
+        b_low  {44.280 56.544 MY}  b_high {87.480 56.544 R0}
+        r_low  {134.200 6.912 R0}  r_high {134.200 41.616 R0}
+    }
+    set places_label "release 1.3's places"
+}
+set expected {}
+dict for {role where} $roles {
+    lassign $where buffer index
+    set orients [expr {[dict exists $expected $buffer] ? [dict get $expected $buffer] : {- -}}]
+    set orient [expr {[dict exists $planned_places $role] ? [lindex [dict get $planned_places $role] 2] : "none"}]
+    dict set expected $buffer [lreplace $orients $index $index $orient]
+}
+
 set wrong {}
 set narrow {}
-set expected {u_abuf {MY R0} u_bbuf {MY R0} u_rbuf {R0 R0}}
 dict for {buffer orients} $expected {
     set found [pair $macros $buffer]
     if {![llength $found]} {
@@ -258,35 +292,34 @@ dict for {buffer orients} $expected {
     }
     foreach inst $found orient $orients {
         if {[$inst getOrient] ne $orient} { lappend wrong "[$inst getName] [$inst getOrient]" }
-        set room [pin_room $block $inst $macros]
+        set room [pin_room $block $inst $macros [ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]]]
         if {$room < 5.0} { lappend narrow [format "%s %.1f um" [$inst getName] $room] }
     }
 }
 record macro_count [expr {[llength $macros] == 6}] "[llength $macros] memories" "6"
 record macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "as planned"}] \
-    "A, B: low MY, high R0; result R0"
+    [join [lmap {buffer orients} $expected { string cat [string range $buffer 2 2] " " [join $orients /] }] ", "]
 record macro_pin_room [expr {![llength $narrow]}] [expr {[llength $narrow] ? [join $narrow ", "] : "5 um or more"}] \
-    "at least 5 um of rows before each pin edge"
+    "at least 5 um of rows before each pin edge, halos left out"
 
-# Lower left corner of each memory in um, as placed in release 1.3
-set release_1_3_places {
-    u_abuf.u_sram_low.u_sram   {1.080 56.544}
-    u_abuf.u_sram_high.u_sram  {33.480 56.544}
-    u_bbuf.u_sram_low.u_sram   {44.280 56.544}
-    u_bbuf.u_sram_high.u_sram  {87.480 56.544}
-    u_rbuf.u_sram_low.u_sram   {134.200 6.912}
-    u_rbuf.u_sram_high.u_sram  {134.200 41.616}
-}
 set displaced {}
-foreach inst $macros {
+set placed 0
+dict for {role where} $roles {
+    lassign $where buffer index
+    set inst [lindex [pair $macros $buffer] $index]
+    if {$inst eq "" || ![dict exists $planned_places $role]} {
+        lappend displaced "$role not placed"
+        continue
+    }
+    incr placed
     set box [$inst getBBox]
     set place [list [format %.3f [um [$box xMin]]] [format %.3f [um [$box yMin]]]]
-    if {![dict exists $release_1_3_places [$inst getName]] || [dict get $release_1_3_places [$inst getName]] ne $place} {
+    if {$place ne [lrange [dict get $planned_places $role] 0 1]} {
         lappend displaced "[$inst getName] at ([join $place {, }])"
     }
 }
-record macro_places [expr {![llength $displaced] && [llength $macros] == [dict size $release_1_3_places]}] \
-    [expr {[llength $displaced] ? [join $displaced ", "] : "as release 1.3"}] "release 1.3's places"
+record macro_places [expr {![llength $displaced] && [llength $macros] == $placed}] \
+    [expr {[llength $displaced] ? [join $displaced ", "] : "as planned"}] $places_label
 
 # ------------------------------------------------------------------------------
 # Routing layers and threshold voltages

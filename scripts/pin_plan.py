@@ -13,6 +13,12 @@ COLUMNS = ["port", "direction", "side", "layer", "x1", "y1", "x2", "y2"]
 SIDES = ["west", "north", "east", "south"]
 SUPPLY_USES = {"POWER", "GROUND"}
 
+# Pins on M4 and M5 stand on tracks of 0.048 um from an offset of 0.012 um,
+# and no two pins of an edge come closer than two tracks.
+TRACK_PITCH = 0.048
+TRACK_OFFSET = 0.012
+PIN_PITCH = 2 * TRACK_PITCH
+
 
 def fail(message):
     sys.exit(f"pin_plan: {message}")
@@ -180,6 +186,114 @@ def compare(plan_path, built_path):
     print(f"pin_plan: pass, all {len(plan)} pins of {built_path} equal the plan")
 
 
+
+# ------------------------------------------------------------------------------
+# Plan for another outline
+# ------------------------------------------------------------------------------
+
+def outline_of(path):
+    """Outline of a plan, from its header"""
+    for line in open(path):
+        if line.startswith("# Outline "):
+            words = line.split()
+            return float(words[2]), float(words[4].rstrip(","))
+    fail(f"{path} gives no outline in its header")
+
+
+def usable(side, width, height, keepout, free=None):
+    """Length of an edge from its start that the keep-out leaves free, with
+    a micron clear of the keep-out's side, or the length given for the side"""
+    if free and side in free:
+        return free[side]
+    if side in ("north", "east"):
+        return (width if side == "north" else height) - keepout - 1.0
+    return width if side == "south" else height
+
+
+def fit_plan(plan_path, output, width, height, keepout, command, free=None, old_free=None):
+    """Each edge's pins in the same order and layers on a new outline. Places
+    along an edge scale with the free length of the edge, and are put on the
+    nearest track at least two tracks past the pin before."""
+    old_width, old_height = outline_of(plan_path)
+    rows = list(read_plan(plan_path).values())
+    fitted = []
+    for side in SIDES:
+        pins = sorted((row for row in rows if row["side"] == side), key=order_key)
+        if not pins:
+            continue
+        scale = (usable(side, width, height, keepout, free)
+                 / usable(side, old_width, old_height, keepout, old_free))
+        along_x = side in ("north", "south")
+        last = None
+        placed = []
+        for row in pins:
+            x1, y1, x2, y2 = (float(row[name]) for name in ("x1", "y1", "x2", "y2"))
+            start, size = (x1, x2 - x1) if along_x else (y1, y2 - y1)
+            centre = (start + size / 2) * scale
+            track = round((centre - TRACK_OFFSET) / TRACK_PITCH)
+            placed.append([row, track, size])
+        # West and east rows run up the edge, north and south rows run
+        # west and east from the corner that order_key starts at.
+        if side in ("north", "west"):
+            placed.sort(key=lambda item: item[1])
+        else:
+            placed.sort(key=lambda item: -item[1])
+        # Pins pushed along by a crowded stretch are pulled back from the
+        # end of the free edge.
+        step = round(PIN_PITCH / TRACK_PITCH)
+        limit = usable(side, width, height, keepout, free)
+        sign = 1 if side in ("north", "west") else -1
+        for index in range(1, len(placed)):
+            placed[index][1] = sign * max(sign * placed[index][1], sign * placed[index - 1][1] + step)
+        last_track = int((limit - TRACK_OFFSET - PIN_PITCH / 2) // TRACK_PITCH)
+        if sign > 0 and placed[-1][1] > last_track:
+            placed[-1][1] = last_track
+            for index in range(len(placed) - 2, -1, -1):
+                placed[index][1] = min(placed[index][1], placed[index + 1][1] - step)
+        elif sign < 0 and placed[0][1] > last_track:
+            placed[0][1] = last_track
+            for index in range(1, len(placed)):
+                placed[index][1] = min(placed[index][1], placed[index - 1][1] - step)
+        for row, track, size in placed:
+            centre = TRACK_OFFSET + track * TRACK_PITCH
+            start = centre - size / 2
+            if start < 0 or start + size > limit + 1e-9:
+                fail(f"pin {row['port']} falls off the free {limit:g} um of the {side} edge")
+            new = dict(row)
+            if side == "west":
+                new.update(y1=f"{start:.3f}", y2=f"{start + size:.3f}")
+            elif side == "east":
+                depth = float(row["x2"]) - float(row["x1"])
+                new.update(x1=f"{width - depth:.3f}", x2=f"{width:.3f}", y1=f"{start:.3f}", y2=f"{start + size:.3f}")
+            elif side == "north":
+                depth = float(row["y2"]) - float(row["y1"])
+                new.update(x1=f"{start:.3f}", x2=f"{start + size:.3f}", y1=f"{height - depth:.3f}", y2=f"{height:.3f}")
+            else:
+                new.update(x1=f"{start:.3f}", x2=f"{start + size:.3f}")
+            fitted.append(new)
+
+    fitted.sort(key=order_key)
+    if [row["port"] for row in fitted] != [row["port"] for row in sorted(rows, key=order_key)]:
+        fail("the fitted plan changes the order of the pins along an edge")
+    counts = ", ".join(f"{sum(row['side'] == side for row in fitted)} {side}" for side in SIDES)
+    digest = hashlib.sha256(open(plan_path, "rb").read()).hexdigest()
+    with open(output, "w", newline="") as stream:
+        stream.write("# " + "=" * 78 + "\n")
+        stream.write(f"# {output.split('/')[-1]}  Signal pins of the compact dsu layout\n")
+        stream.write("# " + "=" * 78 + "\n")
+        limits = "".join(f", the {side} edge's pins within {length:g} um of its start"
+                         for side, length in sorted((free or {}).items()))
+        origin = (f"Generated by {command} from {plan_path}, each edge's pins in the same order "
+                  f"on the outline below with a {keepout:g} um keep-out{limits}. Do not edit.")
+        stream.writelines(f"# {line}\n" for line in textwrap.wrap(origin, 78))
+        stream.write(f"# Plan sha256 {digest}\n")
+        stream.write(f"# Outline {width:g} x {height:g} um, {len(fitted)} pins ({counts}).\n")
+        stream.write("# Rectangles in um from the lower left corner, rows in edge order.\n")
+        writer = csv.DictWriter(stream, COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(fitted)
+    print(f"pin_plan: {len(fitted)} pins of {plan_path} fitted to {width:g} x {height:g} um in {output}")
+
 # ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
@@ -189,11 +303,29 @@ def main():
     parser.add_argument("--source", help="origin of the LEF, for the plan's header")
     parser.add_argument("--command", default="scripts/pin_plan.py", help="command that writes the plan, for its header")
     parser.add_argument("--compare", action="store_true", help="compare PLAN (committed) with OUTPUT (built)")
+    parser.add_argument("--fit", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="fit the plan INPUT to a die of WIDTH x HEIGHT um")
+    parser.add_argument("--keepout", type=float, default=15.0, help="side of the north-east keep-out, um")
+    parser.add_argument("--free", action="append", default=[], metavar="SIDE:LENGTH[:OLD]",
+                        help="with --fit, the length of an edge from its start that its pins may take, um, "
+                             "and the same length on the plan's outline")
     parser.add_argument("input", help="LEF, or - for stdin; the committed plan with --compare")
     parser.add_argument("output", help="plan to write; the built plan with --compare")
     arguments = parser.parse_args()
     if arguments.compare:
         compare(arguments.input, arguments.output)
+    elif arguments.fit:
+        free = {}
+        old_free = {}
+        for entry in arguments.free:
+            side, *lengths = entry.split(":")
+            if side not in SIDES or len(lengths) not in (1, 2):
+                fail(f"--free takes SIDE:LENGTH[:OLD] with a side of {', '.join(SIDES)}, not {entry}")
+            free[side] = float(lengths[0])
+            if len(lengths) == 2:
+                old_free[side] = float(lengths[1])
+        fit_plan(arguments.input, arguments.output, *arguments.fit, arguments.keepout, arguments.command,
+                 free, old_free)
     else:
         write_plan(arguments.input, arguments.output, arguments.source or arguments.input, arguments.command)
 

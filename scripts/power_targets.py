@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# power_targets.py  Power, idle and leakage against release 1.5
+# power_targets.py  Power, idle and leakage against their targets
 # ==============================================================================
 
 import argparse
@@ -71,13 +71,17 @@ def cell_leakage_mw(run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power targets of release 1.6")
+    parser = argparse.ArgumentParser(description="Power targets of a layout")
     parser.add_argument("--run-900", required=True, help="sign-off output folder at 900 MHz")
     parser.add_argument("--run-800", required=True, help="sign-off output folder at 800 MHz")
     parser.add_argument("--idle-900", required=True, help="idle figures at 900 MHz")
     parser.add_argument("--idle-800", required=True, help="idle figures at 800 MHz")
     parser.add_argument("--baseline-900", required=True, help="release 1.5's idle figures at 900 MHz")
     parser.add_argument("--baseline-800", required=True, help="release 1.5's idle figures at 800 MHz")
+    parser.add_argument("--power-limit", type=float, metavar="MW",
+                        help="workload limit at 900 MHz in place of 10 %% below release 1.5's")
+    parser.add_argument("--power-source", default="release 1.5 less 10 %",
+                        help="where the workload limit comes from, for the report")
     args = parser.parse_args()
 
     power = {}
@@ -94,7 +98,7 @@ def main():
                 fail(f"{name} does not state that the fixed SRAM power is left out")
     leakage = cell_leakage_mw(args.run_900)
 
-    power_limit = RELEASE_1_5_POWER_MW * (1 - POWER_CUT)
+    power_limit = args.power_limit if args.power_limit else RELEASE_1_5_POWER_MW * (1 - POWER_CUT)
     idle_limit = baseline["900"] * (1 - IDLE_CUT)
     leakage_limit = RELEASE_1_5_LEAKAGE_MW * (1 - LEAKAGE_CUT)
 
@@ -114,6 +118,7 @@ def main():
     print(f"{'idle power, 800 MHz':32s} {idle['800']:10.3f} {'':>10s} {baseline['800']:12.3f} "
           f"{100 * (idle['800'] / baseline['800'] - 1):7.1f} %  stated")
     print("Idle power leaves out the specification's fixed 3 mW per SRAM (18 mW for six).")
+    print(f"Workload limit: {args.power_source}.")
 
     if missed:
         print(f"power_targets: FAIL, {', '.join(missed)}")

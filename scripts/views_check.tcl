@@ -148,13 +148,16 @@ if {$step eq "pins"} {
     # Keep-out
     # --------------------------------------------------------------------------
 
-    # Size of the keep-out, from the flow's settings
+    # Size of the keep-out, from the flow's settings files, a later file's
+    # over an earlier
     set keepout_um ""
-    set config [open $::env(VIEWS_CONFIG)]
-    foreach line [split [read $config] "\n"] {
-        regexp {^\s*export\s+DSU_KEEPOUT\s*\??=\s*(\S+)} $line -> keepout_um
+    foreach path $::env(VIEWS_CONFIG) {
+        set config [open $path]
+        foreach line [split [read $config] "\n"] {
+            regexp {^\s*export\s+DSU_KEEPOUT\s*\??=\s*(\S+)} $line -> keepout_um
+        }
+        close $config
     }
-    close $config
     if {$keepout_um eq ""} {
         puts "views_check: FAIL, $::env(VIEWS_CONFIG) sets no DSU_KEEPOUT"
         exit 1
