@@ -296,11 +296,12 @@ signoff:
 	$(MAKE) --no-print-directory flow-clean LAYOUT=compact
 	$(MAKE) --no-print-directory release-1-5-layout
 	$(MAKE) --no-print-directory synth FLOW_THREADS=8
-	@status=0; \
+	@status=0; pids=; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout > build/flow/layout_$$layout.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(foreach layout,$(SIGNOFF_LAYOUTS),build/flow/layout_$(layout).log); \
 	[ $$status -eq 0 ] || { echo "signoff: a layout failed to build"; exit 1; }
 	@status=0; \

@@ -33,6 +33,40 @@ dsu_900,setup_slack_ns,0.041653
 dsu_900,synth_cells,27410
 dsu_900,timed_endpoints,24516
 dsu_900,wire_length_um,236010
+dsu_compact,bench_add_words_per_cycle,1
+dsu_compact,bench_burst_end_ns,391.875
+dsu_compact,bench_burst_start_ns,8.125
+dsu_compact,bench_move_words_per_cycle,1
+dsu_compact,bench_mul_cycles,36
+dsu_compact,cell_area_um2,4736.87
+dsu_compact,core_area_um2,10030.3
+dsu_compact,die_area_um2,10480.1
+dsu_compact,excepted_endpoints,0
+dsu_compact,exceptions,2
+dsu_compact,hold_slack_ns,0.010173
+dsu_compact,period_ns,1.25
+dsu_compact,power_mw,39.9931
+dsu_compact,setup_slack_ns,0.181237
+dsu_compact,synth_cells,27410
+dsu_compact,timed_endpoints,24516
+dsu_compact,wire_length_um,215114
+dsu_compact_900,bench_add_words_per_cycle,1
+dsu_compact_900,bench_burst_end_ns,348.298
+dsu_compact_900,bench_burst_start_ns,7.221
+dsu_compact_900,bench_move_words_per_cycle,1
+dsu_compact_900,bench_mul_cycles,36
+dsu_compact_900,cell_area_um2,4736.87
+dsu_compact_900,core_area_um2,10030.3
+dsu_compact_900,die_area_um2,10480.1
+dsu_compact_900,excepted_endpoints,0
+dsu_compact_900,exceptions,2
+dsu_compact_900,hold_slack_ns,0.010173
+dsu_compact_900,period_ns,1.111
+dsu_compact_900,power_mw,42.6126
+dsu_compact_900,setup_slack_ns,0.042237
+dsu_compact_900,synth_cells,27410
+dsu_compact_900,timed_endpoints,24516
+dsu_compact_900,wire_length_um,215114
 dsu_eco,bench_add_words_per_cycle,1
 dsu_eco,bench_burst_end_ns,391.875
 dsu_eco,bench_burst_start_ns,8.125

@@ -364,14 +364,15 @@ record timed_ports [expr {![llength $untimed]}] \
 # ------------------------------------------------------------------------------
 
 # Sign-off's run must be of the same layout. Its report gives the checksum of
-# every file it read, the LEF of make views among them.
+# every file it read by its path from the project, the LEF of make views
+# among them.
 set read_lef ""
 if {[file readable $summary]} {
     set channel [open $summary]
     set inputs [dict get [json::json2dict [read $channel]] inputs]
     close $channel
-    if {[dict exists $inputs build/views/dsu.lef]} {
-        set read_lef [dict get $inputs build/views/dsu.lef]
+    if {[dict exists $inputs $views/dsu.lef]} {
+        set read_lef [dict get $inputs $views/dsu.lef]
     }
 }
 set lef_sum [lindex [exec sha256sum $views/dsu.lef] 0]
