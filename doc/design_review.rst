@@ -97,6 +97,22 @@ keeps, K3 is a gap in the new assertions, and K4 to K9 are cases that were
 worked without a fault. K2 and K3 were fixed before the release's layout,
 and K1 in part: one stream SRAM still gains only half of its lead.
 
+Release 1.7 adds the compact derivative, a second layout of release 1.6's
+netlist in four fifths of the die (Manacor-DSU Specification, section Compact
+derivative). Its floorplan plan was reviewed before its layout by a reviewer
+with no part in it, who worked through the outline and utilization from
+release 1.6's routed area, the pin counts against the tracks of each edge and
+the fitted pin plan, the macro places with their halos and the channels for
+the SRAM pins, the register file's fence against its cells, the straps over
+every SRAM and the chip feed, the spare lattice's reach, each SRAM's clock
+lead and the keep-out's corner. The figures were computed again from the
+kit's views and the derivative's settings, and the logs, reports and placed
+layout of development run c1a were read where they show a case. Its findings
+are L1 to L12. L1 to L4 are faults of the plan, which were fixed before the
+derivative's released layout, and L5 to L12 are cases that were worked
+without a fault. The fix that L1 proposed missed the lead in development
+run c4, and another took its place.
+
 Findings
 ========
 
@@ -976,6 +992,250 @@ run confirms. R13 was found in the RTL after the review.
        fails the sequencer's assertions and the port comparison, a
        sequencer gate without the capture valid and stream counters
        without the internal reset fail both comparisons.
+   * - L1
+     - Each stream SRAM's clock lead with the new buffer beside the memory's
+       gate (``DSU_SRAM_CLOCK_TAP = gate``). The step still takes the nearest
+       tap at least 20 ps and one buffer (15 ps) ahead of the gate's clock
+       pin at FF, and the free-running part of the tree is short, so the
+       root's net is the only such tap for all eight pins, as in release 1.6.
+       In development run c1a the eight taps lie 63.2 to 123.5 um from their
+       gates, not beside them. Seven pins gain 31.0 to 35.2 ps at FF, but the
+       B stream's high SRAM's ``rclk`` gains 16.5 ps, 3.5 ps short of the
+       lead, and the step can find no earlier tap to correct it. A shortfall
+       is only reported, so the flow goes on and hold repair pays for it at
+       the memory inputs. The root's net also takes eight stubs (720 um of
+       Manhattan distance in all) beside its one other sink, the tree's
+       first buffer, through which every flip-flop is clocked. In c1a's
+       global route it carries 28.0 fF at SS, and that buffer's input sees
+       91.7 ps of slew and 29.1 ps of wire delay at SS (24.1 ps at FF). That
+       path is common to every register, so the skew at the port registers
+       does not change, and the slew is far under the library's 320 ps. Any
+       change of the stubs in routing or in the timing ECO moves the whole
+       tree with them, however. The result SRAMs keep their place in the
+       tree, because ``st_ready`` reaches their read inputs (reported for both
+       in c1a), so their target stays release 1.5's 11 hold cells.
+     - Serious
+     - The step that takes the stream SRAM clocks ahead now stops the flow
+       with an error on a pin that gains less than the lead. One buffer of
+       the strongest kind for each pair, at the centre of its gates, was
+       tried in development run c4 and left the B high SRAM's ``rclk`` 0.1
+       ps short. Placed a half, a third or two thirds of the way from the
+       root's driver, it left the B low SRAM's ``wclk`` 2.0 ps short, since
+       the pair's gates differ in their own leaf arrivals. The derivative
+       therefore keeps a buffer for each pin, halfway from the root's driver
+       to the gate, so that the two drive the wire in halves and the root's
+       net carries half of the wire that it carried in c1a. A pin still short
+       of the lead tries a third and two thirds of the way and then the
+       tree's stronger kinds (specification, section Compact derivative).
+       The specification now says what is built.
+     - The clock tree step of development run c4: every pin 21.7 to 26.3 ps
+       ahead, one ``BUFx8`` (run record "Compact derivative"). ``make
+       memory-hold LAYOUT=compact`` on sign-off's final netlist of run 36w:
+       0 hold cells at the stream SRAMs' inputs and 7 at the result SRAMs'.
+   * - L2
+     - The low result SRAM's channel. Of its 210 pins, the 108 above
+       46.27 um (60 nets: the write mask, 26 bits of write data, both
+       addresses, both enables and both clocks) face the high result SRAM's
+       back across 6.66 um. With the halos of 1.08 um on both sides the rows
+       in that channel are 4.48 um wide (74 rows from 114.372 to 118.854 um in
+       c1a), under the 5 um of rows that the specification's rule asks for
+       before every pin edge. The plan states the room as the width of rows
+       and gives 6.7 um, and the floorplan check measures from one memory's
+       edge to the other's, so it passes at 6.66 um. Wires that leave the
+       channel westward cross the high result SRAM on M6 alone, since its
+       blockage takes M2 and M4, and the first global route of c1a's repair
+       overflowed there (7 tracks on 6 at (112.3, 55.3) um) before its last
+       pass cleared it.
+     - Minor
+     - The high result SRAM moves 0.576 um west, to x = 104.328 um, which
+       keeps release 1.6's offset from the M5 tracks (0.54 um would not).
+       The channel is 7.26 um with 5.10 um of rows, and the SRAM keeps
+       15.8 um of rows before its own pins. The grid's phase becomes VSS
+       0.92 um and VDD 3.62 um from the core's edge, and the chip-feed
+       configuration follows it. The floorplan check now measures rows
+       between the halos.
+     - ``make check-floorplan LAYOUT=compact``, which fails on run c3's
+       placement (``macro_pin_room FAIL u_rbuf.u_sram_low.u_sram 4.5 um``)
+       and passes on run c4's.
+   * - L3
+     - West pins behind the A low SRAM. The fitted plan scales the whole
+       west edge (81.0 um against 91.26 um), but the A low SRAM now stands
+       against the west edge from 46.27 um up, with its back 1.08 um from
+       the die's edge. The 34 pins of the completion channel (``cpl_valid``,
+       ``cpl_ready`` and ``cpl_data[31:0]``) lie between 46.27 and 49.46 um,
+       behind the memory with no row within 10.5 um east of them, and 5
+       ``desc_data`` pins lie in its halo. The M4 shapes of these 39 pins can
+       run only 1.1 um in before the memory's M4 blockage, so each must rise
+       to M5 within that margin (25 M5 tracks for 39 pins) and turn south to
+       rows below 45.73 um or cross the memory on M5 to M7. In release 1.6
+       the highest west pin ended at 54.55 um, 2.0 um below that SRAM.
+     - Minor
+     - The plan's generator (``scripts/pin_plan.py --free``) ends the west
+       edge's free length 1 um below the A low SRAM's halo, at 44.732 um,
+       against 55.004 um in release 1.6, and scales the places by the ratio
+       of the two. The 166 west pins keep their order at 5.6 tracks a pin,
+       between 1.63 and 44.66 um, and every one faces rows.
+     - ``make pin-plan-compact``, ``make pin-plan-check LAYOUT=compact`` and
+       sign-off's frozen check of the pin order. Development run c4 routed
+       without a violation.
+   * - L4
+     - Three figures of the plan's section Pins are off. The west edge holds
+       1,688 M4 tracks from 0.012 um (1,687 in the plan), and the south edge
+       2,696 M5 tracks (2,695), as the placed layout of c1a has them. The
+       ``st_*`` pins end with ``st_data[32]`` at 113.304 um, 1.080 um from the
+       keep-out (1.07 um in the plan).
+     - Minor
+     - The figures are corrected. With L3's fix the west edge holds 932
+       tracks within its free length, 5.6 a pin.
+     - The specification against ``flow/pin_plan_compact.csv``.
+   * - L5
+     - Worked without a fault: the outline and utilization. The die of
+       129.384 x 81.0 um takes 10,480.1 um2, 6.7 um2 under the limit of
+       10,486.8 um2, at 1.597:1 (the core 127.224 x 78.84 um at 1.614:1). The
+       core is 2,356 sites by 292 rows, and the margin of 1.08 um is four rows
+       and 20 sites on every side, so the rows and the M2 tracks keep release
+       1.6's grid. At exactly 1.6:1 the die could be at most 80.96 um high,
+       less than the 81.0 um of 292 rows and the margins, so the limit sets
+       the width as the plan says (2,357 sites would also fit, at
+       10,484.5 um2). Release 1.6's 51.8 % of 12,605.9 um2 is 6,530 um2, which
+       is 65.1 % of the compact core. The derivative's 216 spares and their
+       ties (41.3 um2 against 47.5 um2) and its taps (49.5 um2) move that by
+       less than 0.1 point. Development run c1a placed at 63.3 % by the
+       floorplan check's measure (4,610 um2 of cells, the taps and the SRAMs).
+     - None
+     - No fault.
+     - Sign-off's die-area goal at both grades, and
+       ``make check-floorplan-routed LAYOUT=compact`` (routed utilization 62 to
+       68 %).
+   * - L6
+     - Worked without a fault: the pin counts against the edges and the
+       fitted plan. A comparison of the two plans finds each edge in release
+       1.6's order (166 west, 407 north, 33 south, none east), every port with
+       release 1.6's layer, direction and shape, every pin centre on a track
+       of 0.048 um from 0.012 um, no two pins of an edge closer than 0.096 um
+       between centres (0.072 um between shapes), and no pin in or touching the
+       keep-out. The north edge's free length of 113.384 um holds 2,362 M5
+       tracks, 5.8 a pin against 6.5 in release 1.6. ``make pin-plan-compact``
+       writes the committed plan again exactly. Note that 132 north pins now
+       lie above SRAMs, 88 ``st_*`` pins above the high result SRAM and 44
+       ``opa_*`` and ``opb_*`` pins above the stream SRAMs, where release 1.6
+       had none. Their wires reach the rows on M5 to M7, which the memories
+       leave free, and c1a's last global route found no overflow near them.
+     - None
+     - No fault.
+     - ``make pin-plan-check LAYOUT=compact``, sign-off's frozen check of the
+       ports and pin order, and ``make check-floorplan LAYOUT=compact`` (pin
+       sides).
+   * - L7
+     - Worked without a fault, L2 aside: the macro places. No two memories
+       overlap. Both lower-left y values (46.272 and 31.296 um) are multiples
+       of 0.048 um, so the memories' M4 pins, at 0.060 um and multiples of
+       0.048 um above it inside the macro, sit on the M4 tracks from 0.012 um
+       in either orientation. The
+       north row's top is 0.048 um under the core's, the high result SRAM
+       stands 1.102 um west of the keep-out and the low one 1.104 um below it.
+       Each stream SRAM drives 210 nets and the high result SRAM 163 from its
+       pin edge, into rooms of 20.26 um (A pair), 29.17 um (B pair) and
+       18.53 um (high result SRAM, to the B high SRAM's back), with rows of
+       16.4 um or more. The rows are cut at the halos of 1.08 and 0.54 um as
+       planned (621 rows in c1a), and all six corners were placed exactly.
+     - None
+     - No fault.
+     - ``make check-floorplan LAYOUT=compact`` (macro places, orientation and
+       room).
+   * - L8
+     - Worked without a fault: the register file's fence. The fence script
+       takes 3,863 ``u_rf`` cells of 730 um2 at 46 %, 0.85 times a core
+       density of about 54 % over the rows at floorplan, and gives 61.992 x
+       25.92 um at (33.696, 17.82) um. Its top lies 36.18 um under the core's
+       top and 1.99 um under the north row's halo, and it leaves 16.74 um of
+       rows below it, where release 1.6's aspect of 1.25 would leave 6.9 um.
+       In c1a's placement it holds 768 um2 (48 %) against 57.4 % for the core
+       by the floorplan check's measure, five spare places among them. The
+       band below holds 1,290 um2 of cells at 61 % of its rows. The last
+       global route of c1a still reports an overflow of 20 on M6 and M4, all in
+       gcells between x = 42.8 and 92.3 um and y = 6.3 and 25.1 um (the band
+       and the fence's lower rows), with free tracks left in each. This is
+       the block's known hot spot, and it must be cleared at global route
+       before the derivative is routed.
+     - None
+     - No fault.
+     - ``make check-floorplan LAYOUT=compact`` (``rf_fence`` and
+       ``rf_density``), and development run c2 at global route.
+   * - L9
+     - Worked without a fault: the straps over every SRAM and the chip feed.
+       The grid script's search over 100 phases of the 5.4 um pitch, run on
+       the six compact centres, puts VSS at 2.106 um and VDD at 4.806 um from
+       the core's edge, with every SRAM centre within 2.14 um of a strap of
+       each net. The placed straps of c1a are at x = 3.186 + 5.4 k um (VSS, 24)
+       and 5.886 + 5.4 k um (VDD, 23), and so are the 94 feed points of
+       ``signoff/dsu_compact_chipfeed.toml``, at y = 17.7 and 63.3 um. Every
+       SRAM has a whole strap of each net over its stripes, and the A low and
+       both result SRAMs two of VSS. The M8 straps lie at 6.6, 28.2, 49.8 and
+       71.4 um (VSS) and 17.67, 39.27 and 60.87 um (VDD), between the same
+       rails as in release 1.6, since the core starts at 1.08 um in both. The
+       feed at 63.3 um lies 17.0 um above the north row's bottom, so about 18
+       stripes a strap lie within 7 um of it, as in the Power grid section.
+       The low result SRAM's nearest feed lies 1.6 um inside its top, which
+       leaves about 11, and its nearest VSS strap is 2.14 um from its centre,
+       so a stripe's M4 run grows from 1.5 to about 1.9 um and its path from
+       about 15 to about 17 ohm. By the section's figures its VSS still comes
+       to about 0.9 ohm through its two VSS straps, and its VDD, 0.56 um from
+       the centre, to about 0.8 ohm, both under the 1.07 ohm of the budget.
+       The SRAM point farthest from a feed is 22.8 um away, as for release
+       1.6's high result SRAM.
+     - None
+     - No fault. The drop near the SRAMs rests on the assumed SRAM power and
+       is an estimate.
+     - ``make ir-chipfeed LAYOUT=compact`` (at most 2.0 % a rail), and
+       sign-off's drop check at both grades.
+   * - L10
+     - Worked without a fault: the spare lattice's reach. The lattice of 26 x
+       20 um centred at (64.692, 40.5) um gives 27 places after the moves to
+       the nearest row spot, which agree with c1a's report. Five lie in the
+       fence, and one (p22) on the single row of 13.9 um left between the low
+       result SRAM and the keep-out, where the legalizer put all 16 of its
+       cells. The
+       script's search over every row spot at 1 um, repeated on the compact
+       rows, finds the farthest spot 17.8 um from a place, in the channel
+       beside the low result SRAM at (118.9, 56.3) um, under the reach of
+       18.5 um, so no pocket place is added, as the plan says.
+     - None
+     - No fault.
+     - ``make check-floorplan LAYOUT=compact`` and
+       ``make check-floorplan-routed LAYOUT=compact`` (``spare_places`` and
+       ``spare_distance``).
+   * - L11
+     - Worked without a fault: the keep-out's corner. In c1a's placed layout
+       the keep-out, from (114.384, 66.0) um to the die's corner, carries a
+       placement blockage and obstructions on M1 to M3. No row reaches into
+       it (the nearest, from 65.61 to 65.88 um, ends 0.12 um below it) and no
+       cell overlaps it. The north pins end with ``st_data[32]`` 1.08 um west
+       of it, and the east edge has no pin. The M1 and M2 rails end with the
+       rows, so no supply wire below M4 enters it, and the M9 straps and the
+       M8 VSS strap at 71.4 um that cross it are on layers that the rule
+       allows. The high result SRAM stands beside it on the west and the low
+       one below it, each 1.10 um clear.
+     - None
+     - No fault.
+     - ``make check-floorplan LAYOUT=compact`` and
+       ``make check-floorplan-routed LAYOUT=compact`` (``keepout_cells``,
+       ``keepout_rows``, ``keepout_blockage``, ``keepout_obstructions`` and
+       ``keepout_wires``).
+   * - L12
+     - Worked without a fault: the floorplan check's settings. The check reads
+       ``flow/config.mk`` and then ``flow/compact.mk``, so the memory places
+       (continued lines joined), the utilization window and the pin plan are
+       the derivative's, and the keep-out, fence density, spare and layer
+       settings are release 1.6's. The window of 62 to 68 % leaves 3 points
+       on each side of the planned 65.1 %, and c1a's placed 63.3 % is within
+       the placed stage's bound of 68 %. The outline's ratio of 1.597 is
+       within the check's 1.5 to 1.7. The die-area limit is held by
+       sign-off's goal, not by the check.
+     - None
+     - No fault.
+     - ``make check-floorplan LAYOUT=compact`` in the continuous integration
+       suite (``compact-place``).
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding before J8 concerned.

@@ -24,7 +24,9 @@ port behaves as in release 1.5 in every cycle. Release 1.6 recovers power:
 each SRAM port's clock and every register group that runs while nothing is
 in flight pass a clock gate, and cells with timing slack take a higher
 threshold voltage. The figures of these notes are measured on release
-1.6's layout in the run that each names.
+1.6's layout in the run that each names. Release 1.7 adds a compact
+derivative of the same netlist in four fifths of the die (section Compact
+derivative).
 
 The views handed to chip integration are listed in the following table. They
 are built from the repository by make (section Views and rebuilding). The
@@ -587,6 +589,82 @@ LEF's checksum only when the run includes its rebuilt check, as the run of
 ``make signoff`` does, so a run of a few checks alone fails the comparison.
 After ``make signoff`` on a new layout, ``make views-check`` therefore prints
 the comparison of that layout.
+
+Compact derivative
+==================
+
+Release 1.7 adds a compact derivative beside release 1.6's layout: a second
+layout of the same netlist in at most four fifths of the frozen die, for a
+chip whose floorplan is bound by area (Manacor-DSU Specification, section
+Compact derivative). Both layouts are the same ``dsu`` module, with the same
+ports, port budgets, clock, reset, scan chains and behaviour at every port,
+and both are signed off at 800 MHz and 900 MHz. They differ in outline, pin
+places, memory places, power grid phase, timing arcs and power. The
+derivative's figures below are from run 36w of the run records, which the release run rebuilds (run record "Compact derivative").
+
+The outlines are compared in the following table.
+
+=====================================  =====================  =====================
+Item                                   Release 1.6            Compact derivative
+=====================================  =====================  =====================
+die                                    143.64 x 91.26 um      129.384 x 81.0 um
+die area                               13,108.6 um2           10,480.1 um2
+core                                   141.48 x 89.1 um       127.224 x 78.84 um
+keep-out, lower left corner            (128.64, 76.26)        (114.384, 66.0)
+utilization of the routed design       51.8 %                 64.5 %
+=====================================  =====================  =====================
+
+Sixteen copies of the derivative take 167,681.6 um2 in place of
+209,737.6 um2, so that the chip gains 42,056.0 um2 (2,628.5 um2 a copy).
+
+Every port keeps its edge, layer and shape, and each edge keeps its pins in
+release 1.6's order, but the places along each edge are the derivative's
+(``flow/pin_plan_compact.csv``), so the chip's routes to the macro differ.
+The north pins lie between 8.4 and 113.3 um and end 1.08 um from the
+keep-out, and the west pins between 1.6 and 44.7 um, below the A low
+SRAM. The
+keep-out keeps its size and rules at the new north-east corner. The pin
+table of the derivative is generated from its LEF by ``make pin-table
+LAYOUT=compact``:
+
+.. include:: pins_compact.rst
+
+The M9 straps keep their width and pitch, VSS at x = 1.998 + 5.4 k um
+(k = 0 to 23) and VDD at x = 4.698 + 5.4 k um (k = 0 to 22). Fed where
+chip straps 45.6 um apart cross them at y = 17.7 and 63.3 um, the drop at
+the 900 MHz grade's power is 1.42 % on VDD and 1.29 % on VSS (``make
+ir-chipfeed LAYOUT=compact``), within the macro's share of 2.0 %. Each rail
+draws 67.6 mA, and one crossing carries at most 8.51 mA (VDD, at x =
+123.50 um, y = 63.3 um) and 7.27 mA (VSS, at x = 34.40 um, y = 63.3 um),
+against 6.60 and 5.90 mA on release 1.6's layout.
+
+Sign-off's power on the workload run at SS and the idle power of the routed
+netlist are given in the following table, for one copy and for sixteen.
+Every SRAM figure is an estimate, as for release 1.6.
+
+==================================================  ==========  ===========  ==========  ===========
+Part                                                900 MHz     16 copies    800 MHz     16 copies
+==================================================  ==========  ===========  ==========  ===========
+standard cells, from the workload's activity        7.46 mW     119.3 mW     6.65 mW     106.4 mW
+SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
+SRAMs, the kit's typical model at the workload      17.15 mW    274.5 mW     15.35 mW    245.5 mW
+sign-off's total, which adds both SRAM parts        42.61 mW    681.8 mW     39.99 mW    639.9 mW
+idle, without the fixed SRAM power                  1.57 mW     25.2 mW      1.50 mW     24.0 mW
+==================================================  ==========  ===========  ==========  ===========
+
+The chip budgets the standard cells and the specification's SRAM figure,
+25.5 mW a copy and 407.3 mW for sixteen at 900 MHz. Leakage at SS is
+0.89 mW a copy, of which the standard cells give 0.112 mW.
+
+A chip takes one of the two layouts for all of its copies. Both sets of
+views name the macro ``dsu``, so a chip that placed both would have to
+rename one of them, which the repository does not provide. The
+derivative's views are written by ``make views LAYOUT=compact`` into
+``build/views_compact/``, with the same file names as release 1.6's, and
+its LEF and Liberty models are committed in ``views/compact/``. A chip that
+moves from release 1.6 to the derivative takes the new LEF, Liberty models,
+GDS, netlist and SPEF together, times the copies again with the new models
+and routes to the new pin places.
 
 Known limits
 ============

@@ -1402,6 +1402,220 @@ measured 2.92 mV (0.46%) on VSS and 3.95 mV (0.63%) on VDD at 900 MHz, and
 Release 1.1 gave 1.26% and 1.01% with the chip feed at 800 MHz (runs 25 and
 26).
 
+Compact derivative
+==================
+
+The compact derivative is a second layout of release 1.6's netlist for a
+chip whose floorplan is bound by area. It takes at most four fifths of the
+frozen die, which is the limit of its sign-off configurations
+(``dsu_compact`` at 800 MHz and ``dsu_compact_900`` at 900 MHz). The RTL, the
+synthesis at 1.111 ns, the constraints, the scan chains and every flow script
+are release 1.6's. Its own settings are in ``flow/compact.mk``, which
+includes release 1.6's and changes the outline, the memory places, the
+register file's fence, the pin plan, the placement density, the utilization
+window of the floorplan check and the place of the SRAM clock buffers. The
+power grid, the keep-out and the spare lattice are computed by the same
+scripts from the new outline. ``make`` builds it with ``LAYOUT=compact``.
+
+Outline
+-------
+
+The outline is derived from release 1.6's routed area (run 35 of the run
+records), as given in the following table.
+
+==========================================================  ==================
+Item                                                        Value
+==========================================================  ==================
+routed standard cells of release 1.6                        4,795.9 um2
+cells, taps and SRAMs, 51.8% of the frozen core             6,530 um2
+die limit, four fifths of 13,108.6 um2                      10,486.8 um2
+core height at 1.6:1 within the limit, 292 rows of 0.27 um  78.84 um
+core width, 2,356 sites of 0.054 um                         127.224 um
+core area                                                   10,030.3 um2
+utilization of the routed design, 6,530 / 10,030.3          65.1%
+margin on every side, four rows of 0.27 um                  1.08 um
+die, 129.384 x 81.0 um, ratio 1.597                         10,480.1 um2
+==========================================================  ==================
+
+A die of exactly 1.6:1 and 81.0 um height would be 129.6 um wide and exceed
+the limit, so the width is set by the limit: the core takes the largest even
+number of sites that keeps the die within it, 6.7 um2 below. The core keeps
+release 1.6's four-row margin. The floorplan check holds the routed
+utilization between 62% and 68%. The derivative's layout routes to
+4,736.9 um2 of standard cells, and its routed design takes 64.5% of the
+core (run 36w of the run records).
+
+Placement
+---------
+
+The placement keeps release 1.6's data flow, as sketched below. The
+compact core is 10.3 um lower, so the result pair no longer fits stacked
+below the keep-out on the east edge: the keep-out reaches 13.92 um into the
+core and leaves 64.9 um below it, against the pair's 2 x 33.6 = 67.2 um.
+The high result SRAM therefore joins the north row directly below the store
+pins, and the low result SRAM stays against the east edge directly below the
+keep-out. Both face west toward the packer and the drain.
+
+.. code-block:: text
+
+    north:  opa_* pins       opb_* pins              st_* pins   +-------+
+    +-----------------------------------------------------------+ keep- |
+    | A-lo | A line | A-hi | B-lo | B line logic | B-hi | drain  | R-hi  | out   |
+    | (MY) | logic  | (R0) | (MY) |              | (R0) |        | (R0)  +-------|
+    |------+--------+------+------+--------------+------+--------+-------|  R-lo |
+    | seq, desc   | align A |     RF region     | align B | edit, packer | (R0)  |
+    | and cpl     |         |     (fenced)      |         |              |-------|
+    | registers   |         |   adder    MAC    |         |              |       |
+    +---------------------------------------------------------------------------+
+    west: desc_*, cpl_*, clk, rst_n                south: scan_*
+
+The SRAM places are given in the following table. Each lower left corner is
+on a track of the memory's M4 pins, as ``place_macro`` puts it, and the
+floorplan check compares the placed corners with ``DSU_MACRO_PLACES``. The
+room before the pins is the width of rows in front of the pin edge, up to
+the core's edge or the next memory, less the halos of 1.08 um that the rows
+keep beside each memory.
+
+================  ===========  ===========  ======================  ==================
+SRAM              Orientation  Pins face    Lower left (um)         Rows before pins
+================  ===========  ===========  ======================  ==================
+A low             MY           east         (1.080, 46.272)         18.1 um
+A high            R0           west         (29.688, 46.272)        18.1 um
+B low             MY           east         (40.488, 46.272)        27.0 um
+B high            R0           west         (78.024, 46.272)        27.0 um
+result high       R0           west         (104.328, 46.272)       15.8 um
+result low        R0           west         (119.944, 31.296)       5.1 um
+================  ===========  ===========  ======================  ==================
+
+The north row's top edge lies 0.05 um under the core's, as in release 1.6.
+The backs of A high and B low stand 2.44 um apart, as in release 1.6, and
+result low keeps 1.10 um from the keep-out's south side. The low result
+SRAM's pins face the channel between the high result SRAM's back and its own
+pin edge, 7.26 um wide between the memories and 5.10 um of rows, which is
+open to the south below 46.27 um. Every x keeps the offset of release 1.6's
+places from the 0.048 um M5 tracks (0.024 um past a track pitch for the
+stream SRAMs and result high, 0.040 um for result low). At 29.700 um, 0.036
+um past, the router's M4 access to the A high SRAM's pins came within the
+spacing rules of the memory's own supply stripes and left 216 violations
+(development run c2, run record "Compact derivative").
+
+Along the north edge the five SRAMs take 5 x 8.36 = 41.8 um and the
+keep-out 13.92 um of the core's 127.224 um, so 71.5 um remain for the line
+logic of both streams, the drain and the pin areas, against 94.2 um in
+release 1.6. Between the memories the A line logic gets 20.3 um (24.0 in
+release 1.6), the B line logic 29.2 um (34.8), and the drain and the
+packer's write side 17.9 um.
+
+Register file fence
+-------------------
+
+The fence is sized as in release 1.6, at 0.85 times the density of the
+standard cells over the rows that the SRAMs leave, but 2.4 times as wide as
+high, in place of 1.25 times. Its top stays 36 um under the core's top
+edge, under the north row. At the compact core's density a fence of
+release 1.6's shape would come within about 7 um of the core's bottom edge,
+too narrow a band for the adder and the MAC, which sit on its south side.
+The shape was judged at global route, where the region beside the adder and
+the MAC is the most crowded of the block, as given in the following table
+(run record "Compact derivative").
+
+===========================  ======================  ==========  ========  ===========
+Fence shape, run             Fence (um)              Rows below  Overflow  Setup (ps)
+===========================  ======================  ==========  ========  ===========
+2.0 : 1, run c1              56.6 x 28.4 at (36.4,   14.3 um     57        +10.6
+                             15.4)
+2.4 : 1, run c1a             62.0 x 25.9 at (33.7,   16.7 um     20        +16.4
+                             17.8)
+===========================  ======================  ==========  ========  ===========
+
+The fence holds 3,863 cells of 730 um2 at 46% density against the core's
+57.5% at placement.
+
+Pins
+----
+
+Each port keeps its release 1.6 edge, layer and shape, and each edge keeps
+its pins in release 1.6's order. ``make pin-plan-compact`` writes the plan
+``flow/pin_plan_compact.csv`` from release 1.6's plan: the places along an
+edge scale with the free length of the edge, each pin moves to the nearest
+M4 or M5 track, and a pin that comes within two tracks of the one before it
+moves on, so that no two pins of an edge are closer than 0.096 um, as in
+release 1.6. The free length of the north edge stops 1 um short of the
+keep-out. The west edge's stops 1 um below the halo of the A low SRAM, whose
+back faces that edge, at 44.732 um, against 55.004 um in release 1.6, so
+that no west pin lies behind a memory. The counts against the tracks are
+given in the following table.
+
+======  =====  =====  ===================  ======================  ================
+Edge    Pins   Layer  Free length          Tracks of 0.048 um      Tracks per pin
+======  =====  =====  ===================  ======================  ================
+north   407    M5     113.384 um           2,362                   5.8
+west    166    M4     44.732 um            932                     5.6
+south   33     M5     129.384 um           2,696                   about 80
+======  =====  =====  ===================  ======================  ================
+
+The ``opa_*`` pins lie above the A line logic, the ``opb_*`` pins above the B
+line logic and the ``st_*`` pins above the high result SRAM. The ``st_*``
+pins stood 0.096 um apart in release 1.6 already, so they keep that pitch
+and end 1.08 um from the keep-out. Sign-off's frozen check of the
+derivative compares its ports and the pin order of each edge with release
+1.6's routed layout, ``make pin-plan-check LAYOUT=compact`` compares the
+LEF's pins with the plan, and the floorplan check holds the sides.
+
+Keep-out and layers
+-------------------
+
+The keep-out is release 1.6's: a 15 x 15 um square at the north-east corner
+of the die, at (114.384, 66.0), with no rows, a placement blockage and
+routing obstructions on M1 to M3. Signals route on M1 to M7 and the grid
+uses M1, M2, M8 and M9, as in release 1.6.
+
+Power grid
+----------
+
+The grid script is release 1.6's. It takes the phase of the M9 straps from
+the SRAM places: VSS at 0.92 um and VDD at 3.62 um from the core's west
+edge, every 5.4 um, so that no SRAM centre is more than 2.17 um from a strap
+of either net (1.76 um in release 1.6). An SRAM is 8.36 um wide, wider than
+the 5.4 um pitch and a 1.6 um strap, so a whole strap of each net lies over
+every SRAM, whatever its place. The M8 straps keep their 21.6 um pitch. The
+chip feeds the macro where its own straps, 45.6 um apart, cross the M9
+straps. On the compact die they are taken at 17.7 and 63.3 um, centred on
+its height, in the chip-feed configuration
+``signoff/dsu_compact_chipfeed.toml``.
+
+Spare cells
+-----------
+
+The spares keep release 1.6's kinds, distance and lattice of 26 x 20 um
+centred on the core. On the compact core the lattice gives 27 places, and
+no pocket is farther than the reach, so no place is added (development run
+c1: 216 spares, largest distance 19.0 um at placement).
+
+SRAM clock taps
+---------------
+
+Each stream SRAM clock pin is driven from a tap of the free-running tree
+that is earlier than its own leaf by the lead of 20 ps at FF and a buffer's
+delay, as in release 1.6 (section SRAM clocks). With the memories' gates
+the free-running part of the tree is short, and on both layouts the only
+tap early enough for every pin is the root's net, 63 to 126 um from the
+gates. In release 1.6 the new buffer stands beside the tap, so that the
+tree's smallest buffer drives the whole wire to the gate, and the B stream's
+high SRAM gained only half of the lead (design review, K1).
+
+In the derivative the tap structure is built for the distance
+(``DSU_SRAM_CLOCK_TAP = split``). Each pin's buffer stands halfway from the
+root's driver to the memory's gate, so that the two drive the wire in two
+halves, whose delay is half that of one. Where a pin still gains less than
+the lead, the buffer is tried a third and two thirds of the way and stays
+where the pin gains most, and then takes the tree's stronger kinds in turn.
+A pin that gains less than the lead at the end stops the flow. The result
+SRAMs keep their place in the tree, since ``st_ready`` reaches their read
+inputs. The memory inputs are held to release 1.5's hold cells, at most 2
+at the stream SRAMs and 11 at the result SRAMs, by ``make memory-hold
+LAYOUT=compact`` on the final netlist.
+
 Timing budgets
 ==============
 

@@ -151,6 +151,17 @@ Run  RTL, core              Stage      WNS (ps)   TNS (ps)  Hold (ps)  Overflow 
 34w  13c90bb, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    800 MHz, record
 35   fbd0be6, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    1.6, 900 MHz, PASS
 35   fbd0be6, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
+c1   1.6 RTL, 127.2 x 78.8  global     +10.6      0                    57             compact, fence 2.0 : 1
+c1a  1.6 RTL, 127.2 x 78.8  global     +16.4      0                    20             fence 2.4 : 1
+c1b  1.6 RTL, 127.2 x 78.8  global     +7.5       0                    45             density 0.66
+c2   1.6 RTL, 127.2 x 78.8  routed                                               216  A high's pin edge
+c3   1.6 RTL, 127.2 x 78.8  global     +17.9      0                    26             M5 track offsets
+c3   1.6 RTL, 127.2 x 78.8  routed     +29.5      0                              0
+c4   1.6 RTL, 127.2 x 78.8  global     +11.6      0                    22             L2, L3, split taps
+c4   1.6 RTL, 127.2 x 78.8  routed     +17.0      0                              0
+c4   1.6 RTL, 127.2 x 78.8  ECO 40 ps  +41.5      0         +10.2                0    flow's own timing
+36w  0caf483, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, 64.5 %
+36w  0caf483, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, record
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -321,6 +332,16 @@ of the release commit of release 1.6, named in the README (run record
 strongest tree buffer for the stream SRAMs' early clock taps (run record
 "Hold delay on the memory inputs", section Release 1.6), and was not taken.
 
+Runs c1 to c4 are development runs of release 1.7's compact derivative, the
+second layout of release 1.6's RTL in four fifths of the die, at 8 threads
+but for c1a and c1b at 4 (run record "Compact derivative"). Their setup is
+the flow's own at 900 MHz. Run c4's ECO row is the flow's timing after the
+ECO's two rounds. Run 36w is sign-off of run c4's layout, rebuilt from
+nothing under the flow variant ``compact`` with equal routed files, at both
+grades in the workspace with ``--record``, on the flow and settings of
+commit 0caf483, with its views committed. It wrote the derivative's rows of
+runs/signoff.csv, and release 1.6's rows stay those of run 34w.
+
 Records
 =======
 
@@ -385,4 +406,7 @@ Record                        Runs        Decision
                               34p5, 34w   idle, and release 1.6's against it
 ``clock_gating.rst``          34r1 to     SRAM clock gates and idle gates in the RTL; 3,063
                               34r6, 34w   free-running flip-flops down to 329
+``compact.rst``               c1 to c4,   the compact derivative in 10,480.1 um2: fence shape by
+                              36w         global route, M5 track offsets of the SRAMs, SRAM clock
+                                          taps split between tap and gate
 ============================  ==========  ==========================================================
