@@ -600,7 +600,8 @@ Compact derivative). Both layouts are the same ``dsu`` module, with the same
 ports, port budgets, clock, reset, scan chains and behaviour at every port,
 and both are signed off at 800 MHz and 900 MHz. They differ in outline, pin
 places, memory places, power grid phase, timing arcs and power. The
-derivative's figures below are from run 36w of the run records, which the release run rebuilds (run record "Compact derivative").
+derivative's figures below are from run 36w of the run records, which
+release run 36 repeated exactly (run record "Compact derivative").
 
 The outlines are compared in the following table.
 

@@ -200,6 +200,7 @@ Not checked
 
 Every SRAM figure rests on the kit's typical-only model and is an estimate.
 Sign-off's DRC ran on 36 of the die's 117 windows, as it samples them. The
-release run (section Release 1.7 of the run record "Releases under the
-release bars") repeats every check from a clean clone with the faults
-planted.
+release run 36 (section Release 1.7 of the run record "Releases under the
+release bars") repeated every check from a clean clone with the faults
+planted, rebuilt run 36w's layout and figures exactly and caught all nine
+of the derivative's faults at each grade.

@@ -162,6 +162,10 @@ c4   1.6 RTL, 127.2 x 78.8  routed     +17.0      0                             
 c4   1.6 RTL, 127.2 x 78.8  ECO 40 ps  +41.5      0         +10.2                0    flow's own timing
 36w  0caf483, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, 64.5 %
 36w  0caf483, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, record
+36   6bc332a, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    1.6, 900 MHz, PASS
+36   6bc332a, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
+36   6bc332a, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
+36   6bc332a, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -341,6 +345,9 @@ nothing under the flow variant ``compact`` with equal routed files, at both
 grades in the workspace with ``--record``, on the flow and settings of
 commit 0caf483, with its views committed. It wrote the derivative's rows of
 runs/signoff.csv, and release 1.6's rows stay those of run 34w.
+Run 36 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the
+release commit of release 1.7, named in the README, which built and signed
+off both layouts (run record "Releases under the release bars").
 
 Records
 =======

@@ -19,21 +19,23 @@ Release 1.6's layout is unchanged.
 The picture shows release 1.6's routed layout, with the SRAMs in dark blue, the
 register file's fence in blue, the keep-out in orange and the spares in red.
 
-This is release 1.7, whose release run is named in runs/release.rst. The
-compact derivative signs off at both grades in 10,480.1 um2, 80 % of release
-1.6's die, within release 1.6's power and with no hold cell at the stream
-SRAMs' inputs (runs/compact.rst).
+This is release 1.7, commit 6bc332a. Its release run signs off all four
+configurations: release 1.6's layout at 900 and 800 MHz, unchanged, and the
+compact derivative at both grades in 10,480.1 um2, 80 % of release 1.6's
+die, within release 1.6's power and with no hold cell at the stream SRAMs'
+inputs (runs/compact.rst).
 
 ## Targets and results
 
-Release 1.6's figures come from run 35, `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of its commit, and the compact derivative's from run 36w,
-sign-off at both grades in the workspace with `--record` (runs/runs.rst). Timing is sign-off's, with 5 % OCV. Release
+The figures come from run 36, `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of commit 6bc332a, which rebuilt release 1.6's layout with run
+35's figures and the derivative's with those of workspace run 36w
+(runs/runs.rst). Timing is sign-off's, with 5 % OCV. Release
 1.6's full table, with release 1.5's figures, is in runs/release.rst.
 
 | Target | Limit | 1.6, 900 MHz | 1.6, 800 MHz | compact, 900 MHz | compact, 800 MHz |
 |---|---|---|---|---|---|
-| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 30 passed (run 36w) | SIGNOFF PASS, 30 passed (run 36w) |
+| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed |
 | Die area | 13,108.6 um2, frozen (1.6); at most 10,486.8 um2 (compact) | 13,108.6 um2 (143.64 x 91.26 um) | the same layout | 10,480.1 um2 (129.384 x 81.0 um) | the same layout |
 | Utilization of the routed design | 50 % within two points (1.6); reported (compact) | 51.8 % | the same layout | 64.5 % | the same layout |
 | Setup at SS 0.63 V 100 C | slack >= 0, and >= 40 ps at 900 MHz for ECOs | +41.7 ps | +180.7 ps | +42.2 ps | +181.2 ps |
@@ -52,7 +54,7 @@ sign-off at both grades in the workspace with `--record` (runs/runs.rst). Timing
 
 ## Open
 
-- The stream SRAMs' inputs carry 56 hold cells against release 1.5's 2 (runs/memory_hold.rst; design review, K1).
+- Release 1.6's stream SRAM inputs carry 56 hold cells against release 1.5's 2 (runs/memory_hold.rst; design review, K1); the compact derivative has none.
 - Setup of release 1.6 at 900 MHz holds the ECO margin with 1.7 ps to spare (runs/release.rst).
 - A control mutant that holds the high result SRAM's read clock gate open is caught only by the idle simulation (runs/release.rst).
 - The clock gates' enables and the sign select are checked by assertions in every simulation, not proved (runs/release.rst).
