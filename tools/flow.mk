@@ -18,7 +18,12 @@ FLOW_REAL    := $(realpath build)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dsu/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/dsu/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/dsu/$(FLOW_VARIANT)
-SYNTH_WORK   := $(FLOW_WORK)/synth
+# A layout synthesized at another period than the 900 MHz grade's keeps its
+# synthesis in a folder of its own (SYNTH_TAG) and names its layout
+# constraints (FLOW_SDC).
+SYNTH_TAG    ?=
+FLOW_SDC     ?= constraints/flow.sdc
+SYNTH_WORK   := $(FLOW_WORK)/synth$(SYNTH_TAG)
 ECO_VARIANT  := $(FLOW_VARIANT)_eco
 ECO_RESULTS  := $(FLOW_WORK)/results/asap7/dsu/$(ECO_VARIANT)
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/dsu/$(ECO_VARIANT)
@@ -27,7 +32,8 @@ EQ_WORK      ?= $(FLOW_REAL)/eqcheck
 
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES    := $(wildcard constraints/*.sdc)
+# The layout constraints and the files that they source
+SDC_FILES    := $(FLOW_SDC) constraints/clock.sdc constraints/func_ports.sdc
 
 # Slow views of the three thresholds, the register file's view last
 LIBS_SS      := $(foreach vt,LVT RVT SLVT, \
@@ -73,7 +79,7 @@ $(SYNTH_WORK)/dsu.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_WORK)/stages
 	SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(LIB_SRAM)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_STAGES=$(SYNTH_WORK)/stages SYNTH_REPORTS=$(SYNTH_WORK) \
 	SYNTH_NETLIST=$(SYNTH_WORK)/dsu.v \
 	gatesyn tools/synth.tcl > $(SYNTH_WORK)/synth.log 2>&1 || { tail -30 $(SYNTH_WORK)/synth.log; exit 1; }
@@ -90,7 +96,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_WORK)/dsu.v
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
 	@mkdir -p $(FLOW_RESULTS)
-	cp constraints/flow.sdc $@
+	cp $(FLOW_SDC) $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
