@@ -261,15 +261,37 @@ while {[llength $todo]} {
 
 lassign [report_slacks repaired] repaired_setup repaired_hold_slow repaired_hold_fast
 
+# The port delays count from the clock arrival at one reference register,
+# which the constraints pick when they are read. A swap on that register's
+# clock leaf moves every port path while no cell of the path changes, which
+# the take-backs below can't trace. Where ECO_VT_KEEP_REFERENCE is 1, the
+# cells on that leaf keep their flavor (the 1 GHz grade's run record).
+set reference_leaf {}
+if {[info exists ::env(ECO_VT_KEEP_REFERENCE)] && $::env(ECO_VT_KEEP_REFERENCE)} {
+    set index [lsearch -exact $outside -reference_pin]
+    if {$index < 0} {
+        utl::error FLW 983 "The port delays name no reference register."
+    }
+    set reference [$block findInst [get_full_name [get_cells -of_objects [lindex $outside [expr {$index + 1}]]]]]
+    if {$reference eq "NULL"} {
+        utl::error FLW 984 "The port delays' reference register is not in the layout."
+    }
+    foreach iterm [[[$reference findITerm CLK] getNet] getITerms] {
+        dict set reference_leaf [$iterm getInst] 1
+    }
+    note "vt          [dict size $reference_leaf] cells on the clock leaf of [$reference getName] keep their flavor"
+}
+
 # Cells that may change flavor, most slack first: every flavor but RVT,
 # outside the clock network, and no tie, tap, fill or clock gate
 proc vt_candidates {pattern} {
-    global block clock_cells
+    global block clock_cells reference_leaf
     set found {}
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![regexp $pattern $name] || ![regexp {_ASAP7_75t_(SL|L)$} $name]
-            || [regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG)} $name] || [dict exists $clock_cells $inst]} continue
+            || [regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG)} $name] || [dict exists $clock_cells $inst]
+            || [dict exists $reference_leaf $inst]} continue
         set slack [cell_slack $inst slack_max]
         if {[$inst isDoNotTouch] && $slack < 1e30} continue
         lappend found [list $inst $slack]

@@ -174,6 +174,24 @@ foreach inst [$block getInsts] {
                 estimate_parasitics -placement
                 set best_advance [expr {$before - [early_arrival $iterm]}]
             }
+
+            # A pin still short takes the nearest tap that is earlier by the
+            # shortfall, halfway to its gate, up to three times. On release
+            # 1.6's floorplan a stream pair's tap can be a leaf of the tree
+            # (the 1 GHz grade's run record).
+            set earliest $latest
+            for {set attempt 1} {$attempt < 4 && $best_advance < $lead} {incr attempt} {
+                set earliest [expr {$earliest - ($lead - $best_advance) - 2}]
+                set earlier [nearest_tap $taps $buffer $earliest]
+                if {$earlier eq ""} break
+                set best $earlier
+                [$inserted findITerm A] disconnect
+                [$inserted findITerm A] connect [$best getNet]
+                set best_share 0.5
+                $inserted setLocation {*}[split_place $best $buffer $best_share]
+                estimate_parasitics -placement
+                set best_advance [expr {$before - [early_arrival $iterm]}]
+            }
             utl::info FLW 966 [format "%s/%s from %s, %.1f um away, split at %.0f %% by a %s, clocked %.1f ps earlier at FF." \
                 $name $pin_name [[$best getNet] getName] [ord::dbu_to_microns [distance [$best getInst] $buffer]] \
                 [expr {100 * $best_share}] [[$inserted getMaster] getName] $best_advance]

@@ -367,8 +367,10 @@ while {[llength $todo]} {
 }
 
 # Threshold voltage plan: flip-flops RVT, or LVT where setup needs it, and
-# never SLVT, which synthesis does not offer for them. The clock tree and
-# its gates stay LVT, the flavor that the tree was built and balanced in.
+# never SLVT, which synthesis does not offer for them. A layout may allow
+# more flavors for them (DSU_FLOP_FLAVORS). The clock tree and its gates stay
+# LVT, the flavor that the tree was built and balanced in.
+set flop_flavors [expr {[dict exists $settings DSU_FLOP_FLAVORS] ? [dict get $settings DSU_FLOP_FLAVORS] : {R L}}]
 set slvt 0
 set counted 0
 set flops_off_plan {}
@@ -384,7 +386,8 @@ foreach inst $std_cells {
         incr flops
         if {[string match *_R $master]} {
             incr flops_rvt
-        } elseif {![string match *_L $master]} {
+        }
+        if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavor] || $flavor ni $flop_flavors} {
             lappend flops_off_plan [$inst getName]
         }
     }
@@ -394,8 +397,10 @@ foreach inst $std_cells {
 }
 set share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
 record slvt_share [expr {$share <= 32.0}] [format "%.1f %% of %d cells" $share $counted] "at most 32 %"
+set flavor_names [lmap flavor $flop_flavors { dict get {R RVT L LVT SL SLVT} $flavor }]
 record flops_vt [expr {$flops > 0 && ![llength $flops_off_plan]}] \
-    "$flops_rvt of $flops RVT, [llength $flops_off_plan] off the plan [lrange $flops_off_plan 0 2]" "RVT or LVT, no SLVT"
+    "$flops_rvt of $flops RVT, [llength $flops_off_plan] off the plan [lrange $flops_off_plan 0 2]" \
+    "[join $flavor_names " or "][expr {"SL" in $flop_flavors ? "" : ", no SLVT"}]"
 record clock_vt [expr {[dict size $clock_cells] > 0 && ![llength $clock_off_plan]}] \
     "[llength $clock_off_plan] of [dict size $clock_cells] not LVT [lrange $clock_off_plan 0 2]" "clock tree and gates LVT"
 set flavors [dict get $settings ASAP7_USE_VT]

@@ -1,0 +1,47 @@
+# ==============================================================================
+# fast.mk  Layout settings of the DSU's 1 GHz grade
+# ==============================================================================
+
+# The 1 GHz grade is a third layout of release 1.6's RTL, synthesized and
+# built at 1000 ps, in release 1.6's outline with its pins. Every setting not
+# given here is release 1.6's (flow/config.mk). The figures are derived in the
+# specification, section 1 GHz grade.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+export FLOW_VARIANT ?= fast
+
+# The layout constraints at 1000 ps
+export DSU_SDC  = $(DSU_HOME)/constraints/flow_1000.sdc
+export SDC_FILE = $(DSU_SDC)
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Each stream SRAM clock buffer stands halfway between its tap and its gate,
+# as in the compact derivative, so that the pins lead their drivers without
+# hold cells at the stream SRAM inputs.
+export DSU_SRAM_CLOCK_TAP = split
+
+# Setup slack that hold repair leaves on the paths through its cells: the
+# grade's ECO margin of 20 ps and the SS delay of one delay cell at a memory
+# input, about 85 ps
+export DSU_HOLD_SETUP_MARGIN = 105
+
+# ------------------------------------------------------------------------------
+# Threshold voltage plan
+# ------------------------------------------------------------------------------
+
+# Flip-flops may take SLVT where the setup repair needs it at 1 GHz.
+export DSU_FLOP_FLAVORS = R L SL
+
+# ------------------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------------------
+
+# The grade keeps 20 ps of setup slack at SS for later ECOs.
+export ECO_SETUP_MARGIN = 20
+
+# The port delays count from the clock leaf of one reference register, so
+# the cells on that leaf keep their flavor through the threshold swaps.
+export ECO_VT_KEEP_REFERENCE = 1
