@@ -32,6 +32,32 @@ LIMITS_800     := signoff/dsu_compact.limits.toml
 CHIPFEED       := signoff/dsu_compact_chipfeed.toml
 MEMORY_HOLD_LIMIT ?= 2 11
 POWER_TARGET_ARGS := --power-limit 42.69 --power-source "release 1.6's workload power at 900 MHz, run 35"
+else ifeq ($(LAYOUT),fast)
+LAYOUT_TAG     := _fast
+FLOW_CONFIG    := flow/fast.mk
+CHECK_CONFIG   := flow/config.mk flow/fast.mk
+FLOW_VARIANT   ?= fast
+SYNTH_TAG      := _1000
+FLOW_SDC       := constraints/flow_1000.sdc
+export DSU_PERIOD_PS := 1000
+CONFIG         := signoff/dsu_1000.toml
+CONFIG_900     := signoff/dsu_1000.toml
+EARLY_CONFIG   := signoff/dsu_1000.toml
+SIGNOFF_OUT    ?= build/signoff/dsu_1000
+SIGNOFF_800    :=
+ECO_PARASITICS ?= build/signoff/dsu_1000-routed
+VIEWS_BUILD    := build/views_fast
+VIEW_TITLE     := dsu layout of the 1 GHz grade
+PIN_PLAN       := flow/pin_plan.csv
+LIMITS_900     := signoff/dsu_1000.limits.toml
+LIMITS_800     :=
+CHIPFEED       := signoff/dsu_1000_chipfeed.toml
+MEMORY_HOLD_LIMIT ?= 2 11
+MAC_PERIOD_PS  := 1000
+GRADE          := 1000
+GRADE_NAME     := 1 GHz
+POWER_TARGET_ARGS := --power-limit 56.4 --power-source "release 1.6's 900 MHz target of 50.8 mW scaled to 1 GHz" \
+                     --idle-limit 6.90 --grade "1 GHz"
 else ifeq ($(LAYOUT),release)
 LAYOUT_TAG     :=
 CONFIG         := signoff/dsu.toml
@@ -41,10 +67,10 @@ LIMITS_900     := signoff/dsu_900.limits.toml
 LIMITS_800     := signoff/dsu.limits.toml
 CHIPFEED       := signoff/dsu_chipfeed.toml
 else
-$(error LAYOUT is release or compact, not $(LAYOUT))
+$(error LAYOUT is release, compact or fast, not $(LAYOUT))
 endif
 
-.PHONY: all test test-units test-model cases bench signoff-ci compact-place sims signoff signoff-layout signoff-grades signoff-own eco views mac-loop-slack ir-chipfeed \
+.PHONY: all test test-units test-model cases bench signoff-ci compact-place fast-place sims signoff signoff-layout signoff-grades signoff-own eco views mac-loop-slack ir-chipfeed \
         clock-arrivals memory-inputs memory-hold vt-mix pin-table views-check power-report power-idle power-targets
 
 all: test
@@ -85,7 +111,7 @@ signoff-ci:
 # ------------------------------------------------------------------------------
 
 TEST_STEPS := test-model test-units signoff-ci sims port-compare mutant-proofs flow-place equivalence early check-floorplan \
-              compact-place
+              compact-place fast-place
 
 # The compact derivative's flow through placement, with its equivalence
 # proof, early check in both modes and floorplan check
@@ -94,6 +120,15 @@ compact-place:
 	$(MAKE) --no-print-directory equivalence LAYOUT=compact EQ_WORK=$(FLOW_REAL)/eqcheck-compact
 	$(MAKE) --no-print-directory early LAYOUT=compact
 	$(MAKE) --no-print-directory check-floorplan LAYOUT=compact
+
+# The fast layout's synthesis at 1000 ps and its flow through placement, with
+# its equivalence proof, early check in both modes and floorplan check
+fast-place:
+	$(MAKE) --no-print-directory synth LAYOUT=fast
+	$(MAKE) --no-print-directory flow-place LAYOUT=fast
+	$(MAKE) --no-print-directory equivalence LAYOUT=fast EQ_WORK=$(FLOW_REAL)/eqcheck-fast
+	$(MAKE) --no-print-directory early LAYOUT=fast
+	$(MAKE) --no-print-directory check-floorplan LAYOUT=fast
 
 # Make stops at the first step that fails, so reaching the end means all passed
 test: $(TEST_STEPS)
@@ -117,7 +152,12 @@ SIGNOFF_OUT  ?= build/signoff/dsu_900
 SIGNOFF_800  ?= build/signoff/dsu
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
-SIGNOFF_LOG  := build/flow/signoff$(LAYOUT_TAG)_900.log
+# A layout's first grade is the one that it is built at: 900 MHz for release
+# 1.6's layout and the compact derivative, each also signed off at 800 MHz,
+# and 1 GHz for the fast layout, which has that grade only.
+GRADE        ?= 900
+GRADE_NAME   ?= 900 MHz
+SIGNOFF_LOG  := build/flow/signoff$(LAYOUT_TAG)_$(GRADE).log
 SIGNOFF_LOG_800 := build/flow/signoff$(LAYOUT_TAG)_800.log
 MAC_LOG      := build/flow/mac_loop_slack$(LAYOUT_TAG).log
 
@@ -194,6 +234,21 @@ POWER_TARGETS_LOG := build/flow/power_targets$(LAYOUT_TAG).log
 IDLE_BASELINE     := build/power_idle/release_1_5
 IDLE_CURRENT      := build/power_idle/release$(LAYOUT_TAG)
 
+ifeq ($(LAYOUT),fast)
+
+# The fast layout's targets have no baseline: sign-off's workload power and
+# the idle power of the routed netlist at 1 GHz against their limits, and the
+# standard cells' leakage by threshold kind, stated.
+power-targets:
+	@mkdir -p $(dir $(POWER_TARGETS_LOG))
+	$(MAKE) --no-print-directory power-idle IDLE_NETLIST=$(SIGNOFF_OUT)/layout/final.v IDLE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  IDLE_PERIOD_PS=1000 IDLE_DIR=$(IDLE_CURRENT)_1000
+	$(MAKE) --no-print-directory power-report POWER_RUN=$(SIGNOFF_OUT)
+	python3 scripts/power_targets.py --run $(SIGNOFF_OUT) --idle $(IDLE_CURRENT)_1000/figures.json \
+	  $(POWER_TARGET_ARGS) | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
+
+else
+
 power-targets: release-1-5-layout
 	@mkdir -p $(dir $(POWER_TARGETS_LOG))
 	@for period in 1111 1250; do \
@@ -210,6 +265,8 @@ power-targets: release-1-5-layout
 	  --idle-900 $(IDLE_CURRENT)_1111/figures.json --idle-800 $(IDLE_CURRENT)_1250/figures.json \
 	  --baseline-900 $(IDLE_BASELINE)_1111/figures.json --baseline-800 $(IDLE_BASELINE)_1250/figures.json \
 	  $(POWER_TARGET_ARGS) | tee $(POWER_TARGETS_LOG); [ $${PIPESTATUS[0]} -eq 0 ]
+
+endif
 
 # Clock arrivals at the flip-flops at SS and FF, and the threshold-voltage
 # mix by unit, class and slack, from a sign-off run's netlist, parasitics
@@ -251,10 +308,15 @@ MEMORY_HOLD_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 memory-hold:
 	python3 scripts/hold_buffers.py $(MEMORY_HOLD_NETLIST) $(if $(MEMORY_HOLD_LIMIT),--memory-limit $(MEMORY_HOLD_LIMIT))
 
+# The requirements hold SLVT to 32 % of the cells. The fast layout's mix is
+# held to that share here, as an own check of its sign-off.
+VT_SLVT_LIMIT ?= 32
+
 vt-mix:
 	@mkdir -p $(dir $(VT_LOG))
 	DSU_PERIOD_PS=$(MAC_PERIOD_PS) VT_NETLIST=$(SIGNOFF_OUT)/layout/final.v VT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
-	VT_POWER=$(wildcard $(SIGNOFF_OUT)/power/instances.tsv) VT_CELLS=build/flow/vt_cells.txt openroad -exit -no_init -threads 4 scripts/vt_mix.tcl > $(VT_LOG) 2>&1 \
+	VT_POWER=$(wildcard $(SIGNOFF_OUT)/power/instances.tsv) VT_CELLS=build/flow/vt_cells$(LAYOUT_TAG).txt \
+	VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) openroad -exit -no_init -threads 4 scripts/vt_mix.tcl > $(VT_LOG) 2>&1 \
 	  || { tail -n 3 $(VT_LOG); exit 1; }
 	@sed -n '/^vt mix/,$$p' $(VT_LOG)
 	@grep -q '^vt_mix: done' $(VT_LOG)
@@ -280,22 +342,26 @@ ir-chipfeed:
 	python3 scripts/chipfeed_currents.py $(IR_CHIPFEED_OUT)/ir | tee -a $(IR_CHIPFEED_LOG)
 
 # Release 1.5's layout, the frozen check's start, is built from its commit if
-# missing. Both layouts are rebuilt from nothing, side by side after one
-# synthesis, and the timing ECO repairs each on sign-off's extraction at the
-# 900 MHz grade. The views are written from the repaired layouts. Each layout
-# is signed off at both grades side by side, at SIGNOFF_JOBS jobs each,
-# release 1.6's first, since the compact layout's frozen check starts from
-# it. The own checks and the chip-feed configuration, which holds the macro
+# missing. The three layouts are rebuilt from nothing, side by side after
+# their two syntheses (release 1.6's at the 900 MHz grade, which the compact
+# derivative shares, and the fast layout's at 1 GHz), and the timing ECO
+# repairs each on sign-off's extraction at the grade that it is built at. The
+# views are written from the repaired layouts. Each layout is signed off at
+# its grades side by side, at SIGNOFF_JOBS jobs each, or twice that for the
+# fast layout's one grade, release 1.6's first, since the other layouts'
+# frozen checks start from it. The own checks and the chip-feed configuration, which holds the macro
 # to its share of the drop limit, run on each layout. Sign-off's verdict
 # SIGNOFF OPEN (every miss listed as pending) is accepted, and the target
 # fails at the end if any step failed.
-SIGNOFF_LAYOUTS := release compact
+SIGNOFF_LAYOUTS := release compact fast
 
 signoff:
 	$(MAKE) --no-print-directory flow-clean
 	$(MAKE) --no-print-directory flow-clean LAYOUT=compact
+	$(MAKE) --no-print-directory flow-clean LAYOUT=fast
 	$(MAKE) --no-print-directory release-1-5-layout
 	$(MAKE) --no-print-directory synth FLOW_THREADS=8
+	$(MAKE) --no-print-directory synth LAYOUT=fast FLOW_THREADS=8
 	@status=0; pids=; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout > build/flow/layout_$$layout.log 2>&1 & \
@@ -306,7 +372,8 @@ signoff:
 	[ $$status -eq 0 ] || { echo "signoff: a layout failed to build"; exit 1; }
 	@status=0; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
-	  $(MAKE) --no-print-directory signoff-grades LAYOUT=$$layout || status=1; \
+	  jobs=$(SIGNOFF_JOBS); [ $$layout = fast ] && jobs=$$(( 2 * $(SIGNOFF_JOBS) )); \
+	  $(MAKE) --no-print-directory signoff-grades LAYOUT=$$layout SIGNOFF_JOBS=$$jobs || status=1; \
 	done; \
 	for layout in $(SIGNOFF_LAYOUTS); do \
 	  $(MAKE) --no-print-directory signoff-own LAYOUT=$$layout || status=1; \
@@ -320,33 +387,40 @@ signoff-layout:
 	$(MAKE) --no-print-directory eco FLOW_THREADS=8
 	$(MAKE) --no-print-directory views FLOW_THREADS=8
 
-# Both grades' sign-off of one layout, side by side
+# Both grades' sign-off of one layout, side by side, or the one grade of a
+# layout that has no second (SIGNOFF_800 empty)
 signoff-grades:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(CONFIG_900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_800) > $(SIGNOFF_LOG_800) 2>&1; \
-	wait; cat $(SIGNOFF_LOG) $(SIGNOFF_LOG_800); \
-	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800)); \
-	for result in "$$verdict" "$$verdict_800"; do \
+	$(if $(SIGNOFF_800),signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_800) > $(SIGNOFF_LOG_800) 2>&1;) \
+	wait; cat $(SIGNOFF_LOG) $(if $(SIGNOFF_800),$(SIGNOFF_LOG_800)); \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	$(if $(SIGNOFF_800),verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800));) \
+	for result in "$$verdict" $(if $(SIGNOFF_800),"$$verdict_800"); do \
 	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1;; esac; \
 	done; \
-	{ echo "signoff: $(LAYOUT) layout, 900 MHz grade $$verdict"; \
-	  echo "signoff: $(LAYOUT) layout, 800 MHz grade $$verdict_800"; } | tee build/flow/signoff_grades_$(LAYOUT).log; \
+	{ echo "signoff: $(LAYOUT) layout, $(GRADE_NAME) grade $$verdict"; \
+	  $(if $(SIGNOFF_800),echo "signoff: $(LAYOUT) layout, 800 MHz grade $$verdict_800";) } \
+	  | tee build/flow/signoff_grades_$(LAYOUT).log; \
 	exit $$status
 
 # The own checks of one layout. The simulations of the RTL, the unit tests
 # and the port comparison run with release 1.6's layout only, since the
-# compact layout has the same RTL.
+# other layouts have the same RTL. The loop's slack is taken at each grade,
+# and the threshold mix, with the fast layout's SLVT share against its limit,
+# at the first.
 OWN_RTL_CHECKS := $(if $(filter release,$(LAYOUT)),sims test-units port-compare)
 OWN_CHECKS := $(OWN_RTL_CHECKS) check-floorplan-routed equivalence-routed views-check pin-plan-check memory-hold
+OWN_GRADES := "mac-loop-slack MAC_PERIOD_PS=$(MAC_PERIOD_PS) MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
+              $(if $(SIGNOFF_800),"mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef") \
+              $(if $(filter fast,$(LAYOUT)),vt-mix)
 
 signoff-own:
 	@own=0; \
 	for check in $(OWN_CHECKS) \
 	             "sim-scan NETLIST=$(ECO_RESULTS)/6_final.v" \
-	             "mac-loop-slack MAC_PERIOD_PS=1111 MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
-	             "mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef" \
+	             $(OWN_GRADES) \
 	             ir-chipfeed power-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
 	done; \
@@ -354,11 +428,11 @@ signoff-own:
 	  | tee build/flow/signoff_own_$(LAYOUT).log; \
 	exit $$own
 
-# runs/layout_release.png and runs/layout_compact.png are generated by this
-# rule from each layout's routed DEF: the memories, the register file's
+# runs/layout_release.png, runs/layout_compact.png and runs/layout_1000.png are
+# generated by this rule from each layout's routed DEF: the memories, the register file's
 # fence, the keep-out and the spare cells in red.
 RELEASE_DEF     ?= build/flow/results/asap7/dsu/$(FLOW_VARIANT)_eco/6_final.def
-RELEASE_PICTURE := runs/layout_$(if $(filter compact,$(LAYOUT)),compact,release).png
+RELEASE_PICTURE := runs/layout_$(if $(filter compact,$(LAYOUT)),compact,$(if $(filter fast,$(LAYOUT)),1000,release)).png
 PICTURE_KEEPOUT := $(shell sed -n 's/^export DSU_KEEPOUT *= *//p' flow/config.mk)
 
 .PHONY: flow-picture-release
@@ -366,6 +440,14 @@ PICTURE_KEEPOUT := $(shell sed -n 's/^export DSU_KEEPOUT *= *//p' flow/config.mk
 flow-picture-release:
 	PICTURE_KEEPOUT=$(PICTURE_KEEPOUT) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_cells.py \
 	  $(RELEASE_DEF) $(CURDIR)/$(RELEASE_PICTURE) '^spare_'
+
+# runs/layout_1000_vt.png is generated by this rule from the fast layout's
+# routed DEF: SLVT cells in red, LVT cells in green and RVT cells in grey.
+.PHONY: flow-picture-kinds
+
+flow-picture-kinds:
+	PICTURE_SECOND='.*_ASAP7_75t_L$$' PICTURE_KEEPOUT=$(PICTURE_KEEPOUT) QT_QPA_PLATFORM=offscreen \
+	$(PYTHON_EXE) flow/picture_cells.py $(RELEASE_DEF) $(CURDIR)/runs/layout_1000_vt.png '.*_ASAP7_75t_SL$$' masters
 
 # ------------------------------------------------------------------------------
 # Hand-off views read back
@@ -441,7 +523,7 @@ pin-plan-check:
 	@mkdir -p $(dir $(PIN_PLAN_BUILT))
 	python3 scripts/pin_plan.py --command "make pin-plan-check" $(PIN_PLAN_LEF) $(PIN_PLAN_BUILT)
 	python3 scripts/pin_plan.py --compare $(PIN_PLAN) $(PIN_PLAN_BUILT)
-ifeq ($(LAYOUT),release)
+ifneq ($(LAYOUT),compact)
 	git show $(RELEASE_1_5):views/dsu.lef | python3 scripts/pin_plan.py --command "make pin-plan-check" \
 	  --source "views/dsu.lef of release 1.5, commit $(RELEASE_1_5)" - $(PIN_PLAN_RELEASE_1_5)
 	python3 scripts/pin_plan.py --compare $(PIN_PLAN_RELEASE_1_5) $(PIN_PLAN_BUILT)

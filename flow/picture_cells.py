@@ -9,7 +9,9 @@ cells whose names match the regular expression PATTERN as red squares over
 them, with the register file's fence as a blue frame and the memories as
 dark blue boxes. With "masters", the pattern is matched against the cells'
 masters instead. With PICTURE_KEEPOUT set (um), the keep-out square at the
-die's north-east corner is drawn as an orange frame.
+die's north-east corner is drawn as an orange frame. With PICTURE_SECOND set
+to a second regular expression, the cells that match it and not PATTERN are
+drawn as green dots.
 """
 
 import os
@@ -60,6 +62,8 @@ others = layout.layer(1001, 0)
 marked = layout.layer(1002, 0)
 memories = layout.layer(1003, 0)
 keepout = layout.layer(1004, 0)
+seconds = layout.layer(1006, 0)
+second = re.compile(os.environ["PICTURE_SECOND"]) if "PICTURE_SECOND" in os.environ else None
 count = 0
 for inst in top.each_inst():
     name = inst.cell.name if by_master else inst.property("name")
@@ -70,6 +74,8 @@ for inst in top.each_inst():
     elif name is not None and pattern.match(str(name)) and not physical:
         top.shapes(marked).insert(db.DBox(point.x - 0.7, point.y - 0.7, point.x + 0.7, point.y + 0.7))
         count += 1
+    elif second is not None and name is not None and second.match(str(name)) and not physical:
+        top.shapes(seconds).insert(db.DBox(point.x, point.y, point.x + 0.3, point.y + 0.27))
     elif not physical:
         top.shapes(others).insert(db.DBox(point.x, point.y, point.x + 0.3, point.y + 0.27))
 if count == 0:
@@ -113,7 +119,7 @@ view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.add_missing_layers()
 
 colors = {(1001, 0): 0xb0b0b0, (1002, 0): 0xff2020, (1003, 0): 0x203080, (1004, 0): 0xff9000,
-          (1005, 0): 0x4060ff}
+          (1005, 0): 0x4060ff, (1006, 0): 0x30a040}
 for props in view.each_layer():
     key = (props.source_layer, props.source_datatype)
     props.visible = key in colors

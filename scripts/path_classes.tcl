@@ -59,6 +59,7 @@ set classes [list \
     [list "cpl_ready into the sequencer"        [get_ports cpl_ready] [flops u_seq.*]] \
     [list "desc_* into the sequencer"           [get_ports {desc_valid desc_data[*]}] {}] \
     [list "st_ready into the result buffer"     [get_ports st_ready] {}] \
+    [list "rst_n into the registers"            [get_ports rst_n] {}] \
     [list "operand returns into the operand unit" [get_ports {opa_valid opa_data[*] opb_valid opb_data[*]}] {}] \
     [list "registers to output ports"           {} [all_outputs]] \
     [list "sequencer capture to queue"          [flops u_seq.capture*] [flops {u_seq.queue* u_seq.queue_count*}]] \

@@ -280,4 +280,18 @@ if {$total == 0} {
     puts "vt_mix: FAIL, no standard cell found"
     exit 1
 }
+
+# The share of SLVT cells against the requirements' limit, where one is given
+set slvt_share [expr {100.0 * [lindex $sums 2] / $total}]
+if {[info exists ::env(VT_SLVT_LIMIT)] && $::env(VT_SLVT_LIMIT) ne ""} {
+    if {![string is double -strict $::env(VT_SLVT_LIMIT)]} {
+        puts "vt_mix: FAIL, VT_SLVT_LIMIT $::env(VT_SLVT_LIMIT) is no number"
+        exit 1
+    }
+    if {$slvt_share > $::env(VT_SLVT_LIMIT)} {
+        puts [format "vt_mix: FAIL, SLVT share %.1f %% of %d cells is over %s %%" $slvt_share $total $::env(VT_SLVT_LIMIT)]
+        exit 1
+    }
+    puts [format "SLVT share %.1f %% of %d cells, within %s %%" $slvt_share $total $::env(VT_SLVT_LIMIT)]
+}
 puts "vt_mix: done"
