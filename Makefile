@@ -308,8 +308,8 @@ MEMORY_HOLD_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 memory-hold:
 	python3 scripts/hold_buffers.py $(MEMORY_HOLD_NETLIST) $(if $(MEMORY_HOLD_LIMIT),--memory-limit $(MEMORY_HOLD_LIMIT))
 
-# The requirements hold SLVT to 32 % of the cells. The fast layout's mix is
-# held to that share here, as an own check of its sign-off.
+# The requirements hold SLVT to 32 % of the cells, and the report fails
+# above that share.
 VT_SLVT_LIMIT ?= 32
 
 vt-mix:
@@ -407,14 +407,12 @@ signoff-grades:
 
 # The own checks of one layout. The simulations of the RTL, the unit tests
 # and the port comparison run with release 1.6's layout only, since the
-# other layouts have the same RTL. The loop's slack is taken at each grade,
-# and the threshold mix, with the fast layout's SLVT share against its limit,
-# at the first.
+# other layouts have the same RTL. The loop's slack is taken at each grade.
+# The routed floorplan check holds every layout's SLVT share to 32 %.
 OWN_RTL_CHECKS := $(if $(filter release,$(LAYOUT)),sims test-units port-compare)
 OWN_CHECKS := $(OWN_RTL_CHECKS) check-floorplan-routed equivalence-routed views-check pin-plan-check memory-hold
 OWN_GRADES := "mac-loop-slack MAC_PERIOD_PS=$(MAC_PERIOD_PS) MAC_NETLIST=$(SIGNOFF_OUT)/layout/final.v MAC_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef" \
-              $(if $(SIGNOFF_800),"mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef") \
-              $(if $(filter fast,$(LAYOUT)),vt-mix)
+              $(if $(SIGNOFF_800),"mac-loop-slack MAC_PERIOD_PS=1250 MAC_NETLIST=$(SIGNOFF_800)/layout/final.v MAC_SPEF=$(SIGNOFF_800)/parasitics/SS.spef")
 
 signoff-own:
 	@own=0; \

@@ -16,6 +16,23 @@ dsu,setup_slack_ns,0.180653
 dsu,synth_cells,27410
 dsu,timed_endpoints,24516
 dsu,wire_length_um,236010
+dsu_1000,bench_add_words_per_cycle,1
+dsu_1000,bench_burst_end_ns,313.5
+dsu_1000,bench_burst_start_ns,6.5
+dsu_1000,bench_move_words_per_cycle,1
+dsu_1000,bench_mul_cycles,36
+dsu_1000,cell_area_um2,4790.7
+dsu_1000,core_area_um2,12605.9
+dsu_1000,die_area_um2,13108.6
+dsu_1000,excepted_endpoints,0
+dsu_1000,exceptions,2
+dsu_1000,hold_slack_ns,0.010446
+dsu_1000,period_ns,1
+dsu_1000,power_mw,45.3578
+dsu_1000,setup_slack_ns,0.020226
+dsu_1000,synth_cells,27454
+dsu_1000,timed_endpoints,24516
+dsu_1000,wire_length_um,234340
 dsu_900,bench_add_words_per_cycle,1
 dsu_900,bench_burst_end_ns,348.298
 dsu_900,bench_burst_start_ns,7.221

@@ -10,6 +10,7 @@ import re
 import sys
 
 MACRO = re.compile(r"^fake(regfile|ram)")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Release 1.5's sign-off figures at SS on the workload (release run 33)
 RELEASE_1_5_POWER_MW   = 56.41
@@ -84,7 +85,7 @@ def leakage_by_kind(run):
             fields = line.rstrip("\n").split("\t")
             if len(fields) < 5:
                 fail(f"{table} line {number} can't be read")
-            if MACRO.match(fields[1]):
+            if MACRO.match(fields[1]) or PHYSICAL.match(fields[1]):
                 continue
             match = re.search(r"_ASAP7_75t_(SL|L|R)$", fields[1])
             if not match:
