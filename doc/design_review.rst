@@ -113,6 +113,24 @@ derivative's released layout, and L5 to L12 are cases that were worked
 without a fault. The fix that L1 proposed missed the lead in development
 run c4, and another took its place.
 
+Release 1.8 adds the 1 GHz grade, a third layout of release 1.6's RTL
+synthesized at 1.0 ns in release 1.6's place in the chip (Manacor-DSU
+Specification, section 1 GHz grade). Its plan was reviewed before its
+released layout by a reviewer with no part in it, who worked through every
+path class of release 1.6's routed layout at 1.0 ns against what the plan
+claims to win back, the same layout with every cell SLVT and with the
+failing paths swapped to SLVT, the 1.0 ns synthesis with ideal clocks, the
+Liberty delays and leakage of the three flavors, the SLVT count, hold at FF
+with faster cells, the port paths and their reference register, the scan
+enable's layout budget, the split SRAM clock taps with their new fallback,
+the MAC loop and the power and drop estimates. The figures were computed
+again from release 1.6's layout, sign-off's extraction of it, the 1.0 ns
+synthesis and the kit's views. The grade's own layout runs were not read.
+Its findings are M1 to M13. M1 to M4 are faults of the plan. M2 and M4 were
+fixed in the plan. M1 and M3 are kept as planned and are closed by the
+released layout's sign-off figures, and the run record lists what they
+leave open. M5 to M13 are cases that were worked without a fault.
+
 Findings
 ========
 
@@ -1236,6 +1254,164 @@ run confirms. R13 was found in the RTL after the review.
      - No fault.
      - ``make check-floorplan LAYOUT=compact`` in the continuous integration
        suite (``compact-place``).
+   * - M1
+     - The ``cpl_ready`` class at 1.0 ns with the RTL unchanged. On release
+       1.6's routed layout at 1.0 ns the path from ``cpl_ready`` to
+       ``u_seq.stores_done[4]`` has -71.0 ps, and -52.7 ps with every cell of
+       that layout SLVT. The 1.0 ns synthesis keeps a ripple of four full
+       adders behind ``cpl_ready`` and misses by 81.4 ps with ideal clocks and
+       no wires, and by 5.9 ps with every cell SLVT. The routed layout adds
+       about 53 ps of clock variation against the reference register and
+       25 ps for the pin and the input buffer, so the class would end 60 to
+       80 ps short of zero. ``stores_done`` is a port register, so useful
+       skew is bounded by sign-off's 50 ps at port registers.
+     - Serious
+     - No change of the RTL. The repair after the clock tree rebuilt 135
+       cones of logic in development run g3, that behind ``cpl_ready``
+       among them, so that the port reaches ``stores_done`` through eight
+       cells, a majority gate and two XORs among them, in place of the
+       ripple. The routed netlist is proved equal to the RTL. On sign-off's extraction of run 37w the class has +27.2 ps
+       and the whole layout +20.2 ps. The case stands as the reason why the
+       grade's setup margin rests on the repair's restructuring (run record
+       "1 GHz grade").
+     - ``make path-classes LAYOUT=fast`` at placement, after the tree and at
+       global route in development runs g3 and g4, sign-off's setup in run
+       37w, and ``make equivalence-routed LAYOUT=fast``.
+   * - M2
+     - SLVT flip-flops in the plan. Synthesis, the scan swap and every repair
+       of the flow bar them (``DONT_USE_CELLS`` bars every scan flip-flop
+       master and ``DFF*_SL``), and the first round of the ECO reads the same
+       list, so the plan's row could be met only by the ECO's second round.
+       The plan gave an SLVT flip-flop 2.7 times its LVT leakage, where the
+       kit's SS Liberty gives ``SDFHx1`` 80.8 against 12.7 nW, 6.4 times.
+     - Minor
+     - The row now says what the flow does: the second round of the ECO,
+       which changes thresholds only and sets no list of barred cells, may
+       give a flip-flop SLVT where its setup repair needs it. In run 37w it
+       gave one (``SDFHx1_ASAP7_75t_SL``). The leakage factor is corrected to
+       6.4.
+     - ``make check-floorplan-routed LAYOUT=fast`` (``flops_vt``) and ``make
+       vt-mix LAYOUT=fast``.
+   * - M3
+     - The reference register that ``ECO_VT_KEEP_REFERENCE`` keeps. The
+       ECO picks the port delays' reference register in its own session with
+       both corners loaded, and sign-off picks it again on the final layout,
+       one corner a session. On release 1.6's layout the picks differ
+       (``u_seq.entries[7][14]`` in the ECO, ``u_rf.g_entry[13].value_q[11]``
+       at SS and ``u_rf.g_entry[15].value_q[20]`` at FF in sign-off's
+       reading), and 24 registers at SS lie within 0.1 ps of the mean. The
+       router's timer also reads the worst port class 2.4 ps better than
+       sign-off's on the same data, more than the second round's guard band
+       of 2 ps.
+     - Minor
+     - Kept as planned. The keep makes the ECO's own timing of the port
+       paths stable through the swaps, which is what its take-backs need,
+       and sign-off's figures decide: run 37w has +20.2 ps of setup, over
+       the ECO margin of 20 ps, and +10.4 ps of hold at FF. The difference of
+       the two readings is listed in the run record as a weakness of the
+       ECO margin, which sign-off's figure, not the ECO's, must show.
+     - Sign-off's ``setup_slack_ns`` and ``hold_slack_ns`` of ``dsu_1000``
+       in run 37w and in the release run.
+   * - M4
+     - The section's text against its table. The table's slacks are -32.3 to
+       -71.0 ps, where the text said 70 to 110 ps, and 91 ps must be won
+       back on the worst class with the ECO margin, not 111 ps. "MAC, other",
+       the result SRAM outputs and ``rst_n`` (-42.2 ps at 1.0 ns) were
+       missing, and the section cited development runs and a run record that
+       did not exist yet.
+     - Minor
+     - The text and the table are corrected, and the path classes now have
+       a class for ``rst_n``. The run record "1 GHz grade" holds every run
+       that the section cites.
+     - ``make path-classes`` (run g0 again with the ``rst_n`` class).
+   * - M5
+     - Worked without a fault: the other classes. With every logic cell of
+       release 1.6's layout SLVT the MAC loop has +124.9 ps and the west
+       outputs +185.8 ps. The 1.0 ns synthesis gives ``desc_*`` +44.8 ps,
+       the adder +192.7 ps and the result SRAM inputs +98.0 ps with ideal
+       clocks. ``st_ready`` to the drain's SRAM read inputs (-55.9 ps on
+       release 1.6's layout) closes by thresholds. The port registers lie
+       within 16.6 ps of the mean arrival at SS, and every value of the
+       1,000 MHz column of the budgets was computed again.
+     - None
+     - No fault.
+     - ``make path-classes LAYOUT=fast`` and sign-off's setup.
+   * - M6
+     - Worked without a fault: the table of Liberty delays. All 24 values
+       were computed again from the kit's SS Liberty and agree within 0.1 ps.
+     - None
+     - No fault.
+     - None needed.
+   * - M7
+     - Worked without a fault: the SLVT share and leakage. A greedy swap of
+       every cell on paths under 20 ps to SLVT on release 1.6's layout needs
+       16.0 % SLVT, against the limit of 32 %. About 4,800 more SLVT cells at
+       75 nW and half of the flip-flops LVT would add about 0.42 mW of
+       leakage, within the plan's estimate of up to 0.5 mW.
+     - None
+     - No fault.
+     - ``make vt-mix LAYOUT=fast`` (held to 32 %) and ``make
+       check-floorplan-routed LAYOUT=fast``.
+   * - M8
+     - Worked without a fault: hold at FF with faster cells. With every
+       logic cell of release 1.6's layout SLVT and the flip-flops LVT, hold
+       at FF is +6.6 ps with 16 endpoints under 10 ps, the stream SRAM inputs
+       +13.5 ps and the result SRAM inputs +6.6 ps, all above the repair
+       margin of 5 ps. The hold repair's setup margin of 105 ps matches
+       release 1.6's 125 ps less the smaller ECO margin.
+     - None
+     - No fault.
+     - Sign-off's hold at FF and SS and ``make memory-hold LAYOUT=fast``.
+   * - M9
+     - Worked without a fault shown: the earlier tap of a short SRAM clock
+       pin. The fallback moves the buffer to the nearest tap earlier by the
+       shortfall and 2 ps, halfway to its gate, and stops the flow where none
+       is left. A tap that also clocks flip-flops takes half a wire and a
+       buffer's input after the tree was balanced, which delays those
+       flip-flops before hold repair.
+     - None
+     - No fault. The FLW 966 lines of the tree's log give each pin's tap and
+       advance, and the run record lists them.
+     - The log of the tree in runs g3 and g4 and ``make memory-hold
+       LAYOUT=fast``.
+   * - M10
+     - Worked without a fault: the scan enable's layout budget. The 1 GHz
+       constraints change only the ``-max`` input delay of ``scan_en``, to
+       569 ps, so that its tree keeps 396 ps after the uncertainty, as in
+       release 1.6's layout. Both sign-off modes hold ``scan_en`` constant, so
+       no sign-off check times it, and the shift mode's 5,965 ps cover it.
+     - None
+     - No fault.
+     - Sign-off's ``sdc`` and ``constrained`` checks of ``dsu_1000``.
+   * - M11
+     - Worked without a fault: the MAC accumulation loop. It has -65.0 ps on
+       release 1.6's layout at 1.0 ns, +124.9 ps with every logic cell SLVT,
+       and +205.2 ps in the 1.0 ns synthesis with ideal clocks.
+     - None
+     - No fault.
+     - ``make mac-loop-slack LAYOUT=fast`` at 1,000 ps in the grade's own
+       checks.
+   * - M12
+     - Worked without a fault: the power and drop estimates. The kit's SRAM
+       model scales with the clock (1.124 from 800 to 900 MHz), so the
+       scaling to 45.3 mW holds, and the total stays under 49 mW even with
+       the standard cells 30 % higher. The idle estimate leaves out the extra
+       leakage and is about 2.2 mW with it, under 6.90 mW. The drop scales to
+       0.80 % and 1.20 %, and to 0.96 % and 1.43 % if the worst spot followed
+       a 31 % rise of the cells' current.
+     - None
+     - No fault. The idle estimate now counts the extra leakage.
+     - ``make power-targets LAYOUT=fast`` and ``make ir-chipfeed
+       LAYOUT=fast``.
+   * - M13
+     - Worked without a fault: the limits and configuration. The grade's
+       limits differ from the 900 MHz grade's in the period only, the port
+       budgets stay absolute, and the configuration passes 1000 ps to the
+       functional constraints and names the 1.0 ns synthesis and the grade's
+       layout.
+     - None
+     - No fault.
+     - Sign-off's lock and ``sdc`` checks of ``dsu_1000``.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding before J8 concerned.

@@ -667,6 +667,73 @@ moves from release 1.6 to the derivative takes the new LEF, Liberty models,
 GDS, netlist and SPEF together, times the copies again with the new models
 and routes to the new pin places.
 
+1 GHz grade
+===========
+
+Release 1.8 adds a layout for a chip that clocks the unit at 1 GHz, a third
+layout of release 1.6's RTL, synthesized at 1.0 ns (Manacor-DSU
+Specification, section 1 GHz grade). It takes release 1.6's place in the
+chip: its outline, keep-out, ports, pins, pin order and grid are release
+1.6's, so it replaces release 1.6's layout in the same place, with the same
+routes to its pins and the same chip-feed points. Its ports have the same
+budgets in picoseconds, so the descriptor inputs keep 320 ps and the
+completion outputs 350 ps inside the macro. Its figures below are from
+workspace run 37w of the run records (run record "1 GHz grade").
+
+The layout that a chip takes at each clock is given in the following table.
+Every layout is the same ``dsu`` module with the same behaviour at every
+port.
+
+=========  ====================================  ======================  ==================
+Clock      Layout                                Views                   Configuration
+=========  ====================================  ======================  ==================
+800 MHz    release 1.6, or the compact           ``views/``,             ``dsu``,
+           derivative where area binds           ``views/compact/``      ``dsu_compact``
+900 MHz    release 1.6, or the compact           ``views/``,             ``dsu_900``,
+           derivative where area binds           ``views/compact/``      ``dsu_compact_900``
+1,000 MHz  the 1 GHz grade                       ``views/fast/``         ``dsu_1000``
+=========  ====================================  ======================  ==================
+
+The 1 GHz grade is signed off at 1 GHz only. A chip that runs it slower
+keeps its timing, but it pays the grade's higher leakage for nothing, so it
+should take release 1.6's layout.
+
+Sign-off's power on the workload run at SS at 1 GHz and the idle power of
+the routed netlist are given in the following table, for one copy and for
+sixteen. Every SRAM figure is an estimate, as for release 1.6.
+
+==================================================  ==========  ===========
+Part                                                1 GHz       16 copies
+==================================================  ==========  ===========
+standard cells, from the workload's activity        8.32 mW     133.0 mW
+SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
+SRAMs, the kit's typical model at the workload      19.04 mW    304.7 mW
+sign-off's total, which adds both SRAM parts        45.36 mW    725.7 mW
+idle, without the fixed SRAM power                  1.71 mW     27.3 mW
+==================================================  ==========  ===========
+
+The chip budgets the standard cells and the specification's SRAM figure,
+26.3 mW a copy and 421.0 mW for sixteen. Leakage at SS is 0.91 mW a copy,
+of which the standard cells give 0.140 mW, against 0.118 mW in release 1.6.
+Of the standard cells' leakage, SLVT cells give 25.9 %, LVT cells 40.2 % and
+RVT cells 33.9 %, from 501, 4,034 and 27,590 cells.
+
+Fed where chip straps 45.6 um apart cross the M9 straps at y = 22.8 and
+68.4 um, as for release 1.6, the drop at 1 GHz is 0.90 % on VDD and 1.16 %
+on VSS (``make ir-chipfeed LAYOUT=fast``), within the macro's share of
+2.0 %, against 0.85 % and 1.09 % for release 1.6 at 900 MHz. Each rail draws
+72.0 mA, and one crossing carries at most 7.00 mA (VDD, at x = 139.32 um,
+y = 22.8 um) and 6.27 mA (VSS, at x = 39.42 um, y = 68.4 um). Fed over all
+of its M9 straps, the drop is 0.59 %.
+
+The grade's views are written by ``make views LAYOUT=fast`` into
+``build/views_fast/``, with the same file names as release 1.6's, and its LEF
+and Liberty models are committed in ``views/fast/``. A chip that moves from
+release 1.6 to the grade takes the new Liberty models, GDS, netlist and SPEF
+together and times the copies again with the new models. Its LEF has release
+1.6's pins. The grade's hold at FF is +10.4 ps and its setup at SS +20.2 ps,
+so the ECO margin at 1 GHz is 20 ps in place of 40 ps.
+
 Known limits
 ============
 

@@ -17,8 +17,9 @@ placed sixteen times on the chip. The unit is one flat hard macro on ASAP7. It
 runs on one clock, ``clk``, and has a scan shift mode at 100 MHz. It comes in
 two speed grades from one layout: 800 MHz (1.25 ns), the grade of the
 requirements, and 900 MHz (1.111 ns). The layout is built at the 900 MHz
-grade's period and signed off at both. Sign-off has one level, ``dsu``, whose
-top module is ``dsu``.
+grade's period and signed off at both. A 1 GHz grade (1.0 ns) is a layout of
+its own in the same place (section 1 GHz grade). Sign-off has one level,
+``dsu``, whose top module is ``dsu``.
 
 The unit executes descriptors for packed and zoned decimal add, subtract,
 compare, multiply, shift and round, numeric move and edit. Operands A and B
@@ -38,8 +39,9 @@ table.
 ==========================  ====================================================
 Target                      Value
 ==========================  ====================================================
-Functional mode ``func``    ``clk`` at 1.25 ns (800 MHz grade) or 1.111 ns
-                            (900 MHz grade), ``scan_en`` held at 0
+Functional mode ``func``    ``clk`` at 1.25 ns (800 MHz grade), 1.111 ns
+                            (900 MHz grade) or 1.0 ns (1 GHz grade),
+                            ``scan_en`` held at 0
 Shift mode ``shift``        ``clk`` at 10 ns, ``scan_en`` held at 1
 Clock uncertainty           35 ps for setup and 10 ps for hold, in both modes
 On-chip variation           5% early and late, on cells and nets
@@ -52,7 +54,7 @@ Signal routing              M1 to M7
 Supply routing              M8 and M9, with the supply pins on M9
 Keep-out                    15 x 15 um at the north-east corner
 Static IR drop              3% of the supply on each rail at SS
-Port budgets                the same in picoseconds at both grades
+Port budgets                the same in picoseconds at every grade
 Threshold voltage mix       SLVT at most 32% of cells, LVT unrestricted
 Planned size                about 26,000 cells at 16 lanes and six SRAM
                             macros
@@ -1616,6 +1618,210 @@ inputs. The memory inputs are held to release 1.5's hold cells, at most 2
 at the stream SRAMs and 11 at the result SRAMs, by ``make memory-hold
 LAYOUT=compact`` on the final netlist.
 
+1 GHz grade
+===========
+
+The 1 GHz grade is a third layout of release 1.6's RTL for a chip that
+clocks the unit at 1.0 ns. It takes release 1.6's place in the chip: the
+outline, the memory places, the register file's fence, the keep-out, the
+grid, the spare lattice, the ports, the pins and their order are release
+1.6's, and sign-off's frozen check compares them with release 1.6's routed
+layout. Its configuration is ``dsu_1000``, with the functional mode at
+1.0 ns and the shift mode. The RTL is unchanged. The netlist is synthesized
+again at 1.0 ns, beside release 1.6's synthesis at 1.111 ns, which the other
+two layouts keep. Its settings are in ``flow/fast.mk``, which includes
+release 1.6's, and its layout constraints in ``constraints/flow_1000.sdc``.
+``make`` builds it with ``LAYOUT=fast``.
+
+Starting point
+--------------
+
+Release 1.6's routed layout, timed at 1.0 ns on sign-off's extraction of
+its 900 MHz build, gives the slack of each class of paths in the following
+table (``make path-classes``, development run g0 of the run records).
+Nearly every class misses by 60 to 70 ps, because the timing ECO raised the
+threshold of every cell that had more slack than 40 ps at 900 MHz.
+
+===================================  ==========  =================================================
+Class                                Slack (ps)  Worst path
+===================================  ==========  =================================================
+``cpl_ready`` into the sequencer     -71.0       ``cpl_ready`` to ``u_seq.stores_done``
+``desc_*`` into the sequencer        -32.3       ``desc_valid`` to ``u_seq.capture``
+``st_ready`` into the result buffer  -67.5       ``st_ready`` to ``u_seq.result_freed``
+``rst_n`` into the registers         -39.9       ``rst_n`` to ``u_rbuf.st_last``
+operand returns                      +60.0       ``opb_valid`` to ``u_bbuf.capture_data``
+registers to output ports            +57.8       ``u_seq.cpl_data`` to ``cpl_data``
+sequencer                            -69.1       ``u_seq.capture`` to ``u_seq.queue``
+MAC accumulation loop                -65.0       ``u_mac.acc_q`` to ``u_mac.acc_q``
+MAC, other                           -67.4       ``u_mac.mult_q`` to ``u_mac.acc_q``
+adder word carry                     -69.0       ``u_seq.schedule_q`` to ``u_add.out_sum``
+register file read ports             -57.9       ``u_rf.g_entry.value_q`` to ``u_mac.build_sum``
+into SRAM address and enables        -68.9       ``u_pack.hold_read`` to the result SRAM's ``wen_in``
+edit unit                            -69.0       ``u_seq.edit_start_q`` to ``u_edit.out_bytes``
+pack unit                            -60.0       ``u_seq.word_stored`` to ``u_pack.final_queue``
+stream SRAM outputs                  +163.2      stream SRAM read data into the alignment pipes
+result SRAM outputs                  +614.7      result SRAM read data into the store register
+===================================  ==========  =================================================
+
+The classes miss by up to 71 ps, so with the grade's ECO margin of 20 ps up
+to 91 ps must be won back, by synthesis at the new period, by the repairs of
+the layout with all three thresholds and by the timing ECO. The
+``cpl_ready`` class is the hardest. Synthesis at 1.0 ns keeps a ripple of
+four full adders in the store count behind it, which misses by 5.9 ps with
+every cell SLVT and ideal clocks (design review, M1), so that class closes
+only if the repair after the tree restructures the cone. The plan keeps the
+RTL and judges the class at placement, after the tree and at global route.
+
+Budgets
+-------
+
+The port delays are absolute, so at 1.0 ns the descriptor inputs keep 320 ps
+and the completion outputs 350 ps inside the macro, 285 and 315 ps after the
+setup uncertainty of 35 ps. These are the tightest budgets of the grade. The
+1,000 MHz column of section Timing budgets gives the rest. ``cpl_ready``
+reaches the sequencer's store count through about ten gates, and at 900 MHz
+it had 396 ps, so the grade takes it from 111 ps of logic that synthesis
+at 1.0 ns and the repairs must shorten.
+
+The scan enable is held at 0 in the functional mode and timed at 100 MHz in
+the shift mode. The layout constraints of release 1.6 time it at full speed
+with the 680 ps of the other ports, so that the layout buffers it for speed.
+At 1.0 ns that leaves 285 ps for its tree to 5,753 scan enable pins, which
+the repair after the clock tree cannot reach. Its full-speed budget in the
+1 GHz grade's layout constraints is therefore 431 ps, as in release 1.6's
+layout at 900 MHz (an input delay of 569 ps). Sign-off's modes are
+unchanged.
+
+Threshold voltage plan
+----------------------
+
+The kit's SS libraries give the delays in the following table, at an input
+slew of 20 ps and the third load of each table. SLVT takes about 18 % off
+LVT, and LVT about 24 % off RVT.
+
+==========================  ========  ========  ========
+Arc at SS                   RVT (ps)  LVT (ps)  SLVT (ps)
+==========================  ========  ========  ========
+``SDFHx1`` clock to ``QN``  97.7      72.6      58.0
+``DFFHQNx1`` clock to QN    95.2      70.9      56.7
+``NAND2x1``                 29.5      23.1      19.1
+``INVx2``                   26.3      21.2      17.9
+``XOR2x1``                  45.7      34.5      27.8
+``AO22x1``                  51.1      38.9      31.6
+``BUFx4f``                  43.7      34.3      28.6
+``HB1xp67``                 39.5      30.8      25.5
+==========================  ========  ========  ========
+
+The plan gives each class the flavor in the following table. It differs
+from release 1.6's plan (section Threshold voltage plan) in the flip-flops,
+which may take SLVT in the ECO's second round, whose setup repair changes
+thresholds only and bars no cell, and in the ECO's setup margin of 20 ps.
+
+===================  ==================================  ==========================================
+Class                Flavor                              Reason
+===================  ==================================  ==========================================
+Flip-flops           LVT as built, RVT where the ECO     A flip-flop in SLVT gains 15 ps on every
+                     finds slack, SLVT where the ECO's   path that starts there, for about 6.4
+                     threshold-only repair needs it      times its LVT leakage. Synthesis and the
+                                                         flow's repairs bar SLVT flip-flops.
+Clock tree and       LVT                                 The tree delays both ends of every path
+gates                                                    alike, and it is built and balanced in
+                                                         LVT. The port budgets count from its mean
+                                                         arrival.
+Logic and buffers    as synthesis at 1.0 ns and the      Synthesis and every repair take all three
+                     repairs pick them, then RVT or LVT  thresholds. The ECO then raises each cell
+                     where the slack allows              as far as its slack allows.
+Hold cells           RVT                                 Their delay is their function.
+Spare cells          RVT                                 As in release 1.6.
+===================  ==================================  ==========================================
+
+Synthesis at 1.0 ns gives 27,460 cells, 44 more than at 1.111 ns, with
+2,105 SLVT cells (7.7 %) against 1,212. The layout's repairs raise the
+share, and the ECO's swaps lower it again. The requirements' limit of 32 %
+is held by the floorplan check on the placed and the routed layout and by
+``make vt-mix LAYOUT=fast``.
+
+The ECO's swaps of release 1.6 (section Threshold voltage plan) are kept
+with one change. The input and output delays count from the clock arrival
+at one reference register, which the constraints pick when they are read.
+A swap on that register's clock leaf changes the load of the leaf's buffer,
+so it moves the slack of every port path while no cell of those paths
+changes, and the take-backs can't trace it. In development run g3, the
+descriptor inputs' hold at FF fell from 10.1 to 9.7 ps in this way, under
+the margin of 10 ps, and every swap of both rounds was taken back. The
+cells on that leaf therefore keep their flavor
+(``ECO_VT_KEEP_REFERENCE``).
+
+Hold
+----
+
+The faster cells shorten the short paths too. Hold is repaired after the
+tree and on the global routes with a margin of 5 ps at FF, and the repair
+keeps 105 ps of setup slack on the paths through its cells, the grade's
+ECO margin and the SS delay of one delay cell at a memory input. The ECO
+repairs hold to 10 ps at FF, as in release 1.6, since sign-off's extraction
+and flat timing at the chip read a block's hold a few picoseconds worse.
+
+SRAM clock taps
+---------------
+
+The stream SRAM clock pins take the split taps of the compact derivative
+(section Compact derivative), so that release 1.6's hold cells at the stream
+SRAM inputs (design review, K1) are fixed at their cause in this layout too.
+On release 1.6's floorplan the B pair's nearest early tap can be a leaf of
+the tree. There a pin gained 17.3 ps of the 20 ps lead with the strongest
+buffer in development run g1, and the flow stopped. A pin that is still
+short after the stronger buffers now takes the nearest tap that is earlier
+by the shortfall, halfway to its gate, up to three times, before the flow
+stops. The memory inputs are held to at most 2 hold cells at the stream
+SRAMs and 11 at the result SRAMs by ``make memory-hold LAYOUT=fast``.
+
+Power and drop
+--------------
+
+Release 1.6 takes 42.69 mW on the workload at SS at 900 MHz, of which the
+six SRAMs' fixed 18 mW and 0.89 mW of leakage do not scale with the
+frequency. The rest, 23.80 mW, scales to 26.44 mW at 1 GHz, so the estimate
+is 45.3 mW before the grade's own cells. The faster cells, more repair
+buffers and a higher SLVT share add an estimated 1 mW of switching and up to
+0.5 mW of leakage, about 47 mW against the grade's limit of 56.4 mW, release
+1.6's 900 MHz target of 50.8 mW scaled by the frequency. The idle unit's
+power scales with the free-running clock tree and the 329 flip-flops of
+its wake logic, about 1.8 mW, and about 2.2 mW with the extra leakage,
+against the limit of 6.90 mW.
+
+The static drop scales with the current. Release 1.6 dropped 0.73 % on VDD
+fed over its straps and 1.09 % on VSS with the chip feed, so the estimate at
+about 47 mW is 0.8 % and 1.2 %, within the locked 3 % and the chip-feed
+share of 2.0 %.
+
+Results
+-------
+
+The grade's released layout is development run g4, signed off in workspace
+run 37w (run record "1 GHz grade"). Its figures against the estimates above
+are given in the following table.
+
+=======================================  ====================  ===================
+Figure                                   Estimate              Run 37w
+=======================================  ====================  ===================
+setup at SS                              at least +20 ps       +20.2 ps
+hold at FF                               at least +10 ps       +10.4 ps
+``cpl_ready`` class on sign-off's        at least +20 ps       +27.2 ps
+extraction
+MAC loop                                 reported              +23.8 ps
+workload power at SS                     about 47 mW           45.36 mW
+idle power at SS                         about 2.2 mW          1.71 mW
+standard-cell leakage at SS              up to 0.62 mW         0.140 mW
+SLVT share                               at most 32 %          1.6 %
+drop, fed over the straps                0.8 %                 0.59 %
+drop with the chip feed                  1.2 %                 1.16 % VSS
+memory-input hold cells                  at most 2 and 11      0 and 0
+=======================================  ====================  ===================
+
+The ECO's swaps raised all but 501 cells from SLVT and all but 330
+flip-flops to RVT, so the leakage stays far under the estimate.
+
 Timing budgets
 ==============
 
@@ -1627,21 +1833,21 @@ picoseconds at both grades. A budget for an input covers the wire, the logic
 and the setup of the first register. A budget for an output covers the clock
 to output of the last register and the wire.
 
-===========================================  =========================================  ==============  ==============
-Path                                         Derivation                                 800 MHz         900 MHz
-===========================================  =========================================  ==============  ==============
-register to register                         (T - 35 - setup of about 30) / 1.05        about 1,130 ps  about 996 ps
-``desc_*``, ``cpl_ready``, ``rst_n`` in      T - 680 - 35                               535 ps          396 ps
-``desc_ready``, ``cpl_*`` out                T - 650 - 35                               565 ps          426 ps
-``opa_*``, ``opb_*``, ``st_ready`` in        T - 500 - 35                               715 ps          576 ps
-``opa_ready``, ``opb_ready``, ``st_*`` out   T - 500 - 35                               715 ps          576 ps
-``st_ready`` to drain SRAM read inputs       T - 500 - 35 - 55                          660 ps          521 ps
-``scan_*`` in shift mode                     10,000 - 4,000 - 35                        5,965 ps        5,965 ps
-SRAM read to first register                  T - 240 - 35 - setup and derate of 45      about 930 ps    about 791 ps
-register to SRAM input, setup                (T - 35 - 55 - 50 lead) / 1.05             about 1,060 ps  about 925 ps
-register to SRAM input, hold                 55 + 10 - lead                             65 ps - lead    65 ps - lead
-register to clock gate enable                T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps
-===========================================  =========================================  ==============  ==============
+===========================================  =========================================  ==============  ==============  ==============
+Path                                         Derivation                                 800 MHz         900 MHz         1,000 MHz
+===========================================  =========================================  ==============  ==============  ==============
+register to register                         (T - 35 - setup of about 30) / 1.05        about 1,130 ps  about 996 ps    about 890 ps
+``desc_*``, ``cpl_ready``, ``rst_n`` in      T - 680 - 35                               535 ps          396 ps          285 ps
+``desc_ready``, ``cpl_*`` out                T - 650 - 35                               565 ps          426 ps          315 ps
+``opa_*``, ``opb_*``, ``st_ready`` in        T - 500 - 35                               715 ps          576 ps          465 ps
+``opa_ready``, ``opb_ready``, ``st_*`` out   T - 500 - 35                               715 ps          576 ps          465 ps
+``st_ready`` to drain SRAM read inputs       T - 500 - 35 - 55                          660 ps          521 ps          410 ps
+``scan_*`` in shift mode                     10,000 - 4,000 - 35                        5,965 ps        5,965 ps        5,965 ps
+SRAM read to first register                  T - 240 - 35 - setup and derate of 45      about 930 ps    about 791 ps    about 680 ps
+register to SRAM input, setup                (T - 35 - 55 - 50 lead) / 1.05             about 1,060 ps  about 925 ps    about 819 ps
+register to SRAM input, hold                 55 + 10 - lead                             65 ps - lead    65 ps - lead    65 ps - lead
+register to clock gate enable                T - 35 - gate setup - gate clock advance   under 1,215 ps  under 1,076 ps  under 965 ps
+===========================================  =========================================  ==============  ==============  ==============
 
 The register-to-register budget covers the clock to output of the launching
 register. It bounds the two one-cycle loops of section Pipeline. The 900 MHz

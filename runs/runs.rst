@@ -166,6 +166,18 @@ c4   1.6 RTL, 127.2 x 78.8  ECO 40 ps  +41.5      0         +10.2               
 36   6bc332a, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
 36   6bc332a, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
 36   6bc332a, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
+g0   1.6 layout at 1 GHz    extracted  -71.0      -37,459                             release 1.6 timed at 1.0 ns
+g1   1.6 RTL at 1.0 ns      placed     -82.5      -4,442                              stopped in the tree step
+g2   1.6 RTL at 1.0 ns      tree       -82.7      -4,682                              repair taken back
+g2   1.6 RTL at 1.0 ns      global     -79.6      -4,568                              scan enable at 285 ps
+g3   1.6 RTL at 1.0 ns      placed     -5.9       -12.5     -13.6                     scan enable at 431 ps
+g3   1.6 RTL at 1.0 ns      tree       +14.6      0         -1.6
+g3   1.6 RTL at 1.0 ns      global     +14.5      0         -5.4       21
+g3   1.6 RTL at 1.0 ns      routed     +31.5      0                              0    flow's own extraction
+g3   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +10.1                0    all swaps taken back
+g3   1.6 RTL at 1.0 ns      sign-off   +20.4      0         +10.2                0    1 GHz, no record row
+g4   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +9.9                 0    reference leaf kept
+37w  6ade4d2, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, 51.8 %, record
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -349,6 +361,16 @@ Run 36 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of the
 release commit of release 1.7, named in the README, which built and signed
 off both layouts (run record "Releases under the release bars").
 
+Runs g0 to g4 are development runs of release 1.8's 1 GHz grade, the third
+layout of release 1.6's RTL, synthesized at 1.0 ns in release 1.6's outline
+(run record "1 GHz grade"). Their setup is at 1,000 ps, by the path classes
+of the functional mode before the ECO and by the ECO's own timing on
+sign-off's extraction after it. Run g0 is release 1.6's routed layout
+timed at 1.0 ns. Run g4 repeats run g3's ECO on the same routed layout. Run
+37w is sign-off of run g4's layout in the workspace with ``--record``, on
+the flow and settings of commit 6ade4d2, with its views committed in ec35aef. It wrote
+the grade's rows of runs/signoff.csv.
+
 Records
 =======
 
@@ -416,4 +438,8 @@ Record                        Runs        Decision
 ``compact.rst``               c1 to c4,   the compact derivative in 10,480.1 um2: fence shape by
                               36w         global route, M5 track offsets of the SRAMs, SRAM clock
                                           taps split between tap and gate
+``grade_1000.rst``            g0 to g4,   the 1 GHz grade in release 1.6's outline: an earlier tap
+                              37w         for a short SRAM clock pin, the scan enable's layout
+                                          budget, the port paths' reference leaf kept through the
+                                          threshold swaps
 ============================  ==========  ==========================================================

@@ -12,43 +12,45 @@ chip, with the same outline, ports and pins and the same behaviour at every
 port. Release 1.7 adds a compact derivative for floorplans bound by area, a
 second layout of release 1.6's RTL in at most four fifths of its die, with its
 own configurations `dsu_compact` (800 MHz) and `dsu_compact_900` (900 MHz).
-Release 1.6's layout is unchanged.
+Release 1.8 adds a 1 GHz grade, a third layout of release 1.6's RTL
+synthesized at 1.0 ns in release 1.6's outline, pins and pin order, with its
+configuration `dsu_1000`. The layouts of releases 1.6 and 1.7 are unchanged.
 
 <img src="runs/layout_release.png" alt="Routed layout of release 1.6 with its memories, fence, keep-out and spare cells" width="360">
 
 The picture shows release 1.6's routed layout, with the SRAMs in dark blue, the
 register file's fence in blue, the keep-out in orange and the spares in red.
 
-This is release 1.7, commit 6bc332a. Its release run signs off all four
-configurations: release 1.6's layout at 900 and 800 MHz, unchanged, and the
-compact derivative at both grades in 10,480.1 um2, 80 % of release 1.6's
-die, within release 1.6's power and with no hold cell at the stream SRAMs'
-inputs (runs/compact.rst).
+This is release 1.8, whose release run is named in runs/release.rst. The 1 GHz
+grade signs off at 1.0 ns with +20.2 ps of setup at SS, 45.36 mW on the
+workload against its limit of 56.4 mW and 1.6 % SLVT cells, with no hold cell
+at any SRAM input (runs/grade_1000.rst).
 
 ## Targets and results
 
-The figures come from run 36, `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of commit 6bc332a, which rebuilt release 1.6's layout with run
-35's figures and the derivative's with those of workspace run 36w
-(runs/runs.rst). Timing is sign-off's, with 5 % OCV. Release
-1.6's full table, with release 1.5's figures, is in runs/release.rst.
+Release 1.6's figures come from run 36, `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of release 1.7's commit, which repeated run 35 exactly. The
+compact derivative's come from the same run, and the 1 GHz grade's from run
+37w, sign-off in the workspace with `--record` (runs/runs.rst). Timing is
+sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
+1.6's full table are in runs/release.rst.
 
-| Target | Limit | 1.6, 900 MHz | 1.6, 800 MHz | compact, 900 MHz | compact, 800 MHz |
+| Target | Limit | 1.6, 800 MHz | 1.6, 900 MHz | compact, 900 MHz | 1 GHz grade |
 |---|---|---|---|---|---|
-| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed |
-| Die area | 13,108.6 um2, frozen (1.6); at most 10,486.8 um2 (compact) | 13,108.6 um2 (143.64 x 91.26 um) | the same layout | 10,480.1 um2 (129.384 x 81.0 um) | the same layout |
-| Utilization of the routed design | 50 % within two points (1.6); reported (compact) | 51.8 % | the same layout | 64.5 % | the same layout |
-| Setup at SS 0.63 V 100 C | slack >= 0, and >= 40 ps at 900 MHz for ECOs | +41.7 ps | +180.7 ps | +42.2 ps | +181.2 ps |
-| Hold at FF and at SS | slack >= 0 | +10.7 ps, +34.8 ps | the same | +10.2 ps, +32.0 ps | the same |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +5,434.1 ps, +10.7 ps | the same | +5,433.4 ps, +10.2 ps | the same |
-| Multiply-accumulate loop, setup at SS | reported | +51.7 ps | +190.7 ps | +50.2 ps | +189.2 ps |
-| Power on the workload at SS | at most 50.8 mW at 900 MHz (1.6); at most 1.6's 42.69 mW at 900 MHz (compact) | 42.69 mW | 40.06 mW | 42.61 mW | 39.99 mW |
-| Idle power at SS, without the fixed 3 mW per SRAM | at most 6.90 mW at 900 MHz | 1.61 mW | 1.54 mW | 1.57 mW | 1.50 mW |
-| Leakage of the standard cells at SS | at most 0.1244 mW | 0.1175 mW | the same layout | 0.1117 mW | the same layout |
-| Static IR drop per rail; macro's share with the chip feed | <= 3 % (18.9 mV); <= 2.0 % | 0.73 % VDD, 0.37 % VSS; 1.09 % VSS, 0.85 % VDD | 0.65 %, 0.35 %; chip feed not run | 0.49 % VDD, 0.46 % VSS; 1.42 % VDD, 1.29 % VSS | 0.47 %, 0.41 %; chip feed not run |
-| SLVT share of cells | <= 32 % | 1.1 % (356 of 32,014) | the same layout | 1.1 % of 31,529 | the same layout |
-| Hold cells on memory inputs | as few as the memories need (1.6); at most 2 stream and 11 result (compact) | 56 stream, 9 result | the same layout | 0 stream, 7 result | the same layout |
-| Largest distance from a cell to a free spare of each kind | <= 20 um | 17.9 um | the same layout | 18.6 um | the same layout |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 30 passed (run 37w) |
+| Die area | 13,108.6 um2, frozen; at most 10,486.8 um2 (compact) | 13,108.6 um2 (143.64 x 91.26 um) | the same layout | 10,480.1 um2 (129.384 x 81.0 um) | 13,108.6 um2, release 1.6's outline |
+| Utilization of the routed design | 50 % within two points; reported (compact) | 51.8 % | the same layout | 64.5 % | 51.8 % |
+| Setup at SS 0.63 V 100 C | slack >= 0; >= 40 ps at 900 MHz and >= 20 ps at 1 GHz for ECOs | +180.7 ps | +41.7 ps | +42.2 ps | +20.2 ps |
+| Hold at FF and at SS | slack >= 0 | +10.7 ps, +34.8 ps | the same | +10.2 ps, +32.0 ps | +10.4 ps, +34.9 ps |
+| Shift mode at 100 MHz, setup and hold | slack >= 0 | +5,434.1 ps, +10.7 ps | the same | +5,433.4 ps, +10.2 ps | +5,523.2 ps, +10.4 ps |
+| Multiply-accumulate loop, setup at SS | reported | +190.7 ps | +51.7 ps | +50.2 ps | +23.8 ps |
+| Power on the workload at SS | at most 50.8 mW at 900 MHz; 42.69 mW (compact); 56.4 mW at 1 GHz | 40.06 mW | 42.69 mW | 42.61 mW | 45.36 mW |
+| Idle power at SS, without the fixed 3 mW per SRAM | at most 6.90 mW | 1.54 mW | 1.61 mW | 1.57 mW | 1.71 mW |
+| Leakage of the standard cells at SS | at most 0.1244 mW (1.6, compact); reported (1 GHz) | 0.1175 mW | the same layout | 0.1117 mW | 0.1403 mW: SLVT 25.9 %, LVT 40.2 %, RVT 33.9 % |
+| Static IR drop per rail; macro's share with the chip feed | <= 3 % (18.9 mV); <= 2.0 % | 0.65 %, 0.35 %; chip feed not run | 0.73 % VDD, 0.37 % VSS; 0.85 % VDD, 1.09 % VSS | 0.49 % VDD, 0.46 % VSS; 1.42 % VDD, 1.29 % VSS | 0.59 %; 0.90 % VDD, 1.16 % VSS |
+| SLVT share of cells | <= 32 % | 1.1 % (356 of 32,014) | the same layout | 1.1 % of 31,529 | 1.6 % (501 of 32,125) |
+| Hold cells on memory inputs | at most 2 stream and 11 result (compact, 1 GHz) | 56 stream, 9 result | the same layout | 0 stream, 7 result | 0 stream, 0 result |
+| Largest distance from a cell to a free spare of each kind | <= 20 um | 17.9 um | the same layout | 18.6 um | 18.3 um |
 | Bench; ADD and MOVE rate; MUL of 15 by 15 digits | every run passes; >= 1.0 word a cycle; <= 40 cycles | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 |
 | Coverage of lines and branches; mutants, all and control | >= 90 %; >= 85 %, >= 70 % | 99.6 %, 98.9 %; 96.7 %, 90 % | the same RTL | the same RTL | the same RTL |
 
@@ -62,6 +64,8 @@ clean clone of commit 6bc332a, which rebuilt release 1.6's layout with run
 - The drop with a chip-grid feed and the SRAM power are estimates (doc/integration.rst, section Known limits).
 - The compact derivative's workload power is 0.08 mW under its limit of 42.69 mW, and its drop with the chip feed 1.42 % against 0.85 % (runs/compact.rst).
 - The compact derivative's stream SRAM clock pins take the root's net through eight buffers halfway to their gates, not one buffer a pair (design review, L1).
+- The 1 GHz grade's setup at SS is 0.2 ps over its ECO margin of 20 ps, and the ECO and sign-off pick the port delays' reference register each by their own rule (design review, M3).
+- The 1 GHz grade's `cpl_ready` paths close only because the repair after the clock tree rebuilt the store count's adder chain; with the synthesized structure they miss at 1.0 ns (design review, M1).
 
 ## Build and test
 
@@ -69,9 +73,9 @@ The test command is `make test`, which continuous integration runs. It runs the
 model and unit tests, sign-off's lock, design, bench, coverage and mutant
 checks, the simulations, and each layout's flow through global placement with
 its equivalence proof, early check and floorplan check. `make signoff` rebuilds
-both layouts from a clean checkout and signs each off at both grades with the
-project's own checks, and `LAYOUT=compact` selects the compact derivative for
-the layout targets. The project needs the installed `signoff` command, which is
+the three layouts from a clean checkout and signs each off at its grades with
+the project's own checks. `LAYOUT=compact` selects the compact derivative and
+`LAYOUT=fast` the 1 GHz grade for the layout targets. The project needs the installed `signoff` command, which is
 its sign-off, OpenROAD-flow-scripts with ASAP7, Verilator, Yosys, OpenROAD,
 KLayout, and Python 3 with pytest. Synthesis, place and route, simulation and
 equivalence run on the tools in tools/README.rst, which gives their versions and
@@ -88,9 +92,9 @@ the step each one runs. runs/release.rst holds the release history and release
 | tb/ | self-checking testbench and the behavioural models of the SRAM (strict) and clock gate, as locked |
 | tests/ | generated test cases, unit tests, four-state, eight-lane, freeing, scan, idle and design review runs, faults |
 | constraints/ | SDC by mode, clock and interface |
-| flow/ | layout settings and hooks by stage, pin plans, the timing ECO and the views; flow/compact.mk holds the compact derivative's settings |
+| flow/ | layout settings and hooks by stage, pin plans, the timing ECO and the views; flow/compact.mk and flow/fast.mk hold the compact derivative's and the 1 GHz grade's settings |
 | scripts/ | the project's own checks and reports of the layout, the power and the port comparison |
-| signoff/ | sign-off configurations of both layouts at both grades, their common parts, the chip-feed configurations and the locked limits |
-| views/ | LEF and Liberty models at SS and FF of both modes, release 1.6's in views/ and the compact derivative's in views/compact/ |
+| signoff/ | sign-off configurations of the three layouts at their grades, their common parts, the chip-feed configurations and the locked limits |
+| views/ | LEF and Liberty models at SS and FF of both modes, release 1.6's in views/, the compact derivative's in views/compact/ and the 1 GHz grade's in views/fast/ |
 | runs/ | table and records of the layout and sign-off runs, the release history, pictures of the layout |
 | tools/ | tool-specific rules, scripts and versions |
