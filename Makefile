@@ -393,16 +393,21 @@ signoff-grades:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(CONFIG_900) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 & \
-	$(if $(SIGNOFF_800),signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_800) > $(SIGNOFF_LOG_800) 2>&1;) \
-	wait; cat $(SIGNOFF_LOG) $(if $(SIGNOFF_800),$(SIGNOFF_LOG_800)); \
+	if [ -n "$(SIGNOFF_800)" ]; then \
+	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_800) > $(SIGNOFF_LOG_800) 2>&1; \
+	fi; \
+	wait; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
-	$(if $(SIGNOFF_800),verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800));) \
-	for result in "$$verdict" $(if $(SIGNOFF_800),"$$verdict_800"); do \
-	  case "$$result" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1;; esac; \
-	done; \
-	{ echo "signoff: $(LAYOUT) layout, $(GRADE_NAME) grade $$verdict"; \
-	  $(if $(SIGNOFF_800),echo "signoff: $(LAYOUT) layout, 800 MHz grade $$verdict_800";) } \
-	  | tee build/flow/signoff_grades_$(LAYOUT).log; \
+	cat $(SIGNOFF_LOG); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1;; esac; \
+	echo "signoff: $(LAYOUT) layout, $(GRADE_NAME) grade $$verdict" > build/flow/signoff_grades_$(LAYOUT).log; \
+	if [ -n "$(SIGNOFF_800)" ]; then \
+	  verdict_800=$$(tail -n 1 $(SIGNOFF_LOG_800)); \
+	  cat $(SIGNOFF_LOG_800); \
+	  case "$$verdict_800" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1;; esac; \
+	  echo "signoff: $(LAYOUT) layout, 800 MHz grade $$verdict_800" >> build/flow/signoff_grades_$(LAYOUT).log; \
+	fi; \
+	cat build/flow/signoff_grades_$(LAYOUT).log; \
 	exit $$status
 
 # The own checks of one layout. The simulations of the RTL, the unit tests
