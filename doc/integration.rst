@@ -678,7 +678,8 @@ chip: its outline, keep-out, ports, pins, pin order and grid are release
 routes to its pins and the same chip-feed points. Its ports have the same
 budgets in picoseconds, so the descriptor inputs keep 320 ps and the
 completion outputs 350 ps inside the macro. Its figures below are from
-workspace run 37w of the run records (run record "1 GHz grade").
+workspace run 37w of the run records, which release run 37 repeated exactly
+(run record "1 GHz grade").
 
 The layout that a chip takes at each clock is given in the following table.
 Every layout is the same ``dsu`` module with the same behaviour at every

@@ -219,6 +219,13 @@ SLVT in red, LVT in green and RVT in grey (``make flow-picture-kinds
 LAYOUT=fast``). The SLVT cells gather below the fence, where the adder and
 the MAC sit, and beside the result SRAMs at the packer's write side.
 
+Release run 37 rebuilt the grade's layout from a clean clone of release
+1.8's commit and signed it off under the release bars, with every figure
+equal to run 37w's and 9 of 9 faults caught::
+
+    signoff: fast layout, 1 GHz grade SIGNOFF PASS dsu_1000: 32 passed; not applicable: antenna, levels
+    signoff: fast layout, own checks and chip-feed drop passed
+
 The MAC loop keeps less slack than in g3 because the swaps raise every cell
 that has more than the ECO's margin and a guard band, the loop's cells among
 them. Every other figure of the own checks is given in the release record

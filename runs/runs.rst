@@ -178,6 +178,11 @@ g3   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +10.1               
 g3   1.6 RTL at 1.0 ns      sign-off   +20.4      0         +10.2                0    1 GHz, no record row
 g4   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +9.9                 0    reference leaf kept
 37w  6ade4d2, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, 51.8 %, record
+37   8bac81d, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    1.6, 900 MHz, PASS
+37   8bac81d, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
+37   8bac81d, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
+37   8bac81d, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
+37   8bac81d, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -369,7 +374,10 @@ sign-off's extraction after it. Run g0 is release 1.6's routed layout
 timed at 1.0 ns. Run g4 repeats run g3's ECO on the same routed layout. Run
 37w is sign-off of run g4's layout in the workspace with ``--record``, on
 the flow and settings of commit 6ade4d2, with its views committed in ec35aef. It wrote
-the grade's rows of runs/signoff.csv.
+the grade's rows of runs/signoff.csv. Run 37 is ``make signoff
+SIGNOFF_ARGS=--release`` on a clean clone of the release commit of release
+1.8, named in the README, which built and signed off the three layouts in
+1 h 56 min 26 s (run record "Releases under the release bars").
 
 Records
 =======

@@ -21,23 +21,24 @@ configuration `dsu_1000`. The layouts of releases 1.6 and 1.7 are unchanged.
 The picture shows release 1.6's routed layout, with the SRAMs in dark blue, the
 register file's fence in blue, the keep-out in orange and the spares in red.
 
-This is release 1.8, whose release run is named in runs/release.rst. The 1 GHz
-grade signs off at 1.0 ns with +20.2 ps of setup at SS, 45.36 mW on the
+This is release 1.8, commit 8bac81d. Its release run, run 37, signs off all
+five configurations, with the layouts of releases 1.6 and 1.7 unchanged. The
+1 GHz grade signs off at 1.0 ns with +20.2 ps of setup at SS, 45.36 mW on the
 workload against its limit of 56.4 mW and 1.6 % SLVT cells, with no hold cell
 at any SRAM input (runs/grade_1000.rst).
 
 ## Targets and results
 
-Release 1.6's figures come from run 36, `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of release 1.7's commit, which repeated run 35 exactly. The
-compact derivative's come from the same run, and the 1 GHz grade's from run
-37w, sign-off in the workspace with `--record` (runs/runs.rst). Timing is
+The figures come from run 37, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit 8bac81d, which rebuilt release 1.6's layout with run 35's
+figures, the compact derivative's with run 36's and the 1 GHz grade's with
+those of workspace run 37w (runs/runs.rst). Timing is
 sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
 1.6's full table are in runs/release.rst.
 
 | Target | Limit | 1.6, 800 MHz | 1.6, 900 MHz | compact, 900 MHz | 1 GHz grade |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 30 passed (run 37w) |
+| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed |
 | Die area | 13,108.6 um2, frozen; at most 10,486.8 um2 (compact) | 13,108.6 um2 (143.64 x 91.26 um) | the same layout | 10,480.1 um2 (129.384 x 81.0 um) | 13,108.6 um2, release 1.6's outline |
 | Utilization of the routed design | 50 % within two points; reported (compact) | 51.8 % | the same layout | 64.5 % | 51.8 % |
 | Setup at SS 0.63 V 100 C | slack >= 0; >= 40 ps at 900 MHz and >= 20 ps at 1 GHz for ECOs | +180.7 ps | +41.7 ps | +42.2 ps | +20.2 ps |
