@@ -301,3 +301,107 @@ review-sims:
 	  echo $$? > $(REVIEW_DIR)/$$side/$$name.status' < $(REVIEW_DIR)/jobs.txt
 	@grep '^SUMMARY\|^MONITOR' $(REVIEW_DIR)/current/*.log | sed 's|^$(REVIEW_DIR)/current/||'
 	python3 scripts/port_compare.py compare $(REVIEW_DIR) "collision:low SRAM read and written at one address"
+
+# ------------------------------------------------------------------------------
+# Scan patterns on a routed netlist (Verilator)
+# ------------------------------------------------------------------------------
+
+# The STIL file is expanded into tester cycles and applied to the routed
+# netlist with the scan flush's cell models. It runs from two random starts,
+# so that the SRAM contents, their read data and the spare flip-flops differ.
+# The bad run flips one expected bit and must fail on that bit alone. The
+# fault runs switch faults drawn per stratum into one netlist copy, and each
+# must fail.
+
+.PHONY: pattern-sim pattern-sim-bad pattern-faults pattern-stamps
+
+STIL             ?= build/patterns/$(LAYOUT)/dsu.stil
+PATTERN_FAULTS   ?= build/patterns/$(LAYOUT)/faults.txt
+PATTERN_DIR      ?= build/patterns/$(LAYOUT)/sim
+PATTERN_FLIP     ?= -1
+PATTERN_STARTS   ?= 1 2
+PATTERN_STRATA   ?= clock:4,se:4,scan:4,enable:2,other:6
+PATTERN_SEED     ?= 1
+PATTERN_STOP     ?= 10
+PATTERN_JOBS     ?= 4
+PATTERN_TIMEOUT  ?= 900
+
+# NETLIST keeps sim-scan's default, release 1.6's layout, so the pattern
+# runs take the layout's own netlist unless NETLIST is given.
+PATTERN_NETLIST  := $(if $(filter command line environment override,$(origin NETLIST)),$(NETLIST),$(ECO_RESULTS)/6_final.v)
+
+PATTERN_TB       := tests/patterns/dsu_pattern_tb.sv
+PATTERN_BIN      := $(PATTERN_DIR)/obj/Vdsu_pattern_tb
+PATTERN_VECTORS  := $(PATTERN_DIR)/vectors.txt
+PATTERN_FAULT_DIR := $(PATTERN_DIR)/faults
+PATTERN_RUN_ARGS := +verilator+rand+reset+2
+PATTERN_VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+                      --x-assign unique --x-initial unique --timescale 1ns/1ps \
+                      $(SCAN_DIR)/cells.v $(SCAN_MODELS)
+
+# The stamps change only when another STIL file or netlist is named, so that
+# a rerun on the same inputs reuses the vectors and the build.
+pattern-stamps:
+
+$(PATTERN_DIR)/stil.name: pattern-stamps
+	@mkdir -p $(@D)
+	@echo $(abspath $(STIL)) | cmp -s - $@ || echo $(abspath $(STIL)) > $@
+
+$(PATTERN_DIR)/netlist.name: pattern-stamps
+	@mkdir -p $(@D)
+	@echo $(abspath $(PATTERN_NETLIST)) | cmp -s - $@ || echo $(abspath $(PATTERN_NETLIST)) > $@
+
+$(PATTERN_VECTORS): $(STIL) tests/patterns/stil_vectors.py $(PATTERN_DIR)/stil.name
+	python3 tests/patterns/stil_vectors.py $(STIL) $@.tmp
+	mv $@.tmp $@
+
+$(PATTERN_BIN): $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(PATTERN_NETLIST) $(PATTERN_TB) $(PATTERN_DIR)/netlist.name
+	rm -rf $(PATTERN_DIR)/obj
+	$(PATTERN_VERILATE) $(PATTERN_NETLIST) $(PATTERN_TB) --top-module dsu_pattern_tb \
+	  -Mdir $(PATTERN_DIR)/obj -o Vdsu_pattern_tb > $(PATTERN_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(PATTERN_DIR)/build.log; echo "pattern-sim: build failed"; exit 1; }
+
+pattern-sim: $(PATTERN_BIN) $(PATTERN_VECTORS)
+	for start in $(PATTERN_STARTS); do \
+	  { timeout $(PATTERN_TIMEOUT) $(PATTERN_BIN) +vectors=$(PATTERN_VECTORS) $(PATTERN_RUN_ARGS) +verilator+seed+$$start \
+	      > $(PATTERN_DIR)/sim_$$start.log 2>&1; echo $$? > $(PATTERN_DIR)/sim_$$start.status; } & \
+	done; \
+	wait
+	@status=0; \
+	for start in $(PATTERN_STARTS); do \
+	  grep -E '^(MISMATCH|PATTERNS)' $(PATTERN_DIR)/sim_$$start.log | head -n 21 | sed "s/^/start $$start: /"; \
+	  [ "$$(cat $(PATTERN_DIR)/sim_$$start.status)" = 0 ] && grep -q '^PATTERNS PASS' $(PATTERN_DIR)/sim_$$start.log \
+	    || { echo "pattern-sim: FAIL from random start $$start, see $(PATTERN_DIR)/sim_$$start.log"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || exit 1
+	@echo "pattern-sim: pass from random starts $(PATTERN_STARTS), $(STIL) on $(PATTERN_NETLIST)"
+
+# The flipped bit must be the only mismatch, at its own cycle and port.
+pattern-sim-bad: $(PATTERN_BIN)
+	set -o pipefail; python3 tests/patterns/stil_vectors.py $(STIL) $(PATTERN_DIR)/vectors_flip.txt \
+	  --flip $(PATTERN_FLIP) | tee $(PATTERN_DIR)/flip.log
+	timeout $(PATTERN_TIMEOUT) $(PATTERN_BIN) +vectors=$(PATTERN_DIR)/vectors_flip.txt $(PATTERN_RUN_ARGS) \
+	  +verilator+seed+$(firstword $(PATTERN_STARTS)) > $(PATTERN_DIR)/sim_flip.log 2>&1; status=$$?; \
+	grep -E '^(MISMATCH|PATTERNS)' $(PATTERN_DIR)/sim_flip.log | head -n 21; \
+	read -r _ _ _ _ cycle _ pattern _ _ _ port _ < <(grep '^FLIP' $(PATTERN_DIR)/flip.log); \
+	verdict=$$(grep '^PATTERNS' $(PATTERN_DIR)/sim_flip.log); \
+	[ $$status -eq 0 ] && [ -n "$$cycle" ] \
+	  && [[ "$$verdict" == "PATTERNS FAIL "*", 1 mismatches, first mismatch cycle $$cycle pattern $$pattern port $$port" ]] \
+	  || { echo "pattern-sim-bad: FAIL, the flipped bit at cycle $${cycle:-?} port $${port:-?} was not the one mismatch"; exit 1; }
+	@echo "pattern-sim-bad: pass, the flipped bit failed the run"
+
+pattern-faults: $(PATTERN_VECTORS) $(SCAN_DIR)/cells.v
+	rm -rf $(PATTERN_FAULT_DIR)
+	mkdir -p $(PATTERN_FAULT_DIR)
+	python3 tests/patterns/inject_faults.py inject $(PATTERN_NETLIST) $(PATTERN_FAULTS) \
+	  $(PATTERN_FAULT_DIR)/netlist.v $(PATTERN_FAULT_DIR)/faults.list --cells $(SCAN_DIR)/cells.v $(SCAN_MODELS) \
+	  --strata $(PATTERN_STRATA) --seed $(PATTERN_SEED) --classes DS,DC
+	$(PATTERN_VERILATE) $(PATTERN_FAULT_DIR)/netlist.v $(PATTERN_TB) --top-module dsu_pattern_tb \
+	  -Mdir $(PATTERN_FAULT_DIR)/obj -o Vdsu_pattern_tb > $(PATTERN_FAULT_DIR)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(PATTERN_FAULT_DIR)/build.log; echo "pattern-faults: build failed"; exit 1; }
+	seq 0 $$(grep -c -v '^#' $(PATTERN_FAULT_DIR)/faults.list) | xargs -P $(PATTERN_JOBS) -I '{}' sh -c \
+	  'timeout $(PATTERN_TIMEOUT) $(PATTERN_FAULT_DIR)/obj/Vdsu_pattern_tb +vectors=$(PATTERN_VECTORS) \
+	     $(PATTERN_RUN_ARGS) +verilator+seed+$(firstword $(PATTERN_STARTS)) +fault={} +stop_after=$$([ {} -eq 0 ] && echo 0 || echo $(PATTERN_STOP)) \
+	     > $(PATTERN_FAULT_DIR)/fault_{}.log 2>&1; true'
+	python3 tests/patterns/inject_faults.py table $(PATTERN_FAULT_DIR)/faults.list $(PATTERN_FAULT_DIR) \
+	  $(PATTERN_DIR)/fault_runs.txt
