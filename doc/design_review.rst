@@ -131,6 +131,19 @@ fixed in the plan. M1 and M3 are kept as planned and are closed by the
 released layout's sign-off figures, and the run record lists what they
 leave open. M5 to M13 are cases that were worked without a fault.
 
+Release 1.9 adds manufacturing test: stuck-at patterns for each layout from
+the project's own pattern generator (Manacor-DSU Specification, section
+Manufacturing test). The plan was reviewed before any coverage was claimed,
+by a reviewer with no part in it, who worked the fault count and collapsing
+on real cells of release 1.6's routed netlist (an inverter, an AO32x1 with
+two inputs on one net, a scan flip-flop, a clock gate, a tie cell and a full
+adder), the coverage arithmetic and the classes, the proof behind each
+undetectable class, capture through the gated clocks against the clock
+gate's Liberty, the SRAM shadow from the RTL and the netlist, and the STIL
+conventions. Its findings are T1 to T12. T1 and T2 are faults of the plan,
+and the others gaps in it. Each was fixed in the plan before the released
+patterns, and T2 by a stronger fix than the one proposed.
+
 Findings
 ========
 
@@ -1412,6 +1425,125 @@ run confirms. R13 was found in the RTL after the review.
      - None
      - No fault.
      - Sign-off's lock and ``sdc`` checks of ``dsu_1000``.
+   * - T1
+     - The SRAM shadow keeps one capture per pattern far below the target.
+       The read data of the six SRAMs reach 404 flip-flops through 1,475
+       cells (the alignment units' region and rotate registers, the result
+       buffer's ``st_data``, the sign nibbles), and the write data, address
+       and enable cones end at the SRAM inputs. With the read data unknown,
+       about 20,200 faults of release 1.6's routed netlist have no test, and
+       test coverage can't exceed about 92 %.
+     - Serious
+     - Memory patterns of three captures (write a line, read it, capture
+       the data), with the generator's model of the memory. The structural
+       shadow is counted by ``make patterns``.
+     - ``make patterns`` on each layout (runs/test.rst): the memory patterns
+       detect 17,633 faults of release 1.6's, and test coverage is
+       98.31 %, 98.46 % and 98.27 %.
+   * - T2
+     - A clock-path fault stops its flip-flops, which stay unknown in a
+       chain test simulated from an unknown start, so it is never DC, and
+       crediting it in a capture frame assumes a load that never happened
+       (``clkbuf_leaf_31__05068_`` output stuck at 0 stops 32
+       ``u_seq.entries`` flip-flops).
+     - Moderate
+     - A flip-flop without a clock holds one unknown constant, which the
+       chain-test simulation tracks as a symbol. The fault is DC only where
+       the unload differs for either value of every such constant, and no
+       clock-path fault is credited by a capture pattern. The review's fix
+       (runs with every flip-flop at 0 and at 1) was not taken, because a
+       fault that stops flip-flops on two chains can escape both runs.
+     - The generator's test of a clock buffer and a clock pin (DC, and no
+       capture credit), and ``make pattern-faults``, whose four clock
+       faults each fail the chain test.
+   * - T3
+     - A line seen only through ``SI`` pins (13,122 faults) or an SRAM clock
+       gate's enable has no capture test even with the SRAMs free, so the
+       search would call it redundant.
+     - Moderate
+     - No line with a path to an ``SI`` pin, in the fanout of ``scan_en`` or
+       on a clock path is called redundant; the SRAM clock pins count among
+       the observed SRAM inputs of that search.
+     - The generator's tests of a shift-only line (AU, never UR); 13,122 such
+       faults of release 1.6 end DC.
+   * - T4
+     - A net whose loads are two or three pins of one cell
+       (``net1071`` to ``_24498_`` ``A1``, ``A2``, ``A3``) has more than one
+       load. Counting loads by instance would merge a redundant pin fault
+       with the driver's detectable one.
+     - Moderate
+     - Loads are counted by pin, and each pin's fault sits ahead of the
+       fanout inside the cell.
+     - The front end's test of a net with two loads on one cell.
+   * - T5
+     - 16,513 faults are redundant only because two inputs of one cell share
+       a net (``A2`` and ``A3`` of 5,129 AO32x1 cells). A search stopped at
+       its limit would leave them aborted.
+     - Moderate
+     - They are classed UR from the cell's truth table with the shared
+       inputs merged, before any search, and reported apart.
+     - The front end's test of shared inputs; 16,513 faults of release 1.6 are
+       UR by shared inputs, as the review counted.
+   * - T6
+     - The scan enable tree holds 244 inverters, in pairs, and the spares
+       take their clock and enables from tie cells, so a rule of buffers only
+       rejects the real netlist.
+     - Moderate
+     - The rule allows inverters with an even count on every path, and
+       exempts the named spares.
+     - ``make test-rules`` on the three routed netlists and the placed one,
+       and ``make test-rules-bad``.
+   * - T7
+     - The two-state simulation gives the SRAM read data real values, so a
+       pattern that wrongly expects a known value there can pass by chance,
+       and 20 faults drawn at random seldom include clock, scan enable,
+       ``SI`` or clock gate faults.
+     - Moderate
+     - The pattern simulation runs twice with different random starts, and
+       the injected faults are drawn by kind.
+     - ``make pattern-sim`` from two random starts and ``make pattern-faults``
+       with 4 clock, 4 scan enable, 4 scan path, 2 clock gate enable
+       and 6 other faults, on each layout.
+   * - T8
+     - The second unload of the chain test is strobed during the first
+       capture pattern's load, outside the cycles that the generator
+       simulates.
+     - Minor
+     - The chain test credits DC from its first unload only.
+     - The generator's chain test, which counts strobes of the first unload
+       only.
+   * - T9
+     - A chain of 356 in a loop of 357 leaves the padding to the reader, and
+       ScanCells marks no inversion.
+     - Minor
+     - Every scan string has 357 characters, and ScanCells marks the
+       inversion of every cell with ``!``.
+     - The STIL writer's test, and the pattern simulation's reader, which
+       rejects a scan string of another length.
+   * - T10
+     - 23,201 of 32,020 instances have flat names, so the report by unit would
+       mostly say ``top``.
+     - Minor
+     - A cell takes the unit of the first named flip-flop in its fanout, or
+       else its fanin.
+     - The coverage report: 2,308 faults of release 1.6 keep the unit ``top``,
+       2,232 of them on spare cells.
+   * - T11
+     - The spare flip-flops' pins would end ATPG-untestable, and the open
+       spare outputs (496 faults) were not defined as listed or not.
+     - Minor
+     - Every Liberty signal pin is listed; an open output is UU, and a spare's
+       input is TI at its tie value and UU at the other.
+     - The front end's test of a spare flip-flop, and the check in ``make
+       patterns`` that every spare's fault ends TI or UU.
+   * - T12
+     - A fault can meet two classes (a spare tie's output is tied and
+       unused), and a possible detection had no class.
+     - Minor
+     - A fault takes the first class in the order TI, UU, UR by shared
+       inputs, detected, UR by search, AU, AB; a possible detection is not a
+       detection. The class totals must sum to all faults.
+     - The check in ``make patterns`` that the class totals sum to all faults.
 
 The bench run ``config`` covers the rules for configuration packets in
 flight, which no finding before J8 concerned.

@@ -735,6 +735,105 @@ together and times the copies again with the new models. Its LEF has release
 1.6's pins. The grade's hold at FF is +10.4 ps and its setup at SS +20.2 ps,
 so the ECO margin at 1 GHz is 20 ps in place of 40 ps.
 
+Manufacturing test
+==================
+
+The macro is tested through its scan ports with stuck-at patterns that the
+project generates for each layout (Manacor-DSU Specification, section
+Manufacturing test). The chip must bring the ports in the following table to
+the tester, or to the chip's own test controller, with the timing of the
+protocol below.
+
+=====================  =========  =================================================
+Port                   Direction  Use in test
+=====================  =========  =================================================
+``clk``                in         shift and capture clock, 100 MHz
+``scan_en``            in         1 for shift, 0 for capture
+``scan_in[15:0]``      in         scan data, one chain each; also forced in capture
+``scan_out[15:0]``     out        scan data, one chain each; strobed in capture
+``rst_n``              in         held at 1 in shift, forced by the pattern in capture
+other inputs           in         held at 0 in shift, forced by the pattern in capture
+other outputs          out        strobed by the pattern in capture
+=====================  =========  =================================================
+
+Chains
+------
+
+The 16 chains hold 5,707 flip-flops in every layout. Chains 0 to 10 hold 357
+and chains 11 to 15 hold 356. The kit's scan flip-flop stores the complement
+of its input and has only ``QN``, so every cell inverts. A chain of 357 thus
+inverts between ``scan_in`` and ``scan_out`` and a chain of 356 does not.
+The STIL file lists the cells of each chain from ``scan_in`` to ``scan_out``,
+with ``!`` before each inverting cell. The spare flip-flops (31 in release 1.6
+and the 1 GHz grade, 27 in the compact derivative) are on no chain and
+drive nothing.
+
+Protocol
+--------
+
+Shift and capture run at 100 MHz. Inputs change at the start of each 10 ns
+cycle, outputs are strobed at 4 ns and ``clk`` rises at 5 ns and falls at 9 ns.
+
+1. Load and unload: ``scan_en`` at 1 for 357 cycles, one ``clk`` pulse each.
+   A chain of 356 takes a leading 0 and is not compared in its last cycle.
+2. Capture: one cycle with ``scan_en`` at 0, the inputs forced, the outputs
+   strobed and one ``clk`` pulse. A memory pattern has three such cycles in a
+   row.
+3. The chain test comes first and each load overlaps the previous unload.
+
+With ``scan_en`` at 1 every clock gate is open, so every flip-flop shifts.
+In capture a gated flip-flop captures only when its gate's functional enable
+is 1. ``rst_n`` is synchronous and the patterns use it as a data input. The
+SRAMs are clocked during shift and may be written with the chains' contents.
+
+Pattern files
+-------------
+
+``make patterns LAYOUT=...`` writes ``build/patterns/<layout>/dsu.stil``
+(IEEE 1450), with the coverage report and the fault list beside it. The
+files are built, not committed, and their pattern counts and checksums are
+in the run record (runs/test.rst).
+
+Coverage and test time
+----------------------
+
+The coverage and test time of each layout's patterns are given in the
+following table (``make patterns``, workspace run 38w on release run 37's
+routed netlists, equal to release run 38). Test time counts every shift and
+capture cycle at 100 MHz.
+
+================================  ===============  ===============  ===============
+Figure                            Release 1.6      Compact          1 GHz grade
+================================  ===============  ===============  ===============
+Faults, uncollapsed               281,992          280,086          281,196
+Detected in capture (DS)          225,693          224,926          226,144
+Detected by the chain test        32,074           31,761           31,743
+Undetectable (TI, UU, UR)         19,787           19,373           18,773
+Not detected (AU)                 4,438            4,026            4,536
+Test coverage (target 98.0 %)     98.31 %          98.46 %          98.27 %
+Fault coverage                    91.41 %          91.65 %          91.71 %
+Patterns, single capture          1,404            1,369            1,472
+Memory patterns, three captures   420              434              420
+Test cycles                       654,903          647,413          679,247
+Test time at 100 MHz              6.55 ms          6.47 ms          6.79 ms
+================================  ===============  ===============  ===============
+
+Each STIL file is about 27 MB. A chip that tests its sixteen copies one
+after another needs sixteen times the test time, and one that shares the
+scan inputs between copies needs the copies' patterns merged, which the
+project does not do.
+
+What the patterns do not test
+-----------------------------
+
+The patterns test stuck-at faults of the standard cells only. They do not
+test the SRAM arrays, since the macro has no memory built-in self-test, nor
+delay faults, since no transition pattern is generated. Of release 1.6's
+faults, 4,438 have no test. Most lie in the packer (1,944) and the
+alignment units (1,225), behind SRAM read data that the memory patterns'
+search could not bring to a known value. Every undetected fault is listed
+with its unit and class in the layout's fault list beside its STIL file.
+
 Known limits
 ============
 
@@ -776,4 +875,9 @@ M9 strap                                      reads 0.73% at 900 MHz. Fed only w
 Hold at FF is +10.7 ps                        Hold inside a block can read a few picoseconds
                                               worse in a flat timing of the chip. The ECO keeps
                                               a margin of 10 ps for that.
+The SRAM arrays have no built-in self-test    The scan patterns do not test the memory cells.
+                                              A memory built-in self-test is a later release's
+                                              work.
+No transition-delay patterns                  Delay faults are not tested. The patterns are
+                                              stuck-at only, at 100 MHz.
 ============================================  ===================================================
