@@ -1194,7 +1194,7 @@ with no flip-flop on the falling edge, and each gate's test enable and each
 flip-flop's scan enable must be driven from ``scan_en`` through buffers and
 an even number of inverters, so that every flip-flop shifts with ``scan_en``
 at 1. The router's repair puts inverter pairs into the ``scan_en`` tree (up
-to eight on a routed path), which is why inverters are allowed there. The
+to ten on a path), which is why inverters are allowed there. The
 spares take their clock and enables from tie cells and are exempt. The netlist may hold no combinational loop, and the only sources of
 unknown values are the SRAM outputs and the unused spare flip-flops. The
 check must fail on a copy of the netlist with one flip-flop cut from its

@@ -178,10 +178,31 @@ unknown SRAM data as free variables
 The 20 faults of each layout are 4 clock-path, 4 scan enable, 4 scan path,
 2 clock gate enable and 6 others, drawn from DS and DC. On release 1.6 every
 clock-path and scan-path fault fails the chain test's first unload (cycle
-357 or 359), and the others fail in patterns 1 to 11. In development, 10
+357 or 359), and the others fail in capture cycles 1 to 11 (the testbench
+counts every capture cycle, so a memory pattern counts three). In development, 10
 faults that only memory patterns detect (in ``u_pack``, the alignment units
 and the buffers) were injected in the same way, and each failed first in a
 memory pattern.
+
+Known weaknesses
+================
+
+- The memory patterns use one line per SRAM and start from unknown SRAM
+  contents, and their search places the fault in one of the three frames
+  (the fault simulation then checks all three). The search found a test for
+  603 of the 1,604 faults that it targeted in release 1.6's netlist.
+- The SAT search works on one capture frame. It is not used for the memory
+  patterns or for clock-path faults, and its tests add 160 to 280 patterns
+  per layout, since they seldom merge.
+- The test rule check allows inverters in the ``scan_en`` tree where their
+  count on a path is even, because the router's repair inserts them in
+  pairs. It does not check where the SRAM clocks and inputs come from, nor
+  that unknown values stay away from strobes, which the generator handles.
+- The spare flip-flops are counted, not held to a number: 31 in release
+  1.6 and the 1 GHz grade, 27 in the compact derivative.
+- The pattern simulation's reader takes every input's value from inside each
+  procedure call, as the generator writes it, and does not compare the
+  ScanCells names and marks with the netlist. It runs without delays.
 
 Not run
 =======
