@@ -25,16 +25,17 @@ The documents of the macro are listed in the following table.
 Title                                  Contents
 =====================================  ==============================================
 Manacor-DSU Specification              targets, units, pipeline, memories, clocking,
-                                       reset, scan, floorplan, power grid, timing
-                                       budgets, size and performance
+                                       reset, scan, manufacturing test, floorplan,
+                                       power grid, timing budgets, size and
+                                       performance
 Manacor-DSU Interface Specification    ports, descriptor and completion encodings,
                                        results, reset sequence, LSU contract and
                                        ordering rules
 Manacor-DSU Design Review              findings of the architecture review, their
                                        fixes and the tests that cover them
 Manacor-DSU Integration Notes          views, placement, pins, supply, clock, reset,
-                                       scan hookup and rebuilding of the views for
-                                       chip integration
+                                       scan hookup, test patterns and rebuilding of
+                                       the views for chip integration
 =====================================  ==============================================
 
 Each document is reStructuredText and builds with docutils.

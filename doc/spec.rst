@@ -942,7 +942,11 @@ power, at most 2.0%
 
 Each of these tests has a planted fault in the sign-off configuration, on
 which it must fail, and the faults of the layout's tests are planted only at a
-release.
+release. Release 1.9 adds three tests of each layout's routed netlist to
+``make signoff``: the test rule check, the scan patterns against their
+coverage target and the simulation of those patterns (section Manufacturing
+test). Each has its own bad input, run by hand (``make test-rules-bad``,
+``make pattern-sim-bad`` and ``make pattern-faults``).
 
 Mutants that survive
 --------------------
