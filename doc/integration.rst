@@ -553,6 +553,9 @@ SDC            ``dsu_func.sdc``         the constraints of each mode as read on 
                                         register, the functional one at 1.111 ns
 chain order    ``dsu_scan_chains.txt``  ``tests/scan/scan_trace.tcl`` from the final
                                         netlist
+scan patterns  ``dsu.stil``             ``make patterns`` from the released layout's
+                                        routed netlist, into ``build/patterns``
+                                        (section Manufacturing test)
 =============  =======================  =============================================
 
 The LEF and the four Liberty models begin with a header that names ``make
