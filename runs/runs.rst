@@ -183,6 +183,11 @@ g4   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +9.9                
 37   8bac81d, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
 37   8bac81d, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
 37   8bac81d, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, PASS
+38   68f0fc7, 141.5 x 89.1  sign-off   +41.7      0         +10.7                0    1.6, 900 MHz, PASS
+38   68f0fc7, 141.5 x 89.1  sign-off   +180.7     0         +10.7                0    1.6, 800 MHz, PASS
+38   68f0fc7, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
+38   68f0fc7, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
+38   68f0fc7, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -379,6 +384,13 @@ SIGNOFF_ARGS=--release`` on a clean clone of the release commit of release
 1.8, named in the README, which built and signed off the three layouts in
 1 h 56 min 26 s (run record "Releases under the release bars").
 
+Run 38 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+68f0fc7, the release commit of release 1.9, which rebuilt and signed off the
+three layouts with run 37's figures and built, checked and simulated each
+layout's scan patterns, in 1 h 40 min 20 s. Workspace run 38w and the
+development runs t1 to t5 of the pattern generator are recorded in the run
+record "Scan patterns and tests".
+
 Records
 =======
 
@@ -450,4 +462,7 @@ Record                        Runs        Decision
                               37w         for a short SRAM clock pin, the scan enable's layout
                                           budget, the port paths' reference leaf kept through the
                                           threshold swaps
+``test.rst``                  t1 to t5,   scan patterns of the three layouts: the SAT search for
+                              38w, 38     aborted faults, the memory patterns against the SRAM
+                                          shadow, 98.31 %, 98.46 % and 98.27 % test coverage
 ============================  ==========  ==========================================================

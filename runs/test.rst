@@ -107,6 +107,10 @@ The STIL files are built and not committed. Their SHA-256 checksums are:
 - compact: ``06109c7f1a315c477b72289b9d39b1e7146d0d70ba51affb3615f3d56fee1bb7``
 - 1 GHz grade: ``8ad8aface5bbe253cc32cc5b527f2f3a2a4e7a110cb2966c57953ec7e6b41214``
 
+Release run 38 built the same three files from a clean clone of commit
+68f0fc7, with the same checksums, and its test rule checks, coverage checks
+and pattern simulations passed on every layout.
+
 The faults left undetected in release 1.6's netlist are given by unit and
 class in the following table. The register file's UR are its AO32x1 cells
 with shared inputs, and ``top`` holds the spare cells.

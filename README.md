@@ -14,25 +14,29 @@ second layout of release 1.6's RTL in at most four fifths of its die, with its
 own configurations `dsu_compact` (800 MHz) and `dsu_compact_900` (900 MHz).
 Release 1.8 adds a 1 GHz grade, a third layout of release 1.6's RTL
 synthesized at 1.0 ns in release 1.6's outline, pins and pin order, with its
-configuration `dsu_1000`. The layouts of releases 1.6 and 1.7 are unchanged.
+configuration `dsu_1000`. Release 1.9 adds manufacturing test: stuck-at scan
+patterns for each of the three layouts from the project's own pattern
+generator, proved on each routed netlist in simulation. The layouts of
+releases 1.6, 1.7 and 1.8 are unchanged.
 
 <img src="runs/layout_release.png" alt="Routed layout of release 1.6 with its memories, fence, keep-out and spare cells" width="360">
 
 The picture shows release 1.6's routed layout, with the SRAMs in dark blue, the
 register file's fence in blue, the keep-out in orange and the spares in red.
 
-This is release 1.8, commit 8bac81d. Its release run, run 37, signs off all
-five configurations, with the layouts of releases 1.6 and 1.7 unchanged. The
-1 GHz grade signs off at 1.0 ns with +20.2 ps of setup at SS, 45.36 mW on the
-workload against its limit of 56.4 mW and 1.6 % SLVT cells, with no hold cell
-at any SRAM input (runs/grade_1000.rst).
+This is release 1.9, commit 68f0fc7. Its release run, run 38, signs off all
+five configurations with the layouts and figures of releases 1.6, 1.7 and 1.8
+unchanged, and each layout's scan patterns reach the stuck-at test coverage
+target of 98.0 %: 98.31 % for release 1.6, 98.46 % for the compact derivative
+and 98.27 % for the 1 GHz grade, with every pattern compared on the routed
+netlist (runs/test.rst, doc/integration.rst, section Manufacturing test).
 
 ## Targets and results
 
-The figures come from run 37, `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit 8bac81d, which rebuilt release 1.6's layout with run 35's
+The figures come from run 38, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit 68f0fc7, which rebuilt release 1.6's layout with run 35's
 figures, the compact derivative's with run 36's and the 1 GHz grade's with
-those of workspace run 37w (runs/runs.rst). Timing is
+run 37's, and built each layout's scan patterns (runs/runs.rst). Timing is
 sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
 1.6's full table are in runs/release.rst.
 
@@ -54,6 +58,8 @@ sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
 | Largest distance from a cell to a free spare of each kind | <= 20 um | 17.9 um | the same layout | 18.6 um | 18.3 um |
 | Bench; ADD and MOVE rate; MUL of 15 by 15 digits | every run passes; >= 1.0 word a cycle; <= 40 cycles | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 |
 | Coverage of lines and branches; mutants, all and control | >= 90 %; >= 85 %, >= 70 % | 99.6 %, 98.9 %; 96.7 %, 90 % | the same RTL | the same RTL | the same RTL |
+| Stuck-at test coverage of the routed netlist (fault coverage) | >= 98.0 % | 98.31 % (91.41 %) | the same layout | 98.46 % (91.65 %) | 98.27 % (91.71 %) |
+| Scan patterns: single capture, memory; test time at 100 MHz | reported | 1,404, 420; 6.55 ms | the same layout | 1,369, 434; 6.47 ms | 1,472, 420; 6.79 ms |
 
 ## Open
 
@@ -67,18 +73,24 @@ sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
 - The compact derivative's stream SRAM clock pins take the root's net through eight buffers halfway to their gates, not one buffer a pair (design review, L1).
 - The 1 GHz grade's setup at SS is 0.2 ps over its ECO margin of 20 ps, and the ECO and sign-off pick the port delays' reference register each by their own rule (design review, M3).
 - The 1 GHz grade's `cpl_ready` paths close only because the repair after the clock tree rebuilt the store count's adder chain; with the synthesized structure they miss at 1.0 ns (design review, M1).
+- The scan patterns test stuck-at faults only: no transition-delay patterns, and no test of the SRAM arrays, since the macro has no memory built-in self-test (a later release's work, as is a test point or bypass on the SRAM read data). 4,438 of release 1.6's faults stay ATPG-untestable, most behind SRAM read data in the packer and the alignment units (runs/test.rst).
+- The pattern simulation runs in two states from two random starts, so the SRAM read data take random values rather than unknowns (runs/test.rst).
 
 ## Build and test
 
 The test command is `make test`, which continuous integration runs. It runs the
 model and unit tests, sign-off's lock, design, bench, coverage and mutant
-checks, the simulations, and each layout's flow through global placement with
-its equivalence proof, early check and floorplan check. `make signoff` rebuilds
-the three layouts from a clean checkout and signs each off at its grades with
-the project's own checks. `LAYOUT=compact` selects the compact derivative and
+checks, the simulations, each layout's flow through global placement with
+its equivalence proof, early check and floorplan check, the scan pattern
+generator's tests and the test rule check on release 1.6's placed netlist.
+`make signoff` rebuilds the three layouts from a clean checkout and signs each
+off at its grades with the project's own checks, among them each layout's test
+rule check, scan patterns against the coverage target and their simulation on
+the routed netlist. `make patterns` writes a layout's STIL patterns to
+build/patterns/. `LAYOUT=compact` selects the compact derivative and
 `LAYOUT=fast` the 1 GHz grade for the layout targets. The project needs the installed `signoff` command, which is
 its sign-off, OpenROAD-flow-scripts with ASAP7, Verilator, Yosys, OpenROAD,
-KLayout, and Python 3 with pytest. Synthesis, place and route, simulation and
+KLayout, Python 3 with pytest, and g++ for the pattern generator. Synthesis, place and route, simulation and
 equivalence run on the tools in tools/README.rst, which gives their versions and
 the step each one runs. runs/release.rst holds the release history and release
 1.6's status, and doc/integration.rst the integration notes.
@@ -91,11 +103,12 @@ the step each one runs. runs/release.rst holds the release history and release
 | rtl/ | SystemVerilog of the macro, one module per file |
 | model/ | reference model, its tests and the test-case generator |
 | tb/ | self-checking testbench and the behavioural models of the SRAM (strict) and clock gate, as locked |
-| tests/ | generated test cases, unit tests, four-state, eight-lane, freeing, scan, idle and design review runs, faults |
+| tests/ | generated test cases, unit tests, four-state, eight-lane, freeing, scan, idle, scan pattern and design review runs, faults |
+| dft/ | the scan pattern generator (front end, engine, STIL writer), the test rule check and their tests |
 | constraints/ | SDC by mode, clock and interface |
 | flow/ | layout settings and hooks by stage, pin plans, the timing ECO and the views; flow/compact.mk and flow/fast.mk hold the compact derivative's and the 1 GHz grade's settings |
 | scripts/ | the project's own checks and reports of the layout, the power and the port comparison |
 | signoff/ | sign-off configurations of the three layouts at their grades, their common parts, the chip-feed configurations and the locked limits |
 | views/ | LEF and Liberty models at SS and FF of both modes, release 1.6's in views/, the compact derivative's in views/compact/ and the 1 GHz grade's in views/fast/ |
-| runs/ | table and records of the layout and sign-off runs, the release history, pictures of the layout |
+| runs/ | table and records of the layout, sign-off and pattern runs, the release history, pictures of the layout |
 | tools/ | tool-specific rules, scripts and versions |
