@@ -234,8 +234,8 @@ every digit has been taken).
 other          ``p`` if flag, else fill    unchanged                    not taken
 =============  ==========================  ===========================  ==================
 
-When a selector takes the source's last digit and the source sign nibble is a
-plus code, the significance flag is set to 0 after that byte. Message bytes
+When 0x20 or 0x21 takes the source's last digit and the source sign nibble is
+a plus code, the significance flag is set to 0 after that byte. Message bytes
 after the number, such as ``CR``, are so written only for a minus source, and
 a minus zero source writes them too once significance is on. Once the source is
 used up, 0x21 still sets the flag, and later selectors write ``{zone, 0}``.
@@ -270,7 +270,8 @@ Operation                   0                     1                2            
 ==========================  ====================  ===============  ===============  ===============
 ADD, SUB, MUL, SRP, MOVE    result zero           result minus     result plus      overflow
 CMP                         equal                 A low            A high           not used
-EDIT                        source zero           source minus     source plus      not used
+EDIT                        source zero, either   source minus     source plus      not used
+                            sign
 CONFIG                      always                not used         not used         not used
 ==========================  ====================  ===============  ===============  ===============
 
@@ -328,7 +329,9 @@ a stream (a 511-byte length at offset 15).
 * A load that overlaps the destination of an older descriptor is returned only
   after that descriptor's last store beat has been accepted.
 * ``opa_ready`` and ``opb_ready`` are the pauses. They are low while the
-  stream buffer could not take a line in the next cycle.
+  stream buffer could not take a line in the next cycle. A descriptor's lines
+  are freed at its last stream buffer read, or when its error releases them,
+  and a ready falls only when the buffer holds 128 lines.
 
 Store stream
 ============

@@ -179,8 +179,9 @@ freeze and the completion queue. It is the one control-heavy unit.
 
 An accepted descriptor is held one cycle in a capture register, where its
 lines are counted, and then enters a queue of four. The queue shifts toward
-its head, so the head is a register. ``desc_ready`` is low while the queue and
-the capture register could not take another descriptor. The completion queue
+its head, so the head is a register. ``desc_ready`` is registered and falls
+once the capture register and the queue hold four descriptors, one short of
+their five places, so that a descriptor taken in that cycle still fits. The completion queue
 holds 16 operations from their start to their completion.
 
 At acceptance the sequencer counts the lines that each descriptor takes in each
@@ -397,9 +398,11 @@ two product words into entries 11 and 12, and read port 1 then reads them
 into the product register, one a cycle, for the packer.
 
 The schedule of the longest MUL (15 by 15 digits) is given in the following
-table. Cycles count from the cycle in which the descriptor is accepted by an
-idle unit, with both operands already in the stream buffers, and ``t0`` is
-cycle 7.
+table. Cycle 0 is the cycle that ends with the edge at which the descriptor
+transfers to an idle unit, with both operands already in the stream buffers,
+and ``t0`` is cycle 7. The completion is presented in cycle 36, the first
+cycle with ``cpl_valid`` = 1, so 36 cycles follow the transfer edge up to and
+including it.
 
 ================================================================  ==========  ===========
 Step                                                              Cycle       From ``t0``
@@ -428,8 +431,11 @@ Performance
 
 The rates at 16 lanes and the figures of the workload run that measure them
 are given in the following table. The sustained rates hold for packed
-operands. A zoned operation takes one slot more than it has words and starts
-only on an idle unit, and it has no rate target.
+operands. An ADD, SUB or MOVE takes one cycle for each word of the longest of
+its sources and its destination, and a CMP one for each word of its longer
+source, so a 15-digit ADD into a 31-digit destination takes two cycles. A
+zoned operation takes one slot more than it has words and starts only on an
+idle unit, and it has no rate target.
 
 ===============  ============================================  ========================  ============
 Operation        Rate or latency                               Figure                    Goal
@@ -438,7 +444,12 @@ ADD, SUB         one word (16 digits) a cycle sustained,       ``add_words_per_c
                  mixed signs included
 MOVE             one word a cycle sustained                    ``move_words_per_cycle``  at least 1.0
 MUL, 15 by 15    cycles from descriptor to completion          ``mul_cycles``            at most 40
-CMP, SRP         one word a cycle                              none
+CMP              one word a cycle                              none
+SRP              one cycle for each word of its shifted        none
+                 window: a 31-digit SRP takes 2 cycles with a
+                 shift of 0 or +1, 3 with -16 to -1 or +2 to
+                 +17, and 4 with any other shift, rounding or
+                 not
 EDIT             four pattern bytes a cycle (64 cycles for a   none
                  256-byte pattern)
 ===============  ============================================  ========================  ============
@@ -450,10 +461,15 @@ back-to-back MOVE of 31-digit packed sources, with destination lengths and
 offsets varied. In both bursts a 31-digit operation counts two words (those
 of its longest source operand) whatever its destination length, and the
 figure is the words of all operations but the first, divided by the cycles
-between the first and the last completion of the burst. The MUL figure counts
-from the cycle in which the descriptor of the longest MUL is accepted, with
-both operands already accepted on the return channels, to the cycle in which
-its completion is presented. Operands are delivered beforehand, and the store
+between the first and the last completion of the burst. The store beats of
+the first and the last operation move those completions, so the figure is the
+sustained rate where the two have one destination length and offset. In the
+workload run the first and the last operation of each burst store two beats
+each, and both figures are 1.000. The MUL
+figure counts the cycles after the edge at which the descriptor of the longest
+MUL transfers, with both operands already accepted on the return channels, up
+to and including the first cycle with ``cpl_valid`` = 1 (section Multiply).
+Operands are delivered beforehand, and the store
 and completion channels are never paused during a measured burst. The
 workload run of the RTL at 16 lanes prints 1.000 for both rates and 36 for
 ``mul_cycles``.
