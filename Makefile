@@ -146,7 +146,7 @@ test: $(TEST_STEPS)
 # freeing of result lines against every accepted store beat
 sims:
 	$(MAKE) --no-print-directory sim-fourstate
-	$(MAKE) --no-print-directory sim-lanes8 LANES8_TESTS="workload offsets basic stalls exceptions config"
+	$(MAKE) --no-print-directory sim-lanes8 LANES8_TESTS="workload offsets basic stalls exceptions config finals"
 	$(MAKE) --no-print-directory sim-freeing
 
 # ------------------------------------------------------------------------------

@@ -1938,6 +1938,45 @@ def invalid_nines(f):
 
 
 # =============================================================================
+# finals: one-word results behind a result of four words at eight lanes
+# =============================================================================
+
+# At eight lanes a packed destination of 13 to 16 bytes takes four words, and
+# its final waits in the packer until its last word leaves the end-around
+# carry hold. Packed results of one word that follow it back to back push
+# their finals meanwhile, so the packer must keep three or more finals. Every
+# descriptor gets its lines first, so that the three transfer at consecutive
+# edges with nothing paused.
+def gen_finals(f):
+    F = FLAG_OPERANDS_FIRST
+    plus, minus = 0xC, 0xD
+
+    def group(first, d_len=16, op=OP_ADD, followers=2):
+        if op == OP_SRP:
+            f.operation(OP_SRP, first, flags=F, d_len=d_len, shift=1)
+        else:
+            f.operation(op, first, f.field("+2", 1, sign=plus), flags=F, d_len=d_len)
+        pairs = [("+9", "+9"), ("-1", "-2"), ("+4", "-1")]
+        for a, b in pairs[:followers]:
+            sign_a = minus if a.startswith("-") else plus
+            sign_b = minus if b.startswith("-") else plus
+            f.operation(OP_ADD, f.field(a, 1, sign=sign_a), f.field(b, 1, sign=sign_b), flags=F, d_len=1)
+
+    # The three ADDs of tags 1 to 3: 1C + 2C into 16 bytes, 9C + 9C into one
+    # byte (overflow, stored 8C) and 1D + 2D into one byte (3D)
+    f.tag = 1
+    group(f.field("+1", 1, sign=plus))
+
+    # Every destination length of four words, an SRP of four words, and three
+    # one-word results behind one of four words
+    for d_len in (13, 14, 15):
+        group(f.field("+1", 1, sign=plus), d_len=d_len)
+    group(f.field("+12345", 3, sign=plus), d_len=16, op=OP_SRP)
+    group(f.field("-7", 1, sign=minus), d_len=16, followers=3)
+    group(f.field("+1", 1, sign=plus), d_len=16, op=OP_SUB, followers=3)
+
+
+# =============================================================================
 # Run list
 # =============================================================================
 
@@ -1955,6 +1994,7 @@ RUNS = (
     ("stalls",     "Freezes and store pauses while a read word is held",       gen_stalls,     110),
     ("pauses_3",   "Store pauses at a full result buffer, then random ones",   gen_pauses,     3),
     ("freeing",    "Empty beats in store pauses, resets and full buffers",     gen_freeing,    111),
+    ("finals",     "One-word results behind a result of four words",           gen_finals,     112),
 )
 
 

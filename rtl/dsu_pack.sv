@@ -272,8 +272,14 @@ module dsu_pack
   logic                 pop;
   logic                 hold_clock;
 
-  final_t               final_queue [2];
-  logic [1:0]           final_count;
+  // Each final waits for its operation's last stored word, and every such
+  // operation keeps a word in the hold, so the queue holds as many finals as
+  // the hold holds words, and never fewer than two.
+  localparam int FINALS    = HOLD > 2 ? HOLD : 2;
+  localparam int FINAL_CNT = $clog2(FINALS + 1);
+
+  final_t               final_queue [FINALS];
+  logic [FINAL_CNT-1:0] final_count;
   final_t               final_entry;
   final_t               head_final;
   logic                 final_push;
@@ -343,7 +349,7 @@ module dsu_pack
     head_ready = 1'b0;
     head_final = final_queue[0];
     if (hold_count != '0) begin
-      if (final_count != 2'd0) begin
+      if (final_count != '0) begin
         head_ready = 1'b1;
       end else if (final_push) begin
         head_ready = 1'b1;
@@ -356,18 +362,28 @@ module dsu_pack
     if (rst) begin
       final_count <= '0;
     end else begin
-      final_count <= final_count + 2'(final_push) - 2'(final_pop);
+      final_count <= final_count + FINAL_CNT'(final_push) - FINAL_CNT'(final_pop);
     end
   end
 
+  // The queue shifts toward its head at each pop, and a push writes the
+  // first free entry after the shift. The last entry takes every push, since
+  // it is free whenever a push lands in it. The count never passes FINALS,
+  // so the entry before the last takes the last one only from a full queue.
   always_ff @(posedge pack_clock) begin
-    if (final_pop) begin
-      final_queue[0] <= final_count == 2'd2 ? final_queue[1] : final_entry;
-    end else if (final_push && final_count == 2'd0) begin
-      final_queue[0] <= final_entry;
+    for (int i = 0; i < FINALS - 1; i++) begin
+      if (final_pop) begin
+        if (i == FINALS - 2 ? final_count == FINAL_CNT'(FINALS) : final_count > FINAL_CNT'(i + 1)) begin
+          final_queue[i] <= final_queue[i + 1];
+        end else begin
+          final_queue[i] <= final_entry;
+        end
+      end else if (final_push && final_count == FINAL_CNT'(i)) begin
+        final_queue[i] <= final_entry;
+      end
     end
     if (final_push) begin
-      final_queue[1] <= final_entry;
+      final_queue[FINALS - 1] <= final_entry;
     end
   end
 
@@ -613,7 +629,7 @@ module dsu_pack
   assert property (@(posedge clk) disable iff (rst) push |-> hold_count < (PTR+1)'(HOLD) || pop)
     else $error("dsu_pack: end-around carry hold overflow");
 
-  assert property (@(posedge clk) disable iff (rst) final_push |-> final_count < 2'd2 || final_pop)
+  assert property (@(posedge clk) disable iff (rst) final_push |-> final_count < FINAL_CNT'(FINALS) || final_pop)
     else $error("dsu_pack: final queue overflow");
 
   assert property (@(posedge clk) disable iff (rst) !(edit_valid && head_ready))
