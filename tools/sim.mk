@@ -78,7 +78,7 @@ sim-lanes8:
 # a clean exit and no error of the simulator, such as a failed assertion.
 FREEING_DIR   := $(SIM_BUILD)/freeing
 FREEING_BIN   := $(abspath $(FREEING_DIR))/obj/Vdsu_freeing_tb
-FREEING_TESTS ?= basic random:1 random:2 exceptions config offsets long order reset workload stalls pauses:3 freeing
+FREEING_TESTS ?= basic random:1 random:2 exceptions config offsets long order reset workload stalls pauses:3 freeing finals
 
 sim-freeing:
 	mkdir -p $(FREEING_DIR)
