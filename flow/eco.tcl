@@ -108,7 +108,10 @@ set routed [expr {$repair && !$::env(ECO_FLAVORS_ONLY)}]
 if {$repair && !$routed} {
 
     # Changes of threshold alone move no wire, so no routing session is
-    # opened. Hold is left to the first round.
+    # opened. Hold is left to the first round. This session runs no stage
+    # script, so the platform's bars are set here, as in the routed repair.
+    # Without them the repair took flip-flops and INVxp33 cells.
+    set_dont_use $::env(DONT_USE_CELLS)
     source $::env(ECO_REPAIR_TCL)
     scan_enable_held 1
     eco_repair_setup_flavors $setup_margin
@@ -194,7 +197,10 @@ foreach net [$block getNets] {
     }
 }
 if {!$routed && [dict size $touched]} {
-    utl::error FLW 983 "The repair changed [dict size $touched] nets without a routing session."
+    utl::error FLW 983 "The repair changed [dict size $touched] nets without a routing session:\
+        [lrange [dict keys $touched] 0 9], cells [lmap name [lrange $moved 0 9] {
+            list $name [dict get $before $name] [[[$block findInst $name] getMaster] getName] [[$block findInst $name] getLocation]
+        }]."
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
