@@ -14,8 +14,10 @@ proc eco_repair_setup_flavors {setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -verbose
 }
 
-proc eco_repair_hold {hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -verbose
+# Hold repair keeps the setup margin on the paths through the cells that it
+# changes, as the repair after the tree keeps its own.
+proc eco_repair_hold {hold_margin {setup_margin 0}} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only -skip_cell_moves -verbose
 }
 
 # Only changes of threshold voltage: no cell is sized down or moved, so no
