@@ -130,7 +130,7 @@ if {$repair && !$routed} {
     eco_repair_setup $setup_margin
     scan_enable_held 0
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    eco_repair_hold $hold_margin
+    eco_repair_hold $hold_margin $setup_margin
 
     # Only new and resized cells are legalized; every other cell stays put.
     foreach inst [$block getInsts] {
