@@ -42,11 +42,3 @@ export DSU_UTILIZATION = 62 68
 
 export PLACE_DENSITY = 0.72
 export DSU_PIN_PLAN  = $(DSU_FLOW_DIR)/pin_plan_compact.csv
-
-# ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-# Each stream SRAM clock buffer stands halfway between its tap and its gate,
-# so that the tap's driver and the buffer drive the long wire in two parts.
-export DSU_SRAM_CLOCK_TAP = split

@@ -111,6 +111,12 @@ export DSU_HOLD_SETUP_MARGIN ?= 125
 # Lead of the stream SRAMs' clock pins at FF, in ps, on top of the tree's own
 export DSU_SRAM_CLOCK_LEAD   ?= 20
 
+# Each stream SRAM clock buffer stands on the way from its tap's driver to the
+# memory's gate, so that the two drive the long wire in two parts. Beside the
+# tap, the tree's smallest buffer drove the whole wire, and with the derated
+# hold check the stream SRAM inputs took 146 delay cells.
+export DSU_SRAM_CLOCK_TAP    ?= split
+
 # The tree is built of LVT buffers, as are the flip-flops.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 

@@ -18,10 +18,10 @@ export SDC_FILE = $(DSU_SDC)
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# Each stream SRAM clock buffer stands halfway between its tap and its gate,
-# as in the compact derivative, so that the pins lead their drivers without
-# hold cells at the stream SRAM inputs.
-export DSU_SRAM_CLOCK_TAP = split
+# The stream SRAMs' hold check is 55 ps with the derate, 5 ps more than the
+# view's, and with a lead of 20 ps the A pair's read addresses took 14 delay
+# cells, so the pins lead by 25 ps at FF.
+export DSU_SRAM_CLOCK_LEAD = 25
 
 # Setup slack that hold repair leaves on the paths through its cells: the
 # grade's ECO margin of 20 ps and the SS delay of one delay cell at a memory
