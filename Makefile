@@ -174,11 +174,13 @@ MAC_LOG      := build/flow/mac_loop_slack$(LAYOUT_TAG).log
 # hold, routes the nets that it changed and then applies the threshold voltage
 # plan with a guard band of 10 ps. The second takes sign-off's extraction of
 # the first round's layout and changes thresholds only, which move no wire,
-# so sign-off times its layout on the very wires that the round timed, and
-# its swaps keep a guard band of 2 ps (development runs 34a8 to 34a12).
+# so sign-off times its layout on the very wires that the round timed. Its
+# swaps keep a guard band of 5 ps, the 2 ps of development runs 34a8 to
+# 34a12 and the 2.4 ps by which the router's timer reads the worst port paths
+# better than sign-off (design review, M3).
 ECO_PARASITICS  ?= build/signoff/dsu_900-routed
 ECO_ROUND       := $(FLOW_VARIANT)_round
-ECO_ROUND_GUARD := 2
+ECO_ROUND_GUARD := 5
 
 eco: flow-final
 	@mkdir -p $(dir $(SIGNOFF_LOG))

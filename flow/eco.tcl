@@ -457,9 +457,10 @@ for {set pass 1} {$pass <= 4 && $vt_method eq "own"} {incr pass} {
 }
 
 # A path that lost slack with no swap near it would be missed above, so the
-# stage keeps no swap unless the worst slacks hold.
+# stage keeps no swap unless the worst slacks hold their margins, or where
+# the repair left them under a margin, the repair's slacks.
 lassign [report_slacks swapped] vt_setup vt_hold_slow vt_hold_fast
-if {$vt_setup < min($vt_limit, $repaired_setup) - 0.01
+if {$vt_setup < min($setup_margin, $repaired_setup) - 0.01
     || $vt_hold_slow < min($hold_margin, $repaired_hold_slow) - 0.01
     || $vt_hold_fast < min($hold_margin, $repaired_hold_fast) - 0.01} {
     utl::warn FLW 982 "The threshold swaps lost slack that no take-back restored, so all are taken back."
