@@ -791,9 +791,11 @@ without ``st_ready`` on its path.
 The SRAM clock gates are part of the register clock tree, not of a separate
 macro tree, and each drives one SRAM clock pin. The A and B stream SRAMs are
 clocked ahead of the registers that drive their inputs, so that their hold
-needs no delay cells. The clock pins of their gates take the early tap of the
-tree that the SRAM clock pins took in release 1.5. The result SRAMs and their
-gates level with their drivers (section Timing budgets).
+needs no delay cells. The clock pins of their gates take an early tap of the
+tree, through a buffer on the way from the tap's driver to the gate (section
+SRAM clock taps of the compact derivative), and lead their drivers by 20 ps at
+FF, 25 ps in the 1 GHz grade. The result SRAMs and their gates level with
+their drivers (section Timing budgets).
 
 Idle unit
 ---------
@@ -1841,14 +1843,13 @@ SRAM clock taps
 
 Each stream SRAM clock pin is driven from a tap of the free-running tree
 that is earlier than its own leaf by the lead of 20 ps at FF and a buffer's
-delay, as in release 1.6 (section SRAM clocks). With the memories' gates
-the free-running part of the tree is short, and on both layouts the only
-tap early enough for every pin is the root's net, 63 to 126 um from the
-gates. In release 1.6 the new buffer stands beside the tap, so that the
-tree's smallest buffer drives the whole wire to the gate, and the B stream's
-high SRAM gained only half of the lead (design review, K1).
+delay (section SRAM clocks). With the memories' gates the free-running part
+of the tree is short, and the only tap early enough for every pin is often
+the root's net, up to 140 um from the gates. A buffer beside the tap would
+drive the whole wire with the tree's smallest kind, which gained only half
+of the lead (design review, K1).
 
-In the derivative the tap structure is built for the distance
+The tap structure is therefore built for the distance, in every layout
 (``DSU_SRAM_CLOCK_TAP = split``). Each pin's buffer stands halfway from the
 root's driver to the memory's gate, so that the two drive the wire in two
 halves, whose delay is half that of one. Where a pin still gains less than
@@ -2007,11 +2008,11 @@ and flat timing at the chip read a block's hold a few picoseconds worse.
 SRAM clock taps
 ---------------
 
-The stream SRAM clock pins take the split taps of the compact derivative
-(section Compact derivative), so that release 1.6's hold cells at the stream
-SRAM inputs (design review, K1) are fixed at their cause in this layout too.
-On release 1.6's floorplan the B pair's nearest early tap can be a leaf of
-the tree. There a pin gained 17.3 ps of the 20 ps lead with the strongest
+The stream SRAM clock pins take the split taps of every layout (section
+Compact derivative), with a lead of 25 ps at FF. With 20 ps the A pair's read
+addresses took 14 delay cells, since the SRAMs' hold check is 55 ps with the
+derate. On release 1.6's floorplan the B pair's nearest early tap can be a
+leaf of the tree. There a pin gained 17.3 ps of the 20 ps lead with the strongest
 buffer in development run g1, and the flow stopped. A pin that is still
 short after the stronger buffers now takes the nearest tap that is earlier
 by the shortfall, halfway to its gate, up to three times, before the flow
@@ -2330,7 +2331,10 @@ adder alone makes the multiples in eight cycles.
 
 Below 16 lanes a 31-digit operand and its sign take more than two words, and
 the eight-cycle add no longer holds. The hold in the packer is sized
-ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8. The
+ceil(32 / ``LANES``) words, which is two words at 16 lanes and four at 8, and
+its queue of finals (sign, condition code and exceptions) holds as many
+operations, at least two, since each final waits there until its operation's
+last stored word leaves the hold. The
 RTL asserts an add latency of at most 4 + 2 x ceil(32 / ``LANES``) cycles
 below 16 lanes, and 4 + 4 x ceil(32 / ``LANES``) for zoned operations, whose
 words keep two reads of half a word each below 16 lanes. The simulations at fewer lanes give the figures in the
