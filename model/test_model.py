@@ -786,7 +786,8 @@ def test_independent_computation_sees_every_outcome():
 # =============================================================================
 
 RUN_NAMES = ("basic", "random_1", "random_2", "exceptions", "config", "offsets",
-             "long", "order", "reset", "workload", "stalls", "pauses_3", "freeing")
+             "long", "order", "reset", "workload", "stalls", "pauses_3", "freeing",
+             "finals")
 
 
 def read_case_file(path):
