@@ -94,8 +94,9 @@ and the changed RTL was laid out and timed (development run 34k1). Its
 findings are K1 to K9. K1 is a fault of the layout step that takes the
 stream SRAM clocks ahead, K2 is a hazard of release 1.5 that the change
 keeps, K3 is a gap in the new assertions, and K4 to K9 are cases that were
-worked without a fault. K2 and K3 were fixed before the release's layout,
-and K1 in part: one stream SRAM still gains only half of its lead.
+worked without a fault. K2 and K3 were fixed before release 1.6's layout,
+and K1 in part, since one stream SRAM gained only half of its lead. Release
+1.10 fixes K1 with the split SRAM clock taps in every layout.
 
 Release 1.7 adds the compact derivative, a second layout of release 1.6's
 netlist in four fifths of the die (Manacor-DSU Specification, section Compact
@@ -858,14 +859,15 @@ run confirms. R13 was found in the RTL after the review.
        the eight stream SRAM clock pins moved 15.1 to 32.7 ps ahead and the
        stream SRAMs' inputs kept 2 hold cells. In the release's layout the
        only tap early enough for the B stream's high SRAM is the root's net,
-       139 um away, and that SRAM gains 10.0 to 11.5 ps. Open. The
-       strongest tree buffer for the long wire gave every pin 20.9 ps or
-       more and no stream hold cell in development run 34x1, whose layout
-       missed the leakage target by 0.3 uW, so it was not taken.
-     - The clock tree step's report of each pin's advance, and the hold
-       cells at the memory inputs (run record "Hold delay on the memory
-       inputs", section Release 1.6): 56 at the stream SRAMs in the release's
-       layout, against 2 in release 1.5.
+       139 um away. Fixed in release 1.10: every layout takes the split
+       taps of the compact derivative (specification, section SRAM clock
+       taps), whose buffer stands halfway to the gate, and release 1.6's
+       layout gives each stream SRAM clock pin 20.4 to 24.0 ps of lead at FF
+       (development run 39f).
+     - The clock tree step's report of each pin's advance, and ``make
+       memory-hold`` on each layout's final netlist: no hold cell at the
+       stream SRAMs' inputs in any of the three layouts of release run 40
+       (run record "SRAM check derate and finals").
    * - K2
      - A descriptor error's empty beat waits while the next result is
        written. ``st_ready`` is held low, an ADD stores one line (line 2),
@@ -1314,15 +1316,16 @@ run confirms. R13 was found in the RTL after the review.
        at SS and ``u_rf.g_entry[15].value_q[20]`` at FF in sign-off's
        reading), and 24 registers at SS lie within 0.1 ps of the mean. The
        router's timer also reads the worst port class 2.4 ps better than
-       sign-off's on the same data, more than the second round's guard band
-       of 2 ps.
+       sign-off's on the same data, more than the second round's guard band,
+       then 2 ps.
      - Minor
      - Kept as planned. The keep makes the ECO's own timing of the port
        paths stable through the swaps, which is what its take-backs need,
-       and sign-off's figures decide: run 37w has +20.2 ps of setup, over
-       the ECO margin of 20 ps, and +10.4 ps of hold at FF. The difference of
-       the two readings is listed in the run record as a weakness of the
-       ECO margin, which sign-off's figure, not the ECO's, must show.
+       and sign-off's figures decide. Since release 1.10 the second round's
+       swaps keep a guard band of 5 ps, the 2 ps and the 2.4 ps of this
+       difference. The difference of the two readings is listed in the run
+       record as a weakness of the ECO margin, which sign-off's figure, not
+       the ECO's, must show.
      - Sign-off's ``setup_slack_ns`` and ``hold_slack_ns`` of ``dsu_1000``
        in run 37w and in the release run.
    * - M4

@@ -188,6 +188,11 @@ g4   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +9.9                
 38   68f0fc7, 127.2 x 78.8  sign-off   +42.2      0         +10.2                0    compact, 900 MHz, PASS
 38   68f0fc7, 127.2 x 78.8  sign-off   +181.2     0         +10.2                0    compact, 800 MHz, PASS
 38   68f0fc7, 141.5 x 89.1  sign-off   +20.2      0         +10.4                0    1 GHz, PASS
+40   a55cdc9, 141.5 x 89.1  sign-off   +42.4      0         +9.6                 0    1.6, 900 MHz, PASS
+40   a55cdc9, 141.5 x 89.1  sign-off   +181.4     0         +9.6                 0    1.6, 800 MHz, PASS
+40   a55cdc9, 127.2 x 78.8  sign-off   +42.7      0         +10.7                0    compact, 900 MHz, FAIL
+40   a55cdc9, 127.2 x 78.8  sign-off   +181.7     0         +10.7                0    compact, 800 MHz, FAIL
+40   a55cdc9, 141.5 x 89.1  sign-off   +19.7      0         +10.2                0    1 GHz, FAIL
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -391,6 +396,13 @@ layout's scan patterns, in 1 h 40 min 20 s. Workspace run 38w and the
 development runs t1 to t5 of the pattern generator are recorded in the run
 record "Scan patterns and tests".
 
+Run 40 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+a55cdc9, the release commit of release 1.10, which rebuilt the three layouts
+with the mended packer and the derated SRAM checks. Release 1.6's layout
+signs off at both grades; the compact derivative and the 1 GHz grade fail
+sign-off's ``faults`` check (run record "SRAM check derate and finals", with
+runs 39a to 39n and run 39).
+
 Records
 =======
 
@@ -465,4 +477,7 @@ Record                        Runs        Decision
 ``test.rst``                  t1 to t5,   scan patterns of the three layouts: the SAT search for
                               38w, 38     aborted faults, the memory patterns against the SRAM
                                           shadow, 98.31 %, 98.46 % and 98.27 % test coverage
+``derate.rst``                39a to      packer finals queue sized to the hold, SRAM checks derated,
+                              39n, 39,    split SRAM clock taps everywhere, ECO guard of 5 ps
+                              40
 ============================  ==========  ==========================================================

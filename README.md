@@ -16,65 +16,62 @@ Release 1.8 adds a 1 GHz grade, a third layout of release 1.6's RTL
 synthesized at 1.0 ns in release 1.6's outline, pins and pin order, with its
 configuration `dsu_1000`. Release 1.9 adds manufacturing test: stuck-at scan
 patterns for each of the three layouts from the project's own pattern
-generator, proved on each routed netlist in simulation. The layouts of
-releases 1.6, 1.7 and 1.8 are unchanged.
+generator, proved on each routed netlist in simulation. Release 1.10 mends
+the packer at 8 and 10 lanes and derates the SRAM checks, and rebuilds the
+three layouts.
 
 <img src="runs/layout_release.png" alt="Routed layout of release 1.6 with its memories, fence, keep-out and spare cells" width="360">
 
 The picture shows release 1.6's routed layout, with the SRAMs in dark blue, the
 register file's fence in blue, the keep-out in orange and the spares in red.
 
-This is release 1.9, commit 68f0fc7. Its release run, run 38, signs off all
-five configurations with the layouts and figures of releases 1.6, 1.7 and 1.8
-unchanged, and each layout's scan patterns reach the stuck-at test coverage
-target of 98.0 %: 98.31 % for release 1.6, 98.46 % for the compact derivative
-and 98.27 % for the 1 GHz grade, with every pattern compared on the routed
-netlist (runs/test.rst, doc/integration.rst, section Manufacturing test).
+This is release 1.10, commit a55cdc9. It mends the packer's queue of
+finals, which overflowed at 8 and 10 lanes when a four-word packed result was
+followed back to back by two one-word ones (new case file `finals` in the
+eight-lane and freeing simulations), and derates the SRAM macros' setup and
+hold checks by the specification's 10 % (55 ps). The three layouts are built
+again from it, with the split SRAM clock taps in every layout. Its release run,
+run 40, signs off release 1.6's layout at both grades. The compact derivative
+and the 1 GHz grade are NOT signed off in run 40: each fails sign-off's
+`faults` check, as listed under Open (runs/derate.rst).
 
 ## Targets and results
 
-The figures come from run 38, `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit 68f0fc7, which rebuilt release 1.6's layout with run 35's
-figures, the compact derivative's with run 36's and the 1 GHz grade's with
-run 37's, and built each layout's scan patterns (runs/runs.rst). Timing is
-sign-off's, with 5 % OCV. The compact derivative's 800 MHz figures and release
-1.6's full table are in runs/release.rst.
+The figures come from run 40, `make signoff SIGNOFF_ARGS=--release` on a clean
+clone of commit a55cdc9, which rebuilt the three layouts and their scan
+patterns (runs/runs.rst, runs/derate.rst). Timing is sign-off's, with 5 % OCV.
+Rows that run 40's logs were not read for are not restated here; release
+1.9's figures for them are in runs/release.rst and do not hold for these
+layouts.
 
 | Target | Limit | 1.6, 800 MHz | 1.6, 900 MHz | compact, 900 MHz | 1 GHz grade |
 |---|---|---|---|---|---|
-| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed |
-| Die area | 13,108.6 um2, frozen; at most 10,486.8 um2 (compact) | 13,108.6 um2 (143.64 x 91.26 um) | the same layout | 10,480.1 um2 (129.384 x 81.0 um) | 13,108.6 um2, release 1.6's outline |
-| Utilization of the routed design | 50 % within two points; reported (compact) | 51.8 % | the same layout | 64.5 % | 51.8 % |
-| Setup at SS 0.63 V 100 C | slack >= 0; >= 40 ps at 900 MHz and >= 20 ps at 1 GHz for ECOs | +180.7 ps | +41.7 ps | +42.2 ps | +20.2 ps |
-| Hold at FF and at SS | slack >= 0 | +10.7 ps, +34.8 ps | the same | +10.2 ps, +32.0 ps | +10.4 ps, +34.9 ps |
-| Shift mode at 100 MHz, setup and hold | slack >= 0 | +5,434.1 ps, +10.7 ps | the same | +5,433.4 ps, +10.2 ps | +5,523.2 ps, +10.4 ps |
-| Multiply-accumulate loop, setup at SS | reported | +190.7 ps | +51.7 ps | +50.2 ps | +23.8 ps |
-| Power on the workload at SS | at most 50.8 mW at 900 MHz; 42.69 mW (compact); 56.4 mW at 1 GHz | 40.06 mW | 42.69 mW | 42.61 mW | 45.36 mW |
-| Idle power at SS, without the fixed 3 mW per SRAM | at most 6.90 mW | 1.54 mW | 1.61 mW | 1.57 mW | 1.71 mW |
-| Leakage of the standard cells at SS | at most 0.1244 mW (1.6, compact); reported (1 GHz) | 0.1175 mW | the same layout | 0.1117 mW | 0.1403 mW: SLVT 25.9 %, LVT 40.2 %, RVT 33.9 % |
-| Static IR drop per rail; macro's share with the chip feed | <= 3 % (18.9 mV); <= 2.0 % | 0.65 %, 0.35 %; chip feed not run | 0.73 % VDD, 0.37 % VSS; 0.85 % VDD, 1.09 % VSS | 0.49 % VDD, 0.46 % VSS; 1.42 % VDD, 1.29 % VSS | 0.59 %; 0.90 % VDD, 1.16 % VSS |
-| SLVT share of cells | <= 32 % | 1.1 % (356 of 32,014) | the same layout | 1.1 % of 31,529 | 1.6 % (501 of 32,125) |
-| Hold cells on memory inputs | at most 2 stream and 11 result (compact, 1 GHz) | 56 stream, 9 result | the same layout | 0 stream, 7 result | 0 stream, 0 result |
-| Largest distance from a cell to a free spare of each kind | <= 20 um | 17.9 um | the same layout | 18.6 um | 18.3 um |
-| Bench; ADD and MOVE rate; MUL of 15 by 15 digits | every run passes; >= 1.0 word a cycle; <= 40 cycles | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 | 12 of 12; 1.000, 1.000; 36 |
-| Coverage of lines and branches; mutants, all and control | >= 90 %; >= 85 %, >= 70 % | 99.6 %, 98.9 %; 96.7 %, 90 % | the same RTL | the same RTL | the same RTL |
-| Stuck-at test coverage of the routed netlist (fault coverage) | >= 98.0 % | 98.31 % (91.41 %) | the same layout | 98.46 % (91.65 %) | 98.27 % (91.71 %) |
-| Scan patterns: single capture, memory; test time at 100 MHz | reported | 1,404, 420; 6.55 ms | the same layout | 1,369, 434; 6.47 ms | 1,472, 420; 6.79 ms |
+| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS, 32 passed | SIGNOFF PASS, 32 passed | SIGNOFF FAIL, 31 passed, `faults` failed | SIGNOFF FAIL, 31 passed, `faults` failed |
+| Setup at SS 0.63 V 100 C | slack >= 0; >= 40 ps at 900 MHz and >= 20 ps at 1 GHz for ECOs | +181.4 ps | +42.4 ps | +42.7 ps | +19.7 ps (ECO margin missed by 0.3 ps) |
+| Hold at FF | slack >= 0 | +9.6 ps | the same | +10.7 ps | +10.2 ps |
+| Multiply-accumulate loop, setup at SS | reported | +188.8 ps | not restated | +194.9 ps at 800 MHz | +31.4 ps |
+| Power on the workload at SS | at most 50.8 mW at 900 MHz; 42.69 mW (compact); 56.4 mW at 1 GHz | 39.95 mW | 42.57 mW | 42.67 mW | 45.44 mW |
+| Idle power at SS, without the fixed 3 mW per SRAM | at most 6.90 mW | 1.49 mW | 1.56 mW | 1.59 mW | 1.76 mW |
+| Leakage of the standard cells at SS | at most 0.1244 mW (1.6, compact); reported (1 GHz) | 0.1156 mW | the same layout | 0.1140 mW | 0.1291 mW |
+| Utilization of the routed design | 50 % within two points | passes the floorplan check | the same layout | reported | 52.0 %, FAILS the floorplan check |
+| Setup into the result SRAMs at SS (55 ps check) | >= 40 ps ECO margin at 900 MHz | +45.3 ps | the same layout | +45.3 ps | not measured |
+| Stuck-at test coverage of the routed netlist (fault coverage) | >= 98.0 % | 98.16 % (90.99 %) | the same layout | 98.25 % (91.14 %) | 98.17 % (91.37 %) |
+| Scan patterns: single capture, memory | reported | 1,469, 425 | the same layout | 1,537, 436 | 1,378, 437 |
+| Bench, coverage and mutants | every run passes; >= 90 %; >= 85 %, >= 70 % | passed in sign-off | passed | passed | passed |
 
 ## Open
 
-- Release 1.6's stream SRAM inputs carry 56 hold cells against release 1.5's 2 (runs/memory_hold.rst; design review, K1); the compact derivative has none.
-- Setup of release 1.6 at 900 MHz holds the ECO margin with 1.7 ps to spare (runs/release.rst).
-- A control mutant that holds the high result SRAM's read clock gate open is caught only by the idle simulation (runs/release.rst).
+- The compact derivative fails sign-off's `faults` check at both grades: its injected fault `compact_spare_region` names spare cell `spare_p13_nor2x1_0`, which the new layout no longer has, so the floorplan check exits on a DEF read error instead of reporting the spare distance. The fault's patch must follow the new layout. Every other check, own checks and test checks included, passed (runs/derate.rst).
+- The 1 GHz grade fails the routed floorplan check: utilization 52.0 % against the band of 48 to 52 %, so its own checks fail and sign-off's five floorplan faults cannot run (`faults` failed). Its setup at SS is +19.7 ps, 0.3 ps under the ECO margin of 20 ps, at `st_ready` into `u_seq.result_freed[7]`, which the ECO read as +20.3 ps (design review, M3). A development ECO with a repair target of 23 ps reached +24.1 ps in the ECO's timing (run 39n); it is not in this release.
 - The clock gates' enables and the sign select are checked by assertions in every simulation, not proved (runs/release.rst).
+- A control mutant that holds the high result SRAM's read clock gate open is caught only by the idle simulation (runs/release.rst).
 - The result SRAMs can meet a read and a write of one line while an empty beat waits (design review, K2).
 - The drop with a chip-grid feed and the SRAM power are estimates (doc/integration.rst, section Known limits).
-- The compact derivative's workload power is 0.08 mW under its limit of 42.69 mW, and its drop with the chip feed 1.42 % against 0.85 % (runs/compact.rst).
-- The compact derivative's stream SRAM clock pins take the root's net through eight buffers halfway to their gates, not one buffer a pair (design review, L1).
-- The 1 GHz grade's setup at SS is 0.2 ps over its ECO margin of 20 ps, and the ECO and sign-off pick the port delays' reference register each by their own rule (design review, M3).
-- The 1 GHz grade's `cpl_ready` paths close only because the repair after the clock tree rebuilt the store count's adder chain; with the synthesized structure they miss at 1.0 ns (design review, M1).
-- The scan patterns test stuck-at faults only: no transition-delay patterns, and no test of the SRAM arrays, since the macro has no memory built-in self-test (a later release's work, as is a test point or bypass on the SRAM read data). 4,438 of release 1.6's faults stay ATPG-untestable, most behind SRAM read data in the packer and the alignment units (runs/test.rst).
+- The compact derivative's workload power is 0.02 mW under its limit of 42.69 mW.
+- The 1 GHz grade's `cpl_ready` paths close only because the repair after the clock tree rebuilt the store count's adder chain (design review, M1).
+- The scan patterns test stuck-at faults only: no transition-delay patterns, and no test of the SRAM arrays (runs/test.rst).
 - The pattern simulation runs in two states from two random starts, so the SRAM read data take random values rather than unknowns (runs/test.rst).
+- The integration notes and runs/test.rst still give release 1.9's power, drop and pattern figures; run 40's are in runs/derate.rst only.
 
 ## Build and test
 
