@@ -399,10 +399,13 @@ into the product register, one a cycle, for the packer.
 
 The schedule of the longest MUL (15 by 15 digits) is given in the following
 table. Cycle 0 is the cycle that ends with the edge at which the descriptor
-transfers to an idle unit, with both operands already in the stream buffers,
-and ``t0`` is cycle 7. The completion is presented in cycle 36, the first
-cycle with ``cpl_valid`` = 1, so 36 cycles follow the transfer edge up to and
-including it.
+transfers to an idle unit, with both operands already in the stream buffers
+and a 16-byte destination at offset 0, which takes one store beat, and ``t0``
+is cycle 7. The completion is presented in cycle 36, the first cycle with
+``cpl_valid`` = 1, so 36 cycles follow the transfer edge up to and including
+it. A second store beat presents the completion one cycle later: a 16-byte
+destination at offsets 1 to 15 completes in cycle 37. A shorter destination,
+whose product is written in fewer words, completes no later.
 
 ================================================================  ==========  ===========
 Step                                                              Cycle       From ``t0``
@@ -467,8 +470,9 @@ sustained rate where the two have one destination length and offset. In the
 workload run the first and the last operation of each burst store two beats
 each, and both figures are 1.000. The MUL
 figure counts the cycles after the edge at which the descriptor of the longest
-MUL transfers, with both operands already accepted on the return channels, up
-to and including the first cycle with ``cpl_valid`` = 1 (section Multiply).
+MUL transfers, with both operands already accepted on the return channels and
+a 16-byte destination at offset 0, up to and including the first cycle with
+``cpl_valid`` = 1 (section Multiply).
 Operands are delivered beforehand, and the store
 and completion channels are never paused during a measured burst. The
 workload run of the RTL at 16 lanes prints 1.000 for both rates and 36 for
@@ -2338,7 +2342,8 @@ last stored word leaves the hold. The
 RTL asserts an add latency of at most 4 + 2 x ceil(32 / ``LANES``) cycles
 below 16 lanes, and 4 + 4 x ceil(32 / ``LANES``) for zoned operations, whose
 words keep two reads of half a word each below 16 lanes. The simulations at fewer lanes give the figures in the
-following table.
+following table, ``mul_cycles`` with the destination of section Multiply
+(16 bytes at offset 0, one store beat at 16 lanes).
 
 =====  =========================  ===================  ==============
 Lanes  Add latency, 31 digits     Add and move rate    ``mul_cycles``
