@@ -67,8 +67,40 @@ proc drop {text section removed suffixes} {
 lassign [drop $text COMPONENTS $removed {_tie}] text cells
 lassign [drop $text NETS $removed {_low}] text nets
 
+# Spares inside a fence region are members of its group, so the removed
+# spares and their ties leave the member lists of the GROUPS section too
+set members 0
+set start [string first "\nGROUPS " $text]
+set end [string first "\nEND GROUPS" $text]
+if {$start >= 0 && $end > $start} {
+    set lines {}
+    foreach line [split [string range $text $start [expr {$end - 1}]] "\n"] {
+        # The first line of a group holds members after its name, the lines
+        # after it members alone, and the lines with + its region
+        if {[regexp {^(\s+- \S+)(.*)$} $line -> head rest]} {
+            set separator " "
+        } elseif {[regexp {^(\s+)([^-+\s].*)$} $line -> head rest]} {
+            set separator ""
+        } else {
+            lappend lines $line
+            continue
+        }
+        set kept {}
+        foreach word [regexp -all -inline {\S+} $rest] {
+            set base [expr {[string match *_tie $word] ? [string range $word 0 end-4] : $word}]
+            if {[dict exists $removed $base]} { incr members } else { lappend kept $word }
+        }
+        if {[llength $kept]} {
+            lappend lines "$head$separator[join $kept { }]"
+        } elseif {$separator ne ""} {
+            lappend lines $head
+        }
+    }
+    set text [string replace $text $start [expr {$end - 1}] [join $lines "\n"]]
+}
+
 set handle [open $def_file.fault w]
 puts -nonewline $handle $text
 close $handle
 file rename -force $def_file.fault $def_file
-puts "spare_region: $cells cells and $nets nets of [dict size $removed] spares in the south-west corner removed from $def_file"
+puts "spare_region: $cells cells, $nets nets and $members group members of [dict size $removed] spares in the south-west corner removed from $def_file"
