@@ -52,7 +52,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
-       OPENROAD_EXE=/usr/local/bin/laypnr \
+       OPENROAD_EXE=/usr/local/bin/laypnr HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl \
        SYNTH_NETLIST_FILES=$(SYNTH_WORK)/dsu.v \
        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
