@@ -133,6 +133,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export PRE_GLOBAL_ROUTE_TCL    = $(DSU_FLOW_DIR)/route_repair.tcl
 
+# With 1, hold repair on the global routes pads only the endpoints that miss
+# HOLD_SLACK_MARGIN, as the timing ECO's does, and keeps no slack in hand at
+# those that meet it. With 0 it pads those too.
+export DSU_HOLD_MISSED_ONLY ?= 0
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

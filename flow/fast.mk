@@ -28,6 +28,12 @@ export DSU_SRAM_CLOCK_LEAD = 25
 # input, about 85 ps
 export DSU_HOLD_SETUP_MARGIN = 105
 
+# Hold repair on the global routes pads only the endpoints that miss the
+# margin. Padding the endpoints that met it added about 470 hold cells
+# (34 um2), which took the routed utilization over 52 % (the 1 GHz grade's
+# run record); the timing ECO repairs hold against sign-off's extraction.
+export DSU_HOLD_MISSED_ONLY = 1
+
 # ------------------------------------------------------------------------------
 # Threshold voltage plan
 # ------------------------------------------------------------------------------
@@ -39,8 +45,10 @@ export DSU_FLOP_FLAVORS = R L SL
 # ECO on the routed layout
 # ------------------------------------------------------------------------------
 
-# The grade keeps 20 ps of setup slack at SS for later ECOs.
-export ECO_SETUP_MARGIN = 20
+# The grade keeps 20 ps of setup slack at SS for later ECOs. The repair aims
+# 3 ps further, since the router's timer reads the worst port paths up to
+# 2.4 ps better than sign-off (design review, M3).
+export ECO_SETUP_MARGIN = 23
 
 # The port delays count from the clock leaf of one reference register, so
 # the cells on that leaf keep their flavor through the threshold swaps.

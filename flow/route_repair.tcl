@@ -25,10 +25,12 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Setup, then hold with the delay cells still barred
+# Setup, then hold with the delay cells still barred. The hold repair's
+# command is the router's (HOLD_REPAIR_TCL); DSU_HOLD_MISSED_ONLY keeps it to
+# the endpoints that miss the margin.
 repair_timing_helper -setup
-repair_timing -hold -setup_margin $::env(DSU_HOLD_SETUP_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(HOLD_REPAIR_TCL)
+flow_repair_hold $::env(DSU_HOLD_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(DSU_HOLD_MISSED_ONLY)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
