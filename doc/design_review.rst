@@ -1323,7 +1323,8 @@ run confirms. R13 was found in the RTL after the review.
        paths stable through the swaps, which is what its take-backs need,
        and sign-off's figures decide. Since release 1.10 the second round's
        swaps keep a guard band of 5 ps, the 2 ps and the 2.4 ps of this
-       difference. The difference of the two readings is listed in the run
+       difference, and since release 1.11 the 1 GHz grade's repair aims
+       23 ps for its margin of 20 ps. The difference of the two readings is listed in the run
        record as a weakness of the ECO margin, which sign-off's figure, not
        the ECO's, must show.
      - Sign-off's ``setup_slack_ns`` and ``hold_slack_ns`` of ``dsu_1000``

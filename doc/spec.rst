@@ -2005,9 +2005,14 @@ Hold
 The faster cells shorten the short paths too. Hold is repaired after the
 tree and on the global routes with a margin of 5 ps at FF, and the repair
 keeps 105 ps of setup slack on the paths through its cells, the grade's
-ECO margin and the SS delay of one delay cell at a memory input. The ECO
+ECO margin and the SS delay of one delay cell at a memory input. On the
+global routes it pads only the endpoints that miss the margin, since
+padding those that met it took the routed utilization over 52 %. The ECO
 repairs hold to 10 ps at FF, as in release 1.6, since sign-off's extraction
-and flat timing at the chip read a block's hold a few picoseconds worse.
+and flat timing at the chip read a block's hold a few picoseconds worse,
+and it repairs setup to 23 ps at SS, the grade's ECO margin of 20 ps and
+the 2.4 ps by which its timer reads the worst port paths better than
+sign-off (design review, M3).
 
 SRAM clock taps
 ---------------
@@ -2045,29 +2050,29 @@ share of 2.0 %.
 Results
 -------
 
-The grade's released layout is development run g4, signed off in workspace
-run 37w (run record "1 GHz grade"). Its figures against the estimates above
-are given in the following table.
+The grade's layout of release 1.11 is signed off in release run 42 (run
+record "Sign-off of the rebuilt layouts"). Its figures against the
+estimates above are given in the following table.
 
 =======================================  ====================  ===================
-Figure                                   Estimate              Run 37w
+Figure                                   Estimate              Run 42
 =======================================  ====================  ===================
-setup at SS                              at least +20 ps       +20.2 ps
-hold at FF                               at least +10 ps       +10.4 ps
-``cpl_ready`` class on sign-off's        at least +20 ps       +27.2 ps
+setup at SS                              at least +20 ps       +23.7 ps
+hold at FF                               at least +10 ps       +10.2 ps
+``cpl_ready`` class on sign-off's        at least +20 ps       +23.7 ps
 extraction
-MAC loop                                 reported              +23.8 ps
-workload power at SS                     about 47 mW           45.36 mW
-idle power at SS                         about 2.2 mW          1.71 mW
-standard-cell leakage at SS              up to 0.62 mW         0.140 mW
-SLVT share                               at most 32 %          1.6 %
-drop, fed over the straps                0.8 %                 0.59 %
+MAC loop                                 reported              +32.7 ps
+workload power at SS                     about 47 mW           45.41 mW
+idle power at SS                         about 2.2 mW          1.77 mW
+standard-cell leakage at SS              up to 0.62 mW         0.133 mW
+SLVT share                               at most 32 %          1.4 %
+drop, fed over the straps                0.8 %                 0.67 %
 drop with the chip feed                  1.2 %                 1.16 % VSS
 memory-input hold cells                  at most 2 and 11      0 and 0
 =======================================  ====================  ===================
 
-The ECO's swaps raised all but 501 cells from SLVT and all but 330
-flip-flops to RVT, so the leakage stays far under the estimate.
+The ECO's swaps raised all but 463 cells from SLVT and all but 633 of
+the 5,707 flip-flops to RVT, so the leakage stays far under the estimate.
 
 Timing budgets
 ==============

@@ -210,6 +210,10 @@ With the 55 ps check the result SRAMs keep the 900 MHz grade's ECO margin of
 Misses
 ======
 
+The three misses below are those of run 40. Release 1.11 mends them, and
+its release run signs off all five configurations (run record "Sign-off of
+the rebuilt layouts").
+
 * The compact derivative's sign-off fault ``compact_spare_region`` patches
   the routed DEF by a spare cell's name, ``spare_p13_nor2x1_0``, which the
   new layout does not have. The floorplan check then stops on a DEF read
@@ -233,4 +237,4 @@ Not checked
 The SRAM-input slacks of the 1 GHz grade, the drop and crossing currents of
 run 40's chip-feed runs, the spare distances, SLVT shares and hold cell
 counts of run 40's own checks were produced by run 40 but not read into this
-record, and the integration notes keep release 1.9's figures.
+record. Release 1.11's record gives them for its release run.

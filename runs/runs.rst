@@ -193,6 +193,22 @@ g4   1.6 RTL at 1.0 ns      ECO 20 ps  +20.0      0         +9.9                
 40   a55cdc9, 127.2 x 78.8  sign-off   +42.7      0         +10.7                0    compact, 900 MHz, FAIL
 40   a55cdc9, 127.2 x 78.8  sign-off   +181.7     0         +10.7                0    compact, 800 MHz, FAIL
 40   a55cdc9, 141.5 x 89.1  sign-off   +19.7      0         +10.2                0    1 GHz, FAIL
+41   c55da9b, 141.5 x 89.1  sign-off   not run                                        --record refused, stopped
+41b  68f0fc7 at 1.0 ns      global                                                    release 1.9's, 51.8 %
+41c  1.6 RTL at 1.0 ns      global                                                    lead 20 ps, 52.2 %
+41d  1.6 RTL at 1.0 ns      ECO 23 ps  +23.3      0         +9.8                 0    hold missed only, 51.8 %
+41e  1.6 RTL at 1.0 ns      ECO 23 ps  +23.3      0         +6.7                 0    also after the tree, 51.7 %
+41f  1.6 RTL at 1.0 ns      sign-off   +23.7      0         +10.2                     41d, slack and power only
+41g  c55da9b, 141.5 x 89.1  sign-off   +42.4      0         +9.6                 0    1.6, 900 MHz, record
+41g  c55da9b, 141.5 x 89.1  sign-off   +181.4     0         +9.6                 0    1.6, 800 MHz, record
+41g  c55da9b, 127.2 x 78.8  sign-off   +42.7      0         +10.7                0    compact, 900 MHz, record
+41g  c55da9b, 127.2 x 78.8  sign-off   +181.7     0         +10.7                0    compact, 800 MHz, record
+41g  c55da9b, 141.5 x 89.1  sign-off   +23.7      0         +10.2                0    1 GHz, record, 51.8 %
+42   c55da9b, 141.5 x 89.1  sign-off   +42.4      0         +9.6                 0    1.6, 900 MHz, PASS
+42   c55da9b, 141.5 x 89.1  sign-off   +181.4     0         +9.6                 0    1.6, 800 MHz, PASS
+42   c55da9b, 127.2 x 78.8  sign-off   +42.7      0         +10.7                0    compact, 900 MHz, PASS
+42   c55da9b, 127.2 x 78.8  sign-off   +181.7     0         +10.7                0    compact, 800 MHz, PASS
+42   c55da9b, 141.5 x 89.1  sign-off   +23.7      0         +10.2                0    1 GHz, PASS
 ===  =====================  =========  =========  ========  =========  ========  ===  ======================
 
 Run 1 is the top with its memories and no datapath, run 4 the routed run 3
@@ -480,4 +496,7 @@ Record                        Runs        Decision
 ``derate.rst``                39a to      packer finals queue sized to the hold, SRAM checks derated,
                               39n, 39,    split SRAM clock taps everywhere, ECO guard of 5 ps
                               40
+``rebuild.rst``               41a to      spare fault through the fence's group, 1 GHz grade's hold
+                              41g, 42     repair on the global routes kept to the endpoints that miss
+                                          its margin, utilization 52.04 % down to 51.8 %
 ============================  ==========  ==========================================================

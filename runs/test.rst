@@ -18,10 +18,12 @@ pattern generator (``make patterns``) targets single stuck-at faults of each
 layout's routed netlist (Manacor-DSU Specification, section Manufacturing
 test). The target is a test coverage of at least 98.0 % for each layout.
 
-Every run below reads release run 37's routed netlists (release 1.6, the
-compact derivative and the 1 GHz grade) with seed 1 at 4 threads. The
-figures are the coverage report's, over the uncollapsed list of 281,992
-faults of release 1.6's netlist (280,086 compact, 281,196 at 1 GHz).
+The generator runs t1 to t5 and 38w read release run 37's routed netlists
+(release 1.6, the compact derivative and the 1 GHz grade) with seed 1 at 4
+threads. Their figures are the coverage report's, over the uncollapsed list
+of 281,992 faults of release 1.6's netlist (280,086 compact, 281,196 at
+1 GHz). The released patterns are those of release run 42, which read
+release 1.11's routed netlists with the same generator and settings.
 
 Generator runs
 ==============
@@ -44,7 +46,7 @@ t4   review fixes in the engine (no capture credit   32,074  17,207  22,071  0  
      for a clock path), SAT search for every
      aborted fault
 t5   memory patterns of three captures               32,074  17,207  4,438   0       98.31   1,824
-38w  t5 on all three layouts (next table)            32,074  17,207  4,438   0       98.31   1,824
+38w  t5 on all three layouts                         32,074  17,207  4,438   0       98.31   1,824
 ===  ==============================================  ======  ======  ======  ======  ======  ========
 
 In t1 PODEM aborted on 9,012 faults, mostly in the packer (4,984) and the
@@ -77,88 +79,123 @@ directly; the others fell to patterns made for other faults or are left.
 Released patterns
 =================
 
-The three layouts' patterns of run 38w are given in the following table.
+Release run 42 (``make signoff`` on a clean clone of commit c55da9b) built
+the released patterns from release 1.11's routed netlists of the three
+layouts. Its figures are given in the following table. The coverage report
+now splits UR into "tied pins", the faults that the front end classes as
+redundant because one net drives two pins of a cell, and "search", the
+faults that the search proved redundant. They are the rows "UR by shared
+inputs" and "UR by search".
 
 ==============================  ===========  ===========  ===========
 Figure                          Release 1.6  Compact      1 GHz grade
 ==============================  ===========  ===========  ===========
-Faults, uncollapsed             281,992      280,086      281,196
-Faults, collapsed               248,857      247,429      247,935
-DS                              225,693      224,926      226,144
-DC                              32,074       31,761       31,743
+Faults, uncollapsed             282,874      281,972      282,528
+Faults, collapsed               250,210      249,016      249,801
+DS                              225,146      225,110      226,682
+DC                              32,230       31,891       31,566
 TI                              1,357        1,217        1,357
-UU                              1,223        1,069        1,191
-UR by shared inputs             16,513       16,420       15,611
-UR by search                    694          667          614
-AU                              4,438        4,026        4,536
+UU                              1,195        1,057        1,189
+UR by shared inputs             17,362       17,386       16,473
+UR by search                    766          730          644
+AU                              4,818        4,581        4,617
 AB                              0            0            0
-Test coverage                   98.31 %      98.46 %      98.27 %
-Fault coverage                  91.41 %      91.65 %      91.71 %
-Single-capture patterns         1,404        1,369        1,472
-Memory patterns                 420          434          420
-Test cycles at 100 MHz          654,903      647,413      679,247
-Test time                       6.55 ms      6.47 ms      6.79 ms
-STIL file, bytes                27,063,089   26,783,754   28,035,693
+Test coverage                   98.16 %      98.25 %      98.24 %
+Fault coverage                  90.99 %      91.14 %      91.41 %
+Single-capture patterns         1,469        1,537        1,381
+Memory patterns                 425          436          432
+Test cycles at 100 MHz          679,973      708,277      650,989
+Test time                       6.80 ms      7.08 ms      6.51 ms
+STIL file, bytes                28,071,809   29,218,268   26,923,780
 ==============================  ===========  ===========  ===========
 
-The STIL files are built and not committed. Their SHA-256 checksums are:
+Every layout stays above the target of 98.0 %. Against run 38w on release
+run 37's netlists, whose figures release run 38 repeated from a clean clone
+of commit 68f0fc7, test coverage fell on every layout and AU rose, as given
+in the following table.
 
-- release 1.6: ``fe15cd84fa77232aa388ea29c3071b36f4820e66fdfb8110f1acea3ac46881eb``
-- compact: ``06109c7f1a315c477b72289b9d39b1e7146d0d70ba51affb3615f3d56fee1bb7``
-- 1 GHz grade: ``8ad8aface5bbe253cc32cc5b527f2f3a2a4e7a110cb2966c57953ec7e6b41214``
+==================  ===========  ===========  ===========
+Figure and run      Release 1.6  Compact      1 GHz grade
+==================  ===========  ===========  ===========
+Test coverage, 38w  98.31 %      98.46 %      98.27 %
+Test coverage, 42   98.16 %      98.25 %      98.24 %
+AU, 38w             4,438        4,026        4,536
+AU, 42              4,818        4,581        4,617
+Patterns, 38w       1,824        1,803        1,892
+Patterns, 42        1,894        1,973        1,813
+Test time, 38w      6.55 ms      6.47 ms      6.79 ms
+Test time, 42       6.80 ms      7.08 ms      6.51 ms
+==================  ===========  ===========  ===========
 
-Release run 38 built the same three files from a clean clone of commit
-68f0fc7, with the same checksums, and its test rule checks, coverage checks
-and pattern simulations passed on every layout.
+The STIL files are built and not committed. Their SHA-256 checksums in
+release run 42 are:
 
-The faults left undetected in release 1.6's netlist are given by unit and
-class in the following table. The register file's UR are its AO32x1 cells
-with shared inputs, and ``top`` holds the spare cells.
+- release 1.6: ``f1b86e5be419ecfc4ac10fefac2844de242a52ba55ec976df5a2ef069930d872``
+- compact: ``75aa12f9a0a4186d486d57a40560b0ec2b1915e3dc0336ddeaf931bbb4050624``
+- 1 GHz grade: ``0e18f0991bedf8388fcfba7f4f5ba23df89b37050cb3846049625bbb57bb52a6``
 
-===========  =====  =====  =====  =====  =====
-Unit         TI     UU     UR     AU     Total
-===========  =====  =====  =====  =====  =====
-u_rf         0      0      4,541  8      4,549
-u_pack       0      6      2,297  1,944  4,247
-u_seq        6      22     3,093  321    3,442
-u_align_a    2      0      1,793  687    2,482
-u_align_b    8      0      1,798  538    2,344
-top          1,085  1,151  0      68     2,304
-u_rbuf       0      2      696    420    1,118
-u_add        0      2      992    0      994
-u_bbuf       128    0      272    200    600
-u_abuf       128    2      270    189    589
-u_edit       0      0      538    51     589
-u_mac        0      38     475    7      520
-u_operand    0      0      442    4      446
-u_mac_gate   0      0      0      1      1
-===========  =====  =====  =====  =====  =====
+Release run 41 on the same commit was stopped before the 1 GHz grade's
+patterns. Its STIL files of release 1.6 and the compact derivative have
+the same checksums as release run 42's. In release run 42 the test rule
+checks, coverage checks and pattern simulations passed on every layout.
+
+The faults left undetected in release 1.6's netlist in release run 42 are
+given by unit and class in the following table. Of the register file's
+5,129 UR, 5,068 are pins that share a net in its AO32x1, OA332x1 and
+AO332x2 cells, and ``top`` holds the spare cells.
+
+==============  =====  =====  =====  =====  =====
+Unit            TI     UU     UR     AU     Total
+==============  =====  =====  =====  =====  =====
+u_rf            0      0      5,129  10     5,139
+u_seq           6      8      3,466  684    4,164
+u_pack          0      4      2,249  1,818  4,071
+u_align_a       2      0      1,799  694    2,495
+u_align_b       8      0      1,789  556    2,353
+top             1,085  1,147  0      56     2,288
+u_rbuf          0      2      731    443    1,176
+u_add           0      0      1,001  0      1,001
+u_abuf          128    2      266    209    605
+u_edit          0      0      471    133    604
+u_bbuf          128    0      266    195    589
+u_mac           0      32     506    15     553
+u_operand       0      0      455    2      457
+u_add_gate      0      0      0      1      1
+u_edit_gate     0      0      0      1      1
+u_operand_gate  0      0      0      1      1
+==============  =====  =====  =====  =====  =====
 
 The AU left in the packer and the alignment units lie behind SRAM read data
 that the memory patterns' search could not bring to a known value in the
 third capture with the right control state. A SAT search on the three
-capture copies could reach more of them. It was not tried.
+capture copies could reach more of them. It was not tried. The sequencer's
+AU rose from 321 in run 38w to 684 with release 1.11's netlist. Their cause
+was not examined.
 
 Pattern simulation
 ==================
 
-``make pattern-sim`` applied each STIL file to its routed netlist from two
-random starts. Both passed on every layout, with every strobe compared:
+In release run 42 ``make pattern-sim`` applied each STIL file to its routed
+netlist from two random starts. Both passed on every layout, with every
+strobe compared:
 
 .. code-block:: text
 
-   release  start 1: PATTERNS PASS fault 0: 654903 cycles, 10649468 compares, 0 mismatches
-   release  start 2: PATTERNS PASS fault 0: 654903 cycles, 10649468 compares, 0 mismatches
-   compact  start 1: PATTERNS PASS fault 0: 647413 cycles, 10537684 compares, 0 mismatches
-   compact  start 2: PATTERNS PASS fault 0: 647413 cycles, 10537684 compares, 0 mismatches
-   1 GHz    start 1: PATTERNS PASS fault 0: 679247 cycles, 11053567 compares, 0 mismatches
-   1 GHz    start 2: PATTERNS PASS fault 0: 679247 cycles, 11053567 compares, 0 mismatches
+   release  start 1: PATTERNS PASS fault 0: 679973 cycles, 11065661 compares, 0 mismatches
+   release  start 2: PATTERNS PASS fault 0: 679973 cycles, 11065661 compares, 0 mismatches
+   compact  start 1: PATTERNS PASS fault 0: 708277 cycles, 11522359 compares, 0 mismatches
+   compact  start 2: PATTERNS PASS fault 0: 708277 cycles, 11522359 compares, 0 mismatches
+   1 GHz    start 1: PATTERNS PASS fault 0: 650989 cycles, 10596437 compares, 0 mismatches
+   1 GHz    start 2: PATTERNS PASS fault 0: 650989 cycles, 10596437 compares, 0 mismatches
 
 Runs seen to fail
 =================
 
-Each check of this release was seen to fail on a bad input, as given in the
-following table.
+Each check of release 1.9 was seen to fail on a bad input, as given in the
+following table. These runs used run 38w's patterns on release run 37's
+netlists. ``make signoff`` runs only the test rule check, the patterns, the
+coverage check and the pattern simulation, so release run 42 did not repeat
+them on its own patterns.
 
 ==================================================  ==========================================
 Bad input                                           Result
@@ -193,17 +230,19 @@ Known weaknesses
 
 - The memory patterns use one line per SRAM and start from unknown SRAM
   contents, and their search places the fault in one of the three frames
-  (the fault simulation then checks all three). The search found a test for
-  603 of the 1,604 faults that it targeted in release 1.6's netlist.
+  (the fault simulation then checks all three). In release run 42 the search
+  found a test for 616 of the 1,576 faults that it targeted in release 1.6's
+  netlist.
 - The SAT search works on one capture frame. It is not used for the memory
-  patterns or for clock-path faults, and its tests add 160 to 280 patterns
-  per layout, since they seldom merge.
+  patterns or for clock-path faults, and its tests add 241 to 264 patterns
+  per layout before compaction in release run 42, since they seldom merge.
 - The test rule check allows inverters in the ``scan_en`` tree where their
   count on a path is even, because the router's repair inserts them in
   pairs. It does not check where the SRAM clocks and inputs come from, nor
   that unknown values stay away from strobes, which the generator handles.
-- The spare flip-flops are counted, not held to a number: 31 in release
-  1.6 and the 1 GHz grade, 27 in the compact derivative.
+- The spare flip-flops are counted, not held to a number. Release run 42
+  counted 31 in release 1.6 and the 1 GHz grade, and 27 in the compact
+  derivative.
 - The pattern simulation's reader takes every input's value from inside each
   procedure call, as the generator writes it, and does not compare the
   ScanCells names and marks with the netlist. It runs without delays.
