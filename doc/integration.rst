@@ -144,20 +144,19 @@ Item                                             Value
 chip straps over each copy                       two, at y = 22.8 and 68.4 um,
                                                  45.6 um apart or closer
 M9 straps fed at each crossing                   every one, 27 VSS and 26 VDD
-current of each rail, 900 MHz grade              67.8 mA
-current of each rail, 800 MHz grade              63.6 mA
+current of each rail, 900 MHz grade              67.6 mA
+current of each rail, 800 MHz grade              63.4 mA
 largest current of one crossing, VDD             6.60 mA, at x = 139.32, y = 22.8
 largest current of one crossing, VSS             5.90 mA, at x = 39.42, y = 68.4
-median current of one crossing                   0.42 mA VDD, 0.32 mA VSS
-smallest current of one crossing                 0.13 mA VDD, 0.06 mA VSS
+median current of one crossing                   0.42 mA VDD, 0.34 mA VSS
+smallest current of one crossing                 0.13 mA VDD, 0.05 mA VSS
 ===============================================  ================================
 
 With this feed the macro's own drop at the 900 MHz grade's power is 1.09%
-(6.87 mV) on VSS, at ``u_abuf.u_sram_low``, and 0.85% (5.37 mV) on VDD, at
-``u_rbuf.u_sram_high``, and 0.37% and 0.73% with the feed along the whole
-straps (``make ir-chipfeed`` and sign-off's ir check, development run 34w of
-the run records, whose layout the release run rebuilds). At 800 MHz the
-drop with the feed along the straps is 0.35% and 0.65%. The chip's grid may
+(6.88 mV) on VSS, at ``u_abuf.u_sram_low``, and 0.85% (5.38 mV) on VDD, at
+``u_rbuf.u_sram_high`` (``make ir-chipfeed`` in release run 42). With the
+feed along the whole straps, sign-off's ir check reads 0.37% and 0.53% in
+workspace run 41g, and 0.35% and 0.48% at 800 MHz. The chip's grid may
 therefore drop up to 1.91 points on VSS and 2.15 points on VDD up to the
 macro's pins, of which 1.0 point is its budgeted share and the rest margin
 of the present layout. Closer crossings or a feed
@@ -167,38 +166,38 @@ specification's 3 mW together, and are pessimistic by that much. The
 current of each crossing is the sum of the branch currents that leave its
 feed box on M9 in sign-off's solution of the chip-feed run
 (``scripts/chipfeed_currents.py``, run by ``make ir-chipfeed``), on release
-1.6's layout at the 900 MHz grade's power in run 34w. The crossings'
-currents add up to the rail's 67.8 mA, which release 1.5 drew at 89.5 mA. The largest pass the crossings beside
+1.6's layout at the 900 MHz grade's power in release run 42. The crossings'
+currents add up to the rail's 67.6 mA, which release 1.5 drew at 89.5 mA. The largest pass the crossings beside
 the result SRAMs (VDD) and the A stream buffer's north SRAMs (VSS), which the
 chip's straps must carry. The 800 MHz grade's current is the rail's share of
-its sign-off power at the supply's 0.63 V.
+its sign-off power in the same run at the supply's 0.63 V.
 
 Sign-off's power on the workload run at SS is given in the following table
-by part, for one copy and for sixteen, at both grades (development run 34w,
-whose layout the release run rebuilds, with the power record's figures).
-Every SRAM figure is an estimate.
+by part, for one copy and for sixteen, at both grades (workspace run 41g,
+with the power report's figures). Every SRAM figure is an estimate.
 
 ==================================================  ==========  ===========  ==========  ===========
 Part                                                900 MHz     16 copies    800 MHz     16 copies
 ==================================================  ==========  ===========  ==========  ===========
-standard cells, from the workload's activity        7.51 mW     120.2 mW     6.70 mW     107.1 mW
+standard cells, from the workload's activity        7.39 mW     118.2 mW     6.58 mW     105.3 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
 SRAMs, the kit's typical model at the workload      17.18 mW    274.9 mW     15.37 mW    245.9 mW
-sign-off's total, which adds both SRAM parts        42.69 mW    683.1 mW     40.06 mW    641.0 mW
+sign-off's total, which adds both SRAM parts        42.57 mW    681.0 mW     39.95 mW    639.2 mW
 ==================================================  ==========  ===========  ==========  ===========
 
 Release 1.5 drew 56.41 mW at 900 MHz and 52.28 mW at 800 MHz by the same
 count. The chip budgets the standard cells and the specification's SRAM
-figure, 25.5 mW a copy and 408.2 mW for sixteen at 900 MHz, and 24.7 mW and
-395.1 mW at 800 MHz. The specification's 3 mW a memory is not scaled with
+figure, 25.4 mW a copy and 406.2 mW for sixteen at 900 MHz, and 24.6 mW and
+393.3 mW at 800 MHz. The specification's 3 mW a memory is not scaled with
 the clock, so the 900 MHz budget of the SRAMs is as much an assumption as
 the 800 MHz one. Leakage at SS is 0.89 mW a copy in both grades, of which
-the standard cells give 0.118 mW.
+the standard cells give 0.116 mW (workspace run 41g).
 
 A copy that is idle, with the clock running, no transfer on any channel
-and ``st_ready`` and ``cpl_ready`` high, draws 1.61 mW at 900 MHz and 1.54
-mW at 800 MHz at SS, 25.8 mW and 24.6 mW for sixteen, from a simulation of
-the routed netlist with the kit's SRAM model (``make power-targets``).
+and ``st_ready`` and ``cpl_ready`` high, draws 1.56 mW at 900 MHz and 1.49
+mW at 800 MHz at SS, 24.9 mW and 23.8 mW for sixteen, from a simulation of
+the routed netlist with the kit's SRAM model (``make power-targets`` in
+release run 42).
 Release 1.5 drew 34.49 mW and 30.77 mW a copy. The specification's fixed
 3 mW a memory is left out of the idle figure, and a chip that budgets it
 adds 18 mW a copy. The first transfer after idle is taken in the same cycle as in a busy
@@ -226,23 +225,23 @@ table, from a BUFx2_ASAP7_75t_R driving ``clk``. They are the same at both
 grades. The mean is that of the flip-flops' arrivals, each taken midway
 between its early and late arrival with 5% on-chip variation, and the spread
 and skew are those of the same arrivals (``make clock-arrivals`` on
-sign-off's netlist and parasitics of each corner, run 29). The mean and skew
-at SS equal sign-off's own figures. The port registers are the flip-flops
-that a port's path starts or ends at, and their distance from the mean is
-that of sign-off's clocks check.
+sign-off's netlist and parasitics of each corner in workspace run 41g). The
+mean and skew at SS equal sign-off's own figures. The port registers are the
+flip-flops that a port's path starts or ends at, and their distance from the
+mean is that of sign-off's clocks check.
 
 ======  =============  ================  =======  ==========================
 Corner  Mean arrival   Flip-flop spread  Skew     Port registers, farthest
                                                   from the mean
 ======  =============  ================  =======  ==========================
-SS      203.6 ps       193.6 to 219.4    25.8 ps  15.1 ps
-FF      122.2 ps       113.3 to 133.1    19.8 ps  9.7 ps
+SS      234.1 ps       209.2 to 248.2    39.0 ps  24.9 ps
+FF      143.8 ps       128.8 to 153.4    24.6 ps  15.0 ps
 ======  =============  ================  =======  ==========================
 
 Every port budget counts from this mean arrival (Manacor-DSU Specification,
 section Timing budgets). The chip tree must therefore clock the partners'
 registers (the LSU's and the issue logic's) later than the macro's ``clk``
-pin by the mean arrival, 203.6 ps at SS, so that those registers and the
+pin by the mean arrival, 234.1 ps at SS, so that those registers and the
 macro's registers see the same edge within the clock uncertainty of the
 specification. The chip tree is balanced at SS. Its error at FF adds to the skew
 that the partners' registers see, and an error that clocks a partner's
@@ -250,20 +249,21 @@ register ahead of the macro's mean arrival must be covered by that register's
 own clock to output and wire, because the budgets' minimum delay is 0 ps.
 
 The Liberty views give the macro's insertion delay as the earliest and the
-latest arrival of its clock sinks, 148.9 to 227.6 ps at SS and 90.7 to
-136.8 ps at FF with the same driver. The midway point of the two (188.2 ps
-at SS, 113.8 ps at FF) thus lies 15.4 ps and 8.4 ps below the mean arrival.
-A chip tree that balances to the Liberty views' insertion delay must be
-given the mean arrival of the table as the macro pin's insertion delay, and
-not the midway point.
+latest arrival of its clock sinks, 133.4 to 256.9 ps at SS and 80.9 to
+157.4 ps at FF with the same driver (``make views-check`` in release run 42,
+whose views equal the committed ones). The midway point of the two
+(195.2 ps at SS, 119.1 ps at FF) thus lies 38.9 ps and 24.7 ps below the
+mean arrival. A chip tree that balances to the Liberty views' insertion
+delay must be given the mean arrival of the table as the macro pin's
+insertion delay, and not the midway point.
 
 Timed from its Liberty views inside a wrapper with the port budgets of the
 specification at 1.111 ns, and with the partners clocked at the mean arrival
 of the table, the macro's worst port slacks agree with sign-off's at
-900 MHz within 3.1 ps for hold, the model never reading more than 1.0 ps
-better, and within 25.2 ps for setup in the functional mode (``make
-views-check``, run 29). The check was not repeated at 1.25 ns, where the
-same models and budgets leave every setup slack 139 ps larger. The models
+900 MHz within 4.9 ps for hold, the model never reading more than 4.6 ps
+better, and within 28.0 ps for setup in the functional mode (``make
+views-check``, release run 42). The check was not repeated at 1.25 ns, where
+the same models and budgets leave every setup slack 139 ps larger. The models
 were not timed with the midway point as the partners' clock in this
 release; in release 1.1 that read the outputs' hold slack up to 20.6 ps
 better than sign-off's (run record "Hand-off views read back"), so the
@@ -325,8 +325,9 @@ Scan
 The macro has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which
 hold all 5,707 flip-flops. They shift at 100 MHz with ``scan_en`` at 1. The
 chains of the layout of release 1.6 are given in the following table, from
-the chain order file of ``make views`` (run 34w). The scan shift simulation
-of the same layout's final netlist (``make sim-scan``) flushed every chain.
+the chain order file of ``make views`` (release run 42). The scan shift
+simulation of the same layout's final netlist (``make sim-scan``) flushed
+every chain.
 A chain of odd length inverts, because the kit's scan flip-flop has an
 inverted output only.
 
@@ -357,8 +358,8 @@ enable (``SE``) of every clock gate, so every gated clock runs while the
 chains shift. At 0 each gate follows its functional enable. The 46 clock
 gates are the kit's ICGx1_ASAP7_75t_L cells inside ``dsu_clock_gate``.
 ``scan_en`` reaches its 5,753 loads (5,707 flip-flops and 46 clock gates)
-through a buffer tree of its own, with at most 64 loads on a net (``make
-check-floorplan-routed`` on the layout of run 29). In the functional mode it
+through a buffer tree of its own, with at most 37 loads on a net (``make
+check-floorplan-routed`` in release run 42). In the functional mode it
 must be held at 0, and the functional Liberty views are written with it
 held there. In the shift mode every port has a budget of 4 ns at 100 MHz.
 Both modes hold ``scan_en`` constant, so no path from it is timed, and the
@@ -373,9 +374,9 @@ for the shift mode, one model a mode. The model writer makes no arcs
 conditioned on ``scan_en``, so no single model serves both modes. Both keep
 every arc of the functional ports, which sign-off also times in the shift
 mode. Timed in a wrapper with the shift budgets of 4 ns, the shift models'
-hold slack agrees with sign-off's shift mode within 3.1 ps at SS and FF,
-never more than 1.0 ps better, as in the functional mode, and their setup
-slack is 5.46 to 5.87 ns (``make views-check``, run 29).
+hold slack agrees with sign-off's shift mode within 4.9 ps at SS and FF,
+never more than 4.6 ps better, as in the functional mode, and their setup
+slack is 5.46 to 5.87 ns (``make views-check``, release run 42).
 
 The chip test controller decides how the chains of the sixteen copies are
 joined. The macro has no scan compression and no test points beyond the
@@ -392,8 +393,8 @@ and y (Manacor-DSU Specification, section Spare cells). Release 1.3's six
 groups of 45 left cells up to 60 um from a spare, and release 1.4's ECO
 drove 15 to 30 um of wire from x1 spares. The spares of each place are
 given in the following table. Together the 31 places hold 248 spares and
-248 ties of 47.46 um2 (development run 32n, run record "Spare cells spread
-over the rows").
+248 ties of 47.46 um2 in release run 42, as in development run 32n (run
+record "Spare cells spread over the rows").
 
 ================  ========================  =====  ==========  ============
 Kind              Cell                      Drive  Per place   Whole macro
@@ -603,10 +604,12 @@ Compact derivative). Both layouts are the same ``dsu`` module, with the same
 ports, port budgets, clock, reset, scan chains and behaviour at every port,
 and both are signed off at 800 MHz and 900 MHz. They differ in outline, pin
 places, memory places, power grid phase, timing arcs and power. The
-derivative's figures below are from run 36w of the run records, which
-release run 36 repeated exactly (run record "Compact derivative").
+derivative's figures below are from workspace run 41g and release run 42 of
+the run records, each named where it is used (run record "Sign-off of the
+rebuilt layouts").
 
-The outlines are compared in the following table.
+The outlines are compared in the following table, with the utilization
+from sign-off in workspace run 41g.
 
 =====================================  =====================  =====================
 Item                                   Release 1.6            Compact derivative
@@ -615,7 +618,7 @@ die                                    143.64 x 91.26 um      129.384 x 81.0 um
 die area                               13,108.6 um2           10,480.1 um2
 core                                   141.48 x 89.1 um       127.224 x 78.84 um
 keep-out, lower left corner            (128.64, 76.26)        (114.384, 66.0)
-utilization of the routed design       51.8 %                 64.5 %
+utilization of the routed design       51.7 %                 64.9 %
 =====================================  =====================  =====================
 
 Sixteen copies of the derivative take 167,681.6 um2 in place of
@@ -637,28 +640,30 @@ The M9 straps keep their width and pitch, VSS at x = 1.998 + 5.4 k um
 (k = 0 to 23) and VDD at x = 4.698 + 5.4 k um (k = 0 to 22). Fed where
 chip straps 45.6 um apart cross them at y = 17.7 and 63.3 um, the drop at
 the 900 MHz grade's power is 1.42 % on VDD and 1.29 % on VSS (``make
-ir-chipfeed LAYOUT=compact``), within the macro's share of 2.0 %. Each rail
-draws 67.6 mA, and one crossing carries at most 8.51 mA (VDD, at x =
-123.50 um, y = 63.3 um) and 7.27 mA (VSS, at x = 34.40 um, y = 63.3 um),
-against 6.60 and 5.90 mA on release 1.6's layout.
+ir-chipfeed LAYOUT=compact`` in release run 42), within the macro's share of
+2.0 %. Each rail draws 67.7 mA, and one crossing carries at most 8.50 mA
+(VDD, at x = 123.50 um, y = 63.3 um) and 7.28 mA (VSS, at x = 34.40 um,
+y = 63.3 um), against 6.60 and 5.90 mA on release 1.6's layout.
 
-Sign-off's power on the workload run at SS and the idle power of the routed
-netlist are given in the following table, for one copy and for sixteen.
+Sign-off's power on the workload run at SS (workspace run 41g) and the idle
+power of the routed netlist (``make power-targets LAYOUT=compact`` in release
+run 42) are given in the following table, for one copy and for sixteen.
 Every SRAM figure is an estimate, as for release 1.6.
 
 ==================================================  ==========  ===========  ==========  ===========
 Part                                                900 MHz     16 copies    800 MHz     16 copies
 ==================================================  ==========  ===========  ==========  ===========
-standard cells, from the workload's activity        7.46 mW     119.3 mW     6.65 mW     106.4 mW
+standard cells, from the workload's activity        7.51 mW     120.2 mW     6.70 mW     107.1 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW     18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      17.15 mW    274.5 mW     15.35 mW    245.5 mW
-sign-off's total, which adds both SRAM parts        42.61 mW    681.8 mW     39.99 mW    639.9 mW
-idle, without the fixed SRAM power                  1.57 mW     25.2 mW      1.50 mW     24.0 mW
+SRAMs, the kit's typical model at the workload      17.16 mW    274.5 mW     15.35 mW    245.6 mW
+sign-off's total, which adds both SRAM parts        42.67 mW    682.7 mW     40.04 mW    640.7 mW
+idle, without the fixed SRAM power                  1.59 mW     25.5 mW      1.52 mW     24.3 mW
 ==================================================  ==========  ===========  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-25.5 mW a copy and 407.3 mW for sixteen at 900 MHz. Leakage at SS is
-0.89 mW a copy, of which the standard cells give 0.112 mW.
+25.5 mW a copy and 408.2 mW for sixteen at 900 MHz. Leakage at SS is
+0.89 mW a copy, of which the standard cells give 0.114 mW (workspace run
+41g).
 
 A chip takes one of the two layouts for all of its copies. Both sets of
 views name the macro ``dsu``, so a chip that placed both would have to
@@ -680,9 +685,10 @@ chip: its outline, keep-out, ports, pins, pin order and grid are release
 1.6's, so it replaces release 1.6's layout in the same place, with the same
 routes to its pins and the same chip-feed points. Its ports have the same
 budgets in picoseconds, so the descriptor inputs keep 320 ps and the
-completion outputs 350 ps inside the macro. Its figures below are from
-workspace run 37w of the run records, which release run 37 repeated exactly
-(run record "1 GHz grade").
+completion outputs 350 ps inside the macro. Its figures below are those of
+the layout that release 1.11 rebuilt, from workspace run 41g and release run
+42 of the run records, each named where it is used (run record "Sign-off of
+the rebuilt layouts").
 
 The layout that a chip takes at each clock is given in the following table.
 Every layout is the same ``dsu`` module with the same behaviour at every
@@ -702,41 +708,44 @@ The 1 GHz grade is signed off at 1 GHz only. A chip that runs it slower
 keeps its timing, but it pays the grade's higher leakage for nothing, so it
 should take release 1.6's layout.
 
-Sign-off's power on the workload run at SS at 1 GHz and the idle power of
-the routed netlist are given in the following table, for one copy and for
+Sign-off's power on the workload run at SS at 1 GHz (workspace run 41g) and
+the idle power of the routed netlist (``make power-targets LAYOUT=fast`` in
+release run 42) are given in the following table, for one copy and for
 sixteen. Every SRAM figure is an estimate, as for release 1.6.
 
 ==================================================  ==========  ===========
 Part                                                1 GHz       16 copies
 ==================================================  ==========  ===========
-standard cells, from the workload's activity        8.32 mW     133.0 mW
+standard cells, from the workload's activity        8.37 mW     133.9 mW
 SRAMs, the specification's 3 mW each                18.0 mW     288.0 mW
-SRAMs, the kit's typical model at the workload      19.04 mW    304.7 mW
-sign-off's total, which adds both SRAM parts        45.36 mW    725.7 mW
-idle, without the fixed SRAM power                  1.71 mW     27.3 mW
+SRAMs, the kit's typical model at the workload      19.04 mW    304.6 mW
+sign-off's total, which adds both SRAM parts        45.41 mW    726.5 mW
+idle, without the fixed SRAM power                  1.77 mW     28.3 mW
 ==================================================  ==========  ===========
 
 The chip budgets the standard cells and the specification's SRAM figure,
-26.3 mW a copy and 421.0 mW for sixteen. Leakage at SS is 0.91 mW a copy,
-of which the standard cells give 0.140 mW, against 0.118 mW in release 1.6.
-Of the standard cells' leakage, SLVT cells give 25.9 %, LVT cells 40.2 % and
-RVT cells 33.9 %, from 501, 4,034 and 27,590 cells.
+26.4 mW a copy and 421.9 mW for sixteen. Leakage at SS is 0.91 mW a copy,
+of which the standard cells give 0.133 mW, against 0.116 mW in release 1.6
+(workspace run 41g). Of the standard cells' leakage, SLVT cells give 22.8 %,
+LVT cells 41.6 % and RVT cells 35.6 %, from 463, 3,777 and 27,882 cells
+(``make power-targets LAYOUT=fast`` in release run 42).
 
 Fed where chip straps 45.6 um apart cross the M9 straps at y = 22.8 and
 68.4 um, as for release 1.6, the drop at 1 GHz is 0.90 % on VDD and 1.16 %
-on VSS (``make ir-chipfeed LAYOUT=fast``), within the macro's share of
-2.0 %, against 0.85 % and 1.09 % for release 1.6 at 900 MHz. Each rail draws
-72.0 mA, and one crossing carries at most 7.00 mA (VDD, at x = 139.32 um,
-y = 22.8 um) and 6.27 mA (VSS, at x = 39.42 um, y = 68.4 um). Fed over all
-of its M9 straps, the drop is 0.59 %.
+on VSS (``make ir-chipfeed LAYOUT=fast`` in release run 42), within the
+macro's share of 2.0 %, against 0.85 % and 1.09 % for release 1.6 at
+900 MHz. Each rail draws 72.1 mA, and one crossing carries at most 6.99 mA
+(VDD, at x = 139.32 um, y = 22.8 um) and 6.26 mA (VSS, at x = 39.42 um,
+y = 68.4 um). Fed over all of its M9 straps, the drop is 0.67 % (sign-off's
+ir check in workspace run 41g).
 
 The grade's views are written by ``make views LAYOUT=fast`` into
 ``build/views_fast/``, with the same file names as release 1.6's, and its LEF
 and Liberty models are committed in ``views/fast/``. A chip that moves from
 release 1.6 to the grade takes the new Liberty models, GDS, netlist and SPEF
 together and times the copies again with the new models. Its LEF has release
-1.6's pins. The grade's hold at FF is +10.4 ps and its setup at SS +20.2 ps,
-so the ECO margin at 1 GHz is 20 ps in place of 40 ps.
+1.6's pins. The grade's hold at FF is +10.2 ps and its setup at SS +23.7 ps
+in workspace run 41g, so the ECO margin at 1 GHz is 20 ps in place of 40 ps.
 
 Manufacturing test
 ==================
@@ -801,27 +810,26 @@ Coverage and test time
 ----------------------
 
 The coverage and test time of each layout's patterns are given in the
-following table (``make patterns``, workspace run 38w on release run 37's
-routed netlists, equal to release run 38). Test time counts every shift and
-capture cycle at 100 MHz.
+following table (``make patterns`` in release run 42). Test time counts
+every shift and capture cycle at 100 MHz.
 
 ================================  ===============  ===============  ===============
 Figure                            Release 1.6      Compact          1 GHz grade
 ================================  ===============  ===============  ===============
-Faults, uncollapsed               281,992          280,086          281,196
-Detected in capture (DS)          225,693          224,926          226,144
-Detected by the chain test        32,074           31,761           31,743
-Undetectable (TI, UU, UR)         19,787           19,373           18,773
-Not detected (AU)                 4,438            4,026            4,536
-Test coverage (target 98.0 %)     98.31 %          98.46 %          98.27 %
-Fault coverage                    91.41 %          91.65 %          91.71 %
-Patterns, single capture          1,404            1,369            1,472
-Memory patterns, three captures   420              434              420
-Test cycles                       654,903          647,413          679,247
-Test time at 100 MHz              6.55 ms          6.47 ms          6.79 ms
+Faults, uncollapsed               282,874          281,972          282,528
+Detected in capture (DS)          225,146          225,110          226,682
+Detected by the chain test        32,230           31,891           31,566
+Undetectable (TI, UU, UR)         20,680           20,390           19,663
+Not detected (AU)                 4,818            4,581            4,617
+Test coverage (target 98.0 %)     98.16 %          98.25 %          98.24 %
+Fault coverage                    90.99 %          91.14 %          91.41 %
+Patterns, single capture          1,469            1,537            1,381
+Memory patterns, three captures   425              436              432
+Test cycles                       679,973          708,277          650,989
+Test time at 100 MHz              6.80 ms          7.08 ms          6.51 ms
 ================================  ===============  ===============  ===============
 
-Each STIL file is about 27 MB. A chip that tests its sixteen copies one
+Each STIL file is 27 to 29 MB. A chip that tests its sixteen copies one
 after another needs sixteen times the test time, and one that shares the
 scan inputs between copies needs the copies' patterns merged, which the
 project does not do.
@@ -832,8 +840,8 @@ What the patterns do not test
 The patterns test stuck-at faults of the standard cells only. They do not
 test the SRAM arrays, since the macro has no memory built-in self-test, nor
 delay faults, since no transition pattern is generated. Of release 1.6's
-faults, 4,438 have no test. Most lie in the packer (1,944) and the
-alignment units (1,225), behind SRAM read data that the memory patterns'
+faults, 4,818 have no test. Most lie in the packer (1,818) and the
+alignment units (1,250), behind SRAM read data that the memory patterns'
 search could not bring to a known value. Every undetected fault is listed
 with its unit and class in the layout's fault list beside its STIL file.
 
@@ -871,13 +879,15 @@ MUL takes operands of up to 15 digits         Longer products and decimal divide
 Zoned operations have no rate target          An operation of n words takes n + 1 read slots
                                               and, like EDIT, starts only on an idle unit.
 The block's IR drop assumes a feed at every   Sign-off feeds each rail over its M9 pins and
-M9 strap                                      reads 0.73% at 900 MHz. Fed only where a chip grid
-                                              with straps 45.6 um apart crosses them (``make
-                                              ir-chipfeed``), the drop is 1.09%, within the
-                                              macro's share of 2.0%.
-Hold at FF is +10.7 ps                        Hold inside a block can read a few picoseconds
-                                              worse in a flat timing of the chip. The ECO keeps
-                                              a margin of 10 ps for that.
+M9 strap                                      reads 0.53% at 900 MHz (workspace run 41g). Fed
+                                              only where a chip grid with straps 45.6 um apart
+                                              crosses them (``make ir-chipfeed``, release run
+                                              42), the drop is 1.09%, within the macro's share
+                                              of 2.0%.
+Hold at FF is +9.6 ps (workspace run 41g)     Hold inside a block can read a few picoseconds
+                                              worse in a flat timing of the chip. The ECO aims
+                                              at 10 ps for that, and sign-off reads 0.4 ps
+                                              less on release 1.6's layout.
 The SRAM arrays have no built-in self-test    The scan patterns do not test the memory cells.
                                               A memory built-in self-test is a later release's
                                               work.
